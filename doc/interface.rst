@@ -1,0 +1,572 @@
+==========================
+Spectrum Engine Interface
+==========================
+
+The spectrum engine (``spectrum_engine``) takes two channels of complex
+baseband samples on a valid/ready stream clocked by ``clk_dsp``, converts each
+sample to an instantaneous frequency, and accumulates the two auto-spectra and
+the cross-spectrum of 512-point segments taken at a 256-sample hop. A host
+loads the window, sets the segment count, starts a run and reads the sums
+through an AHB-Lite slave port clocked by ``clk_fabric``. This document
+specifies everything that can be seen at the ports and registers. The
+arithmetic behind the sums is given in the Spectrum Engine Specification,
+section 3.
+
+
+1. Ports
+========
+
+The block has the ports listed below. Every port is a scalar or a packed
+vector, and all inputs are sampled on the rising edge of the clock named.
+
+=================  ===  =====  ==========  ==========================================
+Port               Dir  Width  Clock       Function
+=================  ===  =====  ==========  ==========================================
+``clk_dsp``        in   1                  data path clock, 8.51 ns
+``rst_dsp_n``      in   1      async       ``clk_dsp`` domain reset, active low
+``iq_valid``       in   1      clk_dsp     sample offered
+``iq_ready``       out  1      clk_dsp     sample accepted when high with ``iq_valid``
+``iq_data``        in   64     clk_dsp     two complex samples, see table below
+``clk_fabric``     in   1                  host clock, 20 ns
+``rst_fabric_n``   in   1      async       ``clk_fabric`` domain reset, active low
+``ahb_hsel``       in   1      clk_fabric  slave select
+``ahb_haddr``      in   16     clk_fabric  byte address
+``ahb_htrans``     in   2      clk_fabric  transfer type
+``ahb_hwrite``     in   1      clk_fabric  write when high
+``ahb_hsize``      in   3      clk_fabric  transfer size, only 3'b010 is legal
+``ahb_hwdata``     in   32     clk_fabric  write data, data phase
+``ahb_hready``     in   1      clk_fabric  bus ready, previous transfer complete
+``ahb_hreadyout``  out  1      clk_fabric  this slave's ready
+``ahb_hresp``      out  1      clk_fabric  0 OKAY, 1 ERROR
+``ahb_hrdata``     out  32     clk_fabric  read data
+``irq``            out  1      clk_fabric  run done, level, active high
+``scan_en``        in   1      static      scan shift enable, 0 in operation
+``test_mode``      in   1      static      test mode, 0 in operation
+``scan_in``        in   8      per chain   scan chain inputs
+``scan_out``       out  8      per chain   scan chain outputs
+=================  ===  =====  ==========  ==========================================
+
+The sample word carries one signed 16-bit I/Q pair per channel, packed as
+follows.
+
+===============  =========  =========================
+Bits             Channel    Field
+===============  =========  =========================
+``[15:0]``       0          I, two's complement
+``[31:16]``      0          Q, two's complement
+``[47:32]``      1          I, two's complement
+``[63:48]``      1          Q, two's complement
+===============  =========  =========================
+
+HBURST, HPROT and HMASTLOCK are not ports. Bursts are served as a sequence of
+single transfers, and NONSEQ and SEQ are treated alike.
+
+
+2. Clocks and Port Timing
+=========================
+
+``clk_dsp`` runs at 117.5 MHz (8.51 ns) and ``clk_fabric`` at 50 MHz (20 ns).
+The two clocks have no phase relation. In scan shift (``scan_en`` = 1,
+``test_mode`` = 1) both run at 25 MHz (40 ns). Both clocks must run whenever
+either reset is asserted.
+
+The external delays below are those that the block is designed for. An input
+delay is the time after the clock edge at which the environment drives the
+input, and an output delay is the time that the environment needs before the
+next edge.
+
+================================  ============  ===========  ============
+Ports                             Clock         Input delay  Output delay
+================================  ============  ===========  ============
+``iq_valid``, ``iq_data``         clk_dsp       3.4 ns
+``iq_ready``                      clk_dsp                    3.4 ns
+AHB inputs                        clk_fabric    10 ns
+AHB outputs                       clk_fabric                 10 ns
+``irq``                           clk_fabric                 9 ns
+================================  ============  ===========  ============
+
+``iq_ready``, the AHB outputs and ``irq`` are driven from registers (or one
+gate after registers), and no output depends combinationally on an input.
+
+
+3. Sample Stream
+================
+
+3.1 Handshake
+-------------
+
+A sample is transferred on a rising edge of ``clk_dsp`` at which both
+``iq_valid`` and ``iq_ready`` are high. The block places no rule on
+``iq_valid``, which can rise and fall in any cycle. ``iq_ready`` is formed
+from three registers:
+
+``iq_ready = run & ~full & ~hold``
+
+where ``run`` is set by the start of a run and cleared by the last sample that
+the run accepts, ``full`` is set while the overlap buffer holds 512 samples
+that are not yet released, and ``hold`` is the synchronized CONTROL hold bit.
+``iq_ready`` is low between runs, during a reset of the ``clk_dsp`` domain and
+while the hold bit is set.
+
+3.2 Samples per run
+-------------------
+
+A run of S segments accepts exactly
+
+``N = 256 (S + 1) + CORDIC_ITERATIONS + 4``
+
+samples. ``CORDIC_ITERATIONS`` is a parameter of the top module, 14 in this
+design and legal from 12 to 16, so a run accepts 256 (S + 1) + 18 samples.
+``iq_ready`` is low in the cycle after the last of them is accepted and stays
+low until the next start. The samples have the
+following roles, counted from 0 in the order accepted:
+
+* Sample 0 only seeds the previous phase. Its own difference is discarded.
+* Samples 1 to 256 (S + 1) give the frequency samples ``freq[0]`` to
+  ``freq[256 (S + 1) - 1]``, where ``freq[m]`` is the phase of sample m + 1
+  minus the phase of sample m.
+* The last ``CORDIC_ITERATIONS`` + 3 samples only push the phase pipeline and
+  do not affect the result.
+
+Segment n (n = 0 to S - 1) is ``freq[256 n]`` to ``freq[256 n + 511]``. No
+sample or phase carries over from one run to the next.
+
+3.3 Start of a run
+------------------
+
+``iq_ready`` rises no later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp``
+cycles after the edge that completes the start write, unless the hold bit is
+set. This is a bound, since the start request crosses a two-flop synchronizer
+whose delay depends on the phase between the clocks.
+
+3.4 Hold
+--------
+
+The hold bit stops sample acceptance and nothing else. The transform of
+segments already in the buffer continues, and the run completes once the
+remaining samples have been accepted. A change of the hold bit reaches
+``iq_ready`` within 4 ``clk_dsp`` cycles after the edge that completes the
+CONTROL write. Samples accepted before that are processed normally.
+
+3.5 Throughput
+--------------
+
+With ``iq_valid`` held high, the block accepts 256 samples per segment period
+in steady state. The segment period is the number of ``clk_dsp`` cycles
+between the completion of one segment's sums and the next. Its mean over the
+segments after the second of a run must not exceed 3,400 cycles, which is
+8.8 MS/s per channel. The planned schedule gives about 3,130 cycles. A segment
+completion is seen at the host as an increment of SEGMENTS_DONE.
+
+For a watchdog, the run's last sums are written no later than 7,200
+``clk_dsp`` cycles after the last sample is accepted (two segment periods of
+3,400 cycles and a margin for the pipeline), and done is set at most 6
+``clk_fabric`` cycles later. This bound is derived from the schedule and is
+not a measured figure.
+
+
+4. Host Port
+============
+
+4.1 Transfers
+-------------
+
+The port is an AHB-Lite slave that serves 32-bit word transfers only. An
+address phase is taken on a rising edge of ``clk_fabric`` at which
+``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans[1]`` are high. IDLE and BUSY
+transfers, and cycles with ``ahb_hsel`` low, get a zero-wait OKAY and have no
+effect. Write data is taken from ``ahb_hwdata`` in the data phase.
+``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
+``ahb_hreadyout`` is high whenever no data phase of this slave is in progress,
+except during a fabric reset.
+
+Transfers take effect in bus order. Every transfer sees the effect of every
+earlier transfer, so a read that directly follows a write to the same register
+returns the written value, and an access that directly follows a start write
+sees busy = 1.
+
+4.2 Wait states
+---------------
+
+The response time of each kind of access is given below.
+
+=============================  ===============================================
+Access                         Data phase
+=============================  ===============================================
+Register, OKAY                 1 cycle, no wait state
+Any ERROR decided at once      exactly 2 cycles (section 4.3)
+WINDOW or RESULT, served       at least 2 and at most 16 cycles
+=============================  ===============================================
+
+A WINDOW or RESULT access that is served crosses to ``clk_dsp`` as a
+four-phase request and acknowledge, and ``ahb_hreadyout`` is low until the
+answer has crossed back. The 16-cycle limit is a bound, made up of the steps
+below. The exact count depends on the phase between the clocks.
+
+====================================================  ==================
+Step                                                  ``clk_fabric``
+====================================================  ==================
+return to zero of a preceding memory handshake        6
+request register rises                                1
+request synchronized (3 ``clk_dsp``) and served (5),  4
+68 ns in all
+acknowledge synchronized into ``clk_fabric``          3
+response register and last data-phase cycle           2
+total                                                 16
+====================================================  ==================
+
+4.3 ERROR response
+------------------
+
+An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is low
+and ``ahb_hresp`` high, and in the second both are high. A transfer that
+receives ERROR has no effect, except where section 8 says otherwise. The cases
+below are decided from the address phase and answered at once, without a
+wait state before the two ERROR cycles.
+
+* ``ahb_hsize`` is not 3'b010.
+* ``ahb_haddr[1:0]`` is not 0.
+* The address is not mapped (section 5.1).
+* A write to SEGMENTS_DONE or to RESULT.
+* A write to SEGMENT_COUNT of a value outside 1 to 2^24 (0x0000_0001 to
+  0x0100_0000). The register keeps its value.
+* A WINDOW or RESULT access while STATUS busy or STATUS dsp-in-reset would
+  read 1 in its place.
+
+The cases below follow wait states.
+
+* A WINDOW or RESULT access that the ``clk_dsp`` domain refuses because a run
+  is in progress. This happens only in the first cycles after a fabric reset
+  (section 8.3).
+* A WINDOW or RESULT access whose answer has not returned when STATUS
+  dsp-in-reset becomes 1 (section 8.2).
+* A transfer caught by a fabric reset (section 8.3), answered when the reset
+  ends.
+
+A refused access ends within the 16 cycles of section 4.2. An access that
+meets a ``clk_dsp`` reset ends within 16 cycles of its address phase or within
+8 ``clk_fabric`` cycles after ``rst_dsp_n`` falls, whichever is later.
+
+
+5. Registers
+============
+
+5.1 Register map
+----------------
+
+The host sees the registers and memory windows below at byte offsets within
+the slave's 64 KiB region. Every other address is unmapped.
+
+=================  ===============  =======  ======================================
+Offset             Name             Access   Content
+=================  ===============  =======  ======================================
+0x0000             CONTROL          RW       start, hold, interrupt enable
+0x0004             STATUS           R, W1C   busy, done, dsp in reset
+0x0008             SEGMENT_COUNT    RW       segments per run, 1 to 2^24
+0x000C             SEGMENTS_DONE    R        segments completed in the run
+0x0800 to 0x0FFF   WINDOW           RW       512 window entries
+0x4000 to 0x5FFF   RESULT           R        256 bins of four 64-bit sums
+=================  ===============  =======  ======================================
+
+Bits that are not listed read 0 and ignore writes.
+
+5.2 CONTROL (0x0000)
+--------------------
+
+CONTROL holds the bits below and resets to 0.
+
+=====  ==================  =====  ==============================================
+Bit    Name                Reset  Function
+=====  ==================  =====  ==============================================
+0      start               0      write 1 to start a run, reads 0
+1      hold                0      1 stops sample acceptance
+2      interrupt enable    0      1 lets done drive ``irq``
+=====  ==================  =====  ==============================================
+
+A write with bit 0 = 1 is a start write. It starts a run of SEGMENT_COUNT
+segments, clears done and sets busy. A start write is ignored while busy or
+dsp-in-reset reads 1. An ignored start write changes neither done nor
+SEGMENTS_DONE, and its bits 1 and 2 are written as usual.
+
+5.3 STATUS (0x0004)
+-------------------
+
+STATUS holds the bits below. Only done can be written, by writing 1 to bit 1.
+
+=====  ==============  =====  ================================================
+Bit    Name            Reset  Function
+=====  ==============  =====  ================================================
+0      busy            0      a run is in progress
+1      done            0      a run has completed, write 1 to clear
+2      dsp in reset    1      the ``clk_dsp`` domain is in reset
+=====  ==============  =====  ================================================
+
+Busy reads 1 from the start write until the run's last sums are written and
+the start handshake has completed. It returns to 0 within 8 ``clk_fabric``
+cycles after the last sums are written. Done is set within 6 cycles after
+the last sums are written, normally a few cycles before busy reads 0. A run
+completion in the same cycle as a write of 1 to bit 1 leaves done set. The
+reset value of dsp in reset is the value read right after a fabric reset. It
+follows the ``clk_dsp`` domain within 5 cycles (section 8).
+
+5.4 SEGMENT_COUNT (0x0008)
+--------------------------
+
+SEGMENT_COUNT holds the number of segments S of the next run in bits 24:0,
+with legal values 1 to 2^24, and resets to 1. It can be written at any time.
+A run uses the value held at its start write. A write during a run reads back
+at once and is used by the next start.
+
+5.5 SEGMENTS_DONE (0x000C)
+--------------------------
+
+SEGMENTS_DONE gives in bits 24:0 the number of segments of the current or last
+run whose sums are all written, and resets to 0. It reads 0 from a start write
+until that start has been acknowledged by the ``clk_dsp`` domain and the
+acknowledge has returned low. It then follows the count, at most 5
+``clk_fabric`` cycles behind it. The count crosses in Gray code, so a read
+returns a value that the count actually held, never a mix of two. At the end
+of a run it reads S. A write gets ERROR.
+
+5.6 WINDOW (0x0800 to 0x0FFF)
+-----------------------------
+
+WINDOW holds the 512 window entries, entry j at 0x0800 + 4 j (``haddr[10:2]``).
+An entry is an unsigned 16-bit fraction (Q0.16), so 0xFFFF stands for
+65,535/65,536. A write stores bits 15:0 and ignores bits 31:16. A read
+returns the entry in bits 15:0 and zeros above. Entry j multiplies sample j of
+every segment. The contents are undefined after power-up and after a reset of
+the ``clk_dsp`` domain, and are not changed by a run or by a fabric reset.
+
+5.7 RESULT (0x4000 to 0x5FFF)
+-----------------------------
+
+RESULT holds eight words for each bin k = 0 to 255, at 0x4000 + 32 k + 4 w
+(``haddr[12:5]`` = k, ``haddr[4:2]`` = w).
+
+===  ==============  =============================
+w    Sum             Bits
+===  ==============  =============================
+0    Sxx             31:0
+1    Sxx             63:32
+2    Syy             31:0
+3    Syy             63:32
+4    Re Sxy          31:0
+5    Re Sxy          63:32
+6    Im Sxy          31:0
+7    Im Sxy          63:32
+===  ==============  =============================
+
+The contents are undefined after power-up and after a reset of the
+``clk_dsp`` domain, and are not changed by a fabric reset.
+
+
+6. Results
+==========
+
+The sums of a run cover its S segments. The first segment of a run writes
+the sums without reading them, so no clearing is needed between runs. For each
+segment and bin, X is the spectrum of channel 0 and Y that of channel 1, each
+component a signed 20-bit integer. The sums are formed as below, modulo 2^64.
+
+===========  ===================================  ========  =================
+Sum          Added per segment                    Format    Bound per segment
+===========  ===================================  ========  =================
+Sxx          Xr Xr + Xi Xi                        unsigned  2^39
+Syy          Yr Yr + Yi Yi                        unsigned  2^39
+Re Sxy       Xr Yr + Xi Yi                        signed    2^38 in magnitude
+Im Sxy       Xi Yr - Xr Yi                        signed    2^38 in magnitude
+===========  ===================================  ========  =================
+
+The signed sums are two's complement. With at most 2^24 segments, the
+unsigned sums stay at or below 2^63 and the signed sums within plus or minus
+2^62, so no sum wraps. Bins are in natural order. Bin k is at frequency k/512 of
+the sample rate, from 0 (DC) to 255. The Nyquist bin is not kept. The
+reference model in ``model/`` gives the exact values for any input.
+
+
+7. Interrupt
+============
+
+``irq`` is driven from a register and equals done AND interrupt enable,
+following a change of either within one ``clk_fabric`` cycle. It is a level
+and stays high until done is cleared (write 1 to STATUS bit 1, or a start
+write), interrupt enable is cleared, or a fabric reset asserts.
+
+
+8. Resets
+=========
+
+8.1 Applying a reset
+--------------------
+
+Each reset port is asserted and released asynchronously by the environment.
+It reaches its domain through a two-flop reset synchronizer, so the domain's
+internal reset asserts on the second rising edge of its clock after the port
+falls and ends on the second rising edge after the port rises (the third,
+when the port changes within the setup or hold window of an edge). Every
+output therefore changes only on a clock edge. In ``test_mode`` the
+synchronizer is bypassed and the port drives the domain directly.
+
+Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
+clocks running. This covers the two-flop synchronizers of both domains and
+the return to zero of every handshake between them. After power-up both
+resets must be applied, in any order or overlap. The fabric domain has one
+more condition at power-up. The AHB data-phase flag has no reset and powers
+up undefined, so the first fabric reset must include at least one rising edge
+of ``clk_fabric`` at which ``ahb_hready`` is high. The flag then holds a
+defined value (section 8.3).
+
+No port accepts a transfer while the logic behind it is in reset.
+``iq_ready`` is low while the ``clk_dsp`` domain is in reset,
+``ahb_hreadyout`` is low while the fabric domain is in reset, and WINDOW and
+RESULT accesses get ERROR while STATUS shows the ``clk_dsp`` domain in reset.
+
+8.2 Reset of the clk_dsp domain alone
+-------------------------------------
+
+A reset of the ``clk_dsp`` domain alone has the effects below.
+
+* A run in progress is aborted. The phase pipelines and the overlap buffer
+  are emptied and ``iq_ready`` is low from the internal reset's assertion
+  until the next start. Samples accepted in the run are discarded.
+* The WINDOW and RESULT contents become undefined. The host must reload the
+  window before the next run.
+* STATUS dsp-in-reset reads 1 within 6 ``clk_fabric`` cycles after
+  ``rst_dsp_n`` falls, and 0 again within 6 cycles after it rises.
+* While dsp-in-reset reads 1, WINDOW and RESULT accesses get ERROR, start
+  writes are ignored, a start request not yet acknowledged is withdrawn, and
+  a memory access whose answer has not returned gets ERROR and is withdrawn.
+  A write that gets ERROR this way may or may not have reached the memory,
+  whose contents are undefined anyway.
+* Busy reads 0 within 8 cycles after dsp-in-reset reads 1.
+* Done, ``irq`` and SEGMENTS_DONE do not change while dsp-in-reset reads 1.
+  An aborted run does not set done. After the reset ends, SEGMENTS_DONE
+  follows the ``clk_dsp`` count, which the reset has cleared, so it reads 0.
+* The registers CONTROL and SEGMENT_COUNT keep their values.
+
+A request that is still high when the ``clk_dsp`` reset ends is not served,
+because the ``clk_dsp`` side takes every request as already seen when it
+leaves reset.
+
+8.3 Reset of the clk_fabric domain alone
+----------------------------------------
+
+A reset of the fabric domain alone has the effects below.
+
+* CONTROL, STATUS done, SEGMENT_COUNT and SEGMENTS_DONE return to their
+  reset values, and ``irq`` falls.
+* ``ahb_hreadyout`` is low from the internal reset's assertion until it ends.
+* A run in progress continues. Because hold returns to 0, sample acceptance
+  resumes if hold was set.
+* A transfer whose address phase was taken on the edge at which the internal
+  reset asserted, or later while the reset lasted, or whose data phase that
+  edge cut, gets ERROR when the reset ends.
+* A transfer that completed on that edge keeps its response, but a register
+  write then has no lasting effect because the reset follows it.
+* A WINDOW write cut by the reset may or may not take effect. The entry then
+  holds either its old or its new value, never another value.
+* A start write that completed on that edge, or that the reset cut, may or
+  may not start a run. STATUS busy shows which, once the synchronizers have
+  refilled.
+* A run completion that done has not recorded when the reset asserts may be
+  recorded after the reset ends or lost. Busy and SEGMENTS_DONE show the
+  completion in either case.
+
+The fabric side of the crossings restarts from the reset state, so STATUS
+reads busy 0, dsp in reset 1 and SEGMENTS_DONE reads 0 right after the reset
+ends. They show the ``clk_dsp`` domain's state within 5 ``clk_fabric``
+cycles. In that interval busy can read 0 for a cycle or two while a run
+continues. A start write that reaches the ``clk_dsp`` domain during a run is
+acknowledged and has no effect on the run, its count or SEGMENTS_DONE, and a
+WINDOW or RESULT access that reaches it during a run gets ERROR. The host
+should wait 5 cycles after a fabric reset before it relies on STATUS.
+
+8.4 First access after a reset
+------------------------------
+
+The first address phase after a fabric reset ends is served normally, with
+the register state just described. A register access there completes with
+OKAY and no wait state, a STATUS read returns dsp in reset = 1, and a WINDOW
+or RESULT access gets ERROR because dsp in reset reads 1.
+
+An access in the first ``clk_fabric`` cycle after ``rst_dsp_n`` rises sees
+dsp in reset = 1, since the release takes at least two ``clk_fabric`` edges
+to cross. A WINDOW or RESULT access there gets ERROR and a start write is
+ignored. From the cycle in which dsp in reset reads 0, accesses are served.
+
+8.5 Both resets together
+------------------------
+
+When both domains are reset, every register returns to its reset value, no
+run is in progress, and the WINDOW and RESULT contents are undefined. Once
+both resets have ended, STATUS reads 0 within 6 ``clk_fabric`` cycles.
+
+
+9. Requests that Meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+=================================================  ================================================
+Case                                               Outcome
+=================================================  ================================================
+WINDOW or RESULT access after a start write        ERROR, since busy reads 1 from the start write
+WINDOW or RESULT access during a run               ERROR, memory unchanged
+RESULT read after done, before busy reads 0        ERROR, repeat once busy reads 0
+start write while busy reads 1                     ignored, done unchanged
+start write while dsp in reset reads 1             ignored, done unchanged
+start write and hold in one CONTROL write          run starts with ``iq_ready`` low
+hold set during a run                              acceptance stops, transform continues
+SEGMENT_COUNT write during a run                   reads back at once, used at the next start
+SEGMENT_COUNT write, then start write              the run uses the new value
+WINDOW write, then start write                     the run uses the new entry
+back-to-back WINDOW or RESULT accesses             served in order, bound of section 4.2
+hold cleared by a fabric reset during a run        acceptance resumes, run continues
+done set and cleared in the same cycle             done stays set
+STATUS read directly after a start write           busy 1, done 0, SEGMENTS_DONE 0
+reads during a start handshake                     busy 1, SEGMENTS_DONE 0 until acknowledged
+transfer cut by a fabric reset                     ERROR when the reset ends (section 8.3)
+memory access cut by a ``clk_dsp`` reset           ERROR, or OKAY if answered first (section 8.2)
+start write cut by either reset                    run started or not, busy shows which
+access in the first cycle after either reset       section 8.4
+=================================================  ================================================
+
+The order of the following is free, and the host must not rely on it:
+
+* done and ``irq`` becoming 1 against busy becoming 0 at the end of a run
+  (done normally comes first),
+* a change of hold against a sample offered within 4 ``clk_dsp`` cycles of
+  the change,
+* the order in which busy, dsp in reset and SEGMENTS_DONE settle after a
+  fabric reset.
+
+
+10. Host Sequence
+=================
+
+A run is normally driven in the steps below.
+
+1. After power-up, apply both resets (section 8.1).
+2. Write the 512 WINDOW entries. The window is kept from run to run, except
+   after a ``clk_dsp`` reset.
+3. Write SEGMENT_COUNT with S.
+4. Optionally write CONTROL bit 2 to enable the interrupt.
+5. Write CONTROL bit 0 (with bit 2 as wanted). Busy reads 1 from here on.
+6. Offer ``256 (S + 1) + CORDIC_ITERATIONS + 4`` samples on the stream.
+7. Wait for ``irq``, or poll STATUS until done reads 1, and then poll STATUS
+   until busy reads 0.
+8. Read the RESULT words, 2,048 words for all 256 bins.
+9. Clear done by writing 1 to STATUS bit 1, or by the next start write.
+
+
+11. Test Ports
+==============
+
+In operation ``scan_en`` and ``test_mode`` must be 0 and ``scan_in`` is
+ignored. ``scan_out`` is low in the RTL and carries the scan chains in the
+layout. There are eight chains. Chains 0 to 6 are clocked by ``clk_dsp`` and
+chain 7 by ``clk_fabric``, and no chain crosses between the clocks. In scan
+shift (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns, every
+clock gate is enabled and both reset synchronizers are bypassed.

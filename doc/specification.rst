@@ -1,0 +1,644 @@
+==============================
+Spectrum Engine Specification
+==============================
+
+The spectrum engine (``spectrum_engine``) measures the frequency noise of two
+delayed self-heterodyne laser channels. It takes both channels as complex
+baseband on a 64-bit valid/ready stream, turns each sample into an
+instantaneous frequency, and accumulates the two auto-spectra and the complex
+cross-spectrum of 512-point segments taken at a 256-sample hop. The sums are
+64 bits wide, enough for 2^24 segments in one run.
+
+The block is one flat IHP SG13G2 design of about 32,000 standard cells and
+eight SRAM macros. The data path runs on ``clk_dsp`` at 117.5 MHz (8.51 ns)
+and sustains one segment per 3,400 cycles, which is 8.8 MS/s per channel. The
+host interface runs on ``clk_fabric`` at 50 MHz, asynchronous to ``clk_dsp``.
+The ports, registers and all behaviour seen at them are specified in the
+Spectrum Engine Interface. The reference model in ``model/`` defines the
+arithmetic of section 3 bit for bit, and the RTL matches it.
+
+
+1. Design
+=========
+
+The units below are listed in data-flow order, followed by the control and
+host units. Every unit is one module of the same name, and every SRAM, clock gate and synchronizer sits
+behind a wrapper module.
+
+=========================  ====================================================
+Unit                       Function
+=========================  ====================================================
+``sample_input``           stream handshake, ``advance`` enable, run length
+``cordic_vector`` (2)      I/Q to 16-bit phase, one iteration a stage
+``phase_difference`` (2)   first difference of the phase, 16-bit frequency
+``overlap_buffer``         512 x 32 two-port buffer of frequency pairs
+``window_unit``            reads a segment, multiplies by the window, rounds
+``fft_engine``             512-point complex radix-2 DIF, with twiddle table
+``separation_unit``        X and Y spectra from bins k and 512 - k
+``spectrum_accumulator``   64-bit read-modify-write of four sums a bin
+``sequencer``              segment phases, segment count, run completion
+``host_memory_port``       host accesses to window and result memories
+``host_interface``         AHB-Lite slave and registers on ``clk_fabric``
+``dsp_crossing``           ``clk_dsp`` side of the crossings
+=========================  ====================================================
+
+Every multiplier has registered inputs and outputs. Every SRAM output goes
+straight into a register beside the macro, with no logic between, because the
+access time at the slow corner leaves no room for it (section 10).
+
+
+2. Interfaces
+=============
+
+The block has a sample stream against the acquisition front end, an AHB-Lite
+slave port and an interrupt toward the system bus, and scan ports. Their
+signals, timing and behaviour are given in the Spectrum Engine Interface. The
+stream pins sit on the two inner edges of the floorplan's notch and the host
+pins on the west edge (section 9.4).
+
+
+3. Data Path
+============
+
+3.1 Sample input and the stall path
+-----------------------------------
+
+The stall path is the one path that must act within a single cycle. The
+ready output and the advance enable are formed as
+
+::
+
+   iq_ready = run_q & ~full_q & ~hold_q
+   advance  = iq_valid & iq_ready
+
+from three registers and one gate placed at the notch's inner corner. Every
+register of both phase pipelines is clocked through a clock gate enabled by
+``advance``, one gate per stage and channel. A pipeline has
+``D = CORDIC_ITERATIONS + 3`` stages (input register, pre-rotation, the
+iterations and the difference register), so 34 gates share ``advance`` with
+the design value ``CORDIC_ITERATIONS`` = 14.
+
+The difference register's content is written to the overlap buffer in the
+cycle in which the pipeline advances, once it holds a valid frequency sample.
+``full_q`` and the buffer's write count take their next state from this
+cycle's ``advance`` and the load's release pulse. The buffer therefore never
+holds more than 512 unreleased samples, and no sample is overwritten before
+the load has read it. ``advance`` thus reaches the clock gates, the buffer's
+write enable, ``full_q`` and the write count in the cycle in which
+``iq_valid`` arrives.
+
+After a start the pipelines refill. Sample 0 of a run only seeds the previous
+phase. A run of S segments needs 256 (S + 1) frequency samples, and the last
+of them leaves the difference register when D further samples are accepted,
+so a run accepts exactly ``256 (S + 1) + CORDIC_ITERATIONS + 4`` samples.
+``run_q`` falls with the last of them.
+
+3.2 CORDIC vectoring
+--------------------
+
+Each channel has its own unit. Input I and Q are signed 16-bit. The internal
+x and y are signed 20-bit and hold the value times 4 (two guard bits). Angles
+are unsigned 16-bit with the full circle equal to 2^16, and angle arithmetic
+is modulo 2^16. The input is first rotated into the right half-plane as
+follows.
+
+==================  ==========  ==========  ==========
+Input               x           y           z
+==================  ==========  ==========  ==========
+I >= 0              4 I         4 Q         0x0000
+I < 0, Q >= 0       4 Q         -4 I        0x4000
+I < 0, Q < 0        -4 Q        4 I         0xC000
+==================  ==========  ==========  ==========
+
+Iteration i = 0 to ``CORDIC_ITERATIONS`` - 1 is one pipeline stage::
+
+   if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + ATAN[i]
+   else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - ATAN[i]
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity. x
+stays below 2^19 = 524,288 in magnitude, because 4 x 32,768 x sqrt(2) times
+the CORDIC gain of 1.647 is about 305,000. The phase is the final z. The
+magnitude x is not used.
+
+The angle table holds ``ATAN[i] = atan(2^-i) x 2^16 / (2 pi)`` rounded half
+up. The first entries are 8192, 4836, 2555, 1297, 651, 326, 163 and 81. The
+reference model computes the rest for any ``CORDIC_ITERATIONS`` from 12 to 16.
+The iteration count sets the phase resolution and the pipeline latency, and
+moves the cell count more than any other choice, but does not change the
+throughput.
+
+3.3 Phase difference
+--------------------
+
+The frequency sample is the modular first difference of the phase, taken as
+signed 16-bit::
+
+   freq[m] = (phase[m + 1] - phase[m]) mod 2^16
+
+phase[0] belongs to the first sample accepted in a run. Its own difference is
+discarded and it serves only as the previous phase, so freq[0] comes from the
+first two accepted samples. The buffer word is ``{freq1, freq0}``, channel 1
+in bits 31:16.
+
+3.4 Overlap buffer and load
+---------------------------
+
+Frequency pair m is written at buffer address m mod 512 through port B.
+Segment n (n = 0 to S - 1) is freq[256 n] to freq[256 n + 511], and the load
+reads its sample j at address (256 n + j) mod 512 through port A. Addresses
+restart at 0 with every run. Each of a segment's first 256 samples is
+released once the load has read it, because the next segment does not use
+it. The writes therefore continue during a load.
+
+3.5 Window
+----------
+
+Window entry w[j] is unsigned 16-bit (Q0.16) and multiplies sample j of every
+segment. For each channel::
+
+   p = f x w                   signed 32-bit
+   v = (p + 2^7) >>> 8         signed 24-bit
+
+The rounding is half up, and v cannot overflow 24 bits, since the product
+lies between -32,768 x 65,535 and 32,767 x 65,535. The two channels form one
+complex input ``z[j] = x[j] + j y[j]``, with x from channel 0 and y from
+channel 1. The load reads one sample and one window entry a cycle, alternating
+between j and j + 256, and feeds one stage-1 butterfly every two cycles.
+
+3.6 FFT
+-------
+
+The FFT is a 512-point complex radix-2 decimation in frequency, natural order
+in and bit-reversed order out, with one butterfly a cycle. Values are signed
+24-bit per component, and a bank word is ``{imag[23:0], real[23:0]}``.
+
+The twiddles come from a quarter-wave table of 129 entries::
+
+   C[k] = round(32767 cos(2 pi k / 512)),  k = 0 .. 128
+
+which begins 32767, 32765, 32757 and has C[64] = 23170 and C[128] = 0. No entry
+lies at a rounding tie. The twiddle of exponent e (0 to 255) is
+``W = (wr, wi) = (cos, -sin)`` of 2 pi e / 512, taken from the table as below.
+
+==========  ===============  ===============
+Exponent    wr               wi
+==========  ===============  ===============
+e <= 128    C[e]             -C[128 - e]
+e > 128     -C[256 - e]      -C[e - 128]
+==========  ===============  ===============
+
+Stage s = 1 to 9 has ``span = 256 >> (s - 1)``. For every group base g (a
+multiple of 2 span) and j = 0 to span - 1, the butterfly takes
+``a = Z[g + j]``, ``b = Z[g + j + span]`` and ``e = j << (s - 1)``, and computes
+per component::
+
+   a' = (a + b + 1) >>> 1                         25-bit sum, fits 24 bits
+   d  = a - b                                     signed 25-bit
+   e == 0:  b' = sat24((d + 1) >>> 1)             exact unity
+   e != 0:  br = (dr wr - di wi + 2^15) >>> 16
+            bi = (dr wi + di wr + 2^15) >>> 16
+            b' = sat24 of each
+
+where sat24 clamps to -2^23 .. 2^23 - 1. The results are written back as
+``Z[g + j] = a'`` and ``Z[g + j + span] = b'``. Each stage scales by one half
+with round-half-up. The difference is kept at 25 bits, so the four butterfly
+multipliers are 25 x 16. b' saturates because a full-scale difference rotated
+by 45 degrees exceeds the 24-bit range by a factor of 1.41. The exponent-0
+twiddle bypasses the multipliers as exact unity, in the model and in the RTL
+alike, and saturates too, since a difference of 2^24 - 1 rounds to 2^23.
+After stage 9, bin k lies at address bitrev9(k).
+
+The twiddle is broadcast every cycle to all four butterfly multipliers, and
+the window entry to both window multipliers. Each is registered once beside
+its multipliers.
+
+3.7 Separation
+--------------
+
+For k = 0 to 255, the separation unit reads ``Z = Z[k] = (zr, zi)`` and
+``M = Z[(512 - k) mod 512] = (mr, mi)`` and forms, with 25-bit sums::
+
+   Xr = R(zr + mr)    Xi = R(zi - mi)
+   Yr = R(zi + mi)    Yi = R(mr - zr)
+   R(s) = sat20((s + 16) >>> 5)
+
+where sat20 clamps to -2^19 .. 2^19 - 1. X is the spectrum of channel 0 and Y
+that of channel 1, each with signed 20-bit components. The Nyquist bin is
+dropped.
+
+3.8 Accumulation
+----------------
+
+The accumulator uses two 20 x 20 multipliers and spends 4 cycles a bin. It
+adds, modulo 2^64, per bin k:
+
+========  ============================  ========
+Sum       Added                         Format
+========  ============================  ========
+Sxx       Xr Xr + Xi Xi                 unsigned
+Syy       Yr Yr + Yi Yi                 unsigned
+Re Sxy    Xr Yr + Xi Yi                 signed
+Im Sxy    Xi Yr - Xr Yi                 signed
+========  ============================  ========
+
+The first segment of a run writes the sums without reading them, so no clear
+pass is needed. The multiplier products take two pipeline stages, and the
+64-bit add has a cycle of its own.
+
+The sums never wrap within a legal run. One segment adds at most
+2 x (2^19)^2 = 2^39 to an auto sum. It adds at most 2^38 in magnitude to a
+cross sum, because X and Y come from the same two bins, so that
+``Xr Yr + Xi Yi`` is close to ``(zr mi + mr zi) / 2^9`` and ``Xi Yr - Xr Yi``
+to ``(zr^2 + zi^2 - mr^2 - mi^2) / 2^10``. Over 2^24 segments the auto sums
+stay at or below 2^63, within the unsigned 64-bit range, and the cross sums
+within plus or minus 2^62, within the signed range. The model test of the
+extreme-input bounds checks both per-segment bounds.
+
+
+4. Memories
+===========
+
+The eight SRAM macros are listed below. Every wrapper ties ``A_DLY`` and
+``B_DLY`` to 1, the BIST inputs to 0 and the bit masks to all ones. Read data
+is valid in the cycle after the access edge and is registered at once by the
+unit that uses it.
+
+=================  =================================  ================  =====================
+Instance           Macro                              Wrapper           Use
+=================  =================================  ================  =====================
+``u_overlap``      RM_IHPSG13_2P_512x32_c2_bm_bist    sram_2p_512x32    overlap buffer
+``u_window``       RM_IHPSG13_1P_512x16_c2_bm_bist    sram_1p_512x16    window table
+``u_bank_a0``      RM_IHPSG13_1P_256x48_c2_bm_bist    sram_1p_256x48    FFT pair A, bank 0
+``u_bank_a1``      RM_IHPSG13_1P_256x48_c2_bm_bist    sram_1p_256x48    FFT pair A, bank 1
+``u_bank_b0``      RM_IHPSG13_1P_256x48_c2_bm_bist    sram_1p_256x48    FFT pair B, bank 0
+``u_bank_b1``      RM_IHPSG13_1P_256x48_c2_bm_bist    sram_1p_256x48    FFT pair B, bank 1
+``u_acc_auto``     RM_IHPSG13_1P_512x64_c2_bm_bist    sram_1p_512x64    Sxx, Syy
+``u_acc_cross``    RM_IHPSG13_1P_512x64_c2_bm_bist    sram_1p_512x64    Re Sxy, Im Sxy
+=================  =================================  ================  =====================
+
+The macro inside each wrapper is named ``u_macro``. An FFT word at address a
+(9 bits) lies in bank parity(a), the XOR of the nine bits, of its pair, at row
+a[8:1]. The two operands of a butterfly differ in exactly one address bit, so
+they lie in different banks, and each stage reads one pair and writes the
+other at two words a cycle. ``u_acc_auto`` holds Sxx in rows 0 to 255 and Syy
+in rows 256 to 511, and ``u_acc_cross`` holds Re Sxy and Im Sxy the same way,
+row k or 256 + k for bin k.
+
+The host reaches ``u_window``, ``u_acc_auto`` and ``u_acc_cross`` through
+``host_memory_port`` only while no run is in progress. A host request carries
+a 12-bit word address. Bit 11 selects RESULT, with the bin k in bits 10:3 and
+the word of the Spectrum Engine Interface, section 5.7, in bits 2:0. With bit
+11 clear, bits 8:0 give the WINDOW entry. A RESULT word selects the low or
+high half of row k or 256 + k of the accumulator that holds its sum.
+
+
+5. Segment Schedule and Throughput
+==================================
+
+A segment passes through the phases below. L is the butterfly latency from
+read to write, about 6 cycles, and L_acc the accumulator latency, about 8.
+
+=====================  =================  ==============================================
+Phase                  Cycles             Memories
+=====================  =================  ==============================================
+load and stage 1       512 + L            overlap port A, window, one FFT pair (write)
+stages 2 to 9          8 (256 + L)        both FFT pairs
+accumulate             1,024 + L_acc      result pair (read), both accumulators
+=====================  =================  ==============================================
+
+The eight stages after the load leave the result in the pair that the load
+wrote. The accumulation of segment n reads that pair while the load of
+segment n + 1 writes the other, so the pair that a load writes alternates from
+segment to segment. A load starts when its 512 samples are in the buffer and
+the previous segment's stage 9 is done. Stage 2 must wait for the previous
+accumulation, which reads the pair that stage 2 writes. The steady-state
+period is therefore
+
+::
+
+   max(1,024 + L_acc, 512 + L) + 8 (256 + L) = 1,032 + 2,096 = 3,128 cycles
+
+about 3,130 cycles against the 3,400 required, a margin of 8%. At 3,400
+cycles a segment the block accepts 256 samples per 28.9 us, which is 8.8 MS/s
+per channel. The stream can deliver a sample each cycle, so with a steady
+source the input is never the limit. The workload run of the testbench
+measures the period as the mean time between segment completions after the
+second segment.
+
+
+6. Clocks
+=========
+
+The two clocks are listed below. They have no phase relation.
+
+==============  =========  ===========  ==================================
+Clock           Function   Period       Scan shift
+==============  =========  ===========  ==================================
+``clk_dsp``     data path  8.51 ns      40 ns
+``clk_fabric``  host       20 ns        40 ns
+==============  =========  ===========  ==================================
+
+Every register group with an enable is clocked through a clock gate
+(``clock_gate``, wrapping sg13g2_slgcp_1 with its test enable on
+``scan_en``), so the gates are transparent in scan shift. The largest group
+of gates is the 34 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
+at the notch, near the inner corner, and ``clk_fabric`` on the west edge.
+
+
+7. Resets
+=========
+
+Each domain has its own active-low reset port, asserted asynchronously by the
+environment. The port reaches its domain only through a two-flop reset
+synchronizer (``reset_sync``) that samples it as data, so the internal reset
+both asserts and ends on clock edges and every output changes only on a clock
+edge. In ``test_mode`` the synchronizer is bypassed and the port drives the
+domain directly. Both clocks must run during either reset.
+
+Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
+clocks running. The length covers the slower of the two synchronizer chains
+and every handshake that a reset must clear. A ``clk_dsp`` reset of 80 ns
+keeps the dsp-alive flag low for more than 70 ns, so the three fabric edges
+that its synchronizer needs see it. A fabric reset of 80 ns holds the fabric
+requests low long enough for the ``clk_dsp`` side, which needs at most four
+of its cycles (34 ns), to see them fall and drop its acknowledges. Registers
+that hold control state have a reset, and data registers are qualified by
+them, so one edge of the internal reset empties every pipeline.
+
+A reset of the ``clk_dsp`` domain alone aborts a run, empties the pipelines
+and the buffer, holds ``iq_ready`` low and leaves the SRAM contents
+undefined. The fabric side sees the domain in reset through the dsp-alive
+flag, refuses memory accesses and start writes, and withdraws any request
+that is still open. Done, ``irq`` and SEGMENTS_DONE do not change while the
+flag is low. The ``clk_dsp`` request edge detectors leave reset in the state
+"request seen", so a request still high when the reset ends is not served.
+
+A reset of the ``clk_fabric`` domain alone returns the registers to their
+reset values and holds ``ahb_hreadyout`` low. A run in progress continues. A
+data-phase flag without reset loads ``ahb_hsel & ahb_htrans[1]`` only in
+cycles with ``ahb_hready`` high and holds otherwise, so a transfer that the
+reset caught is still known when the reset ends and gets ERROR. The flag's
+power-up value is undefined, so the first reset after power-up must contain
+a cycle with ``ahb_hready`` high.
+
+No port accepts a transfer while the logic behind it is in reset. The exact
+port behaviour, with its bounds in cycles, is given in the Spectrum Engine
+Interface, section 8.
+
+
+8. Clock Domain Crossings
+=========================
+
+The signals below cross between the clocks. Every other signal stays in one
+domain.
+
+========================  ==============  ==================================================
+Signal                    Direction       Scheme
+========================  ==============  ==================================================
+hold                      fabric to dsp   two-flop synchronizer
+start, segment count      fabric to dsp   four-phase request and acknowledge, count held
+memory request            fabric to dsp   four-phase, address, write data and write held
+read data, error flag     dsp to fabric   held while acknowledged
+dsp alive                 dsp to fabric   two-flop synchronizer
+busy                      dsp to fabric   three-flop synchronizer, fall delayed two cycles
+run done                  dsp to fabric   four-phase event, two flops each way
+segments done             dsp to fabric   25-bit Gray count, three-flop synchronizers
+resets                    port to domain  reset synchronizer
+========================  ==============  ==================================================
+
+Each synchronizer is an instance of ``sync_cell``. The fields that a
+handshake holds (address, write data, write flag, the copy of the segment
+count, read data, error flag) have no reset and load only when their request
+or acknowledge rises. Only the requests, acknowledges and synchronizers are
+reset, so a reset on one side never changes a field while the other side
+samples it.
+
+On the fabric side, busy reads 1 from the start write until the start
+handshake is complete (acknowledge seen high and then low again) and the
+delayed synchronized busy is low. The busy and count synchronizers are one
+stage longer than the dsp-alive flag, and the fall of busy is delayed two more
+cycles, so a ``clk_dsp`` reset shows as "dsp in reset" before busy falls and
+never looks like a finished run. Done, ``irq`` and SEGMENTS_DONE change only
+while the synchronized dsp-alive flag is high. The ``clk_dsp`` side clears its
+Gray count before it raises the start acknowledge, and SEGMENTS_DONE reads 0
+from a start write until that acknowledge has returned low, so a read never
+shows the previous run's count. The ``clk_dsp`` side serves a memory request
+only while no run is in progress and answers it with the error flag otherwise.
+A start request that arrives during a run is acknowledged without effect.
+
+
+9. Floorplan
+============
+
+9.1 Outline and area
+--------------------
+
+The front end sits by the ADC pads in the northeast corner, so the outline is
+an L. Its bounding box has an aspect ratio of 1.4:1, and a notch of 40% of
+the width by 45% of the height is cut from the northeast corner. The L covers
+1 - 0.40 x 0.45 = 82% of the box.
+
+The area is set by 54% utilization of cells and macros over the L-shaped
+core. The estimate below gives the size. The macro areas come from the
+macros' LEF.
+
+===========================================  ===============
+Item                                         Area
+===========================================  ===============
+standard cells, about 5,000 scan flip-flops  0.58 to 0.64 mm2
+u_overlap, 685.5 x 219.8 um                  0.151 mm2
+u_window, 236.8 x 191.3 um                   0.045 mm2
+four FFT banks, 596.5 x 118.8 um each        0.283 mm2
+two accumulators, 784.5 x 191.3 um each      0.300 mm2
+total                                        1.36 to 1.42 mm2
+L-shaped core at 54%                         2.52 to 2.63 mm2
+===========================================  ===============
+
+With ``0.82 x 1.4 H^2`` equal to the core area, H is 1,480 to 1,515 um and W
+is 2,075 to 2,120 um. The box is therefore about 2,100 x 1,500 um, the notch
+840 x 675 um, and the inner corner lies at (1,260, 825) from the southwest
+corner of the die. The notch has no rows, and a placement and routing
+blockage covers it on every layer.
+
+The outline is fixed at RTL freeze from 54% utilization measured on the
+synthesized design. The figures in this section are the estimate made before
+the freeze.
+
+9.2 Macro placement
+-------------------
+
+The macros stand along the outer edges with their pin edge toward the logic.
+The coordinates below are the lower-left corners of the estimate. MX faces
+the pins north and R0 faces them south.
+
+=================  ==============  ============  ==================
+Instance           Place (um)      Orientation   Faces
+=================  ==============  ============  ==================
+``u_bank_a0``      (30, 30)        MX            butterfly channel
+``u_bank_a1``      (667, 30)       MX            butterfly channel
+``u_overlap``      (1,355, 30)     MX            window channel
+``u_bank_b0``      (30, 430)       R0            butterfly channel
+``u_bank_b1``      (667, 430)      R0            butterfly channel
+``u_window``       (1,300, 430)    R0            window channel
+``u_acc_cross``    (30, 900)       MX            spectrum channel
+``u_acc_auto``     (30, 1,259)     R0            spectrum channel
+=================  ==============  ============  ==================
+
+All macros lie inside the L. The highest, ``u_acc_auto``, ends at y = 1,450,
+and ``u_overlap`` ends at x = 2,041. ``u_window`` ends at y = 621, below the
+notch.
+
+9.3 Channels and logic placement
+--------------------------------
+
+The logic fills the channels between the macros in data-flow order. The
+channel widths follow from the macro heights.
+
+==================  ========================================  =======
+Channel             Between                                   Width
+==================  ========================================  =======
+butterfly           bank rows A (top 149) and B (430)         281 um
+window              ``u_overlap`` (top 250) and ``u_window``  180 um
+spectrum            ``u_acc_cross`` (top 1,091) and           168 um
+                    ``u_acc_auto`` (1,259)
+==================  ========================================  =======
+
+The phase pipelines lie within 500 um of the inner corner, channel 0 south
+of the notch and channel 1 west of it, with no SRAM between them and their
+pins. The window unit lies in the window channel between ``u_overlap`` and
+``u_window``, which opens west into the butterfly channel. The twiddle table
+and the four butterfly multipliers sit together in the middle of the
+butterfly channel, and the two window multipliers beside the window table's
+output register. The separation unit and the sequencer occupy the band
+between bank row B and ``u_acc_cross``. The spectrum accumulator lies in the
+spectrum channel. The host interface lies at the west edge between y = 560
+and 890 um.
+
+``advance`` runs from the inner corner to the gates of both pipelines and to
+the write enable of ``u_overlap`` at about (1,680, 250), which is
+420 + 575 = 995 um, about 1,000 um of buffered route.
+
+9.4 Pins
+--------
+
+The pins are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Pins
+     - Edge
+     - Count
+   * - ``clk_dsp``, ``rst_dsp_n``, ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``
+     - notch, horizontal, from the inner corner
+     - 36
+   * - ``iq_data[63:32]``
+     - notch, vertical, from the inner corner
+     - 32
+   * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``, scan and test
+     - west, y = 560 to 890 um
+     - 111
+
+The 111 west pins over 330 um give a pitch of about 3 um. The stream pins at
+a pitch of 10 um take 360 um of the horizontal notch edge and 320 um of the
+vertical one, which keeps every pin within 500 um of the inner corner.
+
+9.5 Routing and power
+---------------------
+
+Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only
+Metal5 crosses them. The power grid uses Metal1 rails along the rows,
+TopMetal1 straps as the block's supply pins, and Metal5 straps over each
+macro that join its Metal4 supply pins. TopMetal2 belongs to the chip and
+holds nothing of the block. Static IR drop stays within 2% on each rail
+(21.6 mV at 1.08 V). The chip feeds the block where its TopMetal2 grid
+crosses the block's TopMetal1 straps.
+
+
+10. Timing Budgets
+==================
+
+The slow corner is 1.08 V and 125 C, with 5% OCV, 250 ps setup uncertainty on
+``clk_dsp`` and 600 ps on ``clk_fabric``, and 50 ps hold uncertainty on both.
+A ``clk_dsp`` register-to-register path therefore has
+(8.51 - 0.25) / 1.05 = 7.87 ns, about 7.8 ns, for clock-to-output, logic,
+wire and setup. The port and crossing budgets below bind the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Path
+     - Budget
+   * - ``iq_valid`` to clock gates, ``u_overlap`` write enable, ``full_q``
+       and write count
+     - 8.51 - 3.4 - 0.25 = 4.86 ns, less derate, the gate's setup at its own
+       clock pin and the macro's setup
+   * - ``iq_data`` to input registers
+     - 4.86 ns, registers beside the pins
+   * - ``iq_ready``
+     - 4.86 ns to the pin, three registers and one gate
+   * - SRAM output to register
+     - 0.9 to 2.7 ns after access time, derate and setup, nothing between
+   * - AHB inputs and outputs
+     - 10 ns of 20 ns, outputs from registers
+   * - ``irq``
+     - 9 ns of 20 ns, from a register
+   * - crossings
+     - one ``clk_dsp`` period (8.51 ns), hold check removed
+
+The 4.86 ns follow from the 3.4 ns that the front end takes of the 8.51 ns
+cycle and the setup uncertainty. The ``advance`` route of about 1,000 um is
+estimated at 1.2 ns, well inside this budget. The SRAM margin rests on the
+slow-corner access times of the macros' Liberty, 5.1 to 6.9 ns, so it is an
+estimate: 8.26 ns less 1.05 times the access time and a register's setup.
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+one ``clk_dsp`` period in each direction, and its hold check is removed with
+``set_false_path -hold``. The bound keeps the skew between the bits of a held
+field or of the Gray count, and between a field and its request, below the
+two destination cycles that pass before the synchronized request samples the
+field. The hold check does not apply because each destination samples the
+path only through a synchronizer or after one. The reset ports are bounded in
+the same way by one period of their own clock.
+
+
+11. Test and Sign-off
+=====================
+
+The sign-off level is ``spectrum_engine``, with the clocks named ``clk_dsp``
+and ``clk_fabric`` in the SDC. The two modes are listed below.
+
+=========  ===========  =============  ====================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ====================================
+func       0            0              8.51 ns and 20 ns
+shift      1            1              both 40 ns
+=========  ===========  =============  ====================================
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6 are
+clocked by ``clk_dsp`` and chain 7 by ``clk_fabric``, so no chain crosses
+between the clocks. The chains are stitched by location after the first
+global placement, and ``scan_out`` is tied low in the RTL until then.
+
+The self-checking testbench is written from this specification and the
+Spectrum Engine Interface, and compares the sums bit for bit with the
+reference model. Its runs are listed below.
+
+=============  ================================================================
+Run            Content
+=============  ================================================================
+workload       six segments, tones and noise, realistic window, ``iq_valid``
+               always high, prints ``FIGURE segment_cycles N``
+stalls         twelve segments with random front-end stalls
+host           register access, errors, start and poll, results
+resets         each reset alone and both together, in mid-traffic, at the
+               minimum length, in each cycle of a crossing handshake
+limits         full-scale alternating input on channel 0 with a flat window
+               of 0xFFFF, driving butterfly and separation saturation
+=============  ================================================================
+
+The sign-off command turns the printed figure into ``bench_segment_cycles``,
+with a goal of at most 3,400. The test inputs and expected sums are written
+by the model into ``tests/cases/``.
