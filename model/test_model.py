@@ -1,0 +1,365 @@
+# ============================================================================
+# test_model.py : checks of the reference model
+# ============================================================================
+
+import itertools
+import math
+import random
+from collections import Counter
+from pathlib import Path
+
+import numpy
+import pytest
+
+import spectrum_model as model
+
+TURN = 65536
+MASK64 = (1 << 64) - 1
+
+
+def angle_error(phase, i, q):
+    exact = math.atan2(q, i) / (2 * math.pi) * TURN
+    return abs((phase - exact + TURN / 2) % TURN - TURN / 2)
+
+
+def natural_order(memory):
+    return numpy.array([complex(*memory[model.bit_reverse(k)])
+                        for k in range(model.POINTS)])
+
+
+def separated_pairs(pairs):
+    """Separate bin pairs (Z[k], Z[512 - k]), placing up to 255 in one memory."""
+    results = []
+    for first in range(0, len(pairs), model.BINS - 1):
+        chunk = pairs[first:first + model.BINS - 1]
+        memory = [(0, 0)] * model.POINTS
+        for k, (z, m) in enumerate(chunk, start=1):
+            memory[model.bit_reverse(k)] = z
+            memory[model.bit_reverse(model.POINTS - k)] = m
+        results += model.separate(memory)[1:len(chunk) + 1]
+    return results
+
+
+def separated_pair(z, m):
+    return separated_pairs([(z, m)])[0]
+
+
+# ----------------------------------------------------------------------------
+# CORDIC
+# ----------------------------------------------------------------------------
+def cordic_tolerance(radius, iterations=14):
+    # Angle table rounding, the angle left after the last stage, and the
+    # truncation of the shifted terms, which grows as 1/radius. The 1/radius
+    # term is 1.3 times the largest seen for 12 to 16 iterations over every
+    # point with |I|, |Q| <= 600 and six million random points.
+    exact = [math.atan(2.0 ** -i) * TURN / (2 * math.pi) for i in range(iterations)]
+    table_error = sum(abs(math.floor(angle + 0.5) - angle) for angle in exact)
+    residual = math.atan(2.0 ** -(iterations - 1)) * TURN / (2 * math.pi)
+    return table_error + residual + 16384 / radius
+
+
+def test_angle_table():
+    table = model.atan_table(14)
+    assert table[:2] == [8192, 4836]
+    assert table[-1] == 1
+    assert len(model.atan_table(16)) == 16
+
+
+@pytest.mark.parametrize("iterations", [12, 14, 16])
+def test_cordic_random_points(iterations):
+    rng = random.Random(11)
+    for _ in range(10000):
+        i = rng.randint(-32768, 32767) >> rng.randint(0, 15)
+        q = rng.randint(-32768, 32767) >> rng.randint(0, 15)
+        if i == 0 and q == 0:
+            continue
+        error = angle_error(model.cordic_phase(i, q, iterations), i, q)
+        assert error <= cordic_tolerance(math.hypot(i, q), iterations)
+
+
+def test_cordic_full_scale_within_a_few_lsb():
+    rng = random.Random(12)
+    points = [(-32768, 0), (32767, 0), (0, -32768), (0, 32767),
+              (-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767)]
+    for _ in range(2000):
+        edge = rng.randint(-32768, 32767)
+        points += [(edge, -32768), (edge, 32767), (-32768, edge), (32767, edge)]
+    for _ in range(5000):
+        angle = rng.uniform(0, 2 * math.pi)
+        points.append((round(32767 * math.cos(angle)), round(32767 * math.sin(angle))))
+    assert cordic_tolerance(32767) < 4.5
+    for i, q in points:
+        assert angle_error(model.cordic_phase(i, q), i, q) <= cordic_tolerance(math.hypot(i, q))
+
+
+def test_cordic_small_vectors_and_axes():
+    for i, q in [(1, 0), (0, 1), (-1, 0), (0, -1), (-1, -1), (1, -1),
+                 (-32768, 1), (1, -32768), (-2, 0), (0, -2)]:
+        assert angle_error(model.cordic_phase(i, q), i, q) <= cordic_tolerance(math.hypot(i, q))
+
+
+def test_cordic_phase_parity():
+    # Each stage adds or subtracts its angle, so every phase has the parity of
+    # the table sum and every frequency sample is even.
+    parity = sum(model.atan_table(14)) & 1
+    rng = random.Random(13)
+    for _ in range(2000):
+        phase = model.cordic_phase(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+        assert phase & 1 == parity
+
+
+# ----------------------------------------------------------------------------
+# Phase difference and window
+# ----------------------------------------------------------------------------
+def test_phase_difference_wraps():
+    phases = [0xFFFF, 0x0001, 0x8001, 0x0001, 0x7FFF, 0xFFFE]
+    assert model.phase_differences(phases) == [2, -32768, -32768, 32766, 32767]
+
+
+def test_window_rounding():
+    assert model.window_segment([32767], [-32768], [0xFFFF]) == [(8388224, -8388480)]
+    assert model.window_segment([1], [-1], [128]) == [(1, 0)]
+    assert model.window_segment([-1], [-1], [129]) == [(-1, -1)]
+    assert model.window_segment([5], [0], [0]) == [(0, 0)]
+
+
+def test_samples_per_run():
+    assert model.samples_per_run(6, 14) == 256 * 7 + 18
+    assert model.samples_per_run(1, 12) == 256 * 2 + 16
+
+
+# ----------------------------------------------------------------------------
+# FFT
+# ----------------------------------------------------------------------------
+def fft_tolerance(segment):
+    # Every stage adds at most 0.71 of rounding and, on |a - b| <= 2 max|z|,
+    # the twiddle error against exp(-j theta) / 2: a scale of 32767 in place
+    # of 32768 and half an LSB of rounding in each component. The stages
+    # never grow an error, so nine stages bound the total.
+    largest = max(abs(complex(*value)) for value in segment)
+    twiddle_error = (1 + math.sqrt(0.5)) / 65536
+    return 9 * (math.sqrt(0.5) + 2 * largest * twiddle_error)
+
+
+def fft_inputs():
+    rng = random.Random(21)
+    inputs = []
+    for amplitude in (1 << 16, 1 << 21, 1 << 22):
+        inputs.append([(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+                       for _ in range(model.POINTS)])
+    inputs.append([(round(3e6 * math.cos(2 * math.pi * 37 * n / 512)),
+                    round(2e6 * math.sin(2 * math.pi * 201 * n / 512)))
+                   for n in range(model.POINTS)])
+    return inputs
+
+
+@pytest.mark.parametrize("segment", fft_inputs())
+def test_fft_matches_numpy(segment):
+    result = natural_order(model.fft_dif(segment))
+    reference = numpy.fft.fft(numpy.array([complex(*value) for value in segment])) / 512
+    assert numpy.max(numpy.abs(result - reference)) <= fft_tolerance(segment)
+
+
+def test_butterfly_full_scale_difference():
+    # The difference of 16776704 needs 25 bits
+    upper, lower = model.butterfly((8388224, 0), (-8388480, 0), 64)
+    assert upper == (-128, 0)
+    assert lower == (5931339, -5931339)
+
+
+def test_butterfly_unity_bypass():
+    # The multiplier path with 32767 would give 1 here
+    assert model.butterfly((3, 0), (0, 0), 0)[1] == (2, 0)
+    assert model.butterfly((0, -7), (0, 0), 0)[1] == (0, -3)
+
+
+def test_butterfly_saturation():
+    events = Counter()
+    lower = model.butterfly((8388607, 8388607), (-8388608, -8388608), 0, events)[1]
+    assert lower == (8388607, 8388607)
+    # W^32 = (30273, -12539): the real part clamps, the imaginary part is
+    # (16777215 * (30273 - 12539) + 2^15) >> 16
+    lower = model.butterfly((8388607, 8388607), (-8388608, -8388608), 32, events)[1]
+    assert lower == (8388607, 4539904)
+    assert events["butterfly"] == 3
+
+
+# ----------------------------------------------------------------------------
+# Separation
+# ----------------------------------------------------------------------------
+def test_separation_recovers_two_real_inputs():
+    rng = random.Random(31)
+    x = [rng.randint(-1 << 21, 1 << 21) for _ in range(model.POINTS)]
+    y = [round(2e6 * math.cos(2 * math.pi * 45 * n / 512)) + rng.randint(-1 << 18, 1 << 18)
+         for n in range(model.POINTS)]
+    segment = list(zip(x, y))
+    separated = numpy.array(model.separate(model.fft_dif(segment)))
+
+    # X and Y come out as FFT / 512 / 16
+    spectrum_x = numpy.fft.fft(x)[:model.BINS] / 8192
+    spectrum_y = numpy.fft.fft(y)[:model.BINS] / 8192
+    tolerance = fft_tolerance(segment) / 16 + 1
+    assert numpy.max(numpy.abs(separated[:, 0] + 1j * separated[:, 1] - spectrum_x)) <= tolerance
+    assert numpy.max(numpy.abs(separated[:, 2] + 1j * separated[:, 3] - spectrum_y)) <= tolerance
+
+
+def test_separation_rounding_and_clamp():
+    assert separated_pair((8, 0), (8, 0)) == (1, 0, 0, 0)
+    assert separated_pair((7, 0), (8, 0)) == (0, 0, 0, 0)
+    assert separated_pair((-8, 0), (-8, 0)) == (0, 0, 0, 0)
+    assert separated_pair((-8, 0), (-9, 0)) == (-1, 0, 0, 0)
+    events = Counter()
+    memory = [(0, 0)] * model.POINTS
+    memory[model.bit_reverse(1)] = (8388607, 8388607)
+    memory[model.bit_reverse(511)] = (8388607, -8388608)
+    assert model.separate(memory, events)[1] == (524287, 524287, 0, 0)
+    assert events["separation"] == 2
+
+
+def test_separation_clamp_cannot_engage():
+    # Interval bounds through the FFT for every window output, which lies in
+    # [-8388480, 8388224]. Stage 8 at exponent 128 multiplies by 32767 and
+    # the window stops 128 codes short of the 24-bit range, so no separated
+    # sum reaches 2^24 - 16, where the clamp starts.
+    def clamp(value):
+        return min(max(value, -(1 << 23)), (1 << 23) - 1)
+
+    def product_range(low, high, factor):
+        return sorted((low * factor, high * factor))
+
+    low, high = (-32768 * 65535 + 128) >> 8, (32767 * 65535 + 128) >> 8
+    bounds = [((low, high), (low, high))] * model.POINTS
+    for stage in range(1, 10):
+        span = 256 >> (stage - 1)
+        for base in range(0, model.POINTS, 2 * span):
+            for j in range(span):
+                exponent = j << (stage - 1)
+                a, b = bounds[base + j], bounds[base + j + span]
+                upper = tuple(((p[0] + r[0] + 1) >> 1, (p[1] + r[1] + 1) >> 1)
+                              for p, r in zip(a, b))
+                dr = (a[0][0] - b[0][1], a[0][1] - b[0][0])
+                di = (a[1][0] - b[1][1], a[1][1] - b[1][0])
+                if exponent == 0:
+                    lower = tuple(((d[0] + 1) >> 1, (d[1] + 1) >> 1) for d in (dr, di))
+                else:
+                    wr, wi = model.twiddle(exponent)
+                    terms = [(product_range(*dr, wr), product_range(*di, -wi)),
+                             (product_range(*dr, wi), product_range(*di, wr))]
+                    lower = tuple(((p[0] + r[0] + (1 << 15)) >> 16,
+                                   (p[1] + r[1] + (1 << 15)) >> 16) for p, r in terms)
+                lower = tuple((clamp(d[0]), clamp(d[1])) for d in lower)
+                bounds[base + j], bounds[base + j + span] = upper, lower
+
+    largest = 0
+    smallest = 0
+    for k in range(model.BINS):
+        zr, zi = bounds[model.bit_reverse(k)]
+        mr, mi = bounds[model.bit_reverse((model.POINTS - k) % model.POINTS)]
+        largest = max(largest, zr[1] + mr[1], zi[1] - mi[0], zi[1] + mi[1], mr[1] - zr[0])
+        smallest = min(smallest, zr[0] + mr[0], zi[0] - mi[1], zi[0] + mi[0], mr[0] - zr[1])
+    assert (largest + 16) >> 5 <= (1 << 19) - 1
+    assert (smallest + 16) >> 5 >= -(1 << 19)
+
+
+# ----------------------------------------------------------------------------
+# Accumulation
+# ----------------------------------------------------------------------------
+def test_accumulate_signs_and_wrap():
+    sums = [(MASK64, 5, 0, 0)] + [(0, 0, 0, 0)] * (model.BINS - 1)
+    separated = [(1, -2, 3, -4)] + [(0, 0, 0, 0)] * (model.BINS - 1)
+    result = model.accumulate(sums, separated)[0]
+    assert result[0] == 4
+    assert result[1] == 5 + 9 + 16
+    assert model.to_signed(result[2], 64) == 1 * 3 + (-2) * (-4)
+    assert model.to_signed(result[3], 64) == (-2) * 3 - 1 * (-4)
+
+
+def test_extreme_bounds_per_segment():
+    rails = [-(1 << 23), -(1 << 23) + 1, -(1 << 23) + 15, -(1 << 23) + 16,
+             -(1 << 23) + 17, -1, 0, 1, (1 << 23) - 17, (1 << 23) - 16,
+             (1 << 23) - 15, (1 << 23) - 2, (1 << 23) - 1]
+    rng = random.Random(41)
+    combinations = list(itertools.product(rails, repeat=4))
+    combinations += [tuple(rng.randint(-(1 << 23), (1 << 23) - 1) for _ in range(4))
+                     for _ in range(20000)]
+    combinations += [tuple(rng.choice((-1, 1)) * (1 << 23) - rng.randint(-64, 64)
+                           for _ in range(4))
+                     for _ in range(20000)]
+    combinations = [tuple(min(max(v, -(1 << 23)), (1 << 23) - 1) for v in values)
+                    for values in combinations]
+
+    largest_auto = 0
+    largest_cross = 0
+    pairs = [((zr, zi), (mr, mi)) for zr, zi, mr, mi in combinations]
+    for xr, xi, yr, yi in separated_pairs(pairs):
+        largest_auto = max(largest_auto, xr * xr + xi * xi, yr * yr + yi * yi)
+        largest_cross = max(largest_cross, abs(xr * yr + xi * yi), abs(xi * yr - xr * yi))
+
+    # Both bounds are reached exactly, with separated values of -2^19
+    assert largest_auto == 1 << 39
+    assert largest_cross == 1 << 38
+
+    # 2^24 segments stay within the unsigned and signed 64-bit ranges
+    assert (1 << 24) * largest_auto <= MASK64
+    assert (1 << 24) * largest_cross <= (1 << 63) - 1
+
+
+# ----------------------------------------------------------------------------
+# Whole runs
+# ----------------------------------------------------------------------------
+def test_constant_phase_gives_zero_sums():
+    # Phase 0x4000 or so: a first difference against phase 0 would show
+    samples = [(0, 20000, 0, 20000)] * model.samples_per_run(2)
+    sums = model.run_spectra(samples, [0xFFFF] * model.POINTS, 2)
+    assert all(value == 0 for row in sums for value in row)
+
+
+def test_first_difference_discarded():
+    # The first sample only seeds the previous phase, so a step between the
+    # first two samples is freq[0] and its spectrum is flat. Keeping a first
+    # difference against phase 0 would add a second step of about 0x8000.
+    assert model.phase_differences([0x4001, 0x4001, 0x4011]) == [0, 16]
+    samples = [(-20000, 0, 0, 20000)] + [(0, 20000, 0, 20000)] * (model.samples_per_run(1) - 1)
+    sums = model.run_spectra(samples, [0xFFFF] * model.POINTS, 1)
+    assert sums[0][0] > 0
+    assert all(row == sums[0] for row in sums)
+
+
+def test_segments_overlap_by_half():
+    # One frequency step at sample 300 lies in segments 0 and 1 but not 2
+    segments = 3
+    samples = [(20000, 0, 20000, 0)] * 301 + [(0, 20000, 20000, 0)] * 800
+    step = model.cordic_phase(0, 20000) - model.cordic_phase(20000, 0)
+    sums = model.run_spectra(samples[:model.samples_per_run(segments)],
+                             [0xFFFF] * model.POINTS, segments)
+    single = ((step * 0xFFFF + 128) >> 8) / 8192
+    for sxx, syy, re_sxy, im_sxy in sums:
+        assert abs(sxx - 2 * single ** 2) <= 0.01 * single ** 2
+        assert syy == re_sxy == im_sxy == 0
+
+
+# ----------------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------------
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def read_hex(path, digits):
+    lines = path.read_text().split()
+    assert all(len(line) == digits for line in lines)
+    return [int(line, 16) for line in lines]
+
+
+@pytest.mark.parametrize("name", ["workload", "stalls", "limits", "constant"])
+def test_case_files_match_model(name):
+    segments, count, iterations = read_hex(CASES / name / "meta.hex", 8)
+    words = read_hex(CASES / name / "iq.hex", 16)
+    window = read_hex(CASES / name / "window.hex", 4)
+    expected = read_hex(CASES / name / "expected.hex", 16)
+    assert count == len(words) == model.samples_per_run(segments, iterations)
+    assert len(window) == model.POINTS and len(expected) == 4 * model.BINS
+
+    samples = [tuple(model.to_signed(word >> (16 * lane), 16) for lane in range(4))
+               for word in words]
+    sums = model.run_spectra(samples, window, segments, iterations)
+    assert [value for row in sums for value in row] == expected
