@@ -1,0 +1,46 @@
+{
+  "top": "spectrum_engine",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_1p_512x16.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/cordic_vector.sv",
+    "rtl/phase_difference.sv",
+    "rtl/sample_input.sv",
+    "rtl/overlap_buffer.sv",
+    "rtl/twiddle_table.sv",
+    "rtl/window_unit.sv",
+    "rtl/fft_engine.sv",
+    "rtl/separation_unit.sv",
+    "rtl/spectrum_accumulator.sv",
+    "rtl/sequencer.sv",
+    "rtl/host_memory_port.sv",
+    "rtl/dsp_crossing.sv",
+    "rtl/host_interface.sv",
+    "rtl/spectrum_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dsp", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "clk_fabric", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/spectrum_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/spectrum_engine/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "segment_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
