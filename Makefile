@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile : build, check and sign off spectrum_engine
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP     := spectrum_engine
+BUILD   := build
+THREADS ?= 4
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := help
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The file list of design.json, else every file in rtl/
+DESIGN_JSON := design.json
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+endif
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage depends on a stamp that holds the sha256 of its inputs and its
+# settings (the thread count aside, which changes no result). The stamp is
+# rewritten, and so turns newer, only when that content changes, so a stage is
+# never redone for a date alone.
+# $(call content_stamp,INPUT FILES,SETTINGS)
+define content_stamp
+printf '%s\n' '$(subst ','\'',$(2))' > $@.next
+sha256sum $(1) >> $@.next
+if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+%/:
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_TIMEOUT ?= 3600
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SYNTH_DIR)/
+	@$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(KIT_LEFS),$(TOOL_VERSIONS) $(SYNTH_SDC))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json or rtl/*.sv)" >&2; exit 1; }
+	rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/*.rpt
+	timeout $(SYNTH_TIMEOUT) $(call SYNTH_RUN,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log >&2; exit 1; }
+	cp $(CONSTRAINTS) $(SYNTH_DIR)/
+	cat $(SYNTH_DIR)/summary.rpt
+
+# ----------------------------------------------------------------------------
+# Equivalence of a netlist against the RTL
+# ----------------------------------------------------------------------------
+# By default the last netlist of the flow through global placement, which
+# flow/flow.mk names as FLOW_NETLIST; the synthesized one until then.
+EQUIV_DIR   := $(BUILD)/equiv
+NETLIST     ?= $(or $(FLOW_NETLIST),$(SYNTH_NETLIST))
+EQUIV_HINTS := $(SYNTH_DIR)/hints
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/reference.sha256: FORCE | $(EQUIV_DIR)/in/
+	@$(call content_stamp,$(RTL_FILES) $(SLOW_LIBS),$(TOOL_VERSIONS) $(call EQUIV_REFERENCE,$(EQUIV_DIR)/in/ref.v,$(RTL_FILES)))
+
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_DIR)/reference.sha256
+	$(call EQUIV_REFERENCE,$@,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -n 30 $(EQUIV_DIR)/reference.log >&2; exit 1; }
+
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v FORCE | $(EQUIV_DIR)/in/
+	@$(call content_stamp,$(NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v $(EQUIV_TEMPLATE) tools/equiv/drop_output.py,$(TOOL_VERSIONS) $(NETLIST))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(call EQUIV_RUN,$(EQUIV_DIR),$(NETLIST),$(EQUIV_HINTS))
+	echo "$(NETLIST)" > $@
+
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+.PHONY: model-test bench
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# ----------------------------------------------------------------------------
+# Layout stages, defined in flow/flow.mk
+# ----------------------------------------------------------------------------
+# A target that flow/flow.mk does not define yet stops with a message.
+FLOW_TARGETS := floorplan place early check-floorplan signoff
+FLOW_DEFINED := $(if $(wildcard flow/flow.mk),$(shell sed -n 's/^\([A-Za-z0-9_-]*\) *:[^=].*/\1/p' flow/flow.mk))
+FLOW_MISSING := $(filter-out $(FLOW_DEFINED),$(FLOW_TARGETS))
+
+ifneq ($(FLOW_MISSING),)
+.PHONY: $(FLOW_MISSING)
+$(FLOW_MISSING):
+	@echo "$@: not defined in flow/flow.mk yet" >&2
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci: model-test bench $(if $(wildcard flow/flow.mk),place equiv early check-floorplan)
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "synth            netlist, hints and reports in $(SYNTH_DIR)"
+	@echo "equiv            NETLIST (default $(NETLIST)) against the RTL"
+	@echo "model-test       tests of the reference model"
+	@echo "bench            lock, design and testbench checks of the sign-off"
+	@echo "floorplan place  layout stages (flow/flow.mk)"
+	@echo "early            sign-off of constraints and taps on the placed design"
+	@echo "check-floorplan  floorplan and scan targets of the placed design"
+	@echo "signoff          every stage to GDS, then the whole sign-off"
+	@echo "ci               the checks of continuous integration"
