@@ -194,7 +194,9 @@ The response time of each kind of access is given below.
 Access                         Data phase
 =============================  ===============================================
 Register, OKAY                 1 cycle, no wait state
+SEGMENT_COUNT write, OKAY      2 cycles, one wait state
 Any ERROR decided at once      exactly 2 cycles (section 4.3)
+SEGMENT_COUNT out of range     3 cycles, one wait state and the ERROR pair
 WINDOW or RESULT, served       at least 2 and at most 16 cycles
 =============================  ===============================================
 
@@ -228,12 +230,15 @@ wait state before the two ERROR cycles.
 * ``ahb_haddr[1:0]`` is not 0.
 * The address is not mapped (section 5.1).
 * A write to SEGMENTS_DONE or to RESULT.
-* A write to SEGMENT_COUNT of a value outside 1 to 2^24 (0x0000_0001 to
-  0x0100_0000). The register keeps its value.
 * A WINDOW or RESULT access while STATUS busy or STATUS dsp-in-reset would
   read 1 in its place.
 
 The cases below follow wait states.
+
+* A write to SEGMENT_COUNT of a value outside 1 to 2^24 (0x0000_0001 to
+  0x0100_0000). The write data arrives only in the data phase, so the range
+  is checked in one wait state before the two ERROR cycles. The register
+  keeps its value.
 
 * A WINDOW or RESULT access that the ``clk_dsp`` domain refuses because a run
   is in progress. This happens only in the first cycles after a fabric reset
