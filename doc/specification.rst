@@ -75,8 +75,8 @@ from three registers and one gate placed at the notch's inner corner. Every
 register of both phase pipelines is clocked through a clock gate enabled by
 ``advance``, one gate per stage and channel. A pipeline has
 ``D = CORDIC_ITERATIONS + 3`` stages (input register, pre-rotation, the
-iterations and the difference register), so 34 gates share ``advance`` with
-the design value ``CORDIC_ITERATIONS`` = 14.
+iterations and the difference register), so 38 gates share ``advance`` with
+the design value ``CORDIC_ITERATIONS`` = 16.
 
 The difference register's content is written to the overlap buffer in the
 cycle in which the pipeline advances, once it holds a valid frequency sample.
@@ -125,7 +125,12 @@ up. The first entries are 8192, 4836, 2555, 1297, 651, 326, 163 and 81. The
 reference model computes the rest for any ``CORDIC_ITERATIONS`` from 12 to 16.
 The iteration count sets the phase resolution and the pipeline latency, and
 moves the cell count more than any other choice, but does not change the
-throughput.
+throughput. The plan started from 14 iterations. The first synthesis of the
+whole design gave 26,867 logic cells (buffers and ties aside) at 14, and each
+further pair of iterations adds about 200 cells a channel, so the count was
+set to 16, the value within the accepted range of 12 to 16 that comes nearest
+the estimate of 32,000 cells. Synthesis at 16 gives 27,208 logic cells
+(the records in runs/ give the run).
 
 3.3 Phase difference
 --------------------

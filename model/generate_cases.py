@@ -119,9 +119,12 @@ def limits_targets(segments):
 
 
 def limits_samples(segments):
+    # Every phase has the parity of the sum of the angle table, so the start
+    # phases take that parity.
+    parity = sum(model.atan_table(ITERATIONS)) & 1
     channel0, channel1 = limits_targets(segments)
-    first = nearest_steps(0x1001, channel0)
-    second = nearest_steps(0x9003, channel1)
+    first = nearest_steps(0x1000 | parity, channel0)
+    second = nearest_steps(0x9002 | parity, channel1)
     return [a + b for a, b in zip(first, second)]
 
 

@@ -3,7 +3,7 @@
 # ============================================================================
 import math
 
-CORDIC_ITERATIONS = 14
+CORDIC_ITERATIONS = 16
 POINTS = 512
 HOP = 256
 BINS = 256

@@ -101,7 +101,7 @@ def test_cordic_small_vectors_and_axes():
 def test_cordic_phase_parity():
     # Each stage adds or subtracts its angle, so every phase has the parity of
     # the table sum and every frequency sample is even.
-    parity = sum(model.atan_table(14)) & 1
+    parity = sum(model.atan_table()) & 1
     rng = random.Random(13)
     for _ in range(2000):
         phase = model.cordic_phase(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
