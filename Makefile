@@ -12,7 +12,9 @@ BUILD   := build
 THREADS ?= 4
 
 include tools/tools.mk
+-include tools/xcheck.mk
 -include flow/flow.mk
+-include flow/checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -109,6 +111,11 @@ model-test:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# The bench with its coverage and the injected mutants
+.PHONY: verify
+verify:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-verify
+
 # ----------------------------------------------------------------------------
 # Layout stages, defined in flow/flow.mk
 # ----------------------------------------------------------------------------
@@ -128,7 +135,7 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test bench $(if $(wildcard flow/flow.mk),place equiv early check-floorplan)
+ci: model-test verify place equiv early check-floorplan scan-shift xcheck
 
 # ----------------------------------------------------------------------------
 # Help
