@@ -38,7 +38,8 @@ status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1
         tail -n 30 $(FLOW_BUILD)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
 endef
 
-.PHONY: floorplan place clock early-def early check-floorplan placed-image
+.PHONY: floorplan place clock route eco finish gds ir signoff early-def early check-floorplan placed-image \
+        final-image check-gds check-clock-slew
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -95,6 +96,113 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sha256
 	$(call flow_stage,clock,4_cts)
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global route, antenna repair and detailed route in one stage, which stops
+# before detailed routing where global routing leaves overflow or setup missed
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_route.sha256: $(FLOW_BUILD)/4_cts.odb FORCE
+	@$(call content_stamp,$(FLOW_BUILD)/4_cts.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	    $(FLOW_BLOCK)/route.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256
+	$(call flow_stage,route,5_route)
+
+# Last repairs of setup, hold and limits on the routed design; without
+# misses it only checks and saves
+eco: $(FLOW_BUILD)/5_eco.odb
+
+$(FLOW_BUILD)/5_eco.sha256: $(FLOW_BUILD)/5_route.odb FORCE
+	@$(call content_stamp,$(FLOW_BUILD)/5_route.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	    $(FLOW_BLOCK)/eco.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha256
+	$(call flow_stage,eco,5_eco)
+
+# ----------------------------------------------------------------------------
+# Fill, final database and views
+# ----------------------------------------------------------------------------
+FINAL_DEF := $(FLOW_BUILD)/final.def
+FINAL_GDS := $(FLOW_BUILD)/final.gds
+
+finish: $(FINAL_DEF)
+
+$(FLOW_BUILD)/6_final.sha256: $(FLOW_BUILD)/5_eco.odb FORCE
+	@$(call content_stamp,$(FLOW_BUILD)/5_eco.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	    $(FLOW_BLOCK)/finish.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/6_final.odb $(FINAL_DEF) $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/6_final.sha256
+	rm -f $(FINAL_DEF)
+	$(call flow_stage,finish,6_final)
+
+# GDS: the DEF streamed with the kit's cell and memory layouts merged in
+GDS_SCRIPT    := $(FLOW_BLOCK)/gds.py
+GDS_TIMEOUT   ?= 1800
+GDS_PYTHON    ?= python3
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(MACROS),$(KIT_SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_SRAM_DIR)/gds/$(macro).gds)
+
+gds: $(FINAL_GDS)
+
+$(FLOW_BUILD)/gds.sha256: $(FINAL_DEF) FORCE
+	@$(call content_stamp,$(FINAL_DEF) $(GDS_SCRIPT) $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/sg13g2.lyt,)
+
+$(FINAL_GDS): $(FLOW_BUILD)/gds.sha256
+	rm -f $@
+	timeout $(GDS_TIMEOUT) $(GDS_PYTHON) $(GDS_SCRIPT) --def $(FINAL_DEF) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --top $(TOP) --out $@ \
+	    > $(FLOW_BUILD)/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/gds.log >&2; exit 1; }
+	python3 flow/check_no_topmetal2.py $@
+
+check-gds: $(FINAL_GDS)
+	python3 flow/check_no_topmetal2.py $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------------
+# Each rail is fed where the chip's TopMetal2 straps, IR_PITCH apart, cross
+# the block's TopMetal1 straps (flow/lib/power.tcl). The run writes those
+# points as the sign-off's power sources in power_sources.toml.
+IR_PITCH ?= 150.0
+IR_DIR   := $(FLOW_BUILD)/ir
+
+ir: $(IR_DIR)/ir.rpt
+
+$(IR_DIR)/inputs.sha256: $(FLOW_BUILD)/6_final.odb FORCE | $(IR_DIR)/
+	@$(call content_stamp,$(FLOW_BUILD)/6_final.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY),pitch=$(IR_PITCH) $(TOOL_VERSIONS))
+
+$(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha256
+	rm -f $@
+	printf '%s\n' 'source flow/spectrum_engine/config.tcl' \
+	    'foreach lib [lsort [glob flow/lib/*.tcl]] { source $$lib }' \
+	    'flow_ir_run 6_final $(IR_PITCH) $(IR_DIR)' > $(IR_DIR)/run.tcl
+	$(FLOW_ENV) timeout 1800 $(call PNR_STAGE,$(IR_DIR)/run.tcl,$(IR_DIR)/ir.log) \
+	    || { tail -n 20 $(IR_DIR)/ir.log >&2; exit 1; }
+	cat $@
+	@echo "power sources for the sign-off configuration: $(IR_DIR)/power_sources.toml"
+
+# ----------------------------------------------------------------------------
+# Own checks of the final layout
+# ----------------------------------------------------------------------------
+# Slew at every pin of the clock trees against the constraints' clock limit,
+# at each corner and mode
+CLOCK_SLEW_MODES := $(filter-out %common.sdc,$(PNR_SDC_FILES))
+
+check-clock-slew: $(FINAL_DEF)
+	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(FLOW_BUILD) \
+	    $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: $(FINAL_DEF) $(FINAL_GDS) check-clock-slew
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+
+# ----------------------------------------------------------------------------
 # Checks of the placed design
 # ----------------------------------------------------------------------------
 early-def: $(EARLY_DEF)
@@ -107,10 +215,17 @@ check-floorplan: $(EARLY_DEF)
 	    --def $(EARLY_DEF)
 
 # ----------------------------------------------------------------------------
-# Picture
+# Pictures
 # ----------------------------------------------------------------------------
 placed-image: $(FLOW_BUILD)/placed.png
 	cp $< runs/images/placed.png
+
+final-image: $(FLOW_BUILD)/final.png
+
+$(FLOW_BUILD)/final.png: $(FINAL_DEF) flow/image.tcl
+	FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/image.tcl > $(FLOW_BUILD)/final_image.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/final_image.log >&2; exit 1; }
 
 $(FLOW_BUILD)/placed.png: $(EARLY_DEF) flow/image.tcl
 	FLOW_DEF=$(EARLY_DEF) FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \

@@ -82,3 +82,29 @@ proc flow_report_timing {path corner} {
     }
     return $summary
 }
+
+# Markers in a router or congestion report (one "violation type" line
+# each); a missing report is an error, never a zero
+proc flow_count_markers {path} {
+    if {![file exists $path]} {
+        error "flow: no report $path"
+    }
+    set count 0
+    set report [open $path r]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
+# Router check of the wires as they stand, by the tool's hook, into a report
+# under the build folder; returns the number of markers
+proc flow_check_routes {name} {
+    set ::route_check_report [file normalize [flow_build_path $name.drc.rpt]]
+    file delete $::route_check_report
+    flow_hook route_check
+    return [flow_count_markers $::route_check_report]
+}

@@ -10,30 +10,69 @@ foreach lib [lsort [glob $flow_dir/lib/*.tcl]] {
 
 flow_open_stage 3_place
 set_routing_layers -signal $routing_layers_signal
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer first, scan ports included, which
+# functional mode holds constant
+set port_buffer sg13g2_buf_2
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+puts "flow: [flow_buffer_remaining_inputs $port_buffer] inputs held constant got buffers"
+
+# Constants: one tie cell beside each load, kept from the repairs below
+flow_retie_constants
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
+# Both clocks reach their registers through the clock gates, whose GCLK nets
+# get trees of their own. The SRAM clock pins are sinks of the clk_dsp tree
+# like the registers that read and write them. Unbounded, the tree builder
+# spent 1.2 ns of skew on data paths at clk_dsp; the bound keeps every
+# register near the mean arrival that the port budgets count from. A set
+# distance between buffers only deepened the tree (3.3 ns of latency at
+# 100 um), so the builder chooses it.
+set cts_max_skew 0.15
+set cts_options  {}
+flow_hook clock_options
 clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    {*}$cts_options
 
 # The constraints are read again with the tree in place, so that clocks are
 # propagated and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+flow_read_constraints
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Slews keep a fifth of the limit in hand for sign-off's maximum RC
+set slew_margin 20
+set cap_margin  20
 estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Both corners are loaded: setup is repaired at the slow one, hold at the
+# fast one with a margin for the SRAM inputs
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Scan shift has hold paths of its own from the scan_in ports and along the
+# chains; their margin is smaller, since each would take a buffer
+set shift_hold_margin 0.05
+flow_repair_shift_hold $shift_hold_margin
+
+# Constants that the repairs reached all the same
+flow_retie_constants
 detailed_placement
 check_placement -verbose
 
-# Supply pins of the new scan, tree and repair cells
+# Supply pins of the new tree and repair cells
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -42,6 +81,9 @@ global_connect
 estimate_parasitics -placement
 set summary [flow_report_timing [flow_build_path 4_cts.timing.rpt] slow]
 lappend summary [format "%-14s %9.3f ns" "hold (fast)" [worst_slack -min -corner fast]]
+set summary [concat $summary [flow_report_clock_arrivals [flow_build_path 4_cts.clock.rpt]]]
+report_clock_skew >> [flow_build_path 4_cts.clock.rpt]
+report_clock_latency >> [flow_build_path 4_cts.clock.rpt]
 set report [open [flow_build_path 4_cts.summary.rpt] w]
 puts $report "Setup at the slow corner and hold at the fast corner, functional mode, after the clock tree"
 foreach line $summary {

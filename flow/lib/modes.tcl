@@ -1,0 +1,35 @@
+# ============================================================================
+# modes.tcl : switch the session between the constraint modes
+# ============================================================================
+
+# Reads the constraints of another mode (func, shift) from the folder of the
+# flow's constraints. Case analysis is taken off every input first, since a
+# mode file sets only the values that it needs and read_sdc adds to what is
+# there.
+proc flow_read_mode {mode} {
+    set path [file join [file dirname $::env(FLOW_SDC)] $mode.sdc]
+    if {![file exists $path]} {
+        error "flow: no constraints for mode $mode ($path)"
+    }
+    foreach port [all_inputs] {
+        catch {unset_case_analysis $port}
+    }
+    read_sdc $path
+}
+
+# Back to the flow's own constraints
+proc flow_read_flow_mode {} {
+    flow_read_mode [file rootname [file tail $::env(FLOW_SDC)]]
+}
+
+# Hold repair in scan shift, whose chains start at the scan_in ports that
+# functional mode holds constant, then back to the flow's own constraints
+proc flow_repair_shift_hold {margin} {
+    flow_read_mode shift
+    set before [worst_slack -min -corner fast]
+    repair_timing -hold -hold_margin $margin
+    set after [worst_slack -min -corner fast]
+    puts [format "flow: shift mode hold (fast) %.3f ns before, %.3f ns after repair" $before $after]
+    flow_read_flow_mode
+    return $after
+}
