@@ -127,7 +127,7 @@ The iteration count sets the phase resolution and the pipeline latency, and
 moves the cell count more than any other choice, but does not change the
 throughput. The plan started from 14 iterations. The first synthesis of the
 whole design gave 26,867 logic cells (buffers and ties aside) at 14, and each
-further pair of iterations adds about 200 cells a channel, so the count was
+further pair of iterations adds about 170 cells a channel, so the count was
 set to 16, the value within the accepted range of 12 to 16 that comes nearest
 the estimate of 32,000 cells. Synthesis at 16 gives 27,208 logic cells
 (the records in runs/ give the run).
