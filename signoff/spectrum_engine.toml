@@ -2,7 +2,7 @@
 # spectrum_engine.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/spectrum_engine.limits.toml"
+include = ["signoff/spectrum_engine.limits.toml", "signoff/spectrum_engine.power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -60,3 +60,64 @@ input_ns  = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Activity from the workload run between the second and the last segment
+# completion, where the engine runs at its steady rate
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only ahb_htrans[1] marks an active transfer"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dsp_n"]
+to     = ["u_reset_dsp.first_q"]
+modes  = ["func"]
+reason = "asynchronous reset port, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_reset_fabric.first_q"]
+modes  = ["func"]
+reason = "asynchronous reset port, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dsp_crossing.alive_q", "u_dsp_crossing.done_request_q", "u_dsp_crossing.memory_acknowledge_q",
+          "u_dsp_crossing.running_q", "u_dsp_crossing.segment_gray_q", "u_dsp_crossing.start_acknowledge_q",
+          "u_host_interface.done_acknowledge_q", "u_host_interface.hold_q", "u_host_interface.memory_request_q",
+          "u_host_interface.start_request_q"]
+reason = "levels and four-phase handshakes, each into its own synchronizer; the segment count is Gray-coded"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_dsp_crossing.read_data_q", "u_dsp_crossing.error_q"]
+reason = "read data and error flag are held while the memory acknowledge is high and are taken only after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_interface.start_segments_q", "u_host_interface.memory_write_q",
+          "u_host_interface.memory_write_data_q", "u_host_interface.memory_address_q"]
+reason = "segment count, address, write data and write flag are held while their request is high and are taken only after its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules are left out, as in a release run of a block of over
+# 10,000 cells
+[decks]
+extra_rules = false
