@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 .DEFAULT_GOAL := help
 

@@ -466,8 +466,34 @@ corner of the die. The notch has no rows, and a placement and routing
 blockage covers it on every layer.
 
 The outline is fixed at RTL freeze from 54% utilization measured on the
-synthesized design. The figures in this section are the estimate made before
-the freeze.
+synthesized design. The figures above are the estimate made before the
+freeze.
+
+9.1.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit de61968, with ``CORDIC_ITERATIONS`` = 16. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and its record in runs/. The flow's outline script measured the frozen
+netlist (450,510 um2 of cells, 53,634 um2 more for the scan flip-flops and
+779,564 um2 of macros) and set the outline below, on the site and row grid.
+The standard-cell area came out below the estimate, so the block is smaller
+than the estimate above.
+
+The frozen outline is given below.
+
+===========================================  =======================
+Item                                         Value
+===========================================  =======================
+box (width x height)                         2,046.24 x 1,462.86 um
+aspect ratio                                 1.399
+die area                                     2.993 mm2
+notch (width x height)                       818.40 x 657.72 um
+inner corner                                 (1,227.84, 805.14) um
+core margins (x, y)                          10.08, 11.34 um
+L-shaped core                                2.380 mm2
+utilization of cells and macros              53.9%
+===========================================  =======================
 
 9.2 Macro placement
 -------------------

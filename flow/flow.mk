@@ -199,8 +199,16 @@ check-clock-slew: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: $(FINAL_DEF) $(FINAL_GDS) check-clock-slew
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+# The sign-off command first, then the project's own checks of what it does
+# not measure: floorplan and scan targets, no TopMetal2, clock-tree slew,
+# scan shift through the final netlist, and no unknown output after reset.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew xcheck-rtl
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

@@ -34,10 +34,12 @@ def solve_height(area, settings):
     return (-b + math.sqrt(b * b - 4.0 * a * c)) / (2.0 * a)
 
 
-def outline(height, settings, site_width, row_height):
+def outline(height, settings, site_width, row_height, width=None):
     margin_x = float(settings["core_margin_x"])
     margin_y = float(settings["core_margin_y"])
-    sites = round((float(settings["outline_aspect"]) * height - 2 * margin_x) / site_width)
+    if width is None:
+        width = float(settings["outline_aspect"]) * height
+    sites = round((width - 2 * margin_x) / site_width)
     rows = round((height - 2 * margin_y) / row_height)
     die_width = 2 * margin_x + sites * site_width
     die_height = 2 * margin_y + rows * row_height
@@ -107,13 +109,21 @@ def main():
     south_row = ("u_bank_a0", "u_bank_a1", "u_overlap")
     row_width = sum(sizes[macro_masters[w]][0] for w in south_row) + 2 * float(settings["bank_passage"])
 
-    height = solve_height(needed / target, settings)
-    result = outline(height, settings, site_width, row_height)
+    # The outline set at RTL freeze stands as it is; only the utilization follows the netlist
+    frozen = settings.get("outline_frozen_size", "").split()
     widened = False
-    while result["core_x1"] - result["core_x0"] < row_width:
-        height += row_height
+    if frozen:
+        width, height = (float(value) for value in frozen)
+        result = outline(height, settings, site_width, row_height, width)
+        if result["core_x1"] - result["core_x0"] < row_width:
+            raise SystemExit("outline: the south macro row does not fit the frozen outline")
+    else:
+        height = solve_height(needed / target, settings)
         result = outline(height, settings, site_width, row_height)
-        widened = True
+        while result["core_x1"] - result["core_x0"] < row_width:
+            height += row_height
+            result = outline(height, settings, site_width, row_height)
+            widened = True
 
     result.update({
         "source": source,

@@ -48,6 +48,11 @@ set dont_use_cells {
 # ----------------------------------------------------------------------------
 set outline_utilization   0.54
 set outline_aspect        1.40
+
+# Die width and height fixed at RTL freeze from 54% utilization of the frozen
+# netlist (53.9% measured by outline.py); removing the line sizes the outline
+# from the netlist again
+set outline_frozen_size   {2046.24 1462.86}
 set notch_width_share     0.40
 set notch_height_share    0.45
 
