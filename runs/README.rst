@@ -26,6 +26,7 @@ r01   636e3a1     synthesis, 14 iterations     +0.172 [1]  -         -          
 r02   636e3a1     global placement, 14 it.     +0.820      0.000     -          -         -           530,000 [2]
 r03   de61968     synthesis, 16 iterations     +0.188 [1]  -         -          -         -           450,365
 r04   ad6c8bb     global placement, 16 it.     +1.021      0.000     -          -         -           529,888
+r05   0516bde     GDS, full sign-off PASS      +1.028 [3]  0.000     +0.079     0         0           582,987
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -36,6 +37,12 @@ CORDIC adders, which placement does not confirm.
 that outline, less the macros. Placed area includes the scan flip-flops, the
 ``scan_en`` buffer tree and the placement repair.
 
+[3] Sign-off figures on its own extraction. Hold is the worst of both modes
+at the fast corner (shift mode, +0.079 ns; functional mode +0.123 ns).
+
+``signoff.csv`` holds the main figures of r05 and is written by the sign-off
+command's ``--record`` option. Its ``record`` check holds later runs to it.
+
 2. Records
 ==========
 
@@ -43,3 +50,5 @@ that outline, less the macros. Placed area includes the scan flip-flops, the
   iterations.
 * ``r04_placement.rst``: the first placement on the L outline with scan, and
   its timing.
+* ``r05_signoff.rst``: the routed layout, the full sign-off run and the
+  fixes on the way to it.

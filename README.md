@@ -9,56 +9,66 @@ difference, and accumulates the two auto-spectra and the cross-spectrum of
 path on `clk_dsp` at 117.5 MHz and is loaded, started and read over a 32-bit
 AHB-Lite port on the 50 MHz `clk_fabric`.
 
-![Placed layout](runs/images/placed_small.png)
+![Final layout](runs/images/final_small.png)
 
-The design is **not signed off**. It is placed on its L outline with scan
-chains and meets timing there. Clock trees, routing, GDS and the full
-sign-off run are still open (see Status below).
+The block is **signed off**: `make signoff` from a clean checkout of commit
+0516bde rebuilt it from RTL to GDS and the sign-off command ended with
+`SIGNOFF PASS`, and every check of the project's own passed (run r05 in
+`runs/`). The RTL and the outline are frozen at that state (RTL at commit
+de61968).
 
 ## Targets and results
 
-The table compares the specification's targets with the latest results. All
-figures come from commit ad6c8bb (runs r03 and r04 in `runs/`, and the sign-off
-command's bench, coverage and mutant checks on that commit).
+The table compares the specification's targets with the results of run r05,
+made from commit 0516bde. Timing figures are the sign-off command's, on its own
+extraction with maximum RC at the slow corner and minimum RC at the fast one.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| `clk_dsp`, slow corner, 5% OCV, 250 ps setup uncertainty | 8.51 ns, WNS >= 0 | +1.021 ns after placement, ideal clocks | r04 |
-| `clk_fabric`, 600 ps setup uncertainty | 20 ns | met after placement (AHB group +6.316 ns) | r04 |
-| Hold at slow and fast corners | >= 0 | not measured yet (no clock tree) | - |
-| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | bench |
-| Cells | about 32,000 | 27,208 logic cells (buffers and ties aside), 31,760 in all | r03 |
-| Utilization over the L core | 54% at RTL freeze | 53.9% planned (outline 2,046.24 x 1,462.86 um) | r04 |
-| Outline | 1.4:1 box, notch 40% x 45% at the northeast | 1.399:1, notch 818.40 x 657.72 um | r04 |
-| Modes | functional and scan shift (25 MHz) | both constrained; shift timing not run yet | - |
-| Scan | full scan, clock gating throughout | 3,695 scan flip-flops on 8 chains, 51 clock gates | r04 |
-| Bench | bit-exact sums | 9 runs pass, 98.8% lines, 98.2% branches, mutants 27/30 and 17/20 | bench |
-| Static IR drop | within 2% per rail | not measured on a routed layout yet | - |
-| Signal layers | Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan check; routing not run yet | r04 |
+| Target | Specification | Result (r05) |
+|---|---|---|
+| `clk_dsp` 8.51 ns, slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup slack >= 0 | +1.028 ns (func), +6.577 ns (shift) |
+| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.079 ns worst (shift, fast), +0.123 ns (func, fast) |
+| Modes | functional and scan shift at 25 MHz | both timed at three corners |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) |
+| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) |
+| Cells | about 32,000 | 27,208 logic cells after synthesis (r03); 41,204 placed cells without fill, clock trees, tie cells and repair buffers included |
+| Utilization at RTL freeze | 54% over the L core | 53.9% |
+| Outline | 1.4:1 box, notch 40% x 45% at the northeast | 2,046.24 x 1,462.86 um (2.993 mm2), notch 818.40 x 657.72 um |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access |
+| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS |
+| Static IR drop | within 2% per rail | 0.03% VDD and VSS at 41.9 mW workload power |
+| Scan and clock gating | full scan, gates throughout | 3,695 scan flip-flops on 8 chains, 51 clock gates |
+| Bench | bit-exact sums | 9 runs pass, 98.8% lines, 98.2% branches, mutants 90% and 85% |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and design review (`doc/`).
+- Specification, interface specification, design review and integration notes (`doc/`).
 - Bit-exact reference model with its tests and the bench cases (`model/`, `tests/cases/`).
-- RTL of every unit and memory wrapper at full size (`rtl/`), `CORDIC_ITERATIONS` = 16.
-- Self-checking testbench with nine runs (`tb/`), passing the sign-off command's
-  design, bench, coverage and mutant checks.
-- Constraints for both modes (`constraints/`), synthesis, equivalence of the
-  placed netlist against the RTL, the L floorplan, macro and pin placement,
-  power grid, scan chains and global placement (`flow/`).
-- Own checks: floorplan and scan targets, scan shift through every chain,
-  four-state reset check.
+- RTL of every unit and memory wrapper at full size (`rtl/`), `CORDIC_ITERATIONS` = 16, frozen.
+- Self-checking testbench with nine runs (`tb/`).
+- Constraints for both modes (`constraints/`), synthesis, the L floorplan,
+  macro and pin placement, power grid, scan chains, placement, clock trees,
+  routing, ECO, fill and GDS (`flow/`), and the hand-off views (`make views`).
+- Full sign-off, `SIGNOFF PASS` (r05), with the project's own checks: floorplan
+  and scan targets, no TopMetal2, clock-tree slew, scan shift through every
+  chain of the final netlist, four-state reset check on the RTL and the final
+  netlist.
+- Flat timing across a hierarchy does not apply: the block is one flat level.
 
-Open:
+Open and not checked:
 
-- Clock tree synthesis, timing repair at both corners, routing, fill, GDS and
-  the hand-off views.
-- The full sign-off run in both modes at both corners, power and IR drop, DRC
-  and LVS, and the pending list that it will give.
-- RTL freeze and the final outline.
-- The flat timing across a hierarchy does not apply: the block is one flat level.
+- The kit's extra DRC rules and its density rules were not run.
+- The hand-off Liberty views are written with the kit's cell library
+  (revision 0.1.4), while the flow and the sign-off command time with the
+  flow platform's copy (0.1.3); the slow view reads 0.12 ns less setup slack.
+- The flow's own IR analysis reads twenty times more drop than the sign-off
+  command at 2.6 times the power; both are within 2%, and the cause was not
+  found.
+- The scan check covers shift only. There is no capture test and no ATPG.
 
 Known weaknesses:
 
@@ -70,10 +80,11 @@ Known weaknesses:
   Gray-count bit 15 (needs 2^15 segments), lost resets of the overlap buffer's
   write count, of the dsp-side "request seen" flag and of the FFT stage
   shift, the window memory's read enable and the load condition of the held
-  segment count. None changes a port in the bench's reach.
+  segment count. None changes a port within the bench's reach.
 - The data-phase flag of the AHB slave has no reset, so the first fabric reset
   after power-up needs a cycle with `ahb_hready` high.
-- The scan check covers shift only. There is no capture test and no ATPG.
+- 220 of 12,965 compare points of the sign-off's check against the RTL rest
+  on random simulation, not on a proof.
 
 ## Build and test
 
@@ -85,8 +96,12 @@ It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, synthesis and the flow through global
 placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed DEF, the floorplan and scan check, the scan
-shift simulation and the four-state reset check. Other targets are listed by
-`make help`.
+shift simulation and the four-state reset check, in about 3 minutes.
+
+`make signoff` rebuilds the block from RTL to GDS, runs the whole sign-off
+command and then the project's own checks of the final layout. `make views`
+writes the hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS, SDC)
+into `build/views/`. Other targets are listed by `make help`.
 
 `build/` holds every product and is not committed.
 
