@@ -141,9 +141,9 @@ the second review.
      - The reset synchronizer asserts and releases on clock edges in
        functional mode. Both clocks must run during a reset of at least 4
        ``clk_fabric`` cycles.
-     - runs "resets" and "host" in simulation. Skew between the bits is
-       covered by the crossing scheme and the one-period bound on crossing
-       paths in the constraints
+     - the sign-off crossings check, which finds each reset port at the
+       first stage of its synchronizer alone, and runs "resets" and "host"
+       in simulation
    * - 13
      - Busy can read 0 for a cycle between the end of the start handshake
        and the arrival of the synchronized busy, and at the end of a run
