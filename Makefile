@@ -11,6 +11,10 @@ TOP     := spectrum_engine
 BUILD   := build
 THREADS ?= 4
 
+# Kit and flow platform, where the environment does not set them
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 -include tools/xcheck.mk
 -include flow/flow.mk
