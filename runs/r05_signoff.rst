@@ -74,6 +74,9 @@ from ``scan_in`` by 0.023 ns; hold is now repaired in the shift mode as well,
 with a 0.05 ns margin. Without a skew bound the clock tree spread ``clk_dsp``
 arrivals over 1.2 ns; the bound brought the skew to 0.14 ns.
 
+None of these runs called for a change of the RTL, so the RTL stands as it
+was frozen at commit de61968.
+
 4. What was not checked
 =======================
 
