@@ -52,10 +52,10 @@ fast_1p32V_m40C      ``sg13g2_stdcell_fast_1p32V_m40C``    ``*_fast_1p32V_m55C``
 ===================  ====================================  ==============================
 
 The SRAMs' fast view is characterized at -55 C, the nearest to the cells'
--40 C. All views read the kit's Liberty files in ``libs.ref``. The layout flow
-times the cells with the flow platform's copy, which is an older revision
-(0.1.3 against the kit's 0.1.4). Slack therefore differs between the two (see
-section 9).
+-40 C. The views read the cells from the flow platform's Liberty (revision
+0.1.3), which the layout flow and the sign-off timing read too, and the SRAMs
+from the kit's ``libs.ref``. The kit's own cell Liberty is a newer revision
+(0.1.4) and gives about 0.12 ns less setup slack at the slow corner.
 
 The timing views describe the functional mode only. ``scan_in``, ``scan_en``
 and ``test_mode`` carry no check in them, because the mode holds these inputs
@@ -398,15 +398,15 @@ come from the layout flow and the sign-off command, the others from the views.
      - none found
      - ``check_no_topmetal2.py``
    * - Sign-off command, full run on ``final.def`` and ``final.gds``
-     - 29 checks pass, among them slack, corners, IR drop, DRC and LVS.
-       The verdict is FAIL, on the ``record`` check alone, since the run
-       table ``runs/signoff.csv`` has no row for the block yet.
-     - ``build/signoff-full.log``
+       (run r05, commit 0516bde)
+     - SIGNOFF PASS, 29 checks, among them slack, corners, IR drop, DRC and
+       LVS
+     - ``runs/r05_signoff.rst``
    * - Sign-off slack, setup and hold
      - +1.028 ns and +0.079 ns
-     - ``build/signoff-full.log``
-   * - Setup and hold in the view sessions (kit Liberty): slow, typical, fast
-     - +0.902 / +0.324, +2.953 / +0.200, +3.593 / +0.116 ns
+     - ``runs/r05_signoff.rst``
+   * - Setup and hold in the view sessions: slow, typical, fast
+     - +1.025 / +0.361, +3.009 / +0.215, +3.643 / +0.127 ns
      - ``build/views/work/*.log``
    * - LEF read by OpenROAD's ``read_lef`` with the kit's technology LEF
      - 179 signal pins, VDD and VSS on TopMetal1
@@ -421,10 +421,8 @@ come from the layout flow and the sign-off command, the others from the views.
      - identical to their sources
      - ``build/views/``
 
-The setup slack of the view sessions is 0.12 ns below the flow's at the slow
-corner. The whole difference comes from the cell Liberty revision. A view
-session with the platform's copy in its place gives the flow's +1.025 ns, with
-or without the driving cell. The views carry the kit's revision.
+The view sessions give the flow's own setup slack at the slow corner, with
+the driving cell left out of the constraints.
 
 As an example of the clock-to-output check, ``iq_ready`` takes 2.365 ns after
 ``clk_dsp`` in the slow view, 1.491 ns in the typical one and 0.985 ns in the

@@ -56,10 +56,11 @@ if {![info exists macro_corner($view)]} {
     error "views: no corner $view (one of lef [lsort [array names macro_corner]])"
 }
 
-# The kit's own Liberty files are a newer revision than the platform's copy
-# of the cells that the layout stages read, so slack here differs from theirs
+# The cells come from the platform's Liberty, which the layout stages and the
+# sign-off timing read too, so the views carry the signed-off delays. The
+# kit's own copy is a newer revision with about 0.12 ns less slack at slow.
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$view.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_$view.lib
 foreach master [flow_macro_masters] {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_$macro_corner($view).lib
 }

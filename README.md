@@ -62,9 +62,10 @@ Closed:
 Open and not checked:
 
 - The kit's extra DRC rules and its density rules were not run.
-- The hand-off Liberty views are written with the kit's cell library
-  (revision 0.1.4), while the flow and the sign-off command time with the
-  flow platform's copy (0.1.3); the slow view reads 0.12 ns less setup slack.
+- The layout stages, the sign-off timing and the hand-off views read the
+  cells from the flow platform's Liberty (revision 0.1.3). Synthesis reads
+  the kit's newer copy (0.1.4), which gives about 0.12 ns less setup slack at
+  the slow corner. The block was not timed with the newer copy after layout.
 - The flow's own IR analysis reads twenty times more drop than the sign-off
   command at 2.6 times the power; both are within 2%, and the cause was not
   found.
