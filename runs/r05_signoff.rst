@@ -16,8 +16,11 @@ ended with the line below, and every check of the project's own that
     SIGNOFF PASS spectrum_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The ``record`` check was not applicable in this run because the run wrote
-``runs/signoff.csv``, which holds its main figures. Later runs compare
-against that file.
+``runs/signoff.csv``, which holds its main figures. A second clean rebuild,
+of commit 2695c3c with a plain ``make signoff`` (10 minutes 55 seconds),
+compared its figures with that file and ended with
+``SIGNOFF PASS spectrum_engine: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, the project's own checks passing after it.
 
 1. Flow figures
 ===============
