@@ -80,11 +80,30 @@ arrivals over 1.2 ns; the bound brought the skew to 0.14 ns.
 None of these runs called for a change of the RTL, so the RTL stands as it
 was frozen at commit de61968.
 
-4. What was not checked
+The release bars (``signoff run --release``) on the rebuild of commit
+2695c3c gave the same verdict, ``SIGNOFF PASS spectrum_engine: 30 passed``.
+
+4. Extra rules and density
+==========================
+
+The configuration leaves the kit's extra DRC rules and its density rules out,
+as a release run does for a block of over 10,000 cells. A separate run of the
+drc check on the GDS of commit 0516bde, with a scratch copy of the
+configuration that turned both on (20 minutes on 4 cores), found no marker of
+the extra rules. It failed only on the density rules, for example::
+
+    fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+    fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+The block carries no metal or Activ fill, and TopMetal2 belongs to the chip,
+so these rules can be met only when the chip is filled. The density rules
+stay open for chip assembly.
+
+5. What was not checked
 =======================
 
-* The kit's extra DRC rules and the density rules were not run (the sign-off
-  command leaves them out for a block of over 10,000 cells unless asked).
+* The density rules, as section 4 explains.
 * The SRAMs are black boxes to DRC and LVS.
 * Power comes from a simulation without cell delays, so glitch power is left
   out.

@@ -16,7 +16,8 @@ The block is **signed off**: `make signoff` from a clean checkout of commit
 `SIGNOFF PASS`, and every check of the project's own passed (run r05 in
 `runs/`). A second clean rebuild of commit 2695c3c passed again, 30 checks
 with the comparison against the recorded figures. The RTL and the outline are
-frozen at that state (RTL at commit de61968).
+frozen at that state (RTL at commit de61968). The sign-off command's release
+bars (`--release`) pass as well.
 
 ## Targets and results
 
@@ -62,7 +63,10 @@ Closed:
 
 Open and not checked:
 
-- The kit's extra DRC rules and its density rules were not run.
+- The density rules of the kit's DRC fail, because the block carries no
+  metal or Activ fill and TopMetal2 belongs to the chip; fill is left to chip
+  assembly. The kit's extra DRC rules, which the sign-off configuration leaves
+  out at this size, were run once apart (r05) and found nothing.
 - The layout stages, the sign-off timing and the hand-off views read the
   cells from the flow platform's Liberty (revision 0.1.3). Synthesis reads
   the kit's newer copy (0.1.4), which gives about 0.12 ns less setup slack at
