@@ -140,7 +140,12 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-ci: model-test verify place equiv early check-floorplan scan-shift xcheck
+CI_STEPS := model-test verify place equiv early check-floorplan scan-shift xcheck
+
+# Make stops at the first step that fails, so the closing line is reached
+# only when every step has passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Help
