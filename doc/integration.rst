@@ -6,11 +6,13 @@ The spectrum engine (``spectrum_engine``) is delivered to the chip as one flat
 hard block of the IHP SG13G2 process. It holds the standard cells and the
 eight SRAM macros of the Spectrum Engine Specification on an L-shaped outline,
 has a single supply (VDD, VSS) with its pins on TopMetal1, and routes its
-signals on Metal1 to Metal5. TopMetal2 is left to the chip. The ports, their
+signals on Metal2 to Metal5. TopMetal2 is left to the chip. The ports, their
 behaviour and the register map are given in the Spectrum Engine Interface.
 
-Measured figures below come from the final layout of commit a0ba15d. The
-report file that holds each one is named with it.
+Measured figures below come from the final layout of commit 0516bde, which
+is signed off (run r05 in runs/), and the views of commit 45f07ce. The outline
+and layout inputs are the same as at commit a0ba15d. The report file that
+holds each figure is named with it.
 
 
 1. Hand-off Views

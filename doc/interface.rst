@@ -155,7 +155,8 @@ With ``iq_valid`` held high, the block accepts 256 samples per segment period
 in steady state. The segment period is the number of ``clk_dsp`` cycles
 between the completion of one segment's sums and the next. Its mean over the
 segments after the second of a run must not exceed 3,400 cycles, which is
-8.8 MS/s per channel. The planned schedule gives about 3,130 cycles. A segment
+8.8 MS/s per channel. The schedule gives about 3,120 cycles, and the bench
+measures 3,113. A segment
 completion is seen at the host as an increment of SEGMENTS_DONE.
 
 For a watchdog, the run's last sums are written no later than 7,200
@@ -203,7 +204,8 @@ WINDOW or RESULT, served       at least 2 and at most 16 cycles
 A WINDOW or RESULT access that is served crosses to ``clk_dsp`` as a
 four-phase request and acknowledge, and ``ahb_hreadyout`` is low until the
 answer has crossed back. The 16-cycle limit is a bound, made up of the steps
-below. The exact count depends on the phase between the clocks.
+below. The exact count depends on the phase between the clocks. The bench's
+runs saw 7 to 9 cycles over about 23,600 served accesses.
 
 ====================================================  ==================
 Step                                                  ``clk_fabric``

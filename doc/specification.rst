@@ -71,7 +71,8 @@ ready output and the advance enable are formed as
    iq_ready = run_q & ~full_q & ~hold_q
    advance  = iq_valid & iq_ready
 
-from three registers and one gate placed at the notch's inner corner. Every
+from three registers and one gate, and the final layout meets the port
+budgets of section 10 for them. Every
 register of both phase pipelines is clocked through a clock gate enabled by
 ``advance``, one gate per stage and channel. A pipeline has
 ``D = CORDIC_ITERATIONS + 3`` stages (input register, pre-rotation, the
@@ -207,10 +208,14 @@ per component::
 where sat24 clamps to -2^23 .. 2^23 - 1. The results are written back as
 ``Z[g + j] = a'`` and ``Z[g + j + span] = b'``. Each stage scales by one half
 with round-half-up. The difference is kept at 25 bits, so the four butterfly
-multipliers are 25 x 16. b' saturates because a full-scale difference rotated
-by 45 degrees exceeds the 24-bit range by a factor of 1.41. The exponent-0
-twiddle bypasses the multipliers as exact unity, in the model and in the RTL
-alike, and saturates too, since a difference of 2^24 - 1 rounds to 2^23.
+products are 25 x 16 in the model. b' saturates because a full-scale
+difference rotated by 45 degrees exceeds the 24-bit range by a factor of
+1.41. The exponent-0 twiddle is exact unity and saturates too, since a
+difference of 2^24 - 1 rounds to 2^23. In the RTL the twiddle is held at 17
+bits, so that exponent 0 is 2^15 exactly, and the product path then gives
+sat24((d + 1) >>> 1) without a separate bypass, bit for bit as the model's
+unity rule. Each complex product is formed from eight 25 x 9 partial
+products, split by twiddle byte over two pipeline stages.
 After stage 9, bin k lies at address bitrev9(k).
 
 The twiddle is broadcast every cycle to all four butterfly multipliers, and
@@ -234,7 +239,8 @@ dropped.
 3.8 Accumulation
 ----------------
 
-The accumulator uses two 20 x 20 multipliers and spends 4 cycles a bin. It
+The accumulator uses two 20 x 20 multiply-adds, each split into 20 x 10 and
+20 x 11 halves over two pipeline stages, and spends 4 cycles a bin. It
 adds, modulo 2^64, per bin k:
 
 ========  ============================  ========
@@ -301,12 +307,14 @@ high half of row k or 256 + k of the accumulator that holds its sum.
 ==================================
 
 A segment passes through the phases below. L is the butterfly latency from
-read to write, about 6 cycles, and L_acc the accumulator latency, about 8.
+read to write, 5 cycles in the RTL (the plan assumed about 6), and L_acc the
+accumulator latency, about 8. The load needs three more cycles for the
+window's read and pairing, so it takes 512 + 8 = 520 cycles.
 
 =====================  =================  ==============================================
 Phase                  Cycles             Memories
 =====================  =================  ==============================================
-load and stage 1       512 + L            overlap port A, window, one FFT pair (write)
+load and stage 1       512 + 8            overlap port A, window, one FFT pair (write)
 stages 2 to 9          8 (256 + L)        both FFT pairs
 accumulate             1,024 + L_acc      result pair (read), both accumulators
 =====================  =================  ==============================================
@@ -321,9 +329,10 @@ period is therefore
 
 ::
 
-   max(1,024 + L_acc, 512 + L) + 8 (256 + L) = 1,032 + 2,096 = 3,128 cycles
+   max(1,024 + L_acc, 520) + 8 (256 + L) = 1,032 + 2,088 = 3,120 cycles
 
-about 3,130 cycles against the 3,400 required, a margin of 8%. At 3,400
+about 3,120 cycles against the 3,400 required. The workload run measures
+3,113 cycles (run r05 in runs/), a margin of 8.4%. At 3,400
 cycles a segment the block accepts 256 samples per 28.9 us, which is 8.8 MS/s
 per channel. The stream can deliver a sample each cycle, so with a steady
 source the input is never the limit. The workload run of the testbench
@@ -346,7 +355,7 @@ Clock           Function   Period       Scan shift
 Every register group with an enable is clocked through a clock gate
 (``clock_gate``, wrapping sg13g2_slgcp_1 with its test enable on
 ``scan_en``), so the gates are transparent in scan shift. The largest group
-of gates is the 34 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
+of gates is the 38 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
 at the notch, near the inner corner, and ``clk_fabric`` on the west edge.
 
 
@@ -411,10 +420,12 @@ segments done             dsp to fabric   25-bit Gray count, three-flop synchron
 resets                    port to domain  reset synchronizer
 ========================  ==============  ==================================================
 
-Each synchronizer is an instance of ``sync_cell``. The fields that a
-handshake holds (address, write data, write flag, the copy of the segment
-count, read data, error flag) have no reset and load only when their request
-or acknowledge rises. Only the requests, acknowledges and synchronizers are
+Each synchronizer is an instance of ``sync_cell``, and each reset
+synchronizer an instance of ``reset_sync``. The fields that a handshake holds
+(address, write data, write flag, the copy of the segment count, read data,
+error flag) have no reset and load only while no request is high or when
+their request or acknowledge rises, so they are stable whenever the other side
+samples them. Only the requests, acknowledges and synchronizers are
 reset, so a reset on one side never changes a field while the other side
 samples it.
 
@@ -519,31 +530,51 @@ All macros lie inside the L. The highest, ``u_acc_auto``, ends at y = 1,450,
 and ``u_overlap`` ends at x = 2,041. ``u_window`` ends at y = 621, below the
 notch.
 
+The flow places the macros from the frozen outline as below (lower-left
+corners in the final layout).
+
+=================  ======================  ============
+Instance           Place (um)              Orientation
+=================  ======================  ============
+``u_bank_a0``      (10.08, 11.34)          MX
+``u_bank_a1``      (657.12, 11.34)         MX
+``u_overlap``      (1,350.24, 11.34)       MX
+``u_bank_b0``      (10.08, 415.80)         R0
+``u_bank_b1``      (657.12, 415.80)        R0
+``u_window``       (1,303.68, 415.80)      R0
+``u_acc_cross``    (10.08, 895.86)         MX
+``u_acc_auto``     (10.08, 1,258.74)       R0
+=================  ======================  ============
+
+In the final layout ``u_overlap`` ends at x = 2,035.7 and ``u_window`` at
+y = 607.1.
+
 9.3 Channels and logic placement
 --------------------------------
 
 The logic fills the channels between the macros in data-flow order. The
-channel widths follow from the macro heights.
+channel widths follow from the macro heights, as below for the final layout.
 
-==================  ========================================  =======
-Channel             Between                                   Width
-==================  ========================================  =======
-butterfly           bank rows A (top 149) and B (430)         281 um
-window              ``u_overlap`` (top 250) and ``u_window``  180 um
-spectrum            ``u_acc_cross`` (top 1,091) and           168 um
-                    ``u_acc_auto`` (1,259)
-==================  ========================================  =======
+==================  ============================================  =========
+Channel             Between                                       Width
+==================  ============================================  =========
+butterfly           bank rows A (top 130.1) and B (415.8)         285.7 um
+window              ``u_overlap`` (top 231.1) and ``u_window``    184.7 um
+spectrum            ``u_acc_cross`` (top 1,087.2) and             171.5 um
+                    ``u_acc_auto`` (1,258.7)
+==================  ============================================  =========
 
-The phase pipelines lie within 500 um of the inner corner, channel 0 south
-of the notch and channel 1 west of it, with no SRAM between them and their
-pins. The window unit lies in the window channel between ``u_overlap`` and
+The plan put the phase pipelines within 500 um of the inner corner, with no
+SRAM between them and their pins. The placer was left free there, and in the
+final layout channel 0 lies west of the notch and channel 1 south of it,
+within about 900 um of the corner, with the port budgets met. The window unit lies in the window channel between ``u_overlap`` and
 ``u_window``, which opens west into the butterfly channel. The twiddle table
 and the four butterfly multipliers sit together in the middle of the
 butterfly channel, and the two window multipliers beside the window table's
 output register. The separation unit and the sequencer occupy the band
-between bank row B and ``u_acc_cross``. The spectrum accumulator lies in the
-spectrum channel. The host interface lies at the west edge between y = 560
-and 890 um.
+between bank row B and ``u_acc_cross``. The spectrum accumulator lies between
+that band and the spectrum channel (about half of its cells in the channel).
+The host interface lies at the west edge beside its pins.
 
 ``advance`` runs from the inner corner to the gates of both pipelines and to
 the write enable of ``u_overlap`` at about (1,680, 250), which is
@@ -552,38 +583,43 @@ the write enable of ``u_overlap`` at about (1,680, 250), which is
 9.4 Pins
 --------
 
-The pins are placed as below.
+The pins are placed as below in the final layout. The Spectrum Engine
+Integration Notes give every pin's edge and layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 35 15
+   :widths: 45 40 15
 
    * - Pins
      - Edge
      - Count
-   * - ``clk_dsp``, ``rst_dsp_n``, ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``
-     - notch, horizontal, from the inner corner
-     - 36
-   * - ``iq_data[63:32]``
-     - notch, vertical, from the inner corner
-     - 32
-   * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``, scan and test
-     - west, y = 560 to 890 um
-     - 111
+   * - ``iq_valid``, ``clk_dsp``, ``rst_dsp_n``, ``iq_data[31:0]``
+     - notch, horizontal, Metal4, 4.80 um pitch from the inner corner
+     - 35
+   * - ``iq_ready``, ``iq_data[63:32]``
+     - notch, vertical, Metal3, 4.62 um pitch from the inner corner
+     - 33
+   * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``
+     - west, Metal3, y = 552 to 862 um
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west, Metal3, three groups beside the chains' ends
+     -
 
-The 111 west pins over 330 um give a pitch of about 3 um. The stream pins at
-a pitch of 10 um take 360 um of the horizontal notch edge and 320 um of the
-vertical one, which keeps every pin within 500 um of the inner corner.
+The west pins stand at a pitch of 3.36 um. Every stream pin lies within
+175 um of the inner corner.
 
 9.5 Routing and power
 ---------------------
 
-Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only
-Metal5 crosses them. The power grid uses Metal1 rails along the rows,
+Signals may use Metal1 to Metal5. The flow routes them on Metal2 to Metal5,
+and Metal1 holds the cells' pins and the rails. The SRAMs block Metal1 to
+Metal4, so only Metal5 crosses them. The power grid uses Metal1 rails along the rows,
 TopMetal1 straps as the block's supply pins, and Metal5 straps over each
 macro that join its Metal4 supply pins. TopMetal2 belongs to the chip and
-holds nothing of the block. Static IR drop stays within 2% on each rail
-(21.6 mV at 1.08 V). The chip feeds the block where its TopMetal2 grid
+holds nothing of the block. Static IR drop stays within 2% on each rail,
+21.6 mV at the slow corner's 1.08 V and 24 mV at the typical 1.20 V, where
+the drop is analysed. The chip feeds the block where its TopMetal2 grid
 crosses the block's TopMetal1 straps.
 
 
