@@ -17,8 +17,6 @@ TOOL_VERSIONS := $(foreach tool,$(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE),
 # Place and route: a Tcl script in the OpenROAD command set
 PNR = $(PNR_EXE) -exit -no_init
 
-# Simulation: compile and run a file list
-SIM = $(SIM_EXE) sim
 
 # ----------------------------------------------------------------------------
 # Libraries, slow corner, and LEF views
