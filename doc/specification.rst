@@ -146,6 +146,10 @@ discarded and it serves only as the previous phase, so freq[0] comes from the
 first two accepted samples. The buffer word is ``{freq1, freq0}``, channel 1
 in bits 31:16.
 
+Note that every stage of the CORDIC adds or subtracts its table angle, so
+every phase has the parity of the table's sum and every frequency sample is
+even. The largest positive sample is therefore +32,766.
+
 3.4 Overlap buffer and load
 ---------------------------
 
