@@ -20,7 +20,9 @@ The ``record`` check was not applicable in this run because the run wrote
 of commit 2695c3c with a plain ``make signoff`` (10 minutes 55 seconds),
 compared its figures with that file and ended with
 ``SIGNOFF PASS spectrum_engine: 30 passed; not applicable: frozen, rebuilt,
-levels, faults``, the project's own checks passing after it.
+levels, faults``, the project's own checks passing after it. A third clean
+rebuild, of commit e8a37cc after the document and view corrections, gave the
+same verdict in 11 minutes 2 seconds.
 
 1. Flow figures
 ===============

@@ -14,7 +14,7 @@ AHB-Lite port on the 50 MHz `clk_fabric`.
 The block is **signed off**: `make signoff` from a clean checkout of commit
 0516bde rebuilt it from RTL to GDS and the sign-off command ended with
 `SIGNOFF PASS`, and every check of the project's own passed (run r05 in
-`runs/`). A second clean rebuild of commit 2695c3c passed again, 30 checks
+`runs/`). Clean rebuilds of commits 2695c3c and e8a37cc passed again, 30 checks
 with the comparison against the recorded figures. The RTL and the outline are
 frozen at that state (RTL at commit de61968). The sign-off command's release
 bars (`--release`) pass as well.
