@@ -166,14 +166,16 @@ check-gds: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # Each rail is fed where the chip's TopMetal2 straps, IR_PITCH apart, cross
 # the block's TopMetal1 straps (flow/lib/power.tcl). The run writes those
-# points as the sign-off's power sources in power_sources.toml.
+# points as the sign-off's power sources in power_sources.toml, which
+# signoff/$(TOP).power.toml copies at the 150 um pitch. Another pitch goes to
+# a folder of its own: make ir IR_PITCH=300 IR_DIR=$(FLOW_BUILD)/ir_300
 IR_PITCH ?= 150.0
-IR_DIR   := $(FLOW_BUILD)/ir
+IR_DIR   ?= $(FLOW_BUILD)/ir
 
 ir: $(IR_DIR)/ir.rpt
 
 $(IR_DIR)/inputs.sha256: $(FLOW_BUILD)/6_final.odb FORCE | $(IR_DIR)/
-	@$(call content_stamp,$(FLOW_BUILD)/6_final.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY),pitch=$(IR_PITCH) $(TOOL_VERSIONS))
+	@$(call content_stamp,$(FLOW_BUILD)/6_final.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(PLATFORM_DIR)/lef/sg13g2_tech.lef,pitch=$(IR_PITCH) $(TOOL_VERSIONS))
 
 $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha256
 	rm -f $@
