@@ -2,24 +2,57 @@
 # views.mk : hand-off views of the final layout
 # ============================================================================
 # Included by the Makefile after flow/flow.mk, whose FLOW_BUILD, FLOW_BLOCK,
-# FLOW_ENV, FINAL_GDS and PNR_SDC_FILES it reads.
+# FLOW_ENV, FINAL_DEF, FINAL_GDS and PNR_SDC_FILES it reads.
 
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_SCRIPT  := $(FLOW_BLOCK)/views.tcl
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES   := $(basename $(notdir $(filter-out %common.sdc,$(PNR_SDC_FILES))))
 VIEWS_THREADS ?= $(THREADS)
 VIEWS_TIMEOUT ?= 1800
+
+# RC corner of each timing corner, as the sign-off times them: maximum
+# wires at the slow corner, minimum at the fast one
+VIEWS_RC_slow_1p08V_125C := max
+VIEWS_RC_typ_1p20V_25C   := typ
+VIEWS_RC_fast_1p32V_m40C := min
+VIEWS_RCS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_RC_$(corner)))
+
+# Extraction and the timing sessions of the constraints run in the open
+# timer that the sign-off times with: the router's own extraction gave 3.8%
+# more wire capacitance than the sign-off's from the same DEF (run r14).
+VIEWS_TIMER   ?= openroad
+VIEWS_TIMER_RUN = $(VIEWS_TIMER) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
 VIEWS_SDC_DIR := $(dir $(PNR_SDC))
 VIEWS_LEF     := $(VIEWS_DIR)/$(TOP).lef
 VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/,$(notdir $(PNR_SDC_FILES)))
-VIEWS_COPIES  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds $(VIEWS_SDC)
+VIEWS_SPEFS   := $(foreach rc,$(VIEWS_RCS),$(VIEWS_DIR)/$(TOP)_rc_$(rc).spef)
+VIEWS_SDCS    := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+VIEWS_COPIES  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
+VIEWS_ALL     := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_COPIES)
+
+# Names of earlier hand-offs: one SPEF for all corners, and copies of the
+# project's constraints, which source the sign-off command's helper
+VIEWS_OBSOLETE := $(VIEWS_DIR)/$(TOP).spef $(addprefix $(VIEWS_DIR)/,$(notdir $(PNR_SDC_FILES)))
 
 .PHONY: views
-views: $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COPIES)
+views: $(VIEWS_ALL)
+	rm -f $(VIEWS_OBSOLETE)
 	@ls -l $^
+
+# ----------------------------------------------------------------------------
+# Parasitics, one RC corner a session
+# ----------------------------------------------------------------------------
+VIEWS_SPEF_SCRIPT := $(FLOW_BLOCK)/views_spef.tcl
+
+$(VIEWS_DIR)/$(TOP)_rc_%.spef: $(FINAL_DEF) $(VIEWS_SPEF_SCRIPT) $(FLOW_CONFIG) | $(VIEWS_WORK)/
+	rm -f $@
+	VIEWS_RC=$* VIEWS_DEF=$(FINAL_DEF) VIEWS_SPEF=$@ \
+	    timeout $(VIEWS_TIMEOUT) $(VIEWS_TIMER_RUN) $(VIEWS_SPEF_SCRIPT) > $(VIEWS_WORK)/rc_$*.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_WORK)/rc_$*.log >&2; echo "views: rc_$* failed" >&2; exit 1; }
+	test -s $@
 
 # ----------------------------------------------------------------------------
 # Constraints of the timing views
@@ -35,9 +68,9 @@ $(VIEWS_MODEL_SDC): $(VIEWS_WORK)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_WORK)/
 # ----------------------------------------------------------------------------
 # Abstract and timing views, one session each
 # ----------------------------------------------------------------------------
-# $(call views_session,VIEW): runs views.tcl for the LEF or one corner
+# $(call views_session,VIEW,SPEF): runs views.tcl for the LEF or one corner
 define views_session
-VIEWS_VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_WORK)/$(notdir $(PNR_SDC)) $(FLOW_ENV) \
+VIEWS_VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_WORK)/$(notdir $(PNR_SDC)) VIEWS_SPEF=$(2) $(FLOW_ENV) \
     timeout $(VIEWS_TIMEOUT) $(PNR) -no_splash -threads $(VIEWS_THREADS) $(VIEWS_SCRIPT) \
     > $(VIEWS_WORK)/$(1).log 2>&1 \
     || { tail -n 20 $(VIEWS_WORK)/$(1).log >&2; echo "views: $(1) failed" >&2; exit 1; }
@@ -45,28 +78,69 @@ endef
 
 $(VIEWS_LEF): $(FLOW_BUILD)/6_final.odb $(VIEWS_SCRIPT) | $(VIEWS_WORK)/
 	rm -f $@
-	$(call views_session,lef)
+	$(call views_session,lef,)
 	test -s $@
 
-$(VIEWS_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/final.spef $(VIEWS_SCRIPT) \
-        $(VIEWS_MODEL_SDC) | $(VIEWS_WORK)/
-	rm -f $@
-	$(call views_session,$*)
-	test -s $@
+# Each corner's view with its own RC corner's SPEF
+define views_liberty_rule
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(1)).spef \
+        $(VIEWS_SCRIPT) $(VIEWS_MODEL_SDC) | $(VIEWS_WORK)/
+	rm -f $$@
+	$$(call views_session,$(1),$(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(1)).spef)
+	test -s $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints, one mode and corner a file
+# ----------------------------------------------------------------------------
+# The project's constraints count the port budgets from each clock's mean
+# arrival at the registers through the sign-off command's helper, which a
+# chip's timing session does not have. For each mode and corner:
+#   1. a timing session with the project's constraints writes the register
+#      that each clock's budgets count from and the clock's early and late
+#      arrival there (ref.clocks.tsv), and the slack of every endpoint;
+#   2. views_sdc.py expands the constraints into plain SDC with those numbers;
+#   3. a timing session with that SDC times every endpoint again, and the
+#      file becomes a view only where every slack equals the first session's.
+VIEWS_SDC_TCL   := $(FLOW_BLOCK)/views_sdc.tcl
+VIEWS_SDC_PY    := flow/views_sdc.py
+VIEWS_SDC_DEPS  := $(FLOW_BUILD)/final.v $(VIEWS_SDC_TCL) $(FLOW_CONFIG) $(FLOW_LIBRARY)
+VIEWS_SDC_TOL   ?= 0.01
+
+# $(call views_sdc_session,SDC,CORNER,OUT PREFIX,RESOLVE)
+define views_sdc_session
+VIEWS_CORNER=$(2) VIEWS_SDC=$(1) VIEWS_NETLIST=$(FLOW_BUILD)/final.v \
+    VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(2)).spef VIEWS_OUT=$(3) VIEWS_RESOLVE=$(4) \
+    timeout $(VIEWS_TIMEOUT) $(VIEWS_TIMER_RUN) $(VIEWS_SDC_TCL) > $(3).log 2>&1 \
+    || { tail -n 20 $(3).log >&2; echo "views: timing session $(3) failed" >&2; exit 1; }
+endef
+
+# $(call views_sdc_rule,MODE,CORNER)
+define views_sdc_rule
+$(VIEWS_WORK)/$(1)_$(2).ref.clocks.tsv: $(VIEWS_SDC_DEPS) $(PNR_SDC_FILES) \
+        $(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(2)).spef | $(VIEWS_WORK)/
+	rm -f $$@
+	$$(call views_sdc_session,$(VIEWS_SDC_DIR)$(1).sdc,$(2),$(VIEWS_WORK)/$(1)_$(2).ref,1)
+	test -s $$@
+
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(VIEWS_WORK)/$(1)_$(2).ref.clocks.tsv $(VIEWS_SDC_PY) $(VIEWS_SDC_DEPS)
+	rm -f $$@ $(VIEWS_WORK)/$$(@F)
+	python3 $(VIEWS_SDC_PY) generate --sdc $(VIEWS_SDC_DIR)$(1).sdc --mode $(1) --corner $(2) \
+	    --clocks $$< --out $(VIEWS_WORK)/$$(@F)
+	$$(call views_sdc_session,$(VIEWS_WORK)/$$(@F),$(2),$(VIEWS_WORK)/$(1)_$(2).new,0)
+	python3 $(VIEWS_SDC_PY) compare --reference $(VIEWS_WORK)/$(1)_$(2).ref \
+	    --candidate $(VIEWS_WORK)/$(1)_$(2).new --tolerance-ps $(VIEWS_SDC_TOL) --label "$(1) $(2)"
+	cp $(VIEWS_WORK)/$$(@F) $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Copies
 # ----------------------------------------------------------------------------
-# The flow extracts the wires once, with the platform's rules, for every
-# corner, so one SPEF serves all three timing views.
 $(VIEWS_DIR)/$(TOP).v: $(FLOW_BUILD)/final.v | $(VIEWS_DIR)/
-	cp $< $@
-
-$(VIEWS_DIR)/$(TOP).spef: $(FLOW_BUILD)/final.spef | $(VIEWS_DIR)/
 	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)/
 	cp $< $@
 
-$(VIEWS_SDC): $(VIEWS_DIR)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_DIR)/
-	cp $< $@

@@ -67,10 +67,11 @@ foreach master [flow_macro_masters] {
 read_db $final_db
 
 # Functional mode without the input driving cell, which would otherwise be
-# counted into every arc of the view
+# counted into every arc of the view, and the wires of the corner's own RC
+# extraction (VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-read_spef [flow_build_path final.spef]
+read_spef $::env(VIEWS_SPEF)
 
 set library_name ${design_top}_$view
 write_timing_model -library_name $library_name -cell_name $design_top \
