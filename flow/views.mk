@@ -37,7 +37,7 @@ VIEWS_ALL     := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS
 # project's constraints, which source the sign-off command's helper
 VIEWS_OBSOLETE := $(VIEWS_DIR)/$(TOP).spef $(addprefix $(VIEWS_DIR)/,$(notdir $(PNR_SDC_FILES)))
 
-.PHONY: views
+.PHONY: views views-readback
 views: $(VIEWS_ALL)
 	rm -f $(VIEWS_OBSOLETE)
 	@ls -l $^
@@ -144,3 +144,20 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_BUILD)/final.v | $(VIEWS_DIR)/
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)/
 	cp $< $@
 
+# ----------------------------------------------------------------------------
+# Reading the views back
+# ----------------------------------------------------------------------------
+# The views read as a chip owner would, each in a fresh session, against the
+# sign-off report of the same layout. A record, not a CI step: run it once on
+# a release build, after make signoff, and keep its tables in runs/.
+READBACK_DIR     := $(VIEWS_DIR)/readback
+READBACK_REPORT  ?= $(BUILD)/signoff/$(TOP)/report.json
+READBACK_TOL_PS  ?= 1.0
+
+views-readback: $(VIEWS_ALL) $(READBACK_REPORT) $(FLOW_BUILD)/outline.json
+	rm -rf $(READBACK_DIR)
+	python3 flow/read_views.py --views $(VIEWS_DIR) --top $(TOP) --design $(DESIGN_JSON) \
+	    --outline $(FLOW_BUILD)/outline.json --signoff $(READBACK_REPORT) --out $(READBACK_DIR) \
+	    --tolerance-ps $(READBACK_TOL_PS) \
+	    --layout-timer "$(VIEWS_TIMER_RUN)" --timer "sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)" \
+	    2>&1 | tee $(READBACK_DIR).log

@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+# ============================================================================
+# read_views.py : read the hand-off views back as a chip owner
+# ============================================================================
+"""Reads the views in build/views as a chip owner would, each in a fresh
+session, and prints what it found as tables for the run record:
+
+1. the LEF and each corner's Liberty in a scratch top that places the block
+   (read_views_top.tcl): outline, pins, arcs, clock-to-output and port slack;
+2. the netlist with each corner's SPEF and each hand-off SDC in a timer
+   (read_views_timing.tcl), whose worst setup and hold slack are compared
+   with the sign-off report's figures of the same mode and corner;
+3. the GDS against the LEF: outline, the open notch, pin names and shapes,
+   and no TopMetal2 or TopVia2 shape in either.
+
+Exits 1 if any comparison fails and 2 if a view or a session cannot be read.
+"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+FLOW = Path(__file__).resolve().parent
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+RC_OF = {"slow_1p08V_125C": "max", "typ_1p20V_25C": "typ", "fast_1p32V_m40C": "min"}
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+MACRO_CORNER = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V_25C",
+                "fast_1p32V_m40C": "fast_1p32V_m55C"}
+CLOCKS = {"clk_dsp": 8.51, "clk_fabric": 20.0}
+# GDS layers of the kit's map: drawing 0, pin 2, label 25
+GDS_LAYER = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+             "TopMetal1": 126, "TopMetal2": 134}
+FORBIDDEN = {134: "TopMetal2", 133: "TopVia2"}
+DIE_AREA = (189, 4)
+
+
+class ReadError(Exception):
+    """A view or a session that cannot be read."""
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+def read_lef(path, top):
+    """Size, pins {name: (direction, use, {layer: [rects]})} and obstruction layers of one macro."""
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", text, re.M | re.S)
+    if not macro:
+        raise ReadError(f"{path}: no MACRO {top}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        raise ReadError(f"{path}: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.M | re.S):
+        name, pin = match.group(1), match.group(2)
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        use = re.search(r"USE (\w+)", pin)
+        shapes = defaultdict(list)
+        layer = None
+        for line in pin.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes[layer].append(tuple(float(value) for value in words[1:5]))
+        if not shapes:
+            raise ReadError(f"{path}: pin {name} has no shape")
+        pins[name] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL", dict(shapes))
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\n", body, re.M | re.S)
+    obs = defaultdict(list)
+    if obstruction:
+        layer = None
+        for line in obstruction.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                obs[layer].append(tuple(float(value) for value in words[1:5]))
+    return (float(size.group(1)), float(size.group(2))), pins, dict(obs)
+
+
+def top_netlist(pins, path):
+    """Verilog of a top that holds the block alone, with its signal ports."""
+    buses = defaultdict(list)
+    for name, (direction, use, _) in pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses[base].append((index, direction))
+    ports, declarations, connections = [], [], []
+    for base in sorted(buses):
+        bits = buses[base]
+        direction = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}[bits[0][1]]
+        ports.append(base)
+        if bits[0][0] is None:
+            declarations.append(f"  {direction} {base};")
+        else:
+            indexes = sorted(index for index, _ in bits)
+            if indexes != list(range(len(indexes))):
+                raise ReadError(f"bus {base} has gaps: {indexes}")
+            declarations.append(f"  {direction} [{len(indexes) - 1}:0] {base};")
+        connections.append(f"    .{base}({base})")
+    Path(path).write_text(
+        "// views_top.v : scratch top that holds the block alone\n"
+        "// Generated by flow/read_views.py from the block's LEF; do not edit.\n"
+        f"module views_top ({', '.join(ports)});\n" + "\n".join(declarations) + "\n"
+        "  spectrum_engine u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+def session(command, script, env, log, report):
+    full = dict(os.environ, **env)
+    with open(log, "w") as out:
+        status = subprocess.run(command + [str(script)], env=full, stdout=out, stderr=subprocess.STDOUT,
+                                timeout=1800).returncode
+    if status != 0 or not Path(report).is_file():
+        tail = Path(log).read_text().splitlines()[-15:]
+        raise ReadError(f"{script.name} failed ({log}):\n" + "\n".join(tail))
+    values = {}
+    for line in Path(report).read_text().splitlines():
+        key, _, value = line.partition(" ")
+        values[key] = value
+    return values
+
+
+# ----------------------------------------------------------------------------
+# GDS against LEF
+# ----------------------------------------------------------------------------
+def compare_gds(gds_path, top, size, pins, obs, notch, results):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    cells = [cell.name for cell in layout.top_cells()]
+    results.append(("GDS top cell", " ".join(cells), cells == [top]))
+    cell = layout.cell(top)
+    if cell is None:
+        raise ReadError(f"{gds_path}: no cell {top}")
+    dbu = layout.dbu
+
+    def box(rect):
+        return db.Box(round(rect[0] / dbu), round(rect[1] / dbu), round(rect[2] / dbu), round(rect[3] / dbu))
+
+    outline = box((0.0, 0.0) + size)
+    die = layout.find_layer(*DIE_AREA)
+    die_boxes = [shape.bbox() for shape in cell.shapes(die).each()] if die is not None else []
+    results.append(("GDS bounding box = LEF SIZE", str(cell.bbox().to_dtype(dbu)), cell.bbox() == outline))
+    results.append(("GDS die area (189/4) = LEF SIZE", " ".join(str(b.to_dtype(dbu)) for b in die_boxes),
+                    die_boxes == [outline]))
+
+    # The notch: nothing inside it in either view, the die area aside
+    inner = box(notch).enlarged(-1, -1)
+    found = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == DIE_AREA:
+            continue
+        shapes = cell.begin_shapes_rec_overlapping(index, inner)
+        while not shapes.at_end():
+            found += 1
+            shapes.next()
+    lef_inside = sum(1 for rects in list(obs.values()) + [r for p in pins.values() for r in p[2].values()]
+                     for rect in rects if box(rect).overlaps(inner))
+    results.append((f"shapes inside the notch {notch[0]:.2f},{notch[1]:.2f} to the corner",
+                    f"GDS {found}, LEF {lef_inside}", found == 0 and lef_inside == 0))
+
+    # Pins: each LEF port rectangle drawn on the pin datatype of its layer, and
+    # a label of the pin's name on that layer inside one of its rectangles
+    labels = defaultdict(list)
+    pin_regions = {}
+    for name, number in GDS_LAYER.items():
+        label_layer = layout.find_layer(number, 25)
+        if label_layer is not None:
+            for shape in cell.shapes(label_layer).each():
+                if shape.is_text():
+                    labels[(shape.text_string, name)].append(shape.text_pos if hasattr(shape, "text_pos")
+                                                              else shape.bbox().center())
+        pin_layer = layout.find_layer(number, 2)
+        # The block's own pins, not those of the cells inside it
+        pin_regions[name] = db.Region(cell.shapes(pin_layer)) if pin_layer is not None else db.Region()
+    uncovered, unlabelled = [], []
+    for name, (_, _, shapes) in pins.items():
+        named = False
+        for layer, rects in shapes.items():
+            if layer not in GDS_LAYER:
+                uncovered.append(f"{name} on {layer}")
+                continue
+            for rect in rects:
+                if not (db.Region(box(rect)) - pin_regions[layer]).is_empty():
+                    uncovered.append(f"{name} {rect}")
+                for point in labels.get((name, layer), []):
+                    if box(rect).contains(point):
+                        named = True
+        if not named:
+            unlabelled.append(name)
+    gds_names = {name for name, _ in labels}
+    lef_names = set(pins)
+    results.append(("LEF pins drawn as GDS pin shapes", f"{len(pins)} pins, {len(uncovered)} rectangles uncovered"
+                    + (": " + ", ".join(uncovered[:5]) if uncovered else ""), not uncovered))
+    results.append(("LEF pins labelled in the GDS on their layer", f"{len(unlabelled)} unlabelled"
+                    + (": " + ", ".join(unlabelled[:5]) if unlabelled else ""), not unlabelled))
+    results.append(("GDS label names = LEF pin names",
+                    f"{len(gds_names)} names; GDS only {sorted(gds_names - lef_names)[:5]}, "
+                    f"LEF only {sorted(lef_names - gds_names)[:5]}", gds_names == lef_names))
+    pin_shape_count = sum(region.count() for region in pin_regions.values())
+    lef_rect_count = sum(len(rects) for _, _, shapes in pins.values() for rects in shapes.values())
+    results.append(("pin shapes in GDS and LEF", f"GDS {pin_shape_count}, LEF {lef_rect_count}",
+                    pin_shape_count == lef_rect_count))
+
+    forbidden = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in FORBIDDEN:
+            shapes = cell.begin_shapes_rec(index)
+            while not shapes.at_end():
+                forbidden += 1
+                shapes.next()
+    lef_forbidden = [layer for layer in list(obs) + [l for p in pins.values() for l in p[2]]
+                     if layer in ("TopMetal2", "TopVia2")]
+    results.append(("TopMetal2 or TopVia2 shapes", f"GDS {forbidden}, LEF {len(lef_forbidden)}",
+                    forbidden == 0 and not lef_forbidden))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--top", default="spectrum_engine")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--outline", required=True, help="outline.json of the layout, for the notch")
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--out", required=True, help="folder for the sessions")
+    parser.add_argument("--tolerance-ps", type=float, default=1.0)
+    parser.add_argument("--layout-timer", default="openroad -exit -no_init -no_splash -threads 4")
+    parser.add_argument("--timer", default="sta -no_init -no_splash -exit -threads 4")
+    args = parser.parse_args()
+
+    views, out, top = Path(args.views), Path(args.out), args.top
+    out.mkdir(parents=True, exist_ok=True)
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+    sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
+    macros = json.loads(Path(args.design).read_text())["macros"]
+    figures = json.loads(Path(args.signoff).read_text())["figures"]
+    outline = json.loads(Path(args.outline).read_text())
+    notch = (outline["notch_x0"], outline["notch_y0"], outline["die_width"], outline["die_height"])
+    failures = 0
+
+    try:
+        size, pins, obs = read_lef(views / f"{top}.lef", top)
+        top_netlist(pins, out / "views_top.v")
+
+        # 1. LEF and Liberty in a scratch top
+        print(f"1. LEF and Liberty in a scratch top ({len(pins)} LEF pins, SIZE {size[0]} x {size[1]})")
+        rows = {}
+        for corner in CORNERS:
+            rows[corner] = session(args.layout_timer.split(), FLOW / "read_views_top.tcl", {
+                "READ_TECH_LEF": str(platform / "lef" / "sg13g2_tech.lef"),
+                "READ_CELL_LEF": str(platform / "lef" / "sg13g2_stdcell.lef"),
+                "READ_LEF": str(views / f"{top}.lef"),
+                "READ_LIB": str(views / f"{top}_{corner}.lib"),
+                "READ_TOP_NETLIST": str(out / "views_top.v"),
+                "READ_CLOCKS": " ".join(f"{name} {period}" for name, period in CLOCKS.items()),
+                "READ_REPORT": str(out / f"top_{corner}.txt"),
+            }, out / f"top_{corner}.log", out / f"top_{corner}.txt")
+        keys = sorted({key for row in rows.values() for key in row})
+        print(f"{'item':40s} " + " ".join(f"{corner:>18s}" for corner in CORNERS))
+        for key in keys:
+            print(f"{key:40s} " + " ".join(f"{rows[c].get(key, '-'):>18s}" for c in CORNERS))
+        signal_pins = sum(1 for _, use, _ in pins.values() if use not in ("POWER", "GROUND"))
+        for corner, row in rows.items():
+            ok = (row.get("master_class") == "BLOCK"
+                  and row.get("block_size") == f"{size[0]:.3f} {size[1]:.3f}"
+                  and row.get("unconnected_signal_pins") == "0"
+                  and row.get("lef_signal_pins") == str(signal_pins)
+                  and row.get("liberty_pins") == str(signal_pins)
+                  and all(int(row.get(f"arcs_{role}", 0)) > 0 for role in ("setup", "hold", "Reg_Clk_to_Q")))
+            print(f"  {corner}: block placed, {signal_pins} pins in LEF and Liberty alike, arcs present: "
+                  f"{'pass' if ok else 'FAIL'}")
+            failures += not ok
+        for key in [key for key in keys if key.startswith("clock_to_output_")]:
+            latest = [float(rows[c][key].split()[1]) for c in CORNERS]
+            ok = latest[0] > latest[1] > latest[2]
+            print(f"  {key[16:]}: latest clock-to-output {latest[0]:.4f} slow > {latest[1]:.4f} typical > "
+                  f"{latest[2]:.4f} fast ns: {'pass' if ok else 'FAIL'}")
+            failures += not ok
+
+        # 2. Netlist, SPEF and SDC in a timer
+        tolerance = args.tolerance_ps / 1000.0
+        print(f"\n2. Netlist, SPEF and hand-off SDC in a timer (tolerance {args.tolerance_ps:g} ps)")
+        print(f"{'mode':6s} {'corner':16s} {'SPEF':7s} {'setup':>10s} {'sign-off':>10s} {'hold':>10s} "
+              f"{'sign-off':>10s} {'unann':>5s} {'load':>5s}")
+        for mode in ("func", "shift"):
+            for corner in CORNERS:
+                libs = [str(platform / "lib" / f"sg13g2_stdcell_{corner}.lib")]
+                libs += [str(sram / f"{macro}_{MACRO_CORNER[corner]}.lib") for macro in macros]
+                row = session(args.timer.split(), FLOW / "read_views_timing.tcl", {
+                    "READ_LIBS": " ".join(libs),
+                    "READ_NETLIST": str(views / f"{top}.v"),
+                    "READ_SPEF": str(views / f"{top}_rc_{RC_OF[corner]}.spef"),
+                    "READ_SDC": str(views / f"{top}_{mode}_{corner}.sdc"),
+                    "READ_REPORT": str(out / f"timing_{mode}_{corner}.txt"),
+                }, out / f"timing_{mode}_{corner}.log", out / f"timing_{mode}_{corner}.txt")
+                setup, hold = float(row["setup_slack_ns"]), float(row["hold_slack_ns"])
+                ref_setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+                ref_hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+                if ref_setup is None or ref_hold is None:
+                    raise ReadError(f"{args.signoff}: no slack figures of {mode} {corner}")
+                ok = (abs(setup - ref_setup) <= tolerance and abs(hold - ref_hold) <= tolerance
+                      and row["unannotated_with_loads"] == "0")
+                print(f"{mode:6s} {corner:16s} rc_{RC_OF[corner]:4s} {setup:10.6f} {ref_setup:10.6f} "
+                      f"{hold:10.6f} {ref_hold:10.6f} {row['unannotated_drivers']:>5s} "
+                      f"{row['unannotated_with_loads']:>5s} {'pass' if ok else 'FAIL'}")
+                failures += not ok
+                unannotated = row["unannotated_list"]
+        print(f"  unannotated drivers, none of which has a load: {unannotated}")
+
+        # 3. GDS against LEF
+        print("\n3. GDS against LEF")
+        results = []
+        compare_gds(views / f"{top}.gds", top, size, pins, obs, notch, results)
+        for item, value, ok in results:
+            print(f"  {item:48s} {value}: {'pass' if ok else 'FAIL'}")
+            failures += not ok
+    except (ReadError, OSError, subprocess.TimeoutExpired, KeyError, ValueError) as error:
+        print(f"read_views: cannot read the views: {error}", file=sys.stderr)
+        return 2
+
+    print(f"\nread_views: {'FAIL, ' + str(failures) + ' items failed' if failures else 'pass, every item'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
