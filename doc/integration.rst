@@ -4,23 +4,29 @@ Spectrum Engine Integration Notes
 
 The spectrum engine (``spectrum_engine``) is delivered to the chip as one flat
 hard block of the IHP SG13G2 process. It holds the standard cells and the
-eight SRAM macros of the Spectrum Engine Specification on an L-shaped outline,
-has a single supply (VDD, VSS) with its pins on TopMetal1, and routes its
-signals on Metal2 to Metal5. TopMetal2 is left to the chip. The ports, their
-behaviour and the register map are given in the Spectrum Engine Interface.
+eight SRAM macros of the Spectrum Engine Specification, section 4, on an
+L-shaped outline. It has one supply (VDD, VSS) with its pins on TopMetal1,
+routes its signals on Metal2 to Metal5 and leaves TopMetal2 to the chip. The
+ports, their behaviour and the register map are given in the Spectrum Engine
+Interface.
 
-Measured figures below come from the final layout of commit 0516bde, which
-is signed off (run r05 in runs/), and the views of commit 45f07ce. The outline
-and layout inputs are the same as at commit a0ba15d. The report file that
-holds each figure is named with it.
+These notes give what the chip needs to place, supply, fill, time and test the
+block. Layout figures come from the signed-off final layout of run r05, and
+density figures from run r15 (records in runs/). Each table names its run. The tables marked as generated are written by
+``flow/integration_tables.py`` from the final DEF and the density figures
+(section 11 gives the command), so they follow a rebuilt layout when it is
+rerun.
 
 
 1. Hand-off Views
 =================
 
-``make views`` writes the views of the final layout into ``build/views/``. It
-depends on the final database, so make first brings the flow up to date, and
-the content stamps of the flow redo a stage only where its inputs changed. The
+1.1 Files
+---------
+
+``make views`` writes the views of the final layout into ``build/views/``.
+It depends on the final database, so make first brings the flow up to date,
+and the flow's content stamps redo a stage only where its inputs changed. The
 views are listed below.
 
 =============================================  ===============================================
@@ -37,342 +43,970 @@ File                                           Content
 =============================================  ===============================================
 
 Each timing view is written in a session of its own with only its corner's
-libraries loaded. With several corners in one session every view would take
-the slow corner's clock-to-output, which hides hold misses at the chip. The
+libraries loaded, since in a session with several corners every view would
+take the slow corner's clock-to-output and hide hold misses at the chip. The
 views are written from the functional-mode constraints without
-``set_driving_cell``, since the timing model would otherwise count the driving
-cell's delay into every arc. ``build/views/work/`` holds that copy of the
-constraints and the log of each session. The libraries read for each corner
-are listed below.
+``set_driving_cell``, because the timing model would otherwise count the
+driving cell's delay into every arc. ``build/views/work/`` holds that copy of
+the constraints and the log of each session.
 
-===================  ====================================  ==============================
-View                 Cells                                 SRAM macros
-===================  ====================================  ==============================
-slow_1p08V_125C      ``sg13g2_stdcell_slow_1p08V_125C``    ``*_slow_1p08V_125C``
-typ_1p20V_25C        ``sg13g2_stdcell_typ_1p20V_25C``      ``*_typ_1p20V_25C``
-fast_1p32V_m40C      ``sg13g2_stdcell_fast_1p32V_m40C``    ``*_fast_1p32V_m55C``
-===================  ====================================  ==============================
+The timing views describe the functional mode only. ``scan_in``,
+``scan_en`` and ``test_mode`` carry no check in them, because the mode holds
+these inputs constant. Scan shift at the chip is timed flat, from the
+netlist, the SPEF and ``shift.sdc``. The flow extracts the wires once with the
+platform's rules for every corner, so one SPEF serves all three corners. The
+SDC files source the sign-off command's helper ``sdc.tcl``, which sets the
+port delays against the mean clock arrival at the block's registers
+(section 8). The model writer leaves out timing exceptions that name ``-to``
+or ``-through``. In these constraints they are the crossing bounds and the
+removed hold checks between the two clocks, which stay inside the block and
+give no port arc.
 
-The SRAMs' fast view is characterized at -55 C, the nearest to the cells'
--40 C. The views read the cells from the flow platform's Liberty (revision
-0.1.3), which the layout flow and the sign-off timing read too, and the SRAMs
-from the kit's ``libs.ref``. The kit's own cell Liberty is a newer revision
-(0.1.4) and gives about 0.12 ns less setup slack at the slow corner.
+1.2 Library revisions
+---------------------
 
-The timing views describe the functional mode only. ``scan_in``, ``scan_en``
-and ``test_mode`` carry no check in them, because the mode holds these inputs
-constant. Scan shift at the chip is timed flat, from the netlist, the SPEF and
-``shift.sdc``. The flow extracts the wires once with the platform's rules for
-every corner, so one SPEF serves all three corners. The SDC files source the
-sign-off command's helper ``sdc.tcl``, which sets the port delays against the
-mean clock arrival at the block's registers.
+Every step and every view reads the cells from the flow platform's cell
+Liberty, revision 0.1.3, and the SRAMs from the Liberty files listed in the
+second table. The kit's own cell Liberty is a newer revision (0.1.4), which
+no step reads. Synthesis moved to the platform's revision after run r05, so
+the netlist of run r05 was synthesized from revision 0.1.4, and its layout,
+sign-off and views read revision 0.1.3. The libraries that each step and view
+reads are listed below.
 
-The model writer leaves out timing exceptions that name ``-to`` or
-``-through``. In these constraints they are the bounds and removed hold checks
-between the two clocks, which stay inside the block and give no port arc.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Step or view
+     - Cell library
+     - SRAM library
+   * - Synthesis
+     - platform Liberty 0.1.3, slow corner
+     - kit Liberty, slow corner
+   * - Layout flow, placement to ECO
+     - platform Liberty 0.1.3, slow and fast corners; platform LEF
+     - kit Liberty, slow and fast corners; kit LEF
+   * - Flow's IR analysis (``make ir``)
+     - platform Liberty 0.1.3, typical corner
+     - kit Liberty, typical corner
+   * - Sign-off timing, power and IR drop
+     - platform Liberty 0.1.3, three corners
+     - kit Liberty for the 2P 512x32 and 1P 512x16 macros; for the 1P 256x48
+       and 1P 512x64 macros the platform's copy, whose one differing line the
+       sign-off command mends, so that it reads the kit's content
+   * - Timing views, three corners
+     - platform Liberty 0.1.3 of the view's corner
+     - kit Liberty of the view's corner (fast view: the SRAMs' -55 C files)
+   * - Abstract (LEF)
+     - platform technology and cell LEF
+     - kit LEF
+   * - GDS
+     - platform cell GDS, equal to the kit's
+     - kit GDS
+
+The SRAM Liberty files carry the revisions below, the same at all three
+corners. The fast files are characterized at -55 C, the nearest to the
+cells' -40 C.
+
+===================================  ==========  ===========================
+Macro                                Revision    Date in the file
+===================================  ==========  ===========================
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  1.0.0       27 August 2025
+``RM_IHPSG13_1P_512x16_c2_bm_bist``  1.0.0       27 August 2025
+``RM_IHPSG13_1P_256x48_c2_bm_bist``  1.0.4       17 November 2023
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  1.0.4       17 November 2023
+===================================  ==========  ===========================
 
 
 2. Outline
 ==========
 
-The outline is the box below with a notch cut from its northeast corner. The
-notch is left for the acquisition front end, and the sample stream pins lie
-on its two inner edges. The figures come from ``build/pnr/outline.json``, in
-um from the southwest corner of the die.
+The outline is a box with a notch cut from its northeast corner. The notch is
+left for the acquisition front end, and the sample stream pins lie on its two
+inner edges (Spectrum Engine Specification, section 9.1).
 
-=========================  ==========================================
-Item                       Value
-=========================  ==========================================
-Box                        2,046.24 x 1,462.86 um
-Notch                      (1,227.84, 805.14) to the northeast corner,
-                           818.40 x 657.72 um
-Core of the box            (10.08, 11.34) to (2,036.16, 1,451.52)
-L-shaped core area         2.38 mm2
-Utilization, planned       53.9% of the L-shaped core
-=========================  ==========================================
+.. generated outline: begin
+.. Generated by flow/integration_tables.py from the final DEF of run r05.
+   Do not edit; rerun the script.
 
-The notch has no rows, and the block's database has a routing obstruction on
-every metal layer over it. The block has no shape in the notch. The abstract
+The outline below is read from the final DEF of run r05, in um from the
+southwest corner of the box.
+
+=========================================  =========================================
+Item                                       Value
+=========================================  =========================================
+Box (die area of the DEF)                  2,046.24 x 1,462.86 um, 2.993 mm2
+Notch, inner corner                        (1,227.84, 805.14) um
+Notch, size to the box's northeast corner  818.40 x 657.72 um
+L-shaped outline, area                     2.455 mm2
+Core of the box (rows)                     (10.08, 11.34) to (2,036.16, 1,451.52) um
+Rows                                       519, 3.78 um high, site 0.48 um
+=========================================  =========================================
+
+.. generated outline: end
+
+The notch has no rows, and the block's database has a blockage over it on
+every layer (section 4). The block has no shape in the notch. The abstract
 LEF is a rectangle of the box's size, as LEF requires, but its obstructions
 leave the notch open on every layer, so the chip can route in the notch and
 reach the stream pins. A placer that reads the abstract takes the whole box
 as the block's, so the chip's floorplan must open the notch for the front end
-by its own rows or placement region there.
+with rows or a placement region of its own.
 
 
 3. Pins
 =======
 
-Every signal pin is a stub 0.2 um wide and 1 um deep inside the outline, on a
-routing track. A pin on a horizontal edge is on Metal4 and a pin on a vertical
-edge on Metal3. The pin rows are listed below, with positions read from the
-LEF along the edge (x on a horizontal edge, y on a vertical one, pin centres).
+Every signal pin is a stub 1 um deep inside the outline and 0.2 um wide, on a
+routing track. A pin on a horizontal edge is on Metal4 and a pin on a
+vertical edge on Metal3. The abstract carries the antenna areas of every
+signal pin but ``ahb_htrans[0]``, which connects to nothing inside the block,
+since NONSEQ and SEQ transfers are served alike (Spectrum Engine Interface,
+section 1). The supply pins are given in section 5.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 22 8 20 10
+.. generated pins: begin
+.. Generated by flow/integration_tables.py from the final DEF of run r05.
+   Do not edit; rerun the script.
 
-   * - Pins, in order
-     - Edge
-     - Layer
-     - Span (um)
-     - Pitch (um)
-   * - ``iq_valid``, ``clk_dsp``, ``rst_dsp_n``, ``iq_data[0]`` to ``[31]``
-     - notch, lower edge (y = 805.14)
-     - Metal4
-     - x = 1,237.44 to 1,400.64
-     - 4.80
-   * - ``iq_ready``, ``iq_data[32]`` to ``[63]``
-     - notch, west edge (x = 1,227.84)
-     - Metal3
-     - y = 814.80 to 962.64
-     - 4.62
-   * - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``
-     - west (x = 0)
-     - Metal3
-     - y = 261.24 to 284.76
-     - 3.36
-   * - ``ahb_hresp``, ``ahb_hreadyout``, ``ahb_hrdata[0]`` to ``[31]``,
-       ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``ahb_hsel``,
-       ``ahb_hwrite``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hsize``,
-       ``ahb_haddr``, ``ahb_hwdata``, each bus from bit 0
-     - west (x = 0)
-     - Metal3
-     - y = 552.30 to 861.42
-     - 3.36
-   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
-     - west (x = 0)
-     - Metal3
-     - y = 868.14 to 878.22
-     - 3.36
-   * - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[6]``, ``scan_out[6]``
-     - west (x = 0)
-     - Metal3
-     - y = 1,164.66 to 1,181.46
-     - 3.36
+Every signal pin of the final DEF of run r05 is a single rectangle on the
+outline edge. The first table sums up the pins of each edge. A position is the
+pin's centre along its edge, and the least spacing is the smallest distance
+between neighbouring pin centres. A shape size is width (x) by height (y).
 
-Pins run from south to north on vertical edges and from west to east on the
-notch's lower edge. ``clk_dsp`` is at x = 1,242.24 on the notch's lower edge
-and ``clk_fabric`` at y = 669.90 on the west edge. The abstract carries the
-antenna areas of every signal pin.
+=================  ======  ====  ==========  =========  ==================  ===========
+Edge               Layer   Pins  First (um)  Last (um)  Least spacing (um)  Shape (um)
+=================  ======  ====  ==========  =========  ==================  ===========
+west               Metal3  111   261.24      1,181.46   3.36                1.00 x 0.20
+notch, lower edge  Metal4  35    1,237.44    1,400.64   4.80                0.20 x 1.00
+notch, west edge   Metal3  33    814.80      962.64     4.62                1.00 x 0.20
+=================  ======  ====  ==========  =========  ==================  ===========
+
+The table below gives every signal pin, in order along each edge (south to
+north on the vertical edges, west to east on the notch's lower edge). x and y
+are the midpoint of the pin's edge on the outline, in um, from the final DEF
+of run r05.
+
+==================  =========  =================  ======  ========  ========
+Pin                 Direction  Edge               Layer   x (um)    y (um)
+==================  =========  =================  ======  ========  ========
+``scan_in[0]``      input      west               Metal3  0.00      261.24
+``scan_out[0]``     output     west               Metal3  0.00      264.60
+``scan_in[1]``      input      west               Metal3  0.00      267.96
+``scan_out[1]``     output     west               Metal3  0.00      271.32
+``scan_in[2]``      input      west               Metal3  0.00      274.68
+``scan_out[2]``     output     west               Metal3  0.00      278.04
+``scan_in[3]``      input      west               Metal3  0.00      281.40
+``scan_out[3]``     output     west               Metal3  0.00      284.76
+``ahb_hresp``       output     west               Metal3  0.00      552.30
+``ahb_hreadyout``   output     west               Metal3  0.00      555.66
+``ahb_hrdata[0]``   output     west               Metal3  0.00      559.02
+``ahb_hrdata[1]``   output     west               Metal3  0.00      562.38
+``ahb_hrdata[2]``   output     west               Metal3  0.00      565.74
+``ahb_hrdata[3]``   output     west               Metal3  0.00      569.10
+``ahb_hrdata[4]``   output     west               Metal3  0.00      572.46
+``ahb_hrdata[5]``   output     west               Metal3  0.00      575.82
+``ahb_hrdata[6]``   output     west               Metal3  0.00      579.18
+``ahb_hrdata[7]``   output     west               Metal3  0.00      582.54
+``ahb_hrdata[8]``   output     west               Metal3  0.00      585.90
+``ahb_hrdata[9]``   output     west               Metal3  0.00      589.26
+``ahb_hrdata[10]``  output     west               Metal3  0.00      592.62
+``ahb_hrdata[11]``  output     west               Metal3  0.00      595.98
+``ahb_hrdata[12]``  output     west               Metal3  0.00      599.34
+``ahb_hrdata[13]``  output     west               Metal3  0.00      602.70
+``ahb_hrdata[14]``  output     west               Metal3  0.00      606.06
+``ahb_hrdata[15]``  output     west               Metal3  0.00      609.42
+``ahb_hrdata[16]``  output     west               Metal3  0.00      612.78
+``ahb_hrdata[17]``  output     west               Metal3  0.00      616.14
+``ahb_hrdata[18]``  output     west               Metal3  0.00      619.50
+``ahb_hrdata[19]``  output     west               Metal3  0.00      622.86
+``ahb_hrdata[20]``  output     west               Metal3  0.00      626.22
+``ahb_hrdata[21]``  output     west               Metal3  0.00      629.58
+``ahb_hrdata[22]``  output     west               Metal3  0.00      632.94
+``ahb_hrdata[23]``  output     west               Metal3  0.00      636.30
+``ahb_hrdata[24]``  output     west               Metal3  0.00      639.66
+``ahb_hrdata[25]``  output     west               Metal3  0.00      643.02
+``ahb_hrdata[26]``  output     west               Metal3  0.00      646.38
+``ahb_hrdata[27]``  output     west               Metal3  0.00      649.74
+``ahb_hrdata[28]``  output     west               Metal3  0.00      653.10
+``ahb_hrdata[29]``  output     west               Metal3  0.00      656.46
+``ahb_hrdata[30]``  output     west               Metal3  0.00      659.82
+``ahb_hrdata[31]``  output     west               Metal3  0.00      663.18
+``irq``             output     west               Metal3  0.00      666.54
+``clk_fabric``      input      west               Metal3  0.00      669.90
+``rst_fabric_n``    input      west               Metal3  0.00      673.26
+``ahb_hsel``        input      west               Metal3  0.00      676.62
+``ahb_hwrite``      input      west               Metal3  0.00      679.98
+``ahb_hready``      input      west               Metal3  0.00      683.34
+``ahb_htrans[0]``   input      west               Metal3  0.00      686.70
+``ahb_htrans[1]``   input      west               Metal3  0.00      690.06
+``ahb_hsize[0]``    input      west               Metal3  0.00      693.42
+``ahb_hsize[1]``    input      west               Metal3  0.00      696.78
+``ahb_hsize[2]``    input      west               Metal3  0.00      700.14
+``ahb_haddr[0]``    input      west               Metal3  0.00      703.50
+``ahb_haddr[1]``    input      west               Metal3  0.00      706.86
+``ahb_haddr[2]``    input      west               Metal3  0.00      710.22
+``ahb_haddr[3]``    input      west               Metal3  0.00      713.58
+``ahb_haddr[4]``    input      west               Metal3  0.00      716.94
+``ahb_haddr[5]``    input      west               Metal3  0.00      720.30
+``ahb_haddr[6]``    input      west               Metal3  0.00      723.66
+``ahb_haddr[7]``    input      west               Metal3  0.00      727.02
+``ahb_haddr[8]``    input      west               Metal3  0.00      730.38
+``ahb_haddr[9]``    input      west               Metal3  0.00      733.74
+``ahb_haddr[10]``   input      west               Metal3  0.00      737.10
+``ahb_haddr[11]``   input      west               Metal3  0.00      740.46
+``ahb_haddr[12]``   input      west               Metal3  0.00      743.82
+``ahb_haddr[13]``   input      west               Metal3  0.00      747.18
+``ahb_haddr[14]``   input      west               Metal3  0.00      750.54
+``ahb_haddr[15]``   input      west               Metal3  0.00      753.90
+``ahb_hwdata[0]``   input      west               Metal3  0.00      757.26
+``ahb_hwdata[1]``   input      west               Metal3  0.00      760.62
+``ahb_hwdata[2]``   input      west               Metal3  0.00      763.98
+``ahb_hwdata[3]``   input      west               Metal3  0.00      767.34
+``ahb_hwdata[4]``   input      west               Metal3  0.00      770.70
+``ahb_hwdata[5]``   input      west               Metal3  0.00      774.06
+``ahb_hwdata[6]``   input      west               Metal3  0.00      777.42
+``ahb_hwdata[7]``   input      west               Metal3  0.00      780.78
+``ahb_hwdata[8]``   input      west               Metal3  0.00      784.14
+``ahb_hwdata[9]``   input      west               Metal3  0.00      787.50
+``ahb_hwdata[10]``  input      west               Metal3  0.00      790.86
+``ahb_hwdata[11]``  input      west               Metal3  0.00      794.22
+``ahb_hwdata[12]``  input      west               Metal3  0.00      797.58
+``ahb_hwdata[13]``  input      west               Metal3  0.00      800.94
+``ahb_hwdata[14]``  input      west               Metal3  0.00      804.30
+``ahb_hwdata[15]``  input      west               Metal3  0.00      807.66
+``ahb_hwdata[16]``  input      west               Metal3  0.00      811.02
+``ahb_hwdata[17]``  input      west               Metal3  0.00      814.38
+``ahb_hwdata[18]``  input      west               Metal3  0.00      817.74
+``ahb_hwdata[19]``  input      west               Metal3  0.00      821.10
+``ahb_hwdata[20]``  input      west               Metal3  0.00      824.46
+``ahb_hwdata[21]``  input      west               Metal3  0.00      827.82
+``ahb_hwdata[22]``  input      west               Metal3  0.00      831.18
+``ahb_hwdata[23]``  input      west               Metal3  0.00      834.54
+``ahb_hwdata[24]``  input      west               Metal3  0.00      837.90
+``ahb_hwdata[25]``  input      west               Metal3  0.00      841.26
+``ahb_hwdata[26]``  input      west               Metal3  0.00      844.62
+``ahb_hwdata[27]``  input      west               Metal3  0.00      847.98
+``ahb_hwdata[28]``  input      west               Metal3  0.00      851.34
+``ahb_hwdata[29]``  input      west               Metal3  0.00      854.70
+``ahb_hwdata[30]``  input      west               Metal3  0.00      858.06
+``ahb_hwdata[31]``  input      west               Metal3  0.00      861.42
+``scan_in[7]``      input      west               Metal3  0.00      868.14
+``scan_out[7]``     output     west               Metal3  0.00      871.50
+``scan_en``         input      west               Metal3  0.00      874.86
+``test_mode``       input      west               Metal3  0.00      878.22
+``scan_in[4]``      input      west               Metal3  0.00      1,164.66
+``scan_out[4]``     output     west               Metal3  0.00      1,168.02
+``scan_in[5]``      input      west               Metal3  0.00      1,171.38
+``scan_out[5]``     output     west               Metal3  0.00      1,174.74
+``scan_in[6]``      input      west               Metal3  0.00      1,178.10
+``scan_out[6]``     output     west               Metal3  0.00      1,181.46
+``iq_valid``        input      notch, lower edge  Metal4  1,237.44  805.14
+``clk_dsp``         input      notch, lower edge  Metal4  1,242.24  805.14
+``rst_dsp_n``       input      notch, lower edge  Metal4  1,247.04  805.14
+``iq_data[0]``      input      notch, lower edge  Metal4  1,251.84  805.14
+``iq_data[1]``      input      notch, lower edge  Metal4  1,256.64  805.14
+``iq_data[2]``      input      notch, lower edge  Metal4  1,261.44  805.14
+``iq_data[3]``      input      notch, lower edge  Metal4  1,266.24  805.14
+``iq_data[4]``      input      notch, lower edge  Metal4  1,271.04  805.14
+``iq_data[5]``      input      notch, lower edge  Metal4  1,275.84  805.14
+``iq_data[6]``      input      notch, lower edge  Metal4  1,280.64  805.14
+``iq_data[7]``      input      notch, lower edge  Metal4  1,285.44  805.14
+``iq_data[8]``      input      notch, lower edge  Metal4  1,290.24  805.14
+``iq_data[9]``      input      notch, lower edge  Metal4  1,295.04  805.14
+``iq_data[10]``     input      notch, lower edge  Metal4  1,299.84  805.14
+``iq_data[11]``     input      notch, lower edge  Metal4  1,304.64  805.14
+``iq_data[12]``     input      notch, lower edge  Metal4  1,309.44  805.14
+``iq_data[13]``     input      notch, lower edge  Metal4  1,314.24  805.14
+``iq_data[14]``     input      notch, lower edge  Metal4  1,319.04  805.14
+``iq_data[15]``     input      notch, lower edge  Metal4  1,323.84  805.14
+``iq_data[16]``     input      notch, lower edge  Metal4  1,328.64  805.14
+``iq_data[17]``     input      notch, lower edge  Metal4  1,333.44  805.14
+``iq_data[18]``     input      notch, lower edge  Metal4  1,338.24  805.14
+``iq_data[19]``     input      notch, lower edge  Metal4  1,343.04  805.14
+``iq_data[20]``     input      notch, lower edge  Metal4  1,347.84  805.14
+``iq_data[21]``     input      notch, lower edge  Metal4  1,352.64  805.14
+``iq_data[22]``     input      notch, lower edge  Metal4  1,357.44  805.14
+``iq_data[23]``     input      notch, lower edge  Metal4  1,362.24  805.14
+``iq_data[24]``     input      notch, lower edge  Metal4  1,367.04  805.14
+``iq_data[25]``     input      notch, lower edge  Metal4  1,371.84  805.14
+``iq_data[26]``     input      notch, lower edge  Metal4  1,376.64  805.14
+``iq_data[27]``     input      notch, lower edge  Metal4  1,381.44  805.14
+``iq_data[28]``     input      notch, lower edge  Metal4  1,386.24  805.14
+``iq_data[29]``     input      notch, lower edge  Metal4  1,391.04  805.14
+``iq_data[30]``     input      notch, lower edge  Metal4  1,395.84  805.14
+``iq_data[31]``     input      notch, lower edge  Metal4  1,400.64  805.14
+``iq_ready``        output     notch, west edge   Metal3  1,227.84  814.80
+``iq_data[32]``     input      notch, west edge   Metal3  1,227.84  819.42
+``iq_data[33]``     input      notch, west edge   Metal3  1,227.84  824.04
+``iq_data[34]``     input      notch, west edge   Metal3  1,227.84  828.66
+``iq_data[35]``     input      notch, west edge   Metal3  1,227.84  833.28
+``iq_data[36]``     input      notch, west edge   Metal3  1,227.84  837.90
+``iq_data[37]``     input      notch, west edge   Metal3  1,227.84  842.52
+``iq_data[38]``     input      notch, west edge   Metal3  1,227.84  847.14
+``iq_data[39]``     input      notch, west edge   Metal3  1,227.84  851.76
+``iq_data[40]``     input      notch, west edge   Metal3  1,227.84  856.38
+``iq_data[41]``     input      notch, west edge   Metal3  1,227.84  861.00
+``iq_data[42]``     input      notch, west edge   Metal3  1,227.84  865.62
+``iq_data[43]``     input      notch, west edge   Metal3  1,227.84  870.24
+``iq_data[44]``     input      notch, west edge   Metal3  1,227.84  874.86
+``iq_data[45]``     input      notch, west edge   Metal3  1,227.84  879.48
+``iq_data[46]``     input      notch, west edge   Metal3  1,227.84  884.10
+``iq_data[47]``     input      notch, west edge   Metal3  1,227.84  888.72
+``iq_data[48]``     input      notch, west edge   Metal3  1,227.84  893.34
+``iq_data[49]``     input      notch, west edge   Metal3  1,227.84  897.96
+``iq_data[50]``     input      notch, west edge   Metal3  1,227.84  902.58
+``iq_data[51]``     input      notch, west edge   Metal3  1,227.84  907.20
+``iq_data[52]``     input      notch, west edge   Metal3  1,227.84  911.82
+``iq_data[53]``     input      notch, west edge   Metal3  1,227.84  916.44
+``iq_data[54]``     input      notch, west edge   Metal3  1,227.84  921.06
+``iq_data[55]``     input      notch, west edge   Metal3  1,227.84  925.68
+``iq_data[56]``     input      notch, west edge   Metal3  1,227.84  930.30
+``iq_data[57]``     input      notch, west edge   Metal3  1,227.84  934.92
+``iq_data[58]``     input      notch, west edge   Metal3  1,227.84  939.54
+``iq_data[59]``     input      notch, west edge   Metal3  1,227.84  944.16
+``iq_data[60]``     input      notch, west edge   Metal3  1,227.84  948.78
+``iq_data[61]``     input      notch, west edge   Metal3  1,227.84  953.40
+``iq_data[62]``     input      notch, west edge   Metal3  1,227.84  958.02
+``iq_data[63]``     input      notch, west edge   Metal3  1,227.84  962.64
+==================  =========  =================  ======  ========  ========
+
+.. generated pins: end
 
 
-4. Supply
+4. Keep-outs
+============
+
+The chip may use the notch and TopMetal2 over the whole box. Below TopMetal2,
+the abstract obstructs Metal1 to Metal5 and TopMetal1 over the block's own
+shapes, so chip wires cross the L-shaped part of the block only on TopMetal2.
+The keep-outs are listed below.
+
+==========================  ===========================================================
+Keep-out                    Rule for the chip
+==========================  ===========================================================
+L-shaped part of the box    no chip cell or wire on Metal1 to TopMetal1
+Notch                       free on every layer, for the front end and its wires; the
+                            stream pins face it
+TopMetal2 over the box      free; the block has no TopMetal2 or TopVia2 shape. Chip
+                            straps keep the kit's rule TM2.bR (section 5.3)
+SRAM keep-outs              inside the block only; listed for reference
+==========================  ===========================================================
+
+The SRAM keep-outs and blockages below are the block's own. They keep cells
+away from the macros' edges and pins inside the block and ask nothing of the
+chip.
+
+.. generated keep-outs: begin
+.. Generated by flow/integration_tables.py from the final DEF of run r05.
+   Do not edit; rerun the script.
+
+The SRAM macros of the final DEF of run r05 are listed below with their
+placement keep-out. The keep-out is 10.08 um wide on three sides and 20.16 um
+on the pin edge, and no row runs under it. Corners are in um, and the
+orientation is DEF's (N is R0, FS is MX).
+
+===============  ===============================  ==================  ===============  ===========  ========  ========================================
+Instance         Macro                            Lower left          Size (um)        Orientation  Pin edge  Keep-out (lower left to upper right)
+===============  ===============================  ==================  ===============  ===========  ========  ========================================
+``u_bank_a0``    RM_IHPSG13_1P_256x48_c2_bm_bist  (10.08, 11.34)      596.48 x 118.78  FS           north     (0.00, 1.26) to (616.64, 150.28)
+``u_bank_a1``    RM_IHPSG13_1P_256x48_c2_bm_bist  (657.12, 11.34)     596.48 x 118.78  FS           north     (647.04, 1.26) to (1,263.68, 150.28)
+``u_overlap``    RM_IHPSG13_2P_512x32_c2_bm_bist  (1,350.24, 11.34)   685.49 x 219.77  FS           north     (1,340.16, 1.26) to (2,045.81, 251.27)
+``u_bank_b0``    RM_IHPSG13_1P_256x48_c2_bm_bist  (10.08, 415.80)     596.48 x 118.78  N            south     (0.00, 395.64) to (616.64, 544.66)
+``u_bank_b1``    RM_IHPSG13_1P_256x48_c2_bm_bist  (657.12, 415.80)    596.48 x 118.78  N            south     (647.04, 395.64) to (1,263.68, 544.66)
+``u_window``     RM_IHPSG13_1P_512x16_c2_bm_bist  (1,303.68, 415.80)  236.80 x 191.34  N            south     (1,293.60, 395.64) to (1,550.56, 617.22)
+``u_acc_cross``  RM_IHPSG13_1P_512x64_c2_bm_bist  (10.08, 895.86)     784.48 x 191.34  FS           north     (0.00, 885.78) to (804.64, 1,107.36)
+``u_acc_auto``   RM_IHPSG13_1P_512x64_c2_bm_bist  (10.08, 1,258.74)   784.48 x 191.34  N            south     (0.00, 1,238.58) to (804.64, 1,460.16)
+===============  ===============================  ==================  ===============  ===========  ========  ========================================
+
+The blockages of the final DEF of run r05 are listed below, each box in um
+with the layers that it blocks (PLACEMENT blocks the placement of cells).
+
+==========================================  =======================================================
+Box                                         Blocked
+==========================================  =======================================================
+(606.56, 395.64) to (657.12, 544.66)        PLACEMENT
+(1,253.60, 395.64) to (1,303.68, 544.66)    PLACEMENT
+(1,227.84, 805.14) to (2,046.24, 1,462.86)  PLACEMENT, Metal1, Metal2, Metal5, TopMetal1, TopMetal2
+(1,228.05, 805.35) to (2,046.24, 1,462.86)  Metal3, Metal4
+==========================================  =======================================================
+
+.. generated keep-outs: end
+
+The two placement blockages in the bank row B keep the passages between
+neighbouring banks free of cells (Spectrum Engine Specification,
+section 9.3). The blockage over the notch on Metal3 and Metal4 starts 0.21 um
+inside the notch, so that the pins on the notch's edges stay reachable.
+
+
+5. Supply
 =========
 
-4.1 Supply pins
+5.1 Supply pins
 ---------------
 
 VDD and VSS are pins on TopMetal1, formed by the block's own straps. The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` join VDD, and their ``VSS!`` joins VSS,
-inside the block. The straps are listed below, with the grid settings from
-``flow/spectrum_engine/config.tcl`` and the shapes read from the LEF.
+inside the block. The straps join the Metal1 rails of the rows and the
+Metal5 straps over each SRAM.
 
-=============================  ==============================================
-Item                           Value
-=============================  ==============================================
-Direction                      upright (north to south)
-Width                          3.6 um
-Pitch of each net              37.92 um
-First VDD strap centre         x = 28.08 um
-First VSS strap centre         x = 47.04 um, half a pitch east of VDD
-Length                         about y = 11 to 1,452 um west of the notch,
-                               y = 11 to 803.5 um under it
-Pin shapes                     53 on VDD, 56 on VSS
-=============================  ==============================================
+.. generated supply: begin
+.. Generated by flow/integration_tables.py from the final DEF of run r05.
+   Do not edit; rerun the script.
 
-4.2 Connection to the chip grid
--------------------------------
+The supply pins below are the block's TopMetal1 straps, read from the final
+DEF of run r05. Each strap runs north to south on a fixed pitch for each net,
+and x is a strap centre in um.
 
-The chip feeds the block from its TopMetal2 grid. TopMetal2 straps run east
-to west across the block at a pitch of 150 um for each net, with VDD and VSS
-half a pitch (75 um) apart. A TopVia2 array joins each TopMetal2 strap to
-every TopMetal1 strap of its own net that it crosses. In OpenROAD this is a
-macro grid for the block that holds only ``add_pdn_connect`` between
-TopMetal1 and TopMetal2. The chip's TopMetal2 straps must also keep the kit's
-spacing rule TM2.bR, 5 um between lines wider than 5 um that run side by side
-for over 50 um.
+===  =========  ======  ==========  ==========  =======  ========  =========================  =======================
+Net  Layer      Straps  Width (um)  Pitch (um)  First x  Last x    West of the notch          Under the notch
+===  =========  ======  ==========  ==========  =======  ========  =========================  =======================
+VDD  TopMetal1  53      3.60        37.92       28.08    1,999.92  32, y = 11.12 to 1,452.15  21, y = 11.12 to 803.50
+VSS  TopMetal1  53      3.60        37.92       47.04    2,018.88  32, y = 11.12 to 1,451.74  21, y = 10.71 to 803.50
+===  =========  ======  ==========  ==========  =======  ========  =========================  =======================
 
-The block's static drop was analysed with this feed (``make ir``, report
-``build/pnr/ir/ir.rpt``). VDD straps lay at y = 37.5 um + k x 150 um and VSS
-straps at y = 112.5 um + k x 150 um from the block's south edge, and each
-crossing was a source at the supply voltage. The results are listed below.
+The pins also hold the shorter TopMetal1 shapes below, off the strap pitch, in
+the gaps between neighbouring SRAMs.
 
-======  ===========  ===========  ===========  =======
-Rail    Feed points  Drop (mV)    Drop (%)     Limit
-======  ===========  ===========  ===========  =======
-VDD     446          6.26         0.521        2%
-VSS     396          6.40         0.533        2%
-======  ===========  ===========  ===========  =======
+===  =========  ========================================
+Net  Layer      Box (um)
+===  =========  ========================================
+VSS  TopMetal1  (624.56, 403.83) to (628.16, 548.73)
+VSS  TopMetal1  (624.56, 10.71) to (628.16, 148.05)
+VSS  TopMetal1  (1,269.80, 388.71) to (1,273.40, 548.73)
+===  =========  ========================================
 
-The analysis is at the typical corner (1.20 V) with the default switching
-activity, at which the block draws 107 mW (``build/pnr/ir/power.rpt``). The
-sign-off repeats it with the activity of the testbench's workload run, which
-gives 41.92 mW, and passes (``build/signoff-full.log``). The 2% limit of each rail
-holds for the block's own grid, fed at these crossings. The chip's TopMetal2
-grid and its feed add their own drop on top of it, so the chip's IR budget must
-be shared between the levels. A wider TopMetal2 pitch than 150 um gives fewer
-feed points and is not covered by this analysis.
+.. generated supply: end
 
-4.3 TopMetal2
+5.2 Chip grid and IR drop
+-------------------------
+
+The chip feeds the block from its TopMetal2 grid. The IR figures below assume
+the feed listed next, which is the feed of the sign-off's power sources.
+
+================================  ==============================================================
+Item                              Assumed feed
+================================  ==============================================================
+TopMetal2 straps                  east to west across the block, one net a strap
+Pitch of each net                 150 um (sign-off figure); 300 um (figure not yet run)
+Positions at 150 um               VDD at y = 37.5 + k x 150 um, VSS at y = 112.5 + k x 150 um
+                                  from the block's south edge, half a pitch apart
+TopVia2                           an array at every crossing of a TopMetal2 strap with a
+                                  TopMetal1 strap of its own net
+Feed points at 150 um             446 on VDD and 396 on VSS
+Model of a feed point             an ideal source at the supply voltage, at the centre of the
+                                  3.6 um TopMetal1 strap; the resistance of TopVia2 and of the
+                                  chip's TopMetal2 is left out
+================================  ==============================================================
+
+The static drop of the block's own grid at each pitch is listed below, at
+the typical corner (1.20 V), with the activity of the testbench's workload
+run.
+
+==========  ==================  ===========  ===========  ===========  ===============
+Pitch       Feed points         VDD drop     VSS drop     Power        Run
+==========  ==================  ===========  ===========  ===========  ===============
+150 um      446 VDD, 396 VSS    0.31 mV      0.28 mV      41.9 mW      r05 (sign-off)
+300 um      not yet run         not yet run  not yet run  not yet run  not yet run
+==========  ==================  ===========  ===========  ===========  ===============
+
+The flow's own analysis of the same layout and feed (``make ir``, run r05)
+reads 6.26 mV on VDD and 6.40 mV on VSS at the tool's default activity, at
+which the block draws 107 mW. That is twenty times the sign-off figure at 2.6
+times the power. The cause of the difference was not found, and both lie
+within the specification's 2% of each rail (24 mV at 1.20 V).
+
+The drops of the levels add, so the specification's 2% of each rail is shared
+between the block and the chip. At 150 um the block takes 0.31 mV of VDD's
+24 mV and 0.28 mV of VSS's 24 mV, which leaves 23.69 mV on VDD and 23.72 mV
+on VSS to the chip's grid, its TopVia2 arrays and its feed (figures of run
+r05). A pitch wider than 150 um gives fewer feed points and is covered only
+once its row above is filled.
+
+5.3 TopMetal2
 -------------
 
-TopMetal2 and TopVia2 hold nothing of the block. The GDS was checked for shapes
-on either layer (``flow/check_no_topmetal2.py``, none found), and the abstract
-has neither pins nor obstructions on TopMetal2. The chip may route and strap
-freely on TopMetal2 over the block.
+TopMetal2 and TopVia2 hold nothing of the block. ``make signoff`` checks the
+GDS for shapes on either layer (``flow/check_no_topmetal2.py``, none found in
+run r05), and the abstract has neither pins nor obstructions on TopMetal2. The
+chip may route and strap freely on TopMetal2 over the block. Its TopMetal2
+lines, straps and rings included, must keep the kit's rule TM2.bR: 5 um
+between lines wider than 5 um that run side by side for over 50 um.
 
 
-5. Routing Layers
-=================
+6. Fill
+=======
 
-Signals of the block use Metal1 to Metal5, and TopMetal1 carries only the
-supply straps. The final layout has signal wire on Metal2 to Metal5 only, with
-Metal1 used by the cells' pins and the rails (``build/pnr/6_final.log``). The
-abstract obstructs Metal1 to Metal5 and TopMetal1 over the block's own shapes,
-so chip wires cross the block only on TopMetal2.
+The block carries no fill on any layer: no Activ, GatPoly or metal filler
+shapes and no TopMetal2. Fill is left to the chip. The kit's density rules
+judge the whole chip, so the chip's fill must bring each layer within them in
+the block's area too. The global rules take the chip as one area, and the
+window rules take every 800 x 800 um window of the chip, among them the
+windows that lie over the block.
+
+.. generated density: begin
+.. Generated by flow/integration_tables.py from the density figures of run r15.
+   Do not edit; rerun the script.
+
+The GDS holds 0 filler shapes (datatype 22) and 0 no-fill shapes (datatype 23)
+on any layer (run r15). The block's own density of each layer, as built, is
+listed below from run r15. The box is the whole 2,046.24 x 1,462.86 um
+rectangle, which the kit's density deck takes as the chip area of a layout
+without a boundary layer, and the L-shaped outline leaves out the empty notch.
+The windows are the 15 windows of 800 x 800 um of the deck's grid (a step of
+400 um from the southwest corner, and a last row and column that end on the
+box's edges). The windows clear of the notch are those that lie wholly over
+the L-shaped outline. A dash marks a layer without a window rule.
+
+=========  ======  ================  =============  ================================  ==============
+Layer      Box     L-shaped outline  Lowest window  Lowest window clear of the notch  Highest window
+=========  ======  ================  =============  ================================  ==============
+Activ      26.04%  31.75%            5.49%          31.07%                            32.77%
+GatPoly    18.11%  22.08%            -              -                                 -
+Metal1     21.31%  25.99%            3.78%          24.32%                            28.46%
+Metal2     13.38%  16.32%            0.86%          13.75%                            21.32%
+Metal3     15.44%  18.83%            1.22%          15.66%                            23.95%
+Metal4     14.83%  18.08%            0.31%          14.69%                            24.57%
+Metal5     8.62%   10.51%            0.36%          7.82%                             13.54%
+TopMetal1  15.14%  18.47%            -              -                                 -
+TopMetal2  0.00%   0.00%             -              -                                 -
+LBE        0.00%   0.00%             -              -                                 -
+=========  ======  ================  =============  ================================  ==============
+
+The kit's density rules are listed below with the block's figure that each
+judges, from run r15: the box's density for a global rule, and the lowest or
+highest window for a window rule, with that window's lower left corner in um
+and the number of windows outside the limit. The last column says whether the
+block meets the rule without fill.
+
+=======  =========  =============  ============  ======  ==================  ===============  ================
+Rule     Layer      Scope          Kit's limit   Block   Worst window        Windows outside  Met without fill
+=======  =========  =============  ============  ======  ==================  ===============  ================
+AFil.g   Activ      global         at least 35%  26.04%  -                   -                no
+AFil.g1  Activ      global         at most 55%   26.04%  -                   -                yes
+AFil.g2  Activ      800 um window  at least 25%  5.49%   (1,246.24, 662.86)  5 of 15          no
+AFil.g3  Activ      800 um window  at most 65%   32.77%  (400.00, 400.00)    0 of 15          yes
+GFil.g   GatPoly    global         at least 15%  18.11%  -                   -                yes
+M1.j     Metal1     global         at least 35%  21.31%  -                   -                no
+M1.k     Metal1     global         at most 60%   21.31%  -                   -                yes
+M2.j     Metal2     global         at least 35%  13.38%  -                   -                no
+M2.k     Metal2     global         at most 60%   13.38%  -                   -                yes
+M3.j     Metal3     global         at least 35%  15.44%  -                   -                no
+M3.k     Metal3     global         at most 60%   15.44%  -                   -                yes
+M4.j     Metal4     global         at least 35%  14.83%  -                   -                no
+M4.k     Metal4     global         at most 60%   14.83%  -                   -                yes
+M5.j     Metal5     global         at least 35%  8.62%   -                   -                no
+M5.k     Metal5     global         at most 60%   8.62%   -                   -                yes
+M1Fil.h  Metal1     800 um window  at least 25%  3.78%   (1,246.24, 662.86)  8 of 15          no
+M1Fil.k  Metal1     800 um window  at most 75%   28.46%  (0.00, 662.86)      0 of 15          yes
+M2Fil.h  Metal2     800 um window  at least 25%  0.86%   (1,246.24, 662.86)  15 of 15         no
+M2Fil.k  Metal2     800 um window  at most 75%   21.32%  (0.00, 662.86)      0 of 15          yes
+M3Fil.h  Metal3     800 um window  at least 25%  1.22%   (1,246.24, 662.86)  15 of 15         no
+M3Fil.k  Metal3     800 um window  at most 75%   23.95%  (0.00, 662.86)      0 of 15          yes
+M4Fil.h  Metal4     800 um window  at least 25%  0.31%   (1,246.24, 662.86)  15 of 15         no
+M4Fil.k  Metal4     800 um window  at most 75%   24.57%  (0.00, 662.86)      0 of 15          yes
+M5Fil.h  Metal5     800 um window  at least 25%  0.36%   (1,246.24, 662.86)  15 of 15         no
+M5Fil.k  Metal5     800 um window  at most 75%   13.54%  (400.00, 0.00)      0 of 15          yes
+TM1.c    TopMetal1  global         at least 25%  15.14%  -                   -                no
+TM1.d    TopMetal1  global         at most 70%   15.14%  -                   -                yes
+TM2.c    TopMetal2  global         at least 25%  0.00%   -                   -                no
+TM2.d    TopMetal2  global         at most 70%   0.00%   -                   -                yes
+LBE.i    LBE        global         at most 20%   0.00%   -                   -                yes
+=======  =========  =============  ============  ======  ==================  ===============  ================
+
+.. generated density: end
+
+6.1 What the chip's fill must meet
+----------------------------------
+
+The chip's fill must meet the limits below in the block's area, with the
+kit's rule names. A global limit holds for the chip as a whole, and a window
+limit for every 800 x 800 um window of the chip, stepped by 400 um, so for
+every window that covers part of the block.
+
+==================  ==================  ===================  =======================================
+Layer               Global, whole chip  Any 800 um window    Rules
+==================  ==================  ===================  =======================================
+Activ               35% to 55%          25% to 65%           AFil.g, AFil.g1, AFil.g2, AFil.g3
+GatPoly             at least 15%        none                 GFil.g
+Metal1              35% to 60%          25% to 75%           M1.j, M1.k, M1Fil.h, M1Fil.k
+Metal2 to Metal5    35% to 60%          25% to 75%           Mn.j, Mn.k, MnFil.h, MnFil.k, n = 2 to 5
+TopMetal1           25% to 70%          none                 TM1.c, TM1.d
+TopMetal2           25% to 70%          none                 TM2.c, TM2.d
+LBE                 at most 20%         none                 LBE.i
+==================  ==================  ===================  =======================================
+
+As built, the block meets every upper limit and the lower limit of GatPoly,
+and lies below every other lower limit (the generated table above, run r15).
+Over the block the chip's fill must therefore add Activ and Metal1 to Metal5
+until every window that covers the block reaches 25%, and together with the
+rest of the chip bring Activ and Metal1 to Metal5 to 35% and TopMetal1 to 25%
+over the whole chip. TopMetal2 comes wholly from the chip's grid and fill.
+The windows that hold the notch are the emptiest, since the notch is left
+for the front end. The slit rule Slt.i of the same deck gave no marker on the
+block (run r15). The block holds no fill and no no-fill marking, so the chip's fill may
+go wherever the kit's fill rules allow it beside the block's shapes. Whether
+the block's area can be filled to the lower limits of Metal2 to Metal5 beside
+its routing and over the SRAMs was not tried.
 
 
-6. Clocks, Resets and Modes
+7. Clocks, Resets and Modes
 ===========================
 
-6.1 Clocks
+7.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other. Their constraints are listed
-below.
+The two clocks have no phase relation (Spectrum Engine Specification,
+section 6). Their constraints are listed below.
 
-==============  ==========  ===========  ===============  ================
-Clock           Function    Shift mode   Setup            Hold
-                                         uncertainty      uncertainty
-==============  ==========  ===========  ===============  ================
-``clk_dsp``     8.51 ns     40 ns        0.25 ns          0.05 ns
-``clk_fabric``  20 ns       40 ns        0.60 ns          0.05 ns
-==============  ==========  ===========  ===============  ================
+==============  ==========  ===========  ===========  ===========  ====================
+Clock           Function    Scan shift   Setup        Hold         Runs during
+                period      period       uncertainty  uncertainty
+==============  ==========  ===========  ===========  ===========  ====================
+``clk_dsp``     8.51 ns     40 ns        0.25 ns      0.05 ns      either reset
+``clk_fabric``  20 ns       40 ns        0.60 ns      0.05 ns      either reset
+==============  ==========  ===========  ===========  ===========  ====================
 
-The constraints apply 5% on-chip variation to cell and net delays. Each clock
-has its own tree inside the block, which the timing views give as the clock
-tree path of its clock port. The late arrival at the block's registers in the
-final layout is listed below (``build/pnr/6_final.clock.rpt``).
+The constraints apply 5% on-chip variation to cell and net delays, early and
+late. Each clock has its own tree inside the block, which the timing views
+give as the clock tree path of its clock port. The late arrival at the
+block's registers in the final layout of run r05 is listed below (flow
+report ``6_final.clock.rpt``, slow corner).
 
-==============  ===========  ===============  ==========
-Clock           Mean         Range            Registers
-==============  ===========  ===============  ==========
-``clk_dsp``     1.302 ns     1.233 to 1.367   3,453
-``clk_fabric``  0.617 ns     0.605 to 0.640   242
-==============  ===========  ===============  ==========
+==============  ===========  ==================  ==========
+Clock           Mean         Range               Registers
+==============  ===========  ==================  ==========
+``clk_dsp``     1.302 ns     1.233 to 1.367 ns   3,453
+``clk_fabric``  0.617 ns     0.605 to 0.640 ns   242
+==============  ===========  ==================  ==========
 
-The port budgets count from the mean arrival at the registers (section 7), so
-the chip's clock tree must allow for this latency at the ports that it times
-against the block. The eight SRAM clock pins are clocked 0.03 to 0.11 ns
-before the mean of ``clk_dsp``.
+The sign-off command of run r05 measures 1.305 ns of latency and 0.139 ns of
+skew on ``clk_dsp`` at the slow corner. The nine SRAM clock pins are clocked
+0.03 to 0.11 ns before the mean of ``clk_dsp``. The port budgets count from
+the mean arrival at the registers (section 8), so the chip's clock tree must
+allow for this latency at the ports that it times against the block.
 
 Every crossing between the clocks is bounded inside the block by
-``set_max_delay -ignore_clock_latency`` of one ``clk_dsp`` period (8.51 ns) in
-each direction, with its hold check removed. No crossing path reaches a port.
+``set_max_delay -ignore_clock_latency`` of one ``clk_dsp`` period (8.51 ns)
+in each direction, with its hold check removed (Spectrum Engine
+Specification, section 10). No crossing path reaches a port.
 
-6.2 Resets
+7.2 Resets
 ----------
 
-``rst_dsp_n`` and ``rst_fabric_n`` are active low and may be asserted and
-released asynchronously. Each reaches its domain through a two-flop reset
-synchronizer in functional mode. Each reset must last at least 80 ns (4
-``clk_fabric`` cycles), and both clocks must run during either reset. The first
-fabric reset after power-up must include a rising edge of ``clk_fabric`` with
-``ahb_hready`` high. The constraints bound the path from each reset port to one
-period of its own clock, with no hold check. The timing views turn that bound
-into a setup check against the port's clock. Since the synchronizer samples
-the port as data, the chip can treat the reset as asynchronous.
+Each clock domain has its own active-low reset port. The environment asserts
+and releases it asynchronously, and it reaches its domain through a two-flop
+reset synchronizer that samples the port as data (Spectrum Engine
+Specification, section 7, and Spectrum Engine Interface, section 8.1). The
+requirements on each reset are listed below.
 
-6.3 Modes
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``rst_dsp_n``
+     - ``rst_fabric_n``
+   * - Domain
+     - ``clk_dsp``
+     - ``clk_fabric``
+   * - Minimum length
+     - 80 ns (4 ``clk_fabric`` cycles)
+     - 80 ns (4 ``clk_fabric`` cycles)
+   * - Clocks running during the reset
+     - both ``clk_dsp`` and ``clk_fabric``
+     - both ``clk_dsp`` and ``clk_fabric``
+   * - Internal reset asserts
+     - on the second rising ``clk_dsp`` edge after the port falls
+     - on the second rising ``clk_fabric`` edge after the port falls
+   * - Internal reset ends
+     - on the second rising ``clk_dsp`` edge after the port rises, the third
+       when the port changes within an edge's setup or hold window
+     - on the second rising ``clk_fabric`` edge after the port rises, the
+       third when the port changes within an edge's setup or hold window
+   * - First reset after power-up
+     - no further condition
+     - must include a rising ``clk_fabric`` edge at which ``ahb_hready`` is
+       high
+   * - In ``test_mode``
+     - synchronizer bypassed, the port drives the domain directly
+     - synchronizer bypassed, the port drives the domain directly
+   * - Timing of the port
+     - bounded to one ``clk_dsp`` period (8.51 ns), no hold check
+     - bounded to one ``clk_fabric`` period (20 ns), no hold check
+
+The 80 ns cover the slower of the two synchronizer chains and the return to
+zero of every handshake between the clocks (Spectrum Engine Specification,
+section 7). The order of release is free. After power-up both resets must be
+applied, in any order or overlap (Spectrum Engine Interface, section 8.1).
+What the host sees after each order of release is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Release
+     - Seen at the host port (Spectrum Engine Interface, sections 8.2 to 8.5)
+   * - ``rst_fabric_n`` first
+     - The first address phase after the fabric reset ends is served. STATUS
+       reads dsp in reset = 1 while the ``clk_dsp`` domain is still in reset,
+       and WINDOW and RESULT accesses get ERROR.
+   * - ``rst_dsp_n`` first
+     - ``ahb_hreadyout`` stays low until the fabric reset ends. The fabric
+       side then reads STATUS busy 0 and dsp in reset 1, and shows the
+       ``clk_dsp`` domain's state within 5 ``clk_fabric`` cycles.
+   * - Both together
+     - STATUS reads 0 within 6 ``clk_fabric`` cycles after both resets have
+       ended.
+   * - ``rst_dsp_n`` alone, later
+     - STATUS dsp in reset reads 0 within 6 ``clk_fabric`` cycles after the
+       port rises. An access in the first ``clk_fabric`` cycle after it
+       rises still sees dsp in reset = 1.
+
+No port accepts a transfer while the logic behind it is in reset:
+``iq_ready`` is low while the ``clk_dsp`` domain is in reset, and
+``ahb_hreadyout`` is low while the fabric domain is in reset. The host should
+wait 5 ``clk_fabric`` cycles after a fabric reset before it relies on STATUS.
+
+7.3 Modes
 ---------
 
 The two modes are set by the static inputs below.
 
-=========  ===========  =============  ===================================
-Mode       ``scan_en``  ``test_mode``  Constraints
-=========  ===========  =============  ===================================
-func       0            0              ``func.sdc`` with ``common.sdc``
-shift      1            1              ``shift.sdc`` with ``common.sdc``
-=========  ===========  =============  ===================================
+=========  ===========  =============  ==================  ===================================
+Mode       ``scan_en``  ``test_mode``  Clocks              Constraints
+=========  ===========  =============  ==================  ===================================
+func       0            0              8.51 ns and 20 ns   ``func.sdc`` with ``common.sdc``
+shift      1            1              both 40 ns          ``shift.sdc`` with ``common.sdc``
+=========  ===========  =============  ==================  ===================================
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
 path from them is timed. The chip must hold them at 0 in operation and change
-them only between modes, never during a transfer or a run. In ``test_mode``
-both reset synchronizers are bypassed and each reset port drives its domain
-directly.
+them only between modes, never during a transfer or a run.
 
 
-7. Port Timing Budgets
+8. Port Timing Budgets
 ======================
 
-The specification shares each clock period between the block and its
-environment as listed below. An input delay is the time after the clock edge
-at which the environment drives the input. An output delay is the time that
-the environment needs before the next edge. Both count from the mean clock
-arrival at the block's registers.
+8.1 Budgets as timed
+--------------------
 
-======================================  ==========  ==============  ============  ===========
-Ports                                   Clock       Mode            Input delay   Output delay
-======================================  ==========  ==============  ============  ===========
-``iq_valid``, ``iq_data``               clk_dsp     func            0 to 3.4 ns
-``iq_ready``                            clk_dsp     func                          0 to 3.4 ns
-AHB inputs                              clk_fabric  func            0 to 10 ns
-AHB outputs                             clk_fabric  func                          0 to 10 ns
-``irq``                                 clk_fabric  func                          0 to 9 ns
-``scan_out[6:0]``                       clk_dsp     func                          0 to 3.4 ns
-``scan_out[7]``                         clk_fabric  func                          0 to 3.4 ns
-``scan_in[6:0]``, ``scan_out[6:0]``     clk_dsp     shift           0 to 10 ns    0 to 10 ns
-``scan_in[7]``, ``scan_out[7]``         clk_fabric  shift           0 to 10 ns    0 to 10 ns
-======================================  ==========  ==============  ============  ===========
+The block was timed with the budgets below, from the constraints of both
+modes and the sign-off configuration, in run r05. An input delay is the time
+after the clock edge at which the environment drives the input, and an output
+delay is the time that the environment needs before the next edge (maximum)
+or after the edge (minimum). Both count from the mean clock arrival at the
+block's registers (section 7.1).
 
-The constraints drive every input through ``sg13g2_buf_4`` and load every
-output with 10 fF. They limit transition to 1.0 ns and fanout to 8. Every
-output is driven from a register or one gate after registers. ``ahb_htrans[0]``
-is not read, so the views hold no check on it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 8 16 16 18
 
-The timing views give what the layout needs at each port. In the slow view,
-the largest setup requirement against the clock port is 2.14 ns on
-``iq_valid`` and 2.59 ns on the AHB inputs (``ahb_haddr[14]``). The largest
-hold requirement is 0.94 ns on ``iq_data`` and 0.37 ns on the AHB inputs.
-These hold figures are positive because the registers see the clock after the
-block's tree, so the chip's data must stay stable that long after the edge at
-the block's clock pin.
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, min to max
+     - Output delay, min to max
+     - Bound
+   * - ``iq_valid``, ``iq_data[63:0]``
+     - clk_dsp
+     - func
+     - 0 to 3.4 ns
+     -
+     -
+   * - ``iq_ready``
+     - clk_dsp
+     - func
+     -
+     - 0 to 3.4 ns
+     -
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``, ``ahb_haddr[15:0]``,
+       ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``
+     - clk_fabric
+     - func
+     - 0 to 10 ns
+     -
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - clk_fabric
+     - func
+     -
+     - 0 to 10 ns
+     -
+   * - ``irq``
+     - clk_fabric
+     - func
+     -
+     - 0 to 9 ns
+     -
+   * - ``rst_dsp_n``
+     - clk_dsp
+     - both
+     - 0 ns
+     -
+     - 8.51 ns (func), 40 ns (shift), no hold check
+   * - ``rst_fabric_n``
+     - clk_fabric
+     - both
+     - 0 ns
+     -
+     - 20 ns (func), 40 ns (shift), no hold check
+   * - ``scan_out[6:0]``
+     - clk_dsp
+     - func
+     -
+     - 0 to 3.4 ns
+     -
+   * - ``scan_out[7]``
+     - clk_fabric
+     - func
+     -
+     - 0 to 3.4 ns
+     -
+   * - ``scan_in[6:0]`` and ``scan_out[6:0]``
+     - clk_dsp
+     - shift
+     - 0 to 10 ns
+     - 0 to 10 ns
+     -
+   * - ``scan_in[7]`` and ``scan_out[7]``
+     - clk_fabric
+     - shift
+     - 0 to 10 ns
+     - 0 to 10 ns
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - both
+     - held by case analysis
+     -
+     -
+   * - ``scan_in[7:0]``
+     - none
+     - func
+     - held at 0 by case analysis
+     -
+     -
+
+The constraints drive every input through ``sg13g2_buf_4`` (pin X) and load
+every output with 10 fF, in both modes. The sign-off configuration gives every
+port the same driver and load, and 0 to 3.4 ns as the budget of any port that
+the constraints leave without one. The constraints limit transition to
+1.0 ns and fanout to 8. Every output is driven from a register or one gate
+after registers, and no output depends combinationally on an input
+(Spectrum Engine Interface, section 2). ``ahb_htrans[0]`` is not read, so the
+views hold no check on it. The reset bounds are ``set_max_delay
+-ignore_clock_latency`` from the port, and their hold checks are removed.
+
+8.2 What the chip must meet
+---------------------------
+
+The chip must meet the budgets above at each port, at every corner, with the
+clock edge taken at the mean arrival at the block's registers (1.302 ns after
+``clk_dsp`` at its pin and 0.617 ns after ``clk_fabric``, at the slow corner
+in run r05). The requirements at each kind of port are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - The chip must
+   * - Stream inputs ``iq_valid``, ``iq_data``
+     - drive each input no later than 3.4 ns after the ``clk_dsp`` edge, and
+       change it no earlier than that edge (min 0 ns), through a driver no
+       weaker than ``sg13g2_buf_4``
+   * - Stream output ``iq_ready``
+     - capture it within 3.4 ns before the next ``clk_dsp`` edge, wire and
+       setup of its register included, with a load of 10 fF or less at the
+       pin, and meet its own hold with no delay from the block (min 0 ns)
+   * - AHB inputs
+     - drive each input no later than 10 ns after the ``clk_fabric`` edge and
+       change it no earlier than that edge
+   * - AHB outputs
+     - capture each output within 10 ns before the next ``clk_fabric`` edge
+       and meet its own hold with no delay from the block
+   * - ``irq``
+     - capture it within 9 ns before the next ``clk_fabric`` edge
+   * - ``rst_dsp_n``, ``rst_fabric_n``
+     - reach the block's synchronizer within one period of the port's clock
+       (the block's own tree included), and hold each reset for 80 ns with
+       both clocks running (section 7.2)
+   * - ``scan_en``, ``test_mode``
+     - hold both at 0 in operation and at 1 in shift, and change them only
+       between modes
+   * - ``scan_in``, ``scan_out`` in shift
+     - drive ``scan_in`` within 10 ns after the chain's clock edge and
+       capture ``scan_out`` within 10 ns before the next, at 40 ns
+   * - ``clk_dsp``, ``clk_fabric``
+     - run at the periods of section 7.1, with the setup uncertainty there
+       (jitter and the chip's skew to the block) or less
+
+The timing views give the setup and hold requirement of each input against
+its clock pin, and the clock-to-output of each output, with the block's clock
+tree included. The chip times the block with them in the functional mode.
+Scan shift is timed flat (section 1.1).
 
 
-8. Scan Chains
-==============
+9. Scan
+=======
 
 Every flip-flop is a scan flip-flop on one of eight chains, stitched by
-location after the first global placement. Chains 0 to 6 shift on ``clk_dsp``
-and chain 7 on ``clk_fabric``, so no chain crosses between the clocks. Every
-clock gate is open in shift, since its test enable is on ``scan_en``. The chain
-lengths below are from the placement stage's log (``build/pnr/3_place.log``).
+location after the first global placement. Chains 0 to 6 shift on
+``clk_dsp`` and chain 7 on ``clk_fabric``, so no chain crosses between the
+clocks (Spectrum Engine Specification, section 11). ``scan_in[k]`` enters
+chain k and ``scan_out[k]`` leaves it, and the pins of each chain are given in
+section 3.
 
-=======  ==============  ===============  ===========
-Chain    Clock           Ports            Flip-flops
-=======  ==============  ===============  ===========
-0        ``clk_dsp``     ``[0]``          493
-1        ``clk_dsp``     ``[1]``          493
-2        ``clk_dsp``     ``[2]``          493
-3        ``clk_dsp``     ``[3]``          494
-4        ``clk_dsp``     ``[4]``          493
-5        ``clk_dsp``     ``[5]``          493
-6        ``clk_dsp``     ``[6]``          494
-7        ``clk_fabric``  ``[7]``          242
-=======  ==============  ===============  ===========
+.. generated scan: begin
+.. Generated by flow/integration_tables.py from the final DEF of run r05.
+   Do not edit; rerun the script.
 
-The chains hold 3,695 flip-flops in all. ``scan_in[k]`` enters chain k and
-``scan_out[k]`` leaves it. ``make scan-shift`` simulates a shift through
-every chain of the placed netlist. There is no capture test and no test
-pattern set.
+The chains below are traced in the final DEF of run r05, from each scan input
+through the scan data pin of every flip-flop to a scan output, across buffers,
+delay cells and inverters. The chains hold 3,695 flip-flops, every scan
+flip-flop of the block once, and every flip-flop of a chain is clocked from
+the clock port named. An inverting link is one with an odd number of inverters
+between two flip-flops (or a port and a flip-flop), and the last column gives
+the polarity of the scan output against the bit shifted in.
+
+=====  ==========  ==============  ===============  ==========  ===============  ===============
+Chain  Clock       Input           Output           Flip-flops  Inverting links  Output polarity
+=====  ==========  ==============  ===============  ==========  ===============  ===============
+0      clk_dsp     ``scan_in[0]``  ``scan_out[0]``  493         0                same
+1      clk_dsp     ``scan_in[1]``  ``scan_out[1]``  493         0                same
+2      clk_dsp     ``scan_in[2]``  ``scan_out[2]``  493         0                same
+3      clk_dsp     ``scan_in[3]``  ``scan_out[3]``  494         0                same
+4      clk_dsp     ``scan_in[4]``  ``scan_out[4]``  493         0                same
+5      clk_dsp     ``scan_in[5]``  ``scan_out[5]``  493         0                same
+6      clk_dsp     ``scan_in[6]``  ``scan_out[6]``  494         0                same
+7      clk_fabric  ``scan_in[7]``  ``scan_out[7]``  242         0                same
+=====  ==========  ==============  ===============  ==========  ===============  ===============
+
+.. generated scan: end
+
+The scan operation is listed below.
+
+========================  ==================================================================
+Item                      Value
+========================  ==================================================================
+Shift                     ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at 40 ns
+                          (25 MHz)
+Clock gates               open in shift, since their test enable is on ``scan_en``
+Resets                    both reset synchronizers bypassed in ``test_mode``; each reset
+                          port drives its domain directly and must stay high while
+                          shifting
+Shift cycles              as many as the longest chain has flip-flops (table above); all
+                          chains shift together
+Simulation                ``make scan-shift`` shifts through every chain of the final
+                          netlist; ``make signoff`` ran it in run r05
+Capture and patterns      none; there is no capture test and no test pattern set
+========================  ==================================================================
 
 
-9. Checks
-=========
+10. Checks
+==========
 
-The checks below were run on the final layout and its views. The first rows
-come from the layout flow and the sign-off command, the others from the views.
+The checks below were run on the final layout of run r05 and its views.
 
 .. list-table::
    :header-rows: 1
@@ -381,54 +1015,37 @@ come from the layout flow and the sign-off command, the others from the views.
    * - Check
      - Result
      - Source
-   * - Setup, slow corner, functional mode, platform cell Liberty
-     - +1.025 ns
-     - ``6_final.summary.rpt``
-   * - Hold, fast corner, functional mode
-     - +0.133 ns
-     - ``6_final.summary.rpt``
-   * - Hold, fast corner, scan shift
-     - +0.083 ns
-     - ``5_eco.summary.rpt``
-   * - Router design rules, antenna rules
-     - 0 violations, 0 nets
-     - ``6_final.summary.rpt``
-   * - Static IR drop, VDD and VSS
-     - 0.521% and 0.533%
-     - ``ir/ir.rpt``
-   * - No shape on TopMetal2 or TopVia2 in the GDS
-     - none found
-     - ``check_no_topmetal2.py``
    * - Sign-off command, full run on ``final.def`` and ``final.gds``
-       (run r05, commit 0516bde)
      - SIGNOFF PASS, 29 checks, among them slack, corners, IR drop, DRC and
        LVS
-     - ``runs/r05_signoff.rst``
-   * - Sign-off slack, setup and hold
+     - run r05
+   * - Sign-off slack, setup (func, slow) and hold (worst, fast)
      - +1.028 ns and +0.079 ns
-     - ``runs/r05_signoff.rst``
-   * - Setup and hold in the view sessions: slow, typical, fast
-     - +1.025 / +0.361, +3.009 / +0.215, +3.643 / +0.127 ns
-     - ``build/views/work/*.log``
-   * - LEF read by OpenROAD's ``read_lef`` with the kit's technology LEF
-     - 179 signal pins, VDD and VSS on TopMetal1
-     - ``spectrum_engine.lef``
-   * - Each Liberty view read by OpenSTA's ``read_liberty``
-     - 179 ports, names and directions equal to the netlist's
-     - ``spectrum_engine_*.lib``
-   * - Clock-to-output, fast against slow view
-     - fast below slow in all 176 tables
-     - ``spectrum_engine_*.lib``
-   * - Copies of the netlist, SPEF, GDS and SDC
-     - identical to their sources
-     - ``build/views/``
-
-The view sessions give the flow's own setup slack at the slow corner, with
-the driving cell left out of the constraints.
-
-As an example of the clock-to-output check, ``iq_ready`` takes 2.365 ns after
-``clk_dsp`` in the slow view, 1.491 ns in the typical one and 0.985 ns in the
-fast one, at the least input transition and load (early arc, rising).
+     - run r05
+   * - Flow's setup, slow corner, functional mode
+     - +1.025 ns
+     - run r05, ``6_final.summary.rpt``
+   * - Flow's hold, fast corner, functional mode
+     - +0.133 ns
+     - run r05, ``6_final.summary.rpt``
+   * - Router design rules, antenna rules
+     - 0 violations, 0 nets
+     - run r05, ``6_final.summary.rpt``
+   * - Static IR drop at 150 um, VDD and VSS (sign-off)
+     - 0.31 mV and 0.28 mV
+     - run r05
+   * - No shape on TopMetal2 or TopVia2 in the GDS
+     - none found
+     - run r05, ``check_no_topmetal2.py``
+   * - The kit's density rules on the GDS
+     - not met without fill (section 6)
+     - run r15
+   * - Scan chains traced in the final DEF
+     - 8 chains, 3,695 flip-flops, each once (section 9)
+     - run r05, ``integration_tables.py``
+   * - Signal pins in the abstract and in each timing view
+     - 179, with VDD and VSS 181 in the abstract
+     - views of the run r05 layout
 
 The following has not been checked:
 
@@ -436,11 +1053,40 @@ The following has not been checked:
 * The views against flat timing of the block. The sign-off does not judge a
   block's Liberty against its layout.
 * Scan shift timing through the views, which model the functional mode only.
-* The abstract's pin shapes against the GDS. The pins were counted and
-  named in the abstract, and the sign-off's LVS compares the block's own GDS,
-  not the abstract.
+* The abstract's pin shapes against the GDS. The sign-off's LVS compares the
+  block's own GDS, not the abstract.
 * A placement of the chip with the notch in use, and the chip's TopMetal2
   grid over the block.
-* Metal density and the kit's extra DRC rules, which the sign-off left out
-  at this size, and the inside of the SRAM macros, which it takes as black
-  boxes.
+* The static drop at a TopMetal2 pitch of 300 um (section 5.2).
+* The kit's density rules with the chip's fill (section 6), and the inside of
+  the SRAM macros, which DRC and LVS take as black boxes.
+
+
+11. Generated Tables
+====================
+
+The tables of sections 2, 3, 4, 5.1, 6 and 9 between the markers
+``.. generated NAME: begin`` and ``.. generated NAME: end`` are written by
+``flow/integration_tables.py``. It reads the final DEF and the flow's settings,
+and the density figures that ``flow/layer_density.py`` writes from the GDS
+(run r15 in runs/ gives both commands). After a rebuild of the layout the
+tables are brought up to date by the two commands below, with the run ids of
+the new layout and the new density figures, and the notch's inner corner of
+the outline table if the outline changes.
+
+::
+
+   $PYTHON_EXE flow/layer_density.py build/pnr/final.gds --top spectrum_engine \
+       --notch 1227.84 805.14 \
+       --rules $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+       --rules $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+       --json build/density/layer_density.json
+   python3 flow/integration_tables.py --config flow/spectrum_engine/config.tcl \
+       --def build/pnr/final.def --layout-run r05 \
+       --density build/density/layer_density.json --density-run r15 \
+       --doc doc/integration.rst
+
+The script stops and leaves the document unchanged where a marker is missing,
+a pin lies on no edge, a chain breaks or a figure is missing. With
+``--check`` it only compares the document with the tables and exits 1 where
+they differ.
