@@ -55,7 +55,7 @@ The timing views describe the functional mode only. ``scan_in``,
 these inputs constant. Scan shift at the chip is timed flat, from the
 netlist, the SPEF and ``shift.sdc``. The flow extracts the wires once with the
 platform's rules for every corner, so one SPEF serves all three corners. The
-SDC files source the sign-off command's helper ``sdc.tcl``, which sets the
+SDC files source the sign-off command's ``sdc.tcl``, whose procedure sets the
 port delays against the mean clock arrival at the block's registers
 (section 8). The model writer leaves out timing exceptions that name ``-to``
 or ``-through``. In these constraints they are the crossing bounds and the
