@@ -17,9 +17,8 @@ import spectrum_model as model
 REPOSITORY = Path(__file__).resolve().parents[1]
 ITERATIONS = model.CORDIC_ITERATIONS
 
-# Every CORDIC phase has the parity of the sum of the angle table, so every
-# frequency sample is even and +32766 is the largest positive one.
-FREQUENCY_HIGH = 32766
+# The extremes of the signed 16-bit frequency sample
+FREQUENCY_HIGH = 32767
 FREQUENCY_LOW = -32768
 
 
@@ -92,15 +91,15 @@ def point_for_phase(phase):
 
 
 def nearest_steps(start_phase, wanted):
-    # About a fifth of the odd phase codes are never produced by the CORDIC,
-    # because no sign sequence of the angle table sums to them. A wanted step
-    # whose next phase has no point is moved toward zero by 2 until one has.
+    # At fewer than 16 iterations some phase codes are never produced, because
+    # no sign sequence of the angle table sums to them. A wanted step whose
+    # next phase has no point is moved toward zero by 1 until one has.
     assert point_for_phase(start_phase) is not None
     phases = [start_phase]
     for target in wanted:
         step = target
         while point_for_phase((phases[-1] + step) & 0xFFFF) is None:
-            step += -2 if target > 0 else 2
+            step += -1 if target > 0 else 1
         phases.append((phases[-1] + step) & 0xFFFF)
     return [point_for_phase(phase) for phase in phases]
 
@@ -119,12 +118,9 @@ def limits_targets(segments):
 
 
 def limits_samples(segments):
-    # Every phase has the parity of the sum of the angle table, so the start
-    # phases take that parity.
-    parity = sum(model.atan_table(ITERATIONS)) & 1
     channel0, channel1 = limits_targets(segments)
-    first = nearest_steps(0x1000 | parity, channel0)
-    second = nearest_steps(0x9002 | parity, channel1)
+    first = nearest_steps(0x1001, channel0)
+    second = nearest_steps(0x9003, channel1)
     return [a + b for a, b in zip(first, second)]
 
 

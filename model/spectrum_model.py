@@ -1,6 +1,7 @@
 # ============================================================================
 # spectrum_model.py : bit-exact reference model of the data path
 # ============================================================================
+import functools
 import math
 
 CORDIC_ITERATIONS = 16
@@ -41,35 +42,60 @@ def samples_per_run(segments, iterations=CORDIC_ITERATIONS):
 # ----------------------------------------------------------------------------
 # CORDIC vectoring
 # ----------------------------------------------------------------------------
-def atan_table(iterations=CORDIC_ITERATIONS):
+# Guard bits below the input LSB (x, y) and below the phase LSB (z)
+XY_GUARD = 6
+Z_GUARD = 7
+
+# x is unsigned 23-bit. y entering iteration i is signed Y_BITS[i] bits,
+# which its magnitude bound cannot exceed.
+X_BITS = 23
+Y_BITS = [23, 23, 23, 22, 21, 20, 19, 18, 17, 16, 15, 14, 13, 12, 11, 10]
+
+
+@functools.lru_cache(maxsize=None)
+def angle_table(iterations, z_guard):
     # Round half up on the float value. No entry lies within 0.01 of a half,
     # so the float rounding cannot move one.
-    return [math.floor(math.atan(2.0 ** -i) * 65536 / (2 * math.pi) + 0.5)
-            for i in range(iterations)]
+    scale = (1 << (16 + z_guard)) / (2 * math.pi)
+    return tuple(math.floor(math.atan(2.0 ** -i) * scale + 0.5)
+                 for i in range(iterations))
+
+
+def atan_table(iterations=CORDIC_ITERATIONS):
+    """ATAN[i] in units of 2^-Z_GUARD phase LSB (full circle = 2^(16 + Z_GUARD))."""
+    return list(angle_table(iterations, Z_GUARD))
 
 
 def cordic_phase(i, q, iterations=CORDIC_ITERATIONS):
-    # Pre-rotation into the right half-plane, two guard bits
+    angle_bits = 16 + Z_GUARD
+    angle_mask = (1 << angle_bits) - 1
+
+    # Pre-rotation into the right half-plane
     if i >= 0:
-        x, y, z = i * 4, q * 4, 0x0000
+        x, y, z = i, q, 0
     elif q >= 0:
-        x, y, z = q * 4, -i * 4, 0x4000
+        x, y, z = q, -i, 1 << (angle_bits - 2)
     else:
-        x, y, z = -q * 4, i * 4, 0xC000
+        x, y, z = -q, i, 3 << (angle_bits - 2)
+    x <<= XY_GUARD
+    y <<= XY_GUARD
 
     # Vectoring stages
-    for stage, angle in enumerate(atan_table(iterations)):
+    for stage, angle in enumerate(angle_table(iterations, Z_GUARD)):
+        # The magnitude bounds keep x and y inside their registers, so the
+        # model checks the range in place of wrapping
+        assert 0 <= x < (1 << X_BITS)
+        assert -(1 << (Y_BITS[stage] - 1)) <= y < (1 << (Y_BITS[stage] - 1))
+
         if y >= 0:
             x, y, z = x + (y >> stage), y - (x >> stage), z + angle
         else:
             x, y, z = x - (y >> stage), y + (x >> stage), z - angle
-        z &= 0xFFFF
+        z &= angle_mask
 
-        # x and y are 20-bit registers that the input range cannot overflow,
-        # so the model checks the range in place of wrapping
-        assert -(1 << 19) <= x < (1 << 19) and -(1 << 19) <= y < (1 << 19)
-
-    return z
+    # Round half up to the 16-bit phase, modulo 2^16
+    half = (1 << Z_GUARD) >> 1
+    return ((z + half) >> Z_GUARD) & 0xFFFF
 
 
 # ----------------------------------------------------------------------------
