@@ -98,17 +98,18 @@ so a run accepts exactly ``256 (S + 1) + CORDIC_ITERATIONS + 4`` samples.
 --------------------
 
 Each channel has its own unit. Input I and Q are signed 16-bit. The internal
-x and y are signed 20-bit and hold the value times 4 (two guard bits). Angles
-are unsigned 16-bit with the full circle equal to 2^16, and angle arithmetic
-is modulo 2^16. The input is first rotated into the right half-plane as
-follows.
+x and y hold the value times 2^6 (six guard bits below the input LSB); x is
+unsigned 23-bit and y is signed, with the widths of section 3.2.3. The angle z
+is unsigned 23-bit and holds the phase times 2^7 (seven guard bits below the
+phase LSB), so the full circle is 2^23 and angle arithmetic is modulo 2^23.
+The input is first rotated into the right half-plane as follows.
 
 ==================  ==========  ==========  ==========
 Input               x           y           z
 ==================  ==========  ==========  ==========
-I >= 0              4 I         4 Q         0x0000
-I < 0, Q >= 0       4 Q         -4 I        0x4000
-I < 0, Q < 0        -4 Q        4 I         0xC000
+I >= 0              64 I        64 Q        0x000000
+I < 0, Q >= 0       64 Q        -64 I       0x200000
+I < 0, Q < 0        -64 Q       64 I        0x600000
 ==================  ==========  ==========  ==========
 
 Iteration i = 0 to ``CORDIC_ITERATIONS`` - 1 is one pipeline stage::
@@ -116,22 +117,145 @@ Iteration i = 0 to ``CORDIC_ITERATIONS`` - 1 is one pipeline stage::
    if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + ATAN[i]
    else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - ATAN[i]
 
-``>>>`` is an arithmetic shift right, which rounds toward minus infinity. x
-stays below 2^19 = 524,288 in magnitude, because 4 x 32,768 x sqrt(2) times
-the CORDIC gain of 1.647 is about 305,000. The phase is the final z. The
-magnitude x is not used.
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity. The
+magnitude x is not used. The phase is the final z rounded half up to 16 bits::
 
-The angle table holds ``ATAN[i] = atan(2^-i) x 2^16 / (2 pi)`` rounded half
-up. The first entries are 8192, 4836, 2555, 1297, 651, 326, 163 and 81. The
-reference model computes the rest for any ``CORDIC_ITERATIONS`` from 12 to 16.
+   phase = ((z + 2^6) >> 7) mod 2^16
+
+Adding 2^6 to the pre-rotation angle in place of the final z gives the same
+phase bits, since the angle arithmetic is modular, so the rounding needs no
+adder and no stage of its own.
+
+The angle table holds ``ATAN[i] = atan(2^-i) x 2^23 / (2 pi)`` rounded half
+up. No entry lies within 0.01 of a half, so the rounding is not sensitive to
+the precision of the computation. The entries are given below.
+
+=====  =========  =====  =========  =====  =========  =====  =========
+i      ATAN[i]    i      ATAN[i]    i      ATAN[i]    i      ATAN[i]
+=====  =========  =====  =========  =====  =========  =====  =========
+0      1,048,576  4      83,335     8      5,215      12     326
+1      619,011    5      41,708     9      2,608      13     163
+2      327,068    6      20,859     10     1,304      14     81
+3      166,025    7      10,430     11     652        15     41
+=====  =========  =====  =========  =====  =========  =====  =========
+
 The iteration count sets the phase resolution and the pipeline latency, and
 moves the cell count more than any other choice, but does not change the
 throughput. The plan started from 14 iterations. The first synthesis of the
-whole design gave 26,867 logic cells (buffers and ties aside) at 14, and each
-further pair of iterations adds about 170 cells a channel, so the count was
-set to 16, the value within the accepted range of 12 to 16 that comes nearest
-the estimate of 32,000 cells. Synthesis at 16 gives 27,208 logic cells
-(the records in runs/ give the run).
+whole design gave 26,867 logic cells (buffers and ties aside) at 14, and the
+count was set to 16, the value within the accepted range of 12 to 16 that
+comes nearest the estimate of 32,000 cells. Synthesis at 16 gives 27,208
+logic cells (the records in runs/ give the run). The arithmetic above serves
+any count from 12 to 16 with the same widths and the same table.
+
+3.2.1 Phase error
+~~~~~~~~~~~~~~~~~
+
+The phase error is the difference between the phase and the exact angle
+atan2(Q, I), in phase LSB (full circle = 2^16), taken modulo the full circle.
+Let N be ``CORDIC_ITERATIONS``, r = sqrt(I^2 + Q^2) the input amplitude in
+input LSB, a_i = atan(2^-i), and K_i the gain of the first i iterations, the
+product of sqrt(1 + 2^-2k) for k = 0 to i - 1 (K_1 = 1.414, K_16 = 1.647).
+The error is bounded by the sum of four terms.
+
+* Angle term. In exact arithmetic the angle left after iteration 0 is at most
+  a_0 = 45 degrees, and since a_(i-1) <= 2 a_i for every i, the angle left
+  after iteration i is at most a_i. After N iterations it is at most
+  A_N = a_(N-1) x 2^16 / (2 pi) LSB, which is 0.318 LSB at 16 iterations and
+  doubles for each iteration less.
+* Table term. Each entry is within 2^-8 LSB of its exact angle, and z adds N
+  of them, so T_N is the sum of the N rounding errors of the table, at most
+  N x 2^-8 LSB.
+* x/y term. Each shifted operand is truncated by less than one unit (2^-6
+  input LSB). The error bounds ex and ey of x and y start at 0 (iteration 0
+  shifts nothing) and grow as ex' = ex + ey 2^-i + 1 and
+  ey' = ey + ex 2^-i + 1, reaching ey = 15.1 units before iteration 15. An
+  iteration can take the wrong direction only where the exact residual
+  angle is within asin(ey / (64 K_i r)) of zero, and the bound of the angle
+  left grows by at most that much. So
+  B_N(r) = 2^16 / (2 pi) x max over i = 1 .. N - 1 of asin(ey_i / (64 K_i r))
+  LSB, which grows as 1/r as the amplitude falls.
+* Output rounding. The rounding of z to 16 bits adds at most 0.5 LSB.
+
+The bound is therefore E_N(r) = 0.5 + A_N + T_N + B_N(r) LSB. It holds for
+every input, including -32,768 components, since the pre-rotation is exact
+and the registers cannot overflow (section 3.2.3).
+
+3.2.2 Guard bits
+~~~~~~~~~~~~~~~~
+
+The guard widths are the smallest for which the two arithmetic terms
+together, the table term and the x/y term at full scale, stay at or below a
+quarter of the angle term at the largest count, 16 iterations (0.080 LSB). A
+guard bit of z costs one register bit a stage, a guard bit of x and y two.
+At 16 iterations the table term is 0.105, 0.057, 0.024 and 0.013 LSB with 5,
+6, 7 and 8 guard bits of z, and the x/y term at full scale is 0.091, 0.046 and
+0.023 LSB with 5, 6 and 7 guard bits of x and y. Seven bits of z and six of x
+and y give 0.070 LSB. Six and six give 0.103 LSB, and six of z with seven of
+x and y give 0.0797 LSB, just over the limit at a higher cost.
+
+The guard widths do not follow the iteration count. The x/y term depends on
+the amplitude and hardly on the count, so fewer guard bits at a lower count
+would raise the error at small amplitudes, where the angle term no longer
+dominates. One set of widths also keeps one table and one set of registers
+for every count.
+
+The bounds are given below at full scale (r = 32,767) and at -40 dBFS
+(r = 327.67). The second amplitude stands for a beat note 40 dB below full
+scale, as after a deep polarization fade of a delayed self-heterodyne
+channel. There the rounding of I and Q to 16 bits alone moves the input's
+angle by up to asin(0.5 sqrt(2) / 327.67) = 22.5 LSB, and the x/y term is at
+most a fifth of that. Each bound holds for every amplitude at or above its
+own, and is rounded up to two decimals; the terms are rounded to three.
+
+==========  =======  =======  ==========  ===========  ==========  ===========
+Iterations  A_N      T_N      B_N, full   Bound, full  B_N, -40    Bound, -40
+                              scale       scale        dBFS        dBFS
+==========  =======  =======  ==========  ===========  ==========  ===========
+12          5.093    0.018    0.034       5.65         3.355       8.97
+13          2.547    0.018    0.037       3.11         3.658       6.73
+14          1.273    0.018    0.040       1.84         3.961       5.76
+15          0.637    0.022    0.043       1.21         4.264       5.43
+16          0.318    0.024    0.046       0.89         4.566       5.41
+==========  =======  =======  ==========  ===========  ==========  ===========
+
+The reference model's tests hold the model to these bounds for every count
+from 12 to 16, on the axes, the diagonals, inputs with -32,768 components,
+small inputs and random inputs at both amplitudes.
+
+3.2.3 Register widths
+~~~~~~~~~~~~~~~~~~~~~
+
+The input amplitude is at most r_max = 32,768 sqrt(2) = 46,341, and each
+iteration scales the vector by its gain, so x is at most
+64 x 46,341 x 1.647 plus 17 units of truncation error, 4,884,012 in all,
+below 2^23. x is never negative after the pre-rotation, so it is unsigned
+23-bit in every stage.
+
+y entering iteration 0 is at most 2^21 in magnitude. Entering iteration
+i >= 1, the residual angle is at most a_(i-1) plus the x/y term, so
+``|y| <= 64 K_i r_max sin(a_(i-1)) + 2 ey_i``, where the second part covers the
+truncation errors (at most 31 units). y entering iteration i is therefore
+held as signed min(23, 25 - i) bits, from 23 bits at iterations 0 to 2 down
+to 10 bits at iteration 15. The bounds and widths are given below.
+
+=====  ==========  ======  =====  ==========  ======
+i      y bound     y bits  i      y bound     y bits
+=====  ==========  ======  =====  ==========  ======
+0      2,097,152   23      8      38,170      17
+1      2,965,821   23      9      19,096      16
+2      2,097,153   23      10     9,559       15
+3      1,172,347   22      11     4,791       14
+4      604,218     21      12     2,408       13
+5      304,466     20      13     1,218       12
+6      152,537     19      14     624         11
+7      76,313      18      15     328         10
+=====  ==========  ======  =====  ==========  ======
+
+The reference model checks these ranges at every iteration in place of
+wrapping. The low bits of x, y and z that are constant at a stage (the guard
+bits before the shifts reach them, and the angle bits below the lowest set
+bit of the entries added so far) need not be stored.
 
 3.3 Phase difference
 --------------------
@@ -146,9 +270,11 @@ discarded and it serves only as the previous phase, so freq[0] comes from the
 first two accepted samples. The buffer word is ``{freq1, freq0}``, channel 1
 in bits 31:16.
 
-Note that every stage of the CORDIC adds or subtracts its table angle, so
-every phase has the parity of the table's sum and every frequency sample is
-even. The largest positive sample is therefore +32,766.
+The phase takes odd and even values at every iteration count, and so does
+the frequency sample. At 16 iterations every one of the 65,536 phase codes
+occurs at full scale, so the frequency sample takes every value from -32,768
+to +32,767. At fewer iterations z is one of fewer sums of the table, so some
+phase codes and frequency samples never occur.
 
 3.4 Overlap buffer and load
 ---------------------------
