@@ -47,65 +47,165 @@ def separated_pair(z, m):
 # ----------------------------------------------------------------------------
 # CORDIC
 # ----------------------------------------------------------------------------
-def cordic_tolerance(radius, iterations=14):
-    # Angle table rounding, the angle left after the last stage, and the
-    # truncation of the shifted terms, which grows as 1/radius. The 1/radius
-    # term is 1.3 times the largest seen for 12 to 16 iterations over every
-    # point with |I|, |Q| <= 600 and six million random points.
-    exact = [math.atan(2.0 ** -i) * TURN / (2 * math.pi) for i in range(iterations)]
-    table_error = sum(abs(math.floor(angle + 0.5) - angle) for angle in exact)
-    residual = math.atan(2.0 ** -(iterations - 1)) * TURN / (2 * math.pi)
-    return table_error + residual + 16384 / radius
+# Guard widths, angle table and phase error bounds of the specification
+# (section 3.2), typed in so that a wrong model cannot move them
+SPEC_Z_GUARD = 7
+SPEC_XY_GUARD = 6
+SPEC_TABLE = [1048576, 619011, 327068, 166025, 83335, 41708, 20859, 10430,
+              5215, 2608, 1304, 652, 326, 163, 81, 41]
+FULL_SCALE = 32767
+MINUS_40_DBFS = 327.67
+# iterations: (bound at full scale, bound at -40 dBFS) in phase LSB
+SPEC_BOUNDS = {12: (5.65, 8.97), 13: (3.11, 6.73), 14: (1.84, 5.76),
+               15: (1.21, 5.43), 16: (0.89, 5.41)}
+COUNTS = sorted(SPEC_BOUNDS)
 
 
-def test_angle_table():
-    table = model.atan_table(14)
-    assert table[:2] == [8192, 4836]
-    assert table[-1] == 1
-    assert len(model.atan_table(16)) == 16
+def angle_term(iterations):
+    return math.atan(2.0 ** -(iterations - 1)) * TURN / (2 * math.pi)
 
 
-@pytest.mark.parametrize("iterations", [12, 14, 16])
-def test_cordic_random_points(iterations):
+def table_term(iterations):
+    scale = (1 << (16 + SPEC_Z_GUARD)) / (2 * math.pi)
+    exact = [math.atan(2.0 ** -i) * scale for i in range(iterations)]
+    return sum(abs(math.floor(angle + 0.5) - angle) for angle in exact) / (1 << SPEC_Z_GUARD)
+
+
+def xy_term(iterations, radius):
+    # Truncation error bounds of x and y in units of 2^-6 input LSB, and the
+    # angle within which a wrong direction can be taken at each iteration
+    error_x = error_y = 0.0
+    gain = 1.0
+    largest = 0.0
+    for i in range(iterations):
+        if i >= 1:
+            largest = max(largest, math.asin(min(1.0, error_y / ((1 << SPEC_XY_GUARD) * gain * radius))))
+        step = 1 if i >= 1 else 0
+        error_x, error_y = error_x + error_y * 2.0 ** -i + step, error_y + error_x * 2.0 ** -i + step
+        gain *= math.sqrt(1 + 4.0 ** -i)
+    return largest * TURN / (2 * math.pi)
+
+
+def cordic_bound(iterations, radius):
+    return 0.5 + angle_term(iterations) + table_term(iterations) + xy_term(iterations, radius)
+
+
+def worst_error(points, iterations):
+    return max(angle_error(model.cordic_phase(i, q, iterations), i, q) for i, q in points)
+
+
+def points_at_least(rng, radius, count):
+    """Axes, diagonals and random points with an amplitude of radius or more."""
+    top = math.ceil(radius)
+    side = math.ceil(radius / math.sqrt(2))
+    points = [(top, 0), (-top, 0), (0, top), (0, -top),
+              (side, side), (-side, side), (-side, -side), (side, -side),
+              (top, 1), (top, -1), (-top, 1), (-top, -1),
+              (1, top), (-1, top), (1, -top), (-1, -top)]
+    while len(points) < count:
+        angle = rng.uniform(0, 2 * math.pi)
+        amplitude = rng.uniform(radius, radius + 2)
+        i = min(max(round(amplitude * math.cos(angle)), -32768), 32767)
+        q = min(max(round(amplitude * math.sin(angle)), -32768), 32767)
+        if math.hypot(i, q) >= radius:
+            points.append((i, q))
+    assert all(math.hypot(i, q) >= radius for i, q in points)
+    return points
+
+
+def full_scale_points():
     rng = random.Random(11)
-    for _ in range(10000):
-        i = rng.randint(-32768, 32767) >> rng.randint(0, 15)
-        q = rng.randint(-32768, 32767) >> rng.randint(0, 15)
-        if i == 0 and q == 0:
-            continue
-        error = angle_error(model.cordic_phase(i, q, iterations), i, q)
-        assert error <= cordic_tolerance(math.hypot(i, q), iterations)
-
-
-def test_cordic_full_scale_within_a_few_lsb():
-    rng = random.Random(12)
-    points = [(-32768, 0), (32767, 0), (0, -32768), (0, 32767),
-              (-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767)]
+    points = points_at_least(rng, FULL_SCALE, 40000)
+    # Corners and -32768 components, which lie beyond full scale
+    points += [(-32768, 0), (0, -32768), (-32768, -32768), (-32768, 32767),
+               (32767, -32768), (32767, 32767), (-32768, 1), (-32768, -1),
+               (1, -32768), (-1, -32768)]
     for _ in range(2000):
         edge = rng.randint(-32768, 32767)
         points += [(edge, -32768), (edge, 32767), (-32768, edge), (32767, edge)]
-    for _ in range(5000):
-        angle = rng.uniform(0, 2 * math.pi)
-        points.append((round(32767 * math.cos(angle)), round(32767 * math.sin(angle))))
-    assert cordic_tolerance(32767) < 4.5
-    for i, q in points:
-        assert angle_error(model.cordic_phase(i, q), i, q) <= cordic_tolerance(math.hypot(i, q))
+    return points
 
 
-def test_cordic_small_vectors_and_axes():
-    for i, q in [(1, 0), (0, 1), (-1, 0), (0, -1), (-1, -1), (1, -1),
-                 (-32768, 1), (1, -32768), (-2, 0), (0, -2)]:
-        assert angle_error(model.cordic_phase(i, q), i, q) <= cordic_tolerance(math.hypot(i, q))
+def small_amplitude_points():
+    return points_at_least(random.Random(12), MINUS_40_DBFS, 40000)
 
 
-def test_cordic_phase_parity():
-    # Each stage adds or subtracts its angle, so every phase has the parity of
-    # the table sum and every frequency sample is even.
-    parity = sum(model.atan_table()) & 1
+def any_amplitude_points():
     rng = random.Random(13)
-    for _ in range(2000):
-        phase = model.cordic_phase(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
-        assert phase & 1 == parity
+    points = [(i, q) for i in range(-16, 17) for q in range(-16, 17) if (i, q) != (0, 0)]
+    points += [(-32768, 1), (1, -32768), (-32768, -1), (-1, -32768)]
+    for _ in range(10000):
+        i = rng.randint(-32768, 32767) >> rng.randint(0, 15)
+        q = rng.randint(-32768, 32767) >> rng.randint(0, 15)
+        if (i, q) != (0, 0):
+            points.append((i, q))
+    return points
+
+
+def test_angle_table():
+    assert model.atan_table(16) == SPEC_TABLE
+    for iterations in COUNTS:
+        assert model.atan_table(iterations) == SPEC_TABLE[:iterations]
+    # No entry lies within 0.01 of a half, so the float rounding is safe
+    scale = (1 << (16 + SPEC_Z_GUARD)) / (2 * math.pi)
+    for i in range(16):
+        fraction = math.atan(2.0 ** -i) * scale % 1
+        assert abs(fraction - 0.5) > 0.01
+
+
+def test_bound_formula_gives_the_specification_table():
+    for iterations, (full, small) in SPEC_BOUNDS.items():
+        assert math.ceil(cordic_bound(iterations, FULL_SCALE) * 100) / 100 == full
+        assert math.ceil(cordic_bound(iterations, MINUS_40_DBFS) * 100) / 100 == small
+    # The guard rule: table and x/y terms at most a quarter of the angle term
+    assert table_term(16) + xy_term(16, FULL_SCALE) <= angle_term(16) / 4
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_cordic_error_at_full_scale(iterations):
+    points = full_scale_points()
+    assert len(points) > 40000
+    assert worst_error(points, iterations) <= SPEC_BOUNDS[iterations][0]
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_cordic_error_at_minus_40_dbfs(iterations):
+    points = small_amplitude_points()
+    assert len(points) >= 40000
+    assert worst_error(points, iterations) <= SPEC_BOUNDS[iterations][1]
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_cordic_error_at_any_amplitude(iterations):
+    # Tiny inputs included: the x/y term grows as 1/amplitude
+    for i, q in any_amplitude_points():
+        error = angle_error(model.cordic_phase(i, q, iterations), i, q)
+        assert error <= cordic_bound(iterations, math.hypot(i, q))
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_cordic_odd_phases_and_frequencies(iterations):
+    rng = random.Random(14)
+    points = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(4000)]
+    phases = [model.cordic_phase(i, q, iterations) for i, q in points]
+    frequencies = model.phase_differences(phases)
+    odd_phases = sum(phase & 1 for phase in phases) / len(phases)
+    odd_frequencies = sum(frequency & 1 for frequency in frequencies) / len(frequencies)
+    assert 0.4 < odd_phases < 0.6
+    assert 0.4 < odd_frequencies < 0.6
+
+
+def test_every_phase_code_and_frequency_at_16_iterations():
+    steps = 1 << 18
+    codes = set()
+    for k in range(steps):
+        angle = 2 * math.pi * k / steps
+        codes.add(model.cordic_phase(round(FULL_SCALE * math.cos(angle)),
+                                     round(FULL_SCALE * math.sin(angle)), 16))
+    assert len(codes) == TURN
+    # The extremes of the frequency sample
+    phases = [model.cordic_phase(i, q, 16) for i, q in [(32767, 0), (-32767, 3), (32767, 0), (-32767, 0)]]
+    assert model.phase_differences(phases) == [32767, -32767, -32768]
 
 
 # ----------------------------------------------------------------------------
