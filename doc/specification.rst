@@ -184,10 +184,11 @@ and the registers cannot overflow (section 3.2.3).
 3.2.2 Guard bits
 ~~~~~~~~~~~~~~~~
 
-The guard widths are the smallest for which the two arithmetic terms
-together, the table term and the x/y term at full scale, stay at or below a
-quarter of the angle term at the largest count, 16 iterations (0.080 LSB). A
-guard bit of z costs one register bit a stage, a guard bit of x and y two.
+The guard widths are the pair of least register cost for which the two
+arithmetic terms together, the table term and the x/y term at full scale,
+stay at or below a quarter of the angle term at the largest count, 16
+iterations (0.080 LSB). A guard bit of z costs one register bit a stage, a
+guard bit of x and y two.
 At 16 iterations the table term is 0.105, 0.057, 0.024 and 0.013 LSB with 5,
 6, 7 and 8 guard bits of z, and the x/y term at full scale is 0.091, 0.046 and
 0.023 LSB with 5, 6 and 7 guard bits of x and y. Seven bits of z and six of x
