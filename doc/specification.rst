@@ -178,8 +178,11 @@ The error is bounded by the sum of four terms.
 * Output rounding. The rounding of z to 16 bits adds at most 0.5 LSB.
 
 The bound is therefore E_N(r) = 0.5 + A_N + T_N + B_N(r) LSB. It holds for
-every input, including -32,768 components, since the pre-rotation is exact
-and the registers cannot overflow (section 3.2.3).
+every input with r >= 1, including -32,768 components, since the
+pre-rotation is exact and the registers cannot overflow (section 3.2.3).
+The input (0, 0) has no angle. It gives phase 18,183 at 15 and 16
+iterations, 18,182 at 14, 18,181 at 13 and 18,178 at 12: x and y stay 0, so
+every iteration adds its table entry.
 
 3.2.2 Guard bits
 ~~~~~~~~~~~~~~~~
@@ -187,7 +190,7 @@ and the registers cannot overflow (section 3.2.3).
 The guard widths are the pair of least register cost for which the two
 arithmetic terms together, the table term and the x/y term at full scale,
 stay at or below a quarter of the angle term at the largest count, 16
-iterations (0.080 LSB). A guard bit of z costs one register bit a stage, a
+iterations (0.0796 LSB). A guard bit of z costs one register bit a stage, a
 guard bit of x and y two.
 At 16 iterations the table term is 0.105, 0.057, 0.024 and 0.013 LSB with 5,
 6, 7 and 8 guard bits of z, and the x/y term at full scale is 0.091, 0.046 and
@@ -205,9 +208,10 @@ The bounds are given below at full scale (r = 32,767) and at -40 dBFS
 (r = 327.67). The second amplitude stands for a beat note 40 dB below full
 scale, as after a deep polarization fade of a delayed self-heterodyne
 channel. There the rounding of I and Q to 16 bits alone moves the input's
-angle by up to asin(0.5 sqrt(2) / 327.67) = 22.5 LSB, and the x/y term is at
-most a fifth of that. Each bound holds for every amplitude at or above its
-own, and is rounded up to two decimals; the terms are rounded to three.
+angle by up to asin(0.5 sqrt(2) / 327.67) = 22.5 LSB, and the x/y term is
+about a fifth of that (0.21 at most). Each bound holds for every amplitude at
+or above its own, and is rounded up to two decimals; the terms are rounded to
+three.
 
 ==========  =======  =======  ==========  ===========  ==========  ===========
 Iterations  A_N      T_N      B_N, full   Bound, full  B_N, -40    Bound, -40
@@ -227,30 +231,31 @@ small inputs and random inputs at both amplitudes.
 3.2.3 Register widths
 ~~~~~~~~~~~~~~~~~~~~~
 
-The input amplitude is at most r_max = 32,768 sqrt(2) = 46,341, and each
+The input amplitude is at most r_max = 32,768 sqrt(2) = 46,340.95, and each
 iteration scales the vector by its gain, so x is at most
-64 x 46,341 x 1.647 plus 17 units of truncation error, 4,884,012 in all,
-below 2^23. x is never negative after the pre-rotation, so it is unsigned
-23-bit in every stage.
+64 x 46,340.95 x 1.64676 + 17 = 4,884,013 units (rounded up, with 17 units
+of truncation error), below 2^23. x is never negative after the
+pre-rotation, so it is unsigned 23-bit in every stage.
 
 y entering iteration 0 is at most 2^21 in magnitude. Entering iteration
 i >= 1, the residual angle is at most a_(i-1) plus the x/y term, so
 ``|y| <= 64 K_i r_max sin(a_(i-1)) + 2 ey_i``, where the second part covers the
 truncation errors (at most 31 units). y entering iteration i is therefore
 held as signed min(23, 25 - i) bits, from 23 bits at iterations 0 to 2 down
-to 10 bits at iteration 15. The bounds and widths are given below.
+to 10 bits at iteration 15. The bounds, rounded up, and the widths are given
+below. Each bound lies below 2^(w - 1) for its width w.
 
 =====  ==========  ======  =====  ==========  ======
 i      y bound     y bits  i      y bound     y bits
 =====  ==========  ======  =====  ==========  ======
-0      2,097,152   23      8      38,170      17
-1      2,965,821   23      9      19,096      16
-2      2,097,153   23      10     9,559       15
-3      1,172,347   22      11     4,791       14
-4      604,218     21      12     2,408       13
-5      304,466     20      13     1,218       12
-6      152,537     19      14     624         11
-7      76,313      18      15     328         10
+0      2,097,152   23      8      38,171      17
+1      2,965,821   23      9      19,097      16
+2      2,097,154   23      10     9,560       15
+3      1,172,349   22      11     4,792       14
+4      604,220     21      12     2,409       13
+5      304,467     20      13     1,219       12
+6      152,538     19      14     625         11
+7      76,315      18      15     329         10
 =====  ==========  ======  =====  ==========  ======
 
 The reference model checks these ranges at every iteration in place of
@@ -274,8 +279,21 @@ in bits 31:16.
 The phase takes odd and even values at every iteration count, and so does
 the frequency sample. At 16 iterations every one of the 65,536 phase codes
 occurs at full scale, so the frequency sample takes every value from -32,768
-to +32,767. At fewer iterations z is one of fewer sums of the table, so some
-phase codes and frequency samples never occur.
+to +32,767. At fewer iterations z is one of fewer sums of the table, so phase
+codes go missing below 16 iterations. Frequency values go missing only at 13
+iterations (16 values) and 12 (8,724 values), since the differences of the
+codes that remain still cover every value at 14 and 15. The counts over all
+2^32 inputs are given below (run r06).
+
+==========  ===========  ================
+Iterations  Phase codes  Frequency values
+==========  ===========  ================
+16          65,536       65,536
+15          51,524       65,536
+14          25,827       65,536
+13          12,955       65,520
+12          6,503        56,812
+==========  ===========  ================
 
 3.4 Overlap buffer and load
 ---------------------------
