@@ -53,6 +53,10 @@ SPEC_Z_GUARD = 7
 SPEC_XY_GUARD = 6
 SPEC_TABLE = [1048576, 619011, 327068, 166025, 83335, 41708, 20859, 10430,
               5215, 2608, 1304, 652, 326, 163, 81, 41]
+SPEC_X_BOUND = 4884013
+SPEC_Y_BOUNDS = [2097152, 2965821, 2097154, 1172349, 604220, 304467, 152538, 76315,
+                 38171, 19097, 9560, 4792, 2409, 1219, 625, 329]
+SPEC_Y_BITS = [23, 23, 23, 22, 21, 20, 19, 18, 17, 16, 15, 14, 13, 12, 11, 10]
 FULL_SCALE = 32767
 MINUS_40_DBFS = 327.67
 # iterations: (bound at full scale, bound at -40 dBFS) in phase LSB
@@ -177,8 +181,11 @@ def test_cordic_error_at_minus_40_dbfs(iterations):
 
 @pytest.mark.parametrize("iterations", COUNTS)
 def test_cordic_error_at_any_amplitude(iterations):
-    # Tiny inputs included: the x/y term grows as 1/amplitude
-    for i, q in any_amplitude_points():
+    # Tiny inputs included: the x/y term grows as 1/amplitude. The bound
+    # holds for r >= 1 only, since (0, 0) has no angle.
+    points = any_amplitude_points()
+    assert (0, 0) not in points
+    for i, q in points:
         error = angle_error(model.cordic_phase(i, q, iterations), i, q)
         assert error <= cordic_bound(iterations, math.hypot(i, q))
 
@@ -195,6 +202,47 @@ def test_cordic_odd_phases_and_frequencies(iterations):
     assert 0.4 < odd_frequencies < 0.6
 
 
+def test_zero_input_phase():
+    # x and y stay 0, so every iteration adds its table entry
+    codes = {iterations: model.cordic_phase(0, 0, iterations) for iterations in COUNTS}
+    assert codes == {12: 18178, 13: 18181, 14: 18182, 15: 18183, 16: 18183}
+    for iterations in COUNTS:
+        assert codes[iterations] == (sum(SPEC_TABLE[:iterations]) + 64) >> 7
+
+
+def test_register_bounds_of_the_specification():
+    # x bound and y bounds of section 3.2.3: the formula rounded up, and each
+    # bound below its register's range
+    radius = 32768 * math.sqrt(2)
+    gains = [1.0]
+    for k in range(16):
+        gains.append(gains[-1] * math.sqrt(1 + 4.0 ** -k))
+    errors_y = []
+    error_x = error_y = 0.0
+    for i in range(16):
+        errors_y.append(error_y)
+        step = 1 if i >= 1 else 0
+        error_x, error_y = error_x + error_y * 2.0 ** -i + step, error_y + error_x * 2.0 ** -i + step
+    assert error_x <= 17
+    x_bound = math.ceil((1 << SPEC_XY_GUARD) * radius * gains[16] + 17)
+    assert x_bound == SPEC_X_BOUND < 1 << model.X_BITS
+    y_bounds = [1 << 21] + [math.ceil((1 << SPEC_XY_GUARD) * gains[i] * radius * math.sin(math.atan(2.0 ** -(i - 1)))
+                                      + 2 * errors_y[i]) for i in range(1, 16)]
+    assert y_bounds == SPEC_Y_BOUNDS
+    assert model.Y_BITS == SPEC_Y_BITS
+    for bound, bits in zip(y_bounds, SPEC_Y_BITS):
+        assert bound < 1 << (bits - 1)
+
+
+def test_guard_rule_figures():
+    # The limit of the guard rule, a quarter of A_16, and the x/y term at
+    # -40 dBFS against the input rounding of 22.5 LSB
+    assert round(angle_term(16) / 4, 4) == 0.0796
+    input_rounding = math.asin(0.5 * math.sqrt(2) / MINUS_40_DBFS) * TURN / (2 * math.pi)
+    assert round(input_rounding, 1) == 22.5
+    assert max(xy_term(iterations, MINUS_40_DBFS) for iterations in COUNTS) / input_rounding <= 0.21
+
+
 def test_every_phase_code_and_frequency_at_16_iterations():
     steps = 1 << 18
     codes = set()
@@ -206,6 +254,25 @@ def test_every_phase_code_and_frequency_at_16_iterations():
     # The extremes of the frequency sample
     phases = [model.cordic_phase(i, q, 16) for i, q in [(32767, 0), (-32767, 3), (32767, 0), (-32767, 0)]]
     assert model.phase_differences(phases) == [32767, -32767, -32768]
+
+
+@pytest.mark.parametrize("iterations", [14, 15])
+def test_every_frequency_with_missing_phase_codes(iterations):
+    # Below 16 iterations phase codes go missing, yet at 14 and 15 the
+    # differences of the codes of one full-scale circle still give every
+    # frequency value (the missing values at 12 and 13 need all 2^32 inputs)
+    steps = 1 << 18
+    codes = set()
+    for k in range(steps):
+        angle = 2 * math.pi * k / steps
+        codes.add(model.cordic_phase(round(FULL_SCALE * math.cos(angle)),
+                                     round(FULL_SCALE * math.sin(angle)), iterations))
+    assert len(codes) < TURN
+    present = numpy.zeros(TURN)
+    present[list(codes)] = 1
+    spectrum = numpy.fft.rfft(present)
+    pairs = numpy.fft.irfft(spectrum * numpy.conj(spectrum), TURN)
+    assert int((pairs > 0.5).sum()) == TURN
 
 
 # ----------------------------------------------------------------------------
