@@ -117,9 +117,18 @@ def limits_targets(segments):
     return channel0, channel1
 
 
+def first_full_step(phase):
+    # The first phase at or after phase from which a step of +32,767 lands on
+    # a produced code. Below 16 iterations few codes have such a partner (at
+    # 14, about 40 of 25,800 at full scale); at 16 it is phase itself.
+    while point_for_phase(phase) is None or point_for_phase((phase + FREQUENCY_HIGH) & 0xFFFF) is None:
+        phase = (phase + 1) & 0xFFFF
+    return phase
+
+
 def limits_samples(segments):
     channel0, channel1 = limits_targets(segments)
-    first = nearest_steps(0x1001, channel0)
+    first = nearest_steps(first_full_step(0x1001), channel0)
     second = nearest_steps(0x9003, channel1)
     return [a + b for a, b in zip(first, second)]
 
