@@ -4,7 +4,7 @@
 import functools
 import math
 
-CORDIC_ITERATIONS = 16
+CORDIC_ITERATIONS = 14
 POINTS = 512
 HOP = 256
 BINS = 256
