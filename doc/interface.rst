@@ -115,8 +115,8 @@ A run of S segments accepts exactly
 
 ``N = 256 (S + 1) + CORDIC_ITERATIONS + 4``
 
-samples. ``CORDIC_ITERATIONS`` is a parameter of the top module, 16 in this
-design and legal from 12 to 16, so a run accepts 256 (S + 1) + 20 samples.
+samples. ``CORDIC_ITERATIONS`` is a parameter of the top module, 14 in this
+design and legal from 12 to 16, so a run accepts 256 (S + 1) + 18 samples.
 ``iq_ready`` is low in the cycle after the last of them is accepted and stays
 low until the next start. The samples have the
 following roles, counted from 0 in the order accepted:

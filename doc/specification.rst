@@ -76,8 +76,8 @@ budgets of section 10 for them. Every
 register of both phase pipelines is clocked through a clock gate enabled by
 ``advance``, one gate per stage and channel. A pipeline has
 ``D = CORDIC_ITERATIONS + 3`` stages (input register, pre-rotation, the
-iterations and the difference register), so 38 gates share ``advance`` with
-the design value ``CORDIC_ITERATIONS`` = 16.
+iterations and the difference register), so 34 gates share ``advance`` with
+the design value ``CORDIC_ITERATIONS`` = 14.
 
 The difference register's content is written to the overlap buffer in the
 cycle in which the pipeline advances, once it holds a valid frequency sample.
@@ -141,12 +141,26 @@ i      ATAN[i]    i      ATAN[i]    i      ATAN[i]    i      ATAN[i]
 
 The iteration count sets the phase resolution and the pipeline latency, and
 moves the cell count more than any other choice, but does not change the
-throughput. The plan started from 14 iterations. The first synthesis of the
-whole design gave 26,867 logic cells (buffers and ties aside) at 14, and the
-count was set to 16, the value within the accepted range of 12 to 16 that
-comes nearest the estimate of 32,000 cells. Synthesis at 16 gives 27,208
-logic cells (the records in runs/ give the run). The arithmetic above serves
-any count from 12 to 16 with the same widths and the same table.
+throughput. The arithmetic above serves any count from 12 to 16 with the
+same widths and the same table. The count is the value within the accepted
+range of 12 to 16 whose synthesized cell count comes nearest the estimate of
+32,000 cells. The figure compared is the sign-off size check's count of all
+synthesized cells, buffers and ties included. The design was first set to 16
+iterations on the arithmetic with two guard bits (runs r01 and r03). With the
+guard bits of this section, trial synthesis gives the counts below, and the
+count is set to 14.
+
+==========  ====  =============  ============
+Iterations  Run   Cells          Distance to
+                  (synthesized)  32,000
+==========  ====  =============  ============
+14          r06   32,565         +565
+15          r07   33,118         +1,118
+16          r08   33,635         +1,635
+==========  ====  =============  ============
+
+At 14 iterations the phase error bound is 1.84 LSB at full scale and 5.76 LSB
+at -40 dBFS (section 3.2.2).
 
 3.2.1 Phase error
 ~~~~~~~~~~~~~~~~~
@@ -283,7 +297,7 @@ to +32,767. At fewer iterations z is one of fewer sums of the table, so phase
 codes go missing below 16 iterations. Frequency values go missing only at 13
 iterations (16 values) and 12 (8,724 values), since the differences of the
 codes that remain still cover every value at 14 and 15. The counts over all
-2^32 inputs are given below (run r06).
+2^32 inputs are given below (record of run r06).
 
 ==========  ===========  ================
 Iterations  Phase codes  Frequency values
@@ -504,7 +518,7 @@ Clock           Function   Period       Scan shift
 Every register group with an enable is clocked through a clock gate
 (``clock_gate``, wrapping sg13g2_slgcp_1 with its test enable on
 ``scan_en``), so the gates are transparent in scan shift. The largest group
-of gates is the 38 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
+of gates is the 34 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
 at the notch, near the inner corner, and ``clk_fabric`` on the west edge.
 
 
@@ -639,6 +653,14 @@ netlist (450,510 um2 of cells, 53,634 um2 more for the scan flip-flops and
 779,564 um2 of macros) and set the outline below, on the site and row grid.
 The standard-cell area came out below the estimate, so the block is smaller
 than the estimate above.
+
+The CORDIC arithmetic was changed after the freeze (six guard bits on x and
+y, seven on z, section 3.2), after the review recorded in the Spectrum Engine
+Design Review, and ``CORDIC_ITERATIONS`` was set to 14 by the trial syntheses
+r06 to r08. Synthesis at 14 iterations gives 459,860 um2 of cells (run r06),
+2.1% more than the previous arithmetic at 16 iterations on the same cell
+library (450,320 um2, in the same record), and the outline below is kept.
+The RTL is frozen again at the commit named in the README.
 
 The frozen outline is given below.
 
