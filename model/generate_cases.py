@@ -162,6 +162,27 @@ def limits_case():
     return segments, limits_samples(segments), flat_window()
 
 
+def periodic_samples(segments):
+    # 256 samples of two tone channels, repeated: every segment of a run of
+    # any length sees the same input, so its sums are S times those of one
+    # segment. The long segment-count run of the bench relies on this.
+    base = tone_samples(
+        1, seed=3003, common_noise=0.001,
+        channel0=dict(amplitude=26000, carrier=0.013, drift=0.0,
+                      tones=[(0.046875, 0.008), (0.125, 0.002)],
+                      frequency_noise=0.001, iq_noise=200),
+        channel1=dict(amplitude=18000, carrier=-0.027, drift=0.0,
+                      tones=[(0.09375, 0.005)],
+                      frequency_noise=0.002, iq_noise=150))[:model.HOP]
+    count = model.samples_per_run(segments, ITERATIONS)
+    return [base[m % model.HOP] for m in range(count)]
+
+
+def periodic_case():
+    segments = 1
+    return segments, periodic_samples(segments), hann_window()
+
+
 def constant_case():
     segments = 1
     count = model.samples_per_run(segments, ITERATIONS)
@@ -173,6 +194,7 @@ CASES = {
     "stalls": stalls_case,
     "limits": limits_case,
     "constant": constant_case,
+    "periodic": periodic_case,
 }
 
 
@@ -204,6 +226,18 @@ def check_limits(samples, window, events):
 
 def check_constant(sums):
     assert all(value == 0 for row in sums for value in row)
+
+
+def check_periodic(window, sums):
+    # Three segments of the repeated input give three times the sums of one
+    segments = 3
+    longer = model.run_spectra(periodic_samples(segments), window, segments,
+                               ITERATIONS)
+    mask = (1 << 64) - 1
+    assert all(value == (segments * single) & mask
+               for row, single_row in zip(longer, sums)
+               for value, single in zip(row, single_row))
+    assert any(value != 0 for row in sums for value in row)
 
 
 # ----------------------------------------------------------------------------
@@ -249,6 +283,8 @@ def main():
             check_limits(samples, window, events)
         if name == "constant":
             check_constant(sums)
+        if name == "periodic":
+            check_periodic(window, sums)
 
         write_case(arguments.output / name, segments, samples, window, sums)
         elapsed = time.perf_counter() - start
