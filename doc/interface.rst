@@ -291,9 +291,14 @@ Bit    Name                Reset  Function
 =====  ==================  =====  ==============================================
 
 A write with bit 0 = 1 is a start write. It starts a run of SEGMENT_COUNT
-segments, clears done and sets busy. A start write is ignored while busy or
-dsp-in-reset reads 1. An ignored start write changes neither done nor
-SEGMENTS_DONE, and its bits 1 and 2 are written as usual.
+segments, clears done and sets busy. A start write is judged in its data
+phase: it is ignored when busy or dsp in reset is 1 in that cycle. A STATUS
+read whose address phase is that cycle, directly behind the start write,
+shows the state that the start write was judged on, with busy = 1 if it
+started a run. A STATUS read directly before the start write shows the state
+of two cycles earlier, so it can still read busy or dsp in reset as 1 for a
+start write that is served. An ignored start write changes
+neither done nor SEGMENTS_DONE, and its bits 1 and 2 are written as usual.
 
 5.3 STATUS (0x0004)
 -------------------
@@ -321,8 +326,11 @@ follows the ``clk_dsp`` domain within 5 cycles (section 8).
 
 SEGMENT_COUNT holds the number of segments S of the next run in bits 24:0,
 with legal values 1 to 2^24, and resets to 1. It can be written at any time.
-A run uses the value held at its start write. A write during a run reads back
-at once and is used by the next start.
+A run uses the value held at its start write: the fabric side copies it when
+it takes the start write, and the ``clk_dsp`` side takes the copy when the
+start request reaches it. A write during a run, or directly behind the start
+write while the start request is still crossing, reads back at once, leaves
+the run's count unchanged and is used by the next start.
 
 5.5 SEGMENTS_DONE (0x000C)
 --------------------------
@@ -418,7 +426,13 @@ synchronizer is bypassed and the port drives the domain directly.
 Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
 clocks running. This covers the two-flop synchronizers of both domains and
 the return to zero of every handshake between them. After power-up both
-resets must be applied, in any order or overlap. The fabric domain has one
+resets must be applied, and ``rst_dsp_n`` must fall no later than
+``rst_fabric_n`` rises: the ``clk_dsp`` reset may come first and end first,
+or overlap the fabric reset in any way, but it must not begin only after the
+fabric reset has ended. A ``clk_dsp`` domain that has not been reset yet
+holds an arbitrary state and can raise its run-done event while the fabric
+domain is already out of reset; done then reads 1, and ``irq`` follows it
+once the interrupt is enabled, after both resets. The fabric domain has one
 more condition at power-up. The AHB data-phase flag has no reset and powers
 up undefined, so the first fabric reset must include at least one rising edge
 of ``clk_fabric`` at which ``ahb_hready`` is high. The flag then holds a
@@ -527,6 +541,8 @@ start write while dsp in reset reads 1             ignored, done unchanged
 start write and hold in one CONTROL write          run starts with ``iq_ready`` low
 hold set during a run                              acceptance stops, transform continues
 SEGMENT_COUNT write during a run                   reads back at once, used at the next start
+start write, then SEGMENT_COUNT write behind it    the run uses the value held at the start
+                                                   write, the new value the next start
 SEGMENT_COUNT write, then start write              the run uses the new value
 WINDOW write, then start write                     the run uses the new entry
 back-to-back WINDOW or RESULT accesses             served in order, bound of section 4.2
@@ -537,6 +553,10 @@ reads during a start handshake                     busy 1, SEGMENTS_DONE 0 until
 transfer cut by a fabric reset                     ERROR when the reset ends (section 8.3)
 memory access cut by a ``clk_dsp`` reset           ERROR, or OKAY if answered first (section 8.2)
 start write cut by either reset                    run started or not, busy shows which
+start write just after a fabric reset, in a run    no effect on the run in progress, its count
+                                                   or its sums (section 8.3)
+start write as dsp in reset falls to 0             served if dsp in reset is 0 in its data
+                                                   phase (section 5.2)
 access in the first cycle after either reset       section 8.4
 =================================================  ================================================
 
