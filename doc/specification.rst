@@ -695,21 +695,144 @@ global placement, and ``scan_out`` is tied low in the RTL until then.
 
 The self-checking testbench is written from this specification and the
 Spectrum Engine Interface, and compares the sums bit for bit with the
-reference model. Its runs are listed below.
+reference model. Its runs are listed below. The sign-off list runs the first
+six in eleven entries, with their seeds and start states; long_count is
+selected only by its own plusarg and is not in that list.
 
 =============  ================================================================
 Run            Content
 =============  ================================================================
 workload       six segments, tones and noise, realistic window, ``iq_valid``
                always high, prints ``FIGURE segment_cycles N``
-stalls         twelve segments with random front-end stalls
-host           register access, errors, start and poll, results
+stalls         twelve segments with random front-end stalls and hold pulses
+host           register access, errors, start and poll, results, the
+               SEGMENT_COUNT written during a run used by the next start
 resets         each reset alone and both together, in mid-traffic, at the
-               minimum length, in each cycle of a crossing handshake
+               minimum length, accesses in the first cycles after each reset
+handshakes     each reset alone and both together cut into every
+               ``clk_fabric`` and ``clk_dsp`` cycle of a WINDOW write, a
+               RESULT read and a start handshake
 limits         full-scale alternating input on channel 0 with a flat window
                of 0xFFFF, driving butterfly and separation saturation
+long_count     one run of 2^15 + 1 segments, about 10^8 ``clk_dsp`` cycles,
+               which takes bit 15 of the Gray-coded segment count across
 =============  ================================================================
 
 The sign-off command turns the printed figure into ``bench_segment_cycles``,
 with a goal of at most 3,400. The test inputs and expected sums are written
 by the model into ``tests/cases/``.
+
+Three entries of the sign-off list start from the simulator's random
+two-state state (``+verilator+rand+reset+2``) rather than from zeros, each
+with another order of the power-up resets (``+power_order``): host seed 2
+with the ``clk_dsp`` reset alone first and the fabric reset alone 20 us later,
+resets seed 3 with the fabric reset first and the ``clk_dsp`` reset
+overlapping it, handshakes seed 2 with both together.
+
+The table below traces each test that the customer requirements name to the
+run that performs it and its result in run r13. The bench names its
+procedures in ``tb/spectrum_engine_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Required test
+     - Run and procedure
+     - Result (r13)
+   * - each reset alone in mid-traffic
+     - resets: ``fabric_reset_mid_run`` (40 register and memory transfers
+       through a fabric reset while a run streams, run ends bit-exact) and
+       ``dsp_reset_mid_run`` (64 STATUS, SEGMENTS_DONE and WINDOW reads
+       through a ``clk_dsp`` reset that aborts a run, then a new run)
+     - pass, seeds 1 to 3
+   * - an access in the first cycle after each reset ends
+     - resets: ``fabric_reset_edges`` (SEGMENT_COUNT, STATUS, WINDOW read
+       and CONTROL write; a hit in the first cycle is required),
+       ``fabric_reset_start_writes`` (start writes in each of the first six
+       cycles after fabric resets during a run), ``dsp_reset_edges`` (STATUS,
+       WINDOW read and start write in the first cycle after ``rst_dsp_n``
+       rises) and ``dsp_reset_first_served`` (the first start write served
+       as dsp in reset falls); ``iq_ready`` is checked in every ``clk_dsp``
+       cycle
+     - pass, seeds 1 to 3
+   * - the resets at their minimum length, alone and together
+     - every reset in resets and handshakes lasts 80 ns (4 ``clk_fabric``
+       cycles), the power-up of those runs included; one longer reset of each
+       domain follows in resets
+     - pass
+   * - from a random start state
+     - host seed 2, resets seed 3 and handshakes seed 2, from random
+       two-state starts with the three power-up orders above
+     - pass; the fabric reset alone first and the ``clk_dsp`` reset only
+       after it (``+power_order=fabric_alone``, outside the Spectrum Engine
+       Interface, section 8.1) fails from some starts with done set
+   * - in each cycle of a transfer between the clocks
+     - handshakes: ``sweep_series`` places the reset port's fall by the
+       clock edges so that the internal reset asserts in each of the 16
+       ``clk_fabric`` and 37 ``clk_dsp`` cycles from the address phase
+       through the return to zero, counts the cycles that its reset models
+       see and fails on any one missed; a fabric reset alone, a ``clk_dsp``
+       reset alone and both, for each of the three handshakes
+     - pass, seeds 1 and 2, 32 to 52 resets per series
+   * - the sustained run of twelve segments with random stalls, bit-exact
+     - stalls: 12 segments, ``iq_valid`` in random phases of 3% to 100%,
+       six hold pulses, all 2,048 result words compared
+     - pass, seeds 1 and 2
+   * - the throughput figure
+     - workload: mean segment period after the second segment, as
+       ``bench_segment_cycles``; long_count: the same over 32,765 segments
+     - 3,113 cycles; 3,115.0 cycles over the long run (limit 3,400)
+   * - the activity for power
+     - workload: window between the second and the last segment completion
+       (``steady_from_ns``, ``steady_to_ns``)
+     - 150,918 ns to 256,878 ns
+   * - the four-state reset check (``make xcheck``)
+     - ``tb/xcheck_tb.sv`` from an unknown state, both resets for 80 ns, on
+       the RTL and the synthesized netlist: no unknown output in 420
+       ``clk_fabric`` cycles, register reset values, a WINDOW write and read
+     - pass, RTL and netlist
+   * - the scan shift simulation through every chain (``make scan-shift``)
+     - ``tb/scan_shift_tb.sv`` on the placed netlist: each of the 8 chains
+       traced and shifted
+     - pass, 3,695 scan flip-flops, each chain delayed by its length
+
+Six mutants of the sign-off draw survive (run r13). Five cannot be told from
+the design by any sequence at the ports that the Spectrum Engine Interface
+allows, for the reasons below, and the sixth needs the long_count run, which
+kills it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - bit 15 of the Gray count's fabric synchronizer stuck at 0
+     - the bit is 1 only from 2^15 segments on; long_count reads SEGMENTS_DONE
+       wrong from there and fails (r13)
+   * - write count of the overlap buffer without reset
+     - the start of every run clears the count, and no sample is written
+       between a reset and the next start (``iq_ready`` and the refill flag
+       are reset), so the count is never used before it is cleared
+   * - read enable of the window memory stuck at 1
+     - a host WINDOW write then also drives the written word onto the
+       memory's output; nothing takes that output before the next read,
+       since host reads capture only their own read data and the window
+       multiply only the words of its own reads
+   * - start of the fabric's held segment count loading in every cycle but
+       the start's
+     - the held count can then differ only from 2 ``clk_fabric`` cycles
+       (40 ns) after the start is taken, when a SEGMENT_COUNT write behind
+       the start lands, while the ``clk_dsp`` side takes the count within
+       3 of its cycles (25.5 ns, 34 ns with one more synchronizer cycle)
+       after the request rises; with ``clk_dsp`` slower than about 13.4 ns
+       the host run kills it
+   * - "request seen" flag of the ``clk_dsp`` memory handshake without reset
+     - the flag loads the synchronized request every cycle, and the
+       synchronizer holds 1 in reset, so the first ``clk_dsp`` edge of a
+       reset sets it; only a reset without a clock edge, which the
+       Spectrum Engine Interface excludes, leaves it differing
+   * - stage shift of the transform without reset
+     - every load or stage pass sets it before use, and no bank access or
+       twiddle step happens between a reset and the next load
