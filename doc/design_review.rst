@@ -6,17 +6,25 @@ The plan of the spectrum engine was reviewed before design work by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the area, timing, pin and throughput budgets. A second review of
 the corrected plan looked again at the resets, the host handshakes and the
-first samples of a run. Every fault found is listed below with its failing
-case, and every one is fixed in the Spectrum Engine Specification and the
-Spectrum Engine Interface. The last column names the test or run that must
-show the fix. Its results are recorded with the runs.
+first samples of a run. Later reviews of the signed-off block and of a
+change to the CORDIC arithmetic followed. Every fault found is listed below
+with its failing case and its fix, which lies in the Spectrum Engine
+Specification, the Spectrum Engine Interface, the model, the RTL or the flow.
+The last column names the test or run that shows the fix. Its results are
+recorded with the runs.
 
 
 1. Findings
 ===========
 
-The first eight rows come from the review of the plan and the last six from
-the second review.
+The first eight rows come from the review of the plan and rows 9 to 14 from
+the second review. Rows 15 to 21 come from a review of the signed-off block,
+which read the specification, the model, the RTL, the constraints, the flow
+scripts, the run records and the layout picture. Rows 22 to 27 come from the
+review of the changed CORDIC arithmetic, which received only the requirements
+and the Spectrum Engine Specification, built its own model from the text and
+ran every input at 12 to 16 iterations. Rows 28 to 31 were found while the
+tests that the requirements name were traced to the bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +174,159 @@ the second review.
      - runs "resets" and "host" in simulation. Skew between the bits is
        covered by the crossing scheme and the one-period bound on crossing
        paths in the constraints
+   * - 15
+     - The angle table is rounded to 16 bits, so ATAN[15] is 0 and ATAN[13]
+       and ATAN[14] are both 1. Every phase has the parity of the table's
+       sum, every frequency sample is even, the last two iterations change
+       nothing, and the worst phase error is 3.4 LSB at full scale with 16
+       iterations (4.0 LSB at -21 dBFS).
+     - high
+     - Six guard bits on x and y and seven on z, a 23-bit angle table, and z
+       rounded half up to 16 bits, derived from an error analysis with a
+       bound for each iteration count from 12 to 16 (Spectrum Engine
+       Specification, section 3.2). The count was set again by synthesis to
+       14.
+     - model tests of the phase error bound at 12 to 16 iterations, of odd
+       phases and odd frequency samples, and of every phase code at 16;
+       regenerated bench cases, every run bit-exact; run r06
+   * - 16
+     - Synthesis and the equivalence check read the kit's cell Liberty
+       (revision 0.1.4), while placement, the clock tree, routing, sign-off
+       timing and the views read the flow platform's (0.1.3). The cells are
+       optimized against one library and signed off with another, 0.12 ns
+       apart at the slow corner.
+     - medium
+     - Synthesis, the equivalence check and the scan check read the files
+       that sign-off times with: the platform's cell Liberty, technology LEF
+       and cell LEF, and the kit's SRAM views.
+     - run r09
+   * - 17
+     - CLOCK_SLEW_ROW_CASE
+     - medium
+     - CLOCK_SLEW_ROW_FIX
+     - CLOCK_SLEW_ROW_RUN
+   * - 18
+     - The flow's own IR analysis read 6.26 mV at 107 mW where sign-off read
+       0.31 mV at 41.9 mW on the same feed points, 7.9 times the drop per
+       milliwatt, and its figure stood in the integration notes.
+     - low
+     - The flow's analysis sets the technology LEF's layer and via
+       resistances in place of the fitted values saved in the database
+       (Metal1 ten times, vias a tenth of the kit's), and reads extracted
+       wire loads. The rest of the gap is the default activity (3.7 times
+       per milliwatt) and the solver (within 1.5 times).
+     - run r12
+   * - 19
+     - Six mutants survive the sign-off draw and were listed as having no
+       effect at the ports within the bench's reach, without a test that
+       tries.
+     - low
+     - Gray-count bit 15 of the segment count crossing is killed by a run of
+       32,769 segments outside the sign-off list. The other five cannot be
+       told from the design by any port sequence that the Spectrum Engine
+       Interface allows; the reasons are given in the Spectrum Engine
+       Specification, section 11. The outcome of a SEGMENT_COUNT write
+       during a run is now specified and tested.
+     - run r13, runs "host" and "long_count"
+   * - 20
+     - The hand-off constraints source the sign-off command's installed
+       helper for every port delay, so a chip owner's timing session stops
+       at the first line of the block's constraints.
+     - high
+     - Self-contained constraints for each mode and corner are generated
+       into the views, with the port delays as numbers against their clocks
+       and the exceptions with their reasons. Each file is compared endpoint
+       by endpoint with the project's constraints before it is written.
+     - run r14
+   * - 21
+     - The views hold one SPEF, extracted with nominal rules, for all three
+       corners, while the block is signed off with maximum RC at the slow
+       corner and minimum RC at the fast one. The fast view was timed on 18%
+       more wire capacitance than sign-off's.
+     - medium
+     - One SPEF per RC corner (maximum, typical, minimum), extracted as
+       sign-off extracts, and each corner's timing view written in a session
+       of its own with its own SPEF.
+     - run r14
+   * - 22
+     - Section 3.3 said that some frequency values never occur below 16
+       iterations. Over every input, all 65,536 frequency values still occur
+       at 14 and 15 iterations, and only phase codes go missing.
+     - low
+     - Section 3.3 says that phase codes go missing below 16 iterations, and
+       frequency values only at 13 (16 values) and 12 (8,724 values).
+     - model test of every frequency value at 14 and 15 iterations; run r06
+   * - 23
+     - Section 3.2.2 gave the limit of the guard rule as 0.080 LSB and then
+       called 0.0797 just over it. A quarter of the angle term at 16
+       iterations is 0.31831 / 4 = 0.0796.
+     - low
+     - The limit is given as 0.0796 LSB.
+     - model test of the guard rule figures
+   * - 24
+     - Section 3.2.2 said the x and y term at -40 dBFS is at most a fifth of
+       the 22.5 LSB that the input's rounding allows. At 16 iterations it is
+       4.566 / 22.509 = 0.203.
+     - low
+     - The text says about a fifth, 0.21 at most.
+     - model test of the guard rule figures
+   * - 25
+     - Section 3.2.3 gave the bound of x as 4,884,012 from a product whose
+       printed factors give 4,884,729.
+     - low
+     - The bound is written as 64 x 46,340.95 x 1.64676 + 17 = 4,884,013,
+       rounded up.
+     - model test of the register bounds
+   * - 26
+     - The bounds of y in section 3.2.3 lay below their own formula in 14 of
+       16 rows, by up to 1.13 (2,097,153 for 2,097,154.0 at i = 2). No
+       register width was wrong.
+     - low
+     - The table is recomputed from the formula and rounded up.
+     - model test of the register bounds, the model's range assertions, run
+       r06
+   * - 27
+     - Section 3.2.1 claimed the error bound for every input, but the input
+       (0, 0) has no angle and gives phase 18,183 at 16 iterations.
+     - low
+     - The bound is claimed for amplitudes of 1 and more, and the phase of
+       (0, 0) is given for each count.
+     - model test of the phase of (0, 0)
+   * - 28
+     - From a random power-up state, a fabric reset that ends before the
+       ``clk_dsp`` reset begins leaves done set after both resets, and
+       ``irq`` follows once it is enabled.
+     - medium
+     - The Spectrum Engine Interface requires ``rst_dsp_n`` to be asserted
+       no later than ``rst_fabric_n`` is released at power-up, and the
+       integration notes carry the rule. The failing order stays selectable
+       in the bench.
+     - runs "host", "resets" and "handshakes" from random start states
+   * - 29
+     - The interface said that a start write is ignored while STATUS shows
+       the dsp side in reset, but a STATUS read directly before a start that
+       is served can still read 1.
+     - low
+     - The interface says that a start is judged in its data phase.
+     - run "resets"
+   * - 30
+     - The outcome of a SEGMENT_COUNT write directly behind a start write
+       was not specified.
+     - low
+     - The interface says that the run keeps the count that the start took,
+       and the next start takes the new one.
+     - run "host"
+   * - 31
+     - The bench was weaker than section 11 stated. Fixed reset offsets
+       skipped some ``clk_dsp`` cycles of each handshake, the access in the
+       first cycle after a reset was only noted, and no run started from a
+       random state.
+     - medium
+     - The "handshakes" run places each reset in each of the 16
+       ``clk_fabric`` and 37 ``clk_dsp`` cycles of each handshake and fails
+       if one is missed, the first-cycle accesses are required hits, and
+       three entries start from a random state.
+     - run r13
 
 
 2. Budgets
