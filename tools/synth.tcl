@@ -10,27 +10,23 @@ set top       spectrum_engine
 # ----------------------------------------------------------------------------
 # Libraries, slow corner
 # ----------------------------------------------------------------------------
-set kit     $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner  slow_1p08V_125C
-set macros  {
-    RM_IHPSG13_2P_512x32_c2_bm_bist
-    RM_IHPSG13_1P_512x16_c2_bm_bist
-    RM_IHPSG13_1P_256x48_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
+# tools.mk lists the files: the cells' Liberty first, since the first file
+# sets the units, then the SRAM macros'; the technology LEF first, then the
+# cell and macro LEF views.
+foreach name {SYNTH_LIBERTY SYNTH_LEFS} {
+    if {![info exists env($name)] || [llength $env($name)] < 2} {
+        error "synth.tcl: $name lists no files (run it through make synth)"
+    }
 }
-
-# The first Liberty file sets the units, so the cells come before the macros.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+foreach lib $env(SYNTH_LIBERTY) {
+    read_liberty $lib
 }
 
 # Without the technology LEF the wire load model of the Liberty file is used,
 # which roughly doubles the estimated area.
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+read_lef -tech [lindex $env(SYNTH_LEFS) 0]
+foreach lef [lrange $env(SYNTH_LEFS) 1 end] {
+    read_lef -library $lef
 }
 
 # ----------------------------------------------------------------------------

@@ -21,22 +21,33 @@ PNR = $(PNR_EXE) -exit -no_init
 # ----------------------------------------------------------------------------
 # Libraries, slow corner, and LEF views
 # ----------------------------------------------------------------------------
-PDK_ROOT    ?= /opt/pdk
-KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_CORNER := slow_1p08V_125C
-MACROS      := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
-               RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-SLOW_LIBS   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
-               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
-KIT_LEFS    := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+# Synthesis, the equivalence job and the scan check read the files that the
+# layout and the sign-off timing read: the cells' Liberty, technology LEF and
+# cell LEF of the flow platform (cell revision 0.1.3; the kit's own copy is
+# 0.1.4), and the kit's SRAM views. The sign-off's copies of the platform's
+# 256x48 and 512x64 views, whose read-data capacitance limit it restores to
+# 0.064 pF, equal the kit's byte for byte.
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_REF := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_CORNER  := slow_1p08V_125C
+MACROS       := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+                RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS    := $(PLATFORM_REF)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+                $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SLOW_CORNER).lib)
+KIT_LEFS     := $(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call SYNTH_RUN,OUT,SDC,RTL FILES): netlist, hints and reports in OUT
+# $(call SYNTH_RUN,OUT,SDC,RTL FILES): netlist, hints and reports in OUT. The
+# script reads the Liberty files (cells first) and LEF views (technology
+# first) that the two variables list.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN     = $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
+SYNTH_RUN     = env SYNTH_LIBERTY='$(SLOW_LIBS)' SYNTH_LEFS='$(KIT_LEFS)' \
+                $(SYNTH_EXE) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
 
 # ----------------------------------------------------------------------------
 # Equivalence
