@@ -189,12 +189,12 @@ $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha256
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
 # Slew at every pin of the clock trees against the constraints' clock limit,
-# at each corner and mode
+# at each corner and mode, THREADS sessions at a time
 CLOCK_SLEW_MODES := $(filter-out %common.sdc,$(PNR_SDC_FILES))
 
 check-clock-slew: $(FINAL_DEF)
 	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(FLOW_BUILD) \
-	    $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
 
 # ----------------------------------------------------------------------------
 # Sign-off
