@@ -36,6 +36,13 @@ set_load 0.010 [all_outputs]
 set_max_fanout     8   [current_design]
 set_max_transition 1.0 [current_design]
 
+# Clock paths, every pin of both trees: the specification's clock slew limit
+# (Clocks section), from the slews at which the registers, clock gates and
+# SRAMs are characterized and the share of the skew budget that slew may take
+set clock_slew_limit 0.11
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk_dsp]
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk_fabric]
+
 # ----------------------------------------------------------------------------
 # Port budgets, counted from the mean clock arrival at the registers
 # ----------------------------------------------------------------------------

@@ -362,6 +362,46 @@ Every register group with an enable is clocked through a clock gate
 of gates is the 38 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
 at the notch, near the inner corner, and ``clk_fabric`` on the west edge.
 
+6.1 Skew and slew of the clock trees
+------------------------------------
+
+Each clock tree has a skew budget of 150 ps between its registers, which
+the tree builder gets as its bound. Every pin of both trees (ports, buffers,
+clock gates and the clock pins of registers and SRAMs) has a slew limit of
+0.11 ns at every corner and in both modes; the slow corner binds. The
+constraints set it with ``set_max_transition -clock_path`` for each clock.
+
+The limit follows from the clock slews at which the sinks are characterized
+at the slow corner and from the skew budget. The ranges and the sensitivity
+of each sink's delay to its clock slew are listed below (slow corner; cell
+delays at 23.4 fF, SRAM access at 10 fF).
+
+==========================  ===================  =============  ===========================
+Sink                        Clock slew in the    Limit of the   Delay growth per ps of
+                            tables               pin            clock slew
+==========================  ===================  =============  ===========================
+flip-flops (``sdfrbpq``,    18.6 to 2,507 ps     2.507 ns       0.56 (18.6 to 96.6 ps),
+``sdfrbp``), clock to Q                                         0.44 (96.6 to 174 ps)
+clock gate ``slgcp_1``,     18.6 to 2,507 ps     2.507 ns       0.45, 0.38
+clock to gated clock
+SRAMs, clock to read data   8 to 595.2 ps        0.5952 ns      0.36 to 0.37 (8 to 107 ps),
+(all four macros)                                               0.17 to 0.27 (107 to 192 ps)
+==========================  ===================  =============  ===========================
+
+The tree builder balances the arrivals at the clock pins, which do not show
+how a sink's own delay grows with its clock slew, so a spread of clock
+slews between two registers acts as skew beyond the balanced arrivals. That
+part may take a third of the skew budget, 50 ps. Between the sharpest
+characterized edge (18.6 ps) and a slower one, the flip-flops' clock to Q
+grows by 43.5 ps up to 96.6 ps and then by 0.44 ps per ps, so it reaches
+50 ps at 96.6 + 6.5 / 0.44 = 111 ps: the limit is 0.11 ns. It lies inside
+every table above and far below the SRAMs' own limit of 0.595 ns, and the
+SRAMs and the clock gate are less sensitive than the flip-flops.
+
+The trees meet the limit at the slow corner with maximum RC: the slowest
+edge is 0.093 ns, at leaf buffer inputs of ``clk_dsp``, and 0.089 ns on
+``clk_fabric`` (r10).
+
 
 7. Resets
 =========
@@ -634,7 +674,10 @@ The slow corner is 1.08 V and 125 C, with 5% OCV, 250 ps setup uncertainty on
 ``clk_dsp`` and 600 ps on ``clk_fabric``, and 50 ps hold uncertainty on both.
 A ``clk_dsp`` register-to-register path therefore has
 (8.51 - 0.25) / 1.05 = 7.87 ns, about 7.8 ns, for clock-to-output, logic,
-wire and setup. The port and crossing budgets below bind the design.
+wire and setup. The clock trees keep within the skew budget of 150 ps and
+the clock slew limit of 0.11 ns of section 6.1, which bounds the clock-to-Q
+that a register adds to these paths. The port and crossing budgets below
+bind the design.
 
 .. list-table::
    :header-rows: 1
