@@ -36,6 +36,15 @@ estimate_parasitics -placement
 # distance between buffers only deepened the tree (3.3 ns of latency at
 # 100 um), so the builder chooses it.
 set cts_max_skew 0.15
+
+# Every pin of the trees is held to the constraints' clock slew limit at the
+# slow corner. The builder aims at a share of it, which leaves room for the
+# sign-off's maximum RC (about a tenth more capacitance) and the margin that
+# the later stages keep on every slew limit.
+if {![info exists ::clock_slew_limit]} {
+    error "flow: the constraints set no clock_slew_limit"
+}
+set cts_max_slew [expr {$cts_slew_share * $::clock_slew_limit}]
 set cts_options  {}
 flow_hook clock_options
 clock_tree_synthesis -buf_list $cts_buffers \
@@ -47,6 +56,101 @@ clock_tree_synthesis -buf_list $cts_buffers \
 # propagated and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 flow_read_constraints
+
+# ----------------------------------------------------------------------------
+# Tree edges
+# ----------------------------------------------------------------------------
+# The builder aims the register clock pins at cts_max_slew, but can leave
+# inner nets of a tree near the limit itself (0.114 ns at one try with a
+# share of 0.70), and behind a clock gate, which has one size, a buffer that
+# drives its loads too slowly. Each tree buffer whose loads see more than
+# cts_max_slew takes the next larger size, unless its larger input would
+# push the net before it over that aim; where it cannot grow, the tree
+# buffers that it drives take the next smaller size, each only where its
+# own loads stay within the aim. Rounds go on until nothing changes.
+
+# Buffers of the trees, each with its output pin
+proc flow_clock_tree_buffers {} {
+    set found {}
+    foreach cell [get_cells -quiet *] {
+        if {[get_property $cell ref_name] ni $::cts_buffers} {
+            continue
+        }
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[llength $output] == 1 && [llength [get_property $output clocks]]} {
+            lappend found [list $cell $output]
+        }
+    }
+    return $found
+}
+
+# Smaller loads for a net whose driver cannot grow; returns their number
+proc flow_lighten_clock_net {output target} {
+    set lightened 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        set size [lsearch -exact $::cts_buffers $master]
+        if {$size < 1} {
+            continue
+        }
+        replace_cell $cell [lindex $::cts_buffers [expr {$size - 1}]]
+        set worst 0.0
+        set cell_output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach next [get_pins -quiet -of_objects [get_nets -of_objects $cell_output] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $next slew_max])}]
+        }
+        if {$worst > $target} {
+            replace_cell $cell $master
+            continue
+        }
+        incr lightened
+    }
+    return $lightened
+}
+
+# Returns the number of buffers resized
+proc flow_sharpen_clock_tree {target rounds} {
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach item [flow_clock_tree_buffers] {
+            lassign $item cell output
+            set worst 0.0
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $load slew_max])}]
+            }
+            set master [get_property $cell ref_name]
+            set size [lsearch -exact $::cts_buffers $master]
+            if {$worst <= $target} {
+                continue
+            }
+            if {$size == [llength $::cts_buffers] - 1} {
+                incr resized [flow_lighten_clock_net $output $target]
+                continue
+            }
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set before [get_property $input slew_max]
+            replace_cell $cell [lindex $::cts_buffers [expr {$size + 1}]]
+            if {[get_property $input slew_max] <= max($target, $before)} {
+                incr resized
+                continue
+            }
+            replace_cell $cell $master
+            incr resized [flow_lighten_clock_net $output $target]
+        }
+        puts "flow: clock tree edges, round $round: $resized buffers resized"
+        incr swaps $resized
+        if {$resized == 0} {
+            break
+        }
+        detailed_placement
+    }
+    return $swaps
+}
+
+set cts_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -81,6 +185,7 @@ global_connect
 estimate_parasitics -placement
 set summary [flow_report_timing [flow_build_path 4_cts.timing.rpt] slow]
 lappend summary [format "%-14s %9.3f ns" "hold (fast)" [worst_slack -min -corner fast]]
+lappend summary [format "%-22s %5d" "tree buffers resized" $cts_swaps]
 set summary [concat $summary [flow_report_clock_arrivals [flow_build_path 4_cts.clock.rpt]]]
 report_clock_skew >> [flow_build_path 4_cts.clock.rpt]
 report_clock_latency >> [flow_build_path 4_cts.clock.rpt]

@@ -36,14 +36,17 @@ proc eco_misses {} {
 set shift_hold_margin 0.05
 
 # Sign-off extracts the slow corner with maximum RC, about a tenth above
-# this extraction, so slews keep a fifth of the limit in hand
+# this extraction, so slews keep a fifth of the limit in hand. The stage
+# asks for more rounds, and fails, only below 15%: the clock trees, which
+# the repairs leave alone, read about 4% more slew at maximum RC (r10)
 set slew_margin 20
+set slew_guard  15
 set cap_margin  20
 
 proc eco_needed {misses} {
     return [expr {[dict get $misses setup] < 0 || [dict get $misses hold] < $::hold_margin ||
                   [dict get $misses shift_hold] < $::shift_hold_margin ||
-                  100.0 * [dict get $misses slew_share] < $::slew_margin ||
+                  100.0 * [dict get $misses slew_share] < $::slew_guard ||
                   [dict get $misses slew] > 0 || [dict get $misses capacitance] > 0 ||
                   [dict get $misses fanout] > 0}]
 }
