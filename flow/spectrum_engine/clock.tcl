@@ -61,8 +61,8 @@ flow_read_constraints
 # Tree edges
 # ----------------------------------------------------------------------------
 # The builder aims the register clock pins at cts_max_slew, but can leave
-# inner nets of a tree near the limit itself (0.114 ns at one try with a
-# share of 0.70), and behind a clock gate, which has one size, a buffer that
+# inner nets of a tree near the limit itself (0.114 ns in a trial of r10 at
+# a share of 0.70), and behind a clock gate, which has one size, a buffer that
 # drives its loads too slowly. Each tree buffer whose loads see more than
 # cts_max_slew takes the next larger size, unless its larger input would
 # push the net before it over that aim; where it cannot grow, the tree

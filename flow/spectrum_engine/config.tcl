@@ -180,9 +180,8 @@ set cts_cluster_diameter  60
 
 # Share of the constraints' clock slew limit that the tree aims at, at every
 # pin at the slow corner. Without the edge repair of clock.tcl, shares of
-# 0.65, 0.70 and 1.0 left inner nets at 0.100 to 0.114 ns (maximum RC).
+# 0.65, 0.70 and 1.0 left inner nets at 0.100 to 0.114 ns (maximum RC, r10).
 set cts_slew_share        0.75
-set clock_gate_cells      {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
 # Hold into the SRAMs needs a margin beyond the fast corner's own
 set hold_margin           0.10
