@@ -201,10 +201,17 @@ tests that the requirements name were traced to the bench runs.
        and cell LEF, and the kit's SRAM views.
      - run r09
    * - 17
-     - CLOCK_SLEW_ROW_CASE
+     - The constraints set one 1.0 ns maximum transition on the whole design
+       and none of the clock paths' own. The clk_dsp tree reached 0.164 ns
+       at the slow corner with maximum RC, with 506 tree pins a mode above
+       0.11 ns, and nothing checked it.
      - medium
-     - CLOCK_SLEW_ROW_FIX
-     - CLOCK_SLEW_ROW_RUN
+     - A clock-path limit of 0.11 ns for each clock, derived in the Spectrum
+       Engine Specification, section 6.1, from the clock slews at which the
+       cells and SRAMs are characterized and from the skew budget. The tree
+       is built to 0.75 of it, and the project's clock slew check holds
+       every tree pin to it at each corner and mode in the sign-off build.
+     - run r10; the check fails at a limit of 0.09 ns
    * - 18
      - The flow's own IR analysis read 6.26 mV at 107 mW where sign-off read
        0.31 mV at 41.9 mW on the same feed points, 7.9 times the drop per
