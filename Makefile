@@ -160,4 +160,6 @@ help:
 	@echo "early            sign-off of constraints and taps on the placed design"
 	@echo "check-floorplan  floorplan and scan targets of the placed design"
 	@echo "signoff          every stage to GDS, then the whole sign-off"
+	@echo "views            hand-off views of the final layout in build/views"
+	@echo "views-readback   the views read back in fresh sessions"
 	@echo "ci               the checks of continuous integration"

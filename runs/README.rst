@@ -27,6 +27,16 @@ r02   636e3a1     global placement, 14 it.     +0.820      0.000     -          
 r03   de61968     synthesis, 16 iterations     +0.188 [1]  -         -          -         -           450,365
 r04   ad6c8bb     global placement, 16 it.     +1.021      0.000     -          -         -           529,888
 r05   0516bde     GDS, full sign-off PASS      +1.028 [3]  0.000     +0.079     0         0           582,987
+r06   62386e3     synthesis, guard bits, 14    +0.112 [1]  -         -          -         -           459,860
+r07   62386e3     synthesis, guard bits, 15    +0.090 [1]  -         -          -         -           470,031
+r08   62386e3     synthesis, guard bits, 16    +0.216 [1]  -         -          -         -           480,979
+r09   fdb123a     GDS, cell Liberty 0.1.3      +0.943 [4]  0.000     +0.075     0         0           582,845
+r10   2648e37     GDS, clock-path slew limit   +0.801 [4]  0.000     +0.109     0         0           583,981
+r12   90a85ee     IR analyses, r05 layout      -           -         -          -         -           -
+r13   1c7307f     bench, long segment count    -           -         -          -         -           -
+r14   8d0378a     views read back, r05 layout  +1.028 [5]  0.000     +0.079     -         -           -
+r15   28d6080     density of the r05 GDS       -           -         -          -         -           -
+r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     0         0           599,674
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -40,7 +50,13 @@ that outline, less the macros. Placed area includes the scan flip-flops, the
 [3] Sign-off figures on its own extraction. Hold is the worst of both modes
 at the fast corner (shift mode, +0.079 ns; functional mode +0.123 ns).
 
-``signoff.csv`` holds the main figures of r05 and is written by the sign-off
+[4] The sign-off command's timing groups (``--only timing,electrical``) on
+the layout of that run, not a whole sign-off run.
+
+[5] The final netlist with the hand-off SPEF and constraints in a timing
+session of its own, equal to the sign-off figures within 1 ps.
+
+``signoff.csv`` holds the main figures of r16 and is written by the sign-off
 command's ``--record`` option. Its ``record`` check holds later runs to it.
 
 2. Records
@@ -52,3 +68,18 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
   its timing.
 * ``r05_signoff.rst``: the routed layout, the full sign-off run and the
   fixes on the way to it.
+* ``r06_cordic_guard_bits.rst``: the guard-bit CORDIC, trial syntheses
+  r06 to r08 at 14, 15 and 16 iterations, and the choice of 14.
+* ``r09_liberty_revision.rst``: the other cell Liberty revision on the
+  signed-off layout, and synthesis with the revision that sign-off times
+  with.
+* ``r10_clock_slew.rst``: the clock-path slew limit, the trees built within
+  it and the check that holds them.
+* ``r12_ir_analyses.rst``: why the flow's IR analysis and the sign-off's
+  disagreed, and the drop with the chip's straps 150 and 300 um apart.
+* ``r13_long_segment_count.rst``: a run of 32,769 segments that reaches
+  bit 15 of the Gray segment count.
+* ``r14_views_readback.rst``: the hand-off views read back in fresh
+  sessions.
+* ``r15_density.rst``: the kit's density rules and the block's density per
+  layer.

@@ -2,16 +2,16 @@ name,figure,value
 spectrum_engine,bench_segment_cycles,3113
 spectrum_engine,bench_steady_from_ns,150918
 spectrum_engine,bench_steady_to_ns,256878
-spectrum_engine,cell_area_um2,582987
+spectrum_engine,cell_area_um2,599674
 spectrum_engine,core_area_um2,2.91792e+06
 spectrum_engine,die_area_um2,2.99336e+06
 spectrum_engine,excepted_endpoints,1480
 spectrum_engine,exceptions,13
-spectrum_engine,hold_slack_ns,0.079138
+spectrum_engine,hold_slack_ns,0.099363
 spectrum_engine,max_delays_ns,68.51
 spectrum_engine,period_ns,8.51
-spectrum_engine,power_mw,41.9205
-spectrum_engine,setup_slack_ns,1.02767
-spectrum_engine,synth_cells,31760
-spectrum_engine,timed_endpoints,16854
-spectrum_engine,wire_length_um,1.76891e+06
+spectrum_engine,power_mw,42.9373
+spectrum_engine,setup_slack_ns,0.927606
+spectrum_engine,synth_cells,32565
+spectrum_engine,timed_endpoints,17018
+spectrum_engine,wire_length_um,1.8665e+06
