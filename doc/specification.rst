@@ -495,7 +495,7 @@ period is therefore
    max(1,024 + L_acc, 520) + 8 (256 + L) = 1,032 + 2,088 = 3,120 cycles
 
 about 3,120 cycles against the 3,400 required. The workload run measures
-3,113 cycles (run r05 in runs/), a margin of 8.4%. At 3,400
+3,113 cycles (runs r05 and r17 in runs/), a margin of 8.4%. At 3,400
 cycles a segment the block accepts 256 samples per 28.9 us, which is 8.8 MS/s
 per channel. The stream can deliver a sample each cycle, so with a steady
 source the input is never the limit. The workload run of the testbench
@@ -700,7 +700,7 @@ Design Review, and ``CORDIC_ITERATIONS`` was set to 14 by the trial syntheses
 r06 to r08. Synthesis at 14 iterations gives 459,860 um2 of cells (run r06),
 2.1% more than the previous arithmetic at 16 iterations on the same cell
 library (450,320 um2, in the same record), and the outline below is kept.
-The RTL is frozen again at the commit named in the README.
+The RTL is frozen again at commit 62386e3.
 
 The frozen outline is given below.
 
@@ -1010,7 +1010,9 @@ procedures in ``tb/spectrum_engine_tb.sv``.
 Six mutants of the sign-off draw survive (run r13). Five cannot be told from
 the design by any sequence at the ports that the Spectrum Engine Interface
 allows, for the reasons below, and the sixth needs the long_count run, which
-kills it.
+kills it. The draw follows the RTL, and at the release (run r17) four of the
+same mutants survive: Gray-count bit 15, the window memory's read enable,
+the held segment count and the "request seen" flag.
 
 .. list-table::
    :header-rows: 1
