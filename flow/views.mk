@@ -106,7 +106,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
 VIEWS_SDC_TCL   := $(FLOW_BLOCK)/views_sdc.tcl
 VIEWS_SDC_PY    := flow/views_sdc.py
 VIEWS_SDC_DEPS  := $(FLOW_BUILD)/final.v $(VIEWS_SDC_TCL) $(FLOW_CONFIG) $(FLOW_LIBRARY)
-VIEWS_SDC_TOL   ?= 0.01
+# The timer keeps times in single precision. At the 38 ns arrivals of the
+# shift mode one unit in the last place is 0.007 ps, and the two sessions
+# sum the same delays in another order, so the comparison allows 0.1 ps.
+VIEWS_SDC_TOL   ?= 0.1
 
 # $(call views_sdc_session,SDC,CORNER,OUT PREFIX,RESOLVE)
 define views_sdc_session
