@@ -480,54 +480,86 @@ VSS  TopMetal1  (1,269.80, 388.71) to (1,273.40, 548.73)
 5.2 Chip grid and IR drop
 -------------------------
 
-The chip feeds the block from its TopMetal2 grid. The IR figures below assume
-the feed listed next, which is the feed of the sign-off's power sources.
+The chip feeds the block from its TopMetal2 grid. The block's static drop was
+analysed by sign-off with the feed listed below and with the activity of the
+testbench's workload run, at the typical corner (1.20 V). VDD straps lay at
+y = 37.5 um + k x 150 um and VSS straps at y = 112.5 um + k x 150 um from the
+block's south edge, and each crossing was an ideal source at the supply
+voltage. A run with the straps 300 um apart (VDD at 75 um + k x 300 um, VSS
+at 225 um + k x 300 um) is listed too.
 
 ================================  ==============================================================
 Item                              Assumed feed
 ================================  ==============================================================
-TopMetal2 straps                  east to west across the block, one net a strap
-Pitch of each net                 150 um (sign-off figure); 300 um (figure not yet run)
-Positions at 150 um               VDD at y = 37.5 + k x 150 um, VSS at y = 112.5 + k x 150 um
-                                  from the block's south edge, half a pitch apart
+TopMetal2 straps                  east to west across the block, one net a strap, each net's
+                                  straps half a pitch from the other's
+Pitch of each net                 150 um (the sign-off's feed) and 300 um (a scratch run)
+Positions at 150 um               VDD at y = 37.5 um + k x 150 um, VSS at y = 112.5 um +
+                                  k x 150 um, from the block's south edge
+Positions at 300 um               VDD at y = 75 um + k x 300 um, VSS at y = 225 um + k x 300 um
 TopVia2                           an array at every crossing of a TopMetal2 strap with a
                                   TopMetal1 strap of its own net
-Feed points at 150 um             446 on VDD and 396 on VSS
+Feed points                       446 on VDD and 396 on VSS at 150 um; 223 on VDD and 204 on
+                                  VSS at 300 um
 Model of a feed point             an ideal source at the supply voltage, at the centre of the
                                   3.6 um TopMetal1 strap; the resistance of TopVia2 and of the
                                   chip's TopMetal2 is left out
 ================================  ==============================================================
 
-The static drop of the block's own grid at each pitch is listed below, at
-the typical corner (1.20 V), with the activity of the testbench's workload
-run.
+The static drop of the block's own grid at each pitch is listed below, with
+its share of the 1.20 V rail in brackets. The 150 um figures are those of the
+sign-off of run r17. The 300 um figures come from a scratch run of the
+sign-off's layout checks on the same layout, with the feed points at 300 um
+from the flow's generator (run r17, scratch run).
 
-==========  ==================  ===========  ===========  ===========  ===============
-Pitch       Feed points         VDD drop     VSS drop     Power        Run
-==========  ==================  ===========  ===========  ===========  ===============
-150 um      446 VDD, 396 VSS    0.31 mV      0.28 mV      41.9 mW      r05 (sign-off)
-300 um      not yet run         not yet run  not yet run  not yet run  not yet run
-==========  ==================  ===========  ===========  ===========  ===============
+======  ================  =================  =================  ========  ================
+Pitch   Feed points       VDD drop           VSS drop           Power     Run
+======  ================  =================  =================  ========  ================
+150 um  446 VDD, 396 VSS  0.381 mV (0.032%)  0.380 mV (0.032%)  42.94 mW  r17, sign-off
+300 um  223 VDD, 204 VSS  0.370 mV (0.031%)  0.726 mV (0.061%)  42.94 mW  r17, scratch run
+======  ================  =================  =================  ========  ================
 
-The flow's own analysis of the same layout and feed (``make ir``, run r05)
-reads 6.26 mV on VDD and 6.40 mV on VSS at the tool's default activity, at
-which the block draws 107 mW. That is twenty times the sign-off figure at 2.6
-times the power. The cause of the difference was not found, and both lie
-within the specification's 2% of each rail (24 mV at 1.20 V).
+The worst point of each rail is listed below (run r17), in um from the
+block's southwest corner.
 
-The drops of the levels add, so the specification's 2% of each rail is shared
-between the block and the chip. At 150 um the block takes 0.31 mV of VDD's
-24 mV and 0.28 mV of VSS's 24 mV, which leaves 23.69 mV on VDD and 23.72 mV
-on VSS to the chip's grid, its TopVia2 arrays and its feed (figures of run
-r05). A pitch wider than 150 um gives fewer feed points and is covered only
-once its row above is filled.
+======  ====  ==========================================  =====================  ================
+Pitch   Rail  Instance                                    Cell                   Position (um)
+======  ====  ==========================================  =====================  ================
+150 um  VDD   ``_29365_``                                 ``sg13g2_inv_2``       (625.42, 385.11)
+150 um  VSS   ``_35972_``                                 ``sg13g2_a22oi_1``     (981.60, 382.07)
+300 um  VDD   ``_29365_``                                 ``sg13g2_inv_2``       (625.42, 385.11)
+300 um  VSS   ``u_fft_engine.partial_imag_high_q[12]``    ``sg13g2_sdfrbpq_2``   (638.98, 140.21)
+======  ====  ==========================================  =====================  ================
+
+At 300 um the lowest VSS strap lies 225 um above the south edge, and the worst
+VSS point lies 85 um below it, in the passage between the SRAMs ``u_bank_a0``
+and ``u_bank_a1``. The worst VDD point is the same cell at both pitches: at
+300 um a VDD strap runs 10 um below it (y = 375 um), at 150 um the nearest
+runs 48 um below it (y = 337.5 um), so its drop is slightly lower at the wider
+pitch. Only the strap positions listed above were run; straps at other
+positions move the figures.
+
+The chip's TopMetal2 straps, vias and bumps are not included. Their drop adds
+to these figures, and the chip's IR budget must be shared between the levels:
+of the specification's 2% of each rail (24 mV at 1.20 V), the block takes
+0.381 mV on VDD and 0.380 mV on VSS at 150 um, and 0.370 mV and 0.726 mV at
+300 um, which leaves at least 23.27 mV on each rail to the chip's grid, its
+TopVia2 arrays, its bumps and its feed (run r17).
+
+The flow's own analysis (``make ir``) uses the tool's default activity, at
+which the block draws 145 mW, and reads 5.13 mV on VDD and 5.11 mV on VSS at
+150 um and 5.45 mV on both rails at 300 um on the same layout (run r17,
+scratch runs): 13 times the sign-off figures at 150 um, and 15 (VDD) and 7.5
+(VSS) times them at 300 um. It bounds the drop in the logic, not at the SRAMs,
+which draw more in the workload than at the default activity (run r12 gives
+the causes of the difference).
 
 5.3 TopMetal2
 -------------
 
 TopMetal2 and TopVia2 hold nothing of the block. ``make signoff`` checks the
 GDS for shapes on either layer (``flow/check_no_topmetal2.py``, none found in
-run r05), and the abstract has neither pins nor obstructions on TopMetal2. The
+run r17), and the abstract has neither pins nor obstructions on TopMetal2. The
 chip may route and strap freely on TopMetal2 over the block. Its TopMetal2
 lines, straps and rings included, must keep the kit's rule TM2.bR: 5 um
 between lines wider than 5 um that run side by side for over 50 um.
@@ -1032,8 +1064,11 @@ The checks below were run on the final layout of run r05 and its views.
      - 0 violations, 0 nets
      - run r05, ``6_final.summary.rpt``
    * - Static IR drop at 150 um, VDD and VSS (sign-off)
-     - 0.31 mV and 0.28 mV
-     - run r05
+     - 0.381 mV and 0.380 mV
+     - run r17
+   * - Static IR drop at 300 um, VDD and VSS (sign-off's layout checks)
+     - 0.370 mV and 0.726 mV
+     - run r17, scratch run
    * - No shape on TopMetal2 or TopVia2 in the GDS
      - none found
      - run r05, ``check_no_topmetal2.py``
@@ -1057,7 +1092,9 @@ The following has not been checked:
   block's own GDS, not the abstract.
 * A placement of the chip with the notch in use, and the chip's TopMetal2
   grid over the block.
-* The static drop at a TopMetal2 pitch of 300 um (section 5.2).
+* The static drop with the chip's TopMetal2 straps, TopVia2 arrays and bumps
+  modelled, and at strap positions other than those of section 5.2.
+* Current density in the block's grid, which neither IR analysis judges.
 * The kit's density rules with the chip's fill (section 6), and the inside of
   the SRAM macros, which DRC and LVS take as black boxes.
 
