@@ -672,13 +672,14 @@ and lies below every other lower limit (the generated table above, run r17).
 Over the block the chip's fill must therefore add Activ and Metal1 to Metal5
 until every window that covers the block reaches 25%, and together with the
 rest of the chip bring Activ and Metal1 to Metal5 to 35% and TopMetal1 to 25%
-over the whole chip. TopMetal2 comes wholly from the chip's grid and fill.
-The windows that hold the notch are the emptiest, since the notch is left
-for the front end. The slit rule Slt.i of the same deck gave no marker on the
-block (run r15). The block holds no fill and no no-fill marking, so the chip's fill may
-go wherever the kit's fill rules allow it beside the block's shapes. Whether
-the block's area can be filled to the lower limits of Metal2 to Metal5 beside
-its routing and over the SRAMs was not tried.
+over the whole chip. TopMetal2 comes wholly from the chip's grid and fill. The
+windows that hold the notch are the emptiest, since the notch is left for the
+front end. The kit's density deck, run on the same GDS, marks the same rules
+with the same number of windows, and its slit rule Slt.i gave no marker on the
+block (run r17). The block holds no fill and no no-fill marking, so the chip's
+fill may go wherever the kit's fill rules allow it beside the block's shapes.
+Whether the block's area can be filled to the lower limits of Metal2 to Metal5
+beside its routing and over the SRAMs was not tried.
 
 
 7. Clocks, Resets and Modes

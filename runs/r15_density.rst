@@ -122,3 +122,61 @@ The density rules stay open for chip assembly, as in run r05, and the
 Spectrum Engine Integration Notes, section 6, give the chip the limits and the
 block's figures. Whether the block's area can be filled up to the lower
 metal limits was not tried.
+
+6. Release layout
+=================
+
+The GDS of the release run r17, a clean checkout of commit 7b9fd78 rebuilt by
+``make signoff`` (GDS sha256
+``829147c6a5cfe4bed04da33c78ccae77edb594a241587aa4e12c090f2574de9b``, final
+DEF sha256 ``38ce7aa5...``), was measured with the two commands of section 1.
+Nothing was rebuilt. The kit's deck ran on 4 threads (5 minutes 24 seconds,
+run folder ``build/density/r17``) and ``flow/layer_density.py`` on one thread
+(2 minutes 56 seconds). The figures below carry the run id r17, since they
+belong to that layout, and the Spectrum Engine Integration Notes, section 6,
+give them.
+
+The deck again ended with ``KLayout DRC Check Failed`` on the same rules as in
+section 2, with the same number of markers, but for M1Fil.h, which now marks
+7 of 15 windows instead of 8. Slt.i and every upper limit gave no marker. Its
+global areas differ from the script's by the same amounts as on r05's GDS:
+158.6, 122.3 and 7.4 um2 more on Activ, Metal1 and Metal2, none on the other
+layers. The script found no filler and no no-fill shape. The figures of both
+layouts are listed below (box and L-shaped outline).
+
+=========  ==========  ==========  ==============  ==============
+Layer      Box, r15    Box, r17    Outline, r15    Outline, r17
+=========  ==========  ==========  ==============  ==============
+Activ      26.04%      26.13%      31.75%          31.86%
+GatPoly    18.11%      18.00%      22.08%          21.94%
+Metal1     21.31%      21.49%      25.99%          26.20%
+Metal2     13.38%      13.47%      16.32%          16.43%
+Metal3     15.44%      15.58%      18.83%          19.00%
+Metal4     14.83%      14.99%      18.08%          18.28%
+Metal5     8.62%       8.90%       10.51%          10.85%
+TopMetal1  15.14%      15.14%      18.47%          18.47%
+TopMetal2  0.00%       0.00%       0.00%           0.00%
+LBE        0.00%       0.00%       0.00%           0.00%
+=========  ==========  ==========  ==============  ==============
+
+The windows of the layers with a window rule are compared below: the lowest
+window, the lowest window clear of the notch and the highest window, and the
+number of windows under the lower limit of 25%.
+
+=========  ==============  ==============  ==============  ===============
+Layer      Lowest          Lowest clear    Highest         Under 25%
+           r15 / r17       of the notch    r15 / r17       r15 / r17
+                           r15 / r17
+=========  ==============  ==============  ==============  ===============
+Activ      5.49 / 5.51%    31.07 / 31.43%  32.77 / 33.24%  5 / 5
+Metal1     3.78 / 3.78%    24.32 / 24.68%  28.46 / 28.52%  8 / 7
+Metal2     0.86 / 0.88%    13.75 / 13.82%  21.32 / 21.42%  15 / 15
+Metal3     1.22 / 1.24%    15.66 / 15.81%  23.95 / 23.91%  15 / 15
+Metal4     0.31 / 0.34%    14.69 / 14.48%  24.57 / 24.72%  15 / 15
+Metal5     0.36 / 0.45%    7.82 / 8.43%    13.54 / 14.55%  15 / 15
+=========  ==============  ==============  ==============  ===============
+
+The lowest window of each layer is again the one at (1,246.24, 662.86) um over
+the notch. The outcome of section 5 holds for the release layout: every upper
+limit and the lower limit of GatPoly are met, every other lower limit is not,
+and the density rules stay open for chip assembly.
