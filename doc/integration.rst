@@ -691,32 +691,68 @@ beside its routing and over the SRAMs was not tried.
 The two clocks have no phase relation (Spectrum Engine Specification,
 section 6). Their constraints are listed below.
 
-==============  ==========  ===========  ===========  ===========  ====================
-Clock           Function    Scan shift   Setup        Hold         Runs during
-                period      period       uncertainty  uncertainty
-==============  ==========  ===========  ===========  ===========  ====================
-``clk_dsp``     8.51 ns     40 ns        0.25 ns      0.05 ns      either reset
-``clk_fabric``  20 ns       40 ns        0.60 ns      0.05 ns      either reset
-==============  ==========  ===========  ===========  ===========  ====================
+==============  ==========  ===========  ===========  ===========  ===========  ====================
+Clock           Function    Scan shift   Setup        Hold         Clock-path   Runs during
+                period      period       uncertainty  uncertainty  slew limit
+==============  ==========  ===========  ===========  ===========  ===========  ====================
+``clk_dsp``     8.51 ns     40 ns        0.25 ns      0.05 ns      0.11 ns      either reset
+``clk_fabric``  20 ns       40 ns        0.60 ns      0.05 ns      0.11 ns      either reset
+==============  ==========  ===========  ===========  ===========  ===========  ====================
 
 The constraints apply 5% on-chip variation to cell and net delays, early and
 late. Each clock has its own tree inside the block, which the timing views
 give as the clock tree path of its clock port. The late arrival at the
-block's registers in the final layout of run r05 is listed below (flow
+block's registers in the final layout of run r17 is listed below (flow
 report ``6_final.clock.rpt``, slow corner).
 
 ==============  ===========  ==================  ==========
 Clock           Mean         Range               Registers
 ==============  ===========  ==================  ==========
-``clk_dsp``     1.302 ns     1.233 to 1.367 ns   3,453
-``clk_fabric``  0.617 ns     0.605 to 0.640 ns   242
+``clk_dsp``     1.345 ns     1.295 to 1.402 ns   3,497
+``clk_fabric``  0.606 ns     0.594 to 0.629 ns   242
 ==============  ===========  ==================  ==========
 
-The sign-off command of run r05 measures 1.305 ns of latency and 0.139 ns of
-skew on ``clk_dsp`` at the slow corner. The nine SRAM clock pins are clocked
-0.03 to 0.11 ns before the mean of ``clk_dsp``. The port budgets count from
-the mean arrival at the registers (section 8), so the chip's clock tree must
-allow for this latency at the ports that it times against the block.
+The sign-off command of run r17 measures 1.333 ns of latency on ``clk_dsp``
+and 0.130 ns of clock skew at the slow corner, within the specification's
+skew budget of 150 ps. The nine SRAM clock pins are clocked 0.028 to
+0.077 ns before the mean of ``clk_dsp`` (flow report, run r17). The port
+budgets count from the sign-off's mean arrival at the registers, listed below
+for each corner (run r17), so the chip's clock tree must allow for this
+latency at the ports that it times against the block (section 8).
+
+==========================  ==============  ==============
+Corner                      ``clk_dsp``     ``clk_fabric``
+==========================  ==============  ==============
+slow, 1.08 V, 125 C         1.333 ns        0.595 ns
+typical, 1.20 V, 25 C       0.841 ns        0.378 ns
+fast, 1.32 V, -40 C         0.570 ns        0.259 ns
+==========================  ==============  ==============
+
+Every pin of both clock trees (the clock ports, buffers, clock gates and the
+clock pins of registers and SRAMs) has a slew limit of 0.11 ns at every
+corner and in both modes (Spectrum Engine Specification, section 6.1). The
+constraints set it with ``set_max_transition -clock_path`` for each clock,
+and the hand-off SDC files carry it. ``make signoff`` holds every tree pin
+to it with the project's own check (``make check-clock-slew``), which reads
+the slew at every pin of both trees at each corner and mode. Its results on
+the final layout of run r17 are listed below; both modes give the same
+figures, and no pin is over the limit.
+
+======  ==========  =====  =============  ==================================
+Corner  Clock       Pins   Worst slew     At
+======  ==========  =====  =============  ==================================
+slow    clk_dsp     5,302  0.089 ns       ``clkbuf_0__00437_/A``
+slow    clk_fabric  369    0.078 ns       ``clockgate$_12/GCLK``
+typ     clk_dsp     5,302  0.058 ns       ``clkbuf_0__00437_/A``
+typ     clk_fabric  369    0.052 ns       ``clockgate$_12/GCLK``
+fast    clk_dsp     5,302  0.042 ns       ``clkbuf_7_54__f_clk_dsp/A``
+fast    clk_fabric  369    0.035 ns       ``clkbuf_0__00453_/A``
+======  ==========  =====  =============  ==================================
+
+The clock ports are pins of the trees, so the chip must deliver both clocks
+at the block's pins with a slew of 0.11 ns or less at every corner. The
+sign-off's own clock check reads 52 ps at the register clock pins at the
+typical corner (run r17).
 
 Every crossing between the clocks is bounded inside the block by
 ``set_max_delay -ignore_clock_latency`` of one ``clk_dsp`` period (8.51 ns)
@@ -756,6 +792,11 @@ requirements on each reset are listed below.
        when the port changes within an edge's setup or hold window
      - on the second rising ``clk_fabric`` edge after the port rises, the
        third when the port changes within an edge's setup or hold window
+   * - Order at power-up
+     - must fall no later than ``rst_fabric_n`` rises (Spectrum Engine
+       Interface, section 8.1)
+     - must not rise before ``rst_dsp_n`` has fallen (Spectrum Engine
+       Interface, section 8.1)
    * - First reset after power-up
      - no further condition
      - must include a rising ``clk_fabric`` edge at which ``ahb_hready`` is
@@ -769,9 +810,16 @@ requirements on each reset are listed below.
 
 The 80 ns cover the slower of the two synchronizer chains and the return to
 zero of every handshake between the clocks (Spectrum Engine Specification,
-section 7). The order of release is free. After power-up both resets must be
-applied, in any order or overlap (Spectrum Engine Interface, section 8.1).
-What the host sees after each order of release is listed below.
+section 7). After power-up both resets must be applied, and ``rst_dsp_n``
+must be asserted no later than ``rst_fabric_n`` is released (Spectrum Engine
+Interface, section 8.1): the ``clk_dsp`` reset may come first and end first,
+or overlap the fabric reset in any way, but must not begin only after the
+fabric reset has ended. A ``clk_dsp`` domain that has not been reset yet
+holds an arbitrary state and can raise its run-done event while the fabric
+domain is already out of reset; done then reads 1, and ``irq`` follows it
+once the interrupt is enabled. Within that rule, and at any later reset, the
+order of release is free. What the host sees after each order of release is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -962,8 +1010,9 @@ in run r05). The requirements at each kind of port are listed below.
      - capture it within 9 ns before the next ``clk_fabric`` edge
    * - ``rst_dsp_n``, ``rst_fabric_n``
      - reach the block's synchronizer within one period of the port's clock
-       (the block's own tree included), and hold each reset for 80 ns with
-       both clocks running (section 7.2)
+       (the block's own tree included), hold each reset for 80 ns with both
+       clocks running, and at power-up assert ``rst_dsp_n`` no later than it
+       releases ``rst_fabric_n`` (section 7.2)
    * - ``scan_en``, ``test_mode``
      - hold both at 0 in operation and at 1 in shift, and change them only
        between modes
