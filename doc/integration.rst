@@ -27,51 +27,114 @@ rerun.
 ``make views`` writes the views of the final layout into ``build/views/``.
 It depends on the final database, so make first brings the flow up to date,
 and the flow's content stamps redo a stage only where its inputs changed. The
-views are listed below.
+views are listed below; ``<corner>`` stands for ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-=============================================  ===============================================
-File                                           Content
-=============================================  ===============================================
-``spectrum_engine.lef``                        abstract with signal and supply pins
-``spectrum_engine_slow_1p08V_125C.lib``        timing view, slow corner
-``spectrum_engine_typ_1p20V_25C.lib``          timing view, typical corner
-``spectrum_engine_fast_1p32V_m40C.lib``        timing view, fast corner
-``spectrum_engine.v``                          final netlist, without fill cells
-``spectrum_engine.spef``                       extracted parasitics of the final layout
-``spectrum_engine.gds``                        layout with the cell and SRAM layouts merged
-``func.sdc``, ``shift.sdc``, ``common.sdc``    constraints of both modes, copies of ``constraints/``
-=============================================  ===============================================
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``spectrum_engine.lef``                     abstract with signal and supply pins, notch open
+``spectrum_engine_slow_1p08V_125C.lib``     timing view, slow corner
+``spectrum_engine_typ_1p20V_25C.lib``       timing view, typical corner
+``spectrum_engine_fast_1p32V_m40C.lib``     timing view, fast corner
+``spectrum_engine.v``                       final netlist, without fill cells
+``spectrum_engine_rc_max.spef``             parasitics, maximum RC, for the slow corner
+``spectrum_engine_rc_typ.spef``             parasitics, typical RC, for the typical corner
+``spectrum_engine_rc_min.spef``             parasitics, minimum RC, for the fast corner
+``spectrum_engine_func_<corner>.sdc``       functional mode, one self-contained file a corner
+``spectrum_engine_shift_<corner>.sdc``      scan shift, one self-contained file a corner
+``spectrum_engine.gds``                     layout with the cell and SRAM layouts merged
+==========================================  ==================================================
+
+The files that belong together at each corner are listed below. Each SDC
+file is timed with the Liberty and the SPEF of its own corner, since its port
+delays hold that corner's clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Corner
+     - Timing view
+     - Parasitics
+     - Constraints
+   * - slow, 1.08 V, 125 C
+     - ``spectrum_engine_slow_1p08V_125C.lib``
+     - ``spectrum_engine_rc_max.spef``
+     - ``spectrum_engine_func_slow_1p08V_125C.sdc``,
+       ``spectrum_engine_shift_slow_1p08V_125C.sdc``
+   * - typical, 1.20 V, 25 C
+     - ``spectrum_engine_typ_1p20V_25C.lib``
+     - ``spectrum_engine_rc_typ.spef``
+     - ``spectrum_engine_func_typ_1p20V_25C.sdc``,
+       ``spectrum_engine_shift_typ_1p20V_25C.sdc``
+   * - fast, 1.32 V, -40 C
+     - ``spectrum_engine_fast_1p32V_m40C.lib``
+     - ``spectrum_engine_rc_min.spef``
+     - ``spectrum_engine_func_fast_1p32V_m40C.sdc``,
+       ``spectrum_engine_shift_fast_1p32V_m40C.sdc``
+
+Each SPEF is extracted from the final DEF with the flow platform's extraction
+rules, as the sign-off timing extracts it. The rules are nominal: the typical
+SPEF holds their capacitances, and the maximum and minimum SPEFs scale every
+capacitance, coupling included, by 1.12 and 0.88 with the resistances
+unchanged, the factors of the sign-off's own corners. The three files hold
+304.216, 271.621 and 239.027 pF of wire capacitance, the sign-off's figures
+of the same layout (run r17).
 
 Each timing view is written in a session of its own with only its corner's
-libraries loaded, since in a session with several corners every view would
-take the slow corner's clock-to-output and hide hold misses at the chip. The
-views are written from the functional-mode constraints without
-``set_driving_cell``, because the timing model would otherwise count the
-driving cell's delay into every arc. ``build/views/work/`` holds that copy of
-the constraints and the log of each session.
-
-The timing views describe the functional mode only. ``scan_in``,
-``scan_en`` and ``test_mode`` carry no check in them, because the mode holds
-these inputs constant. Scan shift at the chip is timed flat, from the
-netlist, the SPEF and ``shift.sdc``. The flow extracts the wires once with the
-platform's rules for every corner, so one SPEF serves all three corners. The
-SDC files source the sign-off command's ``sdc.tcl``, whose procedure sets the
-port delays against the mean clock arrival at the block's registers
-(section 8). The model writer leaves out timing exceptions that name ``-to``
-or ``-through``. In these constraints they are the crossing bounds and the
+libraries and its corner's SPEF loaded, since in a session with several
+corners every view would take the slow corner's clock-to-output and hide hold
+misses at the chip. The views are written from the functional-mode
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the driving cell's delay into every arc. ``build/views/work/``
+holds that copy of the constraints and the log of each session. The timing
+views describe the functional mode only. ``scan_in``, ``scan_en`` and
+``test_mode`` carry no check in them, because the mode holds these inputs
+constant. The model writer leaves out timing exceptions that name ``-to`` or
+``-through``. In these constraints they are the crossing bounds and the
 removed hold checks between the two clocks, which stay inside the block and
-give no port arc.
+give no port arc. Each view's ``area`` attribute reads 2,215,471 um2, which
+matches neither the box (2,993,363 um2) nor the L-shaped outline
+(2,455,085 um2); the chip takes the block's size from the LEF (run r17).
+
+The SDC files are self-contained: clocks, uncertainties, derates, case
+analysis, the design limits (the clock-path slew limit of section 7.1 among
+them), the port delays and the timing exceptions, as plain SDC without a
+sourced file or a Tcl variable. The project's constraints count each port
+budget from its clock's mean arrival at the block's registers (section 8).
+In the hand-off files each port delay is a number against its clock: the
+budget plus (inputs) or minus (outputs) the clock's late arrival (``-max``)
+or early arrival (``-min``) at a reference register, the register whose
+arrival lies nearest the mean at that corner. The reference register and its
+arrival differ between corners, so each mode has one file a corner. Every
+timing exception keeps the comment that gives its reason. ``make views``
+writes a file only after it has timed the block twice in that mode and
+corner, with that corner's Liberty and SPEF, once with the project's
+constraints and once with the file, and found the setup and hold slack of
+every endpoint equal within 0.01 ps. Scan shift at the chip is timed flat,
+from the netlist, the corner's SPEF and the corner's shift SDC. The reference
+registers of run r17 are listed below; they are the same in both modes.
+
+======  ==============  ==================================================================================  ===================
+Corner  Clock           Reference register clock pin                                                        Early / late (ns)
+======  ==============  ==================================================================================  ===================
+slow    ``clk_dsp``     ``u_fft_engine.half_sum_q[7]$_DFFE_PP_/CLK``                                        1.266202 / 1.399487
+slow    ``clk_fabric``  ``u_host_interface.g_sync_gray[18].u_sync.stage_q[0]$_DFF_PP0_/CLK``                0.564810 / 0.624264
+typ     ``clk_dsp``     ``u_sample_input.u_cordic_1.g_iteration[7].g_rotate.g_keep_xy.x_q[2]$_DFF_P_/CLK``  0.799222 / 0.883351
+typ     ``clk_fabric``  ``u_host_interface.g_sync_gray[8].u_sync.stage_q[2]$_DFF_PP0_/CLK``                 0.359211 / 0.397023
+fast    ``clk_dsp``     ``u_sample_input.u_cordic_0.g_iteration[0].g_rotate.g_keep_xy.y_q[4]$_DFF_P_/CLK``  0.541426 / 0.598418
+fast    ``clk_fabric``  ``u_host_interface.hrdata_q[23]$_DFFE_PP0P_/CLK``                                   0.246021 / 0.271918
+======  ==============  ==================================================================================  ===================
 
 1.2 Library revisions
 ---------------------
 
-Every step and every view reads the cells from the flow platform's cell
-Liberty, revision 0.1.3, and the SRAMs from the Liberty files listed in the
-second table. The kit's own cell Liberty is a newer revision (0.1.4), which
-no step reads. Synthesis moved to the platform's revision after run r05, so
-the netlist of run r05 was synthesized from revision 0.1.4, and its layout,
-sign-off and views read revision 0.1.3. The libraries that each step and view
-reads are listed below.
+Every step and every view, synthesis included, reads the cells from the flow
+platform's cell Liberty, revision 0.1.3, and the SRAMs from the Liberty files
+listed in the second table. The kit's own cell Liberty, revision 0.1.4, is
+read by no step, and the timing views carry the delays of revision 0.1.3. The
+libraries that each step and view reads are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +158,11 @@ reads are listed below.
        and 1P 512x64 macros the platform's copy, whose one differing line the
        sign-off command mends, so that it reads the kit's content
    * - Timing views, three corners
-     - platform Liberty 0.1.3 of the view's corner
+     - platform Liberty 0.1.3 of the view's corner, with that corner's SPEF
      - kit Liberty of the view's corner (fast view: the SRAMs' -55 C files)
+   * - Hand-off SDC, each mode and corner, and its check
+     - platform Liberty 0.1.3 of the file's corner, with that corner's SPEF
+     - kit Liberty of the file's corner (fast: the SRAMs' -55 C files)
    * - Abstract (LEF)
      - platform technology and cell LEF
      - kit LEF
@@ -116,6 +182,49 @@ Macro                                Revision    Date in the file
 ``RM_IHPSG13_1P_256x48_c2_bm_bist``  1.0.4       17 November 2023
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1.0.4       17 November 2023
 ===================================  ==========  ===========================
+
+
+1.3 Read-back
+-------------
+
+``make views-readback`` reads the views back as the chip would, each in a
+fresh session, and compares them with the sign-off of the same layout. It
+passed every item on the views of run r17; the results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Item
+     - Found
+     - Result
+   * - LEF and each Liberty in a scratch top: master class, size
+     - BLOCK, 2,046.24 x 1,462.86 um
+     - pass
+   * - Signal pins in the LEF and in each Liberty, supply pins in the LEF
+     - 179 and 179, 2
+     - pass
+   * - Arcs of each Liberty: setup, hold, clock to output
+     - 122, 120, 88
+     - pass
+   * - Latest clock to output of ``iq_ready``, slow, typical, fast
+     - 2.043, 1.197 and 0.722 ns, falling with the corner
+     - pass
+   * - Netlist, SPEF and hand-off SDC in a timer, each mode and corner,
+       against the sign-off (tolerance 1 ps)
+     - equal within 0.001 ps: setup +0.927607 ns (func, slow), hold
+       +0.099363 ns (shift, fast)
+     - pass
+   * - GDS against LEF: top cell, box, notch, pin shapes and labels
+     - 181 pins, 288 pin shapes, none uncovered; nothing in the notch
+     - pass
+   * - TopMetal2 or TopVia2 shapes in the GDS and the LEF
+     - none
+     - pass
+
+In each timing session 33 drivers have no parasitics: the unread input
+``ahb_htrans[0]`` and the 32 unused ``B_DOUT`` outputs of the two-port SRAM
+``u_overlap.u_macro``. None of them has a load.
 
 
 2. Outline
