@@ -11,8 +11,10 @@ ports, their behaviour and the register map are given in the Spectrum Engine
 Interface.
 
 These notes give what the chip needs to place, supply, fill, time and test the
-block. Layout figures come from the signed-off final layout of run r05, and
-density figures from run r15 (records in runs/). Each table names its run. The tables marked as generated are written by
+block. Their figures come from the release run r17, the final layout rebuilt
+from a clean checkout and signed off (SIGNOFF PASS), and from the density, IR
+and view runs on that layout, which carry the same run id (records in runs/).
+Each table names its run. The tables marked as generated are written by
 ``flow/integration_tables.py`` from the final DEF and the density figures
 (section 11 gives the command), so they follow a rebuilt layout when it is
 rerun.
@@ -981,11 +983,13 @@ them only between modes, never during a transfer or a run.
 --------------------
 
 The block was timed with the budgets below, from the constraints of both
-modes and the sign-off configuration, in run r05. An input delay is the time
+modes and the sign-off configuration, in run r17. An input delay is the time
 after the clock edge at which the environment drives the input, and an output
 delay is the time that the environment needs before the next edge (maximum)
 or after the edge (minimum). Both count from the mean clock arrival at the
-block's registers (section 7.1).
+block's registers (section 7.1). The hand-off SDC files give the same budgets
+as numbers against the clock's arrival at the reference register of their
+corner (section 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1080,20 +1084,22 @@ block's registers (section 7.1).
 The constraints drive every input through ``sg13g2_buf_4`` (pin X) and load
 every output with 10 fF, in both modes. The sign-off configuration gives every
 port the same driver and load, and 0 to 3.4 ns as the budget of any port that
-the constraints leave without one. The constraints limit transition to
-1.0 ns and fanout to 8. Every output is driven from a register or one gate
-after registers, and no output depends combinationally on an input
-(Spectrum Engine Interface, section 2). ``ahb_htrans[0]`` is not read, so the
-views hold no check on it. The reset bounds are ``set_max_delay
--ignore_clock_latency`` from the port, and their hold checks are removed.
+the constraints leave without one. The constraints limit transition to 1.0 ns,
+and to 0.11 ns on the clock paths (section 7.1), and fanout to 8. Every output
+is driven from a register or one gate after registers, and no output depends
+combinationally on an input (Spectrum Engine Interface, section 2).
+``ahb_htrans[0]`` is not read, so the views hold no check on it. The reset
+bounds are ``set_max_delay -ignore_clock_latency`` from the port, and their
+hold checks are removed.
 
 8.2 What the chip must meet
 ---------------------------
 
 The chip must meet the budgets above at each port, at every corner, with the
-clock edge taken at the mean arrival at the block's registers (1.302 ns after
-``clk_dsp`` at its pin and 0.617 ns after ``clk_fabric``, at the slow corner
-in run r05). The requirements at each kind of port are listed below.
+clock edge taken at the mean arrival at the block's registers (1.333 ns after
+``clk_dsp`` at its pin and 0.595 ns after ``clk_fabric`` at the slow corner
+in run r17; section 7.1 gives each corner). The requirements at each kind of
+port are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1130,7 +1136,8 @@ in run r05). The requirements at each kind of port are listed below.
        capture ``scan_out`` within 10 ns before the next, at 40 ns
    * - ``clk_dsp``, ``clk_fabric``
      - run at the periods of section 7.1, with the setup uncertainty there
-       (jitter and the chip's skew to the block) or less
+       (jitter and the chip's skew to the block) or less, and reach the
+       block's pins with a slew of 0.11 ns or less at every corner
 
 The timing views give the setup and hold requirement of each input against
 its clock pin, and the clock-to-output of each output, with the block's clock
@@ -1175,6 +1182,9 @@ Chain  Clock       Input           Output           Flip-flops  Inverting links 
 
 .. generated scan: end
 
+Some links pass through inverters, always an even number on one link, so
+every scan output has the polarity of the bit shifted in; ``make scan-shift``
+counts 28, 12, 4, 6, 12, 2, 0 and 0 inverters on chains 0 to 7 (run r17).
 The scan operation is listed below.
 
 ========================  ==================================================================
@@ -1189,7 +1199,8 @@ Resets                    both reset synchronizers bypassed in ``test_mode``; ea
 Shift cycles              as many as the longest chain has flip-flops (table above); all
                           chains shift together
 Simulation                ``make scan-shift`` shifts through every chain of the final
-                          netlist; ``make signoff`` ran it in run r05
+                          netlist; ``make signoff`` ran it in run r17, each chain
+                          delaying the bits by exactly its length
 Capture and patterns      none; there is no capture test and no test pattern set
 ========================  ==================================================================
 
@@ -1197,7 +1208,8 @@ Capture and patterns      none; there is no capture test and no test pattern set
 10. Checks
 ==========
 
-The checks below were run on the final layout of run r05 and its views.
+The checks below were run on the final layout of the release run r17 and its
+views.
 
 .. list-table::
    :header-rows: 1
@@ -1207,21 +1219,30 @@ The checks below were run on the final layout of run r05 and its views.
      - Result
      - Source
    * - Sign-off command, full run on ``final.def`` and ``final.gds``
-     - SIGNOFF PASS, 29 checks, among them slack, corners, IR drop, DRC and
-       LVS
-     - run r05
-   * - Sign-off slack, setup (func, slow) and hold (worst, fast)
-     - +1.028 ns and +0.079 ns
-     - run r05
+     - SIGNOFF PASS, 30 checks, among them slack, clocks, corners, IR drop,
+       DRC and LVS; 4 not applicable
+     - run r17
+   * - Sign-off slack, setup (func, slow) and hold (worst: shift, fast)
+     - +0.928 ns and +0.099 ns
+     - run r17
+   * - Sign-off hold, functional mode, fast corner
+     - +0.118 ns
+     - run r17
+   * - Sign-off power, workload run, typical corner
+     - 42.94 mW, 19.29 mW of it in the SRAMs
+     - run r17
    * - Flow's setup, slow corner, functional mode
-     - +1.025 ns
-     - run r05, ``6_final.summary.rpt``
+     - +0.943 ns
+     - run r17, ``6_final.summary.rpt``
    * - Flow's hold, fast corner, functional mode
-     - +0.133 ns
-     - run r05, ``6_final.summary.rpt``
+     - +0.130 ns
+     - run r17, ``6_final.summary.rpt``
    * - Router design rules, antenna rules
      - 0 violations, 0 nets
-     - run r05, ``6_final.summary.rpt``
+     - run r17, ``6_final.summary.rpt``
+   * - Slew at every clock tree pin against 0.11 ns, each corner and mode
+     - 0 over; worst 0.089 ns (slow, ``clk_dsp``)
+     - run r17, ``check_clock_slew.py``
    * - Static IR drop at 150 um, VDD and VSS (sign-off)
      - 0.381 mV and 0.380 mV
      - run r17
@@ -1230,25 +1251,30 @@ The checks below were run on the final layout of run r05 and its views.
      - run r17, scratch run
    * - No shape on TopMetal2 or TopVia2 in the GDS
      - none found
-     - run r05, ``check_no_topmetal2.py``
+     - run r17, ``check_no_topmetal2.py``
    * - The kit's density rules on the GDS
      - not met without fill (section 6)
-     - run r15
+     - run r17
    * - Scan chains traced in the final DEF
-     - 8 chains, 3,695 flip-flops, each once (section 9)
-     - run r05, ``integration_tables.py``
-   * - Signal pins in the abstract and in each timing view
-     - 179, with VDD and VSS 181 in the abstract
-     - views of the run r05 layout
+     - 8 chains, 3,739 flip-flops, each once (section 9)
+     - run r17, ``integration_tables.py``
+   * - Scan shift through every chain of the final netlist
+     - 8 chains, 1,012 shift cycles, each chain delays by its length
+     - run r17, ``make scan-shift``
+   * - Views read back (section 1.3)
+     - every item passed; 179 signal pins in the abstract and in each
+       timing view, 181 with VDD and VSS in the abstract
+     - run r17, ``make views-readback``
 
 The following has not been checked:
 
 * Timing of the chip with the block in place, flat or with the views.
-* The views against flat timing of the block. The sign-off does not judge a
-  block's Liberty against its layout.
-* Scan shift timing through the views, which model the functional mode only.
-* The abstract's pin shapes against the GDS. The sign-off's LVS compares the
-  block's own GDS, not the abstract.
+* The timing views against flat timing of the block at the chip's own
+  boundary conditions. The sign-off does not judge a block's Liberty against
+  its layout; the read-back compares the netlist, SPEF and SDC with the
+  sign-off, and the Liberty only by its pins, arcs and corner order.
+* Scan shift through the timing views, which model the functional mode only;
+  shift is timed flat with the netlist, SPEF and shift SDC of each corner.
 * A placement of the chip with the notch in use, and the chip's TopMetal2
   grid over the block.
 * The static drop with the chip's TopMetal2 straps, TopVia2 arrays and bumps
@@ -1256,6 +1282,8 @@ The following has not been checked:
 * Current density in the block's grid, which neither IR analysis judges.
 * The kit's density rules with the chip's fill (section 6), and the inside of
   the SRAM macros, which DRC and LVS take as black boxes.
+* The kit's extra DRC rules, which the sign-off leaves out on a design of
+  over 10,000 cells.
 
 
 11. Generated Tables
