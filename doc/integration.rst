@@ -185,7 +185,6 @@ Macro                                Revision    Date in the file
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1.0.4       17 November 2023
 ===================================  ==========  ===========================
 
-
 1.3 Read-back
 -------------
 
@@ -964,12 +963,12 @@ wait 5 ``clk_fabric`` cycles after a fabric reset before it relies on STATUS.
 
 The two modes are set by the static inputs below.
 
-=========  ===========  =============  ==================  ===================================
-Mode       ``scan_en``  ``test_mode``  Clocks              Constraints
-=========  ===========  =============  ==================  ===================================
-func       0            0              8.51 ns and 20 ns   ``func.sdc`` with ``common.sdc``
-shift      1            1              both 40 ns          ``shift.sdc`` with ``common.sdc``
-=========  ===========  =============  ==================  ===================================
+=========  ===========  =============  ==================  ===================================  ========================================
+Mode       ``scan_en``  ``test_mode``  Clocks              Project's constraints                Hand-off constraints
+=========  ===========  =============  ==================  ===================================  ========================================
+func       0            0              8.51 ns and 20 ns   ``func.sdc`` with ``common.sdc``     ``spectrum_engine_func_<corner>.sdc``
+shift      1            1              both 40 ns          ``shift.sdc`` with ``common.sdc``    ``spectrum_engine_shift_<corner>.sdc``
+=========  ===========  =============  ==================  ===================================  ========================================
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
 path from them is timed. The chip must hold them at 0 in operation and change
