@@ -11,8 +11,10 @@ ports, their behaviour and the register map are given in the Spectrum Engine
 Interface.
 
 These notes give what the chip needs to place, supply, fill, time and test the
-block. Layout figures come from the signed-off final layout of run r05, and
-density figures from run r15 (records in runs/). Each table names its run. The tables marked as generated are written by
+block. Their figures come from the release run r17, the final layout rebuilt
+from a clean checkout and signed off (SIGNOFF PASS), and from the density, IR
+and view runs on that layout, which carry the same run id (records in runs/).
+Each table names its run. The tables marked as generated are written by
 ``flow/integration_tables.py`` from the final DEF and the density figures
 (section 11 gives the command), so they follow a rebuilt layout when it is
 rerun.
@@ -27,51 +29,114 @@ rerun.
 ``make views`` writes the views of the final layout into ``build/views/``.
 It depends on the final database, so make first brings the flow up to date,
 and the flow's content stamps redo a stage only where its inputs changed. The
-views are listed below.
+views are listed below; ``<corner>`` stands for ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
-=============================================  ===============================================
-File                                           Content
-=============================================  ===============================================
-``spectrum_engine.lef``                        abstract with signal and supply pins
-``spectrum_engine_slow_1p08V_125C.lib``        timing view, slow corner
-``spectrum_engine_typ_1p20V_25C.lib``          timing view, typical corner
-``spectrum_engine_fast_1p32V_m40C.lib``        timing view, fast corner
-``spectrum_engine.v``                          final netlist, without fill cells
-``spectrum_engine.spef``                       extracted parasitics of the final layout
-``spectrum_engine.gds``                        layout with the cell and SRAM layouts merged
-``func.sdc``, ``shift.sdc``, ``common.sdc``    constraints of both modes, copies of ``constraints/``
-=============================================  ===============================================
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``spectrum_engine.lef``                     abstract with signal and supply pins, notch open
+``spectrum_engine_slow_1p08V_125C.lib``     timing view, slow corner
+``spectrum_engine_typ_1p20V_25C.lib``       timing view, typical corner
+``spectrum_engine_fast_1p32V_m40C.lib``     timing view, fast corner
+``spectrum_engine.v``                       final netlist, without fill cells
+``spectrum_engine_rc_max.spef``             parasitics, maximum RC, for the slow corner
+``spectrum_engine_rc_typ.spef``             parasitics, typical RC, for the typical corner
+``spectrum_engine_rc_min.spef``             parasitics, minimum RC, for the fast corner
+``spectrum_engine_func_<corner>.sdc``       functional mode, one self-contained file a corner
+``spectrum_engine_shift_<corner>.sdc``      scan shift, one self-contained file a corner
+``spectrum_engine.gds``                     layout with the cell and SRAM layouts merged
+==========================================  ==================================================
+
+The files that belong together at each corner are listed below. Each SDC
+file is timed with the Liberty and the SPEF of its own corner, since its port
+delays hold that corner's clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Corner
+     - Timing view
+     - Parasitics
+     - Constraints
+   * - slow, 1.08 V, 125 C
+     - ``spectrum_engine_slow_1p08V_125C.lib``
+     - ``spectrum_engine_rc_max.spef``
+     - ``spectrum_engine_func_slow_1p08V_125C.sdc``,
+       ``spectrum_engine_shift_slow_1p08V_125C.sdc``
+   * - typical, 1.20 V, 25 C
+     - ``spectrum_engine_typ_1p20V_25C.lib``
+     - ``spectrum_engine_rc_typ.spef``
+     - ``spectrum_engine_func_typ_1p20V_25C.sdc``,
+       ``spectrum_engine_shift_typ_1p20V_25C.sdc``
+   * - fast, 1.32 V, -40 C
+     - ``spectrum_engine_fast_1p32V_m40C.lib``
+     - ``spectrum_engine_rc_min.spef``
+     - ``spectrum_engine_func_fast_1p32V_m40C.sdc``,
+       ``spectrum_engine_shift_fast_1p32V_m40C.sdc``
+
+Each SPEF is extracted from the final DEF with the flow platform's extraction
+rules, as the sign-off timing extracts it. The rules are nominal: the typical
+SPEF holds their capacitances, and the maximum and minimum SPEFs scale every
+capacitance, coupling included, by 1.12 and 0.88 with the resistances
+unchanged, the factors of the sign-off's own corners. The three files hold
+304.216, 271.621 and 239.027 pF of wire capacitance, the sign-off's figures
+of the same layout (run r17).
 
 Each timing view is written in a session of its own with only its corner's
-libraries loaded, since in a session with several corners every view would
-take the slow corner's clock-to-output and hide hold misses at the chip. The
-views are written from the functional-mode constraints without
-``set_driving_cell``, because the timing model would otherwise count the
-driving cell's delay into every arc. ``build/views/work/`` holds that copy of
-the constraints and the log of each session.
-
-The timing views describe the functional mode only. ``scan_in``,
-``scan_en`` and ``test_mode`` carry no check in them, because the mode holds
-these inputs constant. Scan shift at the chip is timed flat, from the
-netlist, the SPEF and ``shift.sdc``. The flow extracts the wires once with the
-platform's rules for every corner, so one SPEF serves all three corners. The
-SDC files source the sign-off command's ``sdc.tcl``, whose procedure sets the
-port delays against the mean clock arrival at the block's registers
-(section 8). The model writer leaves out timing exceptions that name ``-to``
-or ``-through``. In these constraints they are the crossing bounds and the
+libraries and its corner's SPEF loaded, since in a session with several
+corners every view would take the slow corner's clock-to-output and hide hold
+misses at the chip. The views are written from the functional-mode
+constraints without ``set_driving_cell``, because the timing model would
+otherwise count the driving cell's delay into every arc. ``build/views/work/``
+holds that copy of the constraints and the log of each session. The timing
+views describe the functional mode only. ``scan_in``, ``scan_en`` and
+``test_mode`` carry no check in them, because the mode holds these inputs
+constant. The model writer leaves out timing exceptions that name ``-to`` or
+``-through``. In these constraints they are the crossing bounds and the
 removed hold checks between the two clocks, which stay inside the block and
-give no port arc.
+give no port arc. Each view's ``area`` attribute reads 2,215,471 um2, which
+matches neither the box (2,993,363 um2) nor the L-shaped outline
+(2,455,085 um2); the chip takes the block's size from the LEF (run r17).
+
+The SDC files are self-contained: clocks, uncertainties, derates, case
+analysis, the design limits (the clock-path slew limit of section 7.1 among
+them), the port delays and the timing exceptions, as plain SDC without a
+sourced file or a Tcl variable. The project's constraints count each port
+budget from its clock's mean arrival at the block's registers (section 8).
+In the hand-off files each port delay is a number against its clock: the
+budget plus (inputs) or minus (outputs) the clock's late arrival (``-max``)
+or early arrival (``-min``) at a reference register, the register whose
+arrival lies nearest the mean at that corner. The reference register and its
+arrival differ between corners, so each mode has one file a corner. Every
+timing exception keeps the comment that gives its reason. ``make views``
+writes a file only after it has timed the block twice in that mode and
+corner, with that corner's Liberty and SPEF, once with the project's
+constraints and once with the file, and found the setup and hold slack of
+every endpoint equal within 0.01 ps. Scan shift at the chip is timed flat,
+from the netlist, the corner's SPEF and the corner's shift SDC. The reference
+registers of run r17 are listed below; they are the same in both modes.
+
+======  ==============  ==================================================================================  ===================
+Corner  Clock           Reference register clock pin                                                        Early / late (ns)
+======  ==============  ==================================================================================  ===================
+slow    ``clk_dsp``     ``u_fft_engine.half_sum_q[7]$_DFFE_PP_/CLK``                                        1.266202 / 1.399487
+slow    ``clk_fabric``  ``u_host_interface.g_sync_gray[18].u_sync.stage_q[0]$_DFF_PP0_/CLK``                0.564810 / 0.624264
+typ     ``clk_dsp``     ``u_sample_input.u_cordic_1.g_iteration[7].g_rotate.g_keep_xy.x_q[2]$_DFF_P_/CLK``  0.799222 / 0.883351
+typ     ``clk_fabric``  ``u_host_interface.g_sync_gray[8].u_sync.stage_q[2]$_DFF_PP0_/CLK``                 0.359211 / 0.397023
+fast    ``clk_dsp``     ``u_sample_input.u_cordic_0.g_iteration[0].g_rotate.g_keep_xy.y_q[4]$_DFF_P_/CLK``  0.541426 / 0.598418
+fast    ``clk_fabric``  ``u_host_interface.hrdata_q[23]$_DFFE_PP0P_/CLK``                                   0.246021 / 0.271918
+======  ==============  ==================================================================================  ===================
 
 1.2 Library revisions
 ---------------------
 
-Every step and every view reads the cells from the flow platform's cell
-Liberty, revision 0.1.3, and the SRAMs from the Liberty files listed in the
-second table. The kit's own cell Liberty is a newer revision (0.1.4), which
-no step reads. Synthesis moved to the platform's revision after run r05, so
-the netlist of run r05 was synthesized from revision 0.1.4, and its layout,
-sign-off and views read revision 0.1.3. The libraries that each step and view
-reads are listed below.
+Every step and every view, synthesis included, reads the cells from the flow
+platform's cell Liberty, revision 0.1.3, and the SRAMs from the Liberty files
+listed in the second table. The kit's own cell Liberty, revision 0.1.4, is
+read by no step, and the timing views carry the delays of revision 0.1.3. The
+libraries that each step and view reads are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +160,11 @@ reads are listed below.
        and 1P 512x64 macros the platform's copy, whose one differing line the
        sign-off command mends, so that it reads the kit's content
    * - Timing views, three corners
-     - platform Liberty 0.1.3 of the view's corner
+     - platform Liberty 0.1.3 of the view's corner, with that corner's SPEF
      - kit Liberty of the view's corner (fast view: the SRAMs' -55 C files)
+   * - Hand-off SDC, each mode and corner, and its check
+     - platform Liberty 0.1.3 of the file's corner, with that corner's SPEF
+     - kit Liberty of the file's corner (fast: the SRAMs' -55 C files)
    * - Abstract (LEF)
      - platform technology and cell LEF
      - kit LEF
@@ -117,6 +185,48 @@ Macro                                Revision    Date in the file
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``  1.0.4       17 November 2023
 ===================================  ==========  ===========================
 
+1.3 Read-back
+-------------
+
+``make views-readback`` reads the views back as the chip would, each in a
+fresh session, and compares them with the sign-off of the same layout. It
+passed every item on the views of run r17; the results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Item
+     - Found
+     - Result
+   * - LEF and each Liberty in a scratch top: master class, size
+     - BLOCK, 2,046.24 x 1,462.86 um
+     - pass
+   * - Signal pins in the LEF and in each Liberty, supply pins in the LEF
+     - 179 and 179, 2
+     - pass
+   * - Arcs of each Liberty: setup, hold, clock to output
+     - 122, 120, 88
+     - pass
+   * - Latest clock to output of ``iq_ready``, slow, typical, fast
+     - 2.043, 1.197 and 0.722 ns, falling with the corner
+     - pass
+   * - Netlist, SPEF and hand-off SDC in a timer, each mode and corner,
+       against the sign-off (tolerance 1 ps)
+     - equal within 0.001 ps: setup +0.927607 ns (func, slow), hold
+       +0.099363 ns (shift, fast)
+     - pass
+   * - GDS against LEF: top cell, box, notch, pin shapes and labels
+     - 181 pins, 288 pin shapes, none uncovered; nothing in the notch
+     - pass
+   * - TopMetal2 or TopVia2 shapes in the GDS and the LEF
+     - none
+     - pass
+
+In each timing session 33 drivers have no parasitics: the unread input
+``ahb_htrans[0]`` and the 32 unused ``B_DOUT`` outputs of the two-port SRAM
+``u_overlap.u_macro``. None of them has a load.
+
 
 2. Outline
 ==========
@@ -126,10 +236,10 @@ left for the acquisition front end, and the sample stream pins lie on its two
 inner edges (Spectrum Engine Specification, section 9.1).
 
 .. generated outline: begin
-.. Generated by flow/integration_tables.py from the final DEF of run r05.
+.. Generated by flow/integration_tables.py from the final DEF of run r17.
    Do not edit; rerun the script.
 
-The outline below is read from the final DEF of run r05, in um from the
+The outline below is read from the final DEF of run r17, in um from the
 southwest corner of the box.
 
 =========================================  =========================================
@@ -165,10 +275,10 @@ since NONSEQ and SEQ transfers are served alike (Spectrum Engine Interface,
 section 1). The supply pins are given in section 5.
 
 .. generated pins: begin
-.. Generated by flow/integration_tables.py from the final DEF of run r05.
+.. Generated by flow/integration_tables.py from the final DEF of run r17.
    Do not edit; rerun the script.
 
-Every signal pin of the final DEF of run r05 is a single rectangle on the
+Every signal pin of the final DEF of run r17 is a single rectangle on the
 outline edge. The first table sums up the pins of each edge. A position is the
 pin's centre along its edge, and the least spacing is the smallest distance
 between neighbouring pin centres. A shape size is width (x) by height (y).
@@ -184,7 +294,7 @@ notch, west edge   Metal3  33    814.80      962.64     4.62                1.00
 The table below gives every signal pin, in order along each edge (south to
 north on the vertical edges, west to east on the notch's lower edge). x and y
 are the midpoint of the pin's edge on the outline, in um, from the final DEF
-of run r05.
+of run r17.
 
 ==================  =========  =================  ======  ========  ========
 Pin                 Direction  Edge               Layer   x (um)    y (um)
@@ -397,10 +507,10 @@ away from the macros' edges and pins inside the block and ask nothing of the
 chip.
 
 .. generated keep-outs: begin
-.. Generated by flow/integration_tables.py from the final DEF of run r05.
+.. Generated by flow/integration_tables.py from the final DEF of run r17.
    Do not edit; rerun the script.
 
-The SRAM macros of the final DEF of run r05 are listed below with their
+The SRAM macros of the final DEF of run r17 are listed below with their
 placement keep-out. The keep-out is 10.08 um wide on three sides and 20.16 um
 on the pin edge, and no row runs under it. Corners are in um, and the
 orientation is DEF's (N is R0, FS is MX).
@@ -418,7 +528,7 @@ Instance         Macro                            Lower left          Size (um) 
 ``u_acc_auto``   RM_IHPSG13_1P_512x64_c2_bm_bist  (10.08, 1,258.74)   784.48 x 191.34  N            south     (0.00, 1,238.58) to (804.64, 1,460.16)
 ===============  ===============================  ==================  ===============  ===========  ========  ========================================
 
-The blockages of the final DEF of run r05 are listed below, each box in um
+The blockages of the final DEF of run r17 are listed below, each box in um
 with the layers that it blocks (PLACEMENT blocks the placement of cells).
 
 ==========================================  =======================================================
@@ -450,11 +560,11 @@ inside the block. The straps join the Metal1 rails of the rows and the
 Metal5 straps over each SRAM.
 
 .. generated supply: begin
-.. Generated by flow/integration_tables.py from the final DEF of run r05.
+.. Generated by flow/integration_tables.py from the final DEF of run r17.
    Do not edit; rerun the script.
 
 The supply pins below are the block's TopMetal1 straps, read from the final
-DEF of run r05. Each strap runs north to south on a fixed pitch for each net,
+DEF of run r17. Each strap runs north to south on a fixed pitch for each net,
 and x is a strap centre in um.
 
 ===  =========  ======  ==========  ==========  =======  ========  =========================  =======================
@@ -480,54 +590,86 @@ VSS  TopMetal1  (1,269.80, 388.71) to (1,273.40, 548.73)
 5.2 Chip grid and IR drop
 -------------------------
 
-The chip feeds the block from its TopMetal2 grid. The IR figures below assume
-the feed listed next, which is the feed of the sign-off's power sources.
+The chip feeds the block from its TopMetal2 grid. The block's static drop was
+analysed by sign-off with the feed listed below and with the activity of the
+testbench's workload run, at the typical corner (1.20 V). VDD straps lay at
+y = 37.5 um + k x 150 um and VSS straps at y = 112.5 um + k x 150 um from the
+block's south edge, and each crossing was an ideal source at the supply
+voltage. A run with the straps 300 um apart (VDD at 75 um + k x 300 um, VSS
+at 225 um + k x 300 um) is listed too.
 
 ================================  ==============================================================
 Item                              Assumed feed
 ================================  ==============================================================
-TopMetal2 straps                  east to west across the block, one net a strap
-Pitch of each net                 150 um (sign-off figure); 300 um (figure not yet run)
-Positions at 150 um               VDD at y = 37.5 + k x 150 um, VSS at y = 112.5 + k x 150 um
-                                  from the block's south edge, half a pitch apart
+TopMetal2 straps                  east to west across the block, one net a strap, each net's
+                                  straps half a pitch from the other's
+Pitch of each net                 150 um (the sign-off's feed) and 300 um (a scratch run)
+Positions at 150 um               VDD at y = 37.5 um + k x 150 um, VSS at y = 112.5 um +
+                                  k x 150 um, from the block's south edge
+Positions at 300 um               VDD at y = 75 um + k x 300 um, VSS at y = 225 um + k x 300 um
 TopVia2                           an array at every crossing of a TopMetal2 strap with a
                                   TopMetal1 strap of its own net
-Feed points at 150 um             446 on VDD and 396 on VSS
+Feed points                       446 on VDD and 396 on VSS at 150 um; 223 on VDD and 204 on
+                                  VSS at 300 um
 Model of a feed point             an ideal source at the supply voltage, at the centre of the
                                   3.6 um TopMetal1 strap; the resistance of TopVia2 and of the
                                   chip's TopMetal2 is left out
 ================================  ==============================================================
 
-The static drop of the block's own grid at each pitch is listed below, at
-the typical corner (1.20 V), with the activity of the testbench's workload
-run.
+The static drop of the block's own grid at each pitch is listed below, with
+its share of the 1.20 V rail in brackets. The 150 um figures are those of the
+sign-off of run r17. The 300 um figures come from a scratch run of the
+sign-off's layout checks on the same layout, with the feed points at 300 um
+from the flow's generator (run r17, scratch run).
 
-==========  ==================  ===========  ===========  ===========  ===============
-Pitch       Feed points         VDD drop     VSS drop     Power        Run
-==========  ==================  ===========  ===========  ===========  ===============
-150 um      446 VDD, 396 VSS    0.31 mV      0.28 mV      41.9 mW      r05 (sign-off)
-300 um      not yet run         not yet run  not yet run  not yet run  not yet run
-==========  ==================  ===========  ===========  ===========  ===============
+======  ================  =================  =================  ========  ================
+Pitch   Feed points       VDD drop           VSS drop           Power     Run
+======  ================  =================  =================  ========  ================
+150 um  446 VDD, 396 VSS  0.381 mV (0.032%)  0.380 mV (0.032%)  42.94 mW  r17, sign-off
+300 um  223 VDD, 204 VSS  0.370 mV (0.031%)  0.726 mV (0.061%)  42.94 mW  r17, scratch run
+======  ================  =================  =================  ========  ================
 
-The flow's own analysis of the same layout and feed (``make ir``, run r05)
-reads 6.26 mV on VDD and 6.40 mV on VSS at the tool's default activity, at
-which the block draws 107 mW. That is twenty times the sign-off figure at 2.6
-times the power. The cause of the difference was not found, and both lie
-within the specification's 2% of each rail (24 mV at 1.20 V).
+The worst point of each rail is listed below (run r17), in um from the
+block's southwest corner.
 
-The drops of the levels add, so the specification's 2% of each rail is shared
-between the block and the chip. At 150 um the block takes 0.31 mV of VDD's
-24 mV and 0.28 mV of VSS's 24 mV, which leaves 23.69 mV on VDD and 23.72 mV
-on VSS to the chip's grid, its TopVia2 arrays and its feed (figures of run
-r05). A pitch wider than 150 um gives fewer feed points and is covered only
-once its row above is filled.
+======  ====  ==========================================  =====================  ================
+Pitch   Rail  Instance                                    Cell                   Position (um)
+======  ====  ==========================================  =====================  ================
+150 um  VDD   ``_29365_``                                 ``sg13g2_inv_2``       (625.42, 385.11)
+150 um  VSS   ``_35972_``                                 ``sg13g2_a22oi_1``     (981.60, 382.07)
+300 um  VDD   ``_29365_``                                 ``sg13g2_inv_2``       (625.42, 385.11)
+300 um  VSS   ``u_fft_engine.partial_imag_high_q[12]``    ``sg13g2_sdfrbpq_2``   (638.98, 140.21)
+======  ====  ==========================================  =====================  ================
+
+At 300 um the lowest VSS strap lies 225 um above the south edge, and the worst
+VSS point lies 85 um below it, in the passage between the SRAMs ``u_bank_a0``
+and ``u_bank_a1``. The worst VDD point is the same cell at both pitches: at
+300 um a VDD strap runs 10 um below it (y = 375 um), at 150 um the nearest
+runs 48 um below it (y = 337.5 um), so its drop is slightly lower at the wider
+pitch. Only the strap positions listed above were run; straps at other
+positions move the figures.
+
+The chip's TopMetal2 straps, vias and bumps are not included. Their drop adds
+to these figures, and the chip's IR budget must be shared between the levels:
+of the specification's 2% of each rail (24 mV at 1.20 V), the block takes
+0.381 mV on VDD and 0.380 mV on VSS at 150 um, and 0.370 mV and 0.726 mV at
+300 um, which leaves at least 23.27 mV on each rail to the chip's grid, its
+TopVia2 arrays, its bumps and its feed (run r17).
+
+The flow's own analysis (``make ir``) uses the tool's default activity, at
+which the block draws 145 mW, and reads 5.13 mV on VDD and 5.11 mV on VSS at
+150 um and 5.45 mV on both rails at 300 um on the same layout (run r17,
+scratch runs): 13 times the sign-off figures at 150 um, and 15 (VDD) and 7.5
+(VSS) times them at 300 um. It bounds the drop in the logic, not at the SRAMs,
+which draw more in the workload than at the default activity (run r12 gives
+the causes of the difference).
 
 5.3 TopMetal2
 -------------
 
 TopMetal2 and TopVia2 hold nothing of the block. ``make signoff`` checks the
 GDS for shapes on either layer (``flow/check_no_topmetal2.py``, none found in
-run r05), and the abstract has neither pins nor obstructions on TopMetal2. The
+run r17), and the abstract has neither pins nor obstructions on TopMetal2. The
 chip may route and strap freely on TopMetal2 over the block. Its TopMetal2
 lines, straps and rings included, must keep the kit's rule TM2.bR: 5 um
 between lines wider than 5 um that run side by side for over 50 um.
@@ -544,12 +686,12 @@ window rules take every 800 x 800 um window of the chip, among them the
 windows that lie over the block.
 
 .. generated density: begin
-.. Generated by flow/integration_tables.py from the density figures of run r15.
+.. Generated by flow/integration_tables.py from the density figures of run r17.
    Do not edit; rerun the script.
 
 The GDS holds 0 filler shapes (datatype 22) and 0 no-fill shapes (datatype 23)
-on any layer (run r15). The block's own density of each layer, as built, is
-listed below from run r15. The box is the whole 2,046.24 x 1,462.86 um
+on any layer (run r17). The block's own density of each layer, as built, is
+listed below from run r17. The box is the whole 2,046.24 x 1,462.86 um
 rectangle, which the kit's density deck takes as the chip area of a layout
 without a boundary layer, and the L-shaped outline leaves out the empty notch.
 The windows are the 15 windows of 800 x 800 um of the deck's grid (a step of
@@ -560,20 +702,20 @@ the L-shaped outline. A dash marks a layer without a window rule.
 =========  ======  ================  =============  ================================  ==============
 Layer      Box     L-shaped outline  Lowest window  Lowest window clear of the notch  Highest window
 =========  ======  ================  =============  ================================  ==============
-Activ      26.04%  31.75%            5.49%          31.07%                            32.77%
-GatPoly    18.11%  22.08%            -              -                                 -
-Metal1     21.31%  25.99%            3.78%          24.32%                            28.46%
-Metal2     13.38%  16.32%            0.86%          13.75%                            21.32%
-Metal3     15.44%  18.83%            1.22%          15.66%                            23.95%
-Metal4     14.83%  18.08%            0.31%          14.69%                            24.57%
-Metal5     8.62%   10.51%            0.36%          7.82%                             13.54%
+Activ      26.13%  31.86%            5.51%          31.43%                            33.24%
+GatPoly    18.00%  21.94%            -              -                                 -
+Metal1     21.49%  26.20%            3.78%          24.68%                            28.52%
+Metal2     13.47%  16.43%            0.88%          13.82%                            21.42%
+Metal3     15.58%  19.00%            1.24%          15.81%                            23.91%
+Metal4     14.99%  18.28%            0.34%          14.48%                            24.72%
+Metal5     8.90%   10.85%            0.45%          8.43%                             14.55%
 TopMetal1  15.14%  18.47%            -              -                                 -
 TopMetal2  0.00%   0.00%             -              -                                 -
 LBE        0.00%   0.00%             -              -                                 -
 =========  ======  ================  =============  ================================  ==============
 
 The kit's density rules are listed below with the block's figure that each
-judges, from run r15: the box's density for a global rule, and the lowest or
+judges, from run r17: the box's density for a global rule, and the lowest or
 highest window for a window rule, with that window's lower left corner in um
 and the number of windows outside the limit. The last column says whether the
 block meets the rule without fill.
@@ -581,31 +723,31 @@ block meets the rule without fill.
 =======  =========  =============  ============  ======  ==================  ===============  ================
 Rule     Layer      Scope          Kit's limit   Block   Worst window        Windows outside  Met without fill
 =======  =========  =============  ============  ======  ==================  ===============  ================
-AFil.g   Activ      global         at least 35%  26.04%  -                   -                no
-AFil.g1  Activ      global         at most 55%   26.04%  -                   -                yes
-AFil.g2  Activ      800 um window  at least 25%  5.49%   (1,246.24, 662.86)  5 of 15          no
-AFil.g3  Activ      800 um window  at most 65%   32.77%  (400.00, 400.00)    0 of 15          yes
-GFil.g   GatPoly    global         at least 15%  18.11%  -                   -                yes
-M1.j     Metal1     global         at least 35%  21.31%  -                   -                no
-M1.k     Metal1     global         at most 60%   21.31%  -                   -                yes
-M2.j     Metal2     global         at least 35%  13.38%  -                   -                no
-M2.k     Metal2     global         at most 60%   13.38%  -                   -                yes
-M3.j     Metal3     global         at least 35%  15.44%  -                   -                no
-M3.k     Metal3     global         at most 60%   15.44%  -                   -                yes
-M4.j     Metal4     global         at least 35%  14.83%  -                   -                no
-M4.k     Metal4     global         at most 60%   14.83%  -                   -                yes
-M5.j     Metal5     global         at least 35%  8.62%   -                   -                no
-M5.k     Metal5     global         at most 60%   8.62%   -                   -                yes
-M1Fil.h  Metal1     800 um window  at least 25%  3.78%   (1,246.24, 662.86)  8 of 15          no
-M1Fil.k  Metal1     800 um window  at most 75%   28.46%  (0.00, 662.86)      0 of 15          yes
-M2Fil.h  Metal2     800 um window  at least 25%  0.86%   (1,246.24, 662.86)  15 of 15         no
-M2Fil.k  Metal2     800 um window  at most 75%   21.32%  (0.00, 662.86)      0 of 15          yes
-M3Fil.h  Metal3     800 um window  at least 25%  1.22%   (1,246.24, 662.86)  15 of 15         no
-M3Fil.k  Metal3     800 um window  at most 75%   23.95%  (0.00, 662.86)      0 of 15          yes
-M4Fil.h  Metal4     800 um window  at least 25%  0.31%   (1,246.24, 662.86)  15 of 15         no
-M4Fil.k  Metal4     800 um window  at most 75%   24.57%  (0.00, 662.86)      0 of 15          yes
-M5Fil.h  Metal5     800 um window  at least 25%  0.36%   (1,246.24, 662.86)  15 of 15         no
-M5Fil.k  Metal5     800 um window  at most 75%   13.54%  (400.00, 0.00)      0 of 15          yes
+AFil.g   Activ      global         at least 35%  26.13%  -                   -                no
+AFil.g1  Activ      global         at most 55%   26.13%  -                   -                yes
+AFil.g2  Activ      800 um window  at least 25%  5.51%   (1,246.24, 662.86)  5 of 15          no
+AFil.g3  Activ      800 um window  at most 65%   33.24%  (400.00, 400.00)    0 of 15          yes
+GFil.g   GatPoly    global         at least 15%  18.00%  -                   -                yes
+M1.j     Metal1     global         at least 35%  21.49%  -                   -                no
+M1.k     Metal1     global         at most 60%   21.49%  -                   -                yes
+M2.j     Metal2     global         at least 35%  13.47%  -                   -                no
+M2.k     Metal2     global         at most 60%   13.47%  -                   -                yes
+M3.j     Metal3     global         at least 35%  15.58%  -                   -                no
+M3.k     Metal3     global         at most 60%   15.58%  -                   -                yes
+M4.j     Metal4     global         at least 35%  14.99%  -                   -                no
+M4.k     Metal4     global         at most 60%   14.99%  -                   -                yes
+M5.j     Metal5     global         at least 35%  8.90%   -                   -                no
+M5.k     Metal5     global         at most 60%   8.90%   -                   -                yes
+M1Fil.h  Metal1     800 um window  at least 25%  3.78%   (1,246.24, 662.86)  7 of 15          no
+M1Fil.k  Metal1     800 um window  at most 75%   28.52%  (0.00, 662.86)      0 of 15          yes
+M2Fil.h  Metal2     800 um window  at least 25%  0.88%   (1,246.24, 662.86)  15 of 15         no
+M2Fil.k  Metal2     800 um window  at most 75%   21.42%  (0.00, 662.86)      0 of 15          yes
+M3Fil.h  Metal3     800 um window  at least 25%  1.24%   (1,246.24, 662.86)  15 of 15         no
+M3Fil.k  Metal3     800 um window  at most 75%   23.91%  (0.00, 662.86)      0 of 15          yes
+M4Fil.h  Metal4     800 um window  at least 25%  0.34%   (1,246.24, 662.86)  15 of 15         no
+M4Fil.k  Metal4     800 um window  at most 75%   24.72%  (0.00, 662.86)      0 of 15          yes
+M5Fil.h  Metal5     800 um window  at least 25%  0.45%   (1,246.24, 662.86)  15 of 15         no
+M5Fil.k  Metal5     800 um window  at most 75%   14.55%  (400.00, 0.00)      0 of 15          yes
 TM1.c    TopMetal1  global         at least 25%  15.14%  -                   -                no
 TM1.d    TopMetal1  global         at most 70%   15.14%  -                   -                yes
 TM2.c    TopMetal2  global         at least 25%  0.00%   -                   -                no
@@ -636,17 +778,18 @@ LBE                 at most 20%         none                 LBE.i
 ==================  ==================  ===================  =======================================
 
 As built, the block meets every upper limit and the lower limit of GatPoly,
-and lies below every other lower limit (the generated table above, run r15).
+and lies below every other lower limit (the generated table above, run r17).
 Over the block the chip's fill must therefore add Activ and Metal1 to Metal5
 until every window that covers the block reaches 25%, and together with the
 rest of the chip bring Activ and Metal1 to Metal5 to 35% and TopMetal1 to 25%
-over the whole chip. TopMetal2 comes wholly from the chip's grid and fill.
-The windows that hold the notch are the emptiest, since the notch is left
-for the front end. The slit rule Slt.i of the same deck gave no marker on the
-block (run r15). The block holds no fill and no no-fill marking, so the chip's fill may
-go wherever the kit's fill rules allow it beside the block's shapes. Whether
-the block's area can be filled to the lower limits of Metal2 to Metal5 beside
-its routing and over the SRAMs was not tried.
+over the whole chip. TopMetal2 comes wholly from the chip's grid and fill. The
+windows that hold the notch are the emptiest, since the notch is left for the
+front end. The kit's density deck, run on the same GDS, marks the same rules
+with the same number of windows, and its slit rule Slt.i gave no marker on the
+block (run r17). The block holds no fill and no no-fill marking, so the chip's
+fill may go wherever the kit's fill rules allow it beside the block's shapes.
+Whether the block's area can be filled to the lower limits of Metal2 to Metal5
+beside its routing and over the SRAMs was not tried.
 
 
 7. Clocks, Resets and Modes
@@ -658,32 +801,68 @@ its routing and over the SRAMs was not tried.
 The two clocks have no phase relation (Spectrum Engine Specification,
 section 6). Their constraints are listed below.
 
-==============  ==========  ===========  ===========  ===========  ====================
-Clock           Function    Scan shift   Setup        Hold         Runs during
-                period      period       uncertainty  uncertainty
-==============  ==========  ===========  ===========  ===========  ====================
-``clk_dsp``     8.51 ns     40 ns        0.25 ns      0.05 ns      either reset
-``clk_fabric``  20 ns       40 ns        0.60 ns      0.05 ns      either reset
-==============  ==========  ===========  ===========  ===========  ====================
+==============  ==========  ===========  ===========  ===========  ===========  ====================
+Clock           Function    Scan shift   Setup        Hold         Clock-path   Runs during
+                period      period       uncertainty  uncertainty  slew limit
+==============  ==========  ===========  ===========  ===========  ===========  ====================
+``clk_dsp``     8.51 ns     40 ns        0.25 ns      0.05 ns      0.11 ns      either reset
+``clk_fabric``  20 ns       40 ns        0.60 ns      0.05 ns      0.11 ns      either reset
+==============  ==========  ===========  ===========  ===========  ===========  ====================
 
 The constraints apply 5% on-chip variation to cell and net delays, early and
 late. Each clock has its own tree inside the block, which the timing views
 give as the clock tree path of its clock port. The late arrival at the
-block's registers in the final layout of run r05 is listed below (flow
+block's registers in the final layout of run r17 is listed below (flow
 report ``6_final.clock.rpt``, slow corner).
 
 ==============  ===========  ==================  ==========
 Clock           Mean         Range               Registers
 ==============  ===========  ==================  ==========
-``clk_dsp``     1.302 ns     1.233 to 1.367 ns   3,453
-``clk_fabric``  0.617 ns     0.605 to 0.640 ns   242
+``clk_dsp``     1.345 ns     1.295 to 1.402 ns   3,497
+``clk_fabric``  0.606 ns     0.594 to 0.629 ns   242
 ==============  ===========  ==================  ==========
 
-The sign-off command of run r05 measures 1.305 ns of latency and 0.139 ns of
-skew on ``clk_dsp`` at the slow corner. The nine SRAM clock pins are clocked
-0.03 to 0.11 ns before the mean of ``clk_dsp``. The port budgets count from
-the mean arrival at the registers (section 8), so the chip's clock tree must
-allow for this latency at the ports that it times against the block.
+The sign-off command of run r17 measures 1.333 ns of latency on ``clk_dsp``
+and 0.130 ns of clock skew at the slow corner, within the specification's
+skew budget of 150 ps. The nine SRAM clock pins are clocked 0.028 to
+0.077 ns before the mean of ``clk_dsp`` (flow report, run r17). The port
+budgets count from the sign-off's mean arrival at the registers, listed below
+for each corner (run r17), so the chip's clock tree must allow for this
+latency at the ports that it times against the block (section 8).
+
+==========================  ==============  ==============
+Corner                      ``clk_dsp``     ``clk_fabric``
+==========================  ==============  ==============
+slow, 1.08 V, 125 C         1.333 ns        0.595 ns
+typical, 1.20 V, 25 C       0.841 ns        0.378 ns
+fast, 1.32 V, -40 C         0.570 ns        0.259 ns
+==========================  ==============  ==============
+
+Every pin of both clock trees (the clock ports, buffers, clock gates and the
+clock pins of registers and SRAMs) has a slew limit of 0.11 ns at every
+corner and in both modes (Spectrum Engine Specification, section 6.1). The
+constraints set it with ``set_max_transition -clock_path`` for each clock,
+and the hand-off SDC files carry it. ``make signoff`` holds every tree pin
+to it with the project's own check (``make check-clock-slew``), which reads
+the slew at every pin of both trees at each corner and mode. Its results on
+the final layout of run r17 are listed below; both modes give the same
+figures, and no pin is over the limit.
+
+======  ==========  =====  =============  ==================================
+Corner  Clock       Pins   Worst slew     At
+======  ==========  =====  =============  ==================================
+slow    clk_dsp     5,302  0.089 ns       ``clkbuf_0__00437_/A``
+slow    clk_fabric  369    0.078 ns       ``clockgate$_12/GCLK``
+typ     clk_dsp     5,302  0.058 ns       ``clkbuf_0__00437_/A``
+typ     clk_fabric  369    0.052 ns       ``clockgate$_12/GCLK``
+fast    clk_dsp     5,302  0.042 ns       ``clkbuf_7_54__f_clk_dsp/A``
+fast    clk_fabric  369    0.035 ns       ``clkbuf_0__00453_/A``
+======  ==========  =====  =============  ==================================
+
+The clock ports are pins of the trees, so the chip must deliver both clocks
+at the block's pins with a slew of 0.11 ns or less at every corner. The
+sign-off's own clock check reads 52 ps at the register clock pins at the
+typical corner (run r17).
 
 Every crossing between the clocks is bounded inside the block by
 ``set_max_delay -ignore_clock_latency`` of one ``clk_dsp`` period (8.51 ns)
@@ -723,6 +902,11 @@ requirements on each reset are listed below.
        when the port changes within an edge's setup or hold window
      - on the second rising ``clk_fabric`` edge after the port rises, the
        third when the port changes within an edge's setup or hold window
+   * - Order at power-up
+     - must fall no later than ``rst_fabric_n`` rises (Spectrum Engine
+       Interface, section 8.1)
+     - must not rise before ``rst_dsp_n`` has fallen (Spectrum Engine
+       Interface, section 8.1)
    * - First reset after power-up
      - no further condition
      - must include a rising ``clk_fabric`` edge at which ``ahb_hready`` is
@@ -736,9 +920,16 @@ requirements on each reset are listed below.
 
 The 80 ns cover the slower of the two synchronizer chains and the return to
 zero of every handshake between the clocks (Spectrum Engine Specification,
-section 7). The order of release is free. After power-up both resets must be
-applied, in any order or overlap (Spectrum Engine Interface, section 8.1).
-What the host sees after each order of release is listed below.
+section 7). After power-up both resets must be applied, and ``rst_dsp_n``
+must be asserted no later than ``rst_fabric_n`` is released (Spectrum Engine
+Interface, section 8.1): the ``clk_dsp`` reset may come first and end first,
+or overlap the fabric reset in any way, but must not begin only after the
+fabric reset has ended. A ``clk_dsp`` domain that has not been reset yet
+holds an arbitrary state and can raise its run-done event while the fabric
+domain is already out of reset; done then reads 1, and ``irq`` follows it
+once the interrupt is enabled. Within that rule, and at any later reset, the
+order of release is free. What the host sees after each order of release is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -772,12 +963,12 @@ wait 5 ``clk_fabric`` cycles after a fabric reset before it relies on STATUS.
 
 The two modes are set by the static inputs below.
 
-=========  ===========  =============  ==================  ===================================
-Mode       ``scan_en``  ``test_mode``  Clocks              Constraints
-=========  ===========  =============  ==================  ===================================
-func       0            0              8.51 ns and 20 ns   ``func.sdc`` with ``common.sdc``
-shift      1            1              both 40 ns          ``shift.sdc`` with ``common.sdc``
-=========  ===========  =============  ==================  ===================================
+=========  ===========  =============  ==================  ===================================  ========================================
+Mode       ``scan_en``  ``test_mode``  Clocks              Project's constraints                Hand-off constraints
+=========  ===========  =============  ==================  ===================================  ========================================
+func       0            0              8.51 ns and 20 ns   ``func.sdc`` with ``common.sdc``     ``spectrum_engine_func_<corner>.sdc``
+shift      1            1              both 40 ns          ``shift.sdc`` with ``common.sdc``    ``spectrum_engine_shift_<corner>.sdc``
+=========  ===========  =============  ==================  ===================================  ========================================
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no
 path from them is timed. The chip must hold them at 0 in operation and change
@@ -791,11 +982,13 @@ them only between modes, never during a transfer or a run.
 --------------------
 
 The block was timed with the budgets below, from the constraints of both
-modes and the sign-off configuration, in run r05. An input delay is the time
+modes and the sign-off configuration, in run r17. An input delay is the time
 after the clock edge at which the environment drives the input, and an output
 delay is the time that the environment needs before the next edge (maximum)
 or after the edge (minimum). Both count from the mean clock arrival at the
-block's registers (section 7.1).
+block's registers (section 7.1). The hand-off SDC files give the same budgets
+as numbers against the clock's arrival at the reference register of their
+corner (section 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -890,20 +1083,22 @@ block's registers (section 7.1).
 The constraints drive every input through ``sg13g2_buf_4`` (pin X) and load
 every output with 10 fF, in both modes. The sign-off configuration gives every
 port the same driver and load, and 0 to 3.4 ns as the budget of any port that
-the constraints leave without one. The constraints limit transition to
-1.0 ns and fanout to 8. Every output is driven from a register or one gate
-after registers, and no output depends combinationally on an input
-(Spectrum Engine Interface, section 2). ``ahb_htrans[0]`` is not read, so the
-views hold no check on it. The reset bounds are ``set_max_delay
--ignore_clock_latency`` from the port, and their hold checks are removed.
+the constraints leave without one. The constraints limit transition to 1.0 ns,
+and to 0.11 ns on the clock paths (section 7.1), and fanout to 8. Every output
+is driven from a register or one gate after registers, and no output depends
+combinationally on an input (Spectrum Engine Interface, section 2).
+``ahb_htrans[0]`` is not read, so the views hold no check on it. The reset
+bounds are ``set_max_delay -ignore_clock_latency`` from the port, and their
+hold checks are removed.
 
 8.2 What the chip must meet
 ---------------------------
 
 The chip must meet the budgets above at each port, at every corner, with the
-clock edge taken at the mean arrival at the block's registers (1.302 ns after
-``clk_dsp`` at its pin and 0.617 ns after ``clk_fabric``, at the slow corner
-in run r05). The requirements at each kind of port are listed below.
+clock edge taken at the mean arrival at the block's registers (1.333 ns after
+``clk_dsp`` at its pin and 0.595 ns after ``clk_fabric`` at the slow corner
+in run r17; section 7.1 gives each corner). The requirements at each kind of
+port are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -929,8 +1124,9 @@ in run r05). The requirements at each kind of port are listed below.
      - capture it within 9 ns before the next ``clk_fabric`` edge
    * - ``rst_dsp_n``, ``rst_fabric_n``
      - reach the block's synchronizer within one period of the port's clock
-       (the block's own tree included), and hold each reset for 80 ns with
-       both clocks running (section 7.2)
+       (the block's own tree included), hold each reset for 80 ns with both
+       clocks running, and at power-up assert ``rst_dsp_n`` no later than it
+       releases ``rst_fabric_n`` (section 7.2)
    * - ``scan_en``, ``test_mode``
      - hold both at 0 in operation and at 1 in shift, and change them only
        between modes
@@ -939,7 +1135,8 @@ in run r05). The requirements at each kind of port are listed below.
        capture ``scan_out`` within 10 ns before the next, at 40 ns
    * - ``clk_dsp``, ``clk_fabric``
      - run at the periods of section 7.1, with the setup uncertainty there
-       (jitter and the chip's skew to the block) or less
+       (jitter and the chip's skew to the block) or less, and reach the
+       block's pins with a slew of 0.11 ns or less at every corner
 
 The timing views give the setup and hold requirement of each input against
 its clock pin, and the clock-to-output of each output, with the block's clock
@@ -958,12 +1155,12 @@ chain k and ``scan_out[k]`` leaves it, and the pins of each chain are given in
 section 3.
 
 .. generated scan: begin
-.. Generated by flow/integration_tables.py from the final DEF of run r05.
+.. Generated by flow/integration_tables.py from the final DEF of run r17.
    Do not edit; rerun the script.
 
-The chains below are traced in the final DEF of run r05, from each scan input
+The chains below are traced in the final DEF of run r17, from each scan input
 through the scan data pin of every flip-flop to a scan output, across buffers,
-delay cells and inverters. The chains hold 3,695 flip-flops, every scan
+delay cells and inverters. The chains hold 3,739 flip-flops, every scan
 flip-flop of the block once, and every flip-flop of a chain is clocked from
 the clock port named. An inverting link is one with an odd number of inverters
 between two flip-flops (or a port and a flip-flop), and the last column gives
@@ -972,18 +1169,21 @@ the polarity of the scan output against the bit shifted in.
 =====  ==========  ==============  ===============  ==========  ===============  ===============
 Chain  Clock       Input           Output           Flip-flops  Inverting links  Output polarity
 =====  ==========  ==============  ===============  ==========  ===============  ===============
-0      clk_dsp     ``scan_in[0]``  ``scan_out[0]``  493         0                same
-1      clk_dsp     ``scan_in[1]``  ``scan_out[1]``  493         0                same
-2      clk_dsp     ``scan_in[2]``  ``scan_out[2]``  493         0                same
-3      clk_dsp     ``scan_in[3]``  ``scan_out[3]``  494         0                same
-4      clk_dsp     ``scan_in[4]``  ``scan_out[4]``  493         0                same
-5      clk_dsp     ``scan_in[5]``  ``scan_out[5]``  493         0                same
-6      clk_dsp     ``scan_in[6]``  ``scan_out[6]``  494         0                same
+0      clk_dsp     ``scan_in[0]``  ``scan_out[0]``  499         0                same
+1      clk_dsp     ``scan_in[1]``  ``scan_out[1]``  500         0                same
+2      clk_dsp     ``scan_in[2]``  ``scan_out[2]``  499         0                same
+3      clk_dsp     ``scan_in[3]``  ``scan_out[3]``  500         0                same
+4      clk_dsp     ``scan_in[4]``  ``scan_out[4]``  499         0                same
+5      clk_dsp     ``scan_in[5]``  ``scan_out[5]``  500         0                same
+6      clk_dsp     ``scan_in[6]``  ``scan_out[6]``  500         0                same
 7      clk_fabric  ``scan_in[7]``  ``scan_out[7]``  242         0                same
 =====  ==========  ==============  ===============  ==========  ===============  ===============
 
 .. generated scan: end
 
+Some links pass through inverters, always an even number on one link, so
+every scan output has the polarity of the bit shifted in; ``make scan-shift``
+counts 28, 12, 4, 6, 12, 2, 0 and 0 inverters on chains 0 to 7 (run r17).
 The scan operation is listed below.
 
 ========================  ==================================================================
@@ -998,7 +1198,8 @@ Resets                    both reset synchronizers bypassed in ``test_mode``; ea
 Shift cycles              as many as the longest chain has flip-flops (table above); all
                           chains shift together
 Simulation                ``make scan-shift`` shifts through every chain of the final
-                          netlist; ``make signoff`` ran it in run r05
+                          netlist; ``make signoff`` ran it in run r17, each chain
+                          delaying the bits by exactly its length
 Capture and patterns      none; there is no capture test and no test pattern set
 ========================  ==================================================================
 
@@ -1006,7 +1207,8 @@ Capture and patterns      none; there is no capture test and no test pattern set
 10. Checks
 ==========
 
-The checks below were run on the final layout of run r05 and its views.
+The checks below were run on the final layout of the release run r17 and its
+views.
 
 .. list-table::
    :header-rows: 1
@@ -1016,50 +1218,71 @@ The checks below were run on the final layout of run r05 and its views.
      - Result
      - Source
    * - Sign-off command, full run on ``final.def`` and ``final.gds``
-     - SIGNOFF PASS, 29 checks, among them slack, corners, IR drop, DRC and
-       LVS
-     - run r05
-   * - Sign-off slack, setup (func, slow) and hold (worst, fast)
-     - +1.028 ns and +0.079 ns
-     - run r05
+     - SIGNOFF PASS, 30 checks, among them slack, clocks, corners, IR drop,
+       DRC and LVS; 4 not applicable
+     - run r17
+   * - Sign-off slack, setup (func, slow) and hold (worst: shift, fast)
+     - +0.928 ns and +0.099 ns
+     - run r17
+   * - Sign-off hold, functional mode, fast corner
+     - +0.118 ns
+     - run r17
+   * - Sign-off power, workload run, typical corner
+     - 42.94 mW, 19.29 mW of it in the SRAMs
+     - run r17
    * - Flow's setup, slow corner, functional mode
-     - +1.025 ns
-     - run r05, ``6_final.summary.rpt``
+     - +0.943 ns
+     - run r17, ``6_final.summary.rpt``
    * - Flow's hold, fast corner, functional mode
-     - +0.133 ns
-     - run r05, ``6_final.summary.rpt``
+     - +0.130 ns
+     - run r17, ``6_final.summary.rpt``
    * - Router design rules, antenna rules
      - 0 violations, 0 nets
-     - run r05, ``6_final.summary.rpt``
+     - run r17, ``6_final.summary.rpt``
+   * - Slew at every clock tree pin against 0.11 ns, each corner and mode
+     - 0 over; worst 0.089 ns (slow, ``clk_dsp``)
+     - run r17, ``check_clock_slew.py``
    * - Static IR drop at 150 um, VDD and VSS (sign-off)
-     - 0.31 mV and 0.28 mV
-     - run r05
+     - 0.381 mV and 0.380 mV
+     - run r17
+   * - Static IR drop at 300 um, VDD and VSS (sign-off's layout checks)
+     - 0.370 mV and 0.726 mV
+     - run r17, scratch run
    * - No shape on TopMetal2 or TopVia2 in the GDS
      - none found
-     - run r05, ``check_no_topmetal2.py``
+     - run r17, ``check_no_topmetal2.py``
    * - The kit's density rules on the GDS
      - not met without fill (section 6)
-     - run r15
+     - run r17
    * - Scan chains traced in the final DEF
-     - 8 chains, 3,695 flip-flops, each once (section 9)
-     - run r05, ``integration_tables.py``
-   * - Signal pins in the abstract and in each timing view
-     - 179, with VDD and VSS 181 in the abstract
-     - views of the run r05 layout
+     - 8 chains, 3,739 flip-flops, each once (section 9)
+     - run r17, ``integration_tables.py``
+   * - Scan shift through every chain of the final netlist
+     - 8 chains, 1,012 shift cycles, each chain delays by its length
+     - run r17, ``make scan-shift``
+   * - Views read back (section 1.3)
+     - every item passed; 179 signal pins in the abstract and in each
+       timing view, 181 with VDD and VSS in the abstract
+     - run r17, ``make views-readback``
 
 The following has not been checked:
 
 * Timing of the chip with the block in place, flat or with the views.
-* The views against flat timing of the block. The sign-off does not judge a
-  block's Liberty against its layout.
-* Scan shift timing through the views, which model the functional mode only.
-* The abstract's pin shapes against the GDS. The sign-off's LVS compares the
-  block's own GDS, not the abstract.
+* The timing views against flat timing of the block at the chip's own
+  boundary conditions. The sign-off does not judge a block's Liberty against
+  its layout; the read-back compares the netlist, SPEF and SDC with the
+  sign-off, and the Liberty only by its pins, arcs and corner order.
+* Scan shift through the timing views, which model the functional mode only;
+  shift is timed flat with the netlist, SPEF and shift SDC of each corner.
 * A placement of the chip with the notch in use, and the chip's TopMetal2
   grid over the block.
-* The static drop at a TopMetal2 pitch of 300 um (section 5.2).
+* The static drop with the chip's TopMetal2 straps, TopVia2 arrays and bumps
+  modelled, and at strap positions other than those of section 5.2.
+* Current density in the block's grid, which neither IR analysis judges.
 * The kit's density rules with the chip's fill (section 6), and the inside of
   the SRAM macros, which DRC and LVS take as black boxes.
+* The kit's extra DRC rules, which the sign-off leaves out on a design of
+  over 10,000 cells.
 
 
 11. Generated Tables
@@ -1069,10 +1292,11 @@ The tables of sections 2, 3, 4, 5.1, 6 and 9 between the markers
 ``.. generated NAME: begin`` and ``.. generated NAME: end`` are written by
 ``flow/integration_tables.py``. It reads the final DEF and the flow's settings,
 and the density figures that ``flow/layer_density.py`` writes from the GDS
-(run r15 in runs/ gives both commands). After a rebuild of the layout the
-tables are brought up to date by the two commands below, with the run ids of
-the new layout and the new density figures, and the notch's inner corner of
-the outline table if the outline changes.
+(the record of run r15 in runs/ gives both commands, and its section on the
+release layout gives run r17). After a rebuild of the layout the tables are
+brought up to date by the two commands below, with the run ids of the new
+layout and the new density figures, and the notch's inner corner of the
+outline table if the outline changes.
 
 ::
 
@@ -1082,8 +1306,8 @@ the outline table if the outline changes.
        --rules $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
        --json build/density/layer_density.json
    python3 flow/integration_tables.py --config flow/spectrum_engine/config.tcl \
-       --def build/pnr/final.def --layout-run r05 \
-       --density build/density/layer_density.json --density-run r15 \
+       --def build/pnr/final.def --layout-run r17 \
+       --density build/density/layer_density.json --density-run r17 \
        --doc doc/integration.rst
 
 The script stops and leaves the document unchanged where a marker is missing,
