@@ -17,7 +17,7 @@ the standard-cell area without the 0.78 mm2 of the eight SRAMs.
 ============
 
 The table gives the stage that each run reached and its figures. A dash marks
-a figure that the stage does not produce.
+a figure that the stage does not produce. The number r11 was not given to a run.
 
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 Run   Commit      Stage reached                WNS (ns)    TNS (ns)  Hold (ns)  Overflow  Router DRC  Area (um2)
@@ -37,6 +37,7 @@ r13   1c7307f     bench, long segment count    -           -         -          
 r14   8d0378a     views read back, r05 layout  +1.028 [5]  0.000     +0.079     -         -           -
 r15   28d6080     density of the r05 GDS       -           -         -          -         -           -
 r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     0         0           599,674
+r17   7b9fd78     GDS, release sign-off PASS   +0.928 [3]  0.000     +0.099     0         0           599,674
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -82,4 +83,7 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r14_views_readback.rst``: the hand-off views read back in fresh
   sessions.
 * ``r15_density.rst``: the kit's density rules and the block's density per
-  layer.
+  layer, on the r05 and the release GDS.
+* ``r17_release.rst``: the sign-off runs r16 and r17 of release 1.0, the
+  release bars, the extra and density rules, the views and the long segment
+  count on the release build.

@@ -151,9 +151,24 @@ sums, and the mean segment period was 3,115.0 cycles over segments 3 to
 32,767. MUTANT_RESULT
 
 
-6. Not run
-==========
+6. Static drop at two strap pitches
+===================================
 
-The flow's own IR analysis (``make ir``) was not repeated on this layout. The
-drop with the chip's TopMetal2 straps 300 um apart on this layout is given in
-the integration notes.
+The sign-off run gives the drop with the chip's TopMetal2 straps 150 um
+apart. A scratch configuration with feed points generated the same way at a
+300 um pitch ran the layout checks alone on this build (4 min 12 s, seven
+checks passed). The flow's own analysis (``make ir``) was run at both
+pitches as well, at the tool's default activity. The figures are below, at
+the typical corner.
+
+==========  =============  ===================  ===================  ===========================
+Pitch       Feed points    VDD drop             VSS drop             Flow's own (VDD / VSS)
+==========  =============  ===================  ===================  ===========================
+150 um      446 / 396      0.381 mV (0.032%)    0.380 mV (0.032%)    5.13 / 5.11 mV at 145 mW
+300 um      223 / 204      0.370 mV (0.031%)    0.726 mV (0.061%)    5.45 / 5.45 mV at 145 mW
+==========  =============  ===================  ===================  ===========================
+
+The sign-off figures are at the workload's 42.94 mW. At 300 um a VDD strap
+happens to run 10 um below the worst cell of the 150 um case, so the VDD
+drop is a little lower. The density of the release GDS per layer is given in
+the record of r15, section 6.
