@@ -148,7 +148,15 @@ It ended with ``BENCH PASS`` after 216 s of wall time (869.1 ms simulated,
 102,128,537 ``clk_dsp`` cycles). SEGMENTS_DONE counted to 32,769 without a
 step back, all 2,048 RESULT words matched 32,769 times the periodic case's
 sums, and the mean segment period was 3,115.0 cycles over segments 3 to
-32,767. MUTANT_RESULT
+32,767. The same run on the
+mutant build of this sign-off run with mutant 5 switched on
+(``+signoff_mutant=5 +verilator+rand+reset+1``; bit 15 of the Gray count's
+fabric synchronizer stuck at 0, the same survivor as in r13) ended with
+``BENCH FAIL`` after 513 s::
+
+    868759977.528 ns  ERROR  SEGMENTS_DONE at the end of the run: 0x000c reads 0x00007ffe, expected 0x00008001
+
+so long_count still kills it.
 
 
 6. Static drop at two strap pitches
