@@ -115,6 +115,16 @@ Known weaknesses:
   (interface, section 8.1).
 - 219 of 13,097 compare points of the sign-off's check against the RTL rest
   on random simulation, not on a proof.
+- Three bench entries start from a random two-state state
+  (`+verilator+rand+reset+2`). The simulator keeps the last such option, so
+  in those entries the sign-off command's all-ones start of its gate-level
+  and mutant runs is replaced as well.
+- The simulator lost updates to local counters inside the bench's class
+  tasks in one place, a count used only in a printed note, which is now
+  kept outside the task.
+- The floorplan and scan check traces the chains in the placed DEF only; it
+  does not follow the hold buffers that the final DEF adds into the chains.
+  The scan shift simulation covers the final netlist.
 - The sign-off's maximum and minimum RC scale only the capacitance of the
   nominal rules (by 1.12 and 0.88), so no corner with high wire resistance is
   timed. The hand-off SPEFs are extracted the same way.
