@@ -12,11 +12,11 @@ AHB-Lite port on the 50 MHz `clk_fabric`.
 ![Final layout](runs/images/final_small.png)
 
 This is release 1.0. It is **signed off**: `make signoff` from a clean
-checkout of commit 7b9fd78, whose design, constraints and layout scripts this commit
-holds unchanged, rebuilt the block from RTL to GDS, and the sign-off command ended with
-`SIGNOFF PASS` (30 checks, the comparison with the recorded figures
-included), and every check of the project's own passed (run r17 in
-`runs/`). The sign-off command's release bars (`--release`) passed on that
+checkout of commit 7b9fd78, whose design, constraints and layout scripts
+this commit holds unchanged, rebuilt the block from RTL to GDS, the
+sign-off command ended with `SIGNOFF PASS` (30 checks, the comparison with
+the recorded figures included), and every check of the project's own passed
+(run r17 in `runs/`). The sign-off command's release bars (`--release`) passed on that
 build. The RTL is frozen at commit 62386e3 and the outline at
 2,046.24 x 1,462.86 um.
 
