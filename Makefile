@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 .DEFAULT_GOAL := help
 

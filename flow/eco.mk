@@ -1,0 +1,57 @@
+# ============================================================================
+# eco.mk : functional ECO of release 1.1 on the release 1.0 layout
+# ============================================================================
+# Included by the Makefile after flow/flow.mk. The release 1.0 sources stay
+# as they are; the ECO's RTL and bench are a patch applied to a copy.
+
+ECO_NAME    := reset_order
+ECO_PATCH   := eco/$(ECO_NAME).patch
+ECO_DESIGN  := eco/design.json
+ECO_BUILD   := $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_CONFIG  := signoff/$(TOP)_eco.toml
+
+# The patched copy holds the whole rtl/ and tb/ folders
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+.PHONY: eco-src eco-synth eco-bench
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_BUILD)/src.sha256: FORCE | $(ECO_BUILD)/
+	@$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH),)
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	sha256sum $(ECO_PATCH) > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# The same script, constraints and libraries as release 1.0
+ECO_SYNTH_DIR     := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied FORCE | $(ECO_SYNTH_DIR)/
+	@$(call content_stamp,$(ECO_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(KIT_LEFS),$(TOOL_VERSIONS) $(SYNTH_SDC))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/hints $(ECO_SYNTH_DIR)/*.rpt
+	timeout $(SYNTH_TIMEOUT) $(call SYNTH_RUN,$(ECO_SYNTH_DIR),$(SYNTH_SDC),$(ECO_RTL_FILES)) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log >&2; exit 1; }
+	cat $(ECO_SYNTH_DIR)/summary.rpt
+
+# ----------------------------------------------------------------------------
+# Bench of the patched design
+# ----------------------------------------------------------------------------
+eco-bench: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
