@@ -903,10 +903,9 @@ requirements on each reset are listed below.
      - on the second rising ``clk_fabric`` edge after the port rises, the
        third when the port changes within an edge's setup or hold window
    * - Order at power-up
-     - must fall no later than ``rst_fabric_n`` rises (Spectrum Engine
-       Interface, section 8.1)
-     - must not rise before ``rst_dsp_n`` has fallen (Spectrum Engine
-       Interface, section 8.1)
+     - free; may also be asserted only after ``rst_fabric_n`` has been
+       released (Spectrum Engine Interface, section 8.2)
+     - free
    * - First reset after power-up
      - no further condition
      - must include a rising ``clk_fabric`` edge at which ``ahb_hready`` is
@@ -920,30 +919,40 @@ requirements on each reset are listed below.
 
 The 80 ns cover the slower of the two synchronizer chains and the return to
 zero of every handshake between the clocks (Spectrum Engine Specification,
-section 7). After power-up both resets must be applied, and ``rst_dsp_n``
-must be asserted no later than ``rst_fabric_n`` is released (Spectrum Engine
-Interface, section 8.1): the ``clk_dsp`` reset may come first and end first,
-or overlap the fabric reset in any way, but must not begin only after the
-fabric reset has ended. A ``clk_dsp`` domain that has not been reset yet
-holds an arbitrary state and can raise its run-done event while the fabric
-domain is already out of reset; done then reads 1, and ``irq`` follows it
-once the interrupt is enabled. Within that rule, and at any later reset, the
-order of release is free. What the host sees after each order of release is
-listed below.
+section 7). After power-up both resets must be applied, in either order and
+with any overlap. The ``clk_dsp`` reset may also begin only after the fabric
+reset has ended, as where ``clk_dsp`` comes from a PLL that locks after
+``clk_fabric`` runs. Until that reset the ``clk_dsp`` domain holds an
+arbitrary state, and the fabric side keeps done, ``irq`` and SEGMENTS_DONE at
+0 and drops any done event that it raises (Spectrum Engine Interface, section
+8.2). Software must not start a run or access WINDOW or RESULT before both
+resets have ended, so the chip must let it know when the ``clk_dsp`` reset
+has been applied, for example through the PLL's lock status. Release 1.0
+required ``rst_dsp_n`` to be asserted no later than ``rst_fabric_n`` was
+released, and release 1.1 removes that rule (section 12). The only other
+power-up condition stays: the first fabric reset must include a rising
+``clk_fabric`` edge at which ``ahb_hready`` is high, because the data-phase
+flag, which answers a transfer caught by a reset with ERROR, has no reset of
+its own. What the host sees after each order of release is listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Release
-     - Seen at the host port (Spectrum Engine Interface, sections 8.2 to 8.5)
+     - Seen at the host port (Spectrum Engine Interface, sections 8.2 to 8.6)
    * - ``rst_fabric_n`` first
      - The first address phase after the fabric reset ends is served. STATUS
        reads dsp in reset = 1 while the ``clk_dsp`` domain is still in reset,
        and WINDOW and RESULT accesses get ERROR.
+   * - ``rst_fabric_n`` alone, ``rst_dsp_n`` asserted later
+     - Until the ``clk_dsp`` reset ends, done, ``irq`` and SEGMENTS_DONE read
+       0, busy and dsp in reset read 1 in the first cycles and are undefined
+       after them, and software must not start a run or access WINDOW or
+       RESULT. After it, as for both together.
    * - ``rst_dsp_n`` first
      - ``ahb_hreadyout`` stays low until the fabric reset ends. The fabric
-       side then reads STATUS busy 0 and dsp in reset 1, and shows the
+       side then reads STATUS busy 1 and dsp in reset 1, and shows the
        ``clk_dsp`` domain's state within 5 ``clk_fabric`` cycles.
    * - Both together
      - STATUS reads 0 within 6 ``clk_fabric`` cycles after both resets have
@@ -955,8 +964,9 @@ listed below.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``iq_ready`` is low while the ``clk_dsp`` domain is in reset, and
-``ahb_hreadyout`` is low while the fabric domain is in reset. The host should
-wait 5 ``clk_fabric`` cycles after a fabric reset before it relies on STATUS.
+``ahb_hreadyout`` is low while the fabric domain is in reset. STATUS busy
+reads 1 for the first five ``clk_fabric`` cycles after a fabric reset, so a
+start write there is ignored.
 
 7.3 Modes
 ---------
@@ -1125,8 +1135,8 @@ port are listed below.
    * - ``rst_dsp_n``, ``rst_fabric_n``
      - reach the block's synchronizer within one period of the port's clock
        (the block's own tree included), hold each reset for 80 ns with both
-       clocks running, and at power-up assert ``rst_dsp_n`` no later than it
-       releases ``rst_fabric_n`` (section 7.2)
+       clocks running, in either order at power-up, and let software know
+       when the ``clk_dsp`` reset has been applied (section 7.2)
    * - ``scan_en``, ``test_mode``
      - hold both at 0 in operation and at 1 in shift, and change them only
        between modes

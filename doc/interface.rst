@@ -243,11 +243,12 @@ The cases below follow wait states.
   keeps its value.
 
 * A WINDOW or RESULT access that the ``clk_dsp`` domain refuses because a run
-  is in progress. This happens only in the first cycles after a fabric reset
-  (section 8.3).
+  is in progress. Busy covers every run from the first cycle after a fabric
+  reset (section 8.4), so this happens only while the ``clk_dsp`` domain has
+  not been reset since power-up (section 8.2).
 * A WINDOW or RESULT access whose answer has not returned when STATUS
-  dsp-in-reset becomes 1 (section 8.2).
-* A transfer caught by a fabric reset (section 8.3), answered when the reset
+  dsp-in-reset becomes 1 (section 8.3).
+* A transfer caught by a fabric reset (section 8.4), answered when the reset
   ends.
 
 A refused access ends within the 16 cycles of section 4.2. An access that
@@ -315,11 +316,16 @@ Bit    Name            Reset  Function
 
 Busy reads 1 from the start write until the run's last sums are written and
 the start handshake has completed. It returns to 0 within 8 ``clk_fabric``
-cycles after the last sums are written. Done is set within 6 cycles after
-the last sums are written, normally a few cycles before busy reads 0. A run
-completion in the same cycle as a write of 1 to bit 1 leaves done set. The
-reset value of dsp in reset is the value read right after a fabric reset. It
-follows the ``clk_dsp`` domain within 5 cycles (section 8).
+cycles after the last sums are written. It also reads 1 for the first five
+cycles after a fabric reset, until the ``clk_dsp`` domain's busy has crossed
+(section 8.4). Done is set within 6 cycles after the last sums are written,
+normally a few cycles before busy reads 0. Done is set only by the
+completion of a run that a start write started after the last fabric reset
+and that no ``clk_dsp`` reset has aborted. Any other run completion leaves
+done unchanged. A run completion in the same cycle as a write of 1 to bit 1
+leaves done set. The reset values of busy and dsp in reset are the values
+read right after a fabric reset. Both follow the ``clk_dsp`` domain within 5
+cycles (section 8).
 
 5.4 SEGMENT_COUNT (0x0008)
 --------------------------
@@ -336,8 +342,9 @@ the run's count unchanged and is used by the next start.
 --------------------------
 
 SEGMENTS_DONE gives in bits 24:0 the number of segments of the current or last
-run whose sums are all written, and resets to 0. It reads 0 from a start write
-until that start has been acknowledged by the ``clk_dsp`` domain and the
+run whose sums are all written, and resets to 0. It reads 0 from a fabric
+reset until the first start write that starts a run. It reads 0 from a start
+write until that start has been acknowledged by the ``clk_dsp`` domain and the
 acknowledge has returned low. It then follows the count, at most 5
 ``clk_fabric`` cycles behind it. The count crosses in Gray code, so a read
 returns a value that the count actually held, never a mix of two. At the end
@@ -426,24 +433,57 @@ synchronizer is bypassed and the port drives the domain directly.
 Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
 clocks running. This covers the two-flop synchronizers of both domains and
 the return to zero of every handshake between them. After power-up both
-resets must be applied, and ``rst_dsp_n`` must fall no later than
-``rst_fabric_n`` rises: the ``clk_dsp`` reset may come first and end first,
-or overlap the fabric reset in any way, but it must not begin only after the
-fabric reset has ended. A ``clk_dsp`` domain that has not been reset yet
-holds an arbitrary state and can raise its run-done event while the fabric
-domain is already out of reset; done then reads 1, and ``irq`` follows it
-once the interrupt is enabled, after both resets. The fabric domain has one
-more condition at power-up. The AHB data-phase flag has no reset and powers
-up undefined, so the first fabric reset must include at least one rising edge
-of ``clk_fabric`` at which ``ahb_hready`` is high. The flag then holds a
-defined value (section 8.3).
+resets must be applied, in either order and with any overlap, and the
+``clk_dsp`` reset may also begin only after the fabric reset has ended
+(section 8.2). The fabric domain has one more condition at power-up. The AHB
+data-phase flag has no reset and powers up undefined, so the first fabric
+reset must include at least one rising edge of ``clk_fabric`` at which
+``ahb_hready`` is high. The flag then holds a defined value (section 8.4).
+The flag has no reset because it must survive a fabric reset: it is how a
+transfer that the reset caught is answered with ERROR afterwards.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``iq_ready`` is low while the ``clk_dsp`` domain is in reset,
 ``ahb_hreadyout`` is low while the fabric domain is in reset, and WINDOW and
 RESULT accesses get ERROR while STATUS shows the ``clk_dsp`` domain in reset.
 
-8.2 Reset of the clk_dsp domain alone
+8.2 Power-up with the clk_dsp reset last
+----------------------------------------
+
+When the fabric reset ends before the first ``clk_dsp`` reset has begun, the
+``clk_dsp`` domain runs from its power-up state in between, and that state is
+arbitrary. It can look like a run in progress, a handshake in progress or a
+finished run whose done event is pending. In that interval the host reads
+the values below.
+
+=======================  ====================================================
+Register or port         Value between the end of the fabric reset and the
+                         end of the first ``clk_dsp`` reset
+=======================  ====================================================
+CONTROL, SEGMENT_COUNT   reset values, and they take writes as usual
+STATUS done, ``irq``     0
+SEGMENTS_DONE            0
+STATUS busy              1 in the first five cycles, then undefined
+STATUS dsp in reset      1 in the first two cycles, then undefined
+WINDOW, RESULT           ERROR in the first five cycles, then undefined
+=======================  ====================================================
+
+A done event that the ``clk_dsp`` domain raises in this interval is
+acknowledged and dropped, since no start write has started a run. A start
+write in the first five cycles after the fabric reset is ignored, because
+busy reads 1. The host must not write a start or access WINDOW or RESULT
+later in the interval: the ``clk_dsp`` domain may serve, refuse or misread
+such a request, and a run started there has undefined results. The
+``clk_dsp`` reset that follows aborts such a run and withdraws any open
+request, as in section 8.3. Once that reset has ended, every register and
+port behaves as after both resets (section 8.6), and done, ``irq`` and
+SEGMENTS_DONE still read 0 unless the host started a run in the interval.
+
+The chip therefore needs no order between the two resets. Software must wait
+until both have ended before it starts the first run or accesses WINDOW or
+RESULT.
+
+8.3 Reset of the clk_dsp domain alone
 -------------------------------------
 
 A reset of the ``clk_dsp`` domain alone has the effects below.
@@ -470,7 +510,7 @@ A request that is still high when the ``clk_dsp`` reset ends is not served,
 because the ``clk_dsp`` side takes every request as already seen when it
 leaves reset.
 
-8.3 Reset of the clk_fabric domain alone
+8.4 Reset of the clk_fabric domain alone
 ----------------------------------------
 
 A reset of the fabric domain alone has the effects below.
@@ -479,7 +519,9 @@ A reset of the fabric domain alone has the effects below.
   reset values, and ``irq`` falls.
 * ``ahb_hreadyout`` is low from the internal reset's assertion until it ends.
 * A run in progress continues. Because hold returns to 0, sample acceptance
-  resumes if hold was set.
+  resumes if hold was set. Its completion does not set done, because no
+  start write after the reset started it, and SEGMENTS_DONE reads 0
+  throughout it.
 * A transfer whose address phase was taken on the edge at which the internal
   reset asserted, or later while the reset lasted, or whose data phase that
   edge cut, gets ERROR when the reset ends.
@@ -488,35 +530,34 @@ A reset of the fabric domain alone has the effects below.
 * A WINDOW write cut by the reset may or may not take effect. The entry then
   holds either its old or its new value, never another value.
 * A start write that completed on that edge, or that the reset cut, may or
-  may not start a run. STATUS busy shows which, once the synchronizers have
-  refilled.
-* A run completion that done has not recorded when the reset asserts may be
-  recorded after the reset ends or lost. Busy and SEGMENTS_DONE show the
-  completion in either case.
+  may not start a run. STATUS busy shows which, from the sixth cycle after
+  the reset. Such a run does not set done.
+* A run completion that done has not recorded when the reset asserts is
+  lost. Busy shows the completion.
 
 The fabric side of the crossings restarts from the reset state, so STATUS
-reads busy 0, dsp in reset 1 and SEGMENTS_DONE reads 0 right after the reset
-ends. They show the ``clk_dsp`` domain's state within 5 ``clk_fabric``
-cycles. In that interval busy can read 0 for a cycle or two while a run
-continues. A start write that reaches the ``clk_dsp`` domain during a run is
-acknowledged and has no effect on the run, its count or SEGMENTS_DONE, and a
-WINDOW or RESULT access that reaches it during a run gets ERROR. The host
-should wait 5 cycles after a fabric reset before it relies on STATUS.
+reads busy 1 and dsp in reset 1 right after the reset ends, and SEGMENTS_DONE
+reads 0. Dsp in reset shows the ``clk_dsp`` domain's state from the third
+cycle after the reset and busy from the sixth. Busy reads 1 until then, so a
+start write or a WINDOW or RESULT access in the first five cycles is ignored
+or gets ERROR, and a start write is never taken while a run that began
+before the reset continues.
 
-8.4 First access after a reset
+8.5 First access after a reset
 ------------------------------
 
 The first address phase after a fabric reset ends is served normally, with
 the register state just described. A register access there completes with
-OKAY and no wait state, a STATUS read returns dsp in reset = 1, and a WINDOW
-or RESULT access gets ERROR because dsp in reset reads 1.
+OKAY and no wait state, a STATUS read returns busy = 1 and dsp in reset = 1,
+a start write is ignored, and a WINDOW or RESULT access gets ERROR because
+busy and dsp in reset read 1.
 
 An access in the first ``clk_fabric`` cycle after ``rst_dsp_n`` rises sees
 dsp in reset = 1, since the release takes at least two ``clk_fabric`` edges
 to cross. A WINDOW or RESULT access there gets ERROR and a start write is
 ignored. From the cycle in which dsp in reset reads 0, accesses are served.
 
-8.5 Both resets together
+8.6 Both resets together
 ------------------------
 
 When both domains are reset, every register returns to its reset value, no
@@ -550,14 +591,19 @@ hold cleared by a fabric reset during a run        acceptance resumes, run conti
 done set and cleared in the same cycle             done stays set
 STATUS read directly after a start write           busy 1, done 0, SEGMENTS_DONE 0
 reads during a start handshake                     busy 1, SEGMENTS_DONE 0 until acknowledged
-transfer cut by a fabric reset                     ERROR when the reset ends (section 8.3)
-memory access cut by a ``clk_dsp`` reset           ERROR, or OKAY if answered first (section 8.2)
+transfer cut by a fabric reset                     ERROR when the reset ends (section 8.4)
+memory access cut by a ``clk_dsp`` reset           ERROR, or OKAY if answered first (section 8.3)
 start write cut by either reset                    run started or not, busy shows which
-start write just after a fabric reset, in a run    no effect on the run in progress, its count
-                                                   or its sums (section 8.3)
+start write just after a fabric reset, in a run    ignored, since busy reads 1 from the reset
+                                                   and then shows the run (section 8.4)
+run completion after a fabric reset                done and ``irq`` unchanged (section 8.4)
+done event of a ``clk_dsp`` domain not yet reset   dropped, done and ``irq`` unchanged
+                                                   (section 8.2)
+start write before the first ``clk_dsp`` reset     ignored in the first five cycles, else
+                                                   not allowed (section 8.2)
 start write as dsp in reset falls to 0             served if dsp in reset is 0 in its data
                                                    phase (section 5.2)
-access in the first cycle after either reset       section 8.4
+access in the first cycle after either reset       section 8.5
 =================================================  ================================================
 
 The order of the following is free, and the host must not rely on it:
@@ -566,8 +612,7 @@ The order of the following is free, and the host must not rely on it:
   (done normally comes first),
 * a change of hold against a sample offered within 4 ``clk_dsp`` cycles of
   the change,
-* the order in which busy, dsp in reset and SEGMENTS_DONE settle after a
-  fabric reset.
+* the order in which busy and dsp in reset settle after a fabric reset.
 
 
 10. Host Sequence
@@ -575,7 +620,8 @@ The order of the following is free, and the host must not rely on it:
 
 A run is normally driven in the steps below.
 
-1. After power-up, apply both resets (section 8.1).
+1. After power-up, apply both resets, in either order (section 8.1). Wait
+   until both have ended before the next step.
 2. Write the 512 WINDOW entries. The window is kept from run to run, except
    after a ``clk_dsp`` reset.
 3. Write SEGMENT_COUNT with S.

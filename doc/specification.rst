@@ -591,12 +591,23 @@ flag is low. The ``clk_dsp`` request edge detectors leave reset in the state
 "request seen", so a request still high when the reset ends is not served.
 
 A reset of the ``clk_fabric`` domain alone returns the registers to their
-reset values and holds ``ahb_hreadyout`` low. A run in progress continues. A
+reset values and holds ``ahb_hreadyout`` low. A run in progress continues,
+but the fabric side no longer takes its done event (section 8). A
 data-phase flag without reset loads ``ahb_hsel & ahb_htrans[1]`` only in
 cycles with ``ahb_hready`` high and holds otherwise, so a transfer that the
 reset caught is still known when the reset ends and gets ERROR. The flag's
 power-up value is undefined, so the first reset after power-up must contain
 a cycle with ``ahb_hready`` high.
+
+The two resets need no order at power-up. The ``clk_dsp`` reset can come
+first, overlap the fabric reset, or begin only after the fabric reset has
+ended, as it does where ``clk_dsp`` comes from a PLL that locks after
+``clk_fabric`` runs. In the last case the ``clk_dsp`` domain runs from an
+arbitrary state until its reset, and the fabric side keeps done, ``irq`` and
+SEGMENTS_DONE at 0 because no start write has started a run (section 8). The
+host waits for both resets before it starts a run. Release 1.0 required the
+``clk_dsp`` reset to begin before the fabric reset ended, and release 1.1
+removes that rule with the change of section 12.
 
 No port accepts a transfer while the logic behind it is in reset. The exact
 port behaviour, with its bounds in cycles, is given in the Spectrum Engine
@@ -634,7 +645,11 @@ samples it.
 
 On the fabric side, busy reads 1 from the start write until the start
 handshake is complete (acknowledge seen high and then low again) and the
-delayed synchronized busy is low. The busy and count synchronizers are one
+delayed synchronized busy is low. The busy synchronizer resets to 1, so busy
+also reads 1 after a fabric reset until the synchronizer and its two delay
+stages have refilled with the ``clk_dsp`` domain's busy, five cycles in all.
+A start is therefore taken only while no run is in progress, including a run
+that began before a fabric reset. The busy and count synchronizers are one
 stage longer than the dsp-alive flag, and the fall of busy is delayed two more
 cycles, so a ``clk_dsp`` reset shows as "dsp in reset" before busy falls and
 never looks like a finished run. Done, ``irq`` and SEGMENTS_DONE change only
@@ -644,6 +659,19 @@ from a start write until that acknowledge has returned low, so a read never
 shows the previous run's count. The ``clk_dsp`` side serves a memory request
 only while no run is in progress and answers it with the error flag otherwise.
 A start request that arrives during a run is acknowledged without effect.
+
+The fabric side takes a done event only for a run that it started. A flag
+``run_open_q`` is set by the start write that starts a run and cleared when
+that run's done is taken or when the synchronized dsp-alive flag is low,
+since a ``clk_dsp`` reset aborts the run. A done event while the flag is low
+is acknowledged as usual, so the four-phase handshake returns to zero, and is
+dropped. This covers a run that a fabric reset orphaned and a done event that
+a ``clk_dsp`` domain raises before its first reset. Busy covers the whole run
+and falls two cycles after the done event has crossed, so the next start
+cannot be taken before the previous run's done event has been seen. A second
+flag ``run_started_q``, set by the first start write that starts a run after
+a fabric reset, lets SEGMENTS_DONE load the synchronized count, so it reads 0
+until then whatever state the ``clk_dsp`` count holds.
 
 
 9. Floorplan
