@@ -141,7 +141,7 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-CI_STEPS := model-test verify place equiv early check-floorplan scan-shift xcheck
+CI_STEPS := model-test verify place equiv early check-floorplan scan-shift xcheck eco-bench
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed

@@ -55,3 +55,34 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout
+# ----------------------------------------------------------------------------
+# The sign-off command on the ECO's configuration, then the project's own
+# checks of the ECO layout: floorplan and scan targets, no TopMetal2,
+# clock-tree slew, scan shift through every chain of the ECO netlist, and no
+# unknown output after reset on the patched RTL and the ECO netlist.
+ECO_PNR       := $(ECO_BUILD)/pnr
+ECO_FINAL_DEF := $(ECO_PNR)/final.def
+ECO_FINAL_GDS := $(ECO_PNR)/final.gds
+ECO_SCAN_LOG  := $(ECO_PNR)/eco.log
+
+.PHONY: signoff-eco eco-checks
+
+signoff-eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
+	$(MAKE) --no-print-directory eco-checks
+
+eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
+	python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_BUILD)/outline.json \
+	    --def $(ECO_FINAL_DEF)
+	python3 flow/check_no_topmetal2.py $(ECO_FINAL_GDS)
+	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(ECO_PNR) \
+	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
+	    XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_PNR)/final.v XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
+	    XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_LOG=$(ECO_SCAN_LOG) \
+	    CHECKS_DIR=$(ECO_BUILD)/checks

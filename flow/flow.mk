@@ -38,7 +38,7 @@ status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1
         tail -n 30 $(FLOW_BUILD)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
 endef
 
-.PHONY: floorplan place clock route eco finish gds ir signoff early-def early check-floorplan placed-image \
+.PHONY: floorplan place clock route eco finish gds ir signoff signoff-base early-def early check-floorplan placed-image \
         final-image check-gds check-clock-slew
 
 # ----------------------------------------------------------------------------
@@ -206,7 +206,11 @@ check-clock-slew: $(FINAL_DEF)
 # scan shift through the final netlist, and no unknown output after reset.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# Release 1.0, then the ECO of release 1.1 on its layout (flow/eco.mk), one
+# after the other
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew xcheck-rtl
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/final.v
