@@ -19,8 +19,8 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include flow/flow.mk
 -include flow/checks.mk
--include flow/views.mk
 -include flow/eco.mk
+-include flow/views.mk
 
 .DEFAULT_GOAL := help
 

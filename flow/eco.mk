@@ -11,6 +11,9 @@ ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_CONFIG  := signoff/$(TOP)_eco.toml
 
+# The hand-off views are those of the ECO layout (flow/views.mk)
+VIEWS_BUILD ?= $(ECO_BUILD)/pnr
+
 # The patched copy holds the whole rtl/ and tb/ folders
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv))

@@ -1,10 +1,12 @@
 # ============================================================================
 # views.mk : hand-off views of the final layout
 # ============================================================================
-# Included by the Makefile after flow/flow.mk, whose FLOW_BUILD, FLOW_BLOCK,
-# FLOW_ENV, FINAL_DEF, FINAL_GDS and PNR_SDC_FILES it reads.
+# Included by the Makefile after flow/flow.mk, whose FLOW_BLOCK, FLOW_ENV and
+# PNR_SDC_FILES it reads. VIEWS_BUILD is the layout folder that the views are
+# written from: the release 1.1 ECO's (flow/eco.mk) unless set otherwise.
 
-VIEWS_DIR     := $(BUILD)/views
+VIEWS_BUILD   ?= $(FLOW_BUILD)
+VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_SCRIPT  := $(FLOW_BLOCK)/views.tcl
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -47,9 +49,9 @@ views: $(VIEWS_ALL)
 # ----------------------------------------------------------------------------
 VIEWS_SPEF_SCRIPT := $(FLOW_BLOCK)/views_spef.tcl
 
-$(VIEWS_DIR)/$(TOP)_rc_%.spef: $(FINAL_DEF) $(VIEWS_SPEF_SCRIPT) $(FLOW_CONFIG) | $(VIEWS_WORK)/
+$(VIEWS_DIR)/$(TOP)_rc_%.spef: $(VIEWS_BUILD)/final.def $(VIEWS_SPEF_SCRIPT) $(FLOW_CONFIG) | $(VIEWS_WORK)/
 	rm -f $@
-	VIEWS_RC=$* VIEWS_DEF=$(FINAL_DEF) VIEWS_SPEF=$@ \
+	VIEWS_RC=$* VIEWS_DEF=$(VIEWS_BUILD)/final.def VIEWS_SPEF=$@ \
 	    timeout $(VIEWS_TIMEOUT) $(VIEWS_TIMER_RUN) $(VIEWS_SPEF_SCRIPT) > $(VIEWS_WORK)/rc_$*.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_WORK)/rc_$*.log >&2; echo "views: rc_$* failed" >&2; exit 1; }
 	test -s $@
@@ -71,19 +73,20 @@ $(VIEWS_MODEL_SDC): $(VIEWS_WORK)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_WORK)/
 # $(call views_session,VIEW,SPEF): runs views.tcl for the LEF or one corner
 define views_session
 VIEWS_VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_WORK)/$(notdir $(PNR_SDC)) VIEWS_SPEF=$(2) $(FLOW_ENV) \
+    FLOW_BUILD=$(VIEWS_BUILD) \
     timeout $(VIEWS_TIMEOUT) $(PNR) -no_splash -threads $(VIEWS_THREADS) $(VIEWS_SCRIPT) \
     > $(VIEWS_WORK)/$(1).log 2>&1 \
     || { tail -n 20 $(VIEWS_WORK)/$(1).log >&2; echo "views: $(1) failed" >&2; exit 1; }
 endef
 
-$(VIEWS_LEF): $(FLOW_BUILD)/6_final.odb $(VIEWS_SCRIPT) | $(VIEWS_WORK)/
+$(VIEWS_LEF): $(VIEWS_BUILD)/6_final.odb $(VIEWS_SCRIPT) | $(VIEWS_WORK)/
 	rm -f $@
 	$(call views_session,lef,)
 	test -s $@
 
 # Each corner's view with its own RC corner's SPEF
 define views_liberty_rule
-$(VIEWS_DIR)/$(TOP)_$(1).lib: $(FLOW_BUILD)/6_final.odb $(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(1)).spef \
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_BUILD)/6_final.odb $(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(1)).spef \
         $(VIEWS_SCRIPT) $(VIEWS_MODEL_SDC) | $(VIEWS_WORK)/
 	rm -f $$@
 	$$(call views_session,$(1),$(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(1)).spef)
@@ -105,7 +108,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_rule,$(corner))))
 #      file becomes a view only where every slack equals the first session's.
 VIEWS_SDC_TCL   := $(FLOW_BLOCK)/views_sdc.tcl
 VIEWS_SDC_PY    := flow/views_sdc.py
-VIEWS_SDC_DEPS  := $(FLOW_BUILD)/final.v $(VIEWS_SDC_TCL) $(FLOW_CONFIG) $(FLOW_LIBRARY)
+VIEWS_SDC_DEPS  := $(VIEWS_BUILD)/final.v $(VIEWS_SDC_TCL) $(FLOW_CONFIG) $(FLOW_LIBRARY)
 # The timer keeps times in single precision. At the 38 ns arrivals of the
 # shift mode one unit in the last place is 0.007 ps, and the two sessions
 # sum the same delays in another order, so the comparison allows 0.1 ps.
@@ -113,7 +116,7 @@ VIEWS_SDC_TOL   ?= 0.1
 
 # $(call views_sdc_session,SDC,CORNER,OUT PREFIX,RESOLVE)
 define views_sdc_session
-VIEWS_CORNER=$(2) VIEWS_SDC=$(1) VIEWS_NETLIST=$(FLOW_BUILD)/final.v \
+VIEWS_CORNER=$(2) VIEWS_SDC=$(1) VIEWS_NETLIST=$(VIEWS_BUILD)/final.v \
     VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_rc_$(VIEWS_RC_$(2)).spef VIEWS_OUT=$(3) VIEWS_RESOLVE=$(4) \
     timeout $(VIEWS_TIMEOUT) $(VIEWS_TIMER_RUN) $(VIEWS_SDC_TCL) > $(3).log 2>&1 \
     || { tail -n 20 $(3).log >&2; echo "views: timing session $(3) failed" >&2; exit 1; }
@@ -141,10 +144,10 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # ----------------------------------------------------------------------------
 # Copies
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_BUILD)/final.v | $(VIEWS_DIR)/
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_BUILD)/final.v | $(VIEWS_DIR)/
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)/
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_BUILD)/final.gds | $(VIEWS_DIR)/
 	cp $< $@
 
 # ----------------------------------------------------------------------------
@@ -154,7 +157,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS) | $(VIEWS_DIR)/
 # sign-off report of the same layout. A record, not a CI step: run it once on
 # a release build, after make signoff, and keep its tables in runs/.
 READBACK_DIR     := $(VIEWS_DIR)/readback
-READBACK_REPORT  ?= $(BUILD)/signoff/$(TOP)/report.json
+READBACK_REPORT  ?= $(BUILD)/signoff/$(if $(filter $(FLOW_BUILD),$(VIEWS_BUILD)),$(TOP),$(TOP)_eco)/report.json
 READBACK_TOL_PS  ?= 1.0
 
 views-readback: $(VIEWS_ALL) $(READBACK_REPORT) $(FLOW_BUILD)/outline.json
