@@ -24,7 +24,13 @@ scripts, the run records and the layout picture. Rows 22 to 27 come from the
 review of the changed CORDIC arithmetic, which received only the requirements
 and the Spectrum Engine Specification, built its own model from the text and
 ran every input at 12 to 16 iterations. Rows 28 to 31 were found while the
-tests that the requirements name were traced to the bench runs.
+tests that the requirements name were traced to the bench runs. Rows 32 to
+36 come from the review of the release 1.1 change (Spectrum Engine
+Specification, section 12), which received the requirements, the changed
+sections of the two specifications, the RTL change and the RTL on both sides
+of the crossings. It ran about 7,000 power-ups and resets of that RTL in
+simulation, with short stand-ins for the transform and the memory port, and
+counted the synchronizer stages by hand where metastability mattered.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +310,15 @@ tests that the requirements name were traced to the bench runs.
        ``clk_dsp`` reset begins leaves done set after both resets, and
        ``irq`` follows once it is enabled.
      - medium
-     - The Spectrum Engine Interface requires ``rst_dsp_n`` to be asserted
-       no later than ``rst_fabric_n`` is released at power-up, and the
-       integration notes carry the rule. The failing order stays selectable
-       in the bench.
-     - runs "host", "resets" and "handshakes" from random start states
+     - Release 1.0: the Spectrum Engine Interface required ``rst_dsp_n`` to
+       be asserted no later than ``rst_fabric_n`` was released at power-up.
+       Release 1.1 drops the rule: the fabric side takes a done event only
+       for a run that it started, SEGMENTS_DONE reads 0 until such a start,
+       and busy reads 1 until its synchronizer has refilled after a fabric
+       reset (Spectrum Engine Specification, sections 8 and 12).
+     - release 1.1 bench: three ``+power_order=fabric_alone`` entries from
+       random start states, each with a start write in the first cycle after
+       the fabric reset; they fail on the release 1.0 RTL (run r18)
    * - 29
      - The interface said that a start write is ignored while STATUS shows
        the dsp side in reset, but a STATUS read directly before a start that
@@ -334,6 +344,59 @@ tests that the requirements name were traced to the bench runs.
        if one is missed, the first-cycle accesses are required hits, and
        three entries start from a random state.
      - run r13
+   * - 32
+     - Release 1.1 draft: a start write whose address phase lies in the
+       fifth cycle after a fabric reset is judged in the sixth, when busy
+       already follows the ``clk_dsp`` domain, so it is served, while the
+       text said that start writes in the first five cycles are ignored. With
+       a ``clk_dsp`` domain not yet reset whose engine is busy, the start is
+       acknowledged without effect, the domain's own done event is taken,
+       and done and ``irq`` stay set after both resets.
+     - high
+     - The interface states the window by address phase: a start write is
+       ignored when its address phase lies in the first four cycles, and the
+       host must not write a start before the first ``clk_dsp`` reset has
+       ended (sections 8.2, 8.4 and 9).
+     - release 1.1 bench, run "resets": start writes with their address
+       phase in each of the first six cycles after a fabric reset (run r18)
+   * - 33
+     - Release 1.1 draft: "once both resets have ended, STATUS reads 0
+       within 6 cycles" fails when counted from ``rst_fabric_n``: busy reads
+       1 for five cycles after the internal reset ends, which itself ends two
+       or three edges after the port rises, so STATUS first reads 0 in the
+       seventh or eighth cycle.
+     - medium
+     - The bound is 8 cycles after ``rst_fabric_n`` rises and 6 after
+       ``rst_dsp_n`` rises, whichever comes later (section 8.6).
+     - release 1.1 bench: STATUS polled after the power-up (run r18)
+   * - 34
+     - The first access after a fabric reset was said to complete without a
+       wait state, but a SEGMENT_COUNT write takes one there as everywhere.
+       Release 1.0 has the same text fault.
+     - low
+     - Section 8.5 refers to the wait states of section 4.2.
+     - run "resets", ``fabric_reset_edges``
+   * - 35
+     - A start write "in the first cycle after ``rst_dsp_n`` rises" was said
+       to be ignored, but with the rise early in a ``clk_fabric`` cycle the
+       start is judged in its data phase after dsp in reset has fallen, and
+       it is served. Release 1.0 has the same text fault.
+     - low
+     - Section 8.5 counts reads and memory accesses by their address phase
+       and start writes by their data phase.
+     - run "resets", ``dsp_reset_edges``
+   * - 36
+     - "Both clocks must run during either reset" contradicts the case that
+       release 1.1 allows, a ``clk_dsp`` from a PLL that is not running
+       during the power-up fabric reset, and would bring back an order rule.
+       The review's power-ups with ``clk_dsp`` stopped through the fabric
+       reset all passed.
+     - low
+     - ``clk_dsp`` may be stopped during the power-up fabric reset when the
+       ``clk_dsp`` reset follows it (interface section 8.1, specification
+       section 7).
+     - release 1.1 bench: one ``fabric_alone`` entry starts ``clk_dsp`` only
+       after the fabric reset (run r18)
 
 
 2. Budgets

@@ -893,7 +893,8 @@ requirements on each reset are listed below.
      - 80 ns (4 ``clk_fabric`` cycles)
    * - Clocks running during the reset
      - both ``clk_dsp`` and ``clk_fabric``
-     - both ``clk_dsp`` and ``clk_fabric``
+     - both ``clk_dsp`` and ``clk_fabric``; at power-up ``clk_fabric`` alone
+       when ``rst_dsp_n`` follows
    * - Internal reset asserts
      - on the second rising ``clk_dsp`` edge after the port falls
      - on the second rising ``clk_fabric`` edge after the port falls
@@ -955,12 +956,12 @@ its own. What the host sees after each order of release is listed below.
        side then reads STATUS busy 1 and dsp in reset 1, and shows the
        ``clk_dsp`` domain's state within 5 ``clk_fabric`` cycles.
    * - Both together
-     - STATUS reads 0 within 6 ``clk_fabric`` cycles after both resets have
-       ended.
+     - STATUS reads 0 within 8 ``clk_fabric`` cycles after ``rst_fabric_n``
+       rises and within 6 after ``rst_dsp_n`` rises, whichever comes later.
    * - ``rst_dsp_n`` alone, later
      - STATUS dsp in reset reads 0 within 6 ``clk_fabric`` cycles after the
-       port rises. An access in the first ``clk_fabric`` cycle after it
-       rises still sees dsp in reset = 1.
+       port rises. A read whose address phase lies in the cycle of the rise
+       or the next one still sees dsp in reset = 1.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``iq_ready`` is low while the ``clk_dsp`` domain is in reset, and

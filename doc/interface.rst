@@ -432,7 +432,10 @@ synchronizer is bypassed and the port drives the domain directly.
 
 Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
 clocks running. This covers the two-flop synchronizers of both domains and
-the return to zero of every handshake between them. After power-up both
+the return to zero of every handshake between them. The one exception is
+the fabric reset at power-up when the ``clk_dsp`` reset follows it (section
+8.2): ``clk_dsp`` may then be stopped during the fabric reset, since the
+``clk_dsp`` reset clears every handshake anyway. After power-up both
 resets must be applied, in either order and with any overlap, and the
 ``clk_dsp`` reset may also begin only after the fabric reset has ended
 (section 8.2). The fabric domain has one more condition at power-up. The AHB
@@ -470,9 +473,10 @@ WINDOW, RESULT           ERROR in the first five cycles, then undefined
 
 A done event that the ``clk_dsp`` domain raises in this interval is
 acknowledged and dropped, since no start write has started a run. A start
-write in the first five cycles after the fabric reset is ignored, because
-busy reads 1. The host must not write a start or access WINDOW or RESULT
-later in the interval: the ``clk_dsp`` domain may serve, refuse or misread
+write is judged in its data phase (section 5.2), so one whose address phase
+lies in the first four cycles after the fabric reset is ignored, because busy
+reads 1. The host must not write a start or access WINDOW or RESULT later in
+the interval: the ``clk_dsp`` domain may serve, refuse or misread
 such a request, and a run started there has undefined results. The
 ``clk_dsp`` reset that follows aborts such a run and withdraws any open
 request, as in section 8.3. Once that reset has ended, every register and
@@ -539,30 +543,38 @@ The fabric side of the crossings restarts from the reset state, so STATUS
 reads busy 1 and dsp in reset 1 right after the reset ends, and SEGMENTS_DONE
 reads 0. Dsp in reset shows the ``clk_dsp`` domain's state from the third
 cycle after the reset and busy from the sixth. Busy reads 1 until then, so a
-start write or a WINDOW or RESULT access in the first five cycles is ignored
-or gets ERROR, and a start write is never taken while a run that began
-before the reset continues.
+start write whose address phase lies in the first four cycles is ignored, a
+WINDOW or RESULT access whose address phase lies in the first five gets
+ERROR, and a start write is never taken while a run that began before the
+reset continues. The cycles are counted from the edge on which the internal
+fabric reset ends.
 
 8.5 First access after a reset
 ------------------------------
 
 The first address phase after a fabric reset ends is served normally, with
 the register state just described. A register access there completes with
-OKAY and no wait state, a STATUS read returns busy = 1 and dsp in reset = 1,
-a start write is ignored, and a WINDOW or RESULT access gets ERROR because
-busy and dsp in reset read 1.
+OKAY and the wait states of section 4.2, a STATUS read returns busy = 1 and
+dsp in reset = 1, a start write is ignored, and a WINDOW or RESULT access
+gets ERROR because busy and dsp in reset read 1.
 
-An access in the first ``clk_fabric`` cycle after ``rst_dsp_n`` rises sees
+A STATUS read or a WINDOW or RESULT access whose address phase lies in the
+``clk_fabric`` cycle in which ``rst_dsp_n`` rises, or in the next one, sees
 dsp in reset = 1, since the release takes at least two ``clk_fabric`` edges
-to cross. A WINDOW or RESULT access there gets ERROR and a start write is
-ignored. From the cycle in which dsp in reset reads 0, accesses are served.
+to cross. The access gets ERROR. A start write is judged one cycle later, in
+its data phase, so it is ignored only when its address phase lies in the
+cycle in which ``rst_dsp_n`` rises. From the cycle in which dsp in reset
+reads 0, accesses are served.
 
 8.6 Both resets together
 ------------------------
 
 When both domains are reset, every register returns to its reset value, no
 run is in progress, and the WINDOW and RESULT contents are undefined. Once
-both resets have ended, STATUS reads 0 within 6 ``clk_fabric`` cycles.
+both ports have risen, STATUS reads 0 within 8 ``clk_fabric`` cycles after
+``rst_fabric_n`` rises and within 6 after ``rst_dsp_n`` rises, whichever
+comes later. The first figure is the reset synchronizer's two or three
+edges and the five cycles of section 8.4.
 
 
 9. Requests that Meet
@@ -599,8 +611,8 @@ start write just after a fabric reset, in a run    ignored, since busy reads 1 f
 run completion after a fabric reset                done and ``irq`` unchanged (section 8.4)
 done event of a ``clk_dsp`` domain not yet reset   dropped, done and ``irq`` unchanged
                                                    (section 8.2)
-start write before the first ``clk_dsp`` reset     ignored in the first five cycles, else
-                                                   not allowed (section 8.2)
+start write before the first ``clk_dsp`` reset     ignored with its address phase in the first
+                                                   four cycles, else not allowed (section 8.2)
 start write as dsp in reset falls to 0             served if dsp in reset is 0 in its data
                                                    phase (section 5.2)
 access in the first cycle after either reset       section 8.5

@@ -570,7 +570,9 @@ environment. The port reaches its domain only through a two-flop reset
 synchronizer (``reset_sync``) that samples it as data, so the internal reset
 both asserts and ends on clock edges and every output changes only on a clock
 edge. In ``test_mode`` the synchronizer is bypassed and the port drives the
-domain directly. Both clocks must run during either reset.
+domain directly. Both clocks must run during either reset, except that
+``clk_dsp`` may be stopped during the power-up fabric reset when the
+``clk_dsp`` reset follows it.
 
 Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
 clocks running. The length covers the slower of the two synchronizer chains
