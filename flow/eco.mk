@@ -15,7 +15,7 @@ ECO_CONFIG  := signoff/$(TOP)_eco.toml
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv))
 
-.PHONY: eco-src eco-synth eco-bench
+.PHONY: eco-src eco-synth eco-bench eco-patch eco-edit eco-route eco-repair eco-layout eco-equiv
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -55,3 +55,94 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+# ----------------------------------------------------------------------------
+# Functional patch of the release layout
+# ----------------------------------------------------------------------------
+# The release layout's netlist against the patched RTL's, both simulated on
+# random vectors; the patch is a list of layout edits
+ECO_PATCH_DIR    := $(ECO_BUILD)/patch
+ECO_PATCH_TCL    := $(ECO_PATCH_DIR)/patch.tcl
+ECO_PATCH_SCRIPT := flow/eco_patch.py
+ECO_START_ODB    := $(FLOW_BUILD)/6_final.odb
+ECO_START_NET    := $(FLOW_BUILD)/final.v
+ECO_SCAN_MAP     := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2
+
+eco-patch: $(ECO_PATCH_TCL)
+
+$(ECO_PATCH_DIR)/inputs.sha256: $(ECO_START_NET) $(ECO_SYNTH_NETLIST) FORCE | $(ECO_PATCH_DIR)/
+	@$(call content_stamp,$(ECO_START_NET) $(SYNTH_DIR)/registers.tsv $(ECO_SYNTH_NETLIST) \
+	    $(ECO_SYNTH_DIR)/registers.tsv $(ECO_PATCH_SCRIPT) $(SLOW_LIBS),$(ECO_SCAN_MAP))
+
+$(ECO_PATCH_TCL): $(ECO_PATCH_DIR)/inputs.sha256
+	python3 $(ECO_PATCH_SCRIPT) --base $(ECO_START_NET) --base-record $(SYNTH_DIR)/registers.tsv \
+	    --new $(ECO_SYNTH_NETLIST) --new-record $(ECO_SYNTH_DIR)/registers.tsv \
+	    $(addprefix --liberty ,$(SLOW_LIBS)) --constant scan_en=0 --constant test_mode=0 --drop scan_out \
+	    $(addprefix --scan-map ,$(ECO_SCAN_MAP)) --tcl $@ --report $(ECO_PATCH_DIR)/patch.rpt
+
+# ----------------------------------------------------------------------------
+# Layout stages of the ECO
+# ----------------------------------------------------------------------------
+# edit: patch, sweep, placement of the new cells; route: incremental global
+# and detailed route of the changed nets; repair: rounds on the misses that
+# the change made; finish: fill, final views. Each stage reads the database
+# of the one before, in $(ECO_PNR).
+ECO_PNR     := $(ECO_BUILD)/pnr
+ECO_SCRIPTS := $(FLOW_BLOCK)/eco_procs.tcl
+ECO_ENV      = FLOW_BUILD=$(ECO_PNR) FLOW_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FLOW_SDC=$(PNR_SDC) \
+               FLOW_HOOKS=$(PNR_HOOKS) ECO_START=$(ECO_START_ODB) ECO_PATCH=$(ECO_PATCH_TCL)
+
+# $(call eco_stage,SCRIPT,STAGE)
+define eco_stage
+rm -f $(ECO_PNR)/$(2).odb $(ECO_PNR)/$(2).def
+status=0; $(ECO_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1).tcl,$(ECO_PNR)/$(2).log) \
+    || status=$$?; \
+    if [ $$status -ne 0 ] || [ ! -s $(ECO_PNR)/$(2).odb ]; then \
+        tail -n 30 $(ECO_PNR)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
+endef
+
+ECO_COMMON = $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(ECO_SCRIPTS)
+
+$(ECO_PNR)/eco_1_edit.sha256: $(ECO_PATCH_TCL) FORCE | $(ECO_PNR)/
+	@$(call content_stamp,$(ECO_START_ODB) $(ECO_PATCH_TCL) $(ECO_COMMON) $(FLOW_BLOCK)/eco_edit.tcl,$(TOOL_VERSIONS))
+
+$(ECO_PNR)/eco_1_edit.odb: $(ECO_PNR)/eco_1_edit.sha256
+	$(call eco_stage,eco_edit,eco_1_edit)
+
+$(ECO_PNR)/eco_2_route.sha256: $(ECO_PNR)/eco_1_edit.odb FORCE
+	@$(call content_stamp,$(ECO_PNR)/eco_1_edit.odb $(ECO_COMMON) $(FLOW_BLOCK)/eco_route.tcl,$(TOOL_VERSIONS))
+
+$(ECO_PNR)/eco_2_route.odb: $(ECO_PNR)/eco_2_route.sha256
+	$(call eco_stage,eco_route,eco_2_route)
+
+$(ECO_PNR)/eco_3_repair.sha256: $(ECO_PNR)/eco_2_route.odb FORCE
+	@$(call content_stamp,$(ECO_PNR)/eco_2_route.odb $(ECO_COMMON) $(FLOW_BLOCK)/eco_repair.tcl,$(TOOL_VERSIONS))
+
+$(ECO_PNR)/eco_3_repair.odb: $(ECO_PNR)/eco_3_repair.sha256
+	$(call eco_stage,eco_repair,eco_3_repair)
+
+ECO_FINAL_DEF := $(ECO_PNR)/final.def
+ECO_FINAL_GDS := $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/eco_4_final.sha256: $(ECO_PNR)/eco_3_repair.odb FORCE
+	@$(call content_stamp,$(ECO_PNR)/eco_3_repair.odb $(ECO_COMMON) $(FLOW_BLOCK)/eco_finish.tcl,$(TOOL_VERSIONS))
+
+$(ECO_PNR)/eco_4_final.odb $(ECO_FINAL_DEF) $(ECO_PNR)/final.v &: $(ECO_PNR)/eco_4_final.sha256
+	rm -f $(ECO_FINAL_DEF)
+	$(call eco_stage,eco_finish,eco_4_final)
+
+# GDS by the release rule's script, from the ECO's DEF
+$(ECO_PNR)/gds.sha256: $(ECO_FINAL_DEF) FORCE
+	@$(call content_stamp,$(ECO_FINAL_DEF) $(GDS_SCRIPT) $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_DIR)/sg13g2.lyt,)
+
+$(ECO_FINAL_GDS): $(ECO_PNR)/gds.sha256
+	rm -f $@
+	timeout $(GDS_TIMEOUT) $(GDS_PYTHON) $(GDS_SCRIPT) --def $(ECO_FINAL_DEF) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --top $(TOP) --out $@ \
+	    > $(ECO_PNR)/gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/gds.log >&2; exit 1; }
+	python3 flow/check_no_topmetal2.py $@
+
+eco-edit: $(ECO_PNR)/eco_1_edit.odb
+eco-route: $(ECO_PNR)/eco_2_route.odb
+eco-repair: $(ECO_PNR)/eco_3_repair.odb
+eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
