@@ -146,3 +146,28 @@ eco-edit: $(ECO_PNR)/eco_1_edit.odb
 eco-route: $(ECO_PNR)/eco_2_route.odb
 eco-repair: $(ECO_PNR)/eco_3_repair.odb
 eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist against the patched RTL
+# ----------------------------------------------------------------------------
+ECO_EQUIV_DIR     := $(ECO_BUILD)/equiv
+ECO_EQUIV_NETLIST ?= $(ECO_PNR)/final.v
+ECO_EQUIV_HINTS   := $(ECO_SYNTH_DIR)/hints
+
+eco-equiv: $(ECO_EQUIV_DIR)/pass
+
+$(ECO_EQUIV_DIR)/reference.sha256: $(ECO_SRC)/applied FORCE | $(ECO_EQUIV_DIR)/in/
+	@$(call content_stamp,$(ECO_RTL_FILES) $(SLOW_LIBS),$(TOOL_VERSIONS) $(call EQUIV_REFERENCE,$(ECO_EQUIV_DIR)/in/ref.v,$(ECO_RTL_FILES)))
+
+$(ECO_EQUIV_DIR)/in/ref.v: $(ECO_EQUIV_DIR)/reference.sha256
+	$(call EQUIV_REFERENCE,$@,$(ECO_RTL_FILES)) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -n 30 $(ECO_EQUIV_DIR)/reference.log >&2; exit 1; }
+
+$(ECO_EQUIV_DIR)/inputs.sha256: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/in/ref.v FORCE | $(ECO_EQUIV_DIR)/in/
+	@$(call content_stamp,$(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/in/ref.v $(EQUIV_TEMPLATE) \
+	    tools/equiv/drop_output.py,$(TOOL_VERSIONS) $(ECO_EQUIV_NETLIST))
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(call EQUIV_RUN,$(ECO_EQUIV_DIR),$(ECO_EQUIV_NETLIST),$(ECO_EQUIV_HINTS))
+	echo "$(ECO_EQUIV_NETLIST)" > $@
