@@ -529,6 +529,7 @@ class Patch:
         self.current = {}
         self.claimed = {}
         self.symmetries = {}
+        self.candidate_nets = {}
         self.build_table()
 
     def fresh(self, kind):
@@ -701,6 +702,123 @@ class Patch:
         self.stats["kept"] += 1
         return True
 
+    # Rewiring of an old cone: one leaf value (and its complement) of the
+    # register's own data cone is replaced by another value
+    def own_cone(self, register_inst, data_net, depth=4):
+        base = self.base
+        gates, internal, frontier = [], {data_net}, [data_net]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                source = base.driver.get(net)
+                if source is None or source[0] == "port" or net in self.claimed or net not in self.changeable:
+                    internal.discard(net)
+                    continue
+                inst = source[0]
+                master, pins = base.insts[inst]
+                cell = base.cells[master]
+                if not cell.function or cell.next_state is not None or cell.clock_gate:
+                    internal.discard(net)
+                    continue
+                gates.append(inst)
+                for pin in cell.inputs():
+                    if pin in pins:
+                        following.append(pins[pin])
+            for net in following:
+                loads = [load for load in base.loads.get(net, [])
+                         if load[0] != "port" and base.cells[base.insts[load[0]][0]].direction]
+                if loads and all(load[0] in gates for load in loads):
+                    internal.add(net)
+            frontier = [net for net in following if net in internal]
+        gates = [inst for inst in gates if base.insts[inst][1].get(base.cells[base.insts[inst][0]].outputs()[0])
+                 in internal]
+        return gates, internal
+
+    def cone_value(self, gates, internal, data_net, override):
+        base = self.base
+        values = {}
+
+        def value(net):
+            if net in override:
+                return override[net]
+            if net in internal and net not in values:
+                inst = base.driver[net][0]
+                master, pins = base.insts[inst]
+                cell = base.cells[master]
+                output = cell.outputs()[0]
+                inputs = {pin: value(pins[pin]) if pin in pins else 0 for pin in cell.inputs()}
+                values[net] = self.base_sim.function(master, output)(inputs, self.mask)
+            return values[net] if net in internal else self.old_value(net)
+        return value(data_net)
+
+    def substitute(self, register_inst, data_net, target, candidates):
+        """Rewires the leaves of one value class of a register's own old
+        cone to a candidate value; False where no candidate fits."""
+        base = self.base
+        if data_net not in self.changeable or data_net in self.claimed:
+            return False
+        gates, internal = self.own_cone(register_inst, data_net)
+        if data_net not in internal or not gates:
+            return False
+        leaves = {}
+        for inst in gates:
+            master, pins = base.insts[inst]
+            for pin in base.cells[master].inputs():
+                if pin in pins and pins[pin] not in internal:
+                    leaves.setdefault(pins[pin], []).append((inst, pin))
+        best = None
+        classes = {self.old_value(net) for net in leaves}
+        for value in classes:
+            if not self.usable(value):
+                continue
+            for new_value, cost in candidates:
+                override = {}
+                for net in leaves:
+                    if self.old_value(net) == value:
+                        override[net] = new_value
+                    elif self.old_value(net) == value ^ self.mask:
+                        override[net] = new_value ^ self.mask
+                if self.cone_value(gates, internal, data_net, override) != target:
+                    continue
+                complement = any(self.old_value(net) == value ^ self.mask for net in leaves)
+                total = cost + (complement and (new_value ^ self.mask) not in self.table)
+                if best is None or total < best[0]:
+                    best = (total, value, new_value, override)
+        if best is None:
+            return False
+        _, value, new_value, override = best
+        updated = {net: self.cone_value(gates, internal, net, override) for net in internal}
+        for net, pins in leaves.items():
+            if net not in override:
+                continue
+            source = self.realize_value(override[net])
+            for inst, pin in pins:
+                self.connect(inst, pin, source)
+                self.stats["rewired_pins"] += 1
+        for net, value_now in updated.items():
+            old = self.old_value(net)
+            if self.table.get(old, (0, None))[1] == net:
+                del self.table[old]
+            self.current[net] = value_now
+            self.claimed[net] = value_now
+            self.created(value_now, net)
+        self.stats["kept"] += len(gates)
+        return True
+
+    def realize_value(self, value):
+        found = self.lookup(value)
+        if found is not None:
+            return found
+        for net in self.candidate_nets.get(value, []):
+            return self.realize(net)
+        complement = self.candidate_nets.get(value ^ self.mask, [])
+        if complement:
+            self.realize(complement[0])
+            found = self.lookup(value)
+            if found is not None:
+                return found
+        raise PatchError("no net for a substituted value")
+
     # Commands
     def emit(self, *words):
         self.commands.append(words)
@@ -794,6 +912,7 @@ def plan(patch, base_regs, new_regs, changed, added):
     base, new, mask = patch.base, patch.new, patch.mask
     patch.find_changeable([base_regs[key] for key in changed])
     flips = []
+    pending = []
     for key in changed:
         old, now = base_regs[key], new_regs[key]
         if old.clock != now.clock or old.clock_inversions != now.clock_inversions:
@@ -837,8 +956,48 @@ def plan(patch, base_regs, new_regs, changed, added):
         old_data = base.insts[inst][1].get("D") if old else None
         if old_data is not None and patch.match(data_net, old_data):
             continue
+        if old is not None and key not in flips:
+            pending.append((key, inst, data_net, old_data))
+            continue
+        patch.connect(inst, "D", patch.realize(data_net))
+
+    # Registers whose old cone differs in shape: one value of the cone
+    # rewired where that serves, else the new cone copied
+    for key, inst, data_net, old_data in pending:
+        target = patch.new_sim.evaluate(data_net)
+        if old_data is not None and patch.substitute(inst, old_data, target, candidates(patch, data_net)):
+            continue
         patch.connect(inst, "D", patch.realize(data_net))
     return flips
+
+
+def candidates(patch, data_net, depth=6):
+    """Values for a rewired cone: nets of the new data cone, free where the
+    layout has them, and nets that the patch made or rewired."""
+    new = patch.new
+    found = {}
+    frontier = [data_net]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            value = patch.new_sim.evaluate(net)
+            if patch.usable(value):
+                patch.candidate_nets.setdefault(value, []).append(net)
+                cost = 0 if value in patch.table else 1
+                found[value] = min(found.get(value, cost), cost)
+            source = new.driver.get(net)
+            if source is None or source[0] == "port":
+                continue
+            master, pins = new.insts[source[0]]
+            cell = new.cells[master]
+            if not cell.function or cell.next_state is not None or cell.clock_gate:
+                continue
+            following.extend(pins[pin] for pin in cell.inputs() if pin in pins)
+        frontier = following
+    for value, (rank, net) in patch.table.items():
+        if rank < 0:
+            found[value] = 0
+    return sorted(found.items(), key=lambda item: item[1])
 
 
 # ----------------------------------------------------------------------------
