@@ -121,3 +121,20 @@ reason = "segment count, address, write data and write flag are held while their
 # 10,000 cells
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# The release layout's placement and clock tree stay. The cells that the
+# patch left without loads are swept (the cells removed in eco.summary.rpt,
+# written by the ECO's finish stage), and the clock tree gains the two new
+# registers as sinks on existing leaf nets.
+[frozen]
+start  = "build/pnr/final.def"
+keep   = ["ports", "pins", "outline", "placement", "clock_tree"]
+except = [
+          "_29778_", "_30007_", "_30015_", "_30023_", "_30029_", "_30030_", "rebuffer3316", "u_host_interface.run_open_q$_DFFE_PP0P_",
+          "u_host_interface.run_started_q$_DFFE_PP0P_"]
+reason = """the release 1.1 change rewrites the next state of done_q, irq_q and segments_done_q, whose old \
+gates without loads are swept, and adds the registers run_open_q and run_started_q, which join the \
+clk_fabric tree as sinks of existing leaf nets; no other cell moves or goes"""
