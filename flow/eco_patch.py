@@ -906,7 +906,7 @@ class Patch:
         self.emit("connect", inst, pin, target)
 
 
-def plan(patch, base_regs, new_regs, changed, added):
+def plan(patch, base_regs, new_regs, changed, added, omitted=()):
     """Commands for changed and new registers: outputs first, so that every
     cone can take the registers' new values, then the data inputs."""
     base, new, mask = patch.base, patch.new, patch.mask
@@ -945,6 +945,8 @@ def plan(patch, base_regs, new_regs, changed, added):
         patch.emit("flop", now.inst, master, net, now.clock[1], *peers)
         patch.prefer(stored, net)
     for key in list(changed) + list(added):
+        if key in omitted:
+            continue
         old, now = base_regs.get(key), new_regs[key]
         inst = old.inst if old else now.inst
         enable_old = old.enable if old else mask
@@ -1062,6 +1064,8 @@ def main():
     parser.add_argument("--vectors", type=int, default=8192)
     parser.add_argument("--margin", type=int, default=32, help="fewest ones or zeros of a net that is reused")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--omit", action="append", default=[],
+                        help="changed register whose data input is left as it is (a test of the check)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -1091,7 +1095,7 @@ def main():
 
         # Patch
         patch = Patch(base, base_sim, new, new_sim, arguments.prefix, arguments.margin, scan_map)
-        flips = plan(patch, base_regs, new_regs, changed, added)
+        flips = plan(patch, base_regs, new_regs, changed, added, arguments.omit)
 
         # Check of the patched copy on other vectors
         # (the flipped registers keep the layout's instance names)
