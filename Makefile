@@ -164,3 +164,5 @@ help:
 	@echo "views            hand-off views of the final layout in build/views"
 	@echo "views-readback   the views read back in fresh sessions"
 	@echo "ci               the checks of continuous integration"
+	@echo "eco-layout       release 1.1 patched into the release layout, in build/eco/pnr"
+	@echo "eco-equiv        the ECO's final netlist against the patched RTL"
