@@ -138,3 +138,32 @@ except = [
 reason = """the release 1.1 change rewrites the next state of done_q, irq_q and segments_done_q, whose old \
 gates without loads are swept, and adds the registers run_open_q and run_started_q, which join the \
 clk_fabric tree as sinks of existing leaf nets; no other cell moves or goes"""
+
+# ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+# Bounds set from what the patch needs before the sign-off run (run record
+# r18): 2 new registers and 13 gates for the new next-state logic and the
+# busy synchronizer's inverted storage, with room for the buffers that repair
+# may add on the rewired nets; at most the old gates of the rewritten cones
+# removed; no start cell moved; the nets whose pins change and those that
+# the router touches beside them
+[[goal]]
+figure = "cells_added"
+max = 25
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
