@@ -207,3 +207,14 @@ eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
 	    XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_LOG=$(ECO_SCAN_LOG) \
 	    CHECKS_DIR=$(ECO_BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO region
+# ----------------------------------------------------------------------------
+.PHONY: eco-image
+eco-image: $(ECO_PNR)/eco_region.png
+
+$(ECO_PNR)/eco_region.png: $(ECO_FINAL_DEF) flow/eco_image.tcl
+	FLOW_DEF=$(ECO_FINAL_DEF) FLOW_IMAGE=$@ ECO_SUMMARY=$(ECO_PNR)/eco.summary.rpt QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/eco_image.tcl > $(ECO_PNR)/eco_image.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR)/eco_image.log >&2; exit 1; }
