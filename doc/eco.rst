@@ -7,8 +7,8 @@ Release 1.1 changes the fabric side of the host interface (the patch
 release 1.0 as a functional ECO: a scripted make stage that patches the
 routed database, so that the release's placement, clock tree and wires stay
 wherever the change does not reach. This note describes the stage, its
-checks and the figures of its first run, e1 (commit 637e671, on the release
-database rebuilt from the same commit's release flow).
+checks and its limits. The figures of its runs are in the run records
+(runs/, record r18 and the release record that follows it).
 
 
 1. Commands
@@ -75,7 +75,8 @@ functional loads. A new register becomes the scan twin of its synthesized
 flip-flop. The edits are written as layout commands (``patch.tcl``), applied
 to a copy of the release netlist inside the script, and that copy is
 simulated on 8,192 other vectors and compared with the new netlist, register
-by register; any difference stops the script (section 4).
+by register; any difference stops the script (run record r18 shows it
+failing on a patch with one register left out).
 
 2.2 Layout
 ----------
@@ -104,118 +105,7 @@ checks the router's rules and antennas, and writes the final views and
 chain lengths that the scan check reads.
 
 
-3. Results of Run e1
-====================
-
-3.1 Registers
--------------
-
-The patch report of run e1 gives 30 changed, 2 new and no removed registers.
-They are listed below.
-
-==========================================  =========  ===============================================
-Register                                    Status     Change
-==========================================  =========  ===============================================
-``u_host_interface.done_q``                 changed    next state
-``u_host_interface.irq_q``                  changed    next state
-``u_host_interface.segments_done_q[24:0]``  changed    next state
-``u_host_interface.u_sync_busy.stage_q``    changed    reset value 0 to 1, stored inverted (3 flops)
-``u_host_interface.run_open_q``             new        scan flip-flop, chain 7
-``u_host_interface.run_started_q``          new        scan flip-flop, chain 7
-==========================================  =========  ===============================================
-
-The patch keeps 55 old gates (33 inputs rewired) and makes 17 cells: the two
-flip-flops, three inverters of the flipped synchronizer (two swept again,
-since their old nets fed only the next stage), one inverter of a reused net
-and 11 copied gates.
-
-3.2 Layout changes
-------------------
-
-The figures of the sign-off's frozen check of run e1 are given below, with
-those of the stage's own summary.
-
-===================  =========  ==============  ====================================================
-Figure               frozen     eco.summary     Note
-===================  =========  ==============  ====================================================
-cells added          19         19              15 of the patch, 4 fanout buffers of the repair
-cells removed        7          7               swept: 6 synthesized gates, 1 repair inverter
-cells resized        1          1               ``rebuffer3315``, on the rewired enable net
-cells moved          0          0
-nets rerouted        61         47              the stage counts nets whose pins changed
-router DRC           -          0
-antenna nets         -          0
-===================  =========  ==============  ====================================================
-
-The new registers sit on ``clknet_leaf_13_clk_fabric`` and
-``clknet_leaf_3_clk_fabric``; chain 7 (``clk_fabric``) grew from 242 to 244
-flip-flops, the other chains are unchanged.
-
-3.3 Timing
-----------
-
-The sign-off's worst slacks of run e1 are given below next to release run
-r17's (record "r16 and r17: Release Sign-off", section 1).
-
-=================================  ============  ============
-Figure (ns)                        r17           e1
-=================================  ============  ============
-setup, func, slow                  +0.928        +0.928
-hold, func, fast                   -             +0.118
-hold, shift, fast (worst hold)     +0.099        +0.0996
-setup, shift, slow                 -             +6.616
-=================================  ============  ============
-
-On the stage's own extraction (``eco.summary.rpt``) the release database
-read 0.965 ns of setup and 0.113 ns of hold in functional mode, and 6.701 and
-0.101 ns in shift mode; the ECO layout reads 0.965, 0.113, 6.703 and 0.101
-ns. No setup or hold repair ran; the repair step inserted the four fanout
-buffers and resized one inverter.
-
-
-4. Checks
-=========
-
-The checks run on the layout of run e1 and their last lines are listed
-below.
-
-``make eco-equiv`` (final netlist against the patched RTL)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-``signoff run signoff/spectrum_engine_eco.toml --only frozen,equiv,structure,crossings``::
-
-    PASS  structure    7 of 7 items passed, 22 s
-    PASS  crossings    7 of 7 items passed, 39 s
-    PASS  equiv        6 of 6 items passed, 46 s
-    PASS  frozen       6 of 6 items passed, 73 s
-    SIGNOFF PARTIAL spectrum_engine_eco (not signed off): 4 passed; ...
-
-``signoff run signoff/spectrum_engine_eco.toml --only slack,electrical,clocks,routing,antenna,placement``::
-
-    PASS  placement    3 of 3 items passed, 15 s
-    PASS  antenna      1 of 1 items passed, 40 s
-    PASS  electrical   19 of 19 items passed, 80 s
-    PASS  slack        39 of 39 items passed, 80 s
-    PASS  clocks       16 of 16 items passed, 144 s
-    PASS  routing      6 of 6 items passed, 169 s
-    SIGNOFF PARTIAL spectrum_engine_eco (not signed off): 6 passed; ...
-
-``make scan-shift SCAN_NETLIST=build/eco/pnr/final.v SCAN_LOG=build/eco/pnr/eco_4_final.log``::
-
-    PASS scan shift: 8 chains traced and shifted
-
-Each check was seen to fail on a bad input: ``make eco-equiv
-ECO_EQUIV_NETLIST=build/pnr/final.v`` (the release netlist against the
-patched RTL) ends ``NOT-EQUIVALENT (exit 1)``, and ``eco_patch.py --omit``
-with ``segments_done_q[7]`` left unpatched stops with "the patched copy still
-differs" and exit status 1.
-
-Not run on the ECO: the whole sign-off, the bench and gate-level simulation
-(the ECO bench is being reworked), drc, lvs, ir and power.
-
-
-5. Limits and Weaknesses
+3. Limits and Weaknesses
 ========================
 
 The following are known and not handled by the stage:
@@ -228,11 +118,11 @@ The following are known and not handled by the stage:
 - A change of a register's clock, reset source or clock-gate enable, a
   removed register, a changed output port or SRAM input stops the script
   with a message; such changes are not patched.
-- The frozen table's list of swept cells holds the names of run e1; another
+- The frozen table's list of swept cells holds the names of this patch; another
   patch sweeps other cells, and the list must be taken anew from
   ``build/eco/pnr/eco.removed``.
 - Should the patch break hold, the hold repair would also pad endpoints that
   the change did not touch.
 - The stage's own timing reads 0.022 ns more setup and 0.017 ns less hold
   than the release's finish stage reported on the same database; the
-  sign-off figures of section 3.3 are the ones to go by.
+  sign-off's figures are the ones to go by.
