@@ -1078,3 +1078,83 @@ the held segment count and the "request seen" flag.
    * - stage shift of the transform without reset
      - every load or stage pass sets it before use, and no bank access or
        twiddle step happens between a reset and the next load
+
+
+12. Release 1.1
+===============
+
+12.1 Change
+-----------
+
+Release 1.0 required the ``clk_dsp`` reset to begin before the fabric reset
+ended at power-up (Spectrum Engine Design Review, row 28). A chip whose
+``clk_dsp`` comes from a PLL that locks after ``clk_fabric`` runs releases
+``rst_fabric_n`` first and applies ``rst_dsp_n`` only after lock. The
+``clk_dsp`` domain then runs from its power-up state in between and can raise
+a done event that the fabric side took, so done and ``irq`` read 1 after both
+resets with no run started. Release 1.1 removes the rule with three changes
+on the fabric side of the crossings (sections 7 and 8), listed below.
+
+===================================  ===========================================
+Change                               Registers
+===================================  ===========================================
+done taken only for an own run       ``run_open_q`` (new), ``done_q``, ``irq_q``
+SEGMENTS_DONE held until a start     ``run_started_q`` (new),
+                                     ``segments_done_q[24:0]``
+busy synchronizer resets to 1        ``u_sync_busy.stage_q[2:0]``
+===================================  ===========================================
+
+The ``clk_dsp`` domain, the data path and the arithmetic are unchanged, so
+the reference model, its tests and the bench cases stay as they are. The
+review of the change is recorded in the Spectrum Engine Design Review (rows
+32 to 36).
+
+12.2 Delivery as an ECO
+-----------------------
+
+The change goes into the signed-off release 1.0 layout as a functional ECO.
+The release 1.0 RTL, bench, constraints and layout scripts are unchanged, so
+``make`` still rebuilds the release 1.0 database and signs it off as before.
+The RTL and bench changes of release 1.1 form one patch in ``eco/``, which
+make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``. The
+release's synthesis script builds the patched copy, and the ECO stage
+(Spectrum Engine Functional ECO Stage) patches the routed release database:
+the changed registers' next-state logic is rebuilt from the resynthesized
+netlist, dead gates are swept, new cells take free sites next to their pins
+with every start cell locked, the changed nets are routed again, repair runs
+only for what the change broke, and the layout is filled and streamed to
+GDS. The two new flip-flops are scan flip-flops stitched into chain 7 and
+clocked from existing leaf nets of the ``clk_fabric`` tree, which is not
+rebuilt.
+
+The ECO has its own sign-off configuration with the locked limits, its own
+design file for the patched copy and its bench, and a ``[frozen]`` table
+whose start is the release 1.0 final layout. Ports, pins, outline, placement
+and clock tree are kept. The exceptions are the cells that the patch leaves
+without loads, which are swept, and the two new flip-flops, which join the
+clock tree. The size of the change is bounded by goals of the configuration,
+set from what the patch needs before the sign-off run (run r18), as below.
+
+==================  =========  ==============================================
+Figure              Bound      Reason
+==================  =========  ==============================================
+cells added         25         2 registers and 13 gates of the patch, and
+                               buffers that repair may add on rewired nets
+cells removed       10         old gates of the rewritten cones
+cells resized       5          drivers of rewired nets
+cells moved         0          every start cell is locked
+nets rerouted       80         nets whose pins change and their neighbours
+==================  =========  ==============================================
+
+12.3 Verification
+-----------------
+
+The release 1.1 bench is the release 1.0 bench with the changed outcomes of
+sections 8.2 to 8.6 of the Spectrum Engine Interface. Its sign-off list adds
+``+power_order=fabric_alone`` from random two-state starts with three seeds,
+each with a start write in the first cycle after the fabric reset while the
+``clk_dsp`` domain is still unreset, and each ending with done, ``irq`` and
+SEGMENTS_DONE at their reset values and a following run bit-exact. The new
+entries fail on the release 1.0 RTL (run r18). ``make signoff`` signs off
+release 1.0 and then the ECO layout, each followed by the project's own
+checks.
