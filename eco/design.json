@@ -62,15 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=2 +power_order=fabric_alone +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=limits",
       "+test=host +seed=1",
-      "+test=host +seed=2 +power_order=dsp +power_gap_ns=20000 +verilator+rand+reset+2",
+      "+test=host +seed=2 +power_order=dsp +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=host +seed=3 +power_order=fabric_alone +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=resets +seed=3 +power_order=fabric +verilator+rand+reset+2",
+      "+test=resets +seed=2 +power_order=fabric_alone +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets +seed=3 +power_order=fabric +verilator+rand+reset+2 +verilator+seed+5",
       "+test=handshakes +seed=1",
-      "+test=handshakes +seed=2 +verilator+rand+reset+2"
+      "+test=handshakes +seed=2 +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/specification.rst",
