@@ -357,8 +357,10 @@ counted the synchronizer stages by hand where metastability mattered.
        ignored when its address phase lies in the first four cycles, and the
        host must not write a start before the first ``clk_dsp`` reset has
        ended (sections 8.2, 8.4 and 9).
-     - release 1.1 bench, run "resets": start writes with their address
-       phase in each of the first six cycles after a fabric reset (run r18)
+     - release 1.1 bench, run "resets", ``fabric_reset_idle_starts``: with
+       the ``clk_dsp`` domain idle, start writes with their address phase in
+       the first four cycles after a fabric reset are ignored and one in the
+       fifth starts a run (run r18)
    * - 33
      - Release 1.1 draft: "once both resets have ended, STATUS reads 0
        within 6 cycles" fails when counted from ``rst_fabric_n``: busy reads
@@ -368,7 +370,8 @@ counted the synchronizer stages by hand where metastability mattered.
      - medium
      - The bound is 8 cycles after ``rst_fabric_n`` rises and 6 after
        ``rst_dsp_n`` rises, whichever comes later (section 8.6).
-     - release 1.1 bench: STATUS polled after the power-up (run r18)
+     - release 1.1 bench, run "resets": STATUS read in each cycle after a
+       fabric reset, busy and dsp in reset exactly as specified (run r18)
    * - 34
      - The first access after a fabric reset was said to complete without a
        wait state, but a SEGMENT_COUNT write takes one there as everywhere.
@@ -395,8 +398,9 @@ counted the synchronizer stages by hand where metastability mattered.
      - ``clk_dsp`` may be stopped during the power-up fabric reset when the
        ``clk_dsp`` reset follows it (interface section 8.1, specification
        section 7).
-     - release 1.1 bench: one ``fabric_alone`` entry starts ``clk_dsp`` only
-       after the fabric reset (run r18)
+     - release 1.1 bench, entry host seed 3: ``clk_dsp`` held still for
+       1 us from power-up, through the fabric reset, with the ``clk_dsp``
+       reset 20 us later (``+dsp_clock_delay_ns``, run r18)
 
 
 2. Budgets

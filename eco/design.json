@@ -66,7 +66,7 @@
       "+test=limits",
       "+test=host +seed=1",
       "+test=host +seed=2 +power_order=dsp +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=host +seed=3 +power_order=fabric_alone +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=host +seed=3 +power_order=fabric_alone +power_gap_ns=20000 +dsp_clock_delay_ns=1000 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +power_order=fabric_alone +power_gap_ns=20000 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=resets +seed=3 +power_order=fabric +verilator+rand+reset+2 +verilator+seed+5",
