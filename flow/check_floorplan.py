@@ -22,6 +22,7 @@ from settings import lef_files, lef_macros, read_settings, tcl_dict  # noqa: E40
 # placement adds a few points of buffers, so 3 points either way are allowed.
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.03
+ECO_UTILIZATION_CHANGE = 0.001
 ASPECT = 1.40
 NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
@@ -173,11 +174,13 @@ def overlaps(a, b):
 # Checks
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, design, settings, outline, cells):
+    def __init__(self, design, settings, outline, cells, start=None):
         self.design = design
         self.settings = settings
         self.outline = outline
         self.cells = cells
+        self.start = start
+        self.utilization = None
         self.results = []
         x0, y0, x1, y1 = design.die
         self.width = design.um(x1 - x0)
@@ -233,9 +236,21 @@ class Checker:
                    (self.box_size(n) for n, c in self.design.components.items()
                     if c["place"] and not self.cells[c["master"]]["master"].startswith(("sg13g2_fill", "sg13g2_decap"))))
         utilization = area / core
-        self.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                    f"{100 * utilization:.2f}% of the L-shaped core of {core / self.design.units ** 2:.0f} um2 "
-                    f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+        self.utilization = utilization
+        if self.start is None:
+            self.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                        f"{100 * utilization:.2f}% of the L-shaped core of {core / self.design.units ** 2:.0f} um2 "
+                        f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+            return
+
+        # A final layout after an ECO: the placed target was judged on the
+        # start's placement, and the ECO may change utilization only a little
+        start = Checker(self.start, self.settings, self.outline, self.cells)
+        start.check_outline()
+        change = utilization - start.utilization
+        self.report("utilization", abs(change) <= ECO_UTILIZATION_CHANGE,
+                    f"{100 * utilization:.2f}% of the L-shaped core, {100 * change:+.3f} points from the start "
+                    f"layout (at most {100 * ECO_UTILIZATION_CHANGE:.1f})")
 
     # Nothing in the notch
     def check_notch_empty(self):
@@ -429,7 +444,7 @@ class Checker:
                 if instance == "PIN" or direction(instance, pin) != "INPUT":
                     continue
                 cell = master(instance)
-                if "_buf_" in cell or "_inv_" in cell:
+                if "_buf_" in cell or "_inv_" in cell or "_dlygate" in cell:
                     for output, kind in self.cells[cell]["pins"].items():
                         if kind == "OUTPUT" and net_of.get((instance, output)):
                             yield net_of[(instance, output)], inverted ^ ("_inv_" in cell)
@@ -491,7 +506,9 @@ class Checker:
         enable = design.pins.get(self.settings["scan_enable_port"], {}).get("net")
         reached = set(fanout(enable))
         unenabled = [f for f in flops if net_of.get((f, "SCE")) not in reached]
-        loads = max((sum(1 for i, p in pins_of[n] if direction(i, p) == ("OUTPUT" if i == "PIN" else "INPUT"))
+        # antenna diodes of the routed layout are no loads
+        loads = max((sum(1 for i, p in pins_of[n] if direction(i, p) == ("OUTPUT" if i == "PIN" else "INPUT")
+                         and (i == "PIN" or "antenna" not in master(i)))
                      for n in reached if n in pins_of), default=0)
         self.report("scan enable reaches every flip-flop", not unenabled,
                     f"{len(unenabled)} missed" if unenabled else f"through {len(reached) - 1} buffered nets")
@@ -510,8 +527,10 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings (config.tcl)")
     parser.add_argument("--outline", required=True, help="outline.json of the flow")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed",
-                        help="floorplan: scan chains are not stitched yet and are left out")
+    parser.add_argument("--stage", choices=("floorplan", "placed", "final"), default="placed",
+                        help="floorplan: scan chains are not stitched yet and are left out; "
+                             "final: a routed layout after an ECO, against --start-def")
+    parser.add_argument("--start-def", help="final stage: the layout that the ECO started from")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -521,8 +540,14 @@ def main():
         item["master"] = name
     design = Def(args.def_file)
     design.port_directions = port_directions(args.def_file)
+    start = None
+    if args.stage == "final":
+        if not args.start_def:
+            parser.error("the final stage needs --start-def")
+        start = Def(args.start_def)
+        start.port_directions = port_directions(args.start_def)
 
-    checker = Checker(design, settings, outline, cells)
+    checker = Checker(design, settings, outline, cells, start)
     unknown = sorted({c["master"] for c in design.components.values()} - set(cells))
     if unknown:
         checker.report("cells known", False, f"no LEF for {unknown[:5]}")
@@ -532,7 +557,7 @@ def main():
         checker.check_pins()
         checker.check_macros()
         checker.check_layers()
-        if args.stage == "placed":
+        if args.stage in ("placed", "final"):
             checker.check_chains()
 
     width = max(len(name) for name, _, _ in checker.results)

@@ -197,7 +197,7 @@ signoff-eco: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SYNTH_NETLIST)
 
 eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
 	python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_BUILD)/outline.json \
-	    --def $(ECO_FINAL_DEF)
+	    --def $(ECO_FINAL_DEF) --stage final --start-def $(FINAL_DEF)
 	python3 flow/check_no_topmetal2.py $(ECO_FINAL_GDS)
 	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(ECO_PNR) \
 	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
