@@ -15,3 +15,19 @@ spectrum_engine,setup_slack_ns,0.927606
 spectrum_engine,synth_cells,32565
 spectrum_engine,timed_endpoints,17018
 spectrum_engine,wire_length_um,1.8665e+06
+spectrum_engine_eco,bench_segment_cycles,3113
+spectrum_engine_eco,bench_steady_from_ns,150918
+spectrum_engine_eco,bench_steady_to_ns,256878
+spectrum_engine_eco,cell_area_um2,599884
+spectrum_engine_eco,core_area_um2,2.91792e+06
+spectrum_engine_eco,die_area_um2,2.99336e+06
+spectrum_engine_eco,excepted_endpoints,1484
+spectrum_engine_eco,exceptions,13
+spectrum_engine_eco,hold_slack_ns,0.099585
+spectrum_engine_eco,max_delays_ns,68.51
+spectrum_engine_eco,period_ns,8.51
+spectrum_engine_eco,power_mw,42.943
+spectrum_engine_eco,setup_slack_ns,0.927606
+spectrum_engine_eco,synth_cells,32558
+spectrum_engine_eco,timed_endpoints,17030
+spectrum_engine_eco,wire_length_um,1.86898e+06
