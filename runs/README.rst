@@ -38,6 +38,7 @@ r14   8d0378a     views read back, r05 layout  +1.028 [5]  0.000     +0.079     
 r15   28d6080     density of the r05 GDS       -           -         -          -         -           -
 r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     0         0           599,674
 r17   7b9fd78     GDS, release sign-off PASS   +0.928 [3]  0.000     +0.099     0         0           599,674
+r18   a9904da   ECO of release 1.1, PASS     +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -56,6 +57,8 @@ the layout of that run, not a whole sign-off run.
 
 [5] The final netlist with the hand-off SPEF and constraints in a timing
 session of its own, equal to the sign-off figures within 1 ps.
+
+[6] The release 1.0 layout with the ECO's 19 cells added and 7 removed.
 
 ``signoff.csv`` holds the main figures of r16 and is written by the sign-off
 command's ``--record`` option. Its ``record`` check holds later runs to it.
@@ -87,3 +90,6 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r17_release.rst``: the sign-off runs r16 and r17 of release 1.0, the
   release bars, the extra and density rules, the views and the long segment
   count on the release build.
+* ``r18_eco.rst``: the release 1.1 change as an ECO on the release 1.0
+  layout, its size against the bounds set before the run, its timing, and
+  its bench, with the new entries failing on the release 1.0 RTL.
