@@ -38,7 +38,7 @@ r14   8d0378a     views read back, r05 layout  +1.028 [5]  0.000     +0.079     
 r15   28d6080     density of the r05 GDS       -           -         -          -         -           -
 r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     0         0           599,674
 r17   7b9fd78     GDS, release sign-off PASS   +0.928 [3]  0.000     +0.099     0         0           599,674
-r18   a9904da   ECO of release 1.1, PASS     +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
+r18   a9904da     ECO of release 1.1, PASS     +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
