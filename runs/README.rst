@@ -39,6 +39,7 @@ r15   28d6080     density of the r05 GDS       -           -         -          
 r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     0         0           599,674
 r17   7b9fd78     GDS, release sign-off PASS   +0.928 [3]  0.000     +0.099     0         0           599,674
 r18   a9904da     ECO of release 1.1, PASS     +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
+r19   de1ffcf     GDS, release 1.1 sign-off    +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -93,3 +94,6 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r18_eco.rst``: the release 1.1 change as an ECO on the release 1.0
   layout, its size against the bounds set before the run, its timing, and
   its bench, with the new entries failing on the release 1.0 RTL.
+* ``r19_release_1_1.rst``: the release run of release 1.1, both
+  configurations from one clean checkout, the release bars, and the views
+  of release 1.1 against those of release 1.0.
