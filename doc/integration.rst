@@ -11,7 +11,8 @@ ports, their behaviour and the register map are given in the Spectrum Engine
 Interface.
 
 These notes give what the chip needs to place, supply, fill, time and test the
-block. Their figures come from the release run r17, the final layout rebuilt
+block for release 1.1. Section 12 gives what changed from release 1.0. The
+figures of sections 1 to 11 come from the release run r17, the final layout rebuilt
 from a clean checkout and signed off (SIGNOFF PASS), and from the density, IR
 and view runs on that layout, which carry the same run id (records in runs/).
 Each table names its run. The tables marked as generated are written by
@@ -1325,3 +1326,75 @@ The script stops and leaves the document unchanged where a marker is missing,
 a pin lies on no edge, a chain breaks or a figure is missing. With
 ``--check`` it only compares the document with the tables and exits 1 where
 they differ.
+
+
+12. Changes in Release 1.1
+==========================
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+release 1.0 layout (Spectrum Engine Specification, section 12). The figures
+of sections 1 to 11 come from the release 1.0 layout of run r17 and hold for
+release 1.1 except where the table below says otherwise. The release 1.1
+figures come from its release run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Reset order at power-up
+     - ``rst_dsp_n`` asserted no later than ``rst_fabric_n`` is released
+     - free; ``clk_dsp`` may be stopped during the power-up fabric reset;
+       software starts no run before both resets have ended (section 7.2)
+   * - STATUS after a fabric reset
+     - busy 0, dsp in reset 1, settling within 5 cycles
+     - busy 1 for 5 cycles and dsp in reset 1 for 2, then the ``clk_dsp``
+       domain's state; a start write with its address phase in the first
+       four cycles is ignored
+   * - Done and ``irq``
+     - set by any run completion that crosses
+     - set only by a run that a start write started after the last fabric
+       reset
+   * - SEGMENTS_DONE after a fabric reset
+     - follows the ``clk_dsp`` count within 5 cycles
+     - 0 until a start write starts a run
+   * - Outline, pins, supply pins, keep-outs
+     - section 2 to 5
+     - unchanged; the sign-off's frozen check finds no change of ports, pin
+       shapes, outline or placement of the release 1.0 cells (run r19)
+   * - Cells
+     - 42,158 placed
+     - 19 added, 7 removed and 1 resized in a region of about 144 x 165 um
+       near the west edge (``runs/images/eco_region.png``), 42,170 placed
+   * - Scan
+     - chain 7 of 242 flip-flops
+     - chain 7 of 244 flip-flops, the other chains unchanged
+   * - Timing views
+     - run r17
+     - rewritten from the ECO layout (section 12.1)
+   * - Netlist, GDS, SPEF
+     - run r17
+     - rewritten from the ECO layout
+   * - Sign-off timing
+     - setup +0.928 ns (func), hold +0.099 ns (shift, fast)
+     - setup +0.928 ns (func), hold +0.100 ns (shift, fast)
+   * - Power, workload
+     - 42.94 mW
+     - 42.94 mW
+
+12.1 Views of release 1.1
+-------------------------
+
+``make views`` writes the views of the release 1.1 layout into
+``build/views/``, with the file names of section 1.1. ``make views
+VIEWS_BUILD=build/pnr VIEWS_DIR=build/views_1_0`` still writes those of
+release 1.0. The views of release 1.1 were read back as in section 1.3,
+and every item passed (run r19). Against those of release 1.0, the LEF has
+the same size and the same 181 pins, shape for shape, and differs only in
+its obstructions. The Liberty views have the same pins and arcs. The
+``clk_fabric`` arcs move by up to 19.5 ps in clock to output and 15 ps in
+setup and hold at the slow corner, since two leaf nets of the ``clk_fabric``
+tree gained a sink, and the ``clk_dsp`` arcs by less than 1 ps. The chip's
+timing must therefore be rerun with the release 1.1 views.
