@@ -1155,6 +1155,26 @@ sections 8.2 to 8.6 of the Spectrum Engine Interface. Its sign-off list adds
 each with a start write in the first cycle after the fabric reset while the
 ``clk_dsp`` domain is still unreset, and each ending with done, ``irq`` and
 SEGMENTS_DONE at their reset values and a following run bit-exact. The new
-entries fail on the release 1.0 RTL (run r18). ``make signoff`` signs off
-release 1.0 and then the ECO layout, each followed by the project's own
-checks.
+entries fail on the release 1.0 RTL (run r18). The list is given below.
+
+=====  ==============================================================================
+Entry  Plusargs
+=====  ==============================================================================
+1      ``+test=workload``
+2      ``+test=stalls +seed=1``
+3      ``+test=stalls +seed=2``, fabric_alone, random start, simulator seed 4
+4      ``+test=limits``
+5      ``+test=host +seed=1``
+6      ``+test=host +seed=2``, dsp reset first, random start, simulator seed 3
+7      ``+test=host +seed=3``, fabric_alone, ``clk_dsp`` held for 1 us, random start,
+       simulator seed 11
+8      ``+test=resets +seed=1``
+9      ``+test=resets +seed=2``, fabric_alone, random start, simulator seed 2
+10     ``+test=resets +seed=3``, fabric reset first, random start, simulator seed 5
+11     ``+test=handshakes +seed=1``
+12     ``+test=handshakes +seed=2``, random start, simulator seed 6
+=====  ==============================================================================
+
+``make signoff`` signs off release 1.0 and then the ECO layout, each
+followed by the project's own checks. Both passed from a clean checkout in
+run r19.
