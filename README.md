@@ -11,42 +11,56 @@ AHB-Lite port on the 50 MHz `clk_fabric`.
 
 ![Final layout](runs/images/final_small.png)
 
-This is release 1.0. It is **signed off**: `make signoff` from a clean
-checkout of commit 7b9fd78, whose design, constraints and layout scripts
-this commit holds unchanged, rebuilt the block from RTL to GDS, the
-sign-off command ended with `SIGNOFF PASS` (30 checks, the comparison with
-the recorded figures included), and every check of the project's own passed
-(run r17 in `runs/`). The sign-off command's release bars (`--release`) passed on that
-build. The RTL is frozen at commit 62386e3 and the outline at
-2,046.24 x 1,462.86 um.
+This is release 1.1. It is release 1.0 with one functional change made as an
+ECO on the signed-off release 1.0 layout: the block now works with any
+power-up order of its two resets, including `rst_dsp_n` applied only after
+`rst_fabric_n` has been released, as where `clk_dsp` comes from a PLL that
+locks late (Spectrum Engine Specification, section 12). The release 1.0
+RTL, bench, constraints and layout scripts are unchanged, and the change is
+a patch in `eco/` that `make` applies to a copy.
+
+Release 1.1 is **signed off**: `make signoff` from a clean checkout of
+commit de1ffcf rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30 checks)
+and then the ECO layout of release 1.1 with its own configuration
+(`SIGNOFF PASS`, 31 checks, the frozen layout and the size bounds of the
+change included), every check of the project's own passed on both, and the
+release bars passed on the release 1.1 configuration (run r19 in `runs/`).
+This commit holds the design, constraints and scripts of de1ffcf unchanged.
+Release 1.0 stays **signed off** by run r17
+(`make signoff` from a clean checkout of commit 7b9fd78: `SIGNOFF PASS`, 30
+checks, every own check passed, and the release bars passed). The RTL of
+release 1.0 is frozen at commit 62386e3 and the outline at 2,046.24 x
+1,462.86 um.
 
 ## Targets and results
 
-The table compares the specification's targets with the results of run r17,
-made from commit 7b9fd78. Timing figures are the sign-off command's, on its
-own extraction with maximum RC at the slow corner and minimum RC at the fast
+The table compares the specification's targets with the results of the
+release runs: r17 for release 1.0 (commit 7b9fd78) and r19 for release 1.1
+(commit de1ffcf). Timing figures are the sign-off command's, on its own
+extraction with maximum RC at the slow corner and minimum RC at the fast
 one.
 
-| Target | Specification | Result (r17) |
-|---|---|---|
-| `clk_dsp` 8.51 ns, slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) |
-| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above |
-| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) |
-| Modes | functional and scan shift at 25 MHz | both timed at three corners |
-| Stream ports | 3.4 ns input and output delay | met (in the slack above) |
-| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) |
-| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) |
-| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair |
-| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) |
-| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) |
-| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access |
-| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS |
-| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um |
-| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates |
-| Bench | bit-exact sums | 11 runs pass, 99.2% lines, 98.6% branches, mutants 93% and 90% |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean |
+| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) |
+|---|---|---|---|
+| `clk_dsp` 8.51 ns, slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) |
+| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) |
+| Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) |
+| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 |
+| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) |
+| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged |
+| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout |
+| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 |
+| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 |
+| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart |
+| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates |
+| Bench | bit-exact sums | 11 runs pass, 99.2% lines, 98.6% branches, mutants 93% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; 99.5% lines, 99.1% branches, mutants 93% and 90% |
+| Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
 
 ## Status
 
@@ -63,19 +77,41 @@ Closed:
 - Self-checking testbench with eleven runs (`tb/`), traced to the tests that
   the requirements name (specification, section 11), and a run of 32,769
   segments outside the sign-off list (r13).
+- Release 1.1: the fabric side takes a done event only for a run that it
+  started, holds SEGMENTS_DONE at 0 until such a start and reads busy 1
+  until its synchronizer has refilled after a fabric reset, so the two
+  resets need no order at power-up (specification, section 12; interface,
+  section 8). The change was reviewed by a reviewer who had only the
+  requirements and the changed sections, and the five findings are fixed in
+  the documents and tested (design review, rows 32 to 36).
+- The release 1.1 patch and its bench (`eco/`), applied by `make` to a copy:
+  twelve sign-off entries, three of them with the `clk_dsp` reset only after
+  the fabric reset from random start states, one with `clk_dsp` stopped
+  through the fabric reset; the new entries fail on the release 1.0 RTL
+  (r18).
+- The ECO stage on the routed release 1.0 database (`make eco-layout`):
+  changed registers found by simulating both netlists, their logic patched
+  with 15 new cells, dead gates swept, new cells placed with every start cell
+  locked, changed nets routed again, fill and GDS. Its own sign-off
+  configuration keeps ports, pins, outline, placement and clock tree frozen
+  and bounds the size of the change (r18).
 - Constraints for both modes with a clock-path slew limit (`constraints/`),
   synthesis, the L floorplan, macro and pin placement, power grid, scan
   chains, placement, clock trees, routing, ECO, fill and GDS (`flow/`). Every
   step reads one cell library revision, the flow platform's 0.1.3, which the
   sign-off command times with (r09).
-- Full sign-off, `SIGNOFF PASS` (r17), with the project's own checks:
+- Full sign-off of both releases, `SIGNOFF PASS` (release 1.0: r17; release
+  1.1: r19, from one clean checkout, both configurations, and the release
+  bars on the release 1.1 configuration), with the project's own checks on
+  each layout:
   floorplan and scan targets, no TopMetal2, clock-tree slew against the
   clock-path limit at each corner and mode, scan shift through every chain of
   the final netlist, four-state reset check on the RTL and the final netlist.
 - Hand-off views (`make views`): LEF, a Liberty view and a SPEF for each
   corner, the netlist, self-contained constraints for each mode and corner,
   and the GDS, read back in fresh sessions (r14, repeated on the release
-  build in r17).
+  build in r17, and on the release 1.1 layout in r19). `make views` now
+  writes the views of release 1.1.
 - The IR drop with the chip's TopMetal2 straps 150 and 300 um apart (r12,
   r17), and the cause of the gap between the flow's own IR analysis and the
   sign-off's (r12).
@@ -110,21 +146,37 @@ Known weaknesses:
 - The 20-bit saturation of the separation unit cannot be reached by any input
   (shown by a model test), so its RTL branch is never exercised.
 - The data-phase flag of the AHB slave has no reset, so the first fabric reset
-  after power-up needs a cycle with `ahb_hready` high, and `rst_dsp_n` must
-  be asserted no later than `rst_fabric_n` is released at power-up
-  (interface, section 8.1).
+  after power-up needs a cycle with `ahb_hready` high (interface, section
+  8.1). Release 1.1 drops the reset order rule of release 1.0, but software
+  must not start a run or access WINDOW or RESULT before both resets have
+  ended, since the `clk_dsp` domain holds an arbitrary state until its first
+  reset (interface, section 8.2).
+- Three hand-made mutants of the new flag `run_open_q` (its clear by
+  dsp-alive, its clear by the taken done, its reset) pass the whole release
+  1.1 bench; no port sequence was found that tells them apart, and none is in
+  the sign-off draw (r18).
+- The ECO's patch script finds the changed registers and reuses nets by
+  random simulation; the equivalence checks are the proof. Its frozen table
+  names the cells swept by this patch, so another patch needs the list
+  taken anew.
+- In runs orphaned by a fabric reset, the bench no longer checks the bound on
+  samples accepted ahead of the last segment, since SEGMENTS_DONE no longer
+  shows that run's count.
 - 219 of 13,097 compare points of the sign-off's check against the RTL rest
   on random simulation, not on a proof.
-- Three bench entries start from a random two-state state
-  (`+verilator+rand+reset+2`). The simulator keeps the last such option, so
-  in those entries the sign-off command's all-ones start of its gate-level
-  and mutant runs is replaced as well.
+- Three bench entries of release 1.0 and six of release 1.1 start from a
+  random two-state state (`+verilator+rand+reset+2`). The simulator keeps
+  the last such option, so in those entries the sign-off command's all-ones
+  start of its gate-level and mutant runs is replaced as well. The release
+  1.0 entries all started from one state, since the sign-off command puts its
+  own simulator seed in front; the release 1.1 entries name their own.
 - The simulator lost updates to local counters inside the bench's class
   tasks in one place, a count used only in a printed note, which is now
   kept outside the task.
-- The floorplan and scan check traces the chains in the placed DEF only; it
-  does not follow the hold buffers that the final DEF adds into the chains.
-  The scan shift simulation covers the final netlist.
+- The floorplan and scan check holds release 1.0's placed DEF to the
+  utilization target; the release 1.1 layout is held only to within 0.1
+  point of release 1.0's final layout, with its chains traced through the
+  hold delay cells of the final DEF.
 - The sign-off's maximum and minimum RC scale only the capacitance of the
   nominal rules (by 1.12 and 0.88), so no corner with high wire resistance is
   timed. The hand-off SPEFs are extracted the same way.
@@ -139,13 +191,18 @@ It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, synthesis and the flow through global
 placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed DEF, the floorplan and scan check, the scan
-shift simulation and the four-state reset check, in about 3 minutes.
+shift simulation and the four-state reset check, all on release 1.0, and then
+applies the release 1.1 patch and runs the `lock`, `design` and `bench`
+checks of its configuration, in about 4 minutes.
 
-`make signoff` rebuilds the block from RTL to GDS, runs the whole sign-off
-command and then the project's own checks of the final layout. `make views`
-writes the hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS, SDC
-per mode and corner) into `build/views/`, and `make views-readback` reads
-them back in fresh sessions. Other targets are listed by `make help`.
+`make signoff` rebuilds release 1.0 from RTL to GDS, runs the whole sign-off
+command on it and the project's own checks of its layout, then applies the
+release 1.1 patch, resynthesizes the patched copy, runs the ECO stage on the
+release 1.0 database, and signs off the ECO layout the same way with
+`signoff/spectrum_engine_eco.toml`. `make views` writes the hand-off views of
+release 1.1 (LEF, Liberty and SPEF per corner, netlist, GDS, SDC per mode and
+corner) into `build/views/`, and `make views-readback` reads them back in
+fresh sessions. Other targets are listed by `make help`.
 
 `build/` holds every product and is not committed.
 
