@@ -221,7 +221,7 @@ The project needs:
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, ECO stage |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan shift and four-state benches |
 | `model/` | reference model, case generator, twiddle table generator |
@@ -229,5 +229,6 @@ The project needs:
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, placement, scan, clock and check scripts |
 | `tools/` | everything that names the implementation tools |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | release 1.1 patch of the RTL and bench, and its design file |
+| `signoff/` | sign-off configurations of both releases and locked limits |
 | `runs/` | run table, run records, layout pictures |
