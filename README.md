@@ -124,6 +124,9 @@ Open and not checked:
   assembly; the integration notes give the rules and the block's density
   (r15, r17). The kit's extra DRC rules, which the sign-off configuration
   leaves out at this size, were run once apart on the release GDS (r17).
+- The kit's extra and density DRC rules were not rerun on the release 1.1
+  GDS, which differs from release 1.0's by 19 cells in a region of about
+  144 x 165 um and 61 nets routed again (r19).
 - The scan check covers shift only. There is no capture test and no ATPG.
 - The flow's own IR analysis runs at the tool's default activity and reads
   about 15 times the sign-off's drop. It bounds the logic, not the SRAMs
@@ -131,7 +134,8 @@ Open and not checked:
 
 Known weaknesses:
 
-- Four mutants survive the sign-off draw of r17. Gray-count bit 15 of the
+- Four mutants survive the sign-off draw of r17, and the same four that of
+  r19. Gray-count bit 15 of the
   segment count crossing needs 2^15 segments; the `long_count` run, outside
   the sign-off list, catches it (r13). The other three cannot be told from the
   design at the ports within the Spectrum Engine Interface: the window
@@ -163,7 +167,8 @@ Known weaknesses:
   samples accepted ahead of the last segment, since SEGMENTS_DONE no longer
   shows that run's count.
 - 219 of 13,097 compare points of the sign-off's check against the RTL rest
-  on random simulation, not on a proof.
+  on random simulation, not on a proof (219 of 13,103 for release 1.1, all
+  in the transform).
 - Three bench entries of release 1.0 and six of release 1.1 start from a
   random two-state state (`+verilator+rand+reset+2`). The simulator keeps
   the last such option, so in those entries the sign-off command's all-ones
