@@ -63,18 +63,37 @@ nets rerouted       80      61     47 nets whose pins changed, 14 that the route
 ==================  ======  =====  =================================================
 
 The timing of the ECO layout by the sign-off command is given below beside
-the release's. The ECO stage ran no setup or hold repair, since the change
-missed neither.
+the release's, in both modes at both corners (worst slack of the whole
+block; figures of the release run r19, equal to this run's). The ECO stage
+ran no setup or hold repair, since the change missed neither.
 
-==================================  =========  =========
-Figure (ns)                         r17        r18
-==================================  =========  =========
-setup WNS, func, slow               +0.928     +0.928
-setup WNS, shift, slow              +6.614     +6.616
-hold, func, fast                    +0.118     +0.118
-hold, shift, fast (worst hold)      +0.099     +0.100
-router DRC, antenna nets            0, 0       0, 0
-==================================  =========  =========
+=========================  =========  =========
+Worst slack (ns)           r17        r19
+=========================  =========  =========
+setup, func, slow          +0.928     +0.928
+setup, func, fast          +3.492     +3.492
+setup, shift, slow         +6.614     +6.616
+setup, shift, fast         +7.787     +7.788
+hold, func, slow           +0.368     +0.368
+hold, func, fast           +0.118     +0.118
+hold, shift, slow          +0.312     +0.313
+hold, shift, fast          +0.099     +0.100
+router DRC, antenna nets   0, 0       0, 0
+=========================  =========  =========
+
+The worst paths of the block do not reach the changed registers, which lie
+in the 20 ns ``clk_fabric`` domain. A timing session of the flow on its own
+extraction, functional mode, gave the worst slack into the 30 changed and 2
+new registers as below.
+
+================================  =====================  =====================
+Into the changed registers (ns)   release 1.0 layout     ECO layout
+================================  =====================  =====================
+setup, slow                       +7.441                 +7.226
+setup, fast                       +8.208                 +8.162
+hold, slow                        +0.490                 +0.491
+hold, fast                        +0.173                 +0.173
+================================  =====================  =====================
 
 The picture ``images/eco_region.png`` shows the region of the new cells
 (highlighted), about 144 x 165 um on the west side near the AHB pins.
