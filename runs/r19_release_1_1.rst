@@ -102,7 +102,22 @@ arcs move by less than 1 ps.
 ==========
 
 The long_count run was not repeated on release 1.1, whose change does not
-reach the Gray count. The kit's extra and density DRC rules were not rerun on
-the release 1.1 GDS; the ECO adds 19 cells in a region of about 144 x 165 um
-and routes 61 nets again, and the density figures of r17 stand as an
-estimate for it.
+reach the Gray count. The density figures per layer of the integration notes
+were not measured again on the release 1.1 GDS.
+
+
+5. Extra and density rules
+==========================
+
+As in r17, a scratch configuration with the kit's extra rules and density
+rules switched on ran the drc check alone on the release 1.1 GDS of this
+build (17 min 10 s)::
+
+    pass deck: ran 862 KLayout rules, density; markers in build/signoff-drc-extra/drc
+    pass gds/cells: 0 cells differ between the GDS and the database
+    FAIL  drc          3 of 17 items passed, 1029 s
+
+The 14 failing rules are the density rules that fail on release 1.0 too
+(AFil.g, AFil.g2, M1.j to M5.j, M1Fil.h to M5Fil.h, TM1.c, TM2.c), which
+need the chip's fill (integration notes, section 6). M1Fil.h fails in 7
+windows of 800 x 800 um against 8 on release 1.0. No other rule fails.

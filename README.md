@@ -123,10 +123,8 @@ Open and not checked:
   metal or Activ fill and TopMetal2 belongs to the chip. Fill is left to chip
   assembly; the integration notes give the rules and the block's density
   (r15, r17). The kit's extra DRC rules, which the sign-off configuration
-  leaves out at this size, were run once apart on the release GDS (r17).
-- The kit's extra and density DRC rules were not rerun on the release 1.1
-  GDS, which differs from release 1.0's by 19 cells in a region of about
-  144 x 165 um and 61 nets routed again (r19).
+  leaves out at this size, were run once apart on each release GDS (r17,
+  r19); only the density rules fail.
 - The scan check covers shift only. There is no capture test and no ATPG.
 - The flow's own IR analysis runs at the tool's default activity and reads
   about 15 times the sign-off's drop. It bounds the logic, not the SRAMs
