@@ -520,6 +520,9 @@ Every register group with an enable is clocked through a clock gate
 ``scan_en``), so the gates are transparent in scan shift. The largest group
 of gates is the 34 on ``advance`` in the phase pipelines. ``clk_dsp`` enters
 at the notch, near the inner corner, and ``clk_fabric`` on the west edge.
+The fast grade of release 1.2 runs ``clk_dsp`` at 7.50 ns and clocks three
+groups of SRAM read ports early on purpose, outside the skew budget below
+(section 13).
 
 6.1 Skew and slew of the clock trees
 ------------------------------------
@@ -874,7 +877,8 @@ A ``clk_dsp`` register-to-register path therefore has
 wire and setup. The clock trees keep within the skew budget of 150 ps and
 the clock slew limit of 0.11 ns of section 6.1, which bounds the clock-to-Q
 that a register adds to these paths. The port and crossing budgets below
-bind the design.
+bind the design. The fast grade of release 1.2 has its own budgets at
+7.50 ns, derived in section 13.
 
 .. list-table::
    :header-rows: 1
@@ -1178,3 +1182,240 @@ Entry  Plusargs
 ``make signoff`` signs off release 1.0 and then the ECO layout, each
 followed by the project's own checks. Both passed from a clean checkout in
 run r19.
+
+
+13. Release 1.2: Fast Grade
+===========================
+
+Release 1.2 adds a second implementation of the block, the fast grade, with
+``clk_dsp`` at 7.50 ns (133.3 MHz), which at 3,400 cycles a segment is
+10.0 MS/s per channel. Its RTL is that of release 1.1 bit for bit, so
+sections 1 to 8 hold for it unchanged. It has its own synthesis, placement,
+clock tree and routing, in the outline of release 1.1 and with its pins, so
+the chip can take either grade without a change of its floorplan. The
+117.5 MHz grade stays and keeps signing off.
+
+13.1 Targets
+------------
+
+The targets that differ between the grades are listed below. The register
+path is (period - 0.25) / 1.05 at the slow corner.
+
+==============================  ===================  ===================
+Target                          117.5 MHz grade      Fast grade
+==============================  ===================  ===================
+``clk_dsp`` period              8.51 ns              7.50 ns
+throughput at 3,400 cycles      8.8 MS/s a channel   10.0 MS/s a channel
+register path                   7.87 ns              6.90 ns
+``iq_valid`` to clock gates     4.86 ns              3.85 ns
+crossing bound                  8.51 ns              7.50 ns
+SRAM clock pins                 balanced             three groups early
+==============================  ===================  ===================
+
+Corners, OCV, uncertainty, ``clk_fabric``, scan shift, port delays, layers,
+IR drop and clock slew are as for the 117.5 MHz grade (sections 6, 9 and
+10). The stream ports keep 3.4 ns of input and output delay, since the
+front end's clock-to-output and flight time do not shrink with the block's
+period.
+
+The starting point is run r20, the routed release 1.1 layout timed at
+7.50 ns by the layout flow's timer on its own extraction, with propagated
+clocks, at the slow corner in functional mode. Its groups are given below.
+The WNS is -0.067 ns and the TNS -0.489 ns, over 10 SRAM read endpoints.
+
+===============================================  ====================
+Group                                            Slack (r20)
+===============================================  ====================
+window SRAM read, to ``window_entry[0]``         -0.067 ns
+overlap SRAM read, to ``sample_q[6]``            -0.055 ns
+accumulator SRAM reads                           +0.088, +0.091 ns
+FFT bank reads                                   +0.546 to +0.726 ns
+paths into port B of ``u_overlap``               +2.113 ns
+paths into the other macro ports                 +3.10 to +5.60 ns
+``advance``                                      +0.496 ns
+multipliers                                      +0.199 ns
+AHB                                              +6.33 ns
+hold at the fast corner, worst                   +0.130 ns
+hold out of the macros, fast corner              +1.81 ns or more
+hold into the macros, fast corner                +0.130 ns or more
+===============================================  ====================
+
+The SRAM clock pins arrive at 1.268 to 1.317 ns (r20). In the window path
+the 512x16 access with derate takes 6.655 ns, a buffer that repair added
+for the maximum capacitance adds 0.265 ns between ``A_DOUT`` and the
+register, and the scan flip-flop's setup is 0.371 ns (r20).
+
+13.2 SRAM read paths and clock skew
+-----------------------------------
+
+The clock-to-read-data times (``A_CLK`` to ``A_DOUT``, the larger of rise
+and fall) are given below at a clock slew of 0.10 ns and 7.5 fF, one
+register input and a short wire (Liberty, slow corner). They lie 0.05 to
+0.06 ns above the tables' first entries (8 ps, 0.8 fF).
+
+=====================  ===========  ===========  ===========
+Macro                  First entry  Access       x 1.05
+=====================  ===========  ===========  ===========
+2P 512x32              6.555 ns     6.610 ns     6.940 ns
+1P 512x64              6.417 ns     6.471 ns     6.795 ns
+1P 512x16              6.250 ns     6.304 ns     6.619 ns
+1P 256x48              5.259 ns     5.315 ns     5.581 ns
+=====================  ===========  ===========  ===========
+
+The capture registers are the scan flip-flops ``sg13g2_sdfrbpq_1`` and
+``_2``, whose setup at a clock slew of 0.10 ns is 0.34, 0.375 and 0.41 ns
+at a D slew of 0.1, 0.2 and 0.3 ns (Liberty, slow corner). The macros'
+outputs slew 0.075 ns into 7.5 fF, so a read path has
+7.50 - 0.25 = 7.25 ns for 1.05 times the access, the wire (0.03 ns), a
+setup of 0.34 ns and the OCV penalty of the clock paths below the point
+where the launch and capture trees part, 0.05 x 2 x the un-shared latency.
+Taking 0.5 ns of the 1.27 to 1.32 ns latency at the SRAM pins (r20) as
+un-shared gives about 0.05 ns, so with a balanced tree the margin is
+6.83 ns less 1.05 times the access. The skew needed brings this estimate
+to +0.10 ns. The table gives it beside the planned skew, in ns at the slow
+corner.
+
+==================================  ========  ======  =======  ========  ================
+Read port                           Margin,   Skew    Planned  Margin,   Slack (r20),
+                                    balanced  needed  skew     planned   balanced
+==================================  ========  ======  =======  ========  ================
+``u_overlap`` port A                -0.110    0.21    0.40     +0.290    -0.055
+``u_window``                        +0.211    0       0.40     +0.611    -0.067
+``u_acc_auto``, ``u_acc_cross``     +0.035    0.07    0.30     +0.335    +0.088, +0.091
+FFT banks                           +1.249    0       0        +1.249    +0.546 to +0.726
+==================================  ========  ======  =======  ========  ================
+
+The 512x32 read cannot close on a balanced tree, since its access and setup
+alone take 7.28 ns. The window read has room on the estimate, but lost
+0.27 ns to a repair buffer in r20, which the planned skew covers too
+(-0.067 + 0.40 = +0.33 ns). The banks keep +0.55 ns or more in r20 and
+stay balanced. Each planned skew meets its need even at the low end of the
+tolerance below. The groups are given below, a group's skew being the mean
+arrival of the ``clk_dsp`` registers less the arrival at its clock pins,
+at the slow corner.
+
+=======================  ==============================================  ========
+Group                    Clock pins                                      Skew
+=======================  ==============================================  ========
+``overlap_read``         ``u_overlap`` ``A_CLK``                         0.40 ns
+``window_read``          ``u_window`` ``A_CLK``                          0.40 ns
+``accumulator_reads``    ``u_acc_auto`` and ``u_acc_cross`` ``A_CLK``    0.30 ns
+none (balanced)          ``u_overlap`` ``B_CLK``, the four FFT banks     0
+=======================  ==============================================  ========
+
+Port B of ``u_overlap`` is the write port from the stream, and ``advance``
+reaches its enables (section 13.4), so it stays balanced. The macro's
+Liberty has no arc between ``A_CLK`` and ``B_CLK``, and a write reaches an
+address only after the read that released it (section 3.4), so an earlier
+read clock only widens the time between them. The capture registers are
+not moved to later branches. Their outputs feed the window multipliers, the
+butterfly and the accumulator adders, the next tightest paths (about
++0.2 ns, r20), where a later capture clock would move the miss.
+
+After the tree builder has built the balanced tree with the bound of 150 ps
+of section 6.1, a script of the clock stage moves each clock pin of a group
+from its leaf net to an ancestor net in the same tree, found by query. Of
+the nets whose arrival at the slow corner lies within 0.10 ns of the mean
+register arrival less the group's skew, and whose fanout lies below the
+library's limit of 8, it takes the one whose driver lies nearest the pin.
+It reports each group's achieved skew. The bound of 150 ps among the
+registers and the clock-path slew limit at every tree pin are checked after
+the moves, which load the ancestor nets. At the fast corner the tree's
+buffers take about 0.44 of their slow-corner delay (``sg13g2_buf_8`` at
+30 fF, Liberty), so the skews there are about 0.18 and 0.13 ns.
+
+13.3 Paths into the SRAMs and hold
+----------------------------------
+
+A path into a moved macro from a register at the mean arrival loses the
+group's skew at setup and gains it at hold. A path out of it gains the skew
+at setup and loses it at the register's hold. Hold out of a macro at the
+fast corner is estimated as 0.95 times the access at 0.05 ns and 5 fF
+(2.368, 2.331, 2.273 and 1.902 ns in the order of section 13.2), plus
+0.09 ns for the register's negative hold requirement, less 0.05 ns of
+uncertainty (Liberty, fast corner). The margins are given below.
+
+==================================  ===========  ====================  ====================
+Macro port                          Skew, slow   Setup into the port   Hold out, fast,
+                                    and fast     (r20 less the skew)   balanced and skewed
+==================================  ===========  ====================  ====================
+``u_overlap`` port A                0.40, 0.18   +2.70 ns or more      2.29, 2.11 ns
+``u_overlap`` port B                0            +2.113 ns             no read data
+``u_window``                        0.40, 0.18   +2.70 ns or more      2.20, 2.02 ns
+``u_acc_auto``, ``u_acc_cross``     0.30, 0.13   +2.80 ns or more      2.25, 2.12 ns
+FFT banks                           0            +3.10 ns or more      1.85 ns (r20 1.81)
+==================================  ===========  ====================  ====================
+
+The setup column starts from the smallest r20 slack into a port other than
+port B, +3.10 ns. Hold into a moved macro gains about 0.18 or 0.13 ns over
+the r20 floor of +0.130 ns at the fast corner, and the full skew at the
+slow corner, where the macros ask more hold (0.80 ns on the address and
+0.64 to 0.98 ns on data, against 0.30 and 0.19 to 0.32 ns, Liberty). Hold
+out of a moved macro at the slow corner keeps more than 5 ns. In scan shift
+the SRAMs are in no chain and ``clk_dsp`` runs at 40 ns on the same tree,
+so setup into the macros gains 32.5 ns and hold keeps the margins above.
+
+13.4 Advance enable
+-------------------
+
+``advance``, formed from ``iq_valid`` (input delay 3.4 ns), ``full_q``
+and the host's hold bit (section 3.1), must reach the 34 clock gates,
+``B_MEN`` and ``B_WEN`` of ``u_overlap``, ``full_q`` and the write count in
+the cycle. The budget is 7.50 - 3.4 - 0.25 = 3.85 ns, less derate, the
+gate's setup at its own clock pin and the macro's setup. The setups and the
+path that fits, (3.85 ns less the setup) / 1.05, are given below (Liberty,
+slow corner, clock slew 0.10 ns).
+
+=======================================  ==========  ========  ===========
+Endpoint                                 Data slew   Setup     Path
+=======================================  ==========  ========  ===========
+clock gate ``sg13g2_slgcp_1``, ``GATE``  0.2 ns      0.23 ns   3.45 ns
+``u_overlap`` ``B_MEN``, ``B_WEN``       0.15 ns     0.49 ns   3.20 ns
+``full_q`` and write count               0.2 ns      0.375 ns  3.31 ns
+=======================================  ==========  ========  ===========
+
+The port budget counts from the mean clock arrival at the registers, so a
+clock gate, whose clock pin lies higher in the tree, loses the difference.
+The route of about 1,000 um from the notch's inner edges (section 9.3) is
+carried by a buffer tree that the repairs build. The release 1.1 layout has
++0.496 ns on this group at 7.50 ns (r20).
+
+13.5 Coefficient broadcast and multipliers
+------------------------------------------
+
+The twiddle registers and the window coefficient are broadcast each cycle
+to the four butterfly multipliers and the two window multipliers (section
+3.6). Every multiplier path runs from register to register in one cycle,
+with (7.50 - 0.25) / 1.05 = 6.90 ns for clock-to-Q, logic, wire and setup.
+A scan flip-flop's clock-to-Q of 0.44 ns at 23.4 fF and setup of 0.34 ns
+(Liberty, slow corner) leave about 6.1 ns for the broadcast buffers, the
+partial products and the wire. The release 1.1 layout, synthesized for
+8.51 ns, has +0.199 ns on this group at 7.50 ns (r20), from
+``twiddle_imag_q`` to ``partial_real_high_q``. The fast grade is
+synthesized for 7.50 ns.
+
+13.6 Implementation and sign-off
+--------------------------------
+
+The fast grade is a full build of the patched release 1.1 RTL in a build
+folder of its own: synthesis at 7.50 ns, scan insertion, the outline of
+section 9.1 with the macro places and pins of release 1.1 unless a path
+calls for another macro place, the power grid, placement, the clock tree
+with the skews of section 13.2, routing, repair, fill and GDS. The grade has its own sign-off configuration with
+its locked limits, and a ``[frozen]`` table whose start is the routed
+release 1.1 layout and which keeps ports, pins and outline. Its
+constraints differ from the 117.5 MHz grade's only in the ``clk_dsp``
+period and the crossing bound.
+
+Equivalence is checked between the grade's final netlist and the patched
+RTL. The release 1.1 bench entries of section 12.3 run unchanged with
+``+period_ns=7.5``. The project's own checks run as for release 1.1, the
+floorplan and scan check, no shape on TopMetal2, the clock-path slew at
+every tree pin at each corner and in each mode, the scan shift through
+every chain and the four-state reset check.
+
+The chip takes the same LEF for both grades, and the Liberty model, SPEF
+and SDC of the grade that it uses. The layout runs of the fast grade are
+r21 onward, and this section quotes none of their figures. If 7.50 ns is
+still missed after three attempts, the fast grade stays listed as pending
+with its best figure.
