@@ -64,7 +64,10 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells sg13g2_slgcp_1
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# A grade's mode files in a folder below constraints/ reach the shared
+# constraints through a link, which resolves to the folder above
+set sdc_parent [file dirname [file dirname [file normalize $sdc_file]]]
+read_sdc -read_dir /opt/signoff -read_dir $sdc_parent $sdc_file
 
 # Paths between registers are built 5% longer than the constraints' derate
 # asks, as room for what placement and the clock tree take.
