@@ -75,7 +75,10 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports irq]
 # Every signal between the two clocks enters a synchronizer or is a field that
 # a four-phase handshake holds stable until it is sampled. One clk_dsp period
 # of wire and logic keeps a field settled before its synchronized request.
-set crossing_bound 8.51
+# A grade's mode file sets its own period here before it sources this file.
+if {![info exists crossing_bound]} {
+    set crossing_bound 8.51
+}
 
 # clk_dsp to clk_fabric: done event, busy, dsp alive, Gray count, read data
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_dsp] -to [get_clocks clk_fabric]
