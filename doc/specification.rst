@@ -1313,16 +1313,20 @@ butterfly and the accumulator adders, the next tightest paths (about
 +0.2 ns, r20), where a later capture clock would move the miss.
 
 After the tree builder has built the balanced tree with the bound of 150 ps
-of section 6.1, a script of the clock stage moves each clock pin of a group
-from its leaf net to an ancestor net in the same tree, found by query. Of
-the nets whose arrival at the slow corner lies within 0.10 ns of the mean
-register arrival less the group's skew, and whose fanout lies below the
-library's limit of 8, it takes the one whose driver lies nearest the pin.
-It reports each group's achieved skew. The bound of 150 ps among the
-registers and the clock-path slew limit at every tree pin are checked after
-the moves, which load the ancestor nets. At the fast corner the tree's
-buffers take about 0.44 of their slow-corner delay (``sg13g2_buf_8`` at
-30 fF, Liberty), so the skews there are about 0.18 and 0.13 ns.
+of section 6.1, a script of the clock stage takes each clock pin of a group
+off its leaf net and gives it a buffer of its own (``sg13g2_buf_8``). The
+buffer is fed from an ancestor net of the same tree, found by query up the
+chain of tree buffers above the pin, and stands beside that net's driver,
+so that the wire to the macro loads the new buffer and not the branch. Of
+the ancestors whose fanout lies below the library's limit of 8, the script
+tries each and takes the one whose arrival at the pin comes closest to the
+mean register arrival less the group's skew. The clock stage stops where
+that arrival misses the plan by more than 0.10 ns. A leaf buffer left
+without loads is removed. The script reports each group's achieved skew and
+the spread of the register arrivals before and after the moves. At the fast
+corner the tree's buffers take about 0.44 of their slow-corner delay
+(``sg13g2_buf_8`` at 30 fF, Liberty), so the skews there are about 0.18
+and 0.13 ns.
 
 13.3 Paths into the SRAMs and hold
 ----------------------------------
