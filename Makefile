@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/eco.mk
+-include flow/fast.mk
 -include flow/views.mk
 
 .DEFAULT_GOAL := help
@@ -141,7 +142,7 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-CI_STEPS := model-test verify place equiv early check-floorplan scan-shift xcheck eco-bench
+CI_STEPS := model-test verify place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed
@@ -166,3 +167,6 @@ help:
 	@echo "ci               the checks of continuous integration"
 	@echo "eco-layout       release 1.1 patched into the release layout, in build/eco/pnr"
 	@echo "eco-equiv        the ECO's final netlist against the patched RTL"
+	@echo "fast-layout      the 133.3 MHz grade of release 1.2, in build/fast/pnr"
+	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
+	@echo "fast-views       hand-off views of the fast grade in build/views_fast"

@@ -9,7 +9,13 @@ include tools/pnr.mk
 
 FLOW_BLOCK      := flow/$(TOP)
 FLOW_CONFIG     := $(FLOW_BLOCK)/config.tcl
-FLOW_LIBRARY    := $(sort $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl))
+
+# A grade's own settings and scripts, which config.tcl reads after its own
+# where FLOW_GRADE_CONFIG names them (flow/fast.mk)
+FLOW_GRADE_CONFIG ?=
+export FLOW_GRADE_CONFIG
+FLOW_GRADE_FILES := $(if $(FLOW_GRADE_CONFIG),$(sort $(wildcard $(dir $(FLOW_GRADE_CONFIG))*.tcl)))
+FLOW_LIBRARY    := $(sort $(wildcard flow/lib/*.tcl) $(wildcard $(PNR_HOOKS)/*.tcl)) $(FLOW_GRADE_FILES)
 FLOW_BUILD      ?= $(BUILD)/pnr
 FLOW_TIMEOUT    ?= 7200
 FLOW_VIEWER     ?= openroad
@@ -47,7 +53,7 @@ endef
 OUTLINE_NETLIST = $(if $(filter 1,$(OUTLINE_ESTIMATE)),,$(PNR_NETLIST))
 
 $(FLOW_BUILD)/outline.sha256: $(OUTLINE_NETLIST) FORCE | $(FLOW_BUILD)/
-	@$(call content_stamp,$(FLOW_CONFIG) flow/outline.py flow/settings.py $(OUTLINE_NETLIST),estimate=$(OUTLINE_ESTIMATE))
+	@$(call content_stamp,$(FLOW_CONFIG) $(FLOW_GRADE_FILES) flow/outline.py flow/settings.py $(OUTLINE_NETLIST),estimate=$(OUTLINE_ESTIMATE))
 
 $(FLOW_BUILD)/outline.tcl: $(FLOW_BUILD)/outline.sha256
 	python3 flow/outline.py --config $(FLOW_CONFIG) $(addprefix --netlist ,$(OUTLINE_NETLIST)) \
@@ -206,9 +212,9 @@ check-clock-slew: $(FINAL_DEF)
 # scan shift through the final netlist, and no unknown output after reset.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, then the ECO of release 1.1 on its layout (flow/eco.mk), one
-# after the other
-signoff: signoff-base signoff-eco
+# Release 1.0, the ECO of release 1.1 on its layout (flow/eco.mk) and the
+# 133.3 MHz grade of release 1.2 (flow/fast.mk), one after the other
+signoff: signoff-base signoff-eco signoff-fast
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

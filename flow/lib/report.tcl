@@ -22,6 +22,15 @@ proc flow_group_options {kind patterns} {
             }
             return [list [list -from [get_cells $macros]]]
         }
+        to_macros {
+            set macros {}
+            dict for {wrapper master} $::macro_masters {
+                if {[string match $patterns $wrapper]} {
+                    lappend macros [[flow_find_macro $wrapper] getName]
+                }
+            }
+            return [list [list -to [get_cells $macros]]]
+        }
         to_registers {
             set registers {}
             foreach cell [all_registers -cells] {

@@ -58,6 +58,15 @@ set ::clock_tree_built 1
 flow_read_constraints
 
 # ----------------------------------------------------------------------------
+# Planned skew
+# ----------------------------------------------------------------------------
+# A grade's settings may name a script that moves groups of clock pins to
+# earlier branches of the balanced trees
+if {[info exists clock_skew_script]} {
+    source $clock_skew_script
+}
+
+# ----------------------------------------------------------------------------
 # Tree edges
 # ----------------------------------------------------------------------------
 # The builder aims the register clock pins at cts_max_slew, but can leave

@@ -200,3 +200,12 @@ set report_groups {
     multipliers   {to_registers  {*product_*_q* *partial_*_q*}}
     ahb           {ports         {ahb_*}}
 }
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# A faster grade of the same RTL keeps these settings and overrides some in a
+# file of its own, which FLOW_GRADE_CONFIG names
+if {[info exists ::env(FLOW_GRADE_CONFIG)] && $::env(FLOW_GRADE_CONFIG) ne ""} {
+    source $::env(FLOW_GRADE_CONFIG)
+}

@@ -1,0 +1,34 @@
+# ============================================================================
+# config.tcl : fast grade settings over the block's own
+# ============================================================================
+# Plain Tcl assignments only, read after flow/spectrum_engine/config.tcl.
+
+# ----------------------------------------------------------------------------
+# Clock tree: planned skew
+# ----------------------------------------------------------------------------
+# At 7.50 ns the SRAMs' read data reaches its registers too late on a
+# balanced tree, while the paths into the macros have nanoseconds in hand.
+# Each group's clock pins move to an earlier branch of the clk_dsp tree, by
+# the skew that the specification's fast grade section derives for the
+# group. Port B of the overlap buffer takes the stream's writes on the
+# advance path and stays on the balanced tree, as do the FFT banks, whose
+# reads keep about 0.5 ns in hand.
+set clock_skew_script     [file join [file dirname [file normalize [info script]]] clock_skew.tcl]
+set clock_skew_clock      clk_dsp
+set clock_skew_tolerance  0.10
+set clock_skew_groups {
+    overlap_read       {macros {u_overlap}              pin A_CLK  early 0.40}
+    window_read        {macros {u_window}               pin A_CLK  early 0.40}
+    accumulator_reads  {macros {u_acc_auto u_acc_cross} pin A_CLK  early 0.30}
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report_groups {
+    advance       {from_ports    {iq_valid}}
+    sram_outputs  {from_macros   {*}}
+    sram_inputs   {to_macros     {*}}
+    multipliers   {to_registers  {*product_*_q* *partial_*_q*}}
+    ahb           {ports         {ahb_*}}
+}
