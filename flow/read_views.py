@@ -31,7 +31,6 @@ RC_OF = {"slow_1p08V_125C": "max", "typ_1p20V_25C": "typ", "fast_1p32V_m40C": "m
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
 MACRO_CORNER = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V_25C",
                 "fast_1p32V_m40C": "fast_1p32V_m55C"}
-CLOCKS = {"clk_dsp": 8.51, "clk_fabric": 20.0}
 # GDS layers of the kit's map: drawing 0, pin 2, label 25
 GDS_LAYER = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
              "TopMetal1": 126, "TopMetal2": 134}
@@ -249,7 +248,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
-    macros = json.loads(Path(args.design).read_text())["macros"]
+    design = json.loads(Path(args.design).read_text())
+    macros = design["macros"]
+    clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
     figures = json.loads(Path(args.signoff).read_text())["figures"]
     outline = json.loads(Path(args.outline).read_text())
     notch = (outline["notch_x0"], outline["notch_y0"], outline["die_width"], outline["die_height"])
@@ -269,7 +270,7 @@ def main():
                 "READ_LEF": str(views / f"{top}.lef"),
                 "READ_LIB": str(views / f"{top}_{corner}.lib"),
                 "READ_TOP_NETLIST": str(out / "views_top.v"),
-                "READ_CLOCKS": " ".join(f"{name} {period}" for name, period in CLOCKS.items()),
+                "READ_CLOCKS": " ".join(f"{name} {period}" for name, period in clocks.items()),
                 "READ_REPORT": str(out / f"top_{corner}.txt"),
             }, out / f"top_{corner}.log", out / f"top_{corner}.txt")
         keys = sorted({key for row in rows.values() for key in row})
