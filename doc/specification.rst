@@ -895,7 +895,7 @@ bind the design. The fast grade of release 1.2 has its own budgets at
    * - ``iq_ready``
      - 4.86 ns to the pin, three registers and one gate
    * - SRAM output to register
-     - 0.9 to 2.7 ns after access time, derate and setup, nothing between
+     - 1.0 to 2.3 ns after access time, derate and setup, nothing between
    * - AHB inputs and outputs
      - 10 ns of 20 ns, outputs from registers
    * - ``irq``
@@ -906,8 +906,9 @@ bind the design. The fast grade of release 1.2 has its own budgets at
 The 4.86 ns follow from the 3.4 ns that the front end takes of the 8.51 ns
 cycle and the setup uncertainty. The ``advance`` route of about 1,000 um is
 estimated at 1.2 ns, well inside this budget. The SRAM margin rests on the
-slow-corner access times of the macros' Liberty, 5.1 to 6.9 ns, so it is an
-estimate: 8.26 ns less 1.05 times the access time and a register's setup.
+slow-corner access times of the macros' Liberty, 5.3 to 6.6 ns at a clock
+slew of 0.10 ns and 7.5 fF (section 13.2), so it is an estimate: 8.26 ns
+less 1.05 times the access time and a register's setup of 0.34 ns.
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 one ``clk_dsp`` period in each direction, and its hold check is removed with
@@ -1189,8 +1190,9 @@ run r19.
 
 Release 1.2 adds a second implementation of the block, the fast grade, with
 ``clk_dsp`` at 7.50 ns (133.3 MHz), which at 3,400 cycles a segment is
-10.0 MS/s per channel. Its RTL is that of release 1.1 bit for bit, so
-sections 1 to 8 hold for it unchanged. It has its own synthesis, placement,
+10.0 MS/s per channel. Its RTL is that of release 1.1 bit for bit, the
+release 1.0 RTL with the change of section 12.1, which the build applies as
+a patch to a copy, so sections 1 to 8 and 12 hold for it unchanged. It has its own synthesis, placement,
 clock tree and routing, in the outline of release 1.1 and with its pins, so
 the chip can take either grade without a change of its floorplan. The
 117.5 MHz grade stays and keeps signing off.
@@ -1207,6 +1209,8 @@ Target                          117.5 MHz grade      Fast grade
 ``clk_dsp`` period              8.51 ns              7.50 ns
 throughput at 3,400 cycles      8.8 MS/s a channel   10.0 MS/s a channel
 register path                   7.87 ns              6.90 ns
+``iq_data`` to input registers  4.86 ns              3.85 ns
+``iq_ready``                    4.86 ns              3.85 ns
 ``iq_valid`` to clock gates     4.86 ns              3.85 ns
 crossing bound                  8.51 ns              7.50 ns
 SRAM clock pins                 balanced             three groups early
@@ -1233,6 +1237,8 @@ FFT bank reads                                   +0.546 to +0.726 ns
 paths into port B of ``u_overlap``               +2.113 ns
 paths into the other macro ports                 +3.10 to +5.60 ns
 ``advance``                                      +0.496 ns
+``iq_data`` to the input registers               +2.691 ns
+``iq_ready``                                     +1.617 ns
 multipliers                                      +0.199 ns
 AHB                                              +6.33 ns
 hold at the fast corner, worst                   +0.130 ns
@@ -1289,10 +1295,16 @@ The 512x32 read cannot close on a balanced tree, since its access and setup
 alone take 7.28 ns. The window read has room on the estimate, but lost
 0.27 ns to a repair buffer in r20, which the planned skew covers too
 (-0.067 + 0.40 = +0.33 ns). The banks keep +0.55 ns or more in r20 and
-stay balanced. Each planned skew meets its need even at the low end of the
-tolerance below. The groups are given below, a group's skew being the mean
-arrival of the ``clk_dsp`` registers less the arrival at its clock pins,
-at the slow corner.
+stay balanced. A repair buffer on ``A_DOUT``, or a read data net near its
+limit of 0.064 pF, can cost a read path up to 0.28 ns as in r20, which
+would leave the overlap read at about +0.01 ns with the planned skew, so
+the skew is not allowed to fall short of the plan by more than 0.05 ns,
+and the read paths are judged on the routed layout (sections 13.6). The
+groups are given below. A group's skew is the mean arrival of the
+registers that its read data reaches (its capture registers) less the
+arrival at its clock pins, at the slow corner, since a capture register
+early in the balanced tree takes its lead off the skew that the path
+sees.
 
 =======================  ==============================================  ========
 Group                    Clock pins                                      Skew
@@ -1305,9 +1317,17 @@ none (balanced)          ``u_overlap`` ``B_CLK``, the four FFT banks     0
 
 Port B of ``u_overlap`` is the write port from the stream, and ``advance``
 reaches its enables (section 13.4), so it stays balanced. The macro's
-Liberty has no arc between ``A_CLK`` and ``B_CLK``, and a write reaches an
+Liberty has no arc between ``A_CLK`` and ``B_CLK``, so the timer checks
+neither order of a read and a write to one address. A write reaches an
 address only after the read that released it (section 3.4), so an earlier
-read clock only widens the time between them. The capture registers are
+read clock widens that gap. A read follows the write of its address by at
+least two cycles: the load starts only after the registered full flag is
+set by the 512th write of the segment, through the registered
+``load_start``, and reads in write order, so the newest sample is read
+about 500 cycles after its write. The earlier read clock shortens that gap
+by 0.40 ns of at least 15 ns. The bench of release 1.1 stays unchanged in
+this release and holds no assertion of the order, which follows from the
+RTL. The capture registers are
 not moved to later branches. Their outputs feed the window multipliers, the
 butterfly and the accumulator adders, the next tightest paths (about
 +0.2 ns, r20), where a later capture clock would move the miss.
@@ -1320,10 +1340,15 @@ chain of tree buffers above the pin, and stands beside that net's driver,
 so that the wire to the macro loads the new buffer and not the branch. Of
 the ancestors whose fanout lies below the library's limit of 8, the script
 tries each and takes the one whose arrival at the pin comes closest to the
-mean register arrival less the group's skew. The clock stage stops where
-that arrival misses the plan by more than 0.10 ns. A leaf buffer left
-without loads is removed. The script reports each group's achieved skew and
-the spread of the register arrivals before and after the moves. At the fast
+mean arrival of the pin's capture registers less the group's skew. It
+finds the capture registers by walking the nets forward from the port's
+read data pins through logic to the first registers. The clock stage stops
+where a skew falls short of the plan by more than 0.05 ns or exceeds it by
+more than 0.15 ns. A leaf buffer left without loads is removed. The script
+reports each pin's skew against its capture registers and against all
+registers, its clock slew, and the spread of the register arrivals before
+and after the moves. The tree edge repair of the clock stage then sizes the
+new buffers for the clock slew aim like every other tree buffer. At the fast
 corner the tree's buffers take about 0.44 of their slow-corner delay
 (``sg13g2_buf_8`` at 30 fF, Liberty), so the skews there are about 0.18
 and 0.13 ns.
@@ -1373,13 +1398,19 @@ slow corner, clock slew 0.10 ns).
 =======================================  ==========  ========  ===========
 Endpoint                                 Data slew   Setup     Path
 =======================================  ==========  ========  ===========
-clock gate ``sg13g2_slgcp_1``, ``GATE``  0.2 ns      0.23 ns   3.45 ns
-``u_overlap`` ``B_MEN``, ``B_WEN``       0.15 ns     0.49 ns   3.20 ns
-``full_q`` and write count               0.2 ns      0.375 ns  3.31 ns
+clock gate ``sg13g2_slgcp_1``, ``GATE``  0.2 ns      0.23 ns   3.11 ns
+``u_overlap`` ``B_MEN``, ``B_WEN``       0.2 ns      0.54 ns   3.15 ns
+``full_q`` and write count               0.2 ns      0.375 ns  3.17 ns
 =======================================  ==========  ========  ===========
 
-The port budget counts from the mean clock arrival at the registers, so a
-clock gate, whose clock pin lies higher in the tree, loses the difference.
+The port budget counts from the mean clock arrival at the registers. A
+clock gate's clock pin lies higher in the tree than its registers, at
+least by its own delay and that of the buffer after it, which the clock
+slew limit requires (0.367 ns with a ``sg13g2_buf_8``, early derate 0.95),
+so the gates are the tightest endpoints. The row of ``full_q`` allows for a
+register 0.15 ns early in the tree. The buffer tree of the fan-out, about
+47 sinks in two levels below the gate that forms ``advance``, is estimated
+at about 2.1 ns with derate, within each row.
 The route of about 1,000 um from the notch's inner edges (section 9.3) is
 carried by a buffer tree that the repairs build. The release 1.1 layout has
 +0.496 ns on this group at 7.50 ns (r20).
@@ -1405,14 +1436,16 @@ The fast grade is a full build of the patched release 1.1 RTL in a build
 folder of its own: synthesis at 7.50 ns, scan insertion, the outline of
 section 9.1 with the macro places and pins of release 1.1 unless a path
 calls for another macro place, the power grid, placement, the clock tree
-with the skews of section 13.2, routing, repair, fill and GDS. The grade has its own sign-off configuration with
-its locked limits, and a ``[frozen]`` table whose start is the routed
-release 1.1 layout and which keeps ports, pins and outline. Its
+with the skews of section 13.2, routing, repair, fill and GDS. The grade
+has its own sign-off configuration with its locked limits. The grade is no
+ECO, but the configuration carries a ``[frozen]`` table whose start is the
+routed release 1.1 layout and which keeps ports, pins and outline, so that
+the sign-off compares the drop-in with release 1.1 shape by shape. Its
 constraints differ from the 117.5 MHz grade's only in the ``clk_dsp``
 period and the crossing bound.
 
-Equivalence is checked between the grade's final netlist and the patched
-RTL. The release 1.1 bench entries of section 12.3 run unchanged with
+Equivalence is checked between the grade's final netlist and the release
+1.1 RTL, the patched copy. The release 1.1 bench entries of section 12.3 run unchanged with
 ``+period_ns=7.5``. The project's own checks run as for release 1.1, the
 floorplan and scan check, no shape on TopMetal2, the clock-path slew at
 every tree pin at each corner and in each mode, the scan shift through
