@@ -15,8 +15,10 @@ proc flow_clock_ports {} {
 
 # buffer_ports leaves out inputs that the mode holds constant (scan_in,
 # test_mode), which switch in scan shift. Each input whose loads are not all
-# buffers gets one at its pin here. Returns the number added.
-proc flow_buffer_remaining_inputs {master} {
+# buffers gets one at its pin here. After hold repair the delay cells that it
+# put on an input count as buffers too (with_delay_cells). Returns the number
+# added.
+proc flow_buffer_remaining_inputs {master {with_delay_cells 0}} {
     set block [ord::get_db_block]
     set clocks [flow_clock_ports]
     set added 0
@@ -29,7 +31,9 @@ proc flow_buffer_remaining_inputs {master} {
         }
         set bare 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![flow_is_buffer [$iterm getInst]]} {
+            set inst [$iterm getInst]
+            set delay_cell [expr {$with_delay_cells && [string match "*_dlygate*" [[$inst getMaster] getName]]}]
+            if {[$iterm isInputSignal] && ![flow_is_buffer $inst] && !$delay_cell} {
                 set bare 1
             }
         }

@@ -180,6 +180,11 @@ repair_timing -hold -hold_margin $hold_margin
 set shift_hold_margin 0.05
 flow_repair_shift_hold $shift_hold_margin
 
+# Setup repair can hang a register straight on an input port's net to save
+# a buffer delay (the fast grade's rst_fabric_n, r22), so every input that
+# switches meets a buffer again
+puts "flow: [flow_buffer_remaining_inputs $port_buffer 1] inputs got their buffer again after the repairs"
+
 # Constants that the repairs reached all the same
 flow_retie_constants
 detailed_placement
