@@ -91,40 +91,108 @@ proc flow_skew_place {inst net} {
     }
 }
 
-# Spread of the register arrivals, for the report
+# Mean, least and greatest late arrival at the clock pins of the registers
 proc flow_skew_spread {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        set inst [$::skew_block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
             continue
         }
         lappend arrivals [get_property $pin arrival_max_rise]
     }
-    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Clock pins of the registers that a read port's data reaches through
+# logic, found by walking the nets forward from its data pins
+proc flow_skew_captures {inst port} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set front {}
+    foreach iterm [$inst getITerms] {
+        if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend front [$iterm getNet]
+        }
+    }
+    set seen {}
+    set clocks {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set cell [$load getInst]
+                set name [string map {\\ ""} [$cell getName]]
+                if {[dict exists $seen $name] || [[$cell getMaster] isBlock]} {
+                    continue
+                }
+                dict set seen $name 1
+                if {[dict exists $registers $name]} {
+                    foreach pin [get_pins -of_objects [get_cells [$cell getName]]] {
+                        if {[get_property $pin is_clock]} {
+                            lappend clocks $pin
+                        }
+                    }
+                    continue
+                }
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $clocks
+}
+
+proc flow_skew_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
 }
 
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
+# Each group's skew counts from the mean arrival of the registers that its
+# read data reaches, since a capture register that sits early in the
+# balanced tree eats into the skew that the path sees
 set skew_block [ord::get_db_block]
 set skew_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set skew_max_loads [expr {8 - 1}]
 estimate_parasitics -placement
-set skew_mean [mean_clock_arrival $clock_skew_clock slow]
+set skew_spread [flow_skew_spread $clock_skew_clock]
+set skew_mean [lindex $skew_spread 0]
 set skew_lines {}
-lappend skew_lines [format "Mean register arrival of %s at the slow corner before the moves: %.3f ns, %.3f to %.3f" \
-    $clock_skew_clock $skew_mean {*}[flow_skew_spread $clock_skew_clock]]
-lappend skew_lines [format "%-18s %-28s %8s %8s %8s %8s  %s" group pin before after target skew branch]
+lappend skew_lines [format "Late arrival of %s at the registers, slow corner, before the moves: mean %.3f ns, %.3f to %.3f" \
+    $clock_skew_clock {*}$skew_spread]
+lappend skew_lines [format "%-18s %-28s %7s %7s %7s %7s %7s %7s %7s  %s" group pin before after \
+    captures target skew mean_skew slew branch]
 
 foreach {group plan} $clock_skew_groups {
     set early [dict get $plan early]
-    set target [expr {$skew_mean - $early}]
     foreach wrapper [dict get $plan macros] {
         set inst [flow_find_macro $wrapper]
-        set pin_name "[$inst getName]/[dict get $plan pin]"
-        set iterm [$inst findITerm [dict get $plan pin]]
+        set pin [dict get $plan pin]
+        set pin_name "[$inst getName]/$pin"
+        set iterm [$inst findITerm $pin]
         set leaf [$iterm getNet]
         set before [flow_skew_arrival $pin_name]
+        set captures [flow_skew_captures $inst [string index $pin 0]]
+        if {[llength $captures] == 0} {
+            error "flow: the read data of $pin_name reaches no register"
+        }
+        set target [expr {[flow_skew_mean $captures] - $early}]
         set branches [flow_skew_branches $leaf]
 
         set name skew_${group}_${wrapper}
@@ -158,19 +226,22 @@ foreach {group plan} $clock_skew_groups {
         flow_skew_place $buffer $best
         set pruned [flow_skew_prune $leaf]
         set after [flow_skew_arrival $pin_name]
-        lappend skew_lines [format "%-18s %-28s %8.3f %8.3f %8.3f %8.3f  %s (%d buffers pruned)" $group $pin_name \
-            $before $after $target [expr {$skew_mean - $after}] [$best getName] $pruned]
-        if {$best_error > $clock_skew_tolerance} {
-            error "flow: $pin_name reaches [format %.3f $after] ns, [format %.3f $best_error] ns from the planned\
-                [format %.3f $target] ns"
+        set capture_mean [flow_skew_mean $captures]
+        set skew [expr {$capture_mean - $after}]
+        lappend skew_lines [format "%-18s %-28s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s, %d captures, %d pruned" \
+            $group $pin_name $before $after $capture_mean [expr {$capture_mean - $early}] $skew \
+            [expr {$skew_mean - $after}] [get_property [get_pins $pin_name] slew_max] [$best getName] \
+            [llength $captures] $pruned]
+        if {$skew < $early - $clock_skew_shortfall || $skew > $early + $clock_skew_excess} {
+            error "flow: $pin_name arrives [format %.3f $skew] ns before its capture registers, against\
+                [format %.3f $early] ns planned"
         }
     }
 }
 
 detailed_placement
 estimate_parasitics -placement
-lappend skew_lines [format "Mean register arrival after the moves: %.3f ns, %.3f to %.3f" \
-    [mean_clock_arrival $clock_skew_clock slow] {*}[flow_skew_spread $clock_skew_clock]]
+lappend skew_lines [format "After the moves: mean %.3f ns, %.3f to %.3f" {*}[flow_skew_spread $clock_skew_clock]]
 set skew_report [open [flow_build_path 4_cts.skew.rpt] w]
 foreach line $skew_lines {
     puts $skew_report $line

@@ -15,7 +15,10 @@
 # reads keep about 0.5 ns in hand.
 set clock_skew_script     [file join [file dirname [file normalize [info script]]] clock_skew.tcl]
 set clock_skew_clock      clk_dsp
-set clock_skew_tolerance  0.10
+# The stage stops where a group's skew against its capture registers falls
+# short of the plan by more than the first or exceeds it by the second
+set clock_skew_shortfall  0.05
+set clock_skew_excess     0.15
 set clock_skew_groups {
     overlap_read       {macros {u_overlap}              pin A_CLK  early 0.40}
     window_read        {macros {u_window}               pin A_CLK  early 0.40}
