@@ -36,6 +36,7 @@ PORT_DELAY_COMMANDS = {"set_input_delay", "set_output_delay"}
 OBJECT_QUERIES = ("[get_ports ", "[get_clocks ", "[get_pins ", "[get_cells ", "[get_nets ",
                   "[all_inputs]", "[all_outputs]", "[all_clocks]", "[current_design]")
 TREE_CONDITION = "if {[info exists ::clock_tree_built] && $::clock_tree_built} {"
+DEFAULT_CONDITION = re.compile(r"^if \{!\[info exists (\w+)\]\} \{$")
 NUMBER = re.compile(r"^-?(\d+(\.\d*)?|\.\d+)([eE][-+]?\d+)?$")
 
 
@@ -109,6 +110,10 @@ class Expander:
                 if stripped == TREE_CONDITION:
                     index = self.tree_block(path, lines, index + 1)
                     continue
+                default = DEFAULT_CONDITION.match(stripped)
+                if default:
+                    index = self.default_block(path, lines, index + 1, default.group(1))
+                    continue
                 self.line(path, stripped)
             except SdcError as error:
                 raise SdcError(f"{where}: {error}") from None
@@ -140,6 +145,20 @@ class Expander:
                 raise SdcError(f"{path}:{number}: {error}") from None
             index += 1
         raise SdcError(f"{path}: clock-tree condition without its closing brace")
+
+    def default_block(self, path, lines, index, name):
+        """Body of a default value: run only where the mode file set none."""
+        while index < len(lines):
+            number, text = lines[index]
+            if text.strip() == "}":
+                return index + 1
+            if name not in self.values and name not in self.edges:
+                try:
+                    self.line(path, text.strip())
+                except SdcError as error:
+                    raise SdcError(f"{path}:{number}: {error}") from None
+            index += 1
+        raise SdcError(f"{path}: default of {name} without its closing brace")
 
     def emit(self, text):
         if not text and (not self.out or not self.out[-1]):
