@@ -22,7 +22,7 @@ FAST_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FAST_PNR) PNR_NETLIST=$(FA
             PNR_SDC=$(FAST_SDC) FLOW_GRADE_CONFIG=$(FAST_GRADE)
 
 .PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-eco fast-layout fast-bench \
-        signoff-fast fast-checks fast-equiv fast-image fast-views fast-views-readback
+        signoff-fast fast-checks fast-equiv fast-image fast-views fast-views-readback fast-lef-compare
 
 # ----------------------------------------------------------------------------
 # Synthesis at 7.50 ns
@@ -79,7 +79,7 @@ $(FAST_EQUIV_DIR)/inputs.sha256: fast-layout $(ECO_EQUIV_DIR)/in/ref.v FORCE | $
 
 $(FAST_EQUIV_DIR)/pass: $(FAST_EQUIV_DIR)/inputs.sha256
 	rm -f $@
-	cp $(ECO_EQUIV_DIR)/in/ref.v $(FAST_EQUIV_DIR)/in/ref.v
+	cp $(ECO_EQUIV_DIR)/in/ref.v $(ECO_EQUIV_DIR)/in/ref.v.* $(FAST_EQUIV_DIR)/in/
 	$(call EQUIV_RUN,$(FAST_EQUIV_DIR),$(FAST_PNR)/final.v,$(FAST_SYNTH_DIR)/hints)
 	echo "$(FAST_PNR)/final.v" > $@
 
@@ -113,3 +113,8 @@ fast-views: fast-layout
 fast-views-readback: fast-layout
 	$(FAST_MAKE) views-readback VIEWS_BUILD=$(FAST_PNR) VIEWS_DIR=$(BUILD)/views_fast DESIGN_JSON=$(FAST_DESIGN) \
 	    READBACK_REPORT=$(BUILD)/signoff/$(TOP)_fast/report.json
+
+# The fast grade's abstract against release 1.1's: same outline and pins
+.PHONY: fast-lef-compare
+fast-lef-compare: fast-views views
+	python3 flow/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(BUILD)/views_fast/$(TOP).lef --top $(TOP)
