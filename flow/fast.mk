@@ -104,8 +104,11 @@ fast-checks: fast-layout $(ECO_SRC)/applied
 # ----------------------------------------------------------------------------
 # Picture and hand-off views
 # ----------------------------------------------------------------------------
-fast-image: $(FAST_SYNTH_NETLIST)
+fast-image: fast-layout
 	$(FAST_MAKE) final-image
+	FLOW_DEF=$(FAST_FINAL_DEF) FLOW_IMAGE=$(FAST_PNR)/final_small.png FLOW_IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/image.tcl > $(FAST_PNR)/final_small_image.log 2>&1 \
+	    || { tail -n 20 $(FAST_PNR)/final_small_image.log >&2; exit 1; }
 
 fast-views: fast-layout
 	$(FAST_MAKE) views VIEWS_BUILD=$(FAST_PNR) VIEWS_DIR=$(BUILD)/views_fast

@@ -21,6 +21,10 @@ proc flow_draw {} {
     gui::set_display_controls "Misc/Instances/Names" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    save_image -width 800 $::env(FLOW_IMAGE)
+    set width 800
+    if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+        set width $::env(FLOW_IMAGE_WIDTH)
+    }
+    save_image -width $width $::env(FLOW_IMAGE)
 }
 gui::show flow_draw false

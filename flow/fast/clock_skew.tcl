@@ -1,11 +1,11 @@
 # ============================================================================
 # clock_skew.tcl : SRAM read clocks on earlier tree branches
 # ============================================================================
-# Sourced by the clock stage once the balanced trees are built and the
-# constraints read again. Each pin of a group leaves its leaf net for a
-# buffer of its own, fed from the net of the same tree, up the chain of tree
-# buffers above the pin, whose arrival at the pin comes closest to the mean
-# register arrival less the group's skew. The buffer stands beside the
+# Sourced by the clock stage once the trees are built, their edges repaired
+# and the constraints read again. Each pin of a group leaves its leaf net
+# for a buffer of its own, fed from the net of the same tree, up the chain
+# of tree buffers above the pin, whose arrival at the pin comes closest to
+# the mean arrival of the pin's capture registers less the group's skew. The buffer stands beside the
 # driver of that net, so that the long wire to the macro loads the new
 # buffer and not the branch. Every candidate is tried and timed with the
 # wire that it gives.
@@ -178,6 +178,7 @@ lappend skew_lines [format "Late arrival of %s at the registers, slow corner, be
     $clock_skew_clock {*}$skew_spread]
 lappend skew_lines [format "%-18s %-28s %7s %7s %7s %7s %7s %7s %7s  %s" group pin before after \
     captures target skew mean_skew slew branch]
+set skew_pins {}
 
 foreach {group plan} $clock_skew_groups {
     set early [dict get $plan early]
@@ -227,24 +228,47 @@ foreach {group plan} $clock_skew_groups {
         set pruned [flow_skew_prune $leaf]
         set after [flow_skew_arrival $pin_name]
         set capture_mean [flow_skew_mean $captures]
-        set skew [expr {$capture_mean - $after}]
         lappend skew_lines [format "%-18s %-28s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s, %d captures, %d pruned" \
-            $group $pin_name $before $after $capture_mean [expr {$capture_mean - $early}] $skew \
-            [expr {$skew_mean - $after}] [get_property [get_pins $pin_name] slew_max] [$best getName] \
-            [llength $captures] $pruned]
-        if {$skew < $early - $clock_skew_shortfall || $skew > $early + $clock_skew_excess} {
-            error "flow: $pin_name arrives [format %.3f $skew] ns before its capture registers, against\
-                [format %.3f $early] ns planned"
-        }
+            $group $pin_name $before $after $capture_mean [expr {$capture_mean - $early}] \
+            [expr {$capture_mean - $after}] [expr {$skew_mean - $after}] [get_property [get_pins $pin_name] slew_max] \
+            [$best getName] [llength $captures] $pruned]
+        lappend skew_pins [list $group $pin_name $early $captures]
     }
 }
 
+# ----------------------------------------------------------------------------
+# Edges of the new buffers
+# ----------------------------------------------------------------------------
+# The new buffers drive long wires, so the edge repair runs again; the
+# skews are then measured once more and held to the plan
 detailed_placement
+set skew_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
+incr cts_swaps $skew_swaps
 estimate_parasitics -placement
-lappend skew_lines [format "After the moves: mean %.3f ns, %.3f to %.3f" {*}[flow_skew_spread $clock_skew_clock]]
+set skew_spread_after [flow_skew_spread $clock_skew_clock]
+lappend skew_lines [format "After the edge repair of the new buffers (%d resized):" $skew_swaps]
+lappend skew_lines [format "%-18s %-28s %7s %7s %7s %7s" group pin arrival captures skew slew]
+set skew_misses {}
+foreach item $skew_pins {
+    lassign $item group pin_name early captures
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set capture_mean [flow_skew_mean $captures]
+    set skew [expr {$capture_mean - $arrival}]
+    lappend skew_lines [format "%-18s %-28s %7.3f %7.3f %7.3f %7.3f" $group $pin_name $arrival $capture_mean $skew \
+        [get_property [get_pins $pin_name] slew_max]]
+    if {$skew < $early - $clock_skew_shortfall || $skew > $early + $clock_skew_excess} {
+        lappend skew_misses "$pin_name arrives [format %.3f $skew] ns before its capture registers,\
+            against [format %.3f $early] ns planned"
+    }
+}
+
+lappend skew_lines [format "Registers after the moves: mean %.3f ns, %.3f to %.3f" {*}$skew_spread_after]
 set skew_report [open [flow_build_path 4_cts.skew.rpt] w]
 foreach line $skew_lines {
     puts $skew_report $line
     puts "flow: $line"
 }
 close $skew_report
+if {[llength $skew_misses]} {
+    error "flow: [join $skew_misses {; }]"
+}

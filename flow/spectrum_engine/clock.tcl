@@ -58,15 +58,6 @@ set ::clock_tree_built 1
 flow_read_constraints
 
 # ----------------------------------------------------------------------------
-# Planned skew
-# ----------------------------------------------------------------------------
-# A grade's settings may name a script that moves groups of clock pins to
-# earlier branches of the balanced trees
-if {[info exists clock_skew_script]} {
-    source $clock_skew_script
-}
-
-# ----------------------------------------------------------------------------
 # Tree edges
 # ----------------------------------------------------------------------------
 # The builder aims the register clock pins at cts_max_slew, but can leave
@@ -160,6 +151,17 @@ proc flow_sharpen_clock_tree {target rounds} {
 }
 
 set cts_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
+
+# ----------------------------------------------------------------------------
+# Planned skew
+# ----------------------------------------------------------------------------
+# A grade's settings may name a script that moves groups of clock pins to
+# earlier branches of the finished trees. It runs after the edge repair,
+# which moves register arrivals by up to 0.13 ns (r23), and repairs the
+# edges of its own buffers.
+if {[info exists clock_skew_script]} {
+    source $clock_skew_script
+}
 
 # ----------------------------------------------------------------------------
 # Repair
