@@ -30,7 +30,11 @@ Specification, section 12), which received the requirements, the changed
 sections of the two specifications, the RTL change and the RTL on both sides
 of the crossings. It ran about 7,000 power-ups and resets of that RTL in
 simulation, with short stand-ins for the transform and the memory port, and
-counted the synchronizer stages by hand where metastability mattered.
+counted the synchronizer stages by hand where metastability mattered. Rows
+37 to 43 come from the review of the fast grade's plan (Spectrum Engine
+Specification, section 13), which received the requirements, the grade's
+limits and sections 6.1, 10 and 13, and recomputed the budgets from the
+SRAM and cell Liberty files at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +405,83 @@ counted the synchronizer stages by hand where metastability mattered.
      - release 1.1 bench, entry host seed 3: ``clk_dsp`` held still for
        1 us from power-up, through the fabric reset, with the ``clk_dsp``
        reset 20 us later (``+dsp_clock_delay_ns``, run r18)
-
+   * - 37
+     - Fast grade draft: the read margins assumed 7.5 fF on ``A_DOUT`` and
+       nothing between the SRAM and its capture register, but r20's window
+       read lost 0.278 ns to a repair buffer and a larger load. With that
+       loss the overlap read keeps only +0.012 ns at the planned 0.40 ns,
+       and fails at the low end of the draft's 0.10 ns tolerance (-0.088 ns),
+       as do the accumulator reads (-0.043 ns).
+     - high
+     - The tolerance is one-sided: the clock stage stops where a skew falls
+       short of the plan by more than 0.05 ns. The read paths are judged on
+       the routed layout by the sign-off (section 13.2).
+     - sign-off of the fast grade, SRAM reads +0.262 ns at the slow corner
+       (run r24, worst read path of each SRAM in its record)
+   * - 38
+     - The draft counted each group's skew from the mean of all registers,
+       but a read path sees its own capture registers, which the 150 ps
+       bound lets arrive up to 0.15 ns early: the overlap read keeps 0.15 ns
+       of skew against 0.21 ns needed.
+     - medium
+     - The skew script finds each pin's capture registers by walking its
+       read data forward, aims at their mean arrival, and measures the skew
+       again after the edge repair of its own buffers (section 13.2).
+     - clock stage report ``4_cts.skew.rpt`` of run r24: 0.459, 0.423, 0.353
+       and 0.261 ns against the capture registers
+   * - 39
+     - The advance table left out the clock gate's place above its
+       registers. The gate must drive a buffer to keep its clock slew within
+       0.11 ns, so it sits at least 0.367 ns above them, and its path is
+       3.11 ns, not 3.45 ns, the tightest of the endpoints rather than the
+       loosest. ``B_MEN`` at a 0.2 ns data slew has 0.54 ns of setup.
+     - medium
+     - Table of section 13.4 corrected, the gates named as the tightest
+       endpoints.
+     - sign-off of the fast grade, advance +0.705 ns (run r24), timed with
+       the gates' own clock arrivals
+   * - 40
+     - Section 13 said the RTL was release 1.1's bit for bit and also built
+       "the patched RTL", and carried a ``[frozen]`` table, which the
+       requirements give to an ECO, for a full rebuild.
+     - medium
+     - Section 13 says that the release 1.1 RTL is the release 1.0 RTL with
+       the patch of section 12.1 applied to a copy, and that the
+       ``[frozen]`` table is kept to compare the drop-in with release 1.1
+       (section 13.6).
+     - equivalence of the final netlist with that RTL by the sign-off and by
+       ``make fast-equiv`` (EQUIVALENT); ``frozen`` passes (runs r23, r24)
+   * - 41
+     - "An earlier read clock only widens the time" between a write and a
+       read of one address holds for a write after a read only. For a read
+       after a write the gap shrinks by the skew, and the Liberty has no arc
+       between ``A_CLK`` and ``B_CLK``, so no timer checks it.
+     - low
+     - Section 13.2 derives the gap: a segment's reads start only after the
+       registered full flag and ``load_start``, at least two cycles after
+       the last write, so the gap is at least 14.6 ns with the skew. The
+       bench is unchanged in this release and holds no assertion of it.
+     - by derivation from the RTL; no bench assertion (the release 1.1
+       bench is locked for this grade)
+   * - 42
+     - The skew script checked arrival only. Its buffer drives the whole
+       wire to the macro, and a ``sg13g2_buf_8`` reaches 0.11 ns of output
+       slew at 120 fF before wire resistance.
+     - low
+     - The edge repair runs again on the new buffers, the script reports
+       each pin's clock slew, and the project's clock slew check holds every
+       tree pin at every corner and mode.
+     - own clock slew check of run r24 at every tree pin; slew at the
+       skewed pins 0.060 to 0.077 ns at the clock stage
+   * - 43
+     - Section 10 gave the SRAM margin as 0.9 to 2.7 ns, which its own
+       inputs do not give (0.68 to 2.56 ns, or 0.98 to 2.34 ns with the
+       Liberty figures of section 13.2). Table 13.1 left out ``iq_data`` and
+       ``iq_ready``.
+     - low
+     - Section 10 gives 1.0 to 2.3 ns at the access times of section 13.2;
+       table 13.1 lists both ports with their r20 slack.
+     - document only
 
 2. Budgets
 ==========

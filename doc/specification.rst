@@ -1333,25 +1333,33 @@ butterfly and the accumulator adders, the next tightest paths (about
 +0.2 ns, r20), where a later capture clock would move the miss.
 
 After the tree builder has built the balanced tree with the bound of 150 ps
-of section 6.1, a script of the clock stage takes each clock pin of a group
-off its leaf net and gives it a buffer of its own (``sg13g2_buf_8``). The
-buffer is fed from an ancestor net of the same tree, found by query up the
-chain of tree buffers above the pin, and stands beside that net's driver,
-so that the wire to the macro loads the new buffer and not the branch. Of
-the ancestors whose fanout lies below the library's limit of 8, the script
+of section 6.1 and the clock stage has repaired its edges to the clock slew
+aim, a script of the clock stage takes each clock pin of a group off its
+leaf net and gives it a buffer of its own (``sg13g2_buf_8``). The buffer is
+fed from an ancestor net of the same tree, found by query up the chain of
+tree buffers above the pin, and stands beside that net's driver, so that
+the wire to the macro loads the new buffer and not the branch. Of the
+ancestors whose fanout lies below the library's limit of 8, the script
 tries each and takes the one whose arrival at the pin comes closest to the
-mean arrival of the pin's capture registers less the group's skew. It
-finds the capture registers by walking the nets forward from the port's
-read data pins through logic to the first registers. The clock stage stops
-where a skew falls short of the plan by more than 0.05 ns or exceeds it by
-more than 0.15 ns. A leaf buffer left without loads is removed. The script
+mean arrival of the pin's capture registers less the group's skew. It finds
+the capture registers by walking the nets forward from the port's read data
+pins through logic to the first registers. The edge repair then runs again
+for the new buffers, and the clock stage stops where a skew, measured once
+more, falls short of the plan by more than 0.05 ns or exceeds it by more
+than 0.15 ns. A leaf buffer left without loads is removed. The script
 reports each pin's skew against its capture registers and against all
-registers, its clock slew, and the spread of the register arrivals before
-and after the moves. The tree edge repair of the clock stage then sizes the
-new buffers for the clock slew aim like every other tree buffer. At the fast
-corner the tree's buffers take about 0.44 of their slow-corner delay
+registers, its clock slew, and the spread of the register arrivals. At the
+fast corner the tree's buffers take about 0.44 of their slow-corner delay
 (``sg13g2_buf_8`` at 30 fF, Liberty), so the skews there are about 0.18
 and 0.13 ns.
+
+The edge repair resizes about 40 buffers of this grade's ``clk_dsp`` tree,
+against 15 in release 1.0's, and spreads the register arrivals from
+0.11 ns to about 0.26 ns (r22, r23). The registers' skew is therefore above
+the 150 ps budget of section 6.1 in the fast grade. It is timed in every
+check, and the clock-path slew limit holds at every tree pin. The skew
+script runs after the edge repair, so that the groups' skews count from the
+capture registers' final arrivals.
 
 13.3 Paths into the SRAMs and hold
 ----------------------------------
