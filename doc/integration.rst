@@ -1398,3 +1398,105 @@ its obstructions. The Liberty views have the same pins and arcs. The
 setup and hold at the slow corner, since two leaf nets of the ``clk_fabric``
 tree gained a sink, and the ``clk_dsp`` arcs by less than 1 ps. The chip's
 timing must therefore be rerun with the release 1.1 views.
+
+
+13. The Fast Grade (Release 1.2)
+================================
+
+Release 1.2 adds a second implementation of the release 1.1 RTL with
+``clk_dsp`` at 7.50 ns (133.3 MHz), the fast grade (Spectrum Engine
+Specification, section 13). It has its own synthesis, placement, clock tree
+and routing in the same outline and with the same pins, so the chip can take
+either grade into one floorplan. The 117.5 MHz grade of release 1.1 stays as
+it is. The figures of the fast grade come from run r24 in the working build
+and from the release run r25 from a clean checkout.
+
+13.1 What the chip takes for each grade
+---------------------------------------
+
+The views that the chip owner takes for each grade are listed below. ``make
+views`` writes those of release 1.1 into ``build/views/``, and ``make
+fast-views`` those of the fast grade into ``build/views_fast/``, with the
+file names of section 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - 117.5 MHz grade (release 1.1)
+     - Fast grade (release 1.2)
+   * - LEF
+     - ``spectrum_engine.lef``
+     - the same outline, 181 pins and 288 pin shapes as release 1.1
+       (``make fast-lef-compare``); only the obstructions over the cells
+       differ, so either LEF serves the chip's floorplan
+   * - Liberty, per corner
+     - release 1.1's
+     - its own: ``clk_dsp`` period 7.50 ns, and arcs of its own layout
+       (``iq_ready`` clock to output 1.77 ns against 2.04 ns at the slow
+       corner, run r23)
+   * - SPEF, per RC corner
+     - release 1.1's
+     - its own
+   * - SDC, per mode and corner
+     - release 1.1's, ``clk_dsp`` at 8.51 ns
+     - its own, ``clk_dsp`` at 7.50 ns and the crossings bounded to
+       7.50 ns; port delays against its own clock arrivals
+   * - Netlist and GDS
+     - release 1.1's
+     - its own
+
+The chip's timing must use one grade's Liberty, SPEF and SDC together. The
+port budgets of section 8 are unchanged in nanoseconds: the stream ports
+keep 3.4 ns of input and output delay at 7.50 ns, since the front end's
+clock-to-output and flight time do not shrink with the block's period, so
+the front end must meet them at the shorter period too. Supply pins, strap
+pitch, keep-outs, scan chains (chain 7 of 244 flip-flops) and the reset
+rules are those of release 1.1.
+
+13.2 Differences in the figures
+-------------------------------
+
+The figures that differ between the grades are given below (sign-off
+figures; run r19 for release 1.1, run r24 for the fast grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1 (r19)
+     - Fast grade (r24)
+   * - ``clk_dsp`` period
+     - 8.51 ns
+     - 7.50 ns
+   * - Setup, functional mode, slow corner
+     - +0.928 ns
+     - +0.262 ns
+   * - Hold, worst of both modes, fast corner
+     - +0.100 ns
+     - +0.109 ns
+   * - ``clk_dsp`` latency at the registers, slow corner
+     - 1.33 ns
+     - 1.41 ns
+   * - Register skew of ``clk_dsp``
+     - 0.130 ns
+     - 0.238 ns
+   * - SRAM read clocks
+     - balanced
+     - ``u_overlap`` port A and ``u_window`` about 0.4 ns early,
+       ``u_acc_auto`` and ``u_acc_cross`` about 0.3 ns early
+   * - Cells placed, cell area
+     - 42,170, 599,884 um2
+     - 42,286, 593,871 um2
+   * - Workload power
+     - 42.94 mW at 117.5 MHz
+     - 48.06 mW at 133.3 MHz
+   * - Static IR drop, worst rail, straps 150 um apart
+     - 0.381 mV
+     - 0.530 mV
+
+The early SRAM read clocks lie inside the block. At the ports they show
+only in the arcs of the Liberty views, which the chip's timing reads as
+they are.

@@ -40,6 +40,11 @@ r16   88eeb47     GDS, full sign-off PASS      +0.928 [3]  0.000     +0.099     
 r17   7b9fd78     GDS, release sign-off PASS   +0.928 [3]  0.000     +0.099     0         0           599,674
 r18   a9904da     ECO of release 1.1, PASS     +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
 r19   de1ffcf     GDS, release 1.1 sign-off    +0.928 [3]  0.000     +0.100     0         0           599,884 [6]
+r20   fa11d9d     r19 layout timed at 7.50 ns  -0.067 [7]  -0.489    +0.130     -         -           599,884
+r21   - [8]       fast grade, detailed route   +0.177      0.000     +0.024     0         0           -
+r22   9aed2d5     fast grade GDS, sign-off     +0.257 [3]  0.000     +0.103     0         0           593,920
+r23   6d9cc04     fast grade GDS, PASS         +0.253 [3]  0.000     +0.104     0         0           593,677
+r24   c6a24d6     fast grade GDS, PASS         +0.262 [3]  0.000     +0.109     0         0           593,871
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -60,6 +65,15 @@ the layout of that run, not a whole sign-off run.
 session of its own, equal to the sign-off figures within 1 ps.
 
 [6] The release 1.0 layout with the ECO's 19 cells added and 7 removed.
+
+[7] The layout flow's timer on its own extraction, with ``clk_dsp`` at
+7.50 ns in a scratch copy of the constraints. Runs r20 to r24 are of the
+fast grade at 7.50 ns; r22 failed the sign-off on one input without a
+buffer.
+
+[8] The scripts of r21, which hung each skewed clock pin straight on an
+upper net of the tree, were replaced before they were committed; its
+record describes them.
 
 ``signoff.csv`` holds the main figures of r16 and is written by the sign-off
 command's ``--record`` option. Its ``record`` check holds later runs to it.
@@ -97,3 +111,13 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r19_release_1_1.rst``: the release run of release 1.1, both
   configurations from one clean checkout, the release bars, and the views
   of release 1.1 against those of release 1.0.
+* ``r20_fast_start.rst``: the release 1.1 layout timed at 7.50 ns, the
+  starting point of the fast grade.
+* ``r21_fast_first_layout.rst``: the first layout of the fast grade, with
+  the skewed SRAM clock pins hung straight on upper nets of the tree.
+* ``r22_fast_skew_buffers.rst``: a buffer of its own for each skewed pin,
+  the first sign-off run and its failure on ``rst_fabric_n``, and the
+  register skew that the tree's edge repair leaves.
+* ``r23_fast_capture_skew.rst``: skew counted from the capture registers,
+  the first sign-off pass.
+* ``r24_fast_skew_after_repair.rst``: the skew set on the repaired tree.
