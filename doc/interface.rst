@@ -22,7 +22,7 @@ vector, and all inputs are sampled on the rising edge of the clock named.
 =================  ===  =====  ==========  ==========================================
 Port               Dir  Width  Clock       Function
 =================  ===  =====  ==========  ==========================================
-``clk_dsp``        in   1                  data path clock, 8.51 ns
+``clk_dsp``        in   1                  data path clock, 8.51 ns (7.50 ns fast)
 ``rst_dsp_n``      in   1      async       ``clk_dsp`` domain reset, active low
 ``iq_valid``       in   1      clk_dsp     sample offered
 ``iq_ready``       out  1      clk_dsp     sample accepted when high with ``iq_valid``
@@ -66,7 +66,10 @@ single transfers, and NONSEQ and SEQ are treated alike.
 =========================
 
 ``clk_dsp`` runs at 117.5 MHz (8.51 ns) and ``clk_fabric`` at 50 MHz (20 ns).
-The two clocks have no phase relation. In scan shift (``scan_en`` = 1,
+The fast grade of release 1.2 runs ``clk_dsp`` at 133.3 MHz (7.50 ns) with
+the same RTL. The counts of this document hold for it: the bench of release
+1.1 checks them at both periods, and a bound in ``clk_fabric`` cycles that
+includes ``clk_dsp`` cycles only gains from the shorter period. The two clocks have no phase relation. In scan shift (``scan_en`` = 1,
 ``test_mode`` = 1) both run at 25 MHz (40 ns). Both clocks must run whenever
 either reset is asserted.
 
