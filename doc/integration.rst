@@ -1434,8 +1434,8 @@ file names of section 1.1.
    * - Liberty, per corner
      - release 1.1's
      - its own: ``clk_dsp`` period 7.50 ns, and arcs of its own layout
-       (``iq_ready`` clock to output 1.77 ns against 2.04 ns at the slow
-       corner, run r23)
+       (``iq_ready`` clock to output 1.80 ns against 2.04 ns at the slow
+       corner, run r25)
    * - SPEF, per RC corner
      - release 1.1's
      - its own
@@ -1447,7 +1447,9 @@ file names of section 1.1.
      - release 1.1's
      - its own
 
-The chip's timing must use one grade's Liberty, SPEF and SDC together. The
+The fast grade's views were read back as in section 1.3, and every item
+passed (run r25). The chip's timing must use one grade's Liberty, SPEF and
+SDC together. The
 port budgets of section 8 are unchanged in nanoseconds: the stream ports
 keep 3.4 ns of input and output delay at 7.50 ns, since the front end's
 clock-to-output and flight time do not shrink with the block's period, so
@@ -1459,7 +1461,8 @@ rules are those of release 1.1.
 -------------------------------
 
 The figures that differ between the grades are given below (sign-off
-figures; run r19 for release 1.1, run r24 for the fast grade).
+figures; run r19 for release 1.1, run r25 for the fast grade, equal to
+r24's).
 
 .. list-table::
    :header-rows: 1
@@ -1467,7 +1470,7 @@ figures; run r19 for release 1.1, run r24 for the fast grade).
 
    * - Item
      - Release 1.1 (r19)
-     - Fast grade (r24)
+     - Fast grade (r25)
    * - ``clk_dsp`` period
      - 8.51 ns
      - 7.50 ns

@@ -45,6 +45,7 @@ r21   - [8]       fast grade, detailed route   +0.177      0.000     +0.024     
 r22   9aed2d5     fast grade GDS, sign-off     +0.257 [3]  0.000     +0.103     0         0           593,920
 r23   6d9cc04     fast grade GDS, PASS         +0.253 [3]  0.000     +0.104     0         0           593,677
 r24   c6a24d6     fast grade GDS, PASS         +0.262 [3]  0.000     +0.109     0         0           593,871
+r25   4a0504f     GDS, release 1.2 sign-off    +0.262 [3]  0.000     +0.109     0         0           593,871
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -121,3 +122,7 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r23_fast_capture_skew.rst``: skew counted from the capture registers,
   the first sign-off pass.
 * ``r24_fast_skew_after_repair.rst``: the skew set on the repaired tree.
+* ``r25_release_1_2.rst``: the release run of release 1.2, all three
+  configurations from one clean checkout, the release bars on the fast
+  grade's, its views against release 1.1's, and the fast grade against
+  release 1.1 by path group.

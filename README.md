@@ -5,62 +5,68 @@ complex baseband from an acquisition front end, turns each sample into an
 instantaneous frequency with a pipelined CORDIC and a modular first
 difference, and accumulates the two auto-spectra and the cross-spectrum of
 512-point segments at a 256-sample hop into 64-bit sums. It holds about
-32,600 cells and eight SRAM macros on an L-shaped outline, runs its data path
-on `clk_dsp` at 117.5 MHz and is loaded, started and read over a 32-bit
-AHB-Lite port on the 50 MHz `clk_fabric`.
+32,600 cells and eight SRAM macros on an L-shaped outline and is loaded,
+started and read over a 32-bit AHB-Lite port on the 50 MHz `clk_fabric`. It
+comes in two grades of one RTL: `clk_dsp` at 117.5 MHz and, in the fast
+grade, at 133.3 MHz.
 
-![Final layout](runs/images/final_small.png)
+![Final layout](runs/images/final_small.png) ![Fast grade](runs/images/fast_final_small.png)
 
-This is release 1.1. It is release 1.0 with one functional change made as an
-ECO on the signed-off release 1.0 layout: the block now works with any
-power-up order of its two resets, including `rst_dsp_n` applied only after
-`rst_fabric_n` has been released, as where `clk_dsp` comes from a PLL that
-locks late (Spectrum Engine Specification, section 12). The release 1.0
-RTL, bench, constraints and layout scripts are unchanged, and the change is
-a patch in `eco/` that `make` applies to a copy.
+This is release 1.2. It adds the fast grade, a second implementation of the
+release 1.1 RTL with `clk_dsp` at 7.50 ns (10 MS/s a channel), in the same
+outline and with the same pins, so that the chip can take either grade
+without a change of floorplan (Spectrum Engine Specification, section 13).
+It changes no RTL and no bench. Its own synthesis at 7.50 ns, placement,
+routing and a clock tree that clocks the read ports of four SRAMs 0.26 to
+0.46 ns early give it the time that the SRAM reads lack on a balanced tree.
+Release 1.1 is release 1.0 with one functional change made as an ECO on the
+signed-off release 1.0 layout: the block works with any power-up order of
+its two resets (specification, section 12). The release 1.0 RTL, bench,
+constraints and layout scripts rebuild unchanged, and the release 1.1
+change is a patch in `eco/` that `make` applies to a copy.
 
-Release 1.1 is **signed off**: `make signoff` from a clean checkout of
-commit de1ffcf rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30 checks)
-and then the ECO layout of release 1.1 with its own configuration
-(`SIGNOFF PASS`, 31 checks, the frozen layout and the size bounds of the
-change included), every check of the project's own passed on both, and the
-release bars passed on the release 1.1 configuration (run r19 in `runs/`).
-This commit holds the design, constraints and scripts of de1ffcf unchanged.
-Release 1.0 stays **signed off** by run r17
-(`make signoff` from a clean checkout of commit 7b9fd78: `SIGNOFF PASS`, 30
-checks, every own check passed, and the release bars passed). The RTL of
-release 1.0 is frozen at commit 62386e3 and the outline at 2,046.24 x
-1,462.86 um.
+Release 1.2 is **signed off**: `make signoff` from a clean checkout of
+commit 4a0504f rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30
+checks), the ECO layout of release 1.1 (`SIGNOFF PASS`, 31 checks) and the
+fast grade with its own configuration (`SIGNOFF PASS`, 30 checks, the
+drop-in against release 1.1's ports, pins and outline included), every
+check of the project's own passed on all three layouts, and the release
+bars passed on the fast grade's configuration (run r25 in `runs/`). This
+commit holds the design, constraints and scripts of 4a0504f unchanged.
+Release 1.1 stays **signed off** by run r19 (commit de1ffcf) and release 1.0
+by run r17 (commit 7b9fd78). The RTL of release 1.0 is frozen at commit
+62386e3 and the outline at 2,046.24 x 1,462.86 um.
 
 ## Targets and results
 
 The table compares the specification's targets with the results of the
-release runs: r17 for release 1.0 (commit 7b9fd78) and r19 for release 1.1
-(commit de1ffcf). Timing figures are the sign-off command's, on its own
-extraction with maximum RC at the slow corner and minimum RC at the fast
-one.
+release runs: r17 for release 1.0 (commit 7b9fd78), r19 for release 1.1
+(commit de1ffcf) and r25 for the fast grade of release 1.2 (commit
+4a0504f). Timing figures are the sign-off command's, on its own extraction
+with maximum RC at the slow corner and minimum RC at the fast one.
 
-| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) |
-|---|---|---|---|
-| `clk_dsp` 8.51 ns, slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) |
-| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above |
-| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) |
-| Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners |
-| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) |
-| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) |
-| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 |
-| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) |
-| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged |
-| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout |
-| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 |
-| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 |
-| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart |
-| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates |
-| Bench | bit-exact sums | 11 runs pass, 99.2% lines, 98.6% branches, mutants 93% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; 99.5% lines, 99.1% branches, mutants 93% and 90% |
-| Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
+| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) | Fast grade, release 1.2 (r25) |
+|---|---|---|---|---|
+| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.262 ns (func), +6.084 ns (shift) at 7.50 ns |
+| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.109 ns worst (shift, fast), +0.119 ns (func, fast) |
+| Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.705 ns |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.161 ns |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.092 ns (own check) |
+| Clock skew | tree builder bound 150 ps (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns | 0.130 ns | 0.238 ns between registers; read clocks 0.459, 0.423, 0.353, 0.261 ns ahead of their capture registers |
+| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) |
+| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,286 placed, 593,871 um2 |
+| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged | unchanged |
+| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed |
+| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.81 m of wire |
+| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 | as release 1.0 |
+| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.044% (0.530 mV) at 48.1 mW workload power at 133.3 MHz, straps 150 um apart |
+| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates | 3,741 scan flip-flops on 8 chains, chain 7 of 244 |
+| Bench | bit-exact sums | 11 runs pass, 99.2% lines, 98.6% branches, mutants 93% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 90% and 90% |
+| Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 
 ## Status
 
@@ -100,10 +106,23 @@ Closed:
   chains, placement, clock trees, routing, ECO, fill and GDS (`flow/`). Every
   step reads one cell library revision, the flow platform's 0.1.3, which the
   sign-off command times with (r09).
-- Full sign-off of both releases, `SIGNOFF PASS` (release 1.0: r17; release
-  1.1: r19, from one clean checkout, both configurations, and the release
-  bars on the release 1.1 configuration), with the project's own checks on
-  each layout:
+- Release 1.2, the fast grade at 133.3 MHz (specification, section 13):
+  7.50 ns budgets derived from the Liberty and reviewed by a reviewer who
+  had only the requirements, the grade's limits and its sections (design
+  review, rows 37 to 43, each fixed in the plan or the flow); a full build of
+  the release 1.1 RTL with the block's scripts and the grade's own settings
+  and clock script (`flow/fast/`, `constraints/fast/`, `make fast-layout`);
+  the read clocks of the overlap buffer, the window table and the two
+  accumulators on earlier branches of the tree, each through a buffer of its
+  own, aimed at its capture registers; its own sign-off configuration, with
+  the drop-in against release 1.1 checked by the sign-off's frozen table;
+  equivalence with the release 1.1 RTL by the sign-off and by `make
+  fast-equiv`; its hand-off views read back, and its LEF equal to release
+  1.1's in outline and pins (runs r20 to r25).
+- Full sign-off of every release, `SIGNOFF PASS` (release 1.0: r17; release
+  1.1: r19; release 1.2: r25, from one clean checkout, all three
+  configurations, and the release bars on the fast grade's configuration),
+  with the project's own checks on each layout:
   floorplan and scan targets, no TopMetal2, clock-tree slew against the
   clock-path limit at each corner and mode, scan shift through every chain of
   the final netlist, four-state reset check on the RTL and the final netlist.
@@ -153,6 +172,25 @@ Known weaknesses:
   must not start a run or access WINDOW or RESULT before both resets have
   ended, since the `clk_dsp` domain holds an arbitrary state until its first
   reset (interface, section 8.2).
+- The fast grade's `clk_dsp` registers spread over 0.238 ns, above the
+  150 ps that the tree builder is given (specification, section 6.1): the
+  tree's edge repair, which holds every tree pin to the clock slew aim,
+  resizes about 40 buffers of this tree against 15 in release 1.0's and
+  moves whole branches by 0.09 to 0.13 ns (r22). The skew is timed in every
+  check; looser slew aims kept it lower but left the clock pins under the
+  flow's 20% slew margin for the maximum RC (r22).
+- In the fast grade's mutant draw, one mutant that the release 1.1 draw
+  catches survives: the accumulator's busy flag inverted, which the workload
+  run catches at 8.51 ns but not at `+period_ns=7.5` (r24, r25). The bench
+  is the locked release 1.1 bench in this release, so no better test was
+  added; the cause is not analysed yet.
+- Nothing in the bench asserts that a read of the overlap buffer follows the
+  write of its address, which the earlier read clock of the fast grade
+  shortens by 0.4 ns; the specification derives a gap of at least two cycles
+  from the RTL (section 13.2).
+- The kit's extra and density rules were run once on the fast grade's GDS
+  apart from the sign-off (see r25); the fill of release 1.1 is left to the
+  chip as before.
 - Three hand-made mutants of the new flag `run_open_q` (its clear by
   dsp-alive, its clear by the taken done, its reset) pass the whole release
   1.1 bench; no port sequence was found that tells them apart, and none is in
@@ -196,16 +234,21 @@ placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed DEF, the floorplan and scan check, the scan
 shift simulation and the four-state reset check, all on release 1.0, and then
 applies the release 1.1 patch and runs the `lock`, `design` and `bench`
-checks of its configuration, in about 4 minutes.
+checks of its configuration and of the fast grade's, in about 5 minutes.
 
 `make signoff` rebuilds release 1.0 from RTL to GDS, runs the whole sign-off
 command on it and the project's own checks of its layout, then applies the
 release 1.1 patch, resynthesizes the patched copy, runs the ECO stage on the
 release 1.0 database, and signs off the ECO layout the same way with
-`signoff/spectrum_engine_eco.toml`. `make views` writes the hand-off views of
-release 1.1 (LEF, Liberty and SPEF per corner, netlist, GDS, SDC per mode and
-corner) into `build/views/`, and `make views-readback` reads them back in
-fresh sessions. Other targets are listed by `make help`.
+`signoff/spectrum_engine_eco.toml`; it then builds the fast grade from
+synthesis at 7.50 ns to GDS in `build/fast/` and signs it off with
+`signoff/spectrum_engine_fast.toml` and the same own checks. `make views`
+writes the hand-off views of release 1.1 (LEF, Liberty and SPEF per corner,
+netlist, GDS, SDC per mode and corner) into `build/views/`, `make
+fast-views` those of the fast grade into `build/views_fast/`, `make
+views-readback` and `make fast-views-readback` read them back in fresh
+sessions, and `make fast-lef-compare` compares the two LEF views. Other
+targets are listed by `make help`.
 
 `build/` holds every product and is not committed.
 
@@ -229,9 +272,10 @@ The project needs:
 | `tb/` | top-level testbench, scan shift and four-state benches |
 | `model/` | reference model, case generator, twiddle table generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, placement, scan, clock and check scripts |
+| `constraints/` | SDC by mode; `fast/` for the fast grade |
+| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings and clock skew script |
 | `tools/` | everything that names the implementation tools |
 | `eco/` | release 1.1 patch of the RTL and bench, and its design file |
-| `signoff/` | sign-off configurations of both releases and locked limits |
+| `fast/` | design file of the fast grade |
+| `signoff/` | sign-off configurations of the releases and the grades, and locked limits |
 | `runs/` | run table, run records, layout pictures |
