@@ -113,6 +113,12 @@ fast-image: fast-layout
 fast-views: fast-layout
 	$(FAST_MAKE) views VIEWS_BUILD=$(FAST_PNR) VIEWS_DIR=$(BUILD)/views_fast
 
+# make views writes the views of both grades; the grade's own make, which
+# writes the fast grade's, does not recurse
+ifeq ($(FLOW_GRADE_CONFIG),)
+views: fast-views
+endif
+
 fast-views-readback: fast-layout
 	$(FAST_MAKE) views-readback VIEWS_BUILD=$(FAST_PNR) VIEWS_DIR=$(BUILD)/views_fast DESIGN_JSON=$(FAST_DESIGN) \
 	    READBACK_REPORT=$(BUILD)/signoff/$(TOP)_fast/report.json

@@ -42,7 +42,7 @@ VIEWS_OBSOLETE := $(VIEWS_DIR)/$(TOP).spef $(addprefix $(VIEWS_DIR)/,$(notdir $(
 .PHONY: views views-readback
 views: $(VIEWS_ALL)
 	rm -f $(VIEWS_OBSOLETE)
-	@ls -l $^
+	@ls -l $(VIEWS_ALL)
 
 # ----------------------------------------------------------------------------
 # Parasitics, one RC corner a session
