@@ -1415,9 +1415,9 @@ and from the release run r25 from a clean checkout.
 ---------------------------------------
 
 The views that the chip owner takes for each grade are listed below. ``make
-views`` writes those of release 1.1 into ``build/views/``, and ``make
-fast-views`` those of the fast grade into ``build/views_fast/``, with the
-file names of section 1.1.
+views`` writes those of release 1.1 into ``build/views/`` and those of the
+fast grade into ``build/views_fast/``, with the file names of section 1.1;
+``make fast-views`` writes the fast grade's alone.
 
 .. list-table::
    :header-rows: 1

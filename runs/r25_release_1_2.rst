@@ -185,7 +185,9 @@ shapes, no shape in the notch, none on TopMetal2)::
   the 150 ps that the tree builder is given (r22, section 4).
 * Mutant 31 of the fast grade's draw (the accumulator's busy flag inverted)
   survives; the workload run catches it at 8.51 ns. The bench is locked in
-  this release, and the cause is not analysed yet.
+  this release. An inversion of the flag's output made by hand stalls the
+  workload run at both periods (no sample accepted for 20,000 cycles), so
+  the draw's mutant acts in a subtler way; it was not analysed further.
 * No bench assertion holds the overlap buffer's read-after-write gap, which
   the earlier read clock shortens by 0.4 ns of at least 15 ns.
 * Density rules need the chip's fill, as for release 1.0 and 1.1.

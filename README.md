@@ -32,7 +32,9 @@ fast grade with its own configuration (`SIGNOFF PASS`, 30 checks, the
 drop-in against release 1.1's ports, pins and outline included), every
 check of the project's own passed on all three layouts, and the release
 bars passed on the fast grade's configuration (run r25 in `runs/`). This
-commit holds the design, constraints and scripts of 4a0504f unchanged.
+commit holds the design, constraints and layout scripts of 4a0504f
+unchanged; the later commits changed documents, and `make views`, which
+now writes the views of both grades.
 Release 1.1 stays **signed off** by run r19 (commit de1ffcf) and release 1.0
 by run r17 (commit 7b9fd78). The RTL of release 1.0 is frozen at commit
 62386e3 and the outline at 2,046.24 x 1,462.86 um.
@@ -183,7 +185,10 @@ Known weaknesses:
   catches survives: the accumulator's busy flag inverted, which the workload
   run catches at 8.51 ns but not at `+period_ns=7.5` (r24, r25). The bench
   is the locked release 1.1 bench in this release, so no better test was
-  added; the cause is not analysed yet.
+  added. An inversion of the flag's output made by hand stalls the
+  workload run at both periods, so the draw's mutant acts on the flag in a
+  subtler way, whose effect depends on the period; it was not analysed
+  further.
 - Nothing in the bench asserts that a read of the overlap buffer follows the
   write of its address, which the earlier read clock of the fast grade
   shortens by 0.4 ns; the specification derives a gap of at least two cycles
@@ -243,11 +248,11 @@ release 1.0 database, and signs off the ECO layout the same way with
 `signoff/spectrum_engine_eco.toml`; it then builds the fast grade from
 synthesis at 7.50 ns to GDS in `build/fast/` and signs it off with
 `signoff/spectrum_engine_fast.toml` and the same own checks. `make views`
-writes the hand-off views of release 1.1 (LEF, Liberty and SPEF per corner,
-netlist, GDS, SDC per mode and corner) into `build/views/`, `make
-fast-views` those of the fast grade into `build/views_fast/`, `make
-views-readback` and `make fast-views-readback` read them back in fresh
-sessions, and `make fast-lef-compare` compares the two LEF views. Other
+writes the hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS,
+SDC per mode and corner) of release 1.1 into `build/views/` and of the fast
+grade into `build/views_fast/` (`make fast-views` writes only the latter),
+`make views-readback` and `make fast-views-readback` read them back in
+fresh sessions, and `make fast-lef-compare` compares the two LEF views. Other
 targets are listed by `make help`.
 
 `build/` holds every product and is not committed.
