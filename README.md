@@ -179,8 +179,9 @@ Known weaknesses:
   tree's edge repair, which holds every tree pin to the clock slew aim,
   resizes about 40 buffers of this tree against 15 in release 1.0's and
   moves whole branches by 0.09 to 0.13 ns (r22). The skew is timed in every
-  check; looser slew aims kept it lower but left the clock pins under the
-  flow's 20% slew margin for the maximum RC (r22).
+  check; looser slew aims (r22) and a tree without `sg13g2_buf_2` (r26)
+  kept it within 150 ps but left clock pins under the flow's slew margin
+  for the maximum RC.
 - In the fast grade's mutant draw, one mutant that the release 1.1 draw
   catches survives: the accumulator's busy flag inverted, which the workload
   run catches at 8.51 ns but not at `+period_ns=7.5` (r24, r25). The bench
