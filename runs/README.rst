@@ -46,7 +46,7 @@ r22   9aed2d5     fast grade GDS, sign-off     +0.257 [3]  0.000     +0.103     
 r23   6d9cc04     fast grade GDS, PASS         +0.253 [3]  0.000     +0.104     0         0           593,677
 r24   c6a24d6     fast grade GDS, PASS         +0.262 [3]  0.000     +0.109     0         0           593,871
 r25   4a0504f     GDS, release 1.2 sign-off    +0.262 [3]  0.000     +0.109     0         0           593,871
-r26   - [9]       fast grade, repair stopped   +0.170 [9]  0.000     +0.138     0         0           -
+r26   - [9]       fast grade, repair stopped   +0.170 [9]  0.000     +0.014     0         0           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
