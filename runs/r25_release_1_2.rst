@@ -108,6 +108,14 @@ The release 1.1 utilization is that of its final layout with the ECO, as
 its floorplan check gives it; release 1.0's placed layout reads 55.92%.
 
 
+The routed database missed hold by 6 ps at the fast corner (-0.006 ns in
+both modes on the flow's extraction). The flow's scripted repair stage on
+the routed database (``5_eco``) mended it in one round, with 658 nets
+routed again and no router or antenna fault: hold +0.130 ns in the
+functional mode and +0.115 ns in scan shift, setup unchanged at +0.253 ns,
+the flow's own figures before the sign-off's extraction.
+
+
 3. Worst paths
 ==============
 
