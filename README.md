@@ -21,15 +21,17 @@ routing and a clock tree that clocks the read ports of four SRAMs 0.26 to
 0.46 ns early give it the time that the SRAM reads lack on a balanced tree.
 Release 1.1 is release 1.0 with one functional change made as an ECO on the
 signed-off release 1.0 layout: the block works with any power-up order of
-its two resets (specification, section 12). The release 1.0 RTL, bench,
-constraints and layout scripts rebuild unchanged, and the release 1.1
-change is a patch in `eco/` that `make` applies to a copy.
+its two resets (specification, section 12). The release 1.0 RTL and bench
+are unchanged, the release 1.0 and 1.1 layouts rebuild to the same DEFs
+from this commit, and the release 1.1 change is a patch in `eco/` that
+`make` applies to a copy.
 
 Release 1.2 is **signed off**: `make signoff` from a clean checkout of
 commit 4a0504f rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30
 checks), the ECO layout of release 1.1 (`SIGNOFF PASS`, 31 checks) and the
-fast grade with its own configuration (`SIGNOFF PASS`, 30 checks, the
-drop-in against release 1.1's ports, pins and outline included), every
+fast grade with its own configuration (`SIGNOFF PASS`, 31 checks, the
+drop-in against release 1.1's ports, pins and outline and the comparison
+with the recorded figures of r24 included), every
 check of the project's own passed on all three layouts, and the release
 bars passed on the fast grade's configuration (run r25 in `runs/`). This
 commit holds the design, constraints and layout scripts of 4a0504f
