@@ -242,6 +242,17 @@ The reference model's tests hold the model to these bounds for every count
 from 12 to 16, on the axes, the diagonals, inputs with -32,768 components,
 small inputs and random inputs at both amplitudes.
 
+The x/y term counts a truncation at every iteration from 1. Up to iteration 4,
+however, the operands of iteration k are multiples of 2^(6 - k(k - 1)/2)
+units, so the first truncation comes at iteration 4 (at iteration 3 with five
+guard bits), and counted from there ey reaches only 11.1 units before
+iteration 15, as the reference model's tests compute it. An input whose exact
+residual angle stays outside asin(ey_i / (64 K_i r)) with these ey_i at every
+iteration therefore takes the directions of exact arithmetic and gets the
+phase of the same iterations on exact x and y. The tests check this at every
+count on inputs near these windows after a run of one direction, where every
+truncation moves y the same way, and check that five guard bits fail it.
+
 3.2.3 Register widths
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -66,9 +66,12 @@ def atan_table(iterations=CORDIC_ITERATIONS):
     return list(angle_table(iterations, Z_GUARD))
 
 
-def cordic_phase(i, q, iterations=CORDIC_ITERATIONS):
+def cordic_phase(i, q, iterations=CORDIC_ITERATIONS, xy_guard=XY_GUARD):
     angle_bits = 16 + Z_GUARD
     angle_mask = (1 << angle_bits) - 1
+
+    # Another x and y guard width moves every register range by as many bits
+    extra_bits = xy_guard - XY_GUARD
 
     # Pre-rotation into the right half-plane
     if i >= 0:
@@ -77,15 +80,16 @@ def cordic_phase(i, q, iterations=CORDIC_ITERATIONS):
         x, y, z = q, -i, 1 << (angle_bits - 2)
     else:
         x, y, z = -q, i, 3 << (angle_bits - 2)
-    x <<= XY_GUARD
-    y <<= XY_GUARD
+    x <<= xy_guard
+    y <<= xy_guard
 
     # Vectoring stages
     for stage, angle in enumerate(angle_table(iterations, Z_GUARD)):
         # The magnitude bounds keep x and y inside their registers, so the
         # model checks the range in place of wrapping
-        assert 0 <= x < (1 << X_BITS)
-        assert -(1 << (Y_BITS[stage] - 1)) <= y < (1 << (Y_BITS[stage] - 1))
+        y_bits = Y_BITS[stage] + extra_bits
+        assert 0 <= x < (1 << (X_BITS + extra_bits))
+        assert -(1 << (y_bits - 1)) <= y < (1 << (y_bits - 1))
 
         if y >= 0:
             x, y, z = x + (y >> stage), y - (x >> stage), z + angle

@@ -2,6 +2,7 @@
 # test_model.py : checks of the reference model
 # ============================================================================
 
+import functools
 import itertools
 import math
 import random
@@ -241,6 +242,141 @@ def test_guard_rule_figures():
     input_rounding = math.asin(0.5 * math.sqrt(2) / MINUS_40_DBFS) * TURN / (2 * math.pi)
     assert round(input_rounding, 1) == 22.5
     assert max(xy_term(iterations, MINUS_40_DBFS) for iterations in COUNTS) / input_rounding <= 0.21
+
+
+# ----------------------------------------------------------------------------
+# CORDIC directions against exact arithmetic
+# ----------------------------------------------------------------------------
+# The operand of iteration k is a multiple of 2^(6 - k (k - 1) / 2) units,
+# so the shifts truncate nothing before iteration 4 (section 3.2.2)
+SPEC_FIRST_TRUNCATION = 4
+SPEC_ERROR_Y_15 = 11.1
+FIRST_TRUNCATION = next(k for k in itertools.count(1) if k * (k + 1) // 2 > SPEC_XY_GUARD)
+ANGLES = [math.atan(2.0 ** -i) for i in range(16)]
+GAINS = [math.prod(math.sqrt(1 + 4.0 ** -k) for k in range(i)) for i in range(16)]
+
+# Float residuals are good to about 1e-15 rad, so a residual this close to
+# a window edge is not held to either side
+FLOAT_SLACK = 1e-9
+
+
+def truncation_bounds():
+    """ey entering each iteration in units, truncations counted from the first."""
+    error_x = error_y = 0.0
+    bounds = []
+    for i in range(16):
+        bounds.append(error_y)
+        step = 1 if i >= FIRST_TRUNCATION else 0
+        error_x, error_y = error_x + error_y * 2.0 ** -i + step, error_y + error_x * 2.0 ** -i + step
+    return bounds
+
+
+ERRORS_Y = truncation_bounds()
+
+
+def direction_window(iteration, radius):
+    return math.asin(min(1.0, ERRORS_Y[iteration] / ((1 << SPEC_XY_GUARD) * GAINS[iteration] * radius)))
+
+
+def exact_cordic(i, q, iterations):
+    """Phase of the same iterations on exact x and y, and the residual angles."""
+    if i >= 0:
+        x, y, z = i, q, 0x000000
+    elif q >= 0:
+        x, y, z = q, -i, 0x200000
+    else:
+        x, y, z = -q, i, 0x600000
+    residual = math.atan2(y, x)
+    residuals = []
+    for stage in range(iterations):
+        residuals.append(residual)
+        direction = 1 if residual >= 0 else -1
+        residual -= direction * ANGLES[stage]
+        z += direction * SPEC_TABLE[stage]
+    return ((z + (1 << (SPEC_Z_GUARD - 1))) >> SPEC_Z_GUARD) % TURN, residuals
+
+
+def run_angle(rng, flip, start):
+    """Pre-rotated angle whose exact directions are all positive from
+    iteration start to flip - 1 and whose residual entering flip is 0."""
+    residual = 0.0
+    for k in reversed(range(flip)):
+        if k >= start:
+            direction = 1
+        else:
+            direction = rng.choice([d for d in (1, -1) if (residual + d * ANGLES[k] >= 0) == (d > 0)])
+        residual += direction * ANGLES[k]
+        if (residual >= 0) != (direction > 0):
+            return None
+    return residual if abs(residual) < math.pi / 2 else None
+
+
+@functools.lru_cache(maxsize=None)
+def edge_cases(iterations):
+    """Inputs outside every window but near one, after a run of one direction,
+    with the phase of exact arithmetic.
+
+    While the direction repeats, every truncation moves y the same way, so
+    these inputs come nearest to the bound ey.
+    """
+    # Two angles for each iteration that can go wrong, the second mirrored so
+    # that its run is of negative directions
+    rng = random.Random(51)
+    angles = []
+    for flip in range(FIRST_TRUNCATION + 1, iterations):
+        for sign in (1, -1):
+            angle = None
+            while angle is None:
+                angle = run_angle(rng, flip, rng.randint(1, flip - 1))
+            angles.append((flip, sign * angle))
+
+    cases = []
+    for flip, angle in angles:
+        # Lattice points beside the ray, kept within three windows at flip
+        slope = math.tan(angle)
+        for x in range(8192 + rng.randrange(4), 32768, 4):
+            for y in (math.floor(x * slope), math.floor(x * slope) + 1):
+                if not -32768 <= y <= 32767:
+                    continue
+                offset = abs(math.atan2(y, x) - angle)
+                if offset > 3 * direction_window(flip, math.hypot(x, y)):
+                    continue
+
+                # Every other point goes through the left half-plane's pre-rotation
+                if x % 2 and y > 0:
+                    i, q = -y, x
+                elif x % 2 and y < 0:
+                    i, q = y, -x
+                else:
+                    i, q = x, y
+
+                phase, residuals = exact_cordic(i, q, iterations)
+                radius = math.hypot(i, q)
+                if all(abs(residual) > direction_window(stage, radius) + FLOAT_SLACK
+                       for stage, residual in enumerate(residuals)):
+                    cases.append((i, q, phase))
+    return cases
+
+
+def test_truncation_figures():
+    assert FIRST_TRUNCATION == SPEC_FIRST_TRUNCATION
+    assert round(ERRORS_Y[15], 1) == SPEC_ERROR_Y_15
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_cordic_directions_outside_the_windows(iterations):
+    cases = edge_cases(iterations)
+    assert len(cases) >= 5000
+    misses = [(i, q) for i, q, phase in cases if model.cordic_phase(i, q, iterations) != phase]
+    assert not misses, f"{len(misses)} of {len(cases)} phases differ from exact arithmetic, first {misses[0]}"
+
+
+@pytest.mark.parametrize("iterations", COUNTS)
+def test_five_guard_bits_fail_the_directions(iterations):
+    # The test above must tell five guard bits on x and y from six
+    misses = [(i, q) for i, q, phase in edge_cases(iterations)
+              if model.cordic_phase(i, q, iterations, xy_guard=5) != phase]
+    assert len(misses) >= 20
 
 
 def test_every_phase_code_and_frequency_at_16_iterations():

@@ -82,7 +82,11 @@ Closed:
   `tests/cases/`). The CORDIC carries six guard bits on x and y and seven on
   z, derived from an error analysis in the specification (section 3.2), and
   `CORDIC_ITERATIONS` = 14, the count nearest the 32,000-cell estimate by
-  `synth_cells` (runs r06 to r08).
+  `synth_cells` (runs r06 to r08). A model test pins the x and y guard
+  width: inputs just outside the windows in which an iteration can take the
+  wrong direction must give the phase of exact arithmetic, which five guard
+  bits fail (specification, section 3.2.2). Seven pass it, and the register
+  range checks reject them.
 - RTL of every unit and memory wrapper at full size (`rtl/`).
 - Self-checking testbench with eleven runs (`tb/`), traced to the tests that
   the requirements name (specification, section 11), and a run of 32,769
@@ -166,8 +170,6 @@ Known weaknesses:
   `clk_dsp` side takes it within 34 ns; the dsp-side "request seen" flag
   without reset takes 1 at the first clock edge of any reset. The reasons
   are in the specification, section 11.
-- The model's phase error tests do not pin the x and y guard width: five
-  guard bits would still pass them. Only the bit-exact bench cases do.
 - The 20-bit saturation of the separation unit cannot be reached by any input
   (shown by a model test), so its RTL branch is never exercised.
 - The data-phase flag of the AHB slave has no reset, so the first fabric reset
