@@ -28,8 +28,11 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
+# The overlap buffer's macro runs on a model of the project's own, which
+# checks the order of reads and writes of one address that no timer checks
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/overlap_sram_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
