@@ -1323,11 +1323,24 @@ address only after the read that released it (section 3.4), so an earlier
 read clock widens that gap. A read follows the write of its address by at
 least two cycles: the load starts only after the registered full flag is
 set by the 512th write of the segment, through the registered
-``load_start``, and reads in write order, so the newest sample is read
-about 500 cycles after its write. The earlier read clock shortens that gap
-by 0.40 ns of at least 15 ns. The bench of release 1.1 stays unchanged in
-this release and holds no assertion of the order, which follows from the
-RTL. The capture registers are
+``load_start``, and its first read comes three cycles after that write.
+The load reads sample j and sample j + 256 of the segment on consecutive
+cycles, so with samples arriving back to back the shortest gap is 259
+cycles, at sample 256 (run r28). The earlier read clock shortens that gap
+by 0.40 ns of at least 15 ns.
+
+Both orders are checked in simulation by the project's own model of the
+512x32 macro, which the sign-off configurations of release 1.0, release
+1.1 and the fast grade name for the bench, the gate-level runs and the
+mutant runs, so the release 1.1 bench runs unchanged. The model fails a
+run on a read less than two cycles after the last write of its address, a
+write over a sample that no read has taken, a read and a write of one
+address at one edge, and a read of a sample that its load has already
+released or that an earlier run left. It sees only the macro's pins, so it
+finds the start of a run from the addresses, which a start or a reset
+returns to 0 (run r28 gives the rule).
+
+The capture registers are
 not moved to later branches. Their outputs feed the window multipliers, the
 butterfly and the accumulator adders, the next tightest paths (about
 +0.2 ns, r20), where a later capture clock would move the miss.
