@@ -159,7 +159,8 @@ in steady state. The segment period is the number of ``clk_dsp`` cycles
 between the completion of one segment's sums and the next. Its mean over the
 segments after the second of a run must not exceed 3,400 cycles, which is
 8.8 MS/s per channel. The schedule gives about 3,120 cycles, and the bench
-measures 3,113. A segment
+measures 3,113 from its SEGMENTS_DONE polls, which resolve a few cycles. With
+a steady source the period is exactly 3,115 cycles (section 3.6). A segment
 completion is seen at the host as an increment of SEGMENTS_DONE.
 
 For a watchdog, the run's last sums are written no later than 7,200
@@ -167,6 +168,31 @@ For a watchdog, the run's last sums are written no later than 7,200
 3,400 cycles and a margin for the pipeline), and done is set at most 6
 ``clk_fabric`` cycles later. This bound is derived from the schedule and is
 not a measured figure.
+
+3.6 Schedule
+------------
+
+The data path follows a fixed schedule in ``clk_dsp`` cycles (Spectrum
+Engine Specification, section 5), which the stream shows. ``iq_ready`` is low
+while the overlap buffer is full and rises again when the load of the next
+segment starts to release it. That release follows the start of the
+previous segment's accumulation by a fixed number of cycles.
+
+With ``iq_valid`` held high and the hold bit clear from sample 0 to the end
+of a run, the run never waits for a sample, so the releases fall on exact
+cycles, whatever the ratio and phase of ``clk_fabric``. They are given below,
+counted from the edge that accepts sample 0 (run r27).
+
+====================  ===========================================
+Release               ``clk_dsp`` cycle
+====================  ===========================================
+first                 3,146
+every later one       3,115 after the one before
+====================  ===========================================
+
+A run of S segments shows S - 2 such releases, and its segment period is
+3,115 cycles. A release one cycle early or late means that an accumulation
+started off its schedule.
 
 
 4. Host Port
