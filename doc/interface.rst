@@ -194,6 +194,24 @@ A run of S segments shows S - 2 such releases, and its segment period is
 3,115 cycles. A release one cycle early or late means that an accumulation
 started off its schedule.
 
+Whatever the stream does, the schedule bounds how early a segment can
+complete. The load reads one sample a cycle, each of the eight later stages
+takes one butterfly a cycle and the accumulation four cycles a bin, and stage
+2 of a segment waits until the accumulation of the segment before has read
+its pair (Spectrum Engine Specification, sections 3.5 to 3.8 and 5). The
+first segment of a run needs 512 samples, a load of 512 cycles, 2,048 cycles
+of stages and 1,024 of accumulation, and every later one 3,072 cycles more,
+so the n-th segment (n from 1) completes no earlier than
+4,096 + 3,072 (n - 1) cycles after sample 0 is accepted.
+
+A run with c segments complete has accepted at most
+256 (c + 4) + ``CORDIC_ITERATIONS`` + 4 samples. The loads have released at
+most 256 (c + 2) of them, since the load of segment c + 1 can run before
+segment c completes, the buffer holds 512 more and the phase pipelines
+``CORDIC_ITERATIONS`` + 4. With the earliest completions above, this bounds
+the samples accepted at every cycle of a run, also where SEGMENTS_DONE does
+not show its count, as in a run orphaned by a fabric reset (section 8.4).
+
 
 4. Host Port
 ============
