@@ -1028,6 +1028,13 @@ procedures in ``tb/spectrum_engine_tb.sv``.
      - workload: mean segment period after the second segment, as
        ``bench_segment_cycles``; long_count: the same over 32,765 segments
      - 3,113 cycles; 3,115.0 cycles over the long run (limit 3,400)
+   * - the schedule at the stream port
+     - every run whose source holds ``iq_valid`` high: each release of the
+       full buffer on its cycle of the Spectrum Engine Interface, section
+       3.6; the release 1.1 bench also bounds the samples accepted in runs
+       orphaned by a fabric reset by the earliest segment completions given
+       there
+     - pass at 8.51 and 7.50 ns (r27)
    * - the activity for power
      - workload: window between the second and the last segment completion
        (``steady_from_ns``, ``steady_to_ns``)
