@@ -180,8 +180,9 @@ previous segment's accumulation by a fixed number of cycles.
 
 With ``iq_valid`` held high and the hold bit clear from sample 0 to the end
 of a run, the run never waits for a sample, so the releases fall on exact
-cycles, whatever the ratio and phase of ``clk_fabric``. They are given below,
-counted from the edge that accepts sample 0 (run r27).
+cycles, whatever the ratio and phase of ``clk_fabric``. They are given below
+for ``CORDIC_ITERATIONS`` = 14, counted from the edge that accepts sample 0
+(run r27).
 
 ====================  ===========================================
 Release               ``clk_dsp`` cycle
@@ -190,9 +191,9 @@ first                 3,146
 every later one       3,115 after the one before
 ====================  ===========================================
 
-A run of S segments shows S - 2 such releases, and its segment period is
-3,115 cycles. A release one cycle early or late means that an accumulation
-started off its schedule.
+A run of S segments (S of 2 or more) shows S - 2 such releases, and its
+segment period is 3,115 cycles. A release one cycle early or late means that
+an accumulation started off its schedule.
 
 Whatever the stream does, the schedule bounds how early a segment can
 complete. The load reads one sample a cycle, each of the eight later stages
