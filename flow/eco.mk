@@ -185,8 +185,9 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha256
 # ----------------------------------------------------------------------------
 # The sign-off command on the ECO's configuration, then the project's own
 # checks of the ECO layout: floorplan and scan targets, no TopMetal2,
-# clock-tree slew, scan shift through every chain of the ECO netlist, and no
-# unknown output after reset on the patched RTL and the ECO netlist.
+# clock-tree slew, register skew, scan shift through every chain of the ECO
+# netlist, and no unknown output after reset on the patched RTL and the ECO
+# netlist.
 ECO_SCAN_LOG := $(ECO_PNR)/eco_4_final.log
 
 .PHONY: signoff-eco eco-checks
@@ -201,6 +202,7 @@ eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
 	python3 flow/check_no_topmetal2.py $(ECO_FINAL_GDS)
 	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(ECO_PNR) \
 	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+	$(call register_skew_check,$(ECO_PNR),$(TOP)_eco)
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_PNR)/final.v XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \

@@ -45,7 +45,7 @@ status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1
 endef
 
 .PHONY: floorplan place clock route eco finish gds ir signoff signoff-base early-def early check-floorplan placed-image \
-        final-image check-gds check-clock-slew
+        final-image check-gds check-clock-slew check-register-skew
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -204,12 +204,34 @@ check-clock-slew: $(FINAL_DEF)
 	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(FLOW_BUILD) \
 	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
 
+# Spread of each clock's arrivals at its registers against the skew budget
+# (Spectrum Engine Specification, section 6.1), at the slow corner on the
+# sign-off's extraction of the level that REGISTER_SKEW_LEVEL names. A miss
+# passes as open where signoff/pending lists LEVEL.register_skew.CLOCK with
+# its figure. The check runs in the open timer that the sign-off times
+# with, which reads the final DEF.
+REGISTER_SKEW_BUDGET := 0.150
+REGISTER_SKEW_LEVEL  ?= $(TOP)
+CHECK_TIMER          ?= openroad
+
+# $(call register_skew_check,LAYOUT FOLDER,SIGN-OFF NAME)
+define register_skew_check
+timeout 1200 python3 flow/check_register_skew.py --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" \
+    --def $(1)/final.def --parasitics $(BUILD)/signoff/$(2)/parasitics --level $(2) \
+    --budget $(REGISTER_SKEW_BUDGET) --pending signoff/pending --out $(1)/register_skew --jobs $(THREADS) \
+    $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+endef
+
+check-register-skew: $(FINAL_DEF)
+	$(call register_skew_check,$(FLOW_BUILD),$(REGISTER_SKEW_LEVEL))
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The sign-off command first, then the project's own checks of what it does
 # not measure: floorplan and scan targets, no TopMetal2, clock-tree slew,
-# scan shift through the final netlist, and no unknown output after reset.
+# register skew, scan shift through the final netlist, and no unknown output
+# after reset.
 SIGNOFF_FLAGS ?=
 
 # Release 1.0, the ECO of release 1.1 on its layout (flow/eco.mk) and the
@@ -218,7 +240,7 @@ signoff: signoff-base signoff-eco signoff-fast
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew xcheck-rtl
+	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew check-register-skew xcheck-rtl
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 
