@@ -564,6 +564,29 @@ The trees meet the limit at the slow corner with maximum RC: the slowest
 edge is 0.093 ns, at leaf buffer inputs of ``clk_dsp``, and 0.089 ns on
 ``clk_fabric`` (r10).
 
+A tree's skew is the latest less the earliest arrival of its clock at the
+clock pins of its flip-flops, on the final layout at the slow corner with
+the sign-off's extraction at maximum RC, in each mode. The arrivals are the
+tree's own, without the OCV derate, which scales every one of them alike,
+and a register behind a clock gate or on a generated clock counts under the
+master clock. The clock gates are not registers, since their clock pins lie
+higher in the tree by design (section 13.4). The SRAM clock pins are not
+counted either. The planned groups of the fast grade lie outside the budget
+by design (section 13.2), and the other SRAM pins are reported beside the
+registers. The skews on the final layouts of run r25 are given below, equal
+in both modes.
+
+==============  ===========  ===========  ==========
+Clock           Release 1.0  Release 1.1  Fast grade
+==============  ===========  ===========  ==========
+``clk_dsp``     0.130 ns     0.130 ns     0.238 ns
+``clk_fabric``  0.029 ns     0.029 ns     0.039 ns
+==============  ===========  ===========  ==========
+
+In releases 1.0 and 1.1 the clock pin of ``u_window`` arrives 18 ps before
+the earliest register, so the spread with the balanced SRAM pins is
+0.148 ns.
+
 
 7. Resets
 =========
@@ -1456,8 +1479,9 @@ Equivalence is checked between the grade's final netlist and the release
 1.1 RTL, the patched copy. The release 1.1 bench entries of section 12.3 run unchanged with
 ``+period_ns=7.5``. The project's own checks run as for release 1.1, the
 floorplan and scan check, no shape on TopMetal2, the clock-path slew at
-every tree pin at each corner and in each mode, the scan shift through
-every chain and the four-state reset check.
+every tree pin at each corner and in each mode, the register skew against
+the budget of section 6.1, the scan shift through every chain and the
+four-state reset check.
 
 The chip takes the same LEF for both grades, and the Liberty model, SPEF
 and SDC of the grade that it uses. The layout runs of the fast grade are
