@@ -5,7 +5,8 @@
 # and the constraints read again. Each pin of a group leaves its leaf net
 # for a buffer of its own, fed from the net of the same tree, up the chain
 # of tree buffers above the pin, whose arrival at the pin comes closest to
-# the mean arrival of the pin's capture registers less the group's skew. The buffer stands beside the
+# the mean arrival of the pin's capture registers less the group's skew,
+# within the stop rule's band where a branch allows. The buffer stands beside the
 # driver of that net, so that the long wire to the macro loads the new
 # buffer and not the branch. Every candidate is tried and timed with the
 # wire that it gives.
@@ -205,8 +206,13 @@ foreach {group plan} $clock_skew_groups {
         [$buffer findITerm X] connect $output
         set input [$buffer findITerm A]
 
+        # A branch inside the stop rule's band, by a guard for the later
+        # legalization and edge repair (up to 10 ps in r23), goes before a
+        # closer one outside it
+        set skew_guard 0.02
         set best ""
         set best_error ""
+        set tried {}
         foreach net $branches {
             if {[flow_skew_loads $net] > $skew_max_loads} {
                 continue
@@ -214,9 +220,15 @@ foreach {group plan} $clock_skew_groups {
             $input connect $net
             flow_skew_place $buffer $net
             set arrival [flow_skew_arrival $pin_name]
-            if {$best eq "" || abs($arrival - $target) < $best_error} {
+            set error [expr {abs($arrival - $target)}]
+            if {$arrival > $target + $clock_skew_shortfall - $skew_guard
+                    || $arrival < $target - $clock_skew_excess + $skew_guard} {
+                set error [expr {$error + 1.0}]
+            }
+            lappend tried [format "%s %.3f" [$net getName] $arrival]
+            if {$best eq "" || $error < $best_error} {
                 set best $net
-                set best_error [expr {abs($arrival - $target)}]
+                set best_error $error
             }
             $input disconnect
         }
@@ -232,6 +244,7 @@ foreach {group plan} $clock_skew_groups {
             $group $pin_name $before $after $capture_mean [expr {$capture_mean - $early}] \
             [expr {$capture_mean - $after}] [expr {$skew_mean - $after}] [get_property [get_pins $pin_name] slew_max] \
             [$best getName] [llength $captures] $pruned]
+        lappend skew_lines "    branches tried: [join $tried {, }]"
         lappend skew_pins [list $group $pin_name $early $captures]
     }
 }
@@ -239,11 +252,19 @@ foreach {group plan} $clock_skew_groups {
 # ----------------------------------------------------------------------------
 # Edges of the new buffers
 # ----------------------------------------------------------------------------
-# The new buffers drive long wires, so the edge repair runs again; the
-# skews are then measured once more and held to the plan
+# The new buffers drive long wires, so the edge repair runs again, and a
+# grade that balances its registers does so once more
 detailed_placement
 set skew_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
 incr cts_swaps $skew_swaps
+if {[llength [info procs flow_balance_pass]]} {
+    flow_balance_pass "after the planned skew"
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+# The skews are measured once more and held to the plan
 estimate_parasitics -placement
 set skew_spread_after [flow_skew_spread $clock_skew_clock]
 lappend skew_lines [format "After the edge repair of the new buffers (%d resized):" $skew_swaps]
