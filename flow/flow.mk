@@ -31,7 +31,11 @@ OUTLINE_ESTIMATE ?= 0
 FLOW_NETLIST    := $(FLOW_BUILD)/3_place.v
 EARLY_DEF       := $(FLOW_BUILD)/3_place.def
 
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) \
+# OpenROAD, which draws the pictures, also extracts as the sign-off does for
+# a grade that balances its clock on that extraction (flow/fast/)
+FLOW_EXTRACTOR  ?= $(FLOW_VIEWER)
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_EXTRACTOR=$(FLOW_EXTRACTOR) \
            FLOW_HOOKS=$(PNR_HOOKS)
 
 # $(call flow_stage,SCRIPT,STAGE): runs flow/TOP/SCRIPT.tcl with a time limit,

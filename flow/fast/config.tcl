@@ -4,6 +4,30 @@
 # Plain Tcl assignments only, read after flow/spectrum_engine/config.tcl.
 
 # ----------------------------------------------------------------------------
+# Clock tree: balancing
+# ----------------------------------------------------------------------------
+# The tree edge repair spreads the clk_dsp registers over about 0.26 ns here
+# (r22). A balancing step brings them within a window that leaves the rest
+# of the 150 ps budget to routing and extraction.
+set clock_balance_script  [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+set clock_balance_clock   clk_dsp
+set clock_balance_window  0.10
+set clock_balance_inside  0.02
+set clock_balance_tolerance 0.015
+set clock_balance_late_band 0.04
+set clock_balance_rounds  12
+
+# The last repair stage measures the spread again on an extraction at the
+# sign-off's maximum RC (capacitance 1.12 times the rules'). Where it
+# exceeds the limit, which leaves 20 ps of the budget to the sign-off's
+# reading, it balances once more within the window.
+set eco_balance_script    [file join [file dirname [file normalize [info script]]] eco_balance.tcl]
+set eco_balance_cap_scale 1.12
+set eco_balance_limit     0.13
+set eco_balance_window    0.11
+set eco_balance_rounds    2
+
+# ----------------------------------------------------------------------------
 # Clock tree: planned skew
 # ----------------------------------------------------------------------------
 # At 7.50 ns the SRAMs' read data reaches its registers too late on a

@@ -153,12 +153,15 @@ proc flow_sharpen_clock_tree {target rounds} {
 set cts_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
 
 # ----------------------------------------------------------------------------
-# Planned skew
+# Balancing and planned skew
 # ----------------------------------------------------------------------------
-# A grade's settings may name a script that moves groups of clock pins to
-# earlier branches of the finished trees. It runs after the edge repair,
-# which moves register arrivals by up to 0.13 ns (r23), and repairs the
-# edges of its own buffers.
+# A grade's settings may name a script that brings the register arrivals
+# back within the skew bound after the edge repair, which moves them by up
+# to 0.13 ns (r23), and one that moves groups of clock pins to earlier
+# branches of the finished trees and repairs the edges of its own buffers.
+if {[info exists clock_balance_script]} {
+    source $clock_balance_script
+}
 if {[info exists clock_skew_script]} {
     source $clock_skew_script
 }

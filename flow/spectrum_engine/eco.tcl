@@ -74,33 +74,11 @@ proc eco_net_pins {} {
     return $pins
 }
 
-# One round: repairs on the extracted wires, legalization of the new and
-# resized cells alone, and the changed nets routed anew. Returns the number
-# of nets rerouted.
-proc eco_round {misses} {
+# Only new and resized cells are legalized; the others stay put, so that
+# few wires change. Every net whose pins changed is routed anew. Returns the
+# number of such nets.
+proc eco_route_changes {pins_before masters_before} {
     set block [ord::get_db_block]
-    set pins_before [eco_net_pins]
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-    if {[dict get $misses setup] < 0} {
-        repair_timing -setup
-    }
-    repair_timing -hold -hold_margin $::hold_margin
-    flow_repair_shift_hold $::shift_hold_margin
-
-    # Hold cells can drive long wires: their slews are mended, then hold is
-    # checked once more
-    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-    repair_timing -hold -hold_margin $::hold_margin
-    flow_retie_constants
-
-    # Only new and resized cells are legalized; the others stay put, so that
-    # few wires change
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -136,6 +114,34 @@ proc eco_round {misses} {
     return $changed
 }
 
+# One round: repairs on the extracted wires, legalization of the new and
+# resized cells alone, and the changed nets routed anew. Returns the number
+# of nets rerouted.
+proc eco_round {misses} {
+    set block [ord::get_db_block]
+    set pins_before [eco_net_pins]
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    if {[dict get $misses setup] < 0} {
+        repair_timing -setup
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+    flow_repair_shift_hold $::shift_hold_margin
+
+    # Hold cells can drive long wires: their slews are mended, then hold is
+    # checked once more
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    repair_timing -hold -hold_margin $::hold_margin
+    flow_retie_constants
+
+    return [eco_route_changes $pins_before $masters_before]
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -167,6 +173,12 @@ if {$rounds == 0} {
     puts "flow: nothing to repair"
     flow_check_routes 5_eco
     set after [eco_save]
+}
+
+# A grade's settings may name a script that balances the register clock
+# arrivals on the extracted wires and repairs what that changes
+if {[info exists eco_balance_script]} {
+    source $eco_balance_script
 }
 
 # ----------------------------------------------------------------------------
