@@ -1,17 +1,17 @@
 ..
    ============================================================================
-   r28_orphaned_run_bound.rst : accepted samples of an orphaned run
+   r29_orphaned_run_bound.rst : accepted samples of an orphaned run
    ============================================================================
 
 ===========================================
-r28: Accepted Samples of an Orphaned Run
+r29: Accepted Samples of an Orphaned Run
 ===========================================
 
 The bench bounds the samples that a run has accepted by its completed
 segments, 256 (c + 4) + ``CORDIC_ITERATIONS`` + 4, with c read from
 SEGMENTS_DONE. In release 1.1 a run orphaned by a fabric reset goes on while
 SEGMENTS_DONE reads 0, so the release 1.1 bench of r18 left the bound out in
-such runs. Run r28 closed that gap in the release 1.1 patch at commit
+such runs. Run r29 closed that gap in the release 1.1 patch at commit
 6320257.
 
 
