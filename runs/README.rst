@@ -47,6 +47,10 @@ r23   6d9cc04     fast grade GDS, PASS         +0.253 [3]  0.000     +0.104     
 r24   c6a24d6     fast grade GDS, PASS         +0.262 [3]  0.000     +0.109     0         0           593,871
 r25   4a0504f     GDS, release 1.2 sign-off    +0.262 [3]  0.000     +0.109     0         0           593,871
 r26   - [9]       fast grade, repair stopped   +0.170 [9]  0.000     +0.014     0         0           -
+r27   00e4aba     bench, mutant 31, schedule   -           -         -          -         -           -
+r28   db9eb0d     bench, overlap buffer order  -           -         -          -         -           -
+r29   6320257     bench, orphaned-run bound    -           -         -          -         -           -
+r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -82,8 +86,10 @@ record gives the change. Setup and hold are the flow's, on its extraction
 after routing, before its last repair stage, which stopped on the clock
 slew margin.
 
-``signoff.csv`` holds the main figures of r16 and is written by the sign-off
-command's ``--record`` option. Its ``record`` check holds later runs to it.
+``signoff.csv`` holds the main figures of each configuration, written by the
+sign-off command's ``--record`` option: release 1.0's of r16, release
+1.1's of r18 and the fast grade's of r30. Its ``record`` check holds later
+runs to them.
 
 2. Records
 ==========
@@ -135,3 +141,16 @@ command's ``--record`` option. Its ``record`` check holds later runs to it.
 * ``r26_fast_tree_buffers.rst``: a trial of the fast grade's clock tree
   without ``sg13g2_buf_2``, which kept the register skew within 150 ps but
   stopped on the clock slew margin behind a clock gate; not adopted.
+* ``r27_mutant_busy.rst``: what the fast grade's surviving mutant 31 (the
+  accumulator's busy flag) changes cycle by cycle, why the bench saw it
+  only at 8.51 ns, the stream schedule check that catches it at any clock
+  ratio, and the mutant draws of all three configurations.
+* ``r28_overlap_order.rst``: the overlap buffer's macro model that checks
+  both orders of a read and a write of one address, seen to fail on altered
+  RTL.
+* ``r29_orphaned_run_bound.rst``: the accepted-sample bound of runs
+  orphaned by a fabric reset, from the schedule.
+* ``r30_fast_register_balance.rst``: the fast grade's registers balanced
+  within the 150 ps budget at the clock stage and on the routed layout,
+  the router's extraction against the sign-off's, and the sign-off run
+  with ``--record``.

@@ -34,16 +34,16 @@ spectrum_engine_eco,wire_length_um,1.86898e+06
 spectrum_engine_fast,bench_segment_cycles,3116
 spectrum_engine_fast,bench_steady_from_ns,147858
 spectrum_engine_fast,bench_steady_to_ns,241338
-spectrum_engine_fast,cell_area_um2,593871
+spectrum_engine_fast,cell_area_um2,598075
 spectrum_engine_fast,core_area_um2,2.91792e+06
 spectrum_engine_fast,die_area_um2,2.99336e+06
 spectrum_engine_fast,excepted_endpoints,1484
 spectrum_engine_fast,exceptions,13
-spectrum_engine_fast,hold_slack_ns,0.108928
+spectrum_engine_fast,hold_slack_ns,0.097792
 spectrum_engine_fast,max_delays_ns,67.5
 spectrum_engine_fast,period_ns,7.5
-spectrum_engine_fast,power_mw,48.0622
-spectrum_engine_fast,setup_slack_ns,0.26178
+spectrum_engine_fast,power_mw,49.4264
+spectrum_engine_fast,setup_slack_ns,0.307385
 spectrum_engine_fast,synth_cells,32729
 spectrum_engine_fast,timed_endpoints,17020
-spectrum_engine_fast,wire_length_um,1.814e+06
+spectrum_engine_fast,wire_length_um,1.81658e+06

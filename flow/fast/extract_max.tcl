@@ -3,7 +3,7 @@
 # ============================================================================
 # Run by OpenROAD on the DEF that the last repair stage writes. The router's
 # own extraction reads the clk_dsp register spread about 45 ps narrower than
-# the sign-off's (r31), which extracts with OpenROAD from the same rules and
+# the sign-off's (r30), which extracts with OpenROAD from the same rules and
 # scales the capacitance by 1.12 for maximum RC.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
