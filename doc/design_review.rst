@@ -34,7 +34,9 @@ counted the synchronizer stages by hand where metastability mattered. Rows
 37 to 43 come from the review of the fast grade's plan (Spectrum Engine
 Specification, section 13), which received the requirements, the grade's
 limits and sections 6.1, 10 and 13, and recomputed the budgets from the
-SRAM and cell Liberty files at the slow and fast corners.
+SRAM and cell Liberty files at the slow and fast corners. Rows 44 to 50
+come from a read of the signed-off release 1.2, which found the items that
+release 1.2.1 closes, and from the work on them.
 
 .. list-table::
    :header-rows: 1
@@ -459,10 +461,14 @@ SRAM and cell Liberty files at the slow and fast corners.
      - low
      - Section 13.2 derives the gap: a segment's reads start only after the
        registered full flag and ``load_start``, at least two cycles after
-       the last write, so the gap is at least 14.6 ns with the skew. The
-       bench is unchanged in this release and holds no assertion of it.
-     - by derivation from the RTL; no bench assertion (the release 1.1
-       bench is locked for this grade)
+       the last write, so the gap is at least 14.6 ns with the skew. In
+       release 1.2.1 the project's model of the 512x32 macro checks both
+       orders at its pins in every run.
+     - the macro model named in the three sign-off configurations: every
+       bench entry, both gate-level netlists and the mutant runs fail on a
+       read less than two cycles after its write or a write over an unread
+       sample; shortest read after write 259 cycles, write after read 1
+       cycle; seen to fail on altered RTL (run r28)
    * - 42
      - The skew script checked arrival only. Its buffer drives the whole
        wire to the macro, and a ``sg13g2_buf_8`` reaches 0.11 ns of output
@@ -482,6 +488,84 @@ SRAM and cell Liberty files at the slow and fast corners.
      - Section 10 gives 1.0 to 2.3 ns at the access times of section 13.2;
        table 13.1 lists both ports with their r20 slack.
      - document only
+   * - 44
+     - Mutant 31 of the fast grade's draw (the accumulator's busy flag
+       inverted) survives every entry at 7.50 ns and is caught only by the
+       workload run at 8.51 ns. The draw's mutant makes the flag toggle,
+       and every accumulation after the first starts one cycle late; the
+       sums stay exact.
+     - medium
+     - The Spectrum Engine Interface, section 3.6, gives the stream's
+       schedule in ``clk_dsp`` cycles, and the bench checks every release of
+       ``iq_ready`` after a full buffer against it at any clock ratio. The
+       cycles (3,146, then every 3,115) were read from the RTL's
+       simulation and agree with the mean period of r13.
+     - schedule check in every run with a steady source; mutant 31 caught
+       in the draws of all three configurations, and at 6.2 to 12.0 ns
+       (run r27)
+   * - 45
+     - The workload run stopped reading SEGMENTS_DONE once STATUS showed
+       done, so whether the last segment was timed depended on the phase of
+       ``clk_fabric``. It failed a correct design at 19 of 51 ``clk_dsp``
+       periods from 7.00 to 9.50 ns, 8.50 ns among them, and caught
+       mutant 31 at 8.51 ns only by that accident.
+     - medium
+     - The bench polls past done until SEGMENTS_DONE shows the run's count
+       and fails if it does not within 32 cycles.
+     - workload run at 51 periods from 7.00 to 9.50 ns, all pass (run r27)
+   * - 46
+     - In a run orphaned by a fabric reset the bench no longer bounded the
+       samples accepted ahead of the last segment, since SEGMENTS_DONE
+       reads 0 for such a run.
+     - low
+     - The interface (section 3.6) bounds how early a segment can complete,
+       4,096 cycles after sample 0 and every 3,072 after that, and the
+       release 1.1 bench checks the bound from that schedule at every
+       ``clk_dsp`` edge of an orphaned run.
+     - orphaned runs of 2, 6 and 12 segments; a copy with the buffer's
+       full threshold at 767 fails at 120 us (run r29)
+   * - 47
+     - The model's phase error tests do not pin the x and y guard width:
+       five guard bits pass them, and only the bit-exact bench cases fail.
+     - low
+     - Section 3.2.2 counts the first truncation from iteration 4, which
+       gives 11.1 units of y error before iteration 15. Inputs whose exact
+       residual angle stays outside the windows that this bounds must get
+       the phase of exact arithmetic.
+     - model test at 12 to 16 iterations; five guard bits fail it on 151
+       to 320 inputs a count, six and seven pass
+   * - 48
+     - The fast grade's ``clk_dsp`` registers spread over 0.238 ns, above
+       the 150 ps budget of section 6.1, and no check measured the register
+       skew, so nothing failed.
+     - medium
+     - ``make signoff`` measures each clock's register skew on every
+       level's final layout on the sign-off's extraction at the slow
+       corner, the planned groups left out by name, and fails over the
+       budget unless ``signoff/pending`` lists the item with its figure.
+     - own check, seen to fail on the r25 fast layout (0.238 ns) and with
+       a budget of 0.10 ns on release 1.0
+   * - 49
+     - The tree's edge repair moves whole branches by 0.09 to 0.13 ns, and
+       two attempts to keep the fast grade's tree within 150 ps (looser
+       slew aims, no ``sg13g2_buf_2``) left clock pins under the flow's
+       slew margin.
+     - medium
+     - A balancing pass after the edge repair grows the drivers of late
+       branches and puts a buffer in front of early ones, and the last
+       repair stage repeats it on the routed layout (section 13.2).
+     - register skew of the fast grade at its final layout (run r30)
+   * - 50
+     - The router's own extraction reads the fast grade's register spread
+       about 45 ps narrower than the sign-off's (0.116 against 0.161 ns on
+       one layout), so a balance judged on it misses the budget at
+       sign-off.
+     - medium
+     - The last repair stage measures the spread on OpenROAD's extraction
+       with the capacitance scaled by 1.12, which gave the sign-off's
+       arrivals at every register on that layout.
+     - register arrivals on the sign-off's slow extraction and on the
+       stage's own within 0.1 ps at all 3,497 registers (run r30)
 
 2. Budgets
 ==========

@@ -1395,7 +1395,10 @@ tree buffers above the pin, and stands beside that net's driver, so that
 the wire to the macro loads the new buffer and not the branch. Of the
 ancestors whose fanout lies below the library's limit of 8, the script
 tries each and takes the one whose arrival at the pin comes closest to the
-mean arrival of the pin's capture registers less the group's skew. It finds
+mean arrival of the pin's capture registers less the group's skew, among
+those that keep the skew 20 ps inside the stop rule's band below where one
+does. Legalization and the edge repair move a pin by up to 10 ps, and a
+branch chosen 1 ps inside the band stopped the stage in r30. It finds
 the capture registers by walking the nets forward from the port's read data
 pins through logic to the first registers. The edge repair then runs again
 for the new buffers, and the clock stage stops where a skew, measured once
@@ -1409,11 +1412,43 @@ and 0.13 ns.
 
 The edge repair resizes about 40 buffers of this grade's ``clk_dsp`` tree,
 against 15 in release 1.0's, and spreads the register arrivals from
-0.11 ns to about 0.26 ns (r22, r23). The registers' skew is therefore above
-the 150 ps budget of section 6.1 in the fast grade. It is timed in every
-check, and the clock-path slew limit holds at every tree pin. The skew
-script runs after the edge repair, so that the groups' skews count from the
-capture registers' final arrivals.
+0.11 ns to about 0.26 ns (r22, r23). It grows the drivers of branches whose
+loads see slow edges, which then arrive early (the accumulators' read
+registers, 0.13 ns early), and shrinks the buffers that unload a buffer at
+the largest size, whose branches then arrive late (about 150 FFT and
+accumulator address registers, 0.09 ns late). Release 1.2.1 brings the
+registers back within the 150 ps budget of section 6.1 in two steps
+(r30).
+
+* At the clock stage, after the edge repair and before the skew script, a
+  balancing pass tries each late branch's tree buffer one size up and keeps
+  the change where its branch comes earlier by 5 ps or more without taking
+  any register before the earliest. It then delays every branch whose
+  registers all arrive more than 0.10 ns before the latest one. Each tree
+  buffer size is tried in front of the highest cell of such a branch, and
+  the size is kept whose earliest register comes closest to 20 ps inside
+  that window, without passing the latest register. Aiming low adds the
+  least delay, so early registers that launch the multiplier paths keep as
+  much of their lead as the budget allows. Every trial is timed on
+  placement estimates and kept only where every tree pin stays within the
+  clock slew aim. The pass runs again after the skew script where its
+  moves widen the spread by more than 15 ps, and leaves the tree above the
+  groups' clock pins as it is.
+
+* Routing moves register arrivals by up to 0.05 ns against those
+  estimates, and the router's own extraction reads the spread about 45 ps
+  narrower than the sign-off's, which extracts with OpenROAD from the same
+  rules and scales the capacitance by 1.12 for maximum RC. The last repair
+  stage therefore writes the routed layout, has OpenROAD extract it that
+  way, and reads the register arrivals at the slow corner. Where they
+  spread over more than 0.13 ns, which leaves 20 ps of the budget, it runs
+  the same changes with a window of 0.11 ns, each pin's placement estimate
+  corrected by what that extraction read more or less there. The changed
+  nets are routed again and extracted, the repairs run again, and the
+  spread is measured once more, at most twice.
+
+The clock-path slew limit and the groups' skews are checked after each
+step as before.
 
 13.3 Paths into the SRAMs and hold
 ----------------------------------
