@@ -1408,8 +1408,11 @@ Release 1.2 adds a second implementation of the release 1.1 RTL with
 Specification, section 13). It has its own synthesis, placement, clock tree
 and routing in the same outline and with the same pins, so the chip can take
 either grade into one floorplan. The 117.5 MHz grade of release 1.1 stays as
-it is. The figures of the fast grade come from run r24 in the working build
-and from the release run r25 from a clean checkout.
+it is. Release 1.2.1 balances the fast grade's register clock arrivals
+within the skew budget, which changes its layout but not its outline, pins
+or RTL. The figures of the fast grade come from the release run r31 from a
+clean checkout of release 1.2.1, equal to those of r30 in the working
+build; release 1.2's layout was signed off in r25.
 
 13.1 What the chip takes for each grade
 ---------------------------------------
@@ -1434,8 +1437,8 @@ fast grade into ``build/views_fast/``, with the file names of section 1.1;
    * - Liberty, per corner
      - release 1.1's
      - its own: ``clk_dsp`` period 7.50 ns, and arcs of its own layout
-       (``iq_ready`` clock to output 1.80 ns against 2.04 ns at the slow
-       corner, run r25)
+       (``iq_ready`` clock to output 1.85 ns against 2.04 ns at the slow
+       corner, run r31; 1.80 ns in r25)
    * - SPEF, per RC corner
      - release 1.1's
      - its own
@@ -1448,8 +1451,8 @@ fast grade into ``build/views_fast/``, with the file names of section 1.1;
      - its own
 
 The fast grade's views were read back as in section 1.3, and every item
-passed (run r25). The chip's timing must use one grade's Liberty, SPEF and
-SDC together. The
+passed (runs r25 and r31). The chip's timing must use one grade's Liberty,
+SPEF and SDC together. The
 port budgets of section 8 are unchanged in nanoseconds: the stream ports
 keep 3.4 ns of input and output delay at 7.50 ns, since the front end's
 clock-to-output and flight time do not shrink with the block's period, so
@@ -1461,44 +1464,54 @@ rules are those of release 1.1.
 -------------------------------
 
 The figures that differ between the grades are given below (sign-off
-figures; run r19 for release 1.1, run r25 for the fast grade, equal to
-r24's).
+figures; run r19 for release 1.1, run r31 for the fast grade of release
+1.2.1, equal to r30's, with r25's layout of release 1.2 for comparison).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Item
      - Release 1.1 (r19)
-     - Fast grade (r25)
+     - Fast grade, release 1.2 (r25)
+     - Fast grade, release 1.2.1 (r31)
    * - ``clk_dsp`` period
      - 8.51 ns
+     - 7.50 ns
      - 7.50 ns
    * - Setup, functional mode, slow corner
      - +0.928 ns
      - +0.262 ns
+     - +0.307 ns
    * - Hold, worst of both modes, fast corner
      - +0.100 ns
      - +0.109 ns
+     - +0.098 ns
    * - ``clk_dsp`` latency at the registers, slow corner
      - 1.33 ns
      - 1.41 ns
+     - 1.49 ns
    * - Register skew of ``clk_dsp``
      - 0.130 ns
      - 0.238 ns
+     - 0.120 ns
    * - SRAM read clocks
      - balanced
      - ``u_overlap`` port A and ``u_window`` about 0.4 ns early,
        ``u_acc_auto`` and ``u_acc_cross`` about 0.3 ns early
+     - as release 1.2
    * - Cells placed, cell area
      - 42,170, 599,884 um2
      - 42,286, 593,871 um2
+     - 42,510, 598,075 um2
    * - Workload power
      - 42.94 mW at 117.5 MHz
      - 48.06 mW at 133.3 MHz
+     - 49.43 mW at 133.3 MHz
    * - Static IR drop, worst rail, straps 150 um apart
      - 0.381 mV
      - 0.530 mV
+     - 0.394 mV
 
 The early SRAM read clocks lie inside the block. At the ports they show
 only in the arcs of the Liberty views, which the chip's timing reads as

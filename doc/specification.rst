@@ -584,14 +584,16 @@ master clock. The clock gates are not registers, since their clock pins lie
 higher in the tree by design (section 13.4). The SRAM clock pins are not
 counted either. The planned groups of the fast grade lie outside the budget
 by design (section 13.2), and the other SRAM pins are reported beside the
-registers. The skews on the final layouts of run r25 are given below, equal
-in both modes.
+registers. The skews on the final layouts of the release run r31 are given
+below, equal in both modes. The fast grade's layout of release 1.2 (r25)
+spread its ``clk_dsp`` registers over 0.238 ns and its ``clk_fabric``
+registers over 0.039 ns. Release 1.2.1 balances them (section 13.2).
 
 ==============  ===========  ===========  ==========
 Clock           Release 1.0  Release 1.1  Fast grade
 ==============  ===========  ===========  ==========
-``clk_dsp``     0.130 ns     0.130 ns     0.238 ns
-``clk_fabric``  0.029 ns     0.029 ns     0.039 ns
+``clk_dsp``     0.130 ns     0.130 ns     0.120 ns
+``clk_fabric``  0.029 ns     0.029 ns     0.036 ns
 ==============  ===========  ===========  ==========
 
 In releases 1.0 and 1.1 the clock pin of ``u_window`` arrives 18 ps before
@@ -1088,7 +1090,13 @@ the design by any sequence at the ports that the Spectrum Engine Interface
 allows, for the reasons below, and the sixth needs the long_count run, which
 kills it. The draw follows the RTL, and at the release (run r17) four of the
 same mutants survive: Gray-count bit 15, the window memory's read enable,
-the held segment count and the "request seen" flag.
+the held segment count and the "request seen" flag. The same four survive
+the draws of release 1.1 and the fast grade in run r31. In r31's release
+1.0 draw the overlap buffer's write count without reset survives again: the
+sign-off command sets such a mutant aside where it changes only a RAM's
+pins while idle, as it did in r25 and in r31's release 1.1 draw, and left
+it undecided in that draw once the macro ran on the project's model
+(section 13.2). Its reason stands in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1542,8 +1550,8 @@ constraints differ from the 117.5 MHz grade's only in the ``clk_dsp``
 period and the crossing bound.
 
 Equivalence is checked between the grade's final netlist and the release
-1.1 RTL, the patched copy. The release 1.1 bench entries of section 12.3 run unchanged with
-``+period_ns=7.5``. The project's own checks run as for release 1.1, the
+1.1 RTL, the patched copy. The release 1.1 bench entries of section 12.3
+run with ``+period_ns=7.5``. The project's own checks run as for release 1.1, the
 floorplan and scan check, no shape on TopMetal2, the clock-path slew at
 every tree pin at each corner and in each mode, the register skew against
 the budget of section 6.1, the scan shift through every chain and the

@@ -51,6 +51,7 @@ r27   00e4aba     bench, mutant 31, schedule   -           -         -          
 r28   db9eb0d     bench, overlap buffer order  -           -         -          -         -           -
 r29   6320257     bench, orphaned-run bound    -           -         -          -         -           -
 r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
+r31   bd20b47     GDS, release 1.2.1 sign-off  +0.307 [3]  0.000     +0.098     0         0           598,075 [10]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -85,6 +86,9 @@ record describes them.
 record gives the change. Setup and hold are the flow's, on its extraction
 after routing, before its last repair stage, which stopped on the clock
 slew margin.
+
+[10] The fast grade's figures. Release 1.0 and 1.1 rebuilt to the DEFs of
+r25, with r17's and r19's figures.
 
 ``signoff.csv`` holds the main figures of each configuration, written by the
 sign-off command's ``--record`` option: release 1.0's of r16, release
@@ -154,3 +158,6 @@ runs to them.
   within the 150 ps budget at the clock stage and on the routed layout,
   the router's extraction against the sign-off's, and the sign-off run
   with ``--record``.
+* ``r31_release_1_2_1.rst``: the release run of release 1.2.1, all three
+  configurations from one clean checkout with the new bench, the release
+  bars on the fast grade's, its views read back, and the rebuilt DEFs.

@@ -12,63 +12,72 @@ grade, at 133.3 MHz.
 
 ![Final layout](runs/images/final_small.png) ![Fast grade](runs/images/fast_final_small.png)
 
-This is release 1.2. It adds the fast grade, a second implementation of the
+This is release 1.2.1. It closes the open findings of the fast grade of
+release 1.2 without a change of RTL: the fast grade's `clk_dsp` registers
+now lie within the 150 ps skew budget of the Spectrum Engine Specification,
+section 6.1 (0.120 ns, from 0.238 ns), through a balancing step at the clock
+stage and again on the routed layout (section 13.2); `make signoff` measures
+each clock's register skew on every layout; the bench checks the stream's
+schedule in `clk_dsp` cycles, which catches the mutant that survived the
+fast grade's draw; a model of the overlap buffer's macro checks both orders
+of a read and a write of one address in every run; the bench bounds the
+samples of runs orphaned by a fabric reset; and a model test pins the
+CORDIC's guard width. The fast grade is a second implementation of the
 release 1.1 RTL with `clk_dsp` at 7.50 ns (10 MS/s a channel), in the same
 outline and with the same pins, so that the chip can take either grade
-without a change of floorplan (Spectrum Engine Specification, section 13).
-It changes no RTL and no bench. Its own synthesis at 7.50 ns, placement,
-routing and a clock tree that clocks the read ports of four SRAMs 0.26 to
-0.46 ns early give it the time that the SRAM reads lack on a balanced tree.
-Release 1.1 is release 1.0 with one functional change made as an ECO on the
-signed-off release 1.0 layout: the block works with any power-up order of
-its two resets (specification, section 12). The release 1.0 RTL and bench
-are unchanged, the release 1.0 and 1.1 layouts rebuild to the same DEFs
-from this commit, and the release 1.1 change is a patch in `eco/` that
-`make` applies to a copy.
+without a change of floorplan (specification, section 13). Release 1.1 is
+release 1.0 with one functional change made as an ECO on the signed-off
+release 1.0 layout: the block works with any power-up order of its two
+resets (specification, section 12). The release 1.0 RTL is unchanged, the
+release 1.0 and 1.1 layouts rebuild to the same DEFs from this commit, and
+the release 1.1 change is a patch in `eco/` that `make` applies to a copy.
 
-Release 1.2 is **signed off**: `make signoff` from a clean checkout of
-commit 4a0504f rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30
+Release 1.2.1 is **signed off**: `make signoff` from a clean checkout of
+commit bd20b47 rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30
 checks), the ECO layout of release 1.1 (`SIGNOFF PASS`, 31 checks) and the
 fast grade with its own configuration (`SIGNOFF PASS`, 31 checks, the
 drop-in against release 1.1's ports, pins and outline and the comparison
-with the recorded figures of r24 included), every
-check of the project's own passed on all three layouts, and the release
-bars passed on the fast grade's configuration (run r25 in `runs/`). This
-commit holds the design, constraints and layout scripts of 4a0504f
-unchanged; the later commits changed documents, and `make views`, which
-now writes the views of both grades.
-Release 1.1 stays **signed off** by run r19 (commit de1ffcf) and release 1.0
-by run r17 (commit 7b9fd78). The RTL of release 1.0 is frozen at commit
-62386e3 and the outline at 2,046.24 x 1,462.86 um.
+with the recorded figures of r30 included), with the new bench, every check
+of the project's own passed on all three layouts, and the release bars
+passed on the fast grade's configuration (run r31 in `runs/`). The release
+1.0 and 1.1 final DEFs are those of r25 (sha256 equal). This commit holds
+the design, constraints, bench and layout scripts of bd20b47 unchanged; the
+later commits changed documents only.
+Release 1.2 stays **signed off** by run r25 (commit 4a0504f), release 1.1 by
+run r19 (commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
+RTL of release 1.0 is frozen at commit 62386e3 and the outline at
+2,046.24 x 1,462.86 um.
 
 ## Targets and results
 
 The table compares the specification's targets with the results of the
 release runs: r17 for release 1.0 (commit 7b9fd78), r19 for release 1.1
-(commit de1ffcf) and r25 for the fast grade of release 1.2 (commit
-4a0504f). Timing figures are the sign-off command's, on its own extraction
-with maximum RC at the slow corner and minimum RC at the fast one.
+(commit de1ffcf) and r31 for the fast grade of release 1.2.1 (commit
+bd20b47), which also signed off the unchanged release 1.0 and 1.1 layouts
+with the new bench. Timing figures are the sign-off command's, on its own
+extraction with maximum RC at the slow corner and minimum RC at the fast
+one.
 
-| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) | Fast grade, release 1.2 (r25) |
+| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) | Fast grade, release 1.2.1 (r31) |
 |---|---|---|---|---|
-| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.262 ns (func), +6.084 ns (shift) at 7.50 ns |
+| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.307 ns (func), +6.024 ns (shift) at 7.50 ns |
 | `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above |
-| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.109 ns worst (shift, fast), +0.119 ns (func, fast) |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) |
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners |
-| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.705 ns |
-| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.161 ns |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.092 ns (own check) |
-| Clock skew | tree builder bound 150 ps (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns | 0.130 ns | 0.238 ns between registers; read clocks 0.459, 0.423, 0.353, 0.261 ns ahead of their capture registers |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.883 ns |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.488 ns |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) |
+| Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns); read clocks 0.395, 0.455, 0.367, 0.361 ns ahead of their capture registers at the clock stage |
 | Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) |
-| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,286 placed, 593,871 um2 |
+| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,510 placed, 598,075 um2 |
 | Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged | unchanged |
 | Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed |
 | Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.81 m of wire |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.82 m of wire |
 | Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 | as release 1.0 |
-| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.044% (0.530 mV) at 48.1 mW workload power at 133.3 MHz, straps 150 um apart |
+| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.033% (0.394 mV) at 49.4 mW workload power at 133.3 MHz, straps 150 um apart |
 | Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates | 3,741 scan flip-flops on 8 chains, chain 7 of 244 |
-| Bench | bit-exact sums | 11 runs pass, 99.2% lines, 98.6% branches, mutants 93% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 90% and 90% |
+| Bench | bit-exact sums | 11 runs pass; in r31 with the release 1.2.1 bench 99.2% lines, 98.6% branches, mutants 90% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; in r31 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 93% and 90% |
 | Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) |
 | DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 
@@ -127,18 +136,34 @@ Closed:
   equivalence with the release 1.1 RTL by the sign-off and by `make
   fast-equiv`; its hand-off views read back, and its LEF equal to release
   1.1's in outline and pins (runs r20 to r25).
+- Release 1.2.1, the fast grade's open findings (design review, rows 44
+  to 50): the stream schedule in `clk_dsp` cycles stated in the interface
+  (section 3.6) and checked in every bench run with a steady source, which
+  catches the accumulator busy-flag mutant that survived the fast grade's
+  draw, at any clock ratio (r27); the workload run's poll of SEGMENTS_DONE,
+  which could fail a correct design at some `clk_dsp` periods, 8.50 ns
+  among them (r27); the project's model of the overlap buffer's macro,
+  which fails any run on a read less than two cycles after the write of its
+  address or a write over an unread sample, seen to fail on altered RTL
+  (r28); the accepted-sample bound of runs orphaned by a fabric reset
+  (r29); a model test that pins the CORDIC's guard width; the register skew
+  of each clock measured on every layout, and the fast grade's registers
+  balanced within 150 ps at the clock stage and again on the routed layout,
+  judged on OpenROAD's extraction at the sign-off's maximum RC (r30).
 - Full sign-off of every release, `SIGNOFF PASS` (release 1.0: r17; release
-  1.1: r19; release 1.2: r25, from one clean checkout, all three
-  configurations, and the release bars on the fast grade's configuration),
-  with the project's own checks on each layout:
+  1.1: r19; release 1.2: r25; release 1.2.1: r31, from one clean checkout,
+  all three configurations, and the release bars on the fast grade's
+  configuration), with the project's own checks on each layout:
   floorplan and scan targets, no TopMetal2, clock-tree slew against the
-  clock-path limit at each corner and mode, scan shift through every chain of
-  the final netlist, four-state reset check on the RTL and the final netlist.
+  clock-path limit at each corner and mode, register skew of each clock
+  against 150 ps, scan shift through every chain of the final netlist,
+  four-state reset check on the RTL and the final netlist.
 - Hand-off views (`make views`): LEF, a Liberty view and a SPEF for each
   corner, the netlist, self-contained constraints for each mode and corner,
   and the GDS, read back in fresh sessions (r14, repeated on the release
-  build in r17, and on the release 1.1 layout in r19). `make views` now
-  writes the views of release 1.1.
+  build in r17, on the release 1.1 layout in r19, and on the fast grade's
+  in r25 and r31). `make views` writes the views of release 1.1 and of the
+  fast grade.
 - The IR drop with the chip's TopMetal2 straps 150 and 300 um apart (r12,
   r17), and the cause of the gap between the flow's own IR analysis and the
   sign-off's (r12).
@@ -159,8 +184,14 @@ Open and not checked:
 
 Known weaknesses:
 
-- Four mutants survive the sign-off draw of r17, and the same four that of
-  r19. Gray-count bit 15 of the
+- Four mutants survive the sign-off draw of r17, and the same four those of
+  r19 and of the release 1.1 and fast grade configurations in r31. In r31's
+  release 1.0 draw a fifth, the overlap buffer's write count without reset,
+  survives as well: the sign-off command set it aside in r25 and in r31's
+  release 1.1 draw as changing only a RAM's pins while idle, and did not
+  decide it for release 1.0 now that the macro runs on the project's model.
+  Every start clears the count before a write (specification, section 11).
+  Gray-count bit 15 of the
   segment count crossing needs 2^15 segments; the `long_count` run, outside
   the sign-off list, catches it (r13). The other three cannot be told from the
   design at the ports within the Spectrum Engine Interface: the window
@@ -178,29 +209,31 @@ Known weaknesses:
   must not start a run or access WINDOW or RESULT before both resets have
   ended, since the `clk_dsp` domain holds an arbitrary state until its first
   reset (interface, section 8.2).
-- The fast grade's `clk_dsp` registers spread over 0.238 ns, above the
-  150 ps that the tree builder is given (specification, section 6.1): the
-  tree's edge repair, which holds every tree pin to the clock slew aim,
-  resizes about 40 buffers of this tree against 15 in release 1.0's and
-  moves whole branches by 0.09 to 0.13 ns (r22). The skew is timed in every
-  check; looser slew aims (r22) and a tree without `sg13g2_buf_2` (r26)
-  kept it within 150 ps but left clock pins under the flow's slew margin
-  for the maximum RC.
-- In the fast grade's mutant draw, one mutant that the release 1.1 draw
-  catches survives: the accumulator's busy flag inverted, which the workload
-  run catches at 8.51 ns but not at `+period_ns=7.5` (r24, r25). The bench
-  is the locked release 1.1 bench in this release, so no better test was
-  added. An inversion of the flag's output made by hand stalls the
-  workload run at both periods, so the draw's mutant acts on the flag in a
-  subtler way, whose effect depends on the period; it was not analysed
-  further.
-- Nothing in the bench asserts that a read of the overlap buffer follows the
-  write of its address, which the earlier read clock of the fast grade
-  shortens by 0.4 ns; the specification derives a gap of at least two cycles
-  from the RTL (section 13.2).
+- The fast grade's register balance adds 224 cells and 1.4 mW of clock
+  power, and its worst hold at the fast corner is +0.098 ns on a multiplier
+  path, 11 ps less than in r25 (r30). The balance is judged on OpenROAD's
+  extraction, which gave the sign-off's arrivals on the layouts of r30; a
+  change of the sign-off's extraction would move the figure.
+- The register skew is measured without the OCV derate, which scales every
+  arrival alike; with the late derate the fast grade's figure would read
+  5% higher (specification, section 6.1).
+- The schedule's cycles in the interface (3,146, then every 3,115) were read
+  from a simulation of the RTL and agree with the mean period of r13; they
+  are not derived independently. The busy flag that the draw's mutant 31
+  inverts never changes the design's behaviour, so only the schedule shows
+  the mutant (r27). `bench_segment_cycles` resolves a few cycles (3,112 to
+  3,124 over 51 periods against the exact 3,115).
+- The overlap buffer's model sees only the macro's pins. It checks that a
+  sample has been read at least once before it is overwritten, not that it
+  has had its releasing second read, which only the sums show, and one
+  reset case, in the three cycles before a run's first read, costs it one
+  detection (r28). It relies on consecutive write addresses and loads of
+  512 reads, and would check less, without saying so, if the RTL changed
+  them.
 - The kit's extra and density rules were run once on the fast grade's GDS
-  apart from the sign-off (see r25); the fill of release 1.1 is left to the
-  chip as before.
+  apart from the sign-off (r25, and on the layout of r30, which r31 rebuilt
+  to the same DEF); only the same 14 density rules fail, and the fill is
+  left to the chip as before.
 - Three hand-made mutants of the new flag `run_open_q` (its clear by
   dsp-alive, its clear by the taken done, its reset) pass the whole release
   1.1 bench; no port sequence was found that tells them apart, and none is in
@@ -209,9 +242,6 @@ Known weaknesses:
   random simulation; the equivalence checks are the proof. Its frozen table
   names the cells swept by this patch, so another patch needs the list
   taken anew.
-- In runs orphaned by a fabric reset, the bench no longer checks the bound on
-  samples accepted ahead of the last segment, since SEGMENTS_DONE no longer
-  shows that run's count.
 - 219 of 13,097 compare points of the sign-off's check against the RTL rest
   on random simulation, not on a proof (219 of 13,103 for release 1.1, all
   in the transform).
@@ -252,7 +282,12 @@ release 1.1 patch, resynthesizes the patched copy, runs the ECO stage on the
 release 1.0 database, and signs off the ECO layout the same way with
 `signoff/spectrum_engine_eco.toml`; it then builds the fast grade from
 synthesis at 7.50 ns to GDS in `build/fast/` and signs it off with
-`signoff/spectrum_engine_fast.toml` and the same own checks. `make views`
+`signoff/spectrum_engine_fast.toml` and the same own checks. Among them,
+`make check-register-skew` holds each clock's register skew on every
+layout to the 150 ps budget of the specification's section 6.1, at the slow
+corner on the sign-off's extraction, with clock gates and SRAM clock pins
+left out; a miss would pass only as open through a
+`LEVEL.register_skew.CLOCK` row in `signoff/pending`, and none is listed. `make views`
 writes the hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS,
 SDC per mode and corner) of release 1.1 into `build/views/` and of the fast
 grade into `build/views_fast/` (`make fast-views` writes only the latter),
@@ -270,7 +305,9 @@ The project needs:
   `SIGNOFF PASS` counts as signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the step each runs.
-- OpenROAD (pictures), Verilator and Yosys (scan shift simulation), KLayout,
+- OpenROAD (pictures, hand-off SPEF, the register skew check, and the
+  extraction that the fast grade's last repair stage balances its clock on),
+  Verilator and Yosys (scan shift simulation), KLayout,
   Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Layout of the repository
@@ -279,11 +316,11 @@ The project needs:
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, ECO stage |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, scan shift and four-state benches |
+| `tb/` | top-level testbench, scan shift and four-state benches, model of the overlap buffer's macro with its order checks |
 | `model/` | reference model, case generator, twiddle table generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC by mode; `fast/` for the fast grade |
-| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings and clock skew script |
+| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts |
 | `tools/` | everything that names the implementation tools |
 | `eco/` | release 1.1 patch of the RTL and bench, and its design file |
 | `fast/` | design file of the fast grade |
