@@ -1389,6 +1389,20 @@ released or that an earlier run left. It sees only the macro's pins, so it
 finds the start of a run from the addresses, which a start or a reset
 returns to 0 (run r28 gives the rule).
 
+Both orders are also proved on the RTL for every state reachable from
+reset (run r32, ``make overlap-proof``). The proof takes the clk_dsp side of
+the host crossing, the sample input, the overlap buffer, the sequencer, the
+window unit and the transform unchanged, leaves the stream, the hold, the
+resets, the segment count and the handshakes of the separation unit and the
+accumulator free, and follows one freely chosen address. It shows that a
+read comes at least two cycles after the last write of its address, that no
+read and write of one address share a cycle, and that a write reaches only
+a released sample, where a run's first 256 samples are released by their
+one read and every later sample by its second. Every read finds a sample
+that the load still needs, and the release pulse comes with the releasing
+read. The proof therefore also covers a write over a sample that has had
+only its first read, which the model cannot see.
+
 The capture registers are
 not moved to later branches. Their outputs feed the window multipliers, the
 butterfly and the accumulator adders, the next tightest paths (about
