@@ -463,12 +463,14 @@ release 1.2.1 closes, and from the work on them.
        registered full flag and ``load_start``, at least two cycles after
        the last write, so the gap is at least 14.6 ns with the skew. In
        release 1.2.1 the project's model of the 512x32 macro checks both
-       orders at its pins in every run.
+       orders at its pins in every run, and a proof holds them on the RTL
+       of the buffer and its control.
      - the macro model named in the three sign-off configurations: every
        bench entry, both gate-level netlists and the mutant runs fail on a
        read less than two cycles after its write or a write over an unread
        sample; shortest read after write 259 cycles, write after read 1
-       cycle; seen to fail on altered RTL (run r28)
+       cycle; seen to fail on altered RTL (run r28); proof by k-induction
+       of both orders on the RTL, ``make overlap-proof`` (run r32)
    * - 42
      - The skew script checked arrival only. Its buffer drives the whole
        wire to the macro, and a ``sg13g2_buf_8`` reaches 0.11 ns of output

@@ -52,6 +52,7 @@ r28   db9eb0d     bench, overlap buffer order  -           -         -          
 r29   6320257     bench, orphaned-run bound    -           -         -          -         -           -
 r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
 r31   bd20b47     GDS, release 1.2.1 sign-off  +0.307 [3]  0.000     +0.098     0         0           598,075 [10]
+r32   50e49c5     proof, overlap buffer order  -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -161,3 +162,6 @@ runs to them.
 * ``r31_release_1_2_1.rst``: the release run of release 1.2.1, all three
   configurations from one clean checkout with the new bench, the release
   bars on the fast grade's, its views read back, and the rebuilt DEFs.
+* ``r32_overlap_proof.rst``: the overlap buffer's access order proved by
+  k-induction on the RTL, with what the proof abstracts and the altered RTL
+  on which it fails.

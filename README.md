@@ -20,7 +20,8 @@ stage and again on the routed layout (section 13.2); `make signoff` measures
 each clock's register skew on every layout; the bench checks the stream's
 schedule in `clk_dsp` cycles, which catches the mutant that survived the
 fast grade's draw; a model of the overlap buffer's macro checks both orders
-of a read and a write of one address in every run; the bench bounds the
+of a read and a write of one address in every run, and a proof holds them
+on the RTL; the bench bounds the
 samples of runs orphaned by a fabric reset; and a model test pins the
 CORDIC's guard width. The fast grade is a second implementation of the
 release 1.1 RTL with `clk_dsp` at 7.50 ns (10 MS/s a channel), in the same
@@ -42,7 +43,8 @@ of the project's own passed on all three layouts, and the release bars
 passed on the fast grade's configuration (run r31 in `runs/`). The release
 1.0 and 1.1 final DEFs are those of r25 (sha256 equal). This commit holds
 the design, constraints, bench and layout scripts of bd20b47 unchanged; the
-later commits changed documents only.
+later commits added an unbounded proof of the overlap buffer's access order
+(`make overlap-proof`, run r32, part of `make ci`) and changed documents.
 Release 1.2 stays **signed off** by run r25 (commit 4a0504f), release 1.1 by
 run r19 (commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
 RTL of release 1.0 is frozen at commit 62386e3 and the outline at
@@ -145,7 +147,9 @@ Closed:
   among them (r27); the project's model of the overlap buffer's macro,
   which fails any run on a read less than two cycles after the write of its
   address or a write over an unread sample, seen to fail on altered RTL
-  (r28); the accepted-sample bound of runs orphaned by a fabric reset
+  (r28), and a proof by k-induction of both orders on the RTL of the
+  overlap buffer and its control, which also covers a write over a sample
+  that still owes its releasing read (r32); the accepted-sample bound of runs orphaned by a fabric reset
   (r29); a model test that pins the CORDIC's guard width; the register skew
   of each clock measured on every layout, and the fast grade's registers
   balanced within 150 ps at the clock stage and again on the routed layout,
@@ -225,11 +229,14 @@ Known weaknesses:
   3,124 over 51 periods against the exact 3,115).
 - The overlap buffer's model sees only the macro's pins. It checks that a
   sample has been read at least once before it is overwritten, not that it
-  has had its releasing second read, which only the sums show, and one
-  reset case, in the three cycles before a run's first read, costs it one
-  detection (r28). It relies on consecutive write addresses and loads of
-  512 reads, and would check less, without saying so, if the RTL changed
-  them.
+  has had its releasing second read, and one reset case, in the three cycles
+  before a run's first read, costs it one detection (r28). The proof of r32
+  covers the releasing read on the RTL, but treats both ports as one
+  `clk_dsp` edge, so neither times the fast grade's 0.40 ns read-clock
+  lead; the proof cuts the clock gate cell, which drives only the phase
+  pipelines' data, its 33 invariants name internal RTL signals, and it has
+  no cover statements (a 539-step failing trace of a bounded check on
+  altered RTL is the evidence that its properties are not vacuous).
 - The kit's extra and density rules were run once on the fast grade's GDS
   apart from the sign-off (r25, and on the layout of r30, which r31 rebuilt
   to the same DEF); only the same 14 density rules fail, and the fill is
@@ -269,7 +276,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
-`coverage` and `mutants` checks, synthesis and the flow through global
+`coverage` and `mutants` checks, the proof of the overlap buffer's access
+order, synthesis and the flow through global
 placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed DEF, the floorplan and scan check, the scan
 shift simulation and the four-state reset check, all on release 1.0, and then
