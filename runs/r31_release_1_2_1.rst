@@ -114,5 +114,7 @@ carries no fill).
 5. Not run
 ==========
 
-The long_count run was not repeated. The CI entry ran on clean clones of
+``make fast-equiv`` on the same build proved the fast grade's final
+netlist equal to the patched RTL (equivalent, 24 s), beside the sign-off's
+own ``equiv`` and ``rtl`` checks. The long_count run was not repeated. The CI entry ran on clean clones of
 4dc2ac8 (5 min 2 s) and of the release 1.2.1 documents, apart from r31.

@@ -153,7 +153,9 @@ Closed:
   (r29); a model test that pins the CORDIC's guard width; the register skew
   of each clock measured on every layout, and the fast grade's registers
   balanced within 150 ps at the clock stage and again on the routed layout,
-  judged on OpenROAD's extraction at the sign-off's maximum RC (r30).
+  judged on OpenROAD's extraction at the sign-off's maximum RC (r30), its
+  final netlist again equal to the release 1.1 RTL by the sign-off and by
+  `make fast-equiv`, and its views read back (r31).
 - Full sign-off of every release, `SIGNOFF PASS` (release 1.0: r17; release
   1.1: r19; release 1.2: r25; release 1.2.1: r31, from one clean checkout,
   all three configurations, and the release bars on the fast grade's
