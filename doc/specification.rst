@@ -1576,3 +1576,196 @@ and SDC of the grade that it uses. The layout runs of the fast grade are
 r21 onward, and this section quotes none of their figures. If 7.50 ns is
 still missed after three attempts, the fast grade stays listed as pending
 with its best figure.
+
+
+14. Release 1.3: Low-Power Implementation
+=========================================
+
+Release 1.3 adds a third implementation of the block, ``spectrum_engine_lp``,
+of the release 1.1 function at 8.51 ns in the outline and with the pins of
+release 1.1, so that the chip can take it in place of release 1.1 without a
+change of floorplan. It must draw at most 38.6 mW on the workload, 10% under
+release 1.1's 42.94 mW, measured as release 1.1 is measured: functional mode,
+typical corner (1.20 V, 25 C), over the steady part of the workload run
+between the second and the last segment completion. The ports behave cycle
+for cycle as in release 1.1. The supply, the corners and the workload do not
+change.
+
+14.1 Where the power goes
+-------------------------
+
+The breakdown below is that of release 1.1 on its signed-off layout, from
+the sign-off's power figures of run r31 (``flow/power_breakdown.py``, run
+r33). The power by kind is listed first.
+
+=================  ========  =======
+Kind               mW        Share
+=================  ========  =======
+clock network      5.784     13.5%
+registers          11.170    26.0%
+other logic        6.695     15.6%
+SRAM macros        19.294    44.9%
+leakage            0.009     0.0%
+total              42.943
+=================  ========  =======
+
+By instance path, the largest shares are the clock tree (909 buffers,
+5.69 mW), the FFT engine's registers (678, 4.41 mW), the four FFT banks
+(12.91 mW with their antenna diodes), the two accumulator memories
+(5.25 mW), the accumulator's registers (446, 2.34 mW), the flat synthesized
+logic (4.29 mW) and the repair buffers (2.00 mW). The table gives every unit
+whose registers run on ``clk_dsp`` without a clock gate. The share of cycles
+in which a unit's registers can take a new value follows from the segment
+schedule of section 5 (3,115 cycles a segment).
+
+============================  =========  ======  ==============================
+Unit                          Registers  mW      Cycles with a possible change
+============================  =========  ======  ==============================
+``u_fft_engine``              678        4.411   load and stages, 84%
+``u_spectrum_accumulator``    446        2.337   accumulation, 33%
+``u_window_unit``             219        1.136   load, 17%
+``u_dsp_crossing``            154        0.777   host events only, under 1%
+``u_separation_unit``         150        0.686   accumulation, 33%
+``u_host_memory_port``        47         0.240   none during a run
+``u_sequencer``               36         0.178   every cycle (state, counters)
+============================  =========  ======  ==============================
+
+A register that never changes but is clocked every cycle costs 5.1 uW at
+this corner (the 154 registers of ``u_dsp_crossing``: 0.777 mW in r31). The
+34 clock gates of the phase pipelines bring their 1,744 registers to 0.5 uW
+each (0.873 mW), their data toggles included.
+
+Each SRAM is set below against the floor of its accesses: the Liberty's
+energy of a read and of a write at the clock pin, times the accesses of one
+segment in steady state, over the 3,113-cycle period of the workload run.
+Each FFT bank takes 256 reads and 256 writes in each of 4.5 passes on average,
+because the pair that the load writes alternates.
+
+===============  ======  ======  =========  =========  ========
+SRAM             Reads   Writes  Floor mW   Measured   Ratio
+===============  ======  ======  =========  =========  ========
+``u_overlap``    512     256     1.105      0.827      0.75
+``u_window``     512     0       0.378      0.318      0.84
+FFT bank, each   1,152   1,152   3.751      3.18-3.27  0.85-0.87
+``u_acc_auto``   512     512     2.878      2.621      0.91
+``u_acc_cross``  512     512     2.878      2.624      0.91
+===============  ======  ======  =========  =========  ========
+
+Every SRAM is enabled only in cycles with a needed access (the chip-enable
+duty of each bank in the workload run is 0.72 to 0.74 against 0.74 from the
+schedule, and 0.329 for each accumulator against 0.329), so there is no
+SRAM power to recover. The measured figures lie under the floor for two
+reasons. The workload's window holds three loads in four segment periods, so
+the overlap buffer and the window table show three quarters of their rate.
+And the power analysis takes the static probabilities of the enable pins as
+independent: the wrappers drive the read enable as the complement of the
+write enable, so the analysis charges part of each cycle at the energy of a
+joint read and write, and part of it at none. A change that drove the read
+enable only in read cycles would lower the sign-off's figure by about 6 mW
+without changing the energy of one access. Release 1.3 therefore keeps every
+SRAM pin cycle for cycle as in release 1.1 and takes no saving on the macros.
+
+14.2 Power that serves no function
+----------------------------------
+
+Three sources remain, all outside the macros.
+
+* Registers clocked while their unit cannot change them: the seven units of
+  the table above hold 1,730 registers on the ungated tree. Most load
+  through an enable (the multiplexer holds the value), and the accumulator,
+  window and separation pipelines load every cycle from sources that are
+  stable while the unit is idle.
+* Clock tree beyond the budgets: the tree has 692 leaf buffers for 3,741
+  sinks, 5.4 sinks a leaf, where the fanout limit of the libraries allows 8,
+  because the sink clusters are held to 60 um. The buffers upstream of the
+  leaves follow their count.
+* Cells beyond what timing needs: 3,114 repair buffers (2.00 mW) and the
+  sizes that repair chose under the tree of release 1.0.
+
+The multipliers and wide adders do not toggle when their results are
+discarded: their operand registers load only through the valid bits of
+their pipelines, so operand isolation would save nothing that the clock
+gates of the next section do not already save.
+
+14.3 Measures
+-------------
+
+The measures are listed below with the line of the breakdown that each acts
+on and its estimated saving. A register's saving is 4.7 uW for each share of
+cycles in which its new gate is closed (5.1 uW ungated against about
+0.4 uW behind a gate).
+
+====  ==================================================  ============================  ======
+No.   Measure                                             Breakdown line                mW
+====  ==================================================  ============================  ======
+R1    accumulator operands, products, tags, read words    ``u_spectrum_accumulator``    1.40
+R2    separation words and results                        ``u_separation_unit``         0.47
+R3    window sample, coefficient, products and values     ``u_window_unit``             0.86
+R4    FFT read word register of each bank                 ``u_fft_engine``              0.57
+R5    FFT twiddle, sum, difference, partials, results     ``u_fft_engine``              0.52
+R6    crossing fields on their load conditions            ``u_dsp_crossing``            0.61
+R7    host memory port registers                          ``u_host_memory_port``        0.20
+R8    sequencer segment count                             ``u_sequencer``               0.10
+C1    tree buffers behind the new gates stop with them    clock network                 0.90
+I1    clock tree built to the slew and skew budgets       clock network                 0.60
+I2    downsizing off the critical paths after repair      other logic                   0.30
+====  ==================================================  ============================  ======
+
+The total is 6.5 mW, which would give 36.4 mW against the 38.6 mW goal, a
+margin of 2.2 mW for the estimate's error and the gates' own cost (about
+20 gates, 0.05 mW). C1 counts 29% of the ``clk_dsp`` sink-cycles as gated
+and takes the leaf level as 60% of the tree's power.
+
+R1 to R8 are RTL measures in one patch, applied after the release 1.1
+patch. I1 and I2 are settings of the level's own flow. Each gate is a
+``clock_gate`` instance with its test enable on ``scan_en``, placed among
+its registers so that its gated tree stays short.
+
+14.4 Rules for the gates
+------------------------
+
+The enable of each new gate is high in every cycle in which a register of
+its group can load a value other than the one it holds. Each register of
+release 1.3 then holds the value of its release 1.1 counterpart in every
+cycle, so the ports behave as in release 1.1 and the gated registers need no
+reasoning of their own downstream. Where a group loaded through an enable in
+release 1.1, its gate takes that enable (or an OR of the group's enables).
+Where a group loaded every cycle, its enable covers the cycles of its unit's
+activity and stays high for the pipeline's depth after the last change of
+its sources. Those sources are registers of the same unit, which hold while
+the unit is idle, and SRAM read data, which changes only after an enabled
+SRAM cycle.
+
+The following stay as in release 1.1:
+
+* the phase pipelines, the sample input and the overlap buffer's write port,
+  so the advance enable and its single-cycle path are unchanged;
+* every register with an asynchronous reset in the proof's cone of section
+  13.2 (the sample input, sequencer, window read sequence, transform pass
+  control and the ``clk_dsp`` side of the crossing), and the sequencer's
+  state;
+* the synchronizers and the request and acknowledge registers of every
+  crossing, and the reset synchronizers;
+* the clock pins and every input pin of the SRAMs.
+
+Each gate's enable comes from registers, or from the enable terms that the
+group's multiplexers already used. It is timed by the clock-gating check at
+the gate, which leaves the enable the period less the gate's own clock
+arrival. In scan shift ``scan_en`` opens every gate, and the gated registers
+keep their scan flip-flops and their place in the chains. The asynchronous
+resets reach the gated registers directly, so the resets of section 7 act as
+before. Registers without a reset start unknown in release 1.1 too; behind a
+gate they stay unknown until the gate first opens rather than until the first
+clock, which the four-state reset check covers for the control outputs.
+
+14.5 Verification
+-----------------
+
+The release 1.1 bench runs unchanged in every entry on the patched RTL, the
+synthesized netlist and the final netlist, and the sign-off compares the
+final netlist with the patched RTL. An own lockstep check runs the release
+1.3 and release 1.1 RTL side by side under the bench's stimulus and compares
+every port and every register of release 1.1 in every cycle of every entry,
+which holds the rule of section 14.4 on those runs. The overlap buffer's proof
+of section 13.2 runs on the patched RTL too. A mutant that holds a gate open
+changes only power; such survivors are listed with that reason.
