@@ -93,8 +93,8 @@ no SRAM is enabled without a needed access. Every measured figure lies
 under its floor. The window of the workload run holds three loads in four
 segment periods, which lowers the overlap buffer and the window table. The
 analysis also takes the enable pins' static probabilities as independent,
-while the read enable is the complement of the write enable: a bank's
-estimate is 24.9 pJ a cycle where its accesses cost 31.9 pJ. With the read
+while the read enable is the complement of the write enable: a bank's clock pin
+is estimated at 24.9 pJ a cycle where its accesses cost 31.9 pJ. With the read
 enable driven only in read cycles, the same arithmetic gives about 6 mW
 less over the eight macros for the same accesses. Release 1.3 keeps the SRAM
 pins as they are (specification, section 14.1).
