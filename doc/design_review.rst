@@ -36,7 +36,11 @@ Specification, section 13), which received the requirements, the grade's
 limits and sections 6.1, 10 and 13, and recomputed the budgets from the
 SRAM and cell Liberty files at the slow and fast corners. Rows 44 to 50
 come from a read of the signed-off release 1.2, which found the items that
-release 1.2.1 closes, and from the work on them.
+release 1.2.1 closes, and from the work on them. Rows 51 to 65 come from the
+review of the low-power implementation's plan (Spectrum Engine
+Specification, section 14), which received only the requirements and that
+section, worked the resets, the stalls, the advance path and the power
+arithmetic through it, and recomputed every estimate.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +572,147 @@ release 1.2.1 closes, and from the work on them.
        arrivals at every register on that layout.
      - register arrivals on the sign-off's slow extraction and on the
        stage's own within 0.1 ps at all 3,497 registers (run r30)
+   * - 51
+     - The plan claimed a 2.2 mW margin under 38.6 mW, but measures that broke
+       its own keep-list (R6, R8) and an SRAM rule that R4 did not
+       follow leave 3.69 mW of RTL savings against the 4.34 mW needed,
+       and I1 and I2 had no derivation.
+     - high
+     - Section 14.3 counts each gated group's registers and open share from
+       the schedule (4.53 mW, 4.40 mW net of the gates), drops the
+       sequencer's count, takes R4 from reads only after section 14.4
+       shows that a write leaves the read data as it was, and has I1
+       and I2 replaced by a trial layout.
+     - trial layout of release 1.1's RTL with the level's settings; power of
+       the level's layouts (run records of release 1.3)
+   * - 52
+     - A ``clk_dsp`` reset alone in mid-accumulation closes the gates, so
+       registers without a reset keep their values while release 1.1's
+       clock flushes them, and the lockstep comparison and the resets
+       of section 7 fail; a random start state does the same.
+     - high
+     - Every register that forms an enable has an asynchronous reset and
+       resets to 1, so each gate is open during its domain's reset and
+       for its pipeline's depth after it (section 14.4).
+     - lockstep check in the reset entries, from random start states; per-unit
+       proofs from reset
+   * - 53
+     - R3, R6 and R8 gated registers that the keep-list holds: the window read
+       sequence, the crossing's ``clk_dsp`` side and the sequencer's
+       segment count.
+     - medium
+     - R3 takes only the window's data path, R6 only the crossing's fields
+       without reset, and R8 is dropped; the keep-list names the
+       registers per unit (section 14.4).
+     - overlap buffer proof on the patched RTL; review of the patch against
+       the keep-list
+   * - 54
+     - R4 assumed that an FFT bank's read data changes only after a read,
+       while the rule said after any enabled SRAM cycle.
+     - medium
+     - Section 14.4 states the macros' behaviour: the output changes only with
+       chip enable and read enable high, and the wrappers drive the
+       read enable as the complement of the write enable, so a write
+       leaves it as it was.
+     - lockstep check with the kit's SRAM models; per-unit proofs with that
+       assumption
+   * - 55
+     - The rule covered only a unit's own activity, so host reads of the sums
+       and of the window table and the separation unit's reads of the
+       FFT banks would change read data behind a closed gate.
+     - medium
+     - A register beside an SRAM takes a copy of the macro's chip and read
+       enables as sampled at its pins, so every requester opens the
+       gate (section 14.4).
+     - lockstep check in the host entries; per-unit proofs
+   * - 56
+     - The rule allowed circular, unknown, late or too wide enables and a
+       glitching gate model.
+     - medium
+     - The rule is a property of each gated register (closed gate implies next
+       state equals present state in release 1.1), enables come only
+       from ungated registers with a reset or from their next-state
+       terms, registers keep their own multiplexers under a shared
+       gate, and the gate model is a latch (section 14.4).
+     - per-unit proofs; lockstep check
+   * - 57
+     - The keep-list did not name the buffer-full flag or the hold bit, and
+       nothing kept the advance enable out of gate enables or reported
+       the advance path after the tree and sizes change.
+     - medium
+     - The advance path's registers and logic are on the keep-list, no enable
+       takes ``iq_valid`` or the advance enable, and the advance path
+       group is reported before and after.
+     - path groups of the level's layouts and sign-off
+   * - 58
+     - The clock-gating budget had the wrong sign: a gate placed above the
+       leaves gives its enable less time, and the broadcast sources are
+       gated.
+     - medium
+     - Section 14.4 gives the budget as the period plus G - L less setup and
+       uncertainty; the multiplier group is reported before and after.
+     - clock-gating checks and the multiplier group in the level's timing
+       reports
+   * - 59
+     - I1 and the gates carry clock-tree risks: longer leaf nets, hold between
+       ungated launch and gated capture at the fast corner, scan chain
+       neighbours across a gate, and more OCV on longer uncommon paths.
+     - medium
+     - The trial layout sets I1 against the 150 ps and 0.11 ns budgets
+       (release 1.1: 0.130 and 0.089 ns); hold in both modes at both
+       corners, the clock-path slew at every tree pin and the register
+       skew run on the level.
+     - own checks and sign-off on the level
+   * - 60
+     - C1 could not be reproduced from its inputs and counted against release
+       1.1's leaf level, which I1 changes.
+     - medium
+     - C1 counts 962 closed register-cycles (25.7%) against 70% of release
+       1.1's leaf level, 0.60 mW (section 14.3).
+     - power of the level's clock tree by instance
+   * - 61
+     - The per-register saving differs between units and the gated cost was
+       taken from the phase pipelines' average, which includes open
+       cycles.
+     - medium
+     - Section 14.3 uses 4.7 uW against 5.05 uW measured and states a spread
+       of about 10% (0.45 mW).
+     - power by unit of the level's layouts
+   * - 62
+     - Unchanged SRAM pins keep the activity but not the energy, since slews
+       change; the window table's ratio and the workload's three loads
+       were not explained; the deselected energy was not given.
+     - medium
+     - Section 14.5 gives the deselected energy (0 to 0.35 pJ), the window's
+       four accumulations and three loads, and compares each macro's
+       power between releases in the release run.
+     - per-macro power in the release run
+   * - 63
+     - Equivalence against the patched RTL cannot find a wrong enable, the
+       lockstep only sees the bench's stimulus, and held-open gates
+       survive as mutants unseen until power sign-off.
+     - medium
+     - Per-unit proofs against release 1.1 cover every reachable state; the
+       lockstep check counts each gate's open cycles on the workload
+       against its planned share, so a gate held open fails there.
+     - per-unit proofs; lockstep check, seen to fail on a gate held open
+   * - 64
+     - The stall runs were not named as entries of the comparison, and the
+       documents give 3,113, 3,115 and 3,400 cycles without saying
+       which is checked.
+     - low
+     - Section 14.6 names the entries; the interface's schedule (3,115 cycles,
+       derived in section 5) is checked in every steady run, and 3,400
+       is the limit on the workload's mean.
+     - bench schedule check; workload figure ``bench_segment_cycles``
+   * - 65
+     - The breakdown's rows added up to 42.952 mW, and some figures had no
+       register basis.
+     - low
+     - Leakage is part of the four kinds and is listed apart; each measure
+       gives its register count and open share.
+     - run r33
+
 
 2. Budgets
 ==========

@@ -1605,8 +1605,8 @@ clock network      5.784     13.5%
 registers          11.170    26.0%
 other logic        6.695     15.6%
 SRAM macros        19.294    44.9%
-leakage            0.009     0.0%
 total              42.943
+leakage, included  0.009     0.0%
 =================  ========  =======
 
 By instance path, the largest shares are the clock tree (909 buffers,
@@ -1670,102 +1670,192 @@ SRAM pin cycle for cycle as in release 1.1 and takes no saving on the macros.
 
 Three sources remain, all outside the macros.
 
-* Registers clocked while their unit cannot change them: the seven units of
-  the table above hold 1,730 registers on the ungated tree. Most load
-  through an enable (the multiplexer holds the value), and the accumulator,
-  window and separation pipelines load every cycle from sources that are
-  stable while the unit is idle.
+* Registers clocked while they cannot change: the seven units of the table
+  above hold 1,730 registers on the ungated tree. Some load through an enable
+  (a multiplexer holds the value). Others load in every cycle from sources
+  that change only in a few cycles, for example the registers beside each
+  SRAM, whose read data changes only after a read.
 * Clock tree beyond the budgets: the tree has 692 leaf buffers for 3,741
   sinks, 5.4 sinks a leaf, where the fanout limit of the libraries allows 8,
-  because the sink clusters are held to 60 um. The buffers upstream of the
-  leaves follow their count.
+  because the sink clusters are held to 60 um. The leaf buffers and their
+  nets take 3.38 mW, the 172 larger buffers above them 2.27 mW.
 * Cells beyond what timing needs: 3,114 repair buffers (2.00 mW) and the
-  sizes that repair chose under the tree of release 1.0.
+  sizes that timing repair chose.
 
 The multipliers and wide adders do not toggle when their results are
-discarded: their operand registers load only through the valid bits of
-their pipelines, so operand isolation would save nothing that the clock
-gates of the next section do not already save.
+discarded. Their operand registers hold while no operand arrives, so operand
+isolation would save nothing that the clock gates below do not already save.
 
 14.3 Measures
 -------------
 
-The measures are listed below with the line of the breakdown that each acts
-on and its estimated saving. A register's saving is 4.7 uW for each share of
-cycles in which its new gate is closed (5.1 uW ungated against about
-0.4 uW behind a gate).
+The measures are listed below. Each register measure names its group of
+registers, their count, and the share of cycles in which its gate must be
+open in steady state, from the schedule of section 5 (3,115 cycles a
+segment). A register saves 4.7 uW for each share of cycles in which its
+gate is closed: 5.05 uW ungated without toggles (``u_dsp_crossing``),
+against nearly nothing behind a closed gate.
 
-====  ==================================================  ============================  ======
-No.   Measure                                             Breakdown line                mW
-====  ==================================================  ============================  ======
-R1    accumulator operands, products, tags, read words    ``u_spectrum_accumulator``    1.40
-R2    separation words and results                        ``u_separation_unit``         0.47
-R3    window sample, coefficient, products and values     ``u_window_unit``             0.86
-R4    FFT read word register of each bank                 ``u_fft_engine``              0.57
-R5    FFT twiddle, sum, difference, partials, results     ``u_fft_engine``              0.52
-R6    crossing fields on their load conditions            ``u_dsp_crossing``            0.61
-R7    host memory port registers                          ``u_host_memory_port``        0.20
-R8    sequencer segment count                             ``u_sequencer``               0.10
-C1    tree buffers behind the new gates stop with them    clock network                 0.90
-I1    clock tree built to the slew and skew budgets       clock network                 0.60
-I2    downsizing off the critical paths after repair      other logic                   0.30
-====  ==================================================  ============================  ======
+====  ======================================================  =========  ======  ======
+No.   Registers gated (breakdown line)                        Registers  Open    mW
+====  ======================================================  =========  ======  ======
+R1    accumulator operands, products, tags, sums, addresses   297        33%     0.94
+      (``u_spectrum_accumulator``)
+R1    accumulator read words (``u_spectrum_accumulator``)     128        16%     0.51
+R2    separation words and results (``u_separation_unit``)    128        8%      0.55
+R3    window sample, coefficient, products, value             160        16%     0.63
+      (``u_window_unit``)
+R3    window value held for the pair (``u_window_unit``)      48         8%      0.21
+R4    FFT read words, one gate a bank (``u_fft_engine``)      192        37%     0.57
+R5    FFT twiddle, sum and difference, partials, results      423        74%     0.52
+      (``u_fft_engine``)
+R6    crossing fields without reset (``u_dsp_crossing``)      103        1%      0.48
+R7    host memory port fields (``u_host_memory_port``)        25         0%      0.12
+====  ======================================================  =========  ======  ======
 
-The total is 6.5 mW, which would give 36.4 mW against the 38.6 mW goal, a
-margin of 2.2 mW for the estimate's error and the gates' own cost (about
-20 gates, 0.05 mW). C1 counts 29% of the ``clk_dsp`` sink-cycles as gated
-and takes the leaf level as 60% of the tree's power.
+The register measures save 4.53 mW. The gates and the registers that form
+their enables cost about 0.13 mW (about 20 gates at 2 uW and 20 enable
+registers at 5 uW), so 4.40 mW net. The layout measures follow.
 
-R1 to R8 are RTL measures in one patch, applied after the release 1.1
-patch. I1 and I2 are settings of the level's own flow. Each gate is a
-``clock_gate`` instance with its test enable on ``scan_en``, placed among
-its registers so that its gated tree stays short.
+====  ======================================================  ======
+No.   Measure (breakdown line)                                mW
+====  ======================================================  ======
+C1    leaf buffers behind the new gates stop with them        0.60
+      (clock network)
+I1    clock tree built to the slew and skew budgets           0.60
+      (clock network)
+I2    downsizing off the critical paths after repair          0.30
+      (other logic)
+====  ======================================================  ======
+
+C1 counts 962 closed register-cycles per cycle, 25.7% of the 3,741 sinks,
+against the leaf level of a tree built by I1, taken as 70% of release 1.1's
+3.38 mW. The budgets that I1 builds to are those of section 6.1: 150 ps of
+register skew and 0.11 ns of clock slew at every tree pin, against which
+release 1.1 measures 0.130 ns and 0.089 ns. I1 and I2 are estimates, which
+a trial layout of release 1.1's RTL with the level's settings replaces
+(run record of the trial). The RTL measures and C1 alone give
+42.94 - 5.00 = 37.94 mW, 0.66 mW under the goal. With I1 and I2 the estimate
+is 37.04 mW, 1.56 mW under it. The per-register figure varies by about 10%
+between units, about 0.45 mW on the register measures.
+
+R1 to R7 are RTL measures in one patch, applied after the release 1.1
+patch. C1 follows from them. I1 and I2 are settings of the level's own
+flow. Each gate is a ``clock_gate`` instance with its test enable on
+``scan_en``, placed among its registers so that its gated tree stays short.
 
 14.4 Rules for the gates
 ------------------------
 
-The enable of each new gate is high in every cycle in which a register of
-its group can load a value other than the one it holds. Each register of
-release 1.3 then holds the value of its release 1.1 counterpart in every
-cycle, so the ports behave as in release 1.1 and the gated registers need no
-reasoning of their own downstream. Where a group loaded through an enable in
-release 1.1, its gate takes that enable (or an OR of the group's enables).
-Where a group loaded every cycle, its enable covers the cycles of its unit's
-activity and stays high for the pipeline's depth after the last change of
-its sources. Those sources are registers of the same unit, which hold while
-the unit is idle, and SRAM read data, which changes only after an enabled
-SRAM cycle.
+Let q be a gated register and d its next state in release 1.1. Its gate
+enable must be high in every reachable state in which d differs from q, and
+in every cycle in which its clock domain's reset is asserted. Each register
+of release 1.3 then holds the value of its release 1.1 counterpart in every
+cycle, from reset on, and the ports behave as in release 1.1. The enables
+are formed as follows.
+
+* A group that loaded through an enable in release 1.1 takes that enable.
+  Where the registers of one gate had different enables, the gate takes
+  their OR and each register keeps its own multiplexer.
+* A register beside an SRAM takes the SRAM's read at the previous edge, a
+  register that copies the macro's chip and read enable pins as they were
+  sampled. The SRAM models change their output only in a cycle with the
+  chip enable and the read enable high, and the wrappers drive the read
+  enable as the complement of the write enable, so a write leaves the
+  output as it was. The copy is taken at the macro's pins, so host reads
+  of the window table and of the sums, and the separation unit's reads of
+  the FFT banks, open the gate as the engine's own reads do.
+* A register that loaded in every cycle from other registers takes the
+  OR of its sources' enables one cycle later, a register of its own.
+* Every register that forms an enable is a register with an asynchronous
+  reset, outside every gate, and resets to 1, so each gate is open while
+  its domain's reset is asserted and for its pipeline's depth after the
+  reset ends, as the clock of release 1.1 flushed those pipelines. An
+  enable never comes from a gated register or from a register without
+  reset.
 
 The following stay as in release 1.1:
 
-* the phase pipelines, the sample input and the overlap buffer's write port,
-  so the advance enable and its single-cycle path are unchanged;
+* the advance path: the sample input, the phase pipelines, the overlap
+  buffer's write port, the buffer-full flag, ``iq_ready`` and the
+  synchronized hold bit, with their next-state logic; no gate enable takes
+  ``iq_valid`` or the advance enable;
 * every register with an asynchronous reset in the proof's cone of section
-  13.2 (the sample input, sequencer, window read sequence, transform pass
-  control and the ``clk_dsp`` side of the crossing), and the sequencer's
-  state;
+  13.2: the sequencer (its state and segment count), the window unit's read
+  sequence, the transform's pass control and the ``clk_dsp`` side of the
+  crossing;
 * the synchronizers and the request and acknowledge registers of every
   crossing, and the reset synchronizers;
 * the clock pins and every input pin of the SRAMs.
 
-Each gate's enable comes from registers, or from the enable terms that the
-group's multiplexers already used. It is timed by the clock-gating check at
-the gate, which leaves the enable the period less the gate's own clock
-arrival. In scan shift ``scan_en`` opens every gate, and the gated registers
-keep their scan flip-flops and their place in the chains. The asynchronous
-resets reach the gated registers directly, so the resets of section 7 act as
-before. Registers without a reset start unknown in release 1.1 too; behind a
-gate they stay unknown until the gate first opens rather than until the first
-clock, which the four-state reset check covers for the control outputs.
+An enable launched by a register with clock arrival L and checked at a gate
+with clock arrival G has the period plus G - L, less the gate's setup time
+and the uncertainty. Gates sit above the leaves of the tree, so G is smaller
+than L and the enables lose L - G against the multiplexers of release 1.1.
+The enables come from registers or one gate level after them, so the loss
+is taken from several nanoseconds of slack. The twiddle and window
+coefficient registers, which drive the broadcast nets of section 13.5, are
+gated, so their launch moves to a gated branch, and the multiplier path
+group is reported before and after.
 
-14.5 Verification
+In scan shift ``scan_en`` opens every gate, and the gated registers keep
+their scan flip-flops and their place in the chains. The shift mode's hold
+at the fast corner covers chain neighbours on both sides of a gate. The
+asynchronous resets reach the gated registers directly, and the gates are
+open during a reset, so the resets of section 7 and their minimum lengths
+act as before. The gate cell's model is a latch that is transparent while
+the clock is low, so an enable that changes after a rising edge takes effect
+at the next one.
+
+14.5 Power measurement
+----------------------
+
+The SRAM pins are unchanged, but the tree and the sizes change the slews
+at the macro pins, which the Liberty's energies depend on. The release run
+therefore compares each macro's power in release 1.3 with release 1.1 on the
+same workload window. The macros' deselected cycles cost 0 pJ at the clock
+pin with chip, read and write enables low, and 0.31 to 0.35 pJ with only the
+read enable high, which the wrappers hold in deselected cycles. A gate on an
+SRAM clock would save at most 0.15 mW over the eight macros and is not
+taken. The workload's window starts at the second segment completion, after
+the next load has begun, so it holds four accumulations but three loads,
+which lowers the overlap buffer and the window table against their floor.
+The four kinds of section 14.1 add up to the total. Leakage is part of them
+and is listed apart.
+
+14.6 Verification
 -----------------
 
-The release 1.1 bench runs unchanged in every entry on the patched RTL, the
-synthesized netlist and the final netlist, and the sign-off compares the
-final netlist with the patched RTL. An own lockstep check runs the release
-1.3 and release 1.1 RTL side by side under the bench's stimulus and compares
-every port and every register of release 1.1 in every cycle of every entry,
-which holds the rule of section 14.4 on those runs. The overlap buffer's proof
-of section 13.2 runs on the patched RTL too. A mutant that holds a gate open
-changes only power; such survivors are listed with that reason.
+* The release 1.1 bench runs unchanged in every entry on the patched RTL,
+  the synthesized netlist and the final netlist, at the sign-off. Its
+  entries include the sustained twelve-segment runs with random stalls
+  (seeds 1 and 2), each reset alone and together in mid-traffic, from a
+  random start state, and accesses in the first cycle after each reset.
+  The schedule of interface section 3.6 is checked in every run with a
+  steady source.
+* The sign-off compares the final netlist with the patched RTL. This
+  cannot find a wrong enable, because both hold it.
+* An own lockstep check runs the release 1.3 and release 1.1 RTL side by
+  side under the bench's stimulus in all of its entries and compares every
+  port and every register of release 1.1 in every cycle. It also counts
+  each new gate's open cycles in the workload run and fails where a gate is
+  open in more cycles than the open share of section 14.3 allows, so a gate
+  held open is seen there though the ports cannot show it.
+* An own proof for each changed unit runs the unit of release 1.1 and of
+  release 1.3 side by side from reset with the same inputs, SRAM read data
+  that changes only after a read at the unit's pins, and proves that every
+  register of release 1.1 equals its counterpart in every reachable state
+  (k-induction; units with a 64-bit sum on the z3 solver). It covers what
+  the bench's stimulus does not reach.
+* The overlap buffer's proof of section 13.2 runs on the patched RTL. Its
+  cone is unchanged by the rules of section 14.4, so the run shows that the
+  patch kept it so.
+* Mutants of the patched RTL run with the locked bench. A mutant that holds
+  a gate open changes only power, so it survives there and is listed with
+  that reason.
+* The scan shift through every chain, the four-state reset check, the
+  crossing check, setup and hold in both modes at the slow and fast corners,
+  the clock-path slew at every tree pin (the new gates included) and the
+  register skew run on the level as on release 1.1. The advance path
+  group, the multiplier group and each gate's enable are reported before
+  and after.

@@ -103,10 +103,11 @@ def main():
 
     print("Power by kind")
     print(f"  {'kind':28s} {'mW':>8s} {'share':>7s}")
-    for kind in KINDS:
+    for kind in KINDS[:-1]:
         value = figures[f"{kind}_power_mw"]
         print(f"  {kind:28s} {value:8.3f} {100 * value / total:6.1f}%")
     print(f"  {'total':28s} {total:8.3f}")
+    print(f"  {'leakage, included':28s} {figures['leakage_power_mw']:8.3f}")
 
     units = collections.Counter()
     counts = collections.Counter()

@@ -28,8 +28,8 @@ run (105,960 ns, 12,451 ``clk_dsp`` cycles).
       sequential                     11.170   26.0%
       combinational                   6.695   15.6%
       macro                          19.294   44.9%
-      leakage                         0.009    0.0%
       total                          42.943
+      leakage, included               0.009
 
 The instance paths give the units below. Synthesis flattens the logic, so
 only registers, SRAM wrappers and the layout's own cells keep a path; the
