@@ -158,10 +158,10 @@ With ``iq_valid`` held high, the block accepts 256 samples per segment period
 in steady state. The segment period is the number of ``clk_dsp`` cycles
 between the completion of one segment's sums and the next. Its mean over the
 segments after the second of a run must not exceed 3,400 cycles, which is
-8.8 MS/s per channel. The schedule gives about 3,120 cycles, and the bench
-measures 3,113 from its SEGMENTS_DONE polls, which resolve a few cycles. With
-a steady source the period is exactly 3,115 cycles (section 3.6). A segment
-completion is seen at the host as an increment of SEGMENTS_DONE.
+8.8 MS/s per channel. With a steady source the period is exactly 3,115
+cycles (section 3.6), and no source makes it shorter. The bench's figure
+from its SEGMENTS_DONE polls, which resolve a few cycles, is 3,113 (run r31).
+A segment completion is seen at the host as an increment of SEGMENTS_DONE.
 
 For a watchdog, the run's last sums are written no later than 7,200
 ``clk_dsp`` cycles after the last sample is accepted (two segment periods of
@@ -172,17 +172,24 @@ not a measured figure.
 3.6 Schedule
 ------------
 
-The data path follows a fixed schedule in ``clk_dsp`` cycles (Spectrum
-Engine Specification, section 5), which the stream shows. ``iq_ready`` is low
-while the overlap buffer is full and rises again when the load of the next
-segment starts to release it. That release follows the start of the
-previous segment's accumulation by a fixed number of cycles.
+The data path follows a fixed schedule in ``clk_dsp`` cycles, which the
+stream shows. ``iq_ready`` is low while the overlap buffer is full and rises
+again when the load of the next segment starts to release it. A release is
+the edge that accepts the first sample after the buffer has stayed full
+between two loads, 2,102 cycles before the first release and 2,604 before
+each later one with a steady source. During a load ``iq_ready`` falls for
+single cycles only, as the buffer refills at the rate at which the load
+releases it. A release comes 4 cycles after the start of the previous
+segment's accumulation.
 
 With ``iq_valid`` held high and the hold bit clear from sample 0 to the end
-of a run, the run never waits for a sample, so the releases fall on exact
-cycles, whatever the ratio and phase of ``clk_fabric``. They are given below
-for ``CORDIC_ITERATIONS`` = 14, counted from the edge that accepts sample 0
-(run r27).
+of a run, the run waits for a sample only before its first load, so the
+releases fall on exact cycles, whatever the ratio and phase of
+``clk_fabric``. They are given below for ``CORDIC_ITERATIONS`` = 14,
+counted from the edge that accepts sample 0. The Spectrum Engine
+Specification, section 5, derives them cycle by cycle from the phases of
+the segment schedule: the first release falls at
+``CORDIC_ITERATIONS`` + 3,132.
 
 ====================  ===========================================
 Release               ``clk_dsp`` cycle

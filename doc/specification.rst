@@ -480,38 +480,135 @@ high half of row k or 256 + k of the accumulator that holds its sum.
 5. Segment Schedule and Throughput
 ==================================
 
-A segment passes through the phases below. L is the butterfly latency from
-read to write, 5 cycles in the RTL (the plan assumed about 6), and L_acc the
-accumulator latency, about 8. The load needs three more cycles for the
-window's read and pairing, so it takes 512 + 8 = 520 cycles.
+The sequencer takes each segment through its states in turn: it waits for a
+full buffer, loads the segment with stage 1, waits until the previous
+spectrum has been read out of the pair that stage 2 writes, runs stages 2 to
+9, and starts the separation and accumulation, which overlap the next
+segment's load and stages. Every state change costs one cycle, and every
+start and done pulse is a register. The phases and their memories are listed
+below.
 
-=====================  =================  ==============================================
-Phase                  Cycles             Memories
-=====================  =================  ==============================================
-load and stage 1       512 + 8            overlap port A, window, one FFT pair (write)
-stages 2 to 9          8 (256 + L)        both FFT pairs
-accumulate             1,024 + L_acc      result pair (read), both accumulators
-=====================  =================  ==============================================
+=====================  =============================  ==============================================
+Phase                  Cycles                         Memories
+=====================  =============================  ==============================================
+load and stage 1       519, ``load_start`` to done    overlap port A, window, one FFT pair (write)
+stages 2 to 9          8 (256 + L) = 2,088            both FFT pairs
+separation read        1,022                          result pair (read)
+accumulation           1,033, start to done           result pair (read), both accumulators
+=====================  =============================  ==============================================
 
-The eight stages after the load leave the result in the pair that the load
-wrote. The accumulation of segment n reads that pair while the load of
-segment n + 1 writes the other, so the pair that a load writes alternates from
-segment to segment. A load starts when its 512 samples are in the buffer and
-the previous segment's stage 9 is done. Stage 2 must wait for the previous
-accumulation, which reads the pair that stage 2 writes. The steady-state
-period is therefore
+L is the butterfly latency, 5 cycles from a butterfly's issue to its write
+request (bank address register, SRAM read, word register, sum and
+difference, partial products); the plan assumed about 6. A stage issues one
+butterfly a cycle, and the last write request starts the next stage's issue
+or sets the done flag at the next edge, so a stage takes 255 + L + 1 =
+256 + L = 261 cycles. The eight stages after the load leave the result in the
+pair that the load wrote. The accumulation of segment n reads that pair
+while the load of segment n + 1 writes the other, so the pair that a load
+writes alternates from segment to segment.
 
-::
+Cycles are counted below in ``clk_dsp`` edges, for a source that holds
+``iq_valid`` high with the hold bit clear. An event at edge t is a register
+set by edge t, or a sample accepted at edge t, and edge 0 accepts sample 0
+of the run. Nothing in a run waits for ``clk_fabric``, so the counts hold at
+any clock ratio.
 
-   max(1,024 + L_acc, 520) + 8 (256 + L) = 1,032 + 2,088 = 3,120 cycles
+5.1 First segment
+-----------------
 
-about 3,120 cycles against the 3,400 required. The workload run measures
-3,113 cycles (runs r05 and r17 in runs/), a margin of 8.4%. At 3,400
-cycles a segment the block accepts 256 samples per 28.9 us, which is 8.8 MS/s
-per channel. The stream can deliver a sample each cycle, so with a steady
-source the input is never the limit. The workload run of the testbench
-measures the period as the mean time between segment completions after the
-second segment.
+The first segment waits only for its samples. The table below follows it
+from sample 0 to the first release, the edge that accepts the first sample
+after the buffer has stayed full between two loads (Spectrum Engine
+Interface, section 3.6), at ``CORDIC_ITERATIONS`` = 14.
+
+============================================================  ======  =====
+Phase                                                         Cycles  Edge
+============================================================  ======  =====
+sample 0 accepted; it only seeds the previous phase                   0
+sample 1 through the D = 17 stages; sample 18 writes freq[0]  18      18
+freq[1] to freq[511]; the 512th write sets the full flag      511     529
+WAIT_BUFFER to LOAD: ``load_start``                           1       530
+first buffer and window read, first release                   1       531
+reads 2 to 512, one a cycle                                   511     1,042
+SRAM, sample register, window product, rounded value          4       1,046
+last butterfly: sum and difference, partial products          2       1,048
+``load_done``                                                 1       1,049
+LOAD to WAIT_SEPARATION                                       1       1,050
+``stages_start``: no spectrum is being read out               1       1,051
+first issue of stage 2                                        1       1,052
+stages 2 to 9, 8 (256 + L); ``stages_done``                   2,088   3,140
+STAGES to WAIT_ACCUMULATOR                                    1       3,141
+``accumulate_start``: the accumulator is idle                 1       3,142
+``load_start`` of segment 1; the buffer is full since 1,043   1       3,143
+first read and release of segment 1                           1       3,144
+full flag cleared                                             1       3,145
+``iq_ready`` high: a sample is accepted, the first release    1       3,146
+============================================================  ======  =====
+
+The first release thus falls at edge ``CORDIC_ITERATIONS`` + 3,132, which is
+3,146 in this design. Only the first 18 cycles depend on the iteration count.
+
+5.2 Steady state
+----------------
+
+From the second segment on, stage 2 waits for the separation unit, which
+reads the previous spectrum out of the pair that stage 2 writes. The table
+below counts from the edge A that sets ``accumulate_start`` for segment n
+(A = 3,142 for segment 0).
+
+==========================================================  ======  =========
+Phase                                                       Cycles  Edge
+==========================================================  ======  =========
+``accumulate_start`` of segment n                                   A
+separation starts reading; ``load_start`` of segment n + 1  1       A + 1
+Z[k] and Z[512 - k] of bins 0 to 255, to the last read      1,022   A + 1,023
+WAIT_SEPARATION to STAGES: ``stages_start``                 1       A + 1,024
+first issue of stage 2                                      1       A + 1,025
+stages 2 to 9, 8 (256 + L); ``stages_done``                 2,088   A + 3,113
+STAGES to WAIT_ACCUMULATOR                                  1       A + 3,114
+``accumulate_start`` of segment n + 1                       1       A + 3,115
+==========================================================  ======  =========
+
+The steady-state period is therefore exact::
+
+   T = (4 x 256 - 2) + 8 (256 + L) + 5 = 1,022 + 2,088 + 5 = 3,115 cycles
+
+where the 5 cycles are the handoffs of the table. Loads, releases (at
+A + 4) and segment completions follow with the same period, from the first
+segment on. The accumulator sets its done flag 1,033 cycles after its start,
+so the n-th segment of a run completes at edge 4,175 + 3,115 (n - 1).
+
+The critical path is thus the loop from one accumulation's start through the
+separation's reads and the eight stages of the next segment to the next
+accumulation's start. The load, the accumulation's tail and the samples run
+beside it. The table below gives the edge at which each of them is ready,
+the last edge at which it could be without moving the schedule, and the
+difference.
+
+=============================================  ===========  ===========  ======
+Path                                           Ready        Needed       Slack
+=============================================  ===========  ===========  ======
+load of segment n + 1, ``load_done``           A + 520      A + 1,022    502
+accumulation of segment n, busy falls          A + 1,034    A + 3,114    2,080
+256 new samples, the full flag is set          A + 514      A + 3,115    2,601
+=============================================  ===========  ===========  ======
+
+No source makes the period shorter than 3,115 cycles. A source that pauses
+moves the schedule only where it delivers the 256 new samples of a segment
+later than their slack allows: 2,601 cycles in steady state, and 2,099 for
+segment 1, since segment 0's stage 2 waits for no separation. The first
+segment has no slack, so any pause before sample 529 is accepted moves every
+later release. The stream can deliver a sample each cycle, so with a steady
+source the input is never the limit.
+
+The period of 3,115 cycles lies 8.4% under the 3,400 required. At 3,400
+cycles a segment the block accepts 256 samples per 28.9 us, which is
+8.8 MS/s per channel. The workload run of the testbench measures the period
+as the mean time between segment completions after the second segment, from
+SEGMENTS_DONE polls that resolve a few cycles: 3,113 cycles at 8.51 ns and
+3,116 at 7.50 ns (run r31). The long count run gives 3,115.0 over 32,765
+segments (run r13), and the bench checks every release of the stream on its
+edge at both periods (run r27).
 
 
 6. Clocks
