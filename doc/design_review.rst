@@ -36,7 +36,8 @@ Specification, section 13), which received the requirements, the grade's
 limits and sections 6.1, 10 and 13, and recomputed the budgets from the
 SRAM and cell Liberty files at the slow and fast corners. Rows 44 to 50
 come from a read of the signed-off release 1.2, which found the items that
-release 1.2.1 closes, and from the work on them.
+release 1.2.1 closes, and from the work on them. Row 51 was found when the
+segment schedule was derived cycle by cycle from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +501,9 @@ release 1.2.1 closes, and from the work on them.
      - The Spectrum Engine Interface, section 3.6, gives the stream's
        schedule in ``clk_dsp`` cycles, and the bench checks every release of
        ``iq_ready`` after a full buffer against it at any clock ratio. The
-       cycles (3,146, then every 3,115) were read from the RTL's
-       simulation and agree with the mean period of r13.
+       cycles (3,146, then every 3,115) were first read from the RTL's
+       simulation and agree with the mean period of r13; the Spectrum
+       Engine Specification, section 5, now derives them (row 51).
      - schedule check in every run with a steady source; mutant 31 caught
        in the draws of all three configurations, and at 6.2 to 12.0 ns
        (run r27)
@@ -568,6 +570,23 @@ release 1.2.1 closes, and from the work on them.
        arrivals at every register on that layout.
      - register arrivals on the sign-off's slow extraction and on the
        stage's own within 0.1 ps at all 3,497 registers (run r30)
+   * - 51
+     - The specification gave the segment period as
+       max(1,024 + L_acc, 520) + 8 (256 + L), about 3,120 cycles, with
+       stage 2 waiting for the whole accumulation. The sequencer waits only
+       for the separation unit's reads of the previous spectrum, 1,022
+       cycles; the accumulation's tail, the load and the samples have
+       slack, and five handoff cycles were left out. The interface's exact
+       cycles had no derivation.
+     - low
+     - Section 5 of the specification derives the first release
+       (``CORDIC_ITERATIONS`` + 3,132 = 3,146) and the period
+       (1,022 + 8 (256 + 5) + 5 = 3,115) phase by phase, with the slack of
+       the other paths; the Spectrum Engine Interface, section 3.6,
+       refers to it.
+     - the bench's check of every release with a steady source at 8.51
+       and 7.50 ns (run r27); 3,115.0 cycles over 32,765 segments
+       (run r13)
 
 2. Budgets
 ==========

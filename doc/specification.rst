@@ -1734,7 +1734,9 @@ each (0.873 mW), their data toggles included.
 
 Each SRAM is set below against the floor of its accesses: the Liberty's
 energy of a read and of a write at the clock pin, times the accesses of one
-segment in steady state, over the 3,113-cycle period of the workload run.
+segment in steady state, over the workload run's measured period of 3,113
+cycles (``bench_segment_cycles``, run r31). Over the exact period of 3,115
+cycles (section 5) each floor would be 0.06% lower.
 Each FFT bank takes 256 reads and 256 writes in each of 4.5 passes on average,
 because the pair that the load writes alternates.
 

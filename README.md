@@ -223,12 +223,15 @@ Known weaknesses:
 - The register skew is measured without the OCV derate, which scales every
   arrival alike; with the late derate the fast grade's figure would read
   5% higher (specification, section 6.1).
-- The schedule's cycles in the interface (3,146, then every 3,115) were read
-  from a simulation of the RTL and agree with the mean period of r13; they
-  are not derived independently. The busy flag that the draw's mutant 31
-  inverts never changes the design's behaviour, so only the schedule shows
-  the mutant (r27). `bench_segment_cycles` resolves a few cycles (3,112 to
-  3,124 over 51 periods against the exact 3,115).
+- The schedule's cycles in the interface (3,146, then every 3,115) are
+  derived from the RTL's phases by hand (specification, section 5). The
+  bench checks them with constants of its own, so a change of the RTL's
+  phases fails the bench but is not traced to its phase. The accumulator's
+  busy flag has 2,080 cycles of slack and never holds the sequencer in a
+  correct design; the draw's mutant 31, which inverts it, only starts each
+  later accumulation a cycle late, which only the schedule check shows
+  (r27). `bench_segment_cycles` resolves a few cycles (3,112 to 3,124 over
+  51 periods against the exact 3,115).
 - The overlap buffer's model sees only the macro's pins. It checks that a
   sample has been read at least once before it is overwritten, not that it
   has had its releasing second read, and one reset case, in the three cycles
