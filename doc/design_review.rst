@@ -40,7 +40,8 @@ release 1.2.1 closes, and from the work on them. Rows 51 to 65 come from the
 review of the low-power implementation's plan (Spectrum Engine
 Specification, section 14), which received only the requirements and that
 section, worked the resets, the stalls, the advance path and the power
-arithmetic through it, and recomputed every estimate.
+arithmetic through it, and recomputed every estimate. Row 66 was found when
+the segment schedule was derived cycle by cycle from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +505,9 @@ arithmetic through it, and recomputed every estimate.
      - The Spectrum Engine Interface, section 3.6, gives the stream's
        schedule in ``clk_dsp`` cycles, and the bench checks every release of
        ``iq_ready`` after a full buffer against it at any clock ratio. The
-       cycles (3,146, then every 3,115) were read from the RTL's
-       simulation and agree with the mean period of r13.
+       cycles (3,146, then every 3,115) were first read from the RTL's
+       simulation and agree with the mean period of r13; the Spectrum
+       Engine Specification, section 5, now derives them (row 66).
      - schedule check in every run with a steady source; mutant 31 caught
        in the draws of all three configurations, and at 6.2 to 12.0 ns
        (run r27)
@@ -712,7 +714,23 @@ arithmetic through it, and recomputed every estimate.
      - Leakage is part of the four kinds and is listed apart; each measure
        gives its register count and open share.
      - run r33
-
+   * - 66
+     - The specification gave the segment period as
+       max(1,024 + L_acc, 520) + 8 (256 + L), about 3,120 cycles, with
+       stage 2 waiting for the whole accumulation. The sequencer waits only
+       for the separation unit's reads of the previous spectrum, 1,022
+       cycles; the accumulation's tail, the load and the samples have
+       slack, and five handoff cycles were left out. The interface's exact
+       cycles had no derivation.
+     - low
+     - Section 5 of the specification derives the first release
+       (``CORDIC_ITERATIONS`` + 3,132 = 3,146) and the period
+       (1,022 + 8 (256 + 5) + 5 = 3,115) phase by phase, with the slack of
+       the other paths; the Spectrum Engine Interface, section 3.6,
+       refers to it.
+     - the bench's check of every release with a steady source at 8.51
+       and 7.50 ns (run r27); 3,115.0 cycles over 32,765 segments
+       (run r13)
 
 2. Budgets
 ==========
