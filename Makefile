@@ -17,12 +17,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include tools/xcheck.mk
+-include tools/lockstep.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/views.mk
 -include flow/formal.mk
+-include flow/lockstep.mk
 
 .DEFAULT_GOAL := help
 
@@ -172,3 +174,4 @@ help:
 	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
+	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
