@@ -1958,3 +1958,28 @@ and is listed apart.
   register skew run on the level as on release 1.1. The advance path
   group, the multiplier group and each gate's enable are reported before
   and after.
+
+The lockstep check (``make lp-lockstep``, ``flow/lockstep.mk``) copies the
+release 1.1 RTL and the release 1.3 RTL (release 1.1 with the low-power
+patch, or the patch that ``LP_PATCH`` names) with every module renamed, and a
+generated top of the block's name runs both on the same inputs and gives the
+bench the outputs of release 1.3. It compares the six outputs, every
+variable that an always_ff of release 1.1 assigns, found in the elaborated
+instance tree with its generate blocks and with each element of an unpacked
+array on its own (302 registers of 3,827 bits at commit 915c342), and every
+input pin of the kit cells of release 1.1 (the SRAM macros and the clock
+gates of the phase pipelines, 246 pins), each at the same path in release
+1.3. A release 1.1 register or pin without that counterpart fails the check;
+registers new in release 1.3 are not compared. The values held just before
+every rising and falling edge of ``clk_dsp`` and ``clk_fabric`` are compared
+in all twelve entries of the release 1.1 bench, which must also pass. They
+must be equal as four-state values, bit for bit: an unknown bit of release
+1.3 passes only where the release 1.1 bit is unknown too, and a known bit
+against an unknown one fails either way round. The comparison starts at
+time zero, before the first reset. The six entries without a random start
+begin with every variable unknown; the six that ask for a random start
+begin with every variable at zero in both copies, because the simulator
+cannot give two copies one random start. The first difference stops its
+entry with the signal's path, the time, the cycle counts of both clocks and
+both values. The count of each new gate's open cycles, named in the list
+above, is not part of the check yet.
