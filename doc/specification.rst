@@ -1966,7 +1966,7 @@ generated top of the block's name runs both on the same inputs and gives the
 bench the outputs of release 1.3. It compares the six outputs, every
 variable that an always_ff of release 1.1 assigns, found in the elaborated
 instance tree with its generate blocks and with each element of an unpacked
-array on its own (302 registers of 3,827 bits at commit 915c342), and every
+array on its own (302 registers of 3,827 bits, run r34), and every
 input pin of the kit cells of release 1.1 (the SRAM macros and the clock
 gates of the phase pipelines, 246 pins), each at the same path in release
 1.3. A release 1.1 register or pin without that counterpart fails the check;
