@@ -16,7 +16,7 @@ LP_PATCH          ?= eco/low_power.patch
 LOCKSTEP_BUILD    := $(BUILD)/lockstep
 LOCKSTEP_LP_SRC   := $(LOCKSTEP_BUILD)/lp/src
 LOCKSTEP_SCRIPT   := flow/lockstep.py
-LOCKSTEP_CLOCKS   := $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(ECO_DESIGN))
+LOCKSTEP_CLOCKS    = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(ECO_DESIGN))
 LOCKSTEP_BENCH_TOP   = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ECO_DESIGN))
 LOCKSTEP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
 
