@@ -9,16 +9,28 @@
 # same inputs, gives the bench the release 1.3 copy's outputs, and compares
 # every output port, every register of release 1.1 and every input pin of a
 # kit cell of release 1.1 on every edge of both clocks, in every entry of the
-# release 1.1 bench (specification section 14.5). The first difference stops
+# release 1.1 bench (specification section 14.6). The first difference stops
 # the run with the signal's name, the cycle and both values.
+#
+# In the workload entry the check also counts, for each clock_gate instance
+# that release 1.3 has and release 1.1 lacks, the share of the rising edges
+# of clk_dsp at which it passes the clock, over the sign-off's power window
+# (the two figures of the workload run that the [power] section of the
+# release 1.3 limits names). A gate over its limit in LOCKSTEP_GATE_LIMITS, a
+# new gate without a limit and a limit without a new gate fail the check.
 
-LP_PATCH          ?= eco/low_power.patch
-LOCKSTEP_BUILD    := $(BUILD)/lockstep
-LOCKSTEP_LP_SRC   := $(LOCKSTEP_BUILD)/lp/src
-LOCKSTEP_SCRIPT   := flow/lockstep.py
-LOCKSTEP_CLOCKS    = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(ECO_DESIGN))
-LOCKSTEP_BENCH_TOP   = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ECO_DESIGN))
-LOCKSTEP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
+LP_PATCH              ?= eco/low_power.patch
+LOCKSTEP_BUILD        := $(BUILD)/lockstep
+LOCKSTEP_LP_SRC       := $(LOCKSTEP_BUILD)/lp/src
+LOCKSTEP_SCRIPT       := flow/lockstep.py
+LOCKSTEP_GATE_LIMITS  ?= flow/lockstep_open_limits.txt
+LOCKSTEP_GATE_MODULE  := clock_gate
+LOCKSTEP_GATE_CLOCK   := clk_dsp
+LOCKSTEP_POWER_LIMITS := signoff/spectrum_engine_lp.limits.toml
+LOCKSTEP_WINDOW        = $(shell python3 -c 'import sys, tomllib; p = tomllib.load(open(sys.argv[1], "rb"))["power"]; print(p["from_ns"], p["to_ns"])' $(LOCKSTEP_POWER_LIMITS))
+LOCKSTEP_CLOCKS        = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(ECO_DESIGN))
+LOCKSTEP_BENCH_TOP     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ECO_DESIGN))
+LOCKSTEP_BENCH_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
 
 # The bench entries that ask for a random start carry this plusarg
 LOCKSTEP_RANDOM_START := +verilator+rand+reset+2
@@ -42,9 +54,9 @@ lp-lockstep: $(ECO_SRC)/applied
 	cmp -s $(ECO_SRC)/tb/spectrum_engine_tb.sv $(LOCKSTEP_LP_SRC)/tb/spectrum_engine_tb.sv \
 	    || echo "lp-lockstep: note: $(LP_PATCH) changes the bench; the check runs the release 1.1 bench"
 	python3 $(LOCKSTEP_SCRIPT) registers --top $(TOP) --name "release 1.1" $(addprefix --model ,$(LOCKSTEP_KIT_MODELS)) \
-	    --work $(LOCKSTEP_BUILD)/elaborate_1_1 --out $(LOCKSTEP_BUILD)/release_1_1.registers.json $(ECO_RTL_FILES)
+	    --gate-module $(LOCKSTEP_GATE_MODULE) --work $(LOCKSTEP_BUILD)/elaborate_1_1 --out $(LOCKSTEP_BUILD)/release_1_1.registers.json $(ECO_RTL_FILES)
 	python3 $(LOCKSTEP_SCRIPT) registers --top $(TOP) --name "release 1.3" $(addprefix --model ,$(LOCKSTEP_KIT_MODELS)) \
-	    --work $(LOCKSTEP_BUILD)/elaborate_1_3 --out $(LOCKSTEP_BUILD)/release_1_3.registers.json \
+	    --gate-module $(LOCKSTEP_GATE_MODULE) --work $(LOCKSTEP_BUILD)/elaborate_1_3 --out $(LOCKSTEP_BUILD)/release_1_3.registers.json \
 	    $$(ls $(LOCKSTEP_LP_SRC)/rtl/*.sv)
 	python3 $(LOCKSTEP_SCRIPT) prefix --prefix r11_ --out $(LOCKSTEP_BUILD)/release_1_1 \
 	    --list $(LOCKSTEP_BUILD)/release_1_1.files $(ECO_RTL_FILES)
@@ -53,8 +65,10 @@ lp-lockstep: $(ECO_SRC)/applied
 	python3 $(LOCKSTEP_SCRIPT) wrapper --registers $(LOCKSTEP_BUILD)/release_1_1.registers.json \
 	    --release-registers $(LOCKSTEP_BUILD)/release_1_3.registers.json \
 	    --reference-prefix r11_ --release-prefix r13_ $(addprefix --clock ,$(LOCKSTEP_CLOCKS)) --cell-pins \
+	    --gate-limits $(LOCKSTEP_GATE_LIMITS) --gate-clock $(LOCKSTEP_GATE_CLOCK) --gates-out $(LOCKSTEP_BUILD)/new_gates.json \
 	    --out $(LOCKSTEP_BUILD)/lockstep_wrapper.sv
 	python3 $(LOCKSTEP_SCRIPT) run --design $(ECO_DESIGN) --out $(LOCKSTEP_BUILD)/runs \
+	    --gates $(LOCKSTEP_BUILD)/new_gates.json --window $(LOCKSTEP_WINDOW) \
 	    --random-start '$(LOCKSTEP_RANDOM_START)' --zero-start '$(LOCKSTEP_ZERO_START)' \
 	    --command '$(call LOCKSTEP_SIM,$(LOCKSTEP_BENCH_TOP))' \
 	    --file-list $(LOCKSTEP_BUILD)/release_1_1.files --file-list $(LOCKSTEP_BUILD)/release_1_3.files \

@@ -2,7 +2,7 @@
 # ============================================================================
 # lockstep.py : release 1.3 against release 1.1, cycle by cycle
 # ============================================================================
-# Steps of the lockstep check (specification section 14.5):
+# Steps of the lockstep check (specification section 14.6):
 #
 #   registers  elaborate a source tree with Yosys's SystemVerilog reader and
 #              list every variable that an always_ff assigns, with its path
@@ -12,9 +12,15 @@
 #   prefix     copy a source tree with every module renamed by a prefix
 #   wrapper    write the module spectrum_engine that runs both copies on the
 #              same inputs, drives the ports from the release 1.3 copy and
-#              compares the ports, the registers and the kit cell pins
+#              compares the ports, the registers and the kit cell pins; with
+#              a table of open-share limits, match the clock gates of release
+#              1.3 that release 1.1 lacks to the table and trace their
+#              enables at each rising edge of their clock
 #   run        run every bench entry with the simulator command that the
-#              make include gives, and judge each log
+#              make include gives, and judge each log; in the workload entry
+#              also count each new clock gate's open share of the clock's
+#              rising edges over the sign-off's power window and hold it to
+#              its limit
 #
 # Every step stops with a message and a non-zero status where it cannot do
 # its work: a tree that does not elaborate, an empty register list, a
@@ -255,9 +261,15 @@ def named_types(tree):
     return resolved
 
 
+# Ports of the project's clock gate wrapper that the open-cycle count reads
+GATE_PORTS = ("clock", "enable", "scan_en", "gated_clock")
+
+
 class Design:
-    def __init__(self, tree, stubs):
+    def __init__(self, tree, stubs, gate_module=None):
         self.stubs = stubs
+        self.gate_module = gate_module
+        self.gates = []            # instance paths of the gate module
         self.types = named_types(tree)
         self.registers = []        # (path, type)
         self.cell_pins = []        # (path, type)
@@ -317,6 +329,12 @@ class Design:
                                      "known to the register list")
             elif kind == "Instance":
                 definition = member["body"].get("name")
+                if definition == self.gate_module:
+                    ports = {p["name"] for p in member["body"]["members"] if p.get("kind") == "Port"}
+                    absent = [p for p in GATE_PORTS if p not in ports]
+                    if absent:
+                        raise CheckError(f"{path}{name}: the clock gate has no port {' '.join(absent)}")
+                    self.gates.append(path + name)
                 if definition in self.stubs:
                     for port in member["body"]["members"]:
                         if port.get("kind") == "Port" and port.get("direction") == "In":
@@ -376,6 +394,145 @@ def packed_bits(type_text):
 
 
 # ----------------------------------------------------------------------------
+# Open shares of the new clock gates
+# ----------------------------------------------------------------------------
+def read_gate_limits(path):
+    """The table of open-share limits: one gate a line, its instance path,
+    its measure, the planned open share and the limit, both in percent of
+    the gate clock's rising edges; '#' starts a comment."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"the table of open-share limits {path} does not exist")
+    entries = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 4:
+            raise CheckError(f"{path}:{number}: expected a gate's path, measure, planned share and limit")
+        gate, measure, planned, limit = fields
+        try:
+            planned, limit = float(planned), float(limit)
+        except ValueError:
+            raise CheckError(f"{path}:{number}: the planned share and the limit must be numbers") from None
+        if not 0 <= planned <= limit <= 100:
+            raise CheckError(f"{path}:{number}: expected 0 <= planned share <= limit <= 100")
+        if gate in entries:
+            raise CheckError(f"{path}:{number}: {gate} is listed twice")
+        entries[gate] = {"path": gate, "measure": measure, "planned": planned, "limit": limit}
+    if not entries:
+        raise CheckError(f"{path} lists no gate")
+    return entries
+
+
+def new_gates(reference, release, limits_path):
+    """The clock gate instances of release 1.3 that release 1.1 lacks, each
+    with its entry of the limit table; every new gate must have an entry and
+    every entry must name a new gate."""
+    for name, listing in (("release 1.1", reference), ("release 1.3", release)):
+        if "gates" not in listing:
+            raise CheckError(f"the register list of {name} has no clock gate list (--gate-module)")
+    old = set(reference["gates"])
+    added = [g for g in release["gates"] if g not in old]
+    limits = read_gate_limits(limits_path)
+    unlisted = [g for g in added if g not in limits]
+    orphans = [g for g in limits if g not in added]
+    problems = []
+    if unlisted:
+        problems.append("new clock gates without an entry in {}: {}".format(limits_path, " ".join(unlisted)))
+    if orphans:
+        problems.append("entries of {} that name no new clock gate of release 1.3: {}".format(
+            limits_path, " ".join(orphans)))
+    if problems:
+        raise CheckError("; ".join(problems))
+    return list(limits.values())
+
+
+FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?[0-9.]+)\s*$")
+
+
+def measure_open_shares(log, trace, listing, window):
+    """Each new gate's share of the rising edges of its clock, inside the
+    window between the two figures that the workload run prints, at which
+    its latch held the enable (or the test enable) high. The gated clock's
+    rising edges must agree with that count edge for edge."""
+    figures = {}
+    for line in log.read_text(errors="replace").splitlines():
+        match = FIGURE_LINE.match(line.strip())
+        if match:
+            figures[match.group(1)] = float(match.group(2))
+    absent = [name for name in window if name not in figures]
+    if absent:
+        raise CheckError(f"the workload run {log} prints no figure {' '.join(absent)}, so the window of the "
+                         "open shares is not known")
+    start, end = figures[window[0]], figures[window[1]]
+    if end <= start:
+        raise CheckError(f"the window from {window[0]} = {start:g} ns to {window[1]} = {end:g} ns is empty")
+    gates = listing["gates"]
+    if not trace.is_file():
+        raise CheckError(f"the workload run wrote no gate trace {trace}")
+    lines = trace.read_text().splitlines()
+    header = "# gates " + " ".join(g["path"] for g in gates)
+    if not lines or lines[0] != header:
+        raise CheckError(f"the gate trace {trace} does not list the gates of the limit table in order")
+    count = len(gates)
+    edges = 0
+    opened = [0] * count
+    passed = [0] * count
+    unknown = [0] * count
+    disagree = [0] * count
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 3 or len(fields[1]) != count or len(fields[2]) != count:
+            raise CheckError(f"{trace}: line not understood: {line}")
+        time_ns = float(fields[0])
+        if time_ns < start or time_ns > end:
+            continue
+        edges += 1
+        for index, (open_bit, passed_bit) in enumerate(zip(fields[1], fields[2])):
+            if open_bit not in "01" or passed_bit not in "01":
+                unknown[index] += 1
+            opened[index] += open_bit == "1"
+            passed[index] += passed_bit == "1"
+            disagree[index] += open_bit != passed_bit
+    if edges == 0:
+        raise CheckError(f"no rising edge of {listing['clock']} in the window {start:g} to {end:g} ns")
+    rows = []
+    for index, gate in enumerate(gates):
+        share = 100.0 * opened[index] / edges
+        if unknown[index]:
+            verdict = f"FAIL ({unknown[index]} edges unknown)"
+        elif disagree[index]:
+            verdict = f"FAIL (gated clock disagrees at {disagree[index]} edges)"
+        elif opened[index] * 100 > gate["limit"] * edges:
+            verdict = "FAIL (over the limit)"
+        else:
+            verdict = "PASS"
+        rows.append({**gate, "open_edges": opened[index], "passed_edges": passed[index], "share": share,
+                     "verdict": verdict})
+    return {"from_ns": start, "to_ns": end, "edges": edges, "clock": listing["clock"], "rows": rows}
+
+
+def report_open_shares(result, out):
+    width = max(len(r["path"]) for r in result["rows"])
+    print(f"lockstep: open shares of the new clock gates in the workload run, {result['edges']} rising edges of "
+          f"{result['clock']} from {result['from_ns']:g} to {result['to_ns']:g} ns")
+    print(f"  {'gate':<{width}}  measure  planned  measured  limit  verdict")
+    for row in result["rows"]:
+        print(f"  {row['path']:<{width}}  {row['measure']:<7}  {row['planned']:6.1f}%  {row['share']:7.1f}%  "
+              f"{row['limit']:4.1f}%  {row['verdict']}")
+    table = out / "open_shares.tsv"
+    table.write_text("gate\tmeasure\tplanned_pct\tlimit_pct\topen_edges\tpassed_edges\twindow_edges\tshare_pct\tverdict\n"
+                     + "".join(f"{r['path']}\t{r['measure']}\t{r['planned']:g}\t{r['limit']:g}\t{r['open_edges']}\t"
+                               f"{r['passed_edges']}\t{result['edges']}\t{r['share']:.2f}\t{r['verdict']}\n"
+                               for r in result["rows"]))
+    failed = [r for r in result["rows"] if r["verdict"] != "PASS"]
+    print(f"lockstep: open shares: {len(result['rows']) - len(failed)} of {len(result['rows'])} gates within "
+          f"their limits; table in {table}")
+    return not failed
+
+
+# ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 def step_registers(arguments):
@@ -384,7 +541,7 @@ def step_registers(arguments):
     if missing:
         raise CheckError("missing source files: " + " ".join(missing))
     tree, stubs = elaborate(files, arguments.top, arguments.model, Path(arguments.work))
-    design = Design(tree, stubs)
+    design = Design(tree, stubs, arguments.gate_module)
     registers = []
     seen = set()
     for path, type_text in design.registers:
@@ -399,12 +556,15 @@ def step_registers(arguments):
         raise CheckError("the register list is empty")
     if not any(p["direction"] == "Out" for p in ports):
         raise CheckError("the top has no output port")
+    if arguments.gate_module and arguments.gate_module not in defined_modules(files):
+        raise CheckError(f"the clock gate module {arguments.gate_module} is not defined in the sources")
     result = {"top": design.top, "variables": len(seen), "registers": registers,
-              "cell_pins": pins, "ports": ports, "kit_cells": sorted(stubs)}
+              "cell_pins": pins, "ports": ports, "kit_cells": sorted(stubs), "gates": design.gates}
     Path(arguments.out).write_text(json.dumps(result, indent=1) + "\n")
     bits = sum(r["bits"] for r in registers)
     print(f"lockstep: {arguments.name}: {len(seen)} variables assigned in always_ff, {len(registers)} registers "
-          f"({bits} bits) in {design.scopes} instances, {len(pins)} input pins of kit cells, {len(ports)} ports")
+          f"({bits} bits) in {design.scopes} instances, {len(pins)} input pins of kit cells, {len(ports)} ports"
+          + (f", {len(design.gates)} {arguments.gate_module} instances" if arguments.gate_module else ""))
 
 
 def step_prefix(arguments):
@@ -459,6 +619,14 @@ def step_wrapper(arguments):
     if added:
         print(f"lockstep: {len(added)} registers of release 1.3 have no release 1.1 counterpart and are not "
               f"compared: {' '.join(added[:10])}{' ...' if len(added) > 10 else ''}")
+    gates = []
+    if arguments.gate_limits:
+        if not (arguments.gate_clock and arguments.gates_out):
+            raise CheckError("--gate-limits needs --gate-clock and --gates-out")
+        gates = new_gates(reference, release, arguments.gate_limits)
+        Path(arguments.gates_out).write_text(json.dumps({"clock": arguments.gate_clock, "gates": gates}, indent=1) + "\n")
+        print(f"lockstep: {len(gates)} clock gates of release 1.3 that release 1.1 lacks, each with an open-share "
+              f"limit in {arguments.gate_limits}")
     top = reference["top"]
     old, new = arguments.reference_prefix, arguments.release_prefix
     lines = []
@@ -531,9 +699,52 @@ def step_wrapper(arguments):
         put(f"  always @(posedge {clock}) compare(\"rising edge of {clock}\");")
         put(f"  always @(negedge {clock}) compare(\"falling edge of {clock}\");")
     put("")
+    if gates:
+        clock = arguments.gate_clock
+        count = len(gates)
+        put(f"  // Open cycles of the {count} clock gates that only release 1.3 has. With")
+        put("  // +lockstep_gate_trace=FILE, one line for each rising edge of " + clock + " is")
+        put("  // written at the falling edge after it: the edge's time in ns, then for each")
+        put("  // gate in the order of the header whether its latch held enable or scan_en")
+        put("  // high at the edge (the values sampled just before it), then whether its")
+        put("  // gated clock rose since the last falling edge.")
+        put("  int gate_trace = 0;")
+        put("  string gate_trace_file;")
+        put("  realtime gate_edge_ns = 0.0;")
+        put(f"  logic [0:{count - 1}] gate_open = '0;")
+        put(f"  logic [0:{count - 1}] gate_passed = '0;")
+        put("")
+        put("  initial begin")
+        put("    if ($value$plusargs(\"lockstep_gate_trace=%s\", gate_trace_file)) begin")
+        put("      gate_trace = $fopen(gate_trace_file, \"w\");")
+        put("      if (gate_trace == 0)")
+        put("        $fatal(1, \"lockstep: cannot write %s\", gate_trace_file);")
+        put(f"      $fdisplay(gate_trace, \"# gates {' '.join(g['path'] for g in gates)}\");")
+        put("    end")
+        put("  end")
+        put("")
+        put(f"  always @(posedge {clock}) begin")
+        put("    gate_edge_ns = $realtime;")
+        for index, gate in enumerate(gates):
+            signal = f"u_release_1_3.{gate['path']}"
+            put(f"    gate_open[{index}] = $sampled({signal}.enable | {signal}.scan_en);")
+        put("  end")
+        put("")
+        for index, gate in enumerate(gates):
+            put(f"  always @(posedge u_release_1_3.{gate['path']}.gated_clock) gate_passed[{index}] = 1'b1;")
+        put("")
+        put(f"  always @(negedge {clock}) begin")
+        put("    if (gate_trace != 0)")
+        put("      $fdisplay(gate_trace, \"%0.3f %b %b\", gate_edge_ns, gate_open, gate_passed);")
+        put("    gate_passed = '0;")
+        put("  end")
+        put("")
     put("  final begin")
     put(f"    if (!stopped) $display(\"LOCKSTEP PASS: {len(outputs)} output ports, {len(registers)} registers, "
         f"{len(pins)} kit cell pins compared on %0d clock edges ({cycles})\", comparisons, {cycle_values});")
+    if gates:
+        put("    if (gate_trace != 0)")
+        put("      $fclose(gate_trace);")
     put("  end")
     put("")
     put("endmodule")
@@ -557,13 +768,28 @@ def step_run(arguments):
         raise CheckError("missing design or bench files: " + (" ".join(missing) or "none given"))
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    listing = None
+    workload = None
+    if arguments.gates:
+        if not arguments.window:
+            raise CheckError("--gates needs --window")
+        listing = json.loads(Path(arguments.gates).read_text())
+        if not listing.get("gates"):
+            raise CheckError(f"{arguments.gates} lists no clock gate")
+        # the sign-off's power run: the entry named workload, else the first
+        named = [n for n, e in enumerate(entries, 1) if "workload" in e]
+        workload = named[0] if named else 1
     results = []
     total_start = time.monotonic()
     failed = 0
+    shares_passed = None
     for number, entry in enumerate(entries, 1):
         plusargs = shlex.split(entry) + [f"+period_ns={period:g}"]
         zero = arguments.random_start in plusargs
         log = out / f"entry{number:02d}.log"
+        trace = out / f"entry{number:02d}.gates"
+        if number == workload:
+            plusargs.append(f"+lockstep_gate_trace={trace}")
         command = shlex.split(arguments.command) + (shlex.split(arguments.zero_start) if zero else []) + files + plusargs
         (out / f"entry{number:02d}.cmd").write_text(shlex.join(command) + "\n")
         start = time.monotonic()
@@ -591,6 +817,16 @@ def step_run(arguments):
               f"{entry}", flush=True)
         if mismatch:
             print("  " + mismatch)
+        if number == workload:
+            if verdict == "PASS":
+                try:
+                    shares_passed = report_open_shares(measure_open_shares(log, trace, listing, arguments.window), out)
+                except CheckError as error:
+                    print(f"lockstep: open shares not measured: {error}")
+                    shares_passed = False
+            else:
+                print("lockstep: open shares not measured, since the workload entry failed")
+                shares_passed = False
         if verdict != "PASS":
             failed += 1
             print(f"  see {log}")
@@ -605,6 +841,9 @@ def step_run(arguments):
     print(f"lockstep: {passed} passed, {len(entries) - passed} failed")
     if passed != len(entries):
         raise CheckError("release 1.3 does not run in lockstep with release 1.1 on every bench entry")
+    if listing is not None and not shares_passed:
+        raise CheckError("a new clock gate of release 1.3 is open in more cycles than its limit allows, "
+                         "or its open share could not be measured")
 
 
 def main():
@@ -616,6 +855,7 @@ def main():
     registers.add_argument("--name", required=True)
     registers.add_argument("--model", action="append", default=[], help="kit model file, for the cells' ports")
     registers.add_argument("--work", required=True)
+    registers.add_argument("--gate-module", help="module of the clock gates, whose instances are listed")
     registers.add_argument("--out", required=True)
     registers.add_argument("files", nargs="+")
 
@@ -632,6 +872,9 @@ def main():
     wrapper.add_argument("--release-prefix", required=True)
     wrapper.add_argument("--clock", action="append", required=True)
     wrapper.add_argument("--cell-pins", action="store_true")
+    wrapper.add_argument("--gate-limits", help="table of open-share limits of the new clock gates")
+    wrapper.add_argument("--gate-clock", help="clock whose rising edges the open shares count")
+    wrapper.add_argument("--gates-out", help="list of the new clock gates with their limits, for the run step")
     wrapper.add_argument("--out", required=True)
 
     run = steps.add_parser("run")
@@ -643,6 +886,9 @@ def main():
     run.add_argument("--file", action="append", default=[], help="source file")
     run.add_argument("--out", required=True)
     run.add_argument("--stop-on-failure", action="store_true")
+    run.add_argument("--gates", help="list of the new clock gates with their limits (wrapper step)")
+    run.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                     help="figures of the workload run that bound the window of the open shares, in ns")
 
     arguments = parser.parse_args()
     try:
