@@ -145,7 +145,8 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
-CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench
+CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
+            lp-lockstep
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed

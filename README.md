@@ -288,6 +288,9 @@ command's early run on the placed DEF, the floorplan and scan check, the scan
 shift simulation and the four-state reset check, all on release 1.0, and then
 applies the release 1.1 patch and runs the `lock`, `design` and `bench`
 checks of its configuration and of the fast grade's, in about 5 minutes.
+Last it runs the release 1.3 RTL in lockstep with release 1.1 in every bench
+entry, with the open share of each new clock gate in the workload run held
+to its limit (`make lp-lockstep`), which adds about a minute (run r34).
 
 `make signoff` rebuilds release 1.0 from RTL to GDS, runs the whole sign-off
 command on it and the project's own checks of its layout, then applies the
@@ -320,7 +323,8 @@ The project needs:
   `tools/README.rst`, with their versions and the step each runs.
 - OpenROAD (pictures, hand-off SPEF, the register skew check, and the
   extraction that the fast grade's last repair stage balances its clock on),
-  Verilator and Yosys (scan shift simulation), KLayout,
+  Verilator and Yosys (scan shift simulation; Yosys's SystemVerilog reader
+  also lists the lockstep check's registers and clock gates), KLayout,
   Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Layout of the repository
