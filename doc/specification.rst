@@ -1981,5 +1981,21 @@ begin with every variable unknown; the six that ask for a random start
 begin with every variable at zero in both copies, because the simulator
 cannot give two copies one random start. The first difference stops its
 entry with the signal's path, the time, the cycle counts of both clocks and
-both values. The count of each new gate's open cycles, named in the list
-above, is not part of the check yet.
+both values.
+
+In the workload entry the check also counts the open cycles of each
+``clock_gate`` instance that release 1.3 has and release 1.1 lacks (20 in
+the low-power patch) over the sign-off's power window: the rising edges of
+``clk_dsp`` between the run's figures ``steady_from_ns`` and
+``steady_to_ns`` (the second and the last segment completion). A gate is
+open at an edge where its enable or test enable was high just before it,
+and its gated clock must rise at exactly those edges. Each gate's limit is
+the open share of section 14.3 for its register group plus 2 points
+(``flow/lockstep_open_limits.txt``): the window holds whole segment periods,
+so a gate on the enable of section 14.4 measures its planned share or less,
+but for the plan's rounding and a few cycles of enable pipeline at each
+burst, which the 2 points (62 cycles a segment) cover. The check fails where
+a gate is over its limit, an edge in the window is unknown, a new gate has
+no limit or a limit names no new gate. In run r34 the 20 gates measure 0.0%
+to 71.7%, each under its limit; a gate held open measures 100% and fails
+though every register agrees.
