@@ -53,7 +53,7 @@ r29   6320257     bench, orphaned-run bound    -           -         -          
 r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
 r31   bd20b47     GDS, release 1.2.1 sign-off  +0.307 [3]  0.000     +0.098     0         0           598,075 [10]
 r32   50e49c5     proof, overlap buffer order  -           -         -          -         -           -
-r34   915c342     bench, lockstep check        -           -         -          -         -           -
+r34   915c342     lockstep check, open shares  -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -168,4 +168,7 @@ runs to them.
   on which it fails.
 * ``r34_lockstep_check.rst``: the lockstep check of release 1.3 against
   release 1.1, its register list and run time, and its verdicts on test
-  patches with right and wrong gate enables.
+  patches with right and wrong gate enables; then the open share of each of
+  the low-power patch's 20 gates in the workload run against its limit
+  (commit da756bc), and a gate held open that passes the register
+  comparison and fails the open shares.

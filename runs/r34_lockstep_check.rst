@@ -13,6 +13,8 @@ port and every register of release 1.1 in every cycle. Run r34 records that
 check (``make lp-lockstep``, commit 915c342) before the low-power patch
 exists: its register list, its run time, and its verdicts on test patches
 of its own. The RTL, the bench and the locked patch are unchanged.
+Section 4 adds the count of the new gates' open cycles that section 14.6
+also names (commit da756bc), run on the low-power patch of release 1.3.
 
 
 1. Check
@@ -140,7 +142,96 @@ sign-off's runs and three times the RTL alone in the same simulator; the
 whole target takes three times the sign-off's bench group.
 
 
-4. Not checked
+4. Open shares of the new gates
+===============================
+
+Commit da756bc adds the count to the check. The register list now also
+names every ``clock_gate`` instance: 34 in release 1.1, 54 in release 1.3,
+so 20 gates are new, each matched to one line of
+``flow/lockstep_open_limits.txt`` (its measure of specification section
+14.3, the planned open share, the limit). In the workload entry the wrapper
+writes, for every rising edge of ``clk_dsp``, whether each new gate's enable
+or test enable was high just before the edge, and whether its gated clock
+rose at that edge; the two must agree at every edge in the window. The
+window is that of the sign-off's power analysis, the figures
+``steady_from_ns`` and ``steady_to_ns`` that the workload run prints, which
+the ``[power]`` section of the release 1.3 limits names: 150,918 to
+256,878 ns, 12,451 edges, four segment periods.
+
+Each limit is the planned share plus 2 points. The window runs from one
+segment completion to another, so it holds whole periods of the schedule of
+section 5, and a gate on the right enable measures its planned share or
+less: the window unit's gates measure about three quarters of theirs, since
+the window holds three loads in four periods (section 14.5). A gate on the
+right enable exceeds its plan by the plan's rounding to whole percent (at
+most 0.5 point) and by its enable pipeline's few cycles at each burst (the
+accumulator's
+write gate is open 6 cycles a segment more than its operands, 33.09%
+against 32.90%). The 2 points, 62 cycles a segment, cover both; a gate also
+open in one more FFT pass a segment (256 cycles) would be 8.2 points over
+its plan.
+
+The low-power patch at commit 194b80a, with an empty ``HOME``:
+
+============================================  =======  =======  ==========  ========  =====
+Gate                                          Measure  Planned  Open edges  Measured  Limit
+============================================  =======  =======  ==========  ========  =====
+``u_spectrum_accumulator.u_operand_gate``     R1       33%      4,096       32.9%     35%
+``u_spectrum_accumulator.u_partial_gate``     R1       33%      4,100       32.9%     35%
+``u_spectrum_accumulator.u_product_gate``     R1       33%      4,100       32.9%     35%
+``u_spectrum_accumulator.u_write_gate``       R1       33%      4,120       33.1%     35%
+``u_spectrum_accumulator.u_auto_word_gate``   R1       16%      2,048       16.4%     18%
+``u_spectrum_accumulator.u_cross_word_gate``  R1       16%      2,048       16.4%     18%
+``u_separation_unit.u_direct_gate``           R2       8%       1,024       8.2%      10%
+``u_separation_unit.u_result_gate``           R2       8%       1,024       8.2%      10%
+``u_window_unit.u_multiply_gate``             R3       16%      1,542       12.4%     18%
+``u_window_unit.u_hold_gate``                 R3       8%       768         6.2%      10%
+``u_fft_engine.g_bank[0].u_word_gate``        R4       37%      4,576       36.8%     39%
+``u_fft_engine.g_bank[1].u_word_gate``        R4       37%      4,572       36.7%     39%
+``u_fft_engine.g_bank[2].u_word_gate``        R4       37%      4,610       37.0%     39%
+``u_fft_engine.g_bank[3].u_word_gate``        R4       37%      4,606       37.0%     39%
+``u_fft_engine.u_twiddle_gate``               R5       74%      8,926       71.7%     76%
+``u_fft_engine.u_difference_gate``            R5       74%      8,927       71.7%     76%
+``u_fft_engine.u_partial_gate``               R5       74%      8,928       71.7%     76%
+``u_fft_engine.u_result_gate``                R5       74%      8,929       71.7%     76%
+``u_dsp_crossing.u_field_gate``               R6       1%       0           0.0%      3%
+``u_host_memory_port.u_field_gate``           R7       0%       0           0.0%      2%
+============================================  =======  =======  ==========  ========  =====
+
+All 20 are under their limits, every gated clock agreed with its enable at
+every edge, and all 12 entries passed the register comparison. The whole
+target took 66.8 s (entries 62.7 s, the workload entry 2.1 s) on the shared
+machine at a load of about 7; a run before the count took 65.6 s, its
+workload entry 2.1 s, so the count costs no measurable time. The workload
+entry's trace is 3.8 MB.
+
+Seen to fail, each with a scratch patch or table in the build folder, never
+committed:
+
+=====================================  ==========================  ==========================================
+Input                                  Register comparison         Open-share verdict
+=====================================  ==========================  ==========================================
+low-power patch, window data path      12 PASS                     FAIL: ``u_window_unit.u_multiply_gate``
+gate's enable tied to 1                                            open at 12,451 of 12,451 edges, 100.0%
+                                                                   against 18%; the target exits non-zero
+low-power patch, window hold gate      12 PASS                     FAIL: ``u_window_unit.u_hold_gate``
+on its own enable OR the data path                                 12.4% against 10%
+gate's enable
+limit table without the hold gate's    stops before the runs       "new clock gates without an entry in
+line                                                               ...: u_window_unit.u_hold_gate"
+limit table with a line for            stops before the runs       "entries of ... that name no new clock
+``u_window_unit.u_spare_gate``                                     gate of release 1.3: ..."
+release 1.3 limits naming the window   12 PASS                     FAIL: "the workload run ... prints no
+figure ``steady_start_ns``                                         figure steady_start_ns, so the window of
+                                                                   the open shares is not known"
+=====================================  ==========================  ==========================================
+
+The verdicts on an unknown edge and on a gated clock that disagrees with its
+enable were seen only on a copy of the passing trace with one bit of each
+changed, read by the same function; no simulation produced either.
+
+
+5. Not checked
 ==============
 
 * Only the bench's stimulus: states that no entry reaches, and scan shift
@@ -160,5 +251,18 @@ whole target takes three times the sign-off's bench group.
 * The comparison starts at time zero. Specification section 14.4 asks for
   equal registers from reset on, so a difference before a domain's first
   reset fails the check though the rule allows it.
-* The count of each new gate's open cycles that section 14.6 names is not
-  part of the check.
+* The open shares bound each new gate only from above and only in the
+  workload run's window. The limits follow the plan, not the measured
+  shares, so where a gate measures well under its plan there is room for a
+  wider enable to pass: the window data path gate may be open 5.6 points
+  more (about 175 cycles a segment), the transform's four gates 4.3 points,
+  the others 1.5 to 3.8 points. The crossing and memory port gates are 0% in the
+  window, which holds no host access; a gate open too long after each host
+  access is not bounded, nor is any gate in the other entries.
+* New gates are found as instances of the module ``clock_gate``. A gate
+  built otherwise, such as a kit gate cell instantiated directly, would be
+  neither counted nor reported; the rules of section 14.3 ask for
+  ``clock_gate`` instances.
+* The shares are counted on the RTL without delays. They are not weighted
+  by register count or converted to power; the netlist's gates, after
+  synthesis and the clock tree, are not counted.
