@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/fast.mk
+-include flow/lp.mk
 -include flow/views.mk
 -include flow/formal.mk
 
@@ -171,4 +172,7 @@ help:
 	@echo "fast-layout      the 133.3 MHz grade of release 1.2, in build/fast/pnr"
 	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
+	@echo "lp-layout        the low-power implementation of release 1.3, in build/lp/pnr"
+	@echo "lp-equiv         the low-power level's final netlist against its patched RTL"
+	@echo "lp-views         hand-off views of the low-power level in build/views_lp"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction"

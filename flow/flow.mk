@@ -238,9 +238,10 @@ check-register-skew: $(FINAL_DEF)
 # after reset.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, the ECO of release 1.1 on its layout (flow/eco.mk) and the
-# 133.3 MHz grade of release 1.2 (flow/fast.mk), one after the other
-signoff: signoff-base signoff-eco signoff-fast
+# Release 1.0, the ECO of release 1.1 on its layout (flow/eco.mk), the
+# 133.3 MHz grade of release 1.2 (flow/fast.mk) and the low-power level of
+# release 1.3 (flow/lp.mk), one after the other
+signoff: signoff-base signoff-eco signoff-fast signoff-lp
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

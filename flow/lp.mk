@@ -1,0 +1,164 @@
+# ============================================================================
+# lp.mk : the low-power implementation of release 1.3
+# ============================================================================
+# Included by the Makefile after flow/fast.mk. The level spectrum_engine_lp
+# is a full build, at 8.51 ns, of the release 1.1 RTL with the clock gates
+# of the low-power patch: the release sources are copied, the release 1.1
+# patch is applied, then the low-power patch. It keeps the constraints of
+# release 1.1 (constraints/) and takes the settings of flow/lp/ over the
+# block's own. Its layout stages are the block's, run in a make of their
+# own on its folders.
+
+LP_BUILD         := $(BUILD)/lp
+LP_SRC           := $(LP_BUILD)/src
+LP_DESIGN        := lp/design.json
+LP_CONFIG        := signoff/$(TOP)_lp.toml
+LP_GRADE         := flow/lp/config.tcl
+LP_SYNTH_DIR     := $(LP_BUILD)/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/$(TOP).v
+LP_PNR           := $(LP_BUILD)/pnr
+LP_FINAL_DEF     := $(LP_PNR)/final.def
+LP_FINAL_GDS     := $(LP_PNR)/final.gds
+
+# The second patch, applied after the release 1.1 patch. A file that does
+# not exist stops the build. 'make LP_PATCH= ...' builds the release 1.1 RTL
+# alone through the level's flow: for trials of the flow's own measures
+# only, never for a release of the level, whose RTL must carry the patch.
+LP_PATCH ?= eco/low_power.patch
+
+# The patched copy holds the whole rtl/ and tb/ folders
+LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN))
+
+LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
+          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE)
+
+.PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench lp-equiv \
+        signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+lp-src: $(LP_SRC)/applied
+
+# The stamp names the second patch, so that a build with it and one without
+# never share a copy
+$(LP_BUILD)/src.sha256: FORCE | $(LP_BUILD)/
+	@if [ -n "$(LP_PATCH)" ] && [ ! -f "$(LP_PATCH)" ]; then \
+	    echo "lp-src: the patch $(LP_PATCH) does not exist (LP_PATCH= builds without it, for trials only)" >&2; \
+	    exit 1; fi
+	@$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(LP_PATCH),patches=$(ECO_PATCH) $(LP_PATCH))
+
+$(LP_SRC)/applied: $(LP_BUILD)/src.sha256
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb $(LP_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(ECO_PATCH)
+	$(if $(LP_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH))
+	sha256sum $(ECO_PATCH) $(LP_PATCH) > $@
+	@test -n "$(LP_PATCH)" || echo "lp-src: built without a second patch (release 1.1 RTL); for trials only" >&2
+
+# ----------------------------------------------------------------------------
+# Synthesis at 8.51 ns
+# ----------------------------------------------------------------------------
+# The same script, constraints and libraries as release 1.0
+lp-synth: $(LP_SYNTH_NETLIST)
+
+$(LP_SYNTH_DIR)/inputs.sha256: $(LP_SRC)/applied FORCE | $(LP_SYNTH_DIR)/
+	@$(call content_stamp,$(LP_SRC)/applied $(LP_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(KIT_LEFS),$(TOOL_VERSIONS) $(SYNTH_SDC))
+
+$(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256
+	rm -rf $(LP_SYNTH_DIR)/hints $(LP_SYNTH_DIR)/*.rpt
+	timeout $(SYNTH_TIMEOUT) $(call SYNTH_RUN,$(LP_SYNTH_DIR),$(SYNTH_SDC),$(LP_RTL_FILES)) \
+	    > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(LP_SYNTH_DIR)/synth.log >&2; exit 1; }
+	cat $(LP_SYNTH_DIR)/summary.rpt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+lp-floorplan: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) floorplan
+
+lp-place: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) place
+
+lp-clock: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) clock
+
+lp-route: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) route
+
+lp-eco: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) eco
+
+lp-layout: $(LP_SYNTH_NETLIST)
+	$(LP_MAKE) finish gds
+
+# ----------------------------------------------------------------------------
+# Bench at 8.51 ns
+# ----------------------------------------------------------------------------
+lp-bench: $(LP_SRC)/applied
+	signoff run $(LP_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-lp-bench
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlist against the patched RTL
+# ----------------------------------------------------------------------------
+# The reference is built from the level's own patched RTL
+LP_EQUIV_DIR := $(LP_BUILD)/equiv
+
+lp-equiv: $(LP_EQUIV_DIR)/pass
+
+$(LP_EQUIV_DIR)/reference.sha256: $(LP_SRC)/applied FORCE | $(LP_EQUIV_DIR)/in/
+	@$(call content_stamp,$(LP_SRC)/applied $(LP_RTL_FILES) $(SLOW_LIBS),$(TOOL_VERSIONS) $(call EQUIV_REFERENCE,$(LP_EQUIV_DIR)/in/ref.v,$(LP_RTL_FILES)))
+
+$(LP_EQUIV_DIR)/in/ref.v: $(LP_EQUIV_DIR)/reference.sha256
+	$(call EQUIV_REFERENCE,$@,$(LP_RTL_FILES)) > $(LP_EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -n 30 $(LP_EQUIV_DIR)/reference.log >&2; exit 1; }
+
+$(LP_EQUIV_DIR)/inputs.sha256: lp-layout $(LP_EQUIV_DIR)/in/ref.v FORCE | $(LP_EQUIV_DIR)/in/
+	@$(call content_stamp,$(LP_PNR)/final.v $(LP_SYNTH_NETLIST) $(LP_EQUIV_DIR)/in/ref.v $(EQUIV_TEMPLATE) \
+	    tools/equiv/drop_output.py,$(TOOL_VERSIONS))
+
+$(LP_EQUIV_DIR)/pass: $(LP_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(call EQUIV_RUN,$(LP_EQUIV_DIR),$(LP_PNR)/final.v,$(LP_SYNTH_DIR)/hints)
+	echo "$(LP_PNR)/final.v" > $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The sign-off command on the level's configuration, then the project's own
+# checks of its layout, as for release 1.1. The configuration's frozen start
+# is the release 1.1 layout.
+signoff-lp: lp-layout $(ECO_FINAL_DEF)
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_lp
+	$(MAKE) --no-print-directory lp-checks
+
+lp-checks: lp-layout $(LP_SRC)/applied
+	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew REGISTER_SKEW_LEVEL=$(TOP)_lp
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
+	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(LP_PNR)/final.v XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
+	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LP_PNR)/final.v SCAN_LOG=$(LP_PNR)/3_place.log \
+	    CHECKS_DIR=$(LP_BUILD)/checks
+
+# ----------------------------------------------------------------------------
+# Picture and hand-off views
+# ----------------------------------------------------------------------------
+lp-image: lp-layout
+	$(LP_MAKE) final-image
+	FLOW_DEF=$(LP_FINAL_DEF) FLOW_IMAGE=$(LP_PNR)/final_small.png FLOW_IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	    timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/image.tcl > $(LP_PNR)/final_small_image.log 2>&1 \
+	    || { tail -n 20 $(LP_PNR)/final_small_image.log >&2; exit 1; }
+
+lp-views: lp-layout
+	$(LP_MAKE) views VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp
+
+lp-views-readback: lp-layout
+	$(LP_MAKE) views-readback VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp DESIGN_JSON=$(LP_DESIGN) \
+	    READBACK_REPORT=$(BUILD)/signoff/$(TOP)_lp/report.json
+
+# The level's abstract against release 1.1's: same outline and pins. The
+# release views come from make views, whose layout is release 1.1's.
+lp-lef-compare: lp-views views
+	python3 flow/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(BUILD)/views_lp/$(TOP).lef --top $(TOP)
