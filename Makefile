@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/fast.mk
+-include flow/lp.mk
 -include flow/views.mk
 -include flow/formal.mk
 -include flow/lockstep.mk
@@ -174,5 +175,8 @@ help:
 	@echo "fast-layout      the 133.3 MHz grade of release 1.2, in build/fast/pnr"
 	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
+	@echo "lp-layout        the low-power implementation of release 1.3, in build/lp/pnr"
+	@echo "lp-equiv         the low-power level's final netlist against its patched RTL"
+	@echo "lp-views         hand-off views of the low-power level in build/views_lp"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
