@@ -84,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="folder of a sign-off run")
     parser.add_argument("--period-ns", type=float, required=True, help="clk_dsp period")
+    parser.add_argument("--segment-cycles", type=float,
+                        help="segment period, for a run without the bench's figure")
     args = parser.parse_args()
 
     report_path = os.path.join(args.run, "report.json")
@@ -94,6 +96,8 @@ def main():
         print(f"power_breakdown: {report_path}: {error}", file=sys.stderr)
         return 2
 
+    if "bench_segment_cycles" not in figures and args.segment_cycles:
+        figures["bench_segment_cycles"] = args.segment_cycles
     needed = ["power_mw", "bench_segment_cycles"] + [f"{kind}_power_mw" for kind in KINDS]
     missing = [name for name in needed if name not in figures]
     if missing:
