@@ -59,3 +59,89 @@ proc flow_report_clock_arrivals {path} {
     close $report
     return $summary
 }
+
+# Moves each clock gate to the middle of the clock pins that it drives
+# (the mean of their cells' centres), so that the tree of its gated clock
+# stays short and balanced; the enable, which has the period less the
+# gate's clock arrival, takes the longer wire. Placement puts a gate beside
+# the logic of its enable, since the gated clock, a clock net, weighs
+# nothing there. Legalization follows outside. Returns the number of gates
+# moved and their mean distance before the move, in um.
+proc flow_centre_clock_gates {masters} {
+    set block [ord::get_db_block]
+    set moved 0
+    set distance 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        set xs 0.0
+        set ys 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set box [[$load getInst] getBBox]
+                set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+                set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {round($xs / $count - [$box getDX] / 2.0)}]
+        set y [expr {round($ys / $count - [$box getDY] / 2.0)}]
+        lassign [$inst getLocation] x0 y0
+        set distance [expr {$distance + abs($x - $x0) + abs($y - $y0)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    if {$moved == 0} {
+        return [list 0 0.0]
+    }
+    return [list $moved [expr {[flow_um $distance] / $moved}]]
+}
+
+# Tree edge repair on the parasitics that timing holds now, such as a
+# routed extraction: each tree buffer of the given masters whose loads see
+# more than the target slew takes the next larger size, unless its larger
+# input would push the net before it over the target. Returns the number of
+# buffers resized; the caller routes the changed nets anew.
+proc flow_sharpen_routed_clock_tree {buffers target} {
+    set resized 0
+    foreach cell [get_cells -quiet *] {
+        set master [get_property $cell ref_name]
+        set size [lsearch -exact $buffers $master]
+        if {$size < 0 || $size == [llength $buffers] - 1} {
+            continue
+        }
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[llength $output] != 1 || ![llength [get_property $output clocks]]} {
+            continue
+        }
+        set worst 0.0
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        if {$worst <= $target} {
+            continue
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set before [get_property $input slew_max]
+        replace_cell $cell [lindex $buffers [expr {$size + 1}]]
+        if {[get_property $input slew_max] <= max($target, $before)} {
+            incr resized
+            continue
+        }
+        replace_cell $cell $master
+    }
+    return $resized
+}

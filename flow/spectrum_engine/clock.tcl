@@ -22,6 +22,14 @@ puts "flow: [flow_buffer_remaining_inputs $port_buffer] inputs held constant got
 
 # Constants: one tie cell beside each load, kept from the repairs below
 flow_retie_constants
+
+# A level's settings may move each clock gate to the middle of its
+# registers before the trees are built (flow/lib/clocks.tcl)
+if {[info exists cts_centre_gates] && $cts_centre_gates} {
+    lassign [flow_centre_clock_gates $cts_gate_cells] gates_moved gates_distance
+    puts [format "flow: %d clock gates moved to the middle of their registers, %.1f um on average" \
+        $gates_moved $gates_distance]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -178,6 +186,15 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Both corners are loaded: setup is repaired at the slow one, hold at the
 # fast one with a margin for the SRAM inputs
 repair_timing -setup
+
+# A level's settings may ask for power recovery: cells on paths with slack
+# in hand are sized down, while every path keeps the setup margin given for
+# the wires to come. Hold repair follows, which the slower cells only ease.
+if {[info exists power_recovery_percent]} {
+    repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_setup_margin
+    puts [format "flow: power recovery on %s%% of the paths, setup %.3f ns after it" \
+        $power_recovery_percent [worst_slack -max -corner slow]]
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # Scan shift has hold paths of its own from the scan_in ports and along the
