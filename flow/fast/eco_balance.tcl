@@ -10,7 +10,8 @@
 # what that extraction read more or less there; the changed nets are then
 # routed anew and extracted, and the repair rounds run again.
 
-source [file join [file dirname [file normalize [info script]]] balance.tcl]
+set eco_balance_dir [file dirname [file normalize [info script]]]
+source [file join $eco_balance_dir balance.tcl]
 
 flow_balance_start eco_balance_
 
@@ -21,7 +22,7 @@ proc eco_balance_extracted {} {
     set spef [flow_build_path 5_eco.balance_max.spef]
     write_def $def
     exec env BALANCE_DEF=$def BALANCE_SPEF=$spef $::env(FLOW_EXTRACTOR) -exit -no_init -no_splash \
-        [file join [file dirname [file normalize $::eco_balance_script]] extract_max.tcl] \
+        [file join $::eco_balance_dir extract_max.tcl] \
         > [flow_build_path 5_eco.balance_extract.log] 2>@1
     read_spef -corner slow $spef
     return [flow_balance_read_arrivals]
