@@ -29,8 +29,12 @@ LP_PATCH ?= eco/low_power.patch
 # The patched copy holds the whole rtl/ and tb/ folders
 LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN))
 
+# The level's settings name the fast grade's balancing scripts too, so the
+# layout stages take them among their inputs
+LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
+
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
-          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE)
+          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)"
 
 .PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench lp-equiv \
         signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare

@@ -1,0 +1,66 @@
+# ============================================================================
+# config.tcl : low-power level settings over the block's own
+# ============================================================================
+# Plain Tcl assignments only, read after flow/spectrum_engine/config.tcl.
+# The trials behind each setting are the low-power level's layout trials on
+# the release 1.1 RTL and on the release 1.3 RTL (sign-off power of each
+# trial's final layout, with the project's clock slew and register skew
+# checks); flow/lp/ and flow/fast/ hold the scripts that they name.
+
+set lp_flow_dir   [file dirname [file normalize [info script]]]
+set fast_flow_dir [file join [file dirname $lp_flow_dir] fast]
+
+# ----------------------------------------------------------------------------
+# Clock tree: sink clusters
+# ----------------------------------------------------------------------------
+# Clusters up to 100 um across fill nearer the fanout limit of 8 than the
+# block's 60 um. On the release 1.1 RTL the tree fell from 922 to 745
+# buffers (leaves 688 to 553) and the clock network from 5.28 to 5.08 mW.
+# On the release 1.3 RTL, with every other setting below, the tree fell
+# from 1,065 to 916 buffers and the workload power from 38.33 to 37.78 mW,
+# most of it because the register balance then needed fewer changes.
+set cts_cluster_diameter  100
+
+# ----------------------------------------------------------------------------
+# Clock tree: clock gates
+# ----------------------------------------------------------------------------
+# Placement leaves each clock gate beside the logic of its enable, 100 to
+# 130 um from the middle of its registers on average and often outside
+# their span, which made the gated registers the earliest of the tree: on
+# the release 1.3 RTL the balance below then left clk_dsp 0.212 ns apart at
+# sign-off, and 0.115 ns with the gates moved. Each gate is moved to the
+# middle of its registers before the trees are built. The move alone cost
+# about 0.2 mW of clock power in the trials.
+set cts_centre_gates      1
+set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# ----------------------------------------------------------------------------
+# Clock tree: register balance
+# ----------------------------------------------------------------------------
+# The tree builder leaves the clk_dsp registers 0.17 to 0.21 ns apart at
+# sign-off, over the 150 ps budget, so the fast grade's balancing steps run
+# here too, with its window and limits: after the tree edge repair on
+# placement estimates, and in the last repair stage on an extraction at the
+# sign-off's maximum RC.
+set clock_balance_script     [file join $fast_flow_dir clock_balance.tcl]
+set clock_balance_clock      clk_dsp
+set clock_balance_window     0.10
+set clock_balance_inside     0.02
+set clock_balance_tolerance  0.015
+set clock_balance_late_band  0.04
+set clock_balance_rounds     12
+set eco_balance_cap_scale    1.12
+set eco_balance_limit        0.13
+set eco_balance_window       0.11
+set eco_balance_rounds       2
+set clock_skew_groups        {}
+
+# ----------------------------------------------------------------------------
+# Clock tree: edges on the routed wires
+# ----------------------------------------------------------------------------
+# The last repair stage repairs the tree's edges on the router's extraction
+# to 80% of the clock slew limit (0.088 ns), which keeps the stage's own
+# 15% guard and the clock slew check at maximum RC, then runs the balance.
+set eco_balance_script       [file join $lp_flow_dir eco_clock.tcl]
+set eco_skew_script          [file join $fast_flow_dir eco_balance.tcl]
+set eco_clock_slew_share     0.80
