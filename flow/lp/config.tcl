@@ -64,3 +64,14 @@ set clock_skew_groups        {}
 set eco_balance_script       [file join $lp_flow_dir eco_clock.tcl]
 set eco_skew_script          [file join $fast_flow_dir eco_balance.tcl]
 set eco_clock_slew_share     0.80
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# After setup repair at the clock stage, cells on every path with slack in
+# hand are sized down while each path keeps 0.2 ns of setup for the wires
+# to come; hold repair follows. The saving is small: other logic fell from
+# 6.668 to 6.562 mW on the release 1.3 RTL (6.585 to 6.545 on release 1.1's),
+# and the routed setup slack from 0.958 to 0.637 ns at the slow corner.
+set power_recovery_percent       100
+set power_recovery_setup_margin  0.2
