@@ -176,3 +176,4 @@ help:
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
+	@echo "lp-gate-proof    release 1.3 units (LP_PATCH) equal to release 1.1, proved by induction"

@@ -24,3 +24,38 @@ overlap-proof: | $(FORMAL_DIR)/
 	        || ! grep -q '^PASS' $(OVERLAP_PROOF_DIR)/status; then \
 	        printf '\noverlap-proof failed with exit status %s (see %s)\n' $$status $(FORMAL_DIR)/overlap_order.log >&2; \
 	        exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock gates of release 1.3 against release 1.1, unit by unit
+# ----------------------------------------------------------------------------
+# Release 1.1 is rtl/ with the release 1.1 patch (the ECO's copy), release
+# 1.3 a copy of it with LP_PATCH applied on top. flow/gate_proof.py renames
+# the modules of both copies, lists every register of each unit that
+# formal/gate_proof/units.toml names, checks the top-level connections that
+# the settings model, and writes for each unit a harness that runs both
+# releases of the unit from reset with the same inputs. Its prove task shows
+# by k-induction on z3 that every register of release 1.1 and every output
+# equals its release 1.3 counterpart in every reachable state; its scan task
+# that scan_en opens every new gate; its cover task that each gate is seen
+# open and closed after the reset. The clock gate cell is read as a latch
+# (formal/gate_proof/sg13g2_slgcp_1.sv) and each register behind it becomes
+# an enabled register on the clock. A missing patch, a failed, undecided or
+# timed-out task (the settings give each task a timeout), a change in a file
+# that no unit covers, or a register or connection that can't be found fails
+# the target. Results in $(LP_GATE_DIR)/run/summary.txt.
+LP_PATCH    ?= eco/low_power.patch
+LP_GATE_DIR := $(FORMAL_DIR)/lp_gate
+LP_GATE_SRC := $(LP_GATE_DIR)/src
+
+.PHONY: lp-gate-proof
+
+lp-gate-proof: $(ECO_SRC)/applied | $(FORMAL_DIR)/
+	@test -s "$(LP_PATCH)" || { echo "lp-gate-proof: the release 1.3 patch $(LP_PATCH) does not exist" >&2; exit 1; }
+	rm -rf $(LP_GATE_DIR)
+	mkdir -p $(LP_GATE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(LP_GATE_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_GATE_SRC) < $(LP_PATCH) > $(LP_GATE_DIR)/patch.log \
+	    || { cat $(LP_GATE_DIR)/patch.log >&2; echo "lp-gate-proof: $(LP_PATCH) does not apply to the release 1.1 copy" >&2; exit 1; }
+	python3 flow/gate_proof.py --r11 $(ECO_SRC)/rtl --r13 $(LP_GATE_SRC)/rtl \
+	    --settings formal/gate_proof/units.toml --cell formal/gate_proof/sg13g2_slgcp_1.sv \
+	    --out $(LP_GATE_DIR)/run --jobs $(THREADS) --label "release 1.3: $$(sha256sum $(LP_PATCH))"
