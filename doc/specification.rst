@@ -1940,12 +1940,26 @@ and is listed apart.
   each new gate's open cycles in the workload run and fails where a gate is
   open in more cycles than the open share of section 14.3 allows, so a gate
   held open is seen there though the ports cannot show it.
-* An own proof for each changed unit runs the unit of release 1.1 and of
-  release 1.3 side by side from reset with the same inputs, SRAM read data
-  that changes only after a read at the unit's pins, and proves that every
-  register of release 1.1 equals its counterpart in every reachable state
-  (k-induction; units with a 64-bit sum on the z3 solver). It covers what
-  the bench's stimulus does not reach.
+* An own proof for each of the six changed units (``make lp-gate-proof``,
+  run r36) runs the release 1.1 and release 1.3 unit side by side from
+  reset, with the reset free after the first cycle, the same inputs and
+  equal power-up values, and proves by k-induction on z3 that each of the
+  134 register paths of release 1.1 (1,740 bits, every variable its
+  always_ff blocks assign) and each output equals its counterpart in every
+  reachable state with ``scan_en`` low; with ``scan_en`` high every new gate
+  is shown open. The gate cell is read as a latch transparent while the
+  clock is low, which makes each gated register an enabled one. SRAM read
+  data changes only after an edge with the macro's chip and read enables
+  high at its pins, host accesses included; signals of neighbouring units
+  are models that the neighbour's own proof checks, and the top level's
+  connections that they rely on are checked on its text. For the six
+  registers that load a product or sum in every cycle the proof assumes
+  that such a register holds when its sources held, true of any function
+  and checked against the RTL, since the solvers do not find it through
+  the multipliers. All six units pass (induction of 2 to 4 cycles, 33 s in
+  all); ten of eleven seeded bugs fail, and the eleventh, an enable
+  register reset to 0 that an OR with another holds open, is equivalent.
+  The top level and the gates' timing are outside the proof.
 * The overlap buffer's proof of section 13.2 runs on the patched RTL. Its
   cone is unchanged by the rules of section 14.4, so the run shows that the
   patch kept it so.

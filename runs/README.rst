@@ -172,3 +172,8 @@ runs to them.
   the low-power patch's 20 gates in the workload run against its limit
   (commit da756bc), and a gate held open that passes the register
   comparison and fails the open shares.
+* ``r36_gate_proofs.rst``: the proofs that each unit changed by the
+  low-power patch keeps every release 1.1 register and output, with the
+  gate model, the environment and congruence assumptions, the depths and
+  times, the seeded bugs and their counterexample steps, and what is not
+  covered.
