@@ -146,7 +146,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep
+            lp-lockstep lp-gate-proof
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed

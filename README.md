@@ -290,7 +290,10 @@ applies the release 1.1 patch and runs the `lock`, `design` and `bench`
 checks of its configuration and of the fast grade's, in about 5 minutes.
 Last it runs the release 1.3 RTL in lockstep with release 1.1 in every bench
 entry, with the open share of each new clock gate in the workload run held
-to its limit (`make lp-lockstep`), which adds about a minute (run r34).
+to its limit (`make lp-lockstep`), which adds about a minute (run r34), and
+proves for each unit that the low-power patch changes that every register
+and output of release 1.1 keeps its value in release 1.3 in every reachable
+state (`make lp-gate-proof`), which adds about 35 s (run r36).
 
 `make signoff` rebuilds release 1.0 from RTL to GDS, runs the whole sign-off
 command on it and the project's own checks of its layout, then applies the
