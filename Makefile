@@ -147,7 +147,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench
+            lp-lockstep lp-bench lp-gate-proof
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed
@@ -180,3 +180,4 @@ help:
 	@echo "lp-views         hand-off views of the low-power level in build/views_lp"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
+	@echo "lp-gate-proof    release 1.3 units (LP_PATCH) equal to release 1.1, proved by induction"
