@@ -145,3 +145,162 @@ proc flow_sharpen_routed_clock_tree {buffers target} {
     }
     return $resized
 }
+
+# Splits the registers of a clock gate that lie in two groups further apart
+# than the given distance, such as both sides of an SRAM: a copy of the
+# gate on the same enable, test enable and clock takes the group further
+# from the gate, so that no gated tree has to cross the macro on the one
+# layer above it. The groups are found by two-means on the registers'
+# centres. Gates whose names match a pattern of the exception list stay
+# whole. Returns the number of copies made.
+proc flow_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc flow_split_clock_gates {masters distance except} {
+    set block [ord::get_db_block]
+    set limit [flow_dbu $distance]
+    set made 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        set kept 0
+        foreach pattern $except {
+            if {[string match $pattern [$inst getName]]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [list $iterm {*}[flow_centre [$iterm getInst]]]
+            }
+        }
+        if {[llength $loads] < 4} {
+            continue
+        }
+
+        # Seeds: the load furthest from the first, then the one furthest from it
+        set seeds {}
+        set from [lrange [lindex $loads 0] 1 2]
+        foreach round {1 2} {
+            set best -1.0
+            foreach load $loads {
+                lassign $load iterm x y
+                set distance_now [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+                if {$distance_now > $best} {
+                    set best $distance_now
+                    set found [list $x $y]
+                }
+            }
+            lappend seeds $found
+            set from $found
+        }
+        for {set step 0} {$step < 8} {incr step} {
+            set groups {{} {}}
+            foreach load $loads {
+                lassign $load iterm x y
+                set near 0
+                set best {}
+                foreach seed $seeds index {0 1} {
+                    set distance_now [expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}]
+                    if {$best eq "" || $distance_now < $best} {
+                        set best $distance_now
+                        set near $index
+                    }
+                }
+                lset groups $near [concat [lindex $groups $near] [list $load]]
+            }
+            if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+                break
+            }
+            set seeds {}
+            foreach group $groups {
+                set xs 0.0
+                set ys 0.0
+                foreach load $group {
+                    set xs [expr {$xs + [lindex $load 1]}]
+                    set ys [expr {$ys + [lindex $load 2]}]
+                }
+                lappend seeds [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+            }
+        }
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+            continue
+        }
+        lassign $seeds first second
+        set apart [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+        if {$apart <= $limit} {
+            continue
+        }
+
+        # The group further from the gate moves to the copy
+        lassign [flow_centre $inst] gx gy
+        set far 1
+        if {abs([lindex $first 0] - $gx) + abs([lindex $first 1] - $gy) >
+            abs([lindex $second 0] - $gx) + abs([lindex $second 1] - $gy)} {
+            set far 0
+        }
+        set name [$inst getName]_copy
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {GATE SCE CLK} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${name}_clock]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach load [lindex $groups $far] {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set centre [lindex $seeds $far]
+        $copy setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+        $copy setPlacementStatus PLACED
+        puts [format "flow: clock gate %s split, %d of %d registers to %s, groups %.0f um apart" \
+            [$inst getName] [llength [lindex $groups $far]] [llength $loads] $name [flow_um $apart]]
+        incr made
+    }
+    return $made
+}
+
+# Moves each clock gate that drives a single tree buffer beside that
+# buffer, so that the gate, which has one size, drives no wire. Returns the
+# number of gates moved.
+proc flow_gates_beside_roots {masters buffers} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ni $buffers} {
+            continue
+        }
+        set root [lindex $loads 0]
+        lassign [$root getLocation] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}

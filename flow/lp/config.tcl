@@ -32,6 +32,26 @@ set cts_cluster_diameter  100
 # middle of its registers before the trees are built. The move alone cost
 # about 0.2 mW of clock power in the trials.
 set cts_centre_gates      1
+
+# A gate whose registers lie in two groups more than 220 um apart gets a
+# copy for the further group. In a trial the separation unit's direct word
+# gate had 11 of its 48 registers on the far side of an FFT bank, and the
+# first net of its tree crossed the macro on Metal5 at 0.116 ns of clock
+# slew at maximum RC, over the 0.110 ns limit, with no buffer left to grow;
+# its groups lie 224 um apart. At 150 um, 37 gates split and the clock
+# network rose from 4.43 to 4.80 mW. The gates of the phase pipelines stay
+# whole, so that the advance enable keeps its loads. The split follows the
+# first global placement, so that the copies join the scan enable tree,
+# whose nets a split at the clock stage loaded over the slew limit.
+set place_gate_cells           {sg13g2_lgcp_1 sg13g2_slgcp_1}
+set place_split_gates_distance 220
+set place_split_gates_except   {u_sample_input.*}
+
+# The tree builder places the first buffer of a gated tree at the middle of
+# its branches, up to 40 um from the gate in a trial, and the gate, which
+# has one size, then drove that wire at 0.10 ns of slew on the routed
+# extraction. Each gate moves beside the buffer that it drives.
+set cts_gates_beside_roots   1
 set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
@@ -41,17 +61,22 @@ set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 # sign-off, over the 150 ps budget, so the fast grade's balancing steps run
 # here too, with its window and limits: after the tree edge repair on
 # placement estimates, and in the last repair stage on an extraction at the
-# sign-off's maximum RC.
+# sign-off's maximum RC. Growing the drivers of the late branches, as the
+# fast grade does first, took 48 leaf buffers from sg13g2_buf_4 to
+# sg13g2_buf_8 in one trial and the clock network to 5.25 mW, so here the
+# late band is empty and only early branches get a buffer in front. The
+# window leaves 40 ps of the budget to routing and the sign-off's reading,
+# and the last stage balances again above 0.135 ns.
 set clock_balance_script     [file join $fast_flow_dir clock_balance.tcl]
 set clock_balance_clock      clk_dsp
-set clock_balance_window     0.10
+set clock_balance_window     0.11
 set clock_balance_inside     0.02
 set clock_balance_tolerance  0.015
-set clock_balance_late_band  0.04
+set clock_balance_late_band  0.0
 set clock_balance_rounds     12
 set eco_balance_cap_scale    1.12
-set eco_balance_limit        0.13
-set eco_balance_window       0.11
+set eco_balance_limit        0.135
+set eco_balance_window       0.12
 set eco_balance_rounds       2
 set clock_skew_groups        {}
 

@@ -60,6 +60,13 @@ clock_tree_synthesis -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     {*}$cts_options
 
+# A level's settings may move each clock gate beside the tree buffer that
+# it drives (flow/lib/clocks.tcl)
+if {[info exists cts_gates_beside_roots] && $cts_gates_beside_roots} {
+    puts "flow: [flow_gates_beside_roots $cts_gate_cells $cts_buffers] clock gates moved beside their tree's first buffer"
+    detailed_placement
+}
+
 # The constraints are read again with the tree in place, so that clocks are
 # propagated and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

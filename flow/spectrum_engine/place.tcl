@@ -22,6 +22,14 @@ if {$place_timing_driven} {
 }
 global_placement {*}$placement_options
 
+# A level's settings may split clock gates whose registers lie in two
+# groups far apart (flow/lib/clocks.tcl); the copies join the scan enable
+# tree and the placement below
+if {[info exists place_split_gates_distance]} {
+    puts "flow: [flow_split_clock_gates $place_gate_cells $place_split_gates_distance $place_split_gates_except]\
+        clock gates split"
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
