@@ -205,6 +205,15 @@ module overlap_order (
       assume (!reset_n);
 
   // --------------------------------------------------------------------------
+  // Functional mode
+  // --------------------------------------------------------------------------
+  // scan_en stays low. In the RTL it only holds the clock gates open; the
+  // scan chains that it selects are added by synthesis, so the RTL has no
+  // scan mode to check.
+  always_comb
+    assume (!scan_en);
+
+  // --------------------------------------------------------------------------
   // Shadow of one address
   // --------------------------------------------------------------------------
   // The address is a free input held for the whole trace, so the proof
