@@ -9,18 +9,38 @@ FORMAL_DIR := $(BUILD)/formal
 # ----------------------------------------------------------------------------
 # Access order of the overlap buffer
 # ----------------------------------------------------------------------------
-# The file list of the proof stands in formal/overlap_order.sby, relative to
-# that folder. Passes only on an unbounded proof. A failed, unknown or timed-out run
-# leaves the counterexample and the log in the run folder.
-OVERLAP_PROOF_DIR     := $(FORMAL_DIR)/overlap_order
-OVERLAP_PROOF_TIMEOUT ?= 900
+# The tasks stand in formal/overlap_order.sby: the proof by k-induction and
+# four cover tasks that reach each case of its properties from reset. They
+# run in parallel, each in its own folder of OVERLAP_PROOF_DIR with its log
+# and exit status beside it. The target passes only on an unbounded proof
+# and on every cover reached (flow/check_covers.py, which reads the cover
+# logs strictly); both are judged before it stops. A failed, unknown or
+# timed-out task fails it and leaves its trace and log.
+# OVERLAP_PROOF_RTL_DIR is the RTL folder that the proof reads, rtl/ or a
+# patched copy such as build/eco/src/rtl.
+OVERLAP_PROOF_RTL_DIR ?= rtl
+OVERLAP_PROOF_DIR     ?= $(FORMAL_DIR)/overlap_order
+OVERLAP_PROOF_TIMEOUT ?= 1800
+OVERLAP_PROOF_TASKS   := prove cover_load cover_reset cover_second cover_next_run
+OVERLAP_COVER_TASKS   := $(filter cover_%,$(OVERLAP_PROOF_TASKS))
 
 overlap-proof: | $(FORMAL_DIR)/
+	@test -f $(OVERLAP_PROOF_RTL_DIR)/overlap_buffer.sv \
+	    || { echo "overlap-proof: no RTL in $(OVERLAP_PROOF_RTL_DIR)" >&2; exit 1; }
 	rm -rf $(OVERLAP_PROOF_DIR)
-	status=0; cd formal && timeout $(OVERLAP_PROOF_TIMEOUT) sby -f -d $(abspath $(OVERLAP_PROOF_DIR)) overlap_order.sby \
-	    > $(abspath $(FORMAL_DIR))/overlap_order.log 2>&1 || status=$$?; cd ..; \
-	    grep -E 'summary|DONE' $(FORMAL_DIR)/overlap_order.log || true; \
-	    if [ $$status -ne 0 ] || ! grep -q 'successful proof by k-induction' $(FORMAL_DIR)/overlap_order.log \
-	        || ! grep -q '^PASS' $(OVERLAP_PROOF_DIR)/status; then \
-	        printf '\noverlap-proof failed with exit status %s (see %s)\n' $$status $(FORMAL_DIR)/overlap_order.log >&2; \
-	        exit 1; fi
+	mkdir -p $(OVERLAP_PROOF_DIR)
+	@echo "overlap-proof: RTL of $(OVERLAP_PROOF_RTL_DIR), tasks $(OVERLAP_PROOF_TASKS)"
+	printf '%s\n' $(OVERLAP_PROOF_TASKS) | xargs -P $(THREADS) -I '{}' sh -c \
+	    'cd formal && OVERLAP_PROOF_RTL=$(abspath $(OVERLAP_PROOF_RTL_DIR)) timeout $(OVERLAP_PROOF_TIMEOUT) \
+	    sby -f -d $(abspath $(OVERLAP_PROOF_DIR))/{} overlap_order.sby {} > $(abspath $(OVERLAP_PROOF_DIR))/{}.log 2>&1; \
+	    echo $$? > $(abspath $(OVERLAP_PROOF_DIR))/{}.rc'
+	@grep -h -E 'summary: (Elapsed clock|engine|successful)|DONE' $(foreach task,$(OVERLAP_PROOF_TASKS),$(OVERLAP_PROOF_DIR)/$(task).log) || true
+	@failed=0; status=$$(cat $(OVERLAP_PROOF_DIR)/prove.rc 2>/dev/null || echo missing); \
+	    if [ "$$status" != 0 ] || ! grep -q 'successful proof by k-induction' $(OVERLAP_PROOF_DIR)/prove.log \
+	        || ! grep -q '^PASS' $(OVERLAP_PROOF_DIR)/prove/status; then \
+	        printf 'overlap-proof: the proof failed with exit status %s (see %s)\n' "$$status" \
+	            $(OVERLAP_PROOF_DIR)/prove.log >&2; \
+	        failed=1; fi; \
+	    python3 flow/check_covers.py --source formal/overlap_order.sv \
+	        $(foreach task,$(OVERLAP_COVER_TASKS),$(OVERLAP_PROOF_DIR)/$(task)) || failed=1; \
+	    exit $$failed

@@ -1,7 +1,10 @@
 // ============================================================================
 // overlap_order.sv : access order proof of the overlap buffer
 // ============================================================================
-module overlap_order (
+module overlap_order #(
+  // 0 for the prove task, else the cover task of section "Covers"
+  parameter int COVER_TASK = 0
+) (
   input  logic        clock,
   input  logic        reset_n,
 
@@ -416,6 +419,186 @@ module overlap_order (
       end else begin
         other_state : assert (!loading && !load_start && transform_idle);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Covers
+  // --------------------------------------------------------------------------
+  // Each case on which the properties rule is reached from reset, so that
+  // none of them holds only because its case never occurs. A cover task
+  // searches a bounded trace from reset, and the cycle counts of a run
+  // (about 540 cycles to the first read, 3,150 to a sample's second read)
+  // make one search too slow, so the covers are split among four tasks,
+  // each with its own stimulus below:
+  //   COVER_LOAD      the first load of a run of two segments
+  //   COVER_RESET     a run cut short by a reset, and the next run; also
+  //                   the first write, which it reaches earliest
+  //   COVER_SECOND    the second segment's load of a run of two segments
+  //   COVER_NEXT_RUN  a run of one segment, and the next run
+  // The registers below serve the covers alone.
+  //   written_q       the address holds a sample that this run wrote
+  //   first_sample_q  that sample is one of the run's first 256
+  //   released_q      this run has released that sample
+  //   since_write_q   cycles since the last write of the address (1 in the
+  //                   cycle after it), held at 1023
+  //   held_q          the address holds a sample that no read has released,
+  //                   whichever run wrote it; a reset does not clear it
+  //   held_reset_q    a reset has come since that sample was written
+  localparam int COVER_LOAD     = 1;
+  localparam int COVER_RESET    = 2;
+  localparam int COVER_SECOND   = 3;
+  localparam int COVER_NEXT_RUN = 4;
+
+  logic       written_q;
+  logic       first_sample_q;
+  logic       released_q;
+  logic [9:0] since_write_q = 10'd0;
+  logic       held_q        = 1'b0;
+  logic       held_reset_q  = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      written_q      <= 1'b0;
+      first_sample_q <= 1'b0;
+      released_q     <= 1'b0;
+    end else if (run_start) begin
+      written_q      <= 1'b0;
+      first_sample_q <= 1'b0;
+      released_q     <= 1'b0;
+    end else if (write_hit) begin
+      written_q      <= 1'b1;
+      first_sample_q <= !run_writes_q[8];
+      released_q     <= 1'b0;
+    end else if (read_hit && buffer_release) begin
+      released_q     <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_hit)
+      since_write_q <= 10'd1;
+    else if (since_write_q != 10'd1023)
+      since_write_q <= since_write_q + 10'd1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_hit) begin
+      held_q       <= 1'b1;
+      held_reset_q <= 1'b0;
+    end else begin
+      if (read_hit && buffer_release)
+        held_q <= 1'b0;
+      if (!reset_n)
+        held_reset_q <= 1'b1;
+    end
+  end
+
+  if (COVER_TASK == COVER_LOAD) begin : g_cover_load
+    always_comb begin
+      if (reset_n && started_q) begin
+        // the buffer fills and sets its full flag
+        full_set : cover (buffer_full);
+
+        // a read of a sample that this run wrote, two or more cycles after
+        // the write (read after write)
+        read_written : cover (read_hit && written_q && since_write_q >= 10'd2);
+
+        // the shortest gap between a write and a read of one address with
+        // samples arriving back to back: 259 cycles, at sample 256
+        read_gap_259 : cover (read_hit && written_q && since_write_q == 10'd259);
+
+        // a read of the address in a cycle that writes another address,
+        // and a write of the address in a cycle that reads another (one edge)
+        read_with_write : cover (read_hit && write_enable);
+        write_with_read : cover (write_hit && read_enable);
+
+        // one of a run's first 256 samples released by its one read
+        // (release on the read)
+        release_first : cover (read_hit && buffer_release && first_sample_q);
+
+        // a later sample's first read, which does not release it (release
+        // on the read, read of an owed sample)
+        read_first_of_two : cover (read_hit && !buffer_release && !first_sample_q && reads_owed_q == 2'd2);
+
+        // a write after this run has released the address's sample (write
+        // after release)
+        write_released : cover (write_hit && released_q);
+      end
+    end
+  end
+
+  if (COVER_TASK == COVER_RESET) begin : g_cover_reset
+    always_comb begin
+      if (reset_n && started_q) begin
+        // writes that the release rule admits (write after release): the
+        // run's first write of the address, and a write over a sample that
+        // a run cut short by a reset left unreleased
+        write_first       : cover (write_hit && !written_q);
+        write_after_reset : cover (write_hit && !written_q && held_q && held_reset_q);
+      end
+    end
+  end
+
+  if (COVER_TASK == COVER_SECOND) begin : g_cover_second
+    always_comb begin
+      if (reset_n && started_q) begin
+        // a later sample's second read, which releases it (release on the
+        // read, read of an owed sample)
+        release_second : cover (read_hit && buffer_release && !first_sample_q && reads_owed_q == 2'd1);
+      end
+    end
+  end
+
+  if (COVER_TASK == COVER_NEXT_RUN) begin : g_cover_next_run
+    always_comb begin
+      if (reset_n && started_q) begin
+        // a write over a sample that the previous run, ended without a
+        // reset, left unreleased (write after release)
+        write_next_run : cover (write_hit && !written_q && held_q && !held_reset_q);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus of the cover tasks
+  // --------------------------------------------------------------------------
+  // A cover task narrows the free inputs to one stream, so that its bounded
+  // search stays short. Each assumption only removes traces, so a trace
+  // that reaches a cover is a trace of the prove task too. The address
+  // stays free. The stream is never stalled, the host asks for a start from
+  // the fourth cycle after a reset whenever no run is in progress, and the
+  // separation unit and the accumulator never hold the sequencer. A run has
+  // one segment in COVER_NEXT_RUN and two in the others, and COVER_RESET
+  // asserts the reset once more, in cycle 40, while the first run writes the
+  // buffer.
+  if (COVER_TASK != 0) begin : g_stimulus
+    localparam logic [24:0] SEGMENTS    = COVER_TASK == COVER_NEXT_RUN ? 25'd1 : 25'd2;
+    localparam logic [12:0] RESET_CYCLE = COVER_TASK == COVER_RESET ? 13'd40 : 13'd0;
+
+    logic [12:0] cycle_q = 13'd0;
+    logic [1:0]  since_reset_q;
+
+    always_ff @(posedge clock)
+      if (cycle_q != 13'h1fff)
+        cycle_q <= cycle_q + 13'd1;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n)
+        since_reset_q <= 2'd0;
+      else if (since_reset_q != 2'd3)
+        since_reset_q <= since_reset_q + 2'd1;
+    end
+
+    always_comb begin
+      assume (reset_n == (cycle_q != 13'd0 && cycle_q != RESET_CYCLE));
+      assume (iq_valid);
+      assume (!fabric_hold);
+      assume (start_request == (since_reset_q == 2'd3 && !u_dsp_crossing.running_q));
+      assume (start_segments == SEGMENTS);
+      assume (!separation_reading);
+      assume (!accumulator_busy);
+      assume (accumulator_done);
     end
   end
 
