@@ -171,4 +171,4 @@ help:
 	@echo "fast-layout      the 133.3 MHz grade of release 1.2, in build/fast/pnr"
 	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
-	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
+	@echo "overlap-proof    access order of the overlap buffer, proved by induction, and its covers"

@@ -1403,6 +1403,22 @@ that the load still needs, and the release pulse comes with the releasing
 read. The proof therefore also covers a write over a sample that has had
 only its first read, which the model cannot see.
 
+Twelve covers show that each case on which these properties rule occurs
+(run r35): the full flag set, a read of a sample two or more cycles after
+its write (down to the shortest gap of 259 cycles), a read and a write of
+different addresses in one cycle, the release of one of a run's first 256
+samples by its one read, a later sample's first read and its releasing
+second read, and writes after a release, over a sample left by a run that
+a reset cut short and over one left by the previous run. Four cover tasks
+reach them from reset in one stream without stalls, at steps 26 to 3,431
+(the second read first at 3,153). With them ``make overlap-proof`` takes
+5 min 19 s on 4 threads, against 24 s for the proof alone, and it fails on
+an unreached cover, which was seen on a copy of the RTL whose full flag is
+never set. The proof models the clock gate cell as its latch and AND, so
+a register behind a gate loads only in the cycles in which its enable is
+high, with ``scan_en`` low; the enable's timing at the gate is left to the
+clock-gating check. ``OVERLAP_PROOF_RTL_DIR`` runs it on a patched copy.
+
 The capture registers are
 not moved to later branches. Their outputs feed the window multipliers, the
 butterfly and the accumulator adders, the next tightest paths (about

@@ -53,6 +53,7 @@ r29   6320257     bench, orphaned-run bound    -           -         -          
 r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
 r31   bd20b47     GDS, release 1.2.1 sign-off  +0.307 [3]  0.000     +0.098     0         0           598,075 [10]
 r32   50e49c5     proof, overlap buffer order  -           -         -          -         -           -
+r35   61ced2e     covers of the overlap proof  -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -165,3 +166,7 @@ runs to them.
 * ``r32_overlap_proof.rst``: the overlap buffer's access order proved by
   k-induction on the RTL, with what the proof abstracts and the altered RTL
   on which it fails.
+* ``r35_overlap_covers.rst``: twelve covers of the overlap buffer's proof
+  reached from reset in four cover tasks, the log check that fails on an
+  unreached cover, the clock gate model that keeps gated registers gated in
+  the proof, and the proof on the release 1.1 patched copy.

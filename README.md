@@ -44,7 +44,8 @@ passed on the fast grade's configuration (run r31 in `runs/`). The release
 1.0 and 1.1 final DEFs are those of r25 (sha256 equal). This commit holds
 the design, constraints, bench and layout scripts of bd20b47 unchanged; the
 later commits added an unbounded proof of the overlap buffer's access order
-(`make overlap-proof`, run r32, part of `make ci`) and changed documents.
+(`make overlap-proof`, run r32, part of `make ci`), its covers and clock gate
+model (run r35, 5 min 19 s for the target) and changed documents.
 Release 1.2 stays **signed off** by run r25 (commit 4a0504f), release 1.1 by
 run r19 (commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
 RTL of release 1.0 is frozen at commit 62386e3 and the outline at
