@@ -178,6 +178,6 @@ help:
 	@echo "lp-layout        the low-power implementation of release 1.3, in build/lp/pnr"
 	@echo "lp-equiv         the low-power level's final netlist against its patched RTL"
 	@echo "lp-views         hand-off views of the low-power level in build/views_lp"
-	@echo "overlap-proof    access order of the overlap buffer, proved by induction"
+	@echo "overlap-proof    access order of the overlap buffer, proved by induction, and its covers"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
 	@echo "lp-gate-proof    release 1.3 units (LP_PATCH) equal to release 1.1, proved by induction"

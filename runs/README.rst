@@ -53,7 +53,10 @@ r29   6320257     bench, orphaned-run bound    -           -         -          
 r30   4dc2ac8     fast grade GDS, PASS         +0.307 [3]  0.000     +0.098     0         0           598,075
 r31   bd20b47     GDS, release 1.2.1 sign-off  +0.307 [3]  0.000     +0.098     0         0           598,075 [10]
 r32   50e49c5     proof, overlap buffer order  -           -         -          -         -           -
+r33   c0f9a45     power of release 1.1         -           -         -          -         -           -
 r34   915c342     lockstep check, open shares  -           -         -          -         -           -
+r35   61ced2e     covers of the overlap proof  -           -         -          -         -           -
+r36   aa00692     proofs, low-power gates      -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -166,12 +169,19 @@ runs to them.
 * ``r32_overlap_proof.rst``: the overlap buffer's access order proved by
   k-induction on the RTL, with what the proof abstracts and the altered RTL
   on which it fails.
+* ``r33_power_breakdown.rst``: release 1.1's workload power by kind, by
+  unit and for each SRAM against the floor of its accesses, before any
+  change for release 1.3.
 * ``r34_lockstep_check.rst``: the lockstep check of release 1.3 against
   release 1.1, its register list and run time, and its verdicts on test
   patches with right and wrong gate enables; then the open share of each of
   the low-power patch's 20 gates in the workload run against its limit
   (commit da756bc), and a gate held open that passes the register
   comparison and fails the open shares.
+* ``r35_overlap_covers.rst``: twelve covers of the overlap buffer's proof
+  reached from reset in four cover tasks, the log check that fails on an
+  unreached cover, the clock gate model that keeps gated registers gated in
+  the proof, and the proof on the release 1.1 patched copy.
 * ``r36_gate_proofs.rst``: the proofs that each unit changed by the
   low-power patch keeps every release 1.1 register and output, with the
   gate model, the environment and congruence assumptions, the depths and
