@@ -17,8 +17,10 @@ FORMAL_DIR := $(BUILD)/formal
 # logs strictly); both are judged before it stops. A failed, unknown or
 # timed-out task fails it and leaves its trace and log.
 # OVERLAP_PROOF_RTL_DIR is the RTL folder that the proof reads, rtl/ or a
-# patched copy such as build/eco/src/rtl.
+# patched copy such as build/eco/src/rtl, and OVERLAP_PROOF_LIST its file
+# list; overlap-proof-lp runs the proof on release 1.3's copy.
 OVERLAP_PROOF_RTL_DIR ?= rtl
+OVERLAP_PROOF_LIST    ?= overlap_order.f
 OVERLAP_PROOF_DIR     ?= $(FORMAL_DIR)/overlap_order
 OVERLAP_PROOF_TIMEOUT ?= 1800
 OVERLAP_PROOF_TASKS   := prove cover_load cover_reset cover_second cover_next_run
@@ -31,7 +33,7 @@ overlap-proof: | $(FORMAL_DIR)/
 	mkdir -p $(OVERLAP_PROOF_DIR)
 	@echo "overlap-proof: RTL of $(OVERLAP_PROOF_RTL_DIR), tasks $(OVERLAP_PROOF_TASKS)"
 	printf '%s\n' $(OVERLAP_PROOF_TASKS) | xargs -P $(THREADS) -I '{}' sh -c \
-	    'cd formal && OVERLAP_PROOF_RTL=$(abspath $(OVERLAP_PROOF_RTL_DIR)) timeout $(OVERLAP_PROOF_TIMEOUT) \
+	    'cd formal && OVERLAP_PROOF_RTL=$(abspath $(OVERLAP_PROOF_RTL_DIR)) OVERLAP_PROOF_LIST=$(OVERLAP_PROOF_LIST) timeout $(OVERLAP_PROOF_TIMEOUT) \
 	    sby -f -d $(abspath $(OVERLAP_PROOF_DIR))/{} overlap_order.sby {} > $(abspath $(OVERLAP_PROOF_DIR))/{}.log 2>&1; \
 	    echo $$? > $(abspath $(OVERLAP_PROOF_DIR))/{}.rc'
 	@grep -h -E 'summary: (Elapsed clock|engine|successful)|DONE' $(foreach task,$(OVERLAP_PROOF_TASKS),$(OVERLAP_PROOF_DIR)/$(task).log) || true
@@ -44,6 +46,11 @@ overlap-proof: | $(FORMAL_DIR)/
 	    python3 flow/check_covers.py --source formal/overlap_order.sv \
 	        $(foreach task,$(OVERLAP_COVER_TASKS),$(OVERLAP_PROOF_DIR)/$(task)) || failed=1; \
 	    exit $$failed
+
+.PHONY: overlap-proof-lp
+overlap-proof-lp: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory overlap-proof OVERLAP_PROOF_RTL_DIR=$(LP_SRC)/rtl OVERLAP_PROOF_LIST=overlap_order_lp.f \
+	    OVERLAP_PROOF_DIR=$(FORMAL_DIR)/overlap_order_lp
 
 # ----------------------------------------------------------------------------
 # Clock gates of release 1.3 against release 1.1, unit by unit

@@ -29,6 +29,10 @@ module overlap_order #(
   input  logic        separation_reading,
   input  logic        accumulator_busy,
   input  logic        accumulator_done,
+`ifdef LOW_POWER
+  input  logic        host_response_next,
+  input  logic        window_sram_read,
+`endif
 
   input  logic [8:0]  address
 );
@@ -65,6 +69,7 @@ module overlap_order #(
   logic        load_done;
   logic        stages_done;
   logic        pair_valid;
+  logic        pair_next;
 
   dsp_crossing u_dsp_crossing (
     .clock              (clock),
@@ -97,6 +102,11 @@ module overlap_order #(
     .host_write         (),
     .host_response      (host_response),
     .host_read_data     (host_read_data),
+`ifdef LOW_POWER
+    .scan_en            (scan_en),
+    .host_response_next (host_response_next),
+    .host_field_enable  (),
+`endif
     .host_error         (host_error)
   );
 
@@ -169,6 +179,11 @@ module overlap_order #(
     .window_read_data    (window_read_data),
     .window_entry        (),
     .pair_valid          (pair_valid),
+`ifdef LOW_POWER
+    .scan_en             (scan_en),
+    .window_sram_read    (window_sram_read),
+    .pair_next           (pair_next),
+`endif
     .pair_first          (),
     .pair_second         ()
   );
@@ -180,6 +195,10 @@ module overlap_order #(
     .stages_start    (stages_start),
     .segment_odd     (segment_odd),
     .pair_valid      (pair_valid),
+`ifdef LOW_POWER
+    .scan_en         (scan_en),
+    .pair_next       (pair_next),
+`endif
     .pair_first      (48'd0),
     .pair_second     (48'd0),
     .separation_read (1'b0),
