@@ -86,11 +86,8 @@ set clock_skew_groups        {}
 # The last repair stage repairs the tree's edges on the router's extraction
 # to 80% of the clock slew limit (0.088 ns), meant to keep the stage's own
 # 15% guard and the clock slew check at maximum RC, then runs the balance.
-# Open: on the release 1.3 RTL it finds no buffer that can grow. The first
-# net of the tree behind u_separation_unit.u_direct_gate (a buf_8 at the
-# gate's output driving four tree buffers) reads 0.106 ns there and 0.116 ns
-# at maximum RC against the limit of 0.110 ns; a buf_16 would load the
-# gate's output over the aim. The stage stops on its guard.
+# The gate split and the gates beside their first buffers above leave it
+# nothing to grow on the release 1.3 RTL.
 set eco_balance_script       [file join $lp_flow_dir eco_clock.tcl]
 set eco_skew_script          [file join $fast_flow_dir eco_balance.tcl]
 set eco_clock_slew_share     0.80
