@@ -47,3 +47,19 @@ spectrum_engine_fast,setup_slack_ns,0.307385
 spectrum_engine_fast,synth_cells,32729
 spectrum_engine_fast,timed_endpoints,17020
 spectrum_engine_fast,wire_length_um,1.81658e+06
+spectrum_engine_lp,bench_segment_cycles,3113
+spectrum_engine_lp,bench_steady_from_ns,150918
+spectrum_engine_lp,bench_steady_to_ns,256878
+spectrum_engine_lp,cell_area_um2,599639
+spectrum_engine_lp,core_area_um2,2.91792e+06
+spectrum_engine_lp,die_area_um2,2.99336e+06
+spectrum_engine_lp,excepted_endpoints,1528
+spectrum_engine_lp,exceptions,13
+spectrum_engine_lp,hold_slack_ns,0.070963
+spectrum_engine_lp,max_delays_ns,68.51
+spectrum_engine_lp,period_ns,8.51
+spectrum_engine_lp,power_mw,37.3983
+spectrum_engine_lp,setup_slack_ns,0.515414
+spectrum_engine_lp,synth_cells,32663
+spectrum_engine_lp,timed_endpoints,17226
+spectrum_engine_lp,wire_length_um,1.8515e+06
