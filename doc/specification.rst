@@ -1976,9 +1976,13 @@ and is listed apart.
   all); ten of eleven seeded bugs fail, and the eleventh, an enable
   register reset to 0 that an OR with another holds open, is equivalent.
   The top level and the gates' timing are outside the proof.
-* The overlap buffer's proof of section 13.2 runs on the patched RTL. Its
-  cone is unchanged by the rules of section 14.4, so the run shows that the
-  patch kept it so.
+* The overlap buffer's proof of section 13.2 and its twelve covers run on
+  the patched RTL (``make overlap-proof-lp``). The proof top connects the
+  ports that the patch adds to the units of its cone (the test enable, the
+  window macro's read and the next pair marker as free inputs or left
+  open) and reads the gate cell as a latch, so the gated data registers
+  of the window unit and the transform stay in the model; the proof and
+  every cover pass.
 * Mutants of the patched RTL run with the locked bench. A mutant that holds
   a gate open changes only power, so it survives there and is listed with
   that reason.
@@ -2029,3 +2033,55 @@ a gate is over its limit, an edge in the window is unknown, a new gate has
 no limit or a limit names no new gate. In run r34 the 20 gates measure 0.0%
 to 71.7%, each under its limit; a gate held open measures 100% and fails
 though every register agrees.
+
+14.7 Implementation and results
+-------------------------------
+
+The level is a full build of the patched RTL: synthesis at 8.51 ns with the
+block's script, the outline, macro places and pins of release 1.1, the
+power grid, placement, the clock trees, routing, repair, fill and GDS, with
+the settings of ``flow/lp/`` over the block's own. The layout measures that
+the trials kept differ from those planned (run r37). The sink clusters span
+up to 100 um (I1), and power recovery sizes cells down after setup repair
+while every path keeps 0.2 ns (I2); they saved 0.33 and 0.04 mW on the
+release 1.1 RTL against the 0.60 and 0.30 mW planned. Three measures came
+from the trials. A gate whose registers lie in two groups more than 220 um
+apart, such as both sides of an FFT bank, gets a copy on the same enable,
+test enable and clock for the further group after the first placement, so
+that no gated tree crosses a macro on Metal5 alone; the phase pipelines'
+gates stay whole. Each gate is moved to the middle of its registers before
+the trees are built and beside its tree's first buffer after, since the
+gate has one size. The register balance of the fast grade delays early
+branches only, because growing the late branches' drivers cost 1.1 mW of
+clock power in a trial. The skew budget of section 6.1 holds with 3 buffers
+inserted at the clock stage and 68 on the routed wires.
+
+The level's figures against release 1.1 are given below (sign-off figures,
+release 1.1 from run r19, the low-power level from run r37; the release
+run's are in its record).
+
+==================================  =================  =================
+Figure                              Release 1.1        Low-power level
+==================================  =================  =================
+workload power                      42.94 mW           37.40 mW
+clock network                       5.78 mW            4.16 mW
+registers                           11.17 mW           7.43 mW
+other logic                         6.69 mW            6.52 mW
+SRAM macros                         19.29 mW           19.29 mW
+setup, functional, slow corner      +0.928 ns          +0.515 ns
+hold, worst of both modes, fast     +0.100 ns          +0.071 ns
+register skew of ``clk_dsp``        0.130 ns           0.120 ns
+worst clock-path slew, slow corner  0.089 ns           0.096 ns
+cells after synthesis               32,558             32,663
+cell area                           599,884 um2        599,639 um2
+signal wire                         1.87 m             1.85 m
+segment period (bench)              3,113 cycles       3,113 cycles
+==================================  =================  =================
+
+The macros' power is that of release 1.1 to 3 uW, since their pins switch
+cycle for cycle as before. Nearly all of the saving is in the registers
+(3.74 mW) and the clock network (1.63 mW), which follows from the gates:
+the measures R1 to R7 and C1 were planned at 5.00 mW together. The level
+draws 5.55 mW (12.9%) less than release 1.1, and 5.11 mW less than a fresh
+build of the release 1.1 RTL with the block's settings (42.51 mW, run r37).
+
