@@ -1516,3 +1516,63 @@ figures; run r19 for release 1.1, run r31 for the fast grade of release
 The early SRAM read clocks lie inside the block. At the ports they show
 only in the arcs of the Liberty views, which the chip's timing reads as
 they are.
+
+
+14. The Low-Power Level (Release 1.3)
+=====================================
+
+Release 1.3 adds a third implementation of the release 1.1 function at
+117.5 MHz, the low-power level ``spectrum_engine_lp`` (Spectrum Engine
+Specification, section 14). Its RTL is release 1.1's with clock gates on
+the data registers of the accumulator, the separation unit, the window
+unit, the transform, the crossing's held fields and the host memory port.
+The ports behave cycle for cycle as in release 1.1, and the level has the
+same outline, pins, supply pins, keep-outs and port budgets, so the chip
+can take it in place of release 1.1 without a change of floorplan. Its
+figures come from run r37; the release run's are in its record.
+
+14.1 What the chip owner sees change
+------------------------------------
+
+The changes are listed below. No pin, no port budget and no rule of
+sections 2 to 9 changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1
+     - Low-power level
+   * - Workload power, typical corner
+     - 42.94 mW
+     - 37.40 mW, 12.9% less; the SRAMs unchanged at 19.29 mW
+   * - LEF
+     - ``spectrum_engine.lef``
+     - the same outline and pins (``make lp-lef-compare``); only the
+       obstructions over the cells differ
+   * - Liberty, SPEF, netlist, GDS
+     - release 1.1's
+     - its own (``make lp-views`` writes them into ``build/views_lp/``)
+   * - SDC, per mode and corner
+     - release 1.1's
+     - the same constraints, with port delays against its own clock
+       arrivals
+   * - Clock gates
+     - 47, 34 of them on the phase pipelines
+     - 20 more in the RTL, 11 of them copied in layout for registers on
+       both sides of an SRAM; every gate's test enable is ``scan_en``
+   * - Scan
+     - 8 chains, chain 7 of 244 flip-flops
+     - 8 chains of 3,763 scan flip-flops, 22 more: the registers that
+       form the new gates' enables join the ``clk_dsp`` chains (502 or 503
+       each); chain 7 keeps its 244
+   * - Static IR drop, straps 150 um apart
+     - 0.381 mV
+     - lower with the lower power (release run)
+
+The chip's timing must use the level's Liberty, SPEF and SDC together.
+Static power analysis at the chip level needs the level's own activity:
+the gates close the register groups of units that are idle in a segment,
+so a vector-free estimate at a default activity reads far above the
+workload's figure.
