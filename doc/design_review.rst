@@ -41,7 +41,8 @@ review of the low-power implementation's plan (Spectrum Engine
 Specification, section 14), which received only the requirements and that
 section, worked the resets, the stalls, the advance path and the power
 arithmetic through it, and recomputed every estimate. Row 66 was found when
-the segment schedule was derived cycle by cycle from the RTL.
+the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
+74 in the work on release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +732,85 @@ the segment schedule was derived cycle by cycle from the RTL.
      - the bench's check of every release with a steady source at 8.51
        and 7.50 ns (run r27); 3,115.0 cycles over 32,765 segments
        (run r13)
+   * - 67
+     - The overlap buffer's proof had no cover statements, so nothing showed
+       that its cases were reached (review of release 1.2.1).
+     - medium
+     - Twelve covers in four cover tasks, each reached from reset on one
+       stream (depth up to 3,431 steps); the target fails on an
+       unreached cover, an unparsed log line or a task that does not
+       finish.
+     - run r35; an unreachable cover and an RTL copy whose buffer never fills
+       fail
+   * - 68
+     - The proof cut the clock gate cell. A gate in its cone would leave a
+       derived clock that the prover rejects, and a gate model that is
+       always open passed a copy whose enable missed a load.
+     - medium
+     - The cell is read as a latch open while the clock is low, and each gated
+       register becomes an enabled one on the clock; a register left on
+       another clock or a latch left over stops the run. The proof and
+       its covers also run on release 1.3's RTL (``make overlap-proof-
+       lp``).
+     - runs r35 and r38; a wrong enable fails in 1.6 s
+   * - 69
+     - The first net of the tree behind the separation unit's direct word gate
+       reached 0.116 ns of clock slew at maximum RC, over the 0.110 ns
+       limit: 11 of its 48 registers lay on the far side of an FFT
+       bank, and no buffer could grow.
+     - medium
+     - A gate whose registers lie in two groups more than 220 um apart gets a
+       copy for the further group after the first placement; each gate
+       moves beside its tree's first buffer.
+     - run r37; clock-path slew check on the level
+   * - 70
+     - Gate copies made at the clock stage hung on ``scan_en`` nets that the
+       layout flow does not time in the functional mode, and the sign-
+       off read 1.09 ns of slew there against 1.0 ns.
+     - medium
+     - The split runs after the first placement, before the scan enable tree
+       is built.
+     - run r37; sign-off electrical check
+   * - 71
+     - Growing the drivers of late branches, the first step of the fast
+       grade's balance, took 48 leaf buffers to the next size and 1.1
+       mW of clock power on the low-power level.
+     - low
+     - The level's balance delays early branches only, with a 0.11 ns window
+       at the clock stage and a second balance on the routed wires
+       above 0.135 ns.
+     - run r37; register skew 0.120 ns
+   * - 72
+     - The project's own equivalence job did not decide the low-power level's
+       final netlist within its 3,600 s budget, while the synthesized
+       netlist and a placed netlist without gate copies were proved
+       equal in 35 s each.
+     - medium
+     - None in the flow: the gate copies are what the job does not resolve.
+       The sign-off's equivalence check passes on the final netlist,
+       and the lockstep check and the per-unit proofs hold the RTL;
+       listed open in the README.
+     - sign-off equivalence in run r38; ``make lp-equiv`` inconclusive
+   * - 73
+     - A gate enable one cycle short failed the locked bench only at the end
+       of the workload run (one result word of 2,048) and passed the
+       first host entry, so the bench alone is a weak check of the
+       gates.
+     - medium
+     - The bench is locked for this release; the lockstep check compares every
+       register in every cycle and the per-unit proofs cover every
+       reachable state. Listed as a bench gap in the README.
+     - run r34 (the same enable fails all twelve lockstep entries); run r36
+   * - 74
+     - The mutant draw of the patched RTL leaves the transform's stage shift
+       register without reset alive.
+     - low
+     - No port sequence tells it apart: the register is loaded at every load
+       and stage start before any read, and it feeds only addresses and
+       twiddle indices that are used when valid bits with a reset are
+       high. Listed with the survivors.
+     - mutant draw of the low-power configuration, run r38
+
 
 2. Budgets
 ==========
