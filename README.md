@@ -7,45 +7,36 @@ difference, and accumulates the two auto-spectra and the cross-spectrum of
 512-point segments at a 256-sample hop into 64-bit sums. It holds about
 32,600 cells and eight SRAM macros on an L-shaped outline and is loaded,
 started and read over a 32-bit AHB-Lite port on the 50 MHz `clk_fabric`. It
-comes in two grades of one RTL: `clk_dsp` at 117.5 MHz and, in the fast
-grade, at 133.3 MHz.
+comes in three implementations in one outline with one set of pins:
+`clk_dsp` at 117.5 MHz (release 1.1), the fast grade at 133.3 MHz, and the
+low-power level at 117.5 MHz.
 
-![Final layout](runs/images/final_small.png) ![Fast grade](runs/images/fast_final_small.png)
+![Final layout](runs/images/final_small.png) ![Fast grade](runs/images/fast_final_small.png) ![Low-power level](runs/images/lp_final_small.png)
 
-This is release 1.2.1. It closes the open findings of the fast grade of
-release 1.2 without a change of RTL: the fast grade's `clk_dsp` registers
-now lie within the 150 ps skew budget of the Spectrum Engine Specification,
-section 6.1 (0.120 ns, from 0.238 ns), through a balancing step at the clock
-stage and again on the routed layout (section 13.2); `make signoff` measures
-each clock's register skew on every layout; the bench checks the stream's
-schedule in `clk_dsp` cycles, which catches the mutant that survived the
-fast grade's draw; a model of the overlap buffer's macro checks both orders
-of a read and a write of one address in every run, and a proof holds them
-on the RTL; the bench bounds the
-samples of runs orphaned by a fabric reset; and a model test pins the
-CORDIC's guard width. The fast grade is a second implementation of the
-release 1.1 RTL with `clk_dsp` at 7.50 ns (10 MS/s a channel), in the same
-outline and with the same pins, so that the chip can take either grade
-without a change of floorplan (specification, section 13). Release 1.1 is
-release 1.0 with one functional change made as an ECO on the signed-off
-release 1.0 layout: the block works with any power-up order of its two
-resets (specification, section 12). The release 1.0 RTL is unchanged, the
-release 1.0 and 1.1 layouts rebuild to the same DEFs from this commit, and
-the release 1.1 change is a patch in `eco/` that `make` applies to a copy.
+This is release 1.3. It adds the low-power level `spectrum_engine_lp`, the
+release 1.1 function at 8.51 ns that draws 37.40 mW on the workload, 12.9%
+under release 1.1's 42.94 mW and under the 38.6 mW goal, with the outline,
+ports and pins of release 1.1, so the chip can take it in its place
+(Spectrum Engine Specification, section 14). The power was first broken
+down by kind, unit and SRAM (run r33): the SRAMs are enabled only for
+needed accesses, so the saving comes from 20 clock gates on 1,504 data
+registers of six units that were clocked while idle, and from the level's
+clock tree. The RTL change is one patch in `eco/`, applied after the
+release 1.1 patch to a copy; every gated register keeps its release 1.1
+value in every cycle, which a lockstep simulation against release 1.1 in
+every bench entry (r34) and a proof for each changed unit (r36) hold. The
+specification now derives the stream's schedule (3,146 and 3,115 cycles)
+phase by phase (section 5), and the overlap buffer's proof has twelve
+covers (r35). Release 1.2.1's fast grade (specification, section 13) and
+release 1.1, release 1.0 with one functional change made as an ECO on its
+layout (section 12), are unchanged: their final DEFs rebuild to r31's from
+this commit.
 
-Release 1.2.1 is **signed off**: `make signoff` from a clean checkout of
-commit bd20b47 rebuilt and signed off release 1.0 (`SIGNOFF PASS`, 30
-checks), the ECO layout of release 1.1 (`SIGNOFF PASS`, 31 checks) and the
-fast grade with its own configuration (`SIGNOFF PASS`, 31 checks, the
-drop-in against release 1.1's ports, pins and outline and the comparison
-with the recorded figures of r30 included), with the new bench, every check
-of the project's own passed on all three layouts, and the release bars
-passed on the fast grade's configuration (run r31 in `runs/`). The release
-1.0 and 1.1 final DEFs are those of r25 (sha256 equal). This commit holds
-the design, constraints, bench and layout scripts of bd20b47 unchanged; the
-later commits added an unbounded proof of the overlap buffer's access order
-(`make overlap-proof`, run r32, part of `make ci`), its covers and clock gate
-model (run r35, 5 min 19 s for the target) and changed documents.
+Release 1.3 is **signed off**: `make signoff` from a clean checkout of
+commit 5e29ec7 rebuilt and signed off release 1.0, the ECO layout of
+release 1.1, the fast grade and the low-power level, each `SIGNOFF PASS`
+with every check of the project's own passed (run r38 in `runs/`).
+RELEASE_RUN_DETAILS
 Release 1.2 stays **signed off** by run r25 (commit 4a0504f), release 1.1 by
 run r19 (commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
 RTL of release 1.0 is frozen at commit 62386e3 and the outline at
