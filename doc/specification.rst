@@ -1949,7 +1949,10 @@ and is listed apart.
   The schedule of interface section 3.6 is checked in every run with a
   steady source.
 * The sign-off compares the final netlist with the patched RTL. This
-  cannot find a wrong enable, because both hold it.
+  cannot find a wrong enable, because both hold it. The project's own
+  equivalence job proves the synthesized netlist equal to the patched RTL,
+  but left 26 compare points of the final netlist undecided at its budget
+  of 3,600 s, where 11 gates have copies that the layout made (run r38).
 * An own lockstep check runs the release 1.3 and release 1.1 RTL side by
   side under the bench's stimulus in all of its entries and compares every
   port and every register of release 1.1 in every cycle. It also counts
@@ -1984,8 +1987,13 @@ and is listed apart.
   of the window unit and the transform stay in the model; the proof and
   every cover pass.
 * Mutants of the patched RTL run with the locked bench. A mutant that holds
-  a gate open changes only power, so it survives there and is listed with
-  that reason.
+  a gate open changes only power, so it would survive there; the draw of
+  run r37 holds none. It kills 28 of 30 and 17 of 20 control mutants. The
+  survivors are those of release 1.1 (section 11) and the transform's
+  stage shift register without reset, which is loaded at every load and
+  stage start before any read and feeds only addresses and twiddle indices
+  taken while valid bits with a reset are high, so no port sequence tells it
+  apart.
 * The scan shift through every chain, the four-state reset check, the
   crossing check, setup and hold in both modes at the slow and fast corners,
   the clock-path slew at every tree pin (the new gates included) and the
