@@ -53,13 +53,11 @@ before.
 ==============================================  ========  ========  ========  ============================
 Trial                                           Power mW  Clock mW  Skew ns   Result
 ==============================================  ========  ========  ========  ============================
-p8: I1, gates to the middle of their registers  37.711    4.430     0.107     clock slew 0.117 ns, fails
-balance of the fast grade, I2
+p8: I1, gates centred, fast grade's balance, I2  37.711    4.430     0.107     clock slew 0.117 ns, fails
 repeaters on tree nets that cannot grow         -         -         -         spread 0.408 ns, abandoned
-gates split over 150 um at the clock stage      38.029    4.801     -         37 splits, scan_en slew fails
-gates split over 220 um at the clock stage,     38.059    4.801     -         scan enable over 1.0 ns at
-gates beside their first buffer                                               7 gate copies, fails
-split after the first placement instead         38.497    5.245     -         passes, 48 leaf buffers grown
+gates split over 150 um at the clock stage      38.029    4.801     -         37 splits; scan enable slew
+split over 220 um, gates beside first buffer    38.059    4.801     -         7 gate copies over 1.0 ns
+split after the first placement instead         38.497    5.245     -         passes; 48 leaves grown
 balance only by delaying early branches         37.398    4.156     0.120     every check passes
 ==============================================  ========  ========  ========  ============================
 
