@@ -53,7 +53,7 @@ before.
 ==============================================  ========  ========  ========  ============================
 Trial                                           Power mW  Clock mW  Skew ns   Result
 ==============================================  ========  ========  ========  ============================
-p8: I1, gates centred, fast grade's balance, I2  37.711    4.430     0.107     clock slew 0.117 ns, fails
+p8: I1, gates centred, the fast balance, I2     37.711    4.430     0.107     clock slew 0.117 ns, fails
 repeaters on tree nets that cannot grow         -         -         -         spread 0.408 ns, abandoned
 gates split over 150 um at the clock stage      38.029    4.801     -         37 splits; scan enable slew
 split over 220 um, gates beside first buffer    38.059    4.801     -         7 gate copies over 1.0 ns

@@ -33,7 +33,7 @@ layout (section 12), are unchanged: their final DEFs rebuild to r31's from
 this commit.
 
 Release 1.3 is **signed off**: `make signoff` from a clean checkout of
-commit 5e29ec7 rebuilt and signed off release 1.0, the ECO layout of
+commit 0e6299d rebuilt and signed off release 1.0, the ECO layout of
 release 1.1, the fast grade and the low-power level, each `SIGNOFF PASS`
 with every check of the project's own passed (run r38 in `runs/`).
 RELEASE_RUN_DETAILS
@@ -46,34 +46,35 @@ RTL of release 1.0 is frozen at commit 62386e3 and the outline at
 
 The table compares the specification's targets with the results of the
 release runs: r17 for release 1.0 (commit 7b9fd78), r19 for release 1.1
-(commit de1ffcf) and r31 for the fast grade of release 1.2.1 (commit
-bd20b47), which also signed off the unchanged release 1.0 and 1.1 layouts
-with the new bench. Timing figures are the sign-off command's, on its own
+(commit de1ffcf), r31 for the fast grade of release 1.2.1 (commit bd20b47)
+and r38 for the low-power level of release 1.3 (commit 0e6299d), which also
+signed off the unchanged release 1.0, 1.1 and fast grade layouts. Timing figures are the sign-off command's, on its own
 extraction with maximum RC at the slow corner and minimum RC at the fast
 one.
 
-| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) | Fast grade, release 1.2.1 (r31) |
-|---|---|---|---|---|
-| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.307 ns (func), +6.024 ns (shift) at 7.50 ns |
-| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above |
-| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) |
-| Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners |
-| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.883 ns |
-| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.488 ns |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) |
-| Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns); read clocks 0.395, 0.455, 0.367, 0.361 ns ahead of their capture registers at the clock stage |
-| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) |
-| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,510 placed, 598,075 um2 |
-| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged | unchanged |
-| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed |
-| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.82 m of wire |
-| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 | as release 1.0 |
-| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.033% (0.394 mV) at 49.4 mW workload power at 133.3 MHz, straps 150 um apart |
-| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates | 3,741 scan flip-flops on 8 chains, chain 7 of 244 |
-| Bench | bit-exact sums | 11 runs pass; in r31 with the release 1.2.1 bench 99.2% lines, 98.6% branches, mutants 90% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; in r31 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 93% and 90% |
-| Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) |
-| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Target | Specification | Release 1.0 (r17) | Release 1.1 (r19) | Fast grade, release 1.2.1 (r31) | Low-power level, release 1.3 (r38) |
+|---|---|---|---|---| --- |
+| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.307 ns (func), +6.024 ns (shift) at 7.50 ns | +0.515 ns (func), +6.856 ns (shift) |
+| `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above | included in the figures above |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) | +0.071 ns worst (shift, fast), +0.107 ns (func, fast) |
+| Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.883 ns | met; `advance` +1.025 ns |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.488 ns | met; AHB +5.361 ns |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) |
+| Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns); read clocks 0.395, 0.455, 0.367, 0.361 ns ahead of their capture registers at the clock stage | 0.120 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check) |
+| Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) | 3,113 |
+| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,510 placed, 598,075 um2 | 32,663 after synthesis, 42,443 placed, 599,639 um2 |
+| Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged | unchanged | unchanged |
+| Utilization | 54% over the L core at RTL freeze | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed | 56.02% placed |
+| Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2 | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.82 m of wire | as release 1.0; 1.85 m of wire |
+| Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 | as release 1.0 | as release 1.0 |
+| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.033% (0.394 mV) at 49.4 mW workload power at 133.3 MHz, straps 150 um apart | 0.028% (0.334 mV) at 37.4 mW, straps 150 um apart |
+| Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates | 3,741 scan flip-flops on 8 chains, chain 7 of 244 | 3,763 scan flip-flops on 8 chains, chain 7 of 244; 79 clock gates (20 new in the RTL, 11 copies in layout) |
+| Bench | bit-exact sums | 11 runs pass; in r31 with the release 1.2.1 bench 99.2% lines, 98.6% branches, mutants 90% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; in r31 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs pass on its RTL and netlists; 99.6% lines, 99.1% branches, mutants 93% and 85% |
+| Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) | - (a new layout) |
+| DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Workload power | at most 38.6 mW for the low-power level (its limits), typical corner, workload run | 42.94 mW (r17) | 42.94 mW (r19) | 49.43 mW at 133.3 MHz | 37.40 mW: clock network 4.16, registers 7.43, other logic 6.52, SRAMs 19.29 mW |
 
 ## Status
 
@@ -148,10 +149,32 @@ Closed:
   judged on OpenROAD's extraction at the sign-off's maximum RC (r30), its
   final netlist again equal to the release 1.1 RTL by the sign-off and by
   `make fast-equiv`, and its views read back (r31).
+- Release 1.3, the low-power level (specification, section 14): release
+  1.1's power broken down by kind, unit and SRAM against the floor of its
+  accesses (r33, `flow/power_breakdown.py`); the plan of measures with their
+  estimates, reviewed by a reviewer who had only the requirements and that
+  section (design review, rows 51 to 65); one RTL patch (`eco/low_power.patch`)
+  with 20 clock gates on 1,504 data registers of six units, each behind the
+  `clock_gate` wrapper with its test enable on `scan_en`, whose enables come
+  from registers with a reset that reset to 1; the release 1.1 bench passing
+  unchanged on its RTL, synthesized and final netlists; a lockstep
+  comparison of every register and port with release 1.1 in all twelve bench
+  entries, with each gate's open share in the workload held to its plan
+  (`make lp-lockstep`, r34); a proof for each changed unit that every
+  release 1.1 register keeps its value in every reachable state (`make
+  lp-gate-proof`, r36); the overlap buffer's proof and covers on the patched
+  RTL (`make overlap-proof-lp`); a layout of its own with larger sink
+  clusters, power recovery, gates split where their registers lie on both
+  sides of an SRAM, gates beside their trees' first buffers and a register
+  balance that only delays early branches (`flow/lp/`, r37); its own
+  sign-off configuration with the drop-in against release 1.1's ports, pins
+  and outline; the segment schedule derived phase by phase (section 5) and
+  twelve covers on the overlap buffer's proof (r35).
 - Full sign-off of every release, `SIGNOFF PASS` (release 1.0: r17; release
-  1.1: r19; release 1.2: r25; release 1.2.1: r31, from one clean checkout,
-  all three configurations, and the release bars on the fast grade's
-  configuration), with the project's own checks on each layout:
+  1.1: r19; release 1.2: r25; release 1.2.1: r31; release 1.3: r38, from
+  one clean checkout, all four configurations, and the release bars on the
+  low-power level's configuration), with the project's own checks on each
+  layout:
   floorplan and scan targets, no TopMetal2, clock-tree slew against the
   clock-path limit at each corner and mode, register skew of each clock
   against 150 ps, scan shift through every chain of the final netlist,
@@ -182,6 +205,42 @@ Open and not checked:
 
 Known weaknesses:
 
+- The low-power level's own equivalence job (`make lp-equiv`) did not
+  decide the final netlist within its 3,600 s budget: 26 compare points of
+  a datapath register stayed open (run r38). The synthesized netlist and a
+  placed netlist of the same RTL without the layout's 11 gate copies were
+  proved equal in about 35 s each; the sign-off's equivalence check passes
+  on the final netlist, and the lockstep check and the per-unit proofs hold
+  the RTL against release 1.1. The copies' equivalence thus rests on the
+  sign-off's check alone.
+- Bench gap of release 1.3 (the bench is locked): a gate enable one cycle
+  short fails the bench only at the end of the workload run, on one result
+  word of 2,048, and passes the first host entry (r34). The lockstep check
+  and the per-unit proofs see it at once. The lockstep's open-share limits
+  bound each gate only in the workload's window, where the crossing's and
+  the host memory port's gates see no host access, and only from above.
+- The per-unit proofs assume equal power-up values of the registers without
+  reset, model neighbouring units' signals, and take six registers that
+  load a product or sum in every cycle to hold when their sources hold,
+  checked against the RTL's text by the proof script (r36). The top level
+  of release 1.3 is held only by the lockstep check.
+- The power figure is the sign-off's estimate, which takes the SRAM enable
+  pins as independent; each macro's figure lies 9 to 25% under the floor
+  of its accesses (r33), equally in release 1.1 and 1.3, since the pins
+  switch alike. A change of the read enable alone would move the estimate
+  by about 6 mW without a change of energy, and release 1.3 makes none.
+- The layout measures saved less than planned: the larger sink clusters
+  0.33 mW and power recovery 0.04 mW against 0.60 and 0.30 mW, and the
+  register balance costs clock power (r37). The level's hold at the fast
+  corner is +0.071 ns, in shift mode.
+- The low-power draw's mutants: the four survivors of r17 and a fifth, the
+  transform's stage shift register without reset, which is loaded at every
+  load and stage start before any read and feeds only addresses and twiddle
+  indices taken while valid bits with a reset are high, so no port sequence
+  tells it apart (design review, row 74). No mutant of the draw holds a
+  gate open; the lockstep check's open shares would see one.
+- `make ci` takes about 13 minutes with the lockstep check, the gate
+  proofs and the overlap proof's covers.
 - Four mutants survive the sign-off draw of r17, and the same four those of
   r19 and of the release 1.1 and fast grade configurations in r31. In r31's
   release 1.0 draw a fifth, the overlap buffer's write count without reset,
@@ -230,10 +289,10 @@ Known weaknesses:
   before a run's first read, costs it one detection (r28). The proof of r32
   covers the releasing read on the RTL, but treats both ports as one
   `clk_dsp` edge, so neither times the fast grade's 0.40 ns read-clock
-  lead; the proof cuts the clock gate cell, which drives only the phase
-  pipelines' data, its 33 invariants name internal RTL signals, and it has
-  no cover statements (a 539-step failing trace of a bounded check on
-  altered RTL is the evidence that its properties are not vacuous).
+  lead. Its 33 invariants name internal RTL signals. Its twelve covers
+  are reached on one stream without stalls, not in every way (r35), and
+  the target now takes about 5.5 minutes; a schedule that moves by more
+  than about 47 cycles needs their skip and depth moved.
 - The kit's extra and density rules were run once on the fast grade's GDS
   apart from the sign-off (r25, and on the layout of r30, which r31 rebuilt
   to the same DEF); only the same 14 density rules fail, and the fill is
@@ -274,18 +333,19 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's tests, the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks, the proof of the overlap buffer's access
-order, synthesis and the flow through global
-placement, equivalence of the placed netlist with the RTL, the sign-off
-command's early run on the placed DEF, the floorplan and scan check, the scan
-shift simulation and the four-state reset check, all on release 1.0, and then
+order with its covers, synthesis and the flow through global placement,
+equivalence of the placed netlist with the RTL, the sign-off command's early
+run on the placed DEF, the floorplan and scan check, the scan shift
+simulation and the four-state reset check, all on release 1.0; then it
 applies the release 1.1 patch and runs the `lock`, `design` and `bench`
-checks of its configuration and of the fast grade's, in about 5 minutes.
-Last it runs the release 1.3 RTL in lockstep with release 1.1 in every bench
-entry, with the open share of each new clock gate in the workload run held
-to its limit (`make lp-lockstep`), which adds about a minute (run r34), and
-proves for each unit that the low-power patch changes that every register
-and output of release 1.1 keeps its value in release 1.3 in every reachable
-state (`make lp-gate-proof`), which adds about 35 s (run r36).
+checks of its configuration and of the fast grade's. Last it runs the
+release 1.3 RTL in lockstep with release 1.1 in every bench entry, with the
+open share of each new clock gate in the workload run held to its limit
+(`make lp-lockstep`, run r34), the bench on the low-power level's
+configuration (`make lp-bench`), and the proof for each unit that the
+low-power patch changes that every register and output of release 1.1
+keeps its value in release 1.3 in every reachable state (`make
+lp-gate-proof`, run r36). It takes about 13 minutes.
 
 `make signoff` rebuilds release 1.0 from RTL to GDS, runs the whole sign-off
 command on it and the project's own checks of its layout, then applies the
@@ -293,7 +353,9 @@ release 1.1 patch, resynthesizes the patched copy, runs the ECO stage on the
 release 1.0 database, and signs off the ECO layout the same way with
 `signoff/spectrum_engine_eco.toml`; it then builds the fast grade from
 synthesis at 7.50 ns to GDS in `build/fast/` and signs it off with
-`signoff/spectrum_engine_fast.toml` and the same own checks. Among them,
+`signoff/spectrum_engine_fast.toml` and the same own checks, and last the
+low-power level, from the twice-patched copy to GDS in `build/lp/`, with
+`signoff/spectrum_engine_lp.toml` and the same own checks. Among them,
 `make check-register-skew` holds each clock's register skew on every
 layout to the 150 ps budget of the specification's section 6.1, at the slow
 corner on the sign-off's extraction, with clock gates and SRAM clock pins
@@ -301,9 +363,12 @@ left out; a miss would pass only as open through a
 `LEVEL.register_skew.CLOCK` row in `signoff/pending`, and none is listed. `make views`
 writes the hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS,
 SDC per mode and corner) of release 1.1 into `build/views/` and of the fast
-grade into `build/views_fast/` (`make fast-views` writes only the latter),
-`make views-readback` and `make fast-views-readback` read them back in
-fresh sessions, and `make fast-lef-compare` compares the two LEF views. Other
+grade into `build/views_fast/` (`make fast-views` writes only the latter,
+`make lp-views` those of the low-power level into `build/views_lp/`),
+`make views-readback`, `make fast-views-readback` and `make
+lp-views-readback` read them back in fresh sessions, and `make
+fast-lef-compare` and `make lp-lef-compare` compare a level's LEF with
+release 1.1's. Other
 targets are listed by `make help`.
 
 `build/` holds every product and is not committed.
@@ -319,8 +384,10 @@ The project needs:
 - OpenROAD (pictures, hand-off SPEF, the register skew check, and the
   extraction that the fast grade's last repair stage balances its clock on),
   Verilator and Yosys (scan shift simulation; Yosys's SystemVerilog reader
-  also lists the lockstep check's registers and clock gates), KLayout,
-  Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROOT`.
+  also lists the lockstep check's registers and clock gates), SBY with the
+  yices and z3 solvers (the overlap buffer's proof and the per-unit gate
+  proofs), KLayout, Python 3 with pytest, and the IHP SG13G2 kit under
+  `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -332,9 +399,11 @@ The project needs:
 | `model/` | reference model, case generator, twiddle table generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC by mode; `fast/` for the fast grade |
-| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts |
+| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts; `lp/` with the low-power level's settings; the lockstep check, the power breakdown and the proofs' scripts |
 | `tools/` | everything that names the implementation tools |
-| `eco/` | release 1.1 patch of the RTL and bench, and its design file |
+| `eco/` | release 1.1 patch of the RTL and bench and its design file, and the release 1.3 patch of the RTL |
 | `fast/` | design file of the fast grade |
+| `lp/` | design file of the low-power level |
+| `formal/` | proof tops, gate cell model, SBY files and the gate proofs' settings |
 | `signoff/` | sign-off configurations of the releases and the grades, and locked limits |
 | `runs/` | run table, run records, layout pictures |
