@@ -3,9 +3,9 @@
    r01_first_synthesis.rst : first synthesis and the CORDIC iteration count
    ============================================================================
 
-==========================================
+===========================================
 r01 and r03: First Synthesis and Iterations
-==========================================
+===========================================
 
 The whole design was synthesized at 8.51 ns from its first run (commit
 636e3a1, slow corner, clock gates inferred next to the instantiated ones,

@@ -50,7 +50,7 @@ judged at the clock stage, each from the same placement.
 Trial                                       Spread (ns)  Grown   Inserted   Result
 ==========================================  ===========  ======  =========  ========
 none (r25)                                  0.262        -       -          -
-aim at the window's middle, latest pin only 0.101        0       119        [1]
+aim at the middle, latest pin only           0.101        0       119        [1]
 late branches by band, aim at the middle    0.110        34      57         [2]
 aim 20 ps inside the window                 0.103        34      77         [3]
 with the band rule of the skew script       0.109        34      77         kept
