@@ -68,7 +68,7 @@ def unit_of(instance, cell):
         return instance.split(".")[0]
     if cell.startswith("sg13g2_fill") or cell.startswith("sg13g2_decap") or cell == "sg13g2_antennanp":
         return "(physical cells)"
-    if instance.startswith("clkbuf") or instance.startswith("clkload") or instance.startswith("clk_"):
+    if instance.startswith(("clkbuf", "clkload", "clk_", "balance_", "eco_balance_")):
         return "(clock tree)"
     if instance.startswith("hold"):
         return "(hold buffers)"
