@@ -1529,7 +1529,8 @@ unit, the transform, the crossing's held fields and the host memory port.
 The ports behave cycle for cycle as in release 1.1, and the level has the
 same outline, pins, supply pins, keep-outs and port budgets, so the chip
 can take it in place of release 1.1 without a change of floorplan. Its
-figures come from run r37; the release run's are in its record.
+figures come from the release run r38, which rebuilt the layout of r37 to
+the same DEF.
 
 14.1 What the chip owner sees change
 ------------------------------------
@@ -1553,7 +1554,8 @@ sections 2 to 9 changes.
        obstructions over the cells differ
    * - Liberty, SPEF, netlist, GDS
      - release 1.1's
-     - its own (``make lp-views`` writes them into ``build/views_lp/``)
+     - its own (``make lp-views`` writes them into ``build/views_lp/``),
+       read back in run r38 with every item passing
    * - SDC, per mode and corner
      - release 1.1's
      - the same constraints, with port delays against its own clock
@@ -1569,7 +1571,7 @@ sections 2 to 9 changes.
        each); chain 7 keeps its 244
    * - Static IR drop, straps 150 um apart
      - 0.381 mV
-     - lower with the lower power (release run)
+     - 0.334 mV (run r38)
 
 The chip's timing must use the level's Liberty, SPEF and SDC together.
 Static power analysis at the chip level needs the level's own activity:

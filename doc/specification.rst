@@ -1952,7 +1952,8 @@ and is listed apart.
   cannot find a wrong enable, because both hold it. The project's own
   equivalence job proves the synthesized netlist equal to the patched RTL,
   but left 26 compare points of the final netlist undecided at its budget
-  of 3,600 s, where 11 gates have copies that the layout made (run r38).
+  of 3,600 s, where 11 gates have copies that the layout made (on the
+  layout of r37, which r38 rebuilt to the same DEF).
 * An own lockstep check runs the release 1.3 and release 1.1 RTL side by
   side under the bench's stimulus in all of its entries and compares every
   port and every register of release 1.1 in every cycle. It also counts
@@ -2065,8 +2066,8 @@ clock power in a trial. The skew budget of section 6.1 holds with 3 buffers
 inserted at the clock stage and 68 on the routed wires.
 
 The level's figures against release 1.1 are given below (sign-off figures,
-release 1.1 from run r19, the low-power level from run r37; the release
-run's are in its record).
+release 1.1 from run r19, the low-power level from the release run r38,
+which rebuilt the layout of r37 to the same DEF).
 
 ==================================  =================  =================
 Figure                              Release 1.1        Low-power level

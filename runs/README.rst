@@ -57,6 +57,8 @@ r33   c0f9a45     power of release 1.1         -           -         -          
 r34   915c342     lockstep check, open shares  -           -         -          -         -           -
 r35   61ced2e     covers of the overlap proof  -           -         -          -         -           -
 r36   aa00692     proofs, low-power gates      -           -         -          -         -           -
+r37   4cdcead     low-power level GDS, PASS    +0.515 [3]  0.000     +0.071     0         0           599,639
+r38   0e6299d     GDS, release 1.3 sign-off    +0.515 [3]  0.000     +0.071     0         0           599,639
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -187,3 +189,11 @@ runs to them.
   gate model, the environment and congruence assumptions, the depths and
   times, the seeded bugs and their counterexample steps, and what is not
   covered.
+* ``r37_lp_layout.rst``: the low-power level's layout trials on the release
+  1.1 and release 1.3 RTL, the causes behind each setting that the level
+  kept (gate split, gates beside their first buffers, a balance that only
+  delays), and the closing layout's power by kind.
+* ``r38_release_1_3.rst``: the release run of release 1.3, all four
+  configurations signed off from one clean checkout, the DEF hashes, the
+  release bars, views and LEF of the low-power level, and its figures
+  against release 1.1 by kind and by unit.
