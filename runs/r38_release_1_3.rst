@@ -54,11 +54,11 @@ and the low-power level's equals that of the sign-off run of r37 at commit
     9f00e87fc75d650d7c3324b5656ff65d232712440cf5920b937e9f4e49e26159  build/lp/pnr/final.def
 
 After ``make signoff``, in the same checkout: ``signoff run
-signoff/spectrum_engine_lp.toml --release`` gave RELEASE_VERDICT. ``make
-lp-views views`` wrote the hand-off views of the three implementations
-(12 min 51 s), and ``make lp-views-readback lp-lef-compare`` read the
-low-power level's back, every item passing, and compared its LEF with
-release 1.1's::
+signoff/spectrum_engine_lp.toml --release`` gave ``SIGNOFF PASS`` with the
+release bars (release true, 31 checks, 11 min 6 s). ``make lp-views views``
+wrote the hand-off views of the three implementations (12 min 51 s), and
+``make lp-views-readback lp-lef-compare`` read the low-power level's back,
+every item passing, and compared its LEF with release 1.1's::
 
     read_views: pass, every item
     func   slow_1p08V_125C  rc_max    0.515412   0.515414   0.325899   0.325899    33     0 pass

@@ -35,10 +35,17 @@ this commit.
 Release 1.3 is **signed off**: `make signoff` from a clean checkout of
 commit 0e6299d rebuilt and signed off release 1.0, the ECO layout of
 release 1.1, the fast grade and the low-power level, each `SIGNOFF PASS`
-with every check of the project's own passed (run r38 in `runs/`).
-RELEASE_RUN_DETAILS
-Release 1.2 stays **signed off** by run r25 (commit 4a0504f), release 1.1 by
-run r19 (commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
+with every check of the project's own passed (run r38 in `runs/`). The
+low-power level's sign-off compared its figures with those recorded in
+r37 and checked the drop-in against release 1.1's ports, pins and outline;
+its release bars passed (`--release`), its views were read back and its
+LEF has release 1.1's outline and pins. The final DEFs of release 1.0, 1.1
+and the fast grade are r31's (sha256 equal). This commit holds the design,
+constraints, bench and layout scripts of 0e6299d unchanged; the later
+commits changed documents and the power breakdown script's grouping of
+the balance buffers. Release 1.2.1 stays **signed off** by run r31 (commit
+bd20b47), release 1.2 by run r25 (commit 4a0504f), release 1.1 by run r19
+(commit de1ffcf) and release 1.0 by run r17 (commit 7b9fd78). The
 RTL of release 1.0 is frozen at commit 62386e3 and the outline at
 2,046.24 x 1,462.86 um.
 
@@ -207,7 +214,8 @@ Known weaknesses:
 
 - The low-power level's own equivalence job (`make lp-equiv`) did not
   decide the final netlist within its 3,600 s budget: 26 compare points of
-  a datapath register stayed open (run r38). The synthesized netlist and a
+  a datapath register stayed open (on the layout of r37, which r38 rebuilt
+  to the same DEF). The synthesized netlist and a
   placed netlist of the same RTL without the layout's 11 gate copies were
   proved equal in about 35 s each; the sign-off's equivalence check passes
   on the final netlist, and the lockstep check and the per-unit proofs hold
