@@ -68,6 +68,15 @@ every item passing, and compared its LEF with release 1.1's::
     compare_lef: outline and pins equal
 
 
+The proofs and comparisons of the patched RTL ran outside the release run
+on the same RTL. ``make overlap-proof-lp`` (commit e07e979) proved the
+overlap buffer's access order by k-induction on the low-power RTL and
+reached all twelve covers (5 min 44 s). ``make ci`` at commit 5e29ec7, from
+a clean clone with an empty home, passed its 14 steps in 13 min 13 s, the
+lockstep check (12 entries, every gate under its open-share limit), the
+bench on the low-power configuration and the per-unit proofs among them.
+
+
 2. Before and after
 ===================
 
