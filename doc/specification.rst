@@ -2094,3 +2094,289 @@ the measures R1 to R7 and C1 were planned at 5.00 mW together. The level
 draws 5.55 mW (12.9%) less than release 1.1, and 5.11 mW less than a fresh
 build of the release 1.1 RTL with the block's settings (42.51 mW, run r37).
 
+
+
+15. Release 1.4: Compact Derivative
+===================================
+
+Release 1.4 adds the level ``spectrum_engine_compact``, a new implementation
+of the release 1.3 function (the release 1.1 RTL with the clock gates of
+section 14) for a floorplan without the front end's notch. The front end lies
+to the north of the block and the system bus to the west. The outline is a
+plain rectangle whose size follows from 70% utilization of cells and macros,
+at most 1.92 mm2 of die. Clocks, modes, uncertainties, port budgets, IR
+drop, layers, the cell ceiling, the throughput and the workload power (at
+most 38.6 mW, measured as in section 14.5) are those of release 1.3. The RTL
+and the bench entries of section 12.3 do not change.
+
+15.1 Outline
+------------
+
+The outline is sized as section 9.1.1 sizes the L, on the synthesized
+release 1.3 netlist with every flip-flop counted at its scan size. The area
+to place is given below (flow outline script on the release 1.3 netlist,
+run r38's synthesis, 32,663 cells).
+
+==========================================  ===============
+Item                                        Area
+==========================================  ===============
+standard cells                              462,650 um2
+scan flip-flops over plain ones (3,763)     54,621 um2
+macros                                      779,564 um2
+total                                       1,296,835 um2
+core at 70% utilization                     1,852,621 um2
+==========================================  ===============
+
+The two accumulators, 784.48 um wide each, stand side by side on the south
+edge (section 15.3), so the core must be at least 1,569 um wide plus a gap
+between them. At 1.4:1 the core is 1,616 um wide, which leaves a 47 um gap;
+at 1.3:1 it is 1,557 um and the pair no longer fits. Wider outlines than
+1.4:1 shorten the channels that run east to west, which are already the
+tightest dimension (section 15.4). The aspect ratio is therefore 1.4:1. With
+the core margins of section 9.1.1 (21 sites and 3 rows) the outline on the
+site and row grid is as below.
+
+===========================================  =======================
+Item                                         Value
+===========================================  =======================
+die (width x height)                         1,636.32 x 1,168.02 um
+aspect ratio                                 1.401
+die area                                     1.911 mm2
+core                                         (10.08, 11.34) to (1,626.24, 1,156.68) um
+core (width x height)                        1,616.16 x 1,145.34 um
+core rows and sites                          303 rows of 3,367 sites
+utilization of cells and macros              70.06%
+===========================================  =======================
+
+The die is 0.5% under the 1.92 mm2 limit and 36% smaller than the L's
+bounding box (2.993 mm2).
+
+15.2 Pins
+---------
+
+The pins face the neighbours that drive or take them, as listed below.
+Horizontal edges carry Metal4 pins and vertical edges Metal3 pins, as on
+the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Pins
+     - Edge and place
+     - Count
+   * - ``iq_data[31:0]``, ``clk_dsp``, ``rst_dsp_n``, ``iq_valid``,
+       ``iq_ready``, ``iq_data[63:32]``
+     - north, Metal4, 4.80 um pitch, one row centred on the die
+     - 68
+   * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``
+     - west, Metal3, 3.36 um pitch, centred on the butterfly channel
+     - 88
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
+     - west, just north of the AHB group
+     - 4
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - west, at the mouth of the spectrum channel
+     - 8
+   * - ``scan_in[6:4]``, ``scan_out[6:4]``
+     - west, at the mouth of the north band
+     - 6
+
+The stream row is 68 x 4.80 = 326 um long, with channel 0 to the west of
+``iq_valid`` and ``iq_ready`` and channel 1 to the east, so each channel's
+bits lie above its own half of the north band. ``clk_dsp`` and
+``rst_dsp_n`` come from the front end's side, as on the L. The fabric clock
+and reset come with the system bus. The test ports lie on the west edge,
+where the chip's test access is, and each chain's ends lie beside the band
+that the chain covers (section 15.8). The east and south edges have no pins.
+
+15.3 Macro placement
+--------------------
+
+The macros form four rows across the core, all flush with its east edge so
+that a free column on the west side carries the traffic between the north
+band and the channels below, next to the host interface. Every macro has its
+pins on one edge (south in R0, north in MX). The places below are lower-left
+corners on the site and row grid.
+
+=================  ======================  ============  ==================
+Instance           Place (um)              Orientation   Pins face
+=================  ======================  ============  ==================
+``u_acc_cross``    (10.08, 11.34)          MX            spectrum channel
+``u_acc_auto``     (841.44, 11.34)         MX            spectrum channel
+``u_bank_b0``      (382.56, 332.64)        MX            butterfly channel
+``u_bank_b1``      (1,029.60, 332.64)      MX            butterfly channel
+``u_bank_a0``      (382.56, 612.36)        R0            butterfly channel
+``u_bank_a1``      (1,029.60, 612.36)      R0            butterfly channel
+``u_window``       (683.04, 778.68)        MX            north band
+``u_overlap``      (940.32, 752.22)        MX            north band
+=================  ======================  ============  ==================
+
+The accumulators stand on the south edge, 46.9 um apart, with their pins
+north into the spectrum channel, where the accumulator's multipliers and
+adders and the host memory port's read side lie. The two bank pairs face
+each other across the butterfly channel, as on the L, so the butterflies
+reach all four banks from one channel, and the separation unit reads them
+from the same channel. ``u_overlap`` and ``u_window`` lie in one row with
+their pin edges level (971.99 and 970.02 um) and facing the north band.
+Port B of ``u_overlap``, which the phase pipelines write, and port A, which
+the window unit reads, have their control pins 307 to 378 um from the
+macro's west edge, at about x = 1,250 to 1,320 um. The window unit's two
+multipliers lie between the window table's pins and ``u_overlap``'s read
+data.
+
+The placement keep-outs are those of the L: 10.08 um around each macro and
+20.16 um along its pin edge. The gap between the accumulators is a
+placement blockage, since a 27 um strip of rows there could only be reached
+from the spectrum channel. The west ends of the bank rows (x = 10.08 to
+372.48 um) and of the overlap row (x = 10.08 to 672.96 um) stay open for
+cells and for the wires between the bands.
+
+15.4 Channels and logic placement
+---------------------------------
+
+The logic fills the bands between the macro rows in data-flow order, from
+the north edge southward. The bands are listed below with their heights
+between macro edges and the macro pins that open into them.
+
+===============  =====================================  ========  ==========
+Band             Between                                Height    Macro pins
+===============  =====================================  ========  ==========
+north band       overlap row (971.99) and north edge    184.7 um  about 300
+gap              bank row A (731.14) and overlap row    21.1 um   none
+butterfly        bank rows B (451.42) and A (612.36)    160.9 um  about 460
+spectrum         accumulators (202.68) and bank row B   130.0 um  about 300
+===============  =====================================  ========  ==========
+
+The macro pin counts are the functional pins of section 4 (data in and out,
+address, enables and clock, the BIST pins tied off). The north band holds
+the sample input, both phase pipelines (1,664 registers), the write side of
+``u_overlap`` and the window unit, and continues into the open west end of
+the overlap row (663 x 220 um). The butterfly channel holds the FFT engine
+with the twiddle table, its four multipliers and the separation unit. The
+spectrum channel holds the spectrum accumulator, whose multipliers lie by
+the accumulators' pins. The sequencer, the crossing and the host interface
+lie in the west column beside the AHB pins.
+
+Taken over the rows left free by the keep-outs (912,477 um2), the
+synthesized cells with their scan flip-flops fill 56.7%. The tree, the port
+buffers and the repairs added 15.9% to the cell area of the L (517,271 to
+599,639 um2, run r38), which would fill 65.8% here. The placement density
+target is set to 0.72, above that mean, so that the placer keeps each unit
+together instead of spreading it into the column and the channels.
+
+On the L the last global route used 13.75% of the routing resources on
+Metal2 to Metal5, with no overflow, and its tightest 28.8 um tile 115% (run
+r38's low-power layout). The same cells and wires on 64% of the core area
+give about 22% on average. The channels are the narrow places, since the
+SRAMs block Metal1 to Metal4 and every wire between two bands runs either
+through the west column, through the 50.6 um passage between the bank
+pairs, or on Metal5 over a macro. About 400 nets cross between bands (the
+window unit's bank writes, the separation unit's sums to the accumulator,
+the host memory port to ``u_window`` and the accumulators, the sequencer's
+controls, resets, scan and clock nets). The west column gives 362 um of
+Metal2 and Metal4, about 750 tracks on each, so the crossing takes under a
+third of it. The layout is judged at global route on the congestion map
+before any detailed route (section 15.9).
+
+15.5 Timing budgets
+-------------------
+
+The advance enable (section 13.4 lists its endpoints) has 8.51 - 3.4 - 0.25
+= 4.86 ns less derate and setup. On the L it runs about 995 um from the
+notch's inner corner to the farthest sink and keeps +1.025 ns at the slow
+corner on the sign-off extraction (run r38's low-power layout, worst slack
+of the advance group by the project's group timing script, run r40). Here
+``iq_valid`` lies at the middle of the north edge, x = 818 um. The farthest
+sinks are the clock gates at the outer ends of the two pipelines, about
+600 um east or west and 100 um south, and the write enables of
+``u_overlap`` at x = 1,270 um and y = 972 um, 450 + 196 = 646 um away. The
+longest route is about 700 um, 30% shorter than on the L, so the budget
+keeps at least the L's margin.
+
+The twiddle registers feed the four butterfly multipliers, and the window
+table's output register the two window multipliers, every cycle. On the L
+the multiplier group is the tightest of the design at +0.515 ns (run r40),
+from the twiddle registers across about 650 um of the butterfly channel.
+The butterfly channel here is as long as the L's and the same logic lies in
+it, so the distance is planned at the L's 650 um or less, and the slack at
+about the L's. The window coefficient runs from the table's pins to the
+multipliers beside them, about 200 um, against the same 6.90 ns that
+section 13.5 gives at 7.50 ns, so it is not expected to bind.
+
+The other groups on the L (run r40, functional mode, slow corner) are SRAM
+reads +0.958 ns, paths into the SRAMs +2.005 ns and the AHB +5.361 ns. The
+paths into the SRAMs are the ones that grow here, since the window unit's
+writes to the banks leave the north band through the west column. The
+window unit is expected at the west end of the overlap row, next to
+``u_window``, and its words reach the FFT's load multiplexers in the
+butterfly channel and the farthest bank pins (east end of ``u_bank_a1``) up
+to about 1,800 um away, against the 2.0 ns of slack that the group has on
+the L over about 1,000 um. Hold at the fast corner has +0.107 ns in the
+functional mode and +0.071 ns in shift on the L, with the flow's hold
+margin of 0.10 ns, which is kept.
+
+15.6 Clock tree, wire and power
+-------------------------------
+
+The estimates below are against the low-power level (run r38), whose
+implementation measures the derivative takes (section 15.9). The clock and
+the logic switch as on the L, so the change lies in the wires.
+
+=================================  ===============  =====================
+Figure                             Low-power level  Compact, estimate
+=================================  ===============  =====================
+signal wire                        1.85 m           1.5 to 1.7 m
+clock network power                4.16 mW          3.8 to 4.1 mW
+workload power                     37.40 mW         37.0 to 37.4 mW
+register skew of ``clk_dsp``       0.120 ns         under 0.150 ns
+=================================  ===============  =====================
+
+The tree's leaves lie closer together on 64% of the area, so its wire and
+power fall a little, and the SRAMs' 19.29 mW does not change. The goal of
+38.6 mW is met with about 1.2 mW to spare.
+
+15.7 Power grid and IR drop
+---------------------------
+
+The grid is that of section 9.5 over the rectangle: Metal1 rails along the
+rows, TopMetal1 straps 3.60 um wide at a pitch of 37.92 um as the block's
+supply pins, and Metal5 straps over every macro that join its Metal4 supply
+pins. The chip's TopMetal2 straps, 150 um apart, feed the block where they
+cross the TopMetal1 straps, and the sign-off analyses the drop from those
+points (a feed-point file of the level's own, written from its layout). On
+the L the drop is 0.334 mV (run r38). The rectangle carries the same current
+on 64% of the area, but each cell still lies within 19 um of a strap, so the
+drop is expected under 1 mV, against the 24 mV limit at the typical corner.
+TopMetal2 holds nothing of the block.
+
+15.8 Scan chains
+----------------
+
+The chains are stitched by location as on the L (section 11): chains 0 to 6
+take the ``clk_dsp`` flip-flops in horizontal bands of equal count from
+south to north, each running east through the south half of its band and
+back west through the north half, and chain 7 takes the ``clk_fabric``
+flip-flops. About 45% of the ``clk_dsp`` flip-flops lie in the phase
+pipelines in the north band, so chains 4 to 6 cover the north band and the
+overlap row, and chains 0 to 3 the bands below, whose ends lie at the
+mouths of the spectrum channel and the north band (section 15.2). No chain
+ends on the first stage of a synchronizer.
+
+15.9 Implementation
+-------------------
+
+The level has its own floorplan, pin and macro script and settings over the
+block's and the low-power level's. It takes the low-power level's measures:
+sink clusters of 100 um, clock gates moved to the middle of their registers
+and split where their registers lie more than 220 um apart (the phase
+pipelines' gates whole), gates beside their first tree buffer, power
+recovery after setup repair, and the register balance of ``clk_dsp``. Each
+is judged at placement or global route on the congestion map, the worst
+paths and the layout picture before the detailed route. The final DEFs of
+release 1.0, release 1.1, the fast grade and the low-power level must stay
+as in run r38.
+
+If the 1.92 mm2 outline does not route clean or does not close timing after
+three different, well-founded attempts, the smallest outline that closes
+stands, and the miss is listed with its figure and cause.
