@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/lp.mk
+-include flow/compact.mk
 -include flow/views.mk
 -include flow/formal.mk
 -include flow/lockstep.mk

@@ -2171,7 +2171,7 @@ the L.
      - 68
    * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``
      - west, Metal3, 3.36 um pitch, centred on the butterfly channel
-     - 88
+     - 93
    * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
      - west, just north of the AHB group
      - 4

@@ -46,6 +46,23 @@ CORNER_REACH = 50.0
 AHB_BAND = (560.0, 890.0, 1500.0)
 AHB_BAND_TOLERANCE = 5.0
 
+# Compact derivative (Spectrum Engine Specification, section 15): a
+# rectangle at 70%, the stream and its clock and reset on the north edge,
+# the host bus and the test ports on the west edge, the AHB group centred
+# on the butterfly channel
+COMPACT = {
+    "utilization": 0.70,
+    "aspect": 1.40,
+    "die_area_max": 1920000.0,
+    "orientation": {
+        "u_acc_cross": "FS", "u_acc_auto": "FS", "u_bank_b0": "FS", "u_bank_b1": "FS",
+        "u_bank_a0": "N", "u_bank_a1": "N", "u_window": "FS", "u_overlap": "FS",
+    },
+    "north": [r"iq_.*", r"clk_dsp", r"rst_dsp_n"],
+    "west": WEST,
+    "ahb_band": (370.0, 695.0, 1168.02),
+}
+
 # Scan chains by clock port
 CHAINS = {index: "clk_dsp" for index in range(7)} | {7: "clk_fabric"}
 RESET_PORTS = {"rst_dsp_n", "rst_fabric_n"}
@@ -174,7 +191,8 @@ def overlaps(a, b):
 # Checks
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, design, settings, outline, cells, start=None):
+    def __init__(self, design, settings, outline, cells, start=None, targets="l"):
+        self.targets = targets
         self.design = design
         self.settings = settings
         self.outline = outline
@@ -204,8 +222,37 @@ class Checker:
         units = self.design.units
         return (x, y, x + round(width * units), y + round(height * units))
 
+    # Rectangle, area and utilization
+    def check_rectangle(self):
+        aspect = self.width / self.height
+        area = self.width * self.height
+        self.report("outline aspect", abs(aspect - COMPACT["aspect"]) <= SHARE_TOLERANCE,
+                    f"{self.width:.2f} x {self.height:.2f} um, {aspect:.3f} "
+                    f"(target {COMPACT['aspect']} +- {SHARE_TOLERANCE})")
+        self.report("die area", area <= COMPACT["die_area_max"],
+                    f"{area:.0f} um2 (at most {COMPACT['die_area_max']:.0f})")
+        self.report("no notch", self.notch is None,
+                    "no placement blockage at the northeast corner" if self.notch is None
+                    else "a placement blockage reaches the northeast corner")
+        margin_x = float(self.outline["core_x0"]) * self.design.units
+        margin_y = float(self.outline["core_y0"]) * self.design.units
+        x0, y0, x1, y1 = self.design.die
+        core = (x1 - x0 - 2 * margin_x) * (y1 - y0 - 2 * margin_y)
+        area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in
+                   (self.box_size(n) for n, c in self.design.components.items()
+                    if c["place"] and not self.cells[c["master"]]["master"].startswith(("sg13g2_fill", "sg13g2_decap"))))
+        self.utilization = area / core
+        target = COMPACT["utilization"]
+        if self.start is None:
+            self.report("utilization", abs(self.utilization - target) <= UTILIZATION_TOLERANCE,
+                        f"{100 * self.utilization:.2f}% of the core of {core / self.design.units ** 2:.0f} um2 "
+                        f"(target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+
     # Outline, notch and utilization
     def check_outline(self):
+        if self.targets == "compact":
+            self.check_rectangle()
+            return
         aspect = self.width / self.height
         self.report("outline aspect", abs(aspect - ASPECT) <= SHARE_TOLERANCE,
                     f"{self.width:.2f} x {self.height:.2f} um, {aspect:.3f} (target {ASPECT} +- {SHARE_TOLERANCE})")
@@ -271,8 +318,39 @@ class Checker:
         for _, x, y, count, step in self.design.rows:
             yield (x, y, x + count * step, y + site_height)
 
+    # Pins on the rectangle's edges
+    def check_rectangle_pins(self):
+        die = self.design.die
+        misplaced = []
+        for name, pin in self.design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            boxes = [b for _, b in pin["shapes"]]
+            on_west = bool(boxes) and all(b[0] == die[0] for b in boxes)
+            on_north = bool(boxes) and all(b[3] == die[3] for b in boxes)
+            wanted = []
+            if any(re.fullmatch(p, name) for p in COMPACT["west"]):
+                wanted.append(on_west)
+            if any(re.fullmatch(p, name) for p in COMPACT["north"]):
+                wanted.append(on_north)
+            if not wanted or not all(wanted):
+                misplaced.append(name)
+        self.report("pins on their edges", not misplaced,
+                    f"{len(misplaced)} off their edge, such as {misplaced[:5]}" if misplaced
+                    else f"{len(self.design.pins)} pins")
+        low, high, reference = COMPACT["ahb_band"]
+        scale = self.height / reference
+        outside = [n for n, p in self.design.pins.items() if n.startswith("ahb_")
+                   and not all(low * scale - AHB_BAND_TOLERANCE <= self.design.um(b[1]) and
+                               self.design.um(b[3]) <= high * scale + AHB_BAND_TOLERANCE for _, b in p["shapes"])]
+        self.report("AHB band", not outside, f"{len(outside)} outside, such as {outside[:3]}" if outside
+                    else f"within {low * scale:.1f} to {high * scale:.1f} um")
+
     # Pins on their edges
     def check_pins(self):
+        if self.targets == "compact":
+            self.check_rectangle_pins()
+            return
         if self.notch is None:
             return
         die = self.design.die
@@ -316,7 +394,8 @@ class Checker:
 
     # Macros
     def check_macros(self):
-        for wrapper, orient in ORIENTATION.items():
+        orientation = COMPACT["orientation"] if self.targets == "compact" else ORIENTATION
+        for wrapper, orient in orientation.items():
             found = [n for n, c in self.design.components.items()
                      if self.cells[c["master"]]["class"] == "BLOCK"
                      and wrapper in re.split(r"[./]", n.replace("\\", "")) and n.endswith("u_macro")]
@@ -531,6 +610,8 @@ def main():
                         help="floorplan: scan chains are not stitched yet and are left out; "
                              "final: a routed layout after an ECO, against --start-def")
     parser.add_argument("--start-def", help="final stage: the layout that the ECO started from")
+    parser.add_argument("--targets", choices=("l", "compact"), default="l",
+                        help="the L of releases 1.0 to 1.3, or the compact derivative's rectangle")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -547,7 +628,7 @@ def main():
         start = Def(args.start_def)
         start.port_directions = port_directions(args.start_def)
 
-    checker = Checker(design, settings, outline, cells, start)
+    checker = Checker(design, settings, outline, cells, start, args.targets)
     unknown = sorted({c["master"] for c in design.components.values()} - set(cells))
     if unknown:
         checker.report("cells known", False, f"no LEF for {unknown[:5]}")

@@ -38,11 +38,14 @@ FLOW_EXTRACTOR  ?= $(FLOW_VIEWER)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_EXTRACTOR=$(FLOW_EXTRACTOR) \
            FLOW_HOOKS=$(PNR_HOOKS)
 
-# $(call flow_stage,SCRIPT,STAGE): runs flow/TOP/SCRIPT.tcl with a time limit,
-# which writes STAGE.odb and STAGE.def
+# A level with an outline of its own names its floorplan script
+FLOW_FLOORPLAN  ?= $(FLOW_BLOCK)/floorplan.tcl
+
+# $(call flow_stage,SCRIPT,STAGE): runs flow/TOP/SCRIPT.tcl, or the script
+# at that path, with a time limit, which writes STAGE.odb and STAGE.def
 define flow_stage
 rm -f $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/$(2).def
-status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1).tcl,$(FLOW_BUILD)/$(2).log) \
+status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(if $(findstring /,$(1)),$(1),$(FLOW_BLOCK)/$(1).tcl),$(FLOW_BUILD)/$(2).log) \
     || status=$$?; \
     if [ $$status -ne 0 ] || [ ! -s $(FLOW_BUILD)/$(2).odb ]; then \
         tail -n 30 $(FLOW_BUILD)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
@@ -69,11 +72,11 @@ $(FLOW_BUILD)/outline.tcl: $(FLOW_BUILD)/outline.sha256
 floorplan: $(FLOW_BUILD)/2_pdn.odb
 
 $(FLOW_BUILD)/1_floorplan.sha256: $(PNR_NETLIST) $(FLOW_BUILD)/outline.tcl FORCE | $(FLOW_BUILD)/
-	@$(call content_stamp,$(PNR_NETLIST) $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(FLOW_BLOCK)/floorplan.tcl \
+	@$(call content_stamp,$(PNR_NETLIST) $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(FLOW_FLOORPLAN) \
 	    $(FLOW_BUILD)/outline.tcl,$(TOOL_VERSIONS) $(PNR_SDC))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha256
-	$(call flow_stage,floorplan,1_floorplan)
+	$(call flow_stage,$(FLOW_FLOORPLAN),1_floorplan)
 
 $(FLOW_BUILD)/2_pdn.sha256: $(FLOW_BUILD)/1_floorplan.odb FORCE
 	@$(call content_stamp,$(FLOW_BUILD)/1_floorplan.odb $(FLOW_CONFIG) $(FLOW_LIBRARY) $(FLOW_BLOCK)/pdn.tcl,$(TOOL_VERSIONS))
@@ -257,9 +260,12 @@ early-def: $(EARLY_DEF)
 early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(FLOW_BUILD)/early
 
+# The L's targets unless a level names its own
+FLOORPLAN_TARGETS ?= l
+
 check-floorplan: $(EARLY_DEF)
 	python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_BUILD)/outline.json \
-	    --def $(EARLY_DEF)
+	    --def $(EARLY_DEF) --targets $(FLOORPLAN_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Pictures

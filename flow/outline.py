@@ -105,9 +105,11 @@ def main():
     needed = cell_area + scan_area + macro_area
     target = float(settings["outline_utilization"])
 
-    # South macro row: two banks and the overlap buffer with a passage between each
-    south_row = ("u_bank_a0", "u_bank_a1", "u_overlap")
-    row_width = sum(sizes[macro_masters[w]][0] for w in south_row) + 2 * float(settings["bank_passage"])
+    # Widest macro row with its gaps: on the L the south row of two banks and
+    # the overlap buffer, a passage between each
+    widest_row = settings.get("outline_widest_row", "u_bank_a0 u_bank_a1 u_overlap").split()
+    row_gaps = float(settings.get("outline_widest_row_gaps", 2 * float(settings["bank_passage"])))
+    row_width = sum(sizes[macro_masters[w]][0] for w in widest_row) + row_gaps
 
     # The outline set at RTL freeze stands as it is; only the utilization follows the netlist
     frozen = settings.get("outline_frozen_size", "").split()
@@ -116,7 +118,7 @@ def main():
         width, height = (float(value) for value in frozen)
         result = outline(height, settings, site_width, row_height, width)
         if result["core_x1"] - result["core_x0"] < row_width:
-            raise SystemExit("outline: the south macro row does not fit the frozen outline")
+            raise SystemExit("outline: the widest macro row does not fit the frozen outline")
     else:
         height = solve_height(needed / target, settings)
         result = outline(height, settings, site_width, row_height)
@@ -148,8 +150,8 @@ def main():
           f"(aspect {result['die_width'] / result['die_height']:.3f}), "
           f"notch corner ({result['notch_x0']:.2f}, {result['notch_y0']:.2f})")
     print(f"outline: cells {cell_area:.0f} + scan {scan_area:.0f} + macros {macro_area:.0f} um2 "
-          f"over an L core of {result['l_core_area']:.0f} um2 = {100 * result['utilization']:.2f}%"
-          + (" (widened to fit the south macro row)" if widened else ""))
+          f"over a core of {result['l_core_area']:.0f} um2 = {100 * result['utilization']:.2f}%"
+          + (" (widened to fit the widest macro row)" if widened else ""))
 
 
 if __name__ == "__main__":

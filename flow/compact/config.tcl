@@ -1,0 +1,57 @@
+# ============================================================================
+# config.tcl : compact derivative settings over the low-power level
+# ============================================================================
+# Plain Tcl assignments only, read after flow/spectrum_engine/config.tcl.
+# The level keeps the low-power level's clock, split-gate, balance and
+# power recovery settings and has an outline, macros and pins of its own
+# (Spectrum Engine Specification, section 15).
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lp config.tcl]
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline
+# ----------------------------------------------------------------------------
+# A rectangle at 70% utilization of cells and macros, 1.4:1 so that the two
+# accumulators stand side by side on the south edge. The size is frozen from
+# the release 1.3 netlist (70.06% measured by outline.py).
+set outline_utilization      0.70
+set outline_aspect           1.40
+set outline_frozen_size      {1636.32 1168.02}
+set notch_width_share        0.0
+set notch_height_share       0.0
+set outline_widest_row       {u_acc_cross u_acc_auto}
+set outline_widest_row_gaps  20.16
+
+# ----------------------------------------------------------------------------
+# Floorplan: macros
+# ----------------------------------------------------------------------------
+# Four rows flush with the core's east edge: accumulators on the south edge,
+# the bank pairs facing each other across the butterfly channel, the overlap
+# buffer and the window table facing the north band
+set macro_orientation {
+    u_acc_cross  MX
+    u_acc_auto   MX
+    u_bank_b0    MX
+    u_bank_b1    MX
+    u_bank_a0    R0
+    u_bank_a1    R0
+    u_window     MX
+    u_overlap    MX
+}
+
+# Band heights between macro edges
+set spectrum_channel      130.0
+set butterfly_channel     160.0
+set overlap_window_gap    20.16
+
+# ----------------------------------------------------------------------------
+# Floorplan: pins
+# ----------------------------------------------------------------------------
+set pin_pitch_north       4.80
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Cells fill about 66% of the free rows after the repairs; the target sits
+# above that mean so that each unit stays together
+set place_density         0.72
