@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/eco.mk
 -include flow/fast.mk
+-include flow/level_equiv.mk
 -include flow/lp.mk
 -include flow/views.mk
 -include flow/formal.mk
@@ -147,7 +148,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench lp-gate-proof
+            lp-lockstep lp-bench lp-gate-proof gate-copies-test
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed
@@ -176,7 +177,8 @@ help:
 	@echo "fast-equiv       the fast grade's final netlist against the patched RTL"
 	@echo "fast-views       hand-off views of the fast grade in build/views_fast"
 	@echo "lp-layout        the low-power implementation of release 1.3, in build/lp/pnr"
-	@echo "lp-equiv         the low-power level's final netlist against its patched RTL"
+	@echo "lp-equiv         the low-power level's final netlist, gate copies checked and merged, against its patched RTL"
+	@echo "gate-copies-test the gate copy check on small netlists"
 	@echo "lp-views         hand-off views of the low-power level in build/views_lp"
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction, and its covers"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"

@@ -36,7 +36,7 @@ LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fas
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
           PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)"
 
-.PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench lp-equiv \
+.PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench \
         signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare
 
 # ----------------------------------------------------------------------------
@@ -106,26 +106,9 @@ lp-bench: $(LP_SRC)/applied
 # ----------------------------------------------------------------------------
 # Equivalence of the final netlist against the patched RTL
 # ----------------------------------------------------------------------------
-# The reference is built from the level's own patched RTL
-LP_EQUIV_DIR := $(LP_BUILD)/equiv
+# The layout's gate copies are checked and merged first (flow/level_equiv.mk)
 
-lp-equiv: $(LP_EQUIV_DIR)/pass
-
-$(LP_EQUIV_DIR)/reference.sha256: $(LP_SRC)/applied FORCE | $(LP_EQUIV_DIR)/in/
-	@$(call content_stamp,$(LP_SRC)/applied $(LP_RTL_FILES) $(SLOW_LIBS),$(TOOL_VERSIONS) $(call EQUIV_REFERENCE,$(LP_EQUIV_DIR)/in/ref.v,$(LP_RTL_FILES)))
-
-$(LP_EQUIV_DIR)/in/ref.v: $(LP_EQUIV_DIR)/reference.sha256
-	$(call EQUIV_REFERENCE,$@,$(LP_RTL_FILES)) > $(LP_EQUIV_DIR)/reference.log 2>&1 \
-	    || { tail -n 30 $(LP_EQUIV_DIR)/reference.log >&2; exit 1; }
-
-$(LP_EQUIV_DIR)/inputs.sha256: lp-layout $(LP_EQUIV_DIR)/in/ref.v FORCE | $(LP_EQUIV_DIR)/in/
-	@$(call content_stamp,$(LP_PNR)/final.v $(LP_SYNTH_NETLIST) $(LP_EQUIV_DIR)/in/ref.v $(EQUIV_TEMPLATE) \
-	    tools/equiv/drop_output.py,$(TOOL_VERSIONS))
-
-$(LP_EQUIV_DIR)/pass: $(LP_EQUIV_DIR)/inputs.sha256
-	rm -f $@
-	$(call EQUIV_RUN,$(LP_EQUIV_DIR),$(LP_PNR)/final.v,$(LP_SYNTH_DIR)/hints)
-	echo "$(LP_PNR)/final.v" > $@
+$(eval $(call level_equiv,lp,$(LP_RTL_FILES),$(LP_SRC)/applied,lp-layout))
 
 # ----------------------------------------------------------------------------
 # Sign-off
