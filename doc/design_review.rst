@@ -786,11 +786,11 @@ the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
        netlist and a placed netlist without gate copies were proved
        equal in 35 s each.
      - medium
-     - None in the flow: the gate copies are what the job does not resolve.
-       The sign-off's equivalence check passes on the final netlist,
-       and the lockstep check and the per-unit proofs hold the RTL;
-       listed open in the README.
-     - sign-off equivalence in run r38; ``make lp-equiv`` inconclusive
+     - The job checks that each gate copy computes its original's function
+       (same cell, inputs traced to the original's nets), joins the copy's
+       gated clock to the original's and proves that netlist; a failed
+       check or an undecided proof fails it.
+     - run r39; ``make lp-equiv`` passes in 62 s, 11 copies merged
    * - 73
      - A gate enable one cycle short failed the locked bench only at the end
        of the workload run (one result word of 2,048) and passed the

@@ -1950,10 +1950,16 @@ and is listed apart.
   steady source.
 * The sign-off compares the final netlist with the patched RTL. This
   cannot find a wrong enable, because both hold it. The project's own
-  equivalence job proves the synthesized netlist equal to the patched RTL,
-  but left 26 compare points of the final netlist undecided at its budget
-  of 3,600 s, where 11 gates have copies that the layout made (on the
-  layout of r37, which r38 rebuilt to the same DEF).
+  equivalence job (``make lp-equiv``) first checks the clock gate copies
+  that the layout made: the copies must be those of the placement log, and
+  each must be its original's cell with every input traced through
+  buffers and inverters, of equal parity, to the original's net on the same
+  pin. It then joins each copy's gated clock to its original's, and the
+  equivalence checker proves that netlist equal to the patched RTL within
+  its budget of 3,600 s. A failed copy check or an undecided proof fails
+  the job. On the release layout the 11 copies pass and the proof decides
+  all 2,042 compare points in 50 s (run r39); the final netlist as written
+  had left 26 undecided at the budget.
 * An own lockstep check runs the release 1.3 and release 1.1 RTL side by
   side under the bench's stimulus in all of its entries and compares every
   port and every register of release 1.1 in every cycle. It also counts

@@ -59,6 +59,7 @@ r35   61ced2e     covers of the overlap proof  -           -         -          
 r36   aa00692     proofs, low-power gates      -           -         -          -         -           -
 r37   4cdcead     low-power level GDS, PASS    +0.515 [3]  0.000     +0.071     0         0           599,639
 r38   0e6299d     GDS, release 1.3 sign-off    +0.515 [3]  0.000     +0.071     0         0           599,639
+r39   9b503f3     equivalence, copies merged   -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -197,3 +198,7 @@ runs to them.
   configurations signed off from one clean checkout, the DEF hashes, the
   release bars, views and LEF of the low-power level, and its figures
   against release 1.1 by kind and by unit.
+* ``r39_lp_equivalence_copies.rst``: the low-power level's final netlist
+  proved against its patched RTL with the layout's 11 gate copies checked
+  against their originals and merged, the time and compare points, and the
+  check seen to fail on a copy moved to another enable.
