@@ -789,7 +789,7 @@ the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
      - None in the flow: the gate copies are what the job does not resolve.
        The sign-off's equivalence check passes on the final netlist,
        and the lockstep check and the per-unit proofs hold the RTL;
-       listed open in the README.
+       listed open in the Spectrum Engine Release Notes, section 4.1.
      - sign-off equivalence in run r38; ``make lp-equiv`` inconclusive
    * - 73
      - A gate enable one cycle short failed the locked bench only at the end
@@ -799,7 +799,8 @@ the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
      - medium
      - The bench is locked for this release; the lockstep check compares every
        register in every cycle and the per-unit proofs cover every
-       reachable state. Listed as a bench gap in the README.
+       reachable state. Listed as a bench gap in the Spectrum Engine
+       Release Notes, section 4.2.
      - run r34 (the same enable fails all twelve lockstep entries); run r36
    * - 74
      - The mutant draw of the patched RTL leaves the transform's stage shift

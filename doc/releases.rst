@@ -1,0 +1,638 @@
+..
+   ============================================================================
+   releases.rst : releases, closed and open items, known weaknesses
+   ============================================================================
+
+================================
+Spectrum Engine Release Notes
+================================
+
+These notes give the releases of the spectrum engine with the commit and the
+run that signed each off, the items that are closed, the items that are
+open, and the known weaknesses of the design, its checks and its flow.
+Section 5 gives the steps of the test command and of the sign-off build.
+Every figure names the run that made it, and the run records are in
+``runs/``. The targets and the measured results of each implementation are
+tabled in the README.
+
+
+1. Releases
+===========
+
+The releases are listed below with the commit of each release and the run
+that signed it off with ``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 12 10
+
+   * - Release
+     - Content
+     - Commit
+     - Run
+   * - 1.0
+     - The block with ``clk_dsp`` at 8.51 ns (117.5 MHz).
+     - 7b9fd78
+     - r17
+   * - 1.1
+     - Release 1.0 with one functional change of the fabric side, made as
+       an ECO on its layout (Spectrum Engine Specification, section 12).
+     - de1ffcf
+     - r19
+   * - 1.2
+     - The fast grade at 133.3 MHz (Spectrum Engine Specification,
+       section 13).
+     - 4a0504f
+     - r25
+   * - 1.2.1
+     - The fast grade with the findings of rows 44 to 50 of the Spectrum
+       Engine Design Review closed (section 2.10).
+     - bd20b47
+     - r31
+   * - 1.3
+     - The low-power level ``spectrum_engine_lp`` (Spectrum Engine
+       Specification, section 14).
+     - 0e6299d
+     - r38
+
+The RTL of release 1.0 is frozen at commit 62386e3 and the outline at
+2,046.24 x 1,462.86 um. Every release keeps this outline and one set of
+pins.
+
+1.1 Release 1.3
+---------------
+
+Release 1.3 adds the low-power level ``spectrum_engine_lp``. It is the
+release 1.1 function at 8.51 ns and draws 37.40 mW on the workload, 12.9%
+under release 1.1's 42.94 mW and under the 38.6 mW goal. It has the
+outline, ports and pins of release 1.1, so the chip can take it in its place
+(Spectrum Engine Specification, section 14).
+
+The power of release 1.1 was first broken down by kind, unit and SRAM (run
+r33). The SRAMs are enabled only for needed accesses, so the saving comes
+from 20 clock gates on 1,504 data registers of six units that were clocked
+while idle, and from the level's clock tree. The RTL change is one patch in
+``eco/``, applied to a copy after the release 1.1 patch. Every gated
+register keeps its release 1.1 value in every cycle. A lockstep simulation
+against release 1.1 in every bench entry (run r34) and a proof for each
+changed unit (run r36) hold this.
+
+The Spectrum Engine Specification now derives the stream's schedule (3,146
+and 3,115 cycles) phase by phase in section 5, and the overlap buffer's
+proof has twelve covers (run r35). Release 1.2.1's fast grade
+(specification, section 13) and release 1.1 (specification, section 12)
+are unchanged, and their final DEFs rebuild to those of run r31.
+
+1.2 Release run of release 1.3
+------------------------------
+
+``make signoff`` from a clean checkout of commit 0e6299d rebuilt and signed
+off release 1.0, the ECO layout of release 1.1, the fast grade and the
+low-power level. Each gave ``SIGNOFF PASS`` with every check of the
+project's own passed (run r38). The low-power level's sign-off compared its
+figures with those recorded in run r37 and checked the drop-in against
+release 1.1's ports, pins and outline. Its release bars passed
+(``--release``), its views were read back, and its LEF has release 1.1's
+outline and pins. The final DEFs of release 1.0, 1.1 and the fast grade are
+those of run r31, with equal sha256 sums.
+
+The commits of release 1.3 that followed 0e6299d left its design,
+constraints, bench and layout scripts unchanged. They changed documents and
+the power breakdown script's grouping of the balance buffers.
+
+
+2. Closed Items
+===============
+
+The items below are done and checked. Each names the run that shows it.
+
+2.1 Documents
+-------------
+
+The Spectrum Engine Specification, the Spectrum Engine Interface, the
+Spectrum Engine Design Review, the Spectrum Engine Integration Notes and the
+Spectrum Engine Functional ECO Stage are in ``doc/``.
+
+2.2 Reference model
+-------------------
+
+The bit-exact reference model with its tests is in ``model/`` and the bench
+cases are in ``tests/cases/``. The CORDIC carries six guard bits on x and y
+and seven on z, derived from an error analysis in the Spectrum Engine
+Specification, section 3.2. ``CORDIC_ITERATIONS`` is 14, the count nearest
+the 32,000-cell estimate by ``synth_cells`` (runs r06 to r08).
+
+A model test pins the x and y guard width. Inputs just outside the windows
+in which an iteration can take the wrong direction must give the phase of
+exact arithmetic, which five guard bits fail (specification, section 3.2.2).
+Seven guard bits pass it, and the register range checks reject them.
+
+2.3 RTL
+-------
+
+The RTL of every unit and memory wrapper is at full size in ``rtl/``.
+
+2.4 Testbench
+-------------
+
+The self-checking testbench in ``tb/`` has eleven runs, traced to the tests
+that the requirements name (Spectrum Engine Specification, section 11). A
+run of 32,769 segments lies outside the sign-off list (run r13).
+
+2.5 Release 1.1 change
+----------------------
+
+In release 1.1 the fabric side takes a done event only for a run that it
+started. It holds SEGMENTS_DONE at 0 until such a start, and it reads busy
+1 until its synchronizer has refilled after a fabric reset. The two resets
+thus need no order at power-up (Spectrum Engine Specification, section 12,
+and Spectrum Engine Interface, section 8). The change was reviewed by a
+reviewer who had only the requirements and the changed sections. The five
+findings are fixed in the documents and tested (Spectrum Engine Design
+Review, rows 32 to 36).
+
+2.6 Release 1.1 patch and bench
+-------------------------------
+
+The release 1.1 patch and its bench are in ``eco/``, and ``make`` applies
+them to a copy. The bench has twelve sign-off entries. In three of them the
+``clk_dsp`` reset ends only after the fabric reset, from random start
+states, and in one ``clk_dsp`` is stopped through the fabric reset. The new
+entries fail on the release 1.0 RTL (run r18).
+
+2.7 ECO stage
+-------------
+
+The ECO stage (``make eco-layout``) works on the routed release 1.0
+database. It finds the changed registers by simulating both netlists and
+patches their logic with 15 new cells. It then sweeps dead gates, places the
+new cells with every start cell locked, routes the changed nets again, and
+adds fill and writes the GDS. Its own sign-off configuration keeps ports,
+pins, outline, placement and clock tree frozen and bounds the size of the
+change (run r18).
+
+2.8 Constraints and flow
+------------------------
+
+The constraints for both modes in ``constraints/`` carry a clock-path slew
+limit. The flow in ``flow/`` holds synthesis, the L floorplan, macro and pin
+placement, the power grid, scan chains, placement, clock trees, routing, the
+ECO, fill and the GDS. Every step reads one cell library revision, the flow
+platform's 0.1.3, which the sign-off command times with (run r09).
+
+2.9 Release 1.2, the fast grade
+-------------------------------
+
+Release 1.2 is the fast grade at 133.3 MHz (Spectrum Engine Specification,
+section 13), closed in runs r20 to r25. Its 7.50 ns budgets are derived from
+the Liberty. A reviewer who had only the requirements, the grade's limits
+and its sections reviewed them, and each finding is fixed in the plan or the
+flow (Spectrum Engine Design Review, rows 37 to 43).
+
+A full build of the release 1.1 RTL uses the block's scripts with the
+grade's own settings and clock script (``flow/fast/``,
+``constraints/fast/``, ``make fast-layout``). The read clocks of the overlap
+buffer, the window table and the two accumulators come from earlier branches
+of the tree, each through a buffer of its own, and are aimed at their
+capture registers. The grade has its own sign-off configuration, which
+checks the drop-in against release 1.1 with the sign-off's frozen table.
+The sign-off and ``make fast-equiv`` check its equivalence with the release
+1.1 RTL. Its hand-off views were read back, and its LEF equals release
+1.1's in outline and pins.
+
+2.10 Release 1.2.1
+------------------
+
+Release 1.2.1 closes the fast grade's open findings (Spectrum Engine Design
+Review, rows 44 to 50).
+
+The stream schedule in ``clk_dsp`` cycles is stated in the Spectrum Engine
+Interface, section 3.6, and checked in every bench run with a steady source.
+The check catches the accumulator busy-flag mutant that survived the fast
+grade's draw, at any clock ratio (run r27). The workload run's poll of
+SEGMENTS_DONE could fail a correct design at some ``clk_dsp`` periods,
+8.50 ns among them, and is fixed (run r27).
+
+The project's model of the overlap buffer's macro fails any run on a read
+less than two cycles after the write of its address, or on a write over an
+unread sample. It was seen to fail on altered RTL (run r28). A proof by
+k-induction shows both orders on the RTL of the overlap buffer and its
+control, and also covers a write over a sample that still owes its releasing
+read (run r32).
+
+The bench bounds the samples accepted by runs orphaned by a fabric reset
+as well (run r29). A model test pins the CORDIC's guard width (section 2.2).
+
+The register skew of each clock is measured on every layout. The fast
+grade's registers are balanced within 150 ps at the clock stage and again on
+the routed layout, judged on OpenROAD's extraction at the sign-off's maximum
+RC (run r30). Its final netlist is again equal to the release 1.1 RTL by
+the sign-off and by ``make fast-equiv``, and its views were read back (run
+r31).
+
+2.11 Release 1.3, the low-power level
+-------------------------------------
+
+Release 1.3 is the low-power level (Spectrum Engine Specification, section
+14). Release 1.1's power is broken down by kind, unit and SRAM against the
+floor of its accesses (run r33, ``flow/power_breakdown.py``). The plan of
+measures with their estimates was reviewed by a reviewer who had only the
+requirements and that section (Spectrum Engine Design Review, rows 51 to
+65).
+
+One RTL patch (``eco/low_power.patch``) adds 20 clock gates on 1,504 data
+registers of six units. Each gate stands behind the ``clock_gate`` wrapper
+with its test enable on ``scan_en``, and its enable comes from registers with
+a reset that reset to 1. The release 1.1 bench passes unchanged on the
+level's RTL, synthesized netlist and final netlist.
+
+A lockstep comparison of every register and port with release 1.1 runs in
+all twelve bench entries and holds each gate's open share in the workload to
+its plan (``make lp-lockstep``, run r34). A proof for each changed unit shows
+that every release 1.1 register keeps its value in every reachable state
+(``make lp-gate-proof``, run r36). The overlap buffer's proof and covers run
+on the patched RTL (``make overlap-proof-lp``, run r38).
+
+The level has a layout of its own (``flow/lp/``, run r37). It has larger
+sink clusters and power recovery, splits gates whose registers lie on both
+sides of an SRAM, sets gates beside their trees' first buffers, and uses a
+register balance that only delays early branches. Its own sign-off
+configuration checks the drop-in against release 1.1's ports, pins and
+outline. The segment schedule is derived phase by phase (Spectrum Engine
+Specification, section 5), and the overlap buffer's proof has twelve covers
+(run r35).
+
+2.12 Sign-off of every release
+------------------------------
+
+Every release has a full sign-off with ``SIGNOFF PASS``, by the runs of
+section 1. Run r38 signed off all four configurations from one clean
+checkout, with the release bars on the low-power level's configuration. The
+project's own checks ran on each layout. They check the floorplan and scan
+targets, that no shape lies on TopMetal2, the clock-tree slew against the
+clock-path limit at each corner and mode, and the register skew of each
+clock against 150 ps. They also run the scan shift through every chain of
+the final netlist and the four-state reset check on the RTL and the final
+netlist.
+
+2.13 Hand-off views
+-------------------
+
+``make views`` writes LEF, a Liberty view and a SPEF for each corner, the
+netlist, self-contained constraints for each mode and corner, and the GDS,
+of release 1.1 and of the fast grade. The views were read back in fresh
+sessions in run r14. This was repeated on the release build in run r17, on
+the release 1.1 layout in run r19, on the fast grade's in runs r25 and r31,
+and on the low-power level's in run r38.
+
+2.14 IR drop
+------------
+
+The IR drop was analysed with the chip's TopMetal2 straps 150 and 300 um
+apart (runs r12 and r17). The cause of the gap between the flow's own IR
+analysis and the sign-off's is found (run r12).
+
+2.15 Hierarchy
+--------------
+
+Flat timing across a hierarchy does not apply, since the block is one flat
+level.
+
+
+3. Open Items
+=============
+
+The items below are open or not checked.
+
+3.1 Fill and density rules
+--------------------------
+
+The density rules of the kit's DRC fail, because the block carries no metal
+or Activ fill and TopMetal2 belongs to the chip. Fill is left to chip
+assembly, and the Spectrum Engine Integration Notes, section 6, give the
+rules and the block's density (runs r15 and r17). The kit's extra DRC rules,
+which the sign-off configuration leaves out at this size, were run once
+apart on each release GDS (runs r17 and r19). Only the density rules fail.
+
+3.2 Scan capture
+----------------
+
+The scan check covers shift only. There is no capture test and no ATPG.
+
+3.3 The flow's own IR analysis
+------------------------------
+
+The flow's own IR analysis runs at the tool's default activity and reads
+about 15 times the sign-off's drop. It bounds the logic, not the SRAMs (run
+r12).
+
+
+4. Known Weaknesses
+===================
+
+The known weaknesses of the design, its checks and its flow are given
+below, those of the low-power level first (sections 4.1 to 4.7).
+
+4.1 Equivalence of the low-power level's final netlist
+------------------------------------------------------
+
+The low-power level's own equivalence job (``make lp-equiv``) did not decide
+the final netlist within its 3,600 s budget. 26 compare points of a datapath
+register stayed open, on the layout of run r37, which run r38 rebuilt to the
+same DEF. The synthesized netlist and a placed netlist of the same RTL
+without the layout's 11 gate copies were proved equal in about 35 s each.
+The sign-off's equivalence check passes on the final netlist, and the
+lockstep check and the per-unit proofs hold the RTL against release 1.1. The
+equivalence of the gate copies thus rests on the sign-off's check alone.
+
+4.2 Bench gap of release 1.3
+----------------------------
+
+The bench is locked. A gate enable one cycle short fails it only at the end
+of the workload run, on one result word of 2,048, and passes the first host
+entry (run r34). The lockstep check and the per-unit proofs see it at once.
+The lockstep check's open-share limits bound each gate only from above and
+only in the workload's window, where the gates of the crossing and of the
+host memory port see no host access.
+
+4.3 Assumptions of the per-unit proofs
+--------------------------------------
+
+The per-unit proofs assume equal power-up values of the registers without
+reset and model the signals of neighbouring units. They take six registers
+that load a product or sum in every cycle to hold when their sources hold,
+which the proof script checks against the RTL's text (run r36). The top
+level of release 1.3 is held only by the lockstep check.
+
+4.4 Power estimate of the SRAMs
+-------------------------------
+
+The power figure is the sign-off's estimate, which takes the SRAM enable
+pins as independent. Each macro's figure lies 9 to 25% under the floor of
+its accesses (run r33), equally in release 1.1 and 1.3, since the pins
+switch alike. A change of the read enable alone would move the estimate by
+about 6 mW without a change of energy, and release 1.3 makes none.
+
+4.5 Savings of the layout measures
+----------------------------------
+
+The layout measures saved less than planned. The larger sink clusters saved
+0.33 mW and power recovery 0.04 mW, against 0.60 and 0.30 mW planned, and
+the register balance costs clock power (run r37). The level's worst hold at
+the fast corner is +0.071 ns, in shift mode (run r38).
+
+4.6 Mutants of the low-power draw
+---------------------------------
+
+The low-power draw leaves the four survivors of run r17 alive, and a fifth,
+the transform's stage shift register without reset. That register is loaded
+at every load and stage start before any read, and it feeds only addresses
+and twiddle indices taken while valid bits with a reset are high, so no port
+sequence tells it apart (Spectrum Engine Design Review, row 74). No mutant
+of the draw holds a gate open, and the lockstep check's open shares would
+see one.
+
+4.7 Duration of the test command
+--------------------------------
+
+``make ci`` takes about 13 minutes with the lockstep check, the gate proofs
+and the overlap proof's covers (13 min 13 s in run r38).
+
+4.8 Mutants that survive the sign-off draw
+------------------------------------------
+
+Four mutants survive the sign-off draw of run r17, and the same four survive
+the draws of run r19 and of the release 1.1 and fast grade configurations in
+run r31. In the release 1.0 draw of run r31 a fifth survives as well, the
+overlap buffer's write count without reset. The sign-off command set it
+aside in run r25 and in the release 1.1 draw of run r31 as changing only a
+RAM's pins while idle. It did not decide it for release 1.0 now that the
+macro runs on the project's model. Every start clears the count before a
+write (Spectrum Engine Specification, section 11).
+
+Of the four, Gray-count bit 15 of the segment count crossing needs 2^15
+segments, and the ``long_count`` run outside the sign-off list catches it
+(run r13). The other three cannot be told from the design at the ports
+within the Spectrum Engine Interface. The window memory's read enable held
+on only drives written words onto an output that nothing reads before the
+next read. The held segment count loaded every cycle differs only 40 ns
+after a start is taken, while the ``clk_dsp`` side takes it within 34 ns.
+The dsp-side "request seen" flag without reset takes 1 at the first clock
+edge of any reset. The Spectrum Engine Specification, section 11, gives the
+reasons.
+
+4.9 Saturation of the separation unit
+-------------------------------------
+
+The 20-bit saturation of the separation unit cannot be reached by any input,
+as a model test shows, so its RTL branch is never exercised.
+
+4.10 Reset of the AHB data-phase flag
+-------------------------------------
+
+The data-phase flag of the AHB slave has no reset, so the first fabric reset
+after power-up needs a cycle with ``ahb_hready`` high (Spectrum Engine
+Interface, section 8.1). Release 1.1 drops the reset order rule of release
+1.0. Software still must not start a run or access WINDOW or RESULT before
+both resets have ended, since the ``clk_dsp`` domain holds an arbitrary
+state until its first reset (Spectrum Engine Interface, section 8.2).
+
+4.11 Register balance of the fast grade
+---------------------------------------
+
+The fast grade's register balance adds 224 cells and 1.4 mW of clock power,
+and its worst hold at the fast corner is +0.098 ns on a multiplier path,
+11 ps less than in run r25 (run r30). The balance is judged on OpenROAD's
+extraction, which gave the sign-off's arrivals on the layouts of run r30. A
+change of the sign-off's extraction would move the figure.
+
+4.12 Register skew without derate
+---------------------------------
+
+The register skew is measured without the OCV derate, which scales every
+arrival alike. With the late derate the fast grade's figure would read 5%
+higher (Spectrum Engine Specification, section 6.1).
+
+4.13 Schedule derived by hand
+-----------------------------
+
+The schedule's cycles in the Spectrum Engine Interface (3,146, then every
+3,115) are derived from the RTL's phases by hand (Spectrum Engine
+Specification, section 5). The bench checks them with constants of its own,
+so a change of the RTL's phases fails the bench but is not traced to its
+phase.
+
+The accumulator's busy flag has 2,080 cycles of slack and never holds the
+sequencer in a correct design. The draw's mutant 31, which inverts it, only
+starts each later accumulation a cycle late, which only the schedule check
+shows (run r27). ``bench_segment_cycles`` resolves a few cycles, 3,112 to
+3,124 over 51 periods against the exact 3,115.
+
+4.14 Checks of the overlap buffer
+---------------------------------
+
+The overlap buffer's model sees only the macro's pins. It checks that a
+sample has been read at least once before it is overwritten, not that it has
+had its releasing second read. One reset case, in the three cycles before a
+run's first read, costs it one detection (run r28).
+
+The proof of run r32 covers the releasing read on the RTL but treats both
+ports as one ``clk_dsp`` edge, so neither the model nor the proof times the
+fast grade's 0.40 ns read-clock lead. The proof's 33 invariants name internal
+RTL signals. Its twelve covers are reached on one stream without stalls, not
+in every way (run r35), and the target now takes about 5.5 minutes. A
+schedule that moves by more than about 47 cycles needs the covers' skip and
+depth moved.
+
+4.15 Extra DRC rules on the fast grade
+--------------------------------------
+
+The kit's extra and density rules were run once on the fast grade's GDS
+apart from the sign-off, in run r25 and on the layout of run r30, which run
+r31 rebuilt to the same DEF. Only the same 14 density rules fail, and the
+fill is left to the chip as before.
+
+4.16 Mutants of the run-open flag
+---------------------------------
+
+Three hand-made mutants of the flag ``run_open_q``, new in release 1.1, pass
+the whole release 1.1 bench. They alter its clear by dsp-alive, its clear
+by the taken done, and its reset. No port sequence was found that tells them
+apart, and none is in the sign-off draw (run r18).
+
+4.17 Patch script of the ECO stage
+----------------------------------
+
+The ECO's patch script finds the changed registers and reuses nets by random
+simulation, and the equivalence checks are the proof. Its frozen table names
+the cells swept by this patch, so another patch needs the list taken anew.
+
+4.18 Compare points on simulation
+---------------------------------
+
+219 of 13,097 compare points of the sign-off's check against the RTL rest on
+random simulation, not on a proof. For release 1.1 they are 219 of 13,103,
+all in the transform.
+
+4.19 Random start state of bench entries
+----------------------------------------
+
+Three bench entries of release 1.0 and six of release 1.1 start from a
+random two-state state (``+verilator+rand+reset+2``). The simulator keeps
+the last such option, so in those entries the sign-off command's all-ones
+start of its gate-level and mutant runs is replaced as well. The release 1.0
+entries all started from one state, since the sign-off command puts its own
+simulator seed in front. The release 1.1 entries name their own seeds.
+
+4.20 Counters in the bench's class tasks
+----------------------------------------
+
+The simulator lost updates to local counters inside the bench's class tasks
+in one place. The count there is used only in a printed note and is now kept
+outside the task.
+
+4.21 Floorplan and scan check of the release 1.1 layout
+-------------------------------------------------------
+
+The floorplan and scan check holds release 1.0's placed DEF to the
+utilization target. The release 1.1 layout is held only to within 0.1 point
+of release 1.0's final layout, with its chains traced through the hold delay
+cells of the final DEF.
+
+4.22 RC corners
+---------------
+
+The sign-off's maximum and minimum RC scale only the capacitance of the
+nominal rules, by 1.12 and 0.88, so no corner with high wire resistance is
+timed. The hand-off SPEFs are extracted the same way.
+
+
+5. Test and Sign-off Commands
+=============================
+
+5.1 Test command
+----------------
+
+The test command, which ``.ci/run`` calls, is ``make ci``. Its steps are
+given below in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Content
+   * - 1
+     - The model's tests, the sign-off command's ``lock``, ``design``,
+       ``bench``, ``coverage`` and ``mutants`` checks, and the proof of the
+       overlap buffer's access order with its covers, on release 1.0.
+   * - 2
+     - Synthesis and the flow through global placement, equivalence of the
+       placed netlist with the RTL, the sign-off command's early run on the
+       placed DEF, the floorplan and scan check, the scan shift simulation
+       and the four-state reset check, on release 1.0.
+   * - 3
+     - The release 1.1 patch applied, and the ``lock``, ``design`` and
+       ``bench`` checks of its configuration and of the fast grade's.
+   * - 4
+     - The release 1.3 RTL in lockstep with release 1.1 in every bench
+       entry, with the open share of each new clock gate in the workload run
+       held to its limit (``make lp-lockstep``, run r34).
+   * - 5
+     - The bench on the low-power level's configuration (``make lp-bench``).
+   * - 6
+     - For each unit that the low-power patch changes, the proof that every
+       register and output of release 1.1 keeps its value in release 1.3 in
+       every reachable state (``make lp-gate-proof``, run r36).
+
+The whole command takes about 13 minutes (section 4.7).
+
+5.2 Sign-off build
+------------------
+
+``make signoff`` rebuilds release 1.0 from RTL to GDS and runs the whole
+sign-off command on it and the project's own checks of its layout. It then
+applies the release 1.1 patch, resynthesizes the patched copy, runs the ECO
+stage on the release 1.0 database, and signs off the ECO layout the same way
+with ``signoff/spectrum_engine_eco.toml``. Next it builds the fast grade
+from synthesis at 7.50 ns to GDS in ``build/fast/`` and signs it off with
+``signoff/spectrum_engine_fast.toml`` and the same own checks. Last it
+builds the low-power level from the twice-patched copy to GDS in
+``build/lp/`` and signs it off with ``signoff/spectrum_engine_lp.toml`` and
+the same own checks.
+
+Among the own checks, ``make check-register-skew`` holds each clock's
+register skew on every layout to the 150 ps budget of the Spectrum Engine
+Specification, section 6.1. It measures at the slow corner on the sign-off's
+extraction and leaves out clock gates and SRAM clock pins. A miss would pass
+only as open through a ``LEVEL.register_skew.CLOCK`` row in
+``signoff/pending``, and none is listed.
+
+5.3 Hand-off views
+------------------
+
+The hand-off views are the LEF, a Liberty view and a SPEF for each corner,
+the netlist, the GDS and the SDC of each mode and corner. The targets that
+write, read back and compare them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result
+   * - ``make views``
+     - The views of release 1.1 in ``build/views/`` and of the fast grade
+       in ``build/views_fast/``.
+   * - ``make fast-views``
+     - The views of the fast grade only.
+   * - ``make lp-views``
+     - The views of the low-power level in ``build/views_lp/``.
+   * - ``make views-readback``, ``make fast-views-readback``,
+       ``make lp-views-readback``
+     - The views read back in fresh sessions.
+   * - ``make fast-lef-compare``, ``make lp-lef-compare``
+     - A level's LEF compared with release 1.1's.
+
+``make help`` lists the other targets. ``build/`` holds every product and
+is not committed.
