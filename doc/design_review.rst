@@ -799,7 +799,8 @@ the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
      - medium
      - The bench is locked for this release; the lockstep check compares every
        register in every cycle and the per-unit proofs cover every
-       reachable state. Listed as a bench gap in the README.
+       reachable state. Listed as a bench gap in the Spectrum Engine
+       Release Notes, section 4.2.
      - run r34 (the same enable fails all twelve lockstep entries); run r36
    * - 74
      - The mutant draw of the patched RTL leaves the transform's stage shift
