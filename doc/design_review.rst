@@ -42,7 +42,12 @@ Specification, section 14), which received only the requirements and that
 section, worked the resets, the stalls, the advance path and the power
 arithmetic through it, and recomputed every estimate. Row 66 was found when
 the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
-74 in the work on release 1.3.
+74 in the work on release 1.3. Rows 75 to 81 come from the review of the
+compact derivative's plan (Spectrum Engine Specification, section 15), which
+received only the requirements, the level's limits and that section,
+recomputed the outline, the keep-outs, the pin rows, the channel pin counts
+and the budgets from the kit's LEF and Liberty files, and estimated the
+buffered wire at 0.41 to 0.45 ns/mm at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +817,71 @@ the segment schedule was derived cycle by cycle from the RTL, and rows 67 to
        high. Listed with the survivors.
      - mutant draw of the low-power configuration, run r38
 
+   * - 75
+     - The phase pipelines need 195,000 to 230,000 um2 after layout, more
+       than the 189,000 um2 of cells that the north strip holds at the
+       density target, so they fill it edge to edge and spill into the
+       overlap row's west end. The advance enable then runs 1,000 to
+       1,200 um, not the 700 um planned, and keeps about the L's margin
+       rather than more.
+     - medium
+     - The plan takes the longer route and about +0.9 ns; the group is
+       judged at placement and after the clock tree.
+     - run r40: advance +1.228 ns at placement and +0.942 ns after the tree
+   * - 76
+     - The plan gave the window unit two places: between the SRAMs' read
+       pins for the coefficient distance and at the overlap row's west end
+       for the bank writes. At the west end the read of ``A_DOUT[31]``
+       runs about 1,000 um and the SRAM read group falls to about
+       +0.5 ns.
+     - medium
+     - One place: the unit is not fenced, its capture registers lie by the
+       read pins and its bank writes take the long route (about 2,200 um
+       against 2.0 ns); the SRAM read group is budgeted and reported at
+       placement.
+     - run r40: reads from ``u_overlap`` +0.981 ns and ``u_window``
+       +1.049 ns at placement; the level's sign-off run
+   * - 77
+     - Metal5 runs east to west and carries the macros' supply straps, so no
+       wire between two bands can cross a macro row on it, and 30 um of the
+       passage between the bank pairs was placeable.
+     - low
+     - The plan routes every crossing through the west column, the
+       passages and the slot between the overlap row's macros; both
+       passages are placement blockages.
+     - run r40: global route 18.63% used, no overflow, tightest tile 105%
+       at the west column's corner
+   * - 78
+     - The rectangle is 77.9% of the L's area, not 64%, so the routing and
+       power estimates rested on the wrong ratio.
+     - low
+     - Ratio and estimates corrected (17.7% of the routing resources).
+     - run r40: 18.63% at global route
+   * - 79
+     - Chains 2 and 3 reach the overlap row and the north band while their
+       ports lay at the spectrum channel's mouth, 300 to 700 um away.
+     - low
+     - The ports of chains 2 and 3 moved north of the AHB group; chains 0
+       and 1 stay at the spectrum channel.
+     - run r40 (chain ends in the placement log); scan shift on the final
+       netlist in the level's sign-off run
+   * - 80
+     - Metal4 pins at a 4.80 um pitch fall off a 0.42 um track grid.
+     - low
+     - None needed: the flow lays every signal layer's tracks on the cells'
+       grid, 0.48 um in x, so the pitch is 10 tracks; stated in the plan.
+     - the floorplan check's pin items and the router's clean result in
+       run r40
+   * - 81
+     - The plan gave no hold figure for shift mode or the slow corner,
+       though the L's shift hold (+0.071 ns) is already under the flow's
+       0.10 ns margin and the SRAM input hold is largest at the slow corner.
+     - low
+     - The plan states the L's figures at both corners and modes; the flow
+       repairs shift hold with the functional paths, and the level's
+       record gives all four.
+     - the level's group timing at both corners and modes on its
+       signed-off layout
 
 2. Budgets
 ==========

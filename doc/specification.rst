@@ -2162,7 +2162,9 @@ bounding box (2.993 mm2).
 
 The pins face the neighbours that drive or take them, as listed below.
 Horizontal edges carry Metal4 pins and vertical edges Metal3 pins, as on
-the L.
+the L. The flow lays the tracks of every signal layer on the cells' grid,
+0.48 um in x and 0.42 um in y, so both pitches below are whole numbers of
+tracks (10 and 8).
 
 .. list-table::
    :header-rows: 1
@@ -2178,12 +2180,13 @@ the L.
    * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``
      - west, Metal3, 3.36 um pitch, centred on the butterfly channel
      - 93
-   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:2]``, ``scan_out[3:2]``
      - west, just north of the AHB group
-     - 4
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - west, at the mouth of the spectrum channel
      - 8
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - west, at the mouth of the spectrum channel
+     - 4
    * - ``scan_in[6:4]``, ``scan_out[6:4]``
      - west, at the mouth of the north band
      - 6
@@ -2194,28 +2197,29 @@ bits lie above its own half of the north band. ``clk_dsp`` and
 ``rst_dsp_n`` come from the front end's side, as on the L. The fabric clock
 and reset come with the system bus. The test ports lie on the west edge,
 where the chip's test access is, and each chain's ends lie beside the band
-that the chain covers (section 15.8). The east and south edges have no pins.
+that the chain is expected to cover (section 15.8). The east and south
+edges have no pins.
 
 15.3 Macro placement
 --------------------
 
 The macros form four rows across the core, all flush with its east edge so
-that a free column on the west side carries the traffic between the north
-band and the channels below, next to the host interface. Every macro has its
-pins on one edge (south in R0, north in MX). The places below are lower-left
-corners on the site and row grid.
+that a free column on the west side carries the wires between the bands,
+next to the host interface. Every macro has its pins on one edge (south in
+R0, north in MX). The places below are lower-left corners on the site and
+row grid, as the floorplan script sets them.
 
 =================  ======================  ============  ==================
 Instance           Place (um)              Orientation   Pins face
 =================  ======================  ============  ==================
 ``u_acc_cross``    (10.08, 11.34)          MX            spectrum channel
 ``u_acc_auto``     (841.44, 11.34)         MX            spectrum channel
-``u_bank_b0``      (382.56, 332.64)        MX            butterfly channel
-``u_bank_b1``      (1,029.60, 332.64)      MX            butterfly channel
-``u_bank_a0``      (382.56, 612.36)        R0            butterfly channel
-``u_bank_a1``      (1,029.60, 612.36)      R0            butterfly channel
-``u_window``       (683.04, 778.68)        MX            north band
-``u_overlap``      (940.32, 752.22)        MX            north band
+``u_bank_b0``      (382.56, 306.18)        MX            butterfly channel
+``u_bank_b1``      (1,029.60, 306.18)      MX            butterfly channel
+``u_bank_a0``      (382.56, 650.16)        R0            butterfly channel
+``u_bank_a1``      (1,029.60, 650.16)      R0            butterfly channel
+``u_window``       (683.04, 808.92)        MX            north band
+``u_overlap``      (940.32, 782.46)        MX            north band
 =================  ======================  ============  ==================
 
 The accumulators stand on the south edge, 46.9 um apart, with their pins
@@ -2223,67 +2227,94 @@ north into the spectrum channel, where the accumulator's multipliers and
 adders and the host memory port's read side lie. The two bank pairs face
 each other across the butterfly channel, as on the L, so the butterflies
 reach all four banks from one channel, and the separation unit reads them
-from the same channel. ``u_overlap`` and ``u_window`` lie in one row with
-their pin edges level (971.99 and 970.02 um) and facing the north band.
-Port B of ``u_overlap``, which the phase pipelines write, and port A, which
-the window unit reads, have their control pins 307 to 378 um from the
-macro's west edge, at about x = 1,250 to 1,320 um. The window unit's two
-multipliers lie between the window table's pins and ``u_overlap``'s read
-data.
+from its west end. ``u_overlap`` and ``u_window`` lie in one row with their
+pin edges level (1,002.23 and 1,000.26 um) and facing the north band. Port
+B of ``u_overlap``, which the phase pipelines write, and port A, which the
+window unit reads, have their control pins 307 to 378 um from the macro's
+west edge, at x = 1,247 to 1,319 um. The window unit is not fenced: its
+capture registers lie by the read-data pins of ``u_overlap`` and
+``u_window``, and its multipliers between them and the open west end of the
+overlap row.
 
-The placement keep-outs are those of the L: 10.08 um around each macro and
-20.16 um along its pin edge. The gap between the accumulators is a
-placement blockage, since a 27 um strip of rows there could only be reached
-from the spectrum channel. The west ends of the bank rows (x = 10.08 to
-372.48 um) and of the overlap row (x = 10.08 to 672.96 um) stay open for
-cells and for the wires between the bands.
+The placement keep-outs are those of the L, 10.08 um around each macro and
+20.16 um along its pin edge, except that bank row A and the overlap row,
+whose facing edges carry no pins, share one keep-out of 10.08 um. The
+strip between the accumulators is a placement blockage, since its rows
+could only be reached from the spectrum channel, and so are the 50.6 um
+passages between the bank pairs, which carry wires between the butterfly
+channel and the bands on either side. The west ends of the bank rows
+(x = 10.08 to 372.48 um) and of the overlap row (x = 10.08 to 672.96 um)
+stay open for cells and wires.
 
 15.4 Channels and logic placement
 ---------------------------------
 
 The logic fills the bands between the macro rows in data-flow order, from
-the north edge southward. The bands are listed below with their heights
-between macro edges and the macro pins that open into them.
+the north edge southward. The band heights follow from the cell area of
+each unit, which the placement trials of run r40 measured by tracing every
+unnamed cell forward to the registers or macros that it feeds. The units'
+placed areas are listed below (run r40, first trial, 558,619 um2 of cells
+before the clock tree).
 
-===============  =====================================  ========  ==========
-Band             Between                                Height    Macro pins
-===============  =====================================  ========  ==========
-north band       overlap row (971.99) and north edge    184.7 um  about 300
-gap              bank row A (731.14) and overlap row    21.1 um   none
-butterfly        bank rows B (451.42) and A (612.36)    160.9 um  about 460
-spectrum         accumulators (202.68) and bank row B   130.0 um  about 300
-===============  =====================================  ========  ==========
+================================  ===========  ======  =======================
+Unit                              Area (um2)   Share   Band
+================================  ===========  ======  =======================
+phase pipelines (two CORDICs)     188,222      33.7%   north band, west end
+FFT engine                        156,849      28.1%   butterfly channel
+spectrum accumulator              77,275       13.8%   spectrum channel
+window unit                       39,378       7.0%    north band, west end
+separation unit                   21,332       3.8%    west column
+host interface                    21,258       3.8%    west column
+crossing                          16,206       2.9%    west column
+sample input, overlap control     13,225       2.4%    north band
+sequencer, host memory port       7,680        1.4%    west column
+other                             17,193       3.1%    west column
+================================  ===========  ======  =======================
 
-The macro pin counts are the functional pins of section 4 (data in and out,
-address, enables and clock, the BIST pins tied off). The north band holds
-the sample input, both phase pipelines (1,664 registers), the write side of
-``u_overlap`` and the window unit, and continues into the open west end of
-the overlap row (663 x 220 um). The butterfly channel holds the FFT engine
-with the twiddle table, its four multipliers and the separation unit. The
-spectrum channel holds the spectrum accumulator, whose multipliers lie by
-the accumulators' pins. The sequencer, the crossing and the host interface
-lie in the west column beside the AHB pins.
+The bands below are sized so that each unit fills about two thirds of its
+rows, with the west column taking the small units and the overflow of the
+spectrum channel. The heights are those between macro edges, the rows
+exclude the keep-outs, and the last column gives the placed cells of the
+band's units over its rows (the north band's figure covers the west end of
+the overlap row too).
 
-Taken over the rows left free by the keep-outs (912,477 um2), the
-synthesized cells with their scan flip-flops fill 56.7%. The tree, the port
-buffers and the repairs added 15.9% to the cell area of the L (517,271 to
-599,639 um2, run r38), which would fill 65.8% here. The placement density
-target is set to 0.72, above that mean, so that the placer keeps each unit
-together instead of spreading it into the column and the channels.
+===============  =====================================  ============  ==========  =========
+Band             Between                                Height        Rows (um2)  Cells
+===============  =====================================  ============  ==========  =========
+north band       overlap row (1,002.23) and north edge  154.5 um      217,000     65%
+overlap row      its west end, x < 673 um               220 um        150,000     (north)
+butterfly        bank rows B (424.96) and A (650.16)    225.2 um      230,000     68%
+spectrum         accumulators (202.68) and bank row B   103.5 um      105,000     73%
+west column      x < 372 um, y = 203 to 782 um          579 um        200,000     42%
+===============  =====================================  ============  ==========  =========
+
+The first trial sized the spectrum and butterfly channels at 130 and 161 um.
+There the FFT's multipliers did not fit the butterfly channel, and the
+placer put part of each multiplier below bank row B in the spectrum channel,
+150 um away in a straight line but only reachable around the macros, so the
+multiplier group missed by 0.19 ns at placement. The bands above, with a
+placement density target of 0.80 (the L's 0.60 could not keep a multiplier
+together at this utilization), give +0.308 ns at placement and +0.878 ns
+after the clock tree (run r40).
 
 On the L the last global route used 13.75% of the routing resources on
 Metal2 to Metal5, with no overflow, and its tightest 28.8 um tile 115% (run
-r38's low-power layout). The same cells and wires on 64% of the core area
-give about 22% on average. The channels are the narrow places, since the
-SRAMs block Metal1 to Metal4 and every wire between two bands runs either
-through the west column, through the 50.6 um passage between the bank
-pairs, or on Metal5 over a macro. About 400 nets cross between bands (the
-window unit's bank writes, the separation unit's sums to the accumulator,
-the host memory port to ``u_window`` and the accumulators, the sequencer's
-controls, resets, scan and clock nets). The west column gives 362 um of
-Metal2 and Metal4, about 750 tracks on each, so the crossing takes under a
-third of it. The layout is judged at global route on the congestion map
-before any detailed route (section 15.9).
+r38's low-power layout). The rectangle's core is 77.8% of the L's, so the
+same wires give about 17.7% on average. The channels are the narrow
+places, since the SRAMs block Metal1 to Metal4 and Metal5, the only layer
+over them, runs east to west and carries the macros' supply straps, so every
+wire between two bands runs north to south through the west column (362 um,
+about 750 tracks on each of Metal2 and Metal4), the passages between the
+bank pairs (50.6 um, about 105 tracks each) or the slot between
+``u_window`` and ``u_overlap`` (20.5 um). About 400 nets cross between bands
+(the window unit's bank writes, the separation unit's sums to the
+accumulator, the host memory port to ``u_window`` and the accumulators, the
+sequencer's controls, resets, scan and clock nets), under a quarter of those
+tracks. The macro pins that open into the bands, counting data, address,
+enables and clock (the bit-mask pins are tied), are about 440 in the
+butterfly channel, 280 in the spectrum channel and 140 in the north band.
+The layout is judged at global route on the congestion map before any
+detailed route (section 15.9).
 
 15.5 Timing budgets
 -------------------
@@ -2293,34 +2324,45 @@ The advance enable (section 13.4 lists its endpoints) has 8.51 - 3.4 - 0.25
 notch's inner corner to the farthest sink and keeps +1.025 ns at the slow
 corner on the sign-off extraction (run r38's low-power layout, worst slack
 of the advance group by the project's group timing script, run r40). Here
-``iq_valid`` lies at the middle of the north edge, x = 818 um. The farthest
-sinks are the clock gates at the outer ends of the two pipelines, about
-600 um east or west and 100 um south, and the write enables of
-``u_overlap`` at x = 1,270 um and y = 972 um, 450 + 196 = 646 um away. The
-longest route is about 700 um, 30% shorter than on the L, so the budget
-keeps at least the L's margin.
+``iq_valid`` lies at the middle of the north edge, x = 818 um. The phase
+pipelines fill the north band from edge to edge and the west end of the
+overlap row, so their farthest clock gates lie about 800 um east or west
+and up to 400 um south, about 1,000 to 1,200 um away, and the write enables
+of ``u_overlap`` at x = 1,283 um and y = 1,002 um lie 465 + 166 = 631 um
+away. The route is as long as the L's or up to 20% longer, about 0.1 ns at
+0.45 ns/mm of buffered wire, so the group is planned at about +0.9 ns.
+Placement gives +1.228 ns and the clock tree +0.942 ns (run r40).
 
 The twiddle registers feed the four butterfly multipliers, and the window
 table's output register the two window multipliers, every cycle. On the L
 the multiplier group is the tightest of the design at +0.515 ns (run r40),
 from the twiddle registers across about 650 um of the butterfly channel.
-The butterfly channel here is as long as the L's and the same logic lies in
-it, so the distance is planned at the L's 650 um or less, and the slack at
-about the L's. The window coefficient runs from the table's pins to the
-multipliers beside them, about 200 um, against the same 6.90 ns that
-section 13.5 gives at 7.50 ns, so it is not expected to bind.
+The butterfly channel here is as long as the L's and holds the same logic,
+so the distance is planned at the L's 650 um or less and the slack at
+about the L's, once the multipliers stay inside the channel (section 15.4).
+The window coefficient runs from the table's pins to the multipliers beside
+them, about 200 um, against the 6.90 ns that section 13.5 gives at
+7.50 ns, so it is not expected to bind.
 
-The other groups on the L (run r40, functional mode, slow corner) are SRAM
-reads +0.958 ns, paths into the SRAMs +2.005 ns and the AHB +5.361 ns. The
-paths into the SRAMs are the ones that grow here, since the window unit's
-writes to the banks leave the north band through the west column. The
-window unit is expected at the west end of the overlap row, next to
-``u_window``, and its words reach the FFT's load multiplexers in the
-butterfly channel and the farthest bank pins (east end of ``u_bank_a1``) up
-to about 1,800 um away, against the 2.0 ns of slack that the group has on
-the L over about 1,000 um. Hold at the fast corner has +0.107 ns in the
-functional mode and +0.071 ns in shift on the L, with the flow's hold
-margin of 0.10 ns, which is kept.
+The SRAM reads have 8.51 - 0.25 ns less the access time with derate (up to
+7.03 ns for ``u_overlap`` at the slow corner) and the capture register's
+setup, about 1.0 ns for the wire. On the L the group has +0.958 ns (run
+r40), so each capture register must lie by its macro's pins. The read data
+of ``u_acc_auto`` spans x = 852 to 1,615 um and the accumulator's logic
+leans west toward ``u_acc_cross``, so its reads are the group's tightest at
+placement (+0.325 ns in the first trial, run r40). The paths into the
+SRAMs have +2.005 ns on the L. The longest here are the window unit's
+words to the banks, which leave the north band through the west column and
+reach the farthest bank pins (east end of ``u_bank_a1``) up to about
+2,200 um away, about 1.0 ns of buffered wire, so about +1.0 ns is planned.
+
+Hold at the fast corner has +0.107 ns in the functional mode and +0.071 ns
+in shift on the L, and +0.326 ns at the slow corner, where the SRAMs' input
+hold is largest (run r40). The flow repairs hold at both corners with a
+margin of 0.10 ns on its own extraction, in a constraint set that leaves
+``scan_en`` free, so shift paths are repaired with the functional ones. The
+sign-off's hold figures at both corners and in both modes are recorded for
+the level.
 
 15.6 Clock tree, wire and power
 -------------------------------
@@ -2332,15 +2374,15 @@ the logic switch as on the L, so the change lies in the wires.
 =================================  ===============  =====================
 Figure                             Low-power level  Compact, estimate
 =================================  ===============  =====================
-signal wire                        1.85 m           1.5 to 1.7 m
-clock network power                4.16 mW          3.8 to 4.1 mW
-workload power                     37.40 mW         37.0 to 37.4 mW
+signal wire                        1.85 m           1.6 to 1.75 m
+clock network power                4.16 mW          3.9 to 4.2 mW
+workload power                     37.40 mW         37.1 to 37.5 mW
 register skew of ``clk_dsp``       0.120 ns         under 0.150 ns
 =================================  ===============  =====================
 
-The tree's leaves lie closer together on 64% of the area, so its wire and
-power fall a little, and the SRAMs' 19.29 mW does not change. The goal of
-38.6 mW is met with about 1.2 mW to spare.
+The core is 77.8% of the L's, so the tree's leaves and the signal wires are
+a little shorter, and the SRAMs' 19.29 mW does not change. The goal of
+38.6 mW is met with about 1.1 mW to spare.
 
 15.7 Power grid and IR drop
 ---------------------------
@@ -2348,13 +2390,14 @@ power fall a little, and the SRAMs' 19.29 mW does not change. The goal of
 The grid is that of section 9.5 over the rectangle: Metal1 rails along the
 rows, TopMetal1 straps 3.60 um wide at a pitch of 37.92 um as the block's
 supply pins, and Metal5 straps over every macro that join its Metal4 supply
-pins. The chip's TopMetal2 straps, 150 um apart, feed the block where they
-cross the TopMetal1 straps, and the sign-off analyses the drop from those
-points (a feed-point file of the level's own, written from its layout). On
-the L the drop is 0.334 mV (run r38). The rectangle carries the same current
-on 64% of the area, but each cell still lies within 19 um of a strap, so the
-drop is expected under 1 mV, against the 24 mV limit at the typical corner.
-TopMetal2 holds nothing of the block.
+pins. The chip's TopMetal2 straps, 150 um apart and at right angles to the
+TopMetal1 straps, feed the block where they cross them, and the sign-off
+analyses the drop from those points (a feed-point file of the level's own,
+written from its layout). On the L the drop is 0.334 mV (run r38). The
+rectangle draws the same current from a core 77.8% the size, and each cell
+still lies within 19 um of a strap, so the drop is expected under 1 mV,
+against the 24 mV limit at the typical corner. TopMetal2 holds nothing of
+the block.
 
 15.8 Scan chains
 ----------------
@@ -2363,11 +2406,12 @@ The chains are stitched by location as on the L (section 11): chains 0 to 6
 take the ``clk_dsp`` flip-flops in horizontal bands of equal count from
 south to north, each running east through the south half of its band and
 back west through the north half, and chain 7 takes the ``clk_fabric``
-flip-flops. About 45% of the ``clk_dsp`` flip-flops lie in the phase
-pipelines in the north band, so chains 4 to 6 cover the north band and the
-overlap row, and chains 0 to 3 the bands below, whose ends lie at the
-mouths of the spectrum channel and the north band (section 15.2). No chain
-ends on the first stage of a synchronizer.
+flip-flops. The phase pipelines hold 45% of the ``clk_dsp`` flip-flops and
+chains 4 to 6 only 43%, so chain 3 reaches from the butterfly channel into
+the north band. The ports of chains 0 and 1 therefore lie at the mouth of
+the spectrum channel, those of chains 2 and 3 just north of the AHB group
+at about y = 700 um, and those of chains 4 to 6 at the mouth of the north
+band. No chain ends on the first stage of a synchronizer.
 
 15.9 Implementation
 -------------------

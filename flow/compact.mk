@@ -24,7 +24,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIS
                FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \
-        compact-ir signoff-compact compact-checks compact-image compact-views compact-views-readback
+        compact-ir compact-equiv compact-lef-check signoff-compact compact-checks compact-image compact-views compact-views-readback
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -59,6 +59,13 @@ compact-bench: $(LP_SRC)/applied
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-compact-bench
 
 # ----------------------------------------------------------------------------
+# Equivalence of the final netlist against the patched RTL
+# ----------------------------------------------------------------------------
+# The layout's gate copies are checked and merged first (flow/level_equiv.mk);
+# the synthesis hints are the low-power level's, whose netlist this is
+$(eval $(call level_equiv,compact,$(LP_RTL_FILES),$(LP_SRC)/applied,compact-layout,$(LP_SYNTH_DIR)))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff-compact: compact-layout
@@ -73,6 +80,7 @@ compact-checks: compact-layout $(LP_SRC)/applied
 	    XCHECK_DIR=$(COMPACT_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_PNR)/final.v SCAN_LOG=$(COMPACT_PNR)/3_place.log \
 	    CHECKS_DIR=$(COMPACT_BUILD)/checks
+	$(MAKE) --no-print-directory compact-equiv
 
 # ----------------------------------------------------------------------------
 # Picture and hand-off views
@@ -89,3 +97,7 @@ compact-views: compact-layout
 compact-views-readback: compact-layout
 	$(COMPACT_MAKE) views-readback VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact \
 	    DESIGN_JSON=$(COMPACT_DESIGN) READBACK_REPORT=$(BUILD)/signoff/$(TOP)_compact/report.json
+
+# The level's abstract against its plan: outline and pin edges
+compact-lef-check: compact-views
+	python3 flow/check_lef_edges.py $(BUILD)/views_compact/$(TOP).lef --outline $(COMPACT_PNR)/outline.json --top $(TOP)

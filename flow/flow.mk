@@ -242,9 +242,10 @@ check-register-skew: $(FINAL_DEF)
 SIGNOFF_FLAGS ?=
 
 # Release 1.0, the ECO of release 1.1 on its layout (flow/eco.mk), the
-# 133.3 MHz grade of release 1.2 (flow/fast.mk) and the low-power level of
-# release 1.3 (flow/lp.mk), one after the other
-signoff: signoff-base signoff-eco signoff-fast signoff-lp
+# 133.3 MHz grade of release 1.2 (flow/fast.mk), the low-power level of
+# release 1.3 (flow/lp.mk) and the compact derivative of release 1.4
+# (flow/compact.mk), one after the other
+signoff: signoff-base signoff-eco signoff-fast signoff-lp signoff-compact
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

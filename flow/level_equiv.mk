@@ -15,8 +15,9 @@
 # Folders follow the level pattern: BUILD/NAME/synth/TOP.v and hints,
 # BUILD/NAME/pnr/final.v and 3_place.log, and the job in BUILD/NAME/equiv.
 #
-# $(call level_equiv,NAME,RTL FILES,PATCHED COPY STAMP,LAYOUT TARGET)
-# makes the target NAME-equiv, for example
+# $(call level_equiv,NAME,RTL FILES,PATCHED COPY STAMP,LAYOUT TARGET[,SYNTHESIS FOLDER])
+# makes the target NAME-equiv; a level that lays out another level's
+# netlist names that level's synthesis folder. For example
 #   $(eval $(call level_equiv,lp,$(LP_RTL_FILES),$(LP_SRC)/applied,lp-layout))
 
 GATE_COPIES := flow/gate_copies.py
@@ -35,7 +36,7 @@ $(BUILD)/$(1)/equiv/in/ref.v: $(BUILD)/$(1)/equiv/reference.sha256
 	    || { tail -n 30 $(BUILD)/$(1)/equiv/reference.log >&2; exit 1; }
 
 $(BUILD)/$(1)/equiv/inputs.sha256: $(4) $(BUILD)/$(1)/equiv/in/ref.v FORCE | $(BUILD)/$(1)/equiv/in/
-	@$$(call content_stamp,$(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/3_place.log $(BUILD)/$(1)/synth/$(TOP).v \
+	@$$(call content_stamp,$(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/3_place.log $(if $(5),$(5),$(BUILD)/$(1)/synth)/$(TOP).v \
 	    $(BUILD)/$(1)/equiv/in/ref.v $$(EQUIV_TEMPLATE) tools/equiv/drop_output.py $$(GATE_COPIES) $$(SLOW_LIBS),$$(TOOL_VERSIONS))
 
 # Copies merged, then the proof of the merged netlist
@@ -44,7 +45,7 @@ $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/equiv/inputs.sha256
 	python3 $$(GATE_COPIES) --netlist $(BUILD)/$(1)/pnr/final.v --log $(BUILD)/$(1)/pnr/3_place.log \
 	    $$(addprefix --liberty ,$$(SLOW_LIBS)) --top $(TOP) --out $(BUILD)/$(1)/equiv/merged.v \
 	    --report $(BUILD)/$(1)/equiv/gate_copies.rpt
-	$$(call EQUIV_RUN,$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/equiv/merged.v,$(BUILD)/$(1)/synth/hints)
+	$$(call EQUIV_RUN,$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/equiv/merged.v,$(if $(5),$(5),$(BUILD)/$(1)/synth)/hints)
 	echo "$(BUILD)/$(1)/pnr/final.v, copies merged as in gate_copies.rpt" > $$@
 endef
 

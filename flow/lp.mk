@@ -128,6 +128,7 @@ lp-checks: lp-layout $(LP_SRC)/applied
 	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LP_PNR)/final.v SCAN_LOG=$(LP_PNR)/3_place.log \
 	    CHECKS_DIR=$(LP_BUILD)/checks
+	$(MAKE) --no-print-directory lp-equiv
 
 # ----------------------------------------------------------------------------
 # Picture and hand-off views

@@ -40,8 +40,8 @@ set macro_orientation {
 }
 
 # Band heights between macro edges
-set spectrum_channel      130.0
-set butterfly_channel     160.0
+set spectrum_channel      105.0
+set butterfly_channel     225.0
 set overlap_window_gap    20.16
 
 # ----------------------------------------------------------------------------
@@ -54,4 +54,4 @@ set pin_pitch_north       4.80
 # ----------------------------------------------------------------------------
 # Cells fill about 66% of the free rows after the repairs; the target sits
 # above that mean so that each unit stays together
-set place_density         0.72
+set place_density         0.80

@@ -54,12 +54,12 @@ set x_overlap   [flow_snap [expr {$core_x1 - $overlap_width}] $core_x0 $site_wid
 set x_window    [flow_snap [expr {$x_overlap - $overlap_window_gap - $window_width}] $core_x0 $site_width floor]
 
 # Rows from the south edge: accumulators, spectrum channel, bank row B,
-# butterfly channel, bank row A, the keep-outs of two non-pin edges, the
-# overlap row with the pin edges of u_overlap and u_window level
+# butterfly channel, bank row A, one keep-out shared by two non-pin edges,
+# the overlap row with the pin edges of u_overlap and u_window level
 set y_acc       $core_y0
 set y_row_b     [flow_snap [expr {$y_acc + $acc_height + $spectrum_channel}] $core_y0 $row_height]
 set y_row_a     [flow_snap [expr {$y_row_b + $bank_height + $butterfly_channel}] $core_y0 $row_height]
-set y_overlap   [flow_snap [expr {$y_row_a + $bank_height + 2 * $macro_halo}] $core_y0 $row_height]
+set y_overlap   [flow_snap [expr {$y_row_a + $bank_height + $macro_halo}] $core_y0 $row_height ceil]
 set y_window    [flow_snap [expr {$y_overlap + $overlap_height - $window_height}] $core_y0 $row_height floor]
 
 flow_place_macro u_acc_cross $core_x0     $y_acc
@@ -132,25 +132,28 @@ set butterfly_mouth [expr {($row_b_north + $row_a_south) / 2.0}]
 set ahb_start [flow_row_start $butterfly_mouth [llength $ahb_ports] $pin_pitch_west]
 lassign [flow_place_pin_row $ahb_ports west 0.0 $ahb_start north $pin_pitch_west] - ahb_end
 
-# Test ports: the fabric chain's ends, scan enable and test mode just north
-# of the host bus; the clk_dsp chains' ends at the west mouths of the
-# spectrum channel (chains 0 to 3) and of the north band (chains 4 to 6)
-set test_ports [list scan_in\[7\] scan_out\[7\] $scan_enable_port test_mode]
-flow_place_pin_row $test_ports west 0.0 [expr {$ahb_end + $pin_pitch_west}] north $pin_pitch_west
-
-set south_chain_ports {}
-foreach chain {0 1 2 3} {
-    lappend south_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+# Test ports on the west edge, each chain's ends beside the band that its
+# flip-flops are expected in: chains 0 and 1 at the mouth of the spectrum
+# channel, the fabric chain, scan enable, test mode and chains 2 and 3 just
+# north of the host bus, chains 4 to 6 at the mouth of the north band
+proc compact_chain_ports {chains} {
+    set ports {}
+    foreach chain $chains {
+        lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    return $ports
 }
+
 set spectrum_mouth [expr {($acc_north + $row_b_south) / 2.0}]
+set south_chain_ports [compact_chain_ports {0 1}]
 flow_place_pin_row $south_chain_ports west 0.0 \
     [flow_row_start $spectrum_mouth [llength $south_chain_ports] $pin_pitch_west] north $pin_pitch_west
 
-set north_chain_ports {}
-foreach chain {4 5 6} {
-    lappend north_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+set middle_test_ports [concat [compact_chain_ports 7] $scan_enable_port test_mode [compact_chain_ports {2 3}]]
+flow_place_pin_row $middle_test_ports west 0.0 [expr {$ahb_end + $pin_pitch_west}] north $pin_pitch_west
+
 set north_mouth [expr {($overlap_north + $core_y1) / 2.0}]
+set north_chain_ports [compact_chain_ports {4 5 6}]
 flow_place_pin_row $north_chain_ports west 0.0 \
     [flow_row_start $north_mouth [llength $north_chain_ports] $pin_pitch_west] north $pin_pitch_west
 
