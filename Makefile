@@ -149,7 +149,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench lp-gate-proof gate-copies-test
+            lp-lockstep lp-bench lp-gate-proof gate-copies-test compact-bench compact-early compact-check-floorplan
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed
@@ -184,3 +184,7 @@ help:
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction, and its covers"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
 	@echo "lp-gate-proof    release 1.3 units (LP_PATCH) equal to release 1.1, proved by induction"
+	@echo "compact-layout   the compact derivative of release 1.4, in build/compact/pnr"
+	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
+	@echo "compact-views    hand-off views of the compact level in build/views_compact"
+	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"

@@ -24,7 +24,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIS
                FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \
-        compact-ir compact-equiv compact-lef-check signoff-compact compact-checks compact-image compact-views compact-views-readback
+        compact-ir compact-equiv compact-lef-check compact-early compact-check-floorplan signoff-compact compact-checks compact-image compact-views compact-views-readback
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -51,6 +51,13 @@ compact-layout: $(LP_SYNTH_NETLIST)
 # signoff/spectrum_engine_compact.power.toml copies
 compact-ir: $(LP_SYNTH_NETLIST)
 	$(COMPACT_MAKE) ir
+
+# Checks of the placed design, which CI runs
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR)/3_place.def --out $(COMPACT_PNR)/early
+
+compact-check-floorplan: compact-place
+	$(COMPACT_MAKE) check-floorplan
 
 # ----------------------------------------------------------------------------
 # Bench at 8.51 ns

@@ -50,6 +50,16 @@ set overlap_window_gap    20.16
 set pin_pitch_north       4.80
 
 # ----------------------------------------------------------------------------
+# Clock tree stage: test enables
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, so no repair sees its nets.
+# The first layout left one inverter of the scan enable's tree driving the
+# window unit's multiply gate and its copy, 890 um apart, at 1.40 ns of slew
+# in the sign-off (limit 1.0 ns). The clock stage repairs these nets with
+# the case analysis taken off.
+set cts_repair_test_enables {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Cells fill about 66% of the free rows after the repairs; the target sits

@@ -33,3 +33,14 @@ proc flow_repair_shift_hold {margin} {
     flow_read_flow_mode
     return $after
 }
+
+# Slew, capacitance and fanout repair of the nets behind the test ports,
+# which the functional constraints hold constant and so keep from the
+# repairs, then back to the flow's own constraints
+proc flow_repair_test_enables {ports slew_margin cap_margin} {
+    foreach port $ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    flow_read_flow_mode
+}

@@ -190,6 +190,13 @@ set cap_margin  20
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+# A level's settings may ask for the same repair on the scan enable's nets,
+# which the functional constraints hold at 0; a gate copy far from its
+# original can leave one of them long
+if {[info exists cts_repair_test_enables]} {
+    flow_repair_test_enables $cts_repair_test_enables $slew_margin $cap_margin
+}
+
 # Both corners are loaded: setup is repaired at the slow one, hold at the
 # fast one with a margin for the SRAM inputs
 repair_timing -setup
