@@ -56,8 +56,10 @@ set pin_pitch_north       4.80
 # The first layout left one inverter of the scan enable's tree driving the
 # window unit's multiply gate and its copy, 890 um apart, at 1.40 ns of slew
 # in the sign-off (limit 1.0 ns). The clock stage repairs these nets with
-# the case analysis taken off.
-set cts_repair_test_enables {scan_en test_mode}
+# the case analysis taken off. test_mode stays held: its nets passed the
+# sign-off, and a trial that repaired them too lost 0.46 ns on the
+# multipliers after the tree.
+set cts_repair_test_enables {scan_en}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -36,11 +36,14 @@ proc flow_repair_shift_hold {margin} {
 
 # Slew, capacitance and fanout repair of the nets behind the test ports,
 # which the functional constraints hold constant and so keep from the
-# repairs, then back to the flow's own constraints
+# repairs, then back to the flow's own constraints. The estimate is
+# made again after each switch, since a net held constant gets no wire.
 proc flow_repair_test_enables {ports slew_margin cap_margin} {
     foreach port $ports {
         unset_case_analysis [get_ports $port]
     }
+    estimate_parasitics -placement
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     flow_read_flow_mode
+    estimate_parasitics -placement
 }
