@@ -108,3 +108,9 @@ compact-views-readback: compact-layout
 # The level's abstract against its plan: outline and pin edges
 compact-lef-check: compact-views
 	python3 flow/check_lef_edges.py $(BUILD)/views_compact/$(TOP).lef --outline $(COMPACT_PNR)/outline.json --top $(TOP)
+
+# Routing congestion over the placed layout of the global route stage
+compact-congestion-image: compact-layout
+	FLOW_DEF=$(COMPACT_PNR)/5_1_global.def FLOW_IMAGE=$(COMPACT_PNR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	    FLOW_GRADE_CONFIG=$(COMPACT_GRADE) timeout 900 $(FLOW_VIEWER) -exit -no_splash flow/congestion_image.tcl \
+	    > $(COMPACT_PNR)/congestion_image.log 2>&1 || { tail -n 20 $(COMPACT_PNR)/congestion_image.log >&2; exit 1; }

@@ -60,6 +60,8 @@ r36   aa00692     proofs, low-power gates      -           -         -          
 r37   4cdcead     low-power level GDS, PASS    +0.515 [3]  0.000     +0.071     0         0           599,639
 r38   0e6299d     GDS, release 1.3 sign-off    +0.515 [3]  0.000     +0.071     0         0           599,639
 r39   9b503f3     equivalence, copies merged   -           -         -          -         -           -
+r40   a90ca4f     compact trials, routed       +0.687      0.000     +0.081     0         0           -
+r41   2bc0748     compact GDS, sign-off PASS   +0.442 [3]  0.000     +0.086     0         0           608,169
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -202,3 +204,9 @@ runs to them.
   proved against its patched RTL with the layout's 11 gate copies checked
   against their originals and merged, the time and compare points, and the
   check seen to fail on a copy moved to another enable.
+* ``r40_compact_plan_placement.rst``: the L's slacks by group that the
+  compact derivative's plan starts from, and the four placement trials that
+  set its bands and its density target, with the units' placed areas.
+* ``r41_compact_layout.rst``: the compact derivative's first layout and
+  sign-off, the scan enable's slew miss and its repair, and the figures
+  against the low-power level.

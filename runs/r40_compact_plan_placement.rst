@@ -3,9 +3,9 @@
    r40_compact_plan_placement.rst : compact derivative's plan figures, placements
    ============================================================================
 
-====================================================
+=====================================================
 r40: Plan Figures and Placements of the Compact Level
-====================================================
+=====================================================
 
 Run r40 collects the figures that the plan of the compact derivative
 (Spectrum Engine Specification, section 15) rests on and the placement

@@ -15,6 +15,22 @@ spectrum_engine,setup_slack_ns,0.927606
 spectrum_engine,synth_cells,32565
 spectrum_engine,timed_endpoints,17018
 spectrum_engine,wire_length_um,1.8665e+06
+spectrum_engine_compact,bench_segment_cycles,3113
+spectrum_engine_compact,bench_steady_from_ns,150918
+spectrum_engine_compact,bench_steady_to_ns,256878
+spectrum_engine_compact,cell_area_um2,608169
+spectrum_engine_compact,core_area_um2,1.85105e+06
+spectrum_engine_compact,die_area_um2,1.91125e+06
+spectrum_engine_compact,excepted_endpoints,1528
+spectrum_engine_compact,exceptions,13
+spectrum_engine_compact,hold_slack_ns,0.08551
+spectrum_engine_compact,max_delays_ns,68.51
+spectrum_engine_compact,period_ns,8.51
+spectrum_engine_compact,power_mw,38.3238
+spectrum_engine_compact,setup_slack_ns,0.441677
+spectrum_engine_compact,synth_cells,32663
+spectrum_engine_compact,timed_endpoints,17218
+spectrum_engine_compact,wire_length_um,1.7573e+06
 spectrum_engine_eco,bench_segment_cycles,3113
 spectrum_engine_eco,bench_steady_from_ns,150918
 spectrum_engine_eco,bench_steady_to_ns,256878
