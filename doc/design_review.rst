@@ -47,7 +47,9 @@ compact derivative's plan (Spectrum Engine Specification, section 15), which
 received only the requirements, the level's limits and that section,
 recomputed the outline, the keep-outs, the pin rows, the channel pin counts
 and the budgets from the kit's LEF and Liberty files, and estimated the
-buffered wire at 0.41 to 0.45 ns/mm at the slow corner.
+buffered wire at 0.41 to 0.45 ns/mm at the slow corner. Rows 82 to 84 were
+found in the compact derivative's layout work, and rows 85 and 86 come from
+the read of the signed-off release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -882,6 +884,50 @@ buffered wire at 0.41 to 0.45 ns/mm at the slow corner.
        record gives all four.
      - the level's group timing at both corners and modes on its
        signed-off layout
+   * - 82
+     - With the spectrum and butterfly channels at 130 and 161 um and a
+       placement density target of 0.72, the placer put part of each FFT
+       multiplier below bank row B, 150 um away in a straight line but
+       reachable only around the macros, and the multipliers missed by
+       0.19 ns at placement.
+     - high
+     - The bands are sized from each unit's placed area (butterfly channel
+       225.2 um, spectrum channel 103.5 um, one shared keep-out under the
+       overlap row) and the density target is 0.80.
+     - run r40: +0.308 ns at placement, +0.442 ns at sign-off (run r41)
+   * - 83
+     - The functional constraints hold ``scan_en`` at 0, so no repair saw
+       its nets, and one inverter drove a gate and its copy 890 um apart
+       at 1.40 ns of slew, over the 1.0 ns limit in the sign-off.
+     - high
+     - The compact level's clock stage repairs the scan enable's nets with
+       the case analysis off, after estimating their wires again.
+     - run r41: the sign-off's electrical group passes
+   * - 84
+     - The compact derivative's clock network draws 4.85 mW, 0.69 mW above
+       the low-power level's and above the plan's 3.9 to 4.2 mW.
+     - low
+     - None: the workload power of 38.32 mW meets the 38.6 mW goal; listed
+       in the Spectrum Engine Release Notes, section 4.1.
+     - run r41 (power by kind and the tree's buffers)
+   * - 85
+     - The README ran to 417 lines with three pictures, the release history
+       and every closed, open and weak item, against the short README that
+       the requirements ask for.
+     - low
+     - The README keeps what the design is, one small picture, the targets
+       table, the release, the commands, the tools, the folders and a few
+       lines on what is open (151 lines); the rest moved to the Spectrum
+       Engine Release Notes.
+     - the README at the release commit of release 1.4
+   * - 86
+     - The gate copies that layout makes rested on the sign-off's
+       equivalence check alone, since the low-power level's own job left
+       26 compare points undecided.
+     - medium
+     - Each copy is checked against its original and merged before the
+       proof, for the low-power level and the compact derivative.
+     - runs r39 and r41: both final netlists equivalent
 
 2. Budgets
 ==========

@@ -1578,3 +1578,92 @@ Static power analysis at the chip level needs the level's own activity:
 the gates close the register groups of units that are idle in a segment,
 so a vector-free estimate at a default activity reads far above the
 workload's figure.
+
+
+15. The Compact Derivative (Release 1.4)
+========================================
+
+Release 1.4 adds the compact derivative ``spectrum_engine_compact``
+(Spectrum Engine Specification, section 15), the release 1.3 function for a
+floorplan without the notch, with the front end to the north of the block
+and the system bus to the west. It has the ports, the port budgets, the
+supply and the clocks of the other levels, and an outline and pins of its
+own. The figures come from run r41.
+
+15.1 Outline
+------------
+
+The outline is a rectangle, given below. The block has no notch.
+
+===========================================  =======================
+Item                                         Value
+===========================================  =======================
+die (width x height)                         1,636.32 x 1,168.02 um
+die area                                     1,911,254 um2
+core                                         (10.08, 11.34) to (1,626.24, 1,156.68) um
+utilization, final                           74.97% of the core
+===========================================  =======================
+
+15.2 Pins
+---------
+
+The signal pins lie on the north and west edges only, as below (final DEF
+of run r41; positions are the pin centres, from the die's southwest
+corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 40
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place
+   * - ``iq_data[31:0]``
+     - north
+     - Metal4
+     - x = 657.60 to 806.40 um, 4.80 um pitch, bit 0 to the west
+   * - ``clk_dsp``, ``rst_dsp_n``, ``iq_valid``, ``iq_ready``
+     - north
+     - Metal4
+     - x = 811.20, 816.00, 820.80, 825.60 um
+   * - ``iq_data[63:32]``
+     - north
+     - Metal4
+     - x = 830.40 to 979.20 um, bit 32 to the west
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - west
+     - Metal3
+     - y = 249.48 to 259.56 um
+   * - AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n``
+     - west
+     - Metal3
+     - y = 383.04 to 692.16 um, 3.36 um pitch, outputs to the south
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:2]``, ``scan_out[3:2]``
+     - west
+     - Metal3
+     - y = 698.88 to 722.40 um
+   * - ``scan_in[6:4]``, ``scan_out[6:4]``
+     - west
+     - Metal3
+     - y = 1,071.00 to 1,087.80 um
+
+The supply pins are the TopMetal1 straps of section 5.1 over the
+rectangle, 3.60 um wide at a pitch of 37.92 um. The chip's TopMetal2 straps
+feed them as in section 5.2; with straps 150 um apart the static drop is
+0.353 mV on VDD and 0.299 mV on VSS at 38.32 mW (run r41). TopMetal2 holds
+nothing of the block.
+
+15.3 Views
+----------
+
+``make compact-views`` writes the level's LEF, Liberty and SPEF per
+corner, netlist, GDS and SDC per mode and corner into
+``build/views_compact/``, and ``make compact-views-readback`` reads them
+back in fresh sessions. ``make compact-lef-check`` holds the LEF to the
+plan: its SIZE equals the outline above, every signal pin lies on its
+planned edge and the supply pins on TopMetal1. The chip takes the level's
+own views together; none of them is interchangeable with those of the L.
+The workload power is 38.32 mW at the typical corner, 0.93 mW above the
+low-power level, with the SRAMs unchanged.

@@ -54,12 +54,54 @@ that signed it off with ``SIGNOFF PASS``.
        Specification, section 14).
      - 0e6299d
      - r38
+   * - 1.4
+     - The compact derivative ``spectrum_engine_compact`` (Spectrum Engine
+       Specification, section 15).
+     - 45e5a8e
+     - r42
 
 The RTL of release 1.0 is frozen at commit 62386e3 and the outline at
-2,046.24 x 1,462.86 um. Every release keeps this outline and one set of
-pins.
+2,046.24 x 1,462.86 um. Releases 1.0 to 1.3 keep this outline and one set
+of pins. The compact derivative of release 1.4 has a rectangular outline
+of 1,636.32 x 1,168.02 um and pins of its own.
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 adds the compact derivative ``spectrum_engine_compact``, the
+release 1.3 function (the release 1.3 RTL and synthesized netlist) for a
+floorplan without the front end's notch. Its outline is a rectangle of
+1.911 mm2 at 1.4:1, sized by 70% utilization of cells and macros on the
+release 1.3 netlist, against the 1.92 mm2 limit. The sample stream enters on
+the north edge and the host bus on the west edge. The macros stand in four
+rows flush with the east edge, with a free column on the west side for the
+wires between the bands (Spectrum Engine Specification, section 15).
+
+The plan was reviewed by a reviewer who had only the requirements, the
+level's limits and that section, and its seven findings became rows 75 to
+81 of the Spectrum Engine Design Review. The band heights and the placement
+density target were set by four placement trials (run r40). The first full
+layout signed off after one repair of the scan enable's nets (run r41). The
+level's workload power is 38.32 mW against the 38.6 mW goal, 0.93 mW above
+the low-power level.
+
+The low-power level's own equivalence job now proves its final netlist:
+each clock gate copy made in layout is checked against its original and
+merged before the proof (run r39). The compact derivative's is proved the
+same way. The README is short, and this document holds the release
+history and the lists of closed, open and weak items.
+
+1.2 Release run of release 1.4
+------------------------------
+
+``make signoff`` from a clean checkout of commit 45e5a8e rebuilt and signed
+off release 1.0, the ECO layout of release 1.1, the fast grade, the
+low-power level and the compact derivative. Each gave ``SIGNOFF PASS`` with
+every check of the project's own passed (run r42). The final DEFs of the
+four earlier implementations equal those of run r38, with equal sha256
+sums.
+
+1.3 Release 1.3
 ---------------
 
 Release 1.3 adds the low-power level ``spectrum_engine_lp``. It is the
@@ -83,7 +125,7 @@ proof has twelve covers (run r35). Release 1.2.1's fast grade
 (specification, section 13) and release 1.1 (specification, section 12)
 are unchanged, and their final DEFs rebuild to those of run r31.
 
-1.2 Release run of release 1.3
+1.4 Release run of release 1.3
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 0e6299d rebuilt and signed
@@ -266,8 +308,8 @@ Specification, section 5), and the overlap buffer's proof has twelve covers
 ------------------------------
 
 Every release has a full sign-off with ``SIGNOFF PASS``, by the runs of
-section 1. Run r38 signed off all four configurations from one clean
-checkout, with the release bars on the low-power level's configuration. The
+section 1. Run r42 signed off all five configurations from one clean
+checkout, with the release bars on the compact derivative's configuration. The
 project's own checks ran on each layout. They check the floorplan and scan
 targets, that no shape lies on TopMetal2, the clock-tree slew against the
 clock-path limit at each corner and mode, and the register skew of each
@@ -283,7 +325,9 @@ netlist, self-contained constraints for each mode and corner, and the GDS,
 of release 1.1 and of the fast grade. The views were read back in fresh
 sessions in run r14. This was repeated on the release build in run r17, on
 the release 1.1 layout in run r19, on the fast grade's in runs r25 and r31,
-and on the low-power level's in run r38.
+on the low-power level's in run r38 and on the compact derivative's in runs
+r41 and r42, whose LEF also passed the check of its planned outline and pin
+edges (``make compact-lef-check``).
 
 2.14 IR drop
 ------------
@@ -297,6 +341,35 @@ analysis and the sign-off's is found (run r12).
 
 Flat timing across a hierarchy does not apply, since the block is one flat
 level.
+
+2.16 Release 1.4, the compact derivative
+----------------------------------------
+
+Release 1.4 is the compact derivative (Spectrum Engine Specification,
+section 15). Its plan sizes the rectangle, places the pins and the macros
+from the data flow and budgets the advance enable, the broadcasts, hold,
+wire, power and IR drop against the low-power level's figures (run r40).
+Its floorplan script (``flow/compact/floorplan.tcl``) finds the macros and
+ports by query, and its settings take the low-power level's over the
+block's. The floorplan and scan check holds it to its own targets (70%
+utilization, a rectangle of at most 1.92 mm2, stream pins north, host bus
+and test ports west). The level signed off on its first full layout with
+every own check passed (run r41): setup +0.442 ns, hold +0.086 ns, register
+skew 0.118 ns, clock-path slew 0.092 ns, IR drop 0.353 mV, 38.32 mW.
+
+2.17 Equivalence of the gate copies
+-----------------------------------
+
+The low-power level's own equivalence job left 26 compare points of its
+final netlist undecided at 3,600 s, since layout copies clock gates
+whose registers lie far apart. ``flow/gate_copies.py`` now checks each copy
+against its original (same cell, each input traced through buffers and
+inverters to the original's net, register counts as in the placement log)
+and merges it, and the equivalence checker proves the merged netlist
+against the patched RTL: 2,042 compare points in 50 s with 11 copies (run
+r39). The check failed on a copy moved to another enable and on four other
+bad inputs. The compact derivative's final netlist, with 12 copies, is
+proved the same way (run r41).
 
 
 3. Open Items
@@ -331,19 +404,20 @@ r12).
 ===================
 
 The known weaknesses of the design, its checks and its flow are given
-below, those of the low-power level first (sections 4.1 to 4.7).
+below, the compact derivative's first (section 4.1 and sections 4.23 to
+4.26), then the low-power level's (sections 4.2 to 4.7).
 
-4.1 Equivalence of the low-power level's final netlist
-------------------------------------------------------
+4.1 Clock network of the compact derivative
+-------------------------------------------
 
-The low-power level's own equivalence job (``make lp-equiv``) did not decide
-the final netlist within its 3,600 s budget. 26 compare points of a datapath
-register stayed open, on the layout of run r37, which run r38 rebuilt to the
-same DEF. The synthesized netlist and a placed netlist of the same RTL
-without the layout's 11 gate copies were proved equal in about 35 s each.
-The sign-off's equivalence check passes on the final netlist, and the
-lockstep check and the per-unit proofs hold the RTL against release 1.1. The
-equivalence of the gate copies thus rests on the sign-off's check alone.
+The compact derivative's clock network draws 4.85 mW, 0.69 mW more than the
+low-power level's and above the plan's estimate of 3.9 to 4.2 mW (run r41).
+The clock stage grew 58 tree buffers for slew (31 on the L), and the
+register balance put 38 buffers in front of early branches (3 on the L),
+so the tree holds 483 ``sg13g2_buf_8`` against 290. The workload power of
+38.32 mW keeps 0.28 mW under the goal. The cause in the placement, where
+the density target is 0.80 against the L's 0.60, was not analysed
+further.
 
 4.2 Bench gap of release 1.3
 ----------------------------
@@ -395,8 +469,10 @@ see one.
 4.7 Duration of the test command
 --------------------------------
 
-``make ci`` takes about 13 minutes with the lockstep check, the gate proofs
-and the overlap proof's covers (13 min 13 s in run r38).
+``make ci`` takes about 15 minutes with the lockstep check, the gate proofs,
+the overlap proof's covers and the compact derivative's bench, placement,
+early run and floorplan check (14 min 48 s on commit 2bc0748, with a
+sign-off running beside it).
 
 4.8 Mutants that survive the sign-off draw
 ------------------------------------------
@@ -547,6 +623,40 @@ nominal rules, by 1.12 and 0.88, so no corner with high wire resistance is
 timed. The hand-off SPEFs are extracted the same way.
 
 
+4.23 Congestion picture of the compact derivative
+-------------------------------------------------
+
+The congestion map in ``runs/images/compact_congestion.png`` is the open
+router's global route of the global route stage's DEF with the flow's
+layer adjustments, since the layout tool writes no heat map and the open
+tool cannot read its database. It shows the same placement, not the flow's
+own global route, whose figures are those of its log (18.63% used, no edge
+over capacity, tightest tile 105%, run r40).
+
+4.24 Test enables of the compact derivative
+-------------------------------------------
+
+The compact derivative's clock stage repairs the nets of ``scan_en`` with
+its case analysis taken off, but not those of ``test_mode``, which passed
+the sign-off while held, since repairing them too cost 0.46 ns of setup in
+a trial (run r41). No later stage repairs either on the routed wires.
+
+4.25 Gate copy check
+--------------------
+
+The gate copy check reads only the placement log, so a copy made in a
+later stage fails it. A correct copy whose enable came from a separate but
+equal cell, as a repair could make, would also fail it. The merge stands
+for the copy's function only, and its timing is the sign-off's (run r39).
+
+4.26 Shared netlist of the compact derivative
+---------------------------------------------
+
+The compact derivative lays out the low-power level's synthesized netlist
+and runs the same twelve bench entries on the same RTL. A change of the
+low-power level's synthesis changes both levels, and the derivative's
+bench adds no coverage of its own.
+
 5. Test and Sign-off Commands
 =============================
 
@@ -584,8 +694,16 @@ given below in their order.
      - For each unit that the low-power patch changes, the proof that every
        register and output of release 1.1 keeps its value in release 1.3 in
        every reachable state (``make lp-gate-proof``, run r36).
+   * - 7
+     - The gate copy check's tests on small netlists, passing and failing
+       (``make gate-copies-test``, run r39).
+   * - 8
+     - The bench on the compact derivative's configuration, its floorplan
+       and placement, the sign-off command's early run on its placed DEF,
+       and its floorplan and scan check (``make compact-bench``,
+       ``compact-early``, ``compact-check-floorplan``).
 
-The whole command takes about 13 minutes (section 4.7).
+The whole command takes about 15 minutes (section 4.7).
 
 5.2 Sign-off build
 ------------------
@@ -596,10 +714,14 @@ applies the release 1.1 patch, resynthesizes the patched copy, runs the ECO
 stage on the release 1.0 database, and signs off the ECO layout the same way
 with ``signoff/spectrum_engine_eco.toml``. Next it builds the fast grade
 from synthesis at 7.50 ns to GDS in ``build/fast/`` and signs it off with
-``signoff/spectrum_engine_fast.toml`` and the same own checks. Last it
+``signoff/spectrum_engine_fast.toml`` and the same own checks. It then
 builds the low-power level from the twice-patched copy to GDS in
 ``build/lp/`` and signs it off with ``signoff/spectrum_engine_lp.toml`` and
-the same own checks.
+the same own checks, and its equivalence job with the gate copies merged.
+Last it lays out the compact derivative from the low-power level's netlist
+in ``build/compact/`` and signs it off with
+``signoff/spectrum_engine_compact.toml``, the same own checks with the
+compact targets of the floorplan check, and its equivalence job.
 
 Among the own checks, ``make check-register-skew`` holds each clock's
 register skew on every layout to the 150 ps budget of the Spectrum Engine
@@ -628,11 +750,16 @@ write, read back and compare them are listed below.
      - The views of the fast grade only.
    * - ``make lp-views``
      - The views of the low-power level in ``build/views_lp/``.
+   * - ``make compact-views``
+     - The views of the compact derivative in ``build/views_compact/``.
    * - ``make views-readback``, ``make fast-views-readback``,
-       ``make lp-views-readback``
+       ``make lp-views-readback``, ``make compact-views-readback``
      - The views read back in fresh sessions.
    * - ``make fast-lef-compare``, ``make lp-lef-compare``
      - A level's LEF compared with release 1.1's.
+   * - ``make compact-lef-check``
+     - The compact derivative's LEF against its planned outline and pin
+       edges.
 
 ``make help`` lists the other targets. ``build/`` holds every product and
 is not committed.

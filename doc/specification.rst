@@ -2430,3 +2430,37 @@ as in run r38.
 If the 1.92 mm2 outline does not route clean or does not close timing after
 three different, well-founded attempts, the smallest outline that closes
 stands, and the miss is listed with its figure and cause.
+
+15.10 Results
+-------------
+
+The level signed off on its first full layout (run r41). The figures below
+are the sign-off's and the project's own checks' on that layout, against
+the low-power level's release run r38.
+
+================================  ===================  ===================
+Figure                            Low-power level      Compact level
+================================  ===================  ===================
+die                               2,993,363 um2 (box)  1,911,254 um2
+utilization, placed and final     56.02%, 58.0%        71.92%, 74.97%
+cells placed, cell area           42,443, 599,639 um2  42,466, 608,169 um2
+signal wire                       1.852 m              1.757 m
+workload power                    37.398 mW            38.324 mW
+clock network                     4.156 mW             4.847 mW
+setup, func slow                  +0.515 ns            +0.442 ns
+hold, worst (shift, fast)         +0.071 ns            +0.086 ns
+advance enable                    +1.025 ns            +1.045 ns
+SRAM reads                        +0.958 ns            +0.900 ns
+register skew ``clk_dsp``         0.120 ns             0.118 ns
+clock-path slew, slow             0.096 ns             0.092 ns
+IR drop, VDD                      0.334 mV             0.353 mV
+================================  ===================  ===================
+
+The budgets of section 15.5 held: the advance enable kept the L's margin,
+the multipliers and the SRAM reads lie within 0.08 ns of the L's, and the
+window unit's bank writes kept +2.891 ns. The estimates of section 15.6
+held for the wire and the skew, but not for the clock network, which drew
+0.69 mW more than on the L, since the clock stage grew more tree buffers to
+``sg13g2_buf_8`` and the balance put more buffers in front of early
+branches (run r41). The workload power of 38.32 mW stays under the 38.6 mW
+goal.
