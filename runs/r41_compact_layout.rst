@@ -65,7 +65,35 @@ with its 12 gate copies checked and merged (``make compact-equiv``,
 EQUIVALENT).
 
 
-3. Figures against the low-power level
+3. The low-power level's measures on this layout
+================================================
+
+The level takes the low-power level's settings (``flow/lp/config.tcl``).
+How each measure acted on this layout is given below, from the stage logs.
+
+================================  ==========================================
+Measure                           On the compact layout
+================================  ==========================================
+sink clusters of 100 um           kept; 944 tree cells, against 891 on the L
+gates in the middle of registers  75 gates moved, 128 um on average
+gates split over 220 um           12 gates copied after the first placement
+                                  (11 on the L), one of them 890 um apart,
+                                  which caused the slew miss of section 1
+gates beside their first buffer   75 gates moved
+power recovery after repair       taken back by the repair itself: it saved
+                                  no area without costing slack
+register balance, clock stage     spread 0.173 to 0.110 ns, 38 buffers
+register balance, last stage      spread 0.166 to 0.119 ns at maximum RC,
+                                  63 buffers
+================================  ==========================================
+
+Power recovery saved nothing here, against 0.04 mW on the L: the repair
+took its own result back, which had 0.1% more area and a worst slack of
+0.404 ns against 0.875 ns before it. The split and the balance are needed,
+since without the balance the spread stays over the 150 ps budget.
+
+
+4. Figures against the low-power level
 ======================================
 
 The table compares the level with the low-power level's release run r38.
