@@ -2463,4 +2463,6 @@ held for the wire and the skew, but not for the clock network, which drew
 0.69 mW more than on the L, since the clock stage grew more tree buffers to
 ``sg13g2_buf_8`` and the balance put more buffers in front of early
 branches (run r41). The workload power of 38.32 mW stays under the 38.6 mW
-goal.
+goal. Of the low-power level's measures, the sink clusters, the gate moves,
+the split (12 gates) and the register balance acted as on the L, and power
+recovery took its own result back as it saved no area (run r41).
