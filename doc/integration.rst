@@ -1588,7 +1588,8 @@ Release 1.4 adds the compact derivative ``spectrum_engine_compact``
 floorplan without the notch, with the front end to the north of the block
 and the system bus to the west. It has the ports, the port budgets, the
 supply and the clocks of the other levels, and an outline and pins of its
-own. The figures come from run r41.
+own. The figures come from run r41, whose layout the release run r42
+rebuilt to the same DEF.
 
 15.1 Outline
 ------------

@@ -99,7 +99,9 @@ off release 1.0, the ECO layout of release 1.1, the fast grade, the
 low-power level and the compact derivative. Each gave ``SIGNOFF PASS`` with
 every check of the project's own passed (run r42). The final DEFs of the
 four earlier implementations equal those of run r38, with equal sha256
-sums.
+sums, and the compact derivative's equals that of run r41. Its release bars
+passed (``--release``), its views were read back, and its LEF has the
+planned outline and pin edges.
 
 1.3 Release 1.3
 ---------------

@@ -62,6 +62,7 @@ r38   0e6299d     GDS, release 1.3 sign-off    +0.515 [3]  0.000     +0.071     
 r39   9b503f3     equivalence, copies merged   -           -         -          -         -           -
 r40   a90ca4f     compact trials, routed       +0.687      0.000     +0.081     0         0           -
 r41   2bc0748     compact GDS, sign-off PASS   +0.442 [3]  0.000     +0.086     0         0           608,169
+r42   45e5a8e     GDS, release 1.4 sign-off    +0.442 [3]  0.000     +0.086     0         0           608,169
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -210,3 +211,6 @@ runs to them.
 * ``r41_compact_layout.rst``: the compact derivative's first layout and
   sign-off, the scan enable's slew miss and its repair, and the figures
   against the low-power level.
+* ``r42_release_1_4.rst``: the release run of release 1.4, all five
+  configurations signed off from one clean checkout, the DEF hashes, the
+  compact level's views, LEF check and release bars.

@@ -14,7 +14,8 @@ level at 117.5 MHz), and a compact derivative at 117.5 MHz on a
 
 ![Final layout of the compact derivative](runs/images/compact_final_small.png)
 
-*Final layout of the compact derivative, release 1.4 (run r41).*
+*Final layout of the compact derivative, release 1.4 (run r41, which the
+release run r42 rebuilt to the same DEF).*
 
 ## Release
 
@@ -29,7 +30,8 @@ Release 1.4 is **signed off**. `make signoff` from a clean checkout of
 commit 45e5a8e rebuilt release 1.0, the ECO layout of release 1.1, the fast
 grade, the low-power level and the compact derivative, and each gave
 `SIGNOFF PASS` with every check of the project's own passed (run r42 in
-`runs/`). The earlier releases, their runs and commits, and what each
+`runs/`); the compact derivative also passed the release bars, and its
+views were read back. The earlier releases, their runs and commits, and what each
 release changed are given in the Spectrum Engine Release Notes (with the
 other documents in `doc/`), section 1.
 
