@@ -14,8 +14,7 @@ level at 117.5 MHz), and a compact derivative at 117.5 MHz on a
 
 ![Final layout of the compact derivative](runs/images/compact_final_small.png)
 
-*Final layout of the compact derivative, release 1.4 (run r41, which the
-release run r42 rebuilt to the same DEF).*
+*Compact derivative, release 1.4 (run r41, rebuilt to the same DEF by r42).*
 
 ## Release
 
@@ -43,9 +42,6 @@ r42 also signed off the unchanged layouts of the four earlier
 implementations.
 Timing figures are the sign-off command's, on its own extraction with
 maximum RC at the slow corner and minimum RC at the fast one.
-
-<!-- One column per implementation, in release order. A new level adds its
-column at the right, headed by its name, release, run and commit. -->
 
 | Target | Specification | Release 1.0 (r17, 7b9fd78) | Release 1.1 (r19, de1ffcf) | Fast grade, release 1.2.1 (r31, bd20b47) | Low-power level, release 1.3 (r38, 0e6299d) | Compact derivative, release 1.4 (r42, 45e5a8e) |
 |---|---|---|---|---|---|---|
