@@ -141,6 +141,29 @@ since the clock stage's edge repair grew 58 buffers (31 on the L) and the
 register balance put 38 buffers in front of early branches (3 on the L).
 The SRAMs' figures are the low-power level's to 14 uW.
 
+The power by unit (``flow/power_breakdown.py`` on each sign-off folder,
+instance paths) is given below in mW, the units over 0.3 mW first.
+
+==============================  ===============  =============
+Unit                            Low-power level  Compact level
+==============================  ===============  =============
+clock tree                      3.963            4.667
+flat synthesized logic          4.342            4.511
+``u_fft_engine`` registers      3.745            3.707
+four FFT banks                  12.902           12.913
+two accumulator macros          5.245            5.246
+repair buffers                  1.807            1.880
+``u_spectrum_accumulator``      1.110            1.107
+``u_sample_input``              0.950            0.950
+``u_overlap``                   0.826            0.827
+``u_host_interface``            0.415            0.415
+``u_window_unit``               0.377            0.364
+``u_dsp_crossing``              0.343            0.346
+``u_window``                    0.317            0.320
+hold buffers                    0.268            0.299
+others                          0.787            0.771
+==============================  ===============  =============
+
 The mutant draw leaves the five survivors of the low-power level's draw,
 for the reasons that run r38 gives. The layout picture is
 ``runs/images/compact_final.png`` and the congestion map of the global
