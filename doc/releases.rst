@@ -473,8 +473,8 @@ see one.
 
 ``make ci`` takes about 15 minutes with the lockstep check, the gate proofs,
 the overlap proof's covers and the compact derivative's bench, placement,
-early run and floorplan check (14 min 48 s on commit 2bc0748, with a
-sign-off running beside it).
+early run and floorplan check (14 min 11 s on commit 22842ab, the release
+1.4 documents).
 
 4.8 Mutants that survive the sign-off draw
 ------------------------------------------
