@@ -8,8 +8,9 @@ r31: Release Run of 1.2.1
 ==========================
 
 Run r31 is the release run of release 1.2.1: ``make signoff`` from a clean
-checkout of commit bd20b47, with ``../shared`` beside it only for the
-sign-off command's ``lock`` check. It rebuilt release 1.0 from RTL to GDS,
+checkout of commit bd20b47. The sign-off command's ``lock`` check compared
+the checkout's RTL, bench, test cases and limits with the locked copies of
+release 1.2.1, byte for byte. It rebuilt release 1.0 from RTL to GDS,
 applied the release 1.1 patch and ran the ECO stage on that layout, built
 the fast grade from synthesis at 7.50 ns to GDS, and signed off all three
 with the release 1.2.1 bench and the project's own checks. The run took
