@@ -133,7 +133,7 @@ once, on a scratch bench that expected one segment more::
 4. Sign-off groups
 ==================
 
-``lock`` found no shared lock folder to compare (N/A). ``design``,
+``lock`` had no locked copies to compare in that checkout (N/A). ``design``,
 ``bench``, ``coverage`` and ``mutants`` passed for each configuration, the
 release 1.0 one at commit cadfa5d and the other two at 6320257, whose
 release 1.0 bench is the same.
