@@ -20,6 +20,7 @@ include tools/tools.mk
 -include tools/lockstep.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/em.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/level_equiv.mk
@@ -168,6 +169,7 @@ help:
 	@echo "floorplan place  layout stages (flow/flow.mk)"
 	@echo "early            sign-off of constraints and taps on the placed design"
 	@echo "check-floorplan  floorplan and scan targets of the placed design"
+	@echo "check-em         electromigration check of the final layout (flow/em.mk)"
 	@echo "signoff          every stage to GDS, then the whole sign-off"
 	@echo "views            hand-off views of the final layout in build/views"
 	@echo "views-readback   the views read back in fresh sessions"
