@@ -39,6 +39,7 @@ import subprocess
 import sys
 import time
 import tomllib
+import traceback
 
 SUPPLY_NETS = ("VDD", "VSS")
 MACRO_SUPPLY_PINS = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
@@ -682,7 +683,43 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
     array_boxes = {cut: [a["box"] for a in group] for cut, group in arrays_by_cut.items()}
     array_indexes = {cut: box_index(array_boxes[cut], 10.0) for cut in arrays_by_cut}
 
+    # Supply pins of the placed cells, which a solver may model inside the cells
+    cell_boxes = []
+    cell_masters = []
+    for inst, (master, x, y, orient) in design.components.items():
+        if master in macros and x is not None and not any(pin in macros[master]["pins"] for pin in MACRO_SUPPLY_PINS):
+            width, height = macros[master]["size"]
+            if orient in ("N", "S", "FN", "FS"):
+                cell_boxes.append((x, y, x + width, y + height))
+            else:
+                cell_boxes.append((x, y, x + height, y + width))
+            cell_masters.append((master, x, y, orient))
+    cell_index = box_index(cell_boxes, 10.0)
+
+    def cell_supply_piece(net, layer, *ends):
+        for px, py in ends:
+            inside = False
+            for number in boxes_at(cell_index, cell_boxes, px, py):
+                master, x, y, orient = cell_masters[number]
+                place = transform(orient, *macros[master]["size"])
+                for pin, shapes_of_pin in macros[master]["pins"].items():
+                    if pin != net:
+                        continue
+                    for shape_layer, sx0, sy0, sx1, sy1 in shapes_of_pin:
+                        if shape_layer != layer:
+                            continue
+                        (ax, ay), (bx, by) = place(sx0, sy0), place(sx1, sy1)
+                        if min(ax, bx) + x - 0.002 <= px <= max(ax, bx) + x + 0.002 and \
+                                min(ay, by) + y - 0.002 <= py <= max(ay, by) + y + 0.002:
+                            inside = True
+            if not inside:
+                return False
+        return True
+
     unmatched = collections.Counter()
+    unmatched_examples = []
+    inside_cells = collections.Counter()
+    inside_cells_worst = 0.0
     for net in SUPPLY_NETS:
         for layer0, x0, y0, layer1, x1, y1, amps in currents_by_net[net]:
             current_ma = abs(amps) * 1e3
@@ -693,7 +730,8 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
                 cut = cut_layers[metals.index(low)]
                 group = arrays_by_cut.get(cut, [])
                 found = None
-                for x, y in ((x1, y1), (x0, y0)):
+                # A solver may place the two ends of a via apart, each on one axis of the array
+                for x, y in ((x1, y1), (x0, y0), (x0, y1), (x1, y0)):
                     hits = [group[n] for n in boxes_at(array_indexes[cut], array_boxes[cut], x, y, 0.25)
                             if group[n]["net"] == net] if group else []
                     if hits:
@@ -701,6 +739,8 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
                         break
                 if found is None:
                     unmatched[f"{net} {cut}"] += 1
+                    if len(unmatched_examples) < 3:
+                        unmatched_examples.append(f"{layer0}-{layer1} ({x0},{y0})-({x1},{y1})")
                     continue
                 found["current"] += current_ma
                 found["pieces"] += 1
@@ -738,7 +778,13 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
                         whole = across
                 per_end.append(best)
             if None in per_end:
+                if cell_supply_piece(net, layer0, (x0, y0), (x1, y1)):
+                    inside_cells[layer0] += 1
+                    inside_cells_worst = max(inside_cells_worst, current_ma)
+                    continue
                 unmatched[f"{net} {layer0}"] += 1
+                if len(unmatched_examples) < 3:
+                    unmatched_examples.append(f"{layer0} ({x0},{y0})-({x1},{y1})")
                 continue
             width = whole if whole is not None else min(per_end)
             where = f"({x0:.3f},{y0:.3f})-({x1:.3f},{y1:.3f})"
@@ -750,7 +796,9 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
                 items.add("grid segment", layer0, net, where, f"{width:.3f} um", current_ma, {"metal": limit})
     if unmatched:
         raise CannotRun("grid solution pieces on no shape of the layout: " +
-                        ", ".join(f"{key} {count}" for key, count in sorted(unmatched.items())))
+                        ", ".join(f"{key} {count}" for key, count in sorted(unmatched.items())) +
+                        "; such as " + ", ".join(unmatched_examples))
+    notes["inside_cells"] = (sum(inside_cells.values()), inside_cells_worst)
 
     # SRAM current spread over the cuts of each supply pin, the same current on each pin of a rail
     cuts_by_pin = collections.Counter()
@@ -791,7 +839,7 @@ def grid_items(items, design, layers, metals, cut_layers, vias_by_name, macros, 
 
 
 def signal_items(items, design, layers, metals, cut_layers, vias_by_name, macros, pin_caps, port_loads, nets_info,
-                 wire_totals, supply, bound_rate, notes):
+                 workload, wire_totals, supply, bound_rate, notes):
     """Every wire segment and via of every routed net, with the current that its downstream load draws"""
     dbu = design.dbu
     cell_pins = {}
@@ -816,9 +864,13 @@ def signal_items(items, design, layers, metals, cut_layers, vias_by_name, macros
         if driver is None:
             raise CannotRun(f"net {name} has {rate} drivers")
         clock = bool(periods)
+        # The table names a pin as INSTANCE.PIN
+        key = driver[::-1].replace("/", ".", 1)[::-1]
         if clock:
             rate = 2.0 / (min(periods) * 1e-9)
-        elif origin != "user":
+        elif key in workload:
+            rate = workload[key]
+        else:
             rate = bound_rate
             bound_nets += 1
         kind_wire, kind_via = ("clock wire", "clock via") if clock else ("signal wire", "signal via")
@@ -1091,6 +1143,27 @@ def read_table(path, columns):
     return rows
 
 
+def read_activity(path):
+    """Transition rate per second of each pin and port of the workload's table, by name with / for a pin"""
+    rates = {}
+    pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith('set "::so::activity('):
+                continue
+            match = pattern.match(line.strip())
+            if not match:
+                raise CannotRun(f"{path}:{number}: unparsed activity line '{line.strip()}'")
+            name = match.group(1).replace("\\", "")
+            try:
+                rates[name] = float(match.group(2))
+            except ValueError:
+                raise CannotRun(f"{path}:{number}: unparsed rate '{match.group(2)}'")
+    if not rates:
+        raise CannotRun(f"{path}: no activity")
+    return rates
+
+
 def signoff_power(report):
     with open(report) as handle:
         data = json.load(handle)
@@ -1146,8 +1219,9 @@ def write_report(args, out, items, notes, power, elapsed):
     lines.append(f"Electromigration check of {args.level}: {args.definition}")
     lines.append(f"Corner: fast, {args.supply:.2f} V, {notes['libraries']}; parasitics "
                  f"{args.spef} (C unit {notes['c_unit'] * 1e12:.2f} pF, maximum RC)")
-    lines.append(f"Activity: {args.activity} ({notes['pins_annotated']} pins annotated, "
-                 f"{notes['pins_default']} at the tool's default); clocks of {args.sdc}: "
+    lines.append(f"Activity: {args.activity}; the power analysis took {notes['pins_annotated']} pins from it "
+                 f"({notes['pins_default']} at the timer's default), the signal nets' rates are read from the file; "
+                 f"clocks of {args.sdc}: "
                  + ", ".join(f"{name} {period:.2f} ns" for name, period in sorted(notes["clocks"].items())))
     lines.append(f"Grid fed at {notes['sources']['VDD']} VDD and {notes['sources']['VSS']} VSS points of "
                  f"{args.power_toml}; power session in '{notes['tool']}'")
@@ -1161,11 +1235,14 @@ def write_report(args, out, items, notes, power, elapsed):
     for inst, (master, watts) in sorted(power["macros"].items()):
         lines.append(f"    SRAM {inst:<22} {master:<34} {watts * 1e3:7.3f} mW {watts / args.supply * 1e3:7.3f} mA")
     lines.append("")
-    lines.append(f"Signal nets: {notes['routed_nets']} routed; {len(notes['fallback_nets'])} with the whole net's "
-                 f"capacitance on every segment (no tree from the driver to every pin); {notes['bound_nets']} at "
-                 f"the bound of one transition a cycle of clk_dsp (no workload rate); {notes['no_spef_nets']} without "
-                 f"an extracted total; {len(notes['looped_nets'])} with a loop and {len(notes['floating_nets'])} with a piece that the driver does not reach, whose pieces off the tree carry the whole net's capacitance; wire capacitance is the LEF's, "
-                 f"scaled per net to the extracted total (design-wide ratio {notes['wire_scale']:.3f})")
+    lines.append(f"Signal nets: {notes['routed_nets']} routed; wire capacitance of the LEF, scaled per net to "
+                 f"the extracted total (ratio {notes['wire_scale']:.3f} over the design)")
+    lines.append(f"    {len(notes['fallback_nets'])} with the whole net's capacitance on every segment (no tree from "
+                 f"the driver to every pin)")
+    lines.append(f"    {notes['bound_nets']} at the bound of one transition a cycle of {args.bound_clock} (no workload "
+                 f"rate at the driver)")
+    lines.append(f"    {len(notes['looped_nets'])} with a loop and {len(notes['floating_nets'])} with a piece that the "
+                 f"driver does not reach; such pieces carry the whole net's capacitance")
     if notes["fallback_nets"]:
         lines.append("    whole-net capacitance: " + ", ".join(notes["fallback_nets"][:20]) +
                      (" ..." if len(notes["fallback_nets"]) > 20 else ""))
@@ -1174,6 +1251,8 @@ def write_report(args, out, items, notes, power, elapsed):
             lines.append(f"    {label}: " + ", ".join(notes[key][:10]) + (" ..." if len(notes[key]) > 10 else ""))
     if notes.get("unrouted"):
         lines.append(f"    {len(notes['unrouted'])} nets with pins but no routing: " + ", ".join(notes["unrouted"][:10]))
+    lines.append(f"Grid solution pieces inside the cells' own supply pins, not grid items: {notes['inside_cells'][0]} "
+                 f"(largest current {notes['inside_cells'][1]:.5f} mA)")
     lines.append(f"SRAM connections: {notes['macro_arrays']} Via4 arrays on the SRAM supply pins; each array's "
                  f"current is the larger of the grid solution's and the SRAM's whole current spread evenly over "
                  f"the cuts of that pin")
@@ -1343,7 +1422,7 @@ def altered_lines(path, items):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--pnr", help="command line that runs a Tcl file in the OpenROAD command set")
+    parser.add_argument("--timer", help="command line that runs a Tcl file in the OpenROAD command set")
     parser.add_argument("--tool", default="", help="name of that tool, for the report")
     parser.add_argument("--def", dest="definition", required=True, help="final DEF of the level")
     parser.add_argument("--level", default="", help="sign-off configuration name")
@@ -1361,6 +1440,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="time limit of the power session, s")
     parser.add_argument("--write-bad", help="write a DEF with one strap narrowed and one via array cut, and stop")
     parser.add_argument("--narrow", type=float, default=0.1, help="width factor of the narrowed strap")
+    parser.add_argument("--reuse-session", action="store_true",
+                        help="read the power session's files of an earlier run in the report folder")
     parser.add_argument("--worst", help="worst list of a run on the layout, which names the items to alter")
     parser.add_argument("--altered", help="list of the altered items of a bad input, to be named in the report")
     args = parser.parse_args()
@@ -1376,7 +1457,7 @@ def main():
     started = time.time()
     out = args.out or os.path.join(os.path.dirname(args.definition), "em")
     try:
-        for option in ("pnr", "signoff", "power_toml", "sdc", "tech_lef"):
+        for option in ("timer", "signoff", "power_toml", "sdc", "tech_lef"):
             if not getattr(args, option):
                 raise CannotRun(f"--{option.replace('_', '-')} is required")
         args.spef = args.spef or os.path.join(args.signoff, "parasitics", "slow_1p08V_125C.spef")
@@ -1420,7 +1501,8 @@ def main():
                 for x, y, width in points:
                     handle.write(f"{x:.3f}, {y:.3f}, {width:.3f}, {volts}\n")
             source_files[net] = path
-        session_text = run_session(args.pnr, args, out, source_files, args.timeout)
+        if not args.reuse_session:
+            run_session(args.timer, args, out, source_files, args.timeout)
 
         # Power
         clocks = {}
@@ -1469,7 +1551,7 @@ def main():
         wire_totals, c_unit = read_spef_totals(args.spef)
 
         notes = {"clocks": clocks, "sources": {net: len(points) for net, points in sources.items()},
-                 "limits": limits, "tool": args.tool or args.pnr.split()[0], "c_unit": c_unit,
+                 "limits": limits, "tool": args.tool or args.timer.split()[0], "c_unit": c_unit,
                  "pins_annotated": int(power_figures["pins_annotated"]),
                  "pins_default": int(power_figures["pins_default"]),
                  "libraries": "sg13g2_stdcell_fast_1p32V_m40C and the SRAMs' fast_1p32V_m55C views"}
@@ -1478,13 +1560,17 @@ def main():
                    currents, notes)
         bound_rate = 1.0 / (clocks[args.bound_clock] * 1e-9)
         signal_items(items, design, layers, metals, cut_layers, vias_by_name, macros, pin_caps, port_loads,
-                     nets_info, wire_totals, args.supply, bound_rate, notes)
+                     nets_info, read_activity(args.activity), wire_totals, args.supply, bound_rate, notes)
         for kind in KINDS:
             if items.counts[kind] == 0:
                 raise CannotRun(f"no {kind} item found")
         return write_report(args, out, items, notes, power, time.time() - started)
     except (OSError, CannotRun) as error:
         print(f"check_em: {error}", file=sys.stderr)
+        print("check_em: cannot run", file=sys.stderr)
+        return 2
+    except Exception:
+        traceback.print_exc()
         print("check_em: cannot run", file=sys.stderr)
         return 2
 

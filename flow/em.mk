@@ -13,7 +13,11 @@
 # section 2.15) or mA per square micron of cut (LEF/DEF Language Reference,
 # DCCURRENTDENSITY). EM_CUT_READING picks the one that decides; the report
 # lists the items over the limit under both.
+#
+# The power and grid session runs in the open timer whose power analysis
+# gives the sign-off's workload power (tools/README.rst).
 EM_CUT_READING ?= per-cut
+EM_TIMER       ?= $(CHECK_TIMER)
 EM_THREADS     ?= $(THREADS)
 EM_TIMEOUT     ?= 900
 EM_TECH_LEF    := $(PLATFORM_REF)/lef/sg13g2_tech.lef
@@ -25,8 +29,9 @@ EM_LEFS        := $(filter-out $(EM_TECH_LEF),$(KIT_LEFS))
 # to EM_OUT where set (for a layout folder that is not to be written).
 EM_OUT ?=
 define em_check
-timeout $$(( $(EM_TIMEOUT) + 300 )) python3 flow/check_em.py --pnr "$(PNR) -no_splash -threads $(EM_THREADS)" \
-    --tool $(PNR_EXE) --def $(1)/final.def --level $(notdir $(2)) --signoff $(2) --power-toml $(3) --sdc $(4) \
+timeout $$(( $(EM_TIMEOUT) + 300 )) python3 flow/check_em.py \
+    --timer "$(EM_TIMER) -exit -no_init -no_splash -threads $(EM_THREADS)" --tool $(EM_TIMER) \
+    --def $(1)/final.def --level $(notdir $(2)) --signoff $(2) --power-toml $(3) --sdc $(4) \
     --tech-lef $(EM_TECH_LEF) $(addprefix --lef ,$(EM_LEFS)) --cut-reading $(EM_CUT_READING) \
     --timeout $(EM_TIMEOUT) --out $(or $(EM_OUT),$(1)/em) $(5)
 endef

@@ -3,7 +3,7 @@
 # ============================================================================
 # Sourced by flow/check_em.py after the settings em(def), em(sdc), em(spef),
 # em(activity), em(supply), em(out) and em(sources,NET) are set. Writes into
-# em(out): power.txt, nets.tsv, pins.tsv, ports.tsv and NET.current.csv of
+# em(out): power.txt, nets.tsv, ports.tsv, pins.tsv and NET.current.csv of
 # each supply net, then prints EM_SESSION_DONE.
 
 source flow/spectrum_engine/config.tcl
@@ -22,23 +22,28 @@ read_spef $em(spef)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 
 # Workload activity of the sign-off's simulation, which keeps its table in
-# the namespace ::so and applies it with the timer's own setters. Where a
-# place-and-route build lacks these, the documented command gives the same
-# rate, as a density per ns.
+# the namespace ::so and applies it with the timer's own setters
 namespace eval ::so {}
-if {[info commands ::sta::set_power_pin_activity] eq ""} {
-    proc ::sta::set_power_pin_activity {pin rate duty} {
-        set_power_activity -pins $pin -density [expr {$rate * 1e-9}] -duty $duty
-    }
-    proc ::sta::set_power_input_port_activity {port rate duty} {
-        set_power_activity -input_ports $port -density [expr {$rate * 1e-9}] -duty $duty
-    }
-    puts "EM_ACTIVITY_SETTER set_power_activity"
-}
 source $em(activity)
 
 proc em_name {object} {
     return [string map {\\ {}} [get_full_name $object]]
+}
+
+# Clocks that a pin carries; a port carries those that it is the source of
+proc em_clocks {object} {
+    if {[llength [get_pins -quiet [get_full_name $object]]]} {
+        return [get_property $object clocks]
+    }
+    set found {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq [get_full_name $object]} {
+                lappend found $clock
+            }
+        }
+    }
+    return $found
 }
 
 # Annotated pins, for the report
@@ -76,6 +81,8 @@ close $file
 # ----------------------------------------------------------------------------
 set file [open [file join $em(out) nets.tsv] w]
 puts $file "net\tdriver\trate\torigin\tclock_periods"
+set ports [open [file join $em(out) ports.tsv] w]
+puts $ports "port\tdirection\tload_pf"
 foreach net [get_nets *] {
     set drivers {}
     foreach pin [get_pins -quiet -of_objects $net] {
@@ -83,24 +90,49 @@ foreach net [get_nets *] {
             lappend drivers $pin
         }
     }
+    # A net without a port gives NULL
     foreach port [get_ports -quiet -of_objects $net] {
+        if {$port eq "NULL"} {
+            continue
+        }
         if {[get_property $port direction] in {input bidirect}} {
             lappend drivers $port
         }
+        # External load of an output port: the net's pin capacitance less
+        # that of the cell pins on it, in pF
+        set load 0.0
+        if {[get_property $port direction] in {output bidirect}} {
+            set load [expr {1e12 * [$net pin_capacitance $scene max]}]
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] eq "input"} {
+                    set load [expr {$load - [get_property [get_lib_pins -of_objects $pin] capacitance]}]
+                }
+            }
+        }
+        puts $ports "[em_name $port]\t[get_property $port direction]\t$load"
     }
     if {[llength $drivers] != 1} {
         puts $file "[em_name $net]\t[llength $drivers]\t-\t-\t-"
         continue
     }
     set driver [lindex $drivers 0]
-    lassign [get_property $driver activity] rate duty origin
+    if {[llength [get_pins -quiet [get_full_name $driver]]]} {
+        lassign [get_property $driver activity] rate duty origin
+    } elseif {[info exists ::so::activity([em_name $driver])]} {
+        # The timer keeps no activity property on a port; the workload's table has it
+        lassign $::so::activity([em_name $driver]) rate duty
+        set origin user
+    } else {
+        lassign {0 0 unknown} rate duty origin
+    }
     set periods {}
-    foreach clock [get_property $driver clocks] {
+    foreach clock [em_clocks $driver] {
         lappend periods [get_property $clock period]
     }
     puts $file "[em_name $net]\t[em_name $driver]\t$rate\t$origin\t[join $periods ,]"
 }
 close $file
+close $ports
 
 # Input capacitance of every library pin in use
 set file [open [file join $em(out) pins.tsv] w]
@@ -115,25 +147,6 @@ foreach inst [get_cells *] {
     foreach lib_pin [get_lib_pins -of_objects $cell] {
         puts $file "[get_name $cell]\t[get_name $lib_pin]\t[get_property $lib_pin direction]\t[get_property $lib_pin capacitance]"
     }
-}
-close $file
-
-# External load of each output port: the net's pin capacitance less that of
-# the cell pins on it, in pF
-set file [open [file join $em(out) ports.tsv] w]
-puts $file "port\tdirection\tload_pf"
-foreach port [get_ports *] {
-    set load 0.0
-    if {[get_property $port direction] in {output bidirect}} {
-        set net [get_nets -of_objects $port]
-        set load [expr {1e12 * [$net pin_capacitance $scene max]}]
-        foreach pin [get_pins -quiet -of_objects $net] {
-            if {[get_property $pin direction] eq "input"} {
-                set load [expr {$load - [get_property [get_lib_pins -of_objects $pin] capacitance]}]
-            }
-        }
-    }
-    puts $file "[em_name $port]\t[get_property $port direction]\t$load"
 }
 close $file
 
