@@ -1062,6 +1062,7 @@ def signal_items(items, design, layers, metals, cut_layers, vias_by_name, macros
                 downstream[current] += node_cap[current]
                 if parent_edge[current] is not None:
                     up, number = parent_edge[current]
+                    # A piece carries the charge of all beyond it and, as a bound, its own
                     through = downstream[current] + (edges[number][2] * scale if number >= 0 else 0.0)
                     if number >= 0:
                         edge_cap[number] = through
