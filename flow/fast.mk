@@ -93,7 +93,8 @@ signoff-fast: fast-layout $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory fast-checks
 
 fast-checks: fast-layout $(ECO_SRC)/applied
-	$(FAST_MAKE) check-floorplan check-gds check-clock-slew check-register-skew REGISTER_SKEW_LEVEL=$(TOP)_fast
+	$(FAST_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em REGISTER_SKEW_LEVEL=$(TOP)_fast \
+	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_fast
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(FAST_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FAST_PNR)/final.v XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \

@@ -121,7 +121,8 @@ signoff-lp: lp-layout $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory lp-checks
 
 lp-checks: lp-layout $(LP_SRC)/applied
-	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew REGISTER_SKEW_LEVEL=$(TOP)_lp
+	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em REGISTER_SKEW_LEVEL=$(TOP)_lp \
+	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_lp
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(LP_PNR)/final.v XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
