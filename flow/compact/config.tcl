@@ -50,6 +50,20 @@ set overlap_window_gap    20.16
 set pin_pitch_north       4.80
 
 # ----------------------------------------------------------------------------
+# Clock tree: leaf buffers
+# ----------------------------------------------------------------------------
+# On the placement of run r42 the tree builder drove 322 of the 573 sink
+# clusters with sg13g2_buf_8 at 46 ps of slew on average against its aim of
+# 82.5 ps, where the L drives 140 of 592, though the leaf nets here are
+# shorter. After the edge repair each leaf buffer takes the smaller size
+# that keeps its registers within the aim, and the register balance
+# follows (flow/compact/clock_leaves.tcl). On that placement 341 buffers
+# became smaller and the sign-off's clock network fell from 4.847 to
+# 4.356 mW.
+set compact_balance_script $clock_balance_script
+set clock_balance_script   [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+
+# ----------------------------------------------------------------------------
 # Clock tree stage: test enables
 # ----------------------------------------------------------------------------
 # The functional constraints hold scan_en at 0, so no repair sees its nets.
