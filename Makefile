@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include flow/formal.mk
 -include flow/lockstep.mk
+-include flow/noise_margin.mk
 
 .DEFAULT_GOAL := help
 
@@ -188,3 +189,4 @@ help:
 	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
 	@echo "compact-views    hand-off views of the compact level in build/views_compact"
 	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"
+	@echo "noise-margins    DC noise margins of the cells' input pins in flow/noise_margin.tsv"
