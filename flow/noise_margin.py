@@ -11,7 +11,10 @@ DEFs, less fillers, decaps, taps, antenna cells, cells without inputs and
 the SRAM macros; the pins are each cell's INPUT pins in the cell LEF.
 
 Corners. slow: models mos_ss, 1.08 V, 125 C; typical: mos_tt, 1.20 V, 25 C;
-fast: mos_ff, 1.32 V, -40 C (the library corners of the layout's timing).
+fast: mos_ff, 1.32 V, -40 C (the library corners of the layout's timing);
+and the kit's skewed corners mos_sf and mos_fs at 1.08 V, 125 C, which no
+timing corner covers: a slow NMOS against a fast PMOS moves the switching
+point, and took up to 60 mV off the margins of the other three.
 
 First stage. The transistors of a cell are grouped into channel-connected
 stages (source and drain joined over every node but the supplies). The
@@ -71,6 +74,8 @@ CORNERS = [
     ("slow", "mos_ss", 1.08, 125.0),
     ("typical", "mos_tt", 1.20, 25.0),
     ("fast", "mos_ff", 1.32, -40.0),
+    ("skew_sf", "mos_sf", 1.08, 125.0),
+    ("skew_fs", "mos_fs", 1.08, 125.0),
 ]
 
 STEP_V = 0.004
