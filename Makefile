@@ -20,6 +20,7 @@ include tools/tools.mk
 -include tools/lockstep.mk
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/crosstalk.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/level_equiv.mk
