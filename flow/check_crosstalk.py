@@ -17,6 +17,38 @@ data inputs of the synchronizers' first stages, the peak coupled noise with
 the driver holding the net, summed over all aggressors switching at once at
 their fastest, against the smallest noise margin of the net's receivers.
 
+The open timer's read_spef counted each coupling capacitance once for
+every -coupling_reduction_factor other than zero (0.5, 1.5, 2 and 4 gave
+the same load on the layout of release 1.0). The check therefore writes the
+setup parasitics with every coupling capacitance doubled and the hold
+parasitics with none, each read with the default factor, and compares one
+net's wire load in the timer with the file's capacitance for factors 0, 1
+and 2 and for the rewritten file; any other difference stops the check.
+
+Glitch method, all of it on the side of a larger bound:
+* Wire capacitance at maximum RC (x1.12), receiver pins from the
+  fast-corner Liberty; Ctotal is ground, coupling and pin capacitance.
+* Holding resistance: from the slow-corner Liberty, the weakest drive, the
+  steepest slope of output transition against load at the smallest input
+  transition, over all arcs of the output, divided by ln((1 - low)/(1 -
+  high)) of the library's slew thresholds (ln 4 for 20 to 80%), which is
+  the resistance of an RC step with that transition. The falling
+  transition gives the pull-down that holds a net low, the rising one the
+  pull-up. The net's total wire resistance is added. An input port is
+  driven by the constraints' driving cell.
+* Aggressor ramp: the fastest slew at its driver in the fast-corner
+  sessions (minimum RC, no coupling), over both modes, taken as the whole
+  ramp although it measures only 20 to 80% of it. A tie cell does not
+  switch; a driver without a timed slew gets the smallest entry of its
+  Liberty transition tables.
+* Every aggressor switches at once and in the same direction, without
+  timing windows. A net held low is compared with the receivers' low-side
+  margin, one held high with the high-side margin.
+* Macro inputs: the kit gives no transistor model of the SRAMs' input
+  stages, so a macro pin that the margin file does not list takes the
+  smallest low and high margins of the file's standard-cell rows (option
+  --macro-margin).
+
 Exit status 0 passes, 1 fails, 2 means the check could not run."""
 
 import argparse
@@ -191,7 +223,7 @@ def rewrite_spef(spef, target, c_unit, coupling_factor, scaled):
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"\\]+')
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|\w+\[\d+:\d+\]|[{}();:,]|[^\s{}();:,"\\]+')
 
 
 def liberty_groups(path):
@@ -259,6 +291,7 @@ class Library:
         self.pin_cap = {}
         self.holding = {}
         self.fastest = {}
+        self.driving = set()
         for path in paths:
             self.read(path)
 
@@ -282,15 +315,19 @@ class Library:
                         if "capacitance" in pin_attributes:
                             self.pin_cap[(cell, pin)] = float(pin_attributes["capacitance"])
                     elif direction == "output":
+                        self.driving.add(cell)
                         self.output(cell, pin, pin_children, templates, spread)
 
     @staticmethod
     def pins(children):
+        """Pins, those of a bus with the bus's attributes beneath their own"""
         for child in children:
             if child[0] == "pin":
                 yield child
             elif child[0] == "bus" or child[0] == "bundle":
-                yield from (item for item in child[3] if item[0] == "pin")
+                for item in child[3]:
+                    if item[0] == "pin":
+                        yield item[0], item[1], dict(child[2], **item[2]), item[3]
 
     def output(self, cell, pin, children, templates, spread):
         slopes = {"rise": [], "fall": []}
@@ -391,6 +428,24 @@ def parse_session(name, lines):
 # ----------------------------------------------------------------------------
 # Glitch bounds
 # ----------------------------------------------------------------------------
+def read_pending(path, level):
+    """This check's rows of one level, by item: the figure that starts the reason, its unit and the row's place"""
+    rows = {}
+    if not path or not os.path.exists(path):
+        return rows
+    prefix = f"{level}.crosstalk."
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#") or not words[0].startswith(prefix):
+                continue
+            figure = re.match(r"(-?\d+\.\d+) (ns|V)\b", words[1] if len(words) > 1 else "")
+            if not figure:
+                raise CannotRun(f"{path}:{number}: the reason of {words[0]} does not start with its figure in ns or V")
+            rows[words[0][len(prefix):]] = (float(figure.group(1)), figure.group(2), f"{path}:{number}")
+    return rows
+
+
 def read_margins(path):
     margins = {}
     with open(path) as handle:
@@ -463,6 +518,7 @@ def main():
                         help="instance name of a reset synchronizer")
     parser.add_argument("--couple", action="append", default=[], metavar="NET=FACTOR",
                         help="multiply one net's coupling capacitances, to see the check fail")
+    parser.add_argument("--pending", help="pending list, whose LEVEL.crosstalk.ITEM rows hold known misses")
     parser.add_argument("--out", required=True, help="folder of the report, tables, scripts and logs")
     parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time")
     parser.add_argument("--timeout", type=int, default=900, help="time limit of each session in seconds")
@@ -494,6 +550,7 @@ def run(args):
         except ValueError:
             raise CannotRun(f"--couple {item}: not NET=FACTOR")
     margins = read_margins(args.margins)
+    pending = read_pending(args.pending, args.level)
     port_cell = driving_cell(args.sdc)
     os.makedirs(args.out, exist_ok=True)
     work = os.path.join(args.out, "work")
@@ -537,7 +594,7 @@ def run(args):
     rewrite_spef(spef, max_spef, MAX_RC, 1.0, scaled_nets)
     times["spef"] = time.time() - start
 
-    # Coupling of every net, scaled back to what the rewritten files hold
+    # Coupling of every net, with the factors of the scaled nets
     aggressors = {}
     for name, net in spef.nets.items():
         found = spef.aggressors(name)
@@ -574,6 +631,10 @@ def run(args):
             lines, seconds = future.result()
             results[name] = parse_session(name, lines)
             times[name] = seconds
+
+    # The rewritten files are large and can be written again from nominal.spef
+    for path in (setup_spef, hold_spef, max_spef):
+        os.remove(path)
 
     # The timer's load of the probe net against the file's capacitance
     net = spef.nets[probe_net]
@@ -620,6 +681,8 @@ def run(args):
             raise CannotRun(f"{name}: no clocks")
         figure = f"{kind}_slack_{mode}_{SIGNOFF_CORNERS[kind]}_ns"
         signoff_value = figures.get(figure)
+        if not isinstance(signoff_value, (int, float)):
+            raise CannotRun(f"{report_json}: no figure {figure}")
         path = min(result["paths"], key=lambda item: item[2]) if result["paths"] else ("-", "-", None)
         bound_rows.append((kind, mode, result["worst"], result.get("tns"), signoff_value, figure, path))
 
@@ -734,11 +797,14 @@ def run(args):
         worst_receiver = None
         for load, load_master, load_pin in net["loads"]:
             key = ("port", net_name) if load == "port" else (load_master, load_pin)
-            receivers_seen.setdefault(key, set()).add(kind)
             if load != "port":
                 pin_cap += fast.pin_cap.get(key, 0.0)
                 if key not in fast.pin_cap:
                     raise CannotRun(f"no fast-corner capacitance of {key[0]}/{key[1]}")
+                # An antenna diode loads the net but receives nothing
+                if load_master not in fast.driving:
+                    continue
+            receivers_seen.setdefault(key, set()).add(kind)
             margin, _ = margin_of(*key)
             if margin is None:
                 missing.add(key)
@@ -746,6 +812,8 @@ def run(args):
             if min(margin) < min(net_margin):
                 worst_receiver = f"{key[0]}/{key[1]}"
             net_margin = [min(net_margin[0], margin[0]), min(net_margin[1], margin[1])]
+        if worst_receiver is None and not any(key in missing for key in receivers_seen):
+            raise CannotRun(f"victim net {net_name} has no receiver with a noise margin")
         ground = net["ground"] * spef.c_unit * MAX_RC
         coupled = {other: value * spef.c_unit * MAX_RC for other, value in aggressors[net_name].items()}
         coupling = sum(coupled.values())
@@ -796,7 +864,7 @@ def run(args):
     share_rows.sort(reverse=True)
 
     return report(args, bound_rows, glitch_rows, share_rows[:20], receivers_seen, margin_of, rhold_shown, times,
-                  probe_net, probe_rows, cuts, counts, sync_stages, macro_margin, port_cell, unannotated)
+                  probe_net, probe_rows, cuts, counts, sync_stages, macro_margin, port_cell, unannotated, pending)
 
 
 def write_receivers(folder, receivers, margin_of):
@@ -809,10 +877,11 @@ def write_receivers(folder, receivers, margin_of):
 
 
 def report(args, bound_rows, glitch_rows, share_rows, receivers, margin_of, rhold_shown, times, probe_net,
-           probe_rows, cuts, counts, sync_stages, macro_margin, port_cell, unannotated):
+           probe_rows, cuts, counts, sync_stages, macro_margin, port_cell, unannotated, pending):
     out = args.out
     lines = []
     failures = []
+    items = {}
     say = lines.append
     say(f"Crosstalk check of {args.level}: {args.definition}")
     say(f"extraction: kit rules, cut resistances of the technology LEF "
@@ -833,8 +902,8 @@ def report(args, bound_rows, glitch_rows, share_rows, receivers, margin_of, rhol
                 f"{signoff_text:>9}  {path[0]} -> {path[1]}")
             handle.write(f"{kind}\t{mode}\t{corner}\t{rc}\t{factor:g}\t{worst:.4f}\t{tns}\t{signoff_text}\t{figure}\t"
                          f"{path[0]}\t{path[1]}\n")
-            if worst < 0:
-                failures.append(f"{kind} bound in {mode}: worst slack {worst:.4f} ns, {path[0]} -> {path[1]}")
+            items[f"{kind}_{mode}"] = (worst < 0, round(worst, 4), "ns",
+                                       f"{kind} bound in {mode}: worst slack {worst:.4f} ns, {path[0]} -> {path[1]}")
     say(f"  setup: slow corner, capacitance x{MAX_RC}, coupling x{SETUP_COUPLING:g}; "
         f"hold: fast corner, capacitance x{MIN_RC}, coupling x{HOLD_COUPLING:g}")
     say(f"  probe net {probe_net}, timer's wire load against the file (pF):")
@@ -866,10 +935,18 @@ def report(args, bound_rows, glitch_rows, share_rows, receivers, margin_of, rhol
             f"margin {min(worst_2['nml'], worst_2['nmh']):.3f})")
         say(f"    least margin     {min(worst_slack['nml'] - worst_slack['low'], worst_slack['nmh'] - worst_slack['high']):.4f}"
             f"  {worst_slack['net']}")
+    for kind in CLASSES:
+        rows = [row for row in glitch_rows if row["class"] == kind]
+        excess = max(max(row["low"] - row["nml"], row["high"] - row["nmh"]) for row in rows)
+        failed = [row["net"] for row in rows if not row["pass"]]
+        items[f"glitch_{kind}"] = (bool(failed), round(excess, 4), "V",
+                                   f"glitch on {CLASS_TITLES[kind]}: {len(failed)} nets over their margin, "
+                                   f"worst by {excess:.4f} V")
+    glitch_failures = []
     for row in glitch_rows:
         if not row["pass"]:
             first = row["aggressors"][0] if row["aggressors"] else (0, "-", 0, "")
-            failures.append(f"glitch on {row['class']} net {row['net']}: bound 2 {row['low']:.4f} V low, "
+            glitch_failures.append(f"glitch on {row['class']} net {row['net']}: bound 2 {row['low']:.4f} V low, "
                             f"{row['high']:.4f} V high against margins {row['nml']:.3f} / {row['nmh']:.3f} V "
                             f"({row['receiver']}); largest aggressor {first[1]} {first[0] * 1000:.2f} fF")
     say(f"  synchronizer first stages: {len(sync_stages)}; ports driven as by {port_cell[0]}/{port_cell[1]}")
@@ -893,8 +970,25 @@ def report(args, bound_rows, glitch_rows, share_rows, receivers, margin_of, rhol
     write_receivers(out, receivers, margin_of)
     say(f"receiving cell pins: {len(receivers)} ({os.path.join(out, 'receivers.tsv')})")
     say("run times: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in times.items()))
+    # A miss passes as open where the pending list holds it at no better figure
+    say("")
+    for key, (failed, figure, unit, text) in items.items():
+        row = pending.pop(key, None)
+        name = f"{args.level}.crosstalk.{key}"
+        worse = (figure < row[0]) if row and unit == "ns" else (figure > row[0]) if row else True
+        if not failed:
+            if row:
+                failures.append(f"{name}: passes, remove the pending row ({row[2]})")
+            continue
+        if row and not worse:
+            say(f"OPEN  {name}: {text}, pending at {row[0]} {row[1]} ({row[2]})")
+            continue
+        failures.append(f"{name}: {text}" + (f", worse than its pending figure of {row[0]} {row[1]} ({row[2]})" if row else ""))
+        if key.startswith("glitch_"):
+            failures.extend(item for item in glitch_failures if item.startswith(f"glitch on {key[7:]} net"))
+    for key, (_, _, where) in sorted(pending.items()):
+        failures.append(f"{args.level}.crosstalk.{key}: pending row for an item that the check lacks ({where})")
     if failures:
-        say("")
         for item in failures:
             say(f"FAIL  {item}")
         say(f"check_crosstalk: FAIL, {len(failures)} items")

@@ -9,18 +9,29 @@
 # quiet clock, reset, test-control and synchronizer input nets are bounded
 # for coupled noise against the receivers' noise margins.
 #
-# $(call crosstalk_check,LAYOUT FOLDER,SIGN-OFF NAME,SDC FILES[,EXTRA OPTIONS])
+# $(call crosstalk_check,LAYOUT FOLDER,SIGN-OFF NAME,SDC FILES[,OUT FOLDER[,OPTIONS]])
 # reads LAYOUT/final.def and $(CROSSTALK_SIGNOFF_DIR)/NAME/report.json and
-# writes LAYOUT/crosstalk/ (report.txt, bounds.tsv, glitch.tsv,
-# coupling_share.tsv, receivers.tsv, probe.tsv). Exit status 1 fails a
-# bound, 2 means the check could not run.
+# writes OUT (LAYOUT/crosstalk/ unless given): report.txt, bounds.tsv,
+# glitch.tsv, coupling_share.tsv, receivers.tsv, probe.tsv. The SDC files
+# may include common.sdc, which is left out. Exit status 1 fails a bound, 2
+# means the check could not run.
+#
+# make check-crosstalk checks the level of this make (FLOW_BUILD); another
+# layout is named with CROSSTALK_LAYOUT, CROSSTALK_LEVEL and CROSSTALK_OUT.
 
 CROSSTALK_SIGNOFF_DIR ?= $(BUILD)/signoff
+CROSSTALK_LAYOUT      ?= $(FLOW_BUILD)
 CROSSTALK_LEVEL       ?= $(TOP)
+CROSSTALK_OUT         ?=
 CROSSTALK_MARGINS     ?= flow/noise_margin.tsv
 CROSSTALK_RULES       ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CROSSTALK_TIMEOUT     ?= 900
 CROSSTALK_OPTIONS     ?=
+
+# A miss passes as open where the pending list holds LEVEL.crosstalk.ITEM
+# (setup_MODE, hold_MODE in ns of worst slack; glitch_CLASS in V over the
+# margin) at no better figure
+CROSSTALK_PENDING     ?= signoff/pending
 
 # First stages: sync_cell's stage_q[0] and the reset synchronizers' first_q
 CROSSTALK_RESET_SYNCS := u_reset_dsp u_reset_fabric
@@ -29,26 +40,30 @@ CROSSTALK_SYNC_STAGES := '(^|\.)u_sync[a-z_]*\.stage_q\[0\]\$$' '^u_reset_(dsp|f
 define crosstalk_check
 timeout $$(( 2 * $(CROSSTALK_TIMEOUT) )) python3 flow/check_crosstalk.py \
     --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" --def $(1)/final.def --rules $(CROSSTALK_RULES) \
-    --signoff $(CROSSTALK_SIGNOFF_DIR)/$(2) --level $(2) --margins $(CROSSTALK_MARGINS) \
+    --signoff $(CROSSTALK_SIGNOFF_DIR)/$(2) --level $(2) --margins $(CROSSTALK_MARGINS) --pending $(CROSSTALK_PENDING) \
     $(addprefix --synchronizer ,$(CROSSTALK_SYNC_STAGES)) $(addprefix --reset-synchronizer ,$(CROSSTALK_RESET_SYNCS)) \
-    --out $(1)/crosstalk --jobs $(THREADS) --timeout $(CROSSTALK_TIMEOUT) $(addprefix --sdc ,$(filter-out %common.sdc,$(3))) \
-    $(CROSSTALK_OPTIONS) $(4)
+    --out $(or $(4),$(1)/crosstalk) --jobs $(THREADS) --timeout $(CROSSTALK_TIMEOUT) \
+    $(addprefix --sdc ,$(filter-out %common.sdc,$(3))) $(CROSSTALK_OPTIONS) $(5)
 endef
 
 .PHONY: check-crosstalk check-crosstalk-mutant
 
-check-crosstalk: $(FINAL_DEF)
-	$(call crosstalk_check,$(FLOW_BUILD),$(CROSSTALK_LEVEL),$(PNR_SDC_FILES))
+# The final DEF is made only where the layout is this make's own
+CROSSTALK_DEF_RULE = $(if $(filter $(FLOW_BUILD),$(CROSSTALK_LAYOUT)),$(FINAL_DEF))
 
-# The same check on a copy with one clock net's coupling multiplied, which
-# must fail naming the net
-CROSSTALK_MUTANT_NET    ?= clknet_leaf_0_clk_dsp
+check-crosstalk: $(CROSSTALK_DEF_RULE)
+	$(call crosstalk_check,$(CROSSTALK_LAYOUT),$(CROSSTALK_LEVEL),$(PNR_SDC_FILES),$(CROSSTALK_OUT))
+
+# The same check with one clock net's coupling multiplied, which must fail
+# with exit status 1 naming the net
+CROSSTALK_MUTANT_NET    ?= clknet_leaf_126_clk_dsp
 CROSSTALK_MUTANT_FACTOR ?= 20
+CROSSTALK_MUTANT_OUT    ?= $(or $(CROSSTALK_OUT),$(CROSSTALK_LAYOUT)/crosstalk)_mutant
 
-check-crosstalk-mutant: $(FINAL_DEF)
-	status=0; $(call crosstalk_check,$(FLOW_BUILD),$(CROSSTALK_LEVEL),$(PNR_SDC_FILES),\
-	    --couple $(CROSSTALK_MUTANT_NET)=$(CROSSTALK_MUTANT_FACTOR) --out $(FLOW_BUILD)/crosstalk_mutant) || status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "check-crosstalk-mutant: expected exit status 1, got $$status" >&2; exit 1; fi; \
-	    grep -q '^FAIL .*$(CROSSTALK_MUTANT_NET)' $(FLOW_BUILD)/crosstalk_mutant/report.txt \
-	    || { echo "check-crosstalk-mutant: the failure does not name $(CROSSTALK_MUTANT_NET)" >&2; exit 1; }
-	@echo "check-crosstalk-mutant: the check fails on $(CROSSTALK_MUTANT_NET) x$(CROSSTALK_MUTANT_FACTOR) as it should"
+check-crosstalk-mutant: $(CROSSTALK_DEF_RULE)
+	status=0; $(call crosstalk_check,$(CROSSTALK_LAYOUT),$(CROSSTALK_LEVEL),$(PNR_SDC_FILES),$(CROSSTALK_MUTANT_OUT),--couple $(CROSSTALK_MUTANT_NET)=$(CROSSTALK_MUTANT_FACTOR)) \
+	    || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "check-crosstalk-mutant: exit status $$status, not 1" >&2; exit 1; fi; \
+	    grep -q '^FAIL .*$(CROSSTALK_MUTANT_NET)[: ]' $(CROSSTALK_MUTANT_OUT)/report.txt \
+	    || { echo "check-crosstalk-mutant: no failure names $(CROSSTALK_MUTANT_NET)" >&2; exit 1; }
+	@echo "check-crosstalk-mutant: $(CROSSTALK_MUTANT_NET) with its coupling x$(CROSSTALK_MUTANT_FACTOR) fails as it should"
