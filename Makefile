@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/em.mk
+-include flow/crosstalk.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/level_equiv.mk
