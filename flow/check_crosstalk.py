@@ -504,7 +504,10 @@ def main():
     parser.add_argument("--timer", required=True, help="timer command line that runs a Tcl file")
     parser.add_argument("--def", dest="definition", required=True, help="final DEF of the level")
     parser.add_argument("--rules", required=True, help="the kit's extraction rules")
-    parser.add_argument("--signoff", required=True, help="the level's sign-off folder, for its report.json")
+    parser.add_argument("--signoff", help="the level's sign-off folder, for its report.json; left out where a "
+                                           "layout stage runs the check before any sign-off")
+    parser.add_argument("--keep-parasitics", action="store_true",
+                        help="keep the setup and hold parasitics in OUT/work for a repair stage")
     parser.add_argument("--level", required=True, help="sign-off configuration name")
     parser.add_argument("--sdc", action="append", required=True, help="constraints of one mode")
     parser.add_argument("--margins", required=True, help="TSV of receiver noise margins: cell, pin, nml_v, nmh_v")
@@ -538,10 +541,10 @@ def run(args):
     for path in (args.definition, args.rules, args.margins, *args.sdc):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CannotRun(f"{path}: missing or empty")
-    report_json = os.path.join(args.signoff, "report.json")
-    if not os.path.isfile(report_json):
+    report_json = os.path.join(args.signoff, "report.json") if args.signoff else None
+    if report_json and not os.path.isfile(report_json):
         raise CannotRun(f"{report_json}: missing")
-    figures = json.load(open(report_json)).get("figures", {})
+    figures = json.load(open(report_json)).get("figures", {}) if report_json else {}
     scaled_nets = {}
     for item in args.couple:
         net, _, factor = item.rpartition("=")
@@ -633,7 +636,7 @@ def run(args):
             times[name] = seconds
 
     # The rewritten files are large and can be written again from nominal.spef
-    for path in (setup_spef, hold_spef, max_spef):
+    for path in (max_spef,) if args.keep_parasitics else (setup_spef, hold_spef, max_spef):
         os.remove(path)
 
     # The timer's load of the probe net against the file's capacitance
@@ -681,7 +684,7 @@ def run(args):
             raise CannotRun(f"{name}: no clocks")
         figure = f"{kind}_slack_{mode}_{SIGNOFF_CORNERS[kind]}_ns"
         signoff_value = figures.get(figure)
-        if not isinstance(signoff_value, (int, float)):
+        if report_json and not isinstance(signoff_value, (int, float)):
             raise CannotRun(f"{report_json}: no figure {figure}")
         path = min(result["paths"], key=lambda item: item[2]) if result["paths"] else ("-", "-", None)
         bound_rows.append((kind, mode, result["worst"], result.get("tns"), signoff_value, figure, path))

@@ -37,13 +37,20 @@ CROSSTALK_PENDING     ?= signoff/pending
 CROSSTALK_RESET_SYNCS := u_reset_dsp u_reset_fabric
 CROSSTALK_SYNC_STAGES := '(^|\.)u_sync[a-z_]*\.stage_q\[0\]\$$' '^u_reset_(dsp|fabric)\.first_q\$$'
 
-define crosstalk_check
-timeout $$(( 2 * $(CROSSTALK_TIMEOUT) )) python3 flow/check_crosstalk.py \
-    --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" --def $(1)/final.def --rules $(CROSSTALK_RULES) \
-    --signoff $(CROSSTALK_SIGNOFF_DIR)/$(2) --level $(2) --margins $(CROSSTALK_MARGINS) --pending $(CROSSTALK_PENDING) \
+# $(call crosstalk_args,SIGN-OFF NAME,SDC FILES): the options that the
+# check and the layout stage of crosstalk repairs (flow/flow.mk) share
+crosstalk_args = --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" --rules $(CROSSTALK_RULES) \
+    --level $(1) --margins $(CROSSTALK_MARGINS) \
     $(addprefix --synchronizer ,$(CROSSTALK_SYNC_STAGES)) $(addprefix --reset-synchronizer ,$(CROSSTALK_RESET_SYNCS)) \
-    --out $(or $(4),$(1)/crosstalk) --jobs $(THREADS) --timeout $(CROSSTALK_TIMEOUT) \
-    $(addprefix --sdc ,$(filter-out %common.sdc,$(3))) $(CROSSTALK_OPTIONS) $(5)
+    --jobs $(THREADS) --timeout $(CROSSTALK_TIMEOUT) $(addprefix --sdc ,$(filter-out %common.sdc,$(2)))
+
+# What the layout stage's result follows from, besides the layout
+CROSSTALK_INPUTS = flow/check_crosstalk.py flow/crosstalk_extract.tcl flow/crosstalk_timing.tcl $(CROSSTALK_MARGINS)
+
+define crosstalk_check
+timeout $$(( 2 * $(CROSSTALK_TIMEOUT) )) python3 flow/check_crosstalk.py $(call crosstalk_args,$(2),$(3)) \
+    --def $(1)/final.def --signoff $(CROSSTALK_SIGNOFF_DIR)/$(2) --pending $(CROSSTALK_PENDING) \
+    --out $(or $(4),$(1)/crosstalk) $(CROSSTALK_OPTIONS) $(5)
 endef
 
 .PHONY: check-crosstalk check-crosstalk-mutant
