@@ -36,7 +36,14 @@ EARLY_DEF       := $(FLOW_BUILD)/3_place.def
 FLOW_EXTRACTOR  ?= $(FLOW_VIEWER)
 
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SYNTH_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_EXTRACTOR=$(FLOW_EXTRACTOR) \
-           FLOW_HOOKS=$(PNR_HOOKS)
+           FLOW_HOOKS=$(PNR_HOOKS) FLOW_FINISH_FROM=$(FLOW_FINISH_FROM)
+
+# A level that repairs its crosstalk bounds on the routed design sets
+# FLOW_XTALK=1 and names its sign-off configuration in XTALK_LEVEL; the fill
+# then starts from that stage
+FLOW_XTALK       ?= 0
+XTALK_LEVEL      ?= $(TOP)
+FLOW_FINISH_FROM := $(if $(filter 1,$(FLOW_XTALK)),5_xtalk,5_eco)
 
 # A level with an outline of its own names its floorplan script
 FLOW_FLOORPLAN  ?= $(FLOW_BLOCK)/floorplan.tcl
@@ -51,7 +58,7 @@ status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(if $(findstring
         tail -n 30 $(FLOW_BUILD)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
 endef
 
-.PHONY: floorplan place clock route eco finish gds ir signoff signoff-base early-def early check-floorplan placed-image \
+.PHONY: floorplan place clock route eco xtalk finish gds ir signoff signoff-base early-def early check-floorplan placed-image \
         final-image check-gds check-clock-slew check-register-skew
 
 # ----------------------------------------------------------------------------
@@ -133,6 +140,18 @@ $(FLOW_BUILD)/5_eco.sha256: $(FLOW_BUILD)/5_route.odb FORCE
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha256
 	$(call flow_stage,eco,5_eco)
 
+# Crosstalk repairs on the routed design (xtalk.tcl): the crosstalk check's
+# bounds (flow/crosstalk.mk) are repaired in rounds on its own extraction
+xtalk: $(FLOW_BUILD)/5_xtalk.odb
+
+$(FLOW_BUILD)/5_xtalk.sha256: $(FLOW_BUILD)/5_eco.odb FORCE
+	@$(call content_stamp,$(FLOW_BUILD)/5_eco.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	    $(FLOW_BLOCK)/xtalk.tcl $(FLOW_BLOCK)/eco_procs.tcl $(CROSSTALK_INPUTS),$(TOOL_VERSIONS) $(XTALK_LEVEL))
+
+$(FLOW_BUILD)/5_xtalk.odb: $(FLOW_BUILD)/5_xtalk.sha256
+	printf '%s\n' $(call crosstalk_args,$(XTALK_LEVEL),$(PNR_SDC_FILES)) > $(FLOW_BUILD)/5_xtalk.args
+	$(call flow_stage,xtalk,5_xtalk)
+
 # ----------------------------------------------------------------------------
 # Fill, final database and views
 # ----------------------------------------------------------------------------
@@ -141,8 +160,8 @@ FINAL_GDS := $(FLOW_BUILD)/final.gds
 
 finish: $(FINAL_DEF)
 
-$(FLOW_BUILD)/6_final.sha256: $(FLOW_BUILD)/5_eco.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/5_eco.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+$(FLOW_BUILD)/6_final.sha256: $(FLOW_BUILD)/$(FLOW_FINISH_FROM).odb FORCE
+	@$(call content_stamp,$(FLOW_BUILD)/$(FLOW_FINISH_FROM).odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/finish.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/6_final.odb $(FINAL_DEF) $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/6_final.sha256
@@ -249,7 +268,7 @@ signoff: signoff-base signoff-eco signoff-fast signoff-lp signoff-compact
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew check-register-skew check-em xcheck-rtl
+	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk xcheck-rtl
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 

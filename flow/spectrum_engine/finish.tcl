@@ -8,7 +8,8 @@ foreach lib [lsort [glob $flow_dir/lib/*.tcl]] {
     source $lib
 }
 
-flow_open_stage 5_eco
+# The last repair stage, or the crosstalk repairs where a level runs them
+flow_open_stage $::env(FLOW_FINISH_FROM)
 set ::clock_tree_built 1
 flow_read_constraints
 

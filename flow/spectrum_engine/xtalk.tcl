@@ -36,6 +36,11 @@ set xtalk_ndr           xtalk_double_spacing
 
 create_ndr -name $xtalk_ndr -spacing *2 -width *1
 
+# The check's options, one a line, as make writes them for the level
+set file [open [flow_build_path 5_xtalk.args] r]
+set xtalk_args [lsearch -all -inline -not -exact [split [string trim [read $file]] "\n"] ""]
+close $file
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
@@ -60,20 +65,13 @@ proc xtalk_check {round} {
     set out [flow_build_path 5_xtalk.round$round]
     set def $out.def
     write_def $def
-    set command [list python3 $::flow_dir/check_crosstalk.py \
-        --timer "$::env(FLOW_EXTRACTOR) -exit -no_init -no_splash -threads 1" \
-        --def $def --rules $::env(FLOW_XTALK_RULES) --level $::env(FLOW_XTALK_LEVEL) \
-        --margins $::env(FLOW_XTALK_MARGINS) --out $out --jobs $::env(FLOW_XTALK_JOBS) \
-        {*}$::env(FLOW_XTALK_OPTIONS)]
-    foreach sdc $::env(FLOW_XTALK_SDC) {
-        lappend command --sdc $sdc
-    }
+    set command [list python3 $::flow_dir/check_crosstalk.py --def $def --out $out --keep-parasitics {*}$::xtalk_args]
     set status [catch {exec {*}$command > $out.log 2>@1} message options]
     set code [expr {$status ? [lindex [dict get $options -errorcode] end] : 0}]
     if {$code ni {0 1}} {
         error "flow: the crosstalk check could not run (exit status $code, see $out.log)"
     }
-    set figures [dict create status $code out $out setup 0.0 hold 0.0 glitches {}]
+    set figures [dict create status $code out $out setup 1e9 hold 1e9 glitches {}]
     foreach row [xtalk_read_tsv $out/bounds.tsv] {
         set key [dict get $row bound]
         dict set figures $key [expr {min([dict get $figures $key], [dict get $row worst_slack_ns])}]
