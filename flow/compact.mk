@@ -21,7 +21,7 @@ COMPACT_GRADE_FILES := $(sort $(wildcard flow/compact/*.tcl) $(LP_GRADE_FILES))
 
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
                PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(COMPACT_GRADE) FLOW_GRADE_FILES="$(COMPACT_GRADE_FILES)" \
-               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact
+               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \
         compact-ir compact-equiv compact-lef-check compact-early compact-check-floorplan signoff-compact compact-checks compact-image compact-views compact-views-readback
@@ -80,7 +80,8 @@ signoff-compact: compact-layout
 	$(MAKE) --no-print-directory compact-checks
 
 compact-checks: compact-layout $(LP_SRC)/applied
-	$(COMPACT_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em REGISTER_SKEW_LEVEL=$(TOP)_compact \
+	$(COMPACT_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk \
+	    REGISTER_SKEW_LEVEL=$(TOP)_compact CROSSTALK_LEVEL=$(TOP)_compact \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_compact EM_POWER_TOML=signoff/$(TOP)_compact.power.toml
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(COMPACT_BUILD)/checks/xcheck

@@ -19,7 +19,7 @@ FAST_FINAL_DEF     := $(FAST_PNR)/final.def
 FAST_FINAL_GDS     := $(FAST_PNR)/final.gds
 
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FAST_PNR) PNR_NETLIST=$(FAST_SYNTH_NETLIST) \
-            PNR_SDC=$(FAST_SDC) FLOW_GRADE_CONFIG=$(FAST_GRADE)
+            PNR_SDC=$(FAST_SDC) FLOW_GRADE_CONFIG=$(FAST_GRADE) FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_fast
 
 .PHONY: fast-synth fast-floorplan fast-place fast-clock fast-route fast-eco fast-layout fast-bench \
         signoff-fast fast-checks fast-equiv fast-image fast-views fast-views-readback fast-lef-compare
@@ -93,7 +93,8 @@ signoff-fast: fast-layout $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory fast-checks
 
 fast-checks: fast-layout $(ECO_SRC)/applied
-	$(FAST_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em REGISTER_SKEW_LEVEL=$(TOP)_fast \
+	$(FAST_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk \
+	    REGISTER_SKEW_LEVEL=$(TOP)_fast CROSSTALK_LEVEL=$(TOP)_fast \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_fast
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(FAST_BUILD)/checks/xcheck

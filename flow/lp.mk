@@ -34,7 +34,8 @@ LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
 
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
-          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)"
+          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)" \
+          FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp
 
 .PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench \
         signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare
@@ -121,7 +122,8 @@ signoff-lp: lp-layout $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory lp-checks
 
 lp-checks: lp-layout $(LP_SRC)/applied
-	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em REGISTER_SKEW_LEVEL=$(TOP)_lp \
+	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk \
+	    REGISTER_SKEW_LEVEL=$(TOP)_lp CROSSTALK_LEVEL=$(TOP)_lp \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_lp
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
