@@ -2,8 +2,8 @@
 # config.tcl : compact derivative settings over the low-power level
 # ============================================================================
 # Plain Tcl assignments only, read after flow/spectrum_engine/config.tcl.
-# The level keeps the low-power level's clock, split-gate, balance and
-# power recovery settings and has an outline, macros and pins of its own
+# The level keeps the low-power level's clock, split-gate and balance
+# settings, without power recovery, and has an outline, macros and pins of its own
 # (Spectrum Engine Specification, section 15).
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lp config.tcl]
@@ -62,6 +62,13 @@ set pin_pitch_north       4.80
 # 4.356 mW.
 set compact_balance_script $clock_balance_script
 set clock_balance_script   [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+
+# With the smaller leaves, the low-power level's power recovery kept its
+# result on this outline, where before it took it back: 0.06 mW of other
+# logic for 0.26 ns of routed setup slack (+0.442 to +0.184 ns at the slow
+# corner), which the crosstalk bound of setup needs. The level recovers no
+# power.
+unset power_recovery_percent power_recovery_setup_margin
 
 # ----------------------------------------------------------------------------
 # Clock tree stage: test enables
