@@ -18,19 +18,19 @@ spectrum_engine,wire_length_um,1.8665e+06
 spectrum_engine_compact,bench_segment_cycles,3113
 spectrum_engine_compact,bench_steady_from_ns,150918
 spectrum_engine_compact,bench_steady_to_ns,256878
-spectrum_engine_compact,cell_area_um2,608169
+spectrum_engine_compact,cell_area_um2,602802
 spectrum_engine_compact,core_area_um2,1.85105e+06
 spectrum_engine_compact,die_area_um2,1.91125e+06
 spectrum_engine_compact,excepted_endpoints,1528
 spectrum_engine_compact,exceptions,13
-spectrum_engine_compact,hold_slack_ns,0.08551
+spectrum_engine_compact,hold_slack_ns,0.06477
 spectrum_engine_compact,max_delays_ns,68.51
 spectrum_engine_compact,period_ns,8.51
-spectrum_engine_compact,power_mw,38.3238
-spectrum_engine_compact,setup_slack_ns,0.441677
+spectrum_engine_compact,power_mw,37.9408
+spectrum_engine_compact,setup_slack_ns,0.901415
 spectrum_engine_compact,synth_cells,32663
 spectrum_engine_compact,timed_endpoints,17218
-spectrum_engine_compact,wire_length_um,1.7573e+06
+spectrum_engine_compact,wire_length_um,1.76345e+06
 spectrum_engine_eco,bench_segment_cycles,3113
 spectrum_engine_eco,bench_steady_from_ns,150918
 spectrum_engine_eco,bench_steady_to_ns,256878
@@ -50,32 +50,32 @@ spectrum_engine_eco,wire_length_um,1.86898e+06
 spectrum_engine_fast,bench_segment_cycles,3116
 spectrum_engine_fast,bench_steady_from_ns,147858
 spectrum_engine_fast,bench_steady_to_ns,241338
-spectrum_engine_fast,cell_area_um2,598075
+spectrum_engine_fast,cell_area_um2,598761
 spectrum_engine_fast,core_area_um2,2.91792e+06
 spectrum_engine_fast,die_area_um2,2.99336e+06
 spectrum_engine_fast,excepted_endpoints,1484
 spectrum_engine_fast,exceptions,13
-spectrum_engine_fast,hold_slack_ns,0.097792
+spectrum_engine_fast,hold_slack_ns,0.097762
 spectrum_engine_fast,max_delays_ns,67.5
 spectrum_engine_fast,period_ns,7.5
-spectrum_engine_fast,power_mw,49.4264
-spectrum_engine_fast,setup_slack_ns,0.307385
+spectrum_engine_fast,power_mw,49.4573
+spectrum_engine_fast,setup_slack_ns,0.28996
 spectrum_engine_fast,synth_cells,32729
 spectrum_engine_fast,timed_endpoints,17020
-spectrum_engine_fast,wire_length_um,1.81658e+06
+spectrum_engine_fast,wire_length_um,1.81718e+06
 spectrum_engine_lp,bench_segment_cycles,3113
 spectrum_engine_lp,bench_steady_from_ns,150918
 spectrum_engine_lp,bench_steady_to_ns,256878
-spectrum_engine_lp,cell_area_um2,599639
+spectrum_engine_lp,cell_area_um2,599793
 spectrum_engine_lp,core_area_um2,2.91792e+06
 spectrum_engine_lp,die_area_um2,2.99336e+06
 spectrum_engine_lp,excepted_endpoints,1528
 spectrum_engine_lp,exceptions,13
-spectrum_engine_lp,hold_slack_ns,0.070963
+spectrum_engine_lp,hold_slack_ns,0.070851
 spectrum_engine_lp,max_delays_ns,68.51
 spectrum_engine_lp,period_ns,8.51
-spectrum_engine_lp,power_mw,37.3983
-spectrum_engine_lp,setup_slack_ns,0.515414
+spectrum_engine_lp,power_mw,37.3966
+spectrum_engine_lp,setup_slack_ns,0.515922
 spectrum_engine_lp,synth_cells,32663
 spectrum_engine_lp,timed_endpoints,17226
-spectrum_engine_lp,wire_length_um,1.8515e+06
+spectrum_engine_lp,wire_length_um,1.85227e+06
