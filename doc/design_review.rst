@@ -49,7 +49,10 @@ recomputed the outline, the keep-outs, the pin rows, the channel pin counts
 and the budgets from the kit's LEF and Liberty files, and estimated the
 buffered wire at 0.41 to 0.45 ns/mm at the slow corner. Rows 82 to 84 were
 found in the compact derivative's layout work, and rows 85 and 86 come from
-the read of the signed-off release 1.3.
+the read of the signed-off release 1.3. Rows 87 to 97 come from the read of
+the signed-off release 1.4 and from the work on the electromigration and
+crosstalk analyses of release 1.5 (Spectrum Engine Specification, section
+16).
 
 .. list-table::
    :header-rows: 1
@@ -928,6 +931,109 @@ the read of the signed-off release 1.3.
      - Each copy is checked against its original and merged before the
        proof, for the low-power level and the compact derivative.
      - runs r39 and r41: both final netlists equivalent
+   * - 87
+     - No current of the power grid, of an SRAM's supply connection or of a
+       signal or clock wire had been compared with the kit's current-density
+       limits on any level.
+     - medium
+     - An electromigration check of the project's own on every level's
+       final layout, at the fast corner with the workload's activity, fed at
+       the chip's TopMetal2 crossings (``make check-em``), in ``make
+       signoff``; seen to fail on a strap at a thousandth of its width.
+     - run r43: no item over its limit on the five layouts of run r42; run
+       r46 on release 1.5
+   * - 88
+     - The LEF/DEF Language Reference reads a cut layer's current density
+       per square micron of cut, the kit's Process Specification per via:
+       0.0144 or 0.4 mA for a Via1 cut. Per area, 326 to 440 single-cut
+       clock vias on each level are over, at up to 3.75 times.
+     - medium
+     - The check decides on the Process Specification's per-via reading,
+       which the kit's LEF transcribes, and reports every item under both;
+       the per-area misses are listed open in the Spectrum Engine Release
+       Notes and told to the chip's owner.
+     - run r43 (both readings on every level)
+   * - 89
+     - The sign-off's extraction counts each coupling once as ground
+       capacitance, so no path had been timed with its neighbours
+       switching against or with it. With coupling twice the fast grade,
+       the low-power level and the compact derivative missed setup by up to
+       0.662 ns; with none, four levels missed hold at SRAM data inputs by
+       up to 0.041 ns.
+     - high
+     - A crosstalk check of the project's own with both bounds in both
+       modes (``make check-crosstalk``), in ``make signoff``; a layout stage
+       after the last repair stage repairs setup and hold on the check's
+       own parasitics on the three levels built on now.
+     - runs r43 (misses), r45 and r46 (repaired levels pass)
+   * - 90
+     - No net on which a glitch is a failure had a noise figure. The
+       ``scan_en`` and ``test_mode`` trees, built for slew by small
+       inverters on long runs, reached a bound of 0.82 V with the driver
+       holding the net, against margins of about 0.42 V.
+     - high
+     - Peak-noise bounds on the clock, reset, test-tree and synchronizer
+       input nets against the receivers' DC noise margins; the repair
+       stage resizes the driver or gives the net double spacing.
+     - runs r43 (4 to 21 nets over per level), r45 and r46 (none over on
+       the repaired levels)
+   * - 91
+     - The receivers' noise margins had no source. Over the three timing
+       corners they are 0.452 V at least, but the kit's skewed MOS corners
+       take up to 60 mV off them.
+     - medium
+     - Margins derived in ngspice from the kit's cell netlists and models,
+       every input in every held state and latch state, least over the
+       timing corners and the skewed corners sf and fs
+       (``flow/noise_margin.tsv``, ``make noise-margins``).
+     - run r43 (an inverter's transfer curve read by hand agrees within
+       5 mV)
+   * - 92
+     - The compact derivative's clock network drew 0.69 mW more than the
+       low-power level's, with no cause found.
+     - low
+     - Cause: the tree builder sized 322 of 573 leaf buffers to
+       ``sg13g2_buf_8`` for delay, not load, and the trunk runs two levels
+       deeper. The leaf buffers are made smaller at the clock stage where
+       their registers keep the slew aim.
+     - runs r44 and r45: 4.847 to 4.376 mW
+   * - 93
+     - With the smaller leaves, the low-power level's power recovery kept
+       its result on the compact layout: 0.06 mW saved for 0.26 ns of
+       routed setup slack, which the crosstalk bound needs.
+     - low
+     - The compact level recovers no power.
+     - run r44 (setup +0.442 to +0.901 ns at the sign-off)
+   * - 94
+     - The open timer's ``read_spef -coupling_reduction_factor`` counted a
+       coupling once for any factor but zero, so a setup bound read with
+       factor 2 would have counted it once.
+     - high
+     - The check writes the setup parasitics with each coupling doubled
+       and the hold parasitics without, and holds one net's load in every
+       session to the file's figure.
+     - run r43 (the probe net's load in each session)
+   * - 95
+     - The first crosstalk check read no SRAM pin inside a Liberty bus
+       group, so a clock net into an SRAM passed with no margin.
+     - medium
+     - Bus pins are read; a quiet net without a receiver stops the check.
+     - run r43 (the one-clock-net mutant fails naming the net)
+   * - 96
+     - Release 1.0 and the release 1.1 ECO layout miss the hold bound at
+       an FFT bank's data input by 0.013 ns and have 6 test-tree nets and
+       one synchronizer input over their margins by up to 0.048 V.
+     - medium
+     - Their layouts stay as signed off; the misses are open rows of the
+       pending list, in the release notes and in the integration notes.
+     - run r46 (open at their figures)
+   * - 97
+     - The release record of release 1.2.1 named a folder outside the
+       checkout that the sign-off's lock check reads.
+     - low
+     - The record says what the lock check compares; no document names a
+       folder outside the repository.
+     - the records r27 and r31 at the release commit of release 1.5
 
 2. Budgets
 ==========
