@@ -2466,3 +2466,272 @@ branches (run r41). The workload power of 38.32 mW stays under the 38.6 mW
 goal. Of the low-power level's measures, the sink clusters, the gate moves,
 the split (12 gates) and the register balance acted as on the L, and power
 recovery took its own result back as it saved no area (run r41).
+
+
+16. Release 1.5: Electromigration and Crosstalk
+===============================================
+
+Release 1.5 adds two analyses that the sign-off command does not make, as
+checks of the project's own on the final layout of every level: the wire
+and via currents against the kit's current-density limits, and the effect
+of coupling capacitance on timing and on nets where a glitch is a failure.
+The RTL, the bench and the limits are those of release 1.4. Release 1.0 and
+the ECO layout of release 1.1 keep their final DEFs; the fast grade, the
+low-power level and the compact derivative are repaired where an analysis
+fails and signed off again.
+
+16.1 Current-density limits
+---------------------------
+
+The limits are the average DC current densities of the kit's technology
+LEF (``DCCURRENTDENSITY AVERAGE``), read at run time. The SG13G2 Process
+Specification, section 2.15 Maximum Current Densities, gives the same
+figures for a lifetime of 11 years at 105 C; it gives no other temperature.
+
+==========  ==================  =====================================
+Layer       Technology LEF      Process Specification, section 2.15
+==========  ==================  =====================================
+Metal1      1 mA/um             1 mA/um above 0.36 um; 0.36 mA flat
+                                from 0.16 to 0.36 um
+Metal2-5    2 mA/um             2 mA/um above 0.3 um; 0.6 mA flat
+                                from 0.2 to 0.3 um
+TopMetal1   15 mA/um            15 mA/um
+TopMetal2   16 mA/um            16 mA/um
+Via1-4      0.4                 0.4 mA per via
+TopVia1     1.4                 1.4 mA per via
+TopVia2     10                  10 mA per via
+==========  ==================  =====================================
+
+Wires are held to the LEF's figure times their width, which for the
+narrow wires is stricter than the specification's flat figure. For the cut
+layers the two sources disagree on the unit: the LEF/DEF Language
+Reference reads a cut layer's ``DCCURRENTDENSITY`` in mA per square micron
+of cut, which would give a 0.19 x 0.19 um Via1 cut 0.0144 mA, while the
+Process Specification states its figures in mA per via. The kit's LEF
+carries the Process Specification's per-via numbers in that field, so the
+check reads a cut layer's figure per cut, as the kit's own document
+defines it. The check also reports every item under the per-area reading;
+under it only single-cut vias of clock nets fail (section 16.6).
+
+16.2 Currents
+-------------
+
+Each level is analysed at its highest average current: the fast corner's
+supply of 1.32 V and libraries (the SRAMs' fast views at 1.32 V), the
+sign-off's extraction at maximum RC, the level's own clock periods from
+its functional constraints, and the switching activity of the sign-off's
+workload run on the final netlist, read into the power analysis pin by
+pin. At the fast corner the workload draws 1.27 to 1.28 times the
+sign-off's workload power at the typical corner (section 16.6).
+
+- Power grid. The grid is solved for its wire currents with each cell's
+  and SRAM's power as a current load, fed only at the feed points of the
+  level's power table: where the chip's TopMetal2 straps, 150 um apart,
+  cross the block's TopMetal1 straps. Every piece of the VDD and VSS grid
+  on Metal1 to TopMetal1 is held to its layer's limit at its width, and
+  every via array, from the Metal1 rails up to the Metal5 straps and from
+  Metal5 to TopMetal1, to its cut count times the per-cut limit.
+- SRAM supply connections. Each macro's current, from the power analysis
+  at the fast corner, is put whole on each of its supply pins (``VDD!``,
+  ``VDDARRAY!``, ``VSS!``) and spread evenly over the cuts of the Via4
+  arrays that join that pin to the Metal5 straps; an array takes the
+  larger of that share and the grid solution's own current.
+- Signal and clock nets. Every routed net is rebuilt as a tree from its
+  driver over the DEF's wire pieces and vias to the pins of its loads. The
+  current through a wire piece or via is the capacitance downstream of it
+  (wire and load pins) times the supply times the net's transition rate:
+  two transitions a cycle on a clock net, the workload's toggle rate of
+  the driver on other nets, and one transition a cycle of ``clk_dsp`` on a
+  net without a measured rate. Wire capacitance per piece follows the
+  technology LEF's area and edge figures, scaled so that each net's total
+  equals the sign-off's extraction.
+
+16.3 Crosstalk bounds on timing
+-------------------------------
+
+The sign-off extracts with coupling turned into ground capacitance and
+scales all capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+The crosstalk check extracts each final layout again with the same
+extractor, rules and cut resistances but keeps each coupling capacitance
+between its two nets, and times two bounds in both modes, with the
+constraints' uncertainties and derates and propagated clocks:
+
+- setup at the slow corner, all capacitance x1.12 and every coupling
+  capacitance counted twice, as if each neighbour switched against the
+  path;
+- hold at the fast corner, all capacitance x0.88 and coupling counted zero
+  times, as if each neighbour switched with it.
+
+Each bound fails below zero. With coupling counted once the check's
+sessions give the sign-off's figures to 0.1 ps, which ties the bounds to
+the signed-off parasitics.
+
+16.4 Coupled noise and noise margins
+------------------------------------
+
+A glitch is a failure on the nets that hold a level while others switch:
+every net of the ``clk_dsp`` and ``clk_fabric`` trees (a glitch is an extra
+edge), each domain's reset from its synchronizer to every reset pin, the
+``scan_en`` and ``test_mode`` trees, and the data inputs of every
+synchronizer's first flip-flop. For each such net the check bounds the peak
+coupled noise twice, at the fast corner's 1.32 V:
+
+- bound 1: the supply times the net's coupling over its total capacitance
+  (ground, coupling and receiver pins at maximum RC), the charge shared
+  with a net that nothing holds;
+- bound 2: with the driver holding the net, each aggressor i a ramp of its
+  fastest transition t_i at the fast corner, summed over all aggressors
+  switching together:
+  V x (C_i / C_total) x (tau / t_i) x (1 - exp(-t_i / tau)),
+  tau = R_hold x C_total. R_hold is the driver's weakest holding
+  resistance, from the slope of its output transition against load at the
+  slow corner over ln 4 (the library's 20 to 80% thresholds), plus the
+  net's wire resistance.
+
+A net passes where bound 2 is within the smallest noise margin of its
+receivers, on the side that the net holds. The margins are DC noise
+margins of the receiving cells' first stages, derived from the kit's cell
+netlists and MOS models in ngspice (``flow/noise_margin.py``, table
+``flow/noise_margin.tsv``): each input is swept from 0 V to the supply and
+back with every other input held in every combination and each stored
+latch state, and the unity-gain points of the nodes it drives give VIL and
+VIH; NML = VIL, NMH = VDD - VIH, the least over the three timing corners
+and the kit's skewed MOS corners sf and fs at 1.08 V and 125 C. The least
+margins are 0.393 V low and 0.391 V high, both at a skewed corner (0.452 V
+over the timing corners alone); a scan flip-flop's ``SCE`` has 0.435 and
+0.419 V, its ``CLK`` 0.435 and 0.422 V. The SRAMs' clock pins, for which
+the kit gives no transistor model, take the least margin of the standard
+cells. DC margins are the conservative side: a short glitch is filtered
+better than a level.
+
+16.5 Findings on the release 1.4 layouts
+----------------------------------------
+
+Both checks ran on the five final layouts of run r42 (run r43). The
+electromigration check found no item over its limit on any level with the
+per-cut reading:
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure (run r43)            1.0         1.1 ECO     fast        low-power   compact
+==========================  ==========  ==========  ==========  ==========  ==========
+power, fast corner (mW)     54.59       54.60       62.93       47.85       48.89
+ratio to sign-off power     1.271       1.271       1.273       1.279       1.276
+grid Metal1 rail            0.103       0.103       0.138       0.084       0.076
+clock via (per cut)         0.120       0.120       0.135       0.125       0.109
+signal via (per cut)        0.029       0.029       0.030       0.022       0.025
+clock vias over, per area   371         371         415         326         440
+==========================  ==========  ==========  ==========  ==========  ==========
+
+The ratios are the worst current over its limit. The grid's rails carry
+the most of the supply items, at a tenth of their limit; its via arrays,
+the SRAM connections and TopMetal1 stay under 0.015. The clock tree's
+single-cut vias near its ``sg13g2_buf_8`` drivers carry the most of any
+via, 0.054 mA at worst, an eighth of the per-cut limit, and 3.75 times
+the per-area one.
+
+The crosstalk check failed on every level:
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Bound (run r43)             1.0         1.1 ECO     fast        low-power   compact
+==========================  ==========  ==========  ==========  ==========  ==========
+setup, func (ns)            +0.568      +0.568      -0.008      -0.146      -0.662
+  sign-off's figure         +0.928      +0.928      +0.307      +0.515      +0.442
+hold, worst mode (ns)       -0.013      -0.013      -0.004      +0.008      -0.041
+  sign-off's figure         +0.099      +0.100      +0.098      +0.071      +0.086
+test-tree nets over margin  6           6           4           13          21
+synchronizer inputs over    1           1           0           1           0
+clock and reset nets over   0           0           0           0           0
+==========================  ==========  ==========  ==========  ==========  ==========
+
+Causes, from the worst paths and nets:
+
+- Hold. Every miss is a data input of an SRAM: the FFT bank writes
+  (``butterfly_second_q`` to ``A_DIN``) on the L and the accumulator
+  writes (``sum_write_data`` to ``A_DIN``) on the rectangle. Their long
+  data nets carry as much coupling as ground capacitance; on release 1.0,
+  two nets of 193 and 302 um lose 0.166 ns when their 60 fF of coupling is
+  taken away, and the SRAM's hold time leaves no margin for it.
+- Setup. The misses lie in the FFT multipliers' partial products
+  (``difference_q`` to ``partial_q``), behind chains of ``sg13g2_inv_1``
+  and ``sg13g2_inv_2`` that setup repair left on long Metal5 runs. On the
+  compact layout one such net has 43.7 fF of coupling against 26.1 fF of
+  ground, and the path loses 1.10 ns when the coupling counts twice.
+- Quiet nets. The ``scan_en`` and ``test_mode`` trees, built by the
+  repair for slew alone, end in ``sg13g2_inv_1`` to ``sg13g2_buf_2``
+  drivers on nets of 60 to 150 fF that run beside switching nets for 100 to
+  220 um; their holding resistance of 1.8 to 4.5 kOhm lets up to 0.82 V
+  through. One synchronizer input, driven by a flip-flop across 190 um of
+  Metal2, is the other kind. The clock nets, driven by the tree's buffers,
+  stay under 0.27 V against margins of 0.39 V and more, and the resets
+  under 0.27 V.
+
+16.6 Repairs
+------------
+
+Release 1.0 and the ECO layout of release 1.1 stay as signed off in run
+r42: their misses are listed with their figures in the pending list and in
+the Spectrum Engine Release Notes, and the chip's owner is told of them in
+the Spectrum Engine Integration Notes. The fast grade, the low-power level
+and the compact derivative gain a layout stage after their last repair
+stage (``flow/spectrum_engine/xtalk.tcl``), which repairs at the cause:
+
+- a quiet net over its margin takes a larger driver of the same kind
+  (buffer or inverter), the smallest whose holding resistance brings bound
+  2 under 85% of the margin, estimated from the check's own figures;
+- where no size suffices, or the driver is a flip-flop, the net takes a
+  non-default rule of double spacing on every layer and is routed anew;
+- setup and hold are repaired on the check's own parasitics, coupling
+  counted twice at the slow corner and not at all at the fast corner, with
+  margins of 0.03 and 0.02 ns;
+- only new and resized cells are legalized and only changed nets are
+  routed anew, and the check runs again; the stage stops after three rounds
+  and fails if a bound still fails.
+
+The stage starts from the last repair stage's database and hands the fill
+stage its own. Its cost on each level is given in section 16.8.
+
+16.7 The compact derivative's clock network
+-------------------------------------------
+
+The compact derivative's clock network drew 4.85 mW against the low-power
+level's 4.16 mW and the plan's 3.9 to 4.2 mW (section 15.6, run r41). The
+two levels' clock trees compare as below (run r44, from the clock stage's
+logs, the final DEFs of run r42 and the sign-off's power by instance).
+
+===========================================  ==================  ==================
+Figure (run r44)                             Low-power level     Compact, r42
+===========================================  ==================  ==================
+clock network power (sign-off)               4.156 mW            4.847 mW
+  internal, switching                        2.434, 1.721 mW     2.975, 1.871 mW
+leaf buffers; of them ``sg13g2_buf_8``       592; 140            573; 322
+slew at those ``buf_8`` leaves (aim 82.5)    48.6 ps             45.6 ps
+sinks a leaf; leaf span                      6.4; 57 um          6.6; 49 um
+leaf wire; its capacitance                   40.3 mm; 4.72 pF    35.1 mm; 4.35 pF
+buffer levels from the pin to a register     9 to 10             10 to 12
+mean arrival at the clock gates              0.938 ns            1.177 ns
+balance buffers at the clock stage           3                   38
+tree buffers ``buf_2/4/8/16`` (final)        69/433/354/35       91/238/571/44
+===========================================  ==================  ==================
+
+The leaves are not the cause: they are shorter and carry less capacitance
+than on the L, and the clusters are tighter. The tree builder drove more
+than half of the compact derivative's clusters with ``sg13g2_buf_8`` at
+edges of 46 ps, far sharper than its aim of 82.5 ps, on the latest
+branches: it sized them for delay, not for load, and the larger cells'
+internal power is about 0.54 of the 0.69 mW. The rest lies in a trunk two
+levels deeper, whose first branch stands 340 um south of the north-edge
+clock pin (about 0.4 mW more in the full-rate inner buffers), offset in part
+by a cheaper balance in the last repair stage.
+
+The measure (``flow/compact/clock_leaves.tcl``) follows the tree edge
+repair at the clock stage: each leaf buffer takes the next smaller size
+while every register that it drives stays within the slew aim, in rounds,
+and the register balance then runs as before. On the compact layout 341
+leaf buffers became smaller. With them, the low-power level's power
+recovery kept its result on this outline where before it took it back,
+saving 0.06 mW of other logic for 0.26 ns of routed setup slack, which the
+crosstalk bound of setup needs; the level therefore recovers no power. The
+deeper trunk stays: a compact-only setting did not move the tree's first
+branch, and telling the builder to drive every leaf with ``sg13g2_buf_4``
+saved about 0.57 mW in a trial but left 0.133 ns of skew after the balance
+against its 0.110 ns window (run r44).
