@@ -1589,7 +1589,8 @@ floorplan without the notch, with the front end to the north of the block
 and the system bus to the west. It has the ports, the port budgets, the
 supply and the clocks of the other levels, and an outline and pins of its
 own. The figures come from run r41, whose layout the release run r42
-rebuilt to the same DEF.
+rebuilt to the same DEF. Release 1.5 lays the level out again with the same
+outline and pins (section 16); figures of that layout name run r46.
 
 15.1 Outline
 ------------
@@ -1653,7 +1654,8 @@ corner).
 The supply pins are the TopMetal1 straps of section 5.1 over the
 rectangle, 3.60 um wide at a pitch of 37.92 um. The chip's TopMetal2 straps
 feed them as in section 5.2; with straps 150 um apart the static drop is
-0.353 mV on VDD and 0.299 mV on VSS at 38.32 mW (run r41). TopMetal2 holds
+0.295 mV on VDD and 0.292 mV on VSS at 37.94 mW (release 1.5, run r46;
+0.353 and 0.299 mV at 38.32 mW in release 1.4, run r41). TopMetal2 holds
 nothing of the block.
 
 15.3 Views
@@ -1666,5 +1668,89 @@ back in fresh sessions. ``make compact-lef-check`` holds the LEF to the
 plan: its SIZE equals the outline above, every signal pin lies on its
 planned edge and the supply pins on TopMetal1. The chip takes the level's
 own views together; none of them is interchangeable with those of the L.
-The workload power is 38.32 mW at the typical corner, 0.93 mW above the
-low-power level, with the SRAMs unchanged.
+The workload power is 37.94 mW at the typical corner in release 1.5 (run
+r46; 38.32 mW in release 1.4), 0.54 mW above the low-power level, with the
+SRAMs unchanged.
+
+
+16. Electromigration and Crosstalk (Release 1.5)
+================================================
+
+Release 1.5 checks every level's final layout for wire and via currents and
+for coupling (Spectrum Engine Specification, section 16). The figures
+below hold only while the chip keeps what they assume.
+
+16.1 Feed points and straps
+---------------------------
+
+The currents of the block's grid were solved with the block fed only at
+the crossings of the chip's TopMetal2 straps, 150 um apart, with the
+block's TopMetal1 straps, at the positions of section 5.2 (the compact
+derivative's own feed table, section 15.2), each crossing an ideal source
+at the fast corner's 1.32 V. At those points the block's worst TopMetal1
+piece carries 0.19 to 0.23 mA and its worst TopVia1 array 0.05 to 0.06 mA,
+against limits of 54 mA and 4.2 mA; the Metal1 rails, at up to 0.14 of
+their limit, carry the most of any grid item and do not depend on the
+feed. The chip must therefore:
+
+- feed every TopMetal1 strap of each net at least once per 150 um along
+  it, with a TopVia2 array at each crossing that carries 0.25 mA at
+  1.32 V (one TopVia2 carries 10 mA by the SG13G2 Process Specification,
+  section 2.15);
+- keep straps at a wider pitch, or fewer crossings, within what the
+  block's own TopMetal1 carries: at a 300 um pitch each crossing takes
+  about twice the current, still under a hundredth of the strap's limit,
+  but this pitch was not analysed for currents;
+- count the block's SRAM supply pins as fed by the block's own Metal5
+  straps, whose Via4 arrays carry at most 0.01 of their limit.
+
+The limits are those of the kit at 105 C for 11 years; the kit gives none
+at the slow corner's 125 C. The cut layers are read per cut, as the
+Process Specification states them. Read per square micron of cut, as the
+LEF/DEF language defines a cut layer's figure, 305 to 415 single-cut vias
+of clock nets on each level would be over, at up to 3.75 times (run r46;
+specification, section 16.5); a chip flow that reads the LEF that way
+will report them.
+
+16.2 Coupling from the chip
+---------------------------
+
+The block's signals run on Metal2 to Metal5 and its straps on TopMetal1.
+The chip's TopMetal2 wires over the block couple to the block's Metal5
+wires through the gaps between the TopMetal1 straps. None of that coupling
+is in the sign-off's extraction or in the crosstalk bounds. The bounds'
+headroom on the layouts of release 1.5 (run r46) is what the chip's wiring
+over the block may take:
+
+- timing: the worst slack with each coupling counted twice at the slow
+  corner and with none at the fast corner (section 16.3);
+- quiet nets: the least difference between a net's noise margin and its
+  bound 2 (section 16.3).
+
+The safe course is to run only supply straps on TopMetal2 over the block,
+or to route chip signals across it at right angles to the block's Metal5
+(which runs east to west) and to time the top with the chip's own
+extraction of the block's wires under them.
+
+16.3 Figures
+------------
+
+The table gives each level's figures from the release run r46. Headroom is
+what the chip's coupling may take before a bound fails; a negative figure
+is an open miss (Spectrum Engine Release Notes, section 3.4).
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure (run r46)                1.0         1.1 ECO     fast        low-power   compact
+==============================  ==========  ==========  ==========  ==========  ==========
+EM, worst ratio to the limit    0.120       0.120       0.138       0.125       0.110
+fast-corner power (mW)          54.59       54.60       62.97       47.84       48.43
+setup bound, func (ns)          +0.568      +0.568      +0.019      +0.173      +0.103
+hold bound, worst mode (ns)     -0.013      -0.013      +0.084      +0.008      +0.053
+least glitch headroom (V)       -0.048      -0.048      +0.036      +0.001      +0.001
+==============================  ==========  ==========  ==========  ==========  ==========
+
+On release 1.0 and the ECO layout the hold bound misses at ``u_bank_a0``'s
+``A_DIN[17]``, 6 nets of the ``scan_en`` tree exceed their margins by up to
+0.040 V and the synchronizer input ``u_dsp_crossing.segment_gray_q[23]``
+by 0.048 V. These layouts stay as signed off in run r42; the three levels
+built on now have no such miss.

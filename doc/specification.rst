@@ -2465,7 +2465,9 @@ held for the wire and the skew, but not for the clock network, which drew
 branches (run r41). The workload power of 38.32 mW stays under the 38.6 mW
 goal. Of the low-power level's measures, the sink clusters, the gate moves,
 the split (12 gates) and the register balance acted as on the L, and power
-recovery took its own result back as it saved no area (run r41).
+recovery took its own result back as it saved no area (run r41). Release
+1.5 makes the tree's leaf buffers smaller, drops power recovery and repairs
+the crosstalk bounds on this level; its figures are in section 16.8.
 
 
 16. Release 1.5: Electromigration and Crosstalk
@@ -2735,3 +2737,36 @@ deeper trunk stays: a compact-only setting did not move the tree's first
 branch, and telling the builder to drive every leaf with ``sg13g2_buf_4``
 saved about 0.57 mW in a trial but left 0.133 ns of skew after the balance
 against its 0.110 ns window (run r44).
+
+16.8 Results
+------------
+
+The release run r46 rebuilt every level from a clean checkout; the
+repaired levels' DEFs equal those of run r45, and release 1.0's and the
+ECO layout's those of run r42. Figures of the two checks and the sign-off
+on each level:
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure (run r46)            1.0         1.1 ECO     fast        low-power   compact
+==========================  ==========  ==========  ==========  ==========  ==========
+EM, worst ratio             0.120       0.120       0.138       0.125       0.110
+EM, clock vias over/area    371         371         415         326         305
+setup bound, func (ns)      +0.568      +0.568      +0.019      +0.173      +0.103
+hold bound, worst (ns)      -0.013      -0.013      +0.084      +0.008      +0.053
+quiet nets over margin      7 (open)    7 (open)    0           0           0
+least glitch headroom (V)   -0.048      -0.048      +0.036      +0.001      +0.001
+setup, func, sign-off (ns)  +0.928      +0.928      +0.290      +0.516      +0.901
+hold, worst, sign-off (ns)  +0.099      +0.100      +0.098      +0.071      +0.065
+workload power (mW)         42.94       42.94       49.46       37.40       37.94
+clock network (mW)          5.78        5.78        7.62        4.16        4.38
+==========================  ==========  ==========  ==========  ==========  ==========
+
+The repairs cost the fast grade 0.017 ns of setup at the sign-off
+(+0.307 to +0.290 ns) and 0.03 mW, and the low-power level nothing
+measurable (run r45). On the compact derivative the clock measure and the
+end of power recovery gave back 0.46 ns of setup and 0.38 mW, and took
+0.021 ns of its shift-mode hold at the fast corner (+0.086 to +0.065 ns,
+measured before the repair stage ran, run r44). Every repaired level's register skew (0.115 to 0.123 ns),
+clock-path slew (0.090 to 0.098 ns) and IR drop (0.295 to 0.399 mV) stay
+within their limits. The compact derivative's goals hold: 1,911,254 um2,
+37.94 mW against 38.6 mW and 3,113 cycles a segment.
