@@ -63,6 +63,10 @@ r39   9b503f3     equivalence, copies merged   -           -         -          
 r40   a90ca4f     compact trials, routed       +0.687      0.000     +0.081     0         0           -
 r41   2bc0748     compact GDS, sign-off PASS   +0.442 [3]  0.000     +0.086     0         0           608,169
 r42   45e5a8e     GDS, release 1.4 sign-off    +0.442 [3]  0.000     +0.086     0         0           608,169
+r43   cb8a9e1     EM and crosstalk of r42      -           -         -          -         -           -
+r44   2e13caa     compact clock leaves trial   +0.184 [3]  0.000     +0.090     0         0           597,903
+r45   2f9026d     crosstalk repairs, PASS      +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
+r46   2f9026d     GDS, release 1.5 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -101,10 +105,15 @@ slew margin.
 [10] The fast grade's figures. Release 1.0 and 1.1 rebuilt to the DEFs of
 r25, with r17's and r19's figures.
 
+[11] The worst of the three repaired levels: setup of the fast grade,
+hold and area of the compact derivative. The fast grade has 598,761 um2
+and hold +0.098 ns, the low-power level +0.516 ns, +0.071 ns and
+599,793 um2.
+
 ``signoff.csv`` holds the main figures of each configuration, written by the
 sign-off command's ``--record`` option: release 1.0's of r16, release
-1.1's of r18 and the fast grade's of r30. Its ``record`` check holds later
-runs to them.
+1.1's of r18, and the fast grade's, the low-power level's and the compact
+derivative's of r45. Its ``record`` check holds later runs to them.
 
 2. Records
 ==========
@@ -214,3 +223,15 @@ runs to them.
 * ``r42_release_1_4.rst``: the release run of release 1.4, all five
   configurations signed off from one clean checkout, the DEF hashes, the
   compact level's views, LEF check and release bars.
+* ``r43_em_crosstalk_analyses.rst``: the electromigration and crosstalk
+  checks on the five layouts of run r42, the bounds that failed and why,
+  the noise margins and the checks seen to fail on bad inputs.
+* ``r44_compact_clock_power.rst``: the compact derivative's clock tree
+  against the low-power level's, the cause of its extra power and the
+  measures tried at the clock stage.
+* ``r45_crosstalk_repairs.rst``: the crosstalk repair stage on the fast
+  grade, the low-power level and the compact derivative, its rounds and
+  cost, and each level's figures before and after.
+* ``r46_release_1_5.rst``: the release run of release 1.5, all five
+  configurations signed off from one clean checkout with the new checks,
+  the DEF hashes, the release bars and views of the three repaired levels.
