@@ -59,13 +59,56 @@ that signed it off with ``SIGNOFF PASS``.
        Specification, section 15).
      - 45e5a8e
      - r42
+   * - 1.5
+     - Electromigration and crosstalk checks on every level; the fast
+       grade, the low-power level and the compact derivative repaired
+       (Spectrum Engine Specification, section 16).
+     - 2f9026d
+     - r46
 
 The RTL of release 1.0 is frozen at commit 62386e3 and the outline at
 2,046.24 x 1,462.86 um. Releases 1.0 to 1.3 keep this outline and one set
 of pins. The compact derivative of release 1.4 has a rectangular outline
 of 1,636.32 x 1,168.02 um and pins of its own.
 
-1.1 Release 1.4
+1.1 Release 1.5
+---------------
+
+Release 1.5 adds two checks of the project's own that the sign-off command
+does not make, run in ``make signoff`` on the final layout of every level
+(Spectrum Engine Specification, section 16): an electromigration check of
+every grid piece and via array, every SRAM supply connection and every
+routed wire and via at the fast corner with the workload's activity, and a
+crosstalk check with setup timed with each coupling counted twice, hold
+with none, and a bound of the coupled noise on the clock, reset, test-tree
+and synchronizer input nets against the receivers' noise margins, which
+``flow/noise_margin.py`` derives from the kit's transistor models.
+
+On the layouts of release 1.4 no item was over its current limit, and
+every level failed a crosstalk bound (run r43). Release 1.0 and the ECO
+layout of release 1.1 keep their layouts and list their misses (section
+3.4). The fast grade, the low-power level and the compact derivative take a
+layout stage that repairs the bounds on the routed design: larger drivers
+or double spacing on the quiet nets over their margins, and setup and hold
+on the check's own parasitics (run r45). The compact derivative's clock
+network now draws 4.38 mW, not 4.85, since its tree's leaf buffers are made
+no larger than their slew aim needs, and the level recovers no power (run
+r44). The RTL, the bench and the limits are those of release 1.4.
+
+1.2 Release run of release 1.5
+------------------------------
+
+``make signoff`` from a clean checkout of commit 2f9026d rebuilt and signed
+off release 1.0, the ECO layout of release 1.1, the fast grade, the
+low-power level and the compact derivative. Each gave ``SIGNOFF PASS`` with
+every check of the project's own passed, the electromigration and
+crosstalk checks included, release 1.0's and the ECO layout's crosstalk
+misses passing as open at their listed figures (run r46). Their final DEFs
+equal those of run r42; the three repaired levels' equal those of run r45.
+The fast grade, the low-power level and the compact derivative passed the
+release bars (``--release``), and their views were written and read back.
+
+1.3 Release 1.4
 ---------------
 
 Release 1.4 adds the compact derivative ``spectrum_engine_compact``, the
@@ -91,7 +134,7 @@ merged before the proof (run r39). The compact derivative's is proved the
 same way. The README is short, and this document holds the release
 history and the lists of closed, open and weak items.
 
-1.2 Release run of release 1.4
+1.4 Release run of release 1.4
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 45e5a8e rebuilt and signed
@@ -103,7 +146,7 @@ sums, and the compact derivative's equals that of run r41. Its release bars
 passed (``--release``), its views were read back, and its LEF has the
 planned outline and pin edges.
 
-1.3 Release 1.3
+1.5 Release 1.3
 ---------------
 
 Release 1.3 adds the low-power level ``spectrum_engine_lp``. It is the
@@ -127,7 +170,7 @@ proof has twelve covers (run r35). Release 1.2.1's fast grade
 (specification, section 13) and release 1.1 (specification, section 12)
 are unchanged, and their final DEFs rebuild to those of run r31.
 
-1.4 Release run of release 1.3
+1.6 Release run of release 1.3
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 0e6299d rebuilt and signed
@@ -374,6 +417,43 @@ bad inputs. The compact derivative's final netlist, with 12 copies, is
 proved the same way (run r41).
 
 
+2.18 Electromigration
+---------------------
+
+Every level's final layout is checked against the kit's average current
+densities (``make check-em``, run in ``make signoff``): the grid fed at the
+chip's TopMetal2 crossings 150 um apart, each SRAM's supply connection, and
+every routed wire and via with the capacitance downstream of it, at 1.32 V
+and the workload's activity, where the workload draws 1.27 to 1.28 times
+its typical-corner power. No item was over its limit on the layouts of
+release 1.4 (run r43) or of release 1.5 (run r46); the largest ratios are
+0.14 on a Metal1 rail and 0.14 on a clock via of the fast grade. The check
+failed on a layout with a strap narrowed to a thousandth of its width.
+
+2.19 Crosstalk
+--------------
+
+Every level's final layout is extracted again with its coupling kept and
+timed with each coupling counted twice for setup and not at all for hold,
+in both modes, and its quiet nets are bounded for coupled noise (``make
+check-crosstalk``, run in ``make signoff``). On the layouts of release 1.4
+the setup bound missed by up to 0.662 ns, the hold bound by up to 0.041 ns,
+and 4 to 21 test-tree nets a level were over their margins (run r43). The
+three levels built on now pass every bound after the repair stage (runs
+r45 and r46). The check failed on a clock net with its coupling multiplied
+by 20, on a tiny margin and on a margin file without a receiving pin.
+
+2.20 Clock network of the compact derivative
+--------------------------------------------
+
+The compact derivative's extra 0.69 mW of clock network came from leaf
+buffers that the tree builder sized to ``sg13g2_buf_8`` for delay (322 of
+573 leaves, against 140 of 592 on the L) and from a trunk two levels
+deeper (run r44). The leaf buffers are now made as small as their
+registers' slew aim allows (341 smaller), and the level recovers no power:
+4.376 mW of clock network and 37.941 mW in all, setup +0.901 ns (run r45).
+
+
 3. Open Items
 =============
 
@@ -402,24 +482,47 @@ about 15 times the sign-off's drop. It bounds the logic, not the SRAMs (run
 r12).
 
 
+3.4 Crosstalk misses of release 1.0 and release 1.1
+---------------------------------------------------
+
+Release 1.0 and the ECO layout of release 1.1 stay as signed off in run
+r42 and miss the crosstalk check (run r46): the hold bound by 0.0133 ns in
+both modes at ``u_bank_a0``'s ``A_DIN[17]``, whose two long data nets lose
+0.166 ns without their coupling; 6 nets of the ``scan_en`` tree over their
+margin by up to 0.040 V; and ``u_dsp_crossing.segment_gray_q[23]``, a
+synchronizer input on 192 um of Metal2 beside two switching nets, by
+0.048 V. They pass as open through their rows in ``signoff/pending``, at
+those figures.
+
+3.5 Cut layers read per area
+----------------------------
+
+The electromigration check reads a cut layer's limit per cut, as the kit's
+Process Specification states it. Read per square micron of cut, as the
+LEF/DEF Language Reference defines the LEF's figure, single-cut vias of
+clock nets are over their limit on every level, at up to 3.75 times: 326 to
+440 a level on the layouts of release 1.4 (run r43), 305 to 415 on those of
+release 1.5 (run r46). Mending them would take two or more
+cuts on the clock tree's vias, which the router was not asked for.
+
+
 4. Known Weaknesses
 ===================
 
 The known weaknesses of the design, its checks and its flow are given
 below, the compact derivative's first (section 4.1 and sections 4.23 to
-4.26), then the low-power level's (sections 4.2 to 4.7).
+4.26), then the low-power level's (sections 4.2 to 4.7); those of the
+electromigration and crosstalk checks are sections 4.27 to 4.31.
 
 4.1 Clock network of the compact derivative
 -------------------------------------------
 
-The compact derivative's clock network draws 4.85 mW, 0.69 mW more than the
-low-power level's and above the plan's estimate of 3.9 to 4.2 mW (run r41).
-The clock stage grew 58 tree buffers for slew (31 on the L), and the
-register balance put 38 buffers in front of early branches (3 on the L),
-so the tree holds 483 ``sg13g2_buf_8`` against 290. The workload power of
-38.32 mW keeps 0.28 mW under the goal. The cause in the placement, where
-the density target is 0.80 against the L's 0.60, was not analysed
-further.
+The compact derivative's clock network draws 4.376 mW, 0.22 mW more than
+the low-power level's (run r45). The rest lies in a trunk two levels
+deeper than the L's, whose first branch stands 340 um south of the clock
+pin on the north edge; no setting of the level's own moved it. Driving
+every leaf with ``sg13g2_buf_4`` saved about 0.57 mW in a trial but left
+0.133 ns of skew after the balance against its 0.110 ns window (run r44).
 
 4.2 Bench gap of release 1.3
 ----------------------------
@@ -659,6 +762,60 @@ and runs the same twelve bench entries on the same RTL. A change of the
 low-power level's synthesis changes both levels, and the derivative's
 bench adds no coverage of its own.
 
+4.27 Method of the glitch bound
+-------------------------------
+
+The bound takes every aggressor switching at once and in the same
+direction, without timing windows, at its fastest 20 to 80% transition
+taken as the whole ramp, against the driver's weakest holding resistance
+and the receivers' DC margins. It is meant to lie on the safe side; it
+takes no pulse width and no noise passed on through a gate into account.
+The synchronizers' first stages are found by name patterns, 36 on each
+level.
+
+4.28 Inputs of the electromigration check
+-----------------------------------------
+
+The power session of the electromigration check reads the sign-off's
+activity file and extraction, so it runs only after the level's sign-off.
+In the open timer that reads the final DEF, 4,617 of 136,714 pins of
+release 1.0 keep no activity (the drivers of 579 nets among them), so the
+grid currents near those cells are somewhat low; the signal nets read their
+rates from the activity file itself. The limits are the kit's at 105 C; the
+slow corner's 125 C has no figure. Only the functional mode is analysed.
+On a copy of the layout the grid solution gave a strap the same current at
+its full width and at a tenth of it, so the bad-input run narrows it to a
+thousandth (run r43).
+
+4.29 Double spacing in the DEF
+------------------------------
+
+The crosstalk repair stage routes its spaced nets under a non-default rule
+of double spacing, but the DEF and the hand-off views do not name the rule
+on those nets (run r45), so a router that takes the DEF again would not
+keep the spacing.
+
+4.30 Noise margins
+------------------
+
+The margins are DC margins of the cells' first stages from the kit's cell
+netlists (revision 0.1.4), while the cell LEF and Liberty are of revision
+0.1.3; the script checks that the pins agree, not that the transistor sizes
+do. The SRAMs' clock pins take the least margin of the standard cells, as
+the kit gives no transistor model of the macros.
+
+
+4.31 Headroom of the crosstalk bounds
+-------------------------------------
+
+The repair stage stops once every bound passes, so some figures pass by
+little: on the low-power level the hold bound keeps +0.008 ns (it was not
+repaired, as it passed) and one ``scan_en`` tree net 1.4 mV under its
+margin, on the compact derivative one such net 1.3 mV, and on the fast
+grade the setup bound keeps +0.019 ns (run r46). The
+chip's own wiring over the block may take no more than these
+(Spectrum Engine Integration Notes, section 16.2).
+
 5. Test and Sign-off Commands
 =============================
 
@@ -731,6 +888,15 @@ Specification, section 6.1. It measures at the slow corner on the sign-off's
 extraction and leaves out clock gates and SRAM clock pins. A miss would pass
 only as open through a ``LEVEL.register_skew.CLOCK`` row in
 ``signoff/pending``, and none is listed.
+
+The electromigration check (``make check-em``) and the crosstalk check
+(``make check-crosstalk``) run on every level after its sign-off, since
+they read its extraction and activity. A crosstalk miss passes only as
+open through a ``LEVEL.crosstalk.ITEM`` row in ``signoff/pending`` at no
+worse a figure; release 1.0 and the release 1.1 ECO layout have such rows
+(section 3.4). The fast grade, the low-power level and the compact
+derivative run the crosstalk repair stage between their last repair stage
+and the fill.
 
 5.3 Hand-off views
 ------------------

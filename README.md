@@ -14,58 +14,65 @@ level at 117.5 MHz), and a compact derivative at 117.5 MHz on a
 
 ![Final layout of the compact derivative](runs/images/compact_final_small.png)
 
-*Compact derivative, release 1.4 (run r41, rebuilt to the same DEF by r42).*
+*Compact derivative, release 1.5 (run r45, rebuilt to the same DEF by r46).*
 
 ## Release
 
-This is release 1.4. It adds the compact derivative
-`spectrum_engine_compact`, the release 1.3 function at 8.51 ns on a
-rectangle of 1.911 mm2 sized by 70% utilization, with the sample stream on
-the north edge and the host bus on the west edge (Spectrum Engine
-Specification, section 15). It draws 38.32 mW on the workload against the
-38.6 mW goal.
+This is release 1.5. It adds two checks of the project's own, run on the
+final layout of every level after its sign-off: an electromigration check
+of the supply grid, the SRAMs' supply connections and every routed wire
+and via against the kit's current densities, and a crosstalk check that
+times setup with each coupling counted twice and hold with none and bounds
+the coupled noise on the clock, reset, test and synchronizer input nets
+against the cells' noise margins (Spectrum Engine Specification, section
+16). The fast grade, the low-power level and the compact derivative gain a
+layout stage that repairs what the crosstalk check finds, and the compact
+derivative's clock network draws 4.38 mW, down from 4.85.
 
-Release 1.4 is **signed off**. `make signoff` from a clean checkout of
-commit 45e5a8e rebuilt release 1.0, the ECO layout of release 1.1, the fast
+Release 1.5 is **signed off**. `make signoff` from a clean checkout of
+commit 2f9026d rebuilt release 1.0, the ECO layout of release 1.1, the fast
 grade, the low-power level and the compact derivative, and each gave
-`SIGNOFF PASS` with every check of the project's own passed (run r42 in
-`runs/`); the compact derivative also passed the release bars, and its
-views were read back. The earlier releases, their runs and commits, and what each
-release changed are given in the Spectrum Engine Release Notes (with the
-other documents in `doc/`), section 1.
+`SIGNOFF PASS` with every check of the project's own passed (run r46 in
+`runs/`). Release 1.0 and the ECO layout keep their layouts of run r42,
+whose crosstalk misses stand open in `signoff/pending` with their causes.
+The three repaired levels also passed the release bars, and their views
+were read back. The earlier releases, their runs and commits, and what
+each release changed are given in the Spectrum Engine Release Notes (with
+the other documents in `doc/`), section 1.
 
 ## Targets and results
 
 The table compares the specification's targets with the release run of
 each implementation; each column heading names the run and its commit. Run
-r42 also signed off the unchanged layouts of the four earlier
-implementations.
+r46 also signed off the unchanged layouts of release 1.0 and 1.1.
 Timing figures are the sign-off command's, on its own extraction with
 maximum RC at the slow corner and minimum RC at the fast one.
 
-| Target | Specification | Release 1.0 (r17, 7b9fd78) | Release 1.1 (r19, de1ffcf) | Fast grade, release 1.2.1 (r31, bd20b47) | Low-power level, release 1.3 (r38, 0e6299d) | Compact derivative, release 1.4 (r42, 45e5a8e) |
+| Target | Specification | Release 1.0 (r17, 7b9fd78) | Release 1.1 (r19, de1ffcf) | Fast grade, release 1.5 (r46, 2f9026d) | Low-power level, release 1.5 (r46, 2f9026d) | Compact derivative, release 1.5 (r46, 2f9026d) |
 |---|---|---|---|---|---|---|
-| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.307 ns (func), +6.024 ns (shift) at 7.50 ns | +0.515 ns (func), +6.856 ns (shift) | +0.442 ns (func), +6.872 ns (shift) |
+| `clk_dsp` at slow 1.08 V 125 C, 5% OCV, 250 ps setup uncertainty | 8.51 ns; fast grade 7.50 ns; setup slack >= 0 | +0.928 ns (func), +6.614 ns (shift) | +0.928 ns (func), +6.616 ns (shift) | +0.290 ns (func), +6.024 ns (shift) at 7.50 ns | +0.516 ns (func), +6.856 ns (shift) | +0.901 ns (func), +6.811 ns (shift) |
 | `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above | included in the figures above | included in the figures above |
-| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) | +0.071 ns worst (shift, fast), +0.107 ns (func, fast) | +0.086 ns worst (shift, fast), +0.098 ns (func, fast) |
+| Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) | +0.071 ns worst (shift, fast), +0.107 ns (func, fast) | +0.065 ns worst (shift, fast), +0.108 ns (func, fast) |
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
-| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met; `advance` +0.883 ns | met; `advance` +1.025 ns | met; `advance` +1.045 ns |
-| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met; AHB +6.488 ns | met; AHB +5.361 ns | met; AHB +6.266 ns |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.092 ns (own check) |
-| Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns); read clocks 0.395, 0.455, 0.367, 0.361 ns ahead of their capture registers at the clock stage | 0.120 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check) | 0.118 ns `clk_dsp`, 0.032 ns `clk_fabric` (own check) |
+| Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
+| AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
+| Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns) | 0.123 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check) | 0.115 ns `clk_dsp`, 0.031 ns `clk_fabric` (own check) |
 | Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) | 3,113 | 3,113 |
-| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,510 placed, 598,075 um2 | 32,663 after synthesis, 42,443 placed, 599,639 um2 | 32,663 after synthesis, 42,466 placed, 608,169 um2 |
+| Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,591 placed, 598,761 um2 | 32,663 after synthesis, 42,443 placed, 599,793 um2 | 32,663 after synthesis, 42,568 placed, 602,802 um2 |
 | Phase resolution | follows `CORDIC_ITERATIONS` (12 to 16) | 14 iterations, worst error 1.84 LSB at full scale by the specification's bound (1.79 measured over every input, r06) | unchanged | unchanged | unchanged | unchanged |
-| Utilization | 54% over the L core at RTL freeze; 70% for the compact derivative | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed | 56.02% placed | 71.92% placed over the rectangle (its target 70 +- 3), 74.97% final |
+| Utilization | 54% over the L core at RTL freeze; 70% for the compact derivative | 55.9% placed (target 54 +- 3) | placement of release 1.0; +0.01 point in the final layout | 55.86% placed | 56.02% placed | 71.92% placed over the rectangle (its target 70 +- 3), 74.68% final |
 | Outline | 1.4:1 box, notch 40% x 45% at the northeast; at most 2,993,363 um2; the compact derivative a rectangle of at most 1,920,000 um2 from 70% utilization | 2,046.24 x 1,462.86 um (2,993,363 um2), notch 818.40 x 657.72 um | unchanged (frozen) | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal | unchanged; ports, pins and outline equal to release 1.1's (`frozen`), LEF outline and pins equal | rectangle 1,636.32 x 1,168.02 um (1,911,254 um2, at most 1,920,000), stream pins north, host bus west; LEF outline and pin edges as planned |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, Metal1 for pin access | as release 1.0 | as release 1.0; 1.82 m of wire | as release 1.0; 1.85 m of wire | as release 1.0; 1.76 m of wire |
 | Power grid | Metal5 and TopMetal1, TopMetal2 free | as specified, no TopMetal2 shape in the GDS | as release 1.0 | as release 1.0 | as release 1.0 | as release 1.0 |
-| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.033% (0.394 mV) at 49.4 mW workload power at 133.3 MHz, straps 150 um apart | 0.028% (0.334 mV) at 37.4 mW, straps 150 um apart | 0.029% (0.353 mV VDD, 0.299 mV VSS) at 38.3 mW, straps 150 um apart |
+| Static IR drop | within 2% per rail | 0.032% (0.38 mV) at 42.9 mW workload power with the chip's TopMetal2 straps 150 um apart; 0.061% (0.73 mV) at 300 um | 0.032% (0.381 mV VDD, 0.380 mV VSS) at 42.9 mW, straps 150 um apart | 0.033% (0.399 mV) at 49.5 mW workload power at 133.3 MHz, straps 150 um apart | 0.028% (0.334 mV) at 37.4 mW, straps 150 um apart | 0.025% (0.295 mV VDD, 0.292 mV VSS) at 37.9 mW, straps 150 um apart |
+| Electromigration | kit's average DC current densities (technology LEF; cut layers per via, SG13G2 Process Specification, section 2.15) at the fast corner with the workload's activity, grid fed every 150 um | no item over; worst 0.12 of its limit (clock via), grid 0.10 (own check, r46) | as release 1.0 (r46) | no item over; worst 0.14 (Metal1 rail, clock via) | no item over; worst 0.13 (clock via) | no item over; worst 0.11 (clock via) |
+| Crosstalk | setup with each coupling counted twice at slow, hold with none at fast, quiet nets within their receivers' noise margins (specification, section 16) | setup +0.568 ns; hold -0.013 ns and 7 quiet nets over by up to 0.048 V, open (r46) | as release 1.0, open (r46) | setup +0.019 ns, hold +0.084 ns, no net over its margin | setup +0.173 ns, hold +0.008 ns, no net over its margin | setup +0.103 ns, hold +0.053 ns, no net over its margin |
 | Scan and clock gating | full scan, gates throughout | 3,739 scan flip-flops on 8 chains, 47 clock gates | 3,741 scan flip-flops, chain 7 of 244; 47 clock gates | 3,741 scan flip-flops on 8 chains, chain 7 of 244 | 3,763 scan flip-flops on 8 chains, chain 7 of 244; 79 clock gates (20 new in the RTL, 11 copies in layout) | 3,763 scan flip-flops on 8 chains, chain 7 of 244; 79 clock gates (12 copies in layout) |
 | Bench | bit-exact sums | 11 runs pass; in r31 with the release 1.2.1 bench 99.2% lines, 98.6% branches, mutants 90% and 90% | 12 runs pass, 3 of them with the `clk_dsp` reset after the fabric reset; in r31 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs at `+period_ns=7.5` pass; 99.5% lines, 99.1% branches, mutants 93% and 90% | the 12 release 1.1 runs pass on its RTL and netlists; 99.6% lines, 99.1% branches, mutants 93% and 85% | the 12 release 1.1 runs pass on its RTL and netlists; 99.6% lines, 99.1% branches, mutants 93% and 85% |
 | Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) | - (a new layout) | - (a new layout) |
 | DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Workload power | at most 38.6 mW for the low-power level and the compact derivative (their limits), typical corner, workload run | 42.94 mW (r17) | 42.94 mW (r19) | 49.43 mW at 133.3 MHz | 37.40 mW: clock network 4.16, registers 7.43, other logic 6.52, SRAMs 19.29 mW | 38.32 mW: clock network 4.85, registers 7.39, other logic 6.79, SRAMs 19.31 mW |
+| Workload power | at most 38.6 mW for the low-power level and the compact derivative (their limits), typical corner, workload run | 42.94 mW (r17) | 42.94 mW (r19) | 49.46 mW at 133.3 MHz | 37.40 mW: clock network 4.16, registers 7.43, other logic 6.52, SRAMs 19.29 mW | 37.94 mW: clock network 4.38, registers 7.35, other logic 6.92, SRAMs 19.30 mW |
 
 ## Build and test
 
@@ -93,6 +100,8 @@ about 15 minutes. The other commands are listed below.
 | `make fast-lef-compare`, `make lp-lef-compare` | a level's LEF compared with release 1.1's |
 | `make compact-lef-check` | the compact derivative's LEF against its planned outline and pin edges |
 | `make lp-equiv`, `make compact-equiv` | a level's final netlist, its gate copies checked and merged, against its RTL |
+| `make check-em`, `make check-crosstalk` | release 1.0's electromigration and crosstalk checks after its sign-off; each level runs them in `make signoff` |
+| `make noise-margins` | the cells' input noise margins from the kit's transistor models, in `flow/noise_margin.tsv` |
 | `make help` | the other targets |
 
 The Spectrum Engine Release Notes, section 5, give each step of `make ci`
@@ -108,8 +117,9 @@ The project needs:
   the document Tools in `tools/`, with their versions and the step each
   runs.
 - OpenROAD (pictures, the congestion map, hand-off SPEF, the register skew
-  check, and the extraction that the last repair stage balances the clock
-  on),
+  check, the extraction that the last repair stage balances the clock on,
+  and the electromigration and crosstalk checks), ngspice with the kit's
+  models (the cells' noise margins),
   Verilator and Yosys (scan shift simulation; Yosys's SystemVerilog reader
   also lists the lockstep check's registers and clock gates), SBY with the
   yices and z3 solvers (the overlap buffer's proof and the per-unit gate
@@ -142,9 +152,12 @@ The folders are listed below.
 
 Fill is left to chip assembly, so the kit's density rules fail on the
 block alone. The scan check covers shift only, with no capture test and no
-ATPG. The flow's own IR analysis bounds the logic but not the SRAMs. Among
-the known weaknesses, the compact derivative's clock network draws 0.69 mW
-more than the low-power level's, above the plan's estimate, and the locked
-bench fails a gate enable one cycle short only at the end of the workload
-run. The Spectrum Engine Release Notes list every open item (section 3)
+ATPG. The flow's own IR analysis bounds the logic but not the SRAMs.
+Release 1.0 and the ECO layout of release 1.1 miss the crosstalk hold bound
+by 0.013 ns and have 7 quiet nets over their margins, open. Read per square
+micron of cut instead of per cut, 305 to 415 single-cut clock vias a level
+would be over their current limit. Among the known weaknesses, the compact
+derivative's clock network still draws 0.22 mW more than the low-power
+level's, and the locked bench fails a gate enable one cycle short only at
+the end of the workload run. The Spectrum Engine Release Notes list every open item (section 3)
 and every known weakness (section 4).
