@@ -83,6 +83,21 @@ receivers (V):
    lp       0.223 / 0.422    0.229 / 0.395    0.820 / 0.422    0.434 / 0.420    13 test, 1 sync
    compact  0.102 / 0.422    0.267 / 0.395    0.659 / 0.398    0.386 / 0.420    21 test
 
+The nets whose coupling is the largest share of their capacitance, at
+maximum RC (share, total and coupling in fF, largest aggressor):
+
+.. code-block:: text
+
+   base     _01468_   0.767   53.4   41.0   u_spectrum_accumulator.cross_word[6] 16.2
+            net9229   0.753   66.5   50.1   net1724 14.0
+   fast     _01288_   0.770   46.6   35.9   _01301_ 11.3
+            _00641_   0.767   57.0   43.7   _00645_ 20.0
+   lp       net6631   0.795    8.3    6.6   _10966_ 3.3
+            _00630_   0.761   64.3   48.9   net9603 26.6
+   compact  _00552_   0.761   36.2   27.5   _02316_ 9.3
+            _00564_   0.750   49.5   37.1   u_spectrum_accumulator.cross_word[24] 18.5
+
+Each level's full list of twenty is in its ``crosstalk/coupling_share.tsv``.
 The worst paths and nets, with their causes, are in section 16.5 of the
 specification. On release 1.0 the failing hold path is
 
