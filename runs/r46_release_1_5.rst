@@ -108,8 +108,30 @@ The compact derivative's goals hold: die 1,911,254 um2 (at most 1,920,000),
 power 37.941 mW (at most 38.6) and 3,113 cycles a segment (at most 3,400).
 
 
-4. CI
+4. Release bars and views
+=========================
+
+In the same checkout, after ``make signoff``:
+
+.. code-block:: text
+
+   signoff run signoff/spectrum_engine_fast.toml --release      SIGNOFF PASS (31, release true), 10 min 25 s
+   signoff run signoff/spectrum_engine_lp.toml --release        SIGNOFF PASS (31, release true), 9 min 41 s
+   signoff run signoff/spectrum_engine_compact.toml --release   SIGNOFF PASS (30, release true), 7 min 52 s
+
+``make fast-views fast-views-readback fast-lef-compare lp-views
+lp-views-readback lp-lef-compare compact-views compact-views-readback
+compact-lef-check`` took 17 min 27 s with exit status 0: each level's views
+were written and read back with every item passed (the timing views equal
+the sign-off's within 0.1 ps at every endpoint), the fast grade's and the
+low-power level's LEF have release 1.1's outline and pins, and the compact
+derivative's LEF has its planned size of 1,636.32 x 1,168.02 um with 68
+pins on the north edge and 111 on the west edge.
+
+
+5. CI
 =====
 
 ``.ci/run`` in a clean clone of commit 2f9026d with an empty HOME passed
-its 18 steps in 16 min 16 s, while this run went on beside it.
+its 18 steps in 16 min 16 s, while this run went on beside it, and again
+on commit 5a6a3c0 (the release 1.5 documents) in 14 min 38 s.
