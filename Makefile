@@ -46,7 +46,9 @@ else
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 endif
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# Synthesis and layout read the functional and shift constraints; the capture
+# mode's are read only after layout
+CONSTRAINTS := $(filter-out %capture.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 # ----------------------------------------------------------------------------
 # Content stamps

@@ -104,7 +104,7 @@ status=0; $(ECO_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(FLOW_BLOCK)/$(1)
         tail -n 30 $(ECO_PNR)/$(2).log >&2; echo "$(2): failed with exit status $$status" >&2; exit 1; fi
 endef
 
-ECO_COMMON = $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(ECO_SCRIPTS)
+ECO_COMMON = $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(ECO_SCRIPTS)
 
 $(ECO_PNR)/eco_1_edit.sha256: $(ECO_PATCH_TCL) FORCE | $(ECO_PNR)/
 	@$(call content_stamp,$(ECO_START_ODB) $(ECO_PATCH_TCL) $(ECO_COMMON) $(FLOW_BLOCK)/eco_edit.tcl,$(TOOL_VERSIONS))

@@ -8,7 +8,7 @@
 
 FAST_BUILD         := $(BUILD)/fast
 FAST_SDC           := constraints/fast/func.sdc
-FAST_SDC_FILES     := $(sort $(wildcard constraints/fast/*.sdc))
+FAST_SDC_FILES     := $(filter-out %capture.sdc,$(sort $(wildcard constraints/fast/*.sdc)))
 FAST_GRADE         := flow/fast/config.tcl
 FAST_DESIGN        := fast/design.json
 FAST_CONFIG        := signoff/$(TOP)_fast.toml

@@ -25,6 +25,9 @@ FLOW_VIEWER     ?= openroad
 PNR_NETLIST      ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC          ?= constraints/func.sdc
 PNR_SDC_FILES    ?= $(sort $(wildcard $(dir $(PNR_SDC))*.sdc))
+# The capture mode's constraints are read only by the sign-off and the checks
+# of the final layout, so they start no layout stage
+LAYOUT_SDC_FILES ?= $(filter-out %capture.sdc,$(PNR_SDC_FILES))
 OUTLINE_ESTIMATE ?= 0
 
 # The last netlist of the flow, for the equivalence check
@@ -79,7 +82,7 @@ $(FLOW_BUILD)/outline.tcl: $(FLOW_BUILD)/outline.sha256
 floorplan: $(FLOW_BUILD)/2_pdn.odb
 
 $(FLOW_BUILD)/1_floorplan.sha256: $(PNR_NETLIST) $(FLOW_BUILD)/outline.tcl FORCE | $(FLOW_BUILD)/
-	@$(call content_stamp,$(PNR_NETLIST) $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(FLOW_FLOORPLAN) \
+	@$(call content_stamp,$(PNR_NETLIST) $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(FLOW_FLOORPLAN) \
 	    $(FLOW_BUILD)/outline.tcl,$(TOOL_VERSIONS) $(PNR_SDC))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha256
@@ -97,7 +100,7 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pdn.sha256
 place: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/3_place.sha256: $(FLOW_BUILD)/2_pdn.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/2_pdn.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/2_pdn.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/place.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.v &: $(FLOW_BUILD)/3_place.sha256
@@ -109,7 +112,7 @@ $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.v &: $
 clock: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.sha256: $(FLOW_BUILD)/3_place.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/3_place.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/3_place.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/clock.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sha256
@@ -123,7 +126,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.sha256
 route: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_BUILD)/5_route.sha256: $(FLOW_BUILD)/4_cts.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/4_cts.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/4_cts.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/route.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256
@@ -134,7 +137,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha256
 eco: $(FLOW_BUILD)/5_eco.odb
 
 $(FLOW_BUILD)/5_eco.sha256: $(FLOW_BUILD)/5_route.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/5_route.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/5_route.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/eco.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha256
@@ -145,11 +148,11 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha256
 xtalk: $(FLOW_BUILD)/5_xtalk.odb
 
 $(FLOW_BUILD)/5_xtalk.sha256: $(FLOW_BUILD)/5_eco.odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/5_eco.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/5_eco.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/xtalk.tcl $(FLOW_BLOCK)/eco_procs.tcl $(CROSSTALK_INPUTS),$(TOOL_VERSIONS) $(XTALK_LEVEL))
 
 $(FLOW_BUILD)/5_xtalk.odb: $(FLOW_BUILD)/5_xtalk.sha256
-	printf '%s\n' $(call crosstalk_args,$(XTALK_LEVEL),$(PNR_SDC_FILES)) > $(FLOW_BUILD)/5_xtalk.args
+	printf '%s\n' $(call crosstalk_args,$(XTALK_LEVEL),$(LAYOUT_SDC_FILES)) > $(FLOW_BUILD)/5_xtalk.args
 	$(call flow_stage,xtalk,5_xtalk)
 
 # ----------------------------------------------------------------------------
@@ -161,7 +164,7 @@ FINAL_GDS := $(FLOW_BUILD)/final.gds
 finish: $(FINAL_DEF)
 
 $(FLOW_BUILD)/6_final.sha256: $(FLOW_BUILD)/$(FLOW_FINISH_FROM).odb FORCE
-	@$(call content_stamp,$(FLOW_BUILD)/$(FLOW_FINISH_FROM).odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
+	@$(call content_stamp,$(FLOW_BUILD)/$(FLOW_FINISH_FROM).odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) \
 	    $(FLOW_BLOCK)/finish.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/6_final.odb $(FINAL_DEF) $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/6_final.sha256
@@ -207,7 +210,7 @@ IR_DIR   ?= $(FLOW_BUILD)/ir
 ir: $(IR_DIR)/ir.rpt
 
 $(IR_DIR)/inputs.sha256: $(FLOW_BUILD)/6_final.odb FORCE | $(IR_DIR)/
-	@$(call content_stamp,$(FLOW_BUILD)/6_final.odb $(PNR_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(PLATFORM_DIR)/lef/sg13g2_tech.lef,pitch=$(IR_PITCH) $(TOOL_VERSIONS))
+	@$(call content_stamp,$(FLOW_BUILD)/6_final.odb $(LAYOUT_SDC_FILES) $(FLOW_CONFIG) $(FLOW_LIBRARY) $(PLATFORM_DIR)/lef/sg13g2_tech.lef,pitch=$(IR_PITCH) $(TOOL_VERSIONS))
 
 $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha256
 	rm -f $@

@@ -32,6 +32,12 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Scan capture, the protocol of the specification's test section: one pulse of
+# one clock after each load, with the shift mode's port budgets and margins
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
@@ -58,6 +64,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Capture mode clocks
+# ----------------------------------------------------------------------------
+# The specification's limits set no period or uncertainty for the capture
+# mode. Its clocks take the shift mode's 40 ns and uncertainties, which the
+# test protocol applies in every capture.
+[[timing.clock]]
+name           = "clk_dsp"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = "clk_fabric"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.6]
 
 # ----------------------------------------------------------------------------
 # Port environment
@@ -96,12 +120,28 @@ to     = ["u_reset_dsp.first_q"]
 modes  = ["func"]
 reason = "asynchronous reset port, asserted and released through its two-flop synchronizer"
 
+# In capture mode test_mode bypasses the synchronizer, so the port drives its
+# domain's reset pins directly
+[[crossing]]
+scheme = "other"
+from   = ["rst_dsp_n"]
+modes  = ["capture"]
+reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 20 ns before the next clk_dsp edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_fabric_n"]
 to     = ["u_reset_fabric.first_q"]
 modes  = ["func"]
 reason = "asynchronous reset port, asserted and released through its two-flop synchronizer"
+
+# In capture mode test_mode bypasses the synchronizer, so the port drives its
+# domain's reset pins directly
+[[crossing]]
+scheme = "other"
+from   = ["rst_fabric_n"]
+modes  = ["capture"]
+reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 20 ns before the next clk_fabric edge"
 
 [[crossing]]
 scheme = "synchroniser"
