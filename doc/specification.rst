@@ -2770,3 +2770,149 @@ measured before the repair stage ran, run r44). Every repaired level's register 
 clock-path slew (0.090 to 0.098 ns) and IR drop (0.295 to 0.399 mV) stay
 within their limits. The compact derivative's goals hold: 1,911,254 um2,
 37.94 mW against 38.6 mW and 3,113 cycles a segment.
+
+
+17. Release 1.6: Production Test
+================================
+
+Release 1.6 adds manufacturing test of every level: a capture mode in the
+sign-off, stuck-at patterns with their coverage from the project's own
+pattern generator and fault simulator, the patterns proved on each final
+netlist in Verilator, and the test views for the chip. The RTL, the bench,
+the limits and every level's final DEF are those of release 1.5.
+
+17.1 Test mode
+--------------
+
+``test_mode`` is 1 for the whole test. It bypasses both reset
+synchronizers, so that ``rst_dsp_n`` and ``rst_fabric_n`` drive the reset
+pins of their domains directly. Every flip-flop is a scan flip-flop
+(``sg13g2_sdfrbpq``) on one of eight chains; chains 0 to 6 shift on
+``clk_dsp`` and chain 7 on ``clk_fabric``. Every clock gate
+(``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable. The test pins
+are listed below.
+
+=================  ====  ==========================================================
+Pin                Dir   Use in test
+=================  ====  ==========================================================
+``test_mode``      in    1 throughout
+``scan_en``        in    1 in load and unload, 0 in the capture or reset cycle
+``scan_in[7:0]``   in    chain data in load, 0 in the capture or reset cycle
+``scan_out[7:0]``  out   chain data, strobed in every load and unload cycle
+``clk_dsp``        in    40 ns, pulses in every shift cycle and in ``clk_dsp`` captures
+``clk_fabric``     in    40 ns, pulses in every shift cycle and in ``clk_fabric`` captures
+``rst_dsp_n``      in    1, except 0 in the reset cycle of a ``rst_dsp_n`` pattern
+``rst_fabric_n``   in    1, except 0 in the reset cycle of a ``rst_fabric_n`` pattern
+data inputs        in    0 in shift, the pattern's values in its capture or reset cycle
+data outputs       out   strobed in the capture cycle, never in shift
+=================  ====  ==========================================================
+
+17.2 Test cycle
+---------------
+
+Every test cycle lasts 40 ns (25 MHz). Inputs change at 0 ns, outputs are
+strobed at 28 ns, and a clock that pulses in the cycle rises at 30 ns and
+falls at 35 ns. An input therefore changes 10 ns after the previous clock
+edge, and an output launched by that edge is strobed 38 ns after it and
+2 ns before the next edge. The timing keeps inside the budgets that the
+shift and capture modes' constraints assume: inputs at most 10 ns after an
+edge (the scan inputs' budget, and the capture mode's budget for every data
+input), and outputs valid from 3.4 ns before the next edge (the sample
+stream's budget, the tightest of the outputs).
+
+17.3 Pattern sequence
+---------------------
+
+A pattern is a load, one capture or reset cycle, and an unload. The load
+shifts L cycles, where L is the length of the longest chain on the level;
+shorter chains are padded at their scan-in end, so the first bits shifted
+into them leave through no flip-flop. The unload of one pattern is the load
+of the next: each ``scan_out`` is strobed before every shift edge, so the
+first strobe after a capture shows the chain's last flip-flop.
+
+1. Load: ``scan_en`` = 1, both resets 1, data inputs 0, both clocks pulse in
+   every cycle, ``scan_in`` carries the chain data.
+2. Capture cycle: at 0 ns ``scan_en`` falls to 0, ``scan_in`` goes to 0 and
+   the data inputs take the pattern's values. At 28 ns the data outputs are
+   strobed. At 30 ns one clock pulses, ``clk_dsp`` or ``clk_fabric`` as the
+   pattern names; the other stays low.
+3. Reset cycle, in a reset pattern in place of the capture cycle: at 0 ns
+   ``scan_en`` falls and the named reset port falls to 0, at 20 ns it rises
+   again; no clock pulses and no output is strobed.
+4. Unload: ``scan_en`` = 1 again at 0 ns of the next cycle, and L shift
+   cycles with the next pattern's load.
+
+Pattern 0 is the chain test: a load of the repeating sequence 0011
+followed by L further shift cycles that unload it, with no capture cycle
+between. It fails on any chain that does not shift, and so detects faults
+on the clock trees, the scan enable and the scan path.
+
+17.4 Capture
+------------
+
+A capture pulses one clock, so only the flip-flops of that clock's domain
+take a new value; the other domain's flip-flops keep what the load put in
+them. The capture follows the last load edge by one cycle (40 ns), so every
+path into a capturing flip-flop, from its own domain or from the other, is
+launched by that load edge and has 40 ns. The capture mode times these
+paths at every corner, and bounds the paths between the clocks by the
+functional crossing bound of 8.51 ns (7.50 ns on the fast grade). No path
+between the clocks is held by a hold check in a capture, because no edge of
+the other clock falls within 40 ns of the capture edge. The pattern
+simulation (section 17.9) asserts in every capture cycle that exactly one
+clock pulses and ``scan_en`` is 0, and in every reset cycle that no clock
+pulses, so the capture mode's exceptions between the clocks, which it takes
+from the functional mode, hold in test too.
+
+A flip-flop captures the value at its data pin with ``scan_en`` = 0. A
+flip-flop behind a clock gate captures only where the gate's enable was 1
+before the edge: the gate's latch is open while the clock is low, so it
+holds the enable computed from the loaded state and the data inputs, and a
+gated flip-flop whose enable is 0 keeps its loaded value, which the unload
+then shows. In shift, ``scan_en`` = 1 opens every clock gate.
+
+A synchronizer's stages are scan flip-flops like any other. Its first stage
+captures the other domain's signal, which is stable from the load, so the
+captured value is defined. Each reset synchronizer's flip-flops capture the
+reset port, which is 1 in a capture cycle.
+
+17.5 Resets, memories and unknown values
+----------------------------------------
+
+Both reset ports are 1 in load, unload and capture. A reset pattern takes
+its port to 0 for 20 ns with the clocks stopped, so every flip-flop on that
+reset goes to 0 and the unload shows which did. The port is released 50 ns
+before the next clock edge; the capture mode times that recovery against
+one 40 ns period at every corner.
+
+The SRAMs are clocked by the ungated clock trees and so are clocked in
+every shift cycle, with whatever their address, enable and data pins carry
+from the chains. Their contents and outputs are therefore unknown at every
+capture. The patterns take every SRAM output as unknown (X), and the
+specification gives no SRAM a defined output in test. Any unload or output
+bit whose value follows from an unknown is X in the expected data and is not
+compared. The generator computes the unknowns in three values (0, 1, X),
+gate by gate, so a bit that the SRAMs cannot change is still masked where an
+unknown reaches a gate whose output it does not decide in that gate's own
+evaluation.
+
+The data inputs are held at 0 in shift and take the pattern's values for
+the capture or reset cycle. The data outputs are strobed only in a capture
+cycle, before the clock pulses, so they show the logic between the loaded
+flip-flops and the outputs. ``scan_out`` is observed only by the unload.
+
+17.6 Capture mode timing
+------------------------
+
+The capture mode (``capture``) sets ``test_mode`` = 1, ``scan_en`` = 0 and
+``scan_in`` = 0 by case analysis and runs both clocks at 40 ns. Its
+constraints file takes the common clocks, uncertainties (0.25 and 0.60 ns
+setup, 0.05 ns hold), derates, port budgets, crossing bounds and reset
+bounds of the shift mode unchanged, and adds no exception of its own. The
+sample stream's inputs get a maximum input delay of 10 ns in place of
+3.4 ns, since the test cycle changes them 10 ns after an edge. The
+specification's limits have no entry for this mode, so each level's
+sign-off configuration gives the two clocks the shift mode's period and
+uncertainties for it. The crossings check takes the reset ports' direct
+path to the reset pins in this mode as a listed bypass, since the test
+protocol changes a reset port only with the clocks stopped.

@@ -126,7 +126,7 @@ reason = "asynchronous reset port, asserted and released through its two-flop sy
 scheme = "other"
 from   = ["rst_dsp_n"]
 modes  = ["capture"]
-reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 20 ns before the next clk_dsp edge"
+reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 50 ns before the next clk_dsp edge"
 
 [[crossing]]
 scheme = "reset"
@@ -141,7 +141,7 @@ reason = "asynchronous reset port, asserted and released through its two-flop sy
 scheme = "other"
 from   = ["rst_fabric_n"]
 modes  = ["capture"]
-reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 20 ns before the next clk_fabric edge"
+reason = "test mode reset bypass: the test protocol moves the port only in a reset pattern, with both clocks stopped, and releases it 50 ns before the next clk_fabric edge"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,6 +21,15 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # ----------------------------------------------------------------------------
+# Sample stream
+# ----------------------------------------------------------------------------
+# The test cycle changes every input 10 ns after a clock edge, later than the
+# stream's functional 3.4 ns, so the capture paths from these inputs are
+# timed from there
+set_input_delay {*}$dsp_edge -max 10.0 $iq_inputs
+set_input_delay {*}$dsp_edge -min  0.0 $iq_inputs
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 # scan_in reaches only scan data pins, which scan_en = 0 deselects, so it is
