@@ -18,13 +18,20 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # ----------------------------------------------------------------------------
-# Sample stream
+# Sample stream and interrupt
 # ----------------------------------------------------------------------------
 # The test cycle changes every input 10 ns after a clock edge, later than the
 # stream's functional 3.4 ns, so the capture paths from these inputs are
 # timed from there
 set_input_delay {*}$dsp_edge -max 10.0 $iq_inputs
 set_input_delay {*}$dsp_edge -min  0.0 $iq_inputs
+
+# Outputs settle 10 ns before the next edge, as the host port's do, so that
+# the strobe 2 ns before that edge leaves 8 ns for the chip's pads
+set_output_delay {*}$dsp_edge    -max 10.0 [get_ports iq_ready]
+set_output_delay {*}$dsp_edge    -min  0.0 [get_ports iq_ready]
+set_output_delay {*}$fabric_edge -max 10.0 [get_ports irq]
+set_output_delay {*}$fabric_edge -min  0.0 [get_ports irq]
 
 # ----------------------------------------------------------------------------
 # Scan ports

@@ -40,8 +40,8 @@ Port               Dir  Width  Clock       Function
 ``ahb_hresp``      out  1      clk_fabric  0 OKAY, 1 ERROR
 ``ahb_hrdata``     out  32     clk_fabric  read data
 ``irq``            out  1      clk_fabric  run done, level, active high
-``scan_en``        in   1      static      scan shift enable, 0 in operation
-``test_mode``      in   1      static      test mode, 0 in operation
+``scan_en``        in   1      test        scan shift enable, 0 in operation
+``test_mode``      in   1      test        test mode, 0 in operation
 ``scan_in``        in   8      per chain   scan chain inputs
 ``scan_out``       out  8      per chain   scan chain outputs
 =================  ===  =====  ==========  ==========================================
@@ -70,8 +70,9 @@ The fast grade of release 1.2 runs ``clk_dsp`` at 133.3 MHz (7.50 ns) with
 the same RTL. The counts of this document hold for it: the bench of release
 1.1 checks them at both periods, and a bound in ``clk_fabric`` cycles that
 includes ``clk_dsp`` cycles only gains from the shorter period. The two clocks have no phase relation. In scan shift (``scan_en`` = 1,
-``test_mode`` = 1) both run at 25 MHz (40 ns). Both clocks must run whenever
-either reset is asserted.
+``test_mode`` = 1) both run at 25 MHz (40 ns). In operation both clocks
+must run whenever either reset is asserted; the reset cycles of the test
+patterns, with ``test_mode`` = 1, are the one exception (section 11).
 
 The external delays below are those that the block is designed for. An input
 delay is the time after the clock edge at which the environment drives the
@@ -487,7 +488,9 @@ synchronizer is bypassed and the port drives the domain directly.
 
 Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
 clocks running. This covers the two-flop synchronizers of both domains and
-the return to zero of every handshake between them. The one exception is
+the return to zero of every handshake between them. In test mode the rule
+does not apply: a test pattern's reset cycle holds its port low for 20 ns
+with both clocks stopped (section 11). The one exception in operation is
 the fabric reset at power-up when the ``clk_dsp`` reset follows it (section
 8.2): ``clk_dsp`` may then be stopped during the fabric reset, since the
 ``clk_dsp`` reset clears every handshake anyway. After power-up both
@@ -705,8 +708,47 @@ A run is normally driven in the steps below.
 ==============
 
 In operation ``scan_en`` and ``test_mode`` must be 0 and ``scan_in`` is
-ignored. ``scan_out`` is low in the RTL and carries the scan chains in the
-layout. There are eight chains. Chains 0 to 6 are clocked by ``clk_dsp`` and
+ignored. ``scan_out`` is low in the RTL; in the layout it carries each
+chain's last flip-flop in every mode, and nothing reads it in operation.
+There are eight chains. Chains 0 to 6 are clocked by ``clk_dsp`` and
 chain 7 by ``clk_fabric``, and no chain crosses between the clocks. In scan
-shift (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns, every
-clock gate is enabled and both reset synchronizers are bypassed.
+shift (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns and
+every clock gate is enabled. Whenever ``test_mode`` is 1, both reset
+synchronizers are bypassed and each reset port drives its domain's reset
+pins directly.
+
+In scan capture (``scan_en`` = 0, ``test_mode`` = 1) one clock pulses once,
+so only the flip-flops of its domain take their data inputs, and a flip-flop
+behind a clock gate only where the gate's enable is 1. The flip-flops of
+the other domain keep their loaded values. With ``test_mode`` = 1 a reset
+port resets its domain's flip-flops directly, without a clock. A reset pattern
+holds its reset port low for 20 ns with both clocks stopped and releases it
+50 ns before the next clock edge. The SRAM outputs are unknown in test. The
+test protocol, its 40 ns test cycle and the patterns are given in the
+Spectrum Engine Specification, section 17.
+
+In the test cycle every input changes 10 ns after a clock edge and every
+output is strobed 2 ns before the next edge. The shift mode's constraints
+give ``scan_in`` and ``scan_out`` budgets of 10 ns against their chain's
+clock; the capture mode's give every data input and output 10 ns, and the
+sample stream's inputs 10 ns in place of 3.4 ns. ``scan_en`` changes 10 ns
+after an edge and must reach every scan-enable pin 30 ns later; no mode of
+the sign-off times it, since each holds it constant, so an own check of the
+project does (Spectrum Engine Specification, section 17.6).
+
+The test ports in each mode are listed below.
+
+=================  =======  ========  ===========  ===============================
+Port               func     shift     capture      reset pattern
+=================  =======  ========  ===========  ===============================
+``test_mode``      0        1         1            1
+``scan_en``        0        1         0            0
+``scan_in``        ignored  data      0            0
+``scan_out``       unused   data      last flop    last flop
+``clk_dsp``        8.51 ns  40 ns     one pulse    stopped
+                                      or stopped
+``clk_fabric``     20 ns    40 ns     one pulse    stopped
+                                      or stopped
+``rst_dsp_n``      reset    1         1            0 for 20 ns, or 1
+``rst_fabric_n``   reset    1         1            0 for 20 ns, or 1
+=================  =======  ========  ===========  ===============================

@@ -2815,20 +2815,26 @@ strobed at 28 ns, and a clock that pulses in the cycle rises at 30 ns and
 falls at 35 ns. An input therefore changes 10 ns after the previous clock
 edge, and an output launched by that edge is strobed 38 ns after it and
 2 ns before the next edge. The timing keeps inside the budgets that the
-shift and capture modes' constraints assume: inputs at most 10 ns after an
-edge (the scan inputs' budget, and the capture mode's budget for every data
-input), and outputs valid from 3.4 ns before the next edge (the sample
-stream's budget, the tightest of the outputs).
+shift and capture modes' constraints assume: every input at most 10 ns after
+an edge, and every output valid 10 ns before the next edge, which leaves
+8 ns for the chip's pads ahead of the strobe. A pulsed clock is high for
+5 ns, which every flip-flop's, clock gate's and SRAM's pulse-width limit
+allows. The sign-off times the clocks with its default waveform, high for
+20 ns, so its pulse-width figures do not describe the tester's pulse.
 
 17.3 Pattern sequence
 ---------------------
 
 A pattern is a load, one capture or reset cycle, and an unload. The load
-shifts L cycles, where L is the length of the longest chain on the level;
-shorter chains are padded at their scan-in end, so the first bits shifted
-into them leave through no flip-flop. The unload of one pattern is the load
-of the next: each ``scan_out`` is strobed before every shift edge, so the
-first strobe after a capture shows the chain's last flip-flop.
+shifts L cycles, where L is the length of the longest chain of the level's
+netlist. A chain of length l < L gets L - l padding bits of 0 first, which
+pass through the chain and leave it during the load. The unload of one
+pattern is the load of the next: each ``scan_out`` is strobed before every
+shift edge, so the first strobe after a capture shows the chain's last
+flip-flop, and strobe k shows the flip-flop k - 1 places from that end. On a
+chain of length l only the first l strobes of an unload are compared; the
+later ones show the next load's padding. The last pattern's unload shifts
+with ``scan_in`` at 0.
 
 1. Load: ``scan_en`` = 1, both resets 1, data inputs 0, both clocks pulse in
    every cycle, ``scan_in`` carries the chain data.
@@ -2844,8 +2850,13 @@ first strobe after a capture shows the chain's last flip-flop.
 
 Pattern 0 is the chain test: a load of the repeating sequence 0011
 followed by L further shift cycles that unload it, with no capture cycle
-between. It fails on any chain that does not shift, and so detects faults
-on the clock trees, the scan enable and the scan path.
+between; those L cycles are also pattern 1's load. The strobes of pattern
+0's own load show the power-up state and are not compared. The chain test
+fails where a chain does not shift or corrupts what it shifts, so it
+detects faults that stop a flip-flop's clock or reset it, break the scan
+path or keep ``scan_en`` from a scan-enable pin. It does not detect a fault
+that acts only in a capture, such as a scan-enable pin stuck at 1, nor a
+fault on an SRAM's clock branch (section 17.8).
 
 17.4 Capture
 ------------
@@ -2861,20 +2872,24 @@ between the clocks is held by a hold check in a capture, because no edge of
 the other clock falls within 40 ns of the capture edge. The pattern
 simulation (section 17.9) asserts in every capture cycle that exactly one
 clock pulses and ``scan_en`` is 0, and in every reset cycle that no clock
-pulses, so the capture mode's exceptions between the clocks, which it takes
-from the functional mode, hold in test too.
+pulses, so the exceptions between the clocks, which the capture mode shares
+with the functional and shift modes through the common constraints, hold in
+test too. The capture mode of a level bounds these paths by its own
+functional crossing bound.
 
 A flip-flop captures the value at its data pin with ``scan_en`` = 0. A
 flip-flop behind a clock gate captures only where the gate's enable was 1
 before the edge: the gate's latch is open while the clock is low, so it
 holds the enable computed from the loaded state and the data inputs, and a
 gated flip-flop whose enable is 0 keeps its loaded value, which the unload
-then shows. In shift, ``scan_en`` = 1 opens every clock gate.
+then shows. Where an unknown reaches the enable, the flip-flop's expected
+value is X. In shift, ``scan_en`` = 1 opens every clock gate.
 
 A synchronizer's stages are scan flip-flops like any other. Its first stage
 captures the other domain's signal, which is stable from the load, so the
-captured value is defined. Each reset synchronizer's flip-flops capture the
-reset port, which is 1 in a capture cycle.
+captured value is defined. A reset synchronizer's first flip-flop captures
+the reset port, which is 1 in a capture cycle, and its second captures the
+first's loaded value; in test mode neither drives any reset pin.
 
 17.5 Resets, memories and unknown values
 ----------------------------------------
@@ -2892,9 +2907,10 @@ capture. The patterns take every SRAM output as unknown (X), and the
 specification gives no SRAM a defined output in test. Any unload or output
 bit whose value follows from an unknown is X in the expected data and is not
 compared. The generator computes the unknowns in three values (0, 1, X),
-gate by gate, so a bit that the SRAMs cannot change is still masked where an
-unknown reaches a gate whose output it does not decide in that gate's own
-evaluation.
+gate by gate. This is pessimistic where an unknown reconverges: an XOR of
+an unknown with itself is X, although its value is 0, so such a bit is
+masked although the SRAMs cannot change it. It is never optimistic, so no
+compared bit can depend on an SRAM.
 
 The data inputs are held at 0 in shift and take the pattern's values for
 the capture or reset cycle. The data outputs are strobed only in a capture
@@ -2910,9 +2926,19 @@ constraints file takes the common clocks, uncertainties (0.25 and 0.60 ns
 setup, 0.05 ns hold), derates, port budgets, crossing bounds and reset
 bounds of the shift mode unchanged, and adds no exception of its own. The
 sample stream's inputs get a maximum input delay of 10 ns in place of
-3.4 ns, since the test cycle changes them 10 ns after an edge. The
+3.4 ns, since the test cycle changes them 10 ns after an edge, and
+``iq_ready`` and ``irq`` a maximum output delay of 10 ns, so that every
+output is valid 10 ns before the strobe's edge. The
 specification's limits have no entry for this mode, so each level's
 sign-off configuration gives the two clocks the shift mode's period and
 uncertainties for it. The crossings check takes the reset ports' direct
 path to the reset pins in this mode as a listed bypass, since the test
 protocol changes a reset port only with the clocks stopped.
+
+Every mode holds ``scan_en`` constant, so none times its own transitions.
+The project's scan-enable check (``make check-scan-enable``) times them in
+the open timer on each level's final layout and the sign-off's
+extraction: ``scan_en`` changes 10 ns after an edge of either clock, and
+must reach every scan-enable pin of a flip-flop and every test-enable pin of
+a clock gate with setup and hold met at the next edge, at the slow corner
+with maximum RC and at the fast corner with minimum RC.
