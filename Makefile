@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/em.mk
 -include flow/crosstalk.mk
+-include flow/scan_enable.mk
 -include flow/eco.mk
 -include flow/fast.mk
 -include flow/level_equiv.mk
@@ -174,6 +175,7 @@ help:
 	@echo "early            sign-off of constraints and taps on the placed design"
 	@echo "check-floorplan  floorplan and scan targets of the placed design"
 	@echo "check-em         electromigration check of the final layout (flow/em.mk)"
+	@echo "check-scan-enable scan_en timing to every SCE pin of the final layout (flow/scan_enable.mk)"
 	@echo "signoff          every stage to GDS, then the whole sign-off"
 	@echo "views            hand-off views of the final layout in build/views"
 	@echo "views-readback   the views read back in fresh sessions"
