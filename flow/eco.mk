@@ -205,6 +205,7 @@ eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
 	$(call register_skew_check,$(ECO_PNR),$(TOP)_eco)
 	$(call em_check,$(ECO_PNR),$(BUILD)/signoff/$(TOP)_eco,signoff/$(TOP).power.toml,constraints/func.sdc)
 	$(call crosstalk_check,$(ECO_PNR),$(TOP)_eco,$(PNR_SDC_FILES))
+	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_LAYOUT=$(ECO_PNR) SCAN_ENABLE_LEVEL=$(TOP)_eco
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(ECO_BUILD)/checks/xcheck
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_PNR)/final.v XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \

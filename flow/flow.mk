@@ -271,7 +271,7 @@ signoff: signoff-base signoff-eco signoff-fast signoff-lp signoff-compact
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk xcheck-rtl
+	$(MAKE) --no-print-directory check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk check-scan-enable xcheck-rtl
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v
 

@@ -13,7 +13,7 @@
 
 SCAN_ENABLE_LAYOUT      ?= $(FLOW_BUILD)
 SCAN_ENABLE_LEVEL       ?= $(TOP)
-SCAN_ENABLE_CONSTRAINTS ?= constraints
+SCAN_ENABLE_CONSTRAINTS ?= $(patsubst %/,%,$(dir $(PNR_SDC)))
 SCAN_ENABLE_SIGNOFF_DIR ?= $(BUILD)/signoff
 SCAN_ENABLE_OUT         ?= $(SCAN_ENABLE_LAYOUT)/scan_enable
 SCAN_ENABLE_CLOCKS      ?= clk_dsp clk_fabric
