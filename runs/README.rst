@@ -67,6 +67,7 @@ r43   cb8a9e1     EM and crosstalk of r42      -           -         -          
 r44   2e13caa     compact clock leaves trial   +0.184 [3]  0.000     +0.090     0         0           597,903
 r45   2f9026d     crosstalk repairs, PASS      +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 r46   2f9026d     GDS, release 1.5 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
+r47   a30329b     capture mode on r46 layouts  -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -235,3 +236,6 @@ derivative's of r45. Its ``record`` check holds later runs to them.
 * ``r46_release_1_5.rst``: the release run of release 1.5, all five
   configurations signed off from one clean checkout with the new checks,
   the DEF hashes, the release bars and views of the three repaired levels.
+* ``r47_capture_mode.rst``: the capture mode timed on the five layouts of
+  run r46, the configuration entries it needed, the crosstalk bounds with
+  it and the scan enable check's figures.
