@@ -1,0 +1,61 @@
+// ============================================================================
+// fsim_shift.hpp : shift-time analysis and the chain test
+// ============================================================================
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "fsim_model.hpp"
+#include "fsim_patterns.hpp"
+
+// Values and cones under the shift conditions (scan_en 1, test_mode 1,
+// resets 1, data inputs 0, clocks, scan inputs and flops varying).
+struct ShiftAnalysis {
+    std::vector<Word3> constant;
+    std::vector<uint8_t> observed;
+    std::vector<uint8_t> enable_cone;
+    std::vector<int> reduced_order;
+    std::vector<int> reduced_clock_order;
+    std::vector<int> reset_order;
+    std::vector<int> reset_flops;
+};
+
+ShiftAnalysis analyse_shift(const Model& model);
+
+// one flag per fault: the fault acts on the shift
+std::vector<uint8_t> classify_shift_faults(const Model& model, const ShiftAnalysis& analysis,
+                                           const std::vector<Fault>& faults, int threads);
+
+// Inversions from scan_in to each flop's SCD and from each flop's Q to
+// scan_out, found by simulation.
+struct ChainPlan {
+    std::vector<std::vector<uint8_t>> parity_in;
+    std::vector<std::vector<uint8_t>> parity_out;
+    std::vector<std::string> problems;
+};
+
+ChainPlan plan_chains(const Model& model);
+
+class ChainTest {
+public:
+    ChainTest(const Model& model, const ShiftAnalysis& analysis, const ChainPlan& plan, const Pattern& flush);
+
+    // fault-free run; throws CheckError where the unload is not the load
+    void check_fault_free() const;
+
+    // detected flag per fault, for the selected faults (those that act on
+    // the shift); passes of 64 faults
+    std::vector<uint8_t> simulate(const std::vector<Fault>& faults, const std::vector<int>& selected, int threads,
+                                  int* full_passes) const;
+
+private:
+    const Model& model_;
+    const ShiftAnalysis& analysis_;
+    const ChainPlan& plan_;
+    std::vector<std::vector<uint8_t>> scan_in_bits_;
+    std::vector<std::vector<uint8_t>> expected_;
+
+    friend class ShiftMachine;
+};
