@@ -87,7 +87,7 @@ void simulate_good(const Model& model, const CaptureBlock& block, GoodCapture& g
             good.latch[node.clock_gate] = latch;
             low[node.output] = and3(low[in[0]], latch);
         } else {
-            low[node.output] = evaluate_gate(model, node, low_value);
+            low[node.output] = evaluate_gate<Word3>(model, node, low_value);
         }
     }
 
@@ -102,7 +102,7 @@ void simulate_good(const Model& model, const CaptureBlock& block, GoodCapture& g
             Word3 latch = clock_gate_latch(clock, high_value(in[1]), high_value(in[2]), good.latch[node.clock_gate]);
             high[node.output] = and3(clock, latch);
         } else {
-            high[node.output] = evaluate_gate(model, node, high_value);
+            high[node.output] = evaluate_gate<Word3>(model, node, high_value);
         }
     }
 
@@ -222,7 +222,7 @@ Detection CaptureFaultSimulator::run(const CaptureBlock& block, const GoodCaptur
                 Word3 clock = low_value(in[0]);
                 result = and3(clock, clock_gate_latch(clock, low_value(in[1]), low_value(in[2]), word_x()));
             } else {
-                result = evaluate_gate(model, node, low_value);
+                result = evaluate_gate<Word3>(model, node, low_value);
             }
             if (result != good.low[node.output]) {
                 low_[node.output] = result;
@@ -258,7 +258,7 @@ Detection CaptureFaultSimulator::run(const CaptureBlock& block, const GoodCaptur
                 Word3 clock = high_value(in[0]);
                 result = and3(clock, clock_gate_latch(clock, high_value(in[1]), high_value(in[2]), latch_low));
             } else {
-                result = evaluate_gate(model, node, high_value);
+                result = evaluate_gate<Word3>(model, node, high_value);
             }
             if (result != good.high[node.output]) {
                 high_[node.output] = result;

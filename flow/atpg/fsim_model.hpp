@@ -131,9 +131,19 @@ std::vector<int> filter_order(const Model& model, const std::vector<uint8_t>& me
 // every node and source in the structural fan-in of the seed signals
 std::vector<uint8_t> fan_in_closure(const Model& model, const std::vector<int>& seeds);
 
+// a word of any width with every bit at `value`
+template <class Word>
+Word filled(Word3 value);
+
+template <>
+inline Word3 filled<Word3>(Word3 value)
+{
+    return value;
+}
+
 // gate evaluation, `value(signal)` gives the input values
-template <class Value>
-inline Word3 evaluate_gate(const Model& model, const Node& node, Value value)
+template <class Word, class Value>
+inline Word evaluate_gate(const Model& model, const Node& node, Value value)
 {
     const int* in = model.inputs_of(node);
     switch (node.op) {
@@ -141,32 +151,33 @@ inline Word3 evaluate_gate(const Model& model, const Node& node, Value value)
     case Op::Not: return not3(value(in[0]));
     case Op::And:
     case Op::Nand: {
-        Word3 result = value(in[0]);
+        Word result = value(in[0]);
         for (int i = 1; i < node.count; ++i) result = and3(result, value(in[i]));
         return node.op == Op::And ? result : not3(result);
     }
     case Op::Or:
     case Op::Nor: {
-        Word3 result = value(in[0]);
+        Word result = value(in[0]);
         for (int i = 1; i < node.count; ++i) result = or3(result, value(in[i]));
         return node.op == Op::Or ? result : not3(result);
     }
     case Op::Xor:
     case Op::Xnor: {
-        Word3 result = value(in[0]);
+        Word result = value(in[0]);
         for (int i = 1; i < node.count; ++i) result = xor3(result, value(in[i]));
         return node.op == Op::Xor ? result : not3(result);
     }
     case Op::Mux: return mux3(value(in[0]), value(in[1]), value(in[2]));
-    case Op::Const0: return word_zero();
-    case Op::Const1: return word_one();
+    case Op::Const0: return filled<Word>(word_zero());
+    case Op::Const1: return filled<Word>(word_one());
     case Op::ClockGate: break;
     }
-    return word_x();
+    return filled<Word>(word_x());
 }
 
 // clock gate latch: open while CLK is low
-inline Word3 clock_gate_latch(Word3 clock, Word3 gate, Word3 scan_enable, Word3 previous)
+template <class Word>
+inline Word clock_gate_latch(const Word& clock, const Word& gate, const Word& scan_enable, const Word& previous)
 {
     return mux3(clock, or3(gate, scan_enable), previous);
 }

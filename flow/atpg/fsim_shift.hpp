@@ -11,18 +11,26 @@
 #include "fsim_patterns.hpp"
 
 // Values and cones under the shift conditions (scan_en 1, test_mode 1,
-// resets 1, data inputs 0, clocks, scan inputs and flops varying).
+// resets 1, data inputs 0, clocks, scan inputs and flops varying). The
+// shift cone is what a chain test pass evaluates while every scan enable
+// is 1: the fan-in of SCD, SCE, CLK, RESET_B, scan_out and clock gate CLK
+// and SCE.
 struct ShiftAnalysis {
     std::vector<Word3> constant;
     std::vector<uint8_t> observed;
+    std::vector<uint8_t> shift_cone;
     std::vector<uint8_t> enable_cone;
-    std::vector<int> reduced_order;
-    std::vector<int> reduced_clock_order;
+    std::vector<int> enable_rank;
     std::vector<int> reset_order;
     std::vector<int> reset_flops;
+    std::vector<int> reset_sources;
+    bool reset_sees_clock = false;
 };
 
 ShiftAnalysis analyse_shift(const Model& model);
+
+// input value in shift by role
+Word3 shift_input(InputRole role, Word3 clock, Word3 scan);
 
 // one flag per fault: the fault acts on the shift
 std::vector<uint8_t> classify_shift_faults(const Model& model, const ShiftAnalysis& analysis,
@@ -45,10 +53,15 @@ public:
     // fault-free run; throws CheckError where the unload is not the load
     void check_fault_free() const;
 
+    struct Passes {
+        int count = 0;
+        int full = 0;
+    };
+
     // detected flag per fault, for the selected faults (those that act on
-    // the shift); passes of 64 faults
+    // the shift)
     std::vector<uint8_t> simulate(const std::vector<Fault>& faults, const std::vector<int>& selected, int threads,
-                                  int* full_passes) const;
+                                  Passes& passes) const;
 
 private:
     const Model& model_;

@@ -1,0 +1,528 @@
+// ============================================================================
+// fsim_chain.cpp : chain test, shift cycles over many faulty machines
+// ============================================================================
+#include <algorithm>
+
+#include "fsim_shift.hpp"
+#include "fsim_threads.hpp"
+
+namespace {
+
+// One faulty machine a bit, LANES x 64 machines in a pass.
+constexpr int LANES = 4;
+constexpr int PASS_FAULTS = LANES * 64;
+constexpr int SETTLE_ROUNDS = 32;
+
+// ----------------------------------------------------------------------------
+// Wide three-valued words
+// ----------------------------------------------------------------------------
+
+struct Lanes {
+    uint64_t one[LANES];
+    uint64_t zero[LANES];
+};
+
+inline Lanes spread(Word3 value)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = value.one;
+        result.zero[i] = value.zero;
+    }
+    return result;
+}
+
+inline Lanes and3(const Lanes& a, const Lanes& b)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = a.one[i] & b.one[i];
+        result.zero[i] = a.zero[i] | b.zero[i];
+    }
+    return result;
+}
+
+inline Lanes or3(const Lanes& a, const Lanes& b)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = a.one[i] | b.one[i];
+        result.zero[i] = a.zero[i] & b.zero[i];
+    }
+    return result;
+}
+
+inline Lanes xor3(const Lanes& a, const Lanes& b)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = (a.one[i] & b.zero[i]) | (a.zero[i] & b.one[i]);
+        result.zero[i] = (a.one[i] & b.one[i]) | (a.zero[i] & b.zero[i]);
+    }
+    return result;
+}
+
+inline Lanes not3(const Lanes& a)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = a.zero[i];
+        result.zero[i] = a.one[i];
+    }
+    return result;
+}
+
+inline Lanes mux3(const Lanes& select, const Lanes& low, const Lanes& high)
+{
+    Lanes result;
+    for (int i = 0; i < LANES; ++i) {
+        result.one[i] = (select.zero[i] & low.one[i]) | (select.one[i] & high.one[i]) | (low.one[i] & high.one[i]);
+        result.zero[i] =
+            (select.zero[i] & low.zero[i]) | (select.one[i] & high.zero[i]) | (low.zero[i] & high.zero[i]);
+    }
+    return result;
+}
+
+inline bool same(const Lanes& a, const Lanes& b)
+{
+    uint64_t difference = 0;
+    for (int i = 0; i < LANES; ++i) difference |= (a.one[i] ^ b.one[i]) | (a.zero[i] ^ b.zero[i]);
+    return difference == 0;
+}
+
+inline bool all_one(const Lanes& a)
+{
+    uint64_t ones = ALL_BITS;
+    for (int i = 0; i < LANES; ++i) ones &= a.one[i];
+    return ones == ALL_BITS;
+}
+
+// A node of a pass's evaluation order with its inputs at hand.
+struct Step {
+    Op op;
+    bool injected;
+    int count;
+    int output;
+    int input[3];
+    int first;
+    int clock_gate;
+};
+
+struct FlopPins {
+    int q, clk, d, si, se, rb;
+    bool data_known;
+};
+
+} // namespace
+
+// ----------------------------------------------------------------------------
+// Sequential shift machine
+// ----------------------------------------------------------------------------
+
+class ShiftMachine {
+public:
+    explicit ShiftMachine(const ChainTest& test)
+        : test_(test),
+          model_(test.model_),
+          analysis_(test.analysis_),
+          value_(model_.signal_count),
+          state_(model_.flops.size()),
+          latch_(model_.clock_gates.size()),
+          data_(model_.flops.size()),
+          clock_low_(model_.flops.size()),
+          slot_(model_.signal_count, -1),
+          reached_(model_.signal_count, 0)
+    {
+        for (auto& port : model_.inputs)
+            if (port.role == InputRole::ClockDsp || port.role == InputRole::ClockFabric) clocks_.push_back(port.signal);
+        for (auto& flop : model_.flops) pins_.push_back({flop.q, flop.clk, flop.d, flop.si, flop.se, flop.rb, true});
+    }
+
+    // Sets the faults of a pass and its evaluation set: the shift cone, and
+    // the D fan-in of every flop (GATE fan-in of every clock gate) whose
+    // scan enable a fault of the pass reaches; all of the circuit when
+    // `full`.
+    void plan(const std::vector<const Fault*>& faults, bool full)
+    {
+        const Model& model = model_;
+        faults_ = faults;
+        full_ = full;
+
+        // injections
+        for (int sig : injected_) slot_[sig] = -1;
+        injected_.clear();
+        ones_.clear();
+        zeros_.clear();
+        for (size_t b = 0; b < faults.size(); ++b) {
+            int sig = faults[b]->signal;
+            if (slot_[sig] < 0) {
+                slot_[sig] = static_cast<int>(ones_.size());
+                injected_.push_back(sig);
+                ones_.push_back({});
+                zeros_.push_back({});
+            }
+            (faults[b]->value ? ones_ : zeros_)[slot_[sig]].bits[b / 64] |= uint64_t(1) << (b % 64);
+        }
+
+        // evaluation set
+        if (full) {
+            member_.assign(model.signal_count, 1);
+        } else {
+            member_ = analysis_.shift_cone;
+            std::fill(reached_.begin(), reached_.end(), 0);
+            std::vector<int> stack, seeds;
+            for (auto* fault : faults)
+                if (!reached_[fault->signal]) {
+                    reached_[fault->signal] = 1;
+                    stack.push_back(fault->signal);
+                }
+            while (!stack.empty()) {
+                int sig = stack.back();
+                stack.pop_back();
+                for (const int* r = model.flop_readers.first(sig); r != model.flop_readers.last(sig); ++r)
+                    if (model.flops[*r].se == sig) seeds.push_back(model.flops[*r].d);
+                for (const int* f = model.fanout.first(sig); f != model.fanout.last(sig); ++f) {
+                    const Node& node = model.nodes[*f];
+                    if (node.op == Op::ClockGate && model.inputs_of(node)[2] == sig)
+                        seeds.push_back(model.inputs_of(node)[1]);
+                    if (!reached_[node.output]) {
+                        reached_[node.output] = 1;
+                        stack.push_back(node.output);
+                    }
+                }
+            }
+            std::vector<uint8_t> extra = fan_in_closure(model, seeds);
+            for (int sig = 0; sig < model.signal_count; ++sig) member_[sig] |= extra[sig];
+        }
+        for (auto& pin : pins_) pin.data_known = member_[pin.d] != 0;
+
+        // programs
+        std::vector<int> clock_nodes;
+        for (int n : model.clock_cone_order)
+            if (member_[model.nodes[n].output]) clock_nodes.push_back(n);
+        compile(filter_order(model, member_), low_program_);
+        compile(clock_nodes, clock_program_);
+        compile(analysis_.reset_order, reset_program_);
+    }
+
+    // Runs the planned pass. Returns false where it saw a scan enable other
+    // than 1 at a flop or clock gate whose fan-in it leaves out; the pass
+    // must then be planned in full.
+    bool run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes)
+    {
+        const Model& model = model_;
+        int length = model.length;
+        uint64_t all_faults[LANES];
+        for (int i = 0; i < LANES; ++i) {
+            int count = std::max(0, std::min(64, static_cast<int>(faults_.size()) - 64 * i));
+            all_faults[i] = count == 64 ? ALL_BITS : ((uint64_t(1) << count) - 1);
+        }
+
+        // start: state unknown
+        const Lanes unknown = spread(word_x());
+        const Lanes low_clock = spread(word_zero());
+        const Lanes high_clock = spread(word_one());
+        std::fill(value_.begin(), value_.end(), unknown);
+        std::fill(state_.begin(), state_.end(), unknown);
+        std::fill(latch_.begin(), latch_.end(), unknown);
+        for (auto& port : model.inputs) drive(port.signal, spread(shift_input(port.role, word_zero(), word_zero())));
+        for (auto& sram : model.srams)
+            for (int sig : sram.outputs) drive(sig, unknown);
+        for (auto& pin : pins_) drive(pin.q, unknown);
+
+        std::fill(detected, detected + LANES, 0);
+        for (int cycle = 0; cycle < 2 * length; ++cycle) {
+            // low phase
+            for (size_t c = 0; c < model.chains.size(); ++c) {
+                Word3 scan = cycle < length ? word_constant(test_.scan_in_bits_[c][cycle]) : word_x();
+                drive(model.chains[c].scan_in, spread(scan));
+            }
+            for (int sig : clocks_) drive(sig, low_clock);
+            execute(low_program_);
+            if (settle()) execute(low_program_);
+            if (!full_)
+                for (auto& gate : model.clock_gates)
+                    if (!member_[gate.gate] && !all_one(value_[gate.sce])) return false;
+
+            // strobe
+            if (cycle >= length) {
+                int unload = cycle - length;
+                for (size_t c = 0; c < model.chains.size(); ++c) {
+                    const Chain& chain = model.chains[c];
+                    if (unload >= chain.length) continue;
+                    const Lanes& observed = value_[chain.scan_out];
+                    Word3 expected = word_constant(test_.expected_[c][unload]);
+                    for (int i = 0; i < LANES; ++i)
+                        detected[i] |= differing_bits(expected, {observed.one[i], observed.zero[i]});
+                    if (strobes) (*strobes)[c][unload] = {observed.one[0], observed.zero[0]};
+                }
+                bool finished = !strobes;
+                for (int i = 0; i < LANES; ++i) finished &= (detected[i] & all_faults[i]) == all_faults[i];
+                if (finished) break;
+            }
+
+            // values taken at the edge
+            for (size_t f = 0; f < pins_.size(); ++f) {
+                const FlopPins& pin = pins_[f];
+                const Lanes& enable = value_[pin.se];
+                if (!pin.data_known && !all_one(enable)) return false;
+                data_[f] = mux3(enable, pin.data_known ? value_[pin.d] : unknown, value_[pin.si]);
+                clock_low_[f] = value_[pin.clk];
+            }
+
+            // high phase and edge; a flop held in reset stays at 0
+            for (int sig : clocks_) drive(sig, high_clock);
+            execute(clock_program_);
+            bool reset_inputs_moved = analysis_.reset_sees_clock;
+            for (size_t f = 0; f < pins_.size(); ++f) {
+                const FlopPins& pin = pins_[f];
+                Lanes edge = and3(not3(clock_low_[f]), value_[pin.clk]);
+                Lanes next = mux3(edge, state_[f], data_[f]);
+                if (pin.rb >= 0) next = and3(next, value_[pin.rb]);
+                state_[f] = next;
+            }
+            for (int f : analysis_.reset_sources) reset_inputs_moved |= !same(value_[pins_[f].q], state_[f]);
+            for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
+            if (reset_inputs_moved) {
+                execute(reset_program_);
+                settle();
+            }
+        }
+        for (int i = 0; i < LANES; ++i) detected[i] &= all_faults[i];
+        return true;
+    }
+
+private:
+    struct Mask {
+        uint64_t bits[LANES] = {};
+    };
+
+    const ChainTest& test_;
+    const Model& model_;
+    const ShiftAnalysis& analysis_;
+    std::vector<Lanes> value_;
+    std::vector<Lanes> state_;
+    std::vector<Lanes> latch_;
+    std::vector<Lanes> data_;
+    std::vector<Lanes> clock_low_;
+    std::vector<FlopPins> pins_;
+    std::vector<int> slot_;
+    std::vector<int> injected_;
+    std::vector<Mask> ones_;
+    std::vector<Mask> zeros_;
+    std::vector<int> clocks_;
+    std::vector<uint8_t> reached_;
+    std::vector<uint8_t> member_;
+    std::vector<const Fault*> faults_;
+    std::vector<Step> low_program_;
+    std::vector<Step> clock_program_;
+    std::vector<Step> reset_program_;
+    bool full_ = true;
+
+    void compile(const std::vector<int>& order, std::vector<Step>& program) const
+    {
+        program.clear();
+        for (int n : order) {
+            const Node& node = model_.nodes[n];
+            const int* in = model_.inputs_of(node);
+            Step step{node.op, slot_[node.output] >= 0, node.count, node.output, {-1, -1, -1}, node.first,
+                      node.clock_gate};
+            for (int i = 0; i < std::min(node.count, 3); ++i) step.input[i] = in[i];
+            program.push_back(step);
+        }
+    }
+
+    Lanes inject(int sig, const Lanes& value) const
+    {
+        const Mask& ones = ones_[slot_[sig]];
+        const Mask& zeros = zeros_[slot_[sig]];
+        Lanes result;
+        for (int i = 0; i < LANES; ++i) {
+            uint64_t mask = ones.bits[i] | zeros.bits[i];
+            result.one[i] = (value.one[i] & ~mask) | ones.bits[i];
+            result.zero[i] = (value.zero[i] & ~mask) | zeros.bits[i];
+        }
+        return result;
+    }
+
+    void drive(int sig, const Lanes& value) { value_[sig] = slot_[sig] < 0 ? value : inject(sig, value); }
+
+    void execute(const std::vector<Step>& program)
+    {
+        Lanes* value = value_.data();
+        const int* inputs = model_.node_inputs.data();
+        for (const Step& step : program) {
+            Lanes result;
+            switch (step.op) {
+            case Op::Buf: result = value[step.input[0]]; break;
+            case Op::Not: result = not3(value[step.input[0]]); break;
+            case Op::And:
+            case Op::Nand:
+                result = and3(value[step.input[0]], value[step.input[1]]);
+                for (int i = 2; i < step.count; ++i) result = and3(result, value[inputs[step.first + i]]);
+                if (step.op == Op::Nand) result = not3(result);
+                break;
+            case Op::Or:
+            case Op::Nor:
+                result = or3(value[step.input[0]], value[step.input[1]]);
+                for (int i = 2; i < step.count; ++i) result = or3(result, value[inputs[step.first + i]]);
+                if (step.op == Op::Nor) result = not3(result);
+                break;
+            case Op::Xor:
+            case Op::Xnor:
+                result = xor3(value[step.input[0]], value[step.input[1]]);
+                for (int i = 2; i < step.count; ++i) result = xor3(result, value[inputs[step.first + i]]);
+                if (step.op == Op::Xnor) result = not3(result);
+                break;
+            case Op::Mux: result = mux3(value[step.input[0]], value[step.input[1]], value[step.input[2]]); break;
+            case Op::Const0: result = spread(word_zero()); break;
+            case Op::Const1: result = spread(word_one()); break;
+            case Op::ClockGate: {
+                // latch open while CLK is low
+                const Lanes& clock = value[step.input[0]];
+                Lanes& latch = latch_[step.clock_gate];
+                latch = mux3(clock, or3(value[step.input[1]], value[step.input[2]]), latch);
+                result = and3(clock, latch);
+                break;
+            }
+            }
+            value[step.output] = step.injected ? inject(step.output, result) : result;
+        }
+    }
+
+    // Asynchronous reset: flops whose RESET_B is 0 go to 0, repeated while
+    // that changes a reset pin. States only fall (1 to X to 0), so this
+    // ends; past the bound the bits still changing are made X.
+    bool settle()
+    {
+        bool changed_any = false;
+        for (int round = 0;; ++round) {
+            bool changed = false;
+            for (int f : analysis_.reset_flops) {
+                const FlopPins& pin = pins_[f];
+                const Lanes& reset = value_[pin.rb];
+                if (all_one(reset)) continue;
+                Lanes next = and3(state_[f], reset);
+                if (same(next, state_[f])) continue;
+                if (round == SETTLE_ROUNDS)
+                    for (int i = 0; i < LANES; ++i) {
+                        uint64_t moving = (next.one[i] ^ state_[f].one[i]) | (next.zero[i] ^ state_[f].zero[i]);
+                        next.one[i] = state_[f].one[i] & ~moving;
+                        next.zero[i] = state_[f].zero[i] & ~moving;
+                    }
+                state_[f] = next;
+                drive(pin.q, next);
+                changed = true;
+            }
+            if (!changed) break;
+            changed_any = true;
+            if (round == SETTLE_ROUNDS) break;
+            execute(reset_program_);
+        }
+        return changed_any;
+    }
+};
+
+// ----------------------------------------------------------------------------
+// Chain test
+// ----------------------------------------------------------------------------
+
+ChainTest::ChainTest(const Model& model, const ShiftAnalysis& analysis, const ChainPlan& plan, const Pattern& flush)
+    : model_(model), analysis_(analysis), plan_(plan)
+{
+    int length = model.length;
+    std::vector<uint8_t> used(model.signal_count, 0);
+    for (size_t c = 0; c < model.chains.size(); ++c) {
+        const Chain& chain = model.chains[c];
+        if (used[chain.scan_in]) throw FormatError("chain " + std::to_string(c) + " shares its scan input");
+        used[chain.scan_in] = 1;
+
+        // padding first, then position L-1 down to 0
+        std::vector<uint8_t> drive(length, 0);
+        for (int cycle = 0; cycle < length; ++cycle) {
+            int position = length - 1 - cycle;
+            if (position < chain.length) drive[cycle] = flush.load[c][position] ^ plan.parity_in[c][position];
+        }
+        scan_in_bits_.push_back(drive);
+
+        // scan_out before each unload edge, last position first
+        std::vector<uint8_t> expected(chain.length);
+        for (int unload = 0; unload < chain.length; ++unload) {
+            int position = chain.length - 1 - unload;
+            expected[unload] = flush.load[c][position] ^ plan.parity_out[c][position];
+        }
+        expected_.push_back(expected);
+    }
+}
+
+void ChainTest::check_fault_free() const
+{
+    ShiftMachine machine(*this);
+    std::vector<std::vector<Word3>> strobes;
+    for (auto& chain : model_.chains) strobes.emplace_back(chain.length, word_x());
+    uint64_t detected[LANES];
+    machine.plan({}, true);
+    machine.run(detected, &strobes);
+
+    std::vector<std::string> problems = plan_.problems;
+    for (size_t c = 0; c < model_.chains.size(); ++c) {
+        const Chain& chain = model_.chains[c];
+        int mismatches = 0;
+        std::string first;
+        for (int unload = 0; unload < chain.length; ++unload) {
+            int position = chain.length - 1 - unload;
+            int seen = bit_value(strobes[c][unload], 0);
+            int loaded = expected_[c][unload] ^ plan_.parity_out[c][position];
+            if (seen != 2) seen ^= plan_.parity_out[c][position];
+            if (seen == loaded) continue;
+            if (mismatches++ == 0)
+                first = "chain " + std::to_string(c) + " position " + std::to_string(position) +
+                        ": the fault-free chain test unloads " + (seen == 2 ? "X" : std::to_string(seen)) +
+                        " where " + std::to_string(loaded) + " was loaded";
+        }
+        if (mismatches)
+            problems.push_back(first + " (" + std::to_string(mismatches) + " of " + std::to_string(chain.length) +
+                               " positions differ)");
+    }
+    if (!problems.empty()) {
+        std::string message;
+        for (auto& line : problems) message += (message.empty() ? "" : "\n") + line;
+        throw CheckError(message);
+    }
+}
+
+std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const std::vector<int>& selected,
+                                         int threads, Passes& passes) const
+{
+    // faults on scan enables first, by the enables they reach
+    std::vector<int> queue(selected);
+    std::stable_sort(queue.begin(), queue.end(), [&](int a, int b) {
+        return analysis_.enable_rank[faults[a].signal] < analysis_.enable_rank[faults[b].signal];
+    });
+
+    int count = static_cast<int>((queue.size() + PASS_FAULTS - 1) / PASS_FAULTS);
+    std::vector<uint64_t> detected(size_t(count) * LANES, 0);
+    std::vector<uint8_t> full_run(count, 0);
+    int workers = std::max(1, std::min(threads, count));
+    std::vector<ShiftMachine> machines;
+    for (int w = 0; w < workers; ++w) machines.emplace_back(*this);
+    run_parallel(workers, count, [&](int pass, int worker) {
+        std::vector<const Fault*> group;
+        int end = std::min<int>(queue.size(), (pass + 1) * PASS_FAULTS);
+        for (int k = pass * PASS_FAULTS; k < end; ++k) group.push_back(&faults[queue[k]]);
+        ShiftMachine& machine = machines[worker];
+        uint64_t* found = &detected[size_t(pass) * LANES];
+        machine.plan(group, false);
+        if (!machine.run(found, nullptr)) {
+            machine.plan(group, true);
+            machine.run(found, nullptr);
+            full_run[pass] = 1;
+        }
+    });
+
+    std::vector<uint8_t> result(faults.size(), 0);
+    for (size_t k = 0; k < queue.size(); ++k) result[queue[k]] = (detected[k / 64] >> (k % 64)) & 1;
+    passes.count = count;
+    passes.full = static_cast<int>(std::count(full_run.begin(), full_run.end(), 1));
+    return result;
+}
