@@ -113,6 +113,15 @@ struct FlopPins {
     bool data_known;
 };
 
+struct Mask {
+    uint64_t bits[LANES] = {};
+};
+
+struct Split {
+    int flop;
+    Mask machines;
+};
+
 } // namespace
 
 // ----------------------------------------------------------------------------
@@ -130,6 +139,7 @@ public:
           latch_(model_.clock_gates.size()),
           data_(model_.flops.size()),
           clock_low_(model_.flops.size()),
+          irregular_(model_.flops.size()),
           slot_(model_.signal_count, -1),
           reached_(model_.signal_count, 0)
     {
@@ -207,8 +217,10 @@ public:
 
     // Runs the planned pass. Returns false where it saw a scan enable other
     // than 1 at a flop or clock gate whose fan-in it leaves out; the pass
-    // must then be planned in full.
-    bool run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes)
+    // must then be planned in full. `split` gives, for some machines, a flop
+    // that starts at `split_value` instead of X.
+    bool run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes, const std::vector<Split>& split,
+             int split_value)
     {
         const Model& model = model_;
         int length = model.length;
@@ -228,7 +240,10 @@ public:
         for (auto& port : model.inputs) drive(port.signal, spread(shift_input(port.role, word_zero(), word_zero())));
         for (auto& sram : model.srams)
             for (int sig : sram.outputs) drive(sig, unknown);
-        for (auto& pin : pins_) drive(pin.q, unknown);
+        for (auto& entry : split)
+            for (int i = 0; i < LANES; ++i) (split_value ? state_[entry.flop].one : state_[entry.flop].zero)[i] |= entry.machines.bits[i];
+        for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
+        std::fill(irregular_.begin(), irregular_.end(), Mask());
 
         std::fill(detected, detected + LANES, 0);
         for (int cycle = 0; cycle < 2 * length; ++cycle) {
@@ -278,8 +293,13 @@ public:
                 const FlopPins& pin = pins_[f];
                 Lanes edge = and3(not3(clock_low_[f]), value_[pin.clk]);
                 Lanes next = mux3(edge, state_[f], data_[f]);
-                if (pin.rb >= 0) next = and3(next, value_[pin.rb]);
+                Lanes shifting = and3(edge, value_[pin.se]);
+                if (pin.rb >= 0) {
+                    next = and3(next, value_[pin.rb]);
+                    shifting = and3(shifting, value_[pin.rb]);
+                }
                 state_[f] = next;
+                for (int i = 0; i < LANES; ++i) irregular_[f].bits[i] |= ~shifting.one[i];
             }
             for (int f : analysis_.reset_sources) reset_inputs_moved |= !same(value_[pins_[f].q], state_[f]);
             for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
@@ -292,10 +312,10 @@ public:
         return true;
     }
 
+    // machines in which the flop missed a shift in the last run
+    const Mask& irregular(int flop) const { return irregular_[flop]; }
+
 private:
-    struct Mask {
-        uint64_t bits[LANES] = {};
-    };
 
     const ChainTest& test_;
     const Model& model_;
@@ -305,6 +325,7 @@ private:
     std::vector<Lanes> latch_;
     std::vector<Lanes> data_;
     std::vector<Lanes> clock_low_;
+    std::vector<Mask> irregular_;
     std::vector<FlopPins> pins_;
     std::vector<int> slot_;
     std::vector<int> injected_;
@@ -462,7 +483,7 @@ void ChainTest::check_fault_free() const
     for (auto& chain : model_.chains) strobes.emplace_back(chain.length, word_x());
     uint64_t detected[LANES];
     machine.plan({}, true);
-    machine.run(detected, &strobes);
+    machine.run(detected, &strobes, {}, 0);
 
     std::vector<std::string> problems = plan_.problems;
     for (size_t c = 0; c < model_.chains.size(); ++c) {
@@ -500,29 +521,82 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
         return analysis_.enable_rank[faults[a].signal] < analysis_.enable_rank[faults[b].signal];
     });
 
-    int count = static_cast<int>((queue.size() + PASS_FAULTS - 1) / PASS_FAULTS);
-    std::vector<uint64_t> detected(size_t(count) * LANES, 0);
-    std::vector<uint8_t> full_run(count, 0);
-    int workers = std::max(1, std::min(threads, count));
+    std::vector<uint8_t> result(faults.size(), 0);
+    std::vector<std::vector<int>> candidates(faults.size());
+    int workers = std::max(1, threads);
     std::vector<ShiftMachine> machines;
     for (int w = 0; w < workers; ++w) machines.emplace_back(*this);
-    run_parallel(workers, count, [&](int pass, int worker) {
-        std::vector<const Fault*> group;
-        int end = std::min<int>(queue.size(), (pass + 1) * PASS_FAULTS);
-        for (int k = pass * PASS_FAULTS; k < end; ++k) group.push_back(&faults[queue[k]]);
-        ShiftMachine& machine = machines[worker];
-        uint64_t* found = &detected[size_t(pass) * LANES];
-        machine.plan(group, false);
-        if (!machine.run(found, nullptr)) {
-            machine.plan(group, true);
-            machine.run(found, nullptr);
-            full_run[pass] = 1;
-        }
-    });
 
-    std::vector<uint8_t> result(faults.size(), 0);
-    for (size_t k = 0; k < queue.size(); ++k) result[queue[k]] = (detected[k / 64] >> (k % 64)) & 1;
-    passes.count = count;
-    passes.full = static_cast<int>(std::count(full_run.begin(), full_run.end(), 1));
+    // The first round starts every flop at X. A machine that it leaves
+    // undetected is run again, once for each chain in which a flop missed a
+    // shift, from two starts: the flop of that chain nearest scan_out that
+    // missed a shift at 0, then at 1. Found in both, the fault is found
+    // whatever that flop held at the start.
+    for (int round = 0; round < 2; ++round) {
+        std::vector<int> jobs;
+        std::vector<int> split_flop;
+        for (int f : queue) {
+            if (round == 0) {
+                jobs.push_back(f);
+                split_flop.push_back(-1);
+            } else if (!result[f]) {
+                for (int flop : candidates[f]) {
+                    jobs.push_back(f);
+                    split_flop.push_back(flop);
+                }
+            }
+        }
+        if (jobs.empty()) break;
+
+        int count = static_cast<int>((jobs.size() + PASS_FAULTS - 1) / PASS_FAULTS);
+        std::vector<uint8_t> full_run(count, 0);
+        run_parallel(std::min(workers, count), count, [&](int pass, int worker) {
+            int first = pass * PASS_FAULTS;
+            int end = std::min<int>(jobs.size(), first + PASS_FAULTS);
+            std::vector<const Fault*> group;
+            std::vector<Split> split;
+            for (int k = first; k < end; ++k) {
+                group.push_back(&faults[jobs[k]]);
+                if (split_flop[k] < 0) continue;
+                Split entry{split_flop[k], {}};
+                entry.machines.bits[(k - first) / 64] |= uint64_t(1) << ((k - first) % 64);
+                split.push_back(entry);
+            }
+            ShiftMachine& machine = machines[worker];
+            uint64_t found[LANES], other[LANES];
+            machine.plan(group, false);
+            if (!machine.run(found, nullptr, split, 0)) {
+                machine.plan(group, true);
+                machine.run(found, nullptr, split, 0);
+                full_run[pass] = 1;
+            }
+            if (round == 0) {
+                for (int k = first; k < end; ++k) {
+                    int bit = k - first;
+                    if ((found[bit / 64] >> (bit % 64)) & 1) continue;
+                    for (auto& chain : model_.chains)
+                        for (int p = chain.length - 1; p >= 0; --p)
+                            if ((machine.irregular(chain.flops[p]).bits[bit / 64] >> (bit % 64)) & 1) {
+                                candidates[jobs[k]].push_back(chain.flops[p]);
+                                break;
+                            }
+                }
+            } else {
+                if (!machine.run(other, nullptr, split, 1)) {
+                    machine.plan(group, true);
+                    machine.run(found, nullptr, split, 0);
+                    machine.run(other, nullptr, split, 1);
+                    full_run[pass] = 1;
+                }
+                for (int i = 0; i < LANES; ++i) found[i] &= other[i];
+            }
+            for (int k = first; k < end; ++k) {
+                int bit = k - first;
+                if ((found[bit / 64] >> (bit % 64)) & 1) result[jobs[k]] = 1;
+            }
+        });
+        passes.count += count;
+        passes.full += static_cast<int>(std::count(full_run.begin(), full_run.end(), 1));
+    }
     return result;
 }
