@@ -228,7 +228,7 @@ void run_chain_test(Campaign& campaign, const ShiftAnalysis& analysis, const Cha
     campaign.active.clear();
     for (size_t f = 0; f < faults.size(); ++f) (acts[f] ? shift_faults : campaign.active).push_back(static_cast<int>(f));
 
-    ChainTest::Passes passes;
+    int passes = 0;
     std::vector<uint8_t> detected = test.simulate(faults, shift_faults, campaign.threads, passes);
     int found = 0;
     for (int f : shift_faults) {
@@ -240,9 +240,8 @@ void run_chain_test(Campaign& campaign, const ShiftAnalysis& analysis, const Cha
             campaign.status[f] = Status::SA;
         }
     }
-    std::printf("fsim: chain test: %zu faults act on the shift, %d DC, %zu SA, %d passes (%d in full), %.1f s\n",
-                shift_faults.size(), found, shift_faults.size() - found, passes.count, passes.full,
-                seconds_since(start));
+    std::printf("fsim: chain test: %zu faults act on the shift, %d DC, %zu SA, %d passes, %.1f s\n",
+                shift_faults.size(), found, shift_faults.size() - found, passes, seconds_since(start));
 }
 
 void write_results(const std::string& path, const Campaign& campaign)

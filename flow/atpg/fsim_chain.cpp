@@ -151,12 +151,12 @@ public:
     // Sets the faults of a pass and its evaluation set: the shift cone, and
     // the D fan-in of every flop (GATE fan-in of every clock gate) whose
     // scan enable a fault of the pass reaches; all of the circuit when
-    // `full`.
+    // `full`. Left out, a D or GATE stays X, which only matters where its
+    // scan enable leaves 1, and that takes a fault in the enable's fan-in.
     void plan(const std::vector<const Fault*>& faults, bool full)
     {
         const Model& model = model_;
         faults_ = faults;
-        full_ = full;
 
         // injections
         for (int sig : injected_) slot_[sig] = -1;
@@ -215,11 +215,9 @@ public:
         compile(analysis_.reset_order, reset_program_);
     }
 
-    // Runs the planned pass. Returns false where it saw a scan enable other
-    // than 1 at a flop or clock gate whose fan-in it leaves out; the pass
-    // must then be planned in full. `split` gives, for some machines, a flop
-    // that starts at `split_value` instead of X.
-    bool run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes, const std::vector<Split>& split,
+    // Runs the planned pass. `split` gives, for some machines, a flop that
+    // starts at `split_value` instead of X.
+    void run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes, const std::vector<Split>& split,
              int split_value)
     {
         const Model& model = model_;
@@ -255,9 +253,6 @@ public:
             for (int sig : clocks_) drive(sig, low_clock);
             execute(low_program_);
             if (settle()) execute(low_program_);
-            if (!full_)
-                for (auto& gate : model.clock_gates)
-                    if (!member_[gate.gate] && !all_one(value_[gate.sce])) return false;
 
             // strobe
             if (cycle >= length) {
@@ -279,9 +274,7 @@ public:
             // values taken at the edge
             for (size_t f = 0; f < pins_.size(); ++f) {
                 const FlopPins& pin = pins_[f];
-                const Lanes& enable = value_[pin.se];
-                if (!pin.data_known && !all_one(enable)) return false;
-                data_[f] = mux3(enable, pin.data_known ? value_[pin.d] : unknown, value_[pin.si]);
+                data_[f] = mux3(value_[pin.se], pin.data_known ? value_[pin.d] : unknown, value_[pin.si]);
                 clock_low_[f] = value_[pin.clk];
             }
 
@@ -309,7 +302,6 @@ public:
             }
         }
         for (int i = 0; i < LANES; ++i) detected[i] &= all_faults[i];
-        return true;
     }
 
     // machines in which the flop missed a shift in the last run
@@ -338,7 +330,6 @@ private:
     std::vector<Step> low_program_;
     std::vector<Step> clock_program_;
     std::vector<Step> reset_program_;
-    bool full_ = true;
 
     void compile(const std::vector<int>& order, std::vector<Step>& program) const
     {
@@ -513,7 +504,7 @@ void ChainTest::check_fault_free() const
 }
 
 std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const std::vector<int>& selected,
-                                         int threads, Passes& passes) const
+                                         int threads, int& passes) const
 {
     // faults on scan enables first, by the enables they reach
     std::vector<int> queue(selected);
@@ -549,7 +540,6 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
         if (jobs.empty()) break;
 
         int count = static_cast<int>((jobs.size() + PASS_FAULTS - 1) / PASS_FAULTS);
-        std::vector<uint8_t> full_run(count, 0);
         run_parallel(std::min(workers, count), count, [&](int pass, int worker) {
             int first = pass * PASS_FAULTS;
             int end = std::min<int>(jobs.size(), first + PASS_FAULTS);
@@ -565,11 +555,7 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
             ShiftMachine& machine = machines[worker];
             uint64_t found[LANES], other[LANES];
             machine.plan(group, false);
-            if (!machine.run(found, nullptr, split, 0)) {
-                machine.plan(group, true);
-                machine.run(found, nullptr, split, 0);
-                full_run[pass] = 1;
-            }
+            machine.run(found, nullptr, split, 0);
             if (round == 0) {
                 for (int k = first; k < end; ++k) {
                     int bit = k - first;
@@ -582,12 +568,7 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
                             }
                 }
             } else {
-                if (!machine.run(other, nullptr, split, 1)) {
-                    machine.plan(group, true);
-                    machine.run(found, nullptr, split, 0);
-                    machine.run(other, nullptr, split, 1);
-                    full_run[pass] = 1;
-                }
+                machine.run(other, nullptr, split, 1);
                 for (int i = 0; i < LANES; ++i) found[i] &= other[i];
             }
             for (int k = first; k < end; ++k) {
@@ -595,8 +576,7 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
                 if ((found[bit / 64] >> (bit % 64)) & 1) result[jobs[k]] = 1;
             }
         });
-        passes.count += count;
-        passes.full += static_cast<int>(std::count(full_run.begin(), full_run.end(), 1));
+        passes += count;
     }
     return result;
 }

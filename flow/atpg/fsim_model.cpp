@@ -102,9 +102,11 @@ void levelize(Model& model)
     std::vector<int> ready;
     for (int n = 0; n < node_count; ++n) {
         const Node& node = model.nodes[n];
-        const int* in = model.inputs_of(node);
-        for (int i = 0; i < node.count; ++i)
-            if (model.driver[in[i]] == Driver::Node) ++pending[n];
+        std::vector<int> sources(model.inputs_of(node), model.inputs_of(node) + node.count);
+        std::sort(sources.begin(), sources.end());
+        sources.erase(std::unique(sources.begin(), sources.end()), sources.end());
+        for (int source : sources)
+            if (model.driver[source] == Driver::Node) ++pending[n];
         if (pending[n] == 0) ready.push_back(n);
     }
 

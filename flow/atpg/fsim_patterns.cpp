@@ -55,6 +55,7 @@ struct PatternReader {
 
     std::vector<uint8_t> bits(size_t index, size_t count, bool allow_x) const
     {
+        if (count == 0 && tokens.size() == index) return {};
         if (tokens.size() != index + 1) fail("expected one bit string");
         const std::string& token = tokens[index];
         if (token.size() != count)
@@ -71,10 +72,12 @@ struct PatternReader {
     }
 };
 
-std::string bit_string(const std::vector<uint8_t>& bits)
+// record with a bit string, the string left out where there are no bits
+std::string bit_record(const std::string& head, const std::vector<uint8_t>& bits)
 {
-    std::string text(bits.size(), 'X');
-    for (size_t i = 0; i < bits.size(); ++i) text[i] = BIT_CHARACTERS[bits[i]];
+    std::string text = head;
+    if (!bits.empty()) text += ' ';
+    for (uint8_t bit : bits) text += BIT_CHARACTERS[bit];
     return text;
 }
 
@@ -260,13 +263,13 @@ void write_patterns(const std::string& path, const Model& model, const std::vect
             break;
         }
         for (size_t c = 0; c < model.chains.size(); ++c)
-            std::fprintf(file, "load %zu %s\n", c, bit_string(pattern.load[c]).c_str());
+            std::fprintf(file, "%s\n", bit_record("load " + std::to_string(c), pattern.load[c]).c_str());
         if (pattern.kind != PatternKind::Flush) {
-            std::fprintf(file, "in %s\n", bit_string(pattern.in).c_str());
-            std::fprintf(file, "out %s\n", bit_string(pattern.out).c_str());
+            std::fprintf(file, "%s\n", bit_record("in", pattern.in).c_str());
+            std::fprintf(file, "%s\n", bit_record("out", pattern.out).c_str());
         }
         for (size_t c = 0; c < model.chains.size(); ++c)
-            std::fprintf(file, "unload %zu %s\n", c, bit_string(pattern.unload[c]).c_str());
+            std::fprintf(file, "%s\n", bit_record("unload " + std::to_string(c), pattern.unload[c]).c_str());
         std::fprintf(file, "end\n");
     }
     bool failed = std::ferror(file) != 0;

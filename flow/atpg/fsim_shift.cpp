@@ -77,9 +77,9 @@ bool blocked(const Model& model, const Node& node, int index, const std::vector<
     }
 }
 
-// Structural fan-in that leaves out clock gate GATE pins: with SCE at 1
-// the latch does not depend on them.
-std::vector<uint8_t> shift_fan_in(const Model& model, const std::vector<int>& seeds)
+// Structural fan-in that leaves out the GATE pin of a clock gate whose SCE
+// is 1 in shift: the latch does not depend on it.
+std::vector<uint8_t> shift_fan_in(const Model& model, const std::vector<int>& seeds, const std::vector<Word3>& constant)
 {
     std::vector<uint8_t> member(model.signal_count, 0);
     std::vector<int> stack;
@@ -97,7 +97,7 @@ std::vector<uint8_t> shift_fan_in(const Model& model, const std::vector<int>& se
         const Node& node = model.nodes[model.driver_index[sig]];
         const int* in = model.inputs_of(node);
         for (int i = 0; i < node.count; ++i)
-            if (!(node.op == Op::ClockGate && i == 1)) add(in[i]);
+            if (!(node.op == Op::ClockGate && i == 1 && is_one(constant[in[2]]))) add(in[i]);
     }
     return member;
 }
@@ -122,7 +122,7 @@ public:
     {
         const auto& constant = analysis_.constant;
         int shift_value = bit_value(constant[fault.signal], 0);
-        if (analysis_.observed[fault.signal]) return shift_value == 2 || shift_value != fault.value;
+        if (analysis_.observed[fault.signal]) return shift_value != fault.value;
         if (shift_value == 2 || shift_value == fault.value) return false;
 
         // The site is constant in shift but not on an observed path; follow
@@ -199,6 +199,9 @@ ShiftAnalysis analyse_shift(const Model& model)
         const Flop& flop = model.flops[f];
         targets.insert(targets.end(), {flop.si, flop.se, flop.clk});
         enables.push_back(flop.se);
+
+        // a flop without a scan enable of 1 (not on a chain) takes D in shift
+        if (!is_one(constant[flop.se])) targets.push_back(flop.d);
         if (flop.rb >= 0) {
             targets.push_back(flop.rb);
             resets.push_back(flop.rb);
@@ -232,11 +235,11 @@ ShiftAnalysis analyse_shift(const Model& model)
     }
 
     // evaluation sets
-    analysis.shift_cone = shift_fan_in(model, targets);
+    analysis.shift_cone = shift_fan_in(model, targets, constant);
     std::vector<int> enable_pins = enables;
     for (auto& gate : model.clock_gates) enable_pins.push_back(gate.sce);
     analysis.enable_cone = fan_in_closure(model, enable_pins);
-    std::vector<uint8_t> reset_cone = shift_fan_in(model, resets);
+    std::vector<uint8_t> reset_cone = shift_fan_in(model, resets, constant);
     analysis.reset_order = filter_order(model, reset_cone);
     for (size_t f = 0; f < model.flops.size(); ++f)
         if (reset_cone[model.flops[f].q]) analysis.reset_sources.push_back(static_cast<int>(f));

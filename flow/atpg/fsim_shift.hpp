@@ -53,15 +53,10 @@ public:
     // fault-free run; throws CheckError where the unload is not the load
     void check_fault_free() const;
 
-    struct Passes {
-        int count = 0;
-        int full = 0;
-    };
-
     // detected flag per fault, for the selected faults (those that act on
-    // the shift)
+    // the shift); adds the passes run to `passes`
     std::vector<uint8_t> simulate(const std::vector<Fault>& faults, const std::vector<int>& selected, int threads,
-                                  Passes& passes) const;
+                                  int& passes) const;
 
 private:
     const Model& model_;
