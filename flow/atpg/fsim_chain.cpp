@@ -148,11 +148,10 @@ public:
         for (auto& flop : model_.flops) pins_.push_back({flop.q, flop.clk, flop.d, flop.si, flop.se, flop.rb, true});
     }
 
-    // Sets the faults of a pass and its evaluation set: the shift cone, and
-    // the D fan-in of every flop (GATE fan-in of every clock gate) whose
-    // scan enable a fault of the pass reaches; all of the circuit when
-    // `full`. Left out, a D or GATE stays X, which only matters where its
-    // scan enable leaves 1, and that takes a fault in the enable's fan-in.
+    // Sets the faults of a pass and what it evaluates: the shift cone, plus
+    // the D fan-in of each flop (GATE fan-in of each clock gate) whose scan
+    // enable a fault of the pass reaches, or everything when `full`. A D or
+    // GATE left out stays X; it is only read where its enable leaves 1.
     void plan(const std::vector<const Fault*>& faults, bool full)
     {
         const Model& model = model_;
