@@ -49,7 +49,7 @@ def parse_function(text):
     def take():
         nonlocal position
         position += 1
-        return tokens[position - 1]
+        return tokens[position - 1] if position <= len(tokens) else None
 
     def binary(level):
         operators = [("+", "|"), ("*", "&"), ("^",)][level]
@@ -61,7 +61,7 @@ def parse_function(text):
         return terms[0] if len(terms) == 1 else (operation, terms)
 
     def unary():
-        token = take() if peek() is not None else None
+        token = take()
         if token == "!":
             tree = ("not", unary())
         elif token == "(":

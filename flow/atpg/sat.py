@@ -133,7 +133,7 @@ class Frame:
                 self.fanout.setdefault(source, []).append(signal)
         self.flop_pins = {}
         for index, flop in enumerate(model.flops):
-            for signal in (flop.q, flop.clk, flop.d, flop.si, flop.se, flop.rb):
+            for signal in (flop.clk, flop.d, flop.si, flop.se, flop.rb):
                 if signal >= 0:
                     self.flop_pins.setdefault(signal, set()).add(index)
         self.data_outputs = [signal for signal, _, role in model.outputs if role == "data"]
@@ -336,7 +336,7 @@ class Frame:
             for faulty in (False, True):
                 states.append(formula.next_state(pin(flop.rb, faulty), pin(flop.clk, faulty),
                                                  pin(flop.clk, faulty, True), pin(flop.se, faulty),
-                                                 pin(flop.si, faulty), pin(flop.d, faulty), pin(flop.q, faulty)))
+                                                 pin(flop.si, faulty), pin(flop.d, faulty), pin(flop.q, False)))
             differences.append(formula.differ(*states))
         for signal in outputs:
             differences.append(formula.differ(pin(signal, False), pin(signal, True)))
