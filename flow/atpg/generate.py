@@ -191,18 +191,39 @@ def observable_signals(model):
     return found
 
 
-def sram_reached(model, fanout, signal):
-    inputs = {}
-    for sram in model.srams:
-        for source in sram.inputs:
-            inputs.setdefault(source, sram.name)
+PIN_GROUPS = (("data", ("DIN",)), ("address", ("ADDR",)), ("control", ("CLK", "MEN", "WEN", "REN")))
+
+
+def pin_group(pin):
+    name = pin.split("[")[0]
+    if "BIST" in name or name.endswith("_BM") or name.endswith("_DLY"):
+        return "test and mask"
+    for group, endings in PIN_GROUPS:
+        if name.split("_")[-1] in endings:
+            return group
+    return "test and mask"
+
+
+def sram_inputs(model):
+    names = {sram.name for sram in model.srams}
+    inputs = {signal for sram in model.srams for signal in sram.inputs}
+    found = {}
+    for signal, instance, pin in model.sites:
+        if instance in names and signal in inputs:
+            found.setdefault(signal, []).append((instance, pin_group(pin)))
+    return found
+
+
+# SRAM input pins in the fan-out of a signal: [(SRAM, pin group)]
+def sram_reached(inputs, fanout, signal):
     seen = {signal}
     pending = [signal]
     reached = []
     while pending:
         current = pending.pop(0)
-        if current in inputs and inputs[current] not in reached:
-            reached.append(inputs[current])
+        for item in inputs.get(current, ()):
+            if item not in reached:
+                reached.append(item)
         for target in fanout.get(current, ()):
             if target not in seen:
                 seen.add(target)
@@ -216,6 +237,7 @@ def structural_classes(model, faults):
     capture = constants(model, {**test_mode, **{signal: 0 for signal in model.role_signals("scan_en")}})
     observable = observable_signals(model)
     fanout = fanout_map(model)
+    inputs = sram_inputs(model)
     tied, capture_tied, unobservable = set(), set(), {}
     for fault in faults.representatives:
         signal, value = faults.signal_of(fault), faults.value_of(fault)
@@ -224,9 +246,13 @@ def structural_classes(model, faults):
         elif capture[signal] == value:
             capture_tied.add(fault)
         elif signal not in observable:
-            reached = sram_reached(model, fanout, signal)
+            reached = sram_reached(inputs, fanout, signal)
             if reached:
-                unobservable[fault] = reached
+                groups = [group for group in ("data", "address", "control", "test and mask")
+                          if any(item[1] == group for item in reached)]
+                names = [name for index, (name, _) in enumerate(reached) if name not in
+                         [earlier for earlier, _ in reached[:index]]]
+                unobservable[fault] = (names, groups[0])
     return tied, capture_tied, unobservable
 
 
@@ -401,6 +427,8 @@ def generate(arguments):
                 "--max-patterns", str(arguments.max_random_patterns)])
     status = read_results(out / "random_results.txt", faults.representatives)
     _, random_patterns = read_patterns(out / "random_patterns.txt")
+    if not random_patterns or random_patterns[0].kind != "flush":
+        raise CheckError(f"{out / 'random_patterns.txt'} does not start with the chain test")
     timing["random"] = time.monotonic() - mark
     print(f"generate: {len(random_patterns)} random patterns, "
           f"{sum(status[fault][0] in ('DT', 'DC') for fault in faults.representatives)} faults detected")
@@ -417,7 +445,8 @@ def generate(arguments):
         elif fault in tied or fault in capture_tied:
             verdict[fault] = ("TI", "")
         elif fault in unobservable:
-            verdict[fault] = ("SO", " ".join(unobservable[fault]))
+            names, group = unobservable[fault]
+            verdict[fault] = ("SO", f"{' '.join(names)} {group}")
     targets = [fault for fault in faults.representatives if status[fault][0] in ("UD", "PT") and fault not in verdict]
     print(f"generate: {len(targets)} faults for the solver")
 
@@ -443,7 +472,7 @@ def generate(arguments):
         batch = [fill(model, role, cube, generator) for role, cube in taken]
         batch_number += 1
         path = out / "batch.txt"
-        write_patterns(path, model, batch)
+        write_patterns(path, model, random_patterns[:1] + batch)
         open_faults = [fault for fault in targets if fault not in detected]
         write_fault_subset(out / "batch_faults.txt", faults, open_faults)
         engine.run(["simulate", "--model", str(out / "model.txt"), "--faults", str(out / "batch_faults.txt"),
@@ -520,7 +549,7 @@ def generate(arguments):
             elif result == "SC":
                 classes[fault] = ("SC", "-", " ".join(model_srams(model, detail)))
             else:
-                classes[fault] = (result, "-", "")
+                classes[fault] = (result, "-", "solver limit" if result == "AB" else "")
         else:
             classes[fault] = ("UD", "-", "")
     timing["total"] = time.monotonic() - started
@@ -568,6 +597,8 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
     units = site_units(model, fanout)
     by_unit = {}
     srams = {}
+    reasons = {"acts in shift": 0, "solver limit": 0}
+    groups = {}
     for fault in range(1, faults.count + 1):
         name, _, detail = classes[faults.representative[fault]]
         if name in ("DT", "DC"):
@@ -575,9 +606,15 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         unit = units[faults.site_of(fault)]
         by_unit.setdefault(unit, {}).setdefault(name, 0)
         by_unit[unit][name] += 1
+        if name == "AB":
+            reasons[detail] += 1
         if name in ("SO", "SC"):
-            for sram in detail.split()[:1] or ["unknown"]:
-                srams.setdefault(sram, {"SO": 0, "SC": 0})[name] += 1
+            sram = (detail.split() or ["unknown"])[0]
+            srams.setdefault(sram, {"SO": 0, "SC": 0})[name] += 1
+        if name == "SO":
+            group = next((item for item in ("test and mask", "data", "address", "control") if detail.endswith(item)),
+                         "unknown")
+            groups[group] = groups.get(group, 0) + 1
 
     fault_coverage, test_coverage = coverage(uncollapsed)
     collapsed_fault, collapsed_test = coverage(collapsed)
@@ -597,6 +634,8 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         "unconfirmed_solver_patterns": len(mismatches),
         "undetected_by_unit": {unit: by_unit[unit] for unit in sorted(by_unit)},
         "behind_sram": {sram: srams[sram] for sram in sorted(srams)},
+        "unobservable_by_sram_pins": {group: groups[group] for group in sorted(groups)},
+        "aborted_by_reason": reasons,
     }
     (out / "summary.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
 
@@ -618,6 +657,12 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
     if srams:
         text += ["", "Faults behind SRAMs (uncollapsed):", f"{'SRAM':<28}{'SO':>8}{'SC':>8}"]
         text += [f"{sram:<28}{srams[sram]['SO']:>8}{srams[sram]['SC']:>8}" for sram in sorted(srams)]
+    if groups:
+        text += ["", "SO faults by the SRAM pins they reach first (data, address, control, test and mask):"]
+        text += [f"{group:<28}{groups[group]:>8}" for group in ("data", "address", "control", "test and mask",
+                                                                 "unknown") if group in groups]
+    text += ["", f"AB faults acting in shift {reasons['acts in shift']}, at the solver limit "
+                 f"{reasons['solver limit']} (uncollapsed)."]
     if mismatches:
         text += ["", f"{len(mismatches)} solver patterns were not confirmed by the fault simulator."]
     (out / "coverage.txt").write_text("\n".join(text) + "\n")

@@ -51,7 +51,7 @@ def test_fault_before_sram_is_unobservable(small):
     model, faults = small
     tied, capture_tied, unobservable = generate.structural_classes(model, faults)
     fault = fault_at(model, faults, "u_mem_and", "X", 1)
-    assert unobservable[fault] == ["u_mem.u_macro"]
+    assert unobservable[fault] == (["u_mem.u_macro"], "data")
     assert fault_at(model, faults, "u_core_nand", "Y", 1) not in unobservable
 
 
