@@ -522,7 +522,10 @@ def generate(arguments):
         if counts[-1] >= counts[-2]:
             break
     engine.run(["good", "--model", str(out / "model.txt"), "--patterns", str(current),
-                "--patterns-out", str(out / "patterns.txt")])
+                "--patterns-out", str(out / "good_patterns.txt")])
+    write_patterns(out / "patterns.txt", model, read_patterns(out / "good_patterns.txt")[1],
+                   [f"stuck-at patterns of {model.design}, seed {arguments.seed}, written by flow/atpg/generate.py "
+                    "with expected values from the fault simulator"])
     engine.run(["simulate", "--model", str(out / "model.txt"), "--faults", str(out / "faults.txt"),
                 "--patterns", str(out / "patterns.txt"), "--threads", str(arguments.threads),
                 "--results", str(out / "final_results.txt")])
