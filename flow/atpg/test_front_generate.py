@@ -170,3 +170,10 @@ def test_unparsed_result_line_fails(tmp_path):
     path.write_text("result 1 DT 3\n")
     with pytest.raises(netlist.CheckError, match="no result for 1 faults"):
         generate.read_results(path, [1, 2])
+
+
+def test_unparsed_pattern_line_fails(tmp_path):
+    path = tmp_path / "patterns.txt"
+    path.write_text("format spectrum_engine-patterns 1\npattern 0 flush\nload 0 0011\nscan 1\nend\n")
+    with pytest.raises(netlist.CheckError, match="unparsed pattern line: scan 1"):
+        generate.read_patterns(path)

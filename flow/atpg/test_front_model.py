@@ -177,3 +177,18 @@ def test_flop_missing_from_chains_fails(tmp_path):
                               if "u_host.g1_q" not in line).replace("clk_fabric\t2", "clk_fabric\t1"))
     with pytest.raises(CheckError, match="flop u_host.g1_q lies on no chain"):
         build(chains=chains)
+
+
+def test_unparsed_model_line_fails(tmp_path):
+    path = tmp_path / "model.txt"
+    netlist.write_model(build(), path)
+    path.write_text(path.read_text() + "wire 3 4\n")
+    with pytest.raises(CheckError, match="unparsed model line: wire 3 4"):
+        netlist.read_model(path)
+
+
+def test_unparsed_chains_line_fails(tmp_path):
+    path = tmp_path / "chains.tsv"
+    path.write_text((CASES / "small_chains.tsv").read_text() + "flop 1 2\n")
+    with pytest.raises(CheckError, match="unparsed chains line"):
+        netlist.read_chains(path)
