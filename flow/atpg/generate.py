@@ -384,7 +384,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
-    parser.add_argument("--conflicts", type=int, default=20000)
+    parser.add_argument("--conflicts", type=int, default=200000)
     parser.add_argument("--batch", type=int, default=64)
     parser.add_argument("--blocks-without-gain", type=int, default=8)
     parser.add_argument("--max-random-patterns", type=int, default=4000)
@@ -504,6 +504,12 @@ def generate(arguments):
         pool.close()
         pool.join()
     timing["solver"] = time.monotonic() - mark
+    lines = ["# solver outcome per targeted fault: SAT (a cube for the try), SC, TM, RE or AB"]
+    for fault in sorted(solved):
+        result, role, detail = solved[fault]
+        extra = " ".join(model_srams(model, detail)) if result == "SC" else ""
+        lines.append(f"fault\t{fault}\t{result}\t{role or '-'}\t{extra or '-'}")
+    (out / "solver.tsv").write_text("\n".join(lines) + "\n")
 
     # Compaction and expected values
     mark = time.monotonic()
