@@ -16,6 +16,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import CheckError, build_model, check_test_mode, constants, write_model  # noqa: E402
 from faults import FaultList  # noqa: E402
+import sat  # noqa: E402
 
 CLASSES = ("DT", "DC", "TI", "TM", "RE", "SO", "SC", "AB", "UD")
 CLOCK_PORTS = {"clock_dsp": "clk_dsp", "clock_fabric": "clk_fabric"}
@@ -135,10 +136,8 @@ def read_results(path, expected):
 # Engine
 # ----------------------------------------------------------------------------
 class Engine:
-    def __init__(self, command, folder, threads, log):
+    def __init__(self, command, log):
         self.command = shlex.split(command)
-        self.folder = folder
-        self.threads = threads
         self.log = log
         self.seconds = 0.0
 
@@ -399,13 +398,12 @@ def main():
 
 def generate(arguments):
     global FRAME
-    import sat
     started = time.monotonic()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     log = out / "engine.log"
     log.write_text("")
-    engine = Engine(arguments.engine, out, arguments.threads, log)
+    engine = Engine(arguments.engine, log)
     timing = {}
 
     # Model and fault list
@@ -459,18 +457,18 @@ def generate(arguments):
     remaining = list(targets)
     detected = set()
     solved = {}
-    batch_number = 0
+    for role in TRIES:
+        for test_mode_free in (False, True):
+            FRAME.constants(role, test_mode_free)
     chunk = max(1, arguments.batch) * max(1, arguments.threads)
     context = multiprocessing.get_context("fork")
     pool = context.Pool(arguments.threads) if arguments.threads > 1 else None
 
     def flush_batch():
-        nonlocal batch_number
         taken = compactor.take()
         if not taken:
             return
         batch = [fill(model, role, cube, generator) for role, cube in taken]
-        batch_number += 1
         path = out / "batch.txt"
         write_patterns(path, model, random_patterns[:1] + batch)
         open_faults = [fault for fault in targets if fault not in detected]
