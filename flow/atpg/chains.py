@@ -37,21 +37,21 @@ def unescape(name):
 
 
 # ----------------------------------------------------------------------------
-# Netlist ports: [(name, direction, bits LSB first)]
+# Netlist ports: [(name, direction, bits in declaration order)]
 # ----------------------------------------------------------------------------
 def read_ports(path):
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     ports = []
-    for direction, high, low, name in PORT_DECLARATION.findall(text):
+    for direction, left, right, name in PORT_DECLARATION.findall(text):
         if direction == "inout":
             raise CheckError(f"inout port {name} in {path}")
-        if high == "":
+        if left == "":
             bits = [name]
         else:
-            high, low = int(high), int(low)
-            step = 1 if high >= low else -1
-            bits = [f"{name}[{bit}]" for bit in range(low, high + step, step)]
+            left, right = int(left), int(right)
+            step = -1 if left >= right else 1
+            bits = [f"{name}[{bit}]" for bit in range(left, right + step, step)]
         ports.append((name, direction, bits))
     if not ports:
         raise CheckError(f"no port declarations in {path}")
