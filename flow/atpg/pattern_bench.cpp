@@ -122,12 +122,12 @@ std::vector<Chain> read_chains(const std::string& path) {
             chains.push_back(chain);
         } else if (fields[0] == "flop" && fields.size() == 5) {
             const int index = number(fields[1], where);
-            if (index != static_cast<int>(chains.size()) - 1 ||
-                number(fields[2], where) != static_cast<int>(chains.back().flops.size())) {
+            if (index >= static_cast<int>(chains.size()) ||
+                number(fields[2], where) != static_cast<int>(chains[index].flops.size())) {
                 throw InputError(where + ": flop out of order");
             }
-            chains.back().flops.push_back(fields[3]);
-            chains.back().flop_inversions.push_back(number(fields[4], where));
+            chains[index].flops.push_back(fields[3]);
+            chains[index].flop_inversions.push_back(number(fields[4], where));
         } else {
             throw InputError(where + ": unreadable line");
         }
