@@ -113,7 +113,9 @@ std::vector<Chain> read_chains(const std::string& path) {
         if (line.empty() || line[0] == '#') continue;
         const auto fields = split(line, '\t');
         if (fields[0] == "chain" && fields.size() == 7) {
-            if (number(fields[1], where) != static_cast<int>(chains.size())) throw InputError(where + ": chain out of order");
+            if (number(fields[1], where) != static_cast<int>(chains.size())) {
+                throw InputError(where + ": chain out of order");
+            }
             Chain chain;
             chain.scan_in = fields[2];
             chain.scan_out = fields[3];
@@ -341,7 +343,9 @@ class Bench {
     }
 
     void data_inputs(const std::string& bits) {
-        for (int bit = 0; bit < ports::DATA_INPUTS; bit++) set_bit(top_->data_inputs, bit, !bits.empty() && bits[bit] == '1');
+        for (int bit = 0; bit < ports::DATA_INPUTS; bit++) {
+            set_bit(top_->data_inputs, bit, !bits.empty() && bits[bit] == '1');
+        }
     }
 
     void compare(bool got, char expected, const Pattern& pattern, const std::string& where) {
@@ -465,31 +469,49 @@ class Bench {
 // SRAM contents
 // ============================================================================
 // Verilator's random reset gives every word of an array the same value, so
-// the memories of the SRAM models are filled word by word here instead.
+// the memories and output registers of the SRAM models are filled word by
+// word here. A snapshot brings every fault run back to this start state.
 const char* const MEMORY_NAMES[] = {"memory", "mem_arr"};
+const char* const REGISTER_NAMES[] = {"dr_r", "dr_a_r", "dr_b_r"};
 
-int randomize_memories(VerilatedContext* context) {
-    std::mt19937_64 generator(0x9e3779b97f4a7c15ull ^ static_cast<uint64_t>(context->randSeed()));
-    int memories = 0;
-    for (const auto& entry : *context->scopeNameMap()) {
-        for (const char* name : MEMORY_NAMES) {
-            VerilatedVar* variable = entry.second->varFind(name);
-            if (!variable || variable->udims() != 1) continue;
-            const size_t width = variable->entBits();
-            const size_t bytes = variable->entSize();
-            const int words = variable->unpackedRanges().front().elements();
-            auto* data = static_cast<uint8_t*>(variable->datap());
-            for (int word = 0; word < words; word++) {
-                uint8_t* element = data + word * bytes;
-                for (size_t byte = 0; byte < bytes; byte++) element[byte] = static_cast<uint8_t>(generator());
-                // bits above the width stay zero
-                for (size_t bit = width; bit < bytes * 8; bit++) element[bit / 8] &= ~(1u << (bit % 8));
+class SramState {
+  public:
+    explicit SramState(VerilatedContext* context) {
+        std::mt19937_64 generator(0x9e3779b97f4a7c15ull ^ static_cast<uint64_t>(context->randSeed()));
+        for (const auto& entry : *context->scopeNameMap()) {
+            for (const char* name : MEMORY_NAMES) {
+                if (add(entry.second->varFind(name), 1, generator)) memories_++;
             }
-            memories++;
+            for (const char* name : REGISTER_NAMES) add(entry.second->varFind(name), 0, generator);
         }
     }
-    return memories;
-}
+
+    int memories() const { return memories_; }
+
+    void restore() const {
+        for (const auto& [data, copy] : snapshots_) std::copy(copy.begin(), copy.end(), data);
+    }
+
+  private:
+    bool add(VerilatedVar* variable, int dimensions, std::mt19937_64& generator) {
+        if (!variable || variable->udims() != dimensions) return false;
+        const size_t width = variable->entBits();
+        const size_t bytes = variable->entSize();
+        const size_t words = dimensions ? variable->unpackedRanges().front().elements() : 1;
+        auto* data = static_cast<uint8_t*>(variable->datap());
+        for (size_t word = 0; word < words; word++) {
+            uint8_t* element = data + word * bytes;
+            for (size_t byte = 0; byte < bytes; byte++) element[byte] = static_cast<uint8_t>(generator());
+            // bits above the width stay zero
+            for (size_t bit = width; bit < bytes * 8; bit++) element[bit / 8] &= ~(1u << (bit % 8));
+        }
+        snapshots_.emplace_back(data, std::vector<uint8_t>(data, data + words * bytes));
+        return true;
+    }
+
+    int memories_ = 0;
+    std::vector<std::pair<uint8_t*, std::vector<uint8_t>>> snapshots_;
+};
 
 // ============================================================================
 // Options
@@ -507,7 +529,7 @@ std::map<std::string, std::string> plusargs(int argc, char** argv) {
     return options;
 }
 
-int fault_runs(Bench& bench, const std::string& plan_path) {
+int fault_runs(Bench& bench, const SramState& sram, const std::string& plan_path) {
     std::ifstream plan(plan_path);
     if (!plan) throw InputError("cannot read " + plan_path);
     std::string line;
@@ -519,6 +541,7 @@ int fault_runs(Bench& bench, const std::string& plan_path) {
         const int select = number(words[1], plan_path);
         const auto order = bench.select(words[2]);
         bench.set_fault(select);
+        sram.restore();
         const long mismatches = bench.apply(order, select != 0);
         if (mismatches) {
             std::printf("fault %d detected %s\n", select, bench.first().front().c_str());
@@ -550,11 +573,11 @@ int main(int argc, char** argv) {
         auto chains = read_chains(options["chains"]);
         auto patterns = read_patterns(options["patterns"], length);
         Bench bench(context.get(), chains, patterns, length);
-        std::printf("random start: seed %d, %d SRAM memories filled\n", context->randSeed(),
-                    randomize_memories(context.get()));
+        const SramState sram(context.get());
+        std::printf("random start: seed %d, %d SRAM memories filled\n", context->randSeed(), sram.memories());
         bench.report_limit(options.count("report") ? number(options["report"], "+report") : 10);
         bench.hold_scan_enable(options.count("hold_scan_enable") > 0);
-        if (options.count("fault_plan")) return fault_runs(bench, options["fault_plan"]);
+        if (options.count("fault_plan")) return fault_runs(bench, sram, options["fault_plan"]);
 
         std::ofstream observed;
         if (options.count("observed")) {
@@ -562,7 +585,8 @@ int main(int argc, char** argv) {
             if (!observed) throw InputError("cannot write " + options["observed"]);
             bench.observe(&observed);
         }
-        const auto order = bench.select(options["select"]);
+        auto order = bench.select(options["select"]);
+        if (options.count("reverse")) std::reverse(order.begin(), order.end());
         const long mismatches = bench.apply(order, false);
         for (const auto& text : bench.first()) std::printf("mismatch %s\n", text.c_str());
         if (mismatches || bench.protocol_violations()) {

@@ -21,8 +21,10 @@ from chains import CheckError, scan_shift, unescape  # noqa: E402
 BENCH = Path(__file__).resolve().parent / "pattern_bench.cpp"
 FAULT_SELECT_WIDTH = 16
 CLOSING = re.compile(r"^(PASS|FAIL) pattern simulation: (.*)$", re.M)
-# Memory arrays of the kit's SRAM behaviour models, filled by the bench
-SRAM_MEMORIES = [("SRAM_1P_behavioral_bm_bist", "memory"), ("SRAM_2P_behavioral_bm_bist", "mem_arr")]
+# Memories and output registers of the kit's SRAM behaviour models, filled by the bench
+SRAM_STATE = [("SRAM_1P_behavioral_bm_bist", "memory"), ("SRAM_1P_behavioral_bm_bist", "dr_r"),
+              ("SRAM_2P_behavioral_bm_bist", "mem_arr"), ("SRAM_2P_behavioral_bm_bist", "dr_a_r"),
+              ("SRAM_2P_behavioral_bm_bist", "dr_b_r")]
 DETECTED = ("DT", "DC")
 UNDETECTED = ("UD", "AB", "SO", "SC", "TM", "RE", "TI")
 # Classes that say no pattern can detect the fault at all
@@ -57,14 +59,15 @@ def roles(ports, pattern_set, chains, arguments):
     wanted_inputs = set(signals.clocks + signals.resets + [signals.scan_enable] + signals.test_mode
                         + signals.data_inputs + signals.scan_inputs)
     wanted_outputs = set(signals.data_outputs + signals.scan_outputs)
-    faults = [f"{bit} is no input port bit of the netlist" for bit in sorted(wanted_inputs - inputs)]
-    faults += [f"{bit} is no output port bit of the netlist" for bit in sorted(wanted_outputs - outputs)]
-    faults += [f"input {bit} is neither in the patterns' inputs nor a control port" for bit in
-               sorted(inputs - wanted_inputs)]
-    faults += [f"output {bit} is neither in the patterns' outputs nor a scan output" for bit in
-               sorted(outputs - wanted_outputs)]
-    if faults:
-        raise CheckError("; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else ""))
+    problems = [f"{bit} is no input port bit of the netlist" for bit in sorted(wanted_inputs - inputs)]
+    problems += [f"{bit} is no output port bit of the netlist" for bit in sorted(wanted_outputs - outputs)]
+    problems += [f"input {bit} is neither in the patterns' inputs nor a control port" for bit in
+                 sorted(inputs - wanted_inputs)]
+    problems += [f"output {bit} is neither in the patterns' outputs nor a scan output" for bit in
+                 sorted(outputs - wanted_outputs)]
+    if problems:
+        more = f" and {len(problems) - 6} more" if len(problems) > 6 else ""
+        raise CheckError("; ".join(problems[:6]) + more)
     return signals
 
 
@@ -128,7 +131,7 @@ def build(arguments, folder, netlist, top, ports, signals, instrumented=False):
     (folder / "pattern_ports.h").write_text(header_text(signals))
     (folder / "clock_gate.v").write_text(scan_shift.CLOCK_GATE_MODEL)
     (folder / "memories.vlt").write_text("`verilator_config\n" + "".join(
-        f'public_flat_rw -module "{module}" -var "{variable}"\n' for module, variable in SRAM_MEMORIES))
+        f'public_flat_rw -module "{module}" -var "{variable}"\n' for module, variable in SRAM_STATE))
     cells = folder / "cells.v"
     scan_shift.run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {arguments.liberty}; "
                     f"write_verilog -noattr {cells}"], folder / "cells.log", 300)
@@ -198,19 +201,27 @@ def finish(process, stream, log, timeout, start):
     return status, text
 
 
+# Jobs (binary, chains, patterns, seed, plusargs, log) on up to `threads`
+# processes, one thread each; returns [(exit status, log text)]
 def run_parallel(jobs, threads, timeout):
-    """jobs: [(binary, chains, patterns, seed, extra, log)] -> [(status, text)]"""
     results = [None] * len(jobs)
     running = []
     start = time.monotonic()
     pending = list(enumerate(jobs))
-    while pending or running:
-        while pending and len(running) < threads:
-            index, job = pending.pop(0)
-            process, stream = launch(*job)
-            running.append((index, process, stream, job[5]))
-        index, process, stream, log = running.pop(0)
-        results[index] = finish(process, stream, log, timeout, start)
+    try:
+        while pending or running:
+            while pending and len(running) < threads:
+                index, job = pending.pop(0)
+                process, stream = launch(*job)
+                running.append((index, process, stream, job[5]))
+            index, process, stream, log = running[0]
+            results[index] = finish(process, stream, log, timeout, start)
+            running.pop(0)
+    finally:
+        for _, process, stream, _ in running:
+            process.kill()
+            process.wait()
+            stream.close()
     return results
 
 
@@ -273,15 +284,15 @@ def load_inputs(arguments, folder):
     chains = chain_file.read_chains(arguments.chains)
     traced, _ = chain_file.trace(arguments.netlist, arguments.liberty, chains[0].scan_in.split("[")[0],
                                  chains[0].scan_out.split("[")[0])
-    faults = chain_file.compare(chains, traced)
-    if faults:
-        raise CheckError(f"{arguments.chains} does not describe the netlist: " + "; ".join(faults[:4]))
+    differences = chain_file.compare(chains, traced)
+    if differences:
+        raise CheckError(f"{arguments.chains} does not describe the netlist: " + "; ".join(differences[:4]))
     patterns_path = Path(arguments.patterns) if getattr(arguments, "patterns", None) else None
     if getattr(arguments, "stil", None):
         pattern_set, stil_chains, _ = stil.read_stil(arguments.stil)
-        faults = chain_file.compare(stil_chains, chains)
-        if faults:
-            raise CheckError(f"the STIL chains differ from {arguments.chains}: " + "; ".join(faults[:4]))
+        differences = chain_file.compare(stil_chains, chains)
+        if differences:
+            raise CheckError(f"the STIL chains differ from {arguments.chains}: " + "; ".join(differences[:4]))
         patterns_path = folder / "from_stil.patterns.txt"
         stil.write_patterns(pattern_set, patterns_path, [f"read by flow/atpg/stil.py from {arguments.stil}"])
     pattern_set = stil.read_patterns(patterns_path)
@@ -292,7 +303,7 @@ def load_inputs(arguments, folder):
 
 
 # ----------------------------------------------------------------------------
-# run: the patterns from two random start states
+# run: the patterns from two random start states and in two orders
 # ----------------------------------------------------------------------------
 def command_run(arguments):
     folder = Path(arguments.build).resolve()
@@ -303,9 +314,11 @@ def command_run(arguments):
     extra = [f"+report={arguments.report}"] + (["+hold_scan_enable"] if arguments.hold_scan_enable else [])
     if arguments.select:
         extra.append(f"+select={arguments.select}")
+    # The second run takes the patterns in reverse order, so that the SRAMs
+    # also hold other words written by the patterns before
     jobs = [(binary, Path(arguments.chains).resolve(), patterns_path, seed,
-             extra + [f"+observed={folder / f'observed_{seed}.txt'}"], folder / f"run_{seed}.log")
-            for seed in arguments.seeds]
+             extra + [f"+observed={folder / f'observed_{seed}.txt'}"] + (["+reverse"] if index else []),
+             folder / f"run_{seed}.log") for index, seed in enumerate(arguments.seeds)]
     start = time.monotonic()
     results = run_parallel(jobs, min(arguments.threads, len(jobs)), arguments.timeout)
     seconds = time.monotonic() - start
@@ -319,20 +332,21 @@ def command_run(arguments):
             if line.startswith(("mismatch", "protocol")):
                 print(f"seed {seed}: {line}")
         verdict = f"{closing[-1][0]} {closing[-1][1]}" if closing else "no closing line"
-        print(f"pattern simulation: seed {seed}: {verdict} (exit status {status})")
+        order = "reverse" if seed != arguments.seeds[0] else "file"
+        print(f"pattern simulation: seed {seed}, patterns in {order} order: {verdict} (exit status {status})")
         passed &= status == 0 and bool(closing) and closing[-1][0] == "PASS"
     print(f"pattern simulation: {len(arguments.seeds)} runs in {seconds:.1f} s on up to "
           f"{min(arguments.threads, len(jobs))} threads")
 
     if arguments.select:
-        print("pattern simulation: a selection of patterns, the start states are not compared")
+        print("pattern simulation: a selection of patterns, the runs are not compared")
     elif all(status in (0, 1) for status, _ in results):
         runs = [read_observed(folder / f"observed_{seed}.txt") for seed in arguments.seeds]
         known, masked, differing = seed_differences(runs, pattern_set, chains)
-        print(f"pattern simulation: {masked} masked bits, {differing} of them differ between the start states")
+        print(f"pattern simulation: {masked} masked bits, {differing} of them differ between the runs")
         for text in known[: arguments.report]:
-            print(f"pattern simulation: known bit depends on the start state: {text}")
-        print(f"pattern simulation: {len(known)} compared bits differ between the start states")
+            print(f"pattern simulation: known bit differs between the runs: {text}")
+        print(f"pattern simulation: {len(known)} compared bits differ between the runs")
         passed &= not known
     else:
         passed = False
@@ -393,7 +407,8 @@ def command_record(arguments):
     stil.write_patterns(pattern_set, stimulus, ["expected values unknown"])
     binary, _ = build(arguments, folder / "model", arguments.netlist, top_name(arguments.netlist), ports, signals)
     jobs = [(binary, Path(arguments.chains).resolve(), stimulus, seed,
-             [f"+observed={folder / f'record_{seed}.txt'}"], folder / f"record_{seed}.log") for seed in arguments.seeds]
+             [f"+observed={folder / f'record_{seed}.txt'}"] + (["+reverse"] if index % 2 else []),
+             folder / f"record_{seed}.log") for index, seed in enumerate(arguments.seeds)]
     memories = sram_count(arguments)
     for seed, (status, text) in zip(arguments.seeds, run_parallel(jobs, arguments.threads, arguments.timeout)):
         check_memories(text, memories, seed)
@@ -461,6 +476,9 @@ def draw(faults, pattern_set, detected_count, undetected_count, seed):
     undetected = [fault for fault in faults if fault.kind in UNDETECTED]
     sample = generator.sample(detected, min(detected_count, len(detected)))
     sample += generator.sample(undetected, min(undetected_count, len(undetected)))
+
+    # Numbered by site, so that the same faults with other classes reuse a build
+    sample.sort(key=lambda fault: (fault.instance, fault.pin, fault.value, fault.identifier))
     for select, fault in enumerate(sample, 1):
         fault.select = select
         pattern = fault.pattern
@@ -638,8 +656,8 @@ def instrument(netlist, out, sample, cells, macro_files):
 # ----------------------------------------------------------------------------
 # faults: the generator's fault classes checked on the netlist
 # ----------------------------------------------------------------------------
+# Shards of (select, patterns) lines, balanced by the patterns they apply
 def plan_jobs(sample, threads, pattern_count):
-    """Shards of (select, patterns) lines, balanced by the patterns they apply."""
     units = [(pattern_count, [(0, "all")])]
     detected = [(fault.select, fault.patterns) for fault in sample if fault.kind in DETECTED]
     if detected:
@@ -774,7 +792,8 @@ def main(argv=None):
     common.add_argument("--report", type=int, default=10, help="mismatches listed")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    run = commands.add_parser("run", parents=[common], help="apply the patterns from two start states")
+    run = commands.add_parser("run", parents=[common], help="apply the patterns from two start states, the second "
+                              "in reverse order")
     source = run.add_mutually_exclusive_group(required=True)
     source.add_argument("--patterns")
     source.add_argument("--stil")

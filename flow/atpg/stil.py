@@ -313,12 +313,14 @@ def write_stil(pattern_set, chains, path, source, resets, scan_enable, test_mode
         for name, inversions in chain.flops:
             cells.append(("! " if inversions != previous else "") + f'"{name}"')
             previous = inversions
+        rows = ["      " + " ".join(cells[start:start + 4]) for start in range(0, len(cells), 4)] or ["     "]
+        rows[-1] += ";"
         lines += [f'  ScanChain "chain_{chain.index}" {{',
                   f"    ScanLength {chain.length};",
                   f'    ScanIn "{chain.scan_in}";',
                   f'    ScanOut "{chain.scan_out}";',
                   f"    ScanInversion {chain.inversions};",
-                  "    ScanCells " + " ".join(cells) + ";",
+                  "    ScanCells", *rows,
                   f'    ScanMasterClock "{chain.clock}";',
                   "  }"]
     lines += ["}", "",

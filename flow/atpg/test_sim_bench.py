@@ -59,7 +59,7 @@ def test_recorded_patterns_pass(bench, capsys):
     status, out = simulate(common, capsys, "--patterns", str(folder / "recorded.txt"))
     assert status == 0, out
     assert "PASS pattern simulation: 24 patterns" in out and "0 and 0 differ" in out
-    assert "0 compared bits differ between the start states" in out
+    assert "pattern simulation: 0 compared bits differ between the runs" in out
     assert "random start: seed" not in out
 
 
@@ -79,7 +79,7 @@ def test_flipped_unload_bit_fails(bench, capsys):
     assert status == 1
     assert (f"mismatch pattern {where['number']} chain 0 position 0 flop u_dsp.state_q[0]$_DFF_PP0_ "
             f"expected {where['expected']} got {flip(where['expected'])}") in out
-    assert "pattern simulation: seed 1: FAIL 1 of" in out
+    assert "pattern simulation: seed 1, patterns in file order: FAIL 1 of" in out
     assert "bits compared, 1 and 1 differ (seeds 1 and 2)" in out
 
 
@@ -103,7 +103,7 @@ def test_scan_enable_held_high_fails(bench, capsys):
     assert "seed 1: mismatch pattern" in out
 
 
-def test_memory_bit_marked_known_differs_between_start_states(bench, capsys):
+def test_memory_bit_marked_known_differs_between_runs(bench, capsys):
     folder, common = bench
 
     # Every masked bit of the recorded patterns depends on the SRAM
@@ -115,8 +115,8 @@ def test_memory_bit_marked_known_differs_between_start_states(bench, capsys):
 
     status, out = simulate(common, capsys, "--patterns", edited_patterns(folder, "known.txt", change))
     assert status == 1
-    assert "known bit depends on the start state: pattern" in out
-    assert "0 compared bits differ between the start states" not in out
+    assert "known bit differs between the runs: pattern" in out
+    assert "pattern simulation: 0 compared bits differ" not in out
 
 
 def test_selection_of_patterns(bench, capsys):

@@ -105,7 +105,7 @@ def test_corrupted_stil_fails(case, tmp_path, name):
         stil.read_stil(tmp_path / "bad.stil")
 
 
-def test_lost_inversion_marker_fails_the_read_back(case, tmp_path, capsys):
+def test_lost_inversion_marker_fails_the_read_back(case, tmp_path):
     folder, _, _ = case
     text = (folder / "patterns.stil").read_text().replace('! "u_dsp.state_q[1]', '"u_dsp.state_q[1]')
     (tmp_path / "bad.stil").write_text(text)
