@@ -448,6 +448,7 @@ class Bench {
                      " clocks pulse, scan_en " + std::to_string(top_->scan_enable));
         set_bit(top_->resets, pattern.port_index, true);
         top_->eval();
+        protocol(resets_low() == 0, "pattern " + std::to_string(pattern.number) + " reset cycle: reset not released");
         top_->eval();
     }
 

@@ -63,6 +63,13 @@ def test_recorded_patterns_pass(bench, capsys):
     assert "random start: seed" not in out
 
 
+def test_hand_derived_patterns_pass(bench, capsys):
+    _, common = bench
+    status, out = simulate(common, capsys, "--patterns", str(CASES / "tiny_patterns.txt"))
+    assert status == 0, out
+    assert "PASS pattern simulation: 5 patterns, 47 bits compared" in out
+
+
 def test_flipped_unload_bit_fails(bench, capsys):
     folder, common = bench
     where = {}
