@@ -416,7 +416,7 @@ def command_record(arguments):
             raise CheckError(f"recording run of seed {seed} failed (exit status {status})")
     runs = [read_observed(folder / f"record_{seed}.txt") for seed in arguments.seeds]
 
-    # Bits that differ between the start states stay unknown
+    # Bits that differ between the runs stay unknown
     def agreed(key):
         values = [run[key] for run in runs]
         return "".join(column[0] if len(set(column)) == 1 else "X" for column in zip(*values))
