@@ -473,9 +473,19 @@ def draw(faults, pattern_set, detected_count, undetected_count, seed):
     flushes = [str(pattern.number) for pattern in pattern_set.patterns if pattern.kind == "flush"]
     generator = random.Random(seed)
     detected = [fault for fault in faults if fault.kind in DETECTED]
-    undetected = [fault for fault in faults if fault.kind in UNDETECTED]
     sample = generator.sample(detected, min(detected_count, len(detected)))
-    sample += generator.sample(undetected, min(undetected_count, len(undetected)))
+
+    # Undetected faults class by class in turn, so that the few proved ones
+    # (TM, RE) are drawn beside the many behind the SRAMs
+    pools = [[fault for fault in faults if fault.kind == kind] for kind in UNDETECTED]
+    for pool in pools:
+        generator.shuffle(pool)
+    drawn = []
+    while len(drawn) < undetected_count and any(pools):
+        for pool in pools:
+            if pool and len(drawn) < undetected_count:
+                drawn.append(pool.pop())
+    sample += drawn
 
     # Numbered by site, so that the same faults with other classes reuse a build
     sample.sort(key=lambda fault: (fault.instance, fault.pin, fault.value, fault.identifier))

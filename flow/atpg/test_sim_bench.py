@@ -231,3 +231,16 @@ def test_fault_on_an_unknown_instance_fails(bench, capsys):
     faults[3] = ("u_dsp.no_such_flop", "Q", 0, "DC", 0)
     status, out = check_faults(bench, capsys, faults)
     assert status == 1 and "fault sites not in the netlist: u_dsp.no_such_flop/Q" in out
+
+
+def test_draw_takes_every_undetected_class():
+    pattern_set = stil.PatternSet("spectrum_engine", 1, [], [], [stil.Pattern(0, "flush"),
+                                                                stil.Pattern(1, "capture", "clk_dsp")])
+    faults = [pattern_sim.Fault(str(number), f"u_cell_{number}", "A", 0, str(number), kind, pattern)
+              for number, (kind, pattern) in enumerate([("DT", "1")] * 300 + [("DC", "0")] * 30
+                                                       + [("SO", "-")] * 1000 + [("TM", "-")] * 2)]
+    sample = pattern_sim.draw(faults, pattern_set, 200, 50, 1)
+    kinds = [fault.kind for fault in sample]
+    assert kinds.count("DT") + kinds.count("DC") == 200
+    assert kinds.count("TM") == 2 and kinds.count("SO") == 48
+    assert sorted(fault.select for fault in sample) == list(range(1, 251))
