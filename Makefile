@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/level_equiv.mk
 -include flow/lp.mk
 -include flow/compact.mk
+-include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
 -include flow/lockstep.mk
@@ -155,7 +156,8 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench lp-gate-proof gate-copies-test compact-bench compact-early compact-check-floorplan
+            lp-lockstep lp-bench lp-gate-proof gate-copies-test compact-bench compact-early compact-check-floorplan \
+            atpg-test
 
 # Make stops at the first step that fails, so the closing line is reached
 # only when every step has passed

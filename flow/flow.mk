@@ -268,6 +268,7 @@ SIGNOFF_FLAGS ?=
 # release 1.3 (flow/lp.mk) and the compact derivative of release 1.4
 # (flow/compact.mk), one after the other
 signoff: signoff-base signoff-eco signoff-fast signoff-lp signoff-compact
+	$(MAKE) --no-print-directory test-all
 
 signoff-base: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

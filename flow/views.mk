@@ -39,10 +39,21 @@ VIEWS_ALL     := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS
 # project's constraints, which source the sign-off command's helper
 VIEWS_OBSOLETE := $(VIEWS_DIR)/$(TOP).spef $(addprefix $(VIEWS_DIR)/,$(notdir $(PNR_SDC_FILES)))
 
-.PHONY: views views-readback
-views: $(VIEWS_ALL)
+# The level's test views (flow/test.mk): STIL patterns, chain description
+# and coverage report, copied into test/
+VIEWS_TEST_LEVEL := $(firstword $(foreach level,$(TEST_LEVELS),$(if $(filter $(TEST_LAYOUT_$(level)),$(VIEWS_BUILD)),$(level))))
+VIEWS_TEST_DIR   := $(VIEWS_DIR)/test
+VIEWS_TEST       := $(addprefix $(VIEWS_TEST_DIR)/,$(TOP).stil $(TOP)_chains.tsv $(TOP)_coverage.txt)
+
+.PHONY: views views-readback views-test
+views: $(VIEWS_ALL) views-test
 	rm -f $(VIEWS_OBSOLETE)
-	@ls -l $(VIEWS_ALL)
+	@ls -l $(VIEWS_ALL) $(VIEWS_TEST)
+
+views-test: | $(VIEWS_TEST_DIR)/
+	@test -n "$(VIEWS_TEST_LEVEL)" || { echo "views: no test level has the layout $(VIEWS_BUILD)" >&2; exit 1; }
+	$(MAKE) --no-print-directory test-views-$(VIEWS_TEST_LEVEL)
+	cp $(addprefix $(call test_dir,$(VIEWS_BUILD))/views/,$(notdir $(VIEWS_TEST))) $(VIEWS_TEST_DIR)/
 
 # ----------------------------------------------------------------------------
 # Parasitics, one RC corner a session
@@ -160,10 +171,11 @@ READBACK_DIR     := $(VIEWS_DIR)/readback
 READBACK_REPORT  ?= $(BUILD)/signoff/$(if $(filter $(FLOW_BUILD),$(VIEWS_BUILD)),$(TOP),$(TOP)_eco)/report.json
 READBACK_TOL_PS  ?= 1.0
 
-views-readback: $(VIEWS_ALL) $(READBACK_REPORT) $(FLOW_BUILD)/outline.json
+views-readback: $(VIEWS_ALL) $(READBACK_REPORT) $(FLOW_BUILD)/outline.json views-test
 	rm -rf $(READBACK_DIR)
 	python3 flow/read_views.py --views $(VIEWS_DIR) --top $(TOP) --design $(DESIGN_JSON) \
 	    --outline $(FLOW_BUILD)/outline.json --signoff $(READBACK_REPORT) --out $(READBACK_DIR) \
 	    --tolerance-ps $(READBACK_TOL_PS) \
 	    --layout-timer "$(VIEWS_TIMER_RUN)" --timer "sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)" \
 	    2>&1 | tee $(READBACK_DIR).log
+	$(MAKE) --no-print-directory test-views-readback-$(VIEWS_TEST_LEVEL) TEST_VIEWS_$(VIEWS_TEST_LEVEL)=$(VIEWS_TEST_DIR)

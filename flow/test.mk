@@ -1,0 +1,147 @@
+# ============================================================================
+# test.mk : stuck-at patterns of every level, simulated on its netlist
+# ============================================================================
+# Included by the Makefile after the level makes. For each level's final
+# layout folder LAYOUT (build/pnr, build/eco/pnr, ...) the test folder is
+# LAYOUT with pnr replaced by test: chains.tsv, patterns/ (the generator's
+# model, faults, patterns and coverage), sim/ (the good-machine simulation),
+# faults/ (the sampled fault check) and views/ (STIL, chains, coverage).
+# The Spectrum Engine Specification, section 17, gives the protocol.
+
+TEST_ENGINE_DIR     := $(BUILD)/atpg
+TEST_ENGINE         := $(TEST_ENGINE_DIR)/fsim
+TEST_ENGINE_SOURCES := $(sort $(wildcard flow/atpg/fsim*.cpp))
+TEST_ENGINE_HEADERS := $(sort $(wildcard flow/atpg/fsim*.hpp))
+TEST_GENERATOR      := flow/atpg/generate.py flow/atpg/netlist.py flow/atpg/faults.py flow/atpg/sat.py \
+                       flow/atpg/chains.py flow/scan_shift.py
+TEST_SIMULATION     := flow/atpg/pattern_sim.py flow/atpg/pattern_bench.cpp flow/atpg/stil.py flow/atpg/chains.py \
+                       flow/scan_shift.py
+TEST_LIBERTY        := $(firstword $(SLOW_LIBS))
+TEST_SRAM_MODELS    := $(KIT_REF)/sg13g2_sram/verilog
+TEST_SEED           ?= 1
+TEST_CONFLICTS      ?= 20000
+TEST_THREADS        ?= $(THREADS)
+TEST_TIMEOUT        ?= 5400
+TEST_SAMPLE         ?= 200
+TEST_UNDETECTED     ?= 50
+
+# Each level's final layout folder, and the log that reports its chains
+TEST_LEVELS         := base eco fast lp compact
+TEST_LAYOUT_base    := $(BUILD)/pnr
+TEST_LAYOUT_eco     := $(BUILD)/eco/pnr
+TEST_LAYOUT_fast    := $(BUILD)/fast/pnr
+TEST_LAYOUT_lp      := $(BUILD)/lp/pnr
+TEST_LAYOUT_compact := $(BUILD)/compact/pnr
+TEST_LOG_base       := $(TEST_LAYOUT_base)/3_place.log
+TEST_LOG_eco        := $(TEST_LAYOUT_eco)/eco_4_final.log
+TEST_LOG_fast       := $(TEST_LAYOUT_fast)/3_place.log
+TEST_LOG_lp         := $(TEST_LAYOUT_lp)/3_place.log
+TEST_LOG_compact    := $(TEST_LAYOUT_compact)/3_place.log
+
+test_dir = $(patsubst %/pnr,%/test,$(1))
+
+# ----------------------------------------------------------------------------
+# Fault simulator
+# ----------------------------------------------------------------------------
+$(TEST_ENGINE): $(TEST_ENGINE_SOURCES) $(TEST_ENGINE_HEADERS) | $(TEST_ENGINE_DIR)/
+	g++ -std=c++17 -O2 -pthread -o $@ $(TEST_ENGINE_SOURCES)
+
+.PHONY: test-engine atpg-test
+test-engine: $(TEST_ENGINE)
+
+# The generator's and simulator's own tests on the small netlists of
+# tests/cases/atpg
+atpg-test:
+	python3 -m pytest -q flow/atpg
+
+# ----------------------------------------------------------------------------
+# Rules of one level
+# ----------------------------------------------------------------------------
+# $(call test_level,LEVEL): chains, patterns, simulation, fault sample and
+# test views of the level. The layout is not a prerequisite, so that a
+# level's make is never started from here; a stamp of its content redoes
+# the patterns when the netlist changes, and a missing netlist stops them.
+define test_level
+TEST_DIR_$(1) := $(call test_dir,$(TEST_LAYOUT_$(1)))
+TEST_VIEWS_$(1) ?= $$(TEST_DIR_$(1))/views
+
+.PHONY: test-patterns-$(1) test-sim-$(1) test-faults-$(1) test-views-$(1) test-views-readback-$(1) test-$(1)
+
+$$(TEST_DIR_$(1))/inputs.sha256: FORCE | $$(TEST_DIR_$(1))/
+	@for file in $(TEST_LAYOUT_$(1))/final.v $(TEST_LAYOUT_$(1))/final.def $(TEST_LOG_$(1)); do \
+	    test -s $$$$file || { echo "test-$(1): $$$$file is missing; build the level first" >&2; exit 1; }; done
+	@$$(call content_stamp,$(TEST_LAYOUT_$(1))/final.v $(TEST_LAYOUT_$(1))/final.def $(TEST_LOG_$(1)) \
+	    $(TEST_GENERATOR) $(TEST_ENGINE_SOURCES) $(TEST_ENGINE_HEADERS) $(TEST_LIBERTY),seed=$(TEST_SEED) conflicts=$(TEST_CONFLICTS))
+
+$$(TEST_DIR_$(1))/chains.tsv: $$(TEST_DIR_$(1))/inputs.sha256
+	python3 flow/atpg/chains.py --netlist $(TEST_LAYOUT_$(1))/final.v --liberty $(TEST_LIBERTY) \
+	    --log $(TEST_LOG_$(1)) --out $$@
+
+$$(TEST_DIR_$(1))/patterns/patterns.txt: $$(TEST_DIR_$(1))/chains.tsv $(TEST_ENGINE)
+	rm -rf $$(TEST_DIR_$(1))/patterns
+	timeout $(TEST_TIMEOUT) python3 flow/atpg/generate.py --netlist $(TEST_LAYOUT_$(1))/final.v \
+	    --def $(TEST_LAYOUT_$(1))/final.def --liberty $(TEST_LIBERTY) --sram-models $(TEST_SRAM_MODELS) \
+	    --chains $$< --engine $(TEST_ENGINE) --out $$(TEST_DIR_$(1))/patterns --seed $(TEST_SEED) \
+	    --threads $(TEST_THREADS) --conflicts $(TEST_CONFLICTS) > $$(TEST_DIR_$(1))/generate.log 2>&1 \
+	    || { tail -n 20 $$(TEST_DIR_$(1))/generate.log >&2; echo "test-patterns-$(1): the generator failed" >&2; exit 1; }
+	sed -n '/^class/,/^$$$$/p;/^coverage/,/^$$$$/p' $$(TEST_DIR_$(1))/patterns/coverage.txt
+
+test-patterns-$(1): $$(TEST_DIR_$(1))/patterns/patterns.txt
+
+# Good machine: every pattern through the ports, from two random start states
+test-sim-$(1): $$(TEST_DIR_$(1))/patterns/patterns.txt
+	timeout $(TEST_TIMEOUT) python3 flow/atpg/pattern_sim.py run --netlist $(TEST_LAYOUT_$(1))/final.v \
+	    --chains $$(TEST_DIR_$(1))/chains.tsv --patterns $$< --liberty $(TEST_LIBERTY) \
+	    --sram-models $(TEST_SRAM_MODELS) $(addprefix --macro ,$(MACROS)) --build $$(TEST_DIR_$(1))/sim \
+	    --threads $(TEST_THREADS)
+
+# The fault simulator's verdicts on a random sample, forced into the netlist
+test-faults-$(1): $$(TEST_DIR_$(1))/patterns/patterns.txt
+	timeout $(TEST_TIMEOUT) python3 flow/atpg/pattern_sim.py faults --netlist $(TEST_LAYOUT_$(1))/final.v \
+	    --chains $$(TEST_DIR_$(1))/chains.tsv --patterns $$< --faults $$(TEST_DIR_$(1))/patterns/faults.tsv \
+	    --liberty $(TEST_LIBERTY) --sram-models $(TEST_SRAM_MODELS) $(addprefix --macro ,$(MACROS)) \
+	    --build $$(TEST_DIR_$(1))/faults --threads $(TEST_THREADS) --sample $(TEST_SAMPLE) \
+	    --undetected $(TEST_UNDETECTED) --sample-seed $(TEST_SEED)
+
+# Test views: STIL, chain description and coverage report
+$$(TEST_DIR_$(1))/views/$(TOP).stil: $$(TEST_DIR_$(1))/patterns/patterns.txt | $$(TEST_DIR_$(1))/views/
+	python3 flow/atpg/stil.py write --patterns $$< --chains $$(TEST_DIR_$(1))/chains.tsv --out $$@
+	cp $$(TEST_DIR_$(1))/chains.tsv $$(TEST_DIR_$(1))/views/$(TOP)_chains.tsv
+	cp $$(TEST_DIR_$(1))/patterns/coverage.txt $$(TEST_DIR_$(1))/views/$(TOP)_coverage.txt
+
+test-views-$(1): $$(TEST_DIR_$(1))/views/$(TOP).stil
+
+# Read back in fresh sessions: the STIL parsed and simulated again, the
+# chains compared with the netlist's own connections. TEST_VIEWS_LEVEL names
+# the folder read, the level's own views or their hand-off copies.
+test-views-readback-$(1): $$(TEST_DIR_$(1))/views/$(TOP).stil
+	rm -rf $$(TEST_DIR_$(1))/readback
+	mkdir -p $$(TEST_DIR_$(1))/readback
+	python3 flow/atpg/stil.py read --stil $$(TEST_VIEWS_$(1))/$(TOP).stil \
+	    --patterns-out $$(TEST_DIR_$(1))/readback/patterns.txt --chains-out $$(TEST_DIR_$(1))/readback/chains.tsv \
+	    --compare $$(TEST_DIR_$(1))/patterns/patterns.txt
+	python3 flow/atpg/chains.py --netlist $(TEST_LAYOUT_$(1))/final.v --liberty $(TEST_LIBERTY) \
+	    --check $$(TEST_VIEWS_$(1))/$(TOP)_chains.tsv
+	timeout $(TEST_TIMEOUT) python3 flow/atpg/pattern_sim.py run --netlist $(TEST_LAYOUT_$(1))/final.v \
+	    --chains $$(TEST_VIEWS_$(1))/$(TOP)_chains.tsv --stil $$(TEST_VIEWS_$(1))/$(TOP).stil --liberty $(TEST_LIBERTY) \
+	    --sram-models $(TEST_SRAM_MODELS) $(addprefix --macro ,$(MACROS)) --build $$(TEST_DIR_$(1))/readback/sim \
+	    --threads $(TEST_THREADS)
+
+test-$(1): test-sim-$(1) test-faults-$(1)
+endef
+
+$(foreach level,$(TEST_LEVELS),$(eval $(call test_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Every level
+# ----------------------------------------------------------------------------
+# make signoff runs this after the five sign-offs, the levels side by side
+TEST_JOBS ?= $(words $(TEST_LEVELS))
+
+.PHONY: test-all test-views-all test-views-readback-all
+test-all: $(TEST_ENGINE)
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) $(addprefix test-,$(TEST_LEVELS)) TEST_THREADS=$(TEST_THREADS)
+
+test-views-all: $(addprefix test-views-,$(TEST_LEVELS))
+
+test-views-readback-all: $(addprefix test-views-readback-,$(TEST_LEVELS))
