@@ -52,7 +52,12 @@ found in the compact derivative's layout work, and rows 85 and 86 come from
 the read of the signed-off release 1.3. Rows 87 to 97 come from the read of
 the signed-off release 1.4 and from the work on the electromigration and
 crosstalk analyses of release 1.5 (Spectrum Engine Specification, section
-16).
+16). Rows 98 to 111 come from the review of the test protocol of release 1.6
+(Spectrum Engine Specification, section 17), which received only the
+requirements, that section and the Spectrum Engine Interface, and worked a
+capture across the clocks, a gated register with its enable low, a reset
+pin reached from a port, an SRAM output captured by a flip-flop and a
+chain's flip-flop after a synchronizer through it, cycle by cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1034,6 +1039,122 @@ crosstalk analyses of release 1.5 (Spectrum Engine Specification, section
      - The record says what the lock check compares; no document names a
        folder outside the repository.
      - the records r27 and r31 at the release commit of release 1.5
+   * - 98
+     - An SRAM's address pin stuck at 0, and every net whose only loads are
+       SRAM pins, change nothing but the memory's contents and outputs,
+       which are unknown in every pattern, so no pattern detects them; the
+       same holds for the SRAMs' clock branches and cells.
+     - high
+     - The faults are counted as undetected behind an SRAM, never as
+       untestable, and the coverage report gives them by SRAM. The
+       integration notes give each SRAM's test in production; built-in
+       self-test and an observation path at the SRAM ports are open items.
+     - coverage report of every level (run r49), release notes, open items
+   * - 99
+     - ``scan_en`` falls 30 ns before the capture edge and rises 30 ns before
+       the first unload edge, but every mode holds it constant, so no
+       check times its tree to the scan-enable pins.
+     - medium
+     - An own check times ``scan_en`` from 10 ns after either clock's edge to
+       every SCE pin of the flip-flops and clock gates, setup and hold, at
+       the slow and fast corners.
+     - ``make check-scan-enable`` on every level (run r47), and its
+       bad-input target
+   * - 100
+     - A reset pattern holds a reset port low for 20 ns with the clocks
+       stopped, which the interface's reset rule (80 ns with both clocks
+       running) forbids.
+     - medium
+     - The interface states the test-mode reset cycle as the one exception to
+       its reset rule, in sections 2, 8.1 and 11.
+     - pattern simulation of every level, which asserts the reset cycle
+       (run r49)
+   * - 101
+     - The padding of shorter chains was said to leave through no flip-flop,
+       and the strobes past a chain's length were not defined.
+     - medium
+     - Padding bits are 0 and pass through the chain during the load; only
+       the first l strobes of an unload of a chain of length l are
+       compared; the last unload shifts 0.
+     - pattern simulation of every level, chain 7 shorter by 258 places
+       (run r49)
+   * - 102
+     - A clock gate whose enable depends on an SRAM output could be taken as
+       closed, and a two-state simulation would not show the difference.
+     - medium
+     - A gated flip-flop's expected value is X where an unknown reaches its
+       enable. The pattern simulation runs from two random start states,
+       with the SRAM memories filled differently, and fails where a compared
+       bit differs.
+     - pattern simulation of every level, unknown bits counted and compared
+       between the two runs (run r49)
+   * - 103
+     - The chain test was said to detect the scan enable's faults, though a
+       scan-enable pin stuck at 1 acts only in a capture and a test-enable
+       pin stuck at 0 escapes it where the gate's enable stays 1.
+     - medium
+     - The claim covers faults that stop or corrupt shifting. Faults on a
+       scan-enable or test-enable pin are simulated in the capture and, where
+       they act in shift, in the chain test, and are classed by what
+       detects them.
+     - fault classes of every level, the sampled fault check (run r49)
+   * - 104
+     - The reset bypass multiplexer's synchronizer-side input can never be
+       tested with ``test_mode`` held at 1.
+     - medium
+     - Its faults are classed as blocked by the test mode and listed; a
+       pattern that drops ``test_mode`` in a reset cycle is an open item.
+     - coverage report (TM class), release notes, open items
+   * - 105
+     - ``iq_ready`` needed to be valid only 3.4 ns before the next edge, 1.4 ns
+       before the strobe.
+     - low
+     - The capture mode gives every output a 10 ns budget.
+     - capture mode sign-off (run r47)
+   * - 106
+     - Neither document gave ``scan_out`` a budget, nor said that the stream
+       inputs change later than their 3.4 ns budget in test.
+     - low
+     - Interface section 11 gives the test cycle's input and output times and
+       the scan and data port budgets; the capture mode times the stream
+       inputs from 10 ns.
+     - capture mode sign-off (run r47)
+   * - 107
+     - The start and end of the pattern set were undefined: the strobes of
+       the chain test's own load, and the overlap of the chain test with
+       pattern 1.
+     - low
+     - Section 17.3 defines both.
+     - pattern simulation (run r49)
+   * - 108
+     - ``scan_out`` was described as low and ``scan_en`` as static, though the
+       first carries the chains in the layout and the second changes in
+       every pattern.
+     - low
+     - Interface sections 1 and 11 corrected.
+     - this review
+   * - 109
+     - The capture mode's exceptions between the clocks were said to come
+       from the functional mode in one place and the shift mode in another,
+       and the crossing bound of the fast grade was not named.
+     - low
+     - Section 17.4 names the common constraints and each level's own
+       crossing bound.
+     - capture mode sign-off (run r47)
+   * - 110
+     - The tester's 5 ns clock pulse differs from the sign-off's 20 ns
+       waveform.
+     - low
+     - Section 17.2 states it, with the cells' and SRAMs' pulse-width
+       limits (at most 2.1 ns) that 5 ns meets.
+     - Liberty pulse-width limits of the cells and SRAMs
+   * - 111
+     - Both reset synchronizer flip-flops were said to capture the reset port;
+       the second captures the first's loaded value, and the interface tied
+       the bypass to shift rather than to ``test_mode``.
+     - low
+     - Section 17.4 and interface section 11 corrected.
+     - this review
 
 2. Budgets
 ==========

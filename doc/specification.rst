@@ -2818,8 +2818,10 @@ edge, and an output launched by that edge is strobed 38 ns after it and
 shift and capture modes' constraints assume: every input at most 10 ns after
 an edge, and every output valid 10 ns before the next edge, which leaves
 8 ns for the chip's pads ahead of the strobe. A pulsed clock is high for
-5 ns, which every flip-flop's, clock gate's and SRAM's pulse-width limit
-allows. The sign-off times the clocks with its default waveform, high for
+5 ns. The cells' pulse-width limits are at most 0.36 ns at the clock paths'
+0.11 ns slew limit and 2.1 ns at the 1.0 ns slew limit of other nets, and
+the SRAMs' 0.4 ns (slow corner Liberty), so the 5 ns pulse and the 20 ns
+reset pulse meet them. The sign-off times the clocks with its default waveform, high for
 20 ns, so its pulse-width figures do not describe the tester's pulse.
 
 17.3 Pattern sequence
