@@ -206,9 +206,9 @@ def timing_text(signals):
     for group in ("data_inputs", "scan_inputs", "scan_enable", "test_mode_inputs"):
         lines.append(f"      \"{group}\" {{ 01 {{ '0ns' D/U; }} }}")
     lines.append("      \"resets\" { 01 { '0ns' D/U; } N { '0ns' D; '20ns' U; } }")
-    lines.append("      \"clocks\" { 01 { '0ns' D; '20ns' D/U; '30ns' D; } }")
-    lines.append("      \"data_outputs\" { LHX { '0ns' X; '15ns' L/H/X; } }")
-    lines.append("      \"scan_outputs\" { LHX { '0ns' X; '15ns' L/H/X; } }")
+    lines.append("      \"clocks\" { 01 { '0ns' D; '30ns' D/U; '35ns' D; } }")
+    lines.append("      \"data_outputs\" { LHX { '0ns' X; '28ns' L/H/X; } }")
+    lines.append("      \"scan_outputs\" { LHX { '0ns' X; '28ns' L/H/X; } }")
     lines += ["    }", "  }", "}"]
     return lines
 

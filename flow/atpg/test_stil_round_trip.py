@@ -71,7 +71,7 @@ def test_scan_data_are_pin_values(case):
 
 CORRUPTIONS = {
     "missing brace": (lambda text: text[: text.rstrip().rfind("}")], "missing '}'"),
-    "strobe time": (lambda text: text.replace("'15ns'", "'25ns'"), "Timing differs"),
+    "strobe time": (lambda text: text.replace("'28ns'", "'25ns'"), "Timing differs"),
     "scan_en in capture": (lambda text: text.replace('"capture_clk_dsp" {\n    W "test_cycle";\n    C { "clocks" = '
                                                      '\\r2 0; "resets" = \\r2 1; "scan_enable" = 0;',
                                                      '"capture_clk_dsp" {\n    W "test_cycle";\n    C { "clocks" = '
