@@ -150,9 +150,9 @@ public:
 
     // Sets the faults of a pass and what it evaluates: the shift cone, plus
     // the D fan-in of each flop (GATE fan-in of each clock gate) whose scan
-    // enable a fault of the pass reaches, or everything when `full`. A D or
-    // GATE left out stays X; it is only read where its enable leaves 1.
-    void plan(const std::vector<const Fault*>& faults, bool full)
+    // enable a fault of the pass reaches. A D or GATE left out stays X; it
+    // is only read where its enable leaves 1.
+    void plan(const std::vector<const Fault*>& faults)
     {
         const Model& model = model_;
         faults_ = faults;
@@ -174,35 +174,30 @@ public:
         }
 
         // evaluation set
-        if (full) {
-            member_.assign(model.signal_count, 1);
-        } else {
-            member_ = analysis_.shift_cone;
-            std::fill(reached_.begin(), reached_.end(), 0);
-            std::vector<int> stack, seeds;
-            for (auto* fault : faults)
-                if (!reached_[fault->signal]) {
-                    reached_[fault->signal] = 1;
-                    stack.push_back(fault->signal);
-                }
-            while (!stack.empty()) {
-                int sig = stack.back();
-                stack.pop_back();
-                for (const int* r = model.flop_readers.first(sig); r != model.flop_readers.last(sig); ++r)
-                    if (model.flops[*r].se == sig) seeds.push_back(model.flops[*r].d);
-                for (const int* f = model.fanout.first(sig); f != model.fanout.last(sig); ++f) {
-                    const Node& node = model.nodes[*f];
-                    if (node.op == Op::ClockGate && model.inputs_of(node)[2] == sig)
-                        seeds.push_back(model.inputs_of(node)[1]);
-                    if (!reached_[node.output]) {
-                        reached_[node.output] = 1;
-                        stack.push_back(node.output);
-                    }
+        member_ = analysis_.shift_cone;
+        std::fill(reached_.begin(), reached_.end(), 0);
+        std::vector<int> stack, seeds;
+        for (auto* fault : faults)
+            if (!reached_[fault->signal]) {
+                reached_[fault->signal] = 1;
+                stack.push_back(fault->signal);
+            }
+        while (!stack.empty()) {
+            int sig = stack.back();
+            stack.pop_back();
+            for (const int* r = model.flop_readers.first(sig); r != model.flop_readers.last(sig); ++r)
+                if (model.flops[*r].se == sig) seeds.push_back(model.flops[*r].d);
+            for (const int* f = model.fanout.first(sig); f != model.fanout.last(sig); ++f) {
+                const Node& node = model.nodes[*f];
+                if (node.op == Op::ClockGate && model.inputs_of(node)[2] == sig) seeds.push_back(model.inputs_of(node)[1]);
+                if (!reached_[node.output]) {
+                    reached_[node.output] = 1;
+                    stack.push_back(node.output);
                 }
             }
-            std::vector<uint8_t> extra = fan_in_closure(model, seeds);
-            for (int sig = 0; sig < model.signal_count; ++sig) member_[sig] |= extra[sig];
         }
+        std::vector<uint8_t> extra = fan_in_closure(model, seeds);
+        for (int sig = 0; sig < model.signal_count; ++sig) member_[sig] |= extra[sig];
         for (auto& pin : pins_) pin.data_known = member_[pin.d] != 0;
 
         // programs
@@ -472,7 +467,7 @@ void ChainTest::check_fault_free() const
     std::vector<std::vector<Word3>> strobes;
     for (auto& chain : model_.chains) strobes.emplace_back(chain.length, word_x());
     uint64_t detected[LANES];
-    machine.plan({}, true);
+    machine.plan({});
     machine.run(detected, &strobes, {}, 0);
 
     std::vector<std::string> problems = plan_.problems;
@@ -553,7 +548,7 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
             }
             ShiftMachine& machine = machines[worker];
             uint64_t found[LANES], other[LANES];
-            machine.plan(group, false);
+            machine.plan(group);
             machine.run(found, nullptr, split, 0);
             if (round == 0) {
                 for (int k = first; k < end; ++k) {
