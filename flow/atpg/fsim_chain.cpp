@@ -201,12 +201,16 @@ public:
         for (auto& pin : pins_) pin.data_known = member_[pin.d] != 0;
 
         // programs
-        std::vector<int> clock_nodes;
+        std::vector<int> steady, moving, clock, reset;
+        for (int n : filter_order(model, member_)) (analysis_.moving[model.nodes[n].output] ? moving : steady).push_back(n);
         for (int n : model.clock_cone_order)
-            if (member_[model.nodes[n].output]) clock_nodes.push_back(n);
-        compile(filter_order(model, member_), low_program_);
-        compile(clock_nodes, clock_program_);
-        compile(analysis_.reset_order, reset_program_);
+            if (member_[model.nodes[n].output]) clock.push_back(n);
+        for (int n : analysis_.reset_order)
+            if (analysis_.moving[model.nodes[n].output]) reset.push_back(n);
+        compile(steady, steady_program_);
+        compile(moving, low_program_);
+        compile(clock, clock_program_);
+        compile(reset, reset_program_);
     }
 
     // Runs the planned pass. `split` gives, for some machines, a flop that
@@ -236,6 +240,7 @@ public:
             for (int i = 0; i < LANES; ++i) (split_value ? state_[entry.flop].one : state_[entry.flop].zero)[i] |= entry.machines.bits[i];
         for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
         std::fill(irregular_.begin(), irregular_.end(), Mask());
+        execute(steady_program_);
 
         std::fill(detected, detected + LANES, 0);
         for (int cycle = 0; cycle < 2 * length; ++cycle) {
@@ -321,6 +326,7 @@ private:
     std::vector<uint8_t> reached_;
     std::vector<uint8_t> member_;
     std::vector<const Fault*> faults_;
+    std::vector<Step> steady_program_;
     std::vector<Step> low_program_;
     std::vector<Step> clock_program_;
     std::vector<Step> reset_program_;

@@ -246,6 +246,26 @@ ShiftAnalysis analyse_shift(const Model& model)
     for (int sig = 0; sig < model.signal_count; ++sig)
         if (reset_cone[sig] && model.in_clock_cone[sig]) analysis.reset_sees_clock = true;
 
+    // moving in shift
+    analysis.moving.assign(model.signal_count, 0);
+    std::vector<int> stack_moving;
+    for (auto& port : model.inputs)
+        if (port.role == InputRole::ClockDsp || port.role == InputRole::ClockFabric || port.role == InputRole::ScanIn)
+            stack_moving.push_back(port.signal);
+    for (auto& flop : model.flops) stack_moving.push_back(flop.q);
+    for (int sig : stack_moving) analysis.moving[sig] = 1;
+    while (!stack_moving.empty()) {
+        int sig = stack_moving.back();
+        stack_moving.pop_back();
+        for (const int* f = model.fanout.first(sig); f != model.fanout.last(sig); ++f) {
+            int out = model.nodes[*f].output;
+            if (!analysis.moving[out]) {
+                analysis.moving[out] = 1;
+                stack_moving.push_back(out);
+            }
+        }
+    }
+
     // Rank of a scan-enable fault: the first flop or clock gate whose
     // enable it reaches. Sorting by it puts faults on the same enables
     // into one pass.

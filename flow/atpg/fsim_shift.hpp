@@ -14,11 +14,13 @@
 // resets 1, data inputs 0, clocks, scan inputs and flops varying). The
 // shift cone is what a chain test pass evaluates while every scan enable
 // is 1: the fan-in of SCD, SCE, CLK, RESET_B, scan_out and clock gate CLK
-// and SCE.
+// and SCE. Moving signals are those that follow the clocks, the scan
+// inputs or the flops; the rest keep one value through the chain test.
 struct ShiftAnalysis {
     std::vector<Word3> constant;
     std::vector<uint8_t> observed;
     std::vector<uint8_t> shift_cone;
+    std::vector<uint8_t> moving;
     std::vector<uint8_t> enable_cone;
     std::vector<int> enable_rank;
     std::vector<int> reset_order;
