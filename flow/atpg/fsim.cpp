@@ -149,7 +149,6 @@ struct Campaign {
     std::vector<int> active;
     std::vector<Detection> detections;
     std::vector<CaptureFaultSimulator> simulators;
-    long blocks = 0;
 
     Campaign(const Model& circuit, const std::vector<Fault>& list, int thread_count)
         : model(circuit), faults(list), threads(thread_count), status(list.size(), Status::UD),
@@ -171,7 +170,6 @@ struct Campaign {
                 detections[k] = simulators[worker].run(block, good, fault.signal, fault.value);
             }
         });
-        ++blocks;
     }
 
     // patterns that are the first to detect some active fault
@@ -207,7 +205,7 @@ struct Campaign {
 };
 
 // ----------------------------------------------------------------------------
-// Shared steps
+// Steps of every command
 // ----------------------------------------------------------------------------
 
 double seconds_since(std::chrono::steady_clock::time_point start)
@@ -344,8 +342,8 @@ std::vector<std::pair<PatternKind, int>> parse_mix(const Model& model, const std
 int command_random(int argc, char** argv)
 {
     Options options = parse_options(
-        argc, argv, {"model", "faults", "seed", "threads", "patterns-out", "results", "blocks-without-gain", "max-patterns", "mix"},
-        {});
+        argc, argv,
+        {"model", "faults", "seed", "threads", "patterns-out", "results", "blocks-without-gain", "max-patterns", "mix"}, {});
     auto start = std::chrono::steady_clock::now();
     uint64_t seed = static_cast<uint64_t>(options.number("seed", -1, 0));
     if (!options.has("seed")) throw UsageError("missing option --seed");

@@ -1,5 +1,5 @@
 // ============================================================================
-// fsim_shift.cpp : shift-time analysis and the chain test
+// fsim_shift.cpp : shift-time values, shift-acting faults, chain inversions
 // ============================================================================
 #include "fsim_shift.hpp"
 
@@ -121,6 +121,7 @@ public:
     bool acts(const Fault& fault)
     {
         const auto& constant = analysis_.constant;
+        // an unknown shift value (2) differs from either stuck value
         int shift_value = bit_value(constant[fault.signal], 0);
         if (analysis_.observed[fault.signal]) return shift_value != fault.value;
         if (shift_value == 2 || shift_value == fault.value) return false;
