@@ -10,7 +10,7 @@ from collections import namedtuple
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
-from scan_shift import CheckError, net_name, read_liberty, read_netlist  # noqa: E402
+from scan_shift import CheckError, read_liberty, read_netlist  # noqa: E402
 
 PORT_ROLES = {"clk_dsp": "clock_dsp", "clk_fabric": "clock_fabric", "scan_en": "scan_en", "test_mode": "test_mode",
               "rst_dsp_n": "reset_dsp", "rst_fabric_n": "reset_fabric"}
