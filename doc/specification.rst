@@ -2944,3 +2944,130 @@ extraction: ``scan_en`` changes 10 ns after an edge of either clock, and
 must reach every scan-enable pin of a flip-flop and every test-enable pin of
 a clock gate with setup and hold met at the next edge, at the slow corner
 with maximum RC and at the fast corner with minimum RC.
+
+17.7 Faults and their classes
+-----------------------------
+
+The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of
+every cell of a level's final netlist, the SRAM macros' pins included, and on
+every port bit. Antenna diodes are left out and counted, and so are the
+fillers, which the final DEF holds and the netlist does not; the levels have
+no tap or decap cells. Equivalent faults are collapsed: a driver's output
+and the single pin that its net loads, and a cell input stuck at a value
+that forces the cell's output, with that output stuck at the forced value,
+transitively. Coverage is reported over both lists; the collapsed list is
+the customary measure. Each fault is put in one class.
+
+=====  ==========================  ================================================================
+Class  Name                        Meaning
+=====  ==========================  ================================================================
+DT     detected                    a capture or reset pattern shows it at a compared bit
+DC     detected by the chain test  pattern 0 shows it
+TI     tied                        the site is constant at the stuck value with ``test_mode`` = 1
+TM     blocked by the test mode    the solver finds a test only with ``test_mode`` free
+RE     redundant                   the solver proves that no loaded state and no inputs show it
+SO     behind an SRAM, unobserved  no path leads from the site to a flip-flop or an output but
+                                   through SRAM input pins
+SC     behind an SRAM, uncontrol.  the solver finds a test only with the SRAM outputs free
+AB     aborted                     it acts in shift and the chain test does not show it, or the
+                                   solver stopped at its conflict limit
+=====  ==========================  ================================================================
+
+Fault coverage is DT and DC over all faults; test coverage is DT and DC
+over all faults but the untestable classes TI, TM and RE. SO, SC and AB
+count as undetected in both.
+
+17.8 Pattern generation
+-----------------------
+
+The patterns are made by the project's own generator (``flow/atpg/``), since
+no ATPG tool is installed. ``generate.py`` reads the final netlist and the
+cells' functions from the slow corner's Liberty, decomposes every cell into
+gates, gives every input pin on a net with more than one load its own
+branch signal, so that a fault on it acts on that pin alone, and writes the
+model, the fault list and its collapsing. The fault simulator ``fsim``, in
+C++, simulates three values (0, 1, X) bit-parallel over 64 patterns a word
+with the capture semantics of sections 17.3 to 17.5, and each fault by
+propagating its effect only through its fan-out.
+
+A fault whose site can change what the chains do in shift (it lies in the
+shift-time fan-in of a flip-flop's scan data, scan enable, clock or reset
+pin, of a clock gate's clock or test enable, or of a scan output, and its
+stuck value differs from the site's value in shift) is simulated only in
+the chain test, sequentially over its 2L shift cycles, with 256 faulty
+machines a pass. The chain test starts from an unknown state; a fault that
+it does not show from there is simulated again from both values of the
+first flip-flop of each chain that failed to shift, and counts as detected
+only where both runs show it. Every other fault is simulated in the
+capture frame.
+
+The generator first applies random patterns in blocks of 64 (52 ``clk_dsp``
+captures, 10 ``clk_fabric`` captures and one reset pattern of each port a
+block) and keeps only those that detect a new fault, until eight blocks
+add nothing. For each fault left, a SAT solver (CaDiCaL 1.9 through
+python-sat) solves a two-rail (0, 1, X) model of the capture frame with the
+fault's effect over its fan-out, trying a ``clk_dsp`` capture, a
+``clk_fabric`` capture and the reset patterns in turn, with a limit of
+200,000 conflicts a try. A test found is filled at random from the seed and
+simulated with the rest, so that it drops every fault it also detects. An
+unsatisfiable fault is tried again with the SRAM outputs free (SC where that
+finds a test) and with ``test_mode`` free (TM), and is otherwise redundant
+(RE). The set is then compacted: simulated in reverse order, a pattern that
+detects no fault that a later one has not already detected is dropped,
+until a pass drops nothing. Every expected value is then computed again
+from the final set. The seed, the thread count and the conflict limit are
+given on the command line, and a second run with the same ones writes the
+same files.
+
+The generator's and fault simulator's own tests (``make atpg-test``, run in
+CI) run on small netlists and models written for them in
+``tests/cases/atpg/``: hand-computed detections, a redundant fault proved, X
+from an SRAM masking a bit, a gated flip-flop holding with its enable low, a
+reset pattern, a chain test finding a broken link, equal results on 1 and
+4 threads, the collapsed counts of a circuit worked by hand, and a failure
+on each kind of bad input.
+
+17.9 Patterns on the final netlists
+-----------------------------------
+
+Every level's patterns are applied to its final netlist in Verilator
+(``flow/atpg/pattern_sim.py``) through the block's ports, exactly as sections
+17.2 to 17.5 say, with the cells built from Liberty, the clock gate's own
+model and the kit's SRAM models, whose memories are filled word by word from
+the run's seed. A C++ bench reads the pattern file and the chain file,
+applies the chains' inversions and padding, overlaps each unload with the
+next load, and compares every expected bit that is not X. It asserts the
+protocol in every cycle: one clock and ``scan_en`` = 0 in a capture cycle, no
+clock in a reset cycle and the reset port released in it. The patterns run
+twice, from two random start states and the second time in reverse order,
+so that a bit wrongly marked as known, which would follow the SRAMs'
+contents, differs between the runs; the run fails on any compared bit that
+differs. ``make signoff`` runs this on every level.
+
+The fault simulator is checked against the netlist (``make test-faults-LEVEL``,
+run in ``make signoff``): a random sample, from a fixed seed, of 200 detected
+faults and 50 undetected ones, each made switchable in one instrumented copy
+of the netlist, is run, a detected fault with the pattern that detects it (the
+chain test for DC) and an undetected one with every pattern. The check fails
+where a fault classed as detected is missed, or where a fault classed as
+untestable (TI, TM, RE) is detected; an undetected fault of another class
+that the netlist run detects is listed as a pessimistic verdict.
+
+Each check of this section was seen to fail on a bad input: a flipped
+expected bit, the patterns applied with ``scan_en`` held high through the
+capture, and a fault list with an undetected fault moved to DT.
+
+17.10 Test views
+----------------
+
+``make views`` and each level's views target (``make fast-views``,
+``lp-views``, ``compact-views``) write the level's test views into the
+folder ``test/`` of its views: the STIL file (IEEE 1450-1999) with the
+signals, the 40 ns waveform table, the scan structures with every chain's
+cells by instance, the load and unload procedure, the capture and reset
+procedures and every pattern; the chain description (``chains.tsv``: each
+chain's scan input and output, clock, length and flip-flops in order from
+the scan input, with the inversions to each); and the coverage report. The
+read-back targets parse the STIL again into patterns, compare them with the
+generator's, simulate them again on the final netlist, and compare the
+chain description with a fresh trace of the netlist's own connections.
