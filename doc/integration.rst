@@ -1212,7 +1212,8 @@ Shift cycles              as many as the longest chain has flip-flops (table abo
 Simulation                ``make scan-shift`` shifts through every chain of the final
                           netlist; ``make signoff`` ran it in run r17, each chain
                           delaying the bits by exactly its length
-Capture and patterns      none; there is no capture test and no test pattern set
+Capture and patterns      stuck-at patterns of every level with a capture mode in the
+                          sign-off (section 17)
 ========================  ==================================================================
 
 
@@ -1754,3 +1755,117 @@ On release 1.0 and the ECO layout the hold bound misses at ``u_bank_a0``'s
 0.040 V and the synchronizer input ``u_dsp_crossing.segment_gray_q[23]``
 by 0.048 V. These layouts stay as signed off in run r42; the three levels
 built on now have no such miss.
+
+
+17. Production Test (Release 1.6)
+=================================
+
+Every level has stuck-at patterns for its final netlist, made by the
+project's own generator and simulated on that netlist (Spectrum Engine
+Specification, section 17). This section gives the chip's test team what
+it needs to apply them.
+
+17.1 Test setup
+---------------
+
+Hold ``test_mode`` at 1 for the whole test; it bypasses both reset
+synchronizers. Run both clocks at 40 ns (25 MHz). The test cycle and the
+pins are listed below.
+
+====================  ======================================================================
+Item                  Value
+====================  ======================================================================
+Test cycle            40 ns; inputs change at 0 ns, outputs strobed at 28 ns, a pulsed
+                      clock high from 30 to 35 ns
+Load and unload       ``scan_en`` = 1, both resets 1, data inputs 0, both clocks pulse;
+                      L cycles a load, L the longest chain (500 on the L-shaped levels
+                      of release 1.0 to 1.2, 503 on the low-power level and the
+                      compact derivative); shorter chains padded with 0 at scan-in
+Capture               one cycle: ``scan_en`` = 0, ``scan_in`` = 0, data inputs as the
+                      pattern gives, data outputs strobed, one pulse of the clock
+                      that the pattern names, the other clock low
+Reset pattern         one cycle in place of the capture: ``scan_en`` = 0, the named reset
+                      port low from 0 to 20 ns, no clock
+Chain test            pattern 0: a load of 0011 repeated, unloaded at once
+Unknown bits          X in the expected data; never compared
+Port budgets          inputs at most 10 ns after an edge, outputs valid 10 ns before the
+                      next edge (shift and capture modes' constraints)
+====================  ======================================================================
+
+The capture and reset procedures, the waveforms and every pattern are in
+the STIL file of the level's views (``test/spectrum_engine.stil``), the
+chains with every flip-flop in order in ``test/spectrum_engine_chains.tsv``,
+and the coverage by class and unit in ``test/spectrum_engine_coverage.txt``.
+The top must connect ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
+to the tester, and hold ``test_mode`` at 0 in operation.
+
+17.2 Patterns and coverage
+--------------------------
+
+The patterns of each level, from run r48 on the final netlists of the
+release 1.5 layouts, are given below. Test time counts (N + 1) L + N - 1
+cycles of 40 ns for N patterns, the chain test included.
+
+===============================  ===========  ===========  ===========  ===========  ===========
+Figure (run r48)                 1.0          1.1 ECO      fast         low-power    compact
+===============================  ===========  ===========  ===========  ===========  ===========
+Patterns                         885          855          911          962          976
+  ``clk_dsp`` captures           734          710          774          814          831
+  ``clk_fabric`` captures        135          130          121          133          129
+  reset patterns                 15           14           15           14           15
+Test time at 25 MHz (ms)         17.8         17.2         18.3         19.4         19.7
+Faults, uncollapsed              272,092      272,176      273,708      273,916      274,442
+Test coverage, collapsed         95.98%       95.99%       96.01%       95.91%       96.03%
+Test coverage, uncollapsed       93.98%       93.98%       94.24%       93.97%       93.86%
+Fault coverage, collapsed        93.56%       93.57%       93.58%       93.48%       93.60%
+===============================  ===========  ===========  ===========  ===========  ===========
+
+Every pattern passed on the level's final netlist in simulation, from two
+random start states (run r48).
+
+17.3 What the patterns do not cover
+-----------------------------------
+
+- Faults whose only path to a flip-flop or an output goes through SRAM
+  input pins (class SO, 3.6 to 3.8% of a level's faults) and faults that
+  need an SRAM output at a known value (SC, 0.9 to 1.0%). Every SRAM output is unknown
+  in a capture.
+- Faults that act in shift and that the chain test does not show from an
+  unknown start (AB, 1.1%), mostly scan-enable pins stuck at 0 on
+  flip-flops whose own data the chain keeps unknown (1.1 to 1.2%). The
+  netlist simulation detects some of them from its random start states.
+- The synchronizer side of each reset bypass multiplexer, which
+  ``test_mode`` = 1 blocks (class TM).
+- Delay faults: the patterns are stuck-at patterns at 25 MHz, so no path is
+  tested at the functional clock.
+- The SRAMs' cells, decoders and sense amplifiers (section 17.4).
+
+17.4 SRAMs in production
+------------------------
+
+No pattern tests an SRAM's array, and the block has no memory built-in
+self-test; the macros' BIST ports are tied off in their wrappers. How each
+memory can be tested today is listed below.
+
+=================================  =========================================================
+SRAM                               Production test available
+=================================  =========================================================
+``u_window`` (512x16)              the host writes and reads every WINDOW entry over the
+                                   AHB port while no run is in progress, so a march test of
+                                   the whole array (for example March C-, 10 accesses a word,
+                                   5,120 transfers) reaches every cell and the port's address
+                                   and data paths
+``u_acc_auto``, ``u_acc_cross``    read over the AHB port as RESULT words, written only by
+(512x64)                           the accumulator in a run; a run with known samples (the
+                                   bench's cases) writes data-dependent sums into every row,
+                                   which the host reads back and compares, but no chosen
+                                   pattern can be written
+``u_bank_a0`` to ``u_bank_b1``     no path from a port; written and read only by the
+(256x48), ``u_overlap`` (512x32)   transform and the overlap buffer in a run, so only the
+                                   spectra of a run with known samples show a fault
+=================================  =========================================================
+
+A memory test of the four FFT banks and the overlap buffer, and of the
+accumulators with chosen data, needs a built-in self-test or a test path
+that the block does not have; this is open (Spectrum Engine Release Notes,
+section 3).
