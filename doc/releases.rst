@@ -65,13 +65,43 @@ that signed it off with ``SIGNOFF PASS``.
        (Spectrum Engine Specification, section 16).
      - 2f9026d
      - r46
+   * - 1.6
+     - Production test of every level: a capture mode in the sign-off,
+       stuck-at patterns from the project's own generator, proved on each
+       final netlist, and the test views (Spectrum Engine Specification,
+       section 17).
+     - @RELEASE_COMMIT@
+     - r49
 
 The RTL of release 1.0 is frozen at commit 62386e3 and the outline at
 2,046.24 x 1,462.86 um. Releases 1.0 to 1.3 keep this outline and one set
 of pins. The compact derivative of release 1.4 has a rectangular outline
 of 1,636.32 x 1,168.02 um and pins of its own.
 
-1.1 Release 1.5
+1.1 Release 1.6
+---------------
+
+Release 1.6 adds manufacturing test to every level (Spectrum Engine
+Specification, section 17). A third mode, ``capture`` (``test_mode`` = 1,
+``scan_en`` = 0, both clocks at 40 ns), is timed by the sign-off at every
+corner on every level, and an own check times ``scan_en``'s transitions,
+which every mode holds constant; both passed on the layouts of release 1.5
+as they are (run r47), so every final DEF stays. The project's own pattern
+generator and fault simulator (``flow/atpg/``) write stuck-at patterns for
+each level's final netlist with their coverage by fault class, and the
+patterns are simulated on that netlist in Verilator, with a sample of the
+fault simulator's verdicts forced into it (run r48). Every views target
+writes the level's test views: STIL patterns, chain description and
+coverage report. The protocol was reviewed before the patterns were made
+(Spectrum Engine Design Review, rows 98 to 111). The RTL, the bench and the
+limits are those of release 1.5.
+
+1.2 Release run of release 1.6
+------------------------------
+
+@RELEASE_RUN@
+
+1.3 Release 1.5
 ---------------
 
 Release 1.5 adds two checks of the project's own that the sign-off command
@@ -95,7 +125,7 @@ network now draws 4.38 mW, not 4.85, since its tree's leaf buffers are made
 no larger than their slew aim needs, and the level recovers no power (run
 r44). The RTL, the bench and the limits are those of release 1.4.
 
-1.2 Release run of release 1.5
+1.4 Release run of release 1.5
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 2f9026d rebuilt and signed
@@ -108,7 +138,7 @@ equal those of run r42; the three repaired levels' equal those of run r45.
 The fast grade, the low-power level and the compact derivative passed the
 release bars (``--release``), and their views were written and read back.
 
-1.3 Release 1.4
+1.5 Release 1.4
 ---------------
 
 Release 1.4 adds the compact derivative ``spectrum_engine_compact``, the
@@ -134,7 +164,7 @@ merged before the proof (run r39). The compact derivative's is proved the
 same way. The README is short, and this document holds the release
 history and the lists of closed, open and weak items.
 
-1.4 Release run of release 1.4
+1.6 Release run of release 1.4
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 45e5a8e rebuilt and signed
@@ -146,7 +176,7 @@ sums, and the compact derivative's equals that of run r41. Its release bars
 passed (``--release``), its views were read back, and its LEF has the
 planned outline and pin edges.
 
-1.5 Release 1.3
+1.7 Release 1.3
 ---------------
 
 Release 1.3 adds the low-power level ``spectrum_engine_lp``. It is the
@@ -170,7 +200,7 @@ proof has twelve covers (run r35). Release 1.2.1's fast grade
 (specification, section 13) and release 1.1 (specification, section 12)
 are unchanged, and their final DEFs rebuild to those of run r31.
 
-1.6 Release run of release 1.3
+1.8 Release run of release 1.3
 ------------------------------
 
 ``make signoff`` from a clean checkout of commit 0e6299d rebuilt and signed
