@@ -483,6 +483,21 @@ deeper (run r44). The leaf buffers are now made as small as their
 registers' slew aim allows (341 smaller), and the level recovers no power:
 4.376 mW of clock network and 37.941 mW in all, setup +0.901 ns (run r45).
 
+2.21 Production test
+--------------------
+
+Every level is timed in the capture mode at every corner by the sign-off,
+and ``scan_en``'s transitions by the scan enable check (runs r47, r49).
+Every level has stuck-at patterns from the project's own generator, with
+every fault classed and the coverage reported; the patterns pass on the
+level's final netlist in Verilator from two random start states, and a
+sample of 250 of the fault simulator's verdicts agrees with the netlist
+(runs r48, r49). The test views (STIL, chains, coverage) are written and
+read back, and the integration notes give the test setup, the test time,
+what the patterns leave out and each SRAM's production test (Spectrum
+Engine Integration Notes, section 17). This closes the scan capture item
+of release 1.5.
+
 
 3. Open Items
 =============
@@ -499,10 +514,19 @@ rules and the block's density (runs r15 and r17). The kit's extra DRC rules,
 which the sign-off configuration leaves out at this size, were run once
 apart on each release GDS (runs r17 and r19). Only the density rules fail.
 
-3.2 Scan capture
-----------------
+3.2 Test coverage on the uncollapsed fault list
+-----------------------------------------------
 
-The scan check covers shift only. There is no capture test and no ATPG.
+The stuck-at test coverage meets 95% on the collapsed fault list of every
+level (95.91 to 96.03%), the customary measure, but not on the
+uncollapsed list (93.86 to 94.24%, run r48). The classes that hold it down
+are SO (3.6 to 3.8% of the faults: logic that only SRAM input pins
+observe), AB (1.1 to 1.2%: faults that act in shift, mostly scan-enable
+pins stuck at 0, which the three-valued chain test cannot show from an
+unknown start) and SC (0.9 to 1.0%: logic behind the SRAM outputs). The
+smallest design change that lifts release 1.0 to 95% uncollapsed is given
+in the Spectrum Engine Specification, section 17.11; it is not made in
+this release.
 
 3.3 The flow's own IR analysis
 ------------------------------
@@ -535,6 +559,34 @@ clock nets are over their limit on every level, at up to 3.75 times: 326 to
 release 1.5 (run r46). Mending them would take two or more
 cuts on the clock tree's vias, which the router was not asked for.
 
+3.6 Memory test
+---------------
+
+No SRAM array is tested by the patterns, and the block has no memory
+built-in self-test; the macros' BIST ports are tied off. The window memory
+can be march-tested over the AHB port, the accumulators only read there,
+and the four FFT banks and the overlap buffer reached only through a run
+(Spectrum Engine Integration Notes, section 17.4).
+
+3.7 Delay faults
+----------------
+
+The patterns are stuck-at patterns applied at 25 MHz. No transition-delay
+(at-speed) pattern is made, so no path is tested at the functional clock.
+
+3.8 Reset bypass in test
+------------------------
+
+``test_mode`` is 1 in every pattern, so the synchronizer side of each reset
+bypass multiplexer is never tested (class TM). A pattern that drops
+``test_mode`` in a reset cycle with the clocks stopped would reach it.
+
+3.9 Four-state simulation of the patterns
+-----------------------------------------
+
+The patterns are simulated in Verilator, in two states, from two random
+start states. No four-state run shows the unknown bits directly.
+
 
 4. Known Weaknesses
 ===================
@@ -542,7 +594,8 @@ cuts on the clock tree's vias, which the router was not asked for.
 The known weaknesses of the design, its checks and its flow are given
 below, the compact derivative's first (section 4.1 and sections 4.23 to
 4.26), then the low-power level's (sections 4.2 to 4.7); those of the
-electromigration and crosstalk checks are sections 4.27 to 4.31.
+electromigration and crosstalk checks are sections 4.27 to 4.31, and those of
+the production test sections 4.32 to 4.36.
 
 4.1 Clock network of the compact derivative
 -------------------------------------------
@@ -845,6 +898,57 @@ margin, on the compact derivative one such net 1.3 mV, and on the fast
 grade the setup bound keeps +0.019 ns (run r46). The
 chip's own wiring over the block may take no more than these
 (Spectrum Engine Integration Notes, section 16.2).
+
+4.32 Unknowns in the chain test
+-------------------------------
+
+The fault simulator starts the chain test from an unknown state. A fault
+that stops a flip-flop from loading leaves it unknown, so it is shown only
+where a second and third run, with the first such flip-flop of each chain
+at 0 and then at 1, both show it. About 2,600 collapsed faults of each level
+(scan-enable pins stuck at 0 on flip-flops whose own data the chain keeps
+unknown, and buffers of the ``scan_en`` tree) stay aborted although a tester
+would most likely see them; the netlist simulation, from random start
+states, detects some of them (run r48).
+
+4.33 What the fault classes rest on
+-----------------------------------
+
+The solver's proofs (RE, TM, SC) hold within one capture frame from any
+loadable state and use the same encoding of the cells as the generator's
+own patterns; they are not checked by an independent tool. SO is found from
+the structure alone. Three-valued simulation is pessimistic where an
+unknown reconverges, so some SC and RE faults may be testable. Collapsing
+is by equivalence only, across no flip-flop or clock gate.
+
+4.34 The fault sample
+---------------------
+
+The netlist check of the fault simulator runs 250 of about 273,000 faults a
+level; a detected fault with its one detecting pattern, so a detection at
+another bit than the one the generator named also agrees. The simulation
+is zero-delay and two-state: it shows no hold, glitch or clock-gate timing
+effect, and a bit that depends only on SRAM words written in the same
+pattern's load would agree between its two runs.
+
+4.35 Shift power
+----------------
+
+The SRAMs are clocked in every shift cycle, with enables and write data
+from the chains, and every flip-flop toggles about half its cycles in
+shift. The power and IR drop of shift at 25 MHz were not analysed; at
+that rate they are expected to lie far below the functional workload's,
+but no run shows it.
+
+4.36 Scan enable hold
+---------------------
+
+The scan enable check counts ``scan_en``'s 0 ns minimum input delay from
+the clocks' mean arrival at the registers, as every port budget does.
+Counted from the clock port, hold would read -0.203 ns on release 1.0 and
+-1.070 ns on the compact derivative at the slow corner (run r47). The test
+cycle changes ``scan_en`` 10 ns after the edge, so the test itself has the
+margin.
 
 5. Test and Sign-off Commands
 =============================
