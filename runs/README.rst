@@ -68,6 +68,7 @@ r44   2e13caa     compact clock leaves trial   +0.184 [3]  0.000     +0.090     
 r45   2f9026d     crosstalk repairs, PASS      +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 r46   2f9026d     GDS, release 1.5 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 r47   a30329b     capture mode on r46 layouts  -           -         -          -         -           -
+r48   658a8ef     stuck-at patterns of r46     -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -239,3 +240,6 @@ derivative's of r45. Its ``record`` check holds later runs to them.
 * ``r47_capture_mode.rst``: the capture mode timed on the five layouts of
   run r46, the configuration entries it needed, the crosstalk bounds with
   it and the scan enable check's figures.
+* ``r48_stuck_at_patterns.rst``: the first stuck-at patterns of the five
+  levels, their fault classes and coverage, their simulation on the final
+  netlists and the sampled fault check.
