@@ -54,6 +54,8 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | `clk_fabric` 20 ns, 600 ps setup uncertainty | setup slack >= 0 | included in the figures above | included in the figures above | included in the figures above | included in the figures above | included in the figures above |
 | Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) | +0.071 ns worst (shift, fast), +0.107 ns (func, fast) | +0.065 ns worst (shift, fast), +0.108 ns (func, fast) |
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
+| Scan capture (release 1.6) | one pulse of one clock at 40 ns after each load; slack >= 0 at every corner | setup +6.614 ns, hold +0.118 ns (fast corner; r47) | setup +6.616 ns, hold +0.118 ns (r47) | setup +6.025 ns, hold +0.098 ns (r47) | setup +6.856 ns, hold +0.107 ns (r47) | setup +6.811 ns, hold +0.108 ns (r47) |
+| Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.98% collapsed, 93.98% uncollapsed; 885 patterns, 17.8 ms at 25 MHz (r48) | 95.99%, 93.98%; 855 patterns (r48) | 96.01%, 94.24%; 911 patterns (r48) | 95.91%, 93.97%; 962 patterns (r48) | 96.03%, 93.86%; 976 patterns (r48) |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
@@ -100,7 +102,9 @@ about 15 minutes. The other commands are listed below.
 | `make fast-lef-compare`, `make lp-lef-compare` | a level's LEF compared with release 1.1's |
 | `make compact-lef-check` | the compact derivative's LEF against its planned outline and pin edges |
 | `make lp-equiv`, `make compact-equiv` | a level's final netlist, its gate copies checked and merged, against its RTL |
-| `make check-em`, `make check-crosstalk` | release 1.0's electromigration and crosstalk checks after its sign-off; each level runs them in `make signoff` |
+| `make check-em`, `make check-crosstalk`, `make check-scan-enable` | release 1.0's electromigration, crosstalk and scan enable checks after its sign-off; each level runs them in `make signoff` |
+| `make test-all`, `make test-LEVEL` (`base`, `eco`, `fast`, `lp`, `compact`) | stuck-at patterns of every level or one, simulated on the final netlist, with the sampled fault check; `make signoff` runs `test-all` |
+| `make atpg-test` | the pattern generator's, fault simulator's and pattern simulation's own tests on small netlists (in `make ci`) |
 | `make noise-margins` | the cells' input noise margins from the kit's transistor models, in `flow/noise_margin.tsv` |
 | `make help` | the other targets |
 
@@ -120,10 +124,11 @@ The project needs:
   check, the extraction that the last repair stage balances the clock on,
   and the electromigration and crosstalk checks), ngspice with the kit's
   models (the cells' noise margins),
-  Verilator and Yosys (scan shift simulation; Yosys's SystemVerilog reader
+  Verilator and Yosys (scan shift and pattern simulation; Yosys's SystemVerilog reader
   also lists the lockstep check's registers and clock gates), SBY with the
   yices and z3 solvers (the overlap buffer's proof and the per-unit gate
-  proofs), KLayout, Python 3 with pytest, and the IHP SG13G2 kit under
+  proofs), g++ (the fault simulator), KLayout, Python 3 with pytest and
+  python-sat (the pattern generator's solver), and the IHP SG13G2 kit under
   `$PDK_ROOT`.
 
 ## Layout of the repository
@@ -136,9 +141,9 @@ The folders are listed below.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan shift and four-state benches, model of the overlap buffer's macro with its order checks |
 | `model/` | reference model, case generator, twiddle table generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases; `atpg/` with the small netlists of the pattern generator's tests |
 | `constraints/` | SDC by mode; `fast/` for the fast grade |
-| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts; `lp/` with the low-power level's settings; `compact/` with the compact derivative's settings and floorplan; the lockstep check, the power breakdown and the proofs' scripts |
+| `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts; `lp/` with the low-power level's settings; `compact/` with the compact derivative's settings and floorplan; the lockstep check, the power breakdown and the proofs' scripts; `atpg/` with the pattern generator, fault simulator, pattern simulation and STIL writer |
 | `tools/` | everything that names the implementation tools |
 | `eco/` | release 1.1 patch of the RTL and bench and its design file, and the release 1.3 patch of the RTL |
 | `fast/` | design file of the fast grade |
@@ -151,8 +156,10 @@ The folders are listed below.
 ## Open items
 
 Fill is left to chip assembly, so the kit's density rules fail on the
-block alone. The scan check covers shift only, with no capture test and no
-ATPG. The flow's own IR analysis bounds the logic but not the SRAMs.
+block alone. Stuck-at test coverage meets 95% on the collapsed fault list of
+every level but not on the uncollapsed one (93.9 to 94.2%), held down by
+logic that only SRAM pins observe; no SRAM array is tested, no delay-fault
+pattern is made, and the patterns are simulated in two states only. The flow's own IR analysis bounds the logic but not the SRAMs.
 Release 1.0 and the ECO layout of release 1.1 miss the crosstalk hold bound
 by 0.013 ns and have 7 quiet nets over their margins, open. Read per square
 micron of cut instead of per cut, 305 to 415 single-cut clock vias a level
