@@ -70,7 +70,7 @@ that signed it off with ``SIGNOFF PASS``.
        stuck-at patterns from the project's own generator, proved on each
        final netlist, and the test views (Spectrum Engine Specification,
        section 17).
-     - @RELEASE_COMMIT@
+     - 4bc3511
      - r49
 
 The RTL of release 1.0 is frozen at commit 62386e3 and the outline at
@@ -595,7 +595,7 @@ The known weaknesses of the design, its checks and its flow are given
 below, the compact derivative's first (section 4.1 and sections 4.23 to
 4.26), then the low-power level's (sections 4.2 to 4.7); those of the
 electromigration and crosstalk checks are sections 4.27 to 4.31, and those of
-the production test sections 4.32 to 4.36.
+the production test sections 4.32 to 4.37.
 
 4.1 Clock network of the compact derivative
 -------------------------------------------
@@ -918,8 +918,12 @@ The solver's proofs (RE, TM, SC) hold within one capture frame from any
 loadable state and use the same encoding of the cells as the generator's
 own patterns; they are not checked by an independent tool. SO is found from
 the structure alone. Three-valued simulation is pessimistic where an
-unknown reconverges, so some SC and RE faults may be testable. Collapsing
-is by equivalence only, across no flip-flop or clock gate.
+unknown reconverges, so some SC and RE faults may be testable. The solver
+frees ``test_mode`` and the SRAM outputs in separate tries, never together,
+so a fault that needs both is classed RE: behind a test-mode bypass of an
+SRAM, the bypassed output pins came out redundant in the coverage
+estimate of section 17.11 of the specification. Collapsing is by
+equivalence only, across no flip-flop or clock gate.
 
 4.34 The fault sample
 ---------------------
@@ -948,7 +952,21 @@ the clocks' mean arrival at the registers, as every port budget does.
 Counted from the clock port, hold would read -0.203 ns on release 1.0 and
 -1.070 ns on the compact derivative at the slow corner (run r47). The test
 cycle changes ``scan_en`` 10 ns after the edge, so the test itself has the
-margin.
+margin. Each SCE pin is timed against its own clock only, since both clocks
+pulse on the same edge in every shift cycle; a bad input is checked for
+setup only.
+
+4.37 Limits of the fault simulator's model
+------------------------------------------
+
+The fault simulator models the rising clock edge only, re-evaluates only the
+clock network in the pulse's high phase and takes the reset pins from the
+low phase, gives a clock gate whose clock pin is not 0 before the pulse an
+unknown latch, and treats ``scan_in`` as unknown during the unload. Its test
+of which faults act in shift is structural and conservative. Faults on the
+SRAM outputs always stay undetected. None of these shows in the design as
+it is, whose clocks, resets and gates follow the protocol, but a change that
+departs from it would need the model extended.
 
 5. Test and Sign-off Commands
 =============================
