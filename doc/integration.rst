@@ -1802,26 +1802,26 @@ to the tester, and hold ``test_mode`` at 0 in operation.
 17.2 Patterns and coverage
 --------------------------
 
-The patterns of each level, from run r48 on the final netlists of the
-release 1.5 layouts, are given below. Test time counts (N + 1) L + N - 1
-cycles of 40 ns for N patterns, the chain test included.
+The patterns of each level, from the release run r49, are given below.
+Test time counts (N + 1) L + N - 1 cycles of 40 ns for N patterns, the
+chain test included.
 
 ===============================  ===========  ===========  ===========  ===========  ===========
-Figure (run r48)                 1.0          1.1 ECO      fast         low-power    compact
+Figure (run r49)                 1.0          1.1 ECO      fast         low-power    compact
 ===============================  ===========  ===========  ===========  ===========  ===========
-Patterns                         885          855          911          962          976
-  ``clk_dsp`` captures           734          710          774          814          831
-  ``clk_fabric`` captures        135          130          121          133          129
+Patterns                         837          818          875          927          947
+  ``clk_dsp`` captures           684          673          723          772          800
+  ``clk_fabric`` captures        137          130          136          140          131
   reset patterns                 15           14           15           14           15
-Test time at 25 MHz (ms)         17.8         17.2         18.3         19.4         19.7
+Test time at 25 MHz (ms)         16.8         16.4         17.6         18.7         19.1
 Faults, uncollapsed              272,092      272,176      273,708      273,916      274,442
-Test coverage, collapsed         95.98%       95.99%       96.01%       95.91%       96.03%
-Test coverage, uncollapsed       93.98%       93.98%       94.24%       93.97%       93.86%
-Fault coverage, collapsed        93.56%       93.57%       93.58%       93.48%       93.60%
+Test coverage, collapsed         95.99%       96.00%       96.01%       95.93%       96.04%
+Test coverage, uncollapsed       93.98%       93.99%       94.24%       93.98%       93.87%
+Fault coverage, collapsed        93.57%       93.57%       93.58%       93.49%       93.60%
 ===============================  ===========  ===========  ===========  ===========  ===========
 
 Every pattern passed on the level's final netlist in simulation, from two
-random start states (run r48).
+random start states (run r49).
 
 17.3 What the patterns do not cover
 -----------------------------------

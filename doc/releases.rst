@@ -518,8 +518,8 @@ apart on each release GDS (runs r17 and r19). Only the density rules fail.
 -----------------------------------------------
 
 The stuck-at test coverage meets 95% on the collapsed fault list of every
-level (95.91 to 96.03%), the customary measure, but not on the
-uncollapsed list (93.86 to 94.24%, run r48). The classes that hold it down
+level (95.93 to 96.04%), the customary measure, but not on the
+uncollapsed list (93.87 to 94.24%, run r49). The classes that hold it down
 are SO (3.6 to 3.8% of the faults: logic that only SRAM input pins
 observe), AB (1.1 to 1.2%: faults that act in shift, mostly scan-enable
 pins stuck at 0, which the three-valued chain test cannot show from an

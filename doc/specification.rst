@@ -2821,8 +2821,9 @@ an edge, and every output valid 10 ns before the next edge, which leaves
 5 ns. The cells' pulse-width limits are at most 0.36 ns at the clock paths'
 0.11 ns slew limit and 2.1 ns at the 1.0 ns slew limit of other nets, and
 the SRAMs' 0.4 ns (slow corner Liberty), so the 5 ns pulse and the 20 ns
-reset pulse meet them. The sign-off times the clocks with its default waveform, high for
-20 ns, so its pulse-width figures do not describe the tester's pulse.
+reset pulse meet them. The sign-off times the clocks with its default
+waveform, high for 20 ns, so its pulse-width figures do not describe the
+tester's pulse.
 
 17.3 Pattern sequence
 ---------------------
@@ -2858,7 +2859,7 @@ fails where a chain does not shift or corrupts what it shifts, so it
 detects faults that stop a flip-flop's clock or reset it, break the scan
 path or keep ``scan_en`` from a scan-enable pin. It does not detect a fault
 that acts only in a capture, such as a scan-enable pin stuck at 1, nor a
-fault on an SRAM's clock branch (section 17.8).
+fault on an SRAM's clock branch (class SO, section 17.7).
 
 17.4 Capture
 ------------
@@ -2876,8 +2877,7 @@ simulation (section 17.9) asserts in every capture cycle that exactly one
 clock pulses and ``scan_en`` is 0, and in every reset cycle that no clock
 pulses, so the exceptions between the clocks, which the capture mode shares
 with the functional and shift modes through the common constraints, hold in
-test too. The capture mode of a level bounds these paths by its own
-functional crossing bound.
+test too.
 
 A flip-flop captures the value at its data pin with ``scan_en`` = 0. A
 flip-flop behind a clock gate captures only where the gate's enable was 1
@@ -2885,7 +2885,7 @@ before the edge: the gate's latch is open while the clock is low, so it
 holds the enable computed from the loaded state and the data inputs, and a
 gated flip-flop whose enable is 0 keeps its loaded value, which the unload
 then shows. Where an unknown reaches the enable, the flip-flop's expected
-value is X. In shift, ``scan_en`` = 1 opens every clock gate.
+value is X unless its data equals its loaded value. In shift, ``scan_en`` = 1 opens every clock gate.
 
 A synchronizer's stages are scan flip-flops like any other. Its first stage
 captures the other domain's signal, which is stable from the load, so the
@@ -3071,3 +3071,74 @@ the scan input, with the inversions to each); and the coverage report. The
 read-back targets parse the STIL again into patterns, compare them with the
 generator's, simulate them again on the final netlist, and compare the
 chain description with a fresh trace of the netlist's own connections.
+
+17.11 Coverage and the design change it would take
+--------------------------------------------------
+
+Each level's coverage from the release run is given below, on both fault
+lists; the classes of each level are in its coverage report.
+
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure (run r49)                1.0         1.1 ECO     fast        low-power   compact
+==============================  ==========  ==========  ==========  ==========  ==========
+faults, uncollapsed             272,092     272,176     273,708     273,916     274,442
+faults, collapsed               190,736     190,794     191,286     191,404     191,396
+test coverage, collapsed        95.99%      96.00%      96.01%      95.93%      96.04%
+test coverage, uncollapsed      93.98%      93.99%      94.24%      93.98%      93.87%
+fault coverage, collapsed       93.57%      93.57%      93.58%      93.49%      93.60%
+fault coverage, uncollapsed     90.71%      90.71%      90.97%      90.71%      90.62%
+DT, uncollapsed                 210,611     210,678     210,958     211,733     211,648
+DC                              36,201      36,223      38,030      36,746      37,050
+TI                              9,267       9,267       9,267       9,267       9,267
+TM                              4           4           4           8           4
+RE                              205         206         231         238         242
+SO                              10,244      10,244      9,748       10,154      10,378
+SC                              2,574       2,574       2,364       2,439       2,677
+AB                              2,986       2,980       3,106       3,331       3,176
+patterns                        837         818         875         927         947
+==============================  ==========  ==========  ==========  ==========  ==========
+
+Of release 1.0's aborted faults, 2,981 act in shift and 5 stopped at the
+solver's limit.
+
+Test coverage meets 95% on the collapsed list of every level and misses it
+on the uncollapsed list by about one point. Three classes hold it down on
+release 1.0: SO (3.8% of the faults), logic whose only observation is an
+SRAM input pin (data 5,584 faults, address 1,664, control 334, and the tie
+cells of the BIST and bit-mask pins 2,662); AB (1.1%), scan-enable pins
+stuck at 0 and ``scan_en`` tree buffers whose effect the three-valued chain
+test cannot show from an unknown start; and SC (0.9%), logic behind the SRAM
+outputs, which are unknown at every capture.
+
+The smallest change found that lifts release 1.0 to 95% on the uncollapsed
+list is a read bypass in test mode on 80 data bits of the four FFT banks:
+a multiplexer per bit that gives the bank's data output its data input
+when ``test_mode`` is 1 (32, 31, 10 and 7 bits of ``u_bank_a0``, ``u_bank_a1``,
+``u_bank_b0`` and ``u_bank_b1``, chosen by the SO faults that each bit's data
+input alone observes). It was measured with the generator on an edited model
+of release 1.0's netlist, not built. The candidates measured are listed
+below.
+
+===============================================  =====  ==========  =============  ==========
+Change on release 1.0                            Cells  Area (um2)  Uncollapsed    Collapsed
+===============================================  =====  ==========  =============  ==========
+none                                             0      0           93.98%         95.99%
+XOR observation of 92 SRAM input pins into 7     93     1,686       95.05%         96.49%
+scan flip-flops
+bypass of two whole banks (96 bits)              98     1,760       95.15%         96.73%
+bypass of 80 bits on the four banks              84     1,488       95.01%         96.61%
+bypass of all 8 SRAMs, address and control       513    9,288       96.74%         97.29%
+pins observed by 9 scan flip-flops
+===============================================  =====  ==========  =============  ==========
+
+The 80-bit bypass adds 80 ``sg13g2_mux2_1`` and 4 ``sg13g2_buf_2`` for the
+select's fan-out. Each bank data input net gains 2.7 fF of pin, which adds
+at most 27 ps to its driver at the slow corner, where those pins have at
+least 3.8 ns of setup slack. Each bypassed read path gains a multiplexer,
+about 0.26 ns net of the SRAM's smaller load, which takes the worst touched
+read slack from +1.46 to about +1.27 ns; the block's worst read path
+(``u_window``, +0.93 ns) is not touched. The coverage counts the bypassed
+output pins and the multiplexers' SRAM-side inputs as untestable. The
+estimate leaves out placement, routing and a timing run, the buffers' own
+faults (about 16), and simulation of the changed design's patterns. The
+change is not made in this release.

@@ -14,37 +14,37 @@ level at 117.5 MHz), and a compact derivative at 117.5 MHz on a
 
 ![Final layout of the compact derivative](runs/images/compact_final_small.png)
 
-*Compact derivative, release 1.5 (run r45, rebuilt to the same DEF by r46).*
+*Compact derivative, release 1.5 (run r45, rebuilt to the same DEF by r46 and r49).*
 
 ## Release
 
-This is release 1.5. It adds two checks of the project's own, run on the
-final layout of every level after its sign-off: an electromigration check
-of the supply grid, the SRAMs' supply connections and every routed wire
-and via against the kit's current densities, and a crosstalk check that
-times setup with each coupling counted twice and hold with none and bounds
-the coupled noise on the clock, reset, test and synchronizer input nets
-against the cells' noise margins (Spectrum Engine Specification, section
-16). The fast grade, the low-power level and the compact derivative gain a
-layout stage that repairs what the crosstalk check finds, and the compact
-derivative's clock network draws 4.38 mW, down from 4.85.
+This is release 1.6. It adds manufacturing test to every level: a capture
+mode (`scan_en` = 0, `test_mode` = 1, one pulse of one clock at 40 ns) that
+the sign-off times at every corner, an own check of the scan enable's
+transitions, stuck-at patterns with their coverage from the project's own
+pattern generator and fault simulator, the patterns simulated on each final
+netlist, and the test views for the chip: STIL patterns, chain description
+and coverage report (Spectrum Engine Specification, section 17; the
+integration notes, section 17, for the chip's test team).
 
-Release 1.5 is **signed off**. `make signoff` from a clean checkout of
-commit 2f9026d rebuilt release 1.0, the ECO layout of release 1.1, the fast
+Release 1.6 is **signed off**. `make signoff` from a clean checkout of
+commit 4bc3511 rebuilt release 1.0, the ECO layout of release 1.1, the fast
 grade, the low-power level and the compact derivative, and each gave
-`SIGNOFF PASS` with every check of the project's own passed (run r46 in
-`runs/`). Release 1.0 and the ECO layout keep their layouts of run r42,
-whose crosstalk misses stand open in `signoff/pending` with their causes.
-The three repaired levels also passed the release bars, and their views
-were read back. The earlier releases, their runs and commits, and what
-each release changed are given in the Spectrum Engine Release Notes (with
+`SIGNOFF PASS` in all three modes with every check of the project's own
+passed, the simulation of its stuck-at patterns and the sampled fault check
+included (run r49 in `runs/`). Every final DEF equals release 1.5's (run
+r46). Release 1.0 and the ECO layout keep their crosstalk misses of run
+r42, open in `signoff/pending`. The three repaired levels also passed the
+release bars, and their views, the test views included, were read back.
+The earlier releases are given in the Spectrum Engine Release Notes (with
 the other documents in `doc/`), section 1.
 
 ## Targets and results
 
 The table compares the specification's targets with the release run of
-each implementation; each column heading names the run and its commit. Run
-r46 also signed off the unchanged layouts of release 1.0 and 1.1.
+each implementation; each column heading names the run and its commit. Runs
+r46 and r49 signed off the unchanged layouts of all five again, r49 with
+the capture mode.
 Timing figures are the sign-off command's, on its own extraction with
 maximum RC at the slow corner and minimum RC at the fast one.
 
@@ -55,7 +55,7 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Hold at slow and fast, 50 ps uncertainty | hold slack >= 0 | +0.099 ns worst (shift, fast), +0.118 ns (func, fast) | +0.100 ns worst (shift, fast), +0.118 ns (func, fast) | +0.098 ns worst (shift and func, fast) | +0.071 ns worst (shift, fast), +0.107 ns (func, fast) | +0.065 ns worst (shift, fast), +0.108 ns (func, fast) |
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
 | Scan capture (release 1.6) | one pulse of one clock at 40 ns after each load; slack >= 0 at every corner | setup +6.614 ns, hold +0.118 ns (fast corner; r47) | setup +6.616 ns, hold +0.118 ns (r47) | setup +6.025 ns, hold +0.098 ns (r47) | setup +6.856 ns, hold +0.107 ns (r47) | setup +6.811 ns, hold +0.108 ns (r47) |
-| Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.98% collapsed, 93.98% uncollapsed; 885 patterns, 17.8 ms at 25 MHz (r48) | 95.99%, 93.98%; 855 patterns (r48) | 96.01%, 94.24%; 911 patterns (r48) | 95.91%, 93.97%; 962 patterns (r48) | 96.03%, 93.86%; 976 patterns (r48) |
+| Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.99% on the collapsed fault list, 93.98% uncollapsed; 837 patterns, 16.8 ms at 25 MHz (r49) | 96.00%, 93.99%; 818 patterns (r49) | 96.01%, 94.24%; 875 patterns (r49) | 95.93%, 93.98%; 927 patterns (r49) | 96.04%, 93.87%; 947 patterns (r49) |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
@@ -157,7 +157,7 @@ The folders are listed below.
 
 Fill is left to chip assembly, so the kit's density rules fail on the
 block alone. Stuck-at test coverage meets 95% on the collapsed fault list of
-every level but not on the uncollapsed one (93.9 to 94.2%), held down by
+every level but not on the uncollapsed one (93.87 to 94.24%), held down by
 logic that only SRAM pins observe; no SRAM array is tested, no delay-fault
 pattern is made, and the patterns are simulated in two states only. The flow's own IR analysis bounds the logic but not the SRAMs.
 Release 1.0 and the ECO layout of release 1.1 miss the crosstalk hold bound
