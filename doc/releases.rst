@@ -99,7 +99,16 @@ limits are those of release 1.5.
 1.2 Release run of release 1.6
 ------------------------------
 
-@RELEASE_RUN@
+``make signoff`` from a clean checkout of commit 4bc3511 rebuilt and signed
+off release 1.0, the ECO layout of release 1.1, the fast grade, the
+low-power level and the compact derivative in the functional, shift and
+capture modes. Each gave ``SIGNOFF PASS`` with every check of the project's
+own passed, the scan enable check, the simulation of the level's stuck-at
+patterns on its final netlist and the sampled fault check included (run
+r49, 158 min). Every final DEF equals run r46's. The fast grade, the
+low-power level and the compact derivative passed the release bars
+(``--release``), and the views of release 1.1 and of those three levels,
+with their test views, were written and read back.
 
 1.3 Release 1.5
 ---------------
@@ -660,7 +669,8 @@ see one.
 ``make ci`` takes about 15 minutes with the lockstep check, the gate proofs,
 the overlap proof's covers and the compact derivative's bench, placement,
 early run and floorplan check (14 min 11 s on commit 22842ab, the release
-1.4 documents).
+1.4 documents), and about 20 minutes with the pattern generator's tests of
+release 1.6 (19 min 50 s on commit 8696b1b, on a loaded machine).
 
 4.8 Mutants that survive the sign-off draw
 ------------------------------------------
@@ -1013,8 +1023,12 @@ given below in their order.
        and placement, the sign-off command's early run on its placed DEF,
        and its floorplan and scan check (``make compact-bench``,
        ``compact-early``, ``compact-check-floorplan``).
+   * - 9
+     - The pattern generator's, fault simulator's and pattern
+       simulation's own tests on the small netlists of
+       ``tests/cases/atpg/`` (``make atpg-test``).
 
-The whole command takes about 15 minutes (section 4.7).
+The whole command takes about 20 minutes (section 4.7).
 
 5.2 Sign-off build
 ------------------
@@ -1048,14 +1062,24 @@ open through a ``LEVEL.crosstalk.ITEM`` row in ``signoff/pending`` at no
 worse a figure; release 1.0 and the release 1.1 ECO layout have such rows
 (section 3.4). The fast grade, the low-power level and the compact
 derivative run the crosstalk repair stage between their last repair stage
-and the fill.
+and the fill. The scan enable check (``make check-scan-enable``) runs on
+every level after its sign-off.
+
+After the five sign-offs, ``make signoff`` runs ``make test-all``: for each
+level side by side, the chain description, the stuck-at patterns, their
+simulation on the final netlist from two start states, and the sampled
+fault check (Spectrum Engine Specification, sections 17.8 and 17.9). In run
+r49 this took about 50 minutes of the run's 158.
 
 5.3 Hand-off views
 ------------------
 
 The hand-off views are the LEF, a Liberty view and a SPEF for each corner,
-the netlist, the GDS and the SDC of each mode and corner. The targets that
-write, read back and compare them are listed below.
+the netlist, the GDS and the SDC of each mode and corner, and in ``test/``
+the level's STIL patterns, chain description and coverage report. The
+targets that write, read back and compare them are listed below; each
+read-back also parses the STIL, simulates its patterns on the final netlist
+and compares the chains with the netlist's own.
 
 .. list-table::
    :header-rows: 1

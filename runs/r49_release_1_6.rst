@@ -112,3 +112,29 @@ and the sampled fault check:
 Every fault listed as pessimistic is aborted: a scan-enable pin stuck at 0
 that the netlist's chain test shows from its random start states and the
 fault simulator's three-valued one cannot.
+
+
+4. Release bars and views
+=========================
+
+In the same checkout, beside the pattern work, the release bars
+(``--release``, one sign-off at a time) passed with release true: the fast
+grade in 12 min 58 s, the low-power level in 15 min 5 s and the compact
+derivative in 13 min 48 s. ``make views``, ``fast-views``, ``lp-views`` and
+``compact-views`` then wrote every level's views with the capture mode's
+constraints and the test views (STIL of 7.3 MB for release 1.1) in
+8 min 22 s. The read-back targets parsed each STIL back into patterns equal
+to the generator's, compared each chain description with a fresh trace of
+the final netlist, and simulated the STIL's patterns again on the netlist:
+
+.. code-block:: text
+
+   @READBACK_LINES@
+
+
+5. What was not run
+===================
+
+The views of release 1.0, which the chip does not take, were not written;
+its test views were written and read back alone. No four-state simulation
+of the patterns and no shift-power analysis were run.

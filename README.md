@@ -90,8 +90,9 @@ simulation and the four-state reset check, all on release 1.0. It then
 runs the `lock`, `design` and `bench` checks of release 1.1 and the fast
 grade, the lockstep check, bench and per-unit proofs of the low-power
 level, the gate copy check's tests, and the bench, the early run and the
-floorplan and scan check of the compact derivative's placement. It takes
-about 15 minutes. The other commands are listed below.
+floorplan and scan check of the compact derivative's placement, and the
+pattern generator's, fault simulator's and pattern simulation's own tests
+on small netlists. It takes about 20 minutes. The other commands are listed below.
 
 | Command | Result |
 |---|---|
