@@ -69,6 +69,7 @@ r45   2f9026d     crosstalk repairs, PASS      +0.290 [3]  0.000     +0.065     
 r46   2f9026d     GDS, release 1.5 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 r47   a30329b     capture mode on r46 layouts  -           -         -          -         -           -
 r48   658a8ef     stuck-at patterns of r46     -           -         -          -         -           -
+r49   4bc3511     GDS, release 1.6 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -243,3 +244,7 @@ derivative's of r45. Its ``record`` check holds later runs to them.
 * ``r48_stuck_at_patterns.rst``: the first stuck-at patterns of the five
   levels, their fault classes and coverage, their simulation on the final
   netlists and the sampled fault check.
+* ``r49_release_1_6.rst``: the release run of release 1.6, all five
+  configurations signed off in three modes from one clean checkout, the
+  stuck-at patterns of every level simulated and sampled, the release bars
+  and views with the test views.
