@@ -298,9 +298,13 @@ def main():
         # 2. Netlist, SPEF and SDC in a timer
         tolerance = args.tolerance_ps / 1000.0
         print(f"\n2. Netlist, SPEF and hand-off SDC in a timer (tolerance {args.tolerance_ps:g} ps)")
-        print(f"{'mode':6s} {'corner':16s} {'SPEF':7s} {'setup':>10s} {'sign-off':>10s} {'hold':>10s} "
+        print(f"{'mode':7s} {'corner':16s} {'SPEF':7s} {'setup':>10s} {'sign-off':>10s} {'hold':>10s} "
               f"{'sign-off':>10s} {'unann':>5s} {'load':>5s}")
-        for mode in ("func", "shift"):
+        modes = sorted({path.name[len(top) + 1:-len(f"_{CORNERS[0]}.sdc")]
+                        for path in views.glob(f"{top}_*_{CORNERS[0]}.sdc")})
+        if not modes:
+            raise ReadError(f"{views}: no constraints of any mode")
+        for mode in modes:
             for corner in CORNERS:
                 libs = [str(platform / "lib" / f"sg13g2_stdcell_{corner}.lib")]
                 libs += [str(sram / f"{macro}_{MACRO_CORNER[corner]}.lib") for macro in macros]
@@ -318,7 +322,7 @@ def main():
                     raise ReadError(f"{args.signoff}: no slack figures of {mode} {corner}")
                 ok = (abs(setup - ref_setup) <= tolerance and abs(hold - ref_hold) <= tolerance
                       and row["unannotated_with_loads"] == "0")
-                print(f"{mode:6s} {corner:16s} rc_{RC_OF[corner]:4s} {setup:10.6f} {ref_setup:10.6f} "
+                print(f"{mode:7s} {corner:16s} rc_{RC_OF[corner]:4s} {setup:10.6f} {ref_setup:10.6f} "
                       f"{hold:10.6f} {ref_hold:10.6f} {row['unannotated_drivers']:>5s} "
                       f"{row['unannotated_with_loads']:>5s} {'pass' if ok else 'FAIL'}")
                 failures += not ok
