@@ -108,7 +108,8 @@ patterns on its final netlist and the sampled fault check included (run
 r49, 158 min). Every final DEF equals run r46's. The fast grade, the
 low-power level and the compact derivative passed the release bars
 (``--release``), and the views of release 1.1 and of those three levels,
-with their test views, were written and read back.
+with their test views, were written and read back, the capture mode's
+constraints with the read-back of commit f38226a.
 
 1.3 Release 1.5
 ---------------

@@ -123,9 +123,18 @@ grade in 12 min 58 s, the low-power level in 15 min 5 s and the compact
 derivative in 13 min 48 s. ``make views``, ``fast-views``, ``lp-views`` and
 ``compact-views`` then wrote every level's views with the capture mode's
 constraints and the test views (STIL of 7.3 MB for release 1.1) in
-8 min 22 s. The read-back targets parsed each STIL back into patterns equal
+8 min 22 s. The read-back targets found every item of the views as the
+sign-off measured it, compared the fast grade's and the low-power level's
+LEF with release 1.1's (outline and pins equal) and the compact
+derivative's with its plan; they parsed each STIL back into patterns equal
 to the generator's, compared each chain description with a fresh trace of
-the final netlist, and simulated the STIL's patterns again on the netlist:
+the final netlist, and simulated the STIL's patterns again on the netlist.
+The view read-back of commit 4bc3511 timed only the functional and shift
+modes' constraints of the views, although the views hold the capture
+mode's too; from commit f38226a it times every mode that the views
+hold, and run again on the four views folders of this checkout it read the
+capture mode within 1 ps of the sign-off at every corner (every item
+passed). The test views' read-back:
 
 .. code-block:: text
 

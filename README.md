@@ -97,7 +97,7 @@ on small netlists. It takes about 20 minutes. The other commands are listed belo
 | Command | Result |
 |---|---|
 | `make signoff` | release 1.0, the ECO layout of release 1.1, the fast grade, the low-power level and the compact derivative built to GDS and each signed off with its configuration in `signoff/` and the project's own checks |
-| `make views` | hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS, SDC per mode and corner) of release 1.1 in `build/views/` and of the fast grade in `build/views_fast/` |
+| `make views` | hand-off views (LEF, Liberty and SPEF per corner, netlist, GDS, SDC per mode and corner, and in `test/` the STIL patterns, chain description and coverage report) of release 1.1 in `build/views/` and of the fast grade in `build/views_fast/` |
 | `make fast-views`, `make lp-views`, `make compact-views` | the views of the fast grade only, or of the low-power level in `build/views_lp/`, or of the compact derivative in `build/views_compact/` |
 | `make views-readback`, `make fast-views-readback`, `make lp-views-readback`, `make compact-views-readback` | the views read back in fresh sessions |
 | `make fast-lef-compare`, `make lp-lef-compare` | a level's LEF compared with release 1.1's |
