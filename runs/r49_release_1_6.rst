@@ -134,11 +134,30 @@ modes' constraints of the views, although the views hold the capture
 mode's too; from commit f38226a it times every mode that the views
 hold, and run again on the four views folders of this checkout it read the
 capture mode within 1 ps of the sign-off at every corner (every item
-passed). The test views' read-back:
+passed). The test views' read-back (20 min for all the read-backs):
 
 .. code-block:: text
 
-   @READBACK_LINES@
+   1.1 ECO:
+     PASS STIL: 818 patterns, 8 chains, 3060138 load bits, build/eco/test/readback/patterns.txt read back equal
+     PASS chains: build/views/test/spectrum_engine_chains.tsv equals the netlist's 8 chains and 3741 flip-flops
+     PASS pattern simulation: 818 patterns, 2841382 bits compared, 0 and 0 differ (seeds 1 and 2), build 110 s, runs 26 s
+   fast:
+     PASS STIL: 875 patterns, 8 chains, 3273375 load bits, build/fast/test/readback/patterns.txt read back equal
+     PASS chains: build/views_fast/test/spectrum_engine_chains.tsv equals the netlist's 8 chains and 3741 flip-flops
+     PASS pattern simulation: 875 patterns, 3038235 bits compared, 0 and 0 differ (seeds 1 and 2), build 179 s, runs 32 s
+   low-power:
+     PASS STIL: 927 patterns, 8 chains, 3488301 load bits, build/lp/test/readback/patterns.txt read back equal
+     PASS chains: build/views_lp/test/spectrum_engine_chains.tsv equals the netlist's 8 chains and 3763 flip-flops
+     PASS pattern simulation: 927 patterns, 3364253 bits compared, 0 and 0 differ (seeds 1 and 2), build 130 s, runs 38 s
+   compact:
+     PASS STIL: 947 patterns, 8 chains, 3563561 load bits, build/compact/test/readback/patterns.txt read back equal
+     PASS chains: build/views_compact/test/spectrum_engine_chains.tsv equals the netlist's 8 chains and 3763 flip-flops
+     PASS pattern simulation: 947 patterns, 3432501 bits compared, 0 and 0 differ (seeds 1 and 2), build 105 s, runs 46 s
+   1.0:
+     PASS STIL: 837 patterns, 8 chains, 3129543 load bits, build/test/readback/patterns.txt read back equal
+     PASS chains: build/test/views/spectrum_engine_chains.tsv equals the netlist's 8 chains and 3739 flip-flops
+     PASS pattern simulation: 837 patterns, 2907387 bits compared, 0 and 0 differ (seeds 1 and 2), build 144 s, runs 30 s
 
 
 5. What was not run
