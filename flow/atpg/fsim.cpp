@@ -146,13 +146,14 @@ struct Campaign {
     int threads;
     std::vector<Status> status;
     std::vector<int> pattern;
+    std::vector<uint8_t> proof;
     std::vector<int> active;
     std::vector<Detection> detections;
     std::vector<CaptureFaultSimulator> simulators;
 
     Campaign(const Model& circuit, const std::vector<Fault>& list, int thread_count)
         : model(circuit), faults(list), threads(thread_count), status(list.size(), Status::UD),
-          pattern(list.size(), -1)
+          pattern(list.size(), -1), proof(list.size(), ChainTest::NoProof)
     {
         for (int w = 0; w < threads; ++w) simulators.emplace_back(model);
     }
@@ -229,17 +230,32 @@ void run_chain_test(Campaign& campaign, const ShiftAnalysis& analysis, const Cha
     int passes = 0;
     std::vector<uint8_t> detected = test.simulate(faults, shift_faults, campaign.threads, passes);
     int found = 0;
+    int by_proof[4] = {};
     for (int f : shift_faults) {
-        if (detected[f]) {
+        campaign.proof[f] = detected[f];
+        if (detected[f] != ChainTest::NoProof) {
             campaign.status[f] = Status::DC;
             campaign.pattern[f] = 0;
             ++found;
+            ++by_proof[detected[f]];
         } else {
             campaign.status[f] = Status::SA;
         }
     }
-    std::printf("fsim: chain test: %zu faults act on the shift, %d DC, %zu SA, %d passes, %.1f s\n",
-                shift_faults.size(), found, shift_faults.size() - found, passes, seconds_since(start));
+    std::printf("fsim: chain test: %zu faults act on the shift, %d DC (%d from an unknown start, %d from both values "
+                "of a flop, %d under the unload), %zu SA, %d passes, %.1f s\n",
+                shift_faults.size(), found, by_proof[ChainTest::FromUnknown], by_proof[ChainTest::FromBothValues],
+                by_proof[ChainTest::UnderUnload], shift_faults.size() - found, passes, seconds_since(start));
+}
+
+const char* proof_name(uint8_t proof)
+{
+    switch (proof) {
+    case ChainTest::FromUnknown: return "unknown-start";
+    case ChainTest::FromBothValues: return "both-values";
+    case ChainTest::UnderUnload: return "unload";
+    }
+    return "-";
 }
 
 void write_results(const std::string& path, const Campaign& campaign)
@@ -251,7 +267,10 @@ void write_results(const std::string& path, const Campaign& campaign)
     for (size_t f = 0; f < campaign.faults.size(); ++f) {
         Status status = campaign.status[f];
         ++counts[status];
-        if (campaign.pattern[f] >= 0)
+        if (status == Status::DC)
+            std::fprintf(file, "result %s %s %d %s\n", campaign.faults[f].id.c_str(), status_name(status),
+                         campaign.pattern[f], proof_name(campaign.proof[f]));
+        else if (campaign.pattern[f] >= 0)
             std::fprintf(file, "result %s %s %d\n", campaign.faults[f].id.c_str(), status_name(status),
                          campaign.pattern[f]);
         else

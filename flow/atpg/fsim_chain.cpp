@@ -140,6 +140,8 @@ public:
           data_(model_.flops.size()),
           clock_low_(model_.flops.size()),
           irregular_(model_.flops.size()),
+          unshifted_(model_.flops.size()),
+          reset_unsafe_(model_.flops.size()),
           slot_(model_.signal_count, -1),
           reached_(model_.signal_count, 0)
     {
@@ -214,9 +216,12 @@ public:
     }
 
     // Runs the planned pass. `split` gives, for some machines, a flop that
-    // starts at `split_value` instead of X.
+    // starts at `split_value` instead of X. `pinned`, where given, holds for
+    // each flop the machines in which the unload pins its state (see
+    // ChainTest::simulate): a state computed against its pin detects the
+    // machine, and an unknown state takes the pin.
     void run(uint64_t* detected, std::vector<std::vector<Word3>>* strobes, const std::vector<Split>& split,
-             int split_value)
+             int split_value, const std::vector<Mask>* pinned = nullptr)
     {
         const Model& model = model_;
         int length = model.length;
@@ -240,6 +245,8 @@ public:
             for (int i = 0; i < LANES; ++i) (split_value ? state_[entry.flop].one : state_[entry.flop].zero)[i] |= entry.machines.bits[i];
         for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
         std::fill(irregular_.begin(), irregular_.end(), Mask());
+        std::fill(unshifted_.begin(), unshifted_.end(), Mask());
+        std::fill(reset_unsafe_.begin(), reset_unsafe_.end(), Mask());
         execute(steady_program_);
 
         std::fill(detected, detected + LANES, 0);
@@ -270,11 +277,15 @@ public:
                 if (finished) break;
             }
 
-            // values taken at the edge
+            // values taken at the edge; a reset pin not at 1 in the low phase
+            // may have cleared the flop before its successor sampled it
             for (size_t f = 0; f < pins_.size(); ++f) {
                 const FlopPins& pin = pins_[f];
                 data_[f] = mux3(value_[pin.se], pin.data_known ? value_[pin.d] : unknown, value_[pin.si]);
                 clock_low_[f] = value_[pin.clk];
+                for (int i = 0; i < LANES; ++i) unshifted_[f].bits[i] |= ~value_[pin.se].one[i];
+                if (pin.rb >= 0)
+                    for (int i = 0; i < LANES; ++i) reset_unsafe_[f].bits[i] |= ~value_[pin.rb].one[i];
             }
 
             // high phase and edge; a flop held in reset stays at 0
@@ -290,8 +301,12 @@ public:
                     next = and3(next, value_[pin.rb]);
                     shifting = and3(shifting, value_[pin.rb]);
                 }
+                for (int i = 0; i < LANES; ++i) {
+                    irregular_[f].bits[i] |= ~shifting.one[i];
+                    unshifted_[f].bits[i] |= ~shifting.one[i];
+                }
+                if (pinned) pin_state(f, cycle + 1, (*pinned)[f], next, detected);
                 state_[f] = next;
-                for (int i = 0; i < LANES; ++i) irregular_[f].bits[i] |= ~shifting.one[i];
             }
             for (int f : analysis_.reset_sources) reset_inputs_moved |= !same(value_[pins_[f].q], state_[f]);
             for (size_t f = 0; f < pins_.size(); ++f) drive(pins_[f].q, state_[f]);
@@ -299,12 +314,23 @@ public:
                 execute(reset_program_);
                 settle();
             }
+            for (size_t f = 0; f < pins_.size(); ++f)
+                if (pins_[f].rb >= 0)
+                    for (int i = 0; i < LANES; ++i) reset_unsafe_[f].bits[i] |= ~value_[pins_[f].rb].one[i];
         }
         for (int i = 0; i < LANES; ++i) detected[i] &= all_faults[i];
     }
 
     // machines in which the flop missed a shift in the last run
     const Mask& irregular(int flop) const { return irregular_[flop]; }
+
+    // machines in which the flop may have taken other than its scan data at
+    // an edge of the last run
+    const Mask& unshifted(int flop) const { return unshifted_[flop]; }
+
+    // machines in which the flop's reset pin was other than 1 in a low
+    // phase or after an edge in the last run
+    const Mask& reset_unsafe(int flop) const { return reset_unsafe_[flop]; }
 
 private:
 
@@ -317,6 +343,8 @@ private:
     std::vector<Lanes> data_;
     std::vector<Lanes> clock_low_;
     std::vector<Mask> irregular_;
+    std::vector<Mask> unshifted_;
+    std::vector<Mask> reset_unsafe_;
     std::vector<FlopPins> pins_;
     std::vector<int> slot_;
     std::vector<int> injected_;
@@ -358,6 +386,27 @@ private:
     }
 
     void drive(int sig, const Lanes& value) { value_[sig] = slot_[sig] < 0 ? value : inject(sig, value); }
+
+    // State of cycle `cycle` of a flop that the unload observes through
+    // regular shifts: the strobe that shows it, read back through the
+    // inversions to scan_out.
+    void pin_state(int f, int cycle, const Mask& machines, Lanes& next, uint64_t* detected) const
+    {
+        uint64_t any = 0;
+        for (int i = 0; i < LANES; ++i) any |= machines.bits[i];
+        if (!any) return;
+        const Flop& flop = model_.flops[f];
+        const Chain& chain = model_.chains[flop.chain];
+        int unload = cycle + chain.length - 1 - flop.position - model_.length;
+        if (unload < 0 || unload >= chain.length) return;
+        int value = test_.expected_[flop.chain][unload] ^ test_.plan_.parity_out[flop.chain][flop.position];
+        for (int i = 0; i < LANES; ++i) {
+            uint64_t mask = machines.bits[i];
+            detected[i] |= mask & (value ? next.zero[i] : next.one[i]);
+            next.one[i] = (next.one[i] & ~mask) | (value ? mask : 0);
+            next.zero[i] = (next.zero[i] & ~mask) | (value ? 0 : mask);
+        }
+    }
 
     void execute(const std::vector<Step>& program)
     {
@@ -464,6 +513,28 @@ ChainTest::ChainTest(const Model& model, const ShiftAnalysis& analysis, const Ch
             expected[unload] = flush.load[c][position] ^ plan.parity_out[c][position];
         }
         expected_.push_back(expected);
+
+        // the scan path's fan-in, position by position
+        std::vector<int> rank(model.signal_count, -1);
+        std::vector<int> stack;
+        for (int p = 0; p <= chain.length; ++p) {
+            int seed = p < chain.length ? model.flops[chain.flops[p]].si : chain.scan_out;
+            rank[seed] = p;
+            stack.push_back(seed);
+            while (!stack.empty()) {
+                int sig = stack.back();
+                stack.pop_back();
+                if (model.driver[sig] != Driver::Node) continue;
+                const Node& node = model.nodes[model.driver_index[sig]];
+                const int* in = model.inputs_of(node);
+                for (int i = 0; i < node.count; ++i)
+                    if (rank[in[i]] != p) {
+                        rank[in[i]] = p;
+                        stack.push_back(in[i]);
+                    }
+            }
+        }
+        path_rank_.push_back(std::move(rank));
     }
 }
 
@@ -512,8 +583,9 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
         return analysis_.enable_rank[faults[a].signal] < analysis_.enable_rank[faults[b].signal];
     });
 
-    std::vector<uint8_t> result(faults.size(), 0);
+    std::vector<uint8_t> result(faults.size(), NoProof);
     std::vector<std::vector<int>> candidates(faults.size());
+    std::vector<std::vector<int>> pinned_from(faults.size());
     int workers = std::max(1, threads);
     std::vector<ShiftMachine> machines;
     for (int w = 0; w < workers; ++w) machines.emplace_back(*this);
@@ -523,21 +595,34 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
     // shift, from two starts: the flop of that chain nearest scan_out that
     // missed a shift at 0, then at 1. Found in both, the fault is found
     // whatever that flop held at the start.
-    for (int round = 0; round < 2; ++round) {
+    //
+    // The third round argues from the unload. Suppose a start state from
+    // which every strobe equals its expected value. Behind the last flop of
+    // a chain that may miss a shift or be reset, every flop shifts at every
+    // edge over a scan path that the fault does not reach, so each of them,
+    // and that last flop where its reset stays 1, holds in each cycle that
+    // a strobe shows exactly the strobe's expected value. The round starts
+    // at X again and takes those values as the states of their cycles.
+    // Where the faulty circuit computes a known state other than one of
+    // them, the supposition fails: the unload differs from every start.
+    for (int round = 0; round < 3; ++round) {
         std::vector<int> jobs;
         std::vector<int> split_flop;
         for (int f : queue) {
             if (round == 0) {
                 jobs.push_back(f);
                 split_flop.push_back(-1);
-            } else if (!result[f]) {
+            } else if (round == 1 && !result[f]) {
                 for (int flop : candidates[f]) {
                     jobs.push_back(f);
                     split_flop.push_back(flop);
                 }
+            } else if (round == 2 && !result[f] && !pinned_from[f].empty()) {
+                jobs.push_back(f);
+                split_flop.push_back(-1);
             }
         }
-        if (jobs.empty()) break;
+        if (jobs.empty()) continue;
 
         int count = static_cast<int>((jobs.size() + PASS_FAULTS - 1) / PASS_FAULTS);
         run_parallel(std::min(workers, count), count, [&](int pass, int worker) {
@@ -545,35 +630,65 @@ std::vector<uint8_t> ChainTest::simulate(const std::vector<Fault>& faults, const
             int end = std::min<int>(jobs.size(), first + PASS_FAULTS);
             std::vector<const Fault*> group;
             std::vector<Split> split;
+            std::vector<Mask> pinned;
+            if (round == 2) pinned.assign(model_.flops.size(), Mask());
             for (int k = first; k < end; ++k) {
+                int bit = k - first;
                 group.push_back(&faults[jobs[k]]);
+                if (round == 2)
+                    for (size_t c = 0; c < model_.chains.size(); ++c)
+                        for (int p = pinned_from[jobs[k]][c]; p < model_.chains[c].length; ++p)
+                            pinned[model_.chains[c].flops[p]].bits[bit / 64] |= uint64_t(1) << (bit % 64);
                 if (split_flop[k] < 0) continue;
                 Split entry{split_flop[k], {}};
-                entry.machines.bits[(k - first) / 64] |= uint64_t(1) << ((k - first) % 64);
+                entry.machines.bits[bit / 64] |= uint64_t(1) << (bit % 64);
                 split.push_back(entry);
             }
             ShiftMachine& machine = machines[worker];
             uint64_t found[LANES], other[LANES];
             machine.plan(group);
-            machine.run(found, nullptr, split, 0);
+            machine.run(found, nullptr, split, 0, round == 2 ? &pinned : nullptr);
             if (round == 0) {
                 for (int k = first; k < end; ++k) {
                     int bit = k - first;
                     if ((found[bit / 64] >> (bit % 64)) & 1) continue;
+                    auto has = [&](const Mask& mask) { return (mask.bits[bit / 64] >> (bit % 64)) & 1; };
                     for (auto& chain : model_.chains)
                         for (int p = chain.length - 1; p >= 0; --p)
-                            if ((machine.irregular(chain.flops[p]).bits[bit / 64] >> (bit % 64)) & 1) {
+                            if (has(machine.irregular(chain.flops[p]))) {
                                 candidates[jobs[k]].push_back(chain.flops[p]);
                                 break;
                             }
+
+                    // first pinned position of each chain
+                    std::vector<int> from;
+                    bool any = false;
+                    for (size_t c = 0; c < model_.chains.size(); ++c) {
+                        const Chain& chain = model_.chains[c];
+                        int low = std::max(0, path_rank_[c][faults[jobs[k]].signal]);
+                        for (int p = chain.length - 1; p >= low; --p) {
+                            if (has(machine.reset_unsafe(chain.flops[p]))) {
+                                low = p + 1;
+                                break;
+                            }
+                            if (has(machine.unshifted(chain.flops[p]))) {
+                                low = p;
+                                break;
+                            }
+                        }
+                        from.push_back(low);
+                        any |= low < chain.length;
+                    }
+                    if (any) pinned_from[jobs[k]] = from;
                 }
-            } else {
+            } else if (round == 1) {
                 machine.run(other, nullptr, split, 1);
                 for (int i = 0; i < LANES; ++i) found[i] &= other[i];
             }
+            const Proof proof = round == 0 ? FromUnknown : round == 1 ? FromBothValues : UnderUnload;
             for (int k = first; k < end; ++k) {
                 int bit = k - first;
-                if ((found[bit / 64] >> (bit % 64)) & 1) result[jobs[k]] = 1;
+                if ((found[bit / 64] >> (bit % 64)) & 1) result[jobs[k]] = proof;
             }
         });
         passes += count;

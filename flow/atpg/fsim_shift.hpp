@@ -55,8 +55,10 @@ public:
     // fault-free run; throws CheckError where the unload is not the load
     void check_fault_free() const;
 
-    // detected flag per fault, for the selected faults (those that act on
-    // the shift); adds the passes run to `passes`
+    // How the chain test was shown to detect a fault from every start state,
+    // for the selected faults (those that act on the shift); adds the
+    // passes run to `passes`
+    enum Proof : uint8_t { NoProof, FromUnknown, FromBothValues, UnderUnload };
     std::vector<uint8_t> simulate(const std::vector<Fault>& faults, const std::vector<int>& selected, int threads,
                                   int& passes) const;
 
@@ -66,6 +68,9 @@ private:
     const ChainPlan& plan_;
     std::vector<std::vector<uint8_t>> scan_in_bits_;
     std::vector<std::vector<uint8_t>> expected_;
+    // per chain and signal: the last position whose scan data, or length
+    // for scan_out, has the signal in its fan-in; -1 for none
+    std::vector<std::vector<int>> path_rank_;
 
     friend class ShiftMachine;
 };

@@ -19,6 +19,15 @@ from faults import FaultList  # noqa: E402
 import sat  # noqa: E402
 
 CLASSES = ("DT", "DC", "TI", "TM", "RE", "SO", "SC", "AB", "UD")
+# Coverage counts DT and DC as detected and leaves TI, TM and RE out of the
+# testable faults. A fault that acts in shift is DC only where the fault
+# simulator shows that the chain test detects it from every start state,
+# by one of the proofs below; without one it is AB and counts as undetected.
+DETECTED = ("DT", "DC")
+UNTESTABLE = ("TI", "TM", "RE")
+CHAIN_PROOFS = {"unknown-start": "simulated from an unknown start",
+                "both-values": "simulated from both values of one flop",
+                "unload": "by the argument from the unload"}
 CLOCK_PORTS = {"clock_dsp": "clk_dsp", "clock_fabric": "clk_fabric"}
 RESET_PORTS = {"reset_dsp": "rst_dsp_n", "reset_fabric": "rst_fabric_n"}
 TRIES = ("clock_dsp", "clock_fabric", "reset_dsp", "reset_fabric")
@@ -117,15 +126,20 @@ def write_patterns(path, model, patterns, comments=()):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+# {fault: (status, pattern, chain test proof or None)}; a DC result must
+# name its proof
 def read_results(path, expected):
     results = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if fields[0] != "result" or len(fields) != 4 or fields[2] not in ("DT", "DC", "PT", "SA", "UD"):
+        if fields[0] != "result" or len(fields) not in (4, 5) or fields[2] not in ("DT", "DC", "PT", "SA", "UD"):
             raise CheckError(f"{path}:{number}: unparsed result line: {line}")
-        results[int(fields[1])] = (fields[2], fields[3])
+        if (fields[2] == "DC") != (len(fields) == 5) or (len(fields) == 5 and fields[4] not in CHAIN_PROOFS):
+            raise CheckError(f"{path}:{number}: a chain test detection without a proof, or a proof without one: "
+                             f"{line}")
+        results[int(fields[1])] = (fields[2], fields[3], fields[4] if len(fields) == 5 else None)
     missing = [fault for fault in expected if fault not in results]
     if missing:
         raise CheckError(f"{path}: no result for {len(missing)} faults (first {missing[0]})")
@@ -429,14 +443,14 @@ def generate(arguments):
         raise CheckError(f"{out / 'random_patterns.txt'} does not start with the chain test")
     timing["random"] = time.monotonic() - mark
     print(f"generate: {len(random_patterns)} random patterns, "
-          f"{sum(status[fault][0] in ('DT', 'DC') for fault in faults.representatives)} faults detected")
+          f"{sum(status[fault][0] in DETECTED for fault in faults.representatives)} faults detected")
 
     # Structural classes
     tied, capture_tied, unobservable = structural_classes(model, faults)
     verdict = {}
     for fault in faults.representatives:
         engine_status = status[fault][0]
-        if engine_status in ("DT", "DC"):
+        if engine_status in DETECTED:
             continue
         if engine_status == "SA":
             verdict[fault] = ("AB", "acts in shift")
@@ -477,7 +491,7 @@ def generate(arguments):
                     "--patterns", str(path), "--threads", str(arguments.threads),
                     "--results", str(out / "batch_results.txt")])
         found = read_results(out / "batch_results.txt", open_faults)
-        detected.update(fault for fault, (state, _) in found.items() if state == "DT")
+        detected.update(fault for fault, (state, *_) in found.items() if state == "DT")
         generated.extend(batch)
 
     position = 0
@@ -541,9 +555,9 @@ def generate(arguments):
     classes = {}
     mismatches = []
     for fault in faults.representatives:
-        engine_status, pattern = final[fault]
-        if engine_status in ("DT", "DC"):
-            classes[fault] = (engine_status, pattern, "")
+        engine_status, pattern, proof = final[fault]
+        if engine_status in DETECTED:
+            classes[fault] = (engine_status, pattern, proof or "")
         elif engine_status == "SA":
             classes[fault] = ("AB", "-", "acts in shift")
         elif fault in verdict:
@@ -578,8 +592,8 @@ def model_srams(model, signals):
 # ----------------------------------------------------------------------------
 def coverage(counts):
     total = sum(counts.values())
-    detected = counts.get("DT", 0) + counts.get("DC", 0)
-    testable = total - counts.get("TI", 0) - counts.get("TM", 0) - counts.get("RE", 0)
+    detected = sum(counts.get(name, 0) for name in DETECTED)
+    testable = total - sum(counts.get(name, 0) for name in UNTESTABLE)
     return (100.0 * detected / total if total else 0.0), (100.0 * detected / testable if testable else 0.0)
 
 
@@ -605,10 +619,16 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
     by_unit = {}
     srams = {}
     reasons = {"acts in shift": 0, "solver limit": 0}
+    proofs = {proof: {"uncollapsed": 0, "collapsed": 0} for proof in CHAIN_PROOFS}
+    for fault in faults.representatives:
+        if classes[fault][0] == "DC":
+            proofs[classes[fault][2]]["collapsed"] += 1
     groups = {}
     for fault in range(1, faults.count + 1):
         name, _, detail = classes[faults.representative[fault]]
-        if name in ("DT", "DC"):
+        if name == "DC":
+            proofs[detail]["uncollapsed"] += 1
+        if name in DETECTED:
             continue
         unit = units[faults.site_of(fault)]
         by_unit.setdefault(unit, {}).setdefault(name, 0)
@@ -643,6 +663,7 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         "behind_sram": {sram: srams[sram] for sram in sorted(srams)},
         "unobservable_by_sram_pins": {group: groups[group] for group in sorted(groups)},
         "aborted_by_reason": reasons,
+        "chain_test_proofs": proofs,
     }
     (out / "summary.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
 
@@ -668,8 +689,13 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         text += ["", "SO faults by the SRAM pins they reach first (data, address, control, test and mask):"]
         text += [f"{group:<28}{groups[group]:>8}" for group in ("data", "address", "control", "test and mask",
                                                                  "unknown") if group in groups]
+    text += ["", "DC faults by the proof that the chain test detects them from every start state:",
+             f"{'proof':<44}{'uncollapsed':>13}{'collapsed':>11}"]
+    text += [f"{CHAIN_PROOFS[proof]:<44}{proofs[proof]['uncollapsed']:>13}{proofs[proof]['collapsed']:>11}"
+             for proof in CHAIN_PROOFS]
     text += ["", f"AB faults acting in shift {reasons['acts in shift']}, at the solver limit "
-                 f"{reasons['solver limit']} (uncollapsed)."]
+                 f"{reasons['solver limit']} (uncollapsed). An AB fault counts as undetected: the chain test "
+                 "is not shown to detect it from every start state, or the solver stopped."]
     if mismatches:
         text += ["", f"{len(mismatches)} solver patterns were not confirmed by the fault simulator."]
     (out / "coverage.txt").write_text("\n".join(text) + "\n")

@@ -267,7 +267,8 @@ def write_results(path, results, renumber=None):
         status, pattern = results[fault]
         if renumber is not None and pattern != "-":
             pattern = renumber[pattern]
-        lines.append(f"result {fault} {status} {pattern}")
+        proof = " unknown-start" if status == "DC" else ""
+        lines.append(f"result {fault} {status} {pattern}{proof}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 

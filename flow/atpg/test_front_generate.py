@@ -140,6 +140,8 @@ def test_rerun_gives_identical_outputs(tmp_path):
     assert len(rows) == 198
     assert {row[6] for row in rows} >= {"DT", "DC", "TI", "TM", "RE", "SO", "SC"}
     assert not [row for row in rows if row[6] == "UD"]
+    assert "DC faults by the proof that the chain test detects them from every start state" in text
+    assert "An AB fault counts as undetected" in text
 
 
 def test_bad_netlist_stops_the_run(tmp_path):
@@ -170,6 +172,24 @@ def test_unparsed_result_line_fails(tmp_path):
     path.write_text("result 1 DT 3\n")
     with pytest.raises(netlist.CheckError, match="no result for 1 faults"):
         generate.read_results(path, [1, 2])
+
+
+def test_chain_test_detection_needs_a_proof(tmp_path):
+    path = tmp_path / "results.txt"
+    path.write_text("result 1 DC 0 unload\nresult 2 DC 0 both-values\nresult 3 SA -\n")
+    assert generate.read_results(path, [1, 2, 3]) == {1: ("DC", "0", "unload"), 2: ("DC", "0", "both-values"),
+                                                      3: ("SA", "-", None)}
+    for bad in ("result 1 DC 0", "result 1 DC 0 guessed", "result 1 DT 3 unload"):
+        path.write_text(bad + "\n")
+        with pytest.raises(netlist.CheckError, match="chain test detection without a proof"):
+            generate.read_results(path, [1])
+
+
+def test_aborted_faults_count_as_undetected():
+    fault_coverage, test_coverage = generate.coverage({"DT": 80, "DC": 10, "AB": 10, "TI": 4, "TM": 1, "RE": 0})
+    assert test_coverage == pytest.approx(90.0)
+    assert fault_coverage == pytest.approx(100.0 * 90 / 105)
+    assert generate.coverage({"DT": 80, "DC": 20, "TI": 5})[1] == pytest.approx(100.0)
 
 
 def test_unparsed_pattern_line_fails(tmp_path):

@@ -61,8 +61,8 @@ def read_results(path):
     results = {}
     for line in open(path):
         fields = line.split()
-        assert fields[0] == "result" and len(fields) == 4, line
-        results[fields[1]] = (fields[2], fields[3])
+        assert fields[0] == "result" and len(fields) == (5 if fields[2] == "DC" else 4), line
+        results[fields[1]] = tuple(fields[2:])
     return results
 
 
@@ -182,7 +182,7 @@ def test_clock_gate_enable_fault_in_shift(fsim, tmp_path):
     start) and cannot where the load is all 0."""
     results, _ = simulate(fsim, tmp_path, case("clock_gate.model"), case("clock_gate.faults"),
                           case("clock_gate.patterns"))
-    assert results["s0"] == ("DC", "0")
+    assert results["s0"][:2] == ("DC", "0")
     text = open(case("clock_gate.patterns")).read().replace("load 0 0011", "load 0 0000")
     zeros = write_text(tmp_path, "zeros.patterns", text)
     results, _ = simulate(fsim, tmp_path, case("clock_gate.model"), case("clock_gate.faults"), zeros)
@@ -209,9 +209,9 @@ def test_chain_test_and_scan_enable_faults(fsim, tmp_path):
     stuck-at-1 does not act in shift and is found by a capture."""
     results, patterns = simulate(fsim, tmp_path, case("basic.model"), case("basic.faults"), case("basic.patterns"))
     assert patterns[0]["unload"][0] == patterns[0]["load"][0]
-    assert results["9"] == ("DC", "0")
-    assert results["10"] == ("DC", "0")
-    assert results["11"] == ("DC", "0")
+    assert results["9"][:2] == ("DC", "0")
+    assert results["10"][:2] == ("DC", "0")
+    assert results["11"][:2] == ("DC", "0")
     assert results["12"] == ("SA", "-")
     assert results["8"] == ("DT", "1")
 
@@ -236,14 +236,14 @@ def test_unusual_scan_paths(fsim, tmp_path):
         return simulate(fsim, tmp_path, case("scan_path.model"), case("scan_path.faults"), patterns)[0]
 
     results = run_with("001")
-    assert results["b1"] == ("DC", "0")
-    assert results["m0"] == ("DC", "0")
+    assert results["b1"][:2] == ("DC", "0")
+    assert results["m0"][:2] == ("DC", "0")
     assert results["x1"] == ("SA", "-")
     assert results["xa1"] == ("UD", "-")
     assert results["u0"] == ("SA", "-")
-    assert results["q0"] == ("DC", "0")
-    assert results["r0"] == ("DC", "0")
-    assert run_with("011")["s0"] == ("DC", "0")
+    assert results["q0"][:2] == ("DC", "0")
+    assert results["r0"][:2] == ("DC", "0")
+    assert run_with("011")["s0"][:2] == ("DC", "0")
     results = run_with("111")
     assert results["b1"] == ("SA", "-")
     assert all(results[name] == ("SA", "-") for name in ("q0", "r0", "s0"))
@@ -258,11 +258,42 @@ def test_enables_that_follow_flops(fsim, tmp_path):
     the chain test sees only with GATE evaluated."""
     results, _ = simulate(fsim, tmp_path, case("enable_flop.model"), case("enable_flop.faults"),
                           case("enable_flop.patterns"))
-    assert results["c0"] == ("DC", "0")
-    assert results["h0"] == ("DC", "0")
+    assert results["c0"][:2] == ("DC", "0")
+    assert results["h0"][:2] == ("DC", "0")
     results, _ = simulate(fsim, tmp_path, case("enable_gate.model"), case("enable_gate.faults"),
                           case("enable_gate.patterns"))
-    assert results["e0"] == ("DC", "0")
+    assert results["e0"][:2] == ("DC", "0")
+
+
+
+def test_unload_argument_on_loops(fsim, tmp_path):
+    """r1's scan enable stuck at 0 closes a loop of four flops, which
+    carries 0011 unchanged from a start state that holds it: the chain test
+    misses the fault from that state, so no proof may claim it. s1's loop
+    of three cannot repeat 0011, and only the argument from the unload
+    shows that. t1's enable fault also cuts t3 out of the scan path, so
+    the unload says nothing of t3, and t2, t4 and t5 close a loop of four.
+    v0's enable fault also clears v1 while the clock is low wherever its
+    expected value is 0, so the unload says nothing of v0 and is right from
+    every start. The reference agrees from the 64 start states of each
+    chain (16 for v0 to v3)."""
+    results, _ = simulate(fsim, tmp_path, case("unload_loop.model"), case("unload_loop.faults"),
+                          case("unload_loop.patterns"))
+    assert results["l4"] == ("SA", "-")
+    assert results["l3"] == ("DC", "0", "unload")
+    assert results["lt"] == ("SA", "-")
+    assert results["lr"] == ("SA", "-")
+
+    reference = Reference(open(case("unload_loop.model")).read())
+    load = [[0, 0, 1, 1, 0, 0]] * 3 + [[0, 0, 1, 1]] * 2
+    for site, chain, found in ((23, 0, "everywhere but"), (24, 1, "everywhere"), (36, 2, "everywhere but"),
+                               (49, 3, "nowhere")):
+        flops = reference.chains[chain]
+        starts = 1 << len(flops)
+        jobs = [(site, 0, {f: (start >> k) & 1 for k, f in enumerate(flops)}) for start in range(starts)]
+        detected, _ = reference.chain_test(load, jobs)
+        seen = "everywhere" if detected == (1 << starts) - 1 else "nowhere" if detected == 0 else "everywhere but"
+        assert seen == found, (site, bin(detected).count("1"))
 
 
 def test_reverse_compaction(fsim, tmp_path):
@@ -746,8 +777,11 @@ class Reference:
         return result
 
     # chain test, one machine a bit: jobs are (site, stuck, starting values
-    # of some flops), the other flops start at X
-    def chain_test(self, load, jobs):
+    # of some flops), the other flops start at X. `pins` maps a flop to the
+    # machines whose states the unload fixes; a state computed against it
+    # detects the machine.
+    def chain_test(self, load, jobs, pins=None):
+        pins = pins or {}
         width = len(jobs)
         full = (1 << width) - 1
         force = {}
@@ -776,7 +810,23 @@ class Reference:
                 state[flop] = (ones | (value << bit), zeros | ((1 - value) << bit))
         latch = {s: (0, 0) for s in self.clock_gates}
         irregular = [0] * len(self.flops)
+        unshifted = [0] * len(self.flops)
+        reset_unsafe = [0] * len(self.flops)
         detected = 0
+
+        def pin(index, cycle, computed):
+            nonlocal detected
+            flop = self.flops[index]
+            chain = self.chains[flop["chain"]] if flop["chain"] >= 0 else []
+            unload = cycle + len(chain) - 1 - flop["position"] - length
+            machines = pins.get(index, 0)
+            if not machines or not 0 <= unload < len(chain):
+                return computed
+            bit = load[flop["chain"]][len(chain) - 1 - unload] ^ parities[flop["chain"]][1][len(chain) - 1 - unload]
+            bit ^= parities[flop["chain"]][1][flop["position"]]
+            detected |= machines & (computed[1] if bit else computed[0])
+            keep = full & ~machines
+            return (computed[0] & keep) | (machines if bit else 0), (computed[1] & keep) | (0 if bit else machines)
 
         def settle(value):
             for round_number in range(33):
@@ -819,6 +869,10 @@ class Reference:
                         expected = constant(load[c][position] ^ parities[c][1][position])
                         detected |= v_differ(expected, value[self.scan_outs[c]])
             taken = [(v_mux(value[f["se"]], value[f["d"]], value[f["si"]]), value[f["clk"]]) for f in self.flops]
+            for index, flop in enumerate(self.flops):
+                unshifted[index] |= full & ~value[flop["se"]][0]
+                if flop["rb"] >= 0:
+                    reset_unsafe[index] |= full & ~value[flop["rb"]][0]
             drive["clock"] = (full, 0)
             for sig, role in self.inputs.items():
                 if role.startswith("clock"):
@@ -827,18 +881,43 @@ class Reference:
             for index, flop in enumerate(self.flops):
                 edge = v_and(v_not(taken[index][1]), value[flop["clk"]])
                 reset = value[flop["rb"]] if flop["rb"] >= 0 else (full, 0)
-                state[index] = v_and(reset, v_mux(edge, state[index], taken[index][0]))
+                state[index] = pin(index, cycle + 1, v_and(reset, v_mux(edge, state[index], taken[index][0])))
                 irregular[index] |= full & ~v_and(v_and(edge, value[flop["se"]]), reset)[0]
+                unshifted[index] |= irregular[index]
             for index, flop in enumerate(self.flops):
                 value[flop["q"]] = self.forced(flop["q"], state[index], force)
             self.evaluate(value, latch, force)
             settle(value)
+            for index, flop in enumerate(self.flops):
+                if flop["rb"] >= 0:
+                    reset_unsafe[index] |= full & ~value[flop["rb"]][0]
+        self.unshifted, self.reset_unsafe = unshifted, reset_unsafe
         return detected, irregular
 
+    # per chain and signal: the last position whose scan data (the chain's
+    # length for scan_out) has the signal in its structural fan-in
+    def path_ranks(self):
+        ranks = []
+        for c, chain in enumerate(self.chains):
+            rank = {}
+            for p, seed in enumerate([self.flops[f]["si"] for f in chain] + [self.scan_outs[c]]):
+                stack, seen = [seed], {seed}
+                while stack:
+                    sig = stack.pop()
+                    rank[sig] = p
+                    for i in self.gates[sig][1] if sig in self.gates else self.clock_gates.get(sig, []):
+                        if i not in seen:
+                            seen.add(i)
+                            stack.append(i)
+            ranks.append(rank)
+        return ranks
+
+    # faults found by the chain test from every start: {fault: proof}
     def chain_results(self, load, acting):
         faults = sorted(acting)
         detected, irregular = self.chain_test(load, [(s, v, {}) for s, v in faults])
-        found = {fault for bit, fault in enumerate(faults) if (detected >> bit) & 1}
+        unshifted, reset_unsafe = self.unshifted, self.reset_unsafe
+        found = {fault: "unknown-start" for bit, fault in enumerate(faults) if (detected >> bit) & 1}
         jobs = []
         for bit, fault in enumerate(faults):
             if fault in found:
@@ -852,7 +931,36 @@ class Reference:
             detected, _ = self.chain_test(load, jobs)
             for k in range(0, len(jobs), 2):
                 if (detected >> k) & 1 and (detected >> (k + 1)) & 1:
-                    found.add(jobs[k][:2])
+                    found[jobs[k][:2]] = "both-values"
+
+        # the unload's own values behind the last flop that may miss a shift
+        ranks = self.path_ranks()
+        jobs, pins = [], {}
+        for bit, fault in enumerate(faults):
+            if fault in found:
+                continue
+            firsts = []
+            for c, chain in enumerate(self.chains):
+                first = max(0, ranks[c].get(fault[0], -1))
+                for p in range(len(chain) - 1, first - 1, -1):
+                    if (reset_unsafe[chain[p]] >> bit) & 1:
+                        first = p + 1
+                        break
+                    if (unshifted[chain[p]] >> bit) & 1:
+                        first = p
+                        break
+                firsts.append(first)
+            if all(first >= len(chain) for first, chain in zip(firsts, self.chains)):
+                continue
+            for c, chain in enumerate(self.chains):
+                for p in range(firsts[c], len(chain)):
+                    pins[chain[p]] = pins.get(chain[p], 0) | (1 << len(jobs))
+            jobs.append(fault)
+        if jobs:
+            detected, _ = self.chain_test(load, [(s, v, {}) for s, v in jobs], pins)
+            for k, fault in enumerate(jobs):
+                if (detected >> k) & 1:
+                    found[fault] = "unload"
         return found
 
 
@@ -878,7 +986,7 @@ def reference_results(model_text, fault_text, body):
     results = {}
     for identifier, fault in zip(ids, faults):
         if fault in acting:
-            results[identifier] = ("DC", "0") if fault in found else ("SA", "-")
+            results[identifier] = ("DC", "0", found[fault]) if fault in found else ("SA", "-")
             continue
         low, after, _ = reference.capture(body, fault)
         detected = possible = 0
@@ -916,7 +1024,7 @@ def test_generated_circuit_matches_reference(fsim, generated, tmp_path):
     expected_results, expected_values = reference_results(generated["model_text"], generated["fault_text"],
                                                           generated["body"])
     classes = {}
-    for status, _ in results.values():
+    for status, *_ in results.values():
         classes[status] = classes.get(status, 0) + 1
     assert all(classes.get(status, 0) > 10 for status in ("DT", "DC", "SA", "UD", "PT")), classes
     mismatches = [(i, results[i], expected_results[i]) for i in results if results[i] != expected_results[i]]
@@ -928,7 +1036,7 @@ def test_reference_sees_a_wrong_result(generated):
     """The comparison above is not empty: a wrong detecting pattern or a
     wrong expected bit in the reference's view of the same run shows."""
     results, values = reference_results(generated["model_text"], generated["fault_text"], generated["body"])
-    detected = [i for i, (status, _) in results.items() if status == "DT"]
+    detected = [i for i, (status, *_) in results.items() if status == "DT"]
     altered = dict(results)
     altered[detected[0]] = ("DT", str(int(results[detected[0]][1]) + 1))
     assert altered != results
@@ -956,6 +1064,30 @@ def test_threads_give_identical_results(fsim, generated, tmp_path):
     kept = len([line for line in outputs[0][0].splitlines() if line.startswith("pattern ")])
     first = {line.split()[3] for line in outputs[0][1].splitlines() if line.split()[2] in ("DT", "PT")}
     assert first >= {str(n) for n in range(1, kept)}
+
+
+
+def test_unload_proofs_hold_for_every_start(fsim, tmp_path):
+    """On a circuit of nine flops where the argument from the unload proves
+    faults that both simulated rounds leave, the reference finds each of
+    them from every one of the 512 start states."""
+    model_text, fault_text = generate_model(seed=3, chain_lengths=(3, 3, 2), logic=40)
+    pattern_text, body = generate_patterns(model_text, seed=4, count=4)
+    results, _ = simulate(fsim, tmp_path, write_text(tmp_path, "model.txt", model_text),
+                          write_text(tmp_path, "faults.txt", fault_text),
+                          write_text(tmp_path, "patterns.txt", pattern_text))
+    reference = Reference(model_text)
+    by_id = {line.split()[1]: (int(line.split()[2]), int(line.split()[3])) for line in fault_text.splitlines()}
+    proved = sorted(by_id[i] for i, result in results.items() if result == ("DC", "0", "unload"))
+    assert len(proved) >= 2, proved
+    load = [[int(b) for b in bits] for bits in body[0][1]]
+    flops = len(reference.flops)
+    jobs = [(site, stuck, {f: (start >> f) & 1 for f in range(flops)}) for site, stuck in proved
+            for start in range(1 << flops)]
+    detected, _ = reference.chain_test(load, jobs)
+    assert detected == (1 << len(jobs)) - 1
+    first_round, _ = reference.chain_test(load, [(site, stuck, {}) for site, stuck in proved])
+    assert first_round == 0
 
 
 MASK = (1 << 64) - 1
@@ -1028,7 +1160,7 @@ def test_chain_test_holds_for_every_start(fsim, tmp_path):
     results, _ = simulate(fsim, tmp_path, model, faults, patterns)
     reference = Reference(model_text)
     by_id = {line.split()[1]: (int(line.split()[2]), int(line.split()[3])) for line in fault_text.splitlines()}
-    found = sorted(by_id[i] for i, (status, _) in results.items() if status == "DC")
+    found = sorted(by_id[i] for i, (status, *_) in results.items() if status == "DC")
     load = [[int(b) for b in bits] for bits in body[0][1]]
     flops = len(reference.flops)
     jobs = [(site, stuck, {f: (start >> f) & 1 for f in range(flops)}) for site, stuck in found
@@ -1037,7 +1169,7 @@ def test_chain_test_holds_for_every_start(fsim, tmp_path):
     assert detected == (1 << len(jobs)) - 1
     first_round, _ = reference.chain_test(load, [(site, stuck, {}) for site, stuck in found])
     assert first_round != (1 << len(found)) - 1
-    capture_only = [by_id[i] for i, (status, _) in results.items() if status == "DT"][:3]
+    capture_only = [by_id[i] for i, (status, *_) in results.items() if status == "DT"][:3]
     jobs = [(site, stuck, {f: (start >> f) & 1 for f in range(flops)}) for site, stuck in capture_only
             for start in range(1 << flops)]
     detected, _ = reference.chain_test(load, jobs)
