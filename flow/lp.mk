@@ -3,8 +3,9 @@
 # ============================================================================
 # Included by the Makefile after flow/fast.mk. The level spectrum_engine_lp
 # is a full build, at 8.51 ns, of the release 1.1 RTL with the clock gates
-# of the low-power patch: the release sources are copied, the release 1.1
-# patch is applied, then the low-power patch. It keeps the constraints of
+# of the low-power patch and the memory test of release 1.7: the release
+# sources are copied, the release 1.1 patch is applied, then the low-power
+# patch and the memory test patch. It keeps the constraints of
 # release 1.1 (constraints/) and takes the settings of flow/lp/ over the
 # block's own. Its layout stages are the block's, run in a make of their
 # own on its folders.
@@ -26,8 +27,16 @@ LP_FINAL_GDS     := $(LP_PNR)/final.gds
 # only, never for a release of the level, whose RTL must carry the patch.
 LP_PATCH ?= eco/low_power.patch
 
+# The third patch, release 1.7's memory test and test points, applied after
+# the second and only with it. 'make LP_TEST_PATCH= ...' builds the release
+# 1.6 RTL of the level, against which the functional logic is checked for
+# equivalence; the files that the patch adds are then left out of the list.
+LP_TEST_PATCH ?= eco/memory_test.patch
+LP_TEST_APPLY := $(if $(LP_PATCH),$(LP_TEST_PATCH))
+LP_TEST_FILES := $(LP_SRC)/rtl/memory_test_controller.sv $(LP_SRC)/rtl/memory_test_collar.sv
+
 # The patched copy holds the whole rtl/ and tb/ folders
-LP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN))
+LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN)))
 
 # The level's settings name the fast grade's balancing scripts too, so the
 # layout stages take them among their inputs
@@ -45,13 +54,16 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYN
 # ----------------------------------------------------------------------------
 lp-src: $(LP_SRC)/applied
 
-# The stamp names the second patch, so that a build with it and one without
-# never share a copy
+# The stamp names the second and third patches, so that builds with and
+# without them never share a copy
 $(LP_BUILD)/src.sha256: FORCE | $(LP_BUILD)/
 	@if [ -n "$(LP_PATCH)" ] && [ ! -f "$(LP_PATCH)" ]; then \
 	    echo "lp-src: the patch $(LP_PATCH) does not exist (LP_PATCH= builds without it, for trials only)" >&2; \
 	    exit 1; fi
-	@$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(LP_PATCH),patches=$(ECO_PATCH) $(LP_PATCH))
+	@if [ -n "$(LP_TEST_APPLY)" ] && [ ! -f "$(LP_TEST_APPLY)" ]; then \
+	    echo "lp-src: the patch $(LP_TEST_APPLY) does not exist (LP_TEST_PATCH= builds release 1.6)" >&2; \
+	    exit 1; fi
+	@$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCH) $(LP_PATCH) $(LP_TEST_APPLY),patches=$(ECO_PATCH) $(LP_PATCH) $(LP_TEST_APPLY))
 
 $(LP_SRC)/applied: $(LP_BUILD)/src.sha256
 	rm -rf $(LP_SRC)
@@ -59,8 +71,10 @@ $(LP_SRC)/applied: $(LP_BUILD)/src.sha256
 	cp -r rtl tb $(LP_SRC)/
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(ECO_PATCH)
 	$(if $(LP_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH))
-	sha256sum $(ECO_PATCH) $(LP_PATCH) > $@
+	$(if $(LP_TEST_APPLY),patch -p1 --batch --forward --no-backup-if-mismatch -d $(LP_SRC) < $(LP_TEST_APPLY))
+	sha256sum $(ECO_PATCH) $(LP_PATCH) $(LP_TEST_APPLY) > $@
 	@test -n "$(LP_PATCH)" || echo "lp-src: built without a second patch (release 1.1 RTL); for trials only" >&2
+	@test -n "$(LP_TEST_APPLY)" || test -z "$(LP_PATCH)" || echo "lp-src: built without the memory test patch (release 1.6 RTL)" >&2
 
 # ----------------------------------------------------------------------------
 # Synthesis at 8.51 ns
