@@ -4,6 +4,7 @@
     "build/lp/src/rtl/clock_gate.sv",
     "build/lp/src/rtl/sync_cell.sv",
     "build/lp/src/rtl/reset_sync.sv",
+    "build/lp/src/rtl/memory_test_collar.sv",
     "build/lp/src/rtl/sram_2p_512x32.sv",
     "build/lp/src/rtl/sram_1p_512x16.sv",
     "build/lp/src/rtl/sram_1p_256x48.sv",
@@ -21,6 +22,7 @@
     "build/lp/src/rtl/host_memory_port.sv",
     "build/lp/src/rtl/dsp_crossing.sv",
     "build/lp/src/rtl/host_interface.sv",
+    "build/lp/src/rtl/memory_test_controller.sv",
     "build/lp/src/rtl/spectrum_engine.sv"
   ],
   "inc": [],
