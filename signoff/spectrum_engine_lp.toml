@@ -157,9 +157,9 @@ reason = "read data and error flag are held while the memory acknowledge is high
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host_interface.start_segments_q", "u_host_interface.memory_write_q",
+from   = ["u_host_interface.start_segments_q", "u_host_interface.start_test_q", "u_host_interface.memory_write_q",
           "u_host_interface.memory_write_data_q", "u_host_interface.memory_address_q"]
-reason = "segment count, address, write data and write flag are held while their request is high and are taken only after its synchronizer"
+reason = "segment count, memory test bit, address, write data and write flag are held while their request is high and are taken only after its synchronizer"
 
 # ----------------------------------------------------------------------------
 # Decks
