@@ -295,6 +295,13 @@ def search(job):
         if status == "SAT":
             return fault, "TM", role, None
         aborted |= status == "ABORT"
+
+    # A site between an SRAM output and a read bypass that test_mode closes
+    for role in TRIES:
+        status, _, _ = FRAME.solve(site, stuck, role, budget, srams_free=True, test_mode_free=True)
+        if status == "SAT":
+            return fault, "TM", role, "SRAM"
+        aborted |= status == "ABORT"
     return fault, "AB" if aborted else "RE", None, None
 
 
@@ -569,6 +576,8 @@ def generate(arguments):
                 classes[fault] = ("UD", "-", "solver pattern not confirmed")
             elif result == "SC":
                 classes[fault] = ("SC", "-", " ".join(model_srams(model, detail)))
+            elif result == "TM":
+                classes[fault] = ("TM", "-", "behind an SRAM" if detail == "SRAM" else "")
             else:
                 classes[fault] = (result, "-", "solver limit" if result == "AB" else "")
         else:
@@ -619,6 +628,7 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
     by_unit = {}
     srams = {}
     reasons = {"acts in shift": 0, "solver limit": 0}
+    blocked_behind_sram = 0
     proofs = {proof: {"uncollapsed": 0, "collapsed": 0} for proof in CHAIN_PROOFS}
     for fault in faults.representatives:
         if classes[fault][0] == "DC":
@@ -635,6 +645,8 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         by_unit[unit][name] += 1
         if name == "AB":
             reasons[detail] += 1
+        if name == "TM" and detail == "behind an SRAM":
+            blocked_behind_sram += 1
         if name in ("SO", "SC"):
             sram = (detail.split() or ["unknown"])[0]
             srams.setdefault(sram, {"SO": 0, "SC": 0})[name] += 1
@@ -664,6 +676,7 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         "unobservable_by_sram_pins": {group: groups[group] for group in sorted(groups)},
         "aborted_by_reason": reasons,
         "chain_test_proofs": proofs,
+        "test_mode_blocked_behind_sram": blocked_behind_sram,
     }
     (out / "summary.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
 
@@ -689,6 +702,8 @@ def report(arguments, model, faults, classes, patterns, counts, mismatches, timi
         text += ["", "SO faults by the SRAM pins they reach first (data, address, control, test and mask):"]
         text += [f"{group:<28}{groups[group]:>8}" for group in ("data", "address", "control", "test and mask",
                                                                  "unknown") if group in groups]
+    text += ["", f"TM faults behind an SRAM {blocked_behind_sram} (uncollapsed): between an SRAM output and a read "
+                 "bypass that test_mode closes, testable only with both test_mode and the SRAM outputs free."]
     text += ["", "DC faults by the proof that the chain test detects them from every start state:",
              f"{'proof':<44}{'uncollapsed':>13}{'collapsed':>11}"]
     text += [f"{CHAIN_PROOFS[proof]:<44}{proofs[proof]['uncollapsed']:>13}{proofs[proof]['collapsed']:>11}"

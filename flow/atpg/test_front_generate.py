@@ -76,6 +76,20 @@ def test_fault_blocked_by_test_mode(small):
         assert search(faults, fault_at(model, faults, "reset_mux", "A0", value))[1] == "TM"
 
 
+def test_sram_output_behind_read_bypass_is_blocked_by_test_mode():
+    model = build(netlist_path=CASES / "bypass.v", chains=CASES / "bypass_chains.tsv")
+    faults = FaultList(model)
+    saved, generate.FRAME = generate.FRAME, sat.Frame(model)
+    try:
+        for instance, pin in (("u_mem.u_macro", "A_DOUT[0]"), ("u_mem_bypass", "A0")):
+            for value in (0, 1):
+                fault, result, _, detail = search(faults, fault_at(model, faults, instance, pin, value))
+                assert (result, detail) == ("TM", "SRAM"), (instance, pin, value)
+        assert search(faults, fault_at(model, faults, "u_mem_bypass", "A1", 0))[1] == "SAT"
+    finally:
+        generate.FRAME = saved
+
+
 # ----------------------------------------------------------------------------
 # Solver patterns in the reference simulator
 # ----------------------------------------------------------------------------
