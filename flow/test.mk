@@ -25,6 +25,16 @@ TEST_TIMEOUT        ?= 5400
 TEST_SAMPLE         ?= 200
 TEST_UNDETECTED     ?= 50
 
+# The memory test of release 1.7 (flow/atpg/memory_test.py): the levels
+# that have it, the STATUS reads that time it, and the status bit that its
+# bad-input run flips
+MEMORY_TEST_LEVELS  := lp compact
+MEMORY_TEST_SOURCES := flow/atpg/memory_test.py flow/atpg/memory_bench.cpp flow/atpg/stil.py flow/atpg/chains.py \
+                       flow/scan_shift.py
+MEMORY_TEST_MEASURE ?= 20000
+MEMORY_TEST_FLIP    ?= 2
+MEMORY_TEST_FILES   := $(TOP)_memory_test.txt $(TOP)_memory_test.stil
+
 # Each level's final layout folder, and the log that reports its chains
 TEST_LEVELS         := base eco fast lp compact
 TEST_LAYOUT_base    := $(BUILD)/pnr
@@ -61,6 +71,14 @@ atpg-test:
 # test views of the level. The layout is not a prerequisite, so that a
 # level's make is never started from here; a stamp of its content redoes
 # the patterns when the netlist changes, and a missing netlist stops them.
+# The memory test's STIL read back against its procedure and simulated on
+# the final netlist
+define memory_readback
+python3 flow/atpg/memory_test.py read --stil $(TEST_VIEWS_$(1))/$(TOP)_memory_test.stil \
+	    --compare $(TEST_VIEWS_$(1))/$(TOP)_memory_test.txt
+	$(call memory_sim,$(1)) --stil $(TEST_VIEWS_$(1))/$(TOP)_memory_test.stil --build $(TEST_DIR_$(1))/readback/memory
+endef
+
 define test_level
 TEST_DIR_$(1) := $(call test_dir,$(TEST_LAYOUT_$(1)))
 TEST_VIEWS_$(1) ?= $$(TEST_DIR_$(1))/views
@@ -109,7 +127,7 @@ $$(TEST_DIR_$(1))/views/$(TOP).stil: $$(TEST_DIR_$(1))/patterns/patterns.txt | $
 	cp $$(TEST_DIR_$(1))/chains.tsv $$(TEST_DIR_$(1))/views/$(TOP)_chains.tsv
 	cp $$(TEST_DIR_$(1))/patterns/coverage.txt $$(TEST_DIR_$(1))/views/$(TOP)_coverage.txt
 
-test-views-$(1): $$(TEST_DIR_$(1))/views/$(TOP).stil
+test-views-$(1): $$(TEST_DIR_$(1))/views/$(TOP).stil $(if $(filter $(1),$(MEMORY_TEST_LEVELS)),test-memory-views-$(1))
 
 # Read back in fresh sessions: the STIL parsed and simulated again, the
 # chains compared with the netlist's own connections. TEST_VIEWS_LEVEL names
@@ -126,11 +144,51 @@ test-views-readback-$(1): $$(TEST_DIR_$(1))/views/$(TOP).stil
 	    --chains $$(TEST_VIEWS_$(1))/$(TOP)_chains.tsv --stil $$(TEST_VIEWS_$(1))/$(TOP).stil --liberty $(TEST_LIBERTY) \
 	    --sram-models $(TEST_SRAM_MODELS) $(addprefix --macro ,$(MACROS)) --build $$(TEST_DIR_$(1))/readback/sim \
 	    --threads $(TEST_THREADS)
+	$(if $(filter $(1),$(MEMORY_TEST_LEVELS)),$$(call memory_readback,$(1)))
 
-test-$(1): test-sim-$(1) test-faults-$(1)
+test-$(1): test-sim-$(1) test-faults-$(1) $(if $(filter $(1),$(MEMORY_TEST_LEVELS)),test-memory-$(1))
 endef
 
 $(foreach level,$(TEST_LEVELS),$(eval $(call test_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Memory test of one level
+# ----------------------------------------------------------------------------
+# $(call memory_level,LEVEL): the tester procedure and its STIL in the test
+# views, the procedure simulated on the final netlist with the kit's SRAM
+# models, and a run with one expected status bit flipped that must fail.
+memory_sim = timeout $(TEST_TIMEOUT) python3 flow/atpg/memory_test.py run --netlist $(TEST_LAYOUT_$(1))/final.v \
+    --liberty $(TEST_LIBERTY) --sram-models $(TEST_SRAM_MODELS) $(addprefix --macro ,$(MACROS)) \
+    --threads $(TEST_THREADS)
+
+define memory_level
+.PHONY: test-memory-$(1) test-memory-bad-$(1) test-memory-views-$(1)
+
+$$(TEST_DIR_$(1))/views/$(TOP)_memory_test.stil: $(MEMORY_TEST_SOURCES) | $$(TEST_DIR_$(1))/views/
+	python3 flow/atpg/memory_test.py write --design $(TOP) --procedure $$(TEST_DIR_$(1))/views/$(TOP)_memory_test.txt \
+	    --stil $$@
+
+test-memory-views-$(1): $$(TEST_DIR_$(1))/views/$(TOP)_memory_test.stil
+
+test-memory-$(1): $$(TEST_DIR_$(1))/views/$(TOP)_memory_test.stil $$(TEST_DIR_$(1))/inputs.sha256
+	$(call memory_sim,$(1)) --procedure $$(TEST_DIR_$(1))/views/$(TOP)_memory_test.txt \
+	    --build $$(TEST_DIR_$(1))/memory --measure $(MEMORY_TEST_MEASURE)
+
+# The run passes only where the simulation fails at the flipped bit
+test-memory-bad-$(1): $$(TEST_DIR_$(1))/inputs.sha256 $(MEMORY_TEST_SOURCES)
+	mkdir -p $$(TEST_DIR_$(1))/memory_bad
+	python3 flow/atpg/memory_test.py write --design $(TOP) --procedure $$(TEST_DIR_$(1))/memory_bad/flipped.txt \
+	    --flip-status-bit $(MEMORY_TEST_FLIP)
+	! $(call memory_sim,$(1)) --procedure $$(TEST_DIR_$(1))/memory_bad/flipped.txt \
+	    --build $$(TEST_DIR_$(1))/memory --seeds 1 > $$(TEST_DIR_$(1))/memory_bad/run.log 2>&1
+	grep -q "^seed 1: mismatch step_[0-9]*_read_TEST_STATUS.*ahb_hrdata\[$(MEMORY_TEST_FLIP)\] expected" \
+	    $$(TEST_DIR_$(1))/memory_bad/run.log \
+	    || { cat $$(TEST_DIR_$(1))/memory_bad/run.log >&2; \
+	         echo "test-memory-bad-$(1): no failure at the flipped bit" >&2; exit 1; }
+	grep "mismatch\|memory test simulation" $$(TEST_DIR_$(1))/memory_bad/run.log
+endef
+
+$(foreach level,$(MEMORY_TEST_LEVELS),$(eval $(call memory_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Every level

@@ -40,10 +40,12 @@ VIEWS_ALL     := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS
 VIEWS_OBSOLETE := $(VIEWS_DIR)/$(TOP).spef $(addprefix $(VIEWS_DIR)/,$(notdir $(PNR_SDC_FILES)))
 
 # The level's test views (flow/test.mk): STIL patterns, chain description
-# and coverage report, copied into test/
+# and coverage report, and the memory test's procedure and STIL where the
+# level has one, copied into test/
 VIEWS_TEST_LEVEL := $(firstword $(foreach level,$(TEST_LEVELS),$(if $(filter $(TEST_LAYOUT_$(level)),$(VIEWS_BUILD)),$(level))))
 VIEWS_TEST_DIR   := $(VIEWS_DIR)/test
-VIEWS_TEST       := $(addprefix $(VIEWS_TEST_DIR)/,$(TOP).stil $(TOP)_chains.tsv $(TOP)_coverage.txt)
+VIEWS_TEST       := $(addprefix $(VIEWS_TEST_DIR)/,$(TOP).stil $(TOP)_chains.tsv $(TOP)_coverage.txt \
+                    $(if $(filter $(VIEWS_TEST_LEVEL),$(MEMORY_TEST_LEVELS)),$(MEMORY_TEST_FILES)))
 
 .PHONY: views views-readback views-test
 views: $(VIEWS_ALL) views-test
