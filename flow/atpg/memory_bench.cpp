@@ -50,8 +50,9 @@ bool get_bit(const VlWide<Words>& port, int bit) {
 // ============================================================================
 // Program
 // ============================================================================
-// A vector gives every input (0, 1, or P for a clock that runs its
-// waveform) and every output (L, H, or X when not compared).
+// A vector gives every input a waveform character, 0 or 1 applied at the
+// cycle's start or one of the input's own waveforms (a clock's), and every
+// output L, H, or X when not compared. Times are in ps.
 struct Vector {
     std::string inputs;
     std::string outputs;
@@ -70,7 +71,7 @@ struct Program {
     int strobe = 0;
     std::vector<std::string> inputs;
     std::vector<std::string> outputs;
-    std::map<int, std::vector<std::pair<int, int>>> clocks;
+    std::map<int, std::map<char, std::vector<std::pair<int, int>>>> waves;
     std::vector<Block> blocks;
 };
 
@@ -105,13 +106,14 @@ Program read_program(const std::string& path) {
             auto& names = key == "input" ? program.inputs : program.outputs;
             if (whole(words[1], where) != static_cast<long>(names.size())) throw InputError(where + ": out of order");
             names.push_back(words[2]);
-        } else if (key == "clock" && words.size() >= 3) {
+        } else if (key == "wave" && words.size() >= 4 && words[2].size() == 1) {
             const int index = static_cast<int>(whole(words[1], where));
-            for (std::size_t k = 2; k < words.size(); k++) {
+            auto& events = program.waves[index][words[2][0]];
+            for (std::size_t k = 3; k < words.size(); k++) {
                 const auto colon = words[k].find(':');
-                if (colon == std::string::npos) throw InputError(where + ": clock event is not time:value");
-                program.clocks[index].push_back({static_cast<int>(whole(words[k].substr(0, colon), where)),
-                                                 static_cast<int>(whole(words[k].substr(colon + 1), where))});
+                if (colon == std::string::npos) throw InputError(where + ": waveform event is not time:value");
+                events.push_back({static_cast<int>(whole(words[k].substr(0, colon), where)),
+                                  static_cast<int>(whole(words[k].substr(colon + 1), where))});
             }
         } else if (key == "label" && words.size() == 2) {
             label = words[1];
@@ -124,9 +126,15 @@ Program read_program(const std::string& path) {
             open = nullptr;
         } else if (key == "vector" && (words.size() == 3 || (words.size() == 4 && words[3] == "log"))) {
             if (words[1].size() != program.inputs.size() || words[2].size() != program.outputs.size() ||
-                words[1].find_first_not_of("01P") != std::string::npos ||
                 words[2].find_first_not_of("LHX") != std::string::npos) {
                 throw InputError(where + ": vector does not match the inputs and outputs");
+            }
+            for (std::size_t index = 0; index < words[1].size(); index++) {
+                const char value = words[1][index];
+                const auto wave = program.waves.find(static_cast<int>(index));
+                const bool known = wave == program.waves.end() ? (value == '0' || value == '1')
+                                                               : wave->second.count(value) > 0;
+                if (!known) throw InputError(where + ": no waveform " + value + " for " + program.inputs[index]);
             }
             Vector vector{words[1], words[2], words.size() == 4};
             if (open) {
@@ -143,10 +151,12 @@ Program read_program(const std::string& path) {
     if (program.period <= 0 || program.strobe <= 0 || program.strobe >= program.period || program.blocks.empty()) {
         throw InputError(path + ": period, strobe or vectors missing");
     }
-    for (const auto& [index, events] : program.clocks) {
-        if (index < 0 || index >= static_cast<int>(program.inputs.size())) throw InputError(path + ": clock index");
-        for (const auto& [when, value] : events) {
-            if (when < 0 || when >= program.period || value > 1) throw InputError(path + ": clock event out of range");
+    for (const auto& [index, waves] : program.waves) {
+        if (index < 0 || index >= static_cast<int>(program.inputs.size())) throw InputError(path + ": wave index");
+        for (const auto& [character, events] : waves) {
+            for (const auto& [when, value] : events) {
+                if (when < 0 || when >= program.period || value > 1) throw InputError(path + ": wave out of range");
+            }
         }
     }
     return program;
@@ -159,9 +169,12 @@ class Bench {
   public:
     Bench(VerilatedContext* context, const Program& program)
         : context_(context), program_(program), top_(new Vmemory_top(context)) {
-        for (const auto& [index, events] : program_.clocks) {
-            for (const auto& event : events) times_.push_back(event.first);
+        for (const auto& [index, waves] : program_.waves) {
+            for (const auto& [character, events] : waves) {
+                for (const auto& event : events) times_.push_back(event.first);
+            }
         }
+        times_.push_back(0);
         times_.push_back(program_.strobe);
         std::sort(times_.begin(), times_.end());
         times_.erase(std::unique(times_.begin(), times_.end()), times_.end());
@@ -173,19 +186,15 @@ class Bench {
     bool cycle(const Vector& vector, const std::string& label) {
         bool matched = true;
         for (int time : times_) {
-            if (time == 0) {
-                for (std::size_t index = 0; index < program_.inputs.size(); index++) {
-                    const char value = vector.inputs[index];
-                    if (value != 'P') set_bit(top_->inputs, static_cast<int>(index), value == '1');
+            for (std::size_t index = 0; index < program_.inputs.size(); index++) {
+                const char value = vector.inputs[index];
+                const auto wave = program_.waves.find(static_cast<int>(index));
+                if (wave == program_.waves.end()) {
+                    if (time == 0) set_bit(top_->inputs, static_cast<int>(index), value == '1');
+                    continue;
                 }
-            }
-            for (const auto& [index, events] : program_.clocks) {
-                if (vector.inputs[index] != 'P') {
-                    if (time == 0) continue;
-                    throw InputError(label + ": clock " + program_.inputs[index] + " is not P");
-                }
-                for (const auto& [when, value] : events) {
-                    if (when == time) set_bit(top_->inputs, index, value == 1);
+                for (const auto& [when, level] : wave->second.at(value)) {
+                    if (when == time) set_bit(top_->inputs, static_cast<int>(index), level == 1);
                 }
             }
             top_->eval();

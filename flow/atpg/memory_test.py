@@ -22,19 +22,28 @@ FORMAT_LINE = "format spectrum_engine-memory-test 1"
 BENCH = Path(__file__).resolve().parent / "memory_bench.cpp"
 CLOSING = re.compile(r"^(PASS|FAIL) memory test simulation: (.*)$", re.M)
 
-# Tester cycle: inputs change at 0 ns and outputs are strobed at 8 ns.
-# clk_fabric rises at 10 ns (50 MHz); clk_dsp rises at 5 and 15 ns (100 MHz).
-PERIOD_NS = 20
-STROBE_NS = 8
-CLOCK_EDGES = {"clk_dsp": ((0, 0), (5, 1), (10, 0), (15, 1)), "clk_fabric": ((0, 0), (10, 1))}
-DSP_CYCLES_PER_CYCLE = 2
+# The tester cycle is one clk_dsp period, so that the march runs at its
+# functional clock. clk_fabric has no period in common with it and runs at a
+# third of its rate instead, one bus cycle in three tester cycles: the
+# inputs change at the start of the first, the outputs are strobed in the
+# second before clk_fabric rises, and clk_fabric falls at the start of the
+# next bus cycle. Times in ps.
+PERIOD_PS = 8510
+STROBE_PS = 3000
+WAVEFORMS = {"clk_dsp": {"P": ((0, 0), (4250, 1))},
+             "clk_fabric": {"0": ((0, 0),), "R": ((0, 0), (6500, 1)), "1": ((0, 1),)}}
+BUS_CLOCKS = ("P0", "PR", "P1")
 
-# Reset and waits in tester cycles
+# Reset and waits in bus cycles
 RESET_CYCLES = 8
 RELEASE_CYCLES = 16
 START_CYCLES = 8
-WAIT_CYCLES = 40000
+WAIT_CYCLES = 26000
 DATA_PHASE_LIMIT = 16
+
+
+def ns(picoseconds):
+    return f"{picoseconds / 1000:g}ns"
 
 # Registers (AHB byte addresses)
 STATUS = 0x0004
@@ -46,8 +55,8 @@ MEMORIES = ("u_overlap", "u_window", "u_bank_a0", "u_bank_a1", "u_bank_b0", "u_b
 
 WAVEFORM_TABLE = "memory_test_cycle"
 PATTERN_NAME = "memory_test"
-FIXED = ("clocks", "test_inputs", "stream_inputs", "scan_outputs")
-VARIABLE_INPUTS = ("resets", "ahb_control", "haddr", "htrans", "hsize", "hwdata")
+FIXED = ("test_inputs", "stream_inputs", "scan_outputs")
+VARIABLE_INPUTS = ("clocks", "resets", "ahb_control", "haddr", "htrans", "hsize", "hwdata")
 VARIABLE_OUTPUTS = ("responses", "hrdata", "flags")
 
 
@@ -122,23 +131,26 @@ def standard_steps(wait=WAIT_CYCLES, flip=None, watch=0):
 def procedure_text(design, steps, comments=()):
     lines = [f"# Memory test of {design}, written by flow/atpg/memory_test.py"]
     lines += [f"# {comment}" for comment in comments]
+    bus = 3 * PERIOD_PS
     lines += ["#",
-              f"# Tester cycle {PERIOD_NS} ns. Inputs change at 0 ns, outputs are strobed at {STROBE_NS} ns.",
-              "# clk_fabric is low from 0 to 10 ns and high from 10 to 20 ns (50 MHz); clk_dsp is high",
-              "# from 5 to 10 ns and from 15 to 20 ns (100 MHz). Both clocks run in every cycle.",
+              f"# Tester cycle {PERIOD_PS / 1000:g} ns, clk_dsp's period: clk_dsp rises at 4.25 ns in every cycle",
+              f"# (117.5 MHz). A bus cycle is three tester cycles, {bus / 1000:g} ns: the inputs change at 0 ns",
+              f"# of its first, the outputs are strobed at {STROBE_PS / 1000:g} ns of its second, and clk_fabric",
+              f"# rises at 6.5 ns of its second and falls at 0 ns of the next bus cycle ({1e6 / bus:.1f} MHz).",
               "# test_mode, scan_en, scan_in, iq_valid and iq_data are 0 throughout, ahb_hready is 1.",
-              "# The resets are 1 except in the reset step. In an idle cycle ahb_hsel and ahb_htrans",
-              "# are 0 and no output is compared.",
+              "# The resets are 1 except in the reset step. In an idle bus cycle ahb_hsel and ahb_htrans",
+              "# are 0 and no output is compared. The counts below are bus cycles.",
               "#",
               "# A write or read is an address phase (ahb_hsel 1, ahb_htrans NONSEQ, ahb_hsize word)",
-              f"# and a data phase that ends in the first cycle with ahb_hreadyout 1, at most {DATA_PHASE_LIMIT}",
-              "# cycles. In that cycle ahb_hresp must be 0 and, for a read, ahb_hrdata the value",
-              "# given and irq 0. Register values are those of the Spectrum Engine Interface,",
-              "# sections 5.3 and 12.",
+              "# and a data phase that ends in the first bus cycle with ahb_hreadyout 1, within",
+              f"# {DATA_PHASE_LIMIT} bus cycles. There ahb_hresp must be 0 and, for a read, ahb_hrdata the",
+              "# value given and irq 0. The register values are those of the Spectrum Engine",
+              "# Interface, sections 5.3 and 12.",
               "#",
-              f"# The test takes about 71,700 clk_dsp cycles; the wait of {WAIT_CYCLES:,} cycles holds",
-              f"# {WAIT_CYCLES * DSP_CYCLES_PER_CYCLE:,} clk_dsp cycles ({WAIT_CYCLES * PERIOD_NS / 1e6:.2f} ms).",
-              FORMAT_LINE, f"design {design}", f"period {PERIOD_NS}"]
+              "# The test takes about 71,700 clk_dsp cycles, 0.61 ms. The wait of "
+              f"{WAIT_CYCLES:,} bus cycles",
+              f"# holds {3 * WAIT_CYCLES:,} clk_dsp cycles ({WAIT_CYCLES * bus / 1e9:.3f} ms).",
+              FORMAT_LINE, f"design {design}", f"period {ns(PERIOD_PS)}"]
     notes = {"reset": "both resets low with both clocks running",
              "idle": "no transfer",
              "watch": "reads of STATUS, logged and not compared"}
@@ -165,9 +177,9 @@ def read_procedure(path):
         elif words[0] == "design" and len(words) == 2 and design is None:
             design = words[1]
         elif words[0] == "period" and len(words) == 2 and period is None:
-            if words[1] != str(PERIOD_NS):
-                raise CheckError(f"{where}: period {words[1]} ns, the procedure's cycle is {PERIOD_NS} ns")
-            period = int(words[1])
+            if words[1] != ns(PERIOD_PS):
+                raise CheckError(f"{where}: period {words[1]}, the procedure's tester cycle is {ns(PERIOD_PS)}")
+            period = words[1]
         elif words[0] == "step" and len(words) == 3 and words[1] in ("reset", "idle") and words[2].isdigit():
             steps.append(Step(words[1], int(words[2])))
         elif (words[0] == "step" and len(words) == 5 and words[1] in ("write", "read")
@@ -207,24 +219,34 @@ def strobe_bits(value, width):
     return bits(value, width).replace("0", "L").replace("1", "H")
 
 
-def idle_vector(resets="11"):
-    return Vector({"resets": resets, "ahb_control": "001", "haddr": "0" * 16, "htrans": "00", "hsize": "000",
-                   "hwdata": "0" * 32, "responses": "XX", "hrdata": "X" * 32, "flags": "XX"})
+UNSTROBED = {"responses": "XX", "hrdata": "X" * 32, "flags": "XX"}
+
+
+# The three tester cycles of one bus cycle; the second strobes the outputs
+def bus_cycle(inputs, outputs=None, log=False):
+    vectors = []
+    for index, clocks in enumerate(BUS_CLOCKS):
+        values = dict(inputs, clocks=clocks, **(outputs if outputs and index == 1 else UNSTROBED))
+        vectors.append(Vector(values, log and index == 1))
+    return vectors
+
+
+def idle_inputs(resets="11"):
+    return {"resets": resets, "ahb_control": "001", "haddr": "0" * 16, "htrans": "00", "hsize": "000",
+            "hwdata": "0" * 32}
 
 
 def transfer_blocks(step, label, log=False):
-    address = Vector({"resets": "11", "ahb_control": "1" + ("1" if step.kind == "write" else "0") + "1",
-                      "haddr": bits(step.address, 16), "htrans": "10", "hsize": "010", "hwdata": "0" * 32,
-                      "responses": "XX", "hrdata": "X" * 32, "flags": "XX"})
-    data = idle_vector()
-    data.values["responses"] = "HL"
+    address = {"resets": "11", "ahb_control": "1" + ("1" if step.kind == "write" else "0") + "1",
+               "haddr": bits(step.address, 16), "htrans": "10", "hsize": "010", "hwdata": "0" * 32}
+    data = idle_inputs()
+    expected = {"responses": "HL", "hrdata": "X" * 32, "flags": "XX"}
     if step.kind == "write":
-        data.values["hwdata"] = bits(step.data, 32)
+        data["hwdata"] = bits(step.data, 32)
     elif not log:
-        data.values["hrdata"] = strobe_bits(step.data, 32)
-        data.values["flags"] = "LX"
-    data.log = log
-    return [Block("V", label, 1, [address]), Block("MatchLoop", "", DATA_PHASE_LIMIT, [data])]
+        expected = {"responses": "HL", "hrdata": strobe_bits(step.data, 32), "flags": "LX"}
+    return [Block("V", label, 1, bus_cycle(address)),
+            Block("MatchLoop", "", DATA_PHASE_LIMIT, bus_cycle(data, expected, log))]
 
 
 def vector_blocks(steps):
@@ -232,9 +254,9 @@ def vector_blocks(steps):
     for number, step in enumerate(steps, 1):
         label = f"step_{number}_{step.kind}" + (f"_{step.register}" if step.register else "")
         if step.kind == "reset":
-            blocks.append(Block("Loop", label, step.count, [idle_vector("00")]))
+            blocks.append(Block("Loop", label, step.count, bus_cycle(idle_inputs("00"))))
         elif step.kind == "idle":
-            blocks.append(Block("Loop", label, step.count, [idle_vector()]))
+            blocks.append(Block("Loop", label, step.count, bus_cycle(idle_inputs())))
         elif step.kind == "watch":
             for index in range(step.count):
                 blocks += transfer_blocks(Step("read", address=step.address), label if index == 0 else "", log=True)
@@ -249,16 +271,16 @@ def steps_of_blocks(blocks):
     while position < len(blocks):
         block = blocks[position]
         values = block.vectors[0].values if block.vectors else {}
-        if block.kind == "Loop" and len(block.vectors) == 1 and values == idle_vector(values.get("resets", "")).values:
-            if values["resets"] not in ("00", "11"):
-                raise CheckError(f"{block.label}: resets {values['resets']} in a wait")
-            steps.append(Step("reset" if values["resets"] == "00" else "idle", block.count))
+        resets = values.get("resets")
+        if block.kind == "Loop" and resets in ("00", "11") and block.vectors == bus_cycle(idle_inputs(resets)):
+            steps.append(Step("reset" if resets == "00" else "idle", block.count))
             position += 1
             continue
-        if (block.kind != "V" or position + 1 >= len(blocks) or blocks[position + 1].kind != "MatchLoop"
-                or blocks[position + 1].count != DATA_PHASE_LIMIT or len(blocks[position + 1].vectors) != 1):
+        if (block.kind != "V" or len(block.vectors) != 3 or position + 1 >= len(blocks)
+                or blocks[position + 1].kind != "MatchLoop" or blocks[position + 1].count != DATA_PHASE_LIMIT
+                or len(blocks[position + 1].vectors) != 3):
             raise CheckError(f"{block.label or 'vector'}: not a wait, a reset or a transfer")
-        address, data = values, blocks[position + 1].vectors[0].values
+        address, data = values, dict(blocks[position + 1].vectors[0].values, **blocks[position + 1].vectors[1].values)
         kind = {"111": "write", "101": "read"}.get(address.get("ahb_control"))
         if kind is None:
             raise CheckError(f"{block.label}: address phase with ahb_hsel, ahb_hwrite, ahb_hready "
@@ -267,8 +289,8 @@ def steps_of_blocks(blocks):
                     data=int(data["hwdata"] if kind == "write" else
                              data["hrdata"].replace("L", "0").replace("H", "1"), 2),
                     register=block.label.split("_", 3)[3] if block.label.count("_") >= 3 else "")
-        expected_address = transfer_blocks(step, block.label)
-        if values != expected_address[0].vectors[0].values or data != expected_address[1].vectors[0].values:
+        expected = transfer_blocks(step, block.label)
+        if block.vectors != expected[0].vectors or blocks[position + 1].vectors != expected[1].vectors:
             raise CheckError(f"{block.label}: transfer vectors differ from the procedure's form")
         steps.append(step)
         position += 2
@@ -287,15 +309,17 @@ def header_text(design):
         lines += [f'  "{name}" Out;' for name in names]
     lines += ["}", "", "SignalGroups {"]
     lines += [f"  \"{group}\" = '{stil.quoted(names)}';" for group, names in INPUT_GROUPS + OUTPUT_GROUPS]
-    lines += ["}", "", "Timing {", f'  WaveformTable "{WAVEFORM_TABLE}" {{', f"    Period '{PERIOD_NS}ns';",
+    lines += ["}", "", "Timing {", f'  WaveformTable "{WAVEFORM_TABLE}" {{', f"    Period '{ns(PERIOD_PS)}';",
               "    Waveforms {"]
-    for name, edges in CLOCK_EDGES.items():
-        events = " ".join(f"'{when}ns' {'U' if value else 'D'};" for when, value in edges)
-        lines.append(f'      "{name}" {{ P {{ {events} }} }}')
+    for name, waveforms in WAVEFORMS.items():
+        shapes = " ".join("{} {{ {} }}".format(
+            character, " ".join(f"'{ns(when)}' {'U' if value else 'D'};" for when, value in edges))
+            for character, edges in waveforms.items())
+        lines.append(f'      "{name}" {{ {shapes} }}')
     for group, _ in INPUT_GROUPS[1:]:
         lines.append(f"      \"{group}\" {{ 01 {{ '0ns' D/U; }} }}")
     for group, _ in OUTPUT_GROUPS:
-        lines.append(f"      \"{group}\" {{ LHX {{ '0ns' X; '{STROBE_NS}ns' L/H/X; }} }}")
+        lines.append(f"      \"{group}\" {{ LHX {{ '0ns' X; '{ns(STROBE_PS)}' L/H/X; }} }}")
     lines += ["    }", "  }", "}", "",
               f'PatternBurst "{PATTERN_NAME}_burst" {{ PatList {{ "{PATTERN_NAME}"; }} }}', "",
               f'PatternExec {{ PatternBurst "{PATTERN_NAME}_burst"; }}', ""]
@@ -303,7 +327,7 @@ def header_text(design):
 
 
 def fixed_values():
-    return {"clocks": "PP", "test_inputs": "0" * len(GROUPS["test_inputs"]),
+    return {"test_inputs": "0" * len(GROUPS["test_inputs"]),
             "stream_inputs": "0" * len(GROUPS["stream_inputs"]), "scan_outputs": "X" * len(GROUPS["scan_outputs"])}
 
 
@@ -325,7 +349,7 @@ def write_stil(design, steps, path):
         label = f'"{block.label}": ' if block.label else ""
         vectors = [f"V {{ {assignments(vector.values, order)} }}" for vector in block.vectors]
         if block.kind == "V":
-            lines += [f"  {label}{vector}" for vector in vectors]
+            lines += [f"  {label if index == 0 else ''}{vector}" for index, vector in enumerate(vectors)]
         else:
             lines.append(f"  {label}{block.kind} {block.count} {{")
             lines += [f"    {vector}" for vector in vectors]
@@ -346,8 +370,11 @@ def read_vector(node, order):
         if group not in order or group in values:
             raise CheckError(f"line {item.line}: unexpected or repeated group {group}")
         data = stil.vector_data(item.head[2:], item.line)
-        allowed = "LHX" if group in VARIABLE_OUTPUTS + ("scan_outputs",) else "P" if group == "clocks" else "01"
-        if len(data) != len(GROUPS[group]) or set(data) - set(allowed):
+        allowed = "LHX" if group in VARIABLE_OUTPUTS + ("scan_outputs",) else "01"
+        if group == "clocks":
+            if len(data) != 2 or data[0] not in WAVEFORMS["clk_dsp"] or data[1] not in WAVEFORMS["clk_fabric"]:
+                raise CheckError(f"line {item.line}: clocks {data} has no waveform")
+        elif len(data) != len(GROUPS[group]) or set(data) - set(allowed):
             raise CheckError(f"line {item.line}: {group} is not {len(GROUPS[group])} of '{allowed}'")
         values[group] = data
     if sorted(values) != sorted(order):
@@ -383,7 +410,11 @@ def read_stil(path):
     order = VARIABLE_INPUTS + VARIABLE_OUTPUTS
     for item in body[2:]:
         have = item.words()
-        if have == ["V"]:
+        if have == ["V"] and not item.label:
+            if not blocks or blocks[-1].kind != "V":
+                raise CheckError(f"line {item.line}: a vector without a label outside a loop")
+            blocks[-1].vectors.append(read_vector(item, order))
+        elif have == ["V"]:
             blocks.append(Block("V", item.label, 1, [read_vector(item, order)]))
         elif item.kind == "block" and len(have) == 2 and have[0] in ("Loop", "MatchLoop") and have[1].isdigit():
             vectors = [read_vector(inner, order) for inner in stil.statements(item)]
@@ -411,11 +442,11 @@ def compare_steps(first, second):
 def program_text(blocks):
     inputs = [name for _, names in INPUT_GROUPS for name in names]
     outputs = [name for _, names in OUTPUT_GROUPS for name in names]
-    lines = [f"period {PERIOD_NS}", f"strobe {STROBE_NS}"]
+    lines = [f"period {PERIOD_PS}", f"strobe {STROBE_PS}"]
     lines += [f"input {index} {name}" for index, name in enumerate(inputs)]
     lines += [f"output {index} {name}" for index, name in enumerate(outputs)]
-    lines += ["clock {} {}".format(inputs.index(name), " ".join(f"{when}:{value}" for when, value in edges))
-              for name, edges in CLOCK_EDGES.items()]
+    lines += ["wave {} {} {}".format(inputs.index(name), character, " ".join(f"{when}:{value}" for when, value in edges))
+              for name, waveforms in WAVEFORMS.items() for character, edges in waveforms.items()]
     fixed = fixed_values()
 
     def vector(item):
@@ -518,7 +549,8 @@ def simulate(arguments, blocks, folder, label):
     return results, build_seconds
 
 
-# First logged STATUS read with busy 0, in tester cycles after the start write
+# First logged STATUS read with busy 0, in tester cycles (clk_dsp cycles)
+# after the start write
 def busy_end(text):
     start = re.search(r"^label step_\d+_write_TEST_CONTROL cycle (\d+)$", text, re.M)
     for cycle, word in re.findall(r"^observed (\d+) [LH]{2}([LH]{32})", text, re.M):
@@ -589,10 +621,9 @@ def command_run(arguments):
             passed = False
         else:
             cycles = max(ends)
-            measured = (f", busy falls {cycles} cycles ({cycles * PERIOD_NS / 1000:.1f} us, about "
-                        f"{cycles * DSP_CYCLES_PER_CYCLE} clk_dsp cycles) after the start write, "
-                        f"the wait holds {WAIT_CYCLES}")
-            passed &= cycles + 16 < WAIT_CYCLES
+            measured = (f", busy falls {cycles} clk_dsp cycles ({cycles * PERIOD_PS / 1e6:.1f} us) after the start "
+                        f"write, the wait holds {3 * WAIT_CYCLES}")
+            passed &= cycles + 3 * 16 < 3 * WAIT_CYCLES
     cycles = [re.search(r"^(?:PASS|FAIL) memory test simulation: .*?(\d+) cycles", text, re.M)
               for _, _, text in results]
     summary = (f"{source}, seeds {' and '.join(str(seed) for seed, _, _ in results)}, "

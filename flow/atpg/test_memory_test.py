@@ -53,12 +53,13 @@ def test_flipped_status_bit_differs_in_one_step(tmp_path, capsys):
 
 
 @pytest.mark.parametrize("old, new, message", [
-    ("'8ns' L/H/X;", "'9ns' L/H/X;", "Timing differs"),
+    ("'3ns' L/H/X;", "'4ns' L/H/X;", "Timing differs"),
     ("MatchLoop 16 {", "MatchLoop 15 {", "not a wait, a reset or a transfer"),
     ('"ahb_control" = 101;', '"ahb_control" = 100;', "address phase with ahb_hsel, ahb_hwrite, ahb_hready 100"),
     ('"responses" = HL;', '"responses" = HX;', "transfer vectors differ"),
     ('"hsize" = 010;', '"hsize" = 01;', "hsize is not 3 of '01'"),
-    ('"clocks" = \\r2 P;', '"clocks" = \\r2 1;', "clocks is not 2 of 'P'"),
+    ('"clocks" = PR;', '"clocks" = RR;', "clocks RR has no waveform"),
+    ('"clocks" = PR;', '"clocks" = P0;', "not a wait, a reset or a transfer"),
 ])
 def test_altered_stil_is_refused(tmp_path, old, new, message):
     _, stil = write(tmp_path)
@@ -70,7 +71,7 @@ def test_altered_stil_is_refused(tmp_path, old, new, message):
 
 
 @pytest.mark.parametrize("old, new, message", [
-    ("period 20", "period 40", "period 40 ns"),
+    ("period 8.51ns", "period 10ns", "period 10ns"),
     ("step idle 16", "step idle sixteen", "unreadable line"),
     ("step reset 8", "step idle 8", "must begin with a reset step"),
     ("step read 0x0004 0x00000000 STATUS", "step read 0x4 0x0 STATUS", "unreadable line"),
@@ -90,7 +91,8 @@ def test_program_covers_every_port_bit():
     assert len(outputs) == 2 + 32 + 2 + 8
     vectors = [line.split() for line in text.splitlines() if line.startswith("vector")]
     assert all(len(fields[1]) == len(inputs) and len(fields[2]) == len(outputs) for fields in vectors)
-    assert "loop 40000" in text and text.count("match 16") == 13
+    assert "loop 26000" in text and text.count("match 16") == 13
+    assert "wave 0 P 0:0 4250:1" in text and "wave 1 R 0:0 6500:1" in text
 
 
 def test_netlist_without_a_port_is_refused(tmp_path):
@@ -121,9 +123,9 @@ def test_procedure_passes_and_times_the_test(common, capsys):
     status, out = run(common, capsys, "--procedure", str(procedure), "--measure", "3000")
     assert status == 0, out
     assert "PASS memory test simulation" in out and "13 data phases compared" in out
-    # 4,000 clk_dsp cycles, two a tester cycle, and the start's two crossings
+    # 4,000 clk_dsp cycles and the start's crossing, read at every second bus cycle
     cycles = int(out.split("busy falls ")[1].split()[0])
-    assert 2000 <= cycles <= 2010, out
+    assert 4000 <= cycles <= 4012, out
 
 
 def test_stil_passes(common, capsys):
@@ -155,7 +157,7 @@ def test_failing_memory_fails_the_procedure(common, capsys):
 
 
 def test_short_wait_fails(common, capsys):
-    steps = memory_test.standard_steps(wait=500)
+    steps = memory_test.standard_steps(wait=1000)
     procedure = common[0] / "short.txt"
     procedure.write_text(memory_test.procedure_text("host_stand_in", steps))
     status, out = run(common, capsys, "--procedure", str(procedure))
