@@ -2964,18 +2964,23 @@ Class  Name                        Meaning
 DT     detected                    a capture or reset pattern shows it at a compared bit
 DC     detected by the chain test  pattern 0 shows it
 TI     tied                        the site is constant at the stuck value with ``test_mode`` = 1
-TM     blocked by the test mode    the solver finds a test only with ``test_mode`` free
+TM     blocked by the test mode    the solver finds a test only with ``test_mode`` free, or only
+                                   with both it and the SRAM outputs free
 RE     redundant                   the solver proves that no loaded state and no inputs show it
 SO     behind an SRAM, unobserved  no path leads from the site to a flip-flop or an output but
                                    through SRAM input pins
 SC     behind an SRAM, uncontrol.  the solver finds a test only with the SRAM outputs free
-AB     aborted                     it acts in shift and the chain test does not show it, or the
-                                   solver stopped at its conflict limit
+AB     aborted                     it acts in shift and the chain test is not shown to detect it
+                                   from every start state, or the solver stopped at its conflict
+                                   limit
 =====  ==========================  ================================================================
 
 Fault coverage is DT and DC over all faults; test coverage is DT and DC
 over all faults but the untestable classes TI, TM and RE. SO, SC and AB
-count as undetected in both.
+count as undetected in both. A fault that acts in shift is DC only with one
+of the proofs of section 17.8 that the chain test detects it whatever the
+flip-flops and latches held at the start; the coverage report counts the DC
+faults by proof.
 
 17.8 Pattern generation
 -----------------------
@@ -3001,6 +3006,19 @@ first flip-flop of each chain that failed to shift, and counts as detected
 only where both runs show it. Every other fault is simulated in the
 capture frame.
 
+A shift-acting fault that neither run shows is simulated a third time under
+the supposition that every strobe of the unload equals its expected value.
+In each chain, the flip-flops behind the last one that may miss a shift or
+see its reset pin other than 1 shift at every edge over a scan path that the
+fault does not reach, so under the supposition each of them holds, in every
+cycle whose value a strobe shows, exactly that strobe's expected value. The
+run starts at X and takes those values as the flip-flops' states. Where the
+faulty circuit computes a known state other than one of them, the
+supposition is false, so the unload differs from the expected one from
+every start state and the fault is DC. A fault whose effect a loop of
+flip-flops can carry through the unload in step with the repeating 0011
+escapes all three runs, as it should, since some start state makes it pass.
+
 The generator first applies random patterns in blocks of 64 (52 ``clk_dsp``
 captures, 10 ``clk_fabric`` captures and one reset pattern of each port a
 block) and keeps only those that detect a new fault, until eight blocks
@@ -3011,8 +3029,8 @@ fault's effect over its fan-out, trying a ``clk_dsp`` capture, a
 200,000 conflicts a try. A test found is filled at random from the seed and
 simulated with the rest, so that it drops every fault it also detects. An
 unsatisfiable fault is tried again with the SRAM outputs free (SC where that
-finds a test) and with ``test_mode`` free (TM), and is otherwise redundant
-(RE). The set is then compacted: simulated in reverse order, a pattern that
+finds a test), with ``test_mode`` free (TM), and with both free (TM, a site
+between an SRAM output and a read bypass), and is otherwise redundant (RE). The set is then compacted: simulated in reverse order, a pattern that
 detects no fault that a later one has not already detected is dropped,
 until a pass drops nothing. Every expected value is then computed again
 from the final set. The seed, the thread count and the conflict limit are
@@ -3023,9 +3041,11 @@ The generator's and fault simulator's own tests (``make atpg-test``, run in
 CI) run on small netlists and models written for them in
 ``tests/cases/atpg/``: hand-computed detections, a redundant fault proved, X
 from an SRAM masking a bit, a gated flip-flop holding with its enable low, a
-reset pattern, a chain test finding a broken link, equal results on 1 and
-4 threads, the collapsed counts of a circuit worked by hand, and a failure
-on each kind of bad input.
+reset pattern, a chain test finding a broken link, scan enables closing
+loops of flip-flops that the argument from the unload proves or must leave,
+each checked from every start state, equal results on 1 and 4 threads, the
+collapsed counts of a circuit worked by hand, and a failure on each kind of
+bad input.
 
 17.9 Patterns on the final netlists
 -----------------------------------
@@ -3071,6 +3091,30 @@ the scan input, with the inversions to each); and the coverage report. The
 read-back targets parse the STIL again into patterns, compare them with the
 generator's, simulate them again on the final netlist, and compare the
 chain description with a fresh trace of the netlist's own connections.
+
+The low-power level and the compact derivative from release 1.7 add the
+tester procedure of their memory test, written by
+``flow/atpg/memory_test.py`` as a readable procedure
+(``spectrum_engine_memory_test.txt``) and as STIL
+(``spectrum_engine_memory_test.stil``). Its tester cycle is one ``clk_dsp``
+period of 8.51 ns, so that the test runs at its functional clock, and one
+bus cycle of ``clk_fabric`` spans three tester cycles (25.53 ns): the inputs
+change at the start of the first, the outputs are strobed at 3 ns of the
+second and ``clk_fabric`` rises at 6.5 ns of the second. ``test_mode`` and
+``scan_en`` stay at 0. The procedure resets both domains for 8 bus cycles,
+reads STATUS (0x0000_0000), writes 0x0000_0001 to TEST_CONTROL, reads
+TEST_STATUS (running, 0x0000_0001), waits 26,000 bus cycles (78,000
+``clk_dsp`` cycles, 0.664 ms), and reads STATUS (0x0000_0000), TEST_STATUS
+(0x0000_0002) and TEST_RESULT 0 to 7 (0). Every data phase ends at the first
+bus cycle with ``ahb_hreadyout`` = 1, a STIL MatchLoop of at most 16 bus
+cycles. ``make test-memory-lp`` and ``test-memory-compact`` (in ``make
+test-lp`` and ``test-compact``) simulate the procedure on the final netlist
+in Verilator with the cells built from Liberty, the clock gate's model and
+the kit's SRAM models, from two random start states, and time the test by
+reading STATUS in place of the wait. ``make test-memory-bad-lp`` and
+``test-memory-bad-compact`` pass only where the procedure with one expected
+TEST_STATUS bit flipped fails at that bit. The read-back parses the STIL
+again, compares it with the procedure and simulates it.
 
 17.11 Coverage and the design change it would take
 --------------------------------------------------
