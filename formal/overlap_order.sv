@@ -33,6 +33,10 @@ module overlap_order #(
   input  logic        host_response_next,
   input  logic        window_sram_read,
 `endif
+`ifdef MEMORY_TEST
+  input  logic        start_test,
+  input  logic        test_finished,
+`endif
 
   input  logic [8:0]  address
 );
@@ -106,6 +110,11 @@ module overlap_order #(
     .scan_en            (scan_en),
     .host_response_next (host_response_next),
     .host_field_enable  (),
+`endif
+`ifdef MEMORY_TEST
+    .start_test         (start_test),
+    .test_start         (),
+    .test_finished      (test_finished),
 `endif
     .host_error         (host_error)
   );
@@ -590,7 +599,7 @@ module overlap_order #(
   // separation unit and the accumulator never hold the sequencer. A run has
   // one segment in COVER_NEXT_RUN and two in the others, and COVER_RESET
   // asserts the reset once more, in cycle 40, while the first run writes the
-  // buffer.
+  // buffer. No start is a memory test start.
   if (COVER_TASK != 0) begin : g_stimulus
     localparam logic [24:0] SEGMENTS    = COVER_TASK == COVER_NEXT_RUN ? 25'd1 : 25'd2;
     localparam logic [12:0] RESET_CYCLE = COVER_TASK == COVER_RESET ? 13'd40 : 13'd0;
@@ -618,6 +627,10 @@ module overlap_order #(
       assume (!separation_reading);
       assume (!accumulator_busy);
       assume (accumulator_done);
+`ifdef MEMORY_TEST
+      assume (!start_test);
+      assume (!test_finished);
+`endif
     end
   end
 

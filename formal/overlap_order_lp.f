@@ -1,4 +1,5 @@
 +define+LOW_POWER
++define+MEMORY_TEST
 sg13g2_slgcp_1.sv
 sync_cell.sv
 cordic_vector.sv
