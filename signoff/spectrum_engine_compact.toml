@@ -42,10 +42,11 @@ sdc  = ["constraints/capture.sdc"]
 # Memories
 # ----------------------------------------------------------------------------
 # The overlap buffer's macro runs on a model of the project's own, which
-# checks the order of reads and writes of one address that no timer checks
+# checks the order of reads and writes of one address that no timer checks.
+# This level's model also serves the BIST ports, which the memory test uses.
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/overlap_sram_model.sv"]
+model = ["tb/overlap_sram_bist_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
