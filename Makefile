@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/level_equiv.mk
 -include flow/lp.mk
 -include flow/compact.mk
+-include flow/memory_test.mk
 -include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
@@ -197,5 +198,8 @@ help:
 	@echo "compact-layout   the compact derivative of release 1.4, in build/compact/pnr"
 	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
 	@echo "compact-views    hand-off views of the compact level in build/views_compact"
+	@echo "memory-test-bench the memory test bench at RTL with the kit's macro models"
+	@echo "memory-test-faults the memory test bench with faults injected in every macro type"
+	@echo "memory-test-faults-bad-input the fault runs with the collar's compare disabled, which must fail"
 	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"
 	@echo "noise-margins    DC noise margins of the cells' input pins in flow/noise_margin.tsv"
