@@ -20,7 +20,7 @@ def entries_from_config(path, top):
     config = tomllib.loads(Path(path).read_text())
     for bench in config.get("extra_bench", []):
         if bench.get("top") == top:
-            return [(plusargs.replace(" ", ",").lstrip("+"), plusargs) for plusargs in bench["plusargs"]]
+            return [(plusargs.replace(" +", ",").lstrip("+"), plusargs) for plusargs in bench["plusargs"]]
     raise SystemExit(f"memory_test_runs: {path} has no extra_bench with top {top}")
 
 

@@ -164,6 +164,29 @@ from   = ["u_host_interface.start_segments_q", "u_host_interface.start_test_q", 
 reason = "segment count, memory test bit, address, write data and write flag are held while their request is high and are taken only after its synchronizer"
 
 # ----------------------------------------------------------------------------
+# Memory test bench
+# ----------------------------------------------------------------------------
+# The memory test through the host port: a good test with its run time, the
+# requests that meet a running test, each reset alone and both together in
+# mid-test with an access as each ends, and a run on a reloaded window after
+# each test
+[[extra_bench]]
+top      = "memory_test_tb"
+files    = ["tb/memory_test_tb.sv"]
+plusargs = ["+test=good +seed=1",
+            "+test=good +seed=2",
+            "+test=requests +seed=3",
+            "+test=during_run +seed=4",
+            "+test=same_cycle +seed=5",
+            "+test=window_load +seed=6",
+            "+test=dsp_reset +seed=7",
+            "+test=dsp_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+            "+test=fabric_reset +seed=9",
+            "+test=fabric_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+            "+test=both_resets +seed=11",
+            "+test=both_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"]
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The kit's extra rules are left out, as in a release run of a block of over

@@ -41,8 +41,11 @@ module memory_test_tb;
   localparam real RESET_NS          = 80.0;
 
   // Run time of the memory test in clk_dsp cycles, from the cycle in which
-  // the start reaches the clk_dsp domain to the cycle in which running falls
-  localparam int  TEST_CYCLES       = 72036;
+  // the start reaches the clk_dsp domain to the cycle in which running
+  // falls: at least the 71,680 cycles with an access, and about 72,000 by
+  // the specification's planned figure, taken here as the bound
+  localparam int  TEST_CYCLES_MIN   = 71680;
+  localparam int  TEST_CYCLES       = 72000;
   // The start crosses in at most one clk_fabric cycle and 6 clk_dsp cycles
   localparam int  START_DSP         = 6;
 
@@ -393,6 +396,7 @@ module memory_test_tb;
   // enabled; the memory test never raises it
   bit irq_allowed = 1'b0;
   bit irq_seen    = 1'b0;
+  bit keep_done   = 1'b0;   // finish_run leaves done and irq set
 
   always @(negedge clk_fabric) begin
     if (bus_checking && fabric_reset_depth == 0 && irq === 1'b1) begin
@@ -516,28 +520,41 @@ module memory_test_tb;
     if (irq !== 1'b1)
       fail("irq low after a run's done with the interrupt enabled");
     read_expect(SEGMENTS_DONE, case_segments, 32'h01FF_FFFF, "segments done after the run");
+    if (keep_done)
+      return;
     write_expect(STATUS, DONE, 1'b0);
     idle_fabric(2);
     irq_allowed = 1'b0;
   endtask
 
+  // Every word in the first good run, else the words of 24 bins, the first
+  // and the last among them
+  bit all_results = 1'b0;
+
   task automatic check_results_body();
     int ids [$];
+    int words [$];
     int wrong;
-    for (int word = 0; word < 2048; word++)
-      ids.push_back(post(1'b0, RESULT + 16'(4 * word), 32'd0));
+    for (int bin = 0; bin < 256; bin++)
+      if (all_results || bin == 0 || bin == 255 || random_range(0, 255) < 22)
+        for (int word = 0; word < 8; word++)
+          words.push_back(8 * bin + word);
+    foreach (words[i])
+      ids.push_back(post(1'b0, RESULT + 16'(4 * words[i]), 32'd0));
     wait_for(ids[$]);
     wrong = 0;
-    for (int word = 0; word < 2048; word++) begin
+    foreach (words[i]) begin
       logic [63:0] expected;
       logic [31:0] half;
+      int          word;
+      word     = words[i];
       expected = case_expected[4 * (word / 8) + (word % 8) / 2];
       half     = word[0] ? expected[63:32] : expected[31:0];
-      if (answer_error[ids[word]] || answer_data[ids[word]] !== half) begin
+      if (answer_error[ids[i]] || answer_data[ids[i]] !== half) begin
         wrong = wrong + 1;
         if (wrong <= 4)
           fail($sformatf("RESULT word %0d (bin %0d) reads 0x%08h (%s), expected 0x%08h", word, word / 8,
-                         answer_data[ids[word]], answer_error[ids[word]] ? "ERROR" : "OKAY", half));
+                         answer_data[ids[i]], answer_error[ids[i]] ? "ERROR" : "OKAY", half));
       end
     end
     if (wrong > 4)
@@ -551,7 +568,7 @@ module memory_test_tb;
     start_run_body(1'b1);
     finish_run_body();
     check_results_body();
-    note("run after the memory test gave the expected sums");
+    note("the run gave the expected sums");
   endtask
 
   // ==========================================================================
@@ -566,8 +583,11 @@ module memory_test_tb;
     wait_for(id);
     if (answer_error[id])
       fail("TEST_CONTROL start write answered ERROR");
-    if (expect_served)
+    if (expect_served) begin
       test_start_edge = dsp_edge;
+    irq_seen        = 1'b0;
+      irq_seen = 1'b0;
+    end
     read_ok(STATUS, status);
     if (status[0] !== 1'b1)
       fail($sformatf("STATUS 0x%08h directly after a test start, busy expected", status));
@@ -589,10 +609,12 @@ module memory_test_tb;
     int          lower;
     last_running_edge = test_start_edge;
     polls = 0;
-    if (measure)
-      idle_dsp(TEST_CYCLES - 400);
+    if (measure && dsp_edge - test_start_edge < TEST_CYCLES_MIN - 200)
+      idle_dsp(TEST_CYCLES_MIN - 200 - (dsp_edge - test_start_edge));
     do begin
       int address_dsp_edge;
+      if (!measure && polls > 0)
+        idle_dsp(4000);
       address_dsp_edge = dsp_edge;
       id = post(1'b0, TEST_STATUS, 32'd0);
       wait_for(id);
@@ -616,13 +638,13 @@ module memory_test_tb;
       upper = done_edge - test_start_edge;
       lower = last_running_edge - test_start_edge;
       $display("FIGURE memory_test_cycles %0d", upper);
-      note($sformatf("memory test ended between clk_dsp cycle %0d and %0d after the start write, specified %0d",
-                     lower, upper, TEST_CYCLES));
+      note($sformatf("memory test ended between clk_dsp cycle %0d and %0d after the start write, specified %0d to %0d",
+                     lower, upper, TEST_CYCLES_MIN, TEST_CYCLES));
       // the start reaches clk_dsp within one clk_fabric cycle and START_DSP
       // cycles, and a status read samples the clk_dsp side before it ends
-      if (TEST_CYCLES > upper || TEST_CYCLES + START_DSP + 3 < lower)
-        fail($sformatf("memory test run time outside %0d to %0d, specified %0d", lower - START_DSP - 3, upper,
-                       TEST_CYCLES));
+      if (upper < TEST_CYCLES_MIN || lower > TEST_CYCLES + START_DSP + 3)
+        fail($sformatf("memory test run time between %0d and %0d, outside %0d to %0d", lower - START_DSP - 3, upper,
+                       TEST_CYCLES_MIN, TEST_CYCLES));
     end
   endtask
 
@@ -652,6 +674,31 @@ module memory_test_tb;
     foreach (zero[i])
       zero[i] = 32'd0;
     check_test_results(TEST_DONE, zero, what);
+  endtask
+
+  // A memory that passed holds the last background of its last pass:
+  // WINDOW reads 0, RESULT 0 at even and all ones at odd words
+  task automatic check_contents_after_test();
+    int          ids [$];
+    logic [15:0] addresses [$];
+    logic [31:0] expected [$];
+    for (int i = 0; i < 24; i++) begin
+      int entry;
+      int word;
+      entry = i < 2 ? i * 511 : random_range(0, 511);
+      word  = i < 2 ? i * 2047 : random_range(0, 2047);
+      addresses.push_back(WINDOW + 16'(4 * entry));
+      expected.push_back(32'd0);
+      addresses.push_back(RESULT + 16'(4 * word));
+      expected.push_back(word[0] ? 32'hFFFF_FFFF : 32'd0);
+    end
+    foreach (addresses[i])
+      ids.push_back(post(1'b0, addresses[i], 32'd0));
+    wait_for(ids[$]);
+    foreach (ids[i])
+      if (answer_error[ids[i]] || answer_data[ids[i]] !== expected[i])
+        fail($sformatf("0x%04h reads 0x%08h (%s) after the memory test, expected 0x%08h", addresses[i],
+                       answer_data[ids[i]], answer_error[ids[i]] ? "ERROR" : "OKAY", expected[i]));
   endtask
 
   // Busy must fall once the test has ended; done and irq never rise
@@ -995,24 +1042,32 @@ module memory_test_tb;
   // Runs
   // ==========================================================================
   // A good memory test: its run time, busy, done and irq, the reads that are
-  // served while it runs, and a run afterwards with a reloaded window
+  // served while it runs, and a run afterwards with a reloaded window. A run
+  // before it leaves done and irq set, which the test start clears.
   task automatic run_good();
     logic [31:0] test_status;
-    write_expect(CONTROL, IRQ_ENABLE, 1'b0);
+    keep_done   = seed == 1;
+    all_results = seed == 1;
+    run_case();
+    keep_done   = 1'b0;
+    all_results = 1'b0;
     start_test(1'b1);
+    idle_fabric(1);
+    if (irq !== 1'b0)
+      fail("irq still high after a test start");
+    irq_allowed = 1'b0;
+    // reads whose address phase follows the start bound show the test
+    idle_fabric(3);
     read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after the start");
     for (int memory = 0; memory < memory_count; memory++)
       read_expect(TEST_RESULT + 16'(4 * memory), 32'd0, 32'hFFFF_FFFF, "TEST_RESULT while running");
     read_expect(STATUS, BUSY, 32'hFFFF_FFFF, "STATUS during the memory test");
+    read_expect(CONTROL, IRQ_ENABLE, 32'hFFFF_FFFF, "CONTROL during the memory test");
     wait_test(test_status, 1'b1);
     check_test_pass("good memory test");
     check_idle_after_test();
     read_expect(TEST_CONTROL, 32'd0, 32'hFFFF_FFFF, "TEST_CONTROL reads 0");
-    // after a test RESULT holds undefined values but is served
-    begin
-      logic [31:0] rdata;
-      read_ok(RESULT, rdata);
-    end
+    check_contents_after_test();
     run_case();
     check_test_pass("TEST_STATUS kept over a run");
   endtask
@@ -1026,7 +1081,15 @@ module memory_test_tb;
     load_window();
     write_expect(SEGMENT_COUNT, case_segments, 1'b0);
     write_expect(CONTROL, IRQ_ENABLE, 1'b0);
-    start_test(1'b1);
+    ids.push_back(post(1'b1, TEST_CONTROL, START));
+    ids.push_back(post(1'b0, TEST_STATUS, 32'd0));
+    wait_for(ids[$]);
+    test_start_edge = dsp_edge;
+    irq_seen        = 1'b0;
+    if (answer_error[ids[1]] || (answer_data[ids[1]] !== 32'd0 && answer_data[ids[1]] !== TEST_RUNNING))
+      fail($sformatf("TEST_STATUS 0x%08h (%s) right behind a test start", answer_data[ids[1]],
+                     answer_error[ids[1]] ? "ERROR" : "OKAY"));
+    ids.delete();
     idle_dsp(random_range(200, 20000));
     // a run start is ignored: busy stays, no sample is taken, done stays 0
     write_expect(CONTROL, START | IRQ_ENABLE, 1'b0);
@@ -1036,6 +1099,12 @@ module memory_test_tb;
     read_error(WINDOW + 16'(4 * random_range(0, 511)), "WINDOW read during the test");
     read_error(RESULT + 16'(4 * random_range(0, 2047)), "RESULT read during the test");
     write_expect(RESULT, 32'd0, 1'b1);
+    // CONTROL and SEGMENT_COUNT take their writes, TEST_CONTROL bit 0 clear does nothing
+    write_expect(SEGMENT_COUNT, 32'd3, 1'b0);
+    read_expect(SEGMENT_COUNT, 32'd3, 32'hFFFF_FFFF, "SEGMENT_COUNT written during the test");
+    write_expect(SEGMENT_COUNT, case_segments, 1'b0);
+    write_expect(TEST_CONTROL, 32'hFFFF_FFFE, 1'b0);
+    read_expect(TEST_CONTROL, 32'd0, 32'hFFFF_FFFF, "TEST_CONTROL during the test");
     id = post(1'b0, TEST_STATUS, 32'd0);
     wait_for(id);
     if (answer_error[id] || answer_data[id] !== TEST_RUNNING)
@@ -1126,6 +1195,7 @@ module memory_test_tb;
     ids.push_back(post(1'b0, STATUS, 32'd0));
     wait_for(ids[$]);
     test_start_edge = dsp_edge;
+    irq_seen        = 1'b0;
     if (answer_error[ids[0]] || answer_error[ids[1]])
       fail("back-to-back start writes answered ERROR");
     if (answer_data[ids[2]] !== BUSY)
@@ -1150,6 +1220,7 @@ module memory_test_tb;
     end
     wait_for(ids[$]);
     test_start_edge = dsp_edge;
+    irq_seen        = 1'b0;
     for (int i = 0; i < ids.size(); i++)
       if (answer_error[ids[i]] != (i > split + 1))
         fail($sformatf("transfer %0d of a window load with a test start after entry %0d answered %s", i, split,
@@ -1177,7 +1248,8 @@ module memory_test_tb;
     idle_fabric(DSP_RESET_STATUS + 1);
     read_expect(STATUS, DSP_RESET, DSP_RESET, "STATUS during a clk_dsp reset");
     read_error(TEST_STATUS, "TEST_STATUS read during a clk_dsp reset");
-    read_error(TEST_RESULT, "TEST_RESULT read during a clk_dsp reset");
+    read_error(TEST_RESULT + 16'(4 * random_range(0, 7)), "TEST_RESULT read during a clk_dsp reset");
+    write_expect(TEST_CONTROL, START, 1'b0);
     idle_fabric(BUSY_AFTER_ALIVE);
     read_expect(STATUS, DSP_RESET, 32'hFFFF_FFFF, "STATUS during a clk_dsp reset, busy fallen");
     dsp_reset_off_with_access();
@@ -1219,7 +1291,7 @@ module memory_test_tb;
     int          at;
     write_expect(CONTROL, IRQ_ENABLE, 1'b0);
     start_test(1'b1);
-    at = random_range(2000, TEST_CYCLES / 3);
+    at = random_range(2000, TEST_CYCLES / 2);
     idle_dsp(at);
     note($sformatf("clk_fabric reset %0d cycles into the test, while TEST_STATUS is read", at));
     // a TEST_STATUS read in its wait states is cut by the reset
@@ -1228,17 +1300,30 @@ module memory_test_tb;
     fabric_reset_on();
     #(RESET_NS);
     fabric_reset_off();
-    // first access after the reset ends: STATUS reads busy and dsp in reset
-    ids.push_back(post(1'b0, STATUS, 32'd0));
-    ids.push_back(post(1'b0, TEST_STATUS, 32'd0));
-    wait_for(ids[$]);
+    wait_for(id);
     if (!answer_error[id])
       fail("TEST_STATUS read cut by a clk_fabric reset answered OKAY");
+    idle_fabric(FABRIC_SETTLE + 1);
+    read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after a fabric reset in the test");
+    // a second fabric reset with the bus idle, and accesses from the first
+    // cycle after it: STATUS reads busy and dsp in reset, TEST_STATUS gets
+    // ERROR in the second cycle and is served from the third
+    idle_dsp(random_range(1000, 10000));
+    fabric_reset_on();
+    #(RESET_NS);
+    fabric_reset_off();
+    ids.push_back(post(1'b0, STATUS, 32'd0));
+    ids.push_back(post(1'b0, TEST_STATUS, 32'd0));
+    ids.push_back(post(1'b0, TEST_STATUS, 32'd0));
+    wait_for(ids[$]);
     if (answer_error[ids[0]] || answer_data[ids[0]] !== (BUSY | DSP_RESET))
       fail($sformatf("STATUS 0x%08h (%s) first after a clk_fabric reset, expected 0x5", answer_data[ids[0]],
                      answer_error[ids[0]] ? "ERROR" : "OKAY"));
     if (!answer_error[ids[1]])
-      fail("TEST_STATUS read first after a clk_fabric reset answered OKAY, expected ERROR");
+      fail("TEST_STATUS read in the second cycle after a clk_fabric reset answered OKAY, expected ERROR");
+    if (answer_error[ids[2]] || answer_data[ids[2]] !== TEST_RUNNING)
+      fail($sformatf("TEST_STATUS 0x%08h (%s) from the third cycle after a clk_fabric reset, expected running",
+                     answer_data[ids[2]], answer_error[ids[2]] ? "ERROR" : "OKAY"));
     idle_fabric(FABRIC_SETTLE + 1);
     read_expect(STATUS, BUSY, 32'hFFFF_FFFF, "STATUS after a fabric reset in the test");
     read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after a fabric reset in the test");
