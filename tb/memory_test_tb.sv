@@ -1130,7 +1130,18 @@ module memory_test_tb;
     if (answer_error[ids[0]] || answer_data[ids[1]] !== BUSY || answer_data[ids[2]] !== TEST_RUNNING)
       fail($sformatf("second test start: %s, STATUS 0x%08h, TEST_STATUS 0x%08h", answer_error[ids[0]] ? "ERROR" : "OKAY",
                      answer_data[ids[1]], answer_data[ids[2]]));
-    wait_test(test_status, 1'b0);
+    // the host sequence: STATUS polled until busy reads 0, then TEST_STATUS
+    // shows the finished test
+    begin
+      logic [31:0] value;
+      int          polls;
+      polls = 0;
+      do begin
+        idle_dsp(2000);
+        read_ok(STATUS, value);
+        polls = polls + 1;
+      end while (value[0] !== 1'b0 && polls < 100);
+    end
     check_test_pass("memory test after refused requests");
     check_idle_after_test();
     // the window must be reloaded, the run then gives the case's sums
@@ -1256,6 +1267,19 @@ module memory_test_tb;
     idle_fabric(DSP_RESET_STATUS + 1);
     read_expect(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after the clk_dsp reset");
     check_test_clear("after a clk_dsp reset in the test");
+    // a test start write cut by a clk_dsp reset: no test runs
+    begin
+      int id;
+      id = post(1'b1, TEST_CONTROL, START);
+      wait_for(id);
+      dsp_reset_on();
+      #(RESET_NS);
+      quiet_moment();
+      rst_dsp_n = 1'b1;
+      idle_fabric(DSP_RESET_STATUS + BUSY_AFTER_ALIVE);
+      read_expect(STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS after a test start cut by a clk_dsp reset");
+      check_test_clear("after a test start cut by a clk_dsp reset");
+    end
     run_case();
     check_test_clear("run after a clk_dsp reset");
   endtask
@@ -1286,11 +1310,33 @@ module memory_test_tb;
   // A clk_fabric reset alone: the test runs on
   task automatic run_fabric_reset();
     logic [31:0] test_status;
+    logic [31:0] status;
     int          id;
     int          ids [$];
     int          at;
     write_expect(CONTROL, IRQ_ENABLE, 1'b0);
-    start_test(1'b1);
+    // a test start write cut by a fabric reset: the internal reset asserts
+    // on the edge that ends its data phase, or one edge either side; from
+    // the sixth cycle after the reset busy shows whether the test started
+    id = post(1'b1, TEST_CONTROL, START);
+    wait (address_busy && address_request.id == id);
+    idle_fabric(random_range(0, 2));
+    #(2.0);
+    fabric_reset_on();
+    #(RESET_NS);
+    fabric_reset_off();
+    wait_for(id);
+    idle_fabric(FABRIC_SETTLE + 1);
+    read_ok(STATUS, status);
+    note($sformatf("test start cut by a fabric reset: %s", status[0] ? "started" : "not started"));
+    if (status[0] === 1'b1) begin
+      test_start_edge = dsp_edge;
+      irq_seen        = 1'b0;
+      read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS of a test start cut by a fabric reset");
+    end else begin
+      check_test_clear("a test start cut by a fabric reset, not started");
+      start_test(1'b1);
+    end
     at = random_range(2000, TEST_CYCLES / 2);
     idle_dsp(at);
     note($sformatf("clk_fabric reset %0d cycles into the test, while TEST_STATUS is read", at));
