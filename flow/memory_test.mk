@@ -40,10 +40,10 @@ MEMORY_TEST_COLLAR    ?= $(LP_SRC)/rtl/memory_test_collar.sv
 MEMORY_TEST_FAULT_DIR ?= $(MEMORY_TEST_BUILD)/faults
 MEMORY_TEST_RTL      = $(filter-out %/memory_test_collar.sv,$(LP_RTL_FILES)) $(MEMORY_TEST_COLLAR)
 
-# The mismatch register of the collar loads read data XOR expected data;
-# the bad copy loads zero, so no memory can fail
+# The collar's mismatch is read data XOR expected data; the bad copy makes
+# it zero, so no memory can fail
 MEMORY_TEST_BAD_DIR := $(MEMORY_TEST_BUILD)/bad_input
-MEMORY_TEST_BAD_SED ?= s/^\(\s*mismatch_q\s*<=\s*\).*;/\1'0;/
+MEMORY_TEST_BAD_SED ?= s/^\(\s*assign mismatch\s*=\s*\).*;/\1'0;/
 
 # $(call MEMORY_TEST_COMPILE,FOLDER,MODEL FILES,RTL FILES)
 MEMORY_TEST_COMPILE = rm -rf $(1)/obj && mkdir -p $(1) && \

@@ -42,10 +42,12 @@ module memory_test_tb;
 
   // Run time of the memory test in clk_dsp cycles, from the cycle in which
   // the start reaches the clk_dsp domain to the cycle in which running
-  // falls: at least the 71,680 cycles with an access, and about 72,000 by
-  // the specification's planned figure, taken here as the bound
-  localparam int  TEST_CYCLES_MIN   = 71680;
-  localparam int  TEST_CYCLES       = 72000;
+  // falls: at least the 78,848 cycles of the march (14 backgrounds of 5,632
+  // cycles, the last element with an idle cycle after each read), and
+  // 78,857 with the switch of the test ports at either end, taken here as
+  // the bound
+  localparam int  TEST_CYCLES_MIN   = 78848;
+  localparam int  TEST_CYCLES       = 78857;
   // The start crosses in at most one clk_fabric cycle and 6 clk_dsp cycles
   localparam int  START_DSP         = 6;
 
