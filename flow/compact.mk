@@ -20,7 +20,7 @@ COMPACT_FINAL_GDS := $(COMPACT_PNR)/final.gds
 COMPACT_GRADE_FILES := $(sort $(wildcard flow/compact/*.tcl) $(LP_GRADE_FILES))
 
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
-               PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(COMPACT_GRADE) FLOW_GRADE_FILES="$(COMPACT_GRADE_FILES)" \
+               PNR_SDC=$(LP_SDC) FLOW_GRADE_CONFIG=$(COMPACT_GRADE) FLOW_GRADE_FILES="$(COMPACT_GRADE_FILES) $(LP_SDC_PARENT)" \
                FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \

@@ -6,7 +6,8 @@
 # of the low-power patch and the memory test of release 1.7: the release
 # sources are copied, the release 1.1 patch is applied, then the low-power
 # patch and the memory test patch. It keeps the constraints of
-# release 1.1 (constraints/) and takes the settings of flow/lp/ over the
+# release 1.1 (constraints/), with the memory test's additions
+# (constraints/memory_test/), and takes the settings of flow/lp/ over the
 # block's own. Its layout stages are the block's, run in a make of their
 # own on its folders.
 
@@ -35,6 +36,13 @@ LP_TEST_PATCH ?= eco/memory_test.patch
 LP_TEST_APPLY := $(if $(LP_PATCH),$(LP_TEST_PATCH))
 LP_TEST_FILES := $(LP_SRC)/rtl/memory_test_controller.sv $(LP_SRC)/rtl/memory_test_collar.sv
 
+# With the memory test the level takes constraints/memory_test/, which
+# sources release 1.1's constraints and adds the collars' two-cycle compare.
+# Its parents are among the layout's inputs too, with the settings.
+LP_SDC         = $(if $(LP_TEST_APPLY),constraints/memory_test/func.sdc,$(SYNTH_SDC))
+LP_SDC_FILES   = $(sort $(CONSTRAINTS) $(filter-out %capture.sdc,$(wildcard $(dir $(LP_SDC))*.sdc)))
+LP_SDC_PARENT  = $(if $(LP_TEST_APPLY),$(CONSTRAINTS))
+
 # The patched copy holds the whole rtl/ and tb/ folders
 LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN)))
 
@@ -43,7 +51,7 @@ LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell pyt
 LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
 
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
-          PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)" \
+          PNR_SDC=$(LP_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES) $(LP_SDC_PARENT)" \
           FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp
 
 .PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench \
@@ -83,11 +91,11 @@ $(LP_SRC)/applied: $(LP_BUILD)/src.sha256
 lp-synth: $(LP_SYNTH_NETLIST)
 
 $(LP_SYNTH_DIR)/inputs.sha256: $(LP_SRC)/applied FORCE | $(LP_SYNTH_DIR)/
-	@$(call content_stamp,$(LP_SRC)/applied $(LP_RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(KIT_LEFS),$(TOOL_VERSIONS) $(SYNTH_SDC))
+	@$(call content_stamp,$(LP_SRC)/applied $(LP_RTL_FILES) $(LP_SDC_FILES) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(KIT_LEFS),$(TOOL_VERSIONS) $(LP_SDC))
 
 $(LP_SYNTH_NETLIST): $(LP_SYNTH_DIR)/inputs.sha256
 	rm -rf $(LP_SYNTH_DIR)/hints $(LP_SYNTH_DIR)/*.rpt
-	timeout $(SYNTH_TIMEOUT) $(call SYNTH_RUN,$(LP_SYNTH_DIR),$(SYNTH_SDC),$(LP_RTL_FILES)) \
+	timeout $(SYNTH_TIMEOUT) $(call SYNTH_RUN,$(LP_SYNTH_DIR),$(LP_SDC),$(LP_RTL_FILES)) \
 	    > $(LP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(LP_SYNTH_DIR)/synth.log >&2; exit 1; }
 	cat $(LP_SYNTH_DIR)/summary.rpt
 

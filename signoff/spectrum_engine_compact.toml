@@ -23,20 +23,20 @@ gds   = "$layout/final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-# The constraints of release 1.1
+# The constraints of release 1.1 with the memory test's compare exception
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/memory_test/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/memory_test/shift.sdc"]
 
 # Scan capture, the protocol of the specification's test section: one pulse of
 # one clock after each load, with the shift mode's port budgets and margins
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/memory_test/capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
