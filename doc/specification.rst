@@ -44,7 +44,9 @@ Unit                       Function
 
 Every multiplier has registered inputs and outputs. Every SRAM output goes
 straight into a register beside the macro, with no logic between, because the
-access time at the slow corner leaves no room for it (section 10).
+access time at the slow corner leaves no room for it (section 10). From
+release 1.7 the low-power level and the compact derivative place one
+multiplexer there, the read bypass of section 18.8.
 
 
 2. Interfaces
@@ -444,9 +446,11 @@ extreme-input bounds checks both per-segment bounds.
 ===========
 
 The eight SRAM macros are listed below. Every wrapper ties ``A_DLY`` and
-``B_DLY`` to 1, the BIST inputs to 0 and the bit masks to all ones. Read data
-is valid in the cycle after the access edge and is registered at once by the
-unit that uses it.
+``B_DLY`` to 1, the BIST inputs to 0 and the bit masks to all ones. In the
+low-power level and the compact derivative of release 1.7 the memory test
+drives the BIST inputs instead (section 18.5). Read data is valid in the
+cycle after the access edge and is registered at once by the unit that
+uses it.
 
 =================  =================================  ================  =====================
 Instance           Macro                              Wrapper           Use
@@ -797,6 +801,7 @@ from a start write until that acknowledge has returned low, so a read never
 shows the previous run's count. The ``clk_dsp`` side serves a memory request
 only while no run is in progress and answers it with the error flag otherwise.
 A start request that arrives during a run is acknowledged without effect.
+Release 1.7 adds the memory test to these rules (section 18.6).
 
 The fabric side takes a done event only for a run that it started. A flag
 ``run_open_q`` is set by the start write that starts a run and cleared when
@@ -2955,8 +2960,8 @@ fillers, which the final DEF holds and the netlist does not; the levels have
 no tap or decap cells. Equivalent faults are collapsed: a driver's output
 and the single pin that its net loads, and a cell input stuck at a value
 that forces the cell's output, with that output stuck at the forced value,
-transitively. Coverage is reported over both lists; the collapsed list is
-the customary measure. Each fault is put in one class.
+transitively. Coverage is reported over both lists. Each fault is put in
+one class.
 
 =====  ==========================  ================================================================
 Class  Name                        Meaning
@@ -3140,5 +3145,463 @@ read slack from +1.46 to about +1.27 ns; the block's worst read path
 (``u_window``, +0.93 ns) is not touched. The coverage counts the bypassed
 output pins and the multiplexers' SRAM-side inputs as untestable. The
 estimate leaves out placement, routing and a timing run, the buffers' own
-faults (about 16), and simulation of the changed design's patterns. The
-change is not made in this release.
+faults (about 16), and simulation of the changed design's patterns.
+Release 1.6 does not make the change. Release 1.7 puts a read bypass on
+every SRAM of the low-power level and the compact derivative and adds
+observation points chosen by measurement (section 18.8).
+
+
+18. Release 1.7: Memory Test
+============================
+
+Release 1.7 adds a built-in self-test of the eight SRAMs and test points
+for the stuck-at patterns. A host write starts a march test that runs on
+every memory through the macros' own BIST ports and records, for each
+memory, whether it failed and where it failed first. A read bypass in
+test mode on every SRAM lets the patterns control the logic behind the
+memories and observe the logic in front of them. Figures marked as planned
+depend on the RTL and the layout of the release, and the release run
+replaces them with its measured figures.
+
+18.1 Scope
+----------
+
+The low-power level and the compact derivative carry the memory test. Their
+RTL is the release 1.6 RTL of the low-power level with a third patch,
+applied after the release 1.1 patch and the low-power patch. The patch adds
+the two units below, each one module of the same name, and changes the SRAM
+wrappers, the host interface, the ``clk_dsp`` side of the crossings, the
+host memory port and the top level.
+
+==========================  ==========================================  ======================================
+Unit                        Instances                                   Function
+==========================  ==========================================  ======================================
+``memory_test_controller``  ``u_memory_test``                           march sequence, command bus, test
+                                                                        registers
+``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST pins of one macro port,
+                            ``u_collar_a`` and ``u_collar_b`` in        compare, first failure
+                            ``sram_2p_512x32``
+==========================  ==========================================  ======================================
+
+The ports, the pins and both outlines stay as in release 1.6. With
+``test_mode`` = 0 and no access to the addresses 0x3000 to 0x303F, each
+level behaves cycle for cycle as its release 1.6 RTL, so the sample
+stream, the schedule of section 5 (3,113 cycles a segment in the workload
+run), the registers and the sums do not change. The equivalence checker
+must prove the functional logic equal to the level's release 1.6 RTL under
+these two conditions, and the release 1.1 testbench must pass unchanged on
+the new RTL and on both final netlists. The workload power limit of 38.6 mW
+still applies, and the test logic is clock-gated while no test runs.
+
+The controller and the collars are planned at about 860 flip-flops, 400
+bypass multiplexers and 400 comparison gates, about 2,600 cells and
+75,000 um2 with their decoders (planned, from the collar pipeline of section
+18.6 with every flip-flop at its scan size). The mismatch registers, one
+flip-flop for each of the 400 data bits tested, make up half of that. On
+the compact derivative this raises the placed utilization from 71.9% to
+about 76%, above the band of 70 +- 3% that section 15.1 sized the outline
+for, so the rule of section 15.9 applies if the outline does not close. On
+the L outline it rises from 56.0% to about 59%.
+
+Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
+released. Their BIST ports stay tied off, the memory test registers are
+unmapped on them, and their memory test stays open (Spectrum Engine
+Release Notes, section 3.6).
+
+18.2 Algorithm
+--------------
+
+Every memory is tested with March C-, whose six elements are listed below.
+An element applies its operations to one word after the other, in
+ascending or descending address order. March C- leaves the order of M0 and
+M5 free, and the controller runs them ascending. w0 writes the data
+background and w1 its inverse, and r0 and r1 read the word and expect the
+background or its inverse. Each word takes ten operations.
+
+=======  ==========  ==========
+Element  Order       Operations
+=======  ==========  ==========
+M0       ascending   w0
+M1       ascending   r0, w1
+M2       ascending   r1, w0
+M3       descending  r0, w1
+M4       descending  r1, w0
+M5       ascending   r0
+=======  ==========  ==========
+
+The faults that the test detects are listed below with the reason.
+
+=============================  ===========================================================
+Fault                          Why March C- detects it
+=============================  ===========================================================
+stuck-at cell                  every cell is written to 0 and to 1 and read in each state
+                               (M1 and M2)
+transition fault               every cell is taken from 0 to 1 (M1, M3) and from 1 to 0
+                               (M2, M4), and each transition is read back by the next
+                               element before the cell is written again
+address decoder fault          each element reads the value that the previous element left
+                               and then writes its inverse, in both address orders, so an
+                               address that reaches no cell, another cell, or a second cell
+                               gives a wrong read in one of the two orders
+coupling between words         every word makes both transitions in an ascending and in a
+                               descending element, and each word after it in that order is
+                               read in the same element before it is written, so an
+                               inversion, idempotent or state coupling fault between two
+                               words shows in a read
+coupling within a word         March C- writes all bits of a word alike, so the data
+                               backgrounds below put each pair of bits at opposite values
+=============================  ===========================================================
+
+The macros interleave two words in each row of cells (column multiplexer 2),
+so cells that lie side by side can belong to different words. March C-
+covers coupling between any two words whatever their place in the array.
+The test looks for no data retention fault and no fault that needs a pause
+or repeated reads.
+
+Every memory runs the full March C- with each of the seven data backgrounds
+below. Background 0 is all zeros, and in background k (k = 1 to 6) bit i of
+the word is bit k - 1 of the index i. Two different bits of a word differ
+in at least one bit of their indices, so one background writes them to
+opposite values, and its inverse the other way round. The backgrounds that
+equal background 0 on a narrow word are run anyway, because every memory
+runs the same sequence side by side.
+
+==========  ========  ==============  ==================  ===================
+Background  16 bits   32 bits         48 bits             64 bits
+==========  ========  ==============  ==================  ===================
+0           0x0000    0x0000_0000     0x0000_0000_0000    0x0000_0000_0000_0000
+1           0xAAAA    0xAAAA_AAAA     0xAAAA_AAAA_AAAA    0xAAAA_AAAA_AAAA_AAAA
+2           0xCCCC    0xCCCC_CCCC     0xCCCC_CCCC_CCCC    0xCCCC_CCCC_CCCC_CCCC
+3           0xF0F0    0xF0F0_F0F0     0xF0F0_F0F0_F0F0    0xF0F0_F0F0_F0F0_F0F0
+4           0xFF00    0xFF00_FF00     0xFF00_FF00_FF00    0xFF00_FF00_FF00_FF00
+5           0x0000    0xFFFF_0000     0x0000_FFFF_0000    0xFFFF_0000_FFFF_0000
+6           0x0000    0x0000_0000     0xFFFF_0000_0000    0xFFFF_FFFF_0000_0000
+==========  ========  ==============  ==================  ===================
+
+18.3 Memories, passes and run time
+----------------------------------
+
+All memories are tested side by side. One 9-bit address counter, which runs
+from 0 to 511 in an ascending element and from 511 to 0 in a descending one,
+serves every memory, and every memory takes the same operation in the same
+cycle. A 256-word FFT bank takes an operation only where address bit 8 is
+0 and is idle while the counter covers 256 to 511. It therefore sees its
+words 0 to 255 in the same ascending and descending order as the others.
+
+The two ports of ``u_overlap`` reach the same cells, and the macro has no
+handling of a conflict between them, so they are tested one after the
+other. The test makes two passes, each with the seven backgrounds in the
+order 0 to 6, each background a full March C-.
+
+====  ================================================  =============================
+Pass  Memories                                          Cycles with an access
+====  ================================================  =============================
+0     all eight, ``u_overlap`` through its port A       7 x 10 x 512 = 35,840
+1     ``u_overlap`` alone, through its port B           7 x 10 x 512 = 35,840
+====  ================================================  =============================
+
+The test takes the 71,680 cycles of the table, plus a few cycles at the
+start of each of its 84 elements and the idle cycles around each change of
+a BIST enable (section 18.5), about 72,000 ``clk_dsp`` cycles or 0.61 ms at
+117.5 MHz. The count is a planned value, which the release run replaces
+with the count from simulation. The host sees in addition the start
+handshake and the fall of busy, a few ``clk_fabric`` cycles (Spectrum
+Engine Interface, section 12).
+
+18.4 Power while the test runs
+------------------------------
+
+The macros' power in the test is estimated from the energy of a read and of
+a write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
+which gives the BIST clock pin the same energies as the functional one. A word takes five reads and five
+writes in each March C-, so a macro that takes an operation in every cycle
+draws the mean of the two energies at 117.5 MHz. The estimate for each
+macro is listed below.
+
+=====================================  ===========  ========  =======  ==============  =====
+SRAM                                   Macro        Write pJ  Read pJ  Cycles with an  mW
+                                                                       operation
+=====================================  ===========  ========  =======  ==============  =====
+``u_overlap``, one port                2P 512x32    42.32     36.01    all             4.60
+``u_window``                           1P 512x16    23.47     19.57    all             2.53
+FFT bank, each                         1P 256x48    48.44     37.82    half            2.53
+``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    all             8.75
+=====================================  ===========  ========  =======  ==============  =====
+
+Pass 0 draws an estimated 34.8 mW in the macros and pass 1, with
+``u_overlap`` alone, 4.6 mW. The workload draws 19.3 mW in the macros
+(section 14.7), so pass 0 draws 1.8 times as much for about 0.3 ms. The
+datasheets' total typical power of each macro is the energy of a
+write-through (47.6, 25.7, 55.1 and 91.4 uW/MHz), which bounds pass 0 at
+43.1 mW if every operation cost that much. The rest of the block is idle
+in the test. Its logic drew 18.1 mW in the workload (clock network,
+registers and other logic of the low-power level), which bounds it from
+above, and the test's own flip-flops add about 5 mW at about 5 uW each
+(section 14.1). Pass 0 is therefore estimated at about 35 mW in the macros
+and at most about 58 mW in all. Scaled from the workload's 0.334 mV at
+37.4 mW, the static IR drop would be about 0.52 mV, well within the 2% of
+section 9.5. These figures are estimates, and the release run replaces them
+with the power, IR drop and current densities of the final layouts on the
+activity of a simulated test.
+
+18.5 Macro port choice
+----------------------
+
+Every macro type in use has a BIST port beside each functional port.
+``A_BIST_EN`` selects it, and ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` take the place of the functional pins, with a B port on the
+two-port macro. The test could drive either these ports or the functional
+ports through a multiplexer in each wrapper. It drives the BIST ports, for
+the reasons below.
+
+* A wrapper multiplexer would sit on every functional address, data and
+  control path into the SRAMs, among them the path from ``iq_valid`` to the
+  write enable of ``u_overlap``, which has the tightest budget of the block
+  (section 10), and the paths whose hold section 13.3 treats. The BIST ports
+  leave every functional path as it is.
+* In the macros' Liberty every BIST input has its setup and hold against
+  ``A_BIST_CLK``, so the paths from the collar to the BIST pins are timed
+  like any input of the macro. ``A_DOUT`` has one arc, from ``A_CLK``, and
+  ``A_BIST_EN`` has none.
+* In the kit's simulation model every input, the clock included, passes a
+  2:1 multiplexer controlled by ``A_BIST_EN``, and the datasheet gives the
+  BIST port the timing of the functional port.
+
+``A_BIST_CLK`` and ``B_BIST_CLK`` are therefore connected to the net of
+``A_CLK``, the wrapper's clock from the ungated ``clk_dsp`` tree. The
+macro's clock multiplexer then switches between two copies of one signal,
+so a change of ``A_BIST_EN`` cannot make a clock pulse, and the arc from
+``A_CLK`` to ``A_DOUT`` (``B_CLK`` to ``B_DOUT`` on port B) also times
+every read of the test. The BIST clock
+pins are sinks of the clock tree like the functional ones and are held to
+the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
+
+The datasheet allows no read, write or write-through in the cycle before
+and the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and
+``A_BIST_MEN`` both 0. The functional enables are 0 throughout the test,
+since the test starts only while no run is in progress and host accesses
+to the memories are refused while it runs. The controller changes a BIST
+enable only after two cycles without an operation and starts the next
+operation only two cycles after the change. With both enables 0 around the
+change, even a pulse on the macro's internal clock would perform no
+operation. The pin has no timing arc, and the rule, not the timing of the
+pin, keeps the change safe.
+
+The testbench's model of the overlap buffer serves the functional ports
+only and stops a simulation that enables a BIST port, so the memory test is
+simulated with the kit's models of all eight macros.
+
+18.6 Controller and collars
+---------------------------
+
+The controller runs on ``clk_dsp``. Its registers have the ``clk_dsp``
+domain's synchronized reset, like every ``clk_dsp`` register, and sit
+behind a clock gate of their own whose enable is high while the test runs,
+in the cycle of a start and in the cycles of a test register access. Each
+collar has its own clock gate, open while the test is active. Every gate
+follows the rules of section 14.4: its enable comes from a register outside
+all gates that resets to 1, so every gate is open in reset, and its test
+enable is ``scan_en``. The collars' enable is such a register in the
+controller, high from the start until every collar has taken its last
+compare.
+
+The start of a run and the start of the test share the start handshake of
+section 8, which carries one more held bit that selects the test. The
+``clk_dsp`` side takes a test start only while neither a run nor the test
+is in progress, as it takes a run start, and acknowledges any other start
+without effect. A served test start clears the segment count, as a run
+start does, and the test's running flag is set at the edge that raises the
+start acknowledge. The test's done flag is set at the edge that clears its
+running flag. The busy that crosses to ``clk_fabric`` is the run's busy OR
+the test's running flag, so busy reads 1 without a gap from the start write
+until the test has ended. The test's end raises no done event.
+
+Reads of the test registers reach the controller through the memory
+request of section 8 and the host memory port, at addresses that no memory
+uses. They are served in every state. A WINDOW or RESULT request that
+reaches the ``clk_dsp`` side while the test runs is answered with the error
+flag, as during a run.
+
+The controller drives the command bus below to all nine collars from its
+own registers. The collars lie up to about 1,300 um from the controller on
+the L (planned), about 1.6 ns of buffered route by the estimate of section
+10, and the bus has a full cycle to each collar's command registers.
+
+======================  =====  ===================================================
+Signal                  Width  Meaning
+======================  =====  ===================================================
+``command_valid``       1      an operation in this cycle
+``command_write``       1      the operation writes
+``command_read``        1      the operation reads and compares
+``command_address``     9      word address
+``command_invert``      1      0 the background, 1 its inverse
+``command_background``  3      background 0 to 6
+``command_port``        1      0 pass 0 (port A), 1 pass 1 (port B)
+``command_enable``      1      the BIST port is selected
+``command_clear``       1      clear the results, at the start
+======================  =====  ===================================================
+
+A collar takes an operation only on its own port. The single-port collars
+and ``u_collar_a`` take port 0, and ``u_collar_b`` takes port 1. Each
+collar is instantiated inside its SRAM wrapper, so it lies beside its macro
+in the hierarchy (for example ``u_window/u_collar``), and it is placed
+beside the macro's pin edge, where nearly all its nets end. The collar's
+pipeline is given below by the edge at which each step happens.
+
+====  ==========================================================================
+Edge  Step
+====  ==========================================================================
+e0    The command registers load the bus. They drive the BIST pins directly:
+      BIST_EN from the enable register, BIST_MEN from the valid register
+      where the memory has 512 words or address bit 8 is 0, BIST_WEN,
+      BIST_REN and BIST_ADDR from their registers, and BIST_DIN from a small
+      decoder of the background and invert registers.
+e1    The macro performs the access. For a read, the expected background,
+      its inversion, the address and a compare flag move to stage 1.
+e2    The mismatch register loads the read data XOR the expected word, with
+      the address and the background alongside. It loads at every compare
+      until a mismatch has been captured and then holds.
+e3    The fail flag is set where the compare flag is set and the mismatch is
+      not zero. The mismatch, address and background then stay frozen.
+====  ==========================================================================
+
+The read data that the collar compares is the wrapper's read data after
+the bypass of section 18.8, so the path from ``A_DOUT`` through the bypass
+multiplexer and the XOR to the mismatch register must meet one ``clk_dsp``
+cycle, like the functional read paths, without a timing exception. At the
+slow corner the cycle leaves 8.26 ns, the access of ``u_overlap`` takes
+1.05 x 6.62 = 6.95 ns with the derate and the register's setup 0.34 ns,
+which leaves 0.97 ns. The multiplexer takes about 0.26 ns (section 17.11)
+and the XOR about 0.25 ns, so about 0.45 ns remain on the tightest macro
+(planned, to be replaced by the sign-off's figure). The functional read
+paths measured +0.958 ns on the low-power level and +0.900 ns on the
+compact derivative in release 1.4 (section 15.10), and the bypass
+multiplexer takes them to about +0.70 and +0.64 ns (planned).
+
+The first failing bit is the index of the lowest set bit of the frozen
+mismatch, formed by a priority encoder on registers that no longer change
+once the fail flag is set. The controller's register multiplexer reads it
+and the other results through ordinary ``clk_dsp`` paths. Every control
+register and every result register of the controller and the collars has
+the asynchronous reset, so a ``clk_dsp`` reset clears every result. The
+command registers reset to 0, so every BIST pin but the clock and the
+bit mask is 0 in reset and while no test runs.
+
+18.7 Results
+------------
+
+The test runs to its end whatever fails, so one run records every memory's
+first failure. The results below are read through the test registers, whose
+bits the Spectrum Engine Interface, section 12, gives.
+
+=======================  ====================================================
+Result                   Meaning
+=======================  ====================================================
+done                     the test has run to its end
+fail, one per memory     at least one read of the memory differed from the
+                         expected word
+first failing address    the macro address of the first read that differed
+                         (0 to 255 in an FFT bank)
+bit                      the lowest bit that differed in that read
+background               the data background of that read, 0 to 6
+port                     ``u_overlap`` only: port A (pass 0) or port B (pass 1)
+=======================  ====================================================
+
+The first failure is the first in time. For ``u_overlap`` it is port A's
+where port A failed, and port B's otherwise. The results keep their values
+until the next test start or ``clk_dsp`` reset, and a run does not change
+them. Section 4 gives which data lies at each macro address.
+
+18.8 Test points
+----------------
+
+Every SRAM wrapper of the two levels gets a read bypass. With
+``test_mode`` = 1 the read data that the logic and the collar see is the
+data at the wrapper's functional write port in place of the macro's
+output. The two-port wrapper gives both its port A and its port B read
+data the write data of port B. The read paths that the bypass touches are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Memory
+     - Read data with ``test_mode`` = 1
+     - Read by
+   * - ``u_overlap``, port A
+     - port B's write data (the frequency pair)
+     - window unit's sample register, through the overlap buffer unit,
+       and ``u_collar_a``
+   * - ``u_overlap``, port B
+     - port B's write data
+     - ``u_collar_b`` only
+   * - ``u_window``
+     - the host memory port's WINDOW write data
+     - window unit's coefficient register, the host memory port's WINDOW
+       read, ``u_collar``
+   * - FFT banks
+     - the bank's write data from the FFT engine
+     - FFT engine's read word registers, ``u_collar``
+   * - ``u_acc_auto``, ``u_acc_cross``
+     - the accumulator's sum write data
+     - accumulator's read word registers (which RESULT reads also use),
+       ``u_collar``
+
+In the functional mode ``test_mode`` is 0 by case analysis, so each read
+path is the macro output through the multiplexer's 0 input, timed at every
+corner without exception. The capture mode times the bypass input. The
+macros' outputs stay unknown in test, and the patterns still take them as
+X, but with ``test_mode`` = 1 no flip-flop sees them. The logic in front of
+each macro's data inputs becomes observable through the bypass, and the
+logic behind its outputs becomes controllable. The memory test must run
+with ``test_mode`` = 0, since the bypass would make every read return the
+data at the functional write port.
+
+Further test points observe SRAM address and control pins: each is an XOR
+of such pins into a scan flip-flop that is clocked only while ``test_mode``
+is 1. They are chosen by measurement with the project's pattern generator
+on the synthesized netlist, to reach at least 95.5% test coverage on the
+uncollapsed fault list, with the AB faults counted as undetected unless
+proved. The points chosen and their coverage are given in the table below,
+which the release run fills.
+
+=============================  ================  ================
+Figure                         Low-power level   Compact level
+=============================  ================  ================
+observation points, pins       to be measured    to be measured
+observation flip-flops         to be measured    to be measured
+test coverage, uncollapsed     to be measured    to be measured
+test coverage, collapsed       to be measured    to be measured
+=============================  ================  ================
+
+From this release the stuck-at target of 95% test coverage must hold on both
+the uncollapsed and the collapsed fault list of the low-power level and the
+compact derivative. The three levels without the change keep their release
+1.6 coverage, open on the uncollapsed list (section 17.11).
+
+18.9 Memory test in production
+------------------------------
+
+The memory test is run at the functional clocks through the host port,
+from whatever master the chip gives that port. The tester applies the
+steps below.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, and run ``clk_dsp`` at 8.51 ns
+   and ``clk_fabric`` at 20 ns.
+2. Apply both resets for at least 80 ns (section 7), in either order, and
+   poll STATUS until it reads 0x0000_0000 (not busy, not in reset).
+3. Write 0x0000_0001 to TEST_CONTROL.
+4. Poll STATUS until busy reads 0. This takes about 72,000 ``clk_dsp``
+   cycles, 0.61 ms (planned), and the tester stops with a failure after
+   1 ms.
+5. Read TEST_STATUS. A device passes when it reads 0x0000_0002 (done 1,
+   running 0, no failure).
+6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
+
+A device takes about 0.62 ms for the memory test with its resets and
+transfers (planned). The stuck-at patterns (section 17) run before or
+after it, in their own setup with ``test_mode`` = 1. After the test every
+memory holds background 6, so a functional test that follows must load
+the window first.
