@@ -255,11 +255,13 @@ SEGMENT_COUNT write, OKAY      2 cycles, one wait state
 Any ERROR decided at once      exactly 2 cycles (section 4.3)
 SEGMENT_COUNT out of range     3 cycles, one wait state and the ERROR pair
 WINDOW or RESULT, served       at least 2 and at most 16 cycles
+TEST_STATUS or TEST_RESULT     at least 2 and at most 16 cycles when served
 =============================  ===============================================
 
-A WINDOW or RESULT access that is served crosses to ``clk_dsp`` as a
-four-phase request and acknowledge, and ``ahb_hreadyout`` is low until the
-answer has crossed back. The 16-cycle limit is a bound, made up of the steps
+A WINDOW or RESULT access that is served, and a TEST_STATUS or TEST_RESULT
+read that is served (section 12), crosses to ``clk_dsp`` as a four-phase
+request and acknowledge, and ``ahb_hreadyout`` is low until the answer has
+crossed back. The 16-cycle limit is a bound, made up of the steps
 below. The exact count depends on the phase between the clocks. The bench's
 runs saw 7 to 9 cycles over about 23,600 served accesses.
 
@@ -287,9 +289,11 @@ wait state before the two ERROR cycles.
 * ``ahb_hsize`` is not 3'b010.
 * ``ahb_haddr[1:0]`` is not 0.
 * The address is not mapped (section 5.1).
-* A write to SEGMENTS_DONE or to RESULT.
+* A write to SEGMENTS_DONE, to RESULT, to TEST_STATUS or to TEST_RESULT.
 * A WINDOW or RESULT access while STATUS busy or STATUS dsp-in-reset would
   read 1 in its place.
+* A TEST_STATUS or TEST_RESULT read while STATUS dsp-in-reset would read 1
+  in its place.
 
 The cases below follow wait states.
 
@@ -299,11 +303,12 @@ The cases below follow wait states.
   keeps its value.
 
 * A WINDOW or RESULT access that the ``clk_dsp`` domain refuses because a run
-  is in progress. Busy covers every run from the first cycle after a fabric
-  reset (section 8.4), so this happens only while the ``clk_dsp`` domain has
-  not been reset since power-up (section 8.2).
-* A WINDOW or RESULT access whose answer has not returned when STATUS
-  dsp-in-reset becomes 1 (section 8.3).
+  or the memory test is in progress. Busy covers every run and every memory
+  test from the first cycle after a fabric reset (section 8.4), so this
+  happens only while the ``clk_dsp`` domain has not been reset since
+  power-up (section 8.2).
+* A WINDOW, RESULT, TEST_STATUS or TEST_RESULT access whose answer has not
+  returned when STATUS dsp-in-reset becomes 1 (section 8.3).
 * A transfer caught by a fabric reset (section 8.4), answered when the reset
   ends.
 
@@ -329,9 +334,15 @@ Offset             Name             Access   Content
 0x0008             SEGMENT_COUNT    RW       segments per run, 1 to 2^24
 0x000C             SEGMENTS_DONE    R        segments completed in the run
 0x0800 to 0x0FFF   WINDOW           RW       512 window entries
+0x3000             TEST_CONTROL     W        memory test start, reads 0
+0x3004             TEST_STATUS      R        memory test state and failures
+0x3020 to 0x303C   TEST_RESULT      R        first failure of each memory
 0x4000 to 0x5FFF   RESULT           R        256 bins of four 64-bit sums
 =================  ===============  =======  ======================================
 
+The three memory test registers exist in the low-power level and the
+compact derivative from release 1.7 (section 12). In release 1.0, the
+release 1.1 ECO layout and the fast grade their addresses are unmapped.
 Bits that are not listed read 0 and ignore writes.
 
 5.2 CONTROL (0x0000)
@@ -356,6 +367,9 @@ started a run. A STATUS read directly before the start write shows the state
 of two cycles earlier, so it can still read busy or dsp in reset as 1 for a
 start write that is served. An ignored start write changes
 neither done nor SEGMENTS_DONE, and its bits 1 and 2 are written as usual.
+A start write to TEST_CONTROL (section 12.2) is judged by the same rule.
+Busy covers a run and the memory test alike, so neither can start while
+the other is in progress.
 
 5.3 STATUS (0x0004)
 -------------------
@@ -365,7 +379,7 @@ STATUS holds the bits below. Only done can be written, by writing 1 to bit 1.
 =====  ==============  =====  ================================================
 Bit    Name            Reset  Function
 =====  ==============  =====  ================================================
-0      busy            0      a run is in progress
+0      busy            0      a run or the memory test is in progress
 1      done            0      a run has completed, write 1 to clear
 2      dsp in reset    1      the ``clk_dsp`` domain is in reset
 =====  ==============  =====  ================================================
@@ -382,6 +396,11 @@ done unchanged. A run completion in the same cycle as a write of 1 to bit 1
 leaves done set. The reset values of busy and dsp in reset are the values
 read right after a fabric reset. Both follow the ``clk_dsp`` domain within 5
 cycles (section 8).
+
+Busy also reads 1 while the memory test runs, from the TEST_CONTROL start
+write that starts it until the test has ended, and returns to 0 within 8
+``clk_fabric`` cycles after the test's end. The end of a memory test sets
+neither done nor ``irq`` (section 12).
 
 5.4 SEGMENT_COUNT (0x0008)
 --------------------------
@@ -404,7 +423,9 @@ write until that start has been acknowledged by the ``clk_dsp`` domain and the
 acknowledge has returned low. It then follows the count, at most 5
 ``clk_fabric`` cycles behind it. The count crosses in Gray code, so a read
 returns a value that the count actually held, never a mix of two. At the end
-of a run it reads S. A write gets ERROR.
+of a run it reads S. A TEST_CONTROL start write that is served clears the
+count as a run's start write does, so SEGMENTS_DONE reads 0 from that write
+until a later run completes a segment. A write gets ERROR.
 
 5.6 WINDOW (0x0800 to 0x0FFF)
 -----------------------------
@@ -414,7 +435,8 @@ An entry is an unsigned 16-bit fraction (Q0.16), so 0xFFFF stands for
 65,535/65,536. A write stores bits 15:0 and ignores bits 31:16. A read
 returns the entry in bits 15:0 and zeros above. Entry j multiplies sample j of
 every segment. The contents are undefined after power-up and after a reset of
-the ``clk_dsp`` domain, and are not changed by a run or by a fabric reset.
+the ``clk_dsp`` domain, and are not changed by a run or by a fabric reset. A
+memory test overwrites them (section 12.7).
 
 5.7 RESULT (0x4000 to 0x5FFF)
 -----------------------------
@@ -436,7 +458,8 @@ w    Sum             Bits
 ===  ==============  =============================
 
 The contents are undefined after power-up and after a reset of the
-``clk_dsp`` domain, and are not changed by a fabric reset.
+``clk_dsp`` domain, and are not changed by a fabric reset. A memory test
+overwrites them (section 12.7).
 
 
 6. Results
@@ -553,6 +576,8 @@ A reset of the ``clk_dsp`` domain alone has the effects below.
 * A run in progress is aborted. The phase pipelines and the overlap buffer
   are emptied and ``iq_ready`` is low from the internal reset's assertion
   until the next start. Samples accepted in the run are discarded.
+* A memory test in progress is aborted, and TEST_STATUS and every
+  TEST_RESULT read 0 after the reset (section 12.8).
 * The WINDOW and RESULT contents become undefined. The host must reload the
   window before the next run.
 * STATUS dsp-in-reset reads 1 within 6 ``clk_fabric`` cycles after
@@ -584,6 +609,7 @@ A reset of the fabric domain alone has the effects below.
   resumes if hold was set. Its completion does not set done, because no
   start write after the reset started it, and SEGMENTS_DONE reads 0
   throughout it.
+* A memory test in progress continues (section 12.8).
 * A transfer whose address phase was taken on the edge at which the internal
   reset asserted, or later while the reset lasted, or whose data phase that
   edge cut, gets ERROR when the reset ends.
@@ -673,7 +699,29 @@ start write before the first ``clk_dsp`` reset     ignored with its address phas
                                                    four cycles, else not allowed (section 8.2)
 start write as dsp in reset falls to 0             served if dsp in reset is 0 in its data
                                                    phase (section 5.2)
-access in the first cycle after either reset       section 8.5
+test start write while a run is in progress        ignored, the run continues, done, TEST_STATUS
+                                                   and TEST_RESULT unchanged
+start write while the memory test runs             ignored, the test continues, done unchanged
+test start write while the memory test runs        ignored, the test continues
+two start writes of either kind back to back       the first is judged as usual, the second is
+                                                   ignored because busy reads 1 (section 5.2)
+test start write during a window load              WINDOW writes served before it are lost to the
+                                                   test and must be repeated, WINDOW writes after
+                                                   it get ERROR while busy reads 1
+WINDOW or RESULT access during the memory test     ERROR, memory unchanged by the access
+test register read during a run or the test        served with the current values (section 12.3)
+TEST_STATUS read once busy reads 0 after a test    shows the finished test (section 12.1)
+``clk_dsp`` reset alone during the memory test     test aborted, test registers read 0, memories
+                                                   undefined (section 12.8)
+fabric reset alone during the memory test          test continues, busy reads 1, test registers
+                                                   served from the third cycle (section 12.8)
+test register read cut by a fabric reset           ERROR when the reset ends, test unchanged
+both resets during the memory test                 as a ``clk_dsp`` reset alone (section 12.8)
+test start write cut by a fabric reset             test started or not, busy shows which
+test start write cut by a ``clk_dsp`` reset        no test runs, test registers read 0
+WINDOW or RESULT read after a memory test          served, the test's last background (section
+                                                   12.7)
+access in the first cycle after either reset       sections 8.5 and 12.8
 =================================================  ================================================
 
 The order of the following is free, and the host must not rely on it:
@@ -682,7 +730,10 @@ The order of the following is free, and the host must not rely on it:
   (done normally comes first),
 * a change of hold against a sample offered within 4 ``clk_dsp`` cycles of
   the change,
-* the order in which busy and dsp in reset settle after a fabric reset.
+* the order in which busy and dsp in reset settle after a fabric reset,
+* a TEST_STATUS or TEST_RESULT read whose address phase lies within the
+  bound of section 12.1 after a test start write, against the start: it
+  may show the values from before the start.
 
 
 10. Host Sequence
@@ -693,7 +744,7 @@ A run is normally driven in the steps below.
 1. After power-up, apply both resets, in either order (section 8.1). Wait
    until both have ended before the next step.
 2. Write the 512 WINDOW entries. The window is kept from run to run, except
-   after a ``clk_dsp`` reset.
+   after a ``clk_dsp`` reset or a memory test.
 3. Write SEGMENT_COUNT with S.
 4. Optionally write CONTROL bit 2 to enable the interrupt.
 5. Write CONTROL bit 0 (with bit 2 as wanted). Busy reads 1 from here on.
@@ -723,7 +774,11 @@ behind a clock gate only where the gate's enable is 1. The flip-flops of
 the other domain keep their loaded values. With ``test_mode`` = 1 a reset
 port resets its domain's flip-flops directly, without a clock. A reset pattern
 holds its reset port low for 20 ns with both clocks stopped and releases it
-50 ns before the next clock edge. The SRAM outputs are unknown in test. The
+50 ns before the next clock edge. The SRAM outputs are unknown in test. In
+the low-power level and the compact derivative from release 1.7,
+``test_mode`` = 1 also gives the logic the data at each SRAM's write port in
+place of its read data (Spectrum Engine Specification, section 18.8), so
+the memory test of section 12 must run with ``test_mode`` = 0. The
 test protocol, its 40 ns test cycle and the patterns are given in the
 Spectrum Engine Specification, section 17.
 
@@ -752,3 +807,260 @@ Port               func     shift     capture      reset pattern
 ``rst_dsp_n``      reset    1         1            0 for 20 ns, or 1
 ``rst_fabric_n``   reset    1         1            0 for 20 ns, or 1
 =================  =======  ========  ===========  ===============================
+
+
+12. Memory Test
+===============
+
+The low-power level and the compact derivative from release 1.7 have a
+built-in test of their eight SRAMs (Spectrum Engine Specification, section
+18). The host starts it with one register write, and it runs on its own on
+``clk_dsp``. It leaves a pass or fail flag for each memory and each
+memory's first failure in the test registers TEST_CONTROL, TEST_STATUS and
+TEST_RESULT. Release 1.0, the release 1.1 ECO layout and the fast grade
+have no memory test, and every access from 0x3000 to 0x303F gets ERROR
+there, as any unmapped address does.
+
+12.1 Operation
+--------------
+
+A start write to TEST_CONTROL that is served starts the memory test. The
+start crosses to ``clk_dsp`` with the start handshake of a run (section 8),
+clears TEST_STATUS and every TEST_RESULT, and runs March C- with seven
+data backgrounds on all eight memories, in two passes (Spectrum Engine
+Specification, sections 18.2 and 18.3). The test takes about 72,000
+``clk_dsp`` cycles, 0.61 ms at 117.5 MHz. This is a planned value, which the
+release replaces with the count from simulation. While the test runs, busy
+reads 1, ``iq_ready`` is low and the host cannot reach WINDOW or RESULT. At
+its end TEST_STATUS shows done and the failures, and busy falls. The end
+sets neither STATUS done nor ``irq``.
+
+The test starts no later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp``
+cycles after the edge that completes the test start write. A TEST_STATUS or
+TEST_RESULT read whose address phase lies after that bound shows the
+started test. An earlier one may show the values from before the start. At
+the end of the test, running falls and done rises in the same ``clk_dsp``
+cycle, and busy reads 0 within 8 ``clk_fabric`` cycles after that. A
+TEST_STATUS read whose address phase follows a STATUS read of busy = 0
+after the test start write therefore shows the finished test, or 0 where a
+``clk_dsp`` reset aborted it.
+
+12.2 TEST_CONTROL (0x3000)
+--------------------------
+
+TEST_CONTROL has the bit below and holds no state.
+
+=====  ==========  =====  ===================================================
+Bit    Name        Reset  Function
+=====  ==========  =====  ===================================================
+0      start       0      write 1 to start the memory test, reads 0
+=====  ==========  =====  ===================================================
+
+A write with bit 0 = 1 is a test start write. It is judged in its data phase
+like a CONTROL start write (section 5.2) and is ignored when busy or dsp in
+reset is 1 in that cycle. A test start write that is served clears done
+and with it ``irq``, sets busy, makes SEGMENTS_DONE read 0 (section 5.5)
+and starts the memory test. An ignored test start write has no effect, and
+neither has a write with bit 0 at 0. A read returns 0. Every access completes with OKAY and
+no wait state. CONTROL, STATUS and SEGMENT_COUNT take their writes as usual
+while the test runs, and none of their bits acts on the test.
+
+12.3 TEST_STATUS (0x3004)
+-------------------------
+
+TEST_STATUS holds the bits below. It is kept in the ``clk_dsp`` domain and
+read through the crossing, and the reset column gives its value after a
+``clk_dsp`` reset.
+
+=====  ==============  =====  ===============================================
+Bit    Name            Reset  Function
+=====  ==============  =====  ===============================================
+0      running         0      the memory test is in progress
+1      done            0      the memory test has run to its end
+2      fail            0      at least one memory has failed, the OR of
+                              bits 15:8
+15:8   memory fail     0      bit 8 + m: memory m has failed (section 12.5)
+=====  ==============  =====  ===============================================
+
+When the start reaches the ``clk_dsp`` domain, the test clears every bit and
+sets running. A fail bit is set with the first failing read of its memory,
+so a read during the test shows the failures found so far. The bits then
+keep their values until the next test start that is served or the next
+``clk_dsp`` reset. A run and a fabric reset do not change them. A read is
+served in every state, during a run and during the test, with the wait
+states of section 4.2. A write gets ERROR.
+
+12.4 TEST_RESULT (0x3020 + 4 m)
+-------------------------------
+
+TEST_RESULT m, for m = 0 to 7 at 0x3020 + 4 m, describes the first failing
+read of memory m with the fields below. It reads 0 while memory m has not
+failed. Its reset and its clearing follow TEST_STATUS, and a write gets
+ERROR.
+
+=====  ==============  =====  ===============================================
+Bit    Name            Reset  Function
+=====  ==============  =====  ===============================================
+31     fail            0      memory m has failed, equal to TEST_STATUS bit
+                              8 + m
+28     port            0      0 port A (pass 0), 1 port B (pass 1), set for
+                              ``u_overlap`` only
+26:24  background      0      data background of the failing read, 0 to 6
+21:16  bit             0      lowest bit that differed in the failing read
+8:0    address         0      macro word address of the failing read
+=====  ==============  =====  ===============================================
+
+The first failing read is the first in time. For ``u_overlap`` it is port
+A's where port A failed, and port B's otherwise. The address is the word
+address at the macro: the WINDOW entry for ``u_window``, the buffer address
+for ``u_overlap``, the row within the bank (0 to 255) for an FFT bank, and
+the row of an accumulator, whose rows hold the sums as the Spectrum Engine
+Specification, section 4, gives. The bit is the lowest index among the bits
+that differed from the expected word, from 0 to the word width less 1. The
+backgrounds are those of the Spectrum Engine Specification, section 18.2.
+
+12.5 Memory index
+-----------------
+
+The memories are numbered as below in TEST_STATUS and TEST_RESULT.
+
+===  ===============  ==============================  ==========  ======
+m    Instance         Memory                          Words x     Ports
+                                                      bits
+===  ===============  ==============================  ==========  ======
+0    ``u_overlap``    overlap buffer                  512 x 32    A, B
+1    ``u_window``     window table                    512 x 16    A
+2    ``u_bank_a0``    FFT pair A, bank 0              256 x 48    A
+3    ``u_bank_a1``    FFT pair A, bank 1              256 x 48    A
+4    ``u_bank_b0``    FFT pair B, bank 0              256 x 48    A
+5    ``u_bank_b1``    FFT pair B, bank 1              256 x 48    A
+6    ``u_acc_auto``   Sxx, Syy                        512 x 64    A
+7    ``u_acc_cross``  Re Sxy, Im Sxy                  512 x 64    A
+===  ===============  ==============================  ==========  ======
+
+12.6 Access and responses
+-------------------------
+
+The responses at the test registers' addresses are listed below. The
+format errors of section 4.3 apply as at every address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Response
+   * - TEST_CONTROL read or write
+     - OKAY, no wait state, in every state
+   * - TEST_STATUS or TEST_RESULT read
+     - OKAY after 2 to 16 cycles (section 4.2), during a run, during the
+       test and between them
+   * - TEST_STATUS or TEST_RESULT read while dsp in reset would read 1
+     - ERROR at once
+   * - TEST_STATUS or TEST_RESULT read whose answer has not returned when
+       dsp in reset becomes 1
+     - ERROR (section 8.3)
+   * - write to TEST_STATUS or TEST_RESULT
+     - ERROR at once, no effect
+   * - any access from 0x3008 to 0x301C
+     - ERROR at once, unmapped
+   * - any access from 0x3000 to 0x303F in release 1.0, the ECO layout and
+       the fast grade
+     - ERROR at once, unmapped
+
+12.7 Effects on the block and the memories
+------------------------------------------
+
+While the memory test runs, no run is in progress and ``iq_ready`` stays
+low. WINDOW and RESULT accesses get ERROR at once because busy reads 1, and
+the ``clk_dsp`` domain also refuses any that reach it while the test runs.
+CONTROL and TEST_CONTROL start writes are ignored. The test overwrites every
+memory. In a memory that did not fail it leaves the words below, the last
+background of its last pass.
+
+=================================  =============================  ==================================
+Memory                             Every word after the test      Before the next run
+=================================  =============================  ==================================
+``u_window``                       0x0000, WINDOW reads 0         the host must reload WINDOW
+``u_acc_auto``, ``u_acc_cross``    0xFFFF_FFFF_0000_0000, RESULT  nothing, the first segment writes
+                                   reads 0x0000_0000 at even w    every sum without reading it
+                                   and 0xFFFF_FFFF at odd w       (section 6)
+``u_overlap``                      0x0000_0000                    nothing, a run writes every word
+                                                                  before it reads it
+FFT banks                          0xFFFF_0000_0000               nothing, as for ``u_overlap``
+=================================  =============================  ==================================
+
+The contents of a memory that failed are undefined. The values above serve
+verification, and software treats the window and the sums as undefined
+after a test.
+
+12.8 Resets
+-----------
+
+The resets of section 8 act on the memory test as below. Their minimum
+length of 80 ns does not change, since one edge of the internal ``clk_dsp``
+reset clears the test's controller and collars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``clk_dsp`` reset alone during the test
+     - The test is aborted and the reset releases every BIST port. Once the
+       reset has ended, TEST_STATUS and every TEST_RESULT read 0, so done
+       reads 0. Every memory's contents are undefined. The fabric side acts
+       as in section 8.3: busy reads 0 within 8 cycles after dsp in reset
+       reads 1, test register reads get ERROR while dsp in reset reads 1,
+       and start writes are ignored.
+   * - fabric reset alone during the test
+     - The test runs on to its end unchanged. Busy reads 1 in the first five
+       cycles after the reset and then follows the test (section 8.4).
+       TEST_STATUS and TEST_RESULT reads get ERROR in the first two cycles,
+       while dsp in reset reads 1, and are served from the third. The test's
+       end needs no event on the fabric side, so the reset loses nothing.
+   * - fabric reset alone while a test register is read
+     - The read gets ERROR when the reset ends (section 8.4). The test and
+       the test registers do not change.
+   * - both resets
+     - As a ``clk_dsp`` reset alone, with every fabric register at its reset
+       value (section 8.6).
+   * - test start write cut by a reset
+     - A fabric reset: the test starts or not, and from the sixth cycle after
+       the reset busy shows which. A ``clk_dsp`` reset: no test runs and the
+       test registers read 0, and a start request still high when the reset
+       ends is not served (section 8.3).
+   * - first access after a fabric reset
+     - A TEST_CONTROL read or write completes with OKAY. A test start write
+       whose address phase lies in the first four cycles is ignored, since
+       busy reads 1. A TEST_STATUS or TEST_RESULT read whose address phase
+       lies in the first two cycles gets ERROR, since dsp in reset reads 1.
+   * - first access after a ``clk_dsp`` reset
+     - A TEST_STATUS or TEST_RESULT read whose address phase lies in the
+       ``clk_fabric`` cycle in which ``rst_dsp_n`` rises, or in the next one,
+       gets ERROR. A test start write is ignored when its address phase lies
+       in the cycle in which ``rst_dsp_n`` rises. From the cycle in which dsp
+       in reset reads 0, reads are served and return 0.
+   * - power-up with the ``clk_dsp`` reset last (section 8.2)
+     - Between the end of the fabric reset and the end of the first
+       ``clk_dsp`` reset, TEST_STATUS and TEST_RESULT reads get ERROR in the
+       first two cycles, and their outcome is undefined after. The host must
+       not write a test start in that interval.
+
+12.9 Host sequence
+------------------
+
+The memory test is normally run in the steps below.
+
+1. Wait until both resets have ended and STATUS reads busy 0.
+2. Write 1 to TEST_CONTROL bit 0. Busy reads 1 from here on.
+3. Poll STATUS until busy reads 0, about 0.61 ms later (planned).
+4. Read TEST_STATUS. 0x0000_0002 means that the test ran to its end and
+   every memory passed. Done = 0 means that a ``clk_dsp`` reset aborted the
+   test.
+5. Where fail reads 1, read TEST_RESULT m for each memory m whose bit
+   8 + m is set.
+6. Before the next run, write the 512 WINDOW entries (section 10, step 2).
+
+The memory test must run with ``test_mode`` and ``scan_en`` at 0.
