@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
+-include flow/test_equiv.mk
 -include flow/lockstep.mk
 -include flow/noise_margin.mk
 
@@ -156,7 +157,7 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench lp-gate-proof gate-copies-test compact-bench compact-early compact-check-floorplan \
+            lp-lockstep lp-bench lp-gate-proof lp-test-equiv gate-copies-test compact-bench compact-early compact-check-floorplan \
             atpg-test
 
 # Make stops at the first step that fails, so the closing line is reached
@@ -194,6 +195,8 @@ help:
 	@echo "overlap-proof    access order of the overlap buffer, proved by induction, and its covers"
 	@echo "lp-lockstep      release 1.3 RTL (LP_PATCH) against release 1.1, cycle by cycle, in every bench entry"
 	@echo "lp-gate-proof    release 1.3 units (LP_PATCH) equal to release 1.1, proved by induction"
+	@echo "lp-test-equiv    release 1.7 (LP_TEST_PATCH), test logic off, equal to release 1.6, proved by induction"
+	@echo "lp-test-equiv-bad-input  the same proof on a broken copy of release 1.7, which must fail"
 	@echo "compact-layout   the compact derivative of release 1.4, in build/compact/pnr"
 	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
 	@echo "compact-views    hand-off views of the compact level in build/views_compact"
