@@ -421,7 +421,7 @@ def harness_text(settings, top_ports, boxes, pairs, news, lemmas, covers):
     return "\n".join(lines) + "\n"
 
 
-def sby_text(settings, files):
+def sby_text(settings, files, register_count):
     proof = settings["proof"]
     lines = [
         "# " + "=" * 76,
@@ -463,6 +463,9 @@ def sby_text(settings, files):
         "select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$sr t:$_DLATCH_* t:$_DLATCHSR_*",
         "select -set registers t:$*dff*",
         "select -assert-none @registers %x:+[CLK] @registers %d w:clock %d",
+        "# Every register of the prove task's model is one that the harness names (both",
+        "# releases' and its own start flag), so none was left out of the properties.",
+        f"prove: select -assert-count {register_count} @registers",
         "",
         "[files]",
     ]
@@ -644,7 +647,7 @@ def main():
         sources += [os.path.join("r17", name) for name in sorted(os.listdir(os.path.join(args.out, "r17")))]
         sources.append(f"{HARNESS}.sv")
         with open(os.path.join(args.out, f"{HARNESS}.sby"), "w") as handle:
-            handle.write(sby_text(settings, sources))
+            handle.write(sby_text(settings, sources, 2 * len(pairs16) + len(news) + 1))
 
         print(f"changed files: {', '.join(changed)}")
         print(f"boxes: {', '.join(f'{i} ({m})' for i, m in boxes)}; SRAM cores: {len(macros17)}")
