@@ -41,6 +41,7 @@ prepared. With --expect-failure, 0 means that the prove task failed with a
 counterexample from the reset, 1 anything else."""
 
 import argparse
+import concurrent.futures
 import filecmp
 import fnmatch
 import os
@@ -88,6 +89,52 @@ def module_header(text, name):
         elif character == ";" and depth == 0 and seen_paren:
             return plain[match.start():index + 1]
     raise Unusable(f"{name}: no end of the module header")
+
+
+def preprocess(text, defined, origin):
+    """The text with the lines that the conditional directives leave out
+    blanked, for the given defined names. Other directives stop the script,
+    but for `timescale and `default_nettype, which are blanked."""
+    result = []
+    stack = []
+    for number, line in enumerate(text.split("\n"), 1):
+        words = line.split()
+        active = all(taking for taking, _ in stack)
+        if words and words[0] in ("`ifdef", "`ifndef"):
+            if len(words) < 2:
+                raise Unusable(f"{origin}:{number}: {words[0]} without a name")
+            taking = (words[1] in defined) == (words[0] == "`ifdef")
+            stack.append((taking, taking))
+            result.append("")
+        elif words and words[0] == "`else":
+            if not stack:
+                raise Unusable(f"{origin}:{number}: `else without `ifdef")
+            _, taken = stack.pop()
+            stack.append((not taken, True))
+            result.append("")
+        elif words and words[0] == "`endif":
+            if not stack:
+                raise Unusable(f"{origin}:{number}: `endif without `ifdef")
+            stack.pop()
+            result.append("")
+        elif words and words[0].startswith("`") and active:
+            if words[0] not in ("`timescale", "`default_nettype"):
+                raise Unusable(f"{origin}:{number}: directive {words[0]} is not read by this script")
+            result.append("")
+        else:
+            result.append(line if active else "")
+    if stack:
+        raise Unusable(f"{origin}: `ifdef without `endif")
+    return "\n".join(result)
+
+
+def preprocessed_copy(source, target, defined):
+    os.makedirs(target, exist_ok=True)
+    for name in sorted(os.listdir(source)):
+        if name.endswith(".sv"):
+            text = open(os.path.join(source, name)).read()
+            with open(os.path.join(target, name), "w") as handle:
+                handle.write(preprocess(text, defined, name))
 
 
 def typedef_names(folder):
@@ -421,8 +468,9 @@ def harness_text(settings, top_ports, boxes, pairs, news, lemmas, covers):
     return "\n".join(lines) + "\n"
 
 
-def sby_text(settings, files, register_count):
+def sby_text(settings, files):
     proof = settings["proof"]
+    defines = "".join(f"-D {name} " for name in proof.get("defines", []))
     lines = [
         "# " + "=" * 76,
         f"# {HARNESS}.sby : release 1.7, test logic off, against release 1.6",
@@ -443,8 +491,9 @@ def sby_text(settings, files, register_count):
         f"smtbmc {proof['solver']}",
         "",
         "[script]",
-        f"prove: read_slang --top {HARNESS} " + " ".join(os.path.basename(path) for path in files),
-        f"cover: read_slang -D TEST_EQUIV_COVER --top {HARNESS} " + " ".join(os.path.basename(path) for path in files),
+        f"prove: read_slang {defines}--top {HARNESS} " + " ".join(os.path.basename(path) for path in files),
+        f"cover: read_slang {defines}-D TEST_EQUIV_COVER --top {HARNESS} "
+        + " ".join(os.path.basename(path) for path in files),
         f"prep -top {HARNESS}",
         "flatten",
         "select -assert-none t:$mem t:$mem_v2 t:$memrd t:$memrd_v2 t:$memwr t:$memwr_v2",
@@ -463,9 +512,9 @@ def sby_text(settings, files, register_count):
         "select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$sr t:$_DLATCH_* t:$_DLATCHSR_*",
         "select -set registers t:$*dff*",
         "select -assert-none @registers %x:+[CLK] @registers %d w:clock %d",
-        "# Every register of the prove task's model is one that the harness names (both",
-        "# releases' and its own start flag), so none was left out of the properties.",
-        f"prove: select -assert-count {register_count} @registers",
+        "# The register list of the prove task's model, which the script checks",
+        "# against the registers that the properties name",
+        "prove: select -write ../model/registers.txt @registers",
         "",
         "[files]",
     ]
@@ -476,6 +525,23 @@ def sby_text(settings, files, register_count):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+def unnamed_registers(folder):
+    """Registers of the prove task's model that the harness does not name,
+    or None if the list is missing. A register split into its elements
+    counts by the name of the whole."""
+    path = os.path.join(folder, f"{HARNESS}_prove", "model", "registers.txt")
+    if not os.path.exists(path):
+        return None
+    named = set(open(os.path.join(folder, f"{HARNESS}.named")).read().split())
+    unnamed = []
+    for line in open(path).read().split():
+        name = line.split("/", 1)[-1]
+        name = name[len("$driver$"):] if name.startswith("$driver$") else name
+        if name not in named and re.sub(r"\[\d+\]$", "", name) not in named:
+            unnamed.append(name)
+    return unnamed
+
+
 def run_task(folder, task, timeout):
     work = os.path.join(folder, f"{HARNESS}_{task}")
     shutil.rmtree(work, ignore_errors=True)
@@ -501,6 +567,11 @@ def run_task(folder, task, timeout):
     elif status == "PASS" and task == "prove" and "successful proof by k-induction" not in text:
         status = "UNKNOWN"
     note = ""
+    if task == "prove" and status == "PASS":
+        unnamed = unnamed_registers(folder)
+        if unnamed is None or unnamed:
+            return "ERROR", seconds, ("no register list" if unnamed is None else
+                                      f"registers outside the properties: {', '.join(unnamed[:4])}")
     steps = [int(step) for step in re.findall(r"Trying induction in step (\d+)", text)]
     failed = sorted(set(re.findall(r"failed assertion \S+?\.(\S+) at", text)))
     unreached = re.findall(r"summary: +unreached cover statement \S+?\.(\S+)", text)
@@ -552,10 +623,17 @@ def main():
         if not changed:
             raise Unusable("the two trees are the same")
 
-        gate_proof.Parser.DECLARATION = set(gate_proof.Parser.DECLARATION) | typedef_names(args.r16) \
-            | typedef_names(args.r17)
-        tree16 = gate_proof.Tree(args.r16)
-        tree17 = gate_proof.Tree(args.r17)
+        # The trees are read as synthesis reads them
+        defined = set(proof.get("defines", []))
+        shutil.rmtree(args.out, ignore_errors=True)
+        read16 = os.path.join(args.out, "read", "r16")
+        read17 = os.path.join(args.out, "read", "r17")
+        preprocessed_copy(args.r16, read16, defined)
+        preprocessed_copy(args.r17, read17, defined)
+        gate_proof.Parser.DECLARATION = set(gate_proof.Parser.DECLARATION) | typedef_names(read16) \
+            | typedef_names(read17)
+        tree16 = gate_proof.Tree(read16)
+        tree17 = gate_proof.Tree(read17)
         if top not in tree16 or top not in tree17:
             raise Unusable(f"{top}: not defined in both trees")
         ports16 = [(p.direction, p.kind, p.name) for p in tree16[top].ports]
@@ -603,14 +681,13 @@ def main():
             raise Unusable("the SRAM macro instances differ between the releases")
 
         # files
-        shutil.rmtree(args.out, ignore_errors=True)
-        os.makedirs(args.out)
         gate_proof.prefixed_copy(args.r16, os.path.join(args.out, "r16"), "r16_")
         gate_proof.prefixed_copy(args.r17, os.path.join(args.out, "r17"), "r17_")
         box_list = []
         for release, tree, folder in (("r16", tree16, args.r16), ("r17", tree17, args.r17)):
             for instance, module in boxes:
                 text = open(os.path.join(folder, os.path.basename(tree[module].path))).read()
+                text = preprocess(text, defined, module)
                 header = module_header(text, module).replace(f"module {module}", f"module {release}_{module}", 1)
                 target = os.path.join(args.out, release, f"{release}_{os.path.basename(tree[module].path)}")
                 with open(target, "w") as handle:
@@ -647,7 +724,11 @@ def main():
         sources += [os.path.join("r17", name) for name in sorted(os.listdir(os.path.join(args.out, "r17")))]
         sources.append(f"{HARNESS}.sv")
         with open(os.path.join(args.out, f"{HARNESS}.sby"), "w") as handle:
-            handle.write(sby_text(settings, sources, 2 * len(pairs16) + len(news) + 1))
+            handle.write(sby_text(settings, sources))
+        with open(os.path.join(args.out, f"{HARNESS}.named"), "w") as handle:
+            names = [f"u_r16.{path}" for path, _ in pairs16] + [f"u_r17.{path}" for path, _ in pairs16]
+            names += [f"u_r17.{path}" for path, _ in news] + ["started_q"]
+            handle.write("\n".join(names) + "\n")
 
         print(f"changed files: {', '.join(changed)}")
         print(f"boxes: {', '.join(f'{i} ({m})' for i, m in boxes)}; SRAM cores: {len(macros17)}")
@@ -664,9 +745,11 @@ def main():
     rows = []
     failed = 0
     refuted = False
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.tasks)) as pool:
+        results = dict(zip(args.tasks, pool.map(lambda task: run_task(args.out, task, proof["timeout"]), args.tasks)))
     for task in args.tasks:
         depth = proof["depth"] if task == "prove" else proof["cover_depth"]
-        status, seconds, note = run_task(args.out, task, proof["timeout"])
+        status, seconds, note = results[task]
         if status != "PASS":
             failed += 1
         if task == "prove" and status == "FAIL" and note.startswith("base case"):
