@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# test_equiv.py : release 1.7 with its test logic off against release 1.6
+# test_equiv.py : release 1.7, test logic off, against release 1.6
 # ============================================================================
 """Builds and runs a sequential equivalence proof of two RTL trees of the
 block, release 1.6 (--r16) and release 1.7 (--r17), with the inputs held
