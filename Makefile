@@ -158,7 +158,8 @@ endif
 # ----------------------------------------------------------------------------
 .PHONY: ci
 CI_STEPS := model-test verify overlap-proof place equiv early check-floorplan scan-shift xcheck eco-bench fast-bench \
-            lp-lockstep lp-bench lp-gate-proof lp-test-equiv gate-copies-test compact-bench compact-early compact-check-floorplan \
+            lp-lockstep lp-bench lp-gate-proof lp-test-equiv memory-test-bench memory-test-faults gate-copies-test compact-bench \
+            compact-early compact-check-floorplan \
             atpg-test
 
 # Make stops at the first step that fails, so the closing line is reached
