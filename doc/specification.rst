@@ -3108,8 +3108,8 @@ change at the start of the first, the outputs are strobed at 3 ns of the
 second and ``clk_fabric`` rises at 6.5 ns of the second. ``test_mode`` and
 ``scan_en`` stay at 0. The procedure resets both domains for 8 bus cycles,
 reads STATUS (0x0000_0000), writes 0x0000_0001 to TEST_CONTROL, reads
-TEST_STATUS (running, 0x0000_0001), waits 26,000 bus cycles (78,000
-``clk_dsp`` cycles, 0.664 ms), and reads STATUS (0x0000_0000), TEST_STATUS
+TEST_STATUS (running, 0x0000_0001), waits 29,000 bus cycles (87,000
+``clk_dsp`` cycles, 0.740 ms), and reads STATUS (0x0000_0000), TEST_STATUS
 (0x0000_0002) and TEST_RESULT 0 to 7 (0). Every data phase ends at the first
 bus cycle with ``ahb_hreadyout`` = 1, a STIL MatchLoop of at most 16 bus
 cycles. ``make test-memory-lp`` and ``test-memory-compact`` (in ``make

@@ -38,7 +38,7 @@ BUS_CLOCKS = ("P0", "PR", "P1")
 RESET_CYCLES = 8
 RELEASE_CYCLES = 16
 START_CYCLES = 8
-WAIT_CYCLES = 26000
+WAIT_CYCLES = 29000
 DATA_PHASE_LIMIT = 16
 
 
@@ -147,7 +147,7 @@ def procedure_text(design, steps, comments=()):
               "# value given and irq 0. The register values are those of the Spectrum Engine",
               "# Interface, sections 5.3 and 12.",
               "#",
-              "# The test takes about 71,700 clk_dsp cycles, 0.61 ms. The wait of "
+              "# The test takes about 78,900 clk_dsp cycles, 0.67 ms. The wait of "
               f"{WAIT_CYCLES:,} bus cycles",
               f"# holds {3 * WAIT_CYCLES:,} clk_dsp cycles ({WAIT_CYCLES * bus / 1e9:.3f} ms).",
               FORMAT_LINE, f"design {design}", f"period {ns(PERIOD_PS)}"]

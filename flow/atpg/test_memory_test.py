@@ -91,7 +91,7 @@ def test_program_covers_every_port_bit():
     assert len(outputs) == 2 + 32 + 2 + 8
     vectors = [line.split() for line in text.splitlines() if line.startswith("vector")]
     assert all(len(fields[1]) == len(inputs) and len(fields[2]) == len(outputs) for fields in vectors)
-    assert "loop 26000" in text and text.count("match 16") == 13
+    assert "loop 29000" in text and text.count("match 16") == 13
     assert "wave 0 P 0:0 4250:1" in text and "wave 1 R 0:0 6500:1" in text
 
 
