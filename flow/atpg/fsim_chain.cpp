@@ -143,6 +143,7 @@ public:
           unshifted_(model_.flops.size()),
           reset_unsafe_(model_.flops.size()),
           slot_(model_.signal_count, -1),
+          moved_(model_.signal_count),
           reached_(model_.signal_count, 0)
     {
         for (auto& port : model_.inputs)
@@ -212,6 +213,7 @@ public:
         compile(steady, steady_program_);
         compile(moving, low_program_);
         compile(clock, clock_program_);
+        std::fill(moved_.begin(), moved_.end(), Mask());
         compile(reset, reset_program_);
     }
 
@@ -291,10 +293,15 @@ public:
             // high phase and edge; a flop held in reset stays at 0
             for (int sig : clocks_) drive(sig, high_clock);
             execute(clock_program_);
+            mark_moved();
             bool reset_inputs_moved = analysis_.reset_sees_clock;
             for (size_t f = 0; f < pins_.size(); ++f) {
                 const FlopPins& pin = pins_[f];
                 Lanes edge = and3(not3(clock_low_[f]), value_[pin.clk]);
+                for (int i = 0; i < LANES; ++i) {
+                    edge.one[i] &= moved_[pin.clk].bits[i];
+                    edge.zero[i] |= ~moved_[pin.clk].bits[i];
+                }
                 Lanes next = mux3(edge, state_[f], data_[f]);
                 Lanes shifting = and3(edge, value_[pin.se]);
                 if (pin.rb >= 0) {
@@ -347,6 +354,7 @@ private:
     std::vector<Mask> reset_unsafe_;
     std::vector<FlopPins> pins_;
     std::vector<int> slot_;
+    std::vector<Mask> moved_;
     std::vector<int> injected_;
     std::vector<Mask> ones_;
     std::vector<Mask> zeros_;
@@ -386,6 +394,38 @@ private:
     }
 
     void drive(int sig, const Lanes& value) { value_[sig] = slot_[sig] < 0 ? value : inject(sig, value); }
+
+    // Machines in which a clock-cone signal may differ between the low and
+    // the high phase: it follows a clock port that is not stuck there. A
+    // clock pin that cannot move has no edge, even where its value is X;
+    // the clock gate's latch holds while its clock is high and takes its
+    // enable, evaluated once a cycle, while it is low.
+    void mark_moved()
+    {
+        auto stuck = [&](int sig) {
+            Mask mask;
+            if (slot_[sig] >= 0)
+                for (int i = 0; i < LANES; ++i) mask.bits[i] = ones_[slot_[sig]].bits[i] | zeros_[slot_[sig]].bits[i];
+            return mask;
+        };
+        for (int sig : clocks_) {
+            Mask held = stuck(sig);
+            for (int i = 0; i < LANES; ++i) moved_[sig].bits[i] = ~held.bits[i];
+        }
+        const int* inputs = model_.node_inputs.data();
+        for (const Step& step : clock_program_) {
+            Mask moved;
+            for (int k = 0; k < step.count; ++k) {
+                int in = k < 3 ? step.input[k] : inputs[step.first + k];
+                for (int i = 0; i < LANES; ++i) moved.bits[i] |= moved_[in].bits[i];
+            }
+            if (step.injected) {
+                Mask held = stuck(step.output);
+                for (int i = 0; i < LANES; ++i) moved.bits[i] &= ~held.bits[i];
+            }
+            moved_[step.output] = moved;
+        }
+    }
 
     // State of cycle `cycle` of a flop that the unload observes through
     // regular shifts: the strobe that shows it, read back through the

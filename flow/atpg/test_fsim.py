@@ -296,6 +296,21 @@ def test_unload_argument_on_loops(fsim, tmp_path):
         assert seen == found, (site, bin(detected).count("1"))
 
 
+def test_clock_that_cannot_move_has_no_edge(fsim, tmp_path):
+    """The clock gate's clock input stuck at 1 never opens its latch, so
+    c1 to c3 hold whatever they and the latch held: the chain test finds it
+    from both values of c3, although their clock pins are X. The reference
+    agrees from all 32 starts of the four flops and the latch."""
+    results, _ = simulate(fsim, tmp_path, case("steady_clock.model"), case("steady_clock.faults"),
+                          case("steady_clock.patterns"))
+    assert results["k1"] == ("DC", "0", "both-values")
+    assert results["k0"][:2] == ("DC", "0")
+    reference = Reference(open(case("steady_clock.model")).read())
+    jobs = [(13, 1, {**{f: (start >> f) & 1 for f in range(4)}, ("latch", 16): start >> 4}) for start in range(32)]
+    detected, _ = reference.chain_test([[0, 0, 1, 1]], jobs)
+    assert detected == (1 << 32) - 1
+
+
 def test_reverse_compaction(fsim, tmp_path):
     """Two equal capture patterns: reverse compaction keeps the later one,
     renumbered 1. A pattern that finds a subset of what a later one finds is
@@ -777,7 +792,8 @@ class Reference:
         return result
 
     # chain test, one machine a bit: jobs are (site, stuck, starting values
-    # of some flops), the other flops start at X. `pins` maps a flop to the
+    # of some flops, and of clock gate latches keyed ("latch", GCLK)), the
+    # others start at X. `pins` maps a flop to the
     # machines whose states the unload fixes; a state computed against it
     # detects the machine.
     def chain_test(self, load, jobs, pins=None):
@@ -804,11 +820,12 @@ class Reference:
             return (0, full) if role == "data" else (full, 0)
 
         state = [(0, 0)] * len(self.flops)
-        for bit, (_, _, start) in enumerate(jobs):
-            for flop, value in start.items():
-                ones, zeros = state[flop]
-                state[flop] = (ones | (value << bit), zeros | ((1 - value) << bit))
         latch = {s: (0, 0) for s in self.clock_gates}
+        for bit, (_, _, start) in enumerate(jobs):
+            for key, value in start.items():
+                table, index = (latch, key[1]) if isinstance(key, tuple) else (state, key)
+                ones, zeros = table[index]
+                table[index] = (ones | (value << bit), zeros | ((1 - value) << bit))
         irregular = [0] * len(self.flops)
         unshifted = [0] * len(self.flops)
         reset_unsafe = [0] * len(self.flops)
@@ -878,8 +895,21 @@ class Reference:
                 if role.startswith("clock"):
                     value[sig] = self.forced(sig, drive["clock"], force)
             self.evaluate(value, latch, force)
+
+            # a clock pin that only a stuck site or no clock reaches has no edge
+            moved = {}
+            for sig, role in self.inputs.items():
+                moved[sig] = full & ~sum(force.get(sig, (0, 0))) if role.startswith("clock") else 0
+            for sig in self.order:
+                ins = self.gates[sig][1] if sig in self.gates else self.clock_gates[sig]
+                reached = 0
+                for i in ins:
+                    reached |= moved.get(i, 0)
+                moved[sig] = reached & ~sum(force.get(sig, (0, 0)))
             for index, flop in enumerate(self.flops):
                 edge = v_and(v_not(taken[index][1]), value[flop["clk"]])
+                steady = full & ~moved.get(flop["clk"], 0)
+                edge = edge[0] & ~steady, edge[1] | steady
                 reset = value[flop["rb"]] if flop["rb"] >= 0 else (full, 0)
                 state[index] = pin(index, cycle + 1, v_and(reset, v_mux(edge, state[index], taken[index][0])))
                 irregular[index] |= full & ~v_and(v_and(edge, value[flop["se"]]), reset)[0]
