@@ -171,4 +171,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # first global placement
 scan_swap_flops $scan_cell_map
 
+# ----------------------------------------------------------------------------
+# Memory test
+# ----------------------------------------------------------------------------
+# A level with the memory test fences each macro's collars along its pin
+# edge and the controller where its wires to them are shortest, once the
+# scan flip-flops have their final size (flow/lib/memory_test.tcl)
+if {[info exists memory_test_collars]} {
+    flow_fence_memory_test $memory_test_controller $memory_test_collars $memory_test_fill $memory_test_grid_step
+}
+
 flow_save_stage 1_floorplan

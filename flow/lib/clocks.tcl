@@ -252,6 +252,9 @@ proc flow_split_clock_gates {masters distance except} {
         }
         set name [$inst getName]_copy
         set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] addInst $copy
+        }
         foreach pin {GATE SCE CLK} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }

@@ -102,3 +102,26 @@ set eco_clock_slew_share     0.80
 # and the routed setup slack from 0.958 to 0.637 ns at the slow corner.
 set power_recovery_percent       100
 set power_recovery_setup_margin  0.2
+
+# ----------------------------------------------------------------------------
+# Floorplan: memory test
+# ----------------------------------------------------------------------------
+# Each SRAM's collars (wrapper, then each collar with its macro port) stand
+# in one fence along the macro's pin edge, where their BIST pins and read
+# data are; the controller's fence stands where its wires to the collars
+# are shortest (flow/lib/memory_test.tcl). The fences are exclusive, so
+# each is sized for its cells at the fill below, and the capture registers
+# of the functional reads move out by its depth.
+set memory_test_controller u_memory_test
+set memory_test_collars {
+    u_overlap    {u_collar_a A u_collar_b B}
+    u_window     {u_collar A}
+    u_bank_a0    {u_collar A}
+    u_bank_a1    {u_collar A}
+    u_bank_b0    {u_collar A}
+    u_bank_b1    {u_collar A}
+    u_acc_auto   {u_collar A}
+    u_acc_cross  {u_collar A}
+}
+set memory_test_fill      0.45
+set memory_test_grid_step 10.0

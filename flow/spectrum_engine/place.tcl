@@ -30,6 +30,13 @@ if {[info exists place_split_gates_distance]} {
         clock gates split"
 }
 
+# A level with the memory test reports where its fenced units landed
+if {[info exists memory_test_collars]} {
+    foreach line [flow_report_fences $memory_test_controller] {
+        puts "flow: first placement: $line"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -102,6 +109,16 @@ foreach line $summary {
     puts "flow: $line"
 }
 close $report
+
+if {[info exists memory_test_collars]} {
+    set report [open [flow_build_path 3_place.memory_test.rpt] w]
+    puts $report "Fenced units of the memory test after placement"
+    foreach line [flow_report_fences $memory_test_controller] {
+        puts $report $line
+        puts "flow: $line"
+    }
+    close $report
+}
 
 flow_save_stage 3_place
 write_verilog [flow_build_path 3_place.v]
