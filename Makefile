@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/level_equiv.mk
 -include flow/lp.mk
 -include flow/compact.mk
+-include flow/memory_test.mk
 -include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
@@ -198,4 +199,6 @@ help:
 	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
 	@echo "compact-views    hand-off views of the compact level in build/views_compact"
 	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"
+	@echo "lp-memory-test-power, compact-memory-test-power  power and static IR drop while the memory test runs"
+	@echo "lp-image-memory-test, compact-image-memory-test  final layout with the memory test highlighted"
 	@echo "noise-margins    DC noise margins of the cells' input pins in flow/noise_margin.tsv"
