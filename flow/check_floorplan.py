@@ -191,8 +191,9 @@ def overlaps(a, b):
 # Checks
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, design, settings, outline, cells, start=None, targets="l"):
+    def __init__(self, design, settings, outline, cells, start=None, targets="l", utilization_basis="sizing"):
         self.targets = targets
+        self.utilization_basis = utilization_basis
         self.design = design
         self.settings = settings
         self.outline = outline
@@ -222,6 +223,14 @@ class Checker:
         units = self.design.units
         return (x, y, x + round(width * units), y + round(height * units))
 
+    # A level that keeps the outline of a smaller netlist is held to its own
+    # netlist's utilization over that outline (outline.py) in place of the
+    # target that sized it; returns the target and its digits
+    def utilization_target(self, sizing_target):
+        if self.utilization_basis == "netlist":
+            return float(self.outline["utilization"]), 2
+        return sizing_target, 0
+
     # Rectangle, area and utilization
     def check_rectangle(self):
         aspect = self.width / self.height
@@ -242,11 +251,11 @@ class Checker:
                    (self.box_size(n) for n, c in self.design.components.items()
                     if c["place"] and not self.cells[c["master"]]["master"].startswith(("sg13g2_fill", "sg13g2_decap"))))
         self.utilization = area / core
-        target = COMPACT["utilization"]
+        target, basis = self.utilization_target(COMPACT["utilization"])
         if self.start is None:
             self.report("utilization", abs(self.utilization - target) <= UTILIZATION_TOLERANCE,
                         f"{100 * self.utilization:.2f}% of the core of {core / self.design.units ** 2:.0f} um2 "
-                        f"(target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                        f"(target {100 * target:.{basis}f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
 
     # Outline, notch and utilization
     def check_outline(self):
@@ -285,9 +294,10 @@ class Checker:
         utilization = area / core
         self.utilization = utilization
         if self.start is None:
-            self.report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+            target, basis = self.utilization_target(UTILIZATION)
+            self.report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                         f"{100 * utilization:.2f}% of the L-shaped core of {core / self.design.units ** 2:.0f} um2 "
-                        f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                        f"(target {100 * target:.{basis}f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
             return
 
         # A final layout after an ECO: the placed target was judged on the
@@ -612,6 +622,9 @@ def main():
     parser.add_argument("--start-def", help="final stage: the layout that the ECO started from")
     parser.add_argument("--targets", choices=("l", "compact"), default="l",
                         help="the L of releases 1.0 to 1.3, or the compact derivative's rectangle")
+    parser.add_argument("--utilization", choices=("sizing", "netlist"), default="sizing",
+                        help="sizing: the target that sized the outline; netlist: the netlist's own utilization "
+                             "over a frozen outline, from outline.json")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -628,7 +641,7 @@ def main():
         start = Def(args.start_def)
         start.port_directions = port_directions(args.start_def)
 
-    checker = Checker(design, settings, outline, cells, start, args.targets)
+    checker = Checker(design, settings, outline, cells, start, args.targets, args.utilization)
     unknown = sorted({c["master"] for c in design.components.values()} - set(cells))
     if unknown:
         checker.report("cells known", False, f"no LEF for {unknown[:5]}")

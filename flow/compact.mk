@@ -21,7 +21,8 @@ COMPACT_GRADE_FILES := $(sort $(wildcard flow/compact/*.tcl) $(LP_GRADE_FILES))
 
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
                PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(COMPACT_GRADE) FLOW_GRADE_FILES="$(COMPACT_GRADE_FILES)" \
-               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact
+               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact \
+               FLOORPLAN_UTILIZATION=$(LP_UTILIZATION)
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \
         compact-ir compact-equiv compact-lef-check compact-early compact-check-floorplan signoff-compact compact-checks compact-image compact-views compact-views-readback

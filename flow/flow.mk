@@ -284,12 +284,14 @@ early-def: $(EARLY_DEF)
 early: $(EARLY_DEF)
 	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(FLOW_BUILD)/early
 
-# The L's targets unless a level names its own
-FLOORPLAN_TARGETS ?= l
+# The L's targets unless a level names its own. A level that keeps an
+# outline sized for another netlist sets FLOORPLAN_UTILIZATION=netlist.
+FLOORPLAN_TARGETS     ?= l
+FLOORPLAN_UTILIZATION ?= sizing
 
 check-floorplan: $(EARLY_DEF)
 	python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_BUILD)/outline.json \
-	    --def $(EARLY_DEF) --targets $(FLOORPLAN_TARGETS)
+	    --def $(EARLY_DEF) --targets $(FLOORPLAN_TARGETS) --utilization $(FLOORPLAN_UTILIZATION)
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -42,9 +42,14 @@ LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell pyt
 # layout stages take them among their inputs
 LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
 
+# The memory test adds about a fifth to the cell area in the outline of
+# release 1.1, so the floorplan check holds the placed utilization to the
+# netlist's own over that outline
+LP_UTILIZATION := $(if $(LP_TEST_APPLY),netlist,sizing)
+
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
           PNR_SDC=$(SYNTH_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES)" \
-          FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp
+          FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp FLOORPLAN_UTILIZATION=$(LP_UTILIZATION)
 
 .PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench \
         signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare
