@@ -88,3 +88,11 @@ set cts_repair_test_enables {scan_en}
 # Cells fill about 66% of the free rows after the repairs; the target sits
 # above that mean so that each unit stays together
 set place_density         0.80
+
+# ----------------------------------------------------------------------------
+# Floorplan: memory test
+# ----------------------------------------------------------------------------
+# The fences of the collars take rows from the spectrum and butterfly
+# channels, so they are filled nearer the level's density: at the low-power
+# level's 0.45 the FFT multipliers missed by 0.802 ns at placement.
+set memory_test_fill      0.72

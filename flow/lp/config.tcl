@@ -111,7 +111,10 @@ set power_recovery_setup_margin  0.2
 # data are; the controller's fence stands where its wires to the collars
 # are shortest (flow/lib/memory_test.tcl). The fences are exclusive, so
 # each is sized for its cells at the fill below, and the capture registers
-# of the functional reads move out by its depth.
+# of the functional reads move out by its depth. At a fill of 0.45 the bank
+# strips took 34 um on each side of the butterfly channel, and the FFT
+# multipliers fell from +0.602 to +0.014 ns at placement; the placer added
+# 5% to the fences' cells.
 set memory_test_controller u_memory_test
 set memory_test_collars {
     u_overlap    {u_collar_a A u_collar_b B}
@@ -123,5 +126,5 @@ set memory_test_collars {
     u_acc_auto   {u_collar A}
     u_acc_cross  {u_collar A}
 }
-set memory_test_fill      0.45
+set memory_test_fill      0.62
 set memory_test_grid_step 10.0
