@@ -232,18 +232,63 @@ proc flow_collar_strip {wrapper collars fill} {
     return [list $strip $groups $area]
 }
 
+# Channels between two facing pin edges, such as the butterfly channel:
+# the space between a macro whose pins face north and the next macro above
+# it, where that one's pins face south, over the width that they share, in um
+proc flow_macro_pin_edge {wrapper} {
+    set macro [flow_find_macro $wrapper]
+    lassign [flow_macro_box $wrapper] x0 y0 x1 y1
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set y [flow_um [[$iterm getBBox] yMin]]
+            return [expr {abs($y - $y1) < abs($y - $y0) ? "north" : "south"}]
+        }
+    }
+    error "flow: the macro of $wrapper has no signal pin"
+}
+
+proc flow_facing_channels {} {
+    set channels {}
+    dict for {lower orient} $::macro_orientation {
+        if {[flow_macro_pin_edge $lower] ne "north"} {
+            continue
+        }
+        lassign [flow_macro_box $lower] lx0 ly0 lx1 ly1
+        set nearest {}
+        dict for {upper orient} $::macro_orientation {
+            lassign [flow_macro_box $upper] ux0 uy0 ux1 uy1
+            if {$uy0 <= $ly1 || $ux1 <= $lx0 || $ux0 >= $lx1} {
+                continue
+            }
+            if {$nearest eq "" || $uy0 < [lindex $nearest 1]} {
+                set nearest [list $upper $uy0 [expr {max($lx0, $ux0)}] [expr {min($lx1, $ux1)}]]
+            }
+        }
+        if {$nearest ne "" && [flow_macro_pin_edge [lindex $nearest 0]] eq "south"} {
+            lassign $nearest upper uy0 x0 x1
+            lappend channels [list $x0 $ly1 $x1 $uy0]
+        }
+    }
+    return $channels
+}
+
 # ----------------------------------------------------------------------------
 # Controller
 # ----------------------------------------------------------------------------
 # The controller's square fence stands where the summed distance along x and
 # y from its centre to the collars' strips is least, among places clear of
 # the macros, their keep-outs, the blockages and the strips, on rows. The
-# candidates lie on a grid of the given step, cheapest first.
+# channels between facing pin edges hold the functional logic that reads
+# and writes the macros, the block's densest and most critical, so the
+# controller, whose wires are neither, stays out of them: at the least
+# summed distance, in the butterfly channel, global routing overflowed at
+# the fence's edge on both levels. The candidates lie on a grid of the
+# given step, cheapest first.
 proc flow_controller_box {area fill targets step} {
     set side [expr {sqrt($area / $fill)}]
     set width [flow_snap $side 0.0 $::site_width ceil]
     set height [flow_snap $side 0.0 $::row_height ceil]
-    set obstacles [flow_fence_obstacles]
+    set obstacles [concat [flow_fence_obstacles] [flow_facing_channels]]
     set candidates {}
     for {set x $::core_x0} {$x + $width <= $::core_x1} {set x [expr {$x + $step}]} {
         for {set y $::core_y0} {$y + $height <= $::core_y1} {set y [expr {$y + $step}]} {
