@@ -90,9 +90,13 @@ set cts_repair_test_enables {scan_en}
 set place_density         0.80
 
 # ----------------------------------------------------------------------------
-# Floorplan: memory test
+# Placement: routing room
 # ----------------------------------------------------------------------------
-# The fences of the collars take rows from the spectrum and butterfly
-# channels, so they are filled nearer the level's density: at the low-power
-# level's 0.45 the FFT multipliers missed by 0.802 ns at placement.
-set memory_test_fill      0.72
+# The memory test adds about 0.9 m of wire at placement (command bus and
+# results between the controller and the collars, the strips' own nets),
+# and the accumulators' strips take a fifth of the spectrum channel's rows.
+# Without routability-driven placement, global routing left 485 edges over
+# capacity, 469 of them horizontal, in the west end of the spectrum channel
+# (x 300 to 600 um), where the accumulator's logic and the collars' wires to
+# the west column meet.
+set place_routability_driven 1

@@ -113,8 +113,12 @@ set power_recovery_setup_margin  0.2
 # each is sized for its cells at the fill below, and the capture registers
 # of the functional reads move out by its depth. At a fill of 0.45 the bank
 # strips took 34 um on each side of the butterfly channel, and the FFT
-# multipliers fell from +0.602 to +0.014 ns at placement; the placer added
-# 5% to the fences' cells.
+# multipliers fell from +0.602 to +0.014 ns at placement. At 0.62 (7 rows)
+# the multipliers moved into the centre band, across bank row B from their
+# operand registers, and missed by 0.086 ns after global routing. The
+# fences keep their cells' share within a point or two through the clock
+# stage and global routing (hold buffers join no fence), so they are
+# filled near the strips' 5 rows.
 set memory_test_controller u_memory_test
 set memory_test_collars {
     u_overlap    {u_collar_a A u_collar_b B}
@@ -126,5 +130,5 @@ set memory_test_collars {
     u_acc_auto   {u_collar A}
     u_acc_cross  {u_collar A}
 }
-set memory_test_fill      0.62
+set memory_test_fill      0.82
 set memory_test_grid_step 10.0

@@ -20,6 +20,9 @@ set placement_options [list -density $place_density]
 if {$place_timing_driven} {
     lappend placement_options -timing_driven
 }
+if {[info exists place_routability_driven] && $place_routability_driven} {
+    lappend placement_options -routability_driven
+}
 global_placement {*}$placement_options
 
 # A level's settings may split clock gates whose registers lie in two
