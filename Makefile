@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/lp.mk
 -include flow/compact.mk
 -include flow/memory_test.mk
+-include flow/memory_test_power.mk
 -include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
@@ -198,6 +199,9 @@ help:
 	@echo "compact-layout   the compact derivative of release 1.4, in build/compact/pnr"
 	@echo "compact-equiv    the compact level's final netlist, gate copies checked and merged, against its RTL"
 	@echo "compact-views    hand-off views of the compact level in build/views_compact"
+	@echo "memory-test-bench the memory test bench at RTL with the kit's macro models"
+	@echo "memory-test-faults the memory test bench with faults injected in every macro type"
+	@echo "memory-test-faults-bad-input the fault runs with the collar's compare disabled, which must fail"
 	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"
 	@echo "lp-memory-test-power, compact-memory-test-power  power and static IR drop while the memory test runs"
 	@echo "lp-image-memory-test, compact-image-memory-test  final layout with the memory test highlighted"

@@ -1,76 +1,88 @@
 # ============================================================================
-# memory_test.mk : power and static drop while the memory test runs
+# memory_test.mk : memory test bench and fault injection runs
 # ============================================================================
-# Included by the Makefile after flow/compact.mk. The final netlist of a
-# level runs the memory test from a start write on the host bus to its end
-# (tb/memory_test_power_tb.sv, cells from Liberty and the kit's SRAM models),
-# and the simulator's SAIF of a window gives the activity of every pin. The
-# power analysis reads the final DEF with the sign-off's typical extraction
-# and functional constraints, and the grid analysis of the level's IR
-# figures solves each rail at that power, fed at the level's feed points,
-# with the kit's resistances. A rail over 2% of the supply fails
-# (Spectrum Engine Specification, section 9.5). Reports in LAYOUT/memory_test.
+# Included by the Makefile after flow/lp.mk. The memory test exists in the
+# low-power level's RTL (LP_SRC), which the compact derivative shares.
 #
-# Two windows: the whole test, and its first pass alone, in which all eight
-# memories run side by side; the second pass runs the overlap buffer's port
-# B alone. The first pass is 7 backgrounds of 10 operations on 512 words;
-# in the RTL the second pass begins 35,849 cycles after the start write.
-MT_POWER_BENCH   := tb/memory_test_power_tb.sv
-MT_POWER_LIBERTY := $(PLATFORM_REF)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-MT_POWER_TIMER   ?= $(CHECK_TIMER) -exit -no_init -no_splash -threads $(THREADS)
-MT_POWER_SDC     := constraints/func.sdc
-MT_FIRST_PASS    ?= 35840
+# memory-test-bench   the memory test bench (tb/memory_test_tb.sv) at RTL
+#                     with the kit's macro models, every run of its sign-off
+#                     entry in the level's configuration
+# memory-test-faults  the same bench with the fault models of
+#                     tb/memory_fault/ in place of the kit's, one run for
+#                     each line of tb/memory_fault/faults.txt; every run
+#                     checks TEST_STATUS and TEST_RESULT against the bench's
+#                     replay of the test on the faulty memory
+# memory-test-faults-bad-input
+#                     memory-test-faults on a copy of the collar whose
+#                     compare is forced to 0; passes only when that fails
 
-.PHONY: lp-memory-test-power compact-memory-test-power memory-test-power-bad-input lp-image-memory-test \
-        compact-image-memory-test
+MEMORY_TEST_BUILD   := $(BUILD)/memory_test
+MEMORY_TEST_BENCH   := tb/memory_test_tb.sv
+MEMORY_TEST_TOP     := memory_test_tb
+MEMORY_TEST_CONFIG  := $(LP_CONFIG)
+MEMORY_TEST_FAULTS  := tb/memory_fault/faults.txt
+MEMORY_TEST_MODELS  := $(sort $(wildcard tb/memory_fault/*.sv))
+MEMORY_TEST_RUNS    := flow/memory_test_runs.py
+MEMORY_TEST_JOBS    ?= 4
+MEMORY_TEST_PERIOD  ?= 8.51
+VERILATOR           ?= verilator
 
-# $(call mt_power,LAYOUT FOLDER,SIGN-OFF FOLDER,FEED POINTS,WINDOW,LABEL,OPTIONS)
-define mt_power
-timeout 3600 python3 flow/memory_test_power.py --netlist $(1)/final.v --def $(1)/final.def \
-    --spef $(2)/parasitics/typ_1p20V_25C.spef --sdc $(MT_POWER_SDC) --power-toml $(3) \
-    --liberty $(MT_POWER_LIBERTY) --sram-models $(KIT_REF)/sg13g2_sram/verilog $(addprefix --macro ,$(MACROS)) \
-    --bench $(MT_POWER_BENCH) --build $(1)/memory_test/sim --out $(1)/memory_test/$(4) \
-    --timer "$(MT_POWER_TIMER)" --threads $(THREADS) --label "$(5)" $(6)
-endef
+# The clock gate cell, as the gate proofs model it, and the kit's functional
+# macro views
+MEMORY_TEST_CELL    := formal/gate_proof/sg13g2_slgcp_1.sv
+MEMORY_TEST_KIT     := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                       $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                       $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
-# $(call mt_power_level,LAYOUT FOLDER,SIGN-OFF FOLDER,FEED POINTS)
-define mt_power_level
-$(call mt_power,$(1),$(2),$(3),whole,whole memory test,)
-$(call mt_power,$(1),$(2),$(3),first_pass,first pass (all eight memories),--window-cycles $(MT_FIRST_PASS))
-endef
+# The collar that the fault runs take, and their folder; the bad-input check
+# swaps in a copy and a folder of its own
+MEMORY_TEST_COLLAR    ?= $(LP_SRC)/rtl/memory_test_collar.sv
+MEMORY_TEST_FAULT_DIR ?= $(MEMORY_TEST_BUILD)/faults
+MEMORY_TEST_RTL      = $(filter-out %/memory_test_collar.sv,$(LP_RTL_FILES)) $(MEMORY_TEST_COLLAR)
 
-lp-memory-test-power: lp-layout
-	$(call mt_power_level,$(LP_PNR),$(BUILD)/signoff/$(TOP)_lp,signoff/$(TOP).power.toml)
+# The collar's mismatch is read data XOR expected data; the bad copy makes
+# it zero, so no memory can fail
+MEMORY_TEST_BAD_DIR := $(MEMORY_TEST_BUILD)/bad_input
+MEMORY_TEST_BAD_SED ?= s/^\(\s*assign mismatch\s*=\s*\).*;/\1'0;/
 
-compact-memory-test-power: compact-layout
-	$(call mt_power_level,$(COMPACT_PNR),$(BUILD)/signoff/$(TOP)_compact,signoff/$(TOP)_compact.power.toml)
+# $(call MEMORY_TEST_COMPILE,FOLDER,MODEL FILES,RTL FILES)
+MEMORY_TEST_COMPILE = rm -rf $(1)/obj && mkdir -p $(1) && \
+    $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -DFUNCTIONAL -j $(THREADS) \
+    --x-initial unique --x-assign unique --Mdir $(1)/obj --top-module $(MEMORY_TEST_TOP) -o bench \
+    $(MEMORY_TEST_CELL) $(2) $(3) $(MEMORY_TEST_BENCH) > $(1)/build.log 2>&1 \
+    || { grep -m 20 '%Error' $(1)/build.log >&2; exit 1; }
 
-# ----------------------------------------------------------------------------
-# Bad input
-# ----------------------------------------------------------------------------
-# The low-power level's first pass again, with each rail fed only at the
-# first point of its table, as by a chip grid that reaches the block at one
-# corner: the drop must exceed the limit and the check must fail
-memory-test-power-bad-input:
-	@test -s $(LP_PNR)/memory_test/first_pass/activity.saif || \
-	    { echo "memory-test-power-bad-input: run lp-memory-test-power first" >&2; exit 1; }
-	status=0; $(call mt_power,$(LP_PNR),$(BUILD)/signoff/$(TOP)_lp,signoff/$(TOP).power.toml,bad_input,one feed point a rail,--saif $(LP_PNR)/memory_test/first_pass/activity.saif --feed-points 1) || status=$$?; \
-	    if [ $$status -ne 1 ]; then echo "memory-test-power-bad-input: exit status $$status, not 1" >&2; exit 1; fi
-	@echo "memory-test-power-bad-input: the check fails with one feed point a rail"
+.PHONY: memory-test-bench memory-test-faults memory-test-faults-bad-input
 
-# ----------------------------------------------------------------------------
-# Pictures
-# ----------------------------------------------------------------------------
-# The final layout with the controller and the collars highlighted
-# $(call mt_image,LAYOUT FOLDER,SETTINGS)
-define mt_image
-FLOW_DEF=$(1)/final.def FLOW_IMAGE=$(1)/memory_test.png FLOW_GRADE_CONFIG=$(2) QT_QPA_PLATFORM=offscreen \
-    timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/memory_test_image.tcl > $(1)/memory_test_image.log 2>&1 \
-    || { tail -n 20 $(1)/memory_test_image.log >&2; exit 1; }
-endef
+memory-test-bench: $(LP_SRC)/applied
+	$(call MEMORY_TEST_COMPILE,$(MEMORY_TEST_BUILD)/kit,$(MEMORY_TEST_KIT),$(LP_RTL_FILES))
+	python3 $(MEMORY_TEST_RUNS) --binary $(MEMORY_TEST_BUILD)/kit/obj/bench --out $(MEMORY_TEST_BUILD)/kit/runs \
+	    --config $(MEMORY_TEST_CONFIG) --top $(MEMORY_TEST_TOP) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS)
 
-lp-image-memory-test: lp-layout
-	$(call mt_image,$(LP_PNR),$(LP_GRADE))
+memory-test-faults: $(LP_SRC)/applied
+	@test -f $(MEMORY_TEST_COLLAR) || { echo "memory-test-faults: no collar $(MEMORY_TEST_COLLAR)" >&2; exit 1; }
+	$(call MEMORY_TEST_COMPILE,$(MEMORY_TEST_FAULT_DIR),$(MEMORY_TEST_MODELS),$(MEMORY_TEST_RTL))
+	python3 $(MEMORY_TEST_RUNS) --binary $(MEMORY_TEST_FAULT_DIR)/obj/bench --out $(MEMORY_TEST_FAULT_DIR)/runs \
+	    --list $(MEMORY_TEST_FAULTS) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS)
 
-compact-image-memory-test: compact-layout
-	$(call mt_image,$(COMPACT_PNR),$(COMPACT_GRADE))
+# The copy must differ from the collar, or the sed expression no longer
+# finds the compare and the check would prove nothing. The fault runs must
+# be reached and fail; a failed compile does not count.
+memory-test-faults-bad-input: $(LP_SRC)/applied
+	rm -rf $(MEMORY_TEST_BAD_DIR)
+	mkdir -p $(MEMORY_TEST_BAD_DIR)
+	sed -e "$(MEMORY_TEST_BAD_SED)" $(LP_SRC)/rtl/memory_test_collar.sv > $(MEMORY_TEST_BAD_DIR)/memory_test_collar.sv
+	@! cmp -s $(LP_SRC)/rtl/memory_test_collar.sv $(MEMORY_TEST_BAD_DIR)/memory_test_collar.sv \
+	    || { echo "memory-test-faults-bad-input: the edit did not change the collar" >&2; exit 1; }
+	@if $(MAKE) --no-print-directory memory-test-faults MEMORY_TEST_COLLAR=$(MEMORY_TEST_BAD_DIR)/memory_test_collar.sv \
+	        MEMORY_TEST_FAULT_DIR=$(MEMORY_TEST_BAD_DIR) > $(MEMORY_TEST_BAD_DIR)/make.log 2>&1; then \
+	    tail -n 5 $(MEMORY_TEST_BAD_DIR)/make.log; \
+	    echo "memory-test-faults-bad-input: the fault runs passed with the compare disabled" >&2; exit 1; \
+	elif grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(MEMORY_TEST_BAD_DIR)/runs/summary.txt 2>/dev/null; then \
+	    tail -n 3 $(MEMORY_TEST_BAD_DIR)/runs/summary.txt; \
+	    echo "memory-test-faults-bad-input: the fault runs failed with the compare disabled, as they must"; \
+	else \
+	    tail -n 10 $(MEMORY_TEST_BAD_DIR)/make.log >&2; \
+	    echo "memory-test-faults-bad-input: the fault runs were not reached" >&2; exit 1; \
+	fi

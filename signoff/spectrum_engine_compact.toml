@@ -23,29 +23,30 @@ gds   = "$layout/final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-# The constraints of release 1.1
+# The constraints of release 1.1 with the memory test's compare exception
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/memory_test/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/memory_test/shift.sdc"]
 
 # Scan capture, the protocol of the specification's test section: one pulse of
 # one clock after each load, with the shift mode's port budgets and margins
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/memory_test/capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 # The overlap buffer's macro runs on a model of the project's own, which
-# checks the order of reads and writes of one address that no timer checks
+# checks the order of reads and writes of one address that no timer checks.
+# This level's model also serves the BIST ports, which the memory test uses.
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/overlap_sram_model.sv"]
+model = ["tb/overlap_sram_bist_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
@@ -161,6 +162,29 @@ scheme = "qualified"
 from   = ["u_host_interface.start_segments_q", "u_host_interface.start_test_q", "u_host_interface.memory_write_q",
           "u_host_interface.memory_write_data_q", "u_host_interface.memory_address_q"]
 reason = "segment count, memory test bit, address, write data and write flag are held while their request is high and are taken only after its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Memory test bench
+# ----------------------------------------------------------------------------
+# The memory test through the host port: a good test with its run time, the
+# requests that meet a running test, each reset alone and both together in
+# mid-test with an access as each ends, and a run on a reloaded window after
+# each test
+[[extra_bench]]
+top      = "memory_test_tb"
+files    = ["tb/memory_test_tb.sv"]
+plusargs = ["+test=good +seed=1",
+            "+test=good +seed=2",
+            "+test=requests +seed=3",
+            "+test=during_run +seed=4",
+            "+test=same_cycle +seed=5",
+            "+test=window_load +seed=6",
+            "+test=dsp_reset +seed=7",
+            "+test=dsp_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+            "+test=fabric_reset +seed=9",
+            "+test=fabric_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+            "+test=both_resets +seed=11",
+            "+test=both_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"]
 
 # ----------------------------------------------------------------------------
 # Decks
