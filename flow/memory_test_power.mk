@@ -13,13 +13,13 @@
 #
 # Two windows: the whole test, and its first pass alone, in which all eight
 # memories run side by side; the second pass runs the overlap buffer's port
-# B alone. The first pass is 7 backgrounds of 10 operations on 512 words;
-# in the RTL the second pass begins 35,849 cycles after the start write.
+# B alone. The first pass is 7 backgrounds of 11 cycles on 512 words; in
+# the RTL the second pass begins 39,433 cycles after the start write.
 MT_POWER_BENCH   := tb/memory_test_power_tb.sv
 MT_POWER_LIBERTY := $(PLATFORM_REF)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MT_POWER_TIMER   ?= $(CHECK_TIMER) -exit -no_init -no_splash -threads $(THREADS)
 MT_POWER_SDC      = $(LP_SDC)
-MT_FIRST_PASS    ?= 35840
+MT_FIRST_PASS    ?= 39424
 
 .PHONY: lp-memory-test-power compact-memory-test-power memory-test-power-bad-input lp-image-memory-test \
         compact-image-memory-test

@@ -16,7 +16,7 @@ module memory_test_power_tb;
   localparam logic [15:0] TEST_STATUS  = 16'h3004;
   localparam logic [15:0] TEST_RESULT  = 16'h3020;
 
-  // The plan's 71,680 operations and a margin for the elements' turns
+  // The test's 78,857 cycles and a margin
   localparam int  LIMIT_CYCLES     = 100000;
   localparam int  POLL_CYCLES      = 64;
 

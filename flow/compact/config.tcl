@@ -90,13 +90,14 @@ set cts_repair_test_enables {scan_en}
 set place_density         0.80
 
 # ----------------------------------------------------------------------------
-# Placement: routing room
+# Global route
 # ----------------------------------------------------------------------------
-# The memory test adds about 0.9 m of wire at placement (command bus and
-# results between the controller and the collars, the strips' own nets),
-# and the accumulators' strips take a fifth of the spectrum channel's rows.
-# Without routability-driven placement, global routing left 485 edges over
-# capacity, 469 of them horizontal, in the west end of the spectrum channel
-# (x 300 to 600 um), where the accumulator's logic and the collars' wires to
-# the west column meet.
-set place_routability_driven 1
+# The memory test controller's command nets run from the west end of the
+# overlap row to the BIST pins of all nine ports, through the 10 um gap
+# between bank row A and the overlap row and the passage between the bank
+# pairs. There global routing left 19 horizontal edges over capacity by one
+# to four tracks (capacities 24 to 30) with a tenth of Metal3 and Metal5
+# kept back, while those layers are 35% and 30% used over the die. The
+# rectangle routes them at full capacity, as every level does Metal2 and
+# Metal4.
+set route_layer_adjustments {Metal3 0.0 Metal5 0.0}

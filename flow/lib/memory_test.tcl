@@ -24,17 +24,19 @@ proc flow_cells_below {path} {
 # Synthesis keeps the names of registers and instantiated cells only. An
 # unnamed cell belongs to a unit where every load of its output is a cell of
 # that unit, or a macro pin of the unit's own (a collar's BIST pins): the
-# unit's fan-in cone is added back from its registers, level by level.
+# unit's fan-in cone is added back from its registers and those pins, level
+# by level.
 proc flow_absorb_fanin {members macro_pins} {
     set member_of {}
     foreach inst $members {
         dict set member_of [$inst getName] 1
     }
-    set pending $members
+    set pending [concat $members $macro_pins]
     while {[llength $pending]} {
         set next {}
-        foreach inst $pending {
-            foreach iterm [$inst getITerms] {
+        foreach item $pending {
+            set inputs [expr {[string match *dbITerm* $item] ? [list $item] : [$item getITerms]}]
+            foreach iterm $inputs {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
                     continue
                 }

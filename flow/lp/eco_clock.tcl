@@ -42,7 +42,95 @@ proc eco_clock_edges {title} {
     }
 }
 
+# A tree input that no size brings within the stage's slew guard lies at
+# the end of a long wire, such as one of the spectrum accumulator's gated
+# trees that runs round u_acc_cross (0.111 ns against 0.110 ns with the
+# memory test). Each such input takes a repeater of the tree's sg13g2_buf_8
+# halfway along the wire, moved out of any macro and its keep-out, before
+# the balance sees the tree.
+proc eco_clock_repeaters {threshold} {
+    set macro_boxes {}
+    dict for {wrapper orient} $::macro_orientation {
+        lassign [flow_macro_box $wrapper] x0 y0 x1 y1
+        lappend macro_boxes [list [expr {$x0 - $::macro_pin_halo}] [expr {$y0 - $::macro_pin_halo}] \
+            [expr {$x1 + $::macro_pin_halo}] [expr {$y1 + $::macro_pin_halo}]]
+    }
+    set made 0
+    foreach cell [get_cells -quiet *] {
+        if {[get_property $cell ref_name] ni $::cts_buffers} {
+            continue
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $input] != 1 || ![llength [get_property $input clocks]]
+            || [get_property $input slew_max] <= $threshold} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [flow_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+        lassign [flow_centre [sta::sta_to_db_inst $cell]] lx ly
+        set x [flow_um [expr {($dx + $lx) / 2.0}]]
+        set y [flow_um [expr {($dy + $ly) / 2.0}]]
+        set dx [flow_um $dx]
+        set dy [flow_um $dy]
+        set lx [flow_um $lx]
+        set ly [flow_um $ly]
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            # A macro between the two ends in y is passed at its nearer
+            # side in x, and one between them in x at its nearer side in y
+            set sides_x [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]]
+            set sides_y [list [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            set halo $::macro_pin_halo
+            if {min($dy, $ly) <= $y0 + $halo && max($dy, $ly) >= $y1 - $halo} {
+                set moves $sides_x
+            } elseif {min($dx, $lx) <= $x0 + $halo && max($dx, $lx) >= $x1 - $halo} {
+                set moves $sides_y
+            } else {
+                set moves [concat $sides_x $sides_y]
+            }
+            lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        }
+        puts [format "flow: clock repeater before %s (%.3f ns) at (%.1f, %.1f)" \
+            [get_full_name $input] [get_property $input slew_max] $x $y]
+        insert_buffer -load_pins [list $input] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+            -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
+        incr made
+    }
+    return $made
+}
+
 eco_clock_edges "before the balance"
+
+set eco_repeater_threshold [expr {(1.0 - $slew_guard / 100.0) * $::clock_slew_limit}]
+set pins_before [eco_net_pins]
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set repeaters [eco_clock_repeaters $eco_repeater_threshold]
+puts [format "flow: %d clock repeaters for tree inputs over %.3f ns" $repeaters $eco_repeater_threshold]
+if {$repeaters > 0} {
+    incr changed_nets [eco_route_changes $pins_before $masters_before]
+    set after [eco_save]
+    set repair_rounds 0
+    while {[eco_needed $after] && $repair_rounds < $eco_rounds_max} {
+        incr repair_rounds
+        incr rounds
+        incr changed_nets [eco_round $after]
+        set after [eco_save]
+        puts "flow: after round $rounds: $after"
+    }
+} else {
+    global_route -end_incremental
+}
+
 if {[info exists eco_skew_script]} {
     source $eco_skew_script
     eco_clock_edges "after the balance"

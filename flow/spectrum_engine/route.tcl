@@ -52,11 +52,14 @@ global_connect
 # need every track there: any share kept back on those two layers left 45
 # to 190 gcell edges over capacity in the gaps, while detailed routing
 # cleared the full-capacity route in eight passes. The horizontal layers
-# keep a tenth in hand.
-set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.10
+# keep a tenth in hand, unless a level's settings give other shares.
+set layer_adjustments {Metal2 0.0 Metal3 0.10 Metal4 0.0 Metal5 0.10}
+if {[info exists route_layer_adjustments]} {
+    set layer_adjustments [dict merge $layer_adjustments $route_layer_adjustments]
+}
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The router writes the congestion report only where edges stay over
 # capacity, so an old one is removed first
