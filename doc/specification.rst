@@ -3159,9 +3159,10 @@ for the stuck-at patterns. A host write starts a march test that runs on
 every memory through the macros' own BIST ports and records, for each
 memory, whether it failed and where it failed first. A read bypass in
 test mode on every SRAM lets the patterns control the logic behind the
-memories and observe the logic in front of them. Figures marked as planned
-depend on the RTL and the layout of the release, and the release run
-replaces them with its measured figures.
+memories and observe the logic in front of them. The figures of this
+section come from the RTL, its simulation and its synthesis. Figures that
+need a layout are marked as estimates, and the layout run of the release
+replaces them.
 
 18.1 Scope
 ----------
@@ -3176,32 +3177,64 @@ host memory port and the top level.
 ==========================  ==========================================  ======================================
 Unit                        Instances                                   Function
 ==========================  ==========================================  ======================================
-``memory_test_controller``  ``u_memory_test``                           march sequence, command bus, test
-                                                                        registers
-``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST pins of one macro port,
-                            ``u_collar_a`` and ``u_collar_b`` in        compare, first failure
-                            ``sram_2p_512x32``
+``memory_test_controller``  ``u_memory_test``                           march sequence, command registers of
+                                                                        every BIST port, expected word, first
+                                                                        failing address and background of
+                                                                        each memory, test registers
+``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST memory enable and write data of
+                            ``u_collar_a`` and ``u_collar_b`` in        one macro port, compare, fail flag and
+                            ``sram_2p_512x32``                          lowest failing bit
 ==========================  ==========================================  ======================================
 
 The ports, the pins and both outlines stay as in release 1.6. With
 ``test_mode`` = 0 and no access to the addresses 0x3000 to 0x303F, each
 level behaves cycle for cycle as its release 1.6 RTL, so the sample
 stream, the schedule of section 5 (3,113 cycles a segment in the workload
-run), the registers and the sums do not change. The equivalence checker
-must prove the functional logic equal to the level's release 1.6 RTL under
-these two conditions, and the release 1.1 testbench must pass unchanged on
-the new RTL and on both final netlists. The workload power limit of 38.6 mW
-still applies, and the test logic is clock-gated while no test runs.
+run), the registers and the sums do not change. The release 1.1 testbench
+must pass unchanged on the new RTL and on both final netlists. The workload
+power limit of 38.6 mW still applies, and the test logic is clock-gated
+while no test runs.
 
-The controller and the collars are planned at about 860 flip-flops, 400
-bypass multiplexers and 400 comparison gates, about 2,600 cells and
-75,000 um2 with their decoders (planned, from the collar pipeline of section
-18.6 with every flip-flop at its scan size). The mismatch registers, one
-flip-flop for each of the 400 data bits tested, make up half of that. On
-the compact derivative this raises the placed utilization from 71.9% to
-about 76%, above the band of 70 +- 3% that section 15.1 sized the outline
-for, so the rule of section 15.9 applies if the outline does not close. On
-the L outline it rises from 56.0% to about 59%.
+An equivalence check that pairs the registers of the two designs cannot
+show this, because the registers that release 1.7 adds have no partner,
+and what must be shown is that they stay idle. An own sequential proof
+(``make lp-test-equiv``) therefore runs release 1.6 and release 1.7 of the
+level side by side from reset on the same inputs, with ``scan_en`` and
+``test_mode`` at 0, no transfer addressed to 0x3000 to 0x303F, and each
+clock domain stepping freely. Every unit whose text is the same in both
+releases, and each SRAM core behind the selection of its BIST inputs, is
+one box that both releases share. The proof shows by k-induction on z3
+that the outputs, every register of release 1.6 and the inputs of every box
+are equal in every reachable state, and that every register that release
+1.7 adds holds 0. The exceptions are the clock gate enables, which reset
+to 1, and the held test bit of the start request, which lemmas bound.
+Three covers show a run start, a WINDOW write and a RESULT read reached
+under the same assumptions. On the RTL of this section the proof closes
+at induction length 1 (15 s) and the covers are reached (32 s).
+
+The synthesis of the low-power level (``make lp-synth``, slow corner)
+gives the figures below, release 1.6's from run r49. The compact
+derivative lays out the same netlist.
+
+=============================  ===============  ===============  ==================
+Figure (synthesis)             Release 1.6      Release 1.7      Change
+=============================  ===============  ===============  ==================
+cells                          32,663           36,153           +3,490
+flip-flops                     3,763            4,023            +260
+clock gates                    68               78               +10
+cell area                      462,505.7 um2    507,474.4 um2    +44,969 um2 (+9.7%)
+=============================  ===============  ===============  ==================
+
+Of the 260 flip-flops, 191 are in the controller, 7 in each of the nine
+collars and 6 in the crossings and the host memory port. The ten gates are
+the controller's and one for each collar. With the new flip-flops at their
+scan size (section 15.1) the block gains about 48,700 um2 of cells to
+place, about 2.6 points of the compact derivative's core and 2 points of
+the L's. The compact derivative's placed utilization of 71.9% would then
+rise to about 74.5%, above the band of 70 +- 3% that section 15.1 sized the
+outline for, so the rule of section 15.9 applies if the outline does not
+close. On the L it rises from 56.0% to about 58% (estimates from the
+synthesis; the layout run gives the placed figures).
 
 Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
 released. Their BIST ports stay tied off, the memory test registers are
