@@ -3249,7 +3249,9 @@ An element applies its operations to one word after the other, in
 ascending or descending address order. March C- leaves the order of M0 and
 M5 free, and the controller runs them ascending. w0 writes the data
 background and w1 its inverse, and r0 and r1 read the word and expect the
-background or its inverse. Each word takes ten operations.
+background or its inverse. M5 follows each read with an idle cycle, so
+that no port is read in two consecutive cycles (section 18.6). Each word
+therefore takes ten operations in eleven cycles.
 
 =======  ==========  ==========
 Element  Order       Operations
@@ -3259,7 +3261,7 @@ M1       ascending   r0, w1
 M2       ascending   r1, w0
 M3       descending  r0, w1
 M4       descending  r1, w0
-M5       ascending   r0
+M5       ascending   r0, idle
 =======  ==========  ==========
 
 The faults that the test detects are listed below with the reason.
@@ -3281,8 +3283,10 @@ coupling between words         every word makes both transitions in an ascending
                                read in the same element before it is written, so an
                                inversion, idempotent or state coupling fault between two
                                words shows in a read
-coupling within a word         March C- writes all bits of a word alike, so the data
-                               backgrounds below put each pair of bits at opposite values
+coupling within a word         the data backgrounds below put each pair of bits of a word
+                               at opposite values, so a state coupling fault shows in a
+                               read, and a transition of one bit that forces another shows
+                               where the fault model below holds
 =============================  ===========================================================
 
 The macros interleave two words in each row of cells (column multiplexer 2),
@@ -3290,6 +3294,16 @@ so cells that lie side by side can belong to different words. March C-
 covers coupling between any two words whatever their place in the array.
 The test looks for no data retention fault and no fault that needs a pause
 or repeated reads.
+
+The test writes whole words, so the aggressor and the victim of a coupling
+fault within one word change in the same write. Such a fault is detected
+only where the coupling effect wins over the value that this write puts
+into the victim, which is the model of the bench's fault runs. A fault
+whose effect the victim's own write masks is not detected, a weakness of
+the test (Spectrum Engine Release Notes, section 4.38). The two ports of
+``u_overlap`` are tested one after the other (section 18.3), so a fault
+that shows only when both ports access the array in the same cycle, as
+they do in a run, is not covered.
 
 Every memory runs the full March C- with each of the seven data backgrounds
 below. Background 0 is all zeros, and in background k (k = 1 to 6) bit i of
@@ -3324,58 +3338,65 @@ words 0 to 255 in the same ascending and descending order as the others.
 The two ports of ``u_overlap`` reach the same cells, and the macro has no
 handling of a conflict between them, so they are tested one after the
 other. The test makes two passes, each with the seven backgrounds in the
-order 0 to 6, each background a full March C-.
+order 0 to 6, each background a full March C-. A background takes 512
+cycles for M0 and 1,024 for each of M1 to M5, 5,632 cycles in all, of which
+2,560 read and 2,560 write. The table counts the operations of one port.
+In pass 0 an FFT bank takes half of them.
 
-====  ================================================  =============================
-Pass  Memories                                          Cycles with an access
-====  ================================================  =============================
-0     all eight, ``u_overlap`` through its port A       7 x 10 x 512 = 35,840
-1     ``u_overlap`` alone, through its port B           7 x 10 x 512 = 35,840
-====  ================================================  =============================
+====  ==========================================  ======================  ======  ======
+Pass  Memories                                    Cycles                  Reads   Writes
+====  ==========================================  ======================  ======  ======
+0     all eight, ``u_overlap`` through port A     7 x 5,632 = 39,424      17,920  17,920
+1     ``u_overlap`` alone, through port B         7 x 5,632 = 39,424      17,920  17,920
+all                                               78,848                  35,840  35,840
+====  ==========================================  ======================  ======  ======
 
-The test takes the 71,680 cycles of the table, plus a few cycles at the
-start of each of its 84 elements and the idle cycles around each change of
-a BIST enable (section 18.5), about 72,000 ``clk_dsp`` cycles or 0.61 ms at
-117.5 MHz. The count is a planned value, which the release run replaces
-with the count from simulation. The host sees in addition the start
-handshake and the fall of busy, a few ``clk_fabric`` cycles (Spectrum
-Engine Interface, section 12).
+The test takes 78,857 ``clk_dsp`` cycles from the cycle in which its running
+flag is set to the cycle in which it falls, 0.671 ms at 117.5 MHz. These are
+the 78,848 cycles of the two passes and nine more: one to leave the idle
+state, four at the start that clear the collars and switch the BIST ports
+on two cycles ahead of the first access, and four at the end that take the
+last compare and keep the macros idle around the switch back (section
+18.5). The memory test bench measures the run time in its good runs and
+checks it against this count. The host sees in addition the start handshake and the fall of busy,
+a few ``clk_fabric`` cycles (Spectrum Engine Interface, section 12).
 
 18.4 Power while the test runs
 ------------------------------
 
-The macros' power in the test is estimated from the energy of a read and of
-a write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
-which gives the BIST clock pin the same energies as the functional one. A word takes five reads and five
-writes in each March C-, so a macro that takes an operation in every cycle
-draws the mean of the two energies at 117.5 MHz. The estimate for each
-macro is listed below.
+The power while the test runs needs the layout, and the figures of this
+section are estimates that the layout run replaces with the power, IR drop
+and current densities of the final layouts on the activity of a simulated
+test. The macros' power is estimated from the energy of a read and of a
+write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
+which gives the BIST clock pin the same energies as the functional one. A
+word takes five reads and five writes in the eleven cycles of each March
+C-, so a macro that takes every operation draws 10/11 of the mean of the
+two energies at 117.5 MHz. The estimate for each macro is listed below.
 
-=====================================  ===========  ========  =======  ==============  =====
-SRAM                                   Macro        Write pJ  Read pJ  Cycles with an  mW
+=====================================  ===========  ========  =======  ===============  =====
+SRAM                                   Macro        Write pJ  Read pJ  Cycles with an   mW
                                                                        operation
-=====================================  ===========  ========  =======  ==============  =====
-``u_overlap``, one port                2P 512x32    42.32     36.01    all             4.60
-``u_window``                           1P 512x16    23.47     19.57    all             2.53
-FFT bank, each                         1P 256x48    48.44     37.82    half            2.53
-``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    all             8.75
-=====================================  ===========  ========  =======  ==============  =====
+=====================================  ===========  ========  =======  ===============  =====
+``u_overlap``, one port                2P 512x32    42.32     36.01    10 of 11         4.18
+``u_window``                           1P 512x16    23.47     19.57    10 of 11         2.30
+FFT bank, each                         1P 256x48    48.44     37.82    5 of 11          2.30
+``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    10 of 11         7.95
+=====================================  ===========  ========  =======  ===============  =====
 
-Pass 0 draws an estimated 34.8 mW in the macros and pass 1, with
-``u_overlap`` alone, 4.6 mW. The workload draws 19.3 mW in the macros
-(section 14.7), so pass 0 draws 1.8 times as much for about 0.3 ms. The
+Pass 0 draws an estimated 31.6 mW in the macros and pass 1, with
+``u_overlap`` alone, 4.2 mW. The workload draws 19.3 mW in the macros
+(section 14.7), so pass 0 draws 1.6 times as much for 0.34 ms. The
 datasheets' total typical power of each macro is the energy of a
 write-through (47.6, 25.7, 55.1 and 91.4 uW/MHz), which bounds pass 0 at
-43.1 mW if every operation cost that much. The rest of the block is idle
+39.1 mW if every operation cost that much. The rest of the block is idle
 in the test. Its logic drew 18.1 mW in the workload (clock network,
 registers and other logic of the low-power level), which bounds it from
-above, and the test's own flip-flops add about 5 mW at about 5 uW each
-(section 14.1). Pass 0 is therefore estimated at about 35 mW in the macros
-and at most about 58 mW in all. Scaled from the workload's 0.334 mV at
-37.4 mW, the static IR drop would be about 0.52 mV, well within the 2% of
-section 9.5. These figures are estimates, and the release run replaces them
-with the power, IR drop and current densities of the final layouts on the
-activity of a simulated test.
+above, and the test's 260 flip-flops add about 1.3 mW at about 5 uW each
+(section 14.1). Pass 0 is therefore estimated at about 32 mW in the macros
+and at most about 51 mW in all. Scaled from the workload's 0.334 mV at
+37.4 mW, the static IR drop would be about 0.46 mV, well within the 2% of
+section 9.5.
 
 18.5 Macro port choice
 ----------------------
