@@ -3427,7 +3427,10 @@ the reasons below.
 macro's clock multiplexer then switches between two copies of one signal,
 so a change of ``A_BIST_EN`` cannot make a clock pulse, and the arc from
 ``A_CLK`` to ``A_DOUT`` (``B_CLK`` to ``B_DOUT`` on port B) also times
-every read of the test. The BIST clock
+every read of the test, although the read is launched through the BIST
+port. This holds as far as both pins see the same clock edge, so the
+layout run reports the arrival difference between ``A_CLK`` and
+``A_BIST_CLK`` (``B_CLK`` and ``B_BIST_CLK``) at each macro. The BIST clock
 pins are sinks of the clock tree like the functional ones and are held to
 the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
 
@@ -3435,16 +3438,28 @@ The datasheet allows no read, write or write-through in the cycle before
 and the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and
 ``A_BIST_MEN`` both 0. The functional enables are 0 throughout the test,
 since the test starts only while no run is in progress and host accesses
-to the memories are refused while it runs. The controller changes a BIST
-enable only after two cycles without an operation and starts the next
-operation only two cycles after the change. With both enables 0 around the
-change, even a pulse on the macro's internal clock would perform no
-operation. The pin has no timing arc, and the rule, not the timing of the
-pin, keeps the change safe.
+to the memories are refused while it runs. One register of the controller
+drives every BIST enable. It rises two cycles before the first operation,
+falls only after two cycles without one at the end, and the running flag
+falls two cycles after it. With both enables 0 around the change, even a pulse on the
+macro's internal clock would perform no operation. The pin has no timing
+arc, and the rule, not the timing of the pin, keeps the change safe.
 
-The testbench's model of the overlap buffer serves the functional ports
-only and stops a simulation that enables a BIST port, so the memory test is
-simulated with the kit's models of all eight macros.
+The rule is not kept in two cases, in both of which the memories' contents
+are undefined anyway. A ``clk_dsp`` reset in the middle of an element
+clears the command registers at once, so a BIST enable can fall in the
+cycle after an operation. In scan shift and capture the command registers
+take the chains' data, so every BIST pin can change in any cycle.
+
+The locked testbench's model of the overlap buffer serves the functional
+ports only and stops a simulation that enables a BIST port, which the new
+command registers can do from a random start state before the first reset.
+The low-power level and the compact derivative are therefore simulated with
+the project's own model of that macro, which also serves the BIST ports and
+keeps the same order checks on the functional ports. The release 1.1
+testbench runs unchanged with it in the level's sign-off. The memory test
+bench takes the kit's models of all eight macros, and its fault runs take
+models of the project's own that inject one fault each.
 
 18.6 Controller and collars
 ---------------------------
