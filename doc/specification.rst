@@ -3466,14 +3466,17 @@ models of the project's own that inject one fault each.
 
 The controller runs on ``clk_dsp``. Its registers have the ``clk_dsp``
 domain's synchronized reset, like every ``clk_dsp`` register, and sit
-behind a clock gate of their own whose enable is high while the test runs,
-in the cycle of a start and in the cycles of a test register access. Each
-collar has its own clock gate, open while the test is active. Every gate
-follows the rules of section 14.4: its enable comes from a register outside
-all gates that resets to 1, so every gate is open in reset, and its test
-enable is ``scan_en``. The collars' enable is such a register in the
-controller, high from the start until every collar has taken its last
-compare.
+behind a clock gate of their own, whose enable register is high from the
+cycle after a start until one cycle after the running flag falls. A test
+register read opens the gate for the edge that takes the read word. Each
+collar has its own clock gate, and all nine take their enable from one
+register in the controller, which is high from the cycle in which the
+controller leaves its idle state until the running flag falls. Every gate follows the rules of section 14.4: its enable comes
+from a register outside all gates that resets to 1, so every gate is open
+in reset, and its test enable is ``scan_en``. The collars' enable register
+is clocked by the controller's gate, which is open at the first edge after
+a reset, so it falls at that edge and the collars see no clock edge
+outside the test.
 
 The start of a run and the start of the test share the start handshake of
 section 8, which carries one more held bit that selects the test. The
@@ -3492,70 +3495,132 @@ uses. They are served in every state. A WINDOW or RESULT request that
 reaches the ``clk_dsp`` side while the test runs is answered with the error
 flag, as during a run.
 
-The controller drives the command bus below to all nine collars from its
-own registers. The collars lie up to about 1,300 um from the controller on
-the L (planned), about 1.6 ns of buffered route by the estimate of section
-10, and the bus has a full cycle to each collar's command registers.
+The controller steps through five states. The first step after a start
+leaves the idle state. Two cycles clear the collars' results, and two more
+hold the BIST ports enabled with no operation. The march follows, and then
+two cycles take the last compare and two keep the macros idle after the
+BIST ports are switched off. The controller's registers drive the signals
+below to all nine collars. No collar holds a command, and each passes the
+commands to its macro's BIST pins through logic alone.
 
 ======================  =====  ===================================================
 Signal                  Width  Meaning
 ======================  =====  ===================================================
+``command_enable``      1      the BIST ports are selected (every ``BIST_EN``)
 ``command_valid``       1      an operation in this cycle
-``command_write``       1      the operation writes
-``command_read``        1      the operation reads and compares
-``command_address``     9      word address
+``command_write``       1      the operation writes (``BIST_WEN``)
+``command_read``        1      the operation reads (``BIST_REN``)
+``command_address``     9      word address (``BIST_ADDR``, bits 7:0 in an FFT bank)
 ``command_invert``      1      0 the background, 1 its inverse
 ``command_background``  3      background 0 to 6
 ``command_port``        1      0 pass 0 (port A), 1 pass 1 (port B)
-``command_enable``      1      the BIST port is selected
-``command_clear``       1      clear the results, at the start
+``command_clear``       1      clear the collars' results, at the start
+``compare_valid``       1      a read's data is due at the collars at the next edge
+``compare_port``        1      the port of that read
+``compare_high``        1      address bit 8 of that read
+``compare_invert``      1      the expected word is the inverse of the background
+``compare_background``  3      the background of the expected word
+``collar_enable``       1      enable of the collars' clock gates
 ======================  =====  ===================================================
 
 A collar takes an operation only on its own port. The single-port collars
 and ``u_collar_a`` take port 0, and ``u_collar_b`` takes port 1. Each
 collar is instantiated inside its SRAM wrapper, so it lies beside its macro
-in the hierarchy (for example ``u_window/u_collar``), and it is placed
-beside the macro's pin edge, where nearly all its nets end. The collar's
-pipeline is given below by the edge at which each step happens.
+in the hierarchy (for example ``u_window/u_collar``). It forms its port's
+BIST pins as below.
 
-====  ==========================================================================
-Edge  Step
-====  ==========================================================================
-e0    The command registers load the bus. They drive the BIST pins directly:
-      BIST_EN from the enable register, BIST_MEN from the valid register
-      where the memory has 512 words or address bit 8 is 0, BIST_WEN,
-      BIST_REN and BIST_ADDR from their registers, and BIST_DIN from a small
-      decoder of the background and invert registers.
-e1    The macro performs the access. For a read, the expected background,
-      its inversion, the address and a compare flag move to stage 1.
-e2    The mismatch register loads the read data XOR the expected word, with
-      the address and the background alongside. It loads at every compare
-      until a mismatch has been captured and then holds.
-e3    The fail flag is set where the compare flag is set and the mismatch is
-      not zero. The mismatch, address and background then stay frozen.
-====  ==========================================================================
+==============  =================================================================
+Pin             Driven by
+==============  =================================================================
+``BIST_EN``     ``command_enable``
+``BIST_MEN``    ``command_valid`` where ``command_port`` is the collar's port and,
+                in a 256-word FFT bank, ``command_address`` bit 8 is 0
+``BIST_WEN``    ``command_write``
+``BIST_REN``    ``command_read``
+``BIST_ADDR``   ``command_address``
+``BIST_DIN``    a decoder of ``command_background`` and ``command_invert``
+``BIST_CLK``    the wrapper's clock, the net of the functional clock pin
+``BIST_BM``     all ones
+==============  =================================================================
 
-The read data that the collar compares is the wrapper's read data after
-the bypass of section 18.8, so the path from ``A_DOUT`` through the bypass
-multiplexer and the XOR to the mismatch register must meet one ``clk_dsp``
-cycle, like the functional read paths, without a timing exception. At the
-slow corner the cycle leaves 8.26 ns, the access of ``u_overlap`` takes
-1.05 x 6.62 = 6.95 ns with the derate and the register's setup 0.34 ns,
-which leaves 0.97 ns. The multiplexer takes about 0.26 ns (section 17.11)
-and the XOR about 0.25 ns, so about 0.45 ns remain on the tightest macro
-(planned, to be replaced by the sign-off's figure). The functional read
-paths measured +0.958 ns on the low-power level and +0.900 ns on the
-compact derivative in release 1.4 (section 15.10), and the bypass
-multiplexer takes them to about +0.70 and +0.64 ns (planned).
+A read's command is held in the controller's registers for one cycle, and
+the macro performs the access at the edge that ends it. The controller
+copies the read's background, inversion, address and port through two
+register stages, so the compare signals describe the read from the edge
+after its access. At the second edge after the access the collar compares
+the wrapper's read data, taken after the bypass of section 18.8, with the
+word that a second decoder forms from the compare signals. Where the
+compare signals name the collar's port, and a 256-word bank's address bit
+8 is 0, a difference sets the collar's fail flag and stores the index of
+the lowest differing bit. Both then hold, and the flag is cleared only at
+the start of the next test. The controller keeps each memory's first failing
+address and background. They follow the compare registers until the
+memory's collar has failed, which it does at the same edge, and then hold.
 
-The first failing bit is the index of the lowest set bit of the frozen
-mismatch, formed by a priority encoder on registers that no longer change
-once the fail flag is set. The controller's register multiplexer reads it
-and the other results through ordinary ``clk_dsp`` paths. Every control
-register and every result register of the controller and the collars has
-the asynchronous reset, so a ``clk_dsp`` reset clears every result. The
-command registers reset to 0, so every BIST pin but the clock and the
-bit mask is 0 in reset and while no test runs.
+For ``u_overlap`` the memory's fail flag is the OR of both collars' flags,
+and its address and background hold at the first failure of either port.
+The port and the bit are port A's where ``u_collar_a`` failed, and port B's
+otherwise. Pass 0 precedes pass 1, so a failure of port A is always the
+first in time.
+
+The read data reaches the collar's fail and bit registers through the
+macro's data output, which at the slow corner takes more than the cycle.
+The constraints of the two levels' functional mode therefore give the
+paths from the macro clock through ``A_DOUT`` and ``B_DOUT`` to the collars'
+fail and bit registers two cycles for setup, with hold checked at the edge
+of the access as on a one-cycle path. The reason is written with the
+constraint. The controller never reads a port in two consecutive cycles
+and never writes it with the read enable high, so the data outputs hold the
+read word from the access until after the edge that takes it. The next
+access of the port can change them only from that edge on. With
+``test_mode`` = 1 the registers take the bypass, which does not pass
+through the macro, and the scan modes run at 40 ns, which covers the
+compare in one cycle. The assertions below back the exception.
+
+The worst paths of the new logic after synthesis (ideal clocks, slow
+corner, the functional mode's constraints) are given below. The layout run
+gives them with the clock tree and the wire. The command nets run from the
+controller to every macro, and their hold at the BIST pins, which the
+macros' Liberty asks as at the functional pins (section 13.3), is repaired
+and reported there too.
+
+==================================================  ==========================
+Path                                                Setup slack (synthesis)
+==================================================  ==========================
+macro data output to a collar's fail or bit         +5.79 ns in two cycles
+register                                            (-2.71 ns in one)
+controller's compare registers to a collar          +2.90 ns
+controller's command registers to the BIST pins     +5.32 ns
+==================================================  ==========================
+
+Each bypass multiplexer adds about 0.26 ns (section 17.11) to a functional
+read path. The functional read paths measured +0.958 ns on the low-power
+level and +0.900 ns on the compact derivative in release 1.4 (section
+15.10), and the bypass takes them to about +0.70 and +0.64 ns (estimate,
+which the layout run replaces).
+
+Every register of the controller and the collars has the asynchronous
+reset, so a ``clk_dsp`` reset clears every result. The command registers
+reset to 0 and the march position returns to its start at the end of a
+test, so every BIST pin but the clock and the bit mask is 0 in reset and
+while no test runs.
+
+The RTL holds the assertions below. They are left out of synthesis, hold
+from the first reset on, and are checked in every simulation of the RTL,
+the release 1.1 testbench's entries on the level, the memory test bench and
+its fault runs included.
+
+========================  ==========  ===========================================================
+Assertion                 Unit        Property
+========================  ==========  ===========================================================
+``read_spacing``          collar      a BIST read of the port is never followed by another in the
+                                      next cycle
+``write_without_read``    collar      no BIST operation has both the write and the read enable
+``compare_after_read``    collar      a compare of the port comes exactly two cycles after a BIST
+                                      read of it
+``collar_gate_closed``    controller  the collars' gate enable is 0 whenever the controller's own
+                                      gate enable is 0 and no test runs
+========================  ==========  ===========================================================
 
 18.7 Results
 ------------
