@@ -3647,6 +3647,28 @@ where port A failed, and port B's otherwise. The results keep their values
 until the next test start or ``clk_dsp`` reset, and a run does not change
 them. Section 4 gives which data lies at each macro address.
 
+The memory test bench's fault runs (``make memory-test-faults``) replace
+the kit's macro models with models that inject one fault each, and check
+TEST_STATUS and every TEST_RESULT against the bench's own replay of the
+test on the faulty memory, and in 19 runs also against a word derived by
+hand. They are listed below. All 35 runs report the right memory, port,
+address, bit and background, or no failure for the run without a fault.
+With the collar's compare forced to 0 the 34 runs with a fault fail, as
+they must (``make memory-test-faults-bad-input``).
+
+=============================  ====  =================================================
+Fault                          Runs  Placed in
+=============================  ====  =================================================
+none                           1     every memory fault-free
+stuck-at cell                  4     each macro type
+transition fault               4     each macro type
+address decoder fault          4     each macro type
+coupling between words         4     each macro type
+coupling within a word         7     each macro type, in several backgrounds
+one port of ``u_overlap``      7     port A (decoder) and port B (every kind above)
+last address                   4     each macro type, at its last word
+=============================  ====  =================================================
+
 18.8 Test points
 ----------------
 
@@ -3685,7 +3707,9 @@ listed below.
 
 In the functional mode ``test_mode`` is 0 by case analysis, so each read
 path is the macro output through the multiplexer's 0 input, timed at every
-corner without exception. The capture mode times the bypass input. The
+corner. The functional read paths have no exception. Only the paths to
+the collars' fail and bit registers have the two cycles of section 18.6.
+The capture mode times the bypass input. The
 macros' outputs stay unknown in test, and the patterns still take them as
 X, but with ``test_mode`` = 1 no flip-flop sees them. The logic in front of
 each macro's data inputs becomes observable through the bypass, and the
@@ -3695,11 +3719,18 @@ data at the functional write port.
 
 Further test points observe SRAM address and control pins: each is an XOR
 of such pins into a scan flip-flop that is clocked only while ``test_mode``
-is 1. They are chosen by measurement with the project's pattern generator
-on the synthesized netlist, to reach at least 95.5% test coverage on the
-uncollapsed fault list, with the AB faults counted as undetected unless
-proved. The points chosen and their coverage are given in the table below,
-which the release run fills.
+is 1. The memory test adds logic of the same kind, whose only observation
+is an SRAM input pin (class SO): each collar's BIST memory enable and
+``BIST_DIN`` decoder, and the nets from the controller's command registers
+that reach only BIST pins. The test points are chosen by measurement with the
+project's pattern generator on the synthesized netlist, to reach at least
+95.5% test coverage on the uncollapsed fault list, with the AB faults
+counted as undetected unless proved, and the generator on each final
+netlist gives the coverage reached. The candidates leave out the
+advance-enable group of section 13.4 and the SRAM inputs whose hold section
+13.3 treats, so that no observation load lands on those paths. The points
+chosen and their coverage are given in the table below, which the release
+run fills.
 
 =============================  ================  ================
 Figure                         Low-power level   Compact level
@@ -3726,16 +3757,21 @@ steps below.
    and ``clk_fabric`` at 20 ns.
 2. Apply both resets for at least 80 ns (section 7), in either order, and
    poll STATUS until it reads 0x0000_0000 (not busy, not in reset).
-3. Write 0x0000_0001 to TEST_CONTROL.
-4. Poll STATUS until busy reads 0. This takes about 72,000 ``clk_dsp``
-   cycles, 0.61 ms (planned), and the tester stops with a failure after
-   1 ms.
+3. Write 0x0000_0001 to TEST_CONTROL, and read STATUS directly behind the
+   write. Busy must read 1. Where it reads 0 the start was not taken, and
+   the test registers still hold an earlier result.
+4. Poll STATUS until busy reads 0. The test takes 78,857 ``clk_dsp``
+   cycles, 0.671 ms, and the tester stops with a failure after 1 ms.
 5. Read TEST_STATUS. A device passes when it reads 0x0000_0002 (done 1,
    running 0, no failure).
 6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
 
-A device takes about 0.62 ms for the memory test with its resets and
-transfers (planned). The stuck-at patterns (section 17) run before or
-after it, in their own setup with ``test_mode`` = 1. After the test every
-memory holds background 6, so a functional test that follows must load
-the window first.
+For a device that passes, the resets, the transfers and the crossings in
+both directions add less than 1 us by the bounds of the Spectrum Engine
+Interface, so the device takes about 0.672 ms for the memory test, with the
+tester's polling interval on top. Each TEST_RESULT read of a failing device
+adds at most 16 ``clk_fabric`` cycles. The stuck-at patterns (section 17) run before or after it, in their
+own setup with ``test_mode`` = 1, and the test time of both is that of the
+patterns plus 0.671 ms (Spectrum Engine Integration Notes, section 17.4).
+After the test every memory holds background 6, so a functional test that
+follows must load the window first.
