@@ -46,7 +46,8 @@ Every multiplier has registered inputs and outputs. Every SRAM output goes
 straight into a register beside the macro, with no logic between, because the
 access time at the slow corner leaves no room for it (section 10). From
 release 1.7 the low-power level and the compact derivative place one
-multiplexer there, the read bypass of section 18.8.
+multiplexer there, the read bypass of section 18.8, and the memory test's
+compare reads the same data over two cycles (section 18.6).
 
 
 2. Interfaces
