@@ -828,15 +828,15 @@ A start write to TEST_CONTROL that is served starts the memory test. The
 start crosses to ``clk_dsp`` with the start handshake of a run (section 8),
 clears TEST_STATUS and every TEST_RESULT, and runs March C- with seven
 data backgrounds on all eight memories, in two passes (Spectrum Engine
-Specification, sections 18.2 and 18.3). The test takes about 72,000
-``clk_dsp`` cycles, 0.61 ms at 117.5 MHz. This is a planned value, which the
-release replaces with the count from simulation. While the test runs, busy
-reads 1, ``iq_ready`` is low and the host cannot reach WINDOW or RESULT. At
-its end TEST_STATUS shows done and the failures, and busy falls. The end
-sets neither STATUS done nor ``irq``.
+Specification, sections 18.2 and 18.3). The test takes 78,857 ``clk_dsp``
+cycles from the cycle in which running is set, 0.671 ms at 117.5 MHz. While
+the test runs, busy reads 1, ``iq_ready`` is low and the host cannot reach
+WINDOW or RESULT. At its end TEST_STATUS shows done and the failures, and
+busy falls. The end sets neither STATUS done nor ``irq``.
 
-The test starts no later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp``
-cycles after the edge that completes the test start write. A TEST_STATUS or
+No later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp`` cycles after the
+edge that completes the test start write, the test has set running, cleared
+done and cleared every fail bit and every TEST_RESULT. A TEST_STATUS or
 TEST_RESULT read whose address phase lies after that bound shows the
 started test. An earlier one may show the values from before the start. At
 the end of the test, running falls and done rises in the same ``clk_dsp``
@@ -882,9 +882,11 @@ Bit    Name            Reset  Function
 15:8   memory fail     0      bit 8 + m: memory m has failed (section 12.5)
 =====  ==============  =====  ===============================================
 
-When the start reaches the ``clk_dsp`` domain, the test clears every bit and
-sets running. A fail bit is set with the first failing read of its memory,
-so a read during the test shows the failures found so far. The bits then
+When the start reaches the ``clk_dsp`` domain, the test sets running and
+clears done, and two ``clk_dsp`` cycles later it clears the fail bits and
+every TEST_RESULT, all within the bound of section 12.1. A fail bit is set
+two ``clk_dsp`` cycles after the access of the first failing read of its
+memory, so a read during the test shows the failures found so far. The bits then
 keep their values until the next test start that is served or the next
 ``clk_dsp`` reset. A run and a fabric reset do not change them. A read is
 served in every state, during a run and during the test, with the wait
@@ -982,9 +984,11 @@ background of its last pass.
 Memory                             Every word after the test      Before the next run
 =================================  =============================  ==================================
 ``u_window``                       0x0000, WINDOW reads 0         the host must reload WINDOW
-``u_acc_auto``, ``u_acc_cross``    0xFFFF_FFFF_0000_0000, RESULT  nothing, the first segment writes
-                                   reads 0x0000_0000 at even w    every sum without reading it
-                                   and 0xFFFF_FFFF at odd w       (section 6)
+``u_acc_auto``, ``u_acc_cross``    0xFFFF_FFFF_0000_0000, RESULT  nothing, a run's first segment
+                                   reads 0x0000_0000 at even w    writes every sum without reading
+                                   and 0xFFFF_FFFF at odd w       it, so no word left by the test
+                                                                  reaches a run's results
+                                                                  (section 6)
 ``u_overlap``                      0x0000_0000                    nothing, a run writes every word
                                                                   before it reads it
 FFT banks                          0xFFFF_0000_0000               nothing, as for ``u_overlap``
@@ -1054,13 +1058,19 @@ reset clears the test's controller and collars.
 The memory test is normally run in the steps below.
 
 1. Wait until both resets have ended and STATUS reads busy 0.
-2. Write 1 to TEST_CONTROL bit 0. Busy reads 1 from here on.
-3. Poll STATUS until busy reads 0, about 0.61 ms later (planned).
-4. Read TEST_STATUS. 0x0000_0002 means that the test ran to its end and
+2. Write 1 to TEST_CONTROL bit 0.
+3. Read STATUS directly behind that write. Busy = 1 confirms that the test
+   started. Busy = 0 means that the start was ignored, for example while
+   dsp in reset read 1, and TEST_STATUS still shows an earlier test, so the
+   host repeats from step 1. Where a fabric reset cuts the start write,
+   busy shows from the sixth cycle after the reset whether the test started
+   (section 12.8).
+4. Poll STATUS until busy reads 0, 0.671 ms after the start.
+5. Read TEST_STATUS. 0x0000_0002 means that the test ran to its end and
    every memory passed. Done = 0 means that a ``clk_dsp`` reset aborted the
    test.
-5. Where fail reads 1, read TEST_RESULT m for each memory m whose bit
+6. Where fail reads 1, read TEST_RESULT m for each memory m whose bit
    8 + m is set.
-6. Before the next run, write the 512 WINDOW entries (section 10, step 2).
+7. Before the next run, write the 512 WINDOW entries (section 10, step 2).
 
 The memory test must run with ``test_mode`` and ``scan_en`` at 0.
