@@ -1843,29 +1843,72 @@ random start states (run r49).
 17.4 SRAMs in production
 ------------------------
 
-No pattern tests an SRAM's array, and the block has no memory built-in
-self-test; the macros' BIST ports are tied off in their wrappers. How each
-memory can be tested today is listed below.
+No pattern tests an SRAM's array. From release 1.7 the low-power level and
+the compact derivative have a memory built-in self-test that tests all
+eight memories through the macros' BIST ports, started and read over the
+AHB port at the functional clocks (Spectrum Engine Specification, section
+18, and Spectrum Engine Interface, section 12). Release 1.0, the ECO
+layout of release 1.1 and the fast grade stay as released, with the BIST
+ports tied off in their wrappers. How each memory is tested on each level
+is listed below.
 
-=================================  =========================================================
-SRAM                               Production test available
-=================================  =========================================================
-``u_window`` (512x16)              the host writes and reads every WINDOW entry over the
-                                   AHB port while no run is in progress, so a march test of
-                                   the whole array (for example March C-, 10 accesses a word,
-                                   5,120 transfers) reaches every cell and the port's address
-                                   and data paths
-``u_acc_auto``, ``u_acc_cross``    read over the AHB port as RESULT words, written only by
-(512x64)                           the accumulator in a run; a run with known samples (the
-                                   bench's cases) writes data-dependent sums into every row,
-                                   which the host reads back and compares, but no chosen
-                                   pattern can be written
-``u_bank_a0`` to ``u_bank_b1``     no path from a port; written and read only by the
-(256x48), ``u_overlap`` (512x32)   transform and the overlap buffer in a run, so only the
-                                   spectra of a run with known samples show a fault
-=================================  =========================================================
+=================================  =====================================  =====================================
+SRAM                               Low-power level and compact            Release 1.0, ECO layout, fast grade
+                                   derivative
+=================================  =====================================  =====================================
+``u_window`` (512x16)              memory test                            the host writes and reads every
+                                                                          WINDOW entry over the AHB port while
+                                                                          no run is in progress, so a march
+                                                                          test of the whole array (for example
+                                                                          March C-, 10 accesses a word, 5,120
+                                                                          transfers) reaches every cell and the
+                                                                          port's address and data paths
+``u_acc_auto``, ``u_acc_cross``    memory test                            read over the AHB port as RESULT
+(512x64)                                                                  words, written only by the
+                                                                          accumulator in a run; a run with
+                                                                          known samples (the bench's cases)
+                                                                          writes data-dependent sums into every
+                                                                          row, which the host reads back and
+                                                                          compares, but no chosen pattern can
+                                                                          be written
+``u_bank_a0`` to ``u_bank_b1``     memory test, ``u_overlap`` through     no path from a port; written and read
+(256x48), ``u_overlap`` (512x32)   port A and port B                      only by the transform and the overlap
+                                                                          buffer in a run, so only the spectra
+                                                                          of a run with known samples show a
+                                                                          fault
+=================================  =====================================  =====================================
 
-A memory test of the four FFT banks and the overlap buffer, and of the
-accumulators with chosen data, needs a built-in self-test or a test path
-that the block does not have; this is open (Spectrum Engine Release Notes,
-section 3).
+The memory test of the two levels is given below.
+
+==============  ===============================================================================
+Item            Memory test, low-power level and compact derivative
+==============  ===============================================================================
+Algorithm       March C- with seven data backgrounds, all memories side by side, then port B of
+                ``u_overlap`` in a second pass. The first failure of each memory is kept.
+Setup           ``test_mode`` and ``scan_en`` at 0, ``clk_dsp`` at 8.51 ns, ``clk_fabric`` at
+                20 ns, both resets applied
+Procedure       Write 0x0000_0001 to TEST_CONTROL (0x3000) and read STATUS directly behind
+                it, which must read busy 1. Poll STATUS until busy reads 0, and stop with a
+                failure after 1 ms. TEST_STATUS (0x3004) reads 0x0000_0002 on a device that
+                passes. On a failure, read TEST_RESULT 0 to 7 (0x3020 to 0x303C) into the
+                datalog.
+Run time        78,857 ``clk_dsp`` cycles, 0.671 ms; about 0.672 ms with the resets and
+                transfers, plus the tester's polling interval
+Afterwards      the window must be reloaded before a run
+==============  ===============================================================================
+
+The test time of a device of the two levels is that of the stuck-at
+patterns of section 17.2 plus that of the memory test:
+
+``T = ((N + 1) L + N - 1) x 40 ns + 0.671 ms``
+
+With the release 1.6 patterns (run r49) this gives 18.7 + 0.67 = 19.4 ms
+for the low-power level and 19.1 + 0.67 = 19.8 ms for the compact
+derivative. The pattern figures are release 1.6's and must be renewed with
+the release 1.7 patterns, whose new flip-flops lengthen the chains and
+whose test points change the pattern count.
+
+On release 1.0, the ECO layout and the fast grade, a memory test of the
+four FFT banks and the overlap buffer, and of the accumulators with chosen
+data, needs a built-in self-test or a test path that these levels do not
+have, and it stays open (Spectrum Engine Release Notes, section 3.6).
