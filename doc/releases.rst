@@ -528,8 +528,8 @@ apart on each release GDS (runs r17 and r19). Only the density rules fail.
 -----------------------------------------------
 
 The stuck-at test coverage meets 95% on the collapsed fault list of every
-level (95.93 to 96.04%), the customary measure, but not on the
-uncollapsed list (93.87 to 94.24%, run r49). The classes that hold it down
+level (95.93 to 96.04%) but not on the uncollapsed list (93.87 to 94.24%,
+run r49). The classes that hold it down
 are SO (3.6 to 3.8% of the faults: logic that only SRAM input pins
 observe), AB (1.1 to 1.2%: faults that act in shift, mostly scan-enable
 pins stuck at 0, which the three-valued chain test cannot show from an
@@ -572,11 +572,16 @@ cuts on the clock tree's vias, which the router was not asked for.
 3.6 Memory test
 ---------------
 
-No SRAM array is tested by the patterns, and the block has no memory
-built-in self-test; the macros' BIST ports are tied off. The window memory
-can be march-tested over the AHB port, the accumulators only read there,
-and the four FFT banks and the overlap buffer reached only through a run
-(Spectrum Engine Integration Notes, section 17.4).
+No SRAM array is tested by the stuck-at patterns. On the low-power level
+and the compact derivative the item is being closed by release 1.7, whose
+memory built-in self-test tests all eight memories through the macros'
+BIST ports (Spectrum Engine Specification, section 18). It stays open on
+release 1.0, the ECO layout of release 1.1 and the fast grade, because
+those levels stay as released and their wrappers tie the BIST ports off.
+There the window memory can be march-tested over the AHB port, the
+accumulators only read there, and the four FFT banks and the overlap
+buffer reached only through a run (Spectrum Engine Integration Notes,
+section 17.4).
 
 3.7 Delay faults
 ----------------
@@ -604,8 +609,9 @@ start states. No four-state run shows the unknown bits directly.
 The known weaknesses of the design, its checks and its flow are given
 below, the compact derivative's first (section 4.1 and sections 4.23 to
 4.26), then the low-power level's (sections 4.2 to 4.7); those of the
-electromigration and crosstalk checks are sections 4.27 to 4.31, and those of
-the production test sections 4.32 to 4.37.
+electromigration and crosstalk checks are sections 4.27 to 4.31, those of
+the production test sections 4.32 to 4.37, and that of the memory test
+section 4.38.
 
 4.1 Clock network of the compact derivative
 -------------------------------------------
@@ -978,6 +984,16 @@ of which faults act in shift is structural and conservative. Faults on the
 SRAM outputs always stay undetected. None of these shows in the design as
 it is, whose clocks, resets and gates follow the protocol, but a change that
 departs from it would need the model extended.
+
+4.38 Coupling within a word in the memory test
+----------------------------------------------
+
+The memory test writes whole words, so the aggressor and the victim of a
+coupling fault between two bits of one word change in the same write. The
+test detects such a fault only where the coupling effect wins over the
+value that the write puts into the victim, which is the model of the
+bench's fault runs. A fault whose effect the victim's own write masks is
+not detected (Spectrum Engine Specification, section 18.2).
 
 5. Test and Sign-off Commands
 =============================
