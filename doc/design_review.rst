@@ -57,7 +57,11 @@ crosstalk analyses of release 1.5 (Spectrum Engine Specification, section
 requirements, that section and the Spectrum Engine Interface, and worked a
 capture across the clocks, a gated register with its enable low, a reset
 pin reached from a port, an SRAM output captured by a flip-flop and a
-chain's flip-flop after a synchronizer through it, cycle by cycle.
+chain's flip-flop after a synchronizer through it, cycle by cycle. Rows 112
+to 123 come from the review of the memory test plan of release 1.7, which
+received the requirements, the new sections of the Spectrum Engine
+Specification (section 18) and of the Spectrum Engine Interface (section
+12).
 
 .. list-table::
    :header-rows: 1
@@ -1155,6 +1159,101 @@ chain's flip-flop after a synchronizer through it, cycle by cycle.
      - low
      - Section 17.4 and interface section 11 corrected.
      - this review
+   * - 112
+     - The collars' gate enable resets to 1, as section 14.4 asks, and the
+       plan closed it only at the end of a test, so after every reset the
+       collars' flip-flops would be clocked through the workload, about
+       4.3 mW for 860 flip-flops at 5 uW, beyond the limit of 38.6 mW.
+     - medium
+     - The collars' gates take their enable from one controller register
+       that falls at the first edge after a reset and is 0 outside the
+       test; an assertion checks it.
+     - assertion ``collar_gate_closed`` in every simulation of the RTL, and
+       the workload power of both final layouts
+   * - 113
+     - The locked bench's model of the overlap buffer stops any simulation
+       that enables a BIST port, and the new command registers can do so
+       from a random start state before the first reset.
+     - medium
+     - The levels with the memory test use the project's own model of that
+       macro, which also serves the BIST ports with the same order checks
+       on the functional ports; the locked bench passes unchanged with it.
+     - the sign-off bench on the level
+   * - 114
+     - An equivalence check that pairs the registers of the two designs
+       cannot prove the new RTL equal to release 1.6 under the stated
+       conditions, since the new registers have no partner.
+     - medium
+     - A sequential proof of both releases side by side, with the address
+       condition assumed; the method is in section 18.1.
+     - the level's test-logic equivalence proof (``make lp-test-equiv``)
+   * - 115
+     - The collars' ``BIST_DIN`` decoders are observed only at macro pins,
+       so their faults are of class SO and lower the coverage.
+     - medium
+     - Test points chosen by measurement (section 18.8).
+     - the pattern generator on each final netlist
+   * - 116
+     - The datasheet's rule of an idle cycle before and after a change of
+       ``A_BIST_EN`` is broken by a ``clk_dsp`` reset in the middle of an
+       element and in scan shift.
+     - low
+     - Stated in section 18.5; the memories' contents are undefined after a
+       ``clk_dsp`` reset and in scan in any case.
+     - this review
+   * - 117
+     - The budget of the collar pipeline left out the hold repair on the
+       BIST pins and on the decoders in front of them.
+     - low
+     - The test logic was reworked: the command registers sit in the
+       controller and the collars have no pipeline. The budget is taken
+       from synthesis and the layout (section 18.6).
+     - synthesis of the level (section 18.6) and the layout run
+   * - 118
+     - BIST reads are timed from ``A_CLK``, though ``A_BIST_CLK`` launches
+       them.
+     - low
+     - Both pins are on one clock net, and the layout reports the arrival
+       difference between them at each macro (section 18.5).
+     - the layout run, to be named with its figures
+   * - 119
+     - The first failure could be overwritten by a read in the next cycle
+       before the collar had frozen it.
+     - low
+     - No port is read in two consecutive cycles (M5 as r0 and an idle
+       cycle), and the collar captures only the first failure; the
+       assertion ``read_spacing`` checks the spacing.
+     - the fault runs (section 18.7)
+   * - 120
+     - A test start that is cut or ignored leaves TEST_STATUS at an earlier
+       passing result, which a host that only polls busy takes for a pass.
+     - low
+     - The host sequence confirms busy = 1 in a STATUS read directly behind
+       the start write (interface section 12.9, section 18.9).
+     - memory test bench runs with the start cut by each reset
+   * - 121
+     - The use of both ports of ``u_overlap`` in the same cycle is never
+       tested.
+     - low
+     - Stated as not covered in section 18.2.
+     - this review
+   * - 122
+     - The detection of coupling between bits of one word rests on the fault
+       model, since a whole-word write changes aggressor and victim
+       together.
+     - low
+     - Section 18.2 names the model: such a fault is detected only where the
+       coupling effect wins over the victim's own write, and a fault that
+       the write masks is not. Listed as a weakness (release notes, section
+       4.38).
+     - the fault runs of coupling within a word, on that model (section
+       18.7)
+   * - 123
+     - Test points could load the advance-enable path.
+     - low
+     - The candidates leave out the advance-enable group of section 13.4 and
+       the SRAM inputs whose hold section 13.3 treats (section 18.8).
+     - the test point candidates of each level (section 18.8)
 
 2. Budgets
 ==========
