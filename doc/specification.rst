@@ -3472,9 +3472,10 @@ cycle after a start until one cycle after the running flag falls. A test
 register read opens the gate for the edge that takes the read word. Each
 collar has its own clock gate, and all nine take their enable from one
 register in the controller, which is high from the cycle in which the
-controller leaves its idle state until the running flag falls. Every gate follows the rules of section 14.4: its enable comes
-from a register outside all gates that resets to 1, so every gate is open
-in reset, and its test enable is ``scan_en``. The collars' enable register
+controller leaves its idle state until the running flag falls. Every gate
+follows the rules of section 14.4: its enable comes from a register outside
+all gates that resets to 1, so every gate is open in reset, and its test
+enable is ``scan_en``. The collars' enable register
 is clocked by the controller's gate, which is open at the first edge after
 a reset, so it falls at that edge and the collars see no clock edge
 outside the test.
@@ -3496,11 +3497,12 @@ uses. They are served in every state. A WINDOW or RESULT request that
 reaches the ``clk_dsp`` side while the test runs is answered with the error
 flag, as during a run.
 
-The controller steps through five states. The first step after a start
-leaves the idle state. Two cycles clear the collars' results, and two more
-hold the BIST ports enabled with no operation. The march follows, and then
-two cycles take the last compare and two keep the macros idle after the
-BIST ports are switched off. The controller's registers drive the signals
+The controller steps through five states. The idle state lasts one cycle
+after a start. In the open state two cycles clear the collars' results,
+and two more hold the BIST ports enabled with no operation. The march
+follows. In the close state two cycles take the last compare, and in the
+release state two cycles keep the macros idle after the BIST ports are
+switched off. The controller's registers drive the signals
 below to all nine collars. No collar holds a command, and each passes the
 commands to its macro's BIST pins through logic alone.
 
@@ -3564,9 +3566,9 @@ The port and the bit are port A's where ``u_collar_a`` failed, and port B's
 otherwise. Pass 0 precedes pass 1, so a failure of port A is always the
 first in time.
 
-The read data reaches the collar's fail and bit registers through the
-macro's data output, which at the slow corner takes more than the cycle.
-The constraints of the two levels' functional mode therefore give the
+The path from the macro clock through the data output, the compare and the
+lowest-bit encoder to the collar's fail and bit registers takes more than
+one cycle at the slow corner. The constraints of the two levels' functional mode therefore give the
 paths from the macro clock through ``A_DOUT`` and ``B_DOUT`` to the collars'
 fail and bit registers two cycles for setup, with hold checked at the edge
 of the access as on a one-cycle path. The reason is written with the
