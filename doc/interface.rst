@@ -886,8 +886,8 @@ When the start reaches the ``clk_dsp`` domain, the test sets running and
 clears done, and two ``clk_dsp`` cycles later it clears the fail bits and
 every TEST_RESULT, all within the bound of section 12.1. A fail bit is set
 two ``clk_dsp`` cycles after the access of the first failing read of its
-memory, so a read during the test shows the failures found so far. The bits then
-keep their values until the next test start that is served or the next
+memory, so a read during the test shows the failures found so far. The bits
+then keep their values until the next test start that is served or the next
 ``clk_dsp`` reset. A run and a fabric reset do not change them. A read is
 served in every state, during a run and during the test, with the wait
 states of section 4.2. A write gets ERROR.

@@ -3355,12 +3355,13 @@ all                                               78,848                  35,840
 The test takes 78,857 ``clk_dsp`` cycles from the cycle in which its running
 flag is set to the cycle in which it falls, 0.671 ms at 117.5 MHz. These are
 the 78,848 cycles of the two passes and nine more: one to leave the idle
-state, four at the start that clear the collars and switch the BIST ports
-on two cycles ahead of the first access, and four at the end that take the
-last compare and keep the macros idle around the switch back (section
-18.5). The memory test bench measures the run time in its good runs and
-checks it against this count. The host sees in addition the start handshake and the fall of busy,
-a few ``clk_fabric`` cycles (Spectrum Engine Interface, section 12).
+state, four at the start that clear the collars and switch the BIST ports on
+two cycles ahead of the first access, and four at the end that take the last
+compare and keep the macros idle around the switch back (section 18.5). The
+memory test bench measures the run time in its good runs and checks it
+against this count. The host sees in addition the start handshake and the
+fall of busy, a few ``clk_fabric`` cycles (Spectrum Engine Interface,
+section 12).
 
 18.4 Power while the test runs
 ------------------------------
@@ -3435,16 +3436,16 @@ layout run reports the arrival difference between ``A_CLK`` and
 pins are sinks of the clock tree like the functional ones and are held to
 the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
 
-The datasheet allows no read, write or write-through in the cycle before
-and the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and
-``A_BIST_MEN`` both 0. The functional enables are 0 throughout the test,
-since the test starts only while no run is in progress and host accesses
-to the memories are refused while it runs. One register of the controller
-drives every BIST enable. It rises two cycles before the first operation,
-falls only after two cycles without one at the end, and the running flag
-falls two cycles after it. With both enables 0 around the change, even a pulse on the
-macro's internal clock would perform no operation. The pin has no timing
-arc, and the rule, not the timing of the pin, keeps the change safe.
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and ``A_BIST_MEN``
+both 0. The functional enables are 0 throughout the test, since the test
+starts only while no run is in progress and host accesses to the memories
+are refused while it runs. One register of the controller drives every BIST
+enable. It rises two cycles before the first operation, falls only after two
+cycles without one at the end, and the running flag falls two cycles after
+it. With both enables 0 around the change, even a pulse on the macro's
+internal clock would perform no operation. The pin has no timing arc, and
+the rule, not the timing of the pin, keeps the change safe.
 
 The rule is not kept in two cases, in both of which the memories' contents
 are undefined anyway. A ``clk_dsp`` reset in the middle of an element
@@ -3568,16 +3569,16 @@ first in time.
 
 The path from the macro clock through the data output, the compare and the
 lowest-bit encoder to the collar's fail and bit registers takes more than
-one cycle at the slow corner. The constraints of the two levels' functional mode therefore give the
-paths from the macro clock through ``A_DOUT`` and ``B_DOUT`` to the collars'
-fail and bit registers two cycles for setup, with hold checked at the edge
-of the access as on a one-cycle path. The reason is written with the
-constraint. The controller never reads a port in two consecutive cycles
-and never writes it with the read enable high, so the data outputs hold the
-read word from the access until after the edge that takes it. The next
-access of the port can change them only from that edge on. With
-``test_mode`` = 1 the registers take the bypass, which does not pass
-through the macro, and the scan modes run at 40 ns, which covers the
+one cycle at the slow corner. The constraints of the two levels' functional
+mode therefore give the paths from the macro clock through ``A_DOUT`` and
+``B_DOUT`` to the collars' fail and bit registers two cycles for setup, with
+hold checked at the edge of the access as on a one-cycle path. The reason is
+written with the constraint. The controller never reads a port in two
+consecutive cycles and never writes it with the read enable high, so the
+data outputs hold the read word from the access until after the edge that
+takes it. The next access of the port can change them only from that edge
+on. With ``test_mode`` = 1 the registers take the bypass, which does not
+pass through the macro, and the scan modes run at 40 ns, which covers the
 compare in one cycle. The assertions below back the exception.
 
 The worst paths of the new logic after synthesis (ideal clocks, slow
@@ -3773,8 +3774,8 @@ For a device that passes, the resets, the transfers and the crossings in
 both directions add less than 1 us by the bounds of the Spectrum Engine
 Interface, so the device takes about 0.672 ms for the memory test, with the
 tester's polling interval on top. Each TEST_RESULT read of a failing device
-adds at most 16 ``clk_fabric`` cycles. The stuck-at patterns (section 17) run before or after it, in their
-own setup with ``test_mode`` = 1, and the test time of both is that of the
-patterns plus 0.671 ms (Spectrum Engine Integration Notes, section 17.4).
-After the test every memory holds background 6, so a functional test that
-follows must load the window first.
+adds at most 16 ``clk_fabric`` cycles. The stuck-at patterns (section 17)
+run before or after it, in their own setup with ``test_mode`` = 1, and the
+test time of both is that of the patterns plus 0.671 ms (Spectrum Engine
+Integration Notes, section 17.4). After the test every memory holds
+background 6, so a functional test that follows must load the window first.
