@@ -59,9 +59,8 @@ capture across the clocks, a gated register with its enable low, a reset
 pin reached from a port, an SRAM output captured by a flip-flop and a
 chain's flip-flop after a synchronizer through it, cycle by cycle. Rows 112
 to 123 come from the review of the memory test plan of release 1.7, which
-received the requirements, the new sections of the Spectrum Engine
-Specification (section 18) and of the Spectrum Engine Interface (section
-12).
+received only the requirements, the new section 18 of the Spectrum Engine
+Specification and the Spectrum Engine Interface.
 
 .. list-table::
    :header-rows: 1
