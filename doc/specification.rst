@@ -44,7 +44,10 @@ Unit                       Function
 
 Every multiplier has registered inputs and outputs. Every SRAM output goes
 straight into a register beside the macro, with no logic between, because the
-access time at the slow corner leaves no room for it (section 10).
+access time at the slow corner leaves no room for it (section 10). From
+release 1.7 the low-power level and the compact derivative place one
+multiplexer there, the read bypass of section 18.8, and the memory test's
+compare reads the same data over two cycles (section 18.6).
 
 
 2. Interfaces
@@ -444,9 +447,11 @@ extreme-input bounds checks both per-segment bounds.
 ===========
 
 The eight SRAM macros are listed below. Every wrapper ties ``A_DLY`` and
-``B_DLY`` to 1, the BIST inputs to 0 and the bit masks to all ones. Read data
-is valid in the cycle after the access edge and is registered at once by the
-unit that uses it.
+``B_DLY`` to 1, the BIST inputs to 0 and the bit masks to all ones. In the
+low-power level and the compact derivative of release 1.7 the memory test
+drives the BIST inputs instead (section 18.5). Read data is valid in the
+cycle after the access edge and is registered at once by the unit that
+uses it.
 
 =================  =================================  ================  =====================
 Instance           Macro                              Wrapper           Use
@@ -797,6 +802,7 @@ from a start write until that acknowledge has returned low, so a read never
 shows the previous run's count. The ``clk_dsp`` side serves a memory request
 only while no run is in progress and answers it with the error flag otherwise.
 A start request that arrives during a run is acknowledged without effect.
+Release 1.7 adds the memory test to these rules (section 18.6).
 
 The fabric side takes a done event only for a run that it started. A flag
 ``run_open_q`` is set by the start write that starts a run and cleared when
@@ -2955,8 +2961,8 @@ fillers, which the final DEF holds and the netlist does not; the levels have
 no tap or decap cells. Equivalent faults are collapsed: a driver's output
 and the single pin that its net loads, and a cell input stuck at a value
 that forces the cell's output, with that output stuck at the forced value,
-transitively. Coverage is reported over both lists; the collapsed list is
-the customary measure. Each fault is put in one class.
+transitively. Coverage is reported over both lists. Each fault is put in
+one class.
 
 =====  ==========================  ================================================================
 Class  Name                        Meaning
@@ -3140,5 +3146,636 @@ read slack from +1.46 to about +1.27 ns; the block's worst read path
 (``u_window``, +0.93 ns) is not touched. The coverage counts the bypassed
 output pins and the multiplexers' SRAM-side inputs as untestable. The
 estimate leaves out placement, routing and a timing run, the buffers' own
-faults (about 16), and simulation of the changed design's patterns. The
-change is not made in this release.
+faults (about 16), and simulation of the changed design's patterns.
+Release 1.6 does not make the change. Release 1.7 puts a read bypass on
+every SRAM of the low-power level and the compact derivative and adds
+observation points chosen by measurement (section 18.8).
+
+
+18. Release 1.7: Memory Test
+============================
+
+Release 1.7 adds a built-in self-test of the eight SRAMs and test points
+for the stuck-at patterns. A host write starts a march test that runs on
+every memory through the macros' own BIST ports and records, for each
+memory, whether it failed and where it failed first. A read bypass in
+test mode on every SRAM lets the patterns control the logic behind the
+memories and observe the logic in front of them. The figures of this
+section come from the RTL, its simulation and its synthesis. Figures that
+need a layout are marked as estimates, and the layout run of the release
+replaces them.
+
+18.1 Scope
+----------
+
+The low-power level and the compact derivative carry the memory test. Their
+RTL is the release 1.6 RTL of the low-power level with a third patch,
+applied after the release 1.1 patch and the low-power patch. The patch adds
+the two units below, each one module of the same name, and changes the SRAM
+wrappers, the host interface, the ``clk_dsp`` side of the crossings, the
+host memory port and the top level.
+
+==========================  ==========================================  ======================================
+Unit                        Instances                                   Function
+==========================  ==========================================  ======================================
+``memory_test_controller``  ``u_memory_test``                           march sequence, command registers of
+                                                                        every BIST port, expected word, first
+                                                                        failing address and background of
+                                                                        each memory, test registers
+``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST memory enable and write data of
+                            ``u_collar_a`` and ``u_collar_b`` in        one macro port, compare, fail flag and
+                            ``sram_2p_512x32``                          lowest failing bit
+==========================  ==========================================  ======================================
+
+The ports, the pins and both outlines stay as in release 1.6. With
+``test_mode`` = 0 and no access to the addresses 0x3000 to 0x303F, each
+level behaves cycle for cycle as its release 1.6 RTL, so the sample
+stream, the schedule of section 5 (3,113 cycles a segment in the workload
+run), the registers and the sums do not change. The release 1.1 testbench
+must pass unchanged on the new RTL and on both final netlists. The workload
+power limit of 38.6 mW still applies, and the test logic is clock-gated
+while no test runs.
+
+An equivalence check that pairs the registers of the two designs cannot
+show this, because the registers that release 1.7 adds have no partner,
+and what must be shown is that they stay idle. An own sequential proof
+(``make lp-test-equiv``) therefore runs release 1.6 and release 1.7 of the
+level side by side from reset on the same inputs, with ``scan_en`` and
+``test_mode`` at 0, no transfer addressed to 0x3000 to 0x303F, and each
+clock domain stepping freely. Every unit whose text is the same in both
+releases, and each SRAM core behind the selection of its BIST inputs, is
+one box that both releases share. The proof shows by k-induction on z3
+that the outputs, every register of release 1.6 and the inputs of every box
+are equal in every reachable state, and that every register that release
+1.7 adds holds 0. The exceptions are the clock gate enables, which reset
+to 1, and the held test bit of the start request, which lemmas bound.
+Three covers show a run start, a WINDOW write and a RESULT read reached
+under the same assumptions. On the RTL of this section the proof closes
+at induction length 1 (15 s) and the covers are reached (32 s).
+
+The synthesis of the low-power level (``make lp-synth``, slow corner)
+gives the figures below, release 1.6's from run r49. The compact
+derivative lays out the same netlist.
+
+=============================  ===============  ===============  ==================
+Figure (synthesis)             Release 1.6      Release 1.7      Change
+=============================  ===============  ===============  ==================
+cells                          32,663           36,153           +3,490
+flip-flops                     3,763            4,023            +260
+clock gates                    68               78               +10
+cell area                      462,505.7 um2    507,474.4 um2    +44,969 um2 (+9.7%)
+=============================  ===============  ===============  ==================
+
+Of the 260 flip-flops, 191 are in the controller, 7 in each of the nine
+collars and 6 in the crossings and the host memory port. The ten gates are
+the controller's and one for each collar. With the new flip-flops at their
+scan size (section 15.1) the block gains about 48,700 um2 of cells to
+place, about 2.6 points of the compact derivative's core and 2 points of
+the L's. The compact derivative's placed utilization of 71.9% would then
+rise to about 74.5%, above the band of 70 +- 3% that section 15.1 sized the
+outline for, so the rule of section 15.9 applies if the outline does not
+close. On the L it rises from 56.0% to about 58% (estimates from the
+synthesis; the layout run gives the placed figures).
+
+Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
+released. Their BIST ports stay tied off, the memory test registers are
+unmapped on them, and their memory test stays open (Spectrum Engine
+Release Notes, section 3.6).
+
+18.2 Algorithm
+--------------
+
+Every memory is tested with March C-, whose six elements are listed below.
+An element applies its operations to one word after the other, in
+ascending or descending address order. March C- leaves the order of M0 and
+M5 free, and the controller runs them ascending. w0 writes the data
+background and w1 its inverse, and r0 and r1 read the word and expect the
+background or its inverse. M5 follows each read with an idle cycle, so
+that no port is read in two consecutive cycles (section 18.6). Each word
+therefore takes ten operations in eleven cycles.
+
+=======  ==========  ==========
+Element  Order       Operations
+=======  ==========  ==========
+M0       ascending   w0
+M1       ascending   r0, w1
+M2       ascending   r1, w0
+M3       descending  r0, w1
+M4       descending  r1, w0
+M5       ascending   r0, idle
+=======  ==========  ==========
+
+The faults that the test detects are listed below with the reason.
+
+=============================  ===========================================================
+Fault                          Why March C- detects it
+=============================  ===========================================================
+stuck-at cell                  every cell is written to 0 and to 1 and read in each state
+                               (M1 and M2)
+transition fault               every cell is taken from 0 to 1 (M1, M3) and from 1 to 0
+                               (M2, M4), and each transition is read back by the next
+                               element before the cell is written again
+address decoder fault          each element reads the value that the previous element left
+                               and then writes its inverse, in both address orders, so an
+                               address that reaches no cell, another cell, or a second cell
+                               gives a wrong read in one of the two orders
+coupling between words         every word makes both transitions in an ascending and in a
+                               descending element, and each word after it in that order is
+                               read in the same element before it is written, so an
+                               inversion, idempotent or state coupling fault between two
+                               words shows in a read
+coupling within a word         the data backgrounds below put each pair of bits of a word
+                               at opposite values, so a state coupling fault shows in a
+                               read, and a transition of one bit that forces another shows
+                               where the fault model below holds
+=============================  ===========================================================
+
+The macros interleave two words in each row of cells (column multiplexer 2),
+so cells that lie side by side can belong to different words. March C-
+covers coupling between any two words whatever their place in the array.
+The test looks for no data retention fault and no fault that needs a pause
+or repeated reads.
+
+The test writes whole words, so the aggressor and the victim of a coupling
+fault within one word change in the same write. Such a fault is detected
+only where the coupling effect wins over the value that this write puts
+into the victim, which is the model of the bench's fault runs. A fault
+whose effect the victim's own write masks is not detected, a weakness of
+the test (Spectrum Engine Release Notes, section 4.38). The two ports of
+``u_overlap`` are tested one after the other (section 18.3), so a fault
+that shows only when both ports access the array in the same cycle, as
+they do in a run, is not covered.
+
+Every memory runs the full March C- with each of the seven data backgrounds
+below. Background 0 is all zeros, and in background k (k = 1 to 6) bit i of
+the word is bit k - 1 of the index i. Two different bits of a word differ
+in at least one bit of their indices, so one background writes them to
+opposite values, and its inverse the other way round. The backgrounds that
+equal background 0 on a narrow word are run anyway, because every memory
+runs the same sequence side by side.
+
+==========  ========  ==============  ==================  ===================
+Background  16 bits   32 bits         48 bits             64 bits
+==========  ========  ==============  ==================  ===================
+0           0x0000    0x0000_0000     0x0000_0000_0000    0x0000_0000_0000_0000
+1           0xAAAA    0xAAAA_AAAA     0xAAAA_AAAA_AAAA    0xAAAA_AAAA_AAAA_AAAA
+2           0xCCCC    0xCCCC_CCCC     0xCCCC_CCCC_CCCC    0xCCCC_CCCC_CCCC_CCCC
+3           0xF0F0    0xF0F0_F0F0     0xF0F0_F0F0_F0F0    0xF0F0_F0F0_F0F0_F0F0
+4           0xFF00    0xFF00_FF00     0xFF00_FF00_FF00    0xFF00_FF00_FF00_FF00
+5           0x0000    0xFFFF_0000     0x0000_FFFF_0000    0xFFFF_0000_FFFF_0000
+6           0x0000    0x0000_0000     0xFFFF_0000_0000    0xFFFF_FFFF_0000_0000
+==========  ========  ==============  ==================  ===================
+
+18.3 Memories, passes and run time
+----------------------------------
+
+All memories are tested side by side. One 9-bit address counter, which runs
+from 0 to 511 in an ascending element and from 511 to 0 in a descending one,
+serves every memory, and every memory takes the same operation in the same
+cycle. A 256-word FFT bank takes an operation only where address bit 8 is
+0 and is idle while the counter covers 256 to 511. It therefore sees its
+words 0 to 255 in the same ascending and descending order as the others.
+
+The two ports of ``u_overlap`` reach the same cells, and the macro has no
+handling of a conflict between them, so they are tested one after the
+other. The test makes two passes, each with the seven backgrounds in the
+order 0 to 6, each background a full March C-. A background takes 512
+cycles for M0 and 1,024 for each of M1 to M5, 5,632 cycles in all, of which
+2,560 read and 2,560 write. The table counts the operations of one port.
+In pass 0 an FFT bank takes half of them.
+
+====  ==========================================  ======================  ======  ======
+Pass  Memories                                    Cycles                  Reads   Writes
+====  ==========================================  ======================  ======  ======
+0     all eight, ``u_overlap`` through port A     7 x 5,632 = 39,424      17,920  17,920
+1     ``u_overlap`` alone, through port B         7 x 5,632 = 39,424      17,920  17,920
+all                                               78,848                  35,840  35,840
+====  ==========================================  ======================  ======  ======
+
+The test takes 78,857 ``clk_dsp`` cycles from the cycle in which its running
+flag is set to the cycle in which it falls, 0.671 ms at 117.5 MHz. These are
+the 78,848 cycles of the two passes and nine more: one to leave the idle
+state, four at the start that clear the collars and switch the BIST ports on
+two cycles ahead of the first access, and four at the end that take the last
+compare and keep the macros idle around the switch back (section 18.5). The
+memory test bench measures the run time in its good runs and checks it
+against this count. The host sees in addition the start handshake and the
+fall of busy, a few ``clk_fabric`` cycles (Spectrum Engine Interface,
+section 12).
+
+18.4 Power while the test runs
+------------------------------
+
+The power while the test runs needs the layout, and the figures of this
+section are estimates that the layout run replaces with the power, IR drop
+and current densities of the final layouts on the activity of a simulated
+test. The macros' power is estimated from the energy of a read and of a
+write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
+which gives the BIST clock pin the same energies as the functional one. A
+word takes five reads and five writes in the eleven cycles of each March
+C-, so a macro that takes every operation draws 10/11 of the mean of the
+two energies at 117.5 MHz. The estimate for each macro is listed below.
+
+=====================================  ===========  ========  =======  ===============  =====
+SRAM                                   Macro        Write pJ  Read pJ  Cycles with an   mW
+                                                                       operation
+=====================================  ===========  ========  =======  ===============  =====
+``u_overlap``, one port                2P 512x32    42.32     36.01    10 of 11         4.18
+``u_window``                           1P 512x16    23.47     19.57    10 of 11         2.30
+FFT bank, each                         1P 256x48    48.44     37.82    5 of 11          2.30
+``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    10 of 11         7.95
+=====================================  ===========  ========  =======  ===============  =====
+
+Pass 0 draws an estimated 31.6 mW in the macros and pass 1, with
+``u_overlap`` alone, 4.2 mW. The workload draws 19.3 mW in the macros
+(section 14.7), so pass 0 draws 1.6 times as much for 0.34 ms. The
+datasheets' total typical power of each macro is the energy of a
+write-through (47.6, 25.7, 55.1 and 91.4 uW/MHz), which bounds pass 0 at
+39.1 mW if every operation cost that much. The rest of the block is idle
+in the test. Its logic drew 18.1 mW in the workload (clock network,
+registers and other logic of the low-power level), which bounds it from
+above, and the test's 260 flip-flops add about 1.3 mW at about 5 uW each
+(section 14.1). Pass 0 is therefore estimated at about 32 mW in the macros
+and at most about 51 mW in all. Scaled from the workload's 0.334 mV at
+37.4 mW, the static IR drop would be about 0.46 mV, well within the 2% of
+section 9.5.
+
+18.5 Macro port choice
+----------------------
+
+Every macro type in use has a BIST port beside each functional port.
+``A_BIST_EN`` selects it, and ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN`` and
+``A_BIST_BM`` take the place of the functional pins, with a B port on the
+two-port macro. The test could drive either these ports or the functional
+ports through a multiplexer in each wrapper. It drives the BIST ports, for
+the reasons below.
+
+* A wrapper multiplexer would sit on every functional address, data and
+  control path into the SRAMs, among them the path from ``iq_valid`` to the
+  write enable of ``u_overlap``, which has the tightest budget of the block
+  (section 10), and the paths whose hold section 13.3 treats. The BIST ports
+  leave every functional path as it is.
+* In the macros' Liberty every BIST input has its setup and hold against
+  ``A_BIST_CLK``, so the paths from the collar to the BIST pins are timed
+  like any input of the macro. ``A_DOUT`` has one arc, from ``A_CLK``, and
+  ``A_BIST_EN`` has none.
+* In the kit's simulation model every input, the clock included, passes a
+  2:1 multiplexer controlled by ``A_BIST_EN``, and the datasheet gives the
+  BIST port the timing of the functional port.
+
+``A_BIST_CLK`` and ``B_BIST_CLK`` are therefore connected to the net of
+``A_CLK``, the wrapper's clock from the ungated ``clk_dsp`` tree. The
+macro's clock multiplexer then switches between two copies of one signal,
+so a change of ``A_BIST_EN`` cannot make a clock pulse, and the arc from
+``A_CLK`` to ``A_DOUT`` (``B_CLK`` to ``B_DOUT`` on port B) also times
+every read of the test, although the read is launched through the BIST
+port. This holds as far as both pins see the same clock edge, so the
+layout run reports the arrival difference between ``A_CLK`` and
+``A_BIST_CLK`` (``B_CLK`` and ``B_BIST_CLK``) at each macro. The BIST clock
+pins are sinks of the clock tree like the functional ones and are held to
+the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
+
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and ``A_BIST_MEN``
+both 0. The functional enables are 0 throughout the test, since the test
+starts only while no run is in progress and host accesses to the memories
+are refused while it runs. One register of the controller drives every BIST
+enable. It rises two cycles before the first operation, falls only after two
+cycles without one at the end, and the running flag falls two cycles after
+it. With both enables 0 around the change, even a pulse on the macro's
+internal clock would perform no operation. The pin has no timing arc, and
+the rule, not the timing of the pin, keeps the change safe.
+
+The rule is not kept in two cases, in both of which the memories' contents
+are undefined anyway. A ``clk_dsp`` reset in the middle of an element
+clears the command registers at once, so a BIST enable can fall in the
+cycle after an operation. In scan shift and capture the command registers
+take the chains' data, so every BIST pin can change in any cycle.
+
+The locked testbench's model of the overlap buffer serves the functional
+ports only and stops a simulation that enables a BIST port, which the new
+command registers can do from a random start state before the first reset.
+The low-power level and the compact derivative are therefore simulated with
+the project's own model of that macro, which also serves the BIST ports and
+keeps the same order checks on the functional ports. The release 1.1
+testbench runs unchanged with it in the level's sign-off. The memory test
+bench takes the kit's models of all eight macros, and its fault runs take
+models of the project's own that inject one fault each.
+
+18.6 Controller and collars
+---------------------------
+
+The controller runs on ``clk_dsp``. Its registers have the ``clk_dsp``
+domain's synchronized reset, like every ``clk_dsp`` register, and sit
+behind a clock gate of their own, whose enable register is high from the
+cycle after a start until one cycle after the running flag falls. A test
+register read opens the gate for the edge that takes the read word. Each
+collar has its own clock gate, and all nine take their enable from one
+register in the controller, which is high from the cycle in which the
+controller leaves its idle state until the running flag falls. Every gate
+follows the rules of section 14.4: its enable comes from a register outside
+all gates that resets to 1, so every gate is open in reset, and its test
+enable is ``scan_en``. The collars' enable register
+is clocked by the controller's gate, which is open at the first edge after
+a reset, so it falls at that edge and the collars see no clock edge
+outside the test.
+
+The start of a run and the start of the test share the start handshake of
+section 8, which carries one more held bit that selects the test. The
+``clk_dsp`` side takes a test start only while neither a run nor the test
+is in progress, as it takes a run start, and acknowledges any other start
+without effect. A served test start clears the segment count, as a run
+start does, and the test's running flag is set at the edge that raises the
+start acknowledge. The test's done flag is set at the edge that clears its
+running flag. The busy that crosses to ``clk_fabric`` is the run's busy OR
+the test's running flag, so busy reads 1 without a gap from the start write
+until the test has ended. The test's end raises no done event.
+
+Reads of the test registers reach the controller through the memory
+request of section 8 and the host memory port, at addresses that no memory
+uses. They are served in every state. A WINDOW or RESULT request that
+reaches the ``clk_dsp`` side while the test runs is answered with the error
+flag, as during a run.
+
+The controller steps through five states. The idle state lasts one cycle
+after a start. In the open state two cycles clear the collars' results,
+and two more hold the BIST ports enabled with no operation. The march
+follows. In the close state two cycles take the last compare, and in the
+release state two cycles keep the macros idle after the BIST ports are
+switched off. The controller's registers drive the signals
+below to all nine collars. No collar holds a command, and each passes the
+commands to its macro's BIST pins through logic alone.
+
+======================  =====  ===================================================
+Signal                  Width  Meaning
+======================  =====  ===================================================
+``command_enable``      1      the BIST ports are selected (every ``BIST_EN``)
+``command_valid``       1      an operation in this cycle
+``command_write``       1      the operation writes (``BIST_WEN``)
+``command_read``        1      the operation reads (``BIST_REN``)
+``command_address``     9      word address (``BIST_ADDR``, bits 7:0 in an FFT bank)
+``command_invert``      1      0 the background, 1 its inverse
+``command_background``  3      background 0 to 6
+``command_port``        1      0 pass 0 (port A), 1 pass 1 (port B)
+``command_clear``       1      clear the collars' results, at the start
+``compare_valid``       1      a read's data is due at the collars at the next edge
+``compare_port``        1      the port of that read
+``compare_high``        1      address bit 8 of that read
+``compare_invert``      1      the expected word is the inverse of the background
+``compare_background``  3      the background of the expected word
+``collar_enable``       1      enable of the collars' clock gates
+======================  =====  ===================================================
+
+A collar takes an operation only on its own port. The single-port collars
+and ``u_collar_a`` take port 0, and ``u_collar_b`` takes port 1. Each
+collar is instantiated inside its SRAM wrapper, so it lies beside its macro
+in the hierarchy (for example ``u_window/u_collar``). It forms its port's
+BIST pins as below.
+
+==============  =================================================================
+Pin             Driven by
+==============  =================================================================
+``BIST_EN``     ``command_enable``
+``BIST_MEN``    ``command_valid`` where ``command_port`` is the collar's port and,
+                in a 256-word FFT bank, ``command_address`` bit 8 is 0
+``BIST_WEN``    ``command_write``
+``BIST_REN``    ``command_read``
+``BIST_ADDR``   ``command_address``
+``BIST_DIN``    a decoder of ``command_background`` and ``command_invert``
+``BIST_CLK``    the wrapper's clock, the net of the functional clock pin
+``BIST_BM``     all ones
+==============  =================================================================
+
+A read's command is held in the controller's registers for one cycle, and
+the macro performs the access at the edge that ends it. The controller
+copies the read's background, inversion, address and port through two
+register stages, so the compare signals describe the read from the edge
+after its access. At the second edge after the access the collar compares
+the wrapper's read data, taken after the bypass of section 18.8, with the
+word that a second decoder forms from the compare signals. Where the
+compare signals name the collar's port, and a 256-word bank's address bit
+8 is 0, a difference sets the collar's fail flag and stores the index of
+the lowest differing bit. Both then hold, and the flag is cleared only at
+the start of the next test. The controller keeps each memory's first failing
+address and background. They follow the compare registers until the
+memory's collar has failed, which it does at the same edge, and then hold.
+
+For ``u_overlap`` the memory's fail flag is the OR of both collars' flags,
+and its address and background hold at the first failure of either port.
+The port and the bit are port A's where ``u_collar_a`` failed, and port B's
+otherwise. Pass 0 precedes pass 1, so a failure of port A is always the
+first in time.
+
+The path from the macro clock through the data output, the compare and the
+lowest-bit encoder to the collar's fail and bit registers takes more than
+one cycle at the slow corner. The constraints of the two levels' functional
+mode therefore give the paths from the macro clock through ``A_DOUT`` and
+``B_DOUT`` to the collars' fail and bit registers two cycles for setup, with
+hold checked at the edge of the access as on a one-cycle path. The reason is
+written with the constraint. The controller never reads a port in two
+consecutive cycles and never writes it with the read enable high, so the
+data outputs hold the read word from the access until after the edge that
+takes it. The next access of the port can change them only from that edge
+on. With ``test_mode`` = 1 the registers take the bypass, which does not
+pass through the macro, and the scan modes run at 40 ns, which covers the
+compare in one cycle. The assertions below back the exception.
+
+The worst paths of the new logic after synthesis (ideal clocks, slow
+corner, the functional mode's constraints) are given below. The layout run
+gives them with the clock tree and the wire. The command nets run from the
+controller to every macro, and their hold at the BIST pins, which the
+macros' Liberty asks as at the functional pins (section 13.3), is repaired
+and reported there too.
+
+==================================================  ==========================
+Path                                                Setup slack (synthesis)
+==================================================  ==========================
+macro data output to a collar's fail or bit         +5.79 ns in two cycles
+register                                            (-2.71 ns in one)
+controller's compare registers to a collar          +2.90 ns
+controller's command registers to the BIST pins     +5.32 ns
+==================================================  ==========================
+
+Each bypass multiplexer adds about 0.26 ns (section 17.11) to a functional
+read path. The functional read paths measured +0.958 ns on the low-power
+level and +0.900 ns on the compact derivative in release 1.4 (section
+15.10), and the bypass takes them to about +0.70 and +0.64 ns (estimate,
+which the layout run replaces).
+
+Every register of the controller and the collars has the asynchronous
+reset, so a ``clk_dsp`` reset clears every result. The command registers
+reset to 0 and the march position returns to its start at the end of a
+test, so every BIST pin but the clock and the bit mask is 0 in reset and
+while no test runs.
+
+The RTL holds the assertions below. They are left out of synthesis, hold
+from the first reset on, and are checked in every simulation of the RTL,
+the release 1.1 testbench's entries on the level, the memory test bench and
+its fault runs included.
+
+========================  ==========  ===========================================================
+Assertion                 Unit        Property
+========================  ==========  ===========================================================
+``read_spacing``          collar      a BIST read of the port is never followed by another in the
+                                      next cycle
+``write_without_read``    collar      no BIST operation has both the write and the read enable
+``compare_after_read``    collar      a compare of the port comes exactly two cycles after a BIST
+                                      read of it
+``collar_gate_closed``    controller  the collars' gate enable is 0 whenever the controller's own
+                                      gate enable is 0 and no test runs
+========================  ==========  ===========================================================
+
+18.7 Results
+------------
+
+The test runs to its end whatever fails, so one run records every memory's
+first failure. The results below are read through the test registers, whose
+bits the Spectrum Engine Interface, section 12, gives.
+
+=======================  ====================================================
+Result                   Meaning
+=======================  ====================================================
+done                     the test has run to its end
+fail, one per memory     at least one read of the memory differed from the
+                         expected word
+first failing address    the macro address of the first read that differed
+                         (0 to 255 in an FFT bank)
+bit                      the lowest bit that differed in that read
+background               the data background of that read, 0 to 6
+port                     ``u_overlap`` only: port A (pass 0) or port B (pass 1)
+=======================  ====================================================
+
+The first failure is the first in time. For ``u_overlap`` it is port A's
+where port A failed, and port B's otherwise. The results keep their values
+until the next test start or ``clk_dsp`` reset, and a run does not change
+them. Section 4 gives which data lies at each macro address.
+
+The memory test bench's fault runs (``make memory-test-faults``) replace
+the kit's macro models with models that inject one fault each, and check
+TEST_STATUS and every TEST_RESULT against the bench's own replay of the
+test on the faulty memory, and in 19 runs also against a word derived by
+hand. They are listed below. All 35 runs report the right memory, port,
+address, bit and background, or no failure for the run without a fault.
+With the collar's compare forced to 0 the 34 runs with a fault fail, as
+they must (``make memory-test-faults-bad-input``).
+
+=============================  ====  =================================================
+Fault                          Runs  Placed in
+=============================  ====  =================================================
+none                           1     every memory fault-free
+stuck-at cell                  4     each macro type
+transition fault               4     each macro type
+address decoder fault          4     each macro type
+coupling between words         4     each macro type
+coupling within a word         7     each macro type, in several backgrounds
+one port of ``u_overlap``      7     port A (decoder) and port B (every kind above)
+last address                   4     each macro type, at its last word
+=============================  ====  =================================================
+
+18.8 Test points
+----------------
+
+Every SRAM wrapper of the two levels gets a read bypass. With
+``test_mode`` = 1 the read data that the logic and the collar see is the
+data at the wrapper's functional write port in place of the macro's
+output. The two-port wrapper gives both its port A and its port B read
+data the write data of port B. The read paths that the bypass touches are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Memory
+     - Read data with ``test_mode`` = 1
+     - Read by
+   * - ``u_overlap``, port A
+     - port B's write data (the frequency pair)
+     - window unit's sample register, through the overlap buffer unit,
+       and ``u_collar_a``
+   * - ``u_overlap``, port B
+     - port B's write data
+     - ``u_collar_b`` only
+   * - ``u_window``
+     - the host memory port's WINDOW write data
+     - window unit's coefficient register, the host memory port's WINDOW
+       read, ``u_collar``
+   * - FFT banks
+     - the bank's write data from the FFT engine
+     - FFT engine's read word registers, ``u_collar``
+   * - ``u_acc_auto``, ``u_acc_cross``
+     - the accumulator's sum write data
+     - accumulator's read word registers (which RESULT reads also use),
+       ``u_collar``
+
+In the functional mode ``test_mode`` is 0 by case analysis, so each read
+path is the macro output through the multiplexer's 0 input, timed at every
+corner. The functional read paths have no exception. Only the paths to
+the collars' fail and bit registers have the two cycles of section 18.6.
+The capture mode times the bypass input. The
+macros' outputs stay unknown in test, and the patterns still take them as
+X, but with ``test_mode`` = 1 no flip-flop sees them. The logic in front of
+each macro's data inputs becomes observable through the bypass, and the
+logic behind its outputs becomes controllable. The memory test must run
+with ``test_mode`` = 0, since the bypass would make every read return the
+data at the functional write port.
+
+Further test points observe SRAM address and control pins: each is an XOR
+of such pins into a scan flip-flop that is clocked only while ``test_mode``
+is 1. The memory test adds logic of the same kind, whose only observation
+is an SRAM input pin (class SO): each collar's BIST memory enable and
+``BIST_DIN`` decoder, and the nets from the controller's command registers
+that reach only BIST pins. The test points are chosen by measurement with the
+project's pattern generator on the synthesized netlist, to reach at least
+95.5% test coverage on the uncollapsed fault list, with the AB faults
+counted as undetected unless proved, and the generator on each final
+netlist gives the coverage reached. The candidates leave out the
+advance-enable group of section 13.4 and the SRAM inputs whose hold section
+13.3 treats, so that no observation load lands on those paths. The points
+chosen and their coverage are given in the table below, which the release
+run fills.
+
+=============================  ================  ================
+Figure                         Low-power level   Compact level
+=============================  ================  ================
+observation points, pins       to be measured    to be measured
+observation flip-flops         to be measured    to be measured
+test coverage, uncollapsed     to be measured    to be measured
+test coverage, collapsed       to be measured    to be measured
+=============================  ================  ================
+
+From this release the stuck-at target of 95% test coverage must hold on both
+the uncollapsed and the collapsed fault list of the low-power level and the
+compact derivative. The three levels without the change keep their release
+1.6 coverage, open on the uncollapsed list (section 17.11).
+
+18.9 Memory test in production
+------------------------------
+
+The memory test is run at the functional clocks through the host port,
+from whatever master the chip gives that port. The tester applies the
+steps below.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, and run ``clk_dsp`` at 8.51 ns
+   and ``clk_fabric`` at 20 ns.
+2. Apply both resets for at least 80 ns (section 7), in either order, and
+   poll STATUS until it reads 0x0000_0000 (not busy, not in reset).
+3. Write 0x0000_0001 to TEST_CONTROL, and read STATUS directly behind the
+   write. Busy must read 1. Where it reads 0 the start was not taken, and
+   the test registers still hold an earlier result.
+4. Poll STATUS until busy reads 0. The test takes 78,857 ``clk_dsp``
+   cycles, 0.671 ms, and the tester stops with a failure after 1 ms.
+5. Read TEST_STATUS. A device passes when it reads 0x0000_0002 (done 1,
+   running 0, no failure).
+6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
+
+For a device that passes, the resets, the transfers and the crossings in
+both directions add less than 1 us by the bounds of the Spectrum Engine
+Interface, so the device takes about 0.672 ms for the memory test, with the
+tester's polling interval on top. Each TEST_RESULT read of a failing device
+adds at most 16 ``clk_fabric`` cycles. The stuck-at patterns (section 17)
+run before or after it, in their own setup with ``test_mode`` = 1, and the
+test time of both is that of the patterns plus 0.671 ms (Spectrum Engine
+Integration Notes, section 17.4). After the test every memory holds
+background 6, so a functional test that follows must load the window first.
