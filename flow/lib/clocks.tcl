@@ -307,3 +307,66 @@ proc flow_gates_beside_roots {masters buffers} {
     }
     return $moved
 }
+
+# Puts each macro's test-port clock pin on the net of its functional clock
+# pin, such as A_BIST_CLK beside A_CLK, since the macro's clock multiplexer
+# switches between the two. Where that net already drives the fanout limit,
+# the register sink nearest to the test pin's former net moves there in
+# exchange. Returns the number of pins moved.
+proc flow_join_macro_clock_pins {pairs fanout} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach {functional test} $pairs {
+            set clock_pin [$inst findITerm $functional]
+            set test_pin [$inst findITerm $test]
+            if {$clock_pin eq "NULL" || $test_pin eq "NULL"} {
+                continue
+            }
+            set net [$clock_pin getNet]
+            set old [$test_pin getNet]
+            if {$net eq "NULL" || $old eq "NULL" || $net eq $old} {
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] >= $fanout} {
+                set driver {}
+                foreach iterm [$old getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [flow_centre [$iterm getInst]]
+                    }
+                }
+                set nearest {}
+                foreach iterm $loads {
+                    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+                        continue
+                    }
+                    lassign [flow_centre [$iterm getInst]] x y
+                    set distance [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $iterm]
+                    }
+                }
+                if {$nearest eq ""} {
+                    error "flow: [$net getName] drives $fanout macro pins and no register to exchange"
+                }
+                set exchanged [lindex $nearest 1]
+                $exchanged disconnect
+                $exchanged connect $old
+            }
+            $test_pin disconnect
+            $test_pin connect $net
+            puts [format "flow: %s/%s joins %s on %s" [$inst getName] $test $functional [$net getName]]
+            incr moved
+        }
+    }
+    return $moved
+}

@@ -55,6 +55,17 @@ set cts_gates_beside_roots   1
 set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
+# Clock tree: macro test clocks
+# ----------------------------------------------------------------------------
+# The memory test reads and writes through each macro's BIST port, whose
+# clock pin shares the functional clock's net in the RTL; the macro's
+# multiplexer switches between the two, and the Liberty times a BIST read
+# from A_CLK. The tree builder put them on different leaves at 5 of the 9
+# ports on each level, so each test clock pin joins its functional clock
+# pin's leaf.
+set cts_macro_clock_pairs {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+
+# ----------------------------------------------------------------------------
 # Clock tree: register balance
 # ----------------------------------------------------------------------------
 # The tree builder leaves the clk_dsp registers 0.17 to 0.21 ns apart at

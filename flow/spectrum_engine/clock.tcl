@@ -67,6 +67,13 @@ if {[info exists cts_gates_beside_roots] && $cts_gates_beside_roots} {
     detailed_placement
 }
 
+# A level's settings may put each macro's test-port clock pin on the leaf
+# net of its functional clock pin (flow/lib/clocks.tcl)
+if {[info exists cts_macro_clock_pairs]} {
+    puts "flow: [flow_join_macro_clock_pins $cts_macro_clock_pairs $cts_cluster_size] macro test clock pins\
+        moved to their functional clock's net"
+}
+
 # The constraints are read again with the tree in place, so that clocks are
 # propagated and the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
