@@ -62,7 +62,7 @@ status=0; $(FLOW_ENV) timeout $(FLOW_TIMEOUT) $(call PNR_STAGE,$(if $(findstring
 endef
 
 .PHONY: floorplan place clock route eco xtalk finish gds ir signoff signoff-base early-def early check-floorplan placed-image \
-        final-image check-gds check-clock-slew check-register-skew
+        final-image check-gds check-clock-slew check-register-skew check-macro-clocks check-macro-clocks-bad-input
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -253,6 +253,32 @@ endef
 
 check-register-skew: $(FINAL_DEF)
 	$(call register_skew_check,$(FLOW_BUILD),$(REGISTER_SKEW_LEVEL))
+
+# Each SRAM's BIST clock pin on the net of its functional clock pin, and
+# the clock at both within MACRO_CLOCK_BOUND, early and late, in every mode
+# at every corner on the sign-off's extraction of the level that
+# MACRO_CLOCK_LEVEL names. The pins lie 1.5 um apart on the macro's edge,
+# so a few ps more mean another branch of the tree.
+MACRO_CLOCK_BOUND ?= 0.005
+MACRO_CLOCK_LEVEL ?= $(TOP)
+
+# $(call macro_clock_check,OPTIONS,OUT)
+define macro_clock_check
+timeout 1800 python3 flow/check_macro_clocks.py --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" \
+    --def $(FINAL_DEF) --bound $(MACRO_CLOCK_BOUND) --out $(2) --jobs $(THREADS) \
+    $(addprefix --sdc ,$(CLOCK_SLEW_MODES)) $(1)
+endef
+
+check-macro-clocks: $(FINAL_DEF)
+	$(call macro_clock_check,--parasitics $(BUILD)/signoff/$(MACRO_CLOCK_LEVEL)/parasitics,$(FLOW_BUILD)/macro_clocks)
+
+# A copy of the final DEF with one macro's BIST clock pin on another
+# macro's clock net, timed on estimates: the check must fail
+check-macro-clocks-bad-input: $(FINAL_DEF)
+	status=0; $(call macro_clock_check,--bad-input,$(FLOW_BUILD)/macro_clocks_bad) > $(FLOW_BUILD)/macro_clocks_bad.log 2>&1 \
+	    || status=$$?; grep 'bad input\|FAIL\|check_macro_clocks' $(FLOW_BUILD)/macro_clocks_bad.log | head -n 5; \
+	    if [ $$status -ne 1 ]; then echo "check-macro-clocks-bad-input: exit status $$status, not 1" >&2; exit 1; fi
+	@echo "check-macro-clocks-bad-input: the check fails on the moved pin"
 
 # ----------------------------------------------------------------------------
 # Sign-off
