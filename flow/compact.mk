@@ -102,10 +102,10 @@ compact-image: compact-layout
 	    || { tail -n 20 $(COMPACT_PNR)/final_small_image.log >&2; exit 1; }
 
 compact-views: compact-layout
-	$(COMPACT_MAKE) views VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact
+	$(COMPACT_MAKE) views VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)"
 
 compact-views-readback: compact-layout
-	$(COMPACT_MAKE) views-readback VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact \
+	$(COMPACT_MAKE) views-readback VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)" \
 	    DESIGN_JSON=$(COMPACT_DESIGN) READBACK_REPORT=$(BUILD)/signoff/$(TOP)_compact/report.json
 
 # The level's abstract against its plan: outline and pin edges

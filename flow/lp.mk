@@ -50,7 +50,11 @@ LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell pyt
 # layout stages take them among their inputs
 LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
 
-# The memory test adds about a fifth to the cell area in the outline of
+# The memory test's mode files source release 1.1's from the folder above,
+# so the views copy those too
+LP_VIEWS_PARENTS := $(if $(LP_TEST_APPLY),$(sort $(wildcard constraints/*.sdc)))
+
+# The memory test adds about a tenth to the cell area in the outline of
 # release 1.1, so the floorplan check holds the placed utilization to the
 # netlist's own over that outline
 LP_UTILIZATION := $(if $(LP_TEST_APPLY),netlist,sizing)
@@ -170,10 +174,10 @@ lp-image: lp-layout
 	    || { tail -n 20 $(LP_PNR)/final_small_image.log >&2; exit 1; }
 
 lp-views: lp-layout
-	$(LP_MAKE) views VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp
+	$(LP_MAKE) views VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)"
 
 lp-views-readback: lp-layout
-	$(LP_MAKE) views-readback VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp DESIGN_JSON=$(LP_DESIGN) \
+	$(LP_MAKE) views-readback VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)" DESIGN_JSON=$(LP_DESIGN) \
 	    READBACK_REPORT=$(BUILD)/signoff/$(TOP)_lp/report.json
 
 # The level's abstract against release 1.1's: same outline and pins. The

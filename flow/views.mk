@@ -73,9 +73,20 @@ $(VIEWS_DIR)/$(TOP)_rc_%.spef: $(VIEWS_BUILD)/final.def $(VIEWS_SPEF_SCRIPT) $(F
 # Generated copies of the constraints without set_driving_cell, which the
 # timing model would otherwise count into every arc of a view. They keep the
 # file names, since the mode files source common.sdc from their own folder.
-VIEWS_MODEL_SDC := $(addprefix $(VIEWS_WORK)/,$(notdir $(PNR_SDC_FILES)))
+# A level whose mode files source the constraints of the folder above
+# (constraints/memory_test/) names those in VIEWS_SDC_PARENTS: their copies
+# go to the work folder and the mode files' one folder below it.
+VIEWS_SDC_PARENTS ?=
+VIEWS_MODEL_DIR   := $(VIEWS_WORK)$(if $(VIEWS_SDC_PARENTS),/$(notdir $(patsubst %/,%,$(VIEWS_SDC_DIR))))
+VIEWS_MODE_COPIES := $(addprefix $(VIEWS_MODEL_DIR)/,$(notdir $(PNR_SDC_FILES)))
+VIEWS_PARENT_COPIES := $(addprefix $(VIEWS_WORK)/,$(notdir $(VIEWS_SDC_PARENTS)))
+VIEWS_MODEL_SDC   := $(VIEWS_MODE_COPIES) $(VIEWS_PARENT_COPIES)
 
-$(VIEWS_MODEL_SDC): $(VIEWS_WORK)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_WORK)/
+$(VIEWS_MODE_COPIES): $(VIEWS_MODEL_DIR)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_WORK)/
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(VIEWS_PARENT_COPIES): $(VIEWS_WORK)/%.sdc: $(dir $(firstword $(VIEWS_SDC_PARENTS)))%.sdc | $(VIEWS_WORK)/
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # ----------------------------------------------------------------------------
@@ -83,7 +94,7 @@ $(VIEWS_MODEL_SDC): $(VIEWS_WORK)/%.sdc: $(VIEWS_SDC_DIR)%.sdc | $(VIEWS_WORK)/
 # ----------------------------------------------------------------------------
 # $(call views_session,VIEW,SPEF): runs views.tcl for the LEF or one corner
 define views_session
-VIEWS_VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_WORK)/$(notdir $(PNR_SDC)) VIEWS_SPEF=$(2) $(FLOW_ENV) \
+VIEWS_VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_MODEL_DIR)/$(notdir $(PNR_SDC)) VIEWS_SPEF=$(2) $(FLOW_ENV) \
     FLOW_BUILD=$(VIEWS_BUILD) \
     timeout $(VIEWS_TIMEOUT) $(PNR) -no_splash -threads $(VIEWS_THREADS) $(VIEWS_SCRIPT) \
     > $(VIEWS_WORK)/$(1).log 2>&1 \

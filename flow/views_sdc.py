@@ -192,9 +192,9 @@ class Expander:
         if len(parts) != 2:
             raise SdcError("source takes one file")
         target = parts[1]
-        local = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", target)
+        local = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+(?: \S+)*)\]", target)
         if local:
-            self.expand_file(path.parent / local.group(1))
+            self.expand_file(path.parent.joinpath(*local.group(1).split()))
         elif target.endswith("/sdc.tcl") and target.startswith("/"):
             # The helper of the port budgets, which this expansion replaces
             self.helper = True
