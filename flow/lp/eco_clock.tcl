@@ -46,8 +46,10 @@ proc eco_clock_edges {title} {
 # the end of a long wire, such as one of the spectrum accumulator's gated
 # trees that runs round u_acc_cross (0.111 ns against 0.110 ns with the
 # memory test). Each such input takes a repeater of the tree's sg13g2_buf_8
-# halfway along the wire, moved out of any macro and its keep-out, before
-# the balance sees the tree.
+# before the balance sees the tree: halfway along the wire, out of any
+# macro and its keep-out, where a tree buffer drives it, and beside the
+# driver where a clock gate, which has one size, does. Halfway from a gate,
+# the gate's own output read up to 0.146 ns in a trial.
 proc eco_clock_repeaters {threshold} {
     set macro_boxes {}
     dict for {wrapper orient} $::macro_orientation {
@@ -55,7 +57,9 @@ proc eco_clock_repeaters {threshold} {
         lappend macro_boxes [list [expr {$x0 - $::macro_pin_halo}] [expr {$y0 - $::macro_pin_halo}] \
             [expr {$x1 + $::macro_pin_halo}] [expr {$y1 + $::macro_pin_halo}]]
     }
-    set made 0
+
+    # Tree inputs over the threshold, by the net that drives them
+    set loads_of {}
     foreach cell [get_cells -quiet *] {
         if {[get_property $cell ref_name] ni $::cts_buffers} {
             continue
@@ -65,18 +69,33 @@ proc eco_clock_repeaters {threshold} {
             || [get_property $input slew_max] <= $threshold} {
             continue
         }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        dict lappend loads_of [get_full_name [get_nets -of_objects $input]] $input
+    }
+
+    # One repeater a net, for all of its late inputs
+    set made 0
+    dict for {net inputs} $loads_of {
+        set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
         if {[llength $driver] != 1} {
             continue
         }
         lassign [flow_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
-        lassign [flow_centre [sta::sta_to_db_inst $cell]] lx ly
-        set x [flow_um [expr {($dx + $lx) / 2.0}]]
-        set y [flow_um [expr {($dy + $ly) / 2.0}]]
         set dx [flow_um $dx]
         set dy [flow_um $dy]
-        set lx [flow_um $lx]
-        set ly [flow_um $ly]
+        set lx 0.0
+        set ly 0.0
+        foreach input $inputs {
+            lassign [flow_centre [sta::sta_to_db_inst [get_cells -of_objects $input]]] x y
+            set lx [expr {$lx + [flow_um $x] / [llength $inputs]}]
+            set ly [expr {$ly + [flow_um $y] / [llength $inputs]}]
+        }
+        if {[get_property [get_cells -of_objects $driver] ref_name] ni $::cts_buffers} {
+            set x $dx
+            set y $dy
+        } else {
+            set x [expr {($dx + $lx) / 2.0}]
+            set y [expr {($dy + $ly) / 2.0}]
+        }
         foreach box $macro_boxes {
             lassign $box x0 y0 x1 y1
             if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
@@ -96,9 +115,9 @@ proc eco_clock_repeaters {threshold} {
             }
             lassign [lindex [lsort -real -index 0 $moves] 0] - x y
         }
-        puts [format "flow: clock repeater before %s (%.3f ns) at (%.1f, %.1f)" \
-            [get_full_name $input] [get_property $input slew_max] $x $y]
-        insert_buffer -load_pins [list $input] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        puts [format "flow: clock repeater on %s for %d inputs up to %.3f ns, at (%.1f, %.1f)" $net \
+            [llength $inputs] [tcl::mathfunc::max {*}[lmap input $inputs {get_property $input slew_max}]] $x $y]
+        insert_buffer -load_pins $inputs -buffer_cell sg13g2_buf_8 -location [list $x $y] \
             -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
         incr made
     }
