@@ -1,5 +1,5 @@
 // ============================================================================
-// memory_fault_array.sv : SRAM array model with one injectable fault
+// memory_fault_array.sv : SRAM array model with an injectable fault
 // ============================================================================
 module memory_fault_array #(
   parameter int WORDS        = 512,
@@ -27,10 +27,15 @@ module memory_fault_array #(
   // --------------------------------------------------------------------------
   // Fault selection
   // --------------------------------------------------------------------------
-  // The fault sits in the memory whose instance name +fault_memory gives
-  // (u_window, u_bank_a1, ...); every other array is fault-free. A fault
-  // restricted to one port by +fault_port=a or b acts only on the accesses
-  // of that port, as a fault in its decoder, bit lines or sense amplifiers.
+  // A memory takes the fault of +fault_NAME=KIND,FIELD=VALUE,... where NAME
+  // is an instance on its path (u_window, u_bank_a1, ...), so one run can
+  // give every memory a fault of its own. The fields are port, address,
+  // other, bit, other_bit, value and direction. The older plusargs give one
+  // memory a fault: +fault_memory names it, and +fault_kind, +fault_port,
+  // +fault_address and so on give the fields. Every other array is
+  // fault-free. A fault restricted to one port (port=a or b) acts only on
+  // the accesses of that port, as a fault in its decoder, bit lines or
+  // sense amplifiers.
   //   stuck          cell (address, bit) reads and keeps value
   //   transition     cell (address, bit) cannot change to value
   //   decoder        address reaches word other instead of its own
@@ -56,6 +61,61 @@ module memory_fault_array #(
   int value     = 0;
   int direction = 1;
 
+  string kind_label [6] = '{"none", "stuck", "transition", "decoder", "word_coupling", "bit_coupling"};
+
+  function automatic int kind_code(input string name);
+    case (name)
+      "stuck":         return STUCK;
+      "transition":    return TRANSITION;
+      "decoder":       return DECODER;
+      "word_coupling": return WORD_COUPLING;
+      "bit_coupling":  return BIT_COUPLING;
+      default: begin
+        $error("%m: unknown fault kind %s", name);
+        return NONE;
+      end
+    endcase
+  endfunction
+
+  function automatic void set_field(input string field, input string text);
+    case (field)
+      "port":      port      = text == "a" ? 0 : text == "b" ? 1 : 2;
+      "address":   address   = text.atoi();
+      "other":     other     = text.atoi();
+      "bit":       bit_index = text.atoi();
+      "other_bit": other_bit = text.atoi();
+      "value":     value     = text.atoi();
+      "direction": direction = text.atoi();
+      default:     $error("%m: unknown fault field %s", field);
+    endcase
+  endfunction
+
+  // KIND,FIELD=VALUE,...
+  function automatic void parse_fault(input string text);
+    int    start;
+    int    equals;
+    string item;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        item = text.substr(start, i - 1);
+        if (start == 0) begin
+          kind = kind_code(item);
+        end else begin
+          equals = -1;
+          for (int j = item.len() - 1; j >= 0; j--)
+            if (item.getc(j) == "=")
+              equals = j;
+          if (equals < 1)
+            $error("%m: fault field %s without a value", item);
+          else
+            set_field(item.substr(0, equals - 1), item.substr(equals + 1, item.len() - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
       if (text.substr(i, i + part.len() - 1) == part)
@@ -64,22 +124,33 @@ module memory_fault_array #(
   endfunction
 
   initial begin : select
+    string path;
     string name;
+    string text;
     string kind_name;
     string port_name;
-    // power-up contents are zeros here; the macro's are undefined
-    for (int word = 0; word < WORDS; word++)
-      memory[word] = '0;
-    if ($value$plusargs("fault_memory=%s", name) && contains($sformatf("%m"), {".", name, "."}) &&
+    int    start;
+    bit    found;
+
+    // Each instance on the path may name the fault
+    path  = $sformatf("%m");
+    start = 0;
+    found = 1'b0;
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i == path.len() || path.getc(i) == ".") begin
+        name = path.substr(start, i - 1);
+        if (!found && $value$plusargs({"fault_", name, "=%s"}, text)) begin
+          parse_fault(text);
+          found = 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+
+    // The single fault of the older plusargs
+    if (!found && $value$plusargs("fault_memory=%s", name) && contains(path, {".", name, "."}) &&
         $value$plusargs("fault_kind=%s", kind_name)) begin
-      case (kind_name)
-        "stuck":         kind = STUCK;
-        "transition":    kind = TRANSITION;
-        "decoder":       kind = DECODER;
-        "word_coupling": kind = WORD_COUPLING;
-        "bit_coupling":  kind = BIT_COUPLING;
-        default:         $error("%m: unknown fault kind %s", kind_name);
-      endcase
+      kind = kind_code(kind_name);
       if ($value$plusargs("fault_port=%s", port_name))
         port = port_name == "a" ? 0 : port_name == "b" ? 1 : 2;
       void'($value$plusargs("fault_address=%d", address));
@@ -88,10 +159,18 @@ module memory_fault_array #(
       void'($value$plusargs("fault_other_bit=%d", other_bit));
       void'($value$plusargs("fault_value=%d", value));
       void'($value$plusargs("fault_direction=%d", direction));
+    end
+
+    // A faulty memory starts from zeros, as the bench's replay does. A
+    // fault-free one keeps the simulator's start values, as the macro's
+    // contents are undefined at power-up.
+    if (kind != NONE) begin
       if (address >= WORDS || other >= WORDS || bit_index >= WIDTH || other_bit >= WIDTH)
         $error("%m: fault outside the array (%0d words, %0d bits)", WORDS, WIDTH);
+      for (int word = 0; word < WORDS; word++)
+        memory[word] = '0;
       $display("%m: fault %s, port %0d, address %0d, other %0d, bit %0d, other bit %0d, value %0d, direction %0d",
-               kind_name, port, address, other, bit_index, other_bit, value, direction);
+               kind_label[kind], port, address, other, bit_index, other_bit, value, direction);
     end
   end
 
