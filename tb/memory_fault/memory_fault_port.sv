@@ -39,33 +39,59 @@ module memory_fault_port #(
   assign port_bit_mask = bist_select ? bist_bit_mask : bit_mask;
 
   // --------------------------------------------------------------------------
-  // Rule of the datasheet around a change of the BIST enable
+  // Rules of the datasheet for the BIST port
   // --------------------------------------------------------------------------
-  // No operation at the edge before the change is seen, at that edge and at
-  // the next: both memory enables must be 0. Checked on the functional
-  // clock, which the design ties to the BIST clock.
+  // No operation at the edge before a change of the BIST enable is seen, at
+  // that edge and at the next: both memory enables must be 0. A BIST
+  // operation never has the write and the read enable together, which
+  // would be a write-through. Checked on the functional clock, which the
+  // design ties to the BIST clock.
+  //
+  // The checks run only where +bist_rules asks for them, because the
+  // design's registers start at random values in some simulations and a
+  // clk_dsp reset in a test breaks the enable rule, as the specification
+  // says. They start after ARM_EDGES edges in a row with the BIST enable
+  // at 0 and no operation, which the first reset gives, and a run that
+  // asks for them and never starts them fails at its end.
+  localparam int ARM_EDGES = 4;
+
+  bit   rules           = 1'b0;
+  bit   armed           = 1'b0;
+  int   idle_edges      = 0;
   logic previous_select = 1'b0;
   logic previous_access = 1'b0;
   logic check_next      = 1'b0;
-  bit   started         = 1'b0;
+
+  initial
+    rules = $test$plusargs("bist_rules");
 
   always @(posedge clock) begin : select_rule
     logic access;
     access = enable === 1'b1 || bist_enable === 1'b1;
-    if (started && $isunknown(bist_select) && !$isunknown(previous_select))
-      $error("%m: BIST enable unknown");
-    if (started && !$isunknown({bist_select, previous_select}) && bist_select != previous_select) begin
-      if (previous_access || access)
-        $error("%m: memory enabled next to a change of the BIST enable to %b", bist_select);
-      check_next = 1'b1;
-    end else begin
-      if (check_next && access)
-        $error("%m: memory enabled one cycle after a change of the BIST enable");
-      check_next = 1'b0;
+    if (rules && armed) begin
+      if ($isunknown(bist_select)) begin
+        $error("%m: BIST enable unknown");
+      end else if (bist_select != previous_select) begin
+        if (previous_access || access)
+          $error("%m: memory enabled next to a change of the BIST enable to %b", bist_select);
+        check_next = 1'b1;
+      end else begin
+        if (check_next && access)
+          $error("%m: memory enabled one cycle after a change of the BIST enable");
+        check_next = 1'b0;
+      end
+      if (bist_select === 1'b1 && bist_enable === 1'b1 && bist_write === 1'b1 && bist_read === 1'b1)
+        $error("%m: BIST operation with both the write and the read enable (write-through)");
     end
-    started         = !$isunknown(bist_select);
+    idle_edges      = (bist_select === 1'b0 && !access) ? idle_edges + 1 : 0;
+    armed           = armed || idle_edges >= ARM_EDGES;
     previous_select = bist_select;
     previous_access = access;
+  end
+
+  final begin
+    if (rules && !armed)
+      $error("%m: the BIST rules were asked for and never started");
   end
 
 endmodule
