@@ -14,13 +14,22 @@ from pathlib import Path
 
 FAULT_LINE = re.compile(r"expected: (.*)$", re.M)
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (\S+)$", re.M)
+FAULT_PLUSARG = re.compile(r"^\+(fault_|expect_result=)")
+# A run is named after its plusargs, cut as the sign-off cuts them
+NAME_LENGTH = 100
 
 
-def entries_from_config(path, top):
+def entries_from_config(path, top, without_faults):
     config = tomllib.loads(Path(path).read_text())
     for bench in config.get("extra_bench", []):
         if bench.get("top") == top:
-            return [(plusargs.replace(" +", ",").lstrip("+"), plusargs) for plusargs in bench["plusargs"]]
+            entries = []
+            for plusargs in bench["plusargs"]:
+                name = plusargs.replace(" +", ",").lstrip("+")[:NAME_LENGTH]
+                if without_faults:
+                    plusargs = " ".join(word for word in plusargs.split() if not FAULT_PLUSARG.match(word))
+                entries.append((name, plusargs))
+            return entries
     raise SystemExit(f"memory_test_runs: {path} has no extra_bench with top {top}")
 
 
@@ -75,6 +84,9 @@ def main():
     parser.add_argument("--period", default="8.51")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--without-faults", action="store_true",
+                        help="leave out the fault plusargs, for macro models that take no fault")
+    parser.add_argument("--plusargs", default="", help="plusargs added to every run")
     arguments = parser.parse_args()
 
     binary = Path(arguments.binary)
@@ -82,7 +94,14 @@ def main():
         raise SystemExit(f"memory_test_runs: no bench binary {binary}")
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    entries = entries_from_config(arguments.config, arguments.top) if arguments.config else entries_from_list(arguments.list)
+    if arguments.config:
+        entries = entries_from_config(arguments.config, arguments.top, arguments.without_faults)
+    else:
+        entries = entries_from_list(arguments.list)
+    entries = [(name, f"{plusargs} {arguments.plusargs}".strip()) for name, plusargs in entries]
+    names = [name for name, _ in entries]
+    if len(set(names)) != len(names):
+        raise SystemExit("memory_test_runs: two runs have the same name")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda entry: judge(binary, out, entry[0], entry[1], arguments.period,
