@@ -6,12 +6,16 @@
 #
 # memory-test-bench   the memory test bench (tb/memory_test_tb.sv) at RTL
 #                     with the kit's macro models, every run of its sign-off
-#                     entry in the level's configuration
-# memory-test-faults  the same bench with the fault models of
-#                     tb/memory_fault/ in place of the kit's, one run for
-#                     each line of tb/memory_fault/faults.txt; every run
+#                     entry in the level's configuration; the kit's models
+#                     take no fault, so the runs' fault plusargs are left out
+# memory-test-faults  the same bench with the sign-off's macro models (those
+#                     of tb/memory_fault/ and the overlap buffer's
+#                     tb/overlap_sram_bist_model.sv) in place of the kit's,
+#                     one run for each line of tb/memory_fault/faults.txt
+#                     with the models' BIST rules checked, then every run of
+#                     the sign-off entry as the sign-off runs it; every run
 #                     checks TEST_STATUS and TEST_RESULT against the bench's
-#                     replay of the test on the faulty memory
+#                     replay of the test on the faulty memories
 # memory-test-faults-bad-input
 #                     memory-test-faults on a copy of the collar whose
 #                     compare is forced to 0; passes only when that fails
@@ -21,7 +25,7 @@ MEMORY_TEST_BENCH   := tb/memory_test_tb.sv
 MEMORY_TEST_TOP     := memory_test_tb
 MEMORY_TEST_CONFIG  := $(LP_CONFIG)
 MEMORY_TEST_FAULTS  := tb/memory_fault/faults.txt
-MEMORY_TEST_MODELS  := $(sort $(wildcard tb/memory_fault/*.sv))
+MEMORY_TEST_MODELS  := $(sort $(wildcard tb/memory_fault/*.sv)) tb/overlap_sram_bist_model.sv
 MEMORY_TEST_RUNS    := flow/memory_test_runs.py
 MEMORY_TEST_JOBS    ?= 4
 MEMORY_TEST_PERIOD  ?= 8.51
@@ -58,13 +62,16 @@ MEMORY_TEST_COMPILE = rm -rf $(1)/obj && mkdir -p $(1) && \
 memory-test-bench: $(LP_SRC)/applied
 	$(call MEMORY_TEST_COMPILE,$(MEMORY_TEST_BUILD)/kit,$(MEMORY_TEST_KIT),$(LP_RTL_FILES))
 	python3 $(MEMORY_TEST_RUNS) --binary $(MEMORY_TEST_BUILD)/kit/obj/bench --out $(MEMORY_TEST_BUILD)/kit/runs \
-	    --config $(MEMORY_TEST_CONFIG) --top $(MEMORY_TEST_TOP) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS)
+	    --config $(MEMORY_TEST_CONFIG) --top $(MEMORY_TEST_TOP) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS) \
+	    --without-faults
 
 memory-test-faults: $(LP_SRC)/applied
 	@test -f $(MEMORY_TEST_COLLAR) || { echo "memory-test-faults: no collar $(MEMORY_TEST_COLLAR)" >&2; exit 1; }
 	$(call MEMORY_TEST_COMPILE,$(MEMORY_TEST_FAULT_DIR),$(MEMORY_TEST_MODELS),$(MEMORY_TEST_RTL))
 	python3 $(MEMORY_TEST_RUNS) --binary $(MEMORY_TEST_FAULT_DIR)/obj/bench --out $(MEMORY_TEST_FAULT_DIR)/runs \
-	    --list $(MEMORY_TEST_FAULTS) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS)
+	    --list $(MEMORY_TEST_FAULTS) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS) --plusargs +bist_rules
+	python3 $(MEMORY_TEST_RUNS) --binary $(MEMORY_TEST_FAULT_DIR)/obj/bench --out $(MEMORY_TEST_FAULT_DIR)/signoff_runs \
+	    --config $(MEMORY_TEST_CONFIG) --top $(MEMORY_TEST_TOP) --period $(MEMORY_TEST_PERIOD) --jobs $(MEMORY_TEST_JOBS)
 
 # The copy must differ from the collar, or the sed expression no longer
 # finds the compare and the check would prove nothing. The fault runs must

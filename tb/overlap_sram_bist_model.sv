@@ -44,59 +44,104 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // Each port takes its BIST inputs, clock included, while its BIST enable
   // is 1, as the macro's own model does. A write takes the bit mask, a read
   // returns the word before a write of the same edge, and a write with read
-  // enable returns the written word. Read data holds between reads.
+  // enable returns the written word. Read data holds between reads. The
+  // array takes a fault where the plusargs of its memory give one, and the
+  // ports check the datasheet's BIST rules where +bist_rules asks for them.
   localparam int WORDS = 512;
 
-  logic [31:0] memory [0:WORDS-1];
-
   logic        a_clock;
-  logic        a_menable;
+  logic        a_enable;
   logic        a_write;
   logic        a_read;
   logic [8:0]  a_address;
-  logic [31:0] a_data;
-  logic [31:0] a_mask;
+  logic [31:0] a_data_in;
+  logic [31:0] a_bit_mask;
   logic        b_clock;
-  logic        b_menable;
+  logic        b_enable;
   logic        b_write;
   logic        b_read;
   logic [8:0]  b_address;
-  logic [31:0] b_data;
-  logic [31:0] b_mask;
+  logic [31:0] b_data_in;
+  logic [31:0] b_bit_mask;
 
-  assign a_clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
-  assign a_menable = A_BIST_EN ? A_BIST_MEN  : A_MEN;
-  assign a_write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
-  assign a_read    = A_BIST_EN ? A_BIST_REN  : A_REN;
-  assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign a_data    = A_BIST_EN ? A_BIST_DIN  : A_DIN;
-  assign a_mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
-  assign b_clock   = B_BIST_EN ? B_BIST_CLK  : B_CLK;
-  assign b_menable = B_BIST_EN ? B_BIST_MEN  : B_MEN;
-  assign b_write   = B_BIST_EN ? B_BIST_WEN  : B_WEN;
-  assign b_read    = B_BIST_EN ? B_BIST_REN  : B_REN;
-  assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
-  assign b_data    = B_BIST_EN ? B_BIST_DIN  : B_DIN;
-  assign b_mask    = B_BIST_EN ? B_BIST_BM   : B_BM;
+  memory_fault_port #(.WIDTH(32), .ADDRESS_BITS(9)) u_port_a (
+    .clock         (A_CLK),
+    .enable        (A_MEN),
+    .write         (A_WEN),
+    .read          (A_REN),
+    .address       (A_ADDR),
+    .data_in       (A_DIN),
+    .bit_mask      (A_BM),
+    .bist_clock    (A_BIST_CLK),
+    .bist_select   (A_BIST_EN),
+    .bist_enable   (A_BIST_MEN),
+    .bist_write    (A_BIST_WEN),
+    .bist_read     (A_BIST_REN),
+    .bist_address  (A_BIST_ADDR),
+    .bist_data_in  (A_BIST_DIN),
+    .bist_bit_mask (A_BIST_BM),
+    .port_clock    (a_clock),
+    .port_enable   (a_enable),
+    .port_write    (a_write),
+    .port_read     (a_read),
+    .port_address  (a_address),
+    .port_data_in  (a_data_in),
+    .port_bit_mask (a_bit_mask)
+  );
 
+  memory_fault_port #(.WIDTH(32), .ADDRESS_BITS(9)) u_port_b (
+    .clock         (B_CLK),
+    .enable        (B_MEN),
+    .write         (B_WEN),
+    .read          (B_REN),
+    .address       (B_ADDR),
+    .data_in       (B_DIN),
+    .bit_mask      (B_BM),
+    .bist_clock    (B_BIST_CLK),
+    .bist_select   (B_BIST_EN),
+    .bist_enable   (B_BIST_MEN),
+    .bist_write    (B_BIST_WEN),
+    .bist_read     (B_BIST_REN),
+    .bist_address  (B_BIST_ADDR),
+    .bist_data_in  (B_BIST_DIN),
+    .bist_bit_mask (B_BIST_BM),
+    .port_clock    (b_clock),
+    .port_enable   (b_enable),
+    .port_write    (b_write),
+    .port_read     (b_read),
+    .port_address  (b_address),
+    .port_data_in  (b_data_in),
+    .port_bit_mask (b_bit_mask)
+  );
+
+  memory_fault_array #(.WORDS(512), .WIDTH(32), .ADDRESS_BITS(9)) u_array (
+    .a_clock    (a_clock),
+    .a_enable   (a_enable),
+    .a_write    (a_write),
+    .a_read     (a_read),
+    .a_address  (a_address),
+    .a_data_in  (a_data_in),
+    .a_bit_mask (a_bit_mask),
+    .a_data_out (A_DOUT),
+    .b_clock    (b_clock),
+    .b_enable   (b_enable),
+    .b_write    (b_write),
+    .b_read     (b_read),
+    .b_address  (b_address),
+    .b_data_in  (b_data_in),
+    .b_bit_mask (b_bit_mask),
+    .b_data_out (B_DOUT)
+  );
+
+  // The delay settings must be tied to 1
   always @(posedge a_clock) begin
-    if (a_menable && a_write) begin
-      memory[a_address] <= (memory[a_address] & ~a_mask) | (a_data & a_mask);
-      if (a_read)
-        A_DOUT <= (memory[a_address] & ~a_mask) | (a_data & a_mask);
-    end else if (a_menable && a_read) begin
-      A_DOUT <= memory[a_address];
-    end
+    if (a_enable === 1'b1 && A_DLY !== 1'b1)
+      $error("%m: A_DLY is %b, must be tied to 1", A_DLY);
   end
 
   always @(posedge b_clock) begin
-    if (b_menable && b_write) begin
-      memory[b_address] <= (memory[b_address] & ~b_mask) | (b_data & b_mask);
-      if (b_read)
-        B_DOUT <= (memory[b_address] & ~b_mask) | (b_data & b_mask);
-    end else if (b_menable && b_read) begin
-      B_DOUT <= memory[b_address];
-    end
+    if (b_enable === 1'b1 && B_DLY !== 1'b1)
+      $error("%m: B_DLY is %b, must be tied to 1", B_DLY);
   end
 
   // --------------------------------------------------------------------------
