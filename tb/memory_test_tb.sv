@@ -587,8 +587,7 @@ module memory_test_tb;
       fail("TEST_CONTROL start write answered ERROR");
     if (expect_served) begin
       test_start_edge = dsp_edge;
-    irq_seen        = 1'b0;
-      irq_seen = 1'b0;
+      irq_seen        = 1'b0;
     end
     read_ok(STATUS, status);
     if (status[0] !== 1'b1)
@@ -671,11 +670,40 @@ module memory_test_tb;
     check_test_results(32'd0, zero, what);
   endtask
 
-  task automatic check_test_pass(input string what);
-    logic [31:0] zero [MEMORIES];
-    foreach (zero[i])
-      zero[i] = 32'd0;
-    check_test_results(TEST_DONE, zero, what);
+  // A completed test reports what the replay of the run's faults gives, a
+  // pass where no fault is injected
+  logic [31:0] expected_status = TEST_DONE;
+  logic [31:0] expected_results [MEMORIES] = '{default: 32'd0};
+  bit          faulty          = 1'b0;
+
+  task automatic check_test_report(input string what);
+    check_test_results(expected_status, expected_results, what);
+  endtask
+
+  // While a test runs, TEST_STATUS shows running and the fail bits of
+  // memories that are expected to fail only, with the summary fail bit. A
+  // TEST_RESULT is 0 until its memory fails and then its final word.
+  function automatic bit running_status(input logic [31:0] value);
+    logic [7:0] fails;
+    fails = value[15:8];
+    return value[1:0] === 2'b01 && value[31:16] === 16'd0 && value[7:3] === 5'd0 &&
+           (fails & ~expected_status[15:8]) === 8'd0 && value[2] === (fails != 8'd0);
+  endfunction
+
+  task automatic read_running(input string what);
+    logic [31:0] value;
+    read_ok(TEST_STATUS, value);
+    if (!running_status(value))
+      fail($sformatf("%s: TEST_STATUS 0x%08h, expected running with fail bits within 0x%08h", what, value,
+                     expected_status & 32'h0000_FF04));
+  endtask
+
+  task automatic read_result_running(input int memory, input string what);
+    logic [31:0] value;
+    read_ok(TEST_RESULT + 16'(4 * memory), value);
+    if (value !== 32'd0 && value !== expected_results[memory])
+      fail($sformatf("%s: TEST_RESULT %0d (%s) 0x%08h, expected 0 or 0x%08h", what, memory, memory_name[memory],
+                     value, expected_results[memory]));
   endtask
 
   // A memory that passed holds the last background of its last pass:
@@ -891,45 +919,111 @@ module memory_test_tb;
     int direction;   // coupling: the aggressor's transition to this value triggers it
   } fault_t;
 
+  fault_t faults [MEMORIES];
   fault_t fault;
 
-  task automatic read_fault();
+  function automatic void clear_fault(inout fault_t entry);
+    entry.kind      = FAULT_NONE;
+    entry.memory    = -1;
+    entry.port      = 2;
+    entry.address   = 0;
+    entry.other     = 0;
+    entry.bit_index = 0;
+    entry.other_bit = 0;
+    entry.value     = 0;
+    entry.direction = 1;
+  endfunction
+
+  task automatic fault_code(input string kind, output int code);
+    case (kind)
+      "stuck":         code = FAULT_STUCK;
+      "transition":    code = FAULT_TRANSITION;
+      "decoder":       code = FAULT_DECODER;
+      "word_coupling": code = FAULT_WORD_COUPLING;
+      "bit_coupling":  code = FAULT_BIT_COUPLING;
+      default: begin
+        fail($sformatf("unknown fault kind %s", kind));
+        code = FAULT_NONE;
+      end
+    endcase
+  endtask
+
+  // KIND,FIELD=VALUE,... as the models read +fault_NAME
+  task automatic parse_fault(input string text, inout fault_t entry);
+    int    start;
+    int    equals;
+    string item;
+    string field;
+    string value;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        item = text.substr(start, i - 1);
+        if (start == 0) begin
+          fault_code(item, entry.kind);
+        end else begin
+          equals = -1;
+          for (int j = item.len() - 1; j >= 0; j--)
+            if (item.getc(j) == "=")
+              equals = j;
+          if (equals < 1) begin
+            fail($sformatf("fault field %s without a value", item));
+          end else begin
+            field = item.substr(0, equals - 1);
+            value = item.substr(equals + 1, item.len() - 1);
+            case (field)
+              "port":      entry.port      = value == "a" ? 0 : value == "b" ? 1 : 2;
+              "address":   entry.address   = value.atoi();
+              "other":     entry.other     = value.atoi();
+              "bit":       entry.bit_index = value.atoi();
+              "other_bit": entry.other_bit = value.atoi();
+              "value":     entry.value     = value.atoi();
+              "direction": entry.direction = value.atoi();
+              default:     fail($sformatf("unknown fault field %s", field));
+            endcase
+          end
+        end
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // +fault_NAME gives memory NAME a fault of its own; the older plusargs
+  // +fault_memory, +fault_kind and so on give one memory a fault
+  task automatic read_faults();
+    string text;
     string kind;
     string name;
     string port;
-    fault.kind      = FAULT_NONE;
-    fault.memory    = -1;
-    fault.port      = 2;
-    fault.address   = 0;
-    fault.other     = 0;
-    fault.bit_index = 0;
-    fault.other_bit = 0;
-    fault.value     = 0;
-    fault.direction = 1;
+    int    memory;
+    for (memory = 0; memory < memory_count; memory++) begin
+      clear_fault(faults[memory]);
+      faults[memory].memory = memory;
+      if ($value$plusargs({"fault_", memory_name[memory], "=%s"}, text))
+        parse_fault(text, faults[memory]);
+    end
     if (!$value$plusargs("fault_kind=%s", kind))
       return;
-    case (kind)
-      "stuck":         fault.kind = FAULT_STUCK;
-      "transition":    fault.kind = FAULT_TRANSITION;
-      "decoder":       fault.kind = FAULT_DECODER;
-      "word_coupling": fault.kind = FAULT_WORD_COUPLING;
-      "bit_coupling":  fault.kind = FAULT_BIT_COUPLING;
-      default:         fail($sformatf("unknown fault kind %s", kind));
-    endcase
+    memory = -1;
     if ($value$plusargs("fault_memory=%s", name))
-      for (int memory = 0; memory < memory_count; memory++)
-        if (memory_name[memory] == name)
-          fault.memory = memory;
-    if (fault.memory < 0)
+      for (int index = 0; index < memory_count; index++)
+        if (memory_name[index] == name)
+          memory = index;
+    if (memory < 0) begin
       fail("fault_memory names no memory");
+      return;
+    end
+    if (faults[memory].kind != FAULT_NONE)
+      fail($sformatf("%s has a fault from +fault_%s and from +fault_memory", name, name));
+    fault_code(kind, faults[memory].kind);
     if ($value$plusargs("fault_port=%s", port))
-      fault.port = port == "a" ? 0 : port == "b" ? 1 : 2;
-    void'($value$plusargs("fault_address=%d", fault.address));
-    void'($value$plusargs("fault_other=%d", fault.other));
-    void'($value$plusargs("fault_bit=%d", fault.bit_index));
-    void'($value$plusargs("fault_other_bit=%d", fault.other_bit));
-    void'($value$plusargs("fault_value=%d", fault.value));
-    void'($value$plusargs("fault_direction=%d", fault.direction));
+      faults[memory].port = port == "a" ? 0 : port == "b" ? 1 : 2;
+    void'($value$plusargs("fault_address=%d", faults[memory].address));
+    void'($value$plusargs("fault_other=%d", faults[memory].other));
+    void'($value$plusargs("fault_bit=%d", faults[memory].bit_index));
+    void'($value$plusargs("fault_other_bit=%d", faults[memory].other_bit));
+    void'($value$plusargs("fault_value=%d", faults[memory].value));
+    void'($value$plusargs("fault_direction=%d", faults[memory].direction));
   endtask
 
   function automatic logic [63:0] background_word(input int background, input bit invert, input int width);
@@ -999,9 +1093,10 @@ module memory_test_tb;
     words  = memory_words[memory];
     width  = memory_width[memory];
     passes = memory == 0 ? 2 : 1;
+    fault = faults[memory];
     for (int word = 0; word < 512; word++)
       model_array[word] = 64'd0;
-    if (fault.memory != memory)
+    if (fault.kind == FAULT_NONE)
       return 32'd0;
     for (int pass = 0; pass < passes; pass++)
       for (int background = 0; background < march_backgrounds; background++)
@@ -1045,12 +1140,19 @@ module memory_test_tb;
   // ==========================================================================
   // A good memory test: its run time, busy, done and irq, the reads that are
   // served while it runs, and a run afterwards with a reloaded window. A run
-  // before it leaves done and irq set, which the test start clears.
+  // before it leaves done and irq set, which the test start clears. With
+  // faulty memories the test reports their faults, and no run comes before
+  // or after it, since a faulty memory gives wrong sums.
   task automatic run_good();
     logic [31:0] test_status;
     keep_done   = seed == 1;
     all_results = seed == 1;
-    run_case();
+    if (faulty) begin
+      note("faulty memories: no run before or after the test");
+      write_expect(CONTROL, IRQ_ENABLE, 1'b0);
+    end else begin
+      run_case();
+    end
     keep_done   = 1'b0;
     all_results = 1'b0;
     start_test(1'b1);
@@ -1060,18 +1162,20 @@ module memory_test_tb;
     irq_allowed = 1'b0;
     // reads whose address phase follows the start bound show the test
     idle_fabric(3);
-    read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after the start");
+    read_running("TEST_STATUS after the start");
     for (int memory = 0; memory < memory_count; memory++)
-      read_expect(TEST_RESULT + 16'(4 * memory), 32'd0, 32'hFFFF_FFFF, "TEST_RESULT while running");
+      read_result_running(memory, "TEST_RESULT while running");
     read_expect(STATUS, BUSY, 32'hFFFF_FFFF, "STATUS during the memory test");
     read_expect(CONTROL, IRQ_ENABLE, 32'hFFFF_FFFF, "CONTROL during the memory test");
     wait_test(test_status, 1'b1);
-    check_test_pass("good memory test");
+    check_test_report("good memory test");
     check_idle_after_test();
     read_expect(TEST_CONTROL, 32'd0, 32'hFFFF_FFFF, "TEST_CONTROL reads 0");
+    if (faulty)
+      return;
     check_contents_after_test();
     run_case();
-    check_test_pass("TEST_STATUS kept over a run");
+    check_test_report("TEST_STATUS kept over a run");
   endtask
 
   // Requests that meet a running test
@@ -1144,7 +1248,7 @@ module memory_test_tb;
         polls = polls + 1;
       end while (value[0] !== 1'b0 && polls < 100);
     end
-    check_test_pass("memory test after refused requests");
+    check_test_report("memory test after refused requests");
     check_idle_after_test();
     // the window must be reloaded, the run then gives the case's sums
     run_case();
@@ -1168,7 +1272,7 @@ module memory_test_tb;
     // the same after a completed test: TEST_STATUS keeps done
     start_test(1'b1);
     wait_test(test_status, 1'b0);
-    check_test_pass("test before a run");
+    check_test_report("test before a run");
     check_idle_after_test();
     load_window();
     start_run(1'b1);
@@ -1177,7 +1281,7 @@ module memory_test_tb;
     read_expect(TEST_STATUS, TEST_DONE, 32'hFFFF_FFFF, "TEST_STATUS after a test start during a run");
     finish_run();
     check_results();
-    check_test_pass("TEST_STATUS after an ignored test start");
+    check_test_report("TEST_STATUS after an ignored test start");
   endtask
 
   // Start writes back to back: the later one is judged with busy 1
@@ -1214,7 +1318,7 @@ module memory_test_tb;
     if (answer_data[ids[2]] !== BUSY)
       fail($sformatf("STATUS 0x%08h after a test start and a run start", answer_data[ids[2]]));
     wait_test(test_status, 1'b0);
-    check_test_pass("test start, then run start");
+    check_test_report("test start, then run start");
     check_idle_after_test();
     run_case();
   endtask
@@ -1240,7 +1344,7 @@ module memory_test_tb;
                        answer_error[ids[i]] ? "ERROR" : "OKAY"));
     note($sformatf("test start after window entry %0d", split));
     wait_test(test_status, 1'b0);
-    check_test_pass("test during a window load");
+    check_test_report("test during a window load");
     check_idle_after_test();
     run_case();
   endtask
@@ -1309,7 +1413,8 @@ module memory_test_tb;
       fail("TEST_STATUS read just after the clk_dsp reset answered OKAY, expected ERROR");
   endtask
 
-  // A clk_fabric reset alone: the test runs on
+  // A clk_fabric reset alone: the test runs on, and reports the faults of
+  // faulty memories
   task automatic run_fabric_reset();
     logic [31:0] test_status;
     logic [31:0] status;
@@ -1334,7 +1439,7 @@ module memory_test_tb;
     if (status[0] === 1'b1) begin
       test_start_edge = dsp_edge;
       irq_seen        = 1'b0;
-      read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS of a test start cut by a fabric reset");
+      read_running("TEST_STATUS of a test start cut by a fabric reset");
     end else begin
       check_test_clear("a test start cut by a fabric reset, not started");
       start_test(1'b1);
@@ -1352,7 +1457,7 @@ module memory_test_tb;
     if (!answer_error[id])
       fail("TEST_STATUS read cut by a clk_fabric reset answered OKAY");
     idle_fabric(FABRIC_SETTLE + 1);
-    read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after a fabric reset in the test");
+    read_running("TEST_STATUS after a fabric reset in the test");
     // a second fabric reset with the bus idle, and accesses from the first
     // cycle after it: STATUS reads busy and dsp in reset, TEST_STATUS gets
     // ERROR in the second cycle and is served from the third
@@ -1369,18 +1474,21 @@ module memory_test_tb;
                      answer_error[ids[0]] ? "ERROR" : "OKAY"));
     if (!answer_error[ids[1]])
       fail("TEST_STATUS read in the second cycle after a clk_fabric reset answered OKAY, expected ERROR");
-    if (answer_error[ids[2]] || answer_data[ids[2]] !== TEST_RUNNING)
+    if (answer_error[ids[2]] || !running_status(answer_data[ids[2]]))
       fail($sformatf("TEST_STATUS 0x%08h (%s) from the third cycle after a clk_fabric reset, expected running",
                      answer_data[ids[2]], answer_error[ids[2]] ? "ERROR" : "OKAY"));
     idle_fabric(FABRIC_SETTLE + 1);
     read_expect(STATUS, BUSY, 32'hFFFF_FFFF, "STATUS after a fabric reset in the test");
-    read_expect(TEST_STATUS, TEST_RUNNING, 32'hFFFF_FFFF, "TEST_STATUS after a fabric reset in the test");
+    read_running("TEST_STATUS after a fabric reset in the test");
     // a run start is still ignored
     write_expect(CONTROL, START, 1'b0);
     wait_test(test_status, 1'b0);
-    check_test_pass("test through a clk_fabric reset");
+    check_test_report("test through a clk_fabric reset");
     check_idle_after_test();
-    run_case();
+    if (faulty)
+      note("faulty memories: no run after the test");
+    else
+      run_case();
   endtask
 
   // Both resets together in the middle of the test
@@ -1421,32 +1529,48 @@ module memory_test_tb;
     run_case();
   endtask
 
-  // A memory test with an injected fault; the memories' models take the
-  // same plusargs
-  task automatic run_fault();
-    logic [31:0] test_status;
-    logic [31:0] expected [MEMORIES];
-    logic [31:0] status_expected;
-    read_fault();
-    status_expected = TEST_DONE;
+  // The expected report of every test of the run, from the replay of each
+  // memory's fault. The replay starts from zeros, as the models do, so a
+  // run with a fault writes no memory before its one test.
+  task automatic predict_report();
+    int faulty_count;
+    int last_faulty;
+    read_faults();
+    faulty_count = 0;
+    last_faulty  = -1;
     for (int memory = 0; memory < memory_count; memory++) begin
-      expected[memory] = predict(memory);
-      if (expected[memory][31]) begin
-        status_expected = status_expected | TEST_FAIL | (32'd1 << (8 + memory));
+      if (faults[memory].kind != FAULT_NONE) begin
+        faulty_count = faulty_count + 1;
+        last_faulty  = memory;
+      end
+      expected_results[memory] = predict(memory);
+      if (expected_results[memory][31]) begin
+        expected_status = expected_status | TEST_FAIL | (32'd1 << (8 + memory));
         note($sformatf("expected: %s fails, port %0d, background %0d, bit %0d, address %0d", memory_name[memory],
-                       expected[memory][28], expected[memory][26:24], expected[memory][21:16], expected[memory][8:0]));
+                       expected_results[memory][28], expected_results[memory][26:24],
+                       expected_results[memory][21:16], expected_results[memory][8:0]));
+      end else if (faults[memory].kind != FAULT_NONE) begin
+        note($sformatf("expected: the fault of %s is not detected", memory_name[memory]));
       end
     end
-    if (fault.kind != FAULT_NONE && status_expected == TEST_DONE)
-      note("expected: the fault is not detected");
+    faulty = faulty_count > 0;
     begin
       logic [31:0] derived;
-      if ($value$plusargs("expect_result=%h", derived) && fault.memory >= 0 && expected[fault.memory] !== derived)
-        fail($sformatf("the replay gives 0x%08h, the fault list 0x%08h", expected[fault.memory], derived));
+      if ($value$plusargs("expect_result=%h", derived)) begin
+        if (faulty_count != 1)
+          fail("expect_result needs exactly one faulty memory");
+        else if (expected_results[last_faulty] !== derived)
+          fail($sformatf("the replay gives 0x%08h, the fault list 0x%08h", expected_results[last_faulty], derived));
+      end
     end
+  endtask
+
+  // A memory test with the injected faults
+  task automatic run_fault();
+    logic [31:0] test_status;
     start_test(1'b1);
     wait_test(test_status, 1'b0);
-    check_test_results(status_expected, expected, "fault report");
+    check_test_report("fault report");
     check_idle_after_test();
   endtask
 
@@ -1464,6 +1588,9 @@ module memory_test_tb;
     note($sformatf("%s, seed %0d, clk_dsp %0.3f ns, clk_fabric phase %0.1f ns", test_name, seed, dsp_period_ns,
                    fabric_phase_ns));
     load_case("periodic");
+    predict_report();
+    if (faulty && test_name != "good" && test_name != "fabric_reset" && test_name != "fault")
+      fail($sformatf("test %s takes no fault, since it uses the memories before its test", test_name));
     watchdog_ns = 6.0e6;
     fork
       begin
