@@ -41,21 +41,30 @@ sdc  = ["constraints/memory_test/capture.sdc"]
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# The overlap buffer's macro runs on a model of the project's own, which
-# checks the order of reads and writes of one address that no timer checks.
-# This level's model also serves the BIST ports, which the memory test uses.
+# Every macro runs on a model of the project's own, which serves the
+# functional and BIST ports as the kit's model does and takes a fault where
+# the memory test bench asks for one; with no fault plusarg it is
+# fault-free. The overlap buffer's model also checks the order of reads and
+# writes of one address that no timer checks.
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/overlap_sram_bist_model.sv"]
+model = ["tb/overlap_sram_bist_model.sv", "tb/memory_fault/memory_fault_port.sv",
+         "tb/memory_fault/memory_fault_array.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/memory_fault/RM_IHPSG13_1P_512x16_c2_bm_bist.sv", "tb/memory_fault/memory_fault_1p.sv",
+         "tb/memory_fault/memory_fault_port.sv", "tb/memory_fault/memory_fault_array.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/memory_fault/RM_IHPSG13_1P_256x48_c2_bm_bist.sv", "tb/memory_fault/memory_fault_1p.sv",
+         "tb/memory_fault/memory_fault_port.sv", "tb/memory_fault/memory_fault_array.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/memory_fault/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/memory_fault/memory_fault_1p.sv",
+         "tb/memory_fault/memory_fault_port.sv", "tb/memory_fault/memory_fault_array.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -169,20 +178,43 @@ reason = "segment count, memory test bit, address, write data and write flag are
 # The memory test through the host port: a good test with its run time, the
 # requests that meet a running test, each reset alone and both together in
 # mid-test with an access as each ends, and a run on a reloaded window after
-# each test
+# each test. Two runs give every memory a fault, so that each collar, both
+# ports of the overlap buffer among them, and the controller's first
+# failures report: the second good run with the overlap buffer failing on
+# both ports, the first fabric reset run with it failing on port B alone.
+# These two leave out the run after the test, which their twins keep.
+# +bist_rules has the models check the datasheet's BIST rules, except in
+# the runs with a clk_dsp reset in the test, which breaks the rule on the
+# BIST enable by design.
 [[extra_bench]]
 top      = "memory_test_tb"
 files    = ["tb/memory_test_tb.sv"]
-plusargs = ["+test=good +seed=1",
-            "+test=good +seed=2",
-            "+test=requests +seed=3",
-            "+test=during_run +seed=4",
-            "+test=same_cycle +seed=5",
-            "+test=window_load +seed=6",
+plusargs = ["+test=good +seed=1 +bist_rules",
+            """+test=good +seed=2 +bist_rules \
+             +fault_u_overlap=stuck,address=437,bit=29,value=1 \
+             +fault_u_window=bit_coupling,address=363,bit=5,other_bit=13,direction=1,value=1 \
+             +fault_u_bank_a0=bit_coupling,address=182,bit=45,other_bit=43,direction=1,value=1 \
+             +fault_u_bank_a1=stuck,address=219,bit=39,value=0 \
+             +fault_u_bank_b0=word_coupling,address=77,other=205,bit=46,direction=1,value=0 \
+             +fault_u_bank_b1=stuck,address=174,bit=47,value=1 \
+             +fault_u_acc_auto=transition,address=347,bit=59,value=1 \
+             +fault_u_acc_cross=bit_coupling,address=490,bit=29,other_bit=61,direction=1,value=1""",
+            "+test=requests +seed=3 +bist_rules",
+            "+test=during_run +seed=4 +bist_rules",
+            "+test=same_cycle +seed=5 +bist_rules",
+            "+test=window_load +seed=6 +bist_rules",
             "+test=dsp_reset +seed=7",
             "+test=dsp_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-            "+test=fabric_reset +seed=9",
-            "+test=fabric_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+            """+test=fabric_reset +seed=9 +bist_rules \
+             +fault_u_overlap=bit_coupling,port=b,address=309,bit=11,other_bit=27,direction=1,value=1 \
+             +fault_u_window=stuck,address=470,bit=11,value=1 \
+             +fault_u_bank_a0=stuck,address=117,bit=31,value=1 \
+             +fault_u_bank_a1=bit_coupling,address=150,bit=7,other_bit=23,direction=1,value=1 \
+             +fault_u_bank_b0=transition,address=235,bit=43,value=0 \
+             +fault_u_bank_b1=bit_coupling,address=90,bit=20,other_bit=29,direction=1,value=0 \
+             +fault_u_acc_auto=stuck,address=398,bit=62,value=0 \
+             +fault_u_acc_cross=word_coupling,address=221,other=349,bit=47,direction=0,value=1""",
+            "+test=fabric_reset +seed=10 +bist_rules +verilator+rand+reset+2 +verilator+seed+10",
             "+test=both_resets +seed=11",
             "+test=both_resets +seed=12 +verilator+rand+reset+2 +verilator+seed+12"]
 
