@@ -3456,12 +3456,24 @@ take the chains' data, so every BIST pin can change in any cycle.
 The locked testbench's model of the overlap buffer serves the functional
 ports only and stops a simulation that enables a BIST port, which the new
 command registers can do from a random start state before the first reset.
-The low-power level and the compact derivative are therefore simulated with
-the project's own model of that macro, which also serves the BIST ports and
-keeps the same order checks on the functional ports. The release 1.1
-testbench runs unchanged with it in the level's sign-off. The memory test
-bench takes the kit's models of all eight macros, and its fault runs take
-models of the project's own that inject one fault each.
+The sign-off of the low-power level and the compact derivative therefore
+simulates every macro on a model of the project's own. Each model serves
+the functional and the BIST ports as the kit's model does, and is
+fault-free unless a plusarg of the memory test bench gives its memory a
+fault (section 18.7). Where the plusarg ``+bist_rules`` asks for them, the
+models check two rules of the datasheet: no operation in the cycle before
+or after a change of the BIST enable, and no BIST operation with both the
+write and the read enable, which would be a write-through. These checks
+start after four idle cycles with the BIST enable at 0, which the first
+reset gives, so that no random start state trips them. The overlap
+buffer's model also keeps the order checks of the locked model on the
+functional ports. The release 1.1 testbench runs unchanged on these models
+in the sign-off of both levels, the entries with a random start included,
+and asks for no rule check. The memory test bench asks for them in every
+entry except the four with a ``clk_dsp`` reset in the test, where the rule
+on the BIST enable is broken as described above (three of these four
+entries trip it when asked). ``make memory-test-bench`` runs the bench's
+entries on the kit's models, without their faults.
 
 18.6 Controller and collars
 ---------------------------
@@ -3651,14 +3663,14 @@ where port A failed, and port B's otherwise. The results keep their values
 until the next test start or ``clk_dsp`` reset, and a run does not change
 them. Section 4 gives which data lies at each macro address.
 
-The memory test bench's fault runs (``make memory-test-faults``) replace
-the kit's macro models with models that inject one fault each, and check
-TEST_STATUS and every TEST_RESULT against the bench's own replay of the
-test on the faulty memory, and in 19 runs also against a word derived by
-hand. They are listed below. All 35 runs report the right memory, port,
-address, bit and background, or no failure for the run without a fault.
-With the collar's compare forced to 0 the 34 runs with a fault fail, as
-they must (``make memory-test-faults-bad-input``).
+The memory test bench's fault runs (``make memory-test-faults``) take the
+sign-off's macro models with one fault each and the BIST rules checked,
+and check TEST_STATUS and every TEST_RESULT against the bench's own replay
+of the test on the faulty memory, and in 19 runs also against a word
+derived by hand. They are listed below. All 35 runs report the right
+memory, port, address, bit and background, or no failure for the run
+without a fault. With the collar's compare forced to 0 the 34 runs with a
+fault fail, as they must (``make memory-test-faults-bad-input``).
 
 =============================  ====  =================================================
 Fault                          Runs  Placed in
@@ -3672,6 +3684,20 @@ coupling within a word         7     each macro type, in several backgrounds
 one port of ``u_overlap``      7     port A (decoder) and port B (every kind above)
 last address                   4     each macro type, at its last word
 =============================  ====  =================================================
+
+Two entries of the memory test bench in the sign-off give every memory a
+fault of its own in one run (a plusarg for each memory), so that each of
+the nine collars and the controller's first failures are checked there.
+The second good run fails the overlap buffer on both ports, so port A
+reports, and the first run with a ``clk_fabric`` reset fails it on port B
+alone. The faults are stuck-at, transition and coupling faults. They
+first show at addresses between 90 and 490, at bits whose index has
+several bits set (such as 27, 29, 47, 59, 61 and 62), and in backgrounds
+0, 2, 4, 5 and 6. Each completed test is checked against the
+replay, and TEST_STATUS and TEST_RESULT reads during the test against the
+expected failures. A faulty memory gives wrong sums, so these two entries
+leave out the run after the test, which their twin entries keep.
+``make memory-test-faults`` runs the sign-off entries on the same models.
 
 18.8 Test points
 ----------------
