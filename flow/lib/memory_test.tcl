@@ -10,11 +10,14 @@ proc flow_plain_name {inst} {
     return [string map {\\ "" / .} [$inst getName]]
 }
 
-# Cells whose names lie below an instance path, such as u_window.u_collar
+# Cells whose names lie below an instance path, such as u_window.u_collar.
+# Clock gates stay out of the fences, so that the clock stage can put each
+# beside the first buffer of its tree: fenced, the window collar's gate
+# drove that buffer across the fence's edge at 0.097 ns of routed slew.
 proc flow_cells_below {path} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string first "$path." [flow_plain_name $inst]] == 0} {
+        if {[string first "$path." [flow_plain_name $inst]] == 0 && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
             lappend found $inst
         }
     }

@@ -55,6 +55,27 @@ set cts_gates_beside_roots   1
 set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
+# Clock tree: slew aim
+# ----------------------------------------------------------------------------
+# With the memory test the gated trees of the spectrum accumulator and the
+# FFT banks run round more macros, and their routed inner nets read 0.093
+# to 0.105 ns on the router's extraction where the tree aimed at 0.0825 ns
+# (0.75 of the limit), above the last repair stage's guard of 0.0935 ns.
+# The tree aims at 0.68 of the limit.
+set cts_slew_share        0.68
+
+# ----------------------------------------------------------------------------
+# Global route: slew repair
+# ----------------------------------------------------------------------------
+# The controller's command nets to the BIST pins of all nine ports cross
+# the die round the macros; after detailed routing 31 (low-power level) and
+# 163 (compact derivative) pins were over their slew limit, and on the
+# rectangle the last repair stage could then place its buffers only up to
+# 105 um from where they were needed. Slews are repaired on the global
+# routes, before the detailed route.
+set route_repair_design   1
+
+# ----------------------------------------------------------------------------
 # Clock tree: macro test clocks
 # ----------------------------------------------------------------------------
 # The memory test reads and writes through each macro's BIST port, whose

@@ -79,6 +79,13 @@ if {[worst_slack -max -corner slow] < 0} {
 if {[worst_slack -min -corner fast] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
+
+# A level's settings may ask for slew and capacitance repair on the global
+# routes, which see the detours round the macros that placement estimates
+# do not, while the cells can still move to make room
+if {[info exists route_repair_design] && $route_repair_design} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 flow_repair_shift_hold $shift_hold_margin
 flow_retie_constants
 detailed_placement
