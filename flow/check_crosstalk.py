@@ -494,8 +494,8 @@ def driving_cell(sdc_paths):
         match = re.search(r"set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)", text)
         if match:
             return match.group(1), match.group(2)
-        for source in re.findall(r"source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", text):
-            queue.append(os.path.join(os.path.dirname(path), source))
+        for source in re.findall(r"source\s+\[file join \[file dirname \[info script\]\] (\S+(?: \S+)*)\]", text):
+            queue.append(os.path.join(os.path.dirname(path), *source.split()))
     raise CannotRun("no set_driving_cell in the constraints, so the ports' holding resistance is unknown")
 
 
