@@ -49,7 +49,9 @@ proc eco_clock_edges {title} {
 # before the balance sees the tree: halfway along the wire, out of any
 # macro and its keep-out, where a tree buffer drives it, and beside the
 # driver where a clock gate, which has one size, does. Halfway from a gate,
-# the gate's own output read up to 0.146 ns in a trial.
+# the gate's own output read up to 0.146 ns in a trial. A gate that drives
+# a single tree buffer moves beside that buffer instead: on the rectangle a
+# repeater beside the bank_b0 collar's gate found room only 100 um away.
 proc eco_clock_repeaters {threshold} {
     set macro_boxes {}
     dict for {wrapper orient} $::macro_orientation {
@@ -90,6 +92,18 @@ proc eco_clock_repeaters {threshold} {
             set ly [expr {$ly + [flow_um $y] / [llength $inputs]}]
         }
         if {[get_property [get_cells -of_objects $driver] ref_name] ni $::cts_buffers} {
+            # A gate that drives one tree buffer moves beside it instead
+            set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
+            if {[llength $loads] == 1} {
+                set gate [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                lassign [[sta::sta_to_db_inst [get_cells -of_objects $loads]] getLocation] bx by
+                $gate setLocation [expr {$bx - [[$gate getMaster] getWidth]}] $by
+                $gate setPlacementStatus PLACED
+                lappend ::eco_moved_gates [$gate getName]
+                puts [format "flow: clock gate %s moved beside %s (%.3f ns)" [$gate getName] \
+                    [get_full_name [get_cells -of_objects $loads]] [get_property $loads slew_max]]
+                continue
+            }
             set x $dx
             set y $dy
         } else {
@@ -133,9 +147,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+set eco_moved_gates {}
 set repeaters [eco_clock_repeaters $eco_repeater_threshold]
-puts [format "flow: %d clock repeaters for tree inputs over %.3f ns" $repeaters $eco_repeater_threshold]
-if {$repeaters > 0} {
+puts [format "flow: %d clock repeaters for tree inputs over %.3f ns, %d clock gates moved" $repeaters \
+    $eco_repeater_threshold [llength $eco_moved_gates]]
+# A moved gate is legalized with the new cells
+foreach name $eco_moved_gates {
+    dict unset masters_before $name
+}
+if {$repeaters > 0 || [llength $eco_moved_gates] > 0} {
     incr changed_nets [eco_route_changes $pins_before $masters_before]
     set after [eco_save]
     set repair_rounds 0
