@@ -405,6 +405,8 @@ def parse_session(name, lines):
                 result["unannotated"].append((words[1], words[2] if len(words) > 2 else ""))
             elif tag == "VICTIM":
                 result["victims"][words[1]].setdefault(words[2], words[3])
+            elif tag == "UNLOADED_CLOCK_NET":
+                result.setdefault("unloaded", set()).add(words[1])
             elif tag == "SYNC_STAGE":
                 result["sync"].append(words[2])
             elif tag == "SYNC_WITHOUT_D":
@@ -696,6 +698,9 @@ def run(args):
             for net_name, origin in nets.items():
                 victims.setdefault(net_name, (kind, origin))
     counts = collections.Counter(kind for kind, _ in victims.values())
+    unloaded = sorted(set().union(*(result.get("unloaded", set()) for result in results.values())))
+    if unloaded:
+        print(f"check_crosstalk: {len(unloaded)} clock nets drive no pin and are no victims: {', '.join(unloaded[:5])}")
     for kind in CLASSES:
         if not counts[kind]:
             raise CannotRun(f"no {CLASS_TITLES[kind]} found")

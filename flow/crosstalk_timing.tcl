@@ -159,6 +159,12 @@ foreach clock [all_clocks] {
                 continue
             }
             dict set seen $name 1
+            # A tree net that drives no pin has no receiver whose margin a
+            # glitch could break, and the extraction holds no wire of it
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+                puts "UNLOADED_CLOCK_NET $name"
+                continue
+            }
             puts "VICTIM clock $name [get_name $clock]"
             foreach pin [get_pins -quiet -of_objects $net] {
                 if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {

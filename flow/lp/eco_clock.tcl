@@ -151,9 +151,21 @@ set eco_moved_gates {}
 set repeaters [eco_clock_repeaters $eco_repeater_threshold]
 puts [format "flow: %d clock repeaters for tree inputs over %.3f ns, %d clock gates moved" $repeaters \
     $eco_repeater_threshold [llength $eco_moved_gates]]
-# A moved gate is legalized with the new cells
+# A moved gate is legalized with the new cells, and the cells within 15 um
+# of its place may give way to it: on the rectangle, with them held, the
+# bank_b0 collar's gate found room only where it still drove 0.137 ns
 foreach name $eco_moved_gates {
     dict unset masters_before $name
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set reach [flow_dbu 15.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set other [$inst getBBox]
+        if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"
+            && [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach
+            && [$other yMax] > [$box yMin] - $reach && [$other yMin] < [$box yMax] + $reach} {
+            dict unset masters_before [$inst getName]
+        }
+    }
 }
 if {$repeaters > 0 || [llength $eco_moved_gates] > 0} {
     incr changed_nets [eco_route_changes $pins_before $masters_before]
