@@ -76,6 +76,17 @@ set cts_slew_share        0.68
 set route_repair_design   1
 
 # ----------------------------------------------------------------------------
+# Last repair stage: test enables
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, so no repair saw its nets,
+# and with the memory test the sign-off found 22 scan-enable pins of clock
+# gates over the 1 ns slew limit (up to 1.48 ns at the separation unit's
+# direct-word gate and its copy). The last repair stage repairs these nets
+# with the case analysis taken off, as the compact derivative's clock stage
+# does.
+set eco_repair_test_enables {scan_en}
+
+# ----------------------------------------------------------------------------
 # Clock tree: macro test clocks
 # ----------------------------------------------------------------------------
 # The memory test reads and writes through each macro's BIST port, whose

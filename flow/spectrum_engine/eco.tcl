@@ -175,6 +175,21 @@ if {$rounds == 0} {
     set after [eco_save]
 }
 
+# A level's settings may ask for the slew repair of the test enables' nets,
+# which the functional constraints hold at 0, on the routed design
+if {[info exists eco_repair_test_enables]} {
+    set pins_before [eco_net_pins]
+    set masters_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    flow_repair_test_enables $eco_repair_test_enables $slew_margin $cap_margin
+    incr changed_nets [eco_route_changes $pins_before $masters_before]
+    set after [eco_save]
+    puts "flow: after the test enables' repair: $after"
+}
+
 # A grade's settings may name a script that balances the register clock
 # arrivals on the extracted wires and repairs what that changes
 if {[info exists eco_balance_script]} {

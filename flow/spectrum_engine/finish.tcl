@@ -14,6 +14,19 @@ set ::clock_tree_built 1
 flow_read_constraints
 
 # ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# A level's fences (the memory test's) bound its placement only, and the
+# final database keeps none: the sign-off's placement check flagged 291 of
+# the low-power level's fenced cells, which lie inside their fences' boxes.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b)
