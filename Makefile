@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/lp.mk
 -include flow/compact.mk
 -include flow/memory_test.mk
+-include flow/memory_test_power.mk
 -include flow/test.mk
 -include flow/views.mk
 -include flow/formal.mk
@@ -206,4 +207,6 @@ help:
 	@echo "memory-test-faults the memory test bench with faults injected in every macro type"
 	@echo "memory-test-faults-bad-input the fault runs with the collar's compare disabled, which must fail"
 	@echo "compact-lef-check the compact level's abstract against its planned outline and pin edges"
+	@echo "lp-memory-test-power, compact-memory-test-power  power and static IR drop while the memory test runs"
+	@echo "lp-image-memory-test, compact-image-memory-test  final layout with the memory test highlighted"
 	@echo "noise-margins    DC noise margins of the cells' input pins in flow/noise_margin.tsv"

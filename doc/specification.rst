@@ -46,7 +46,8 @@ Every multiplier has registered inputs and outputs. Every SRAM output goes
 straight into a register beside the macro, with no logic between, because the
 access time at the slow corner leaves no room for it (section 10). From
 release 1.7 the low-power level and the compact derivative place one
-multiplexer there, the read bypass of section 18.8.
+multiplexer there, the read bypass of section 18.8, and the memory test's
+compare reads the same data over two cycles (section 18.6).
 
 
 2. Interfaces
@@ -3203,9 +3204,10 @@ for the stuck-at patterns. A host write starts a march test that runs on
 every memory through the macros' own BIST ports and records, for each
 memory, whether it failed and where it failed first. A read bypass in
 test mode on every SRAM lets the patterns control the logic behind the
-memories and observe the logic in front of them. Figures marked as planned
-depend on the RTL and the layout of the release, and the release run
-replaces them with its measured figures.
+memories and observe the logic in front of them. The figures of this
+section come from the RTL, its simulation and its synthesis. Figures that
+need a layout are marked as estimates, and the layout run of the release
+replaces them.
 
 18.1 Scope
 ----------
@@ -3220,32 +3222,64 @@ host memory port and the top level.
 ==========================  ==========================================  ======================================
 Unit                        Instances                                   Function
 ==========================  ==========================================  ======================================
-``memory_test_controller``  ``u_memory_test``                           march sequence, command bus, test
-                                                                        registers
-``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST pins of one macro port,
-                            ``u_collar_a`` and ``u_collar_b`` in        compare, first failure
-                            ``sram_2p_512x32``
+``memory_test_controller``  ``u_memory_test``                           march sequence, command registers of
+                                                                        every BIST port, expected word, first
+                                                                        failing address and background of
+                                                                        each memory, test registers
+``memory_test_collar``      ``u_collar`` in each single-port wrapper,   BIST memory enable and write data of
+                            ``u_collar_a`` and ``u_collar_b`` in        one macro port, compare, fail flag and
+                            ``sram_2p_512x32``                          lowest failing bit
 ==========================  ==========================================  ======================================
 
 The ports, the pins and both outlines stay as in release 1.6. With
 ``test_mode`` = 0 and no access to the addresses 0x3000 to 0x303F, each
 level behaves cycle for cycle as its release 1.6 RTL, so the sample
 stream, the schedule of section 5 (3,113 cycles a segment in the workload
-run), the registers and the sums do not change. The equivalence checker
-must prove the functional logic equal to the level's release 1.6 RTL under
-these two conditions, and the release 1.1 testbench must pass unchanged on
-the new RTL and on both final netlists. The workload power limit of 38.6 mW
-still applies, and the test logic is clock-gated while no test runs.
+run), the registers and the sums do not change. The release 1.1 testbench
+must pass unchanged on the new RTL and on both final netlists. The workload
+power limit of 38.6 mW still applies, and the test logic is clock-gated
+while no test runs.
 
-The controller and the collars are planned at about 860 flip-flops, 400
-bypass multiplexers and 400 comparison gates, about 2,600 cells and
-75,000 um2 with their decoders (planned, from the collar pipeline of section
-18.6 with every flip-flop at its scan size). The mismatch registers, one
-flip-flop for each of the 400 data bits tested, make up half of that. On
-the compact derivative this raises the placed utilization from 71.9% to
-about 76%, above the band of 70 +- 3% that section 15.1 sized the outline
-for, so the rule of section 15.9 applies if the outline does not close. On
-the L outline it rises from 56.0% to about 59%.
+An equivalence check that pairs the registers of the two designs cannot
+show this, because the registers that release 1.7 adds have no partner,
+and what must be shown is that they stay idle. An own sequential proof
+(``make lp-test-equiv``) therefore runs release 1.6 and release 1.7 of the
+level side by side from reset on the same inputs, with ``scan_en`` and
+``test_mode`` at 0, no transfer addressed to 0x3000 to 0x303F, and each
+clock domain stepping freely. Every unit whose text is the same in both
+releases, and each SRAM core behind the selection of its BIST inputs, is
+one box that both releases share. The proof shows by k-induction on z3
+that the outputs, every register of release 1.6 and the inputs of every box
+are equal in every reachable state, and that every register that release
+1.7 adds holds 0. The exceptions are the clock gate enables, which reset
+to 1, and the held test bit of the start request, which lemmas bound.
+Three covers show a run start, a WINDOW write and a RESULT read reached
+under the same assumptions. On the RTL of this section the proof closes
+at induction length 1 (15 s) and the covers are reached (32 s).
+
+The synthesis of the low-power level (``make lp-synth``, slow corner)
+gives the figures below, release 1.6's from run r49. The compact
+derivative lays out the same netlist.
+
+=============================  ===============  ===============  ==================
+Figure (synthesis)             Release 1.6      Release 1.7      Change
+=============================  ===============  ===============  ==================
+cells                          32,663           36,153           +3,490
+flip-flops                     3,763            4,023            +260
+clock gates                    68               78               +10
+cell area                      462,505.7 um2    507,474.4 um2    +44,969 um2 (+9.7%)
+=============================  ===============  ===============  ==================
+
+Of the 260 flip-flops, 191 are in the controller, 7 in each of the nine
+collars and 6 in the crossings and the host memory port. The ten gates are
+the controller's and one for each collar. With the new flip-flops at their
+scan size (section 15.1) the block gains about 48,700 um2 of cells to
+place, about 2.6 points of the compact derivative's core and 2 points of
+the L's. The compact derivative's placed utilization of 71.9% would then
+rise to about 74.5%, above the band of 70 +- 3% that section 15.1 sized the
+outline for, so the rule of section 15.9 applies if the outline does not
+close. On the L it rises from 56.0% to about 58% (estimates from the
+synthesis; the layout run gives the placed figures).
 
 Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
 released. Their BIST ports stay tied off, the memory test registers are
@@ -3260,7 +3294,9 @@ An element applies its operations to one word after the other, in
 ascending or descending address order. March C- leaves the order of M0 and
 M5 free, and the controller runs them ascending. w0 writes the data
 background and w1 its inverse, and r0 and r1 read the word and expect the
-background or its inverse. Each word takes ten operations.
+background or its inverse. M5 follows each read with an idle cycle, so
+that no port is read in two consecutive cycles (section 18.6). Each word
+therefore takes ten operations in eleven cycles.
 
 =======  ==========  ==========
 Element  Order       Operations
@@ -3270,7 +3306,7 @@ M1       ascending   r0, w1
 M2       ascending   r1, w0
 M3       descending  r0, w1
 M4       descending  r1, w0
-M5       ascending   r0
+M5       ascending   r0, idle
 =======  ==========  ==========
 
 The faults that the test detects are listed below with the reason.
@@ -3292,8 +3328,10 @@ coupling between words         every word makes both transitions in an ascending
                                read in the same element before it is written, so an
                                inversion, idempotent or state coupling fault between two
                                words shows in a read
-coupling within a word         March C- writes all bits of a word alike, so the data
-                               backgrounds below put each pair of bits at opposite values
+coupling within a word         the data backgrounds below put each pair of bits of a word
+                               at opposite values, so a state coupling fault shows in a
+                               read, and a transition of one bit that forces another shows
+                               where the fault model below holds
 =============================  ===========================================================
 
 The macros interleave two words in each row of cells (column multiplexer 2),
@@ -3301,6 +3339,16 @@ so cells that lie side by side can belong to different words. March C-
 covers coupling between any two words whatever their place in the array.
 The test looks for no data retention fault and no fault that needs a pause
 or repeated reads.
+
+The test writes whole words, so the aggressor and the victim of a coupling
+fault within one word change in the same write. Such a fault is detected
+only where the coupling effect wins over the value that this write puts
+into the victim, which is the model of the bench's fault runs. A fault
+whose effect the victim's own write masks is not detected, a weakness of
+the test (Spectrum Engine Release Notes, section 4.38). The two ports of
+``u_overlap`` are tested one after the other (section 18.3), so a fault
+that shows only when both ports access the array in the same cycle, as
+they do in a run, is not covered.
 
 Every memory runs the full March C- with each of the seven data backgrounds
 below. Background 0 is all zeros, and in background k (k = 1 to 6) bit i of
@@ -3335,58 +3383,66 @@ words 0 to 255 in the same ascending and descending order as the others.
 The two ports of ``u_overlap`` reach the same cells, and the macro has no
 handling of a conflict between them, so they are tested one after the
 other. The test makes two passes, each with the seven backgrounds in the
-order 0 to 6, each background a full March C-.
+order 0 to 6, each background a full March C-. A background takes 512
+cycles for M0 and 1,024 for each of M1 to M5, 5,632 cycles in all, of which
+2,560 read and 2,560 write. The table counts the operations of one port.
+In pass 0 an FFT bank takes half of them.
 
-====  ================================================  =============================
-Pass  Memories                                          Cycles with an access
-====  ================================================  =============================
-0     all eight, ``u_overlap`` through its port A       7 x 10 x 512 = 35,840
-1     ``u_overlap`` alone, through its port B           7 x 10 x 512 = 35,840
-====  ================================================  =============================
+====  ==========================================  ======================  ======  ======
+Pass  Memories                                    Cycles                  Reads   Writes
+====  ==========================================  ======================  ======  ======
+0     all eight, ``u_overlap`` through port A     7 x 5,632 = 39,424      17,920  17,920
+1     ``u_overlap`` alone, through port B         7 x 5,632 = 39,424      17,920  17,920
+all                                               78,848                  35,840  35,840
+====  ==========================================  ======================  ======  ======
 
-The test takes the 71,680 cycles of the table, plus a few cycles at the
-start of each of its 84 elements and the idle cycles around each change of
-a BIST enable (section 18.5), about 72,000 ``clk_dsp`` cycles or 0.61 ms at
-117.5 MHz. The count is a planned value, which the release run replaces
-with the count from simulation. The host sees in addition the start
-handshake and the fall of busy, a few ``clk_fabric`` cycles (Spectrum
-Engine Interface, section 12).
+The test takes 78,857 ``clk_dsp`` cycles from the cycle in which its running
+flag is set to the cycle in which it falls, 0.671 ms at 117.5 MHz. These are
+the 78,848 cycles of the two passes and nine more: one to leave the idle
+state, four at the start that clear the collars and switch the BIST ports on
+two cycles ahead of the first access, and four at the end that take the last
+compare and keep the macros idle around the switch back (section 18.5). The
+memory test bench measures the run time in its good runs and checks it
+against this count. The host sees in addition the start handshake and the
+fall of busy, a few ``clk_fabric`` cycles (Spectrum Engine Interface,
+section 12).
 
 18.4 Power while the test runs
 ------------------------------
 
-The macros' power in the test is estimated from the energy of a read and of
-a write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
-which gives the BIST clock pin the same energies as the functional one. A word takes five reads and five
-writes in each March C-, so a macro that takes an operation in every cycle
-draws the mean of the two energies at 117.5 MHz. The estimate for each
-macro is listed below.
+The power while the test runs needs the layout, and the figures of this
+section are estimates that the layout run replaces with the power, IR drop
+and current densities of the final layouts on the activity of a simulated
+test. The macros' power is estimated from the energy of a read and of a
+write at the clock pin in the typical corner's Liberty (1.20 V, 25 C),
+which gives the BIST clock pin the same energies as the functional one. A
+word takes five reads and five writes in the eleven cycles of each March
+C-, so a macro that takes every operation draws 10/11 of the mean of the
+two energies at 117.5 MHz. The estimate for each macro is listed below.
 
-=====================================  ===========  ========  =======  ==============  =====
-SRAM                                   Macro        Write pJ  Read pJ  Cycles with an  mW
+=====================================  ===========  ========  =======  ===============  =====
+SRAM                                   Macro        Write pJ  Read pJ  Cycles with an   mW
                                                                        operation
-=====================================  ===========  ========  =======  ==============  =====
-``u_overlap``, one port                2P 512x32    42.32     36.01    all             4.60
-``u_window``                           1P 512x16    23.47     19.57    all             2.53
-FFT bank, each                         1P 256x48    48.44     37.82    half            2.53
-``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    all             8.75
-=====================================  ===========  ========  =======  ==============  =====
+=====================================  ===========  ========  =======  ===============  =====
+``u_overlap``, one port                2P 512x32    42.32     36.01    10 of 11         4.18
+``u_window``                           1P 512x16    23.47     19.57    10 of 11         2.30
+FFT bank, each                         1P 256x48    48.44     37.82    5 of 11          2.30
+``u_acc_auto``, ``u_acc_cross``, each  1P 512x64    80.02     68.90    10 of 11         7.95
+=====================================  ===========  ========  =======  ===============  =====
 
-Pass 0 draws an estimated 34.8 mW in the macros and pass 1, with
-``u_overlap`` alone, 4.6 mW. The workload draws 19.3 mW in the macros
-(section 14.7), so pass 0 draws 1.8 times as much for about 0.3 ms. The
+Pass 0 draws an estimated 31.6 mW in the macros and pass 1, with
+``u_overlap`` alone, 4.2 mW. The workload draws 19.3 mW in the macros
+(section 14.7), so pass 0 draws 1.6 times as much for 0.34 ms. The
 datasheets' total typical power of each macro is the energy of a
 write-through (47.6, 25.7, 55.1 and 91.4 uW/MHz), which bounds pass 0 at
-43.1 mW if every operation cost that much. The rest of the block is idle
+39.1 mW if every operation cost that much. The rest of the block is idle
 in the test. Its logic drew 18.1 mW in the workload (clock network,
 registers and other logic of the low-power level), which bounds it from
-above, and the test's own flip-flops add about 5 mW at about 5 uW each
-(section 14.1). Pass 0 is therefore estimated at about 35 mW in the macros
-and at most about 58 mW in all. Scaled from the workload's 0.334 mV at
-37.4 mW, the static IR drop would be about 0.52 mV, well within the 2% of
-section 9.5. These figures are estimates, and the release run replaces them
-with the power, IR drop and current densities of the final layouts on the
-activity of a simulated test.
+above, and the test's 260 flip-flops add about 1.3 mW at about 5 uW each
+(section 14.1). Pass 0 is therefore estimated at about 32 mW in the macros
+and at most about 51 mW in all. Scaled from the workload's 0.334 mV at
+37.4 mW, the static IR drop would be about 0.46 mV, well within the 2% of
+section 9.5.
 
 18.5 Macro port choice
 ----------------------
@@ -3417,38 +3473,69 @@ the reasons below.
 macro's clock multiplexer then switches between two copies of one signal,
 so a change of ``A_BIST_EN`` cannot make a clock pulse, and the arc from
 ``A_CLK`` to ``A_DOUT`` (``B_CLK`` to ``B_DOUT`` on port B) also times
-every read of the test. The BIST clock
+every read of the test, although the read is launched through the BIST
+port. This holds as far as both pins see the same clock edge, so the
+layout run reports the arrival difference between ``A_CLK`` and
+``A_BIST_CLK`` (``B_CLK`` and ``B_BIST_CLK``) at each macro. The BIST clock
 pins are sinks of the clock tree like the functional ones and are held to
 the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
 
-The datasheet allows no read, write or write-through in the cycle before
-and the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and
-``A_BIST_MEN`` both 0. The functional enables are 0 throughout the test,
-since the test starts only while no run is in progress and host accesses
-to the memories are refused while it runs. The controller changes a BIST
-enable only after two cycles without an operation and starts the next
-operation only two cycles after the change. With both enables 0 around the
-change, even a pulse on the macro's internal clock would perform no
-operation. The pin has no timing arc, and the rule, not the timing of the
-pin, keeps the change safe.
+The datasheet allows no read, write or write-through in the cycle before and
+the cycle after a change of ``A_BIST_EN``, with ``A_MEN`` and ``A_BIST_MEN``
+both 0. The functional enables are 0 throughout the test, since the test
+starts only while no run is in progress and host accesses to the memories
+are refused while it runs. One register of the controller drives every BIST
+enable. It rises two cycles before the first operation, falls only after two
+cycles without one at the end, and the running flag falls two cycles after
+it. With both enables 0 around the change, even a pulse on the macro's
+internal clock would perform no operation. The pin has no timing arc, and
+the rule, not the timing of the pin, keeps the change safe.
 
-The testbench's model of the overlap buffer serves the functional ports
-only and stops a simulation that enables a BIST port, so the memory test is
-simulated with the kit's models of all eight macros.
+The rule is not kept in two cases, in both of which the memories' contents
+are undefined anyway. A ``clk_dsp`` reset in the middle of an element
+clears the command registers at once, so a BIST enable can fall in the
+cycle after an operation. In scan shift and capture the command registers
+take the chains' data, so every BIST pin can change in any cycle.
+
+The locked testbench's model of the overlap buffer serves the functional
+ports only and stops a simulation that enables a BIST port, which the new
+command registers can do from a random start state before the first reset.
+The sign-off of the low-power level and the compact derivative therefore
+simulates every macro on a model of the project's own. Each model serves
+the functional and the BIST ports as the kit's model does, and is
+fault-free unless a plusarg of the memory test bench gives its memory a
+fault (section 18.7). Where the plusarg ``+bist_rules`` asks for them, the
+models check two rules of the datasheet: no operation in the cycle before
+or after a change of the BIST enable, and no BIST operation with both the
+write and the read enable, which would be a write-through. These checks
+start after four idle cycles with the BIST enable at 0, which the first
+reset gives, so that no random start state trips them. The overlap
+buffer's model also keeps the order checks of the locked model on the
+functional ports. The release 1.1 testbench runs unchanged on these models
+in the sign-off of both levels, the entries with a random start included,
+and asks for no rule check. The memory test bench asks for them in every
+entry except the four with a ``clk_dsp`` reset in the test, where the rule
+on the BIST enable is broken as described above (three of these four
+entries trip it when asked). ``make memory-test-bench`` runs the bench's
+entries on the kit's models, without their faults.
 
 18.6 Controller and collars
 ---------------------------
 
 The controller runs on ``clk_dsp``. Its registers have the ``clk_dsp``
 domain's synchronized reset, like every ``clk_dsp`` register, and sit
-behind a clock gate of their own whose enable is high while the test runs,
-in the cycle of a start and in the cycles of a test register access. Each
-collar has its own clock gate, open while the test is active. Every gate
+behind a clock gate of their own, whose enable register is high from the
+cycle after a start until one cycle after the running flag falls. A test
+register read opens the gate for the edge that takes the read word. Each
+collar has its own clock gate, and all nine take their enable from one
+register in the controller, which is high from the cycle in which the
+controller leaves its idle state until the running flag falls. Every gate
 follows the rules of section 14.4: its enable comes from a register outside
 all gates that resets to 1, so every gate is open in reset, and its test
-enable is ``scan_en``. The collars' enable is such a register in the
-controller, high from the start until every collar has taken its last
-compare.
+enable is ``scan_en``. The collars' enable register
+is clocked by the controller's gate, which is open at the first edge after
+a reset, so it falls at that edge and the collars see no clock edge
+outside the test.
 
 The start of a run and the start of the test share the start handshake of
 section 8, which carries one more held bit that selects the test. The
@@ -3467,70 +3554,133 @@ uses. They are served in every state. A WINDOW or RESULT request that
 reaches the ``clk_dsp`` side while the test runs is answered with the error
 flag, as during a run.
 
-The controller drives the command bus below to all nine collars from its
-own registers. The collars lie up to about 1,300 um from the controller on
-the L (planned), about 1.6 ns of buffered route by the estimate of section
-10, and the bus has a full cycle to each collar's command registers.
+The controller steps through five states. The idle state lasts one cycle
+after a start. In the open state two cycles clear the collars' results,
+and two more hold the BIST ports enabled with no operation. The march
+follows. In the close state two cycles take the last compare, and in the
+release state two cycles keep the macros idle after the BIST ports are
+switched off. The controller's registers drive the signals
+below to all nine collars. No collar holds a command, and each passes the
+commands to its macro's BIST pins through logic alone.
 
 ======================  =====  ===================================================
 Signal                  Width  Meaning
 ======================  =====  ===================================================
+``command_enable``      1      the BIST ports are selected (every ``BIST_EN``)
 ``command_valid``       1      an operation in this cycle
-``command_write``       1      the operation writes
-``command_read``        1      the operation reads and compares
-``command_address``     9      word address
+``command_write``       1      the operation writes (``BIST_WEN``)
+``command_read``        1      the operation reads (``BIST_REN``)
+``command_address``     9      word address (``BIST_ADDR``, bits 7:0 in an FFT bank)
 ``command_invert``      1      0 the background, 1 its inverse
 ``command_background``  3      background 0 to 6
 ``command_port``        1      0 pass 0 (port A), 1 pass 1 (port B)
-``command_enable``      1      the BIST port is selected
-``command_clear``       1      clear the results, at the start
+``command_clear``       1      clear the collars' results, at the start
+``compare_valid``       1      a read's data is due at the collars at the next edge
+``compare_port``        1      the port of that read
+``compare_high``        1      address bit 8 of that read
+``compare_invert``      1      the expected word is the inverse of the background
+``compare_background``  3      the background of the expected word
+``collar_enable``       1      enable of the collars' clock gates
 ======================  =====  ===================================================
 
 A collar takes an operation only on its own port. The single-port collars
 and ``u_collar_a`` take port 0, and ``u_collar_b`` takes port 1. Each
 collar is instantiated inside its SRAM wrapper, so it lies beside its macro
-in the hierarchy (for example ``u_window/u_collar``), and it is placed
-beside the macro's pin edge, where nearly all its nets end. The collar's
-pipeline is given below by the edge at which each step happens.
+in the hierarchy (for example ``u_window/u_collar``). It forms its port's
+BIST pins as below.
 
-====  ==========================================================================
-Edge  Step
-====  ==========================================================================
-e0    The command registers load the bus. They drive the BIST pins directly:
-      BIST_EN from the enable register, BIST_MEN from the valid register
-      where the memory has 512 words or address bit 8 is 0, BIST_WEN,
-      BIST_REN and BIST_ADDR from their registers, and BIST_DIN from a small
-      decoder of the background and invert registers.
-e1    The macro performs the access. For a read, the expected background,
-      its inversion, the address and a compare flag move to stage 1.
-e2    The mismatch register loads the read data XOR the expected word, with
-      the address and the background alongside. It loads at every compare
-      until a mismatch has been captured and then holds.
-e3    The fail flag is set where the compare flag is set and the mismatch is
-      not zero. The mismatch, address and background then stay frozen.
-====  ==========================================================================
+==============  =================================================================
+Pin             Driven by
+==============  =================================================================
+``BIST_EN``     ``command_enable``
+``BIST_MEN``    ``command_valid`` where ``command_port`` is the collar's port and,
+                in a 256-word FFT bank, ``command_address`` bit 8 is 0
+``BIST_WEN``    ``command_write``
+``BIST_REN``    ``command_read``
+``BIST_ADDR``   ``command_address``
+``BIST_DIN``    a decoder of ``command_background`` and ``command_invert``
+``BIST_CLK``    the wrapper's clock, the net of the functional clock pin
+``BIST_BM``     all ones
+==============  =================================================================
 
-The read data that the collar compares is the wrapper's read data after
-the bypass of section 18.8, so the path from ``A_DOUT`` through the bypass
-multiplexer and the XOR to the mismatch register must meet one ``clk_dsp``
-cycle, like the functional read paths, without a timing exception. At the
-slow corner the cycle leaves 8.26 ns, the access of ``u_overlap`` takes
-1.05 x 6.62 = 6.95 ns with the derate and the register's setup 0.34 ns,
-which leaves 0.97 ns. The multiplexer takes about 0.26 ns (section 17.11)
-and the XOR about 0.25 ns, so about 0.45 ns remain on the tightest macro
-(planned, to be replaced by the sign-off's figure). The functional read
-paths measured +0.958 ns on the low-power level and +0.900 ns on the
-compact derivative in release 1.4 (section 15.10), and the bypass
-multiplexer takes them to about +0.70 and +0.64 ns (planned).
+A read's command is held in the controller's registers for one cycle, and
+the macro performs the access at the edge that ends it. The controller
+copies the read's background, inversion, address and port through two
+register stages, so the compare signals describe the read from the edge
+after its access. At the second edge after the access the collar compares
+the wrapper's read data, taken after the bypass of section 18.8, with the
+word that a second decoder forms from the compare signals. Where the
+compare signals name the collar's port, and a 256-word bank's address bit
+8 is 0, a difference sets the collar's fail flag and stores the index of
+the lowest differing bit. Both then hold, and the flag is cleared only at
+the start of the next test. The controller keeps each memory's first failing
+address and background. They follow the compare registers until the
+memory's collar has failed, which it does at the same edge, and then hold.
 
-The first failing bit is the index of the lowest set bit of the frozen
-mismatch, formed by a priority encoder on registers that no longer change
-once the fail flag is set. The controller's register multiplexer reads it
-and the other results through ordinary ``clk_dsp`` paths. Every control
-register and every result register of the controller and the collars has
-the asynchronous reset, so a ``clk_dsp`` reset clears every result. The
-command registers reset to 0, so every BIST pin but the clock and the
-bit mask is 0 in reset and while no test runs.
+For ``u_overlap`` the memory's fail flag is the OR of both collars' flags,
+and its address and background hold at the first failure of either port.
+The port and the bit are port A's where ``u_collar_a`` failed, and port B's
+otherwise. Pass 0 precedes pass 1, so a failure of port A is always the
+first in time.
+
+The path from the macro clock through the data output, the compare and the
+lowest-bit encoder to the collar's fail and bit registers takes more than
+one cycle at the slow corner. The constraints of the two levels' functional
+mode therefore give the paths from the macro clock through ``A_DOUT`` and
+``B_DOUT`` to the collars' fail and bit registers two cycles for setup, with
+hold checked at the edge of the access as on a one-cycle path. The reason is
+written with the constraint. The controller never reads a port in two
+consecutive cycles and never writes it with the read enable high, so the
+data outputs hold the read word from the access until after the edge that
+takes it. The next access of the port can change them only from that edge
+on. With ``test_mode`` = 1 the registers take the bypass, which does not
+pass through the macro, and the scan modes run at 40 ns, which covers the
+compare in one cycle. The assertions below back the exception.
+
+The worst paths of the new logic after synthesis (ideal clocks, slow
+corner, the functional mode's constraints) are given below. The layout run
+gives them with the clock tree and the wire. The command nets run from the
+controller to every macro, and their hold at the BIST pins, which the
+macros' Liberty asks as at the functional pins (section 13.3), is repaired
+and reported there too.
+
+==================================================  ==========================
+Path                                                Setup slack (synthesis)
+==================================================  ==========================
+macro data output to a collar's fail or bit         +5.79 ns in two cycles
+register                                            (-2.71 ns in one)
+controller's compare registers to a collar          +2.90 ns
+controller's command registers to the BIST pins     +5.32 ns
+==================================================  ==========================
+
+Each bypass multiplexer adds about 0.26 ns (section 17.11) to a functional
+read path. The functional read paths measured +0.958 ns on the low-power
+level and +0.900 ns on the compact derivative in release 1.4 (section
+15.10), and the bypass takes them to about +0.70 and +0.64 ns (estimate,
+which the layout run replaces).
+
+Every register of the controller and the collars has the asynchronous
+reset, so a ``clk_dsp`` reset clears every result. The command registers
+reset to 0 and the march position returns to its start at the end of a
+test, so every BIST pin but the clock and the bit mask is 0 in reset and
+while no test runs.
+
+The RTL holds the assertions below. They are left out of synthesis, hold
+from the first reset on, and are checked in every simulation of the RTL,
+the release 1.1 testbench's entries on the level, the memory test bench and
+its fault runs included.
+
+========================  ==========  ===========================================================
+Assertion                 Unit        Property
+========================  ==========  ===========================================================
+``read_spacing``          collar      a BIST read of the port is never followed by another in the
+                                      next cycle
+``write_without_read``    collar      no BIST operation has both the write and the read enable
+``compare_after_read``    collar      a compare of the port comes exactly two cycles after a BIST
+                                      read of it
+``collar_gate_closed``    controller  the collars' gate enable is 0 whenever the controller's own
+                                      gate enable is 0 and no test runs
+========================  ==========  ===========================================================
 
 18.7 Results
 ------------
@@ -3556,6 +3706,42 @@ The first failure is the first in time. For ``u_overlap`` it is port A's
 where port A failed, and port B's otherwise. The results keep their values
 until the next test start or ``clk_dsp`` reset, and a run does not change
 them. Section 4 gives which data lies at each macro address.
+
+The memory test bench's fault runs (``make memory-test-faults``) take the
+sign-off's macro models with one fault each and the BIST rules checked,
+and check TEST_STATUS and every TEST_RESULT against the bench's own replay
+of the test on the faulty memory, and in 19 runs also against a word
+derived by hand. They are listed below. All 35 runs report the right
+memory, port, address, bit and background, or no failure for the run
+without a fault. With the collar's compare forced to 0 the 34 runs with a
+fault fail, as they must (``make memory-test-faults-bad-input``).
+
+=============================  ====  =================================================
+Fault                          Runs  Placed in
+=============================  ====  =================================================
+none                           1     every memory fault-free
+stuck-at cell                  4     each macro type
+transition fault               4     each macro type
+address decoder fault          4     each macro type
+coupling between words         4     each macro type
+coupling within a word         7     each macro type, in several backgrounds
+one port of ``u_overlap``      7     port A (decoder) and port B (every kind above)
+last address                   4     each macro type, at its last word
+=============================  ====  =================================================
+
+Two entries of the memory test bench in the sign-off give every memory a
+fault of its own in one run (a plusarg for each memory), so that each of
+the nine collars and the controller's first failures are checked there.
+The second good run fails the overlap buffer on both ports, so port A
+reports, and the first run with a ``clk_fabric`` reset fails it on port B
+alone. The faults are stuck-at, transition and coupling faults. They
+first show at addresses between 90 and 490, at bits whose index has
+several bits set (such as 27, 29, 47, 59, 61 and 62), and in backgrounds
+0, 2, 4, 5 and 6. Each completed test is checked against the
+replay, and TEST_STATUS and TEST_RESULT reads during the test against the
+expected failures. A faulty memory gives wrong sums, so these two entries
+leave out the run after the test, which their twin entries keep.
+``make memory-test-faults`` runs the sign-off entries on the same models.
 
 18.8 Test points
 ----------------
@@ -3595,7 +3781,9 @@ listed below.
 
 In the functional mode ``test_mode`` is 0 by case analysis, so each read
 path is the macro output through the multiplexer's 0 input, timed at every
-corner without exception. The capture mode times the bypass input. The
+corner. The functional read paths have no exception. Only the paths to
+the collars' fail and bit registers have the two cycles of section 18.6.
+The capture mode times the bypass input. The
 macros' outputs stay unknown in test, and the patterns still take them as
 X, but with ``test_mode`` = 1 no flip-flop sees them. The logic in front of
 each macro's data inputs becomes observable through the bypass, and the
@@ -3605,11 +3793,18 @@ data at the functional write port.
 
 Further test points observe SRAM address and control pins: each is an XOR
 of such pins into a scan flip-flop that is clocked only while ``test_mode``
-is 1. They are chosen by measurement with the project's pattern generator
-on the synthesized netlist, to reach at least 95.5% test coverage on the
-uncollapsed fault list, with the AB faults counted as undetected unless
-proved. The points chosen and their coverage are given in the table below,
-which the release run fills.
+is 1. The memory test adds logic of the same kind, whose only observation
+is an SRAM input pin (class SO): each collar's BIST memory enable and
+``BIST_DIN`` decoder, and the nets from the controller's command registers
+that reach only BIST pins. The test points are chosen by measurement with the
+project's pattern generator on the synthesized netlist, to reach at least
+95.5% test coverage on the uncollapsed fault list, with the AB faults
+counted as undetected unless proved, and the generator on each final
+netlist gives the coverage reached. The candidates leave out the
+advance-enable group of section 13.4 and the SRAM inputs whose hold section
+13.3 treats, so that no observation load lands on those paths. The points
+chosen and their coverage are given in the table below, which the release
+run fills.
 
 =============================  ================  ================
 Figure                         Low-power level   Compact level
@@ -3636,16 +3831,21 @@ steps below.
    and ``clk_fabric`` at 20 ns.
 2. Apply both resets for at least 80 ns (section 7), in either order, and
    poll STATUS until it reads 0x0000_0000 (not busy, not in reset).
-3. Write 0x0000_0001 to TEST_CONTROL.
-4. Poll STATUS until busy reads 0. This takes about 72,000 ``clk_dsp``
-   cycles, 0.61 ms (planned), and the tester stops with a failure after
-   1 ms.
+3. Write 0x0000_0001 to TEST_CONTROL, and read STATUS directly behind the
+   write. Busy must read 1. Where it reads 0 the start was not taken, and
+   the test registers still hold an earlier result.
+4. Poll STATUS until busy reads 0. The test takes 78,857 ``clk_dsp``
+   cycles, 0.671 ms, and the tester stops with a failure after 1 ms.
 5. Read TEST_STATUS. A device passes when it reads 0x0000_0002 (done 1,
    running 0, no failure).
 6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
 
-A device takes about 0.62 ms for the memory test with its resets and
-transfers (planned). The stuck-at patterns (section 17) run before or
-after it, in their own setup with ``test_mode`` = 1. After the test every
-memory holds background 6, so a functional test that follows must load
-the window first.
+For a device that passes, the resets, the transfers and the crossings in
+both directions add less than 1 us by the bounds of the Spectrum Engine
+Interface, so the device takes about 0.672 ms for the memory test, with the
+tester's polling interval on top. Each TEST_RESULT read of a failing device
+adds at most 16 ``clk_fabric`` cycles. The stuck-at patterns (section 17)
+run before or after it, in their own setup with ``test_mode`` = 1, and the
+test time of both is that of the patterns plus 0.671 ms (Spectrum Engine
+Integration Notes, section 17.4). After the test every memory holds
+background 6, so a functional test that follows must load the window first.

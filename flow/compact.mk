@@ -21,7 +21,8 @@ COMPACT_GRADE_FILES := $(sort $(wildcard flow/compact/*.tcl) $(LP_GRADE_FILES))
 
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
                PNR_SDC=$(LP_SDC) FLOW_GRADE_CONFIG=$(COMPACT_GRADE) FLOW_GRADE_FILES="$(COMPACT_GRADE_FILES) $(LP_SDC_PARENT)" \
-               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact
+               FLOW_FLOORPLAN=$(COMPACT_FLOORPLAN) FLOORPLAN_TARGETS=compact FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_compact \
+               FLOORPLAN_UTILIZATION=$(LP_UTILIZATION)
 
 .PHONY: compact-floorplan compact-place compact-clock compact-route compact-eco compact-layout compact-bench \
         compact-ir compact-equiv compact-lef-check compact-early compact-check-floorplan signoff-compact compact-checks compact-image compact-views compact-views-readback
@@ -80,8 +81,8 @@ signoff-compact: compact-layout
 	$(MAKE) --no-print-directory compact-checks
 
 compact-checks: compact-layout $(LP_SRC)/applied
-	$(COMPACT_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk check-scan-enable \
-	    REGISTER_SKEW_LEVEL=$(TOP)_compact CROSSTALK_LEVEL=$(TOP)_compact SCAN_ENABLE_LEVEL=$(TOP)_compact \
+	$(COMPACT_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-macro-clocks check-em check-crosstalk \
+	    check-scan-enable REGISTER_SKEW_LEVEL=$(TOP)_compact MACRO_CLOCK_LEVEL=$(TOP)_compact CROSSTALK_LEVEL=$(TOP)_compact SCAN_ENABLE_LEVEL=$(TOP)_compact \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_compact EM_POWER_TOML=signoff/$(TOP)_compact.power.toml
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(COMPACT_BUILD)/checks/xcheck
@@ -101,10 +102,10 @@ compact-image: compact-layout
 	    || { tail -n 20 $(COMPACT_PNR)/final_small_image.log >&2; exit 1; }
 
 compact-views: compact-layout
-	$(COMPACT_MAKE) views VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact
+	$(COMPACT_MAKE) views VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)"
 
 compact-views-readback: compact-layout
-	$(COMPACT_MAKE) views-readback VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact \
+	$(COMPACT_MAKE) views-readback VIEWS_BUILD=$(COMPACT_PNR) VIEWS_DIR=$(BUILD)/views_compact VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)" \
 	    DESIGN_JSON=$(COMPACT_DESIGN) READBACK_REPORT=$(BUILD)/signoff/$(TOP)_compact/report.json
 
 # The level's abstract against its plan: outline and pin edges

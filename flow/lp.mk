@@ -50,9 +50,18 @@ LP_RTL_FILES = $(filter-out $(if $(LP_TEST_APPLY),,$(LP_TEST_FILES)),$(shell pyt
 # layout stages take them among their inputs
 LP_GRADE_FILES := $(sort $(wildcard $(dir $(LP_GRADE))*.tcl) $(wildcard flow/fast/*balance.tcl) flow/fast/extract_max.tcl)
 
+# The memory test's mode files source release 1.1's from the folder above,
+# so the views copy those too
+LP_VIEWS_PARENTS := $(if $(LP_TEST_APPLY),$(sort $(wildcard constraints/*.sdc)))
+
+# The memory test adds about a tenth to the cell area in the outline of
+# release 1.1, so the floorplan check holds the placed utilization to the
+# netlist's own over that outline
+LP_UTILIZATION := $(if $(LP_TEST_APPLY),netlist,sizing)
+
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH_NETLIST) \
           PNR_SDC=$(LP_SDC) FLOW_GRADE_CONFIG=$(LP_GRADE) FLOW_GRADE_FILES="$(LP_GRADE_FILES) $(LP_SDC_PARENT)" \
-          FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp
+          FLOW_XTALK=1 XTALK_LEVEL=$(TOP)_lp FLOORPLAN_UTILIZATION=$(LP_UTILIZATION)
 
 .PHONY: lp-src lp-synth lp-floorplan lp-place lp-clock lp-route lp-eco lp-layout lp-bench \
         signoff-lp lp-checks lp-image lp-views lp-views-readback lp-lef-compare
@@ -144,8 +153,8 @@ signoff-lp: lp-layout $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory lp-checks
 
 lp-checks: lp-layout $(LP_SRC)/applied
-	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk check-scan-enable \
-	    REGISTER_SKEW_LEVEL=$(TOP)_lp CROSSTALK_LEVEL=$(TOP)_lp SCAN_ENABLE_LEVEL=$(TOP)_lp \
+	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-macro-clocks check-em check-crosstalk \
+	    check-scan-enable REGISTER_SKEW_LEVEL=$(TOP)_lp MACRO_CLOCK_LEVEL=$(TOP)_lp CROSSTALK_LEVEL=$(TOP)_lp SCAN_ENABLE_LEVEL=$(TOP)_lp \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_lp
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
@@ -165,10 +174,10 @@ lp-image: lp-layout
 	    || { tail -n 20 $(LP_PNR)/final_small_image.log >&2; exit 1; }
 
 lp-views: lp-layout
-	$(LP_MAKE) views VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp
+	$(LP_MAKE) views VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)"
 
 lp-views-readback: lp-layout
-	$(LP_MAKE) views-readback VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp DESIGN_JSON=$(LP_DESIGN) \
+	$(LP_MAKE) views-readback VIEWS_BUILD=$(LP_PNR) VIEWS_DIR=$(BUILD)/views_lp VIEWS_SDC_PARENTS="$(LP_VIEWS_PARENTS)" DESIGN_JSON=$(LP_DESIGN) \
 	    READBACK_REPORT=$(BUILD)/signoff/$(TOP)_lp/report.json
 
 # The level's abstract against release 1.1's: same outline and pins. The

@@ -88,3 +88,16 @@ set cts_repair_test_enables {scan_en}
 # Cells fill about 66% of the free rows after the repairs; the target sits
 # above that mean so that each unit stays together
 set place_density         0.80
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The memory test controller's command nets run from the west end of the
+# overlap row to the BIST pins of all nine ports, through the 10 um gap
+# between bank row A and the overlap row and the passage between the bank
+# pairs. There global routing left 19 horizontal edges over capacity by one
+# to four tracks (capacities 24 to 30) with a tenth of Metal3 and Metal5
+# kept back, while those layers are 35% and 30% used over the die. The
+# rectangle routes them at full capacity, as every level does Metal2 and
+# Metal4.
+set route_layer_adjustments {Metal3 0.0 Metal5 0.0}

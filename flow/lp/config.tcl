@@ -55,6 +55,49 @@ set cts_gates_beside_roots   1
 set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # ----------------------------------------------------------------------------
+# Clock tree: slew aim
+# ----------------------------------------------------------------------------
+# With the memory test the gated trees of the spectrum accumulator and the
+# FFT banks run round more macros, and their routed inner nets read 0.093
+# to 0.105 ns on the router's extraction where the tree aimed at 0.0825 ns
+# (0.75 of the limit), above the last repair stage's guard of 0.0935 ns.
+# The tree aims at 0.68 of the limit.
+set cts_slew_share        0.68
+
+# ----------------------------------------------------------------------------
+# Global route: slew repair
+# ----------------------------------------------------------------------------
+# The controller's command nets to the BIST pins of all nine ports cross
+# the die round the macros; after detailed routing 31 (low-power level) and
+# 163 (compact derivative) pins were over their slew limit, and on the
+# rectangle the last repair stage could then place its buffers only up to
+# 105 um from where they were needed. Slews are repaired on the global
+# routes, before the detailed route.
+set route_repair_design   1
+
+# ----------------------------------------------------------------------------
+# Last repair stage: test enables
+# ----------------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, so no repair saw its nets,
+# and with the memory test the sign-off found 22 scan-enable pins of clock
+# gates over the 1 ns slew limit (up to 1.48 ns at the separation unit's
+# direct-word gate and its copy). The last repair stage repairs these nets
+# with the case analysis taken off, as the compact derivative's clock stage
+# does.
+set eco_repair_test_enables {scan_en}
+
+# ----------------------------------------------------------------------------
+# Clock tree: macro test clocks
+# ----------------------------------------------------------------------------
+# The memory test reads and writes through each macro's BIST port, whose
+# clock pin shares the functional clock's net in the RTL; the macro's
+# multiplexer switches between the two, and the Liberty times a BIST read
+# from A_CLK. The tree builder put them on different leaves at 5 of the 9
+# ports on each level, so each test clock pin joins its functional clock
+# pin's leaf.
+set cts_macro_clock_pairs {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+
+# ----------------------------------------------------------------------------
 # Clock tree: register balance
 # ----------------------------------------------------------------------------
 # The tree builder leaves the clk_dsp registers 0.17 to 0.21 ns apart at
@@ -102,3 +145,33 @@ set eco_clock_slew_share     0.80
 # and the routed setup slack from 0.958 to 0.637 ns at the slow corner.
 set power_recovery_percent       100
 set power_recovery_setup_margin  0.2
+
+# ----------------------------------------------------------------------------
+# Floorplan: memory test
+# ----------------------------------------------------------------------------
+# Each SRAM's collars (wrapper, then each collar with its macro port) stand
+# in one fence along the macro's pin edge, where their BIST pins and read
+# data are; the controller's fence stands where its wires to the collars
+# are shortest (flow/lib/memory_test.tcl). The fences are exclusive, so
+# each is sized for its cells at the fill below, and the capture registers
+# of the functional reads move out by its depth. At a fill of 0.45 the bank
+# strips took 34 um on each side of the butterfly channel, and the FFT
+# multipliers fell from +0.602 to +0.014 ns at placement. At 0.62 (7 rows)
+# the multipliers moved into the centre band, across bank row B from their
+# operand registers, and missed by 0.086 ns after global routing. The
+# fences keep their cells' share within a point or two through the clock
+# stage and global routing (hold buffers join no fence), so they are
+# filled near the strips' 5 rows.
+set memory_test_controller u_memory_test
+set memory_test_collars {
+    u_overlap    {u_collar_a A u_collar_b B}
+    u_window     {u_collar A}
+    u_bank_a0    {u_collar A}
+    u_bank_a1    {u_collar A}
+    u_bank_b0    {u_collar A}
+    u_bank_b1    {u_collar A}
+    u_acc_auto   {u_collar A}
+    u_acc_cross  {u_collar A}
+}
+set memory_test_fill      0.82
+set memory_test_grid_step 10.0

@@ -20,6 +20,9 @@ set placement_options [list -density $place_density]
 if {$place_timing_driven} {
     lappend placement_options -timing_driven
 }
+if {[info exists place_routability_driven] && $place_routability_driven} {
+    lappend placement_options -routability_driven
+}
 global_placement {*}$placement_options
 
 # A level's settings may split clock gates whose registers lie in two
@@ -28,6 +31,13 @@ global_placement {*}$placement_options
 if {[info exists place_split_gates_distance]} {
     puts "flow: [flow_split_clock_gates $place_gate_cells $place_split_gates_distance $place_split_gates_except]\
         clock gates split"
+}
+
+# A level with the memory test reports where its fenced units landed
+if {[info exists memory_test_collars]} {
+    foreach line [flow_report_fences $memory_test_controller] {
+        puts "flow: first placement: $line"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -102,6 +112,16 @@ foreach line $summary {
     puts "flow: $line"
 }
 close $report
+
+if {[info exists memory_test_collars]} {
+    set report [open [flow_build_path 3_place.memory_test.rpt] w]
+    puts $report "Fenced units of the memory test after placement"
+    foreach line [flow_report_fences $memory_test_controller] {
+        puts $report $line
+        puts "flow: $line"
+    }
+    close $report
+}
 
 flow_save_stage 3_place
 write_verilog [flow_build_path 3_place.v]

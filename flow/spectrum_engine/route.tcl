@@ -52,11 +52,14 @@ global_connect
 # need every track there: any share kept back on those two layers left 45
 # to 190 gcell edges over capacity in the gaps, while detailed routing
 # cleared the full-capacity route in eight passes. The horizontal layers
-# keep a tenth in hand.
-set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.10
+# keep a tenth in hand, unless a level's settings give other shares.
+set layer_adjustments {Metal2 0.0 Metal3 0.10 Metal4 0.0 Metal5 0.10}
+if {[info exists route_layer_adjustments]} {
+    set layer_adjustments [dict merge $layer_adjustments $route_layer_adjustments]
+}
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The router writes the congestion report only where edges stay over
 # capacity, so an old one is removed first
@@ -76,6 +79,13 @@ if {[worst_slack -max -corner slow] < 0} {
 if {[worst_slack -min -corner fast] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
+
+# A level's settings may ask for slew and capacitance repair on the global
+# routes, which see the detours round the macros that placement estimates
+# do not, while the cells can still move to make room
+if {[info exists route_repair_design] && $route_repair_design} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 flow_repair_shift_hold $shift_hold_margin
 flow_retie_constants
 detailed_placement
@@ -92,12 +102,26 @@ foreach line $summary {
 
 # Detailed routing starts only from a global route without overflow and
 # with timing met or nearly so, since the detailed router mends no setup miss
+# An edge of no capacity that one wire crosses is a net that must pass the
+# edge of a macro there (the compact derivative's gap between bank row A and
+# the overlap row); the detailed router takes such a wire off the tracks,
+# and the stage fails on any marker it leaves. Only edges with tracks over
+# their capacity stop the stage here.
 set route_setup_floor -0.05
 set overflow_edges 0
+set forced_edges 0
 if {[file exists $congestion_report]} {
-    set overflow_edges [flow_count_markers $congestion_report]
+    set file [open $congestion_report]
+    foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+        if {$capacity == 0 && $usage == 1} {
+            incr forced_edges
+        } else {
+            incr overflow_edges
+        }
+    }
+    close $file
 }
-puts "flow: global route: $overflow_edges gcell edges over capacity"
+puts "flow: global route: $overflow_edges gcell edges over capacity, $forced_edges of no capacity crossed once"
 if {$overflow_edges > 0 || [worst_slack -max -corner slow] < $route_setup_floor} {
     flow_save_stage 5_1_global
     error "flow: global route leaves $overflow_edges edges over capacity and setup at\
