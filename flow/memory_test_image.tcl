@@ -38,6 +38,44 @@ foreach group [$block getGroups] {
         }
     }
 }
+
+# The final database keeps no fence, so the groups come from the placed
+# DEF where FLOW_GROUPS_DEF names it
+if {[info exists ::env(FLOW_GROUPS_DEF)]} {
+    set file [open $::env(FLOW_GROUPS_DEF)]
+    set text [read $file]
+    close $file
+    set start [string first "\nGROUPS" $text]
+    set end [string first "END GROUPS" $text]
+    if {$start < 0 || $end < 0} {
+        error "memory_test_image: no GROUPS in $::env(FLOW_GROUPS_DEF)"
+    }
+    foreach entry [split [string range $text $start $end] ";"] {
+        set words [regexp -all -inline {\S+} $entry]
+        set index [lsearch -exact $words -]
+        if {$index < 0} {
+            continue
+        }
+        set group [lindex $words [expr {$index + 1}]]
+        foreach word [lrange $words [expr {$index + 2}] end] {
+            if {$word eq "+"} {
+                break
+            }
+            set inst [$block findInst [string map {\\ ""} $word]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst $word]
+            }
+            if {$inst eq "NULL"} {
+                continue
+            }
+            if {$group eq $memory_test_controller} {
+                lappend controller_cells [$inst getName]
+            } else {
+                lappend collar_cells [$inst getName]
+            }
+        }
+    }
+}
 set controller_cells [lsort -unique $controller_cells]
 set collar_cells [lsort -unique $collar_cells]
 if {[llength $controller_cells] == 0 || [llength $collar_cells] == 0} {

@@ -64,7 +64,8 @@ memory-test-power-bad-input:
 # The final layout with the controller and the collars highlighted
 # $(call mt_image,LAYOUT FOLDER,SETTINGS)
 define mt_image
-FLOW_DEF=$(1)/final.def FLOW_IMAGE=$(1)/memory_test.png FLOW_GRADE_CONFIG=$(2) QT_QPA_PLATFORM=offscreen \
+FLOW_DEF=$(1)/final.def FLOW_GROUPS_DEF=$(1)/3_place.def FLOW_IMAGE=$(1)/memory_test.png FLOW_GRADE_CONFIG=$(2) \
+    QT_QPA_PLATFORM=offscreen \
     timeout 600 $(FLOW_VIEWER) -exit -no_splash flow/memory_test_image.tcl > $(1)/memory_test_image.log 2>&1 \
     || { tail -n 20 $(1)/memory_test_image.log >&2; exit 1; }
 endef
