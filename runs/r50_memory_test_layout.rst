@@ -183,14 +183,22 @@ sign-off's own workload activity in place of the SAIF, gave 37.040 mW and
 
    window                         total   SRAMs   clock   registers   other   VDD drop     VSS drop
    whole test (78,857 cycles)     34.609  18.424  4.168   3.522       8.495   0.787 mV     0.639 mV
-   first pass (39,424 cycles)     @FP@
+   first pass (39,424 cycles)     45.049  28.632  4.169   3.528       8.720   0.793 mV     0.643 mV
    workload (sign-off)            39.104  19.291  5.174   7.403       7.236   0.296 mV (sign-off's figure)
 
 The drops are 0.066% and 0.053% of the 1.2 V supply against the limit of
 2% a rail. In the first pass all eight memories take an access in every
 cycle but one in eleven, so the SRAMs draw half as much again as on the
 workload, and the registers and the clock, behind gates that the test
-leaves closed outside the collars and the controller, half as much. @BAD@
+leaves closed outside the collars and the controller, half as much. The check's bad input
+(``make memory-test-power-bad-input``) feeds each rail at only the first
+point of its table, as a chip grid that reaches the block at one corner,
+and fails as it must:
+
+.. code-block:: text
+
+   VDD       27.931   2.3276     2.00  clkbuf_leaf_0_u_overlap_u_collar_a_u_collar_gate_u_cell_copy_clock VDD Metal1 1946.8600 264.1080  FAIL
+   VSS       28.642   2.3868     2.00  FILLER_90_3489 VSS Metal1 1685.2800 351.5400  FAIL
 
 
 6. Checks
