@@ -124,6 +124,7 @@ Cells are counted by kind in the final DEF, fill left out.
      other logic                        6.520          7.236
      SRAMs                              19.291         19.291
    register skew clk_dsp (ns)           0.123          0.189 (budget 0.150; sign-off's 0.1888)
+   clock-path slew, slow (own check)    0.096 ns       0.094 ns (limit 0.110)
    IR drop, workload (mV)               0.334          0.296
    signal wire (m)                      1.852          2.700
    crosstalk bound, setup / hold (ns)   +0.173 / +0.008            +0.117 / +0.013
