@@ -70,6 +70,8 @@ r46   2f9026d     GDS, release 1.5 sign-off    +0.290 [3]  0.000     +0.065     
 r47   a30329b     capture mode on r46 layouts  -           -         -          -         -           -
 r48   658a8ef     stuck-at patterns of r46     -           -         -          -         -           -
 r49   4bc3511     GDS, release 1.6 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
+r50   36c63f4     memory test layouts, lp GDS  +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
+r51   1517505     lp sign-off OPEN, patterns   +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -112,6 +114,10 @@ r25, with r17's and r19's figures.
 hold and area of the compact derivative. The fast grade has 598,761 um2
 and hold +0.098 ns, the low-power level +0.516 ns, +0.071 ns and
 599,793 um2.
+
+[12] The low-power level with the memory test of release 1.7; its
+workload power and register skew are open. The compact derivative's layout
+of run r50 did not pass its last repair stage.
 
 ``signoff.csv`` holds the main figures of each configuration, written by the
 sign-off command's ``--record`` option: release 1.0's of r16, release
@@ -248,3 +254,11 @@ derivative's of r45. Its ``record`` check holds later runs to them.
   configurations signed off in three modes from one clean checkout, the
   stuck-at patterns of every level simulated and sampled, the release bars
   and views with the test views.
+
+* ``r50_memory_test_layout.rst``: the low-power level and the compact
+  derivative laid out with the memory test, the fences and clock measures
+  that they needed, the memory test's power and IR drop, and the compact
+  derivative's unfinished repair stage.
+* ``r51_lp_memory_test_signoff.rst``: the low-power level's sign-off with
+  the memory test, its own checks, and its stuck-at patterns on the final
+  netlist.

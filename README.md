@@ -18,26 +18,36 @@ level at 117.5 MHz), and a compact derivative at 117.5 MHz on a
 
 ## Release
 
-This is release 1.6. It adds manufacturing test to every level: a capture
-mode (`scan_en` = 0, `test_mode` = 1, one pulse of one clock at 40 ns) that
-the sign-off times at every corner, an own check of the scan enable's
+This is release 1.6, signed off. Release 1.7, which adds a memory
+built-in self-test of all eight SRAMs and a read bypass for the stuck-at
+patterns to the low-power level and the compact derivative (Spectrum
+Engine Specification, section 18; Spectrum Engine Interface, section 12),
+is in progress and not signed off.
+
+Release 1.6 added manufacturing test to every level: a capture mode
+(`scan_en` = 0, `test_mode` = 1, one pulse of one clock at 40 ns) that the
+sign-off times at every corner, an own check of the scan enable's
 transitions, stuck-at patterns with their coverage from the project's own
 pattern generator and fault simulator, the patterns simulated on each final
 netlist, and the test views for the chip: STIL patterns, chain description
 and coverage report (Spectrum Engine Specification, section 17; the
-integration notes, section 17, for the chip's test team).
+integration notes, section 17, for the chip's test team). `make signoff`
+from a clean checkout of commit 4bc3511 rebuilt release 1.0, the ECO
+layout of release 1.1, the fast grade, the low-power level and the compact
+derivative, and each gave `SIGNOFF PASS` in all three modes with every
+check of the project's own passed (run r49). Release 1.0 and the ECO
+layout keep their crosstalk misses of run r42, open in `signoff/pending`.
 
-Release 1.6 is **signed off**. `make signoff` from a clean checkout of
-commit 4bc3511 rebuilt release 1.0, the ECO layout of release 1.1, the fast
-grade, the low-power level and the compact derivative, and each gave
-`SIGNOFF PASS` in all three modes with every check of the project's own
-passed, the simulation of its stuck-at patterns and the sampled fault check
-included (run r49 in `runs/`). Every final DEF equals release 1.5's (run
-r46). Release 1.0 and the ECO layout keep their crosstalk misses of run
-r42, open in `signoff/pending`. The three repaired levels also passed the
-release bars, and their views, the test views included, were read back.
-The earlier releases are given in the Spectrum Engine Release Notes (with
-the other documents in `doc/`), section 1.
+In this checkout the low-power level and the compact derivative build the
+release 1.7 RTL. Its memory test bench, fault runs, equivalence proof of
+the functional logic and mutants pass, and the low-power level's new
+layout passes every sign-off check but its workload power goal (39.104 mW
+against 38.6 mW) and every own check but the register skew budget
+(0.189 ns against 0.150 ns), both open (run r51). The compact derivative's new layout does not close yet,
+so `make signoff` stops there, and the release run of release 1.7 has not
+been made. The Spectrum Engine Release Notes, section 1.1, give what has
+landed and section 3 what is open; the release 1.6 layouts of the two
+levels are built from commit 4bc3511.
 
 ## Targets and results
 
@@ -56,6 +66,8 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
 | Scan capture (release 1.6) | one pulse of one clock at 40 ns after each load; slack >= 0 at every corner | setup +6.614 ns, hold +0.118 ns (fast corner; r47) | setup +6.616 ns, hold +0.118 ns (r47) | setup +6.025 ns, hold +0.098 ns (r47) | setup +6.856 ns, hold +0.107 ns (r47) | setup +6.811 ns, hold +0.108 ns (r47) |
 | Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.99% on the collapsed fault list, 93.98% uncollapsed; 837 patterns, 16.8 ms at 25 MHz (r49) | 96.00%, 93.99%; 818 patterns (r49) | 96.01%, 94.24%; 875 patterns (r49) | 95.93%, 93.98%; 927 patterns (r49) | 96.04%, 93.87%; 947 patterns (r49) |
+| Stuck-at test coverage (release 1.7) | at least 95% on both the uncollapsed and the collapsed fault list | not rebuilt: the release 1.6 figures above, under 95% uncollapsed (open) | as release 1.0 | as release 1.0 | 95.56% uncollapsed, 97.37% collapsed; 1,441 patterns, simulated on the final netlist (r51, layout not signed off) | not laid out with the memory test (open) |
+| Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; 34.6 mW while it runs, 0.79 mV static IR drop (r50) | RTL as the low-power level; layout open |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
@@ -89,7 +101,9 @@ command's early run, the floorplan and scan check, the scan shift
 simulation and the four-state reset check, all on release 1.0. It then
 runs the `lock`, `design` and `bench` checks of release 1.1 and the fast
 grade, the lockstep check, bench and per-unit proofs of the low-power
-level, the gate copy check's tests, and the bench, the early run and the
+level, the proof that the release 1.7 RTL with its test logic held
+inactive equals release 1.6's, the memory test bench and its fault runs at
+RTL, the gate copy check's tests, and the bench, the early run and the
 floorplan and scan check of the compact derivative's placement, and the
 pattern generator's, fault simulator's and pattern simulation's own tests
 on small netlists. It takes about 20 minutes. The other commands are listed below.
@@ -105,6 +119,9 @@ on small netlists. It takes about 20 minutes. The other commands are listed belo
 | `make lp-equiv`, `make compact-equiv` | a level's final netlist, its gate copies checked and merged, against its RTL |
 | `make check-em`, `make check-crosstalk`, `make check-scan-enable` | release 1.0's electromigration, crosstalk and scan enable checks after its sign-off; each level runs them in `make signoff` |
 | `make test-all`, `make test-LEVEL` (`base`, `eco`, `fast`, `lp`, `compact`) | stuck-at patterns of every level or one, simulated on the final netlist, with the sampled fault check; `make signoff` runs `test-all` |
+| `make memory-test-bench`, `make memory-test-faults` | the memory test bench at RTL with the kit's SRAM models, and its fault runs on the project's fault models (in `make ci`); `make memory-test-faults-bad-input` shows the fault runs failing with the compare disabled |
+| `make lp-test-equiv` | the release 1.7 RTL with the test logic held inactive proved equal to release 1.6's (in `make ci`) |
+| `make lp-memory-test-power`, `make compact-memory-test-power` | power and static IR drop while the memory test runs, on a level's final layout |
 | `make atpg-test` | the pattern generator's, fault simulator's and pattern simulation's own tests on small netlists (in `make ci`) |
 | `make noise-margins` | the cells' input noise margins from the kit's transistor models, in `flow/noise_margin.tsv` |
 | `make help` | the other targets |
@@ -127,8 +144,8 @@ The project needs:
   models (the cells' noise margins),
   Verilator and Yosys (scan shift and pattern simulation; Yosys's SystemVerilog reader
   also lists the lockstep check's registers and clock gates), SBY with the
-  yices and z3 solvers (the overlap buffer's proof and the per-unit gate
-  proofs), g++ (the fault simulator), KLayout, Python 3 with pytest and
+  yices and z3 solvers (the overlap buffer's proof, the per-unit gate
+  proofs and the test logic's equivalence proof), g++ (the fault simulator), KLayout, Python 3 with pytest and
   python-sat (the pattern generator's solver), and the IHP SG13G2 kit under
   `$PDK_ROOT`.
 
@@ -140,32 +157,38 @@ The folders are listed below.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes, ECO stage, release notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, scan shift and four-state benches, model of the overlap buffer's macro with its order checks |
+| `tb/` | top-level testbench, scan shift and four-state benches, model of the overlap buffer's macro with its order checks; the memory test bench and, in `memory_fault/`, the SRAM models with fault injection |
 | `model/` | reference model, case generator, twiddle table generator |
 | `tests/cases/` | generated bench cases; `atpg/` with the small netlists of the pattern generator's tests |
-| `constraints/` | SDC by mode; `fast/` for the fast grade |
+| `constraints/` | SDC by mode; `fast/` for the fast grade; `memory_test/` for the levels with the memory test |
 | `flow/` | floorplan, power grid, placement, scan, clock and check scripts; `fast/` with the fast grade's settings, clock skew and register balance scripts; `lp/` with the low-power level's settings; `compact/` with the compact derivative's settings and floorplan; the lockstep check, the power breakdown and the proofs' scripts; `atpg/` with the pattern generator, fault simulator, pattern simulation and STIL writer |
 | `tools/` | everything that names the implementation tools |
-| `eco/` | release 1.1 patch of the RTL and bench and its design file, and the release 1.3 patch of the RTL |
+| `eco/` | release 1.1 patch of the RTL and bench and its design file, the release 1.3 patch of the RTL, and the release 1.7 patch that adds the memory test |
 | `fast/` | design file of the fast grade |
 | `lp/` | design file of the low-power level |
 | `compact/` | design file of the compact derivative |
-| `formal/` | proof tops, gate cell model, SBY files and the gate proofs' settings |
+| `formal/` | proof tops, gate cell model, SBY files, the gate proofs' settings, and in `test_equiv/` the settings and bad input of the test logic's equivalence proof |
 | `signoff/` | sign-off configurations of the releases and the grades, and locked limits |
 | `runs/` | run table, run records, layout pictures |
 
 ## Open items
 
-Fill is left to chip assembly, so the kit's density rules fail on the
-block alone. Stuck-at test coverage meets 95% on the collapsed fault list of
-every level but not on the uncollapsed one (93.87 to 94.24%), held down by
-logic that only SRAM pins observe; no SRAM array is tested, no delay-fault
-pattern is made, and the patterns are simulated in two states only. The flow's own IR analysis bounds the logic but not the SRAMs.
-Release 1.0 and the ECO layout of release 1.1 miss the crosstalk hold bound
-by 0.013 ns and have 7 quiet nets over their margins, open. Read per square
-micron of cut instead of per cut, 305 to 415 single-cut clock vias a level
-would be over their current limit. Among the known weaknesses, the compact
-derivative's clock network still draws 0.22 mW more than the low-power
-level's, and the locked bench fails a gate enable one cycle short only at
-the end of the workload run. The Spectrum Engine Release Notes list every open item (section 3)
-and every known weakness (section 4).
+Release 1.7 is not signed off. The low-power level's new layout misses its
+workload power limit (39.104 mW against 38.6 mW) and the register skew
+budget (0.189 ns against 0.150 ns); the compact derivative's new layout
+does not close; at `--release` the sign-off counts only the locked bench,
+which cannot start the memory test, so the two levels' mutant bar is not
+met there; and the release run has not been made. Release 1.0, the ECO
+layout and the fast grade keep no memory test, and their stuck-at test
+coverage stays under 95% on the uncollapsed fault list (93.98 to 94.24%).
+No delay-fault pattern is made, and the patterns are simulated in two
+states only. Fill is left to chip assembly, so the kit's density rules fail
+on the block alone. The flow's own IR analysis bounds the logic but not the
+SRAMs. Release 1.0 and the ECO layout of release 1.1 miss the crosstalk hold
+bound by 0.013 ns and have 7 quiet nets over their margins, open. Read per
+square micron of cut instead of per cut, 305 to 415 single-cut clock vias a
+level would be over their current limit. Among the known weaknesses, the
+compact derivative's clock network still draws 0.22 mW more than the
+low-power level's, and the locked bench fails a gate enable one cycle short
+only at the end of the workload run. The Spectrum Engine Release Notes list
+every open item (section 3) and every known weakness (section 4).
