@@ -3279,7 +3279,10 @@ the L's. The compact derivative's placed utilization of 71.9% would then
 rise to about 74.5%, above the band of 70 +- 3% that section 15.1 sized the
 outline for, so the rule of section 15.9 applies if the outline does not
 close. On the L it rises from 56.0% to about 58% (estimates from the
-synthesis; the layout run gives the placed figures).
+synthesis). The layouts of run r50 placed 61.05% of the L's core and
+78.61% of the rectangle's, against their netlists' own figures within 3
+points, and the compact derivative's last repair stage did not close
+(Spectrum Engine Release Notes, section 3.11).
 
 Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
 released. Their BIST ports stay tied off, the memory test registers are
@@ -3444,6 +3447,14 @@ and at most about 51 mW in all. Scaled from the workload's 0.334 mV at
 37.4 mW, the static IR drop would be about 0.46 mV, well within the 2% of
 section 9.5.
 
+The low-power level's final layout measured these figures on a simulation
+of the whole test on its final netlist, from a start write over the host
+bus, with every pin's activity and the sign-off's extraction at the
+typical corner (run r50): 34.61 mW over the whole test and 45.05 mW over
+pass 0, with a static drop of 0.793 mV on VDD and 0.643 mV on VSS in pass
+0. Both are within the 2% of section 9.5, and the estimate above of at
+most 51 mW holds.
+
 18.5 Macro port choice
 ----------------------
 
@@ -3475,8 +3486,11 @@ so a change of ``A_BIST_EN`` cannot make a clock pulse, and the arc from
 ``A_CLK`` to ``A_DOUT`` (``B_CLK`` to ``B_DOUT`` on port B) also times
 every read of the test, although the read is launched through the BIST
 port. This holds as far as both pins see the same clock edge, so the
-layout run reports the arrival difference between ``A_CLK`` and
-``A_BIST_CLK`` (``B_CLK`` and ``B_BIST_CLK``) at each macro. The BIST clock
+layout's clock stage puts each BIST clock pin on the leaf net of its
+functional clock pin, and an own check (``make check-macro-clocks``) holds
+both pins of every port to one net and to 5 ps of each other, early and
+late, in every mode at every corner (81 items on the low-power level, run
+r50). The BIST clock
 pins are sinks of the clock tree like the functional ones and are held to
 the clock-path slew limit of section 6.1. ``A_BIST_BM`` is tied to all ones.
 
@@ -3656,8 +3670,10 @@ controller's command registers to the BIST pins     +5.32 ns
 Each bypass multiplexer adds about 0.26 ns (section 17.11) to a functional
 read path. The functional read paths measured +0.958 ns on the low-power
 level and +0.900 ns on the compact derivative in release 1.4 (section
-15.10), and the bypass takes them to about +0.70 and +0.64 ns (estimate,
-which the layout run replaces).
+15.10), and the bypass takes them to about +0.70 and +0.64 ns (estimate).
+The low-power level's final layout measures +0.426 ns on its SRAM read
+paths (run r50, the flow's own timer at the slow corner), against +0.969 ns
+in release 1.6.
 
 Every register of the controller and the collars has the asynchronous
 reset, so a ``clk_dsp`` reset clears every result. The command registers
@@ -3791,29 +3807,25 @@ logic behind its outputs becomes controllable. The memory test must run
 with ``test_mode`` = 0, since the bypass would make every read return the
 data at the functional write port.
 
-Further test points observe SRAM address and control pins: each is an XOR
-of such pins into a scan flip-flop that is clocked only while ``test_mode``
-is 1. The memory test adds logic of the same kind, whose only observation
-is an SRAM input pin (class SO): each collar's BIST memory enable and
+Further test points were considered that observe SRAM address and control
+pins, each an XOR of such pins into a scan flip-flop clocked only while
+``test_mode`` is 1. The memory test adds logic whose only observation is an
+SRAM input pin (class SO): each collar's BIST memory enable and
 ``BIST_DIN`` decoder, and the nets from the controller's command registers
-that reach only BIST pins. The test points are chosen by measurement with the
-project's pattern generator on the synthesized netlist, to reach at least
-95.5% test coverage on the uncollapsed fault list, with the AB faults
-counted as undetected unless proved, and the generator on each final
-netlist gives the coverage reached. The candidates leave out the
+that reach only BIST pins. The candidates would leave out the
 advance-enable group of section 13.4 and the SRAM inputs whose hold section
-13.3 treats, so that no observation load lands on those paths. The points
-chosen and their coverage are given in the table below, which the release
-run fills.
+13.3 treats. Measured with the project's pattern generator on the low-power level's
+final netlist, with the AB faults counted as undetected, the read bypass
+alone reaches the aim of 95.5% on the uncollapsed list, so no observation
+point was added. The figures are given below.
 
-=============================  ================  ================
-Figure                         Low-power level   Compact level
-=============================  ================  ================
-observation points, pins       to be measured    to be measured
-observation flip-flops         to be measured    to be measured
-test coverage, uncollapsed     to be measured    to be measured
-test coverage, collapsed       to be measured    to be measured
-=============================  ================  ================
+====================================  ================  ================
+Figure (final netlist)                Low-power level   Compact level
+====================================  ================  ================
+test coverage, uncollapsed            95.56% (r51)      no final layout
+test coverage, collapsed              97.37% (r51)      no final layout
+patterns                              1,441 (r51)       no final layout
+====================================  ================  ================
 
 From this release the stuck-at target of 95% test coverage must hold on both
 the uncollapsed and the collapsed fault list of the low-power level and the
