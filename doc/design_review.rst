@@ -1207,14 +1207,16 @@ Specification and the Spectrum Engine Interface.
      - The test logic was reworked: the command registers sit in the
        controller and the collars have no pipeline. The budget is taken
        from synthesis and the layout (section 18.6).
-     - synthesis of the level (section 18.6) and the layout run
+     - synthesis of the level (section 18.6) and run r50
    * - 118
      - BIST reads are timed from ``A_CLK``, though ``A_BIST_CLK`` launches
        them.
      - low
-     - Both pins are on one clock net, and the layout reports the arrival
-       difference between them at each macro (section 18.5).
-     - the layout run, to be named with its figures
+     - The clock stage puts both pins on one leaf net, and an own check
+       holds them to one net and 5 ps in every mode and corner (section
+       18.5).
+     - ``make check-macro-clocks``, 81 items on the low-power level (run
+       r50)
    * - 119
      - The first failure could be overwritten by a read in the next cycle
        before the collar had frozen it.
