@@ -108,8 +108,31 @@ not detected.
 
    PASS pattern simulation: 1441 patterns, 5848407 bits compared, 0 and 0
         differ (seeds 1 and 2)
+   PASS fault check: 250 faults, 234 agree, 16 listed as pessimistic or
+        start-state dependent, runs 1033 s
+
+The memory test's tester procedure (17 steps: register writes over the
+host bus, the wait and the expected status and results) was written to the
+level's test views, read back equal, and simulated on the final netlist
+with the kit's SRAM models from two start states:
+
+.. code-block:: text
+
+   PASS memory test simulation: seeds 1 and 2, 87354 cycles, busy falls
+        78886 clk_dsp cycles (671.3 us) after the start write, the wait
+        holds 87000
 
 Test coverage is 95.56% on the uncollapsed list and 97.37% on the
 collapsed list, against 93.98% and 95.93% for the level in release 1.6.
 The read bypass took class SC from 2,439 to 498 faults; the SRAMs' input
 pins, now with the BIST pins, still hold class SO at 12,084.
+
+
+4. Not run
+==========
+
+The compact derivative has no final layout, so neither its sign-off nor its
+patterns ran. No ``--release`` run, no views and no read-back of the views
+were made for either level, and the release run of release 1.7 from a clean
+checkout has not been made (Spectrum Engine Release Notes, sections 3.11 and
+3.12).

@@ -67,7 +67,7 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Scan capture (release 1.6) | one pulse of one clock at 40 ns after each load; slack >= 0 at every corner | setup +6.614 ns, hold +0.118 ns (fast corner; r47) | setup +6.616 ns, hold +0.118 ns (r47) | setup +6.025 ns, hold +0.098 ns (r47) | setup +6.856 ns, hold +0.107 ns (r47) | setup +6.811 ns, hold +0.108 ns (r47) |
 | Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.99% on the collapsed fault list, 93.98% uncollapsed; 837 patterns, 16.8 ms at 25 MHz (r49) | 96.00%, 93.99%; 818 patterns (r49) | 96.01%, 94.24%; 875 patterns (r49) | 95.93%, 93.98%; 927 patterns (r49) | 96.04%, 93.87%; 947 patterns (r49) |
 | Stuck-at test coverage (release 1.7) | at least 95% on both the uncollapsed and the collapsed fault list | not rebuilt: the release 1.6 figures above, under 95% uncollapsed (open) | as release 1.0 | as release 1.0 | 95.56% uncollapsed, 97.37% collapsed; 1,441 patterns, simulated on the final netlist (r51, layout not signed off) | not laid out with the memory test (open) |
-| Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; 34.6 mW while it runs, 0.79 mV static IR drop (r50) | RTL as the low-power level; layout open |
+| Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; the tester procedure passes on the final netlist, busy 78,886 cycles after the start write (r51); 34.6 mW while it runs, 0.79 mV static IR drop (r50) | RTL as the low-power level; layout open |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
