@@ -1072,6 +1072,22 @@ value that the write puts into the victim, which is the model of the
 bench's fault runs. A fault whose effect the victim's own write masks is
 not detected (Spectrum Engine Specification, section 18.2).
 
+4.39 Simulator of the memory test runs
+--------------------------------------
+
+The memory test bench at RTL, its fault runs and the tester procedure on
+the final netlist run in Verilator in two states, as the sign-off's own
+bench check does. The team's four-state simulator was not tried for these
+steps, so no run shows unknown values reaching the test registers.
+
+4.40 Wire length of the low-power level
+---------------------------------------
+
+The low-power level's release 1.7 layout routes 2.70 m of signal wire
+against 1.85 m in release 1.6 (run r51), far more than the memory test's
+command and read-data nets account for. The cause was not analysed in this
+release; it feeds the 0.72 mW of other logic in open item 3.10.
+
 5. Test and Sign-off Commands
 =============================
 
