@@ -1088,6 +1088,14 @@ against 1.85 m in release 1.6 (run r51), far more than the memory test's
 command and read-data nets account for. The cause was not analysed in this
 release; it feeds the 0.72 mW of other logic in open item 3.10.
 
+4.41 Constant bits of the controller's read register
+----------------------------------------------------
+
+Bits 22, 23, 27, 29 and 30 of the memory test controller's read data
+register always load 0, yet synthesis keeps them as five flip-flops,
+since the flow keeps every register. They cost area and scan length but
+no function.
+
 5. Test and Sign-off Commands
 =============================
 
