@@ -3852,6 +3852,17 @@ steps below.
    running 0, no failure).
 6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
 
+The tester procedure of the test views (section 17.10) applies these steps
+in a form that a tester repeats exactly. Its cycle is 8.51 ns, so
+``clk_dsp`` runs at 117.5 MHz and ``clk_fabric`` at a third of that rate
+(25.53 ns), the nearest period that the cycle divides. It reads TEST_STATUS
+once behind the start write (running 1), waits a fixed 29,000 bus cycles
+(87,000 ``clk_dsp`` cycles, 0.740 ms, about 10% over the test's run time)
+in place of polling, and then expects STATUS 0x0000_0000, TEST_STATUS
+0x0000_0002 and every TEST_RESULT 0. Each data phase ends at the first cycle
+with ``ahb_hreadyout`` = 1, within 16 cycles. The procedure passes on the
+low-power level's final netlist with the kit's SRAM models (run r51).
+
 For a device that passes, the resets, the transfers and the crossings in
 both directions add less than 1 us by the bounds of the Spectrum Engine
 Interface, so the device takes about 0.672 ms for the memory test, with the
