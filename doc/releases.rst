@@ -1096,6 +1096,18 @@ register always load 0, yet synthesis keeps them as five flip-flops,
 since the flow keeps every register. They cost area and scan length but
 no function.
 
+4.42 Margin of the stuck-at coverage
+------------------------------------
+
+The low-power level's final netlist reaches 95.56% test coverage on the
+uncollapsed list (run r51), only 0.06 points over the aim of 95.5% and 0.56
+over the target. The final layout loses about 0.8 points against its clock
+tree netlist, mostly to the hold buffers on the SRAM input pins, whose
+faults only those pins observe (class SO). A layout with more hold
+buffers can fall under the aim. Letting the collars' compare also take
+the BIST write data in test mode would add about 0.4 points (measured on
+the clock tree netlists, not built).
+
 5. Test and Sign-off Commands
 =============================
 
