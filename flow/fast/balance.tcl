@@ -227,6 +227,7 @@ proc flow_balance_remove {item} {
 
 proc flow_balance_early {window inside rounds} {
     set inserted 0
+    set refused [dict create]
     set ceiling [lindex [flow_balance_arrivals] 1]
     for {set round 1} {$round <= $rounds} {incr round} {
         lassign [flow_balance_arrivals] least latest
@@ -245,14 +246,21 @@ proc flow_balance_early {window inside rounds} {
                 dict set early $cell_name $count
             }
         }
+        # A level may let the branches below a root that took no buffer be
+        # tried on their own in the next round (clock_balance_descend)
+        set descend [expr {[info exists ::clock_balance_descend] && $::clock_balance_descend}]
         set roots {}
         dict for {cell_name count} $early {
+            if {$descend && [dict exists $refused $cell_name]} {
+                continue
+            }
             set inst [$::balance_block findInst $cell_name]
             set input [flow_balance_clock_input $inst]
             set covered 0
             if {$input ne ""} {
                 set driver [flow_balance_driver [$input getNet]]
-                if {$driver ne "" && [dict exists $early [[$driver getInst] getName]]} {
+                if {$driver ne "" && [dict exists $early [[$driver getInst] getName]]
+                        && !($descend && [dict exists $refused [[$driver getInst] getName]])} {
                     set covered 1
                 }
             }
@@ -265,24 +273,37 @@ proc flow_balance_early {window inside rounds} {
         }
 
         set changed 0
+        set newly_refused 0
         foreach cell_name $roots {
             lassign [flow_balance_range $cell_name] before_least before_latest count
-            set best ""
-            set best_error ""
+            set candidates {}
             foreach master $::cts_buffers {
                 set item [flow_balance_insert $cell_name $master]
                 lassign [flow_balance_arrivals] trial_least trial_latest
                 lassign [flow_balance_range $cell_name] after_least after_latest
                 set error [expr {abs($after_least - $aim)}]
                 if {$trial_latest <= $latest + 0.002 && $after_least > $before_least + 0.005 \
-                        && [flow_balance_slew [lindex $item 0]] <= $::cts_max_slew \
-                        && ($best eq "" || $error < $best_error)} {
-                    set best $master
-                    set best_error $error
+                        && [flow_balance_slew [lindex $item 0]] <= $::cts_max_slew} {
+                    lappend candidates [list $master $error]
                 }
                 flow_balance_remove $item
             }
+            # The smallest size whose earliest register lands within the
+            # tolerance of the best size's (none by default: the best)
+            set best ""
+            if {[llength $candidates]} {
+                set best_error [tcl::mathfunc::min {*}[lmap candidate $candidates {lindex $candidate 1}]]
+                set tolerance [expr {[info exists ::clock_balance_size_tolerance] ? $::clock_balance_size_tolerance : 0.0}]
+                foreach candidate $candidates {
+                    if {[lindex $candidate 1] <= $best_error + $tolerance} {
+                        set best [lindex $candidate 0]
+                        break
+                    }
+                }
+            }
             if {$best eq ""} {
+                dict set refused $cell_name 1
+                incr newly_refused
                 continue
             }
             flow_balance_insert $cell_name $best
@@ -294,7 +315,7 @@ proc flow_balance_early {window inside rounds} {
             incr changed
         }
         flow_balance_tree $::clock_balance_clock
-        if {$changed == 0} {
+        if {$changed == 0 && !($descend && $newly_refused)} {
             break
         }
     }
@@ -341,7 +362,10 @@ proc flow_balance_pass {title} {
     if {$spread > $::clock_balance_window + $::clock_balance_tolerance} {
         lassign [flow_balance_changes $::clock_balance_window] grown inserted
         detailed_placement
-        set swaps [flow_sharpen_clock_tree $cts_max_slew 4]
+        # A level may keep the loads of the largest buffers as they are
+        # here, since a smaller load moves its whole branch late
+        set lighten [expr {![info exists ::clock_balance_keep_loads] || !$::clock_balance_keep_loads}]
+        set swaps [flow_sharpen_clock_tree $cts_max_slew 4 $lighten]
         incr cts_swaps $swaps
         lappend ::balance_lines [format "Changes: %d grown, %d inserted, %d resized by the edge repair" \
             $grown $inserted $swaps]

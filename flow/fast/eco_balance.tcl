@@ -27,7 +27,10 @@ proc eco_balance_extracted {} {
     read_spef -corner slow $spef
     return [flow_balance_read_arrivals]
 }
-set cts_max_slew [expr {$cts_slew_share * $::clock_slew_limit}]
+# Buffers in front keep within the clock stage's slew aim, or within the
+# share that a level's settings give for the routed wires
+set cts_max_slew [expr {([info exists eco_balance_slew_share] ? $eco_balance_slew_share : $cts_slew_share) \
+                        * $::clock_slew_limit}]
 
 # The tree above the SRAM read clocks of the planned skew is left as it is
 set skew_pins {}

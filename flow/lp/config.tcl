@@ -121,6 +121,31 @@ set eco_balance_cap_scale    1.12
 set eco_balance_limit        0.135
 set eco_balance_window       0.12
 set eco_balance_rounds       2
+
+# A buffer put in front of an early branch drives that branch's root alone,
+# and each size then gives about the same delay: in a trial of the
+# release 1.7 netlist the balance chose sg13g2_buf_8 for 150 of 264 such
+# buffers, at 4.3 uW each against 0.85 uW for sg13g2_buf_2, 1.05 mW of the
+# clock network in all. The smallest size whose earliest register lands
+# within 20 ps of the best size's is taken: on the r51 layout's settings the
+# workload power fell from 39.10 to 38.71 mW.
+set clock_balance_size_tolerance 0.02
+
+# The tree builder leaves some inner nets above its slew aim (0.089 ns
+# against 0.075 ns before the root of 28 early registers on the release 1.7
+# netlist), where no buffer in front keeps within the aim, and the balance
+# then left that whole branch early. The branches below such a root are
+# tried on their own in the next round.
+set clock_balance_descend    1
+
+# The edge repair at the end of the pass gave smaller sizes to the loads of
+# a largest buffer whose net read 0.083 ns, over the aim of 0.075 ns and
+# within the limit of 0.110 ns, and moved their branch 52 ps late, past the
+# latest register. At the end of the pass the edge repair only grows
+# buffers; the last repair stage repairs the edges on the routed wires.
+# With the two settings above the pass took the spread from 0.205 to
+# 0.133 ns at the clock stage (0.245 ns before).
+set clock_balance_keep_loads 1
 set clock_skew_groups        {}
 
 # ----------------------------------------------------------------------------
@@ -134,6 +159,13 @@ set clock_skew_groups        {}
 set eco_balance_script       [file join $lp_flow_dir eco_clock.tcl]
 set eco_skew_script          [file join $fast_flow_dir eco_balance.tcl]
 set eco_clock_slew_share     0.80
+
+# The balance on the routed wires holds the buffers that it puts in front
+# to the same aim, not to the clock stage's 0.075 ns: the routed nets
+# before some early leaves read 0.080 ns, and no size passed there, which
+# left the FFT difference registers 0.19 ns before the latest at maximum RC.
+# At 0.80 one round took the spread from 0.237 to 0.125 ns.
+set eco_balance_slew_share   0.80
 
 # ----------------------------------------------------------------------------
 # Power recovery

@@ -131,8 +131,9 @@ proc flow_lighten_clock_net {output target} {
     return $lightened
 }
 
-# Returns the number of buffers resized
-proc flow_sharpen_clock_tree {target rounds} {
+# Returns the number of buffers resized. With lighten 0, a buffer at the
+# largest size keeps its loads as they are.
+proc flow_sharpen_clock_tree {target rounds {lighten 1}} {
     set swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
@@ -149,7 +150,9 @@ proc flow_sharpen_clock_tree {target rounds} {
                 continue
             }
             if {$size == [llength $::cts_buffers] - 1} {
-                incr resized [flow_lighten_clock_net $output $target]
+                if {$lighten} {
+                    incr resized [flow_lighten_clock_net $output $target]
+                }
                 continue
             }
             set input [get_pins -of_objects $cell -filter "direction == input"]
