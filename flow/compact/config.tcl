@@ -39,9 +39,13 @@ set macro_orientation {
     u_overlap    MX
 }
 
-# Band heights between macro edges
+# Band heights between macro edges. With the memory test's collars the
+# four bank strips take the butterfly channel's edges: on the release 1.7
+# netlist with the collars' compare registers (342 cells a bank strip
+# against about 200 before) the FFT multipliers read -0.474 ns after global
+# routing at 225 um, and +0.629 ns at 245 um, which the north band gives up.
 set spectrum_channel      105.0
-set butterfly_channel     225.0
+set butterfly_channel     245.0
 set overlap_window_gap    20.16
 
 # ----------------------------------------------------------------------------
@@ -69,6 +73,7 @@ set clock_balance_script   [file join [file dirname [file normalize [info script
 # corner), which the crosstalk bound of setup needs. The level recovers no
 # power.
 unset power_recovery_percent power_recovery_setup_margin
+unset eco_power_recovery_percent eco_power_recovery_setup_margin
 
 # ----------------------------------------------------------------------------
 # Clock tree stage: test enables

@@ -178,6 +178,16 @@ set eco_balance_slew_share   0.80
 set power_recovery_percent       100
 set power_recovery_setup_margin  0.2
 
+# The setup repair at the clock stage sizes cells on every path, met or not
+# (on the release 1.7 netlist 2,475 up, from +0.057 to +0.820 ns with no
+# path failing), and the recovery above keeps 0.2 ns on placement
+# estimates, so the routed layout kept +0.54 ns at the slow corner. The last
+# repair stage recovers power once more on the routed wires with the same
+# margin: 1,448 cells down and 49 up in a trial, setup +0.139 -> +0.247 ns
+# on the router's extraction after the repairs that followed.
+set eco_power_recovery_percent       100
+set eco_power_recovery_setup_margin  0.2
+
 # ----------------------------------------------------------------------------
 # Floorplan: memory test
 # ----------------------------------------------------------------------------

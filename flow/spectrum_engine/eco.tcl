@@ -175,6 +175,30 @@ if {$rounds == 0} {
     set after [eco_save]
 }
 
+# A level's settings may ask for power recovery on the routed wires: cells
+# on paths with slack in hand are sized down while every path keeps the
+# setup margin given, and the nets of the changed cells are routed anew
+if {[info exists eco_power_recovery_percent]} {
+    set pins_before [eco_net_pins]
+    set masters_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -recover_power $eco_power_recovery_percent -setup_margin $eco_power_recovery_setup_margin
+    incr changed_nets [eco_route_changes $pins_before $masters_before]
+    set after [eco_save]
+    puts "flow: after power recovery on the routed wires: $after"
+    set repair_rounds 0
+    while {[eco_needed $after] && $repair_rounds < $eco_rounds_max} {
+        incr repair_rounds
+        incr rounds
+        incr changed_nets [eco_round $after]
+        set after [eco_save]
+        puts "flow: after round $rounds: $after"
+    }
+}
+
 # A level's settings may ask for the slew repair of the test enables' nets,
 # which the functional constraints hold at 0, on the routed design
 if {[info exists eco_repair_test_enables]} {
