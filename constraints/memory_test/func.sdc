@@ -19,3 +19,14 @@ set collar_capture_registers [get_cells {*u_collar*fail_q* *u_collar*bit_q*}]
 set macro_data_outputs       [get_pins {*u_macro/A_DOUT[*] *u_macro/B_DOUT[*]}]
 set_multicycle_path 2 -setup -through $macro_data_outputs -to $collar_capture_registers
 set_multicycle_path 1 -hold  -through $macro_data_outputs -to $collar_capture_registers
+
+# The collar loads the expected word's background and inversion, and the
+# flag of a read in flight, at the read's access, and they hold until the
+# compare at the second edge after it: the port is never read in two
+# consecutive cycles, and the collar's assertion compare_held checks in
+# every bench run that none of them changes in the cycle before a compare.
+# Their paths to the fail and bit registers get the same two cycles. The
+# register that marks the compare cycle (due_q) stays a one-cycle path.
+set collar_compare_registers [get_cells {*u_collar*window_q* *u_collar*compare_invert_q* *u_collar*compare_background_q*}]
+set_multicycle_path 2 -setup -from $collar_compare_registers -to $collar_capture_registers
+set_multicycle_path 1 -hold  -from $collar_compare_registers -to $collar_capture_registers
