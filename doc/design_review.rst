@@ -60,7 +60,8 @@ pin reached from a port, an SRAM output captured by a flip-flop and a
 chain's flip-flop after a synchronizer through it, cycle by cycle. Rows 112
 to 123 come from the review of the memory test plan of release 1.7, which
 received only the requirements, the new section 18 of the Spectrum Engine
-Specification and the Spectrum Engine Interface.
+Specification and the Spectrum Engine Interface. Rows 124 to 128 were found
+in the layout work of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -1255,6 +1256,62 @@ Specification and the Spectrum Engine Interface.
      - The candidates leave out the advance-enable group of section 13.4 and
        the SRAM inputs whose hold section 13.3 treats (section 18.8).
      - the test point candidates of each level (section 18.8)
+   * - 124
+     - The controller's compare registers drove every collar's expected-word
+       decoder across the die, and under the crosstalk check's doubled
+       coupling the path from ``compare_invert`` through the decoder and the
+       lowest-bit encoder read -1.35 ns on the compact derivative and
+       -2.06 ns on the low-power level; the crosstalk stage bought it back
+       with over 1,100 buffers.
+     - medium
+     - Each collar loads the expected word's background and inversion from
+       the commands at the read's access, and the whole compare takes two
+       cycles, as the read data does (section 18.6). A first version that
+       loaded them one cycle before the compare still left the compact
+       derivative's ``u_acc_cross`` collar short by 26 ps to 0.8 ns over
+       five crosstalk rounds.
+     - assertion ``compare_held``, memory test bench and fault runs, the
+       release 1.7 equivalence proof, the crosstalk stage and check of both
+       levels (run r52)
+   * - 125
+     - The collars' XOR and lowest-bit logic toggled with every functional
+       read: 0.23 mW of the low-power level's workload power lay in the
+       collar fences (run r51), beyond the limit of 38.6 mW with the rest
+       of the test logic.
+     - medium
+     - The read data enters the compare through an AND with the collar's
+       flag of a read in flight, which is 0 outside the test (section
+       18.6); assertion ``compare_idle``.
+     - assertion ``compare_idle`` in every simulation of the RTL, and the
+       workload power of both final layouts (run r52)
+   * - 126
+     - The register balance left a branch early where the net before its
+       root already read over the clock stage's slew aim, and the edge
+       repair at the end of the pass moved another branch 52 ps late, so the
+       low-power level's ``clk_dsp`` registers stayed 0.189 ns apart
+       (run r51), over the budget of 150 ps.
+     - medium
+     - The balance tries the branches below a refused root, keeps the loads
+       of the largest buffers at the end of the pass, and holds its routed
+       buffers to the routed slew aim (flow settings of both levels).
+     - register skew check of both levels (run r52)
+   * - 127
+     - The collars' strips took both edges of the compact derivative's
+       butterfly channel, and the FFT multipliers then missed by 0.474 ns
+       after global routing.
+     - medium
+     - The channel grows from 225 to 245 um, which the north band gives up
+       (section 15).
+     - global routing and sign-off of the compact derivative (run r52)
+   * - 128
+     - The clock stage's setup repair sizes the cells of every path, met or
+       not: on the release 1.7 netlist it sized 2,475 cells up with no path
+       failing, and the routed low-power level kept +0.54 ns of setup for
+       39.2 mW of workload power.
+     - medium
+     - Power is recovered once more on the routed wires, with the clock
+       stage's margin of 0.2 ns (flow settings of the low-power level).
+     - workload power of the low-power level (run r52)
 
 2. Budgets
 ==========

@@ -3264,21 +3264,25 @@ derivative lays out the same netlist.
 =============================  ===============  ===============  ==================
 Figure (synthesis)             Release 1.6      Release 1.7      Change
 =============================  ===============  ===============  ==================
-cells                          32,663           36,153           +3,490
-flip-flops                     3,763            4,023            +260
+cells                          32,663           37,232           +4,569
+flip-flops                     3,763            4,073            +310
 clock gates                    68               78               +10
-cell area                      462,505.7 um2    507,474.4 um2    +44,969 um2 (+9.7%)
+cell area                      462,505.7 um2    517,729.6 um2    +55,224 um2 (+11.9%)
 =============================  ===============  ===============  ==================
 
-Of the 260 flip-flops, 191 are in the controller, 7 in each of the nine
-collars and 6 in the crossings and the host memory port. The ten gates are
-the controller's and one for each collar. With the new flip-flops at their
-scan size (section 15.1) the block gains about 48,700 um2 of cells to
-place, about 2.6 points of the compact derivative's core and 2 points of
+Of the 310 flip-flops, 187 are in the controller, 117 in the nine collars
+(7 for the fail flag and bit and 6 for the compare of section 18.6 in each)
+and 6 in the crossings and the host memory port. The ten gates are the
+controller's and one for each collar. The collars' compare registers and
+the AND before each compare (section 18.6) account for 1,079 cells and
+10,255 um2 of the figures above: the first version of the patch, without
+them, gave 36,153 cells and 507,474.4 um2. With the new flip-flops at their
+scan size (section 15.1) the block gains about 60,000 um2 of cells to
+place, about 3.2 points of the compact derivative's core and 2.5 points of
 the L's. The compact derivative's placed utilization of 71.9% would then
-rise to about 74.5%, above the band of 70 +- 3% that section 15.1 sized the
+rise to about 75%, above the band of 70 +- 3% that section 15.1 sized the
 outline for, so the rule of section 15.9 applies if the outline does not
-close. On the L it rises from 56.0% to about 58% (estimates from the
+close. On the L it rises from 56.0% to about 58.5% (estimates from the
 synthesis). The layouts of run r50 placed 61.05% of the L's core and
 78.61% of the rectangle's, against their netlists' own figures within 3
 points, and the compact derivative's last repair stage did not close
@@ -3575,7 +3579,8 @@ follows. In the close state two cycles take the last compare, and in the
 release state two cycles keep the macros idle after the BIST ports are
 switched off. The controller's registers drive the signals
 below to all nine collars. No collar holds a command, and each passes the
-commands to its macro's BIST pins through logic alone.
+commands to its macro's BIST pins through logic alone; each also keeps the
+expected word of its own reads, as described below.
 
 ======================  =====  ===================================================
 Signal                  Width  Meaning
@@ -3589,11 +3594,6 @@ Signal                  Width  Meaning
 ``command_background``  3      background 0 to 6
 ``command_port``        1      0 pass 0 (port A), 1 pass 1 (port B)
 ``command_clear``       1      clear the collars' results, at the start
-``compare_valid``       1      a read's data is due at the collars at the next edge
-``compare_port``        1      the port of that read
-``compare_high``        1      address bit 8 of that read
-``compare_invert``      1      the expected word is the inverse of the background
-``compare_background``  3      the background of the expected word
 ``collar_enable``       1      enable of the collars' clock gates
 ======================  =====  ===================================================
 
@@ -3618,15 +3618,23 @@ Pin             Driven by
 ==============  =================================================================
 
 A read's command is held in the controller's registers for one cycle, and
-the macro performs the access at the edge that ends it. The controller
-copies the read's background, inversion, address and port through two
-register stages, so the compare signals describe the read from the edge
-after its access. At the second edge after the access the collar compares
-the wrapper's read data, taken after the bypass of section 18.8, with the
-word that a second decoder forms from the compare signals. Where the
-compare signals name the collar's port, and a 256-word bank's address bit
-8 is 0, a difference sets the collar's fail flag and stores the index of
-the lowest differing bit. Both then hold, and the flag is cleared only at
+the macro performs the access at the edge that ends it. At that edge the
+collar of the port that the read accesses (its ``BIST_MEN`` and
+``BIST_REN`` high) loads the read's inversion and background into compare
+registers of its own and sets its flag of a read in flight; at the next
+edge it sets its compare flag, and at the second edge after the access,
+the compare, both flags clear unless a new read of the port starts there.
+Six flip-flops behind the collar's gate hold this, so the wires across the
+die from the controller end at the commands and the expected word is
+decoded beside the macro. The controller copies the read's address and
+background through two register stages for the first failures. At the
+compare the collar compares the wrapper's read data, taken after the
+bypass of section 18.8, with the word that a second decoder forms from its
+compare registers. The read data enters the compare through an AND with
+the flag of a read in flight, so a functional read, in which the flag is
+0, changes no node of the compare or of the lowest-bit encoder. A
+difference sets the collar's fail flag and stores the index of the lowest
+differing bit. Both then hold, and the flag is cleared only at
 the start of the next test. The controller keeps each memory's first failing
 address and background. They follow the compare registers until the
 memory's collar has failed, which it does at the same edge, and then hold.
@@ -3641,13 +3649,21 @@ The path from the macro clock through the data output, the compare and the
 lowest-bit encoder to the collar's fail and bit registers takes more than
 one cycle at the slow corner. The constraints of the two levels' functional
 mode therefore give the paths from the macro clock through ``A_DOUT`` and
-``B_DOUT`` to the collars' fail and bit registers two cycles for setup, with
-hold checked at the edge of the access as on a one-cycle path. The reason is
-written with the constraint. The controller never reads a port in two
+``B_DOUT``, and from the collars' compare registers and flag of a read in
+flight, to the collars' fail and bit registers two cycles for setup, with
+hold checked at the edge of the access as on a one-cycle path. The reasons
+are written with the constraints. The controller never reads a port in two
 consecutive cycles and never writes it with the read enable high, so the
 data outputs hold the read word from the access until after the edge that
 takes it. The next access of the port can change them only from that edge
-on. With ``test_mode`` = 1 the registers take the bypass, which does not
+on. The collar's compare registers are loaded only at a read's access, so
+they hold over the same two cycles. Only the compare flag, which enables
+the capture, is a one-cycle path. A first version of the collar loaded its
+compare registers one cycle after the access, which left the compare and
+encoder a single cycle: under the crosstalk check's doubled coupling the
+compact derivative's ``u_acc_cross`` collar, 64 bits along the macro's pin
+edge, then stayed 26 ps to 0.8 ns short through five rounds of the layout's
+crosstalk stage. With ``test_mode`` = 1 the registers take the bypass, which does not
 pass through the macro, and the scan modes run at 40 ns, which covers the
 compare in one cycle. The assertions below back the exception.
 
@@ -3663,7 +3679,6 @@ Path                                                Setup slack (synthesis)
 ==================================================  ==========================
 macro data output to a collar's fail or bit         +5.79 ns in two cycles
 register                                            (-2.71 ns in one)
-controller's compare registers to a collar          +2.90 ns
 controller's command registers to the BIST pins     +5.32 ns
 ==================================================  ==========================
 
@@ -3696,6 +3711,9 @@ Assertion                 Unit        Property
                                       read of it
 ``collar_gate_closed``    controller  the collars' gate enable is 0 whenever the controller's own
                                       gate enable is 0 and no test runs
+``compare_idle``          collar      no read is in flight whenever the collar's gate enable is 0
+``compare_held``          collar      the compare registers and the flag of a read in flight do not
+                                      change in the cycle before a compare
 ========================  ==========  ===========================================================
 
 18.7 Results
