@@ -38,12 +38,20 @@ proc flow_repair_shift_hold {margin} {
 # which the functional constraints hold constant and so keep from the
 # repairs, then back to the flow's own constraints. The estimate is
 # made again after each switch, since a net held constant gets no wire.
-proc flow_repair_test_enables {ports slew_margin cap_margin} {
+# On a routed design the repair keeps the extraction that the stage has
+# read (source extracted), as the last repair stage's own rounds do: from
+# placement estimates the low-power level's scan enable nets read within
+# their 1 ns limit, and the sign-off found two pins at up to 1.116 ns.
+proc flow_repair_test_enables {ports slew_margin cap_margin {source placement}} {
     foreach port $ports {
         unset_case_analysis [get_ports $port]
     }
-    estimate_parasitics -placement
+    if {$source ne "extracted"} {
+        estimate_parasitics -$source
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     flow_read_flow_mode
-    estimate_parasitics -placement
+    if {$source ne "extracted"} {
+        estimate_parasitics -$source
+    }
 }

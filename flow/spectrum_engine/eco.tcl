@@ -208,7 +208,7 @@ if {[info exists eco_repair_test_enables]} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
-    flow_repair_test_enables $eco_repair_test_enables $slew_margin $cap_margin
+    flow_repair_test_enables $eco_repair_test_enables $slew_margin $cap_margin extracted
     incr changed_nets [eco_route_changes $pins_before $masters_before]
     set after [eco_save]
     puts "flow: after the test enables' repair: $after"
