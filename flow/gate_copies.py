@@ -34,6 +34,7 @@ import sys
 COPY_SUFFIX = "_copy"
 SPLIT_LINE = re.compile(r"^flow: clock gate (\S+) split, (\d+) of (\d+) registers to (\S+), groups (\d+) um apart\s*$")
 COUNT_LINE = re.compile(r"^flow: (\d+) clock gates split\s*$")
+LOG_ESCAPE = re.compile(r"\\(.)")
 
 
 class CheckError(Exception):
@@ -556,6 +557,10 @@ def read_log(path):
         match = SPLIT_LINE.match(line)
         if match:
             original, moved, loads, copy, _ = match.groups()
+            # The layout database escapes the brackets of a generate block's
+            # name ("g_bank\[2\]"), which the netlist writes plain
+            original = LOG_ESCAPE.sub(r"\1", original)
+            copy = LOG_ESCAPE.sub(r"\1", copy)
             if copy in copies:
                 raise CheckError(f"{path}: copy {copy} recorded twice")
             copies[copy] = (original, int(moved), int(loads))

@@ -88,6 +88,15 @@ def test_copy_through_buffer_is_merged(tmp_path):
     assert "copies 1, merged 1" in (tmp_path / "copies.rpt").read_text()
 
 
+def test_generate_block_name_escaped_in_log_is_merged(tmp_path):
+    # The layout log writes a generate block's brackets escaped, the netlist plain
+    text = netlist().replace("u_gate.u_cell", "u_bank[2].u_cell")
+    log = LOG.replace("u_gate.u_cell", "u_bank\\[2\\].u_cell")
+    status, output = run(tmp_path, text, log=log)
+    assert status == 0, output
+    assert "copies 1, merged 1" in (tmp_path / "copies.rpt").read_text()
+
+
 def test_copy_through_inverter_pair_passes(tmp_path):
     status, output = run(tmp_path, netlist(copy_gate="en_a_nn"))
     assert status == 0, output
