@@ -72,6 +72,7 @@ r48   658a8ef     stuck-at patterns of r46     -           -         -          
 r49   4bc3511     GDS, release 1.6 sign-off    +0.290 [3]  0.000     +0.065     0         0           602,802 [11]
 r50   36c63f4     memory test layouts, lp GDS  +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
 r51   1517505     lp sign-off OPEN, patterns   +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
+r52   eb31501     lp sign-off OPEN, collars    +0.510 [3]  0.000     +0.077     0         0           686,736 [12]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -116,8 +117,8 @@ and hold +0.098 ns, the low-power level +0.516 ns, +0.071 ns and
 599,793 um2.
 
 [12] The low-power level with the memory test of release 1.7; its
-workload power and register skew are open. The compact derivative's layout
-of run r50 did not pass its last repair stage.
+workload power is open (r51 also its register skew). The compact
+derivative's layouts of runs r50 and r52 did not close.
 
 ``signoff.csv`` holds the main figures of each configuration, written by the
 sign-off command's ``--record`` option: release 1.0's of r16, release
@@ -262,3 +263,8 @@ derivative's of r45. Its ``record`` check holds later runs to them.
 * ``r51_lp_memory_test_signoff.rst``: the low-power level's sign-off with
   the memory test, its own checks, and its stuck-at patterns on the final
   netlist.
+* ``r52_memory_test_closure.rst``: the collars' two-cycle compare and
+  gated read data, the clock balance that closes the low-power level's
+  register skew, the power trials, the low-power level's sign-off, own
+  checks, patterns and memory test power, and the compact derivative's
+  trials.
