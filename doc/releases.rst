@@ -90,24 +90,30 @@ is given below, and section 3 lists what is open.
 
 * RTL: a third patch, ``eco/memory_test.patch``, applied after the
   low-power patch, adds the controller and one collar per SRAM port behind
-  the wrappers, the test registers and the read bypass. Synthesis of the
-  low-power level gives 36,153 cells and 507,474 um2 (release 1.6: 32,663
-  and 462,506).
+  the wrappers, the test registers and the read bypass. Each collar loads
+  the expected word at each read's access and takes the compare in two
+  cycles, and its compare logic is held still outside the test. Synthesis
+  of the low-power level gives 37,232 cells and 517,730 um2 (release 1.6:
+  32,663 and 462,506).
 * Bench: the locked bench passes unchanged on the new RTL with the
   project's macro models (3,113 cycles a segment). The memory test bench
   (``tb/memory_test_tb.sv``) runs as the levels' second bench in the
   sign-off, 12 entries, two of them with a fault in every memory; 35 fault
   runs (``make memory-test-faults``) report the right memory, address, bit
-  and background, and fail with the compare disabled. Mutants: 28 of 30 and
-  19 of 20 caught on both levels, against 27 and 17 in release 1.6.
+  and background, and fail with the compare disabled. Mutants: 27 of 30 and
+  19 of 20 caught on the low-power level (run r52), against 27 and 17 in
+  release 1.6.
 * Equivalence: the functional logic with the test logic held inactive is
   proved equal to the release 1.6 RTL of the level by induction in SBY
   (``make lp-test-equiv``, in CI), seen to fail on a changed bypass select.
 * Layout: the low-power level is laid out again with the collars fenced
-  along their macros' pin edges and the controller in the centre band
-  (runs r50 and r51). Its sign-off passes every check but the workload
-  power goal (39.104 mW against 38.6, open item 3.10). The compact
-  derivative's new layout does not close yet (open item 3.11).
+  along their macros' pin edges and the controller in the centre band. Its
+  sign-off passes every check but the workload power goal (39.058 mW
+  against 38.6, open item 3.10), and every own check passes, the register
+  skew included (run r52). Its stuck-at patterns reach 95.17% of the
+  uncollapsed and 97.44% of the collapsed fault list and pass on the final
+  netlist. The compact derivative's new layout does not close yet (open
+  item 3.11).
 
 1.2 Release 1.6
 ---------------
@@ -539,6 +545,18 @@ what the patterns leave out and each SRAM's production test (Spectrum
 Engine Integration Notes, section 17). This closes the scan capture item
 of release 1.5.
 
+2.22 Register skew of the low-power level with the memory test
+--------------------------------------------------------------
+
+The first layout of the low-power level with the memory test spread
+``clk_dsp`` over 0.189 ns between its registers at maximum RC (runs r50,
+r51), over the 0.150 ns budget of the project's register skew check. The
+clock balance now tries the branches below a root that no buffer could be
+put in front of, keeps the largest buffers' loads at the end of its pass,
+and holds its routed buffers to the routed slew aim (Spectrum Engine
+Design Review, row 126). Run r52 reads 0.132 ns, and the row is gone from
+``signoff/pending``.
+
 
 3. Open Items
 =============
@@ -636,49 +654,57 @@ start states. No four-state run shows the unknown bits directly.
 3.10 Workload power of the low-power level
 ------------------------------------------
 
-The first layout of the low-power level with the memory test draws
-39.104 mW in the workload (run r51), over its limit of 38.6 mW and 1.71 mW
-above release 1.6's 37.40 mW. The clock network takes 1.02 mW more: its
-tree now also reaches the memory test's ten clock gates and the macros'
-nine BIST clock pins, and it was built to 0.68 of the clock slew limit.
-Other logic takes 0.72 mW more, because the collars' compare logic and the
-read bypass multiplexers toggle with every functional read. Isolating the
-collars' read data outside the test, and a tree built nearer the slew
-limit, are the measures in view. The item stands in ``signoff/pending``.
+The low-power level with the memory test draws 39.058 mW in the workload
+(run r52), over its limit of 38.6 mW and 1.66 mW above release 1.6's
+37.40 mW. The first layout (run r51) drew 39.104 mW. Run r52 removed two
+causes: the collars' compare logic no longer toggles with the functional
+reads (the synthesized logic draws 0.22 mW less than in release 1.6), and
+the clock balance puts the smallest buffer size in front of early branches
+(0.39 mW less on run r51's settings). What stays is the clock network,
++0.73 mW over release 1.6 for 310 more registers, ten more gates and 309
+balance buffers, and the setup and hold repair cells, +1.2 mW: 5,647 setup
+buffers against 3,310 and 1,431 hold buffers against 995. Power recovery
+on the routed wires took 0.17 mW back in a trial. Across the trials of run
+r52 the same settings gave 38.71 to 39.68 mW as the netlist and the clock
+tree builder's depth (9 to 13 levels, 853 to 984 buffers) changed. A tree
+built with fewer, smaller buffers and a setup repair that sizes only the
+failing paths are the measures in view; the second, tried at the clock
+stage, left a scan enable slew the last repair stage could not mend. The
+item stands in ``signoff/pending``.
 
 3.11 Layout of the compact derivative
 -------------------------------------
 
-The compact derivative with the memory test has no final layout yet. Its
-last repair stage ends with 6 pins over their slew limit after 18 rounds,
-so the flow stops there, and ``make signoff`` stops with it. Its release
-1.6 layout stays the compact derivative's signed-off layout.
+The compact derivative with the memory test has no final layout yet (run
+r52). At 78.6% of its core placed the collars' strips take the edges of
+the butterfly and spectrum channels, and the FFT's read and multiplier
+logic splits across the bank rows. With the butterfly channel widened from
+225 to 245 um the first version of the collars routed and passed its last
+repair stage, but the crosstalk stage did not converge on the accumulator
+collar's one-cycle compare. With the two-cycle compare of release 1.7,
+global routing left the bank row B read paths and the multipliers 1.10 to
+1.29 ns short through wires of 0.23 to 0.40 pF, and a wider spectrum
+channel (120 um) made it 4.67 ns. The flow stops before detailed routing,
+so ``make signoff`` stops there too. The release 1.6 layout stays the
+compact derivative's signed-off layout. A floorplan that keeps each FFT
+bank pair's logic between its banks, or an outline up to the limit of
+1,920,000 um2, is in view.
 
 3.12 Release bars of the two levels
 -----------------------------------
 
 At ``--release`` the sign-off counts only the design's own bench for
-coverage and mutants. On the two levels this is the locked bench, which
-cannot start the memory test, so the test logic's mutants survive there.
-Counted from which bench caught each mutant of the ordinary run, the
-locked bench alone catches 20 of 30 (67%, under the bar of 85%) and 14 of
-20 control mutants (70%, at its bar); no ``--release`` run was made. The
-memory test bench, the levels' second bench, catches them in an ordinary
-run. The
-release bars of these two levels are therefore not met; the release run
-of release 1.7 (``make signoff`` from a clean checkout, ``--release`` and
-the views) has not been made.
-
-3.13 Register skew of the low-power level
------------------------------------------
-
-The low-power level's release 1.7 layout spreads ``clk_dsp`` over 0.189 ns
-between its registers at maximum RC (run r50), over the 0.150 ns budget of
-the project's register skew check. The last repair stage's balance stops at
-0.201 ns on its own extraction, after the tree was built to 0.68 of the
-slew limit and repeaters went onto late tree nets of the memory test's
-clock gates. The item stands in ``signoff/pending``.
-
+coverage and mutants (its help says so of any second bench). On the two
+levels this is the locked bench, which cannot start the memory test and
+has its twelve runs in use, so the test logic's mutants survive there:
+the low-power level's sign-off of run r52 reports 19 of 30 mutants
+(63.3%) and 12 of 20 control mutants (60.0%) caught by the locked bench
+alone, under the bars of 26 of 30 and 14 of 20. The memory test bench, the levels' second bench,
+catches them in an ordinary run (27 of 30 and 19 of 20). No ``--release``
+run was made. The release bars of these two levels are therefore not met
+while the lock keeps the bench, and the release run of release 1.7
+(``make signoff`` from a clean checkout, ``--release`` and the views) has
+not been made.
 
 4. Known Weaknesses
 ===================
@@ -1083,10 +1109,14 @@ steps, so no run shows unknown values reaching the test registers.
 4.40 Wire length of the low-power level
 ---------------------------------------
 
-The low-power level's release 1.7 layout routes 2.70 m of signal wire
-against 1.85 m in release 1.6 (run r51), far more than the memory test's
-command and read-data nets account for. The cause was not analysed in this
-release; it feeds the 0.72 mW of other logic in open item 3.10.
+The low-power level's release 1.7 layouts route 2.70 m (run r51) and
+2.63 m (run r52) of signal wire against 1.85 m in release 1.6. In run r51
+the memory test's own nets took about 0.18 m; the nets that the setup and
+slew repairs create (their buffers' outputs) grew by 0.39 m and the
+synthesized nets by 0.15 m, so most of the growth is the repairs' longer
+buffered paths, not the test logic's wiring. Why the placement's repairs
+buffer so much more (5,006 buffers after placement in run r52 against
+3,694 in release 1.6) was not analysed further; it feeds open item 3.10.
 
 4.41 Constant bits of the controller's read register
 ----------------------------------------------------
@@ -1099,14 +1129,35 @@ no function.
 4.42 Margin of the stuck-at coverage
 ------------------------------------
 
-The low-power level's final netlist reaches 95.56% test coverage on the
-uncollapsed list (run r51), only 0.06 points over the aim of 95.5% and 0.56
-over the target. The final layout loses about 0.8 points against its clock
-tree netlist, mostly to the hold buffers on the SRAM input pins, whose
-faults only those pins observe (class SO). A layout with more hold
-buffers can fall under the aim. Letting the collars' compare also take
-the BIST write data in test mode would add about 0.4 points (measured on
-the clock tree netlists, not built).
+The low-power level's final netlist reaches 95.17% test coverage on the
+uncollapsed list (run r52; 95.56% in run r51), over the target of 95% but
+under the aim of 95.5% that was set for the layouts' own changes. The
+final layout loses about 0.8 points against its clock tree netlist, mostly
+to the hold buffers on the SRAM input pins, whose faults only those pins
+observe (class SO: 13,618 faults). A layout with more hold buffers can fall
+under the target. Letting the collars' compare also take the BIST write
+data in test mode would add about 0.4 points (measured on the clock tree
+netlists of run r51, not built).
+
+4.43 Power spread between layouts of one netlist
+------------------------------------------------
+
+The low-power level's workload power moved by up to 0.97 mW between the
+trials of run r52 (38.71 to 39.68 mW) with small changes of the netlist or
+of the clock tree's slew aim, as the tree builder chose 9 to 13 levels and
+853 to 984 buffers. A layout that meets 38.6 mW by a few tenths can miss it
+after an unrelated change.
+
+4.44 Arming of the collars' assertions
+--------------------------------------
+
+The collars' assertions arm at the first reset of the collar's own
+registers: the reset's falling edge, or a gated clock edge while it is low.
+In a two-state simulation that starts with the reset low and the collar's
+gate closed they stay disarmed until the next reset or the next test. The
+sign-off's locked-bench run ``handshakes,seed=2`` with random start values
+failed ``compare_after_read`` at 13 ns before this rule (run r52); the
+netlist did not change.
 
 5. Test and Sign-off Commands
 =============================

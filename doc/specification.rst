@@ -3285,8 +3285,9 @@ outline for, so the rule of section 15.9 applies if the outline does not
 close. On the L it rises from 56.0% to about 58.5% (estimates from the
 synthesis). The layouts of run r50 placed 61.05% of the L's core and
 78.61% of the rectangle's, against their netlists' own figures within 3
-points, and the compact derivative's last repair stage did not close
-(Spectrum Engine Release Notes, section 3.11).
+points. The low-power level's layout of run r52 places 686,736 um2 of cells
+(50.25% of the die by the sign-off's figure); the compact derivative's
+layouts did not close (Spectrum Engine Release Notes, section 3.11).
 
 Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
 released. Their BIST ports stay tied off, the memory test registers are
@@ -3454,10 +3455,10 @@ section 9.5.
 The low-power level's final layout measured these figures on a simulation
 of the whole test on its final netlist, from a start write over the host
 bus, with every pin's activity and the sign-off's extraction at the
-typical corner (run r50): 34.61 mW over the whole test and 45.05 mW over
-pass 0, with a static drop of 0.793 mV on VDD and 0.643 mV on VSS in pass
-0. Both are within the 2% of section 9.5, and the estimate above of at
-most 51 mW holds.
+typical corner (run r52): 29.82 mW over the whole test and 40.16 mW over
+pass 0, with a static drop of 0.357 mV on VDD and 0.452 mV on VSS in pass
+0 (run r50, with the first collars: 34.61 and 45.05 mW). Both are within
+the 2% of section 9.5, and the estimate above of at most 51 mW holds.
 
 18.5 Macro port choice
 ----------------------
@@ -3834,15 +3835,18 @@ that reach only BIST pins. The candidates would leave out the
 advance-enable group of section 13.4 and the SRAM inputs whose hold section
 13.3 treats. Measured with the project's pattern generator on the low-power level's
 final netlist, with the AB faults counted as undetected, the read bypass
-alone reaches the aim of 95.5% on the uncollapsed list, so no observation
-point was added. The figures are given below.
+alone reached the aim of 95.5% on the uncollapsed list in run r51 (95.56%),
+so no observation point was added. The layout of run r52, with the
+collars' compare registers and more hold buffers on the SRAM inputs,
+reaches 95.17%: over the target of 95%, under the aim (Spectrum Engine
+Release Notes, weakness 4.42). The figures are given below.
 
 ====================================  ================  ================
 Figure (final netlist)                Low-power level   Compact level
 ====================================  ================  ================
-test coverage, uncollapsed            95.56% (r51)      no final layout
-test coverage, collapsed              97.37% (r51)      no final layout
-patterns                              1,441 (r51)       no final layout
+test coverage, uncollapsed            95.17% (r52)      no final layout
+test coverage, collapsed              97.44% (r52)      no final layout
+patterns                              1,637 (r52)       no final layout
 ====================================  ================  ================
 
 From this release the stuck-at target of 95% test coverage must hold on both
