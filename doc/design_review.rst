@@ -1300,9 +1300,11 @@ in the layout work of release 1.7.
        butterfly channel, and the FFT multipliers then missed by 0.474 ns
        after global routing.
      - medium
-     - The channel grows from 225 to 245 um, which the north band gives up
-       (section 15).
-     - global routing and sign-off of the compact derivative (run r52)
+     - Open: a channel of 245 um routed the first collars, but it moves
+       the west pins, which the level keeps from release 1.6, so the
+       channel stays at 225 um (Spectrum Engine Release Notes, section
+       3.11).
+     - global routing of the compact derivative's trials (run r52)
    * - 128
      - The clock stage's setup repair sizes the cells of every path, met or
        not: on the release 1.7 netlist it sized 2,475 cells up with no path

@@ -681,7 +681,9 @@ the butterfly and spectrum channels, and the FFT's read and multiplier
 logic splits across the bank rows. With the butterfly channel widened from
 225 to 245 um the first version of the collars routed and passed its last
 repair stage, but the crosstalk stage did not converge on the accumulator
-collar's one-cycle compare. With the two-cycle compare of release 1.7,
+collar's one-cycle compare; the wider channel also moves a west pin out of
+the floorplan's AHB band, so the level keeps 225 um and release 1.6's
+pins. With the two-cycle compare of release 1.7,
 global routing left the bank row B read paths and the multipliers 1.10 to
 1.29 ns short through wires of 0.23 to 0.40 pF, and a wider spectrum
 channel (120 um) made it 4.67 ns. The flow stops before detailed routing,

@@ -260,10 +260,13 @@ the same outline (1,911,254 um2, 78.6% of the core placed in run r50):
                                                      multipliers -1.097 ns (nets of 0.23 to 0.32 pF)
    the same, spectrum channel 120 um                global route: multipliers -4.669 ns (0.39 pF)
 
-The butterfly channel of 245 um stays in the level's settings. Global
-routing places the long wires where the FFT's read and multiplier logic
-lies on both sides of a bank row; the placement that the collars' strips
-leave is the cause to work on (Release Notes, section 3.11).
+Global routing places the long wires where the FFT's read and multiplier
+logic lies on both sides of a bank row; the placement that the collars'
+strips leave is the cause to work on (Release Notes, section 3.11). The
+level's west pins are placed by the channels, and at 245 um
+``ahb_hwdata[31]`` left the floorplan's AHB band (``make
+compact-check-floorplan``, which CI runs), so the channel went back to
+225 um, with the pins of release 1.6.
 
 
 6. Not run
