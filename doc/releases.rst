@@ -706,7 +706,9 @@ catches them in an ordinary run (27 of 30 and 19 of 20). No ``--release``
 run was made. The release bars of these two levels are therefore not met
 while the lock keeps the bench, and the release run of release 1.7
 (``make signoff`` from a clean checkout, ``--release`` and the views) has
-not been made.
+not been made. The low-power level's views, its test views and memory
+test procedure among them, were written and read back on the layout of
+run r52.
 
 4. Known Weaknesses
 ===================

@@ -269,9 +269,29 @@ compact-check-floorplan``, which CI runs), so the channel went back to
 225 um, with the pins of release 1.6.
 
 
-6. Not run
+6. Views of the low-power level
+===============================
+
+``make lp-views`` wrote the level's views, the test views with the memory
+test's procedure among them, and ``make lp-views-readback`` read them
+back:
+
+.. code-block:: text
+
+   read_views: pass, every item (LEF and Liberty in a scratch top, 181 LEF
+     pins, SIZE 2046.24 x 1462.86; timing views against the sign-off in
+     every mode and corner; GDS against LEF)
+   PASS STIL: 1637 patterns, 8 chains, 6667501 load bits read back equal
+   PASS chains: the chain file equals the netlist's 8 chains and 4073 flip-flops
+   PASS pattern simulation: 1637 patterns from the STIL, 0 and 0 differ (seeds 1 and 2)
+   PASS memory test: the STIL holds the 17 steps of the procedure
+   PASS memory test simulation: the procedure's STIL, seeds 1 and 2, 87354 cycles
+
+
+7. Not run
 ==========
 
-The compact derivative's sign-off, patterns and views; ``--release``,
-views and their read-back on either level; the release run of release 1.7
-from a clean checkout.
+The compact derivative's sign-off, patterns and views; ``--release`` on
+either level; the comparison of the low-power level's LEF with release
+1.1's (``make lp-lef-compare``) had not ended when this record was
+written; the release run of release 1.7 from a clean checkout.
