@@ -1163,6 +1163,16 @@ sign-off's locked-bench run ``handshakes,seed=2`` with random start values
 failed ``compare_after_read`` at 13 ns before this rule (run r52); the
 netlist did not change.
 
+4.45 Test time of the low-power level's patterns
+------------------------------------------------
+
+The low-power level's release 1.7 patterns number 1,637 (run r52) against
+927 in release 1.6, and its longest chain holds 547 flip-flops, so the
+stuck-at patterns take 35.9 ms at 25 MHz against 18.7 ms (Spectrum Engine
+Integration Notes, section 17.4). The read bypass makes the logic around
+the SRAMs testable, which adds faults to detect; why the count grows by
+77% was not analysed, and no pass to shorten the set was made.
+
 5. Test and Sign-off Commands
 =============================
 
