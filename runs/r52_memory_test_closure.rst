@@ -288,7 +288,20 @@ back:
    PASS memory test simulation: the procedure's STIL, seeds 1 and 2, 87354 cycles
 
 
-7. Not run
+7. Layouts kept from release 1.6
+================================
+
+In this run's build folders release 1.0 (``final.def`` sha256
+38ce7aa520ec) and the ECO layout (c57212a009fa) equal run r49's. The fast
+grade, rebuilt from scratch, first gave 961d9a3e0585: its crosstalk stage
+ran the removal of clock buffers without loads that release 1.7 added for
+the BIST clock pins, and that step's incremental global route alone
+changed the stage's reroutes (net7928's neighbours). The step now runs
+only on the levels that join BIST clock pins, and the fast grade's
+crosstalk stage and final DEF rebuilt equal to run r49's (318f621e609d).
+
+
+8. Not run
 ==========
 
 The compact derivative's sign-off, patterns and views; ``--release`` on

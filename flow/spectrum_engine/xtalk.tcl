@@ -210,33 +210,37 @@ proc xtalk_route_changes {pins_before masters_before released} {
 # A leaf emptied where a macro's BIST clock pin joined its functional
 # clock's leaf keeps its buffer, on a net that the timers read without
 # wire, which stopped the register skew check. Such buffers go, and the
-# nets that fed them are routed anew.
-set pins_before [eco_net_pins]
-global_route -start_incremental
-set unloaded {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $cts_buffers} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![eco_net_used [$iterm getNet]]} {
-            lappend unloaded [list $inst [$iterm getNet]]
+# nets that fed them are routed anew. Only the levels whose settings join
+# those pins (cts_macro_clock_pairs) run this step: its incremental global
+# route alone changed the fast grade's layout against run r49's.
+if {[info exists cts_macro_clock_pairs]} {
+    set pins_before [eco_net_pins]
+    global_route -start_incremental
+    set unloaded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $cts_buffers} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![eco_net_used [$iterm getNet]]} {
+                lappend unloaded [list $inst [$iterm getNet]]
+            }
         }
     }
-}
-foreach item $unloaded {
-    lassign $item inst net
-    puts "flow: clock buffer [$inst getName] drives no pin and is removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-if {[llength $unloaded]} {
-    set changed [eco_changed_nets $pins_before]
-    eco_release_nets $changed
-    global_route -end_incremental
-    eco_detailed_route [flow_build_path 5_xtalk.drc.rpt]
-} else {
-    global_route -end_incremental
+    foreach item $unloaded {
+        lassign $item inst net
+        puts "flow: clock buffer [$inst getName] drives no pin and is removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    if {[llength $unloaded]} {
+        set changed [eco_changed_nets $pins_before]
+        eco_release_nets $changed
+        global_route -end_incremental
+        eco_detailed_route [flow_build_path 5_xtalk.drc.rpt]
+    } else {
+        global_route -end_incremental
+    }
 }
 
 set report_lines {}
