@@ -112,8 +112,10 @@ is given below, and section 3 lists what is open.
   against 38.6, open item 3.10), and every own check passes, the register
   skew included (run r52). Its stuck-at patterns reach 95.17% of the
   uncollapsed and 97.44% of the collapsed fault list and pass on the final
-  netlist. The compact derivative's new layout does not close yet (open
-  item 3.11).
+  netlist, and its views and test views are written and read back. The
+  compact derivative's new layout does not close yet (open item 3.11).
+  Release 1.0, the ECO layout and the fast grade rebuild to run r49's final
+  DEFs with the release 1.7 flow (run r52).
 
 1.2 Release 1.6
 ---------------
