@@ -61,8 +61,14 @@ set cts_gate_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1}
 # FFT banks run round more macros, and their routed inner nets read 0.093
 # to 0.105 ns on the router's extraction where the tree aimed at 0.0825 ns
 # (0.75 of the limit), above the last repair stage's guard of 0.0935 ns.
-# The tree aims at 0.68 of the limit.
-set cts_slew_share        0.68
+# With the whole tree aimed at 0.68 of the limit (run r52), 286 leaf
+# buffers took sg13g2_buf_8 against 151 on release 1.6, and the leaves drew
+# 2.72 mW against 2.26. Only the inner nets, which drive other tree cells,
+# are held to 0.68 of the limit; the leaves aim at 0.80, where the routed
+# edge repair of the last stage resized 5 buffers in a trial and the clock
+# network fell from 4.66 to 3.96 mW (tree and balance buffers).
+set cts_slew_share        0.80
+set cts_inner_slew_share  0.68
 
 # ----------------------------------------------------------------------------
 # Global route: slew repair
@@ -84,7 +90,23 @@ set route_repair_design   1
 # direct-word gate and its copy). The last repair stage repairs these nets
 # with the case analysis taken off, as the compact derivative's clock stage
 # does.
-set eco_repair_test_enables {scan_en}
+set eco_repair_test_enables {scan_en test_mode}
+
+# The repair reads the test enables' nets on the sign-off's kind of
+# extraction at maximum RC (flow/fast/extract_max.tcl) at the slow corner:
+# the router's extraction read a test_mode net to the reset bypass
+# multiplexers at 0.70 ns, where the sign-off read 1.34 ns, over the 1 ns
+# limit.
+set eco_repair_test_enables_max_rc 1
+
+# ----------------------------------------------------------------------------
+# Crosstalk stage: slews
+# ----------------------------------------------------------------------------
+# The crosstalk stage's setup repair left a new buffer's net at 1.001 ns of
+# slew at the sign-off in a trial; after its rounds, slews are repaired on
+# the sign-off's kind of extraction to within 10% of each limit
+# (flow/spectrum_engine/xtalk.tcl).
+set xtalk_slew_margin     10
 
 # ----------------------------------------------------------------------------
 # Clock tree: macro test clocks

@@ -131,15 +131,31 @@ proc flow_lighten_clock_net {output target} {
     return $lightened
 }
 
+# Whether every load of a tree buffer's output is another tree buffer or a
+# clock gate: an inner net of the tree, which drives no register or macro
+proc flow_clock_net_inner {output} {
+    set cells [concat $::cts_buffers [expr {[info exists ::cts_gate_cells] ? $::cts_gate_cells : {}}]]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] ni $cells} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Returns the number of buffers resized. With lighten 0, a buffer at the
-# largest size keeps its loads as they are.
-proc flow_sharpen_clock_tree {target rounds {lighten 1}} {
+# largest size keeps its loads as they are; with scope inner, only the
+# buffers that drive inner nets of the trees are looked at.
+proc flow_sharpen_clock_tree {target rounds {lighten 1} {scope all}} {
     set swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set resized 0
         foreach item [flow_clock_tree_buffers] {
             lassign $item cell output
+            if {$scope eq "inner" && ![flow_clock_net_inner $output]} {
+                continue
+            }
             set worst 0.0
             foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
                 set worst [expr {max($worst, [get_property $load slew_max])}]
@@ -176,6 +192,14 @@ proc flow_sharpen_clock_tree {target rounds {lighten 1}} {
 }
 
 set cts_swaps [flow_sharpen_clock_tree $cts_max_slew 4]
+
+# A level's settings may hold the inner nets of the trees to a tighter aim
+# than the nets at the registers (cts_inner_slew_share): these are few, and
+# some run round macros, where routing lengthens them most
+if {[info exists cts_inner_slew_share]} {
+    set cts_inner_slew [expr {$cts_inner_slew_share * $::clock_slew_limit}]
+    incr cts_swaps [flow_sharpen_clock_tree $cts_inner_slew 4 1 inner]
+}
 
 # ----------------------------------------------------------------------------
 # Balancing and planned skew

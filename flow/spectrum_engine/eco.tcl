@@ -208,6 +208,17 @@ if {[info exists eco_repair_test_enables]} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
+    if {[info exists eco_repair_test_enables_max_rc] && $eco_repair_test_enables_max_rc} {
+        # At the slow corner on the sign-off's kind of extraction at maximum
+        # RC (flow/fast/extract_max.tcl), which reads the long nets of the
+        # test enables' trees up to twice as slow as the router's extraction
+        set def [flow_build_path 5_eco.enables.def]
+        set spef [flow_build_path 5_eco.enables_max.spef]
+        write_def $def
+        exec env BALANCE_DEF=$def BALANCE_SPEF=$spef $::env(FLOW_EXTRACTOR) -exit -no_init -no_splash \
+            [file join $fast_flow_dir extract_max.tcl] > [flow_build_path 5_eco.enables_extract.log] 2>@1
+        read_spef -corner slow $spef
+    }
     flow_repair_test_enables $eco_repair_test_enables $slew_margin $cap_margin extracted
     incr changed_nets [eco_route_changes $pins_before $masters_before]
     set after [eco_save]

@@ -28,7 +28,12 @@ lassign [split $routing_layers_signal -] route_bottom_layer route_top_layer
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_signal
 
 # Bound margins of the repairs
-set xtalk_rounds_max    3
+# Rounds: on the low-power level's layout of the release 1.7 netlist with
+# the placement's own repair turned off, a scan_en tree net's glitch bound
+# fell from 0.58 to 0.45 V in round 3 (its driver from sg13g2_buf_1 to
+# sg13g2_buf_8) and was still 0.031 V over its margin; a round ends as soon
+# as every bound holds, so levels that closed in three rounds are unchanged
+set xtalk_rounds_max    5
 set xtalk_setup_margin  0.03
 set xtalk_hold_margin   0.02
 set xtalk_noise_share   0.85
@@ -165,6 +170,11 @@ proc xtalk_mend_net {name row} {
                 set new_tau [expr {$tau * $size / double($new_size)}]
                 if {$bound_1 * [xtalk_shape [expr {$new_tau / $ramp}]] <= $target} {
                     replace_cell $inst $cell
+                    if {[info exists ::xtalk_space_resized] && $::xtalk_space_resized} {
+                        assign_ndr -ndr $::xtalk_ndr -net $name
+                        eco_release_nets [list $name]
+                        return "resized $cell and spaced"
+                    }
                     return "resized $cell"
                 }
             }
@@ -251,7 +261,62 @@ set first $figures
 lappend report_lines [format "round 0: setup %+.4f ns, hold %+.4f ns, %d quiet nets over their margin" \
     [dict get $figures setup] [dict get $figures hold] [dict size [dict get $figures glitches]]]
 
-while {[dict get $figures status] != 0 && $rounds < $xtalk_rounds_max} {
+# A level's settings may have the slews repaired once the bounds hold
+# (xtalk_slew_margin, in percent of each limit), on the sign-off's kind of
+# extraction at maximum RC (flow/fast/extract_max.tcl) and with the test
+# enables' case analysis taken off as in the last repair stage. The rounds'
+# setup repair times its new nets on estimates: on the low-power level a
+# buffer that it put in read 1.001 ns of slew at the sign-off, over the
+# 1 ns limit, against 0.69 ns for the net that it replaced. The changed nets
+# are routed anew and the check runs again; where it fails, the rounds go
+# on, and the slews are repaired again once the bounds hold (twice at most).
+proc xtalk_repair_slews {pass} {
+    global fast_flow_dir xtalk_slew_margin eco_repair_test_enables
+    set def [flow_build_path 5_xtalk.slews$pass.def]
+    set spef [flow_build_path 5_xtalk.slews${pass}_max.spef]
+    write_def $def
+    exec env BALANCE_DEF=$def BALANCE_SPEF=$spef $::env(FLOW_EXTRACTOR) -exit -no_init -no_splash \
+        [file join $fast_flow_dir extract_max.tcl] > [flow_build_path 5_xtalk.slews${pass}_extract.log] 2>@1
+    read_spef -corner slow $spef
+    set pins_before [eco_net_pins]
+    set masters_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    set ports [expr {[info exists eco_repair_test_enables] ? $eco_repair_test_enables : {}}]
+    flow_repair_test_enables $ports $xtalk_slew_margin $xtalk_slew_margin extracted
+    set changed [llength [eco_changed_nets $pins_before]]
+    if {$changed == 0} {
+        global_route -end_incremental
+        return 0
+    }
+    xtalk_route_changes $pins_before $masters_before 0
+    flow_save_stage 5_xtalk
+    return $changed
+}
+
+set slew_passes 0
+while {1} {
+    if {[dict get $figures status] == 0} {
+        if {![info exists xtalk_slew_margin] || $slew_passes >= 2} {
+            break
+        }
+        incr slew_passes
+        set changed [xtalk_repair_slews $slew_passes]
+        if {$changed == 0} {
+            lappend report_lines "slews at maximum RC, pass $slew_passes: nothing to repair"
+            break
+        }
+        incr rerouted $changed
+        set figures [xtalk_check slews$slew_passes]
+        lappend report_lines [format "slews at maximum RC, pass %d: %d nets changed; setup %+.4f ns, hold %+.4f ns, %d quiet nets over their margin" \
+            $slew_passes $changed [dict get $figures setup] [dict get $figures hold] [dict size [dict get $figures glitches]]]
+        continue
+    }
+    if {$rounds >= $xtalk_rounds_max} {
+        break
+    }
     incr rounds
     set out [dict get $figures out]
     set pins_before [eco_net_pins]
