@@ -39,14 +39,26 @@ set macro_orientation {
     u_overlap    MX
 }
 
-# Band heights between macro edges. The west pins are placed by the
-# channels, so the bands stay those of release 1.6, whose pins the level
-# keeps. With the memory test's collars the four bank strips take the
-# butterfly channel's edges; a trial at 245 um (the FFT multipliers
-# +0.629 ns after global routing, against -0.474 ns at 225 um with the
-# first collars) moved ahb_hwdata[31] out of the floorplan's AHB band.
-set spectrum_channel      105.0
-set butterfly_channel     225.0
+# Band heights between macro edges. The macros block Metal1 to Metal4 and
+# the supply straps over them take Metal5 in x, so no wire crosses a bank
+# row upright: a net between the spectrum channel and the butterfly
+# channel runs through the passage between the banks or the west column.
+# With the memory test's collars on the butterfly channel's edges, FFT
+# logic spilled into the spectrum channel under u_bank_b1, and nets between
+# its parts ran up to 0.62 pF round the bank: the FFT multipliers missed by
+# 1.38 ns after global routing at 105/225 um, and at 105/245 um the
+# crosstalk stage's setup repair went on leaving such nets (-0.23 to
+# -0.29 ns over five rounds). At 85/265 um the spectrum channel holds the
+# accumulator logic and no FFT register (900 cells under u_bank_b1 against
+# 1,249 at 95/255 um), and the multipliers kept +0.43 to +0.49 ns after
+# global routing. The north band and the outline are unchanged.
+set spectrum_channel      85.0
+set butterfly_channel     265.0
+
+# The pins stay where release 1.6's bands put them (the channels of 105 and
+# 225 um give their places; flow/compact/floorplan.tcl).
+set pin_spectrum_channel  105.0
+set pin_butterfly_channel 225.0
 set overlap_window_gap    20.16
 
 # ----------------------------------------------------------------------------
@@ -94,6 +106,22 @@ set cts_repair_test_enables {scan_en}
 # Cells fill about 66% of the free rows after the repairs; the target sits
 # above that mean so that each unit stays together
 set place_density         0.80
+
+# The collars' strips are sized at 70% fill here, against 82% on the
+# low-power level: at 82% the first placement's repairs took the
+# u_acc_cross collars' cells to 136% of their two-row strip, and the
+# incremental placement stopped (GPL-0301).
+set memory_test_fill      0.70
+
+# ----------------------------------------------------------------------------
+# Crosstalk stage
+# ----------------------------------------------------------------------------
+# A resized driver's net is routed anew, since its pins move. In a trial a
+# scan_en tree net passed round 3 with 0.3 fF of coupling; another net's
+# new route then took 50 fF beside it, its driver went from sg13g2_buf_2 to
+# sg13g2_buf_16, and its own new route took 96 fF, 0.29 V over the margin
+# after round 5. Each resized net is also given the stage's double spacing.
+set xtalk_space_resized   1
 
 # ----------------------------------------------------------------------------
 # Global route

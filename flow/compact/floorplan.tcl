@@ -128,7 +128,23 @@ set ahb_ports [concat ahb_hresp ahb_hreadyout [flow_port_bits ahb_hrdata 0 31] i
     clk_fabric rst_fabric_n ahb_hsel ahb_hwrite ahb_hready \
     [flow_port_bits ahb_htrans 0 1] [flow_port_bits ahb_hsize 0 2] \
     [flow_port_bits ahb_haddr 0 15] [flow_port_bits ahb_hwdata 0 31]]
-set butterfly_mouth [expr {($row_b_north + $row_a_south) / 2.0}]
+# The pins keep the places that the rows of release 1.6 gave them: where a
+# level's settings move a channel, pin_spectrum_channel and
+# pin_butterfly_channel give the channels that the pins are placed from
+set pin_spectrum  [expr {[info exists pin_spectrum_channel] ? $pin_spectrum_channel : $spectrum_channel}]
+set pin_butterfly [expr {[info exists pin_butterfly_channel] ? $pin_butterfly_channel : $butterfly_channel}]
+if {$pin_spectrum != $spectrum_channel || $pin_butterfly != $butterfly_channel} {
+    set pin_row_b   [flow_snap [expr {$y_acc + $acc_height + $pin_spectrum}] $core_y0 $row_height]
+    set pin_row_a   [flow_snap [expr {$pin_row_b + $bank_height + $pin_butterfly}] $core_y0 $row_height]
+    set pin_overlap [flow_snap [expr {$pin_row_a + $bank_height + $macro_halo}] $core_y0 $row_height ceil]
+    set pin_rows [dict create row_b_south $pin_row_b row_b_north [expr {$pin_row_b + $bank_height}] \
+        row_a_south $pin_row_a overlap_north [expr {$pin_overlap + $overlap_height}]]
+} else {
+    set pin_rows [dict create row_b_south $row_b_south row_b_north $row_b_north \
+        row_a_south $row_a_south overlap_north $overlap_north]
+}
+puts "flow: pins placed from rows $pin_rows"
+set butterfly_mouth [expr {([dict get $pin_rows row_b_north] + [dict get $pin_rows row_a_south]) / 2.0}]
 set ahb_start [flow_row_start $butterfly_mouth [llength $ahb_ports] $pin_pitch_west]
 lassign [flow_place_pin_row $ahb_ports west 0.0 $ahb_start north $pin_pitch_west] - ahb_end
 
@@ -144,7 +160,7 @@ proc compact_chain_ports {chains} {
     return $ports
 }
 
-set spectrum_mouth [expr {($acc_north + $row_b_south) / 2.0}]
+set spectrum_mouth [expr {($acc_north + [dict get $pin_rows row_b_south]) / 2.0}]
 set south_chain_ports [compact_chain_ports {0 1}]
 flow_place_pin_row $south_chain_ports west 0.0 \
     [flow_row_start $spectrum_mouth [llength $south_chain_ports] $pin_pitch_west] north $pin_pitch_west
@@ -152,7 +168,7 @@ flow_place_pin_row $south_chain_ports west 0.0 \
 set middle_test_ports [concat [compact_chain_ports 7] $scan_enable_port test_mode [compact_chain_ports {2 3}]]
 flow_place_pin_row $middle_test_ports west 0.0 [expr {$ahb_end + $pin_pitch_west}] north $pin_pitch_west
 
-set north_mouth [expr {($overlap_north + $core_y1) / 2.0}]
+set north_mouth [expr {([dict get $pin_rows overlap_north] + $core_y1) / 2.0}]
 set north_chain_ports [compact_chain_ports {4 5 6}]
 flow_place_pin_row $north_chain_ports west 0.0 \
     [flow_row_start $north_mouth [llength $north_chain_ports] $pin_pitch_west] north $pin_pitch_west
