@@ -148,8 +148,93 @@ proc xtalk_driver {net_name} {
     return {}
 }
 
-# Mends one quiet net; returns "resized CELL", "spaced" or "none"
+# Splits a net whose driver is at its largest size and which a round spaced
+# already: a copy of the driver, halfway between it and the further half of
+# the loads (at the nearer side of a macro that the wire runs round), drives
+# that half, and
+# both nets keep the double spacing. On the compact derivative two scan_en
+# tree nets with sg13g2_buf_16 drivers kept 58 and 109 fF of coupling after
+# they were spaced. Returns "split" or "" where the net cannot be split.
+proc xtalk_split_net {name} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+        return ""
+    }
+    lassign [flow_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+    set dx [flow_um $dx]
+    set dy [flow_um $dy]
+    set by_distance {}
+    foreach load $loads {
+        lassign [flow_centre [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
+        set x [flow_um $x]
+        set y [flow_um $y]
+        lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+    }
+    set by_distance [lsort -real -index 0 $by_distance]
+    set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+    set fx 0.0
+    set fy 0.0
+    foreach entry $far {
+        set fx [expr {$fx + [lindex $entry 2] / [llength $far]}]
+        set fy [expr {$fy + [lindex $entry 3] / [llength $far]}]
+    }
+    set x [expr {($dx + $fx) / 2.0}]
+    set y [expr {($dy + $fy) / 2.0}]
+    dict for {wrapper orient} $::macro_orientation {
+        lassign [flow_macro_box $wrapper] x0 y0 x1 y1
+        set halo $::macro_pin_halo
+        set x0 [expr {$x0 - $halo}]
+        set y0 [expr {$y0 - $halo}]
+        set x1 [expr {$x1 + $halo}]
+        set y1 [expr {$y1 + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        # A macro between the two ends in y is passed at its nearer side in
+        # x, and one between them in x at its nearer side in y, as the
+        # wire runs round it
+        set sides_x [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]]
+        set sides_y [list [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        if {min($dy, $fy) <= $y0 + 2 * $halo && max($dy, $fy) >= $y1 - 2 * $halo} {
+            set moves $sides_x
+        } elseif {min($dx, $fx) <= $x0 + 2 * $halo && max($dx, $fx) >= $x1 - 2 * $halo} {
+            set moves $sides_y
+        } else {
+            set moves [concat $sides_x $sides_y]
+        }
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    set before [llength [get_nets -quiet xtalk_repeater_net*]]
+    insert_buffer -load_pins [lmap entry $far {lindex $entry 1}] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name xtalk_repeater -net_name xtalk_repeater_net
+    foreach new_net [get_nets -quiet xtalk_repeater_net*] {
+        set db_net [[ord::get_db_block] findNet [get_full_name $new_net]]
+        if {$db_net ne "NULL" && [$db_net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr $::xtalk_ndr -net [get_full_name $new_net]
+        }
+    }
+    eco_release_nets [list $name]
+    puts [format "flow: %s split: %d of %d loads behind a %s at (%.1f, %.1f)" $name [llength $far] \
+        [llength $loads] $cell $x $y]
+    return split
+}
+
+# Mends one quiet net; returns "resized CELL", "spaced" or "none". A net
+# that a round spaced already and that still fails takes its driver's
+# largest size: on the compact derivative a scan_en tree net kept 86 fF of
+# coupling after it was spaced, and spacing it again changed nothing.
 proc xtalk_mend_net {name row} {
+    set db_net [[ord::get_db_block] findNet $name]
+    set spaced_before 0
+    if {$db_net ne "NULL" && [$db_net getNonDefaultRule] ne "NULL"} {
+        set spaced_before [expr {[[$db_net getNonDefaultRule] getName] eq $::xtalk_ndr}]
+    }
     set bound [expr {max([dict get $row bound_2_low_v], [dict get $row bound_2_high_v])}]
     set margin [expr {min([dict get $row nml_v], [dict get $row nmh_v])}]
     set target [expr {$::xtalk_noise_share * $margin}]
@@ -177,6 +262,17 @@ proc xtalk_mend_net {name row} {
                     }
                     return "resized $cell"
                 }
+            }
+            if {$spaced_before} {
+                set cell [lindex $sizes end]
+                replace_cell $inst $cell
+                return "resized $cell, spaced before"
+            }
+        }
+        if {$spaced_before && [llength $sizes] == 0 && ![$inst isDoNotTouch]} {
+            set action [xtalk_split_net $name]
+            if {$action ne ""} {
+                return $action
             }
         }
     }
