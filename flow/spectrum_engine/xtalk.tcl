@@ -322,24 +322,36 @@ proc xtalk_route_changes {pins_before masters_before released} {
 if {[info exists cts_macro_clock_pairs]} {
     set pins_before [eco_net_pins]
     global_route -start_incremental
-    set unloaded {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $cts_buffers} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![eco_net_used [$iterm getNet]]} {
-                lappend unloaded [list $inst [$iterm getNet]]
+    # A buffer whose only load was removed drives nothing in turn, so the
+    # search repeats until it finds none: on the low-power level's layout of
+    # run r53 the leaf clkbuf_leaf_99_clk_dsp went and left its driver
+    # clkbuf_7_16__f_clk_dsp without a load, which stopped the register
+    # skew check again
+    set removed 0
+    while {1} {
+        set unloaded {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ni $cts_buffers} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![eco_net_used [$iterm getNet]]} {
+                    lappend unloaded [list $inst [$iterm getNet]]
+                }
             }
         }
+        if {[llength $unloaded] == 0} {
+            break
+        }
+        foreach item $unloaded {
+            lassign $item inst net
+            puts "flow: clock buffer [$inst getName] drives no pin and is removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
     }
-    foreach item $unloaded {
-        lassign $item inst net
-        puts "flow: clock buffer [$inst getName] drives no pin and is removed"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    if {[llength $unloaded]} {
+    if {$removed} {
         set changed [eco_changed_nets $pins_before]
         eco_release_nets $changed
         global_route -end_incremental
