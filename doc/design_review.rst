@@ -60,7 +60,7 @@ pin reached from a port, an SRAM output captured by a flip-flop and a
 chain's flip-flop after a synchronizer through it, cycle by cycle. Rows 112
 to 123 come from the review of the memory test plan of release 1.7, which
 received only the requirements, the new section 18 of the Spectrum Engine
-Specification and the Spectrum Engine Interface. Rows 124 to 128 were found
+Specification and the Spectrum Engine Interface. Rows 124 to 131 were found
 in the layout work of release 1.7.
 
 .. list-table::
@@ -1300,11 +1300,14 @@ in the layout work of release 1.7.
        butterfly channel, and the FFT multipliers then missed by 0.474 ns
        after global routing.
      - medium
-     - Open: a channel of 245 um routed the first collars, but it moves
-       the west pins, which the level keeps from release 1.6, so the
-       channel stays at 225 um (Spectrum Engine Release Notes, section
-       3.11).
-     - global routing of the compact derivative's trials (run r52)
+     - The spectrum channel narrows to 85 um and the butterfly channel
+       widens to 265 um, and the west pins are placed from release 1.6's
+       channels, so every signal pin stays where it was: no FFT register
+       lands under bank row B, and the multipliers keep +0.49 ns after
+       global routing. The crosstalk stage still leaves one scan_en tree
+       net over its margin (Spectrum Engine Release Notes, section 3.11).
+     - global routing and the last repair stage of the compact derivative,
+       ``make compact-check-floorplan`` (run r53)
    * - 128
      - The clock stage's setup repair sizes the cells of every path, met or
        not: on the release 1.7 netlist it sized 2,475 cells up with no path
@@ -1314,6 +1317,39 @@ in the layout work of release 1.7.
      - Power is recovered once more on the routed wires, with the clock
        stage's margin of 0.2 ns (flow settings of the low-power level).
      - workload power of the low-power level (run r52)
+   * - 129
+     - The clock tree aimed every net of the low-power level's trees at 0.68
+       of the clock slew limit for the inner nets that run round macros,
+       and 286 leaf buffers took ``sg13g2_buf_8`` (151 in release 1.6): the
+       workload power stayed 0.46 mW over its limit (run r52).
+     - high
+     - The leaves aim at 0.80 of the limit and only the inner nets of the
+       trees at 0.68 (flow settings of the low-power level).
+     - workload power, clock slew and register skew checks of the low-power
+       level (run r53)
+   * - 130
+     - The functional constraints hold ``test_mode`` at 0, and the router's
+       extraction read a ``test_mode`` net to the reset bypass
+       multiplexers at 0.70 ns where the sign-off read 1.34 ns; a setup
+       buffer of the crosstalk stage read 1.001 ns at the sign-off. Both
+       are over the 1 ns slew limit and no repair saw them.
+     - high
+     - The last repair stage repairs the test enables' nets, ``test_mode``
+       among them, on an extraction at maximum RC, and the crosstalk stage
+       repairs slews on it once its bounds hold (flow settings of both
+       levels).
+     - the sign-off's electrical check of the low-power level (run r53)
+   * - 131
+     - On the compact derivative the crosstalk stage spaced scan_en tree
+       nets that kept 58 to 109 fF of coupling and failed again, and a net
+       whose driver it resized took new coupling on its new route.
+     - medium
+     - A net spaced before that fails again takes its driver's largest
+       size or is split by a copy of its driver at the near side of the
+       macro that it runs round; on the compact derivative a resized net
+       is also spaced. Open: one net stays over its margin after five
+       rounds (Spectrum Engine Release Notes, section 3.11).
+     - the crosstalk stage of the compact derivative (run r53)
 
 2. Budgets
 ==========

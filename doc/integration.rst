@@ -1902,8 +1902,8 @@ patterns of section 17.2 plus that of the memory test:
 
 ``T = ((N + 1) L + N - 1) x 40 ns + 0.671 ms``
 
-With the release 1.7 patterns of the low-power level (run r52: 1,637
-patterns, longest chain 547 flip-flops) this gives 35.9 + 0.67 = 36.6 ms,
+With the release 1.7 patterns of the low-power level (run r53: 1,648
+patterns, longest chain 547 flip-flops) this gives 36.1 + 0.67 = 36.8 ms,
 against 18.7 + 0.67 = 19.4 ms with release 1.6's patterns (run r49). The
 compact derivative has no release 1.7 layout and patterns yet (Spectrum
 Engine Release Notes, section 3.11); with release 1.6's it gives 19.1 +

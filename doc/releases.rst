@@ -108,14 +108,17 @@ is given below, and section 3 lists what is open.
   (``make lp-test-equiv``, in CI), seen to fail on a changed bypass select.
 * Layout: the low-power level is laid out again with the collars fenced
   along their macros' pin edges and the controller in the centre band. Its
-  sign-off passes every check but the workload power goal (39.058 mW
-  against 38.6, open item 3.10), and every own check passes, the register
-  skew included (run r52). Its stuck-at patterns reach 95.17% of the
-  uncollapsed and 97.44% of the collapsed fault list and pass on the final
-  netlist, and its views and test views are written and read back. The
-  compact derivative's new layout does not close yet (open item 3.11).
-  Release 1.0, the ECO layout and the fast grade rebuild to run r49's final
-  DEFs with the release 1.7 flow (run r52).
+  clock tree's leaves aim at 0.80 of the slew limit and its inner nets at
+  0.68, and its workload power is 38.394 mW, within 38.6 (section 2.23).
+  It signs off with every check passed, and every own check passes (run
+  r53). Its stuck-at patterns reach 95.13% of the uncollapsed and 97.43%
+  of the collapsed fault list and pass on the final netlist, and the memory
+  test procedure passes on it. The compact derivative's new floorplan
+  (channels of 85 and 265 um, release 1.6's pins) passes global routing
+  and the last repair stage, but its crosstalk stage leaves one net over
+  its margin, so it has no final layout yet (open item 3.11). Release 1.0,
+  the ECO layout and the fast grade were not laid out again with this
+  run's flow (section 3.12).
 
 1.2 Release 1.6
 ---------------
@@ -560,6 +563,23 @@ Design Review, row 126). Run r52 reads 0.132 ns, and the row is gone from
 ``signoff/pending``.
 
 
+2.23 Workload power of the low-power level with the memory test
+----------------------------------------------------------------
+
+The low-power level with the memory test drew 39.058 mW in the workload
+(run r52), over its limit of 38.6 mW. The sign-off's power of each
+instance showed the clock tree's leaves as the largest single growth over
+release 1.6: the tree aimed every net at 0.68 of the clock slew limit, for
+the inner nets of gated trees that run round macros, and 286 leaf buffers
+took ``sg13g2_buf_8`` against 151. The leaves now aim at 0.80 of the limit
+and only the inner nets at 0.68. The last repair stage reads the test
+enables' nets, ``test_mode`` now among them, on the sign-off's kind of
+extraction at maximum RC, and the crosstalk stage repairs slews on it once
+its bounds hold, since both had left a pin just over the 1 ns slew limit
+in the trials (Spectrum Engine Design Review, rows 129 and 130). Run r53
+draws 38.392 mW. The row is gone from ``signoff/pending``. The margin is
+small against the spread between layouts of one netlist (weakness 4.43).
+
 3. Open Items
 =============
 
@@ -653,46 +673,33 @@ bypass multiplexer is never tested (class TM). A pattern that drops
 The patterns are simulated in Verilator, in two states, from two random
 start states. No four-state run shows the unknown bits directly.
 
-3.10 Workload power of the low-power level
-------------------------------------------
-
-The low-power level with the memory test draws 39.058 mW in the workload
-(run r52), over its limit of 38.6 mW and 1.66 mW above release 1.6's
-37.40 mW. The first layout (run r51) drew 39.104 mW. Run r52 removed two
-causes: the collars' compare logic no longer toggles with the functional
-reads (the synthesized logic draws 0.22 mW less than in release 1.6), and
-the clock balance puts the smallest buffer size in front of early branches
-(0.39 mW less on run r51's settings). What stays is the clock network,
-+0.73 mW over release 1.6 for 310 more registers, ten more gates and 309
-balance buffers, and the setup and hold repair cells, +1.2 mW: 5,647 setup
-buffers against 3,310 and 1,431 hold buffers against 995. Power recovery
-on the routed wires took 0.17 mW back in a trial. Across the trials of run
-r52 the same settings gave 38.71 to 39.68 mW as the netlist and the clock
-tree builder's depth (9 to 13 levels, 853 to 984 buffers) changed. A tree
-built with fewer, smaller buffers and a setup repair that sizes only the
-failing paths are the measures in view; the second, tried at the clock
-stage, left a scan enable slew the last repair stage could not mend. The
-item stands in ``signoff/pending``.
-
 3.11 Layout of the compact derivative
 -------------------------------------
 
 The compact derivative with the memory test has no final layout yet (run
-r52). At 78.6% of its core placed the collars' strips take the edges of
-the butterfly and spectrum channels, and the FFT's read and multiplier
-logic splits across the bank rows. With the butterfly channel widened from
-225 to 245 um the first version of the collars routed and passed its last
-repair stage, but the crosstalk stage did not converge on the accumulator
-collar's one-cycle compare; the wider channel also moves a west pin out of
-the floorplan's AHB band, so the level keeps 225 um and release 1.6's
-pins. With the two-cycle compare of release 1.7,
-global routing left the bank row B read paths and the multipliers 1.10 to
-1.29 ns short through wires of 0.23 to 0.40 pF, and a wider spectrum
-channel (120 um) made it 4.67 ns. The flow stops before detailed routing,
-so ``make signoff`` stops there too. The release 1.6 layout stays the
-compact derivative's signed-off layout. A floorplan that keeps each FFT
-bank pair's logic between its banks, or an outline up to the limit of
-1,920,000 um2, is in view.
+r53). No wire crosses a bank row upright: the macros block Metal1 to
+Metal4, and the supply straps over them take Metal5 in x. With the
+collars' strips on the butterfly channel's edges the FFT's logic spilled
+into the spectrum channel under ``u_bank_b1``, and its nets ran round the
+bank: global routing left the multipliers 1.10 to 1.38 ns short through
+wires of 0.23 to 0.62 pF at channels of 105 and 225 um (runs r52, r53),
+and at 105 and 245 um the crosstalk stage's setup repair kept making such
+nets (-0.23 to -0.29 ns over five rounds). Run r53 narrows the spectrum
+channel to 85 um and widens the butterfly channel to 265 um, with the west
+pins placed from release 1.6's channels, so every signal pin stays where it
+was (``make compact-check-floorplan`` passes): no FFT register lands under
+bank row B, global routing keeps +0.169 ns (the multipliers +0.491 ns), and
+the last repair stage passes with +0.475 ns of setup. The crosstalk stage
+then brings its quiet nets over their margin from 75 to one in five rounds,
+but the last, a net of the scan_en tree behind a repeater that the stage
+put in, keeps 62 fF of coupling and 0.07 V over its margin: a tree buffer
+in the north band drives a collar's scan-enable pins south of bank row A,
+so its wire runs round the bank. The stage stops there, so ``make
+signoff`` stops there too. The release 1.6 layout stays the compact
+derivative's signed-off layout. A scan_en tree that is built with the
+macros in view, so that no tree net runs round a bank, is the measure in
+view. The compact derivative's workload power with the memory test is not
+known; its limit is the low-power level's 38.6 mW.
 
 3.12 Release bars of the two levels
 -----------------------------------
@@ -710,7 +717,11 @@ while the lock keeps the bench, and the release run of release 1.7
 (``make signoff`` from a clean checkout, ``--release`` and the views) has
 not been made. The low-power level's views, its test views and memory
 test procedure among them, were written and read back on the layout of
-run r52.
+run r52, and again on that of run r53. Release 1.0, the ECO layout and
+the fast grade were not laid out again with the flow of run r53: its
+changes act only under the two levels' settings, and the crosstalk stage's
+rounds still end as soon as every bound holds, but that their final DEFs
+still equal run r49's was not checked with this flow.
 
 4. Known Weaknesses
 ===================
@@ -1122,7 +1133,12 @@ slew repairs create (their buffers' outputs) grew by 0.39 m and the
 synthesized nets by 0.15 m, so most of the growth is the repairs' longer
 buffered paths, not the test logic's wiring. Why the placement's repairs
 buffer so much more (5,006 buffers after placement in run r52 against
-3,694 in release 1.6) was not analysed further; it feeds open item 3.10.
+3,694 in release 1.6) was not analysed further. Keeping the placement's
+repairs out of the netlist (its timing-driven pass then leaves the netlist
+alone) cut the repair buffers after the clock stage from 5,047 to 3,933
+in a trial of run r53 but raised the workload power from 39.06 to
+40.02 mW, as synthesis' own buffers stayed and more cells were sized up.
+Run r53 routes 2.66 m.
 
 4.41 Constant bits of the controller's read register
 ----------------------------------------------------
@@ -1135,12 +1151,14 @@ no function.
 4.42 Margin of the stuck-at coverage
 ------------------------------------
 
-The low-power level's final netlist reaches 95.17% test coverage on the
-uncollapsed list (run r52; 95.56% in run r51), over the target of 95% but
+The low-power level's final netlist reaches 95.13% test coverage on the
+uncollapsed list (run r53; 95.17% in run r52, 95.56% in run r51), over the
+target of 95% but
 under the aim of 95.5% that was set for the layouts' own changes. The
 final layout loses about 0.8 points against its clock tree netlist, mostly
 to the hold buffers on the SRAM input pins, whose faults only those pins
-observe (class SO: 13,618 faults). A layout with more hold buffers can fall
+observe (class SO: 13,726 faults in run r53). A layout with more hold
+buffers can fall
 under the target. Letting the collars' compare also take the BIST write
 data in test mode would add about 0.4 points (measured on the clock tree
 netlists of run r51, not built).
@@ -1151,8 +1169,9 @@ netlists of run r51, not built).
 The low-power level's workload power moved by up to 0.97 mW between the
 trials of run r52 (38.71 to 39.68 mW) with small changes of the netlist or
 of the clock tree's slew aim, as the tree builder chose 9 to 13 levels and
-853 to 984 buffers. A layout that meets 38.6 mW by a few tenths can miss it
-after an unrelated change.
+853 to 984 buffers. Run r53 meets 38.6 mW by 0.21 mW (38.392 mW); its
+trials drew 38.394 to 40.02 mW. A layout that meets the limit by a few
+tenths can miss it after an unrelated change.
 
 4.44 Arming of the collars' assertions
 --------------------------------------
@@ -1168,12 +1187,13 @@ netlist did not change.
 4.45 Test time of the low-power level's patterns
 ------------------------------------------------
 
-The low-power level's release 1.7 patterns number 1,637 (run r52) against
-927 in release 1.6, and its longest chain holds 547 flip-flops, so the
-stuck-at patterns take 35.9 ms at 25 MHz against 18.7 ms (Spectrum Engine
-Integration Notes, section 17.4). The read bypass makes the logic around
-the SRAMs testable, which adds faults to detect; why the count grows by
-77% was not analysed, and no pass to shorten the set was made.
+The low-power level's release 1.7 patterns number 1,648 (run r53; 1,637 in
+run r52) against 927 in release 1.6, and its longest chain holds 547
+flip-flops, so the stuck-at patterns take 36.1 ms at 25 MHz against
+18.7 ms (Spectrum Engine Integration Notes, section 17.4). The read bypass
+makes the logic around the SRAMs testable, which adds faults to detect;
+why the count grows by 78% was not analysed, and no pass to shorten the set
+was made.
 
 5. Test and Sign-off Commands
 =============================

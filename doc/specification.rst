@@ -3285,9 +3285,20 @@ outline for, so the rule of section 15.9 applies if the outline does not
 close. On the L it rises from 56.0% to about 58.5% (estimates from the
 synthesis). The layouts of run r50 placed 61.05% of the L's core and
 78.61% of the rectangle's, against their netlists' own figures within 3
-points. The low-power level's layout of run r52 places 686,736 um2 of cells
-(50.25% of the die by the sign-off's figure); the compact derivative's
+points. The low-power level's layout of run r53 places 683,377 um2 of cells
+(50.14% of the die by the sign-off's figure); the compact derivative's
 layouts did not close (Spectrum Engine Release Notes, section 3.11).
+
+With the memory test the compact derivative's spectrum channel narrows
+from 105 to 85 um and its butterfly channel widens from 225 to 265 um, so
+that the FFT's logic stays between the bank rows: no wire crosses a bank
+row upright, since the macros block Metal1 to Metal4 and the supply
+straps over them take Metal5 in x. Bank row B then stands at y = 287.28 um
+and bank row A at y = 672.84 um, and the overlap row 22.68 um higher than
+in section 15.3 (``u_overlap`` at y = 805.14 um, ``u_window`` at
+831.60 um); the north band is that much lower, and the columns are those
+of section 15.3. The pins keep the places of section 15.2, which the
+floorplan takes from the channels of 105 and 225 um.
 
 Release 1.0, the ECO layout of release 1.1 and the fast grade stay as
 released. Their BIST ports stay tied off, the memory test registers are
@@ -3455,9 +3466,10 @@ section 9.5.
 The low-power level's final layout measured these figures on a simulation
 of the whole test on its final netlist, from a start write over the host
 bus, with every pin's activity and the sign-off's extraction at the
-typical corner (run r52): 29.82 mW over the whole test and 40.16 mW over
-pass 0, with a static drop of 0.357 mV on VDD and 0.452 mV on VSS in pass
-0 (run r50, with the first collars: 34.61 and 45.05 mW). Both are within
+typical corner (run r53): 29.32 mW over the whole test and 39.66 mW over
+pass 0, with a static drop of 0.579 mV on VDD and 0.620 mV on VSS in pass
+0 (run r52: 29.82 and 40.16 mW; run r50, with the first collars: 34.61 and
+45.05 mW). Both are within
 the 2% of section 9.5, and the estimate above of at most 51 mW holds.
 
 18.5 Macro port choice
@@ -3838,15 +3850,17 @@ final netlist, with the AB faults counted as undetected, the read bypass
 alone reached the aim of 95.5% on the uncollapsed list in run r51 (95.56%),
 so no observation point was added. The layout of run r52, with the
 collars' compare registers and more hold buffers on the SRAM inputs,
-reaches 95.17%: over the target of 95%, under the aim (Spectrum Engine
-Release Notes, weakness 4.42). The figures are given below.
+reaches 95.17%, and that of run r53, with the clock tree and repairs that
+meet the power limit, 95.13%: over the target of 95%, under the aim
+(Spectrum Engine Release Notes, weakness 4.42). The figures are given
+below.
 
 ====================================  ================  ================
 Figure (final netlist)                Low-power level   Compact level
 ====================================  ================  ================
-test coverage, uncollapsed            95.17% (r52)      no final layout
-test coverage, collapsed              97.44% (r52)      no final layout
-patterns                              1,637 (r52)       no final layout
+test coverage, uncollapsed            95.13% (r53)      no final layout
+test coverage, collapsed              97.43% (r53)      no final layout
+patterns                              1,648 (r53)       no final layout
 ====================================  ================  ================
 
 From this release the stuck-at target of 95% test coverage must hold on both

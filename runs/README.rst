@@ -73,6 +73,7 @@ r49   4bc3511     GDS, release 1.6 sign-off    +0.290 [3]  0.000     +0.065     
 r50   36c63f4     memory test layouts, lp GDS  +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
 r51   1517505     lp sign-off OPEN, patterns   +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
 r52   eb31501     lp sign-off OPEN, collars    +0.510 [3]  0.000     +0.077     0         0           686,736 [12]
+r53   213a641     lp sign-off PASS, power      +0.370 [3]  0.000     +0.087     0         0           683,377 [12]
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -117,8 +118,9 @@ and hold +0.098 ns, the low-power level +0.516 ns, +0.071 ns and
 599,793 um2.
 
 [12] The low-power level with the memory test of release 1.7; its
-workload power is open (r51 also its register skew). The compact
-derivative's layouts of runs r50 and r52 did not close.
+workload power is open in r50 to r52 (r51 also its register skew) and met
+in r53. The compact derivative's layouts of runs r50, r52 and r53 did not
+close.
 
 ``signoff.csv`` holds the main figures of each configuration, written by the
 sign-off command's ``--record`` option: release 1.0's of r16, release
@@ -268,3 +270,7 @@ derivative's of r45. Its ``record`` check holds later runs to them.
   register skew, the power trials, the low-power level's sign-off, own
   checks, patterns and memory test power, and the compact derivative's
   trials.
+* ``r53_lp_power_closure.rst``: the low-power level's clock tree aims
+  and slew repairs that bring its workload power within the limit, its
+  sign-off, own checks, patterns, memory test power and views, and the
+  compact derivative's new floorplan and crosstalk stage.

@@ -66,17 +66,17 @@ spectrum_engine_fast,wire_length_um,1.81718e+06
 spectrum_engine_lp,bench_segment_cycles,3113
 spectrum_engine_lp,bench_steady_from_ns,150918
 spectrum_engine_lp,bench_steady_to_ns,256878
-spectrum_engine_lp,cell_area_um2,683301
+spectrum_engine_lp,cell_area_um2,683377
 spectrum_engine_lp,core_area_um2,2.91792e+06
 spectrum_engine_lp,die_area_um2,2.99336e+06
 spectrum_engine_lp,excepted_endpoints,4312
 spectrum_engine_lp,exceptions,20
-spectrum_engine_lp,hold_slack_ns,0.087379
+spectrum_engine_lp,hold_slack_ns,0.086764
 spectrum_engine_lp,max_delays_ns,68.51
 spectrum_engine_lp,multicycles,3
 spectrum_engine_lp,period_ns,8.51
-spectrum_engine_lp,power_mw,38.3941
-spectrum_engine_lp,setup_slack_ns,0.347051
+spectrum_engine_lp,power_mw,38.3922
+spectrum_engine_lp,setup_slack_ns,0.370262
 spectrum_engine_lp,synth_cells,37232
 spectrum_engine_lp,timed_endpoints,30187
-spectrum_engine_lp,wire_length_um,2.65955e+06
+spectrum_engine_lp,wire_length_um,2.65819e+06

@@ -41,14 +41,19 @@ layout keep their crosstalk misses of run r42, open in `signoff/pending`.
 In this checkout the low-power level and the compact derivative build the
 release 1.7 RTL. Its memory test bench, fault runs, equivalence proof of
 the functional logic and mutants pass. The low-power level's new layout
-passes every sign-off check but its workload power goal (39.058 mW against
-38.6 mW, open) and every own check of the project's, the register skew
-included (run r52, commit eb31501, with the release 1.7 RTL and flow of
-this checkout). The compact derivative's new layout does not close yet, so
-`make signoff` stops there, and the release run of release 1.7 has not
-been made. The Spectrum Engine Release Notes, section 1.1, give what has
-landed and section 3 what is open; the release 1.6 layouts of the two
-levels are built from commit 4bc3511.
+gives `SIGNOFF PASS` in all three modes, its workload power of 38.392 mW
+within the limit of 38.6 mW, and passes every own check of the project's;
+its stuck-at patterns and its memory test procedure pass on its final
+netlist, and its views are written and read back (run r53, commit
+213a641, with the release 1.7 RTL and flow of this checkout). The compact
+derivative's new floorplan routes and passes its last repair stage, but its
+crosstalk stage leaves one net over its noise margin, so its layout does
+not close, `make signoff` stops there, and the release run of release 1.7
+has not been made. Release 1.0, the ECO layout and the fast grade were
+rebuilt with this checkout's flow to run r49's final DEFs (run r53). The
+Spectrum Engine Release Notes, section 1.1, give what has landed and
+section 3 what is open; the release 1.6 layout of the compact derivative
+is built from commit 4bc3511.
 
 ## Targets and results
 
@@ -67,8 +72,8 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Modes | functional and scan shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners |
 | Scan capture (release 1.6) | one pulse of one clock at 40 ns after each load; slack >= 0 at every corner | setup +6.614 ns, hold +0.118 ns (fast corner; r47) | setup +6.616 ns, hold +0.118 ns (r47) | setup +6.025 ns, hold +0.098 ns (r47) | setup +6.856 ns, hold +0.107 ns (r47) | setup +6.811 ns, hold +0.108 ns (r47) |
 | Stuck-at test coverage (release 1.6) | at least 95% test coverage | 95.99% on the collapsed fault list, 93.98% uncollapsed; 837 patterns, 16.8 ms at 25 MHz (r49) | 96.00%, 93.99%; 818 patterns (r49) | 96.01%, 94.24%; 875 patterns (r49) | 95.93%, 93.98%; 927 patterns (r49) | 96.04%, 93.87%; 947 patterns (r49) |
-| Stuck-at test coverage (release 1.7) | at least 95% on both the uncollapsed and the collapsed fault list | not rebuilt: the release 1.6 figures above, under 95% uncollapsed (open) | as release 1.0 | as release 1.0 | 95.17% uncollapsed, 97.44% collapsed; 1,637 patterns, simulated on the final netlist (r52, layout not signed off: power open) | not laid out with the memory test (open) |
-| Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; the tester procedure passes on the final netlist, busy 78,886 cycles after the start write; 29.8 mW while it runs (40.2 mW in its first pass), 0.45 mV static IR drop (r52) | RTL as the low-power level; layout open |
+| Stuck-at test coverage (release 1.7) | at least 95% on both the uncollapsed and the collapsed fault list | not rebuilt: the release 1.6 figures above, under 95% uncollapsed (open) | as release 1.0 | as release 1.0 | 95.13% uncollapsed, 97.43% collapsed; 1,648 patterns, simulated on the final netlist (r53) | not laid out with the memory test (open) |
+| Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; the tester procedure passes on the final netlist, busy 78,886 cycles after the start write; 29.32 mW while it runs (39.66 mW in its first pass), 0.62 mV static IR drop (r53) | RTL as the low-power level; layout open |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
@@ -88,6 +93,7 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Size of the ECO | bounds set before the run (specification, section 12.2) | - | 19 cells added (at most 25), 7 removed (10), 1 resized (5), 0 moved (0), 61 nets rerouted (80) | - (a new layout) | - (a new layout) | - (a new layout) |
 | DRC and LVS | kit decks, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Workload power | at most 38.6 mW for the low-power level and the compact derivative (their limits), typical corner, workload run | 42.94 mW (r17) | 42.94 mW (r19) | 49.46 mW at 133.3 MHz | 37.40 mW: clock network 4.16, registers 7.43, other logic 6.52, SRAMs 19.29 mW | 37.94 mW: clock network 4.38, registers 7.35, other logic 6.92, SRAMs 19.30 mW |
+| Workload power (release 1.7) | at most 38.6 mW for the low-power level and the compact derivative | - | - | - | 38.392 mW: clock network 4.19, registers 7.34, other logic 7.58, SRAMs 19.28 mW (r53; r52: 39.058 mW, open) | not laid out with the memory test (open) |
 
 ## Build and test
 
@@ -174,9 +180,9 @@ The folders are listed below.
 
 ## Open items
 
-Release 1.7 is not signed off. The low-power level's new layout misses its
-workload power limit (39.058 mW against 38.6 mW); the compact derivative's
-new layout does not close; at `--release` the sign-off counts only the
+Release 1.7 is not signed off. The low-power level signs off with the
+memory test (run r53), but the compact derivative's new layout does not
+close (its crosstalk stage leaves one net over its noise margin); at `--release` the sign-off counts only the
 locked bench, which cannot start the memory test, so the two levels'
 mutant bar is not met there; and the release run has not been made. Release 1.0, the ECO
 layout and the fast grade keep no memory test, and their stuck-at test
