@@ -694,7 +694,8 @@ then brings its quiet nets over their margin from 75 to one in five rounds,
 but the last, a net of the scan_en tree behind a repeater that the stage
 put in, keeps 62 fF of coupling and 0.07 V over its margin: a tree buffer
 in the north band drives a collar's scan-enable pins south of bank row A,
-so its wire runs round the bank. The stage stops there, so ``make
+so its wire runs round the bank; a trial with eight rounds left it so.
+The stage stops there, so ``make
 signoff`` stops there too. The release 1.6 layout stays the compact
 derivative's signed-off layout. A scan_en tree that is built with the
 macros in view, so that no tree net runs round a bank, is the measure in

@@ -288,7 +288,10 @@ buffer in the north band drives collar scan-enable pins south of bank row
 A, and its wire runs round the bank. A split puts a copy of the driver at
 the bank's near side, in the passage between the banks, which is kept free
 of cells, so the copy lands beside it and its own net runs round too. No
-sign-off, patterns or views were made for the compact derivative.
+sign-off, patterns or views were made for the compact derivative. A trial
+of the same layout with eight rounds (a scratch copy of the stage, not
+committed) left one net over its margin after each of rounds 5 to 8, each
+round splitting that net again.
 
 
 7. Layouts kept from release 1.6
