@@ -890,8 +890,10 @@ requirements on each reset are listed below.
      - ``clk_dsp``
      - ``clk_fabric``
    * - Minimum length
-     - 80 ns (4 ``clk_fabric`` cycles)
-     - 80 ns (4 ``clk_fabric`` cycles)
+     - 4 ``clk_fabric`` cycles and at least 80 ns (102.1 ns with
+       ``clk_fabric`` at 25.53 ns)
+     - 4 ``clk_fabric`` cycles and at least 80 ns (102.1 ns with
+       ``clk_fabric`` at 25.53 ns)
    * - Clocks running during the reset
      - both ``clk_dsp`` and ``clk_fabric``
      - both ``clk_dsp`` and ``clk_fabric``; at power-up ``clk_fabric`` alone
@@ -919,7 +921,7 @@ requirements on each reset are listed below.
      - bounded to one ``clk_dsp`` period (8.51 ns), no hold check
      - bounded to one ``clk_fabric`` period (20 ns), no hold check
 
-The 80 ns cover the slower of the two synchronizer chains and the return to
+This length covers the slower of the two synchronizer chains and the return to
 zero of every handshake between the clocks (Spectrum Engine Specification,
 section 7). After power-up both resets must be applied, in either order and
 with any overlap. The ``clk_dsp`` reset may also begin only after the fabric
@@ -928,14 +930,14 @@ reset has ended, as where ``clk_dsp`` comes from a PLL that locks after
 arbitrary state, and the fabric side keeps done, ``irq`` and SEGMENTS_DONE at
 0 and drops any done event that it raises (Spectrum Engine Interface, section
 8.2). Software must not start a run or access WINDOW or RESULT before both
-resets have ended, so the chip must let it know when the ``clk_dsp`` reset
-has been applied, for example through the PLL's lock status. Release 1.0
-required ``rst_dsp_n`` to be asserted no later than ``rst_fabric_n`` was
-released, and release 1.1 removes that rule (section 12). The only other
-power-up condition stays: the first fabric reset must include a rising
-``clk_fabric`` edge at which ``ahb_hready`` is high, because the data-phase
-flag, which answers a transfer caught by a reset with ERROR, has no reset of
-its own. What the host sees after each order of release is listed below.
+resets have ended, so the chip must let it know when the ``clk_dsp`` reset has
+been applied, for example through the PLL's lock status. Release 1.0 required
+``rst_dsp_n`` to be asserted no later than ``rst_fabric_n`` was released, and
+release 1.1 removes that rule (section 12). The only other power-up condition
+stays: the first fabric reset must include a rising ``clk_fabric`` edge at
+which ``ahb_hready`` is high, because the data-phase flag, which answers a
+transfer caught by a reset with ERROR, has no reset of its own. What the host
+sees after each order of release is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -953,9 +955,10 @@ its own. What the host sees after each order of release is listed below.
        after them, and software must not start a run or access WINDOW or
        RESULT. After it, as for both together.
    * - ``rst_dsp_n`` first
-     - ``ahb_hreadyout`` stays low until the fabric reset ends. The fabric
-       side then reads STATUS busy 1 and dsp in reset 1, and shows the
-       ``clk_dsp`` domain's state within 5 ``clk_fabric`` cycles.
+     - ``ahb_hreadyout`` stays low until the first ``clk_fabric`` edge after
+       the fabric reset ends. The fabric side then reads STATUS busy 1 and
+       dsp in reset 1, and shows the ``clk_dsp`` domain's state within 5
+       ``clk_fabric`` cycles.
    * - Both together
      - STATUS reads 0 within 8 ``clk_fabric`` cycles after ``rst_fabric_n``
        rises and within 6 after ``rst_dsp_n`` rises, whichever comes later.
@@ -964,11 +967,11 @@ its own. What the host sees after each order of release is listed below.
        port rises. A read whose address phase lies in the cycle of the rise
        or the next one still sees dsp in reset = 1.
 
-No port accepts a transfer while the logic behind it is in reset:
-``iq_ready`` is low while the ``clk_dsp`` domain is in reset, and
-``ahb_hreadyout`` is low while the fabric domain is in reset. STATUS busy
-reads 1 for the first five ``clk_fabric`` cycles after a fabric reset, so a
-start write there is ignored.
+No port accepts a transfer while the logic behind it is in reset: ``iq_ready``
+is low while the ``clk_dsp`` domain is in reset, and ``ahb_hreadyout`` is low
+while the fabric domain is in reset and until the first ``clk_fabric`` edge
+after its reset ends. STATUS busy reads 1 for the first five ``clk_fabric``
+cycles after a fabric reset, so a start write there is ignored.
 
 7.3 Modes
 ---------
@@ -1136,9 +1139,10 @@ port are listed below.
      - capture it within 9 ns before the next ``clk_fabric`` edge
    * - ``rst_dsp_n``, ``rst_fabric_n``
      - reach the block's synchronizer within one period of the port's clock
-       (the block's own tree included), hold each reset for 80 ns with both
-       clocks running, in either order at power-up, and let software know
-       when the ``clk_dsp`` reset has been applied (section 7.2)
+       (the block's own tree included), hold each reset for at least 4
+       ``clk_fabric`` cycles and 80 ns with both clocks running, in either
+       order at power-up, and let software know when the ``clk_dsp`` reset
+       has been applied (section 7.2)
    * - ``scan_en``, ``test_mode``
      - hold both at 0 in operation and at 1 in shift, and change them only
        between modes

@@ -235,7 +235,7 @@ transfers, and cycles with ``ahb_hsel`` low, get a zero-wait OKAY and have no
 effect. Write data is taken from ``ahb_hwdata`` in the data phase.
 ``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
 ``ahb_hreadyout`` is high whenever no data phase of this slave is in progress,
-except during a fabric reset.
+except during a fabric reset and the cycle after it.
 
 Transfers take effect in bus order. Every transfer sees the effect of every
 earlier transfer, so a read that directly follows a write to the same register
@@ -340,10 +340,11 @@ Offset             Name             Access   Content
 0x4000 to 0x5FFF   RESULT           R        256 bins of four 64-bit sums
 =================  ===============  =======  ======================================
 
-The three memory test registers exist in the low-power level and the
-compact derivative from release 1.7 (section 12). In release 1.0, the
-release 1.1 ECO layout and the fast grade their addresses are unmapped.
-Bits that are not listed read 0 and ignore writes.
+The three memory test registers exist in the low-power level and the compact
+derivative from release 1.7 (section 12). In release 1.0, the release 1.1 ECO
+layout and the fast grade their addresses are unmapped. Bits that are not
+listed read 0 and ignore writes, except that a SEGMENT_COUNT write with any of
+them set gets ERROR (section 5.4).
 
 5.2 CONTROL (0x0000)
 --------------------
@@ -379,7 +380,7 @@ STATUS holds the bits below. Only done can be written, by writing 1 to bit 1.
 =====  ==============  =====  ================================================
 Bit    Name            Reset  Function
 =====  ==============  =====  ================================================
-0      busy            0      a run or the memory test is in progress
+0      busy            1      a run or the memory test is in progress
 1      done            0      a run has completed, write 1 to clear
 2      dsp in reset    1      the ``clk_dsp`` domain is in reset
 =====  ==============  =====  ================================================
@@ -406,7 +407,8 @@ neither done nor ``irq`` (section 12).
 --------------------------
 
 SEGMENT_COUNT holds the number of segments S of the next run in bits 24:0,
-with legal values 1 to 2^24, and resets to 1. It can be written at any time.
+with legal values 1 to 2^24, and resets to 1. It can be written at any time. A
+write with any of bits 31:25 set is out of range and gets ERROR (section 4.3).
 A run uses the value held at its start write: the fabric side copies it when
 it takes the start write, and the ``clk_dsp`` side takes the copy when the
 start request reaches it. A write during a run, or directly behind the start
@@ -420,12 +422,13 @@ SEGMENTS_DONE gives in bits 24:0 the number of segments of the current or last
 run whose sums are all written, and resets to 0. It reads 0 from a fabric
 reset until the first start write that starts a run. It reads 0 from a start
 write until that start has been acknowledged by the ``clk_dsp`` domain and the
-acknowledge has returned low. It then follows the count, at most 5
-``clk_fabric`` cycles behind it. The count crosses in Gray code, so a read
-returns a value that the count actually held, never a mix of two. At the end
-of a run it reads S. A TEST_CONTROL start write that is served clears the
-count as a run's start write does, so SEGMENTS_DONE reads 0 from that write
-until a later run completes a segment. A write gets ERROR.
+acknowledge has returned low. It then follows the count: outside a ``clk_dsp``
+reset (section 8.3), a read returns a value that the count held no more than 5
+``clk_fabric`` cycles before the read's address phase. The count crosses in
+Gray code, so a read returns a value that the count actually held, never a mix
+of two. At the end of a run it reads S. A TEST_CONTROL start write that is
+served clears the count as a run's start write does, so SEGMENTS_DONE reads 0
+from that write until a later run completes a segment. A write gets ERROR.
 
 5.6 WINDOW (0x0800 to 0x0FFF)
 -----------------------------
@@ -509,27 +512,29 @@ when the port changes within the setup or hold window of an edge). Every
 output therefore changes only on a clock edge. In ``test_mode`` the
 synchronizer is bypassed and the port drives the domain directly.
 
-Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
-clocks running. This covers the two-flop synchronizers of both domains and
-the return to zero of every handshake between them. In test mode the rule
-does not apply: a test pattern's reset cycle holds its port low for 20 ns
-with both clocks stopped (section 11). The one exception in operation is
-the fabric reset at power-up when the ``clk_dsp`` reset follows it (section
-8.2): ``clk_dsp`` may then be stopped during the fabric reset, since the
-``clk_dsp`` reset clears every handshake anyway. After power-up both
-resets must be applied, in either order and with any overlap, and the
-``clk_dsp`` reset may also begin only after the fabric reset has ended
+Each reset must last at least 4 ``clk_fabric`` cycles and at least 80 ns with
+both clocks running, which is 80 ns with ``clk_fabric`` at 20 ns and 102.1 ns
+at 25.53 ns. This covers the two-flop synchronizers of both domains and the
+return to zero of every handshake between them (Spectrum Engine Specification,
+section 7). In test mode the rule does not apply: a test pattern's reset cycle
+holds its port low for 20 ns with both clocks stopped (section 11). The one
+exception in operation is the fabric reset at power-up when the ``clk_dsp``
+reset follows it (section 8.2): ``clk_dsp`` may then be stopped during the
+fabric reset, since the ``clk_dsp`` reset clears every handshake anyway. After
+power-up both resets must be applied, in either order and with any overlap,
+and the ``clk_dsp`` reset may also begin only after the fabric reset has ended
 (section 8.2). The fabric domain has one more condition at power-up. The AHB
 data-phase flag has no reset and powers up undefined, so the first fabric
 reset must include at least one rising edge of ``clk_fabric`` at which
-``ahb_hready`` is high. The flag then holds a defined value (section 8.4).
-The flag has no reset because it must survive a fabric reset: it is how a
-transfer that the reset caught is answered with ERROR afterwards.
+``ahb_hready`` is high. The flag then holds a defined value (section 8.4). The
+flag has no reset because it must survive a fabric reset: it is how a transfer
+that the reset caught is answered with ERROR afterwards.
 
-No port accepts a transfer while the logic behind it is in reset.
-``iq_ready`` is low while the ``clk_dsp`` domain is in reset,
-``ahb_hreadyout`` is low while the fabric domain is in reset, and WINDOW and
-RESULT accesses get ERROR while STATUS shows the ``clk_dsp`` domain in reset.
+No port accepts a transfer while the logic behind it is in reset. ``iq_ready``
+is low while the ``clk_dsp`` domain is in reset, ``ahb_hreadyout`` is low
+while the fabric domain is in reset and until the first ``clk_fabric`` edge
+after its reset ends, and WINDOW and RESULT accesses get ERROR while STATUS
+shows the ``clk_dsp`` domain in reset.
 
 8.2 Power-up with the clk_dsp reset last
 ----------------------------------------
@@ -590,7 +595,9 @@ A reset of the ``clk_dsp`` domain alone has the effects below.
 * Busy reads 0 within 8 cycles after dsp-in-reset reads 1.
 * Done, ``irq`` and SEGMENTS_DONE do not change while dsp-in-reset reads 1.
   An aborted run does not set done. After the reset ends, SEGMENTS_DONE
-  follows the ``clk_dsp`` count, which the reset has cleared, so it reads 0.
+  follows the ``clk_dsp`` count, which the reset has cleared. It reads 0
+  from the cycle after the first in which dsp in reset reads 0, and a read
+  in that first cycle still returns the count from before the reset.
 * The registers CONTROL and SEGMENT_COUNT keep their values.
 
 A request that is still high when the ``clk_dsp`` reset ends is not served,
@@ -604,22 +611,26 @@ A reset of the fabric domain alone has the effects below.
 
 * CONTROL, STATUS done, SEGMENT_COUNT and SEGMENTS_DONE return to their
   reset values, and ``irq`` falls.
-* ``ahb_hreadyout`` is low from the internal reset's assertion until it ends.
+* ``ahb_hreadyout`` is low from the internal reset's assertion until the
+  first ``clk_fabric`` edge after it ends.
 * A run in progress continues. Because hold returns to 0, sample acceptance
-  resumes if hold was set. Its completion does not set done, because no
-  start write after the reset started it, and SEGMENTS_DONE reads 0
-  throughout it.
+  resumes if hold was set, within 4 ``clk_dsp`` cycles after the edge at
+  which the internal fabric reset asserts. Its completion does not set
+  done, because no start write after the reset started it, and
+  SEGMENTS_DONE reads 0 throughout it.
 * A memory test in progress continues (section 12.8).
 * A transfer whose address phase was taken on the edge at which the internal
-  reset asserted, or later while the reset lasted, or whose data phase that
-  edge cut, gets ERROR when the reset ends.
-* A transfer that completed on that edge keeps its response, but a register
-  write then has no lasting effect because the reset follows it.
+  reset asserted, or later while the reset lasted, up to and including the
+  edge at which it ends, or whose data phase the asserting edge cut, gets
+  ERROR when the reset ends. Its two ERROR cycles follow the first
+  ``clk_fabric`` edge after the reset ends.
+* A transfer that completed on the asserting edge keeps its response, but a
+  register write then has no lasting effect because the reset follows it.
 * A WINDOW write cut by the reset may or may not take effect. The entry then
   holds either its old or its new value, never another value.
-* A start write that completed on that edge, or that the reset cut, may or
-  may not start a run. STATUS busy shows which, from the sixth cycle after
-  the reset. Such a run does not set done.
+* A start write that completed on the asserting edge, or that the reset cut,
+  may or may not start a run. STATUS busy shows which, from the sixth cycle
+  after the reset. Such a run does not set done.
 * A run completion that done has not recorded when the reset asserts is
   lost. Busy shows the completion.
 
@@ -636,11 +647,14 @@ fabric reset ends.
 8.5 First access after a reset
 ------------------------------
 
-The first address phase after a fabric reset ends is served normally, with
-the register state just described. A register access there completes with
-OKAY and the wait states of section 4.2, a STATUS read returns busy = 1 and
-dsp in reset = 1, a start write is ignored, and a WINDOW or RESULT access
-gets ERROR because busy and dsp in reset read 1.
+The first address phase after the edge on which a fabric reset ends is
+served normally, with the register state just described. Where
+``ahb_hready`` is this slave's ``ahb_hreadyout``, it is taken on the second
+edge after the reset ends, since ``ahb_hreadyout`` is low until the first.
+A register access there completes with OKAY and the wait states of section
+4.2, a STATUS read returns busy = 1 and dsp in reset = 1, a start write is
+ignored, and a WINDOW or RESULT access gets ERROR because busy and dsp in
+reset read 1.
 
 A STATUS read or a WINDOW or RESULT access whose address phase lies in the
 ``clk_fabric`` cycle in which ``rst_dsp_n`` rises, or in the next one, sees
@@ -834,16 +848,18 @@ the test runs, busy reads 1, ``iq_ready`` is low and the host cannot reach
 WINDOW or RESULT. At its end TEST_STATUS shows done and the failures, and
 busy falls. The end sets neither STATUS done nor ``irq``.
 
-No later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp`` cycles after the
-edge that completes the test start write, the test has set running, cleared
-done and cleared every fail bit and every TEST_RESULT. A TEST_STATUS or
-TEST_RESULT read whose address phase lies after that bound shows the
-started test. An earlier one may show the values from before the start. At
-the end of the test, running falls and done rises in the same ``clk_dsp``
-cycle, and busy reads 0 within 8 ``clk_fabric`` cycles after that. A
-TEST_STATUS read whose address phase follows a STATUS read of busy = 0
-after the test start write therefore shows the finished test, or 0 where a
-``clk_dsp`` reset aborted it.
+No later than 1 ``clk_fabric`` cycle plus 6 ``clk_dsp`` cycles after the edge
+that completes the test start write, the test has set running, cleared done
+and cleared every fail bit and every TEST_RESULT. A TEST_STATUS or TEST_RESULT
+read whose address phase lies after that bound shows the started test. An
+earlier one may show the values from before the start: its request rises at
+least one ``clk_fabric`` cycle after the start request, and the two cross by
+separate synchronizers whose paths are bounded only to one ``clk_dsp`` period
+each (Spectrum Engine Integration Notes, section 7.1). At the end of the test,
+running falls and done rises in the same ``clk_dsp`` cycle, and busy reads 0
+within 8 ``clk_fabric`` cycles after that. A TEST_STATUS read whose address
+phase follows a STATUS read of busy = 0 after the test start write therefore
+shows the finished test, or 0 where a ``clk_dsp`` reset aborted it.
 
 12.2 TEST_CONTROL (0x3000)
 --------------------------
@@ -1002,8 +1018,8 @@ after a test.
 -----------
 
 The resets of section 8 act on the memory test as below. Their minimum
-length of 80 ns does not change, since one edge of the internal ``clk_dsp``
-reset clears the test's controller and collars.
+length (section 8.1) does not change, since one edge of the internal
+``clk_dsp`` reset clears the test's controller and collars.
 
 .. list-table::
    :header-rows: 1

@@ -715,15 +715,21 @@ domain directly. Both clocks must run during either reset, except that
 ``clk_dsp`` may be stopped during the power-up fabric reset when the
 ``clk_dsp`` reset follows it.
 
-Each reset must last at least 4 ``clk_fabric`` cycles (80 ns) with both
-clocks running. The length covers the slower of the two synchronizer chains
-and every handshake that a reset must clear. A ``clk_dsp`` reset of 80 ns
-keeps the dsp-alive flag low for more than 70 ns, so the three fabric edges
-that its synchronizer needs see it. A fabric reset of 80 ns holds the fabric
-requests low long enough for the ``clk_dsp`` side, which needs at most four
-of its cycles (34 ns), to see them fall and drop its acknowledges. Registers
-that hold control state have a reset, and data registers are qualified by
-them, so one edge of the internal reset empties every pipeline.
+Each reset must last at least 4 ``clk_fabric`` cycles and at least 80 ns with
+both clocks running. The length covers the slower of the two synchronizer
+chains and every handshake that a reset must clear, and it is derived at the
+slowest ``clk_fabric`` period used with ``test_mode`` = 0, 25.53 ns in the
+memory test procedure (section 18.9), where 4 cycles are 102.1 ns. A
+``clk_dsp`` reset keeps the dsp-alive flag low for at least its length less
+one ``clk_dsp`` cycle, 93.6 ns, so the three fabric edges that its
+synchronizer needs (76.6 ns) see it. A fabric reset holds the fabric requests
+low for about its length less one ``clk_fabric`` cycle, 76.6 ns, long enough
+for the ``clk_dsp`` side, which needs at most four of its cycles (34 ns), to
+see them fall and drop its acknowledges. At 20 ns the same rule gives 80 ns,
+and the flag is then low for 71.5 ns against 60 ns and the requests for 60 ns
+against 34 ns. Registers that hold control state have a reset, and data
+registers are qualified by them, so one edge of the internal reset empties
+every pipeline.
 
 A reset of the ``clk_dsp`` domain alone aborts a run, empties the pipelines
 and the buffer, holds ``iq_ready`` low and leaves the SRAM contents
@@ -3099,25 +3105,24 @@ generator's, simulate them again on the final netlist, and compare the
 chain description with a fresh trace of the netlist's own connections.
 
 The low-power level and the compact derivative from release 1.7 add the
-tester procedure of their memory test, written by
-``flow/atpg/memory_test.py`` as a readable procedure
-(``spectrum_engine_memory_test.txt``) and as STIL
+tester procedure of their memory test, written by ``flow/atpg/memory_test.py``
+as a readable procedure (``spectrum_engine_memory_test.txt``) and as STIL
 (``spectrum_engine_memory_test.stil``). Its tester cycle is one ``clk_dsp``
-period of 8.51 ns, so that the test runs at its functional clock, and one
-bus cycle of ``clk_fabric`` spans three tester cycles (25.53 ns): the inputs
+period of 8.51 ns, so that the test runs at its functional clock, and one bus
+cycle of ``clk_fabric`` spans three tester cycles (25.53 ns): the inputs
 change at the start of the first, the outputs are strobed at 3 ns of the
 second and ``clk_fabric`` rises at 6.5 ns of the second. ``test_mode`` and
 ``scan_en`` stay at 0. The procedure resets both domains for 8 bus cycles,
-reads STATUS (0x0000_0000), writes 0x0000_0001 to TEST_CONTROL, reads
-TEST_STATUS (running, 0x0000_0001), waits 29,000 bus cycles (87,000
-``clk_dsp`` cycles, 0.740 ms), and reads STATUS (0x0000_0000), TEST_STATUS
-(0x0000_0002) and TEST_RESULT 0 to 7 (0). Every data phase ends at the first
-bus cycle with ``ahb_hreadyout`` = 1, a STIL MatchLoop of at most 16 bus
-cycles. ``make test-memory-lp`` and ``test-memory-compact`` (in ``make
-test-lp`` and ``test-compact``) simulate the procedure on the final netlist
-in Verilator with the cells built from Liberty, the clock gate's model and
-the kit's SRAM models, from two random start states, and time the test by
-reading STATUS in place of the wait. ``make test-memory-bad-lp`` and
+reads STATUS (0x0000_0000), writes 0x0000_0001 to TEST_CONTROL, waits 8 bus
+cycles, reads TEST_STATUS (running, 0x0000_0001), waits 29,000 bus cycles
+(87,000 ``clk_dsp`` cycles, 0.740 ms), and reads STATUS (0x0000_0000),
+TEST_STATUS (0x0000_0002) and TEST_RESULT 0 to 7 (0). Every data phase ends at
+the first bus cycle with ``ahb_hreadyout`` = 1, a STIL MatchLoop of at most 16
+bus cycles. ``make test-memory-lp`` and ``test-memory-compact`` (in ``make
+test-lp`` and ``test-compact``) simulate the procedure on the final netlist in
+Verilator with the cells built from Liberty, the clock gate's model and the
+kit's SRAM models, from two random start states, and time the test by reading
+STATUS in place of the wait. ``make test-memory-bad-lp`` and
 ``test-memory-bad-compact`` pass only where the procedure with one expected
 TEST_STATUS bit flipped fails at that bit. The read-back parses the STIL
 again, compares it with the procedure and simulates it.
@@ -3877,8 +3882,9 @@ steps below.
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, and run ``clk_dsp`` at 8.51 ns
    and ``clk_fabric`` at 20 ns.
-2. Apply both resets for at least 80 ns (section 7), in either order, and
-   poll STATUS until it reads 0x0000_0000 (not busy, not in reset).
+2. Apply both resets for at least 4 ``clk_fabric`` cycles and at least
+   80 ns (section 7), in either order, and poll STATUS until it reads
+   0x0000_0000 (not busy, not in reset).
 3. Write 0x0000_0001 to TEST_CONTROL, and read STATUS directly behind the
    write. Busy must read 1. Where it reads 0 the start was not taken, and
    the test registers still hold an earlier result.
@@ -3888,16 +3894,18 @@ steps below.
    running 0, no failure).
 6. Where it fails, read TEST_RESULT 0 to 7 into the datalog.
 
-The tester procedure of the test views (section 17.10) applies these steps
-in a form that a tester repeats exactly. Its cycle is 8.51 ns, so
-``clk_dsp`` runs at 117.5 MHz and ``clk_fabric`` at a third of that rate
-(25.53 ns), the nearest period that the cycle divides. It reads TEST_STATUS
-once behind the start write (running 1), waits a fixed 29,000 bus cycles
-(87,000 ``clk_dsp`` cycles, 0.740 ms, about 10% over the test's run time)
-in place of polling, and then expects STATUS 0x0000_0000, TEST_STATUS
-0x0000_0002 and every TEST_RESULT 0. Each data phase ends at the first cycle
-with ``ahb_hreadyout`` = 1, within 16 cycles. The procedure passes on the
-low-power level's final netlist with the kit's SRAM models (run r51).
+The tester procedure of the test views (section 17.10) applies these steps in
+a form that a tester repeats exactly. Its cycle is 8.51 ns, so ``clk_dsp``
+runs at 117.5 MHz and ``clk_fabric`` at a third of that rate (25.53 ns), the
+nearest period that the cycle divides. It resets both domains for 8 bus cycles
+(204 ns). It reads TEST_STATUS once, 8 bus cycles after the start write and so
+after the bound of the Spectrum Engine Interface, section 12.1 (running 1),
+waits a fixed 29,000 bus cycles (87,000 ``clk_dsp`` cycles, 0.740 ms, about
+10% over the test's run time) in place of polling, and then expects STATUS
+0x0000_0000, TEST_STATUS 0x0000_0002 and every TEST_RESULT 0. Each data phase
+ends at the first cycle with ``ahb_hreadyout`` = 1, within 16 cycles. The
+procedure passes on the low-power level's final netlist with the kit's SRAM
+models (run r51).
 
 For a device that passes, the resets, the transfers and the crossings in
 both directions add less than 1 us by the bounds of the Spectrum Engine
