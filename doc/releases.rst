@@ -109,7 +109,7 @@ is given below, and section 3 lists what is open.
 * Layout: the low-power level is laid out again with the collars fenced
   along their macros' pin edges and the controller in the centre band. Its
   clock tree's leaves aim at 0.80 of the slew limit and its inner nets at
-  0.68, and its workload power is 38.394 mW, within 38.6 (section 2.23).
+  0.68, and its workload power is 38.392 mW, within 38.6 (section 2.23).
   It signs off with every check passed, and every own check passes (run
   r53). Its stuck-at patterns reach 95.13% of the uncollapsed and 97.43%
   of the collapsed fault list and pass on the final netlist, and the memory
