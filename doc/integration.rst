@@ -845,9 +845,15 @@ corner and in both modes (Spectrum Engine Specification, section 6.1). The
 constraints set it with ``set_max_transition -clock_path`` for each clock,
 and the hand-off SDC files carry it. ``make signoff`` holds every tree pin
 to it with the project's own check (``make check-clock-slew``), which reads
-the slew at every pin of both trees at each corner and mode. Its results on
-the final layout of run r17 are listed below; both modes give the same
-figures, and no pin is over the limit.
+the slew at every pin of both trees at each corner and mode, in the open
+timer that the sign-off times with, on the sign-off's extraction of that
+corner. The results on the final layout of run r17 are listed below; both
+modes give the same figures, and no pin is over the limit. They were read
+by the check's earlier form, on the router's own extraction with its
+capacitance scaled to maximum and minimum RC, which reads clock tree slew
+lower than the sign-off's extraction: on the low-power level's layout of
+run r53 its worst pin read 0.094 ns, where the sign-off's extraction reads
+0.111 ns at another (run r54).
 
 ======  ==========  =====  =============  ==================================
 Corner  Clock       Pins   Worst slew     At

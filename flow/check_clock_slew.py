@@ -3,14 +3,15 @@
 # check_clock_slew.py : clock tree slew against the constraints' limit
 # ============================================================================
 """Reads the slew at every pin of the clock trees (ports, buffers, inverters,
-clock gates, muxes and the clock pins of registers and memories) of the final
-layout, in one router session for each mode and corner, and fails where one is
-over the limit that the mode's constraints set for its clock: the least
-set_max_transition -clock_path of that clock, and the design-wide value,
-whichever is lower. The limits are taken from the constraints as the timer
-reads them, so values in variables count too. The slow and fast corners read
-the layout's extraction with its capacitance scaled to maximum and minimum
-RC. Exit status 0 passes, 1 fails, 2 means the check could not run."""
+clock gates, muxes and the clock pins of registers and memories) of a final
+layout, in one session of the open timer that the sign-off times with for
+each mode and corner, on the sign-off's extraction of that corner, and fails
+where one is over the limit that the mode's constraints set for its clock:
+the least set_max_transition -clock_path of that clock, and the design-wide
+value, whichever is lower. The limits are taken from the constraints as the
+timer reads them, so values in variables count too. A clock network net
+without parasitics in the extraction stops the check. Exit status 0 passes,
+1 fails, 2 means the check could not run."""
 
 import argparse
 import concurrent.futures
@@ -20,12 +21,12 @@ import shlex
 import subprocess
 import sys
 
-# Corners: cell Liberty, the memories' views, and the factor on the
-# extracted capacitance (maximum RC at slow, minimum RC at fast)
+# Corners: cell Liberty and the memories' views; the sign-off's extraction
+# of each is CORNER.spef in its parasitics folder
 CORNERS = {
-    "slow": ("slow_1p08V_125C", "slow_1p08V_125C", 1.12),
-    "typ": ("typ_1p20V_25C", "typ_1p20V_25C", 1.00),
-    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", 0.88),
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 
 NUMBER = r"-?[0-9.]+(e-?[0-9]+)?"
@@ -33,11 +34,13 @@ NUMBER = r"-?[0-9.]+(e-?[0-9]+)?"
 SESSION = r"""
 source flow/spectrum_engine/config.tcl
 source flow/lib/design.tcl
+source flow/lib/macros.tcl
+flow_read_lefs
 read_liberty $platform_dir/lib/sg13g2_stdcell_@CELLS@.lib
 foreach master [flow_macro_masters] {
     read_liberty [flow_macro_file $master lib _@MACROS@]
 }
-read_db @DATABASE@
+read_def @DEF@
 
 # Every set_max_transition of the constraints is written out as the timer
 # gets it (values and objects resolved), then passed on
@@ -69,8 +72,36 @@ proc set_max_transition {args} {
 
 set ::clock_tree_built 1
 read_sdc @SDC@
-source $rc_script
 read_spef @SPEF@
+
+# A net without parasitics would be timed with no wire: each is printed
+# with the number of its pins that carry a clock
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    if {[llength [get_pins -quiet $name]]} {
+        set nets [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set nets [get_nets -quiet $name]
+    } else {
+        puts "UNANNOTATED $name -1"
+        continue
+    }
+    set clocked 0
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[llength [get_property $pin clocks]]} {
+                incr clocked
+            }
+        }
+    }
+    puts "UNANNOTATED $name $clocked"
+}
 
 # Walk each clock from its source port through every cell that passes it on,
 # and stop at the clock pins of registers and memories
@@ -80,7 +111,11 @@ foreach clock [all_clocks] {
     set nets {}
     foreach source [get_property $clock sources] {
         puts "SLEW $clock_name [get_full_name $source] [get_property $source slew_max]"
-        lappend nets [get_nets -of_objects $source]
+        if {[llength [get_ports -quiet [get_full_name $source]]]} {
+            lappend nets [get_nets [get_full_name $source]]
+        } else {
+            lappend nets [get_nets -of_objects $source]
+        }
     }
     while {[llength $nets]} {
         set next {}
@@ -115,42 +150,20 @@ puts "CLOCK_SLEW_DONE"
 """
 
 
-def corner_spef(source, folder, corner, factor):
-    """A copy of the extraction with its capacitance unit scaled by factor"""
-    path = os.path.join(folder, f"final_{corner}.spef")
-    scaled = False
-    with open(source) as reader, open(path, "w") as writer:
-        for line in reader:
-            if not scaled and line.startswith("*C_UNIT"):
-                words = line.split()
-                if len(words) != 3 or not re.fullmatch(NUMBER, words[1]):
-                    raise RuntimeError(f"{source}: unparsed capacitance unit line: {line.strip()}")
-                line = f"*C_UNIT {float(words[1]) * factor:g} {words[2]}\n"
-                scaled = True
-            writer.write(line)
-            if scaled:
-                writer.writelines(reader)
-                break
-    if not scaled:
-        raise RuntimeError(f"{source}: no *C_UNIT line")
-    return path
-
-
-def run_session(pnr, build, spef, mode, sdc, corner):
-    cells, macros, _ = CORNERS[corner]
+def run_session(timer, folder, definition, spef, mode, sdc, corner):
+    cells, macros = CORNERS[corner]
     script = SESSION
-    for key, value in (("@CELLS@", cells), ("@MACROS@", macros),
-                       ("@DATABASE@", os.path.join(build, "6_final.odb")), ("@SDC@", sdc),
+    for key, value in (("@CELLS@", cells), ("@MACROS@", macros), ("@DEF@", definition), ("@SDC@", sdc),
                        ("@SPEF@", spef)):
         script = script.replace(key, value)
-    folder = os.path.join(build, "clock_slew")
     path = os.path.join(folder, f"{mode}_{corner}.tcl")
     with open(path, "w") as handle:
         handle.write(script)
     log = os.path.join(folder, f"{mode}_{corner}.log")
     with open(log, "w") as handle:
-        status = subprocess.call(shlex.split(pnr) + [path], stdout=handle, stderr=subprocess.STDOUT)
+        status = subprocess.call(shlex.split(timer) + [path], stdout=handle, stderr=subprocess.STDOUT)
     slews = {}
+    unannotated = []
     limits = []
     walked = {}
     done = False
@@ -166,6 +179,11 @@ def run_session(pnr, build, spef, mode, sdc, corner):
                 if len(words) < 3 or not re.fullmatch(NUMBER, words[2]):
                     raise RuntimeError(f"{mode}/{corner}: unparsed limit line '{line.strip()}', see {log}")
                 limits.append((words[1], float(words[2]), words[3:]))
+            elif line.startswith("UNANNOTATED "):
+                words = line.split()
+                if len(words) != 3 or not re.fullmatch(r"-?[0-9]+", words[2]):
+                    raise RuntimeError(f"{mode}/{corner}: unparsed annotation line '{line.strip()}', see {log}")
+                unannotated.append((words[1], int(words[2])))
             elif line.startswith("CLOCK_NETS "):
                 _, clock, count = line.split()
                 walked[clock] = int(count)
@@ -173,6 +191,11 @@ def run_session(pnr, build, spef, mode, sdc, corner):
                 done = True
     if status != 0 or not done:
         raise RuntimeError(f"{mode}/{corner}: session failed with status {status}, see {log}")
+    for name, count in unannotated:
+        if count != 0:
+            raise RuntimeError(f"{mode}/{corner}: {name} has no parasitics in the extraction" +
+                               (" and is on a clock network" if count > 0 else " and is not in the netlist") +
+                               f", see {log}")
     return slews, limits, walked
 
 
@@ -195,27 +218,32 @@ def clock_limits(limits, clocks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pnr", required=True, help="router command line that runs a Tcl file")
-    parser.add_argument("--build", required=True, help="folder of 6_final.odb and final.spef")
+    parser.add_argument("--timer", required=True, help="timer command line that runs a Tcl file")
+    parser.add_argument("--def", dest="definition", required=True, help="final DEF of the layout")
+    parser.add_argument("--parasitics", required=True, help="the sign-off's extraction folder (CORNER.spef)")
     parser.add_argument("--sdc", action="append", required=True, help="constraints of one mode")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS), help="default: all")
+    parser.add_argument("--out", required=True, help="folder of the sessions' scripts and logs")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--show", type=int, default=10)
     args = parser.parse_args()
 
     corners = args.corner or list(CORNERS)
-    folder = os.path.join(args.build, "clock_slew")
-    os.makedirs(folder, exist_ok=True)
-    extraction = os.path.join(args.build, "final.spef")
     try:
-        spefs = {corner: corner_spef(extraction, folder, corner, CORNERS[corner][2]) for corner in corners}
+        spefs = {corner: os.path.abspath(os.path.join(args.parasitics, f"{CORNERS[corner][0]}.spef"))
+                 for corner in corners}
+        for path in (args.definition, *spefs.values(), *args.sdc):
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                raise RuntimeError(f"{path}: missing or empty")
+        os.makedirs(args.out, exist_ok=True)
         jobs = {}
         for sdc in args.sdc:
             mode = os.path.splitext(os.path.basename(sdc))[0]
             for corner in corners:
                 jobs[(mode, corner)] = sdc
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            futures = {key: pool.submit(run_session, args.pnr, args.build, spefs[key[1]], key[0], sdc, key[1])
+            futures = {key: pool.submit(run_session, args.timer, args.out, os.path.abspath(args.definition),
+                                        spefs[key[1]], key[0], sdc, key[1])
                        for key, sdc in jobs.items()}
             results = {key: future.result() for key, future in futures.items()}
     except (OSError, RuntimeError) as error:
@@ -240,10 +268,10 @@ def main():
             over = sorted(((value, pin) for pin, value in pins.items() if value > limit), reverse=True)
             worst_value, worst_pin = max((value, pin) for pin, value in pins.items())
             verdict = "FAIL" if over else "pass"
-            print(f"{verdict}  {mode:6s} {corner:5s} {clock:11s} {len(pins):6d} pins, worst {worst_value:.3f} ns at "
-                  f"{worst_pin}, limit {limit:.3f} ns ({source}), {len(over)} over")
+            print(f"{verdict}  {mode:6s} {corner:5s} {clock:11s} {len(pins):6d} pins, worst {worst_value:.4f} ns at "
+                  f"{worst_pin}, limit {limit:.4f} ns ({source}), {len(over)} over")
             for value, pin in over[:args.show]:
-                print(f"        {pin} {value:.3f} ns")
+                print(f"        {pin} {value:.4f} ns")
             failed += len(over)
 
     if failed:

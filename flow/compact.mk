@@ -82,7 +82,7 @@ signoff-compact: compact-layout
 
 compact-checks: compact-layout $(LP_SRC)/applied
 	$(COMPACT_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-macro-clocks check-em check-crosstalk \
-	    check-scan-enable REGISTER_SKEW_LEVEL=$(TOP)_compact MACRO_CLOCK_LEVEL=$(TOP)_compact CROSSTALK_LEVEL=$(TOP)_compact SCAN_ENABLE_LEVEL=$(TOP)_compact \
+	    check-scan-enable CLOCK_SLEW_LEVEL=$(TOP)_compact REGISTER_SKEW_LEVEL=$(TOP)_compact MACRO_CLOCK_LEVEL=$(TOP)_compact CROSSTALK_LEVEL=$(TOP)_compact SCAN_ENABLE_LEVEL=$(TOP)_compact \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_compact EM_POWER_TOML=signoff/$(TOP)_compact.power.toml
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(COMPACT_BUILD)/checks/xcheck

@@ -200,8 +200,7 @@ eco-checks: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_SRC)/applied
 	python3 flow/check_floorplan.py --config $(FLOW_CONFIG) --outline $(FLOW_BUILD)/outline.json \
 	    --def $(ECO_FINAL_DEF) --stage final --start-def $(FINAL_DEF)
 	python3 flow/check_no_topmetal2.py $(ECO_FINAL_GDS)
-	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(ECO_PNR) \
-	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+	$(call clock_slew_check,$(ECO_PNR),$(TOP)_eco)
 	$(call register_skew_check,$(ECO_PNR),$(TOP)_eco)
 	$(call em_check,$(ECO_PNR),$(BUILD)/signoff/$(TOP)_eco,signoff/$(TOP).power.toml,constraints/func.sdc)
 	$(call crosstalk_check,$(ECO_PNR),$(TOP)_eco,$(PNR_SDC_FILES))

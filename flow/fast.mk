@@ -94,7 +94,7 @@ signoff-fast: fast-layout $(ECO_FINAL_DEF)
 
 fast-checks: fast-layout $(ECO_SRC)/applied
 	$(FAST_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-em check-crosstalk check-scan-enable \
-	    REGISTER_SKEW_LEVEL=$(TOP)_fast CROSSTALK_LEVEL=$(TOP)_fast SCAN_ENABLE_LEVEL=$(TOP)_fast \
+	    CLOCK_SLEW_LEVEL=$(TOP)_fast REGISTER_SKEW_LEVEL=$(TOP)_fast CROSSTALK_LEVEL=$(TOP)_fast SCAN_ENABLE_LEVEL=$(TOP)_fast \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_fast
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(FAST_BUILD)/checks/xcheck

@@ -226,12 +226,22 @@ $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha256
 # Own checks of the final layout
 # ----------------------------------------------------------------------------
 # Slew at every pin of the clock trees against the constraints' clock limit,
-# at each corner and mode, THREADS sessions at a time
+# at each corner and mode on the sign-off's extraction of the level that
+# CLOCK_SLEW_LEVEL names, THREADS sessions at a time, in the open timer
+# that the sign-off times with
 CLOCK_SLEW_MODES := $(filter-out %common.sdc,$(PNR_SDC_FILES))
+CLOCK_SLEW_LEVEL ?= $(TOP)
+CHECK_TIMER      ?= openroad
+
+# $(call clock_slew_check,LAYOUT FOLDER,SIGN-OFF NAME)
+define clock_slew_check
+timeout 1200 python3 flow/check_clock_slew.py --timer "$(CHECK_TIMER) -exit -no_init -no_splash -threads 1" \
+    --def $(1)/final.def --parasitics $(BUILD)/signoff/$(2)/parasitics --out $(1)/clock_slew \
+    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+endef
 
 check-clock-slew: $(FINAL_DEF)
-	timeout 1200 python3 flow/check_clock_slew.py --pnr "$(PNR) -threads 1" --build $(FLOW_BUILD) \
-	    --jobs $(THREADS) $(addprefix --sdc ,$(CLOCK_SLEW_MODES))
+	$(call clock_slew_check,$(FLOW_BUILD),$(CLOCK_SLEW_LEVEL))
 
 # Spread of each clock's arrivals at its registers against the skew budget
 # (Spectrum Engine Specification, section 6.1), at the slow corner on the
@@ -241,7 +251,6 @@ check-clock-slew: $(FINAL_DEF)
 # with, which reads the final DEF.
 REGISTER_SKEW_BUDGET := 0.150
 REGISTER_SKEW_LEVEL  ?= $(TOP)
-CHECK_TIMER          ?= openroad
 
 # $(call register_skew_check,LAYOUT FOLDER,SIGN-OFF NAME)
 define register_skew_check

@@ -154,7 +154,7 @@ signoff-lp: lp-layout $(ECO_FINAL_DEF)
 
 lp-checks: lp-layout $(LP_SRC)/applied
 	$(LP_MAKE) check-floorplan check-gds check-clock-slew check-register-skew check-macro-clocks check-em check-crosstalk \
-	    check-scan-enable REGISTER_SKEW_LEVEL=$(TOP)_lp MACRO_CLOCK_LEVEL=$(TOP)_lp CROSSTALK_LEVEL=$(TOP)_lp SCAN_ENABLE_LEVEL=$(TOP)_lp \
+	    check-scan-enable CLOCK_SLEW_LEVEL=$(TOP)_lp REGISTER_SKEW_LEVEL=$(TOP)_lp MACRO_CLOCK_LEVEL=$(TOP)_lp CROSSTALK_LEVEL=$(TOP)_lp SCAN_ENABLE_LEVEL=$(TOP)_lp \
 	    EM_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_lp
 	$(MAKE) --no-print-directory xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" XCHECK_BENCH=$(LP_SRC)/tb/xcheck_tb.sv \
 	    XCHECK_DIR=$(LP_BUILD)/checks/xcheck
