@@ -847,22 +847,21 @@ and the hand-off SDC files carry it. ``make signoff`` holds every tree pin
 to it with the project's own check (``make check-clock-slew``), which reads
 the slew at every pin of both trees at each corner and mode, in the open
 timer that the sign-off times with, on the sign-off's extraction of that
-corner. The results on the final layout of run r17 are listed below; both
-modes give the same figures, and no pin is over the limit. They were read
-by the check's earlier form, on the router's own extraction with its
-capacitance scaled to maximum and minimum RC, which reads clock tree slew
-lower than the sign-off's extraction: on the low-power level's layout of
-run r53 its worst pin read 0.094 ns, where the sign-off's extraction reads
-0.111 ns at another (run r54).
+corner. Its results on release 1.0's final layout as signed off again in
+run r49 (``final.def`` sha256 38ce7aa5) are listed below (run r54); the
+three modes give the same figures, and no pin is over the limit. The
+check's earlier form, on the router's own extraction with its capacitance
+scaled to maximum and minimum RC, read 0.089 ns at the slow corner on the
+layout of run r17.
 
 ======  ==========  =====  =============  ==================================
 Corner  Clock       Pins   Worst slew     At
 ======  ==========  =====  =============  ==================================
-slow    clk_dsp     5,302  0.089 ns       ``clkbuf_0__00437_/A``
-slow    clk_fabric  369    0.078 ns       ``clockgate$_12/GCLK``
-typ     clk_dsp     5,302  0.058 ns       ``clkbuf_0__00437_/A``
-typ     clk_fabric  369    0.052 ns       ``clockgate$_12/GCLK``
-fast    clk_dsp     5,302  0.042 ns       ``clkbuf_7_54__f_clk_dsp/A``
+slow    clk_dsp     5,302  0.099 ns       ``clkbuf_7_54__f_clk_dsp/A``
+slow    clk_fabric  369    0.076 ns       ``clkbuf_0__00453_/A``
+typ     clk_dsp     5,302  0.073 ns       ``clkbuf_7_54__f_clk_dsp/A``
+typ     clk_fabric  369    0.051 ns       ``clkbuf_0__00453_/A``
+fast    clk_dsp     5,302  0.059 ns       ``clkbuf_7_54__f_clk_dsp/A``
 fast    clk_fabric  369    0.035 ns       ``clkbuf_0__00453_/A``
 ======  ==========  =====  =============  ==================================
 
@@ -1263,8 +1262,8 @@ views.
      - 0 violations, 0 nets
      - run r17, ``6_final.summary.rpt``
    * - Slew at every clock tree pin against 0.11 ns, each corner and mode
-     - 0 over; worst 0.089 ns (slow, ``clk_dsp``)
-     - run r17, ``check_clock_slew.py``
+     - 0 over; worst 0.099 ns (slow, ``clk_dsp``), on the sign-off's extraction
+     - run r54, ``check_clock_slew.py``, on the layout of run r49
    * - Static IR drop at 150 um, VDD and VSS (sign-off)
      - 0.381 mV and 0.380 mV
      - run r17

@@ -110,8 +110,12 @@ is given below, and section 3 lists what is open.
   along their macros' pin edges and the controller in the centre band. Its
   clock tree's leaves aim at 0.80 of the slew limit and its inner nets at
   0.68, and its workload power is 38.392 mW, within 38.6 (section 2.23).
-  It signs off with every check passed, and every own check passes (run
-  r53). Its stuck-at patterns reach 95.13% of the uncollapsed and 97.43%
+  It signs off with every check passed (run r53), and every own check
+  passed in run r53; but the clock slew check, which now reads the
+  sign-off's extraction, finds
+  ``u_spectrum_accumulator.u_product_gate.u_cell/CLK`` at 0.1112 ns
+  against the clock path limit of 0.110 ns at the slow corner in all three
+  modes, a known miss (run r54, section 4.46). Its stuck-at patterns reach 95.13% of the uncollapsed and 97.43%
   of the collapsed fault list and pass on the final netlist, and the memory
   test procedure passes on it. The compact derivative's new floorplan
   (channels of 85 and 265 um, release 1.6's pins) passes global routing
@@ -714,7 +718,8 @@ the low-power level's sign-off of run r52 reports 19 of 30 mutants
 alone, under the bars of 26 of 30 and 14 of 20. The memory test bench, the levels' second bench,
 catches them in an ordinary run (27 of 30 and 19 of 20). No ``--release``
 run was made. The release bars of these two levels are therefore not met
-while the lock keeps the bench, and the release run of release 1.7
+while the lock keeps the bench; the low-power level's clock tree pin over
+the clock path limit (section 4.46) stands too; and the release run of release 1.7
 (``make signoff`` from a clean checkout, ``--release`` and the views) has
 not been made. The low-power level's views, its test views and memory
 test procedure among them, were written and read back on the layout of
@@ -732,7 +737,9 @@ below, the compact derivative's first (section 4.1 and sections 4.23 to
 4.26), then the low-power level's (sections 4.2 to 4.7); those of the
 electromigration and crosstalk checks are sections 4.27 to 4.31, those of
 the production test sections 4.32 to 4.37, and that of the memory test
-section 4.38.
+section 4.38. Section 4.46 gives the low-power level's clock tree pin over
+the clock path limit, and section 4.47 the clock slew figures read before
+run r54.
 
 4.1 Clock network of the compact derivative
 -------------------------------------------
@@ -1196,6 +1203,47 @@ makes the logic around the SRAMs testable, which adds faults to detect;
 why the count grows by 78% was not analysed, and no pass to shorten the set
 was made.
 
+4.46 Clock tree pin of the low-power level over the clock path limit
+--------------------------------------------------------------------
+
+The low-power level's layout of run r53 misses the clock path limit of
+0.110 ns (Spectrum Engine Specification, section 6.1; ``set_max_transition
+-clock_path`` in the constraints) at one pin, at the slow corner in all
+three modes (run r54):
+
+* ``spectrum_engine_lp:electrical:slew/func/slow_1p08V_125C``: 1 pin over,
+  ``u_spectrum_accumulator.u_product_gate.u_cell/CLK`` at 0.1112 ns
+* ``spectrum_engine_lp:electrical:slew/shift/slow_1p08V_125C``: the same
+  pin at 0.1112 ns
+* ``spectrum_engine_lp:electrical:slew/capture/slow_1p08V_125C``: the same
+  pin at 0.1112 ns
+
+The pin is the clock input of a clock gate south of ``u_acc_cross``, fed
+by a leaf buffer of the largest size north of the macro through 807 um of
+wire round the macro's east end. The flow repaired the tree on the router's
+extraction, which read the pin at 0.091 ns. Trials that repaired it on the
+sign-off's kind of extraction in the last repair stage, with repeaters,
+double-width wires or copies of the leaf buffer, put the gated registers
+0.1 to 0.5 ns late or left the register balance over its budget, and none
+landed (run r54). The sign-off command's electrical check (version 1.6d)
+passes the layout, since it holds pins to the design-wide limit and the
+cells' own; the project's clock slew check fails on it. Release 1.7 is not
+signed off while the pin stays over. A clock stage whose leaves do not
+serve both sides of a macro is the measure in view.
+
+4.47 Clock slew figures before run r54
+--------------------------------------
+
+Until run r54 the project's clock slew check read the router's own
+extraction, scaled by 1.12 and 0.88 for maximum and minimum RC, which reads
+clock tree slew about a fifth lower than the sign-off's extraction. The
+clock slew figures of earlier runs in these notes, the README and the other
+documents were read that way. Run r54 read the released layouts again on
+the sign-off's extraction: the worst pin at the slow corner is 0.0988 ns on
+release 1.0 and on the ECO layout of release 1.1, 0.0926 ns on the fast
+grade, 0.1032 ns on the low-power level of release 1.6 and 0.1058 ns on the
+compact derivative of release 1.6, all within 0.110 ns.
+
 5. Test and Sign-off Commands
 =============================
 
@@ -1266,7 +1314,14 @@ in ``build/compact/`` and signs it off with
 ``signoff/spectrum_engine_compact.toml``, the same own checks with the
 compact targets of the floorplan check, and its equivalence job.
 
-Among the own checks, ``make check-register-skew`` holds each clock's
+Among the own checks, ``make check-clock-slew`` holds every clock tree
+pin (clock ports, buffers, clock gates, and the clock pins of registers and
+SRAMs) to the least of the constraints' ``set_max_transition`` limits on
+its clock, at every corner and in every mode, on the sign-off's extraction
+of the level, in OpenROAD. It fails on the low-power level's layout of run
+r53 (section 4.46), so ``make signoff`` stops at that level's own checks.
+
+``make check-register-skew`` holds each clock's
 register skew on every layout to the 150 ps budget of the Spectrum Engine
 Specification, section 6.1. It measures at the slow corner on the sign-off's
 extraction and leaves out clock gates and SRAM clock pins. A miss would pass

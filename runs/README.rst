@@ -74,6 +74,7 @@ r50   36c63f4     memory test layouts, lp GDS  +0.453 [3]  0.000     +0.101     
 r51   1517505     lp sign-off OPEN, patterns   +0.453 [3]  0.000     +0.101     0         0           680,676 [12]
 r52   eb31501     lp sign-off OPEN, collars    +0.510 [3]  0.000     +0.077     0         0           686,736 [12]
 r53   213a641     lp sign-off PASS, power      +0.370 [3]  0.000     +0.087     0         0           683,377 [12]
+r54   be5249d     clock slew, sign-off RC      -           -         -          -         -           -
 ====  ==========  ===========================  ==========  ========  =========  ========  ==========  =============
 
 [1] Synthesis' own layout estimate with a 10% derate. Its ideal-clock report
@@ -274,3 +275,7 @@ derivative's of r45. Its ``record`` check holds later runs to them.
   and slew repairs that bring its workload power within the limit, its
   sign-off, own checks, patterns, memory test power and views, and the
   compact derivative's new floorplan and crosstalk stage.
+* ``r54_clock_slew_signoff_extraction.rst``: the clock slew check on the
+  sign-off's extraction, one pin of the low-power level's r53 layout over
+  the clock path limit, the released layouts within it, and the trials of
+  repairs in the last repair stage.

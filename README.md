@@ -42,10 +42,15 @@ In this checkout the low-power level and the compact derivative build the
 release 1.7 RTL. Its memory test bench, fault runs, equivalence proof of
 the functional logic and mutants pass. The low-power level's new layout
 gives `SIGNOFF PASS` in all three modes, its workload power of 38.392 mW
-within the limit of 38.6 mW, and passes every own check of the project's;
-its stuck-at patterns and its memory test procedure pass on its final
-netlist, and its views are written and read back (run r53, commit
-213a641, with the release 1.7 RTL and flow of this checkout). The compact
+within the limit of 38.6 mW; its stuck-at patterns and its memory test
+procedure pass on its final netlist, and its views are written and read
+back (run r53, commit 213a641, with the release 1.7 RTL and flow of this
+checkout). It passed every own check of the project's in run r53, but the
+clock slew check, which now reads the sign-off's extraction (commit
+be5249d), finds one clock gate's clock input,
+`u_spectrum_accumulator.u_product_gate.u_cell/CLK`, at 0.1112 ns against
+the clock path limit of 0.110 ns at the slow corner in all three modes
+(run r54), a known miss. The compact
 derivative's new floorplan routes and passes its last repair stage, but its
 crosstalk stage leaves one net over its noise margin, so its layout does
 not close, `make signoff` stops there, and the release run of release 1.7
@@ -76,7 +81,8 @@ maximum RC at the slow corner and minimum RC at the fast one.
 | Memory test (release 1.7) | every SRAM tested: March C- with seven data backgrounds, result per memory with its first failing address and bit | none; only the window table can be marched over the AHB port (open) | as release 1.0 | as release 1.0 | all eight SRAMs, 78,857 `clk_dsp` cycles (0.671 ms); 35 fault runs reported right; the tester procedure passes on the final netlist, busy 78,886 cycles after the start write; 29.32 mW while it runs (39.66 mW in its first pass), 0.62 mV static IR drop (r53) | RTL as the low-power level; layout open |
 | Stream ports | 3.4 ns input and output delay | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
 | AHB-Lite ports, `irq` | 10 ns, 9 ns | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) | met (in the slack above) |
-| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.089 ns worst tree pin, slow corner (own check) | 0.089 ns (own check) | 0.090 ns (own check) | 0.096 ns (own check) | 0.098 ns (own check) |
+| Clock-path slew | 0.11 ns (specification, section 6.1) | 0.099 ns worst tree pin, slow corner, on the sign-off's extraction (own check, r54, on the r49 layout; r17's read 0.089 ns on the router's extraction) | 0.099 ns (r54, the r49 layout) | 0.093 ns (r54, the r49 layout) | 0.103 ns (r54, the r49 layout) | 0.106 ns (r54, the r49 layout) |
+| Clock-path slew (release 1.7) | 0.11 ns | - | - | - | 0.1112 ns at `u_spectrum_accumulator.u_product_gate.u_cell/CLK`, slow corner, all three modes: over the limit (r54, on r53's layout; known miss) | not laid out with the memory test (open) |
 | Clock skew | 150 ps between a tree's registers (section 6.1); SRAM read groups 0.40, 0.40, 0.30 ns early in the fast grade (section 13.2) | 0.130 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check, r31) | 0.130 ns, 0.029 ns (own check, r31) | 0.120 ns `clk_dsp`, 0.036 ns `clk_fabric` (own check; r25: 0.238 ns) | 0.123 ns `clk_dsp`, 0.029 ns `clk_fabric` (own check) | 0.115 ns `clk_dsp`, 0.031 ns `clk_fabric` (own check) |
 | Throughput | <= 3,400 cycles a segment | 3,113 (`bench_segment_cycles`) | 3,113 | 3,116 at 7.50 ns (10.0 MS/s a channel at 3,400 cycles) | 3,113 | 3,113 |
 | Cells | about 32,000 | 32,565 after synthesis (`synth_cells`), 42,158 placed with scan, clock trees and repair | 32,558 after resynthesis; the ECO adds 19 cells to the release 1.0 layout and removes 7 (42,170 placed) | 32,729 after synthesis at 7.50 ns, 42,591 placed, 598,761 um2 | 32,663 after synthesis, 42,443 placed, 599,793 um2 | 32,663 after synthesis, 42,568 placed, 602,802 um2 |
@@ -145,8 +151,8 @@ The project needs:
 - The synthesis, place-and-route, simulation and equivalence tools named in
   the document Tools in `tools/`, with their versions and the step each
   runs.
-- OpenROAD (pictures, the congestion map, hand-off SPEF, the register skew
-  check, the extraction that the last repair stage balances the clock on,
+- OpenROAD (pictures, the congestion map, hand-off SPEF, the clock slew and
+  register skew checks, the extraction that the last repair stage balances the clock on,
   and the electromigration and crosstalk checks), ngspice with the kit's
   models (the cells' noise margins),
   Verilator and Yosys (scan shift and pattern simulation; Yosys's SystemVerilog reader
@@ -181,7 +187,11 @@ The folders are listed below.
 ## Open items
 
 Release 1.7 is not signed off. The low-power level signs off with the
-memory test (run r53), but the compact derivative's new layout does not
+memory test (run r53), but one clock gate's clock input of its layout reads
+0.1112 ns against the clock path limit of 0.110 ns on the sign-off's
+extraction (run r54), a known miss that the sign-off command's electrical
+check does not measure and the project's clock slew check fails on; the
+compact derivative's new layout does not
 close (its crosstalk stage leaves one net over its noise margin); at `--release` the sign-off counts only the
 locked bench, which cannot start the memory test, so the two levels'
 mutant bar is not met there; and the release run has not been made. Release 1.0, the ECO
