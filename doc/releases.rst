@@ -1224,12 +1224,16 @@ wire round the macro's east end. The flow repaired the tree on the router's
 extraction, which read the pin at 0.091 ns. Trials that repaired it on the
 sign-off's kind of extraction in the last repair stage, with repeaters,
 double-width wires or copies of the leaf buffer, put the gated registers
-0.1 to 0.5 ns late or left the register balance over its budget, and none
-landed (run r54). The sign-off command's electrical check (version 1.6d)
+0.1 to 0.5 ns late or left the register balance over its budget; the one
+that closed the pin (a copy of the leaf buffer after the balance, the gate
+inputs up to 0.065 ns) left two other tree inputs on nets round
+``u_bank_b1`` at 0.1307 and 0.1158 ns once the crosstalk stage had
+rerouted them. None landed (run r54). The sign-off command's electrical check (version 1.6d)
 passes the layout, since it holds pins to the design-wide limit and the
 cells' own; the project's clock slew check fails on it. Release 1.7 is not
-signed off while the pin stays over. A clock stage whose leaves do not
-serve both sides of a macro is the measure in view.
+signed off while the pin stays over. A clock tree whose nets do not run
+round macros, or a clock slew repair on that extraction after the
+crosstalk stage as well, is the measure in view.
 
 4.47 Clock slew figures before run r54
 --------------------------------------

@@ -14,8 +14,9 @@ limit of 0.110 ns (Spectrum Engine Specification, section 6.1) at the slow
 corner, in all three modes. The project's clock slew check had passed that
 layout: it read the router's own extraction. The check now reads the
 sign-off's (commit be5249d). Trials of repairs in the last repair stage did
-not close the pin without breaking the register balance, so the layout of
-run r53 stays, with the pin a known miss (Release Notes, section 4.46).
+not close the pin without breaking the register balance or putting other
+tree pins over the limit, so the layout of run r53 stays, with the pin a
+known miss (Release Notes, section 4.46).
 
 
 1. What was run
@@ -137,14 +138,31 @@ r53's routed database in a build folder of its own. None landed.
                                                   rounds then ended at 0.172 and 0.200 ns of
                                                   spread (budget 0.150) with tree inputs up to
                                                   0.141 ns; stopped
+   copies after the balance only, in two passes,  0.1045 ns: 3 copies; clkbuf_leaf_0__00457_/A
+   over 0.1045 or 0.099 ns                        0.1545 ns in the final layout, behind a copy;
+                                                  0.099 ns: stage stopped on 8 slew misses
+   copies after the balance only, for nets with   final layout (27bee6b0f0b0f3c5): the gate
+   a clock gate among the late inputs, over       inputs up to 0.065 ns, skew 0.135 ns; but
+   0.1045 ns, in two passes                       clkbuf_3_0_0__00457_/A 0.1307 ns and
+                                                  clkbuf_leaf_0__00457_/A 0.1158 ns, over
 
 A repeater in the leaf's wire adds a stage to the gated trees, whose
 registers were among the latest (``product_q``, 1.741 to 1.775 ns against
 the latest of 1.793 ns), and the register balance of the low-power level
 only delays early branches, so every other branch had to follow. The
-balance's own buffers then load tree nets further. Closing the pin needs
-a tree whose leaves do not serve both sides of a macro, which the clock
-stage does not yet build.
+balance's own buffers then load tree nets further. A copy of the leaf
+buffer after the balance took the two gate inputs from up to 0.110 ns to
+up to 0.065 ns without moving the register spread past 0.135 ns, but
+other tree nets that
+run round macros sit near the limit and move with any reroute: the
+crosstalk stage rerouted ``clknet_2_0_0__00457_``, from below ``u_bank_b1``
+round its east end to ``clkbuf_3_0_0__00457_`` above it, from 660 to
+731 um, and its far input went from 0.0958 to 0.1307 ns; and
+``clkbuf_leaf_0__00457_/A``, 0.1127 ns at the end of the last repair stage
+in run r53 and 0.1091 ns after its crosstalk stage, read 0.1158 ns. Closing
+the pin for good needs a tree whose nets do not run round macros, or a
+clock slew repair on the sign-off's kind of extraction after the crosstalk
+stage too, which the flow does not yet have.
 
 
 5. Open
